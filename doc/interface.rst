@@ -35,8 +35,11 @@ The two clocks are asynchronous to each other.
    ============  ===========  ======================================================
 
 Both top-level resets are active low. Each is asserted asynchronously and
-released synchronously to its own clock by a reset synchronizer. Every other
-flip-flop is reset synchronously, or not at all where it holds only data.
+released synchronously to its own clock by a reset synchronizer, so a domain
+leaves reset two cycles of its own clock after its pin rises. The logic of
+that domain is in reset until then, and the first transfer can start in the
+following cycle. Every other flip-flop is reset synchronously, or not at all
+where it holds only data.
 
 .. table:: Resets
 
@@ -453,10 +456,11 @@ PWR_STATUS.
 
 A change between AUTO and ON is applied at once with no reset. Every other
 change passes through the port reset sequence. Power control asserts the
-port's ``rst_n``, holds it 16 link cycles with the clocks running, advances
-``pwr_epoch`` and sets ``pwr_state`` to the new state. For OFF it then stops
-the clocks and holds the reset. For the other states it holds the reset 16
-more link cycles and releases it. After each release it resends the port's
+port's ``rst_n``, holds it 16 link cycles, advances ``pwr_epoch`` and sets
+``pwr_state`` to the new state. The clocks run in the first hold unless the
+port is leaving OFF. For OFF it then stops the clocks and holds the reset.
+For the other states it holds the reset 16 more link cycles with the clocks
+running and releases it. After each release it resends the port's
 configuration. PWR_STATUS shows the port busy from the register write until
 the sequence ends, and the applied state then equals the requested one.
 
@@ -472,7 +476,7 @@ A port in BIST runs March C- once over its two retry buffer macros and both
 ports of its eight receive buffer macros, then sets ``bist_done`` with
 ``bist_pass``. Both hold until the port leaves BIST. BIST_STATUS keeps the
 last result of each port after it leaves BIST, and clears the port's done
-bit when the port enters BIST again. The link is down throughout, so no flit
+and passed bits when the port enters BIST again. The link is down throughout, so no flit
 in the buffers can reach the fabric or the PHY, and leaving BIST passes a
 port reset and a new init handshake.
 
