@@ -18,7 +18,7 @@ forwards good chunks to the fabric and naks flits that fail. The top level
 power-state control and two register stages of the chiplet mesh bus.
 
 Every behaviour that a testbench must check is stated in this document.
-Timing and floorplan figures are in the specification (plan.rst).
+Timing and floorplan figures are in the Albireo-D2D Specification.
 
 2. Clocks and resets
 ====================
@@ -56,9 +56,10 @@ where it holds only data.
    ===============  =========================  =============================
 
 The partition reset length covers the two cycles that the root clock gates
-need to open, the deepest pipeline of the partition (seven stages from the
-PHY input register to the fabric output register) and the clearing of the
-configuration handshake.
+need to open, the deepest pipeline of the partition and the clearing of the
+configuration handshake, with margin. A partition is in reset from the first
+``clk_link`` edge at which ``rst_n`` is sampled low, so a chunk taken at that
+edge is lost with the other flits in the partition.
 
 2.1 Reset of one domain alone
 -----------------------------
@@ -510,7 +511,9 @@ response. The subordinate adds no wait states. Bits not listed read zero.
    ===========================  ======  ====  ===========  ============================================
 
 The counters count from the port's last reset and wrap at 65,536. A counter
-read in the cycle of an increment returns either value. PWR_STATUS reads 0x555
+read in the cycle of an increment returns either value. A counter read while
+its port's reset sequence is in progress (PWR_STATUS bit 16+\ *p*) may return
+any value, and it reads 0 once the sequence ends. PWR_STATUS reads 0x555
 after reset because the ports come up in AUTO.
 
 10. Requests that meet
