@@ -51,8 +51,9 @@ where it holds only data.
    ``rst_fab_n``    4 ``clk_fab`` cycles       Registers, status
                                                synchronizers, fabric side of
                                                power control
-   port ``rst_n``   16 ``clk_link`` cycles     One partition (driven by
-                                               power control)
+   port ``rst_n``   16 ``clk_link`` cycles,    One partition (driven by
+                    and longer than the PHY    power control, which holds
+                    round trip plus one flit   it 64 cycles)
    ===============  =========================  =============================
 
 The partition reset length covers the two cycles that the root clock gates
@@ -242,7 +243,8 @@ order, 255 before the first.
 On the PHY, ``phy_tx_sof`` marks a flit's first beat and the other seven
 beats follow in consecutive cycles. The receiver also takes beats separated
 by idle cycles. A new ``phy_rx_sof`` before the eighth beat cuts the flit in
-progress, which is then treated as bad.
+progress, which is then treated as bad. The PHY's latency from ``phy_tx_*``
+of one end to ``phy_rx_*`` of the other must be at most 24 link cycles.
 
 5.2 Receive rules
 -----------------
@@ -295,7 +297,9 @@ sent and no data flit is ready to carry it. Otherwise one is sent when
 ``cfg_keepalive`` link cycles have passed since the start of the last flit
 sent of any type. An idle link with nothing changing therefore carries one
 credit-only flit every 256 cycles at the default setting. A value of 0
-disables the keep-alive. Credit-only flits are not stored and never replayed.
+selects the longest interval, 4095 link cycles. The keep-alive cannot be
+turned off, because a credit-only flit lost on the PHY is sent again only by
+the keep-alive. Credit-only flits are not stored and never replayed.
 When a data flit and a credit-only flit are both due at a boundary, the data
 flit goes first.
 
@@ -380,24 +384,28 @@ consecutive sessions of a port always differ.
               answers (below).
    =========  ====================================================================
 
-1. A port leaves DOWN for INIT. Its init flits carry its session and, once it
+1. Every beat that arrives while a port is DOWN is ignored. A port stays
+   DOWN for longer than the PHY round trip plus one flit, so no init flit
+   sent in answer to an earlier session lands after the port leaves DOWN.
+   Power control holds each port reset 64 link cycles for this.
+2. A port leaves DOWN for INIT. Its init flits carry its session and, once it
    has received an init flit, the partner's session as the echo.
-2. A port in INIT goes UP when it has received an init flit whose echo is its
+3. A port in INIT goes UP when it has received an init flit whose echo is its
    own session and has sent one complete init flit that echoes the partner's
    session. Both ends then restart sequence numbers, ``ack``, ``nak``,
    ``nak_id`` and credit limits from their initial values.
-3. A port that restarts from UP does not send an init that echoes the
+4. A port that restarts from UP does not send an init that echoes the
    partner until its receive buffer is empty, so that the partner's new
    credits are all free.
-4. A port in UP that receives a good init flit with the recorded partner
+5. A port in UP that receives a good init flit with the recorded partner
    session and its own session as the echo answers with one init flit, until
    it has received a good data or credit-only flit from the partner since
    going UP. Later such init flits are stale and are ignored.
-5. A port in UP that receives a good init flit with any other session, or
+6. A port in UP that receives a good init flit with any other session, or
    with an echo that is invalid or not its own session, records the new
    partner session and restarts in INIT. The flits in its retry buffer are
    discarded.
-6. On going UP a port sends a credit-only flit at the next flit boundary
+7. On going UP a port sends a credit-only flit at the next flit boundary
    unless a data flit goes first.
 
 6. Top-level ports
@@ -460,7 +468,7 @@ change passes through the port reset sequence. Power control asserts the
 port's ``rst_n``, holds it 16 link cycles, advances ``pwr_epoch`` and sets
 ``pwr_state`` to the new state. The clocks run in the first hold unless the
 port is leaving OFF. For OFF it then stops the clocks and holds the reset.
-For the other states it holds the reset 16 more link cycles with the clocks
+For the other states it holds the reset 48 more link cycles with the clocks
 running and releases it. After each release it resends the port's
 configuration. PWR_STATUS shows the port busy from the register write until
 the sequence ends, and the applied state then equals the requested one.
