@@ -187,22 +187,22 @@ The header is bytes 0 to 7 of chunk 0, read as a 64-bit little-endian word
 
 .. table:: Header fields
 
-   =======  ===============  ========================================================
-   Bits     Field            Meaning
-   =======  ===============  ========================================================
-   1:0      ``type``         0 data, 1 credit-only, 2 init, 3 not used (flit dropped)
-   3:2      ``vc``           Virtual channel of a data flit
-   4        ``shared``       The data flit used a shared credit
-   5        ``nak``          The sender's receiver is in the nak state
-   7:6      ``nak_id``       Identifier of the current nak
-   15:8     ``seq``          Sequence number of a data flit
-   23:16    ``ack``          Last data flit accepted in order
-   31:24    ``limit0``       Cumulative reserved-credit limit, channel 0
-   39:32    ``limit1``       Cumulative reserved-credit limit, channel 1
-   47:40    ``limit2``       Cumulative reserved-credit limit, channel 2
-   55:48    ``limit3``       Cumulative reserved-credit limit, channel 3
-   63:56    ``shared_limit`` Cumulative shared-credit limit
-   =======  ===============  ========================================================
+   =======  =================  ========================================================
+   Bits     Field              Meaning
+   =======  =================  ========================================================
+   1:0      ``type``           0 data, 1 credit-only, 2 init, 3 not used (flit dropped)
+   3:2      ``vc``             Virtual channel of a data flit
+   4        ``shared``         The data flit used a shared credit
+   5        ``nak``            The sender's receiver is in the nak state
+   7:6      ``nak_id``         Identifier of the current nak
+   15:8     ``seq``            Sequence number of a data flit
+   23:16    ``ack``            Last data flit accepted in order
+   31:24    ``limit0``         Cumulative reserved-credit limit, channel 0
+   39:32    ``limit1``         Cumulative reserved-credit limit, channel 1
+   47:40    ``limit2``         Cumulative reserved-credit limit, channel 2
+   55:48    ``limit3``         Cumulative reserved-credit limit, channel 3
+   63:56    ``shared_limit``   Cumulative shared-credit limit
+   =======  =================  ========================================================
 
 Credit-only flits carry ``vc``, ``shared`` and ``seq`` as zero. In an init
 flit the ``seq`` field carries the sender's session number in bits 11:8
@@ -499,24 +499,21 @@ response. The subordinate adds no wait states. Bits not listed read zero.
 
 .. table:: Register map
 
-   ===========================  ======  ====  ===========  ============================================
-   Register                     Offset  Type  Reset        Fields
-   ===========================  ======  ====  ===========  ============================================
-   ``PWR_CTRL``                 0x000   RW    0x555        Bits 2\ *p*\ +1:2\ *p*: requested state of
-                                                           port *p*
-   ``PWR_STATUS``               0x004   RO    0x555        Bits 2\ *p*\ +1:2\ *p*: applied state;
-                                                           bit 16+\ *p*: sequence in progress
-   ``BIST_STATUS``              0x008   RO    0            Bit *p*: done; bit 8+\ *p*: passed
-   ``LINK_STATUS``              0x00C   RO    0            Bit *p*: link up
-   ``PORTp_CFG``                0x100   RW    0x0200_0100  Bits 11:0 keep-alive interval, bits 27:16
-                                + 0x20p                    replay timeout, in link cycles
-   ``PORTp_CRC_ERR``            0x104   RO    0            Bits 15:0: bad chunks received
-                                + 0x20p
-   ``PORTp_NAK``                0x108   RO    0            Bits 15:0: naks started
-                                + 0x20p
-   ``PORTp_REPLAY``             0x10C   RO    0            Bits 15:0: replays started
-                                + 0x20p
-   ===========================  ======  ====  ===========  ============================================
+   ===================  ===========  ====  ===========  ============================================
+   Register             Offset       Type  Reset        Fields
+   ===================  ===========  ====  ===========  ============================================
+   ``PWR_CTRL``         0x000        RW    0x555        Bits 2\ *p*\ +1:2\ *p*: requested state of
+                                                        port *p*
+   ``PWR_STATUS``       0x004        RO    0x555        Bits 2\ *p*\ +1:2\ *p*: applied state;
+                                                        bit 16+\ *p*: sequence in progress
+   ``BIST_STATUS``      0x008        RO    0            Bit *p*: done; bit 8+\ *p*: passed
+   ``LINK_STATUS``      0x00C        RO    0            Bit *p*: link up
+   ``PORTp_CFG``        0x100+0x20p  RW    0x0200_0100  Bits 11:0 keep-alive interval, bits 27:16
+                                                        replay timeout, in link cycles
+   ``PORTp_CRC_ERR``    0x104+0x20p  RO    0            Bits 15:0: bad chunks received
+   ``PORTp_NAK``        0x108+0x20p  RO    0            Bits 15:0: naks started
+   ``PORTp_REPLAY``     0x10C+0x20p  RO    0            Bits 15:0: replays started
+   ===================  ===========  ====  ===========  ============================================
 
 The counters count from the port's last reset and wrap at 65,536. A counter
 read in the cycle of an increment returns either value. A counter read while
