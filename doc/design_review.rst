@@ -1,0 +1,122 @@
+.. ===========================================================================
+.. design_review.rst  Review findings, fixes and covering runs
+.. ===========================================================================
+
+==========================
+Albireo-D2D Design Review
+==========================
+
+1. Plan review
+==============
+
+The plan was reviewed against the requirements by readers who had no part in
+it. They worked concrete cases through it and reported only faults that they
+could show with a failing case. A finding is high when a target or an
+acceptance criterion fails, and medium when it would force a rebuild or a late
+redesign. Every finding below was accepted and fixed, and no requirement was
+eased. The last column names the testbench run or flow run that shows the fix
+holds.
+
+.. table:: Plan review findings
+
+   ====  ========  ==============================================  ============================================  ==================================
+   No.   Severity  Failing case                                    Fix                                           Covered by
+   ====  ========  ==============================================  ============================================  ==================================
+   R1    high      One port sends at line rate while its partner   A credit-only flit goes out at the next flit  Top bench run ``one_way``
+                   has no data. Acknowledges and credits then      boundary when the acknowledge, nak or a
+                   come back only in the keep-alive every 256      limit has changed and no data flit is ready.
+                   cycles, the 16-flit retry buffer fills in 128   Idle traffic is unchanged (Albireo-D2D
+                   cycles and the port runs at 136 Gb/s (34 Gb/s   Interface, section 5.4).
+                   on one channel).
+   R2    high      Four credits per channel cover 32 cycles of a   One reserved credit per channel and 12        Partition bench run ``one_vc``
+                   credit loop of about 30 + 2L + w cycles (L the  shared, so one channel holds 13 flits (104
+                   one-way PHY latency, w up to 7). With L = 4     cycles). The loop is counted in Albireo-D2D
+                   and w = 4 one channel reaches 207 Gb/s.         Specification, section 3.
+   R3    high      In reset no work is pending, so the root clock  The partition reset opens all gates unless    Four-state reset simulation,
+                   gates stay closed and no synchronous reset      the state is OFF. ``pwr_ctrl`` holds the      partition bench run ``reset``, top
+                   sees an edge. Outputs remain unknown after      reset for its minimum length with the gates   bench run ``off_on``
+                   reset, and OFF has the same fault.              open before they close for OFF and before
+                                                                   release (Albireo-D2D Specification, section
+                                                                   8.2).
+   R4    high      A flit aborted at chunk 3 with the fabric       An aborted or cut flit returns no credit,     Partition bench runs ``errors``
+                   stalled leaves its chunks in the buffer beside  and its chunks that have not left are         and ``backpressure``, Murphi model
+                   its replay and overflows the channel's share.   discarded. The abort is a flag beside the 64  ``link_messages``
+                   With the fabric ready, the abort and the        entries, and the fabric sees it when any
+                   replayed copy each return a credit. A cut copy  chunk of the flit has left (Albireo-D2D
+                   whose first chunks have left reaches the        Interface, section 5.2).
+                   fabric twice.
+   R5    high      One end is reset or turned OFF while its        Init flits. After a reset or OFF a port       Murphi model ``link_messages``,
+                   partner stays up. The 8-bit cumulative          sends init flits and accepts no data until    top bench run ``off_on``
+                   sequence and credit counts no longer agree (a   it has seen its partner's, and both ends
+                   limit of 4 read against 200 used gives 60 free  restart their counts (Albireo-D2D Interface,
+                   credits), and neither end can restart the       section 5.9).
+                   link.
+   R6    medium    An enable from ``phy_rx_valid`` to a root gate  The ingress registers get separate gates      Placed and signed-off timing of
+                   at the north centre uses 714 of the 941 ps      beside their pins, enabled by the valid       ``d2d_port``
+                   (input delay, top share, wire, gate setup,      inputs. The root gates open one cycle later
+                   uncertainty, OCV) and leaves 227 ps for the     from those registers, which adds no latency
+                   tree below the gate, about what the tree        (Albireo-D2D Specification, section 5.3).
+                   takes. ``fab_tx_valid`` ends near zero slack.
+   R7    medium    The keep-alive fires while flit N waits in      The framer stalls on any conflict with a      Murphi model ``tx_pipeline``,
+                   macro A, so N is read one flit late. The        read of the same macro, and the read wins.    partition bench runs ``idle`` and
+                   framer then writes N+2 into macro A during the  Credit-only flits are part of the transmit    ``errors``
+                   read of N with no replay running, a read and a  pipeline model.
+                   write on one single-port macro.
+   R8    medium    The CRC with initial value 0xFFFF is affine.    The framer computes chunk 0's CRCs with the   Partition bench runs ``workload``
+                   Patching chunk 0 by the CRC of the changed      refreshable fields at zero, and egress adds   and ``errors``
+                   header bits leaves an error of CRC(0), 0x2A45   the zero-initial CRC of the fields it writes
+                   over a 30-byte interleave, so each refreshed    (Albireo-D2D Interface, section 4.3).
+                   flit fails its check.
+   R9    medium    With both receive buffer columns facing west,   A channel of at least 10 um between the       Global routing of ``d2d_port``,
+                   the east column's pins face the back of the     columns, which gives 485 tracks (Albireo-D2D  floorplan check script
+                   west column. About 272 wires must run north or  Specification, section 7.3).
+                   south through a gap that a 2 um keep-out
+                   leaves with about 96 M3 and M5 tracks.
+   R10   medium    With the retry stack at the south edge, the     The stack starts about 20 um above the south  Global routing of ``d2d_port``,
+                   258 PHY transmit pins share 21 um of the 54 um  edge, and ``tx_egress`` and the pins spread   floorplan check script
+                   west half, a spacing of 0.08 um, which is       over the whole west half below it
+                   tighter than every second M5 track.             (Albireo-D2D Specification, section 7.2).
+   R11   medium    The macros' 218 ps clock to output is a         The SDC derates the macro arcs late by 45%    The SDC, placed and signed-off
+                   typical figure, and the kit's cells are 1.39    and early by 10%, and the macro paths are     timing of ``d2d_port``
+                   to 1.46 times slower at SS. The read then       budgeted at those figures (Albireo-D2D
+                   takes 300 to 320 ps, 60 to 80 ps more than a    Specification, section 5.2).
+                   10% derate allows.
+   ====  ========  ==============================================  ============================================  ==================================
+
+2. Second review
+================
+
+A second reading of the plan with the interface, made the same way and by
+reading only, found the cases below. Their fixes are now part of Albireo-D2D
+Interface.
+
+.. table:: Second review findings
+
+   ====  ========  ==============================================  ============================================  ==================================
+   No.   Severity  Failing case                                    Fix                                           Covered by
+   ====  ========  ==============================================  ============================================  ==================================
+   S1    high      The init handshake cannot tell a late init      4-bit sessions taken from ``pwr_epoch``, and  Murphi model ``link_messages``,
+                   flit from a new reset. With a 20-cycle PHY      an echo of the partner's session in init      top bench run ``session``
+                   each way, late init flits make both ends        flits (Albireo-D2D Interface, section 5.9).
+                   restart without end, and a reset of one end
+                   alone can hang the link.
+   S2    high      One fabric ready bit for four channels lets a   ``fab_tx_ready`` and ``fab_rx_ready`` carry   Partition bench run ``blocked_vc``
+                   channel that the fabric blocks stall the other  one bit per channel, meaning room for a
+                   three on both fabric ports, and traffic that    whole flit, and ``rx_buf`` queues by channel
+                   waits on them deadlocks.                        (Albireo-D2D Interface, section 5.6 and
+                                                                   5.7).
+   S3    high      Shared credits granted through per-channel      A reserved limit per channel, one shared      Partition bench run ``vc_switch``
+                   cumulative limits stay with a channel that has  limit, and a shared bit in the header
+                   gone idle, because a cumulative limit cannot    (Albireo-D2D Interface, section 4.2 and
+                   be lowered. Another channel then runs at about  5.5).
+                   27% of line rate.
+   S4    medium    A port reset in mid-flit joins the parts of     ``fab_rx_abort`` is held through the reset,   Partition bench runs ``reset`` and
+                   two flits under valid CRCs, and the fabric is   and ``tx_ingress`` discards a flit whose      ``malformed``, top bench run
+                   not told.                                       last marker is not on its fourth chunk        ``resets``
+                                                                   (Albireo-D2D Interface, section 2.2 and
+                                                                   5.6).
+   S5    medium    BIST on a live port overwrites the buffered     Power state BIST holds the data path in       Partition bench run ``bist_pass``,
+                   flits, and the link then replays zeros.         reset with the link down, and leaving it      top bench run ``bist``
+                                                                   passes a port reset and a new init handshake
+                                                                   (Albireo-D2D Interface, section 7 and 8).
+   ====  ========  ==============================================  ============================================  ==================================

@@ -1,0 +1,1043 @@
+.. ===========================================================================
+.. plan.rst  Units, budgets, floorplan, clocking and verification
+.. ===========================================================================
+
+=========================
+Albireo-D2D Specification
+=========================
+
+1. Design
+=========
+
+Albireo-D2D is the six-port die-to-die flit adapter of a chiplet compute die,
+built in ASAP7 for a 1.0625 GHz link clock. Each port partition takes 256-byte
+flits from the on-die fabric, fills in their header and CRCs, keeps the beats
+for replay and drives its PHY with one 256-bit beat per link cycle. In the
+receive direction it checks each 64-byte chunk as it lands, forwards good
+chunks to the fabric before the rest of the flit arrives and naks a flit that
+fails. The top level holds the six partitions, the AHB-Lite registers, the
+power-state control and two register stages of the chiplet mesh bus that
+crosses the strip. Ports, flit format, link protocol and registers are
+specified in Albireo-D2D Interface.
+
+1.1 Levels
+----------
+
+The design is built and signed off at two levels. The level names are also
+those of the locked limits.
+
+.. table:: Levels
+
+   =========  ================  ==========================  =============
+   Level      Module            Instances                   Planned cells
+   =========  ================  ==========================  =============
+   Partition  ``d2d_port``      ``u_port0`` to ``u_port5``  23,000
+   Top        ``albireo_d2d``   1                           15,000
+   =========  ================  ==========================  =============
+
+The top's figure counts its cells outside the partitions. Each partition holds
+two ``fakeram7_64x256`` and eight ``fakeregfile_64x64`` macros, and the die
+holds 60. A partition moves 256 bits per link cycle in each
+direction, which is 272.05 Gb/s at 0.941 ns.
+
+The depth of the receive staging FIFO is the parameter ``STAGE_DEPTH`` in
+beats. It is planned at 6, and any value from 4 to 7 is accepted (section 4).
+Each beat of depth costs about 1,000 cells, and the value is fixed after the
+first synthesis.
+
+1.2 Clocks and modes
+--------------------
+
+The two clocks are asynchronous to each other.
+
+.. table:: Clocks
+
+   ============  =================  ===========  ===========  ===========  ==========
+   Clock         Period in          Period in    Setup        Hold         Levels
+                 ``func``           ``shift``    uncertainty  uncertainty
+   ============  =================  ===========  ===========  ===========  ==========
+   ``clk_link``  0.941 ns           10 ns        28 ps        8 ps         both
+   ``clk_fab``   1.25 ns            10 ns        38 ps        8 ps         top only
+   ============  =================  ===========  ===========  ===========  ==========
+
+The partition runs on ``clk_link`` alone, and this includes its fabric flit
+ports. The fabric presents them on the link clock at the block boundary and
+crosses to 800 MHz outside the block. The crossings inside the
+design are therefore all between the top's ``clk_fab`` logic and the link
+domain (section 8.4). In mode ``shift`` both clocks run at 10 ns with ``scan_en``
+high, and the setup uncertainty is 28 ps in the partition and 38 ps at the
+top.
+
+1.3 Corners
+-----------
+
+Timing and power are computed at the corners below, with 5% OCV on cells and
+nets in each timing corner.
+
+.. table:: Corners
+
+   ======  ===============  ================================================
+   Corner  Conditions       Used for
+   ======  ===============  ================================================
+   SS      0.63 V, 100 C    Setup and hold in both modes
+   FF      0.77 V, 0 C      Hold in both modes
+   TT      0.70 V, 25 C     Power of the three workloads (section 10)
+   ======  ===============  ================================================
+
+The macros have a typical view only. Their timing at SS is handled in
+section 5.2.
+
+2. Units and pipelines
+======================
+
+2.1 Partition units
+-------------------
+
+The partition is divided into the units below, one module per file. Transmit
+runs from the fabric pins in the north to the PHY pins in the south, and
+receive runs the other way.
+
+.. table:: Partition units
+
+   ================  ==========================================================  ==================================
+   Unit              Function                                                    Storage
+   ================  ==========================================================  ==================================
+   ``tx_ingress``    Fabric chunk register behind a separate clock gate, flit    512-bit register
+                     assembly, credit check per channel, discard of malformed
+                     flits (Albireo-D2D Interface, section 5.6)
+   ``tx_framer``     Header fill, CRC pair of each chunk beat by beat with the   CRC state
+                     refreshable fields at zero, retry buffer write
+   ``retry_buf``     Retry buffer, flits interleaved over two macros by          2 ``sram_sp_64x256``
+                     sequence parity
+   ``tx_egress``     Retry buffer read, credit-only and init flits, header       258-bit output register
+                     refresh, CRC patch, PHY output register, replay cut
+   ``rx_ingress``    PHY input register behind a separate clock gate, framing    258-bit register
+                     by ``phy_rx_sof``, beat count
+   ``rx_check``      CRC pair of each chunk in two stages, header decode,        CRC state
+                     chunk verdict
+   ``rx_stage``      Staging FIFO that holds beats until their chunk's verdict   ``STAGE_DEPTH`` x 256 flops
+                     and pairs them into chunks
+   ``rx_buf``        Receive buffer queued by channel, bypass to the fabric      8 ``sram_1r1w_64x64``,
+                     output register, abort flag beside the 64 entries           512-bit register
+   ``link_ctrl``     Link state, sessions and init, sequence, acknowledge and
+                     nak state, credit limits and counts, credit-only flit
+                     requests, keep-alive and replay timers
+   ``port_clkgate``  Root and ingress clock gates and their enables
+   ``port_mbist``    March C- over the ten macros through the wrappers' test
+                     ports
+   ``port_csr``      Configuration handshake, Gray-coded event counters and
+                     status
+   ================  ==========================================================  ==================================
+
+Kit cells and macros are instanced only inside the wrappers ``sram_sp_64x256``,
+``sram_1r1w_64x64``, ``clkgate`` (ICG cell), ``sync2`` (two-flop synchronizer)
+and ``rst_sync`` (reset synchronizer).
+
+2.2 Top-level units
+-------------------
+
+The top contains the six partitions and the units below.
+
+.. table:: Top-level units
+
+   ===============  ==========================================================  ========================
+   Unit             Function                                                    Clock
+   ===============  ==========================================================  ========================
+   ``ahb_regs``     AHB-Lite subordinate and the registers of Albireo-D2D       ``clk_fab``
+                    Interface, section 9
+   ``pwr_ctrl``     Power state of each port, port reset sequence,              ``clk_fab``, ``clk_link``
+                    ``pwr_epoch``, configuration handshake
+   ``status_sync``  Synchronizers for each port's Gray counters and status      ``clk_fab``
+                    levels
+   ``mesh_stage``   One 576-bit register stage of the mesh bus, instanced as    ``clk_fab``
+                    ``u_mesh_s1`` and ``u_mesh_s2``
+   ===============  ==========================================================  ========================
+
+Of the 15,000 cells outside the partitions, about 10,700 are buffers on the
+top's 10,698 signal pins and 1,152 are mesh flops.
+
+2.3 Receive pipeline
+--------------------
+
+The receive latency is counted from a chunk's last beat at the PHY inputs to
+its first beat at the fabric outputs, with the fabric ready, and is bounded by
+13 link cycles. The pipeline below reaches the fabric in 4.
+
+.. table:: Receive pipeline
+
+   =====  ===============  ====================================================
+   Cycle  Unit             Step
+   =====  ===============  ====================================================
+   0                       Last beat of the chunk on ``phy_rx_data``
+   1      ``rx_ingress``   Beat in the PHY input register. It is written into
+                           ``rx_stage`` and enters ``rx_check`` at the end of
+                           the cycle.
+   2      ``rx_check``     Stage 1 registers the CRC terms of the beat's data
+   3      ``rx_check``     Stage 2 adds the first beat's CRC, compares with the
+                           received CRCs and registers the verdict
+   4      ``rx_buf``       Chunk in the fabric output register through the
+                           bypass, first beat on ``fab_rx_data``
+   =====  ===============  ====================================================
+
+The 9 spare cycles may be spent on stages that timing needs, within the limit
+on ``rx_check`` stages set by section 4. A chunk goes into the receive buffer
+instead of the bypass when the fabric is not ready for its channel, when that
+channel's queue is not empty, or when the output register is delivering
+another flit.
+
+2.4 Transmit pipeline
+---------------------
+
+A flit is written into one retry macro while the previous flit is read from
+the other, and each beat reaches the PHY through the retry buffer's read port.
+Chunks arrive from the fabric every second cycle at line rate, and flits
+stream back to back without a gap.
+
+.. table:: Transmit pipeline
+
+   =====  ===============  ====================================================
+   Cycle  Unit             Step
+   =====  ===============  ====================================================
+   0                       First chunk of the flit taken at the fabric port
+   1      ``tx_ingress``   Chunk in the fabric chunk register
+   1      ``tx_framer``    Stage 1 registers the CRC terms of beat 0
+   2      ``tx_framer``    Stage 2 fills the header and writes beat 0 into the
+                           retry macro
+   9      ``tx_framer``    Beat 7 written, with the CRCs of chunk 3
+   10     ``tx_egress``    Read of beat 0 issued, header fields snapshot taken
+   11     ``tx_egress``    Header refresh, PHY output register loaded
+   12                      Beat 0 on ``phy_tx_data`` with ``phy_tx_sof``
+   =====  ===============  ====================================================
+
+2.5 Replay pipeline
+-------------------
+
+The replay latency is counted from the first beat of a flit carrying a new
+``nak_id`` at the PHY inputs to the first replayed beat at the PHY outputs,
+and is bounded by 11 link cycles. The nak is acted on only once chunk 0's CRCs
+pass, and the count therefore includes the chunk's second beat. The pipeline below
+replays in 7.
+
+.. table:: Replay pipeline
+
+   =====  ===============  ====================================================
+   Cycle  Unit             Step
+   =====  ===============  ====================================================
+   0                       Beat 0 of the flit with the new ``nak_id`` on
+                           ``phy_rx_data``
+   1                       Beat 1 on ``phy_rx_data``
+   2      ``rx_ingress``   Beat 1 in the PHY input register
+   3      ``rx_check``     Stage 1
+   4      ``rx_check``     Chunk 0 verdict and header fields registered.
+                           ``link_ctrl`` sees the new ``nak_id`` and registers
+                           the replay pointer (``ack`` + 1).
+   5      ``tx_egress``    Flit in flight cut, read of the first replayed beat
+                           issued to its retry macro
+   6      ``tx_egress``    Read data refreshed and patched, PHY output register
+                           loaded
+   7                       First replayed beat on ``phy_tx_data``
+   =====  ===============  ====================================================
+
+The read wins when the framer is writing the same macro, and the framer waits
+(Albireo-D2D Interface, section 10). The 4 spare cycles allow a register after
+the macro read if the path of section 5.2 fails timing.
+
+3. Credit loop
+==============
+
+3.1 Loop count
+--------------
+
+Line rate needs a data beat in each link cycle. At full load the
+acknowledges and credit limits therefore ride in data flit headers. A flit of channel
+*v* holds one credit from the cycle its first chunk is taken at the sender S
+until its credit is back at S and usable for a new flit. The loop is counted
+below with *L* the one-way PHY latency (``phy_tx_data`` at one end to
+``phy_rx_data`` at the other) and *w* the wait for the receiver R's next flit
+boundary, from 0 to 7 cycles.
+
+.. table:: Credit loop of one flit
+
+   ======================  ======================  ============================================
+   Cycle                   Place                   Step
+   ======================  ======================  ============================================
+   0                       S, ``tx_ingress``       First chunk taken, credit of *v* in use
+   12                      S, ``tx_egress``        Beat 0 on ``phy_tx_data`` (section 2.4)
+   19                      S, ``tx_egress``        Beat 7 on ``phy_tx_data``
+   19 + *L*                R, ``rx_ingress``       Beat 7 on ``phy_rx_data``
+   23 + *L*                R, ``rx_buf``           Chunk 3 taken by the fabric, credit
+                                                   returned (section 2.3)
+   24 + *L*                R, ``link_ctrl``        Limit of the flit's pool raised
+   24 + *L* + *w*          R, ``tx_egress``        Next header read issued with the new
+                                                   limit in its snapshot
+   26 + *L* + *w*          R, ``tx_egress``        Header beat on ``phy_tx_data``
+   26 + 2\ *L* + *w*       S, ``rx_ingress``       Header beat on ``phy_rx_data``
+   30 + 2\ *L* + *w*       S, ``rx_check``         Chunk 0 verdict, limit applied
+   31 + 2\ *L* + *w*       S, ``link_ctrl``        Credit of *v* free
+   32 + 2\ *L* + *w*       S, ``tx_ingress``       ``fab_tx_ready[v]`` raised for a new flit
+   ======================  ======================  ============================================
+
+The loop takes 32 + 2\ *L* + *w* cycles. One channel can hold 13 flits (its
+reserved credit and the 12 shared), and 13 flits of 8 beats cover 104 cycles.
+One channel alone therefore runs at line rate while 32 + 2\ *L* + 7 is at most
+104, which holds for a one-way PHY latency of up to 32 cycles. With all four
+channels sending, 16 flits cover 128 cycles and the bound on *L* rises to 44.
+
+The acknowledge loop that frees a retry buffer slot is two cycles shorter,
+because a flit is accepted at its last chunk's verdict rather than when the
+chunk leaves to the fabric. Against the 16 flits of the retry buffer (128
+cycles) it allows *L* up to 45, and the credits remain the tighter bound.
+
+3.2 Shared pool
+---------------
+
+Each channel has one reserved credit under a cumulative limit per channel,
+and the 12 shared credits are under one common cumulative limit (Albireo-D2D
+Interface, section 5.5). A flit takes its channel's reserved credit if it has
+one and a shared credit otherwise, and its header's ``shared`` bit tells the
+receiver which limit to raise when the flit leaves to the fabric. The 4
+reserved and 12 shared credits equal the 16 flits of the receive buffer, and
+an accepted flit always has room.
+
+A single channel reaches line rate because it can draw the whole pool and
+hold 13 flits in flight. A shared credit belongs to the pool and not to a
+channel, and it returns to the pool when its flit leaves the receiver. A
+channel that goes idle keeps no shared credit once its last flits have left,
+and the next channel to send can use all 12. Note that a channel blocked at
+the receiver's fabric can still gather shared credits while its flits wait in
+the receive buffer. The other channels then keep only their reserved credits,
+one flit per loop each, until the blocked channel drains.
+
+4. Staging FIFO depth
+=====================
+
+``rx_stage`` holds each beat from the cycle after it leaves the PHY input
+register until its chunk's verdict, and the chunk leaves the FIFO in the
+verdict cycle through the bypass or into the receive buffer. The table follows
+back-to-back beats, with beat *k* on ``phy_rx_data`` in cycle *k*.
+
+.. table:: Staging FIFO occupancy
+
+   =====  ===================  ==============  ==========  ==================================
+   Cycle  PHY input register   Held in FIFO    Verdict     At the end of the cycle
+   =====  ===================  ==============  ==========  ==================================
+   1      beat 0                                           beat 0 written
+   2      beat 1               0                           beat 1 written
+   3      beat 2               0, 1                        beat 2 written
+   4      beat 3               0, 1, 2         chunk 0     beat 3 written, chunk 0 leaves
+   5      beat 4               2, 3                        beat 4 written
+   6      beat 5               2, 3, 4         chunk 1     beat 5 written, chunk 1 leaves
+   =====  ===================  ==============  ==========  ==================================
+
+At most three beats are held, and a fourth is written at the edge at which a
+chunk leaves. With *D* register stages in ``rx_check`` the FIFO holds *D* + 1
+beats at the verdict and needs *D* + 2 entries if a slot freed by a read is not
+reused at the same edge. The minimum safe ``STAGE_DEPTH`` is therefore 4, which
+keeps the full range of 4 to 7.
+
+This figure rests on three assumptions about the pipeline. ``rx_stage`` is
+written from the PHY input register at the same edge as the first stage of
+``rx_check``. ``rx_check`` registers its verdict after exactly two stages.
+Each chunk leaves the FIFO in its verdict cycle, which holds because the
+fabric output register and the receive buffer's write port can each take a
+chunk in each cycle while the PHY delivers at most one chunk every second
+cycle, and the credits guarantee room in the buffer. Bad, cut and dropped
+chunks are discarded in their verdict cycle. A stage added to ``rx_check``
+for timing raises the minimum by one, and a depth of 6 allows up to four
+stages.
+
+5. Critical paths
+=================
+
+5.1 CRC trees
+-------------
+
+Each beat carries 16 bytes of each interleave. Over one beat, each check bit
+of a CRC-16 is the parity of 52 to 70 of the interleave's 128 data bits (59 on
+average), and each data bit feeds 3 to 11 of the 16 check bits. The second
+beat of a chunk carries 14 bytes of each interleave, and its check bits take
+44 to 64 data bits and 6 to 11 bits of the running CRC. The widest parity
+needs 7 levels of two-input XOR. At SS an ``XOR2xp5`` with 20 ps input slew
+and 1.44 fF load takes about 35 ps in LVT and 45 ps in RVT.
+
+The first stage of ``rx_check`` and of ``tx_framer`` registers the data terms
+of the beat. Its budget at SS is given below.
+
+.. table:: CRC tree stage at SS
+
+   ==========================================================  ========  ========
+   Item                                                        RVT (ps)  LVT (ps)
+   ==========================================================  ========  ========
+   Clock to output of the source register (LVT flop)           70        70
+   Buffer for the fan-out of up to 11 XOR inputs               30        25
+   Seven XOR levels                                            315       245
+   Wire within the tree                                        40        40
+   Setup of the stage register                                 15        15
+   Setup uncertainty                                           28        28
+   OCV of 5% on the data path                                  24        19
+   Total                                                       522       442
+   Slack against 941 ps                                        419       499
+   ==========================================================  ========  ========
+
+The trees fit in one cycle without SLVT cells. The second stage adds the
+running CRC (up to 11 terms, 4 levels), compares 32 bits with the received
+CRCs and combines the result with the header checks that stage 1 made on
+beat 0, about 10 levels in all. Merging both stages into one cycle would need
+about 20 levels and does not fit, which is why ``rx_check`` has two stages.
+
+5.2 Retry buffer read
+---------------------
+
+The retry read launches from the macro's clock pin and ends at the PHY output
+register after the header refresh or CRC patch and the source select. The
+macros are characterized at TT only (218 ps clock to output at 0.7 V, 25 C),
+while the kit's standard cells are 1.39 to 1.46 times slower at SS than at TT. The
+SDC therefore derates the macros' arcs late by 45% (316 ps) and early by 10%
+(196 ps) in place of the 5% OCV. Figures that rest on the macro views are
+estimates.
+
+Header fields are written from a snapshot register loaded when the read of
+beat 0 is issued. The CRC patch of chunk 0 is computed from the snapshot while
+beat 0 passes, so beat 1 meets a registered patch value. The path is budgeted
+below, with up to about 130 um of wire from the upper macro's pins to the
+output register.
+
+.. table:: Retry read path at SS
+
+   ==========================================================  ========
+   Item                                                        ps
+   ==========================================================  ========
+   Macro clock to output, 218 ps derated by 45%                316
+   Wire and one repeater to the output register                60
+   Header refresh multiplexer or CRC patch XOR                 40
+   Source select (retry data, credit-only or init flit, idle)  30
+   Setup of the output register                                15
+   Setup uncertainty                                           28
+   OCV of 5% on the cells and wire after the macro             7
+   Clock skew from the macro's clock pin to the register       20
+   Total                                                       516
+   Slack against 941 ps                                        425
+   ==========================================================  ========
+
+The read therefore reaches the PHY output register in the cycle after it is
+issued. The receive buffer read into the fabric output register has the same
+macro figure and a shorter wire. The macros' inputs need a 50 ps hold time,
+while a flop's clock to output at FF is about 30 ps. Hold buffers are
+therefore expected on the macro inputs. Room for them is kept at each pin edge
+(section 7.2).
+
+5.3 Clock gate enables
+----------------------
+
+A gate's clock pin sees the clock earlier than the registers below it by the
+delay of the tree under the gate, while port budgets are counted from the
+registers' mean clock arrival. An enable that comes from an input port loses
+that tree delay. For the root gates beside the clock pin at the north centre
+this leaves too little, and the ingress registers of ``rx_ingress`` and
+``tx_ingress`` get separate gates beside their pins, enabled directly by
+``phy_rx_valid`` and ``fab_tx_valid``.
+
+.. table:: Enable from an input port at SS
+
+   ========================================  ========  ========  ========  ========
+   Item (ps)                                 PHY to    PHY to    Fabric    Fabric
+                                             root      ingress   to root   to ingress
+   ========================================  ========  ========  ========  ========
+   Input delay at the partition pin          436       436       530       530
+   Wire from the pin to the gate             150       20        40        20
+   Enable logic (OR with reset and ON)       0         30        0         30
+   ICG enable setup (``ICGx2``)              50        50        50        50
+   Setup uncertainty                         28        28        28        28
+   OCV of 5%                                 30        25        30        30
+   Clock tree below the gate (estimate)      220       70        220       90
+   Slack against 941 ps                      27        282       43        163
+   ========================================  ========  ========  ========  ========
+
+The ingress gate enables meet timing while the tree below the gate stays under
+about 350 ps (PHY) and 250 ps (fabric), and these are the bounds for the skew
+and insertion check. The receive and transmit root gates open one cycle later
+from the ingress registers' valid bits or from work in flight, which adds no
+cycle to either latency because the stage after an ingress register captures
+one cycle after it. Their enables start at a register. With a flop's clock to
+output (70 ps), up to 110 ps of wire and 60 ps of logic before the gate, the
+path keeps about 390 ps of slack with the same 220 ps tree.
+
+6. Port budgets
+===============
+
+The top's budgets apply in mode ``func`` to input and output alike and are
+counted from the mean clock arrival at the registers behind the ports. A port
+register's deviation from that mean counts against its port. The top keeps at
+most 60 ps of each partition-facing budget for its port buffer and the wire
+through the strip, and the partition receives the rest.
+
+.. table:: Port budgets
+
+   ==============  ============  =========  ===========  ===========  ===============
+   Ports           Clock         Top (ps)   Kept by top  Partition    Left for logic
+                                                         (ps)         (ps)
+   ==============  ============  =========  ===========  ===========  ===============
+   ``phy*``        ``clk_link``  376        60           436          477
+   ``fab*``        ``clk_link``  470        60           530          383
+   ``mesh_*``      ``clk_fab``   560                                  652
+   ``ahb_*``       ``clk_fab``   680                                  532
+   ==============  ============  =========  ===========  ===========  ===============
+
+The last column is the period less the budget and the setup uncertainty, which
+is what remains for the path between the pin and its register at the level
+that owns the register. The partition's other ports face only the top. The
+synchronous control inputs (``rst_n``, ``pwr_state``, ``pwr_epoch``) carry
+470 ps, because they come from ``pwr_ctrl`` in the north strip over up to
+about 300 um of wire. The configuration, status and BIST ports cross clock
+domains (section 8.4). Their paths are bounded to one link period between the
+launching and capturing flops. In mode ``shift`` the scan ports carry 4 ns,
+which is 40% of the period.
+
+7. Floorplan
+============
+
+7.1 Partition outline
+---------------------
+
+The partition outline follows from its area at 52% utilization, counted as
+cell area and macro area over the outline area, and from the die's 4:1 aspect.
+With *A* the synthesized cell area, the outline area is (*A* + 4,985 um2) /
+0.52, where 4,985 um2 is the two retry macros (3,112 um2) and the eight
+receive buffer macros (1,873 um2). The die places six partitions of width *W*
+and height *H* in a row with 12 um channels, margins and strips. It is then
+6\ *W* + 84 um wide and *H* + 24 um tall, and the aspect of 4 gives
+*W* = (4\ *H* + 12) / 6.
+
+The planned 23,000 cells of about 4,000 um2 give an area of 17,280 um2, with
+*H* about 160 um and *W* about 108 um. The first synthesis replaces *A*, and the
+outline is recomputed from these two relations on the row (0.27 um) and site
+grid. The floorplan check accepts a utilization from 51.5% to 52.5%.
+
+7.2 Placement in the partition
+------------------------------
+
+Transmit occupies the west half and receive the east half, so that each path
+runs straight between its fabric pins in the north and its PHY pins in the
+south. The macros are placed as below.
+
+.. table:: Macro placement
+
+   =====================  =====  ===============  ============  ==================================
+   Macro                  Count  Size (um)        Orientation   Position
+   =====================  =====  ===============  ============  ==================================
+   ``fakeram7_64x256``    2      33.25 x 46.80    MY, pins      Stacked at the west edge, lower
+                                                  facing east   edge about 20 um above the south
+                                                                edge, top near 117 um
+   ``fakeregfile_64x64``  8      8.36 x 28.00     R0, pins      Two columns of four in the upper
+                                                  facing west   east half, the east column at the
+                                                                east edge, a channel of at least
+                                                                10 um between the columns
+   =====================  =====  ===============  ============  ==================================
+
+Both macro types have all signal pins on M4 along one long edge. Raising the
+retry stack leaves the whole 54 um of the west half below it for ``tx_egress``
+and the 258 PHY transmit pins. With the stack at the south edge the pins would
+have had 21 um, a spacing of 0.08 um. Each column of receive buffer macros is
+112 um tall and ends about 15 um below the north edge, which leaves that strip
+for ``rx_buf``'s fabric output register beside the fabric receive pins.
+
+The units fill the regions below.
+
+.. table:: Placement regions
+
+   ===========================  ==========================================================
+   Region                       Contents
+   ===========================  ==========================================================
+   North centre                 Clock pin, root clock gates, ``port_csr``
+   North-west                   ``tx_ingress`` with its gate beside the fabric transmit
+                                pins, ``tx_framer``
+   West edge                    Retry buffer stack
+   South-west                   ``tx_egress`` and the PHY output register
+   Centre                       ``link_ctrl``, ``port_mbist``
+   Upper east half              Receive buffer columns, ``rx_buf`` control
+   North-east                   Fabric output register
+   South-east                   ``rx_ingress`` with its gate beside the PHY receive pins,
+                                ``rx_check``, ``rx_stage``
+   ===========================  ==========================================================
+
+Rows stop about 1 um (four rows) short of each macro. Global placement keeps a
+band of about 4 um along each macro pin edge and the whole receive buffer
+channel free of logic, so that hold and repair buffers find room there later.
+The kit needs a tap cell every 25 um in each row, and the short rows beside the
+macros get their taps by script.
+
+7.3 Receive buffer channel
+--------------------------
+
+Both receive buffer columns face west, and the east column's pins face the
+back of the west column. Its write data (256 wires) and addresses and enables
+(16) come from the south and its read data leaves to the north. About 272
+wires therefore run north or south through the gap between the columns at its
+busiest cut.
+They run on M3 (pitch 0.036 um) and M5 (pitch 0.048 um), which together give
+48.6 tracks per um of channel. The global router keeps 75% of each layer, so
+the 272 wires need 363 tracks, or 7.5 um. A 2 um keep-out alone would leave
+about 96 tracks. The channel is set to at least 10 um, which gives 485 tracks
+(364 after the router's reduction) and leaves room for the M5 straps and for
+hold buffers at the east column's pins.
+
+7.4 Partition pins
+------------------
+
+The partition has pins on its south and north edges only, on the vertical
+layers M3 and M5.
+
+.. table:: Partition pins by edge
+
+   ======  ====================================  =====  ==========  ================
+   Edge    Group                                 Pins   Span (um)   Pitch (um)
+   ======  ====================================  =====  ==========  ================
+   South   PHY transmit, west half               258    49.5        0.192 on M5
+   South   PHY receive, east half                258    49.5        0.192 on M5
+   North   Fabric transmit, west                 520    49.1        0.094 on M3, M5
+   North   Control, status and test, centre      103    9.7         0.094 on M3, M5
+   North   Fabric receive, east                  521    49.2        0.094 on M3, M5
+   ======  ====================================  =====  ==========  ================
+
+The fabric groups include the four ready bits of each direction. On the north
+edge the pins alternate between M3 and M5, and each layer carries a pin about
+every 0.19 um (about every fourth M5 track and every fifth M3 track). On the
+south edge every fourth M5 track carries a pin.
+
+7.5 Top level
+-------------
+
+The six partitions stand in one row in identical orientation, partition *p*
+with its lower-left corner at x = 12 + *p* (*W* + 12) um and y = 12 um. The die
+is about 734 by 184 um. The 12 um channels between partitions, the 12 um
+margins at the west and east and the 12 um strips at the north and south hold
+the top's cells.
+
+.. table:: Top-level placement
+
+   ===============================  ==============================================
+   Cells                            Position
+   ===============================  ==============================================
+   ``u_mesh_s1``                    Channel between partitions 1 and 2
+   ``u_mesh_s2``                    Channel between partitions 3 and 4
+   ``ahb_regs``, ``pwr_ctrl``,      North strip above the centre channel, beside
+   ``status_sync``                  the AHB-Lite and clock pins
+   PHY and fabric port buffers      South and north strips under their pins
+   Mesh port buffers                West and east margins
+   ===============================  ==============================================
+
+The mesh bus passes two register stages inside the outline. At about one third
+and two thirds of the die width, which fall on the channels between partitions
+1 and 2 and between 3 and 4, they cut the bus into three segments of about
+245 um that each cross two partitions. The two end segments share their cycle
+with the 560 ps outside the die and have 652 ps for the wire and one buffer
+(a 245 um M6 wire has about 60 ps of RC delay). Stage flops are placed in bit
+order along the channel so that each bit's wire runs straight. Over the
+partitions the bus takes every fourth M6 track (0.256 um). Its 576 bits then
+span 147 um of the 160 um partition height and the rest of M6 is left for the
+top's straps.
+
+The top's pins are placed by edge as below.
+
+.. table:: Top-level pins by edge
+
+   ======  ==================================================  =====  ===========
+   Edge    Group                                               Pins   Pitch (um)
+   ======  ==================================================  =====  ===========
+   South   PHY ports, under each partition's PHY pins          3,096  0.192
+   North   Fabric ports, above each partition's fabric pins    6,246  0.094
+   North   Scan inputs and outputs of each partition, above    96     0.6
+           its control group
+   North   AHB-Lite (86), clocks and resets (4), ``scan_en``,  108    0.11
+           ``test_mode`` and the top's scan pins (16),     
+           above the centre channel
+   West    ``mesh_in``                                         576    0.256
+   East    ``mesh_out``                                        576    0.256
+   ======  ==================================================  =====  ===========
+
+The PHY and fabric pins keep the partitions' pitches so that their wires run
+straight through the strips. The centre group alternates between M5 and M7.
+
+7.6 Routing layers
+------------------
+
+Signal and power layers are divided between the levels as follows.
+
+.. table:: Layers
+
+   ===========  ==============================  ===================================
+   Level        Signals                         Power
+   ===========  ==============================  ===================================
+   Partition    M1 to M5                        M1 and M2 rails, M5 straps
+   Top          M1 to M7, mesh bus on M6 over   M6 and M7 straps, M8 and M9 under
+                the partitions                  the bumps
+   ===========  ==============================  ===================================
+
+M8 and M9 carry power only.
+
+8. Clocking, gating, resets and test
+====================================
+
+8.1 Clock distribution
+----------------------
+
+``clk_link`` enters the top at the north centre and is balanced to the six
+partitions' clock pins, allowing for each partition's internal insertion delay
+from its timing model, so that the registers of all six partitions share one
+mean arrival. ``clk_fab`` also enters at the north centre and serves
+``ahb_regs``, ``status_sync``, the fabric side of ``pwr_ctrl`` and the two mesh
+stages, each about 120 um from the centre. In each partition the clock pin is
+at the north centre with the root clock gates beside it.
+
+8.2 Clock gating
+----------------
+
+Inside the partition, ``clk_link`` feeds a few ungated flops (the enable
+registers) and the four root gates. The ingress gates hang off the control
+branch beside their pins.
+
+.. table:: Partition clock gates
+
+   ================  ================================  ==================================================
+   Gate              Clocks                            Open when
+   ================  ================================  ==================================================
+   Control (root)    ``link_ctrl``, ``port_csr``,      Power state not OFF
+                     ingress gates
+   Receive (root)    ``rx_check``, ``rx_stage``,       PHY input register valid, work in the receive
+                     ``rx_buf``                        path, state ON or BIST
+   Transmit (root)   ``tx_framer``, ``retry_buf``,     Fabric chunk register valid, flits to send or
+                     ``tx_egress``                     replay, credit-only or init flit due, state ON
+                                                       or BIST
+   BIST (root)       ``port_mbist``                    State BIST
+   PHY ingress       PHY input register                ``phy_rx_valid`` or state ON
+   Fabric ingress    Fabric chunk register             ``fab_tx_valid`` or state ON
+   ================  ================================  ==================================================
+
+Beyond these enables, the partition reset (``rst_n`` low) opens all gates
+unless the state is OFF, so that the synchronous resets take effect, and
+``test_mode`` holds all gates open through the ICG's test enable. In BIST the
+receive and transmit gates stay open because the macros are on those branches,
+and the data path units are held in synchronous reset by the state. Synthesis
+adds fine-grained gates for register enables below the root gates.
+
+8.3 Resets
+----------
+
+The two top-level resets are asserted asynchronously and released through
+``rst_sync``, each in its domain. All other flops are reset synchronously or
+hold only data (Albireo-D2D Interface, section 2), because the kit's scan
+flops have no asynchronous reset. The minimum lengths given there follow from
+what each reset must clear.
+
+``rst_link_n`` (4 link cycles) clears the link side of ``pwr_ctrl`` and,
+through it, all six ports. It need not cover the partition minimum, because
+``pwr_ctrl`` asserts the six port resets within two edges and then runs the
+full port reset sequence after the link reset ends. Before the link side acts
+on a request after the reset, its synchronizers must pass the fabric side's
+current request levels (2 cycles) and the register that compares request and
+acknowledge must see them (1 cycle). One more cycle covers an assertion that
+begins just after an edge.
+
+``rst_fab_n`` (4 fabric cycles) clears ``ahb_regs``, ``status_sync`` and the
+fabric side of ``pwr_ctrl``. Before the fabric side sends its first request after the reset, its
+synchronizers must pass the link side's current acknowledge levels and the
+comparing register must see them, with one cycle for the start of the
+assertion.
+
+The port ``rst_n`` (16 link cycles) must be long enough for the root gates to
+open (2 cycles) and then for the deepest pipeline to empty (up to 7 stages
+between the PHY input register and the fabric output register, of which
+section 2.3 uses 4). The configuration handshake settles alongside in 6 link
+cycles, 2 for the port's ``cfg_req`` synchronizer and 3 fabric cycles (4 link
+cycles) for the reset ``cfg_ack`` to reach ``pwr_ctrl``. The longer chain is 9
+cycles, and 16 leave a margin of 7. ``pwr_ctrl`` holds the reset 16 cycles
+with the gates open before the state changes, and for any state but OFF 16
+more before release.
+
+``pwr_state`` and ``pwr_epoch`` come from the link side of ``pwr_ctrl`` on
+``clk_link`` and change only while the port's ``rst_n`` is held (Albireo-D2D
+Interface, section 7), so the partition registers them without synchronizers.
+The port takes its session number from ``pwr_epoch`` at the end of its reset
+(Albireo-D2D Interface, section 5.9). State BIST keeps the data path units in
+synchronous reset for as long as it lasts, and leaving it passes a new port
+reset sequence.
+
+No port accepts a transfer while the logic behind it is in reset, and the
+values in reset are listed in Albireo-D2D Interface, section 2.2. Because
+``rst_n`` is synchronous, a partition is in reset from the first ``clk_link``
+edge at which ``rst_n`` is sampled low until the first edge at which it is
+sampled high. The outputs of the list are registered and take their reset
+values at the first of these edges. A chunk taken at that same edge is lost
+with the other flits in the partition. Gating ``fab_tx_ready`` with ``rst_n``
+instead would make a path from ``rst_n`` (470 ps) through the partition to a
+fabric output (530 ps), which is longer than the period. The PHY input
+register's valid bit is held clear from the first edge, and beats are dropped
+from then on. ``ahb_hreadyout`` and ``ahb_hresp`` are forced by the output of
+the fabric reset synchronizer, which follows ``rst_fab_n`` asynchronously. In
+the first cycle after a reset ends, ``fab_tx_ready`` is still 0 because it is
+registered, and a transfer offered then waits a cycle.
+
+8.4 Clock-domain crossings
+--------------------------
+
+The crossings use the schemes below.
+
+.. table:: Crossings
+
+   ==========================================  ================  ==========================================
+   Signals                                     Direction         Scheme
+   ==========================================  ================  ==========================================
+   ``cfg_req`` with ``cfg_keepalive``,         fabric to link    Toggle request through ``sync2`` in the
+   ``cfg_replay_timeout``                                        port, data held until the acknowledge
+   ``cfg_ack``                                 link to fabric    Toggle through ``sync2`` in the top
+   Power-state request and acknowledge         both, inside      Toggle handshake with held data through
+                                               ``pwr_ctrl``      ``sync2``
+   ``sts_crc_err_gray``, ``sts_nak_gray``,     link to fabric    Gray code through ``sync2`` in
+   ``sts_replay_gray``                                           ``status_sync``
+   ``sts_link_up``, ``bist_done``              link to fabric    Levels through ``sync2``
+   ``bist_pass``                               link to fabric    Held data, sampled once the synchronized
+                                                                 ``bist_done`` is seen
+   ``rst_link_n``, ``rst_fab_n``               external          Asynchronous assertion, release through
+                                                                 ``rst_sync``
+   ==========================================  ================  ==========================================
+
+A Gray-coded counter jumps to zero when its port is reset, and a read during
+the port reset sequence can return a value that is neither the old count nor
+zero. It reads zero once the sequence has ended.
+
+8.5 Scan
+--------
+
+Both levels have full scan, stitched in the layout. Each partition has 8
+chains, and the top brings them out as ``scan_in`` and ``scan_out`` bits
+8\ *p* to 8\ *p* + 7 beside 8 chains of the top's logic on bits 48 to 55 (Albireo-D2D
+Interface, section 6). The top keeps ``clk_fab`` and ``clk_link`` flops in
+separate chains. Where a chain passes a synchronizer it goes from the first
+stage straight to the second, and no chain ends on a first stage. The first
+stage then still drives only the second. In test mode ``rst_sync`` passes its reset
+pin through so that scan controls the resets, and all clock gates are held
+open. Shift runs at 100 MHz in mode ``shift``.
+
+9. Power grid and IR drop
+=========================
+
+The static drop is limited to 3% per rail at 1.25 times full-load power. The
+drop is linear in current, which makes this 2.4% at full-load power. A cell sees the
+bump voltage less the top's drop down to the partition's M5 straps above it and
+less the partition's drop from those straps to its rail. Both are largest over
+the same busy cells, and the two drops add. The 2.4% is shared as 0.5% inside the
+partition and 1.9% at the top, and each level is signed off against its part.
+
+.. table:: Power grid
+
+   ===========  ========  ===========  ================================================
+   Level        Layer     Direction    Use
+   ===========  ========  ===========  ================================================
+   Partition    M1, M2    horizontal   Rails along the cell rows
+   Partition    M5        vertical     Straps and supply pins, crossing the macros and
+                                       joining their M4 supply pins
+   Top          M6        horizontal   Straps between the mesh bus tracks
+   Top          M7        vertical     Straps
+   Top          M8, M9    both         Straps under the bumps
+   ===========  ========  ===========  ================================================
+
+Microbumps sit at a 40 um pitch over the whole outline, VDD and VSS in a
+checkerboard. Their grid is computed by script from the outline, with
+floor(width / 40) columns and floor(height / 40) rows centred on the die. For
+about 734 by 184 um this gives 18 columns and 4 rows, 72 bumps with 36 on each
+rail, or about 5 per rail over each partition. These bump positions are the
+top's feed points for the IR check.
+
+10. Power
+=========
+
+Power is computed at TT from testbench activity on the routed netlists, for
+the three workloads below. The mesh bus holds its value in idle and partial
+load, because its traffic is defined only for full load, and the power report
+also gives both ratios with the mesh toggling half its bits in all three workloads.
+
+.. table:: Workloads
+
+   ============  ============  ==========  ============  =========================
+   Workload      Line rate     Idle        Mesh bus      Bound
+                 ports         ports
+   ============  ============  ==========  ============  =========================
+   Full load     6             0           half toggles  reference
+   Partial load  2             4           holds         45% of full load at most
+   Idle          0             6           holds         15% of full load at most
+   ============  ============  ==========  ============  =========================
+
+A macro counts as enabled in each cycle in which one of its enables is
+asserted. Each ``fakeram7_64x256`` is taken as 5 mW enabled and 0.2 mW
+disabled, and each ``fakeregfile_64x64`` as 2 mW and 0.1 mW. At full load both
+retry macros are enabled in each cycle (one writes, one reads). The full-load
+run keeps all ``fab_rx_ready`` bits high. The receive buffer then stays empty
+and its macros count as disabled. This is the lower full-load figure and so
+the harder case for both ratios. An idle port stores nothing, since credit-only
+flits are neither kept for replay nor buffered.
+
+.. table:: Macro power
+
+   ===================  ==============  ==============  ==============
+   State                Retry (mW)      Receive (mW)    Port (mW)
+   ===================  ==============  ==============  ==============
+   Port at line rate    2 x 5 = 10      8 x 0.1 = 0.8   10.8
+   Idle port            2 x 0.2 = 0.4   8 x 0.1 = 0.8   1.2
+   ===================  ==============  ==============  ==============
+
+The macros alone give 64.8 mW at full load, 26.4 mW (41%) at partial load and
+7.2 mW (11%) in idle. With *P*\ :sub:`a` the power of a port at line rate,
+*P*\ :sub:`i` that of an idle port and *T* the power of the top's logic
+without the mesh toggling, the two bounds read as follows when the top's full-load share is
+left out of the reference, which is the safe side.
+
+* In idle, 6\ *P*\ :sub:`i` + *T* must be at most 0.9\ *P*\ :sub:`a`.
+* At partial load, 4\ *P*\ :sub:`i` + *T* must be at most 0.7\ *P*\ :sub:`a`.
+
+The power budget keeps an idle port below about 8% of an active port and the
+top's idle power below about a quarter of one active port. In units of
+*P*\ :sub:`a` this gives 0.73 against 0.9 in idle and 0.57 against 0.7 at
+partial load. An idle port's macros draw 11% of an active port's macro
+power, and its standard cells must do better than 8% to make up for them. In
+idle the receive and transmit branches run for about 12 cycles in 256, and
+most of the 8% goes to the control branch and leakage.
+
+SLVT cells are limited to 35% of the cells at each level. Flops and clock
+buffers are LVT.
+
+11. Verification
+================
+
+11.1 Reference model and benches
+--------------------------------
+
+A Python reference model (``model/d2d_ref.py``) is written from this
+specification and Albireo-D2D Interface before the RTL. It writes the test
+vectors into ``tests/cases/``, including CRCs of refreshed headers. The replay
+rules are checked in two Murphi models before the RTL of ``link_ctrl``,
+``tx_egress`` and ``rx_check``. ``link_messages`` covers the messages of two
+ends over a channel that corrupts, cuts and delays flits, with a reset of
+either end, and ``tx_pipeline`` covers the transmit pipeline cycle by cycle
+with the retry macros' port conflicts, credit-only flits and the replay cut.
+Both run with ``make model`` outside CI.
+
+Each level has a self-checking testbench written from the specification by
+someone other than the RTL's author. The runs of one bench take under 40
+seconds together. The macro models flag a read and a write of one single-port
+macro in the same cycle as an error in all runs. The benches run ``clk_link``
+at 941 ps and ``clk_fab`` at 1.25 ns.
+
+The partition bench loops its PHY transmit port to its PHY receive port through
+a channel model that delays, corrupts and cuts beats. It has the runs below.
+
+.. table:: Partition bench runs
+
+   ================  ==================================================================
+   Run               Checks
+   ================  ==================================================================
+   ``workload``      Sustained traffic on all channels with the fabric ready, measured
+                     throughput and receive latency, activity for power
+   ``errors``        Corrupted beats in each chunk position and cut flits, with the
+                     fabric stalled and ready, replays, aborts, credit conservation,
+                     replay latency
+   ``one_vc``        All traffic on one channel at line rate
+   ``vc_switch``     Traffic moving between channels, shared credits returning to the
+                     pool from a channel that goes idle
+   ``blocked_vc``    One channel held not ready at the fabric while the others flow
+   ``idle``          Link up without payload, one credit-only flit every 256 cycles
+   ``backpressure``  Receive ready toggling per channel, buffer filling and draining,
+                     order within each channel
+   ``malformed``     Flits with ``fab_tx_last`` early or missing discarded without a
+                     credit or sequence number
+   ``reset``         Port reset at its minimum length in mid-flit and in each cycle of
+                     a transfer, outputs in reset, an access in the first cycle after
+   ``bist_pass``     BIST entered in mid-traffic, pass, link restarting through init
+   ``bist_fail``     BIST with a stuck-at fault in a macro model
+   ``config``        Configuration handshake, keep-alive interval and replay timeout,
+                     keep-alive disabled
+   ================  ==================================================================
+
+The top bench connects the ports in pairs (0 with 1, 2 with 3, 4 with 5)
+through channel models, so that one end of a link can be reset or turned OFF
+alone and traffic can flow one way. It drives the AHB-Lite port and the mesh
+bus and has the runs below.
+
+.. table:: Top bench runs
+
+   ================  ==================================================================
+   Run               Checks
+   ================  ==================================================================
+   ``workload``      All six ports full duplex at line rate with the mesh toggling half
+                     its bits, throughput of the slowest port, full-load activity
+   ``errors``        Errors on all links, replays  , counters, replay latency
+   ``partial``       Two ports at line rate and four idle, partial-load activity
+   ``idle``          All links up without payload, idle activity
+   ``one_way``       Line rate in one direction of a pair, with acknowledges and
+                     credits in credit-only flits
+   ``off_on``        One port of a pair turned OFF and ON in mid-traffic
+   ``resets``        ``rst_link_n`` and ``rst_fab_n`` alone and together at minimum
+                     length, from random states, in mid-traffic and in each cycle of a
+                     crossing, with an access in the first cycle after each
+   ``bist``          BIST on each port through ``PWR_CTRL``, with and without a fault,
+                     ``BIST_STATUS``
+   ``registers``     Register map, ERROR responses, writes to read-only registers,
+                     counter reads, configuration writes during a power-state sequence
+   ``session``       A 20-cycle PHY each way with late init flits, and a reset of one
+                     end alone
+   ================  ==================================================================
+
+11.2 Figures
+------------
+
+The benches print the figures below, which are locked as goals at both levels.
+
+.. table:: Bench figures
+
+   ===========================  ============  ==================================================  ========
+   Figure                       Printed by    Measured as                                         Goal
+   ===========================  ============  ==================================================  ========
+   ``port_gbps``                ``workload``  Data-flit beats in one direction times 256 bits     272.0 at
+                                              over the window's length in ns, lowest port and     least
+                                              direction, in a window after the link is up
+   ``rx_latency_cycles``        ``workload``  Link cycles from a chunk's last beat on             13 at
+                                              ``phy_rx_data`` to its first beat on                most
+                                              ``fab_rx_data``, largest over the run
+   ``replay_latency_cycles``    ``errors``    Link cycles from the first beat of a flit with a    11 at
+                                              new ``nak_id`` on ``phy_rx_data`` to the first      most
+                                              replayed beat on ``phy_tx_data``, largest over
+                                              the run
+   ===========================  ============  ==================================================  ========
+
+Line rate at 941 ps is 272.05 Gb/s. A window of *n* cycles with one idle cycle
+gives 272.05 (1 - 1/\ *n*), which is below 272.0 for *n* under 5,334, so the
+workload window must hold no idle cycle.
+
+11.3 Project checks and sign-off
+--------------------------------
+
+The project's scripts check the items below at the levels shown.
+
+.. table:: Project checks
+
+   ======================================  ===========  ==========================================
+   Check                                   Level        Bound
+   ======================================  ===========  ==========================================
+   Scan shift simulation                   both         A pattern passes through each chain
+   Four-state reset simulation (Icarus)    both         No control output unknown after reset
+   Flat timing                             top          Setup and hold met across the hierarchy
+   Power workloads and ratios              top          Section 10
+   IR sum                                  top          Section 9
+   SLVT share                              both         Section 10
+   Utilization                             partition    Section 7.1
+   Channel widths                          both         Top channels at most 12 um, receive
+                                                        buffer channel at least 10 um
+   Skew and insertion                      both         Trees below the ingress gates within the
+                                                        bounds of section 5.3
+   Floorplan                               both         Utilization, keep-outs, pin sides, macro
+                                                        orientation, chains, routing layers
+   ======================================  ===========  ==========================================
+
+Sign-off is the installed ``signoff`` command, run with the configuration of
+each level (``signoff run signoff/d2d_port.toml`` and ``signoff run
+signoff/albireo_d2d.toml``). The design is signed off when one full run gives
+SIGNOFF PASS at both levels and the project checks pass.
