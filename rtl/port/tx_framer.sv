@@ -1,0 +1,194 @@
+// ===========================================================================
+// tx_framer.sv  Header fill, chunk CRCs and retry buffer write
+// ===========================================================================
+
+module tx_framer
+  import d2d_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         link_up,
+  input  logic         link_restart,
+
+  input  logic         chunk_valid,
+  input  logic [511:0] chunk_data,
+  input  logic [1:0]   chunk_index,
+  input  logic [1:0]   chunk_vc,
+  input  logic         chunk_shared,
+  input  logic [7:0]   chunk_seq,
+  input  logic         chunk_write,
+  input  logic         chunk_commit,
+  output logic         chunk_take,
+
+  input  logic         read_en,
+  input  logic         read_macro,
+
+  output logic         write_en,
+  output logic         write_macro,
+  output logic [5:0]   write_addr,
+  output logic [255:0] write_data,
+
+  output logic [7:0]   written_seq,
+  output logic         flit_written,
+  output logic         busy
+);
+
+  // ------------------------------------------------------------------------
+  // CRC helpers
+  // ------------------------------------------------------------------------
+
+  // Zero-initial CRC of sixteen bytes, byte 0 first
+  function automatic logic [15:0] crc_of_bytes(input logic [127:0] bytes);
+    logic [15:0] crc;
+    crc = 16'h0000;
+    for (int i = 0; i < 16; i++)
+      crc = crc16_byte(crc, bytes[8*i +: 8]);
+    return crc;
+  endfunction
+
+  // Carry a CRC state over fourteen zero bytes
+  function automatic logic [15:0] crc_skip_fourteen(input logic [15:0] state);
+    logic [15:0] crc;
+    crc = state;
+    for (int i = 0; i < 14; i++)
+      crc = crc16_byte(crc, 8'h00);
+    return crc;
+  endfunction
+
+  // Share of the 0xFFFF start value in a chunk CRC pair
+  localparam logic [31:0] ZERO_CHUNK_CRC = chunk_crc('0, 16'hFFFF);
+
+  // ------------------------------------------------------------------------
+  // Second beat holding register
+  // ------------------------------------------------------------------------
+
+  logic         upper_valid;
+  logic [255:0] upper_data;
+  logic [1:0]   upper_index;
+  logic [7:0]   upper_seq;
+  logic         upper_commit;
+  logic [31:0]  lower_crc;
+
+  // ------------------------------------------------------------------------
+  // Write selection
+  // ------------------------------------------------------------------------
+
+  header_t      header;
+  logic [255:0] lower_data;
+  logic         write_wanted;
+  logic         write_free;
+
+  always_comb begin
+    header        = '0;
+    header.ftype  = FLIT_DATA;
+    header.vc     = chunk_vc;
+    header.shared = chunk_shared;
+    header.seq    = chunk_seq;
+  end
+
+  always_comb begin
+    lower_data = chunk_data[255:0];
+    if (chunk_index == 2'd0)
+      lower_data[63:0] = header;
+  end
+
+  assign write_wanted = upper_valid | (chunk_valid & chunk_write);
+
+  assign write_macro = upper_valid ? upper_seq[0] : chunk_seq[0];
+
+  assign write_addr = upper_valid ? {upper_seq[3:1], upper_index, 1'b1} : {chunk_seq[3:1], chunk_index, 1'b0};
+
+  // The retry buffer read always wins a macro
+  assign write_free = ~(read_en & (read_macro == write_macro));
+
+  assign write_en = write_wanted & write_free;
+
+  assign chunk_take = chunk_valid & (~chunk_write | (~upper_valid & write_free));
+
+  // ------------------------------------------------------------------------
+  // CRC tree, shared by both beats of a chunk
+  // ------------------------------------------------------------------------
+
+  logic [127:0] even_bytes;
+  logic [127:0] odd_bytes;
+  logic [31:0]  tree_crc;
+  logic [31:0]  chunk_crc_pair;
+
+  // The upper beat enters two byte places late. Leading zero bytes leave a
+  // zero-initial CRC unchanged, which lets one tree serve both beats.
+  always_comb begin
+    even_bytes = '0;
+    odd_bytes  = '0;
+    if (upper_valid) begin
+      for (int i = 2; i < 16; i++) begin
+        even_bytes[8*i +: 8] = upper_data[16*(i-2) +: 8];
+        odd_bytes[8*i +: 8]  = upper_data[16*(i-2)+8 +: 8];
+      end
+    end else begin
+      for (int i = 0; i < 16; i++) begin
+        even_bytes[8*i +: 8] = lower_data[16*i +: 8];
+        odd_bytes[8*i +: 8]  = lower_data[16*i+8 +: 8];
+      end
+    end
+  end
+
+  assign tree_crc = {crc_of_bytes(even_bytes), crc_of_bytes(odd_bytes)};
+
+  assign chunk_crc_pair = {crc_skip_fourteen(lower_crc[31:16]), crc_skip_fourteen(lower_crc[15:0])}
+                        ^ tree_crc
+                        ^ ZERO_CHUNK_CRC;
+
+  // ------------------------------------------------------------------------
+  // Write data
+  // ------------------------------------------------------------------------
+
+  always_comb begin
+    if (upper_valid) begin
+      write_data              = upper_data;
+      write_data[231:224]     = chunk_crc_pair[31:24];
+      write_data[239:232]     = chunk_crc_pair[15:8];
+      write_data[247:240]     = chunk_crc_pair[23:16];
+      write_data[255:248]     = chunk_crc_pair[7:0];
+    end else begin
+      write_data = lower_data;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Beat state
+  // ------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst | link_restart) begin
+      upper_valid <= 1'b0;
+    end else if (upper_valid) begin
+      upper_valid <= ~write_free;
+    end else begin
+      upper_valid <= chunk_valid & chunk_write & write_free;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~upper_valid & chunk_valid & chunk_write & write_free) begin
+      upper_data   <= chunk_data[511:256];
+      upper_index  <= chunk_index;
+      upper_seq    <= chunk_seq;
+      upper_commit <= chunk_commit;
+      lower_crc    <= tree_crc;
+    end
+  end
+
+  // Egress may start a flit in the cycle of its last beat, so that its read
+  // overlaps the write of the next flit into the other macro
+  assign flit_written = upper_valid & write_free & upper_commit & link_up;
+
+  always_ff @(posedge clk) begin
+    if (rst | link_restart)
+      written_seq <= 8'd0;
+    else if (flit_written)
+      written_seq <= upper_seq + 8'd1;
+  end
+
+  assign busy = upper_valid;
+
+endmodule

@@ -1,0 +1,1713 @@
+// ===========================================================================
+// albireo_d2d_tb.sv  Top-level testbench of the six-port adapter
+// ===========================================================================
+
+`timescale 1ns / 1ps
+
+module albireo_d2d_tb;
+
+  import bench_pkg::*;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  // Registers
+  localparam logic [11:0] PWR_CTRL    = 12'h000;
+  localparam logic [11:0] PWR_STATUS  = 12'h004;
+  localparam logic [11:0] BIST_STATUS = 12'h008;
+  localparam logic [11:0] LINK_STATUS = 12'h00C;
+  localparam logic [11:0] PORT_BASE   = 12'h100;
+  localparam logic [11:0] CFG         = 12'h000;
+  localparam logic [11:0] CRC_ERR     = 12'h004;
+  localparam logic [11:0] NAK         = 12'h008;
+  localparam logic [11:0] REPLAY      = 12'h00C;
+
+  localparam logic [31:0] CFG_RESET   = 32'h0200_0100;
+  localparam logic [31:0] CFG_MASK    = 32'h0FFF_0FFF;
+  localparam logic [31:0] ALL_AUTO    = 32'h0000_0555;
+
+  // Power states
+  localparam logic [1:0]  OFF  = 2'd0;
+  localparam logic [1:0]  ON   = 2'd2;
+  localparam logic [1:0]  BIST = 2'd3;
+
+  // Channel faults
+  localparam int          FLIP = 1;
+  localparam int          CUT  = 2;
+
+  // Clocks and minimum reset lengths in ns
+  localparam real         LINK_HIGH       = 0.470;
+  localparam real         LINK_PERIOD     = 0.941;
+  localparam real         FAB_HALF        = 0.625;
+  localparam real         LINK_RESET_MIN  = 3.764;
+  localparam real         FAB_RESET_MIN   = 5.0;
+
+  localparam int          WINDOW          = 2048;
+  localparam int          SETTLE          = 96;
+  localparam int          REPLAY_LIMIT    = 64;
+
+  // A minimum-length rst_link_n is checked in its last cycle only, because
+  // the root clock gates of an idle port take two cycles to open.
+  localparam int          LINK_RESET_ACTS = 4;
+
+  // ==========================================================================
+  // Clocks, resets and bench state
+  // ==========================================================================
+
+  logic         clk_link   = 1'b0;
+  logic         clk_fab    = 1'b0;
+  logic         rst_link_n = 1'b1;
+  logic         rst_fab_n  = 1'b1;
+
+  longint       cycle      = 0;
+  longint       limit      = 100000;
+  int           errors     = 0;
+
+  logic         scramble   = 1'b0;
+  logic         checking   = 1'b0;
+  logic [2:0]   window     = 3'b111;
+  logic [5:0]   reset_window = 6'h3F;
+  bit           mesh_random = 1;
+
+  initial begin
+    forever begin
+      #(LINK_PERIOD - LINK_HIGH) clk_link = 1'b1;
+      #(LINK_HIGH) clk_link = 1'b0;
+    end
+  end
+
+  initial begin
+    forever begin
+      #(FAB_HALF) clk_fab = 1'b1;
+      #(FAB_HALF) clk_fab = 1'b0;
+    end
+  end
+
+  always @(posedge clk_link) begin
+    cycle <= cycle + 1;
+  end
+
+  // ==========================================================================
+  // Design ports
+  // ==========================================================================
+
+  logic [255:0] phy_tx_data    [6];
+  logic         phy_tx_valid   [6];
+  logic         phy_tx_sof     [6];
+  logic [255:0] phy_rx_data    [6];
+  logic         phy_rx_valid   [6];
+  logic         phy_rx_sof     [6];
+  logic         phy_rx_touched [6];
+  logic [511:0] fab_tx_data    [6];
+  logic         fab_tx_valid   [6];
+  logic [3:0]   fab_tx_ready   [6];
+  logic [1:0]   fab_tx_vc      [6];
+  logic         fab_tx_last    [6];
+  logic [511:0] fab_rx_data    [6];
+  logic         fab_rx_valid   [6];
+  logic [3:0]   fab_rx_ready   [6];
+  logic [1:0]   fab_rx_vc      [6];
+  logic         fab_rx_last    [6];
+  logic         fab_rx_abort   [6];
+
+  logic [575:0] mesh_in = '0;
+  logic [575:0] mesh_out;
+
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+
+  logic [55:0]  scan_out;
+
+  albireo_d2d dut (
+    .clk_link         (clk_link),
+    .clk_fab          (clk_fab),
+    .rst_link_n       (rst_link_n),
+    .rst_fab_n        (rst_fab_n),
+
+    .phy0_tx_data     (phy_tx_data[0]),
+    .phy0_tx_valid    (phy_tx_valid[0]),
+    .phy0_tx_sof      (phy_tx_sof[0]),
+    .phy0_rx_data     (phy_rx_data[0]),
+    .phy0_rx_valid    (phy_rx_valid[0]),
+    .phy0_rx_sof      (phy_rx_sof[0]),
+    .fab0_tx_data     (fab_tx_data[0]),
+    .fab0_tx_valid    (fab_tx_valid[0]),
+    .fab0_tx_ready    (fab_tx_ready[0]),
+    .fab0_tx_vc       (fab_tx_vc[0]),
+    .fab0_tx_last     (fab_tx_last[0]),
+    .fab0_rx_data     (fab_rx_data[0]),
+    .fab0_rx_valid    (fab_rx_valid[0]),
+    .fab0_rx_ready    (fab_rx_ready[0]),
+    .fab0_rx_vc       (fab_rx_vc[0]),
+    .fab0_rx_last     (fab_rx_last[0]),
+    .fab0_rx_abort    (fab_rx_abort[0]),
+
+    .phy1_tx_data     (phy_tx_data[1]),
+    .phy1_tx_valid    (phy_tx_valid[1]),
+    .phy1_tx_sof      (phy_tx_sof[1]),
+    .phy1_rx_data     (phy_rx_data[1]),
+    .phy1_rx_valid    (phy_rx_valid[1]),
+    .phy1_rx_sof      (phy_rx_sof[1]),
+    .fab1_tx_data     (fab_tx_data[1]),
+    .fab1_tx_valid    (fab_tx_valid[1]),
+    .fab1_tx_ready    (fab_tx_ready[1]),
+    .fab1_tx_vc       (fab_tx_vc[1]),
+    .fab1_tx_last     (fab_tx_last[1]),
+    .fab1_rx_data     (fab_rx_data[1]),
+    .fab1_rx_valid    (fab_rx_valid[1]),
+    .fab1_rx_ready    (fab_rx_ready[1]),
+    .fab1_rx_vc       (fab_rx_vc[1]),
+    .fab1_rx_last     (fab_rx_last[1]),
+    .fab1_rx_abort    (fab_rx_abort[1]),
+
+    .phy2_tx_data     (phy_tx_data[2]),
+    .phy2_tx_valid    (phy_tx_valid[2]),
+    .phy2_tx_sof      (phy_tx_sof[2]),
+    .phy2_rx_data     (phy_rx_data[2]),
+    .phy2_rx_valid    (phy_rx_valid[2]),
+    .phy2_rx_sof      (phy_rx_sof[2]),
+    .fab2_tx_data     (fab_tx_data[2]),
+    .fab2_tx_valid    (fab_tx_valid[2]),
+    .fab2_tx_ready    (fab_tx_ready[2]),
+    .fab2_tx_vc       (fab_tx_vc[2]),
+    .fab2_tx_last     (fab_tx_last[2]),
+    .fab2_rx_data     (fab_rx_data[2]),
+    .fab2_rx_valid    (fab_rx_valid[2]),
+    .fab2_rx_ready    (fab_rx_ready[2]),
+    .fab2_rx_vc       (fab_rx_vc[2]),
+    .fab2_rx_last     (fab_rx_last[2]),
+    .fab2_rx_abort    (fab_rx_abort[2]),
+
+    .phy3_tx_data     (phy_tx_data[3]),
+    .phy3_tx_valid    (phy_tx_valid[3]),
+    .phy3_tx_sof      (phy_tx_sof[3]),
+    .phy3_rx_data     (phy_rx_data[3]),
+    .phy3_rx_valid    (phy_rx_valid[3]),
+    .phy3_rx_sof      (phy_rx_sof[3]),
+    .fab3_tx_data     (fab_tx_data[3]),
+    .fab3_tx_valid    (fab_tx_valid[3]),
+    .fab3_tx_ready    (fab_tx_ready[3]),
+    .fab3_tx_vc       (fab_tx_vc[3]),
+    .fab3_tx_last     (fab_tx_last[3]),
+    .fab3_rx_data     (fab_rx_data[3]),
+    .fab3_rx_valid    (fab_rx_valid[3]),
+    .fab3_rx_ready    (fab_rx_ready[3]),
+    .fab3_rx_vc       (fab_rx_vc[3]),
+    .fab3_rx_last     (fab_rx_last[3]),
+    .fab3_rx_abort    (fab_rx_abort[3]),
+
+    .phy4_tx_data     (phy_tx_data[4]),
+    .phy4_tx_valid    (phy_tx_valid[4]),
+    .phy4_tx_sof      (phy_tx_sof[4]),
+    .phy4_rx_data     (phy_rx_data[4]),
+    .phy4_rx_valid    (phy_rx_valid[4]),
+    .phy4_rx_sof      (phy_rx_sof[4]),
+    .fab4_tx_data     (fab_tx_data[4]),
+    .fab4_tx_valid    (fab_tx_valid[4]),
+    .fab4_tx_ready    (fab_tx_ready[4]),
+    .fab4_tx_vc       (fab_tx_vc[4]),
+    .fab4_tx_last     (fab_tx_last[4]),
+    .fab4_rx_data     (fab_rx_data[4]),
+    .fab4_rx_valid    (fab_rx_valid[4]),
+    .fab4_rx_ready    (fab_rx_ready[4]),
+    .fab4_rx_vc       (fab_rx_vc[4]),
+    .fab4_rx_last     (fab_rx_last[4]),
+    .fab4_rx_abort    (fab_rx_abort[4]),
+
+    .phy5_tx_data     (phy_tx_data[5]),
+    .phy5_tx_valid    (phy_tx_valid[5]),
+    .phy5_tx_sof      (phy_tx_sof[5]),
+    .phy5_rx_data     (phy_rx_data[5]),
+    .phy5_rx_valid    (phy_rx_valid[5]),
+    .phy5_rx_sof      (phy_rx_sof[5]),
+    .fab5_tx_data     (fab_tx_data[5]),
+    .fab5_tx_valid    (fab_tx_valid[5]),
+    .fab5_tx_ready    (fab_tx_ready[5]),
+    .fab5_tx_vc       (fab_tx_vc[5]),
+    .fab5_tx_last     (fab_tx_last[5]),
+    .fab5_rx_data     (fab_rx_data[5]),
+    .fab5_rx_valid    (fab_rx_valid[5]),
+    .fab5_rx_ready    (fab_rx_ready[5]),
+    .fab5_rx_vc       (fab_rx_vc[5]),
+    .fab5_rx_last     (fab_rx_last[5]),
+    .fab5_rx_abort    (fab_rx_abort[5]),
+
+    .mesh_in          (mesh_in),
+    .mesh_out         (mesh_out),
+
+    .ahb_hsel         (ahb_hsel),
+    .ahb_haddr        (ahb_haddr),
+    .ahb_htrans       (ahb_htrans),
+    .ahb_hwrite       (ahb_hwrite),
+    .ahb_hsize        (ahb_hsize),
+    .ahb_hwdata       (ahb_hwdata),
+    .ahb_hready       (ahb_hready),
+    .ahb_hrdata       (ahb_hrdata),
+    .ahb_hreadyout    (ahb_hreadyout),
+    .ahb_hresp        (ahb_hresp),
+
+    .scan_en          (1'b0),
+    .test_mode        (1'b0),
+    .scan_in          (56'd0),
+    .scan_out         (scan_out)
+  );
+
+  // ==========================================================================
+  // Models
+  // ==========================================================================
+
+  // Channel from each port to its partner
+  int           channel_delay     [6];
+  int           fault_request     [6];
+  int           fault_kind        [6];
+  logic [1:0]   fault_type        [6];
+  int           fault_skip        [6];
+  int           fault_beat        [6];
+  int           fault_seq         [6];
+  int           channel_errors    [6];
+  int           faults_done       [6];
+  int           hit_seq           [6];
+  longint       data_beats        [6];
+
+  // Fabric transmit
+  logic         partition_reset   [6];
+  logic         source_enable     [6];
+  logic [3:0]   source_vcs        [6];
+  int           source_limit      [6];
+  logic         source_noise      [6];
+  int           malformed_request [6];
+  int           malformed_length  [6];
+  logic         commit            [6];
+  logic [1:0]   commit_vc         [6];
+  logic [2047:0] commit_flit      [6];
+  int           source_errors     [6];
+  int           committed         [6];
+  int           discarded         [6];
+
+  // Fabric receive
+  logic         sink_stall        [6];
+  logic [3:0]   sink_blocked      [6];
+  int           ready_percent     [6];
+  logic         latency_on        = 1'b0;
+  int           sink_errors       [6];
+  int           delivered         [6];
+  int           lost              [6];
+  int           aborts            [6];
+  int           max_latency       [6];
+  int           outstanding       [6];
+  logic         partial           [6];
+
+  initial begin
+    for (int p = 0; p < 6; p++) begin
+      channel_delay[p]     = 2 + p / 2;
+      fault_request[p]     = 0;
+      fault_kind[p]        = 0;
+      fault_type[p]        = TYPE_DATA;
+      fault_skip[p]        = 0;
+      fault_beat[p]        = 0;
+      fault_seq[p]         = -1;
+      source_enable[p]     = 1'b0;
+      source_vcs[p]        = 4'hF;
+      source_limit[p]      = -1;
+      source_noise[p]      = 1'b0;
+      malformed_request[p] = 0;
+      malformed_length[p]  = 0;
+      sink_stall[p]        = 1'b0;
+      sink_blocked[p]      = 4'h0;
+      ready_percent[p]     = 50;
+    end
+  end
+
+  for (genvar p = 0; p < 6; p++) begin : g_port
+
+    top_channel #(
+      .FROM (p)
+    ) u_channel (
+      .clk_link      (clk_link),
+      .cycle         (cycle),
+      .scramble      (scramble),
+      .checking      (checking),
+      .rst_link_n    (rst_link_n),
+      .reset_window  (reset_window[p]),
+      .delay         (channel_delay[p]),
+      .fault_request (fault_request[p]),
+      .fault_kind    (fault_kind[p]),
+      .fault_type    (fault_type[p]),
+      .fault_skip    (fault_skip[p]),
+      .fault_beat    (fault_beat[p]),
+      .fault_seq     (fault_seq[p]),
+      .tx_data       (phy_tx_data[p]),
+      .tx_valid      (phy_tx_valid[p]),
+      .tx_sof        (phy_tx_sof[p]),
+      .rx_data       (phy_rx_data[p ^ 1]),
+      .rx_valid      (phy_rx_valid[p ^ 1]),
+      .rx_sof        (phy_rx_sof[p ^ 1]),
+      .rx_touched    (phy_rx_touched[p ^ 1]),
+      .errors        (channel_errors[p]),
+      .faults_done   (faults_done[p]),
+      .hit_seq       (hit_seq[p]),
+      .data_beats    (data_beats[p])
+    );
+
+    top_fabric_source #(
+      .PORT (p)
+    ) u_source (
+      .clk_link          (clk_link),
+      .cycle             (cycle),
+      .scramble          (scramble),
+      .checking          (checking),
+      .partition_reset   (partition_reset[p]),
+      .enable            (source_enable[p]),
+      .vc_mask           (source_vcs[p]),
+      .limit             (source_limit[p]),
+      .reserved_noise    (source_noise[p]),
+      .malformed_request (malformed_request[p]),
+      .malformed_length  (malformed_length[p]),
+      .fab_tx_data       (fab_tx_data[p]),
+      .fab_tx_valid      (fab_tx_valid[p]),
+      .fab_tx_ready      (fab_tx_ready[p]),
+      .fab_tx_vc         (fab_tx_vc[p]),
+      .fab_tx_last       (fab_tx_last[p]),
+      .commit            (commit[p]),
+      .commit_vc         (commit_vc[p]),
+      .commit_flit       (commit_flit[p]),
+      .errors            (source_errors[p]),
+      .committed         (committed[p]),
+      .discarded         (discarded[p])
+    );
+
+    top_fabric_sink #(
+      .PORT (p)
+    ) u_sink (
+      .clk_link      (clk_link),
+      .cycle         (cycle),
+      .scramble      (scramble),
+      .checking      (checking),
+      .rst_link_n    (rst_link_n),
+      .reset_window  (reset_window[p]),
+      .disturb       (window[p / 2]),
+      .stall         (sink_stall[p]),
+      .blocked       (sink_blocked[p]),
+      .ready_percent (ready_percent[p]),
+      .latency_on    (latency_on),
+      .fab_rx_ready  (fab_rx_ready[p]),
+      .fab_rx_data   (fab_rx_data[p]),
+      .fab_rx_valid  (fab_rx_valid[p]),
+      .fab_rx_vc     (fab_rx_vc[p]),
+      .fab_rx_last   (fab_rx_last[p]),
+      .fab_rx_abort  (fab_rx_abort[p]),
+      .phy_rx_data   (phy_rx_data[p]),
+      .phy_rx_valid  (phy_rx_valid[p]),
+      .phy_rx_sof    (phy_rx_sof[p]),
+      .commit        (commit[p ^ 1]),
+      .commit_vc     (commit_vc[p ^ 1]),
+      .commit_flit   (commit_flit[p ^ 1]),
+      .errors        (sink_errors[p]),
+      .delivered     (delivered[p]),
+      .lost          (lost[p]),
+      .aborts        (aborts[p]),
+      .max_latency   (max_latency[p]),
+      .outstanding   (outstanding[p]),
+      .partial       (partial[p])
+    );
+
+  end
+
+  top_ahb_manager u_ahb (
+    .clk_fab       (clk_fab),
+    .rst_fab_n     (rst_fab_n),
+    .scramble      (scramble),
+    .checking      (checking),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp)
+  );
+
+  // ==========================================================================
+  // Link monitor
+  // ==========================================================================
+
+  // Flit starts at each PHY transmit
+  longint       last_start      [6];
+  longint       start_interval  [6];
+  logic [1:0]   start_type      [6];
+  int           starts          [6];
+  longint       last_init       [6];
+  longint       last_other      [6];
+  bit           must_init       [6];
+  int           abort_run       [6];
+  int           link_reset_run  = 0;
+
+  // Nak at each PHY receive and the replay that answers it
+  bit           rx_in_flit      [6];
+  int           rx_beat         [6];
+  logic [63:0]  rx_header       [6];
+  longint       rx_header_cycle [6];
+  bit           rx_header_clean [6];
+  logic [1:0]   nak_seen        [6];
+  logic [7:0]   next_seq        [6];
+  bit           replay_pending  [6];
+  longint       replay_from     [6];
+  logic [7:0]   replay_seq      [6];
+  bit           replay_figure   = 0;
+  int           replay_latency  = 0;
+  int           replays_timed   = 0;
+
+  initial begin
+    for (int p = 0; p < 6; p++) begin
+      last_start[p]      = 0;
+      start_interval[p]  = 0;
+      start_type[p]      = '0;
+      starts[p]          = 0;
+      last_init[p]       = 0;
+      last_other[p]      = 0;
+      must_init[p]       = 0;
+      abort_run[p]       = 0;
+      rx_in_flit[p]      = 0;
+      rx_beat[p]         = 0;
+      rx_header[p]       = '0;
+      rx_header_cycle[p] = 0;
+      rx_header_clean[p] = 0;
+      nak_seen[p]        = '0;
+      next_seq[p]        = '0;
+      replay_pending[p]  = 0;
+      replay_from[p]     = 0;
+      replay_seq[p]      = '0;
+    end
+  end
+
+  for (genvar p = 0; p < 6; p++) begin : g_reset
+    assign partition_reset[p] = !rst_link_n || abort_run[p] >= 3;
+  end
+
+  task automatic fail(input string text);
+    errors++;
+    if (errors <= 20) begin
+      $display("ERROR cycle %0d: %s", cycle, text);
+    end
+  endtask
+
+  // A new nak from the partner asks for a replay when flits are unacknowledged
+  task automatic take_header(input int p);
+    logic [63:0] header;
+    logic [7:0]  from;
+    logic [7:0]  unacked;
+
+    header = rx_header[p];
+    if (header[1:0] == TYPE_INIT) begin
+      nak_seen[p]       = '0;
+      replay_pending[p] = 0;
+    end else if (header[5] && header[7:6] != nak_seen[p]) begin
+      nak_seen[p] = header[7:6];
+      from        = header[23:16] + 8'd1;
+      unacked     = next_seq[p] - from;
+      if (!window[p / 2] && unacked >= 1 && unacked <= 16 && !replay_pending[p]) begin
+        replay_pending[p] = 1;
+        replay_from[p]    = rx_header_cycle[p];
+        replay_seq[p]     = from;
+      end
+    end
+  endtask
+
+  always @(posedge clk_link) begin : monitor
+    logic [1:0] kind;
+    logic [7:0] seq;
+    int         latency;
+
+    link_reset_run = rst_link_n ? 0 : link_reset_run + 1;
+
+    for (int p = 0; p < 6; p++) begin
+      abort_run[p] = fab_rx_abort[p] ? abort_run[p] + 1 : 0;
+
+      // Outputs in reset
+      if (checking && (link_reset_run >= LINK_RESET_ACTS || abort_run[p] >= 3)) begin
+        if (phy_tx_valid[p]) begin
+          fail($sformatf("port %0d sends on its PHY in reset", p));
+        end
+        if (fab_tx_ready[p] != 4'h0) begin
+          fail($sformatf("port %0d has fabric transmit ready in reset", p));
+        end
+        must_init[p] = 1;
+      end
+      if (checking && link_reset_run >= LINK_RESET_ACTS && (fab_rx_valid[p] || !fab_rx_abort[p])) begin
+        fail($sformatf("port %0d has fabric receive valid %0d abort %0d in reset", p, fab_rx_valid[p], fab_rx_abort[p]));
+      end
+
+      // Flit starts
+      if (checking && phy_tx_valid[p] && phy_tx_sof[p]) begin
+        kind              = phy_tx_data[p][1:0];
+        start_interval[p] = cycle - last_start[p];
+        last_start[p]     = cycle;
+        start_type[p]     = kind;
+        starts[p]++;
+        if (kind == TYPE_INIT) begin
+          last_init[p] = cycle;
+          must_init[p] = 0;
+          if (!window[p / 2]) begin
+            fail($sformatf("init flit from port %0d with no reset of its pair", p));
+          end else begin
+            next_seq[p] = '0;
+          end
+        end else begin
+          last_other[p] = cycle;
+          if (must_init[p]) begin
+            fail($sformatf("port %0d sends a type %0d flit before an init flit after its reset", p, kind));
+            must_init[p] = 0;
+          end
+        end
+        if (kind == TYPE_DATA) begin
+          seq = phy_tx_data[p][15:8];
+          if (replay_pending[p] && seq == replay_seq[p]) begin
+            latency           = int'(cycle - replay_from[p]);
+            replay_pending[p] = 0;
+            replays_timed++;
+            if (replay_figure && latency > replay_latency) begin
+              replay_latency = latency;
+            end
+          end
+          if (seq == next_seq[p]) begin
+            next_seq[p]++;
+          end
+        end
+      end
+
+      // Headers whose chunk 0 arrives unharmed
+      if (checking && phy_rx_valid[p]) begin
+        if (phy_rx_sof[p]) begin
+          rx_in_flit[p]      = 1;
+          rx_beat[p]         = 0;
+          rx_header[p]       = phy_rx_data[p][63:0];
+          rx_header_cycle[p] = cycle;
+          rx_header_clean[p] = !phy_rx_touched[p];
+        end else if (rx_in_flit[p]) begin
+          rx_beat[p]++;
+          if (rx_beat[p] == 1 && rx_header_clean[p] && !phy_rx_touched[p]) begin
+            take_header(p);
+          end
+          if (rx_beat[p] == 7) begin
+            rx_in_flit[p] = 0;
+          end
+        end
+      end
+
+      if (checking && replay_pending[p] && cycle - replay_from[p] > REPLAY_LIMIT) begin
+        fail($sformatf("port %0d did not replay from %0d after a nak", p, replay_seq[p]));
+        replay_pending[p] = 0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Fabric clock domain: mesh bus and AHB in reset
+  // ==========================================================================
+
+  logic [575:0] mesh_earlier [2];
+  int           mesh_samples   = 0;
+  int           fab_reset_run  = 0;
+
+  always @(negedge clk_fab) begin
+    if (scramble || mesh_random) begin
+      for (int word = 0; word < 18; word++) begin
+        mesh_in[32*word +: 32] = $urandom;
+      end
+    end
+  end
+
+  always @(posedge clk_fab) begin : fabric_side
+    if (mesh_samples >= 2 && mesh_out !== mesh_earlier[1]) begin
+      fail("mesh_out differs from mesh_in of two cycles before");
+    end
+    mesh_earlier[1] = mesh_earlier[0];
+    mesh_earlier[0] = mesh_in;
+    mesh_samples++;
+
+    fab_reset_run = rst_fab_n ? 0 : fab_reset_run + 1;
+    if (checking && fab_reset_run >= 3 && (!ahb_hreadyout || ahb_hresp)) begin
+      fail($sformatf("AHB ready %0d response %0d in reset", ahb_hreadyout, ahb_hresp));
+    end
+  end
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+
+  function automatic logic [11:0] port_register(input int p, input logic [11:0] offset);
+    return PORT_BASE + 12'(32 * p) + offset;
+  endfunction
+
+  function automatic logic [31:0] cfg_value(input int keepalive, input int timeout);
+    return {4'h0, 12'(timeout), 4'h0, 12'(keepalive)};
+  endfunction
+
+  function automatic logic [31:0] with_state(input logic [31:0] control, input int p, input logic [1:0] state);
+    logic [31:0] result;
+    result             = control;
+    result[2*p +: 2]   = state;
+    return result;
+  endfunction
+
+  task automatic link_cycles(input int count);
+    repeat (count) @(negedge clk_link);
+  endtask
+
+  task automatic fab_cycles(input int count);
+    repeat (count) @(negedge clk_fab);
+  endtask
+
+  task automatic random_phase();
+    #($urandom_range(1249) * 1ps);
+  endtask
+
+  task automatic open_window(input int pair);
+    window[pair]           = 1'b1;
+    reset_window[2 * pair] = 1'b1;
+    reset_window[2 * pair + 1] = 1'b1;
+  endtask
+
+  task automatic close_window(input int pair);
+    window[pair]           = 1'b0;
+    reset_window[2 * pair] = 1'b0;
+    reset_window[2 * pair + 1] = 1'b0;
+  endtask
+
+  // Both resets together, each for its minimum length
+  task automatic reset_both();
+    window       = 3'b111;
+    reset_window = 6'h3F;
+    random_phase();
+    rst_link_n = 1'b0;
+    rst_fab_n  = 1'b0;
+    scramble   = 1'b0;
+    checking   = 1'b1;
+    #(LINK_RESET_MIN * 1ns);
+    rst_link_n = 1'b1;
+    #((FAB_RESET_MIN - LINK_RESET_MIN) * 1ns);
+    rst_fab_n  = 1'b1;
+  endtask
+
+  task automatic reset_link();
+    window       = 3'b111;
+    reset_window = 6'h3F;
+    random_phase();
+    rst_link_n = 1'b0;
+    #(LINK_RESET_MIN * 1ns);
+    rst_link_n = 1'b1;
+  endtask
+
+  // Registers read in the first cycles after the reset may still be in reset
+  task automatic reset_fabric();
+    random_phase();
+    rst_fab_n = 1'b0;
+    #(FAB_RESET_MIN * 1ns);
+    rst_fab_n = 1'b1;
+    fab_cycles(4);
+  endtask
+
+  // A pair is up when both ends have sent a flit other than init after
+  // their last init flit, and no init flit has followed for a while
+  function automatic bit pair_up(input int pair, input longint since);
+    for (int p = 2 * pair; p <= 2 * pair + 1; p++) begin
+      if (last_init[p] <= since || last_other[p] <= last_init[p] || cycle - last_init[p] < SETTLE) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  task automatic wait_pairs_up(input logic [2:0] pairs, input longint since, input string what);
+    longint deadline;
+
+    deadline = cycle + 2000;
+    for (int pair = 0; pair < 3; pair++) begin
+      while (pairs[pair] && !pair_up(pair, since) && cycle < deadline) begin
+        @(negedge clk_link);
+      end
+      if (pairs[pair] && !pair_up(pair, since)) begin
+        fail($sformatf("link of ports %0d and %0d not up after %s", 2 * pair, 2 * pair + 1, what));
+      end
+    end
+
+    // A pair that failed stays open, so that its failure is reported once
+    for (int pair = 0; pair < 3; pair++) begin
+      if (pairs[pair] && pair_up(pair, since)) begin
+        close_window(pair);
+      end
+    end
+  endtask
+
+  task automatic bring_up();
+    reset_both();
+    wait_pairs_up(3'b111, 0, "reset");
+  endtask
+
+  task automatic traffic(input logic [5:0] ports, input bit on);
+    for (int p = 0; p < 6; p++) begin
+      if (ports[p]) begin
+        source_enable[p] = on;
+      end
+    end
+  endtask
+
+  // Stop the sources and wait until every flit they sent has been delivered
+  task automatic drain(input logic [5:0] ports);
+    longint deadline;
+    bit     busy;
+
+    traffic(ports, 0);
+    deadline = cycle + 3000;
+    do begin
+      link_cycles(8);
+      busy = 0;
+      for (int p = 0; p < 6; p++) begin
+        if (ports[p] && (outstanding[p ^ 1] != 0 || partial[p ^ 1])) begin
+          busy = 1;
+        end
+      end
+    end while (busy && cycle < deadline);
+    for (int p = 0; p < 6; p++) begin
+      if (ports[p] && outstanding[p ^ 1] != 0) begin
+        fail($sformatf("%0d flits from port %0d not delivered", outstanding[p ^ 1], p));
+      end
+    end
+
+    // Every credit back, so every channel ready again
+    deadline = cycle + 200;
+    do begin
+      link_cycles(1);
+      busy = 0;
+      for (int p = 0; p < 6; p++) begin
+        if (ports[p] && !window[p / 2] && fab_tx_ready[p] != 4'hF) begin
+          busy = 1;
+        end
+      end
+    end while (busy && cycle < deadline);
+    for (int p = 0; p < 6; p++) begin
+      if (ports[p] && !window[p / 2] && fab_tx_ready[p] != 4'hF) begin
+        fail($sformatf("port %0d has transmit ready %b when idle with every flit delivered", p, fab_tx_ready[p]));
+      end
+    end
+  endtask
+
+  task automatic inject(input int p, input int kind, input logic [1:0] kind_type, input int skip,
+                        input int beat, input int seq);
+    fault_kind[p] = kind;
+    fault_type[p] = kind_type;
+    fault_skip[p] = skip;
+    fault_beat[p] = beat;
+    fault_seq[p]  = seq;
+    fault_request[p]++;
+  endtask
+
+  task automatic wait_injected(input int p, input int earlier);
+    longint deadline;
+
+    deadline = cycle + 3000;
+    while (faults_done[p] == earlier && cycle < deadline) begin
+      @(negedge clk_link);
+    end
+    if (faults_done[p] == earlier) begin
+      fail($sformatf("fault on the channel from port %0d never applied", p));
+    end
+  endtask
+
+  // Inject a fault and wait until it has hit a flit
+  task automatic hit(input int p, input int kind, input logic [1:0] kind_type, input int skip,
+                     input int beat, input int seq);
+    int earlier;
+
+    earlier = faults_done[p];
+    inject(p, kind, kind_type, skip, beat, seq);
+    wait_injected(p, earlier);
+  endtask
+
+  // Spacing of flit starts on an idle link, each start a credit-only flit.
+  // Flits in the first cycles may still carry changed credits, so they are
+  // not counted.
+  task automatic expect_keepalive(input int p, input int interval, input int intervals);
+    longint deadline;
+    int     seen;
+    int     measured;
+
+    link_cycles(SETTLE);
+    deadline = cycle + longint'((intervals + 2) * (interval + 32));
+    seen     = starts[p];
+    measured = -1;
+    while (measured < intervals && cycle < deadline) begin
+      @(negedge clk_link);
+      if (starts[p] != seen) begin
+        seen = starts[p];
+        if (start_type[p] != TYPE_CREDIT) begin
+          fail($sformatf("port %0d sends a type %0d flit on an idle link", p, start_type[p]));
+        end else if (measured >= 0 && start_interval[p] != longint'(interval)) begin
+          fail($sformatf("port %0d keep-alive after %0d cycles, expected %0d", p, start_interval[p], interval));
+        end
+        measured++;
+      end
+    end
+    if (measured < intervals) begin
+      fail($sformatf("port %0d sent %0d keep-alive intervals of %0d expected", p, measured < 0 ? 0 : measured, intervals));
+    end
+  endtask
+
+  // Wait until no power sequence runs and the applied states are as asked
+  task automatic wait_power(input logic [31:0] control, input string what);
+    logic [31:0] status;
+    longint      deadline;
+
+    deadline = cycle + 6000;
+    do begin
+      u_ahb.read(PWR_STATUS, status);
+    end while ((status[21:16] != '0 || status[11:0] != control[11:0]) && cycle < deadline);
+    if (status !== {16'h0, 4'h0, control[11:0]}) begin
+      fail($sformatf("PWR_STATUS %h after %s, expected %h", status, what, control[11:0]));
+    end
+  endtask
+
+  task automatic expect_busy(input int p, input string what);
+    logic [31:0] status;
+
+    u_ahb.read(PWR_STATUS, status);
+    if (!status[16 + p]) begin
+      fail($sformatf("PWR_STATUS %h shows port %0d idle right after %s", status, p, what));
+    end
+  endtask
+
+  // LINK_STATUS sampled on the bus between other accesses
+  bit           watching     = 0;
+  logic [5:0]   link_seen    = '0;
+  int           link_rises   [6];
+  int           link_falls   [6];
+
+  task automatic watch_links();
+    logic [31:0] status;
+
+    for (int p = 0; p < 6; p++) begin
+      link_rises[p] = 0;
+      link_falls[p] = 0;
+    end
+    u_ahb.read(LINK_STATUS, status);
+    link_seen = status[5:0];
+    while (watching) begin
+      u_ahb.read(LINK_STATUS, status);
+      for (int p = 0; p < 6; p++) begin
+        if (status[p] && !link_seen[p]) begin
+          link_rises[p]++;
+        end
+        if (!status[p] && link_seen[p]) begin
+          link_falls[p]++;
+        end
+      end
+      link_seen = status[5:0];
+    end
+  endtask
+
+  task automatic expect_link_changes(input int p, input int falls, input int rises, input string what);
+    if (link_falls[p] != falls || link_rises[p] != rises) begin
+      fail($sformatf("port %0d link went down %0d and up %0d times during %s, expected %0d and %0d",
+                     p, link_falls[p], link_rises[p], what, falls, rises));
+    end
+  endtask
+
+  // Reads of random registers, to place resets among bus transfers
+  bit           bus_noise = 0;
+
+  task automatic make_bus_noise();
+    logic [31:0] data;
+    logic [11:0] address;
+
+    while (bus_noise) begin
+      case ($urandom_range(3))
+        0:       address = PWR_CTRL;
+        1:       address = PWR_STATUS;
+        2:       address = LINK_STATUS;
+        default: address = port_register($urandom_range(5), 12'(4 * $urandom_range(3)));
+      endcase
+      u_ahb.read(address, data);
+    end
+  endtask
+
+  task automatic expect_register_defaults(input string what);
+    u_ahb.expect_read(PWR_CTRL, ALL_AUTO, {"PWR_CTRL after ", what});
+    for (int p = 0; p < 6; p++) begin
+      u_ahb.expect_read(port_register(p, CFG), CFG_RESET, $sformatf("PORT%0d_CFG after %s", p, what));
+    end
+  endtask
+
+  task automatic expect_counters_zero(input string what);
+    for (int p = 0; p < 6; p++) begin
+      u_ahb.expect_read(port_register(p, CRC_ERR), '0, $sformatf("PORT%0d_CRC_ERR after %s", p, what));
+      u_ahb.expect_read(port_register(p, NAK), '0, $sformatf("PORT%0d_NAK after %s", p, what));
+      u_ahb.expect_read(port_register(p, REPLAY), '0, $sformatf("PORT%0d_REPLAY after %s", p, what));
+    end
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // Every port at line rate on every channel
+  task automatic test_workload();
+    longint earlier [6];
+    real    rate;
+    real    lowest;
+    int     latency;
+
+    limit = 12000;
+    bring_up();
+
+    traffic(6'h3F, 1);
+    link_cycles(400);
+    latency_on = 1'b1;
+
+    // Data beats in a window
+    for (int p = 0; p < 6; p++) begin
+      earlier[p] = data_beats[p];
+    end
+    link_cycles(WINDOW);
+    lowest = 1.0e9;
+    for (int p = 0; p < 6; p++) begin
+      rate = real'(data_beats[p] - earlier[p]) * 256.0 / (real'(WINDOW) * LINK_PERIOD);
+      $display("port %0d transmits %.2f Gb/s", p, rate);
+      if (rate < lowest) begin
+        lowest = rate;
+      end
+    end
+
+    drain(6'h3F);
+    latency_on = 1'b0;
+
+    latency = 0;
+    for (int p = 0; p < 6; p++) begin
+      if (delivered[p] < 100) begin
+        fail($sformatf("port %0d delivered only %0d flits", p, delivered[p]));
+      end
+      if (max_latency[p] > latency) begin
+        latency = max_latency[p];
+      end
+    end
+
+    $display("FIGURE port_gbps %.2f", lowest);
+    $display("FIGURE rx_latency_cycles %0d", latency);
+  endtask
+
+  // Corrupted, cut and lost flits on ports 0 and 1
+  task automatic test_errors();
+    int earlier;
+
+    limit = 16000;
+    bring_up();
+
+    u_ahb.write(port_register(0, CFG), cfg_value(256, 150));
+    u_ahb.write(port_register(1, CFG), cfg_value(256, 150));
+    source_noise[0] = 1'b1;
+    source_noise[1] = 1'b1;
+    traffic(6'h03, 1);
+    replay_figure = 1;
+    link_cycles(200);
+
+    // Every beat position with the fabric ready
+    for (int beat = 0; beat < 8; beat++) begin
+      for (int p = 0; p < 2; p++) begin
+        hit(p, FLIP, TYPE_DATA, 2, beat, -1);
+        link_cycles(80);
+      end
+    end
+
+    // Error in the replayed copy itself
+    hit(0, FLIP, TYPE_DATA, 1, 4, -1);
+    hit(0, FLIP, TYPE_DATA, 0, 6, hit_seq[0]);
+    link_cycles(100);
+
+    // Cut flits
+    hit(0, CUT, TYPE_DATA, 2, 3, -1);
+    link_cycles(80);
+    hit(1, CUT, TYPE_DATA, 2, 6, -1);
+    link_cycles(80);
+    hit(1, CUT, TYPE_DATA, 2, 1, -1);
+    link_cycles(80);
+
+    // Fabric flits that end early
+    for (int length = 1; length < 4; length++) begin
+      malformed_length[0] = length;
+      malformed_request[0]++;
+      malformed_length[1] = length;
+      malformed_request[1]++;
+      link_cycles(40);
+    end
+
+    // Every beat position with the fabric stalled
+    sink_stall[0] = 1'b1;
+    sink_stall[1] = 1'b1;
+    for (int beat = 0; beat < 8; beat++) begin
+      hit(beat % 2, FLIP, TYPE_DATA, 2, beat, -1);
+      link_cycles(120);
+    end
+    hit(0, CUT, TYPE_DATA, 1, 5, -1);
+    link_cycles(120);
+    sink_stall[0] = 1'b0;
+    sink_stall[1] = 1'b0;
+
+    // Channel 2 blocked at port 1 while the others pass it
+    sink_blocked[1] = 4'b0100;
+    link_cycles(200);
+    earlier = delivered[1];
+    link_cycles(400);
+    if (delivered[1] - earlier < 20) begin
+      fail($sformatf("%0d flits pass a blocked channel in 400 cycles", delivered[1] - earlier));
+    end
+    sink_blocked[1] = 4'h0;
+
+    // Last flit of a burst lost whole, so only the replay timer recovers it
+    drain(6'h01);
+    source_limit[0] = committed[0] + 1;
+    earlier = faults_done[0];
+    inject(0, CUT, TYPE_DATA, 0, 0, -1);
+    traffic(6'h01, 1);
+    wait_injected(0, earlier);
+    drain(6'h01);
+    source_limit[0] = -1;
+
+    // Credit-only flit corrupted while nothing is unacknowledged
+    drain(6'h03);
+    hit(0, FLIP, TYPE_CREDIT, 0, 2, -1);
+    link_cycles(100);
+    traffic(6'h03, 1);
+    link_cycles(300);
+    drain(6'h03);
+
+    for (int p = 0; p < 2; p++) begin
+      if (discarded[p] != 3) begin
+        fail($sformatf("source %0d discarded %0d short flits, expected 3", p, discarded[p]));
+      end
+    end
+    if (replays_timed == 0) begin
+      fail("no replay was timed");
+    end
+    $display("FIGURE replay_latency_cycles %0d", replay_latency);
+  endtask
+
+  // Ports 0 and 1 at line rate, the others idle, the mesh holding
+  task automatic test_partial();
+    limit = 8000;
+    mesh_random = 0;
+    bring_up();
+
+    traffic(6'h03, 1);
+    fork
+      link_cycles(2600);
+      expect_keepalive(2, 256, 2);
+      expect_keepalive(3, 256, 2);
+      expect_keepalive(4, 256, 2);
+      expect_keepalive(5, 256, 2);
+    join
+    drain(6'h03);
+  endtask
+
+  // Every link up with no payload
+  task automatic test_idle();
+    longint earlier [6];
+
+    limit = 6000;
+    mesh_random = 0;
+    bring_up();
+
+    for (int p = 0; p < 6; p++) begin
+      earlier[p] = data_beats[p];
+    end
+    fork
+      expect_keepalive(0, 256, 3);
+      expect_keepalive(1, 256, 3);
+      expect_keepalive(2, 256, 3);
+      expect_keepalive(3, 256, 3);
+      expect_keepalive(4, 256, 3);
+      expect_keepalive(5, 256, 3);
+    join
+    for (int p = 0; p < 6; p++) begin
+      if (data_beats[p] != earlier[p]) begin
+        fail($sformatf("port %0d sent data on an idle link", p));
+      end
+    end
+  endtask
+
+  // Port 2 to port 3 only: acknowledges and credits return in credit-only flits
+  task automatic test_one_way();
+    longint sent;
+    longint returned;
+
+    limit = 8000;
+    bring_up();
+
+    traffic(6'h04, 1);
+    link_cycles(400);
+    sent     = data_beats[2];
+    returned = data_beats[3];
+    link_cycles(WINDOW);
+    sent     = data_beats[2] - sent;
+    returned = data_beats[3] - returned;
+    $display("port 2 sends %0d data beats in %0d cycles", sent, WINDOW);
+    if (sent != longint'(WINDOW)) begin
+      fail($sformatf("one-way traffic below line rate: %0d data beats in %0d cycles", sent, WINDOW));
+    end
+    if (returned != 0) begin
+      fail("port 3 sent data flits with its source idle");
+    end
+
+    // One channel alone, which needs the shared credits back in time
+    source_vcs[2] = 4'b0001;
+    link_cycles(200);
+    sent = data_beats[2];
+    link_cycles(WINDOW / 2);
+    sent = data_beats[2] - sent;
+    $display("port 2 sends %0d data beats in %0d cycles on one channel", sent, WINDOW / 2);
+    if (sent != longint'(WINDOW / 2)) begin
+      fail($sformatf("one-way traffic on one channel below line rate: %0d data beats in %0d cycles", sent, WINDOW / 2));
+    end
+
+    drain(6'h04);
+  endtask
+
+  // Port 2 turned OFF in mid-traffic and back to AUTO
+  task automatic test_off_on();
+    logic [31:0] control;
+    logic [31:0] status;
+    longint      since;
+    int          earlier [6];
+
+    limit = 14000;
+    bring_up();
+
+    traffic(6'h0F, 1);
+    link_cycles(300);
+    watching = 1;
+    fork
+      watch_links();
+    join_none
+    fab_cycles(8);
+
+    // OFF, with a configuration write during the sequence
+    open_window(1);
+    control = with_state(ALL_AUTO, 2, OFF);
+    u_ahb.write(PWR_CTRL, control);
+    expect_busy(2, "the write of OFF");
+    u_ahb.write(port_register(2, CFG), cfg_value(100, 512));
+    wait_power(control, "turning port 2 OFF");
+    u_ahb.expect_read(port_register(2, CFG), cfg_value(100, 512), "PORT2_CFG written during the sequence");
+    link_cycles(300);
+    u_ahb.read(LINK_STATUS, status);
+    if (status[3:2] != 2'b10) begin
+      fail($sformatf("LINK_STATUS %h with port 2 OFF and port 3 on", status));
+    end
+
+    // Back to AUTO
+    since = cycle;
+    u_ahb.write(PWR_CTRL, ALL_AUTO);
+    expect_busy(2, "the write of AUTO");
+    wait_power(ALL_AUTO, "turning port 2 back to AUTO");
+    wait_pairs_up(3'b010, since, "port 2 back to AUTO");
+    for (int p = 0; p < 6; p++) begin
+      earlier[p] = delivered[p];
+    end
+    link_cycles(400);
+    watching = 0;
+    fab_cycles(6);
+
+    for (int p = 0; p < 4; p++) begin
+      if (delivered[p] <= earlier[p]) begin
+        fail($sformatf("no traffic to port %0d after port 2 returns", p));
+      end
+    end
+    expect_link_changes(0, 0, 0, "OFF and AUTO on port 2");
+    expect_link_changes(1, 0, 0, "OFF and AUTO on port 2");
+    expect_link_changes(2, 1, 1, "OFF and AUTO on port 2");
+    expect_link_changes(3, 1, 1, "OFF and AUTO on port 2");
+
+    // Keep-alive from the configuration written during the sequence
+    drain(6'h0F);
+    fork
+      expect_keepalive(2, 100, 2);
+      expect_keepalive(3, 256, 1);
+    join
+  endtask
+
+  // Each reset alone and both together, in traffic and bus transfers
+  task automatic test_resets();
+    logic [31:0] data;
+    logic [31:0] control;
+    longint      since;
+    bit          error;
+    bit          disturbed;
+
+    limit = 40000;
+
+    // Random inputs before the first reset
+    scramble = 1'b1;
+    link_cycles(20);
+    bring_up();
+
+    u_ahb.write(port_register(0, CFG), cfg_value(200, 300));
+    u_ahb.write(port_register(4, CFG), cfg_value(60, 512));
+    u_ahb.write(port_register(5, CFG), cfg_value(70, 512));
+    traffic(6'h0F, 1);
+
+    // A counter to clear
+    hit(4, FLIP, TYPE_CREDIT, 0, 3, -1);
+    link_cycles(60);
+    u_ahb.expect_read(port_register(5, CRC_ERR), 32'd1, "PORT5_CRC_ERR after one bad chunk");
+
+    // rst_link_n alone
+    bus_noise = 1;
+    fork
+      make_bus_noise();
+    join_none
+    link_cycles($urandom_range(400, 100));
+    since = cycle;
+    reset_link();
+    wait_pairs_up(3'b111, since, "rst_link_n alone");
+    bus_noise = 0;
+    u_ahb.expect_read(PWR_CTRL, ALL_AUTO, "PWR_CTRL after rst_link_n");
+    u_ahb.expect_read(port_register(0, CFG), cfg_value(200, 300), "PORT0_CFG after rst_link_n");
+    u_ahb.expect_read(port_register(4, CFG), cfg_value(60, 512), "PORT4_CFG after rst_link_n");
+    u_ahb.expect_read(port_register(5, CFG), cfg_value(70, 512), "PORT5_CFG after rst_link_n");
+    expect_counters_zero("rst_link_n");
+    fork
+      expect_keepalive(4, 60, 2);
+      expect_keepalive(5, 70, 2);
+    join
+
+    // rst_fab_n alone, with port 0 ON, port 2 in BIST and port 4 OFF
+    open_window(1);
+    open_window(2);
+    control = with_state(with_state(with_state(ALL_AUTO, 0, ON), 2, BIST), 4, OFF);
+    u_ahb.write(PWR_CTRL, control);
+    wait_power(control, "ON, BIST and OFF");
+    bus_noise = 1;
+    fork
+      make_bus_noise();
+    join_none
+    link_cycles($urandom_range(300, 50));
+    since = cycle;
+    @(posedge clk_fab);
+    #(0.1ns);
+    rst_fab_n = 1'b0;
+    bus_noise = 0;
+    #(FAB_RESET_MIN * 1ns);
+    rst_fab_n = 1'b1;
+
+    // An access in the first cycle after the reset
+    u_ahb.access(1'b1, port_register(1, CFG), 3'd2, cfg_value(90, 512), data, error, disturbed);
+    if (error) begin
+      fail("ERROR response to a write in the first cycle after rst_fab_n");
+    end
+    wait_pairs_up(3'b110, since, "ports 2 and 4 leaving BIST and OFF through rst_fab_n");
+    wait_power(ALL_AUTO, "rst_fab_n");
+    u_ahb.expect_read(PWR_CTRL, ALL_AUTO, "PWR_CTRL after rst_fab_n");
+    u_ahb.expect_read(BIST_STATUS, '0, "BIST_STATUS after rst_fab_n");
+    for (int p = 0; p < 6; p++) begin
+      if (p != 1) begin
+        u_ahb.expect_read(port_register(p, CFG), CFG_RESET, $sformatf("PORT%0d_CFG after rst_fab_n", p));
+      end
+    end
+    u_ahb.read(port_register(1, CFG), data);
+    if (data != CFG_RESET && data != cfg_value(90, 512)) begin
+      fail($sformatf("PORT1_CFG %h after a write in the first cycle after rst_fab_n", data));
+    end
+    fork
+      expect_keepalive(4, 256, 1);
+      expect_keepalive(5, 256, 1);
+    join
+
+    // Both together
+    bus_noise = 1;
+    fork
+      make_bus_noise();
+    join_none
+    link_cycles($urandom_range(300, 50));
+    since = cycle;
+    reset_both();
+    bus_noise = 0;
+    wait_pairs_up(3'b111, since, "both resets");
+    expect_register_defaults("both resets");
+    expect_counters_zero("both resets");
+
+    // A reset in each cycle of a configuration handshake on port 4
+    for (int offset = 0; offset < 10; offset++) begin
+      u_ahb.write(port_register(4, CFG), cfg_value(48, 512));
+      fab_cycles(offset);
+      reset_fabric();
+      u_ahb.expect_read(port_register(4, CFG), CFG_RESET, $sformatf("PORT4_CFG after rst_fab_n at offset %0d", offset));
+      if (offset % 5 == 0) begin
+        expect_keepalive(4, 256, 1);
+      end
+      u_ahb.write(port_register(4, CFG), cfg_value(40 + offset, 512));
+      fab_cycles(16);
+      expect_keepalive(4, 40 + offset, 2);
+
+      u_ahb.write(port_register(4, CFG), cfg_value(56 + offset, 512));
+      fab_cycles(offset);
+      since = cycle;
+      reset_link();
+      wait_pairs_up(3'b111, since, $sformatf("rst_link_n at offset %0d", offset));
+      u_ahb.expect_read(port_register(4, CFG), cfg_value(56 + offset, 512), $sformatf("PORT4_CFG after rst_link_n at offset %0d", offset));
+      expect_keepalive(4, 56 + offset, 2);
+    end
+
+    drain(6'h0F);
+  endtask
+
+  // Memory test on two ports, then a stuck-at bit
+  task automatic test_bist();
+    logic [31:0] control;
+    logic [31:0] status;
+    longint      since;
+    int          earlier [6];
+
+    limit = 40000;
+    bring_up();
+
+    traffic(6'h0F, 1);
+    link_cycles(200);
+    drain(6'h03);
+
+    // Ports 0 and 1 in BIST
+    open_window(0);
+    control = with_state(with_state(ALL_AUTO, 0, BIST), 1, BIST);
+    u_ahb.write(PWR_CTRL, control);
+    expect_busy(0, "the write of BIST");
+    wait_power(control, "BIST on ports 0 and 1");
+    wait_bist(6'b000011, "ports 0 and 1");
+    u_ahb.expect_read(BIST_STATUS, 32'h0303, "BIST_STATUS of ports 0 and 1");
+    u_ahb.read(LINK_STATUS, status);
+    if (status[1:0] != 2'b00) begin
+      fail($sformatf("LINK_STATUS %h with ports 0 and 1 in BIST", status));
+    end
+
+    // Back to AUTO and traffic again
+    since = cycle;
+    u_ahb.write(PWR_CTRL, ALL_AUTO);
+    wait_power(ALL_AUTO, "leaving BIST");
+    wait_pairs_up(3'b001, since, "leaving BIST");
+    u_ahb.expect_read(BIST_STATUS, 32'h0303, "BIST_STATUS after leaving BIST");
+    for (int p = 0; p < 2; p++) begin
+      earlier[p] = delivered[p];
+    end
+    traffic(6'h03, 1);
+    link_cycles(300);
+    for (int p = 0; p < 2; p++) begin
+      if (delivered[p] <= earlier[p]) begin
+        fail($sformatf("no traffic to port %0d after BIST", p));
+      end
+    end
+    drain(6'h0F);
+
+    // Stuck-at bit in every retry buffer macro
+    mem_fault_pkg::ram_fault_addr  = 9;
+    mem_fault_pkg::ram_fault_bit   = 77;
+    mem_fault_pkg::ram_fault_value = 1'b1;
+    mem_fault_pkg::ram_fault_enable = 1'b1;
+    open_window(0);
+    open_window(1);
+    control = with_state(with_state(ALL_AUTO, 0, BIST), 2, BIST);
+    u_ahb.write(PWR_CTRL, control);
+    wait_power(control, "BIST on ports 0 and 2");
+    u_ahb.read(BIST_STATUS, status);
+    if (status[0] || status[2]) begin
+      fail($sformatf("BIST_STATUS %h keeps a done bit of a port back in BIST", status));
+    end
+    wait_bist(6'b000111, "ports 0 and 2 with a stuck-at bit");
+    u_ahb.expect_read(BIST_STATUS, 32'h0207, "BIST_STATUS with a stuck-at bit");
+    mem_fault_pkg::ram_fault_enable = 1'b0;
+
+    since = cycle;
+    u_ahb.write(PWR_CTRL, ALL_AUTO);
+    wait_power(ALL_AUTO, "leaving BIST");
+    wait_pairs_up(3'b011, since, "leaving BIST");
+    traffic(6'h0F, 1);
+    link_cycles(300);
+    drain(6'h0F);
+  endtask
+
+  task automatic wait_bist(input logic [5:0] ports, input string what);
+    logic [31:0] status;
+    longint      deadline;
+
+    deadline = cycle + 20000;
+    do begin
+      fab_cycles(16);
+      u_ahb.read(BIST_STATUS, status);
+    end while ((status[5:0] & ports) != ports && cycle < deadline);
+    if ((status[5:0] & ports) != ports) begin
+      fail($sformatf("BIST of %s not done: BIST_STATUS %h", what, status));
+    end
+  endtask
+
+  // Reset values, access rules, counters and link status
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [11:0] read_only [21];
+    logic [11:0] unmapped [13];
+    int          size [5];
+    longint      since;
+    int          earlier;
+
+    limit = 16000;
+    reset_both();
+    fab_cycles(4);
+
+    // Reset values before any link is up
+    u_ahb.expect_read(LINK_STATUS, '0, "LINK_STATUS out of reset");
+    u_ahb.expect_read(PWR_CTRL, ALL_AUTO, "PWR_CTRL out of reset");
+    u_ahb.expect_read(PWR_STATUS, ALL_AUTO, "PWR_STATUS out of reset");
+    u_ahb.expect_read(BIST_STATUS, '0, "BIST_STATUS out of reset");
+    expect_register_defaults("reset");
+    expect_counters_zero("reset");
+    wait_pairs_up(3'b111, 0, "reset");
+    u_ahb.expect_read(LINK_STATUS, 32'h3F, "LINK_STATUS with every link up");
+
+    // ON and back to AUTO, with no port reset
+    u_ahb.write(PWR_CTRL, 32'hFFFF_FAAA);
+    u_ahb.expect_read(PWR_CTRL, 32'h0000_0AAA, "PWR_CTRL with every port ON");
+    wait_power(32'h0000_0AAA, "every port ON");
+    u_ahb.write(PWR_CTRL, ALL_AUTO);
+    wait_power(ALL_AUTO, "every port back to AUTO");
+    u_ahb.expect_read(LINK_STATUS, 32'h3F, "LINK_STATUS after ON and AUTO");
+
+    // Configuration registers
+    for (int p = 0; p < 6; p++) begin
+      u_ahb.write(port_register(p, CFG), 32'hFFFF_FFFF);
+      u_ahb.expect_read(port_register(p, CFG), CFG_MASK, $sformatf("PORT%0d_CFG", p));
+      u_ahb.write(port_register(p, CFG), 32'hA5A5_A5A5);
+      u_ahb.expect_read(port_register(p, CFG), 32'hA5A5_A5A5 & CFG_MASK, $sformatf("PORT%0d_CFG", p));
+      u_ahb.write_then_read(port_register(p, CFG), 32'h5A5A_5A5A, data);
+      if (data != (32'h5A5A_5A5A & CFG_MASK)) begin
+        fail($sformatf("PORT%0d_CFG read right after its write gives %h", p, data));
+      end
+      u_ahb.write(port_register(p, CFG), CFG_RESET);
+    end
+
+    // Read-only registers ignore writes
+    read_only[0] = PWR_STATUS;
+    read_only[1] = BIST_STATUS;
+    read_only[2] = LINK_STATUS;
+    for (int p = 0; p < 6; p++) begin
+      read_only[3 + 3 * p] = port_register(p, CRC_ERR);
+      read_only[4 + 3 * p] = port_register(p, NAK);
+      read_only[5 + 3 * p] = port_register(p, REPLAY);
+    end
+    foreach (read_only[i]) begin
+      u_ahb.read(read_only[i], value);
+      u_ahb.write(read_only[i], 32'hFFFF_FFFF);
+      u_ahb.expect_read(read_only[i], value, $sformatf("read-only register %h after a write", read_only[i]));
+    end
+
+    // ERROR responses, which change nothing
+    unmapped = '{12'h010, 12'h014, 12'h0FC, 12'h110, 12'h11C, 12'h1C0, 12'h1E4,
+                 12'h200, 12'h800, 12'hFFC, 12'h001, 12'h102, 12'h003};
+    foreach (unmapped[i]) begin
+      u_ahb.expect_error(unmapped[i], 3'd2, "an unmapped address");
+    end
+    size = '{0, 1, 3, 5, 7};
+    foreach (size[i]) begin
+      u_ahb.expect_error(PWR_CTRL, 3'(size[i]), "PWR_CTRL");
+      u_ahb.expect_error(port_register(i, CFG), 3'(size[i]), "a PORTp_CFG");
+      u_ahb.expect_error(LINK_STATUS, 3'(size[i]), "LINK_STATUS");
+    end
+    expect_register_defaults("ERROR responses");
+    u_ahb.expect_read(PWR_STATUS, ALL_AUTO, "PWR_STATUS after ERROR responses");
+
+    // Counters: four bad chunks from port 4 and one from port 5, one flit at a time
+    for (int c = 0; c < 4; c++) begin
+      source_limit[4] = committed[4] + 1;
+      traffic(6'h10, 1);
+      hit(4, FLIP, TYPE_DATA, 0, 2 * c + c % 2, -1);
+      drain(6'h10);
+    end
+    source_limit[5] = committed[5] + 1;
+    traffic(6'h20, 1);
+    hit(5, FLIP, TYPE_DATA, 0, 7, -1);
+    drain(6'h20);
+    link_cycles(100);
+    for (int p = 0; p < 6; p++) begin
+      u_ahb.expect_read(port_register(p, CRC_ERR), p == 5 ? 32'd4 : p == 4 ? 32'd1 : 32'd0, $sformatf("PORT%0d_CRC_ERR", p));
+      u_ahb.expect_read(port_register(p, NAK), p == 5 ? 32'd4 : p == 4 ? 32'd1 : 32'd0, $sformatf("PORT%0d_NAK", p));
+      u_ahb.expect_read(port_register(p, REPLAY), p == 4 ? 32'd4 : p == 5 ? 32'd1 : 32'd0, $sformatf("PORT%0d_REPLAY", p));
+    end
+
+    // Keep-alive of 0 leaves an idle link silent
+    u_ahb.write(port_register(4, CFG), cfg_value(0, 512));
+    link_cycles(64);
+    earlier = starts[4];
+    link_cycles(600);
+    if (starts[4] != earlier) begin
+      fail($sformatf("port 4 sent %0d flits on an idle link with the keep-alive off", starts[4] - earlier));
+    end
+    u_ahb.write(port_register(4, CFG), CFG_RESET);
+
+    // Link status with port 5 OFF, whose partner cannot tell
+    open_window(2);
+    value = with_state(ALL_AUTO, 5, OFF);
+    u_ahb.write(PWR_CTRL, value);
+    wait_power(value, "turning port 5 OFF");
+    fab_cycles(8);
+    u_ahb.expect_read(LINK_STATUS, 32'h1F, "LINK_STATUS with port 5 OFF");
+    since = cycle;
+    u_ahb.write(PWR_CTRL, ALL_AUTO);
+    wait_power(ALL_AUTO, "turning port 5 back to AUTO");
+    wait_pairs_up(3'b100, since, "port 5 back to AUTO");
+    u_ahb.expect_read(LINK_STATUS, 32'h3F, "LINK_STATUS with port 5 back");
+    u_ahb.expect_read(port_register(5, CRC_ERR), '0, "PORT5_CRC_ERR after its reset");
+    u_ahb.expect_read(port_register(4, REPLAY), 32'd4, "PORT4_REPLAY after its partner's reset");
+  endtask
+
+  // Both ends out of reset together over long channels, then one end alone
+  task automatic test_session();
+    int     earlier [6];
+    longint since;
+
+    limit = 16000;
+    channel_delay[0] = 20;
+    channel_delay[1] = 20;
+    traffic(6'h03, 1);
+    reset_both();
+    watching = 1;
+    fork
+      watch_links();
+    join_none
+    wait_pairs_up(3'b111, 0, "reset with 20-cycle channels");
+    for (int p = 0; p < 2; p++) begin
+      earlier[p] = delivered[p];
+    end
+    link_cycles(600);
+    watching = 0;
+    fab_cycles(6);
+    for (int p = 0; p < 2; p++) begin
+      if (delivered[p] <= earlier[p]) begin
+        fail($sformatf("no traffic to port %0d after the reset", p));
+      end
+      expect_link_changes(p, 0, 1, "the reset with 20-cycle channels");
+    end
+
+    // Port 0 OFF and at once back to AUTO
+    watching = 1;
+    fork
+      watch_links();
+    join_none
+    fab_cycles(4);
+    open_window(0);
+    since = cycle;
+    u_ahb.write(PWR_CTRL, with_state(ALL_AUTO, 0, OFF));
+    u_ahb.write(PWR_CTRL, ALL_AUTO);
+    wait_power(ALL_AUTO, "OFF and AUTO on port 0");
+    wait_pairs_up(3'b001, since, "port 0 reset alone");
+    for (int p = 0; p < 2; p++) begin
+      earlier[p] = delivered[p];
+    end
+    link_cycles(600);
+    watching = 0;
+    fab_cycles(6);
+    for (int p = 0; p < 2; p++) begin
+      if (delivered[p] <= earlier[p]) begin
+        fail($sformatf("no traffic to port %0d after port 0 returns", p));
+      end
+      expect_link_changes(p, 1, 1, "the reset of port 0 alone");
+    end
+    drain(6'h03);
+  endtask
+
+  // Bring-up over channels of one to eight cycles, both ends and one end
+  task automatic test_delays();
+    longint since;
+
+    limit = 40000;
+    bring_up();
+    traffic(6'h03, 1);
+
+    for (int delay = 1; delay <= 8; delay++) begin
+      channel_delay[0] = delay;
+      channel_delay[1] = delay;
+      since = cycle;
+      reset_link();
+      wait_pairs_up(3'b111, since, $sformatf("rst_link_n with %0d-cycle channels", delay));
+      link_cycles(100);
+
+      open_window(0);
+      since = cycle;
+      u_ahb.write(PWR_CTRL, with_state(ALL_AUTO, 0, OFF));
+      u_ahb.write(PWR_CTRL, ALL_AUTO);
+      wait_power(ALL_AUTO, "OFF and AUTO on port 0");
+      wait_pairs_up(3'b001, since, $sformatf("port 0 reset alone with %0d-cycle channels", delay));
+      link_cycles(100);
+    end
+
+    drain(6'h03);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  always @(posedge clk_link) begin
+    if (cycle == limit) begin
+      $display("ERROR watchdog at cycle %0d", cycle);
+      $display("BENCH FAIL watchdog");
+      $finish;
+    end
+  end
+
+  initial begin : main
+    string test;
+    int    total;
+
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    $display("albireo_d2d_tb run %s", test);
+
+    case (test)
+      "workload":  test_workload();
+      "errors":    test_errors();
+      "partial":   test_partial();
+      "idle":      test_idle();
+      "one_way":   test_one_way();
+      "off_on":    test_off_on();
+      "resets":    test_resets();
+      "bist":      test_bist();
+      "registers": test_registers();
+      "session":   test_session();
+      "delays":    test_delays();
+      default:     fail({"unknown run ", test});
+    endcase
+
+    total = errors + u_ahb.errors;
+    for (int p = 0; p < 6; p++) begin
+      total += channel_errors[p] + source_errors[p] + sink_errors[p];
+    end
+    for (int p = 0; p < 6; p++) begin
+      $display("port %0d received %0d flits, %0d lost to resets, %0d aborts", p, delivered[p], lost[p], aborts[p]);
+    end
+    $display("%0d link cycles", cycle);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", total);
+    end
+    $finish;
+  end
+
+endmodule

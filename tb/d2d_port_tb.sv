@@ -1,0 +1,886 @@
+// ===========================================================================
+// d2d_port_tb.sv  Port partition bench on a PHY loop
+// ===========================================================================
+
+module d2d_port_tb;
+
+  import bench_pkg::*;
+
+  localparam int          LOOP_LATENCY   = 4;
+  localparam int          RESET_CYCLES   = 16;
+  localparam logic [1:0]  STATE_AUTO     = 2'd1;
+  localparam logic [1:0]  STATE_ON       = 2'd2;
+  localparam logic [1:0]  STATE_BIST     = 2'd3;
+  localparam real         LINE_RATE_GBPS = 272.0;
+
+  // ------------------------------------------------------------------------
+  // Run options
+  // ------------------------------------------------------------------------
+
+  real          period_ns = 0.941;
+  string        test = "workload";
+  int unsigned  seed = 1;
+  longint       cycle_limit = 40000;
+  int unsigned  random_state = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = seed;
+  end
+
+  // ------------------------------------------------------------------------
+  // Clock and pins
+  // ------------------------------------------------------------------------
+
+  logic clk_link = 1'b0;
+
+  // The high phase is cut to whole picoseconds so the two phases add up to the period
+  initial begin
+    real high_ns;
+    #(period_ns);
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    forever begin
+      #(period_ns - high_ns) clk_link = 1'b1;
+      #(high_ns) clk_link = 1'b0;
+    end
+  end
+
+  logic         rst_n = 1'b1;
+  logic [1:0]   pwr_state = STATE_AUTO;
+  logic [3:0]   pwr_epoch = 4'd0;
+  logic [255:0] phy_tx_data;
+  logic         phy_tx_valid;
+  logic         phy_tx_sof;
+  logic [255:0] phy_rx_data;
+  logic         phy_rx_valid;
+  logic         phy_rx_sof;
+  logic [511:0] fab_tx_data;
+  logic         fab_tx_valid;
+  logic [3:0]   fab_tx_ready;
+  logic [1:0]   fab_tx_vc;
+  logic         fab_tx_last;
+  logic [511:0] fab_rx_data;
+  logic         fab_rx_valid;
+  logic [3:0]   fab_rx_ready;
+  logic [1:0]   fab_rx_vc;
+  logic         fab_rx_last;
+  logic         fab_rx_abort;
+  logic         cfg_req = 1'b0;
+  logic         cfg_ack;
+  logic [11:0]  cfg_keepalive = 12'd256;
+  logic [11:0]  cfg_replay_timeout = 12'd512;
+  logic         sts_link_up;
+  logic [15:0]  sts_crc_err_gray;
+  logic [15:0]  sts_nak_gray;
+  logic [15:0]  sts_replay_gray;
+  logic         bist_done;
+  logic         bist_pass;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [7:0]   scan_in = 8'd0;
+  logic [7:0]   scan_out;
+
+  // Random PHY inputs before the first reset
+  logic         scramble = 1'b0;
+  logic [255:0] loop_data;
+  logic         loop_valid;
+  logic         loop_sof;
+  logic [255:0] noise_data = '0;
+  logic         noise_valid = 1'b0;
+  logic         noise_sof = 1'b0;
+
+  assign phy_rx_data  = scramble ? noise_data  : loop_data;
+  assign phy_rx_valid = scramble ? noise_valid : loop_valid;
+  assign phy_rx_sof   = scramble ? noise_sof   : loop_sof;
+
+  d2d_port dut (
+    .clk_link           (clk_link),
+    .rst_n              (rst_n),
+    .pwr_state          (pwr_state),
+    .pwr_epoch          (pwr_epoch),
+    .phy_tx_data        (phy_tx_data),
+    .phy_tx_valid       (phy_tx_valid),
+    .phy_tx_sof         (phy_tx_sof),
+    .phy_rx_data        (phy_rx_data),
+    .phy_rx_valid       (phy_rx_valid),
+    .phy_rx_sof         (phy_rx_sof),
+    .fab_tx_data        (fab_tx_data),
+    .fab_tx_valid       (fab_tx_valid),
+    .fab_tx_ready       (fab_tx_ready),
+    .fab_tx_vc          (fab_tx_vc),
+    .fab_tx_last        (fab_tx_last),
+    .fab_rx_data        (fab_rx_data),
+    .fab_rx_valid       (fab_rx_valid),
+    .fab_rx_ready       (fab_rx_ready),
+    .fab_rx_vc          (fab_rx_vc),
+    .fab_rx_last        (fab_rx_last),
+    .fab_rx_abort       (fab_rx_abort),
+    .cfg_req            (cfg_req),
+    .cfg_ack            (cfg_ack),
+    .cfg_keepalive      (cfg_keepalive),
+    .cfg_replay_timeout (cfg_replay_timeout),
+    .sts_link_up        (sts_link_up),
+    .sts_crc_err_gray   (sts_crc_err_gray),
+    .sts_nak_gray       (sts_nak_gray),
+    .sts_replay_gray    (sts_replay_gray),
+    .bist_done          (bist_done),
+    .bist_pass          (bist_pass),
+    .scan_en            (scan_en),
+    .test_mode          (test_mode),
+    .scan_in            (scan_in),
+    .scan_out           (scan_out)
+  );
+
+  // ------------------------------------------------------------------------
+  // Channel, fabric models and scoreboard
+  // ------------------------------------------------------------------------
+
+  int unsigned  channel_gaps = 0;
+  logic         corrupt_arm = 1'b0;
+  int unsigned  corrupt_chunk = 0;
+  logic         cut_arm = 1'b0;
+  int unsigned  cut_beats = 4;
+  logic         freeze_ack = 1'b0;
+  logic         init_arm = 1'b0;
+  logic [63:0]  init_header = 64'd0;
+  int unsigned  corrupted;
+  int unsigned  cuts;
+  int unsigned  inits;
+
+  port_channel #(
+    .LATENCY (LOOP_LATENCY)
+  ) channel (
+    .clk           (clk_link),
+    .seed          (seed),
+    .tx_data       (phy_tx_data),
+    .tx_valid      (phy_tx_valid),
+    .tx_sof        (phy_tx_sof),
+    .rx_data       (loop_data),
+    .rx_valid      (loop_valid),
+    .rx_sof        (loop_sof),
+    .gap_percent   (channel_gaps),
+    .corrupt_arm   (corrupt_arm),
+    .corrupt_chunk (corrupt_chunk),
+    .cut_arm       (cut_arm),
+    .cut_beats     (cut_beats),
+    .freeze_ack    (freeze_ack),
+    .init_arm      (init_arm),
+    .init_header   (init_header),
+    .corrupted     (corrupted),
+    .cuts          (cuts),
+    .inits         (inits)
+  );
+
+  logic [3:0]   source_enable = 4'd0;
+  logic         source_blind = 1'b0;
+  logic [1:0]   source_blind_vc = 2'd0;
+  int unsigned  source_gaps = 0;
+  int unsigned  source_malformed = 0;
+  logic         source_garbage = 1'b0;
+  int unsigned  taken_flits;
+
+  port_fabric_source source (
+    .clk               (clk_link),
+    .seed              (seed),
+    .fab_tx_data       (fab_tx_data),
+    .fab_tx_valid      (fab_tx_valid),
+    .fab_tx_ready      (fab_tx_ready),
+    .fab_tx_vc         (fab_tx_vc),
+    .fab_tx_last       (fab_tx_last),
+    .enable            (source_enable),
+    .blind             (source_blind),
+    .blind_vc          (source_blind_vc),
+    .gap_percent       (source_gaps),
+    .malformed_percent (source_malformed),
+    .garbage           (source_garbage),
+    .scramble          (scramble),
+    .flush             (!rst_n),
+    .taken_flits       (taken_flits)
+  );
+
+  logic [3:0]   sink_allow = 4'hF;
+  int unsigned  sink_stalls = 0;
+
+  port_fabric_sink sink (
+    .clk           (clk_link),
+    .seed          (seed),
+    .fab_rx_valid  (fab_rx_valid),
+    .fab_rx_ready  (fab_rx_ready),
+    .fab_rx_vc     (fab_rx_vc),
+    .fab_rx_last   (fab_rx_last),
+    .fab_rx_abort  (fab_rx_abort),
+    .allow         (sink_allow),
+    .stall_percent (sink_stalls),
+    .scramble      (scramble)
+  );
+
+  logic         judge = 1'b0;
+  logic         restart_ok = 1'b0;
+  logic         stats_clear = 1'b0;
+  logic         final_check = 1'b0;
+  int unsigned  errors;
+  longint       cycle;
+  int unsigned  pending;
+  longint       tx_data_beats;
+  longint       rx_data_beats;
+  longint       tx_vc_beats [4];
+  longint       delivered_vc [4];
+  longint       last_delivery [4];
+  int unsigned  link_ups;
+  int unsigned  aborts;
+  int unsigned  rx_latency_max;
+  int unsigned  replay_latency_max;
+  int unsigned  replay_starts;
+  longint       last_replay_start;
+  longint       last_ack_progress;
+  int unsigned  credit_flits;
+  int unsigned  credit_gap_min;
+  int unsigned  credit_gap_max;
+  int unsigned  data_flits;
+  int unsigned  init_flits;
+  int unsigned  crc_err_count;
+  int unsigned  nak_count;
+  int unsigned  replay_count;
+  int unsigned  nak_starts;
+
+  port_scoreboard scoreboard (
+    .clk                (clk_link),
+    .active             (judge),
+    .rst_n              (rst_n),
+    .pwr_state          (pwr_state),
+    .pwr_epoch          (pwr_epoch),
+    .phy_tx_data        (phy_tx_data),
+    .phy_tx_valid       (phy_tx_valid),
+    .phy_tx_sof         (phy_tx_sof),
+    .phy_rx_data        (phy_rx_data),
+    .phy_rx_valid       (phy_rx_valid),
+    .phy_rx_sof         (phy_rx_sof),
+    .fab_tx_data        (fab_tx_data),
+    .fab_tx_valid       (fab_tx_valid),
+    .fab_tx_ready       (fab_tx_ready),
+    .fab_tx_vc          (fab_tx_vc),
+    .fab_tx_last        (fab_tx_last),
+    .fab_rx_data        (fab_rx_data),
+    .fab_rx_valid       (fab_rx_valid),
+    .fab_rx_ready       (fab_rx_ready),
+    .fab_rx_vc          (fab_rx_vc),
+    .fab_rx_last        (fab_rx_last),
+    .fab_rx_abort       (fab_rx_abort),
+    .cfg_req            (cfg_req),
+    .cfg_ack            (cfg_ack),
+    .sts_link_up        (sts_link_up),
+    .sts_crc_err_gray   (sts_crc_err_gray),
+    .sts_nak_gray       (sts_nak_gray),
+    .sts_replay_gray    (sts_replay_gray),
+    .scan_out           (scan_out),
+    .restart_ok         (restart_ok),
+    .stats_clear        (stats_clear),
+    .final_check        (final_check),
+    .errors             (errors),
+    .cycle              (cycle),
+    .pending            (pending),
+    .tx_data_beats      (tx_data_beats),
+    .rx_data_beats      (rx_data_beats),
+    .tx_vc_beats        (tx_vc_beats),
+    .delivered_vc       (delivered_vc),
+    .last_delivery      (last_delivery),
+    .link_ups           (link_ups),
+    .aborts             (aborts),
+    .rx_latency_max     (rx_latency_max),
+    .replay_latency_max (replay_latency_max),
+    .replay_starts      (replay_starts),
+    .last_replay_start  (last_replay_start),
+    .last_ack_progress  (last_ack_progress),
+    .credit_flits       (credit_flits),
+    .credit_gap_min     (credit_gap_min),
+    .credit_gap_max     (credit_gap_max),
+    .data_flits         (data_flits),
+    .init_flits         (init_flits),
+    .crc_err_count      (crc_err_count),
+    .nak_count          (nak_count),
+    .replay_count       (replay_count),
+    .nak_starts         (nak_starts)
+  );
+
+  // ------------------------------------------------------------------------
+  // Verdict
+  // ------------------------------------------------------------------------
+
+  int unsigned  bench_errors = 0;
+
+  function automatic void fail(string message);
+    bench_errors++;
+    $display("BENCH FAIL cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic int unsigned next_random();
+    random_state = random_state * 32'd1664525 + 32'd1013904223;
+    return random_state >> 8;
+  endfunction
+
+  task automatic finish();
+    if (errors + bench_errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors + bench_errors);
+    end
+    $finish;
+  endtask
+
+  // Watchdog
+  always @(posedge clk_link) begin
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: run %s still going after %0d cycles", test, cycle_limit));
+      finish();
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Power control and configuration
+  // ------------------------------------------------------------------------
+
+  // Controls change a quarter period after the falling edge, clear of every sampling edge
+  task automatic tick(int cycles);
+    repeat (cycles) @(negedge clk_link);
+    #(period_ns / 4.0);
+  endtask
+
+  // Minimum-length partition reset with a new epoch, as power control gives it
+  task automatic port_reset(logic [1:0] state);
+    judge = 1'b1;
+    rst_n = 1'b0;
+    cfg_req = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 8'd0;
+    tick(RESET_CYCLES / 2);
+    pwr_epoch = pwr_epoch + 4'd1;
+    pwr_state = state;
+    tick(RESET_CYCLES - RESET_CYCLES / 2);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic configure(logic [11:0] keepalive, logic [11:0] replay_timeout);
+    int waited;
+    cfg_keepalive = keepalive;
+    cfg_replay_timeout = replay_timeout;
+    cfg_req = !cfg_req;
+    waited = 0;
+    while (cfg_ack !== cfg_req && waited < 40) begin
+      tick(1);
+      waited++;
+    end
+    if (cfg_ack !== cfg_req) fail("configuration handshake not acknowledged within 40 cycles");
+  endtask
+
+  task automatic wait_link_up(int bound);
+    int waited;
+    waited = 0;
+    while (sts_link_up !== 1'b1 && waited < bound) begin
+      tick(1);
+      waited++;
+    end
+    if (sts_link_up !== 1'b1) fail($sformatf("link not up within %0d cycles", bound));
+  endtask
+
+  task automatic bring_up(logic [1:0] state);
+    port_reset(state);
+    configure(cfg_keepalive, cfg_replay_timeout);
+    wait_link_up(400);
+  endtask
+
+  // Stop the source, wait for every flit, then let the last credits go out
+  task automatic drain(int bound);
+    int waited;
+    source_enable = 4'd0;
+    source_blind = 1'b0;
+    waited = 0;
+    while ((pending != 0 || fab_rx_valid) && waited < bound) begin
+      tick(1);
+      waited++;
+    end
+    tick(128);
+    final_check = 1'b1;
+    tick(1);
+    final_check = 1'b0;
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Throughput
+  // ------------------------------------------------------------------------
+
+  function automatic real gbps(longint beats, longint cycles);
+    return real'(beats) * 256.0 / (real'(cycles) * period_ns);
+  endfunction
+
+  task automatic measure_line_rate(longint cycles, output real rate);
+    longint tx_start;
+    longint rx_start;
+    longint tx_beats;
+    longint rx_beats;
+    tx_start = tx_data_beats;
+    rx_start = rx_data_beats;
+    tick(cycles);
+    tx_beats = tx_data_beats - tx_start;
+    rx_beats = rx_data_beats - rx_start;
+    rate = gbps(tx_beats < rx_beats ? tx_beats : rx_beats, cycles);
+    $display("window of %0d cycles: %0d data beats sent, %0d received", cycles, tx_beats, rx_beats);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Runs
+  // ------------------------------------------------------------------------
+
+  task automatic run_workload();
+    real rate;
+    bring_up(STATE_AUTO);
+    source_enable = 4'hF;
+    tick(300);
+    measure_line_rate(2000, rate);
+    drain(2000);
+    if (rx_latency_max == 0) fail("no chunk latency measured");
+    $display("FIGURE port_gbps %.2f", rate);
+    $display("FIGURE rx_latency_cycles %0d", rx_latency_max);
+  endtask
+
+  task automatic inject(logic cut, int unsigned position);
+    int unsigned count_before;
+    int waited;
+    count_before = cut ? cuts : corrupted;
+    if (cut) begin
+      cut_beats = position;
+      cut_arm = 1'b1;
+    end else begin
+      corrupt_chunk = position;
+      corrupt_arm = 1'b1;
+    end
+    tick(1);
+    cut_arm = 1'b0;
+    corrupt_arm = 1'b0;
+    waited = 0;
+    while ((cut ? cuts : corrupted) == count_before && waited < 400) begin
+      tick(1);
+      waited++;
+    end
+    if ((cut ? cuts : corrupted) == count_before) fail("channel fault never met a data flit");
+    tick(160);
+  endtask
+
+  task automatic run_errors();
+    bring_up(STATE_AUTO);
+    source_enable = 4'hF;
+    channel_gaps = 3;
+    tick(200);
+
+    // Each chunk position, fabric ready and then stalled
+    for (int chunk = 0; chunk < 4; chunk++) begin
+      inject(1'b0, chunk);
+    end
+    sink_stalls = 40;
+    for (int chunk = 3; chunk >= 0; chunk--) begin
+      inject(1'b0, chunk);
+    end
+
+    // Long stalls, so chunks wait at the output when their flit fails
+    sink_stalls = 85;
+    for (int chunk = 1; chunk < 4; chunk++) begin
+      inject(1'b0, chunk);
+    end
+
+    // Cut flits, one inside chunk 2 and one after chunk 1
+    sink_stalls = 0;
+    inject(1'b1, 5);
+    inject(1'b1, 4);
+    drain(3000);
+
+    $display("errors: %0d chunks corrupted, %0d cuts, %0d aborts, %0d naks and %0d replays seen; counters crc %0d nak %0d replay %0d",
+             corrupted, cuts, aborts, nak_starts, replay_starts, crc_err_count, nak_count, replay_count);
+    if (aborts == 0) fail("no fab_rx_abort after errors in chunks that had left");
+    if (replay_starts == 0) fail("no replay seen");
+
+    // A cut inside a chunk may or may not count as a bad chunk
+    if (crc_err_count < corrupted || crc_err_count > corrupted + cuts) begin
+      fail($sformatf("crc_err counter %0d after %0d corrupted chunks and %0d cuts", crc_err_count, corrupted, cuts));
+    end
+    if (nak_count != nak_starts) fail($sformatf("nak counter %0d, %0d naks seen in headers", nak_count, nak_starts));
+    if (replay_count != replay_starts) fail($sformatf("replay counter %0d, %0d replays seen", replay_count, replay_starts));
+    if (replay_latency_max == 0) fail("no nak was followed by a measured replay");
+    $display("FIGURE replay_latency_cycles %0d", replay_latency_max);
+  endtask
+
+  task automatic run_one_vc();
+    real rate;
+    bring_up(STATE_ON);
+    source_enable = 4'b0100;
+    tick(300);
+    measure_line_rate(2000, rate);
+    $display("one channel: %.2f Gb/s, bound %.1f", rate, LINE_RATE_GBPS);
+    if (rate < LINE_RATE_GBPS) fail($sformatf("one channel below line rate: %.2f Gb/s", rate));
+    drain(2000);
+  endtask
+
+  // Channel 1 must reach line rate once channel 0 stops
+  task automatic run_vc_switch();
+    longint history [200];
+    longint switched;
+    longint reached;
+    bring_up(STATE_AUTO);
+    source_enable = 4'b0001;
+    tick(800);
+    source_enable = 4'b0010;
+    switched = cycle;
+    reached = -1;
+    for (int step = 0; step < 700 && reached < 0; step++) begin
+      if (step >= 200 && tx_vc_beats[1] - history[step % 200] == 200) begin
+        reached = cycle;
+      end
+      history[step % 200] = tx_vc_beats[1];
+      tick(1);
+    end
+    if (reached < 0) begin
+      fail("channel 1 never ran 200 cycles at line rate within 700 cycles of the switch");
+    end else begin
+      $display("channel 1 at line rate from cycle %0d, %0d cycles after the switch", reached - 200, reached - 200 - switched);
+      if (reached - 200 - switched > 300) fail("channel 1 took more than 300 cycles to reach line rate");
+    end
+    drain(2000);
+  endtask
+
+  // Channel 1 keeps flowing while the sink blocks channel 0
+  task automatic run_blocked_vc();
+    longint start_count;
+    longint worst_gap;
+    bring_up(STATE_AUTO);
+    sink_allow = 4'b1110;
+    source_enable = 4'b0011;
+    source_blind = 1'b1;
+    source_blind_vc = 2'd0;
+    tick(400);
+    start_count = delivered_vc[1];
+    worst_gap = 0;
+    for (int step = 0; step < 1200; step++) begin
+      if (cycle - last_delivery[1] > worst_gap) worst_gap = cycle - last_delivery[1];
+      tick(1);
+    end
+    $display("blocked channel 0: channel 1 delivered %0d flits in 1200 cycles, longest wait %0d cycles",
+             delivered_vc[1] - start_count, worst_gap);
+    if (delivered_vc[1] - start_count < 8) fail("channel 1 starved while channel 0 is blocked");
+    if (worst_gap > 300) fail("channel 1 stalled over 300 cycles while channel 0 is blocked");
+    sink_allow = 4'hF;
+    drain(3000);
+  endtask
+
+  task automatic run_idle();
+    bring_up(STATE_AUTO);
+    tick(600);
+    stats_clear = 1'b1;
+    tick(1);
+    stats_clear = 1'b0;
+    tick(1400);
+    $display("idle: %0d credit-only flits, gaps %0d to %0d cycles, %0d data flits",
+             credit_flits, credit_gap_min, credit_gap_max, data_flits);
+    if (credit_flits < 5 || credit_flits > 6) fail($sformatf("%0d credit-only flits in 1400 idle cycles", credit_flits));
+    if (credit_gap_min < 255 || credit_gap_max > 257) fail("keep-alive interval not 256 cycles");
+    if (data_flits != 0 || init_flits != 0) fail("data or init flit on an idle link");
+    final_check = 1'b1;
+    tick(1);
+    final_check = 1'b0;
+  endtask
+
+  task automatic run_backpressure();
+    bring_up(STATE_AUTO);
+    source_enable = 4'hF;
+    source_gaps = 10;
+    channel_gaps = 5;
+    for (int round = 0; round < 3; round++) begin
+      sink_stalls = 30;
+      tick(300);
+      sink_allow = 4'h0;
+      pwr_state = round == 1 ? STATE_ON : STATE_AUTO;
+      tick(400);
+      sink_allow = 4'hF;
+      sink_stalls = 0;
+      tick(100);
+    end
+    drain(3000);
+  endtask
+
+  task automatic run_malformed();
+    int unsigned good_before;
+    bring_up(STATE_AUTO);
+    source_enable = 4'hF;
+    source_malformed = 25;
+    source_garbage = 1'b1;
+    good_before = taken_flits;
+    tick(1500);
+    source_malformed = 0;
+    drain(2000);
+    if (taken_flits - good_before < 20) fail("too few well-formed flits between the malformed ones");
+  endtask
+
+  // Reset at a point, then the link, the handshake and the traffic must come back
+  task automatic reset_and_resume();
+    longint delivered_before;
+    port_reset(STATE_AUTO);
+    configure(cfg_keepalive, cfg_replay_timeout);
+    wait_link_up(400);
+    delivered_before = delivered_vc[0] + delivered_vc[1] + delivered_vc[2] + delivered_vc[3];
+    tick(300);
+    if (delivered_vc[0] + delivered_vc[1] + delivered_vc[2] + delivered_vc[3] == delivered_before) begin
+      fail("no traffic after a reset");
+    end
+  endtask
+
+  // An init flit from a stale or foreign partner, which must or must not restart the link.
+  // On a loop the port meets its own init after a foreign one, so it may restart twice.
+  task automatic foreign_init(logic [63:0] header, logic restarts);
+    int unsigned ups_before;
+    int unsigned inits_before;
+    longint delivered_before;
+    ups_before = link_ups;
+    inits_before = inits;
+    restart_ok = restarts;
+    init_header = header;
+    init_arm = 1'b1;
+    tick(1);
+    init_arm = 1'b0;
+    tick(120);
+    if (inits == inits_before) fail("channel never replaced a flit by the init flit");
+    if (restarts) begin
+      wait_link_up(400);
+      if (link_ups == ups_before) fail($sformatf("init %h did not restart the link", header));
+    end else if (link_ups != ups_before || sts_link_up !== 1'b1) begin
+      fail($sformatf("stale init %h restarted the link", header));
+    end
+    delivered_before = delivered_vc[0] + delivered_vc[1] + delivered_vc[2] + delivered_vc[3];
+    tick(300);
+    if (delivered_vc[0] + delivered_vc[1] + delivered_vc[2] + delivered_vc[3] == delivered_before) begin
+      fail("no traffic after a link restart");
+    end
+    restart_ok = 1'b0;
+  endtask
+
+  task automatic run_reset();
+    int handshake;
+
+    // Random inputs before the first reset
+    scramble = 1'b1;
+    for (int step = 0; step < 24; step++) begin
+      pwr_state = 2'(next_random());
+      pwr_epoch = 4'(next_random());
+      cfg_req = next_random() % 2 == 1;
+      cfg_keepalive = 12'(next_random());
+      cfg_replay_timeout = 12'(next_random());
+      scan_en = next_random() % 2 == 1;
+      test_mode = next_random() % 2 == 1;
+      scan_in = 8'(next_random());
+      noise_data = {8{32'(next_random() ^ (next_random() << 12))}};
+      noise_valid = next_random() % 2 == 1;
+      noise_sof = next_random() % 2 == 1;
+      tick(1);
+    end
+    scramble = 1'b0;
+    cfg_keepalive = 12'd256;
+    cfg_replay_timeout = 12'd512;
+
+    // Offers stand from the first cycle after each reset
+    port_reset(STATE_AUTO);
+    source_enable = 4'hF;
+    source_blind = 1'b1;
+    source_blind_vc = 2'(seed);
+    configure(cfg_keepalive, cfg_replay_timeout);
+    wait_link_up(400);
+    tick(300);
+
+    // Mid-traffic at random points
+    for (int count = 0; count < 3; count++) begin
+      tick(int'(next_random() % 150));
+      reset_and_resume();
+    end
+
+    // Every cycle of a configuration handshake
+    cfg_req = !cfg_req;
+    handshake = 0;
+    while (cfg_ack !== cfg_req && handshake < 40) begin
+      tick(1);
+      handshake++;
+    end
+    $display("configuration handshake takes %0d cycles", handshake);
+    for (int offset = 1; offset <= handshake + 1; offset++) begin
+      cfg_req = !cfg_req;
+      tick(offset);
+      reset_and_resume();
+    end
+
+    // Link restarts without a reset
+    foreign_init({40'd0, 1'b1, 3'd0, pwr_epoch, 4'd0, pwr_epoch, 6'd0, TYPE_INIT}, 1'b0);
+    foreign_init({40'd0, 1'b1, 3'd0, pwr_epoch, 4'd0, 4'(pwr_epoch + 4'd7), 6'd0, TYPE_INIT}, 1'b1);
+    foreign_init({40'd0, 1'b0, 3'd0, 4'd0, 4'd0, pwr_epoch, 6'd0, TYPE_INIT}, 1'b1);
+    drain(3000);
+  endtask
+
+  task automatic wait_bist(logic expect_pass);
+    int waited;
+    waited = 0;
+    while (bist_done !== 1'b1 && waited < 30000) begin
+      tick(1);
+      waited++;
+    end
+
+    // March C- over 64 words needs hundreds of cycles, so an early done is a stale result
+    if (waited < 64) begin
+      fail($sformatf("bist_done %0d cycles after BIST started", waited));
+    end else if (bist_done !== 1'b1) begin
+      fail("bist_done not set within 30000 cycles");
+    end else begin
+      $display("BIST done after %0d cycles, pass %0d", waited, bist_pass);
+      if (bist_pass !== expect_pass) fail($sformatf("bist_pass %0d, expected %0d", bist_pass, expect_pass));
+    end
+
+    // Result holds while the port stays in BIST
+    for (int step = 0; step < 64; step++) begin
+      if (bist_done !== 1'b1 || bist_pass !== expect_pass) fail("BIST result did not hold");
+      tick(1);
+    end
+  endtask
+
+  task automatic run_bist_pass();
+    bring_up(STATE_AUTO);
+    port_reset(STATE_BIST);
+    wait_bist(1'b1);
+    bring_up(STATE_AUTO);
+    source_enable = 4'hF;
+    tick(300);
+    drain(2000);
+  endtask
+
+  task automatic run_bist_fail();
+    bring_up(STATE_AUTO);
+
+    mem_fault_pkg::ram_fault_addr = 37;
+    mem_fault_pkg::ram_fault_bit = 141;
+    mem_fault_pkg::ram_fault_value = 1'b1;
+    mem_fault_pkg::ram_fault_enable = 1'b1;
+    port_reset(STATE_BIST);
+    wait_bist(1'b0);
+    mem_fault_pkg::ram_fault_enable = 1'b0;
+    port_reset(STATE_AUTO);
+    configure(cfg_keepalive, cfg_replay_timeout);
+
+    mem_fault_pkg::rf_fault_addr = 22;
+    mem_fault_pkg::rf_fault_bit = 9;
+    mem_fault_pkg::rf_fault_value = 1'b0;
+    mem_fault_pkg::rf_fault_enable = 1'b1;
+    port_reset(STATE_BIST);
+    wait_bist(1'b0);
+    mem_fault_pkg::rf_fault_enable = 1'b0;
+
+    bring_up(STATE_AUTO);
+    source_enable = 4'hF;
+    tick(300);
+    drain(2000);
+  endtask
+
+  task automatic run_config();
+    longint waited_from;
+    longint replay_delay;
+    int unsigned replays_before;
+
+    bring_up(STATE_AUTO);
+
+    // Keep-alive at 100 cycles, then off
+    configure(12'd100, 12'd300);
+    tick(300);
+    stats_clear = 1'b1;
+    tick(1);
+    stats_clear = 1'b0;
+    tick(700);
+    $display("keep-alive 100: %0d credit-only flits, gaps %0d to %0d", credit_flits, credit_gap_min, credit_gap_max);
+    if (credit_flits < 6 || credit_flits > 8 || credit_gap_min < 99 || credit_gap_max > 101) begin
+      fail("keep-alive interval not 100 cycles after configuration");
+    end
+    configure(12'd0, 12'd300);
+    tick(300);
+    stats_clear = 1'b1;
+    tick(1);
+    stats_clear = 1'b0;
+    tick(600);
+    if (credit_flits != 0) fail($sformatf("%0d credit-only flits with the keep-alive off", credit_flits));
+
+    // Replay timer with acknowledges frozen by the channel
+    configure(12'd256, 12'd300);
+    source_enable = 4'b0011;
+    tick(200);
+    replays_before = replay_starts;
+    freeze_ack = 1'b1;
+    waited_from = cycle;
+    while (replay_starts == replays_before && cycle - waited_from < 800) begin
+      tick(1);
+    end
+    if (replay_starts == replays_before) begin
+      fail("no replay with acknowledges frozen");
+    end else begin
+      replay_delay = last_replay_start - last_ack_progress;
+      $display("replay %0d cycles after the last acknowledge progress, timeout 300", replay_delay);
+      if (replay_delay < 298 || replay_delay > 340) fail("replay timer not at the configured timeout");
+    end
+    freeze_ack = 1'b0;
+    drain(3000);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Vector self-check and the run
+  // ------------------------------------------------------------------------
+
+  logic [543:0] crc_vectors [0:31];
+  logic [607:0] refresh_vectors [0:15];
+
+  task automatic check_vectors();
+    logic [511:0] chunk;
+    logic [63:0]  fields;
+    for (int index = 0; index < 32; index++) begin
+      if (crc_pair(crc_vectors[index][511:0], 16'hFFFF) != crc_vectors[index][543:512]) begin
+        fail($sformatf("bench CRC differs from the reference model on crc vector %0d", index));
+      end
+    end
+    for (int index = 0; index < 16; index++) begin
+      chunk = refresh_vectors[index][511:0];
+      fields = refresh_vectors[index][575:512];
+      if (!chunk_good(chunk)) fail($sformatf("refresh vector %0d base chunk fails", index));
+      if ((carried_crc(chunk) ^ refresh_patch(fields)) != refresh_vectors[index][607:576]) begin
+        fail($sformatf("bench refresh patch differs from the reference model on vector %0d", index));
+      end
+      chunk[63:0] = chunk[63:0] | fields;
+      if (crc_pair(chunk, 16'hFFFF) != refresh_vectors[index][607:576]) begin
+        fail($sformatf("refreshed chunk CRC differs from the patched CRC on vector %0d", index));
+      end
+    end
+  endtask
+
+  initial begin
+    $readmemh("tests/cases/crc_vectors.hex", crc_vectors);
+    $readmemh("tests/cases/refresh_vectors.hex", refresh_vectors);
+    tick(2);
+    check_vectors();
+
+    case (test)
+      "workload":     run_workload();
+      "errors":       run_errors();
+      "one_vc":       run_one_vc();
+      "vc_switch":    run_vc_switch();
+      "blocked_vc":   run_blocked_vc();
+      "idle":         run_idle();
+      "backpressure": run_backpressure();
+      "malformed":    run_malformed();
+      "reset":        run_reset();
+      "bist_pass":    run_bist_pass();
+      "bist_fail":    run_bist_fail();
+      "config":       run_config();
+      default:        fail($sformatf("unknown test %s", test));
+    endcase
+    finish();
+  end
+
+endmodule

@@ -1,0 +1,203 @@
+// ===========================================================================
+// port_channel.sv  PHY loop with delay, corruption and cuts
+// ===========================================================================
+
+module port_channel
+  import bench_pkg::*;
+#(
+  parameter int LATENCY = 4
+) (
+  input  logic         clk,
+  input  int unsigned  seed,
+
+  input  logic [255:0] tx_data,
+  input  logic         tx_valid,
+  input  logic         tx_sof,
+  output logic [255:0] rx_data,
+  output logic         rx_valid,
+  output logic         rx_sof,
+
+  // Faults, each armed until it has hit a flit
+  input  int unsigned  gap_percent,
+  input  logic         corrupt_arm,
+  input  int unsigned  corrupt_chunk,
+  input  logic         cut_arm,
+  input  int unsigned  cut_beats,
+  input  logic         freeze_ack,
+  input  logic         init_arm,
+  input  logic [63:0]  init_header,
+  output int unsigned  corrupted,
+  output int unsigned  cuts,
+  output int unsigned  inits
+);
+
+  typedef struct {
+    logic [255:0] data;
+    logic         sof;
+    longint       arrival;
+  } beat_t;
+
+  beat_t        pipe[$];
+  longint       cycle = 0;
+  int unsigned  random_state = 0;
+  logic         seeded = 1'b0;
+
+  int           beat_index = 8;
+  logic         flit_is_data = 1'b0;
+  logic         corrupt_pending = 1'b0;
+  logic         corrupt_this = 1'b0;
+  logic         corrupt_open = 1'b0;
+  int unsigned  corrupt_beat = 0;
+  logic         cut_pending = 1'b0;
+  logic         cut_this = 1'b0;
+  logic [7:0]   last_ack = 8'd255;
+  logic [7:0]   frozen_ack = 8'd255;
+  logic [31:0]  crc_fix = 32'd0;
+  logic         init_pending = 1'b0;
+  logic         init_this = 1'b0;
+  logic [255:0] init_beats [8];
+
+  initial begin
+    rx_data = '0;
+    rx_valid = 1'b0;
+    rx_sof = 1'b0;
+    corrupted = 0;
+    cuts = 0;
+    inits = 0;
+    for (int i = 0; i < 8; i++) begin
+      init_beats[i] = '0;
+    end
+  end
+
+  function automatic int unsigned next_random();
+    random_state = random_state * 32'd1664525 + 32'd1013904223;
+    return random_state >> 8;
+  endfunction
+
+  always @(negedge clk) begin
+    beat_t       beat;
+    logic [63:0] header;
+    logic        keep;
+    int unsigned flip;
+
+    if (!seeded) begin
+      random_state = seed ^ 32'h5EED_C4A7;
+      seeded = 1'b1;
+    end
+    cycle++;
+
+    if (corrupt_arm) begin
+      corrupt_pending = 1'b1;
+    end
+    if (cut_arm) begin
+      cut_pending = 1'b1;
+    end
+    if (init_arm) begin
+      init_pending = 1'b1;
+    end
+    if (!freeze_ack) begin
+      frozen_ack = last_ack;
+    end
+
+    // Transmit side
+    if (tx_valid === 1'b1) begin
+      beat.data = tx_data;
+      beat.sof = tx_sof;
+      beat.arrival = cycle;
+      keep = 1'b1;
+
+      if (tx_sof === 1'b1) begin
+        if (corrupt_open) begin
+          corrupt_pending = 1'b1;
+          corrupt_open = 1'b0;
+        end
+        beat_index = 0;
+        header = tx_data[63:0];
+        flit_is_data = hdr_type(header) == TYPE_DATA;
+        corrupt_this = corrupt_pending && flit_is_data;
+        corrupt_beat = 2 * corrupt_chunk + (next_random() % 2);
+        cut_this = cut_pending && flit_is_data;
+        if (cut_this) begin
+          cut_pending = 1'b0;
+          cuts++;
+        end
+        crc_fix = 32'd0;
+
+        // A whole flit is replaced by an init flit from a partner that is not there
+        init_this = init_pending && hdr_type(header) != TYPE_INIT;
+        if (init_this) begin
+          init_pending = 1'b0;
+          inits++;
+          for (int index = 0; index < 4; index++) begin
+            logic [511:0] chunk;
+            chunk = index == 0 ? {448'd0, init_header} : '0;
+            chunk = with_crc(chunk, crc_pair(chunk, 16'hFFFF));
+            init_beats[2*index] = chunk[255:0];
+            init_beats[2*index+1] = chunk[511:256];
+          end
+        end
+
+        // Ack freeze rewrites the header and patches chunk 0's CRCs by linearity
+        if (hdr_type(header) == TYPE_DATA || hdr_type(header) == TYPE_CREDIT) begin
+          if (freeze_ack && hdr_ack(header) != frozen_ack) begin
+            crc_fix = refresh_patch({40'd0, hdr_ack(header) ^ frozen_ack, 16'd0});
+            beat.data[23:16] = frozen_ack;
+          end
+          last_ack = hdr_ack(header);
+          if (freeze_ack) begin
+            last_ack = frozen_ack;
+          end
+        end
+      end else begin
+        beat_index++;
+      end
+
+      if (beat_index == 1 && crc_fix != 32'd0) begin
+        beat.data[8*28 +: 8] ^= crc_fix[31:24];
+        beat.data[8*30 +: 8] ^= crc_fix[23:16];
+        beat.data[8*29 +: 8] ^= crc_fix[15:8];
+        beat.data[8*31 +: 8] ^= crc_fix[7:0];
+      end
+
+      if (init_this && beat_index < 8) begin
+        beat.data = init_beats[beat_index];
+        crc_fix = 32'd0;
+      end
+
+      if (corrupt_this && beat_index == int'(corrupt_beat)) begin
+        flip = next_random() % 256;
+        beat.data[flip] ^= 1'b1;
+        corrupt_this = 1'b0;
+        corrupt_pending = 1'b0;
+        corrupt_open = 1'b1;
+      end
+
+      // A corrupted chunk counts once its second beat is through, else the fault is armed again
+      if (corrupt_open && beat_index == 2 * int'(corrupt_chunk) + 1) begin
+        corrupt_open = 1'b0;
+        corrupted++;
+      end
+
+      if (cut_this && beat_index >= int'(cut_beats)) begin
+        keep = 1'b0;
+      end
+
+      if (keep) begin
+        pipe.push_back(beat);
+      end
+    end
+
+    // Receive side
+    rx_valid <= 1'b0;
+    rx_sof <= 1'b0;
+    if (pipe.size() > 0 && pipe[0].arrival + longint'(LATENCY) <= cycle) begin
+      if (gap_percent == 0 || next_random() % 100 >= gap_percent) begin
+        beat = pipe.pop_front();
+        rx_data <= beat.data;
+        rx_valid <= 1'b1;
+        rx_sof <= beat.sof;
+      end
+    end
+  end
+
+endmodule
