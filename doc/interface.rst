@@ -277,16 +277,28 @@ of one end to ``phy_rx_*`` of the other must be at most 24 link cycles.
 ------------------
 
 1. The transmitter acts once on each new ``nak_id`` that arrives with
-   ``nak`` set. It cuts the flit in flight at the next beat and replays from
-   the acknowledged number plus one.
+   ``nak`` set, after applying the ``ack`` of the same header. If it is
+   inside a flit, it cuts that flit at the next beat, and that beat is the
+   first beat of flit ``ack`` + 1 if that flit is ready, else of a
+   credit-only flit if one is due, else an idle cycle. A new ``nak_id`` with
+   nothing unacknowledged is only recorded.
 2. If acknowledge progress stops for ``cfg_replay_timeout`` link cycles with
    flits unacknowledged, the transmitter replays from the oldest
-   unacknowledged flit at the next flit boundary.
+   unacknowledged flit at the next flit boundary. A nak and the timer in one
+   cycle cause one replay.
 3. A replay sends every unacknowledged flit again in order, then goes on
    with new flits. A new nak during a replay starts the replay again from the
-   acknowledged number plus one.
+   acknowledged number plus one. An ``ack`` that covers the flit at the send
+   pointer moves the send pointer to ``ack`` + 1, and a flit in flight that
+   it covers is finished, not cut.
 4. The refreshable header fields are written into every flit sent,
    replays included.
+5. A data flit is sent only once all eight of its beats are in the retry
+   buffer. At a flit boundary the transmitter sends the data flit at the send
+   pointer if it is ready, else a credit-only or init flit if one is due,
+   else nothing.
+6. The framer starts flit *N* only when *N* - (``ack`` + 1) modulo 256 is
+   less than 16.
 
 5.4 Credit-only flits and keep-alive
 ------------------------------------
@@ -390,23 +402,34 @@ consecutive sessions of a port always differ.
    Power control holds each port reset 64 link cycles for this.
 2. A port leaves DOWN for INIT. Its init flits carry its session and, once it
    has received an init flit, the partner's session as the echo.
-3. A port in INIT goes UP when it has received an init flit whose echo is its
+3. A port in INIT that receives a good init flit whose session differs from
+   the recorded partner session records it and forgets both the echo it has
+   received and the echo it has sent. The same flit counts as an echo
+   received if its echo is valid and equal to the port's session.
+4. A port in INIT goes UP when it has received an init flit whose echo is its
    own session and has sent one complete init flit that echoes the partner's
    session. Both ends then restart sequence numbers, ``ack``, ``nak``,
    ``nak_id`` and credit limits from their initial values.
-4. A port that restarts from UP does not send an init that echoes the
-   partner until its receive buffer is empty, so that the partner's new
-   credits are all free.
-5. A port in UP that receives a good init flit with the recorded partner
-   session and its own session as the echo answers with one init flit, until
-   it has received a good data or credit-only flit from the partner since
-   going UP. Later such init flits are stale and are ignored.
-6. A port in UP that receives a good init flit with any other session, or
+5. A port in INIT sends no init flit with a valid echo while its receive
+   buffer holds a flit, so that the partner's new credits are all free.
+   After a reset the buffer is empty. Flits left in the buffer by a restart
+   keep draining to the fabric and return no credit.
+6. A port in UP that receives a good init flit with the recorded partner
+   session and its own session as the echo answers each such flit with one
+   init flit, until it has received a good data or credit-only flit from the
+   partner since going UP. Later such init flits are stale and are ignored.
+7. A port in UP that receives a good init flit with any other session, or
    with an echo that is invalid or not its own session, records the new
    partner session and restarts in INIT. The flits in its retry buffer are
-   discarded.
-7. On going UP a port sends a credit-only flit at the next flit boundary
+   discarded. That init flit counts as an echo received if its echo is valid
+   and equal to the port's session.
+8. On going UP a port sends a credit-only flit at the next flit boundary
    unless a data flit goes first.
+9. Headers are applied only in UP. In INIT, data and credit-only flits are
+   dropped without an error, and a bad flit is dropped without a nak. In UP a
+   bad chunk of a flit of any type is an error under rule 5.2.3, and a
+   credit-only flit whose chunk 0 is good has its header applied even if a
+   later chunk fails. A good flit in rules 6 and 7 has all four chunks good.
 
 6. Top-level ports
 ==================
