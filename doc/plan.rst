@@ -1041,3 +1041,195 @@ Sign-off is the installed ``signoff`` command, run with the configuration of
 each level (``signoff run signoff/d2d_port.toml`` and ``signoff run
 signoff/albireo_d2d.toml``). The design is signed off when one full run gives
 SIGNOFF PASS at both levels and the project checks pass.
+
+12. Protocol models
+===================
+
+The replay, acknowledge, credit and bring-up rules of Albireo-D2D Interface, section 5 are checked
+by two Murphi models in ``model/``. ``make -C model`` builds them with Rumur
+and a C compiler (``-O2 -mcx16``) and runs them outside CI. A run fails when
+a property breaks or when it takes more than five minutes.
+
+12.1 Link message model
+-----------------------
+
+``link_messages.m`` holds two ports, each with a transmitter, a receiver and
+the link states of Albireo-D2D Interface, section 5.9. Each direction of the PHY is an ordered queue
+of flits. Delay is the interleaving of the rules. A fault corrupts chunk 0 of
+a flit, corrupts a later chunk or cuts the flit, or loses a flit whose start
+was not seen. A reset moves a port to DOWN with a session it has not used
+before, and flits already on their way to it are ignored. The keep-alive and
+the replay timer may expire whenever their conditions hold.
+
+Data flows from port 0 to port 1. Port 1 returns its acknowledges, naks and
+limits in credit-only and init flits. The sizes are the smallest at which the
+cases of Albireo-D2D Interface, section 10 still meet, and are listed in the table below.
+
+.. table:: Link message model sizes
+
+   ====================================  ===========  ==========
+   Item                                  Model        Design
+   ====================================  ===========  ==========
+   Sequence numbers                      modulo 4     modulo 256
+   Unacknowledged flits                  2            16
+   Virtual channels                      1            4
+   Reserved slots per channel            1            1
+   Shared slots                          1            12
+   Credit counters                       modulo 2     modulo 256
+   ``nak_id``                            modulo 4     modulo 4
+   Sessions                              3            16
+   Flits in flight in each direction     1            several
+   Faults or resets in one run           1            any
+   ====================================  ===========  ==========
+
+The model checks the properties in the next table in every reachable state.
+
+.. table:: Link message model properties
+
+   ========================  ====================================================
+   Property                  Check
+   ========================  ====================================================
+   Order                     Two marked flits, given one after the other by the
+                             fabric, reach the far fabric once each and in order
+   No loss                   The second marked flit reaches the fabric only if
+                             the first one did, or if a reset or restart
+                             discarded the first from a retry or receive buffer
+   Credits                   An accepted flit always finds a free slot in the
+                             pool that its ``shared`` bit names
+   Expected messages         Every ``ack``, limit and data ``seq`` received in
+                             UP lies inside the window the sender can have
+   No deadlock               Every reachable state has a move to another state
+   ========================  ====================================================
+
+12.2 Transmit pipeline model
+----------------------------
+
+``tx_pipeline.m`` follows the transmit side of one port cycle by cycle. The
+framer writes each flit beat by beat into the retry buffer, with even
+sequence numbers in macro 0 and odd ones in macro 1. Egress reads flits beat
+by beat, inserts credit-only flits at flit boundaries, cuts the flit in
+flight at the next beat on a new ``nak_id`` and replays from ``ack`` + 1. The
+replay timer replays from the oldest unacknowledged flit at a boundary. The
+framer stalls in every cycle in which egress reads the macro that it would
+write. A receiver at the far end takes or rejects each whole flit and returns
+acknowledges. Naks, the timer and credit-only requests are free inputs in
+every cycle.
+
+The model runs at eight beats a flit with two flits in each macro, so the
+framer can meet a read of flit N while it writes flit N + 2. Sequence numbers
+are modulo 16. The properties are listed below.
+
+.. table:: Transmit pipeline model properties
+
+   ==========================  ================================================
+   Property                    Check
+   ==========================  ================================================
+   Single-port macros          No read and write of one macro in one cycle
+   Data                        Every beat read is the right beat of the right
+                               flit and has been written
+   Retry buffer                The framer never overwrites an unacknowledged
+                               flit
+   Order                       A whole flit ahead of the expected number
+                               reaches the receiver only after an error
+   Send pointer                The send pointer stays inside the window
+   Progress                    From every state a new flit can be accepted
+   ==========================  ================================================
+
+12.3 Results
+------------
+
+Both models pass with the rules of Albireo-D2D Interface, section 5 and the decisions of
+section 12.4. The figures below were measured with four threads.
+
+.. table:: Model runs
+
+   =================  ========  ==========  ===========  ======
+   Model              Result    States      Rules fired  Time
+   =================  ========  ==========  ===========  ======
+   Link messages      pass      14,910,494  61,181,796   106 s
+   Transmit pipeline  pass      121,064     7,334,464    29 s
+   =================  ========  ==========  ===========  ======
+
+Each run reports its cover points as reached: both ports up, a marked flit
+delivered, the receiver in the nak state and a marked flit lost by a reset
+in the link model, and the framer stalled by a read and a credit-only flit
+sent in the pipeline model.
+
+Two rules were found wrong and have been changed. With the keep-alive
+disabled, one lost credit-only flit that carries the only copy of a credit
+return stops the link for good. The sender has nothing to replay, and the
+receiver has no header change left to send. Albireo-D2D Interface, section 5.4 therefore gives a
+value of 0 the longest interval. Resending the header on a duplicate or on a
+nak does not help, because neither occurs. In the pipeline, an ack that
+arrives during a replay can pass the send pointer, which then names a flit
+whose slot is free. Albireo-D2D Interface, section 5.3 now moves the send pointer to ``ack`` + 1
+when an ack covers it.
+
+12.4 Decisions
+--------------
+
+The models fix the points below, which Albireo-D2D Interface, section 5 leaves open.
+
+* Egress starts a data flit only when all eight beats are in the retry
+  buffer. A flit started earlier is read faster than the stalled framer can
+  write it.
+* The nak of a header is acted on after the ``ack`` of the same header. A cut
+  flit is followed by flit ``ack`` + 1 if it is ready, else by a credit-only
+  flit if one is due, else by idle cycles.
+* The replay timer acts only at a flit boundary. A nak and the timer in one
+  cycle give one replay.
+* A port in INIT that sees a new partner session forgets the echoes sent and
+  received so far.
+* A port in UP answers every init that echoes it with one init, until it has
+  received a good data or credit-only flit since going UP.
+* A restart from UP keeps the receive buffer draining and returns no credit
+  for those flits.
+* In UP a bad chunk of any flit type is an error. A credit-only flit whose
+  chunk 0 is good has its header applied even if a later chunk fails.
+* A new ``nak_id`` with nothing unacknowledged only records the identifier.
+
+Two assumptions are kept by the design rather than checked. A port reset
+lasts longer than the PHY latency, so flits already on their way to a port in
+reset are ignored. A session value is not reused while its partner still
+holds a stale copy of it. With a free choice of session on each reset, the
+model found bring-up traces in which a port goes UP on a stale echo and a
+flit of the old UP period is accepted. The 4-bit epoch needs 16 resets of one
+port for that, while its partner stays in INIT or UP the whole time.
+
+12.5 Limits of the models
+-------------------------
+
+The link model has one virtual channel, one flit in flight in each
+direction, data in one direction only and either one PHY fault or one reset
+in a run. It does not model chunks, ``fab_rx_abort`` or naks of the return
+direction. No deadlock is checked as a move out of every state. The stronger
+check that a new flit can always be delivered was written as a liveness
+property, but its final pass ran far beyond five minutes and was removed.
+
+The pipeline model has one port and no credits, fabric chunk assembly,
+header contents or CRC patch. The far receiver is a stand-in that takes or
+rejects whole flits. The read and write check holds by construction of the
+stall, and a model without the stall fails it.
+
+12.6 Testbench cases
+--------------------
+
+Each counterexample gives a partition testbench case, listed below.
+
+.. table:: Testbench cases from the models
+
+   ====================  ==========================================  ================================
+   Case                  Testbench                                   Check
+   ====================  ==========================================  ================================
+   Keep-alive at 0       Sets ``cfg_keepalive`` to 0, sends two      The lost limits arrive within
+                         flits, drops the next credit-only flit by   4095 cycles and traffic resumes
+                         corrupting its ``phy_rx_sof``
+   Ack during replay     Lets the replay timer expire with two       No acknowledged flit is sent
+                         flits sent, then returns an ack for both    again and the next new flit
+                         in the first replayed flit's header         starts at once
+   Framer meets replay   Forces a nak while the framer writes a      No beat on the PHY differs from
+                         flit of the same parity as ``ack`` + 1      the flit it names
+   Stale init echo       Cycles one port of a pair through 16        Both ports come up and no flit
+                         OFF/ON sequences while every init it sends  is lost or duplicated
+                         is corrupted, then lets the inits through
+   ====================  ==========================================  ================================

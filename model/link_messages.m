@@ -31,10 +31,6 @@ const
   -- A flit with a corrupted phy_rx_sof vanishes without an error.
   FLIT_LOSS    : true;
 
-  -- After a restart from UP the port sends one init with the echo invalid
-  -- before it echoes the partner.
-  RESTART_MARK : false;
-
   -- Header resend on a duplicate, and on a nak with nothing to replay
   DUP_REFRESH  : false;
   NAK_REFRESH  : false;
@@ -97,7 +93,6 @@ type
     partner       : session_t;
     got_echo      : boolean;
     sent_echo     : boolean;
-    announce      : boolean;
     heard         : boolean;
     answer        : boolean;
 
@@ -344,7 +339,6 @@ begin
   undefine port[e].partner;
   undefine port[e].got_echo;
   undefine port[e].sent_echo;
-  undefine port[e].announce;
   clear_link_state(e);
   for v : vc_t do
     port[e].held[v].count := 0;
@@ -358,7 +352,6 @@ begin
   port[e].link := INIT;
   port[e].sent_echo := false;
   port[e].got_echo := false;
-  port[e].announce := RESTART_MARK;
   clear_link_state(e);
 end;
 
@@ -367,7 +360,6 @@ begin
   port[e].link := UP;
   undefine port[e].got_echo;
   undefine port[e].sent_echo;
-  undefine port[e].announce;
   port[e].heard := false;
   port[e].answer := false;
   port[e].acked := SEQ_MOD - 1;
@@ -502,7 +494,7 @@ begin
     else
       port[e].partner := f.session;
       restart_port(e);
-      port[e].got_echo := own_echo & !RESTART_MARK;
+      port[e].got_echo := own_echo;
     endif;
   endif;
 end;
@@ -633,7 +625,6 @@ ruleset e : end_t do
     port[e].partner_known := false;
     port[e].got_echo := false;
     port[e].sent_echo := false;
-    port[e].announce := false;
   endrule;
 
   rule "send init"
@@ -645,12 +636,11 @@ ruleset e : end_t do
     f.health := GOOD;
     f.kind := INIT_FLIT;
     f.session := port[e].session;
-    f.echo_valid := port[e].partner_known & buffer_empty(e) & !port[e].announce;
+    f.echo_valid := port[e].partner_known & buffer_empty(e);
     if f.echo_valid then
       f.echo := port[e].partner;
       port[e].sent_echo := true;
     endif;
-    port[e].announce := false;
     push(e, f);
   endrule;
 
@@ -725,7 +715,8 @@ ruleset e : end_t do
   endrule;
 
   -- The keep-alive interval is longer than the channel, so the timer
-  -- expires only with the channel empty.
+  -- expires only with the channel empty. Only the receiving port runs it,
+  -- because the header of the data sender never changes here.
   rule "send credit-only flit"
     port[e].link = UP & port[e].sent = port[e].unacked
     & (port[e].dirty | (KEEPALIVE & channel[e].count = 0 & sends_data(other(e))))
@@ -836,8 +827,14 @@ endruleset;
 -- Properties
 -- ===========================================================================
 
-liveness "both ports reach UP"
+cover "both ports up"
   port[0].link = UP & port[1].link = UP;
 
-liveness "blue flit reaches the fabric"
+cover "blue flit delivered"
   mark[0].got[BLUE];
+
+cover "receiver in the nak state"
+  port[1].link = UP & port[1].nak;
+
+cover "marked flit lost by a reset"
+  mark[0].lost[RED] | mark[0].lost[BLUE];
