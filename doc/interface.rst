@@ -65,7 +65,9 @@ edge is lost with the other flits in the partition.
 2.1 Reset of one domain alone
 -----------------------------
 
-A reset of ``rst_link_n`` alone resets all six ports. Their links go down and
+A reset of ``rst_link_n`` alone resets all six ports, each within three
+link cycles of the pin falling. A transfer taken by a port before its own
+reset starts is lost with the port's other flits. Their links go down and
 restart with the init handshake of section 5.9, event counters read zero
 afterwards, and flits held in the retry and receive buffers are lost. The
 registers keep their values. Power control applies the registered power
@@ -79,6 +81,9 @@ or in BIST leaves it through the port reset sequence of section 7. Links
 that stay up carry traffic through the fabric reset without loss.
 
 A partition reset (port ``rst_n``) clears everything in that partition.
+``pwr_state`` changes only while ``rst_n`` is low, and OFF is entered only
+after 16 cycles of reset in another state, so every flip-flop has been
+cleared before the clocks stop.
 
 2.2 Behaviour in reset
 ----------------------
@@ -285,7 +290,8 @@ of one end to ``phy_rx_*`` of the other must be at most 24 link cycles.
 2. If acknowledge progress stops for ``cfg_replay_timeout`` link cycles with
    flits unacknowledged, the transmitter replays from the oldest
    unacknowledged flit at the next flit boundary. A nak and the timer in one
-   cycle cause one replay.
+   cycle cause one replay. A timeout of 0 selects the longest, 4095 link
+   cycles.
 3. A replay sends every unacknowledged flit again in order, then goes on
    with new flits. A new nak during a replay starts the replay again from the
    acknowledged number plus one. An ``ack`` that covers the flit at the send
@@ -294,9 +300,9 @@ of one end to ``phy_rx_*`` of the other must be at most 24 link cycles.
 4. The refreshable header fields are written into every flit sent,
    replays included.
 5. A data flit is sent only once all eight of its beats are in the retry
-   buffer. At a flit boundary the transmitter sends the data flit at the send
-   pointer if it is ready, else a credit-only or init flit if one is due,
-   else nothing.
+   buffer. At a flit boundary in UP the transmitter sends the data flit at
+   the send pointer if it is ready, else a credit-only flit if one is due,
+   else an init answer (rule 5.9.6) if one is pending, else nothing.
 6. The framer starts flit *N* only when *N* - (``ack`` + 1) modulo 256 is
    less than 16.
 

@@ -25,7 +25,7 @@ module sram_sp_64x256 (
     .ce_in   (read_en | write_en)
   );
 
-  // A single-port macro loses one of a read and a write in the same cycle
+  // A single-port macro loses one of a read and a write in the same cycle.
   always_ff @(posedge clk) begin
     assert (!(read_en && write_en));
   end

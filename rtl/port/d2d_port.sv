@@ -97,7 +97,7 @@ module d2d_port #(
 
   assign rst_port = ~rst_n;
 
-  // The data path stays in reset for the whole memory test
+  // The data path stays in reset for the whole memory test.
   assign rst = rst_port | bist_mode;
 
   // ------------------------------------------------------------------------
@@ -105,7 +105,7 @@ module d2d_port #(
   // ------------------------------------------------------------------------
 
   logic            link_up;
-  logic [7:0]      tx_ack;
+  logic [7:0]      tx_oldest;
   logic [3:0][7:0] credit_limit;
   logic [7:0]      shared_limit;
   header_t         refresh_header;
@@ -161,7 +161,7 @@ module d2d_port #(
     .sent_header        (sent_header),
     .link_up            (link_up),
     .link_restart       (link_restart),
-    .tx_ack             (tx_ack),
+    .tx_oldest          (tx_oldest),
     .credit_limit       (credit_limit),
     .shared_limit       (shared_limit),
     .refresh_header     (refresh_header),
@@ -227,7 +227,7 @@ module d2d_port #(
     .fab_tx_last   (fab_tx_last),
     .link_up       (link_up),
     .link_restart  (link_restart),
-    .tx_ack        (tx_ack),
+    .tx_oldest     (tx_oldest),
     .credit_limit  (credit_limit),
     .shared_limit  (shared_limit),
     .chunk_valid   (chunk_valid),
@@ -300,7 +300,7 @@ module d2d_port #(
     .rst            (rst),
     .link_up        (link_up),
     .link_restart   (link_restart),
-    .tx_ack         (tx_ack),
+    .tx_oldest      (tx_oldest),
     .written_seq    (written_seq),
     .flit_written   (flit_written),
     .refresh_header (refresh_header),
@@ -457,7 +457,7 @@ module d2d_port #(
   // Scan
   // ------------------------------------------------------------------------
 
-  // Chains are stitched in the layout
+  // Chains are stitched in the layout.
   assign scan_out = 8'h00;
 
 endmodule

@@ -32,7 +32,7 @@ module link_ctrl
 
   output logic            link_up,
   output logic            link_restart,
-  output logic [7:0]      tx_ack,
+  output logic [7:0]      tx_oldest,
   output logic [3:0][7:0] credit_limit,
   output logic [7:0]      shared_limit,
   output header_t         refresh_header,
@@ -133,8 +133,10 @@ module link_ctrl
           partner_heard  <= 1'b0;
         end
       end else begin
-        if (partner_seen)
-          partner_heard <= 1'b1;
+        if (partner_seen) begin
+          partner_heard  <= 1'b1;
+          answer_pending <= 1'b0;
+        end
 
         if (init_seen & init_matches) begin
           if (~partner_heard)
@@ -155,7 +157,7 @@ module link_ctrl
   assign init_request = ~link_up | answer_pending;
 
   // In INIT the echo waits for the receive buffer to drain, so that every
-  // credit the partner starts with is really free
+  // credit the partner starts with is really free.
   always_comb begin
     init_header          = '0;
     init_header.ftype    = FLIT_INIT;
@@ -168,17 +170,19 @@ module link_ctrl
   // Partner acknowledges, naks and limits
   // ------------------------------------------------------------------------
 
+  logic [7:0] tx_ack;
   logic [7:0] ack_progress;
   logic [7:0] ack_window;
   logic [1:0] nak_id_seen;
 
   assign ack_progress = rx_hdr.ack - tx_ack;
 
-  assign ack_window = written_seq - tx_ack - 8'd1;
+  assign ack_window = written_seq - tx_oldest;
 
   always_ff @(posedge clk) begin
     if (rst | link_restart) begin
       tx_ack       <= 8'd255;
+      tx_oldest    <= 8'd0;
       credit_limit <= {4{8'd1}};
       shared_limit <= 8'(SHARED_SLOTS);
       nak_id_seen  <= 2'd0;
@@ -186,8 +190,10 @@ module link_ctrl
     end else begin
       replay_nak <= header_used & rx_hdr.nak & (rx_hdr.nak_id != nak_id_seen);
       if (header_used) begin
-        if (ack_progress <= ack_window)
-          tx_ack <= rx_hdr.ack;
+        if (ack_progress <= ack_window) begin
+          tx_ack    <= rx_hdr.ack;
+          tx_oldest <= rx_hdr.ack + 8'd1;
+        end
         credit_limit <= rx_hdr.limit;
         shared_limit <= rx_hdr.shared_limit;
         if (rx_hdr.nak)
@@ -251,19 +257,24 @@ module link_ctrl
   // only by the keep-alive, which must therefore never stop.
   logic [11:0] keepalive_limit;
   logic [11:0] keepalive_count;
-  logic [11:0] keepalive_next;
+  logic [11:0] keepalive_step;
 
   assign keepalive_limit = (keepalive_interval == 12'd0) ? 12'd4095 : keepalive_interval;
 
-  assign keepalive_next = flit_start ? 12'd1 : keepalive_count + {11'd0, keepalive_count != 12'd4095};
+  assign keepalive_step = keepalive_count + {11'd0, keepalive_count != 12'd4095};
 
+  // The flit start from egress arrives late and only selects between two
+  // compares made from registers.
   always_ff @(posedge clk) begin
     if (rst) begin
       keepalive_count <= 12'd0;
       keepalive_due   <= 1'b0;
+    end else if (flit_start) begin
+      keepalive_count <= 12'd1;
+      keepalive_due   <= link_up & (keepalive_limit == 12'd1);
     end else begin
-      keepalive_count <= keepalive_next;
-      keepalive_due   <= link_up & (keepalive_next >= keepalive_limit);
+      keepalive_count <= keepalive_step;
+      keepalive_due   <= link_up & (keepalive_step >= keepalive_limit);
     end
   end
 
@@ -272,14 +283,14 @@ module link_ctrl
   // ------------------------------------------------------------------------
 
   // Zero is read as the longest timeout, because a flit lost at the end of
-  // a burst is recovered only by this timer
+  // a burst is recovered only by this timer.
   logic [11:0] replay_limit;
   logic [11:0] replay_count;
   logic        unacked;
 
   assign replay_limit = (replay_timeout == 12'd0) ? 12'd4095 : replay_timeout;
 
-  assign unacked = (written_seq != tx_ack + 8'd1);
+  assign unacked = (written_seq != tx_oldest);
 
   always_ff @(posedge clk) begin
     if (rst | link_restart) begin

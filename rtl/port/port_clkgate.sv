@@ -53,7 +53,6 @@ module port_clkgate
   // Enables
   // ------------------------------------------------------------------------
 
-  // Reset opens every gate so that the synchronous resets behind them act
   logic enable_ctrl;
   logic enable_rx;
   logic enable_tx;
@@ -61,6 +60,8 @@ module port_clkgate
   logic enable_rx_in;
   logic enable_tx_in;
 
+  // Reset opens every gate, because the synchronous resets behind them
+  // need clock edges. OFF wins over reset.
   assign enable_ctrl = ~off;
 
   assign enable_rx = ~off & (always_on | rx_busy | link_restart);

@@ -33,7 +33,7 @@ module port_csr (
     .q   (request)
   );
 
-  // The fields are held by the sender while request and acknowledge differ
+  // The sender holds the fields while request and acknowledge differ.
   always_ff @(posedge clk) begin
     if (rst) begin
       cfg_ack            <= 1'b0;

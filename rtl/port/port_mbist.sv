@@ -114,7 +114,7 @@ module port_mbist (
 
   assign read_data = {rf_rdata, retry_rdata};
 
-  // Solid patterns: a word is good when every bit equals the expected one
+  // With solid patterns a word is good when every bit equals the expected one.
   assign mismatch = check_value ? ~&read_data : |read_data;
 
   logic failed;

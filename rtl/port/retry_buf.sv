@@ -61,7 +61,7 @@ module retry_buf (
     );
   end
 
-  // Read data is zero in a cycle without a read, so egress needs no mask
+  // Read data is zero in a cycle without a read, and egress needs no mask.
   always_ff @(posedge clk) begin
     data_select <= macro_read_en & {2{~bist_active}};
   end

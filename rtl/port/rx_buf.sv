@@ -79,25 +79,39 @@ module rx_buf (
   logic [3:0]       dequeue;
   logic [3:0]       remove;
 
-  // Output register
-  logic             out_first;
+  // Scheduler
   logic [3:0]       ready_seen;
   logic [1:0]       round_robin;
+
+  // Output register
+  logic             out_first;
 
   // =========================================================================
   // Fabric handshake
   // =========================================================================
 
-  // fab_rx_ready arrives late in the cycle. It passes one 4:1 select and then
-  // reaches only register enables and next-state bits, never a buffer pin.
-  logic take;
-  logic ready_arrival;
-  logic out_free;
-  logic withdraw;
-  logic flit_done;
+  // fab_rx_ready arrives late in the cycle. Each use is an AND-OR of its
+  // four bits with a one-hot mask prepared from registers, and it reaches
+  // only register enables and next-state selects, never a buffer pin.
+  logic [3:0] offer;
+  logic [3:0] arrival;
+  logic [3:0] take_channel;
+  logic       take;
+  logic       ready_arrival;
+  logic       out_free;
+  logic       withdraw;
+  logic       flit_done;
 
-  assign take          = fab_rx_valid && fab_rx_ready[fab_rx_vc];
-  assign ready_arrival = fab_rx_ready[chunk_vc];
+  always_comb begin
+    for (int v = 0; v < 4; v++) begin
+      offer[v]   = fab_rx_valid && fab_rx_vc == 2'(v);
+      arrival[v] = chunk_vc == 2'(v);
+    end
+  end
+
+  assign take_channel  = fab_rx_ready & offer;
+  assign take          = take_channel != 4'd0;
+  assign ready_arrival = (fab_rx_ready & arrival) != 4'd0;
   assign out_free      = !fab_rx_valid || take;
 
   // An untaken first chunk is withdrawn so that another channel can be offered
@@ -246,32 +260,44 @@ module rx_buf (
   // Output register
   // =========================================================================
 
+  // The source select comes from registers alone, and fab_rx_ready reaches
+  // only the load enable.
+  logic       out_load;
+  logic       from_stage;
+  logic [1:0] load_chunk;
+
+  (* keep *) logic       load_early;
+  (* keep *) logic [3:0] load_mask;
+
+  assign load_early = bypass_next || (read_match && !abort_output && !fab_rx_valid);
+  assign load_mask  = (arrival & {4{bypass_first}}) | (offer & {4{read_match && !abort_output}});
+  assign out_load   = load_early || (fab_rx_ready & load_mask) != 4'd0;
+  assign from_stage = bypass_first || bypass_next;
+  assign load_chunk = from_stage ? chunk_index : read_chunk;
+
   always_ff @(posedge clk) begin
-    if (bypass_load) begin
-      fab_rx_data <= stage_chunk;
-    end else if (read_load) begin
-      fab_rx_data <= read_data;
+    if (out_load) begin
+      fab_rx_data <= from_stage ? stage_chunk : read_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fab_rx_vc   <= 2'd0;
+      fab_rx_last <= 1'b0;
+      out_first   <= 1'b0;
+    end else if (out_load) begin
+      fab_rx_vc   <= from_stage ? chunk_vc : of_vc;
+      fab_rx_last <= load_chunk == 2'd3;
+      out_first   <= load_chunk == 2'd0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fab_rx_valid <= 1'b0;
-      fab_rx_vc    <= 2'd0;
-      fab_rx_last  <= 1'b0;
-      out_first    <= 1'b0;
-    end else if (bypass_load) begin
-      fab_rx_valid <= 1'b1;
-      fab_rx_vc    <= chunk_vc;
-      fab_rx_last  <= chunk_index == 2'd3;
-      out_first    <= chunk_index == 2'd0;
-    end else if (read_load) begin
-      fab_rx_valid <= 1'b1;
-      fab_rx_vc    <= of_vc;
-      fab_rx_last  <= read_chunk == 2'd3;
-      out_first    <= read_chunk == 2'd0;
-    end else if (take || withdraw || abort_output) begin
-      fab_rx_valid <= 1'b0;
+    end else begin
+      fab_rx_valid <= out_load || (fab_rx_valid && !(take || withdraw || abort_output));
     end
   end
 
@@ -311,48 +337,72 @@ module rx_buf (
   // Output flit
   // =========================================================================
 
+  // Every next value is prepared from registers, and the late handshake
+  // terms (take, ready_arrival, read_load, rewind) only pick between them.
+  logic       of_start;
+  logic [2:0] load_after;
+  logic [2:0] issue_after;
+
+  assign of_start = pick || bypass_first;
+
+  always_comb begin
+    if (pick) begin
+      load_after  = 3'd0;
+      issue_after = 3'd1;
+    end else if (bypass_first) begin
+      load_after  = 3'd1;
+      issue_after = 3'd1;
+    end else begin
+      load_after  = of_load_next + 3'd1;
+      issue_after = (bypass_next || issue) ? of_issue_next + 3'd1 : of_issue_next;
+    end
+  end
+
+  // A start on a bypass that the fabric refuses leaves the flit inactive, so
+  // the other fields may load on the early condition alone.
   always_ff @(posedge clk) begin
     if (rst) begin
-      of_active     <= 1'b0;
-      of_slot       <= 4'd0;
-      of_vc         <= 2'd0;
-      of_shared     <= 1'b0;
+      of_active <= 1'b0;
+    end else begin
+      of_active <= pick || (bypass_first && ready_arrival)
+                   || (of_active && !(flit_done || withdraw || abort_output));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      of_slot     <= 4'd0;
+      of_vc       <= 2'd0;
+      of_shared   <= 1'b0;
+      round_robin <= 2'd0;
+    end else if (pick) begin
+      of_slot     <= queue_head[pick_vc];
+      of_vc       <= pick_vc;
+      of_shared   <= slot_shared[queue_head[pick_vc]];
+      round_robin <= pick_vc + 2'd1;
+    end else if (bypass_first) begin
+      of_slot     <= alloc_slot;
+      of_vc       <= chunk_vc;
+      of_shared   <= chunk_shared;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       of_committed  <= 1'b0;
       of_load_next  <= 3'd0;
       of_issue_next <= 3'd0;
-      round_robin   <= 2'd0;
-    end else if (pick) begin
-      of_active     <= 1'b1;
-      of_slot       <= queue_head[pick_vc];
-      of_vc         <= pick_vc;
-      of_shared     <= slot_shared[queue_head[pick_vc]];
-      of_committed  <= 1'b0;
-      of_load_next  <= 3'd0;
-      of_issue_next <= 3'd1;
-      round_robin   <= pick_vc + 2'd1;
-    end else if (bypass_first && ready_arrival) begin
-      of_active     <= 1'b1;
-      of_slot       <= alloc_slot;
-      of_vc         <= chunk_vc;
-      of_shared     <= chunk_shared;
-      of_committed  <= 1'b0;
-      of_load_next  <= 3'd1;
-      of_issue_next <= 3'd1;
-    end else if (flit_done || withdraw || abort_output) begin
-      of_active     <= 1'b0;
     end else begin
-      if (take && out_first) begin
-        of_committed <= 1'b1;
+      of_committed <= !of_start && (of_committed || (take && out_first));
+
+      if (of_start || bypass_next || read_load) begin
+        of_load_next <= load_after;
       end
-      if (bypass_next || read_load) begin
-        of_load_next <= of_load_next + 3'd1;
-      end
-      if (bypass_next) begin
-        of_issue_next <= of_issue_next + 3'd1;
-      end else if (rewind) begin
+
+      if (rewind && !of_start && !bypass_next) begin
         of_issue_next <= of_load_next;
-      end else if (issue) begin
-        of_issue_next <= of_issue_next + 3'd1;
+      end else begin
+        of_issue_next <= issue_after;
       end
     end
   end
@@ -401,8 +451,22 @@ module rx_buf (
   always_comb begin
     for (int v = 0; v < 4; v++) begin
       append[v]  = arrive_first && chunk_vc == 2'(v);
-      dequeue[v] = flit_done && of_vc == 2'(v);
+      dequeue[v] = take_channel[v] && fab_rx_last;
       remove[v]  = flit_abort && in_vc == 2'(v);
+    end
+  end
+
+  // Count and head are prepared for both outcomes of the dequeue, which
+  // depends on the fabric handshake.
+  logic [4:0] count_kept [4];
+  logic [3:0] head_kept  [4];
+  logic [3:0] head_taken [4];
+
+  always_comb begin
+    for (int v = 0; v < 4; v++) begin
+      count_kept[v] = queue_count[v] + 5'(append[v]) - 5'(remove[v]);
+      head_kept[v]  = (append[v] && queue_count[v] == 5'd0) ? alloc_slot : queue_head[v];
+      head_taken[v] = (append[v] && queue_count[v] == 5'd1) ? alloc_slot : next_slot[queue_head[v]];
     end
   end
 
@@ -415,18 +479,18 @@ module rx_buf (
       end
     end else begin
       for (int v = 0; v < 4; v++) begin
-        queue_count[v] <= queue_count[v] + 5'(append[v]) - 5'(dequeue[v]) - 5'(remove[v]);
+        if (dequeue[v]) begin
+          queue_count[v] <= count_kept[v] - 5'd1;
+          queue_head[v]  <= head_taken[v];
+        end else begin
+          queue_count[v] <= count_kept[v];
+          queue_head[v]  <= head_kept[v];
+        end
 
         if (append[v]) begin
           queue_tail[v] <= alloc_slot;
         end else if (remove[v]) begin
           queue_tail[v] <= in_prev_tail;
-        end
-
-        if (append[v] && (queue_count[v] == 5'd0 || (queue_count[v] == 5'd1 && dequeue[v]))) begin
-          queue_head[v] <= alloc_slot;
-        end else if (dequeue[v]) begin
-          queue_head[v] <= next_slot[queue_head[v]];
         end
       end
     end

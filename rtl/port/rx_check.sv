@@ -180,7 +180,7 @@ module rx_check
   assign first_beat  = s1_valid && !s1_index[0];
   assign second_beat = s1_valid && s1_index[0];
 
-  // First beat: sixteen bytes carried on to two bytes past the chunk end
+  // First beat carried on to two bytes past the chunk end
   always_ff @(posedge clk) begin
     if (first_beat) begin
       partial_even <= apply16(ADVANCE_CHUNK, s1_crc_even);

@@ -10,7 +10,7 @@ module tx_egress
   input  logic         link_up,
   input  logic         link_restart,
 
-  input  logic [7:0]   tx_ack,
+  input  logic [7:0]   tx_oldest,
   input  logic [7:0]   written_seq,
   input  logic         flit_written,
   input  header_t      refresh_header,
@@ -40,8 +40,8 @@ module tx_egress
 
   localparam logic [31:0] ZERO_CHUNK_CRC = chunk_crc('0, 16'hFFFF);
 
-  // Input bits of each header CRC bit, so that every check bit is one
-  // parity tree, bit k in bits 64k+63 to 64k
+  // Each header CRC bit is built as one parity tree over a constant mask.
+  // The mask of bit k sits in bits 64k+63 to 64k.
   function automatic logic [2047:0] header_crc_masks();
     logic [2047:0] masks;
     logic [31:0]   column;
@@ -66,7 +66,6 @@ module tx_egress
   logic [3:0] flit_slot;
   logic [7:0] send_seq;
 
-  logic [7:0] oldest;
   logic [7:0] behind;
   logic [7:0] next_seq;
   logic       unacked;
@@ -79,25 +78,25 @@ module tx_egress
   logic [7:0] start_seq;
   flit_type_e start_kind;
 
-  assign oldest = tx_ack + 8'd1;
-
-  assign unacked = (written_seq != oldest);
+  assign unacked = (written_seq != tx_oldest);
 
   // A flit acknowledged while waiting is skipped, since its slot may
-  // already hold a newer flit
-  assign behind = oldest - send_seq;
+  // already hold a newer flit.
+  assign behind = tx_oldest - send_seq;
 
-  assign next_seq = ((behind != 8'd0) & ~behind[7]) ? oldest : send_seq;
+  assign next_seq = ((behind != 8'd0) & ~behind[7]) ? tx_oldest : send_seq;
 
-  // The egress pointer never passes the framer, so a flit finished in this
-  // cycle is always the one at the pointer
-  assign data_ready = link_up & ((next_seq != written_seq) | flit_written);
+  // The egress pointer never passes the framer. A flit finished in this
+  // cycle is therefore always the one at the pointer.
+  assign data_ready = (next_seq != written_seq) | flit_written;
 
   // A new nak cuts the flit in flight at the next beat
   assign cut = replay_nak & link_up & unacked;
 
-  assign replay = cut | (~sending & link_up & replay_due & unacked & ~init_request);
+  assign replay = cut | (~sending & link_up & replay_due & unacked);
 
+  // In UP an init answer goes last. Two ends that answer each other first
+  // would trade inits forever and never send the flit that stops them.
   always_comb begin
     start_data   = 1'b0;
     start_credit = 1'b0;
@@ -106,16 +105,19 @@ module tx_egress
     start_kind   = FLIT_DATA;
     if (replay) begin
       start_data = 1'b1;
-      start_seq  = oldest;
+      start_seq  = tx_oldest;
     end else if (~sending) begin
-      if (init_request) begin
-        start_init = 1'b1;
+      if (~link_up) begin
+        start_init = init_request;
         start_kind = FLIT_INIT;
       end else if (data_ready) begin
         start_data = 1'b1;
-      end else if (link_up & (credit_due | keepalive_due)) begin
+      end else if (credit_due | keepalive_due) begin
         start_credit = 1'b1;
         start_kind   = FLIT_CREDIT;
+      end else if (init_request) begin
+        start_init = 1'b1;
+        start_kind = FLIT_INIT;
       end
     end
   end
@@ -158,10 +160,12 @@ module tx_egress
         send_seq <= 8'd0;
       else if (start_data)
         send_seq <= start_seq + 8'd1;
+      else
+        send_seq <= next_seq;
     end
   end
 
-  // A stored flit takes only the refreshable fields
+  // A stored flit takes only the refreshable fields.
   always_ff @(posedge clk) begin
     if (rst) begin
       header <= '0;
@@ -264,6 +268,6 @@ module tx_egress
     phy_tx_data <= read_data ^ {crc_mask, 160'd0, header_mask};
   end
 
-  assign busy = sending | scheduled | mask_valid | phy_tx_valid | (link_up & (send_seq != written_seq));
+  assign busy = sending | scheduled | mask_valid | phy_tx_valid | (link_up & (next_seq != written_seq));
 
 endmodule

@@ -55,6 +55,50 @@ module tx_framer
     return crc;
   endfunction
 
+  // Both maps are linear. Each check bit is written as the parity of a
+  // constant mask of its inputs, because the byte loop above maps to an
+  // XOR chain about thirty gates deep.
+  function automatic logic [2047:0] tree_crc_masks();
+    logic [2047:0] masks;
+    logic [15:0]   column;
+    masks = '0;
+    for (int i = 0; i < 128; i++) begin
+      column = crc_of_bytes(128'd1 << i);
+      for (int k = 0; k < 16; k++)
+        masks[128*k + i] = column[k];
+    end
+    return masks;
+  endfunction
+
+  function automatic logic [255:0] skip_crc_masks();
+    logic [255:0] masks;
+    logic [15:0]  column;
+    masks = '0;
+    for (int i = 0; i < 16; i++) begin
+      column = crc_skip_fourteen(16'd1 << i);
+      for (int k = 0; k < 16; k++)
+        masks[16*k + i] = column[k];
+    end
+    return masks;
+  endfunction
+
+  localparam logic [2047:0] TREE_MASKS = tree_crc_masks();
+  localparam logic [255:0]  SKIP_MASKS = skip_crc_masks();
+
+  function automatic logic [15:0] tree_parity(input logic [127:0] bytes);
+    logic [15:0] crc;
+    for (int k = 0; k < 16; k++)
+      crc[k] = ^(bytes & TREE_MASKS[128*k +: 128]);
+    return crc;
+  endfunction
+
+  function automatic logic [15:0] skip_parity(input logic [15:0] state);
+    logic [15:0] crc;
+    for (int k = 0; k < 16; k++)
+      crc[k] = ^(state & SKIP_MASKS[16*k +: 16]);
+    return crc;
+  endfunction
+
   // Share of the 0xFFFF start value in a chunk CRC pair
   localparam logic [31:0] ZERO_CHUNK_CRC = chunk_crc('0, 16'hFFFF);
 
@@ -98,7 +142,7 @@ module tx_framer
 
   assign write_addr = upper_valid ? {upper_seq[3:1], upper_index, 1'b1} : {chunk_seq[3:1], chunk_index, 1'b0};
 
-  // The retry buffer read always wins a macro
+  // The retry buffer read always wins a macro.
   assign write_free = ~(read_en & (read_macro == write_macro));
 
   assign write_en = write_wanted & write_free;
@@ -132,9 +176,9 @@ module tx_framer
     end
   end
 
-  assign tree_crc = {crc_of_bytes(even_bytes), crc_of_bytes(odd_bytes)};
+  assign tree_crc = {tree_parity(even_bytes), tree_parity(odd_bytes)};
 
-  assign chunk_crc_pair = {crc_skip_fourteen(lower_crc[31:16]), crc_skip_fourteen(lower_crc[15:0])}
+  assign chunk_crc_pair = {skip_parity(lower_crc[31:16]), skip_parity(lower_crc[15:0])}
                         ^ tree_crc
                         ^ ZERO_CHUNK_CRC;
 
@@ -179,7 +223,7 @@ module tx_framer
   end
 
   // Egress may start a flit in the cycle of its last beat, so that its read
-  // overlaps the write of the next flit into the other macro
+  // overlaps the write of the next flit into the other macro.
   assign flit_written = upper_valid & write_free & upper_commit & link_up;
 
   always_ff @(posedge clk) begin

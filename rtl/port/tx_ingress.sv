@@ -17,7 +17,7 @@ module tx_ingress
 
   input  logic            link_up,
   input  logic            link_restart,
-  input  logic [7:0]      tx_ack,
+  input  logic [7:0]      tx_oldest,
   input  logic [3:0][7:0] credit_limit,
   input  logic [7:0]      shared_limit,
 
@@ -40,8 +40,8 @@ module tx_ingress
 
   assign take = fab_tx_valid & fab_tx_ready[fab_tx_vc];
 
-  // The ingress gate opens only while this register is empty, so a held
-  // chunk is never overwritten by an offer that is not taken.
+  // The ingress gate opens only while this register is empty. A held chunk
+  // is therefore never overwritten by an offer that is not taken.
   always_ff @(posedge clk_in) begin
     chunk_data <= fab_tx_data;
   end
@@ -140,7 +140,7 @@ module tx_ingress
     end
   end
 
-  // Limits count modulo 256, so a pool is free when the limit is 1 to 127 ahead
+  // Limits count modulo 256. A pool is free when its limit is 1 to 127 ahead.
   always_comb begin
     logic [7:0] ahead;
     for (int vc = 0; vc < NUM_VC; vc++) begin
@@ -161,7 +161,7 @@ module tx_ingress
   logic       hold_next;
   logic [3:0] offer;
 
-  assign outstanding = flit_seq - tx_ack - 8'd1;
+  assign outstanding = flit_seq - tx_oldest;
 
   assign room = (outstanding < 8'(RETRY_FLITS));
 
@@ -174,8 +174,8 @@ module tx_ingress
       offer = 4'b0001 << flit_vc;
   end
 
-  // Ready is cleared after every transfer, so the late fabric inputs only
-  // reach the reset term of these flops.
+  // Ready is cleared after every transfer. The late fabric inputs then reach
+  // only the reset term of these flops.
   always_ff @(posedge clk) begin
     if (rst | link_restart | take | hold_next)
       fab_tx_ready <= 4'b0000;

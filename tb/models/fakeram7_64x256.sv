@@ -23,7 +23,7 @@ module fakeram7_64x256 (
       word[ram_fault_bit] = ram_fault_value;
   end
 
-  // A write leaves the read data unknown, so that no design relies on it
+  // A write leaves the read data unknown, so that no design relies on it.
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
