@@ -47,9 +47,14 @@ module albireo_d2d_tb;
   localparam int          SETTLE          = 96;
   localparam int          REPLAY_LIMIT    = 64;
 
-  // A minimum-length rst_link_n is checked in its last cycle only, because
-  // the root clock gates of an idle port take two cycles to open.
-  localparam int          LINK_RESET_ACTS = 4;
+  // Acknowledge 255, limits of 1 a channel and 12 shared, nak_id 0
+  localparam logic [63:0] FIRST_FIELDS    = 64'h0C01_0101_01FF_0000;
+
+  // Every port must be in reset this many cycles after rst_link_n falls.
+  // The reset passes the power control's registers and then waits two
+  // cycles for an idle port's root clock gates to open, so outputs can reach
+  // their reset values after a minimum-length rst_link_n has ended.
+  localparam int          LINK_RESET_ACTS = 8;
 
   // ==========================================================================
   // Clocks, resets and bench state
@@ -68,6 +73,7 @@ module albireo_d2d_tb;
   logic         checking   = 1'b0;
   logic [2:0]   window     = 3'b111;
   logic [5:0]   reset_window = 6'h3F;
+  logic [5:0]   quiet      = 6'h00;
   bit           mesh_random = 1;
 
   initial begin
@@ -453,6 +459,7 @@ module albireo_d2d_tb;
   bit           must_init       [6];
   int           abort_run       [6];
   int           link_reset_run  = 0;
+  int           link_reset_age  = 1000;
 
   // Nak at each PHY receive and the replay that answers it
   bit           rx_in_flit      [6];
@@ -466,6 +473,9 @@ module albireo_d2d_tb;
   longint       replay_from     [6];
   logic [7:0]   replay_seq      [6];
   bit           replay_figure   = 0;
+
+  // Fields of the last header sent, which only move forward in a session
+  logic [63:0]  last_fields     [6];
   int           replay_latency  = 0;
   int           replays_timed   = 0;
 
@@ -489,6 +499,7 @@ module albireo_d2d_tb;
       replay_pending[p]  = 0;
       replay_from[p]     = 0;
       replay_seq[p]      = '0;
+      last_fields[p]     = FIRST_FIELDS;
     end
   end
 
@@ -525,18 +536,35 @@ module albireo_d2d_tb;
     end
   endtask
 
+  // Acknowledge and limits are cumulative, and a new nak_id is the last plus 1
+  task automatic check_fields(input int p, input logic [63:0] header);
+    logic [63:0] last;
+
+    last = last_fields[p];
+    for (int field = 2; field < 8; field++) begin
+      if (8'(header[8*field +: 8] - last[8*field +: 8]) >= 8'd128) begin
+        fail($sformatf("port %0d header byte %0d goes back from %0d to %0d", p, field,
+                       last[8*field +: 8], header[8*field +: 8]));
+      end
+    end
+    if (header[7:6] != last[7:6] && header[7:6] != 2'(last[7:6] + 2'd1)) begin
+      fail($sformatf("port %0d nak_id jumps from %0d to %0d", p, last[7:6], header[7:6]));
+    end
+  endtask
+
   always @(posedge clk_link) begin : monitor
     logic [1:0] kind;
     logic [7:0] seq;
     int         latency;
 
     link_reset_run = rst_link_n ? 0 : link_reset_run + 1;
+    link_reset_age = link_reset_run == 1 ? 0 : link_reset_age + 1;
 
     for (int p = 0; p < 6; p++) begin
       abort_run[p] = fab_rx_abort[p] ? abort_run[p] + 1 : 0;
 
-      // Outputs in reset
-      if (checking && (link_reset_run >= LINK_RESET_ACTS || abort_run[p] >= 3)) begin
+      // Outputs in reset, seen as the abort held
+      if (checking && abort_run[p] >= 3) begin
         if (phy_tx_valid[p]) begin
           fail($sformatf("port %0d sends on its PHY in reset", p));
         end
@@ -545,8 +573,13 @@ module albireo_d2d_tb;
         end
         must_init[p] = 1;
       end
-      if (checking && link_reset_run >= LINK_RESET_ACTS && (fab_rx_valid[p] || !fab_rx_abort[p])) begin
-        fail($sformatf("port %0d has fabric receive valid %0d abort %0d in reset", p, fab_rx_valid[p], fab_rx_abort[p]));
+      if (checking && link_reset_age == LINK_RESET_ACTS && abort_run[p] < 3) begin
+        fail($sformatf("port %0d not in reset %0d cycles after rst_link_n", p, LINK_RESET_ACTS));
+      end
+
+      // A port that is OFF or in BIST keeps its link down
+      if (checking && quiet[p] && (phy_tx_valid[p] || fab_rx_valid[p] || fab_tx_ready[p] != 4'h0)) begin
+        fail($sformatf("port %0d active while OFF or in BIST", p));
       end
 
       // Flit starts
@@ -557,8 +590,9 @@ module albireo_d2d_tb;
         start_type[p]     = kind;
         starts[p]++;
         if (kind == TYPE_INIT) begin
-          last_init[p] = cycle;
-          must_init[p] = 0;
+          last_init[p]   = cycle;
+          must_init[p]   = 0;
+          last_fields[p] = FIRST_FIELDS;
           if (!window[p / 2]) begin
             fail($sformatf("init flit from port %0d with no reset of its pair", p));
           end else begin
@@ -566,6 +600,10 @@ module albireo_d2d_tb;
           end
         end else begin
           last_other[p] = cycle;
+          if (!window[p / 2]) begin
+            check_fields(p, phy_tx_data[p][63:0]);
+          end
+          last_fields[p] = phy_tx_data[p][63:0];
           if (must_init[p]) begin
             fail($sformatf("port %0d sends a type %0d flit before an init flit after its reset", p, kind));
             must_init[p] = 0;
@@ -657,8 +695,9 @@ module albireo_d2d_tb;
 
   function automatic logic [31:0] with_state(input logic [31:0] control, input int p, input logic [1:0] state);
     logic [31:0] result;
-    result             = control;
-    result[2*p +: 2]   = state;
+
+    result           = control;
+    result[2*p +: 2] = state;
     return result;
   endfunction
 
@@ -675,14 +714,14 @@ module albireo_d2d_tb;
   endtask
 
   task automatic open_window(input int pair);
-    window[pair]           = 1'b1;
-    reset_window[2 * pair] = 1'b1;
+    window[pair]               = 1'b1;
+    reset_window[2 * pair]     = 1'b1;
     reset_window[2 * pair + 1] = 1'b1;
   endtask
 
   task automatic close_window(input int pair);
-    window[pair]           = 1'b0;
-    reset_window[2 * pair] = 1'b0;
+    window[pair]               = 1'b0;
+    reset_window[2 * pair]     = 1'b0;
     reset_window[2 * pair + 1] = 1'b0;
   endtask
 
@@ -1207,6 +1246,7 @@ module albireo_d2d_tb;
     expect_busy(2, "the write of OFF");
     u_ahb.write(port_register(2, CFG), cfg_value(100, 512));
     wait_power(control, "turning port 2 OFF");
+    quiet[2] = 1'b1;
     u_ahb.expect_read(port_register(2, CFG), cfg_value(100, 512), "PORT2_CFG written during the sequence");
     link_cycles(300);
     u_ahb.read(LINK_STATUS, status);
@@ -1215,6 +1255,7 @@ module albireo_d2d_tb;
     end
 
     // Back to AUTO
+    quiet[2] = 1'b0;
     since = cycle;
     u_ahb.write(PWR_CTRL, ALL_AUTO);
     expect_busy(2, "the write of AUTO");
@@ -1296,6 +1337,7 @@ module albireo_d2d_tb;
     control = with_state(with_state(with_state(ALL_AUTO, 0, ON), 2, BIST), 4, OFF);
     u_ahb.write(PWR_CTRL, control);
     wait_power(control, "ON, BIST and OFF");
+    quiet = 6'b010100;
     bus_noise = 1;
     fork
       make_bus_noise();
@@ -1308,6 +1350,7 @@ module albireo_d2d_tb;
     bus_noise = 0;
     #(FAB_RESET_MIN * 1ns);
     rst_fab_n = 1'b1;
+    quiet     = 6'b000000;
 
     // An access in the first cycle after the reset
     u_ahb.access(1'b1, port_register(1, CFG), 3'd2, cfg_value(90, 512), data, error, disturbed);
@@ -1390,6 +1433,7 @@ module albireo_d2d_tb;
     u_ahb.write(PWR_CTRL, control);
     expect_busy(0, "the write of BIST");
     wait_power(control, "BIST on ports 0 and 1");
+    quiet = 6'b000011;
     wait_bist(6'b000011, "ports 0 and 1");
     u_ahb.expect_read(BIST_STATUS, 32'h0303, "BIST_STATUS of ports 0 and 1");
     u_ahb.read(LINK_STATUS, status);
@@ -1398,6 +1442,7 @@ module albireo_d2d_tb;
     end
 
     // Back to AUTO and traffic again
+    quiet = 6'b000000;
     since = cycle;
     u_ahb.write(PWR_CTRL, ALL_AUTO);
     wait_power(ALL_AUTO, "leaving BIST");
@@ -1425,6 +1470,7 @@ module albireo_d2d_tb;
     control = with_state(with_state(ALL_AUTO, 0, BIST), 2, BIST);
     u_ahb.write(PWR_CTRL, control);
     wait_power(control, "BIST on ports 0 and 2");
+    quiet = 6'b000101;
     u_ahb.read(BIST_STATUS, status);
     if (status[0] || status[2]) begin
       fail($sformatf("BIST_STATUS %h keeps a done bit of a port back in BIST", status));
@@ -1433,6 +1479,7 @@ module albireo_d2d_tb;
     u_ahb.expect_read(BIST_STATUS, 32'h0207, "BIST_STATUS with a stuck-at bit");
     mem_fault_pkg::ram_fault_enable = 1'b0;
 
+    quiet = 6'b000000;
     since = cycle;
     u_ahb.write(PWR_CTRL, ALL_AUTO);
     wait_power(ALL_AUTO, "leaving BIST");
@@ -1564,8 +1611,10 @@ module albireo_d2d_tb;
     value = with_state(ALL_AUTO, 5, OFF);
     u_ahb.write(PWR_CTRL, value);
     wait_power(value, "turning port 5 OFF");
+    quiet[5] = 1'b1;
     fab_cycles(8);
     u_ahb.expect_read(LINK_STATUS, 32'h1F, "LINK_STATUS with port 5 OFF");
+    quiet[5] = 1'b0;
     since = cycle;
     u_ahb.write(PWR_CTRL, ALL_AUTO);
     wait_power(ALL_AUTO, "turning port 5 back to AUTO");

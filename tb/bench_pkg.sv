@@ -107,7 +107,7 @@ package bench_pkg;
     return header[63:56];
   endfunction
 
-  // Init flit: session in 11:8, echo in 19:16, echo valid in 23
+  // Init flit session in 11:8, echo in 19:16, echo valid in 23
   function automatic logic [3:0] init_session(logic [63:0] header);
     return header[11:8];
   endfunction

@@ -140,11 +140,14 @@ module d2d_port_tb;
   int unsigned  channel_gaps = 0;
   logic         corrupt_arm = 1'b0;
   int unsigned  corrupt_chunk = 0;
+  logic         corrupt_credit = 1'b0;
   logic         cut_arm = 1'b0;
   int unsigned  cut_beats = 4;
   logic         freeze_ack = 1'b0;
   logic         init_arm = 1'b0;
   logic [63:0]  init_header = 64'd0;
+  logic [3:0]   partner = 4'hC;
+  logic         partner_forget = 1'b0;
   int unsigned  corrupted;
   int unsigned  cuts;
   int unsigned  inits;
@@ -152,25 +155,28 @@ module d2d_port_tb;
   port_channel #(
     .LATENCY (LOOP_LATENCY)
   ) channel (
-    .clk           (clk_link),
-    .seed          (seed),
-    .tx_data       (phy_tx_data),
-    .tx_valid      (phy_tx_valid),
-    .tx_sof        (phy_tx_sof),
-    .rx_data       (loop_data),
-    .rx_valid      (loop_valid),
-    .rx_sof        (loop_sof),
-    .gap_percent   (channel_gaps),
-    .corrupt_arm   (corrupt_arm),
-    .corrupt_chunk (corrupt_chunk),
-    .cut_arm       (cut_arm),
-    .cut_beats     (cut_beats),
-    .freeze_ack    (freeze_ack),
-    .init_arm      (init_arm),
-    .init_header   (init_header),
-    .corrupted     (corrupted),
-    .cuts          (cuts),
-    .inits         (inits)
+    .clk             (clk_link),
+    .seed            (seed),
+    .tx_data         (phy_tx_data),
+    .tx_valid        (phy_tx_valid),
+    .tx_sof          (phy_tx_sof),
+    .rx_data         (loop_data),
+    .rx_valid        (loop_valid),
+    .rx_sof          (loop_sof),
+    .gap_percent     (channel_gaps),
+    .corrupt_arm     (corrupt_arm),
+    .corrupt_chunk   (corrupt_chunk),
+    .corrupt_credit  (corrupt_credit),
+    .cut_arm         (cut_arm),
+    .cut_beats       (cut_beats),
+    .freeze_ack      (freeze_ack),
+    .init_arm        (init_arm),
+    .init_header     (init_header),
+    .partner_session (partner),
+    .partner_forget  (partner_forget),
+    .corrupted       (corrupted),
+    .cuts            (cuts),
+    .inits           (inits)
   );
 
   logic [3:0]   source_enable = 4'd0;
@@ -240,6 +246,7 @@ module d2d_port_tb;
   int unsigned  credit_gap_max;
   int unsigned  data_flits;
   int unsigned  init_flits;
+  int unsigned  echo_flits;
   int unsigned  crc_err_count;
   int unsigned  nak_count;
   int unsigned  replay_count;
@@ -298,6 +305,7 @@ module d2d_port_tb;
     .credit_gap_max     (credit_gap_max),
     .data_flits         (data_flits),
     .init_flits         (init_flits),
+    .echo_flits         (echo_flits),
     .crc_err_count      (crc_err_count),
     .nak_count          (nak_count),
     .replay_count       (replay_count),
@@ -355,7 +363,9 @@ module d2d_port_tb;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = 8'd0;
+    partner_forget = 1'b1;
     tick(RESET_CYCLES / 2);
+    partner_forget = 1'b0;
     pwr_epoch = pwr_epoch + 4'd1;
     pwr_state = state;
     tick(RESET_CYCLES - RESET_CYCLES / 2);
@@ -489,11 +499,32 @@ module d2d_port_tb;
       inject(1'b0, chunk);
     end
 
-    // Cut flits, one inside chunk 2 and one after chunk 1
+    // Sink closed, so the failing flit's chunks wait in the receive buffer
     sink_stalls = 0;
+    tick(100);
+    for (int chunk = 1; chunk < 4; chunk++) begin
+      sink_allow = 4'h0;
+      inject(1'b0, chunk);
+      sink_allow = 4'hF;
+      tick(100);
+    end
+
+    // Some channels closed while the errors land
+    for (int chunk = 0; chunk < 4; chunk++) begin
+      sink_allow = 4'(next_random()) | 4'b0001;
+      inject(1'b0, chunk);
+    end
+    sink_allow = 4'hF;
+
+    // Cut flits, one inside chunk 2 and one after chunk 1
     inject(1'b1, 5);
     inject(1'b1, 4);
     drain(3000);
+
+    // A nak with nothing unacknowledged, which counts as a nak and starts no replay
+    corrupt_credit = 1'b1;
+    inject(1'b0, 2);
+    corrupt_credit = 1'b0;
 
     $display("errors: %0d chunks corrupted, %0d cuts, %0d aborts, %0d naks and %0d replays seen; counters crc %0d nak %0d replay %0d",
              corrupted, cuts, aborts, nak_starts, replay_starts, crc_err_count, nak_count, replay_count);
@@ -595,7 +626,7 @@ module d2d_port_tb;
     source_gaps = 10;
     channel_gaps = 5;
     for (int round = 0; round < 3; round++) begin
-      sink_stalls = 30;
+      sink_stalls = 10 + 40 * round;
       tick(300);
       sink_allow = 4'h0;
       pwr_state = round == 1 ? STATE_ON : STATE_AUTO;
@@ -604,6 +635,14 @@ module d2d_port_tb;
       sink_stalls = 0;
       tick(100);
     end
+
+    // Channels closed and opened at random, a few flit times at a time
+    sink_stalls = 20;
+    for (int step = 0; step < 30; step++) begin
+      sink_allow = 4'(next_random());
+      tick(20 + int'(next_random() % 40));
+    end
+    sink_allow = 4'hF;
     drain(3000);
   endtask
 
@@ -634,7 +673,7 @@ module d2d_port_tb;
   endtask
 
   // An init flit from a stale or foreign partner, which must or must not restart the link.
-  // On a loop the port meets its own init after a foreign one, so it may restart twice.
+  // The port can restart twice, because the far end answers with the session it had.
   task automatic foreign_init(logic [63:0] header, logic restarts);
     int unsigned ups_before;
     int unsigned inits_before;
@@ -715,9 +754,28 @@ module d2d_port_tb;
     end
 
     // Link restarts without a reset
-    foreign_init({40'd0, 1'b1, 3'd0, pwr_epoch, 4'd0, pwr_epoch, 6'd0, TYPE_INIT}, 1'b0);
-    foreign_init({40'd0, 1'b1, 3'd0, pwr_epoch, 4'd0, 4'(pwr_epoch + 4'd7), 6'd0, TYPE_INIT}, 1'b1);
-    foreign_init({40'd0, 1'b0, 3'd0, 4'd0, 4'd0, pwr_epoch, 6'd0, TYPE_INIT}, 1'b1);
+    foreign_init({40'd0, 1'b1, 3'd0, pwr_epoch, 4'd0, partner, 6'd0, TYPE_INIT}, 1'b0);
+    foreign_init({40'd0, 1'b1, 3'd0, pwr_epoch, 4'd0, 4'(partner + 4'd7), 6'd0, TYPE_INIT}, 1'b1);
+    foreign_init({40'd0, 1'b0, 3'd0, 4'd0, 4'd0, partner, 6'd0, TYPE_INIT}, 1'b1);
+
+    // With flits held in the receive buffer, no init may echo the partner until they have left
+    sink_allow = 4'h0;
+    tick(200);
+    restart_ok = 1'b1;
+    init_header = {40'd0, 1'b1, 3'd0, pwr_epoch, 4'd0, 4'(partner + 4'd3), 6'd0, TYPE_INIT};
+    init_arm = 1'b1;
+    tick(1);
+    init_arm = 1'b0;
+    stats_clear = 1'b1;
+    tick(1);
+    stats_clear = 1'b0;
+    tick(300);
+    $display("restart with the sink closed: %0d init flits, %0d with an echo", init_flits, echo_flits);
+    if (sts_link_up === 1'b1 || echo_flits != 0) fail("init echoed the partner while the receive buffer held flits");
+    sink_allow = 4'hF;
+    wait_link_up(400);
+    tick(300);
+    restart_ok = 1'b0;
     drain(3000);
   endtask
 

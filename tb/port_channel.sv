@@ -21,11 +21,14 @@ module port_channel
   input  int unsigned  gap_percent,
   input  logic         corrupt_arm,
   input  int unsigned  corrupt_chunk,
+  input  logic         corrupt_credit,
   input  logic         cut_arm,
   input  int unsigned  cut_beats,
   input  logic         freeze_ack,
   input  logic         init_arm,
   input  logic [63:0]  init_header,
+  input  logic [3:0]   partner_session,
+  input  logic         partner_forget,
   output int unsigned  corrupted,
   output int unsigned  cuts,
   output int unsigned  inits
@@ -56,6 +59,7 @@ module port_channel
   logic         init_pending = 1'b0;
   logic         init_this = 1'b0;
   logic [255:0] init_beats [8];
+  logic         partner_heard = 1'b0;
 
   initial begin
     rx_data = '0;
@@ -95,6 +99,9 @@ module port_channel
     if (init_arm) begin
       init_pending = 1'b1;
     end
+    if (partner_forget) begin
+      partner_heard = 1'b0;
+    end
     if (!freeze_ack) begin
       frozen_ack = last_ack;
     end
@@ -114,7 +121,7 @@ module port_channel
         beat_index = 0;
         header = tx_data[63:0];
         flit_is_data = hdr_type(header) == TYPE_DATA;
-        corrupt_this = corrupt_pending && flit_is_data;
+        corrupt_this = corrupt_pending && (corrupt_credit ? hdr_type(header) == TYPE_CREDIT : flit_is_data);
         corrupt_beat = 2 * corrupt_chunk + (next_random() % 2);
         cut_this = cut_pending && flit_is_data;
         if (cut_this) begin
@@ -135,6 +142,15 @@ module port_channel
             init_beats[2*index] = chunk[255:0];
             init_beats[2*index+1] = chunk[511:256];
           end
+        end
+
+        // The far end answers init flits with its own session, echoing the port once it has heard one
+        if (hdr_type(header) == TYPE_INIT && !init_this) begin
+          beat.data[11:8] = partner_session;
+          beat.data[19:16] = init_session(header);
+          beat.data[23] = partner_heard;
+          crc_fix = crc_pair({448'd0, header ^ beat.data[63:0]}, 16'h0000);
+          partner_heard = 1'b1;
         end
 
         // Ack freeze rewrites the header and patches chunk 0's CRCs by linearity

@@ -120,7 +120,7 @@ module port_fabric_source #(
         offering = 1'b0;
       end
 
-      // Flit boundary: pick a ready channel, or offer a blind one
+      // Pick a ready channel at a flit boundary, else offer a blind one
       if (!in_flit) begin
         found = 1'b0;
         choice = last_vc;

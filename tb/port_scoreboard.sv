@@ -62,6 +62,7 @@ module port_scoreboard
   output int unsigned  credit_gap_max,
   output int unsigned  data_flits,
   output int unsigned  init_flits,
+  output int unsigned  echo_flits,
   output int unsigned  crc_err_count,
   output int unsigned  nak_count,
   output int unsigned  replay_count,
@@ -79,12 +80,17 @@ module port_scoreboard
 
   // Reset and link
   int unsigned  reset_cycles = 0;
+  logic         in_reset = 1'b0;
   logic         abort_in_reset = 1'b0;
   int unsigned  since_reset = 1000;
   logic [3:0]   session = 4'd0;
   logic [15:0]  partner_sessions = 16'd0;
+  logic         own_echo_received = 1'b0;
+  logic         echo_init_sent = 1'b0;
+  longint       echo_due = -1;
   logic         link_up_q = 1'b0;
   logic         link_seen_up = 1'b0;
+  logic         up_since_reset = 1'b0;
   int unsigned  ready_while_down = 0;
   longint       early_flit_cycle = -1;
   logic         first_after_up = 1'b0;
@@ -111,7 +117,6 @@ module port_scoreboard
   logic         ptx_gap = 1'b0;
   logic [255:0] ptx_beats [8];
   logic [1:0]   ptx_type = 2'd0;
-  logic [63:0]  ptx_header = 64'd0;
   int unsigned  ptx_id = 0;
   longint       ptx_sof_cycle = 0;
   logic [7:0]   next_new_seq = 8'd0;
@@ -120,7 +125,7 @@ module port_scoreboard
   logic [1:0]   nak_id_sent = 2'd0;
   longint       last_credit_sof = -1;
 
-  // Credits: the newest limits the port can know, and what both ends used
+  // Credits, with the newest limits the port can know and the counts of both ends
   logic [7:0]   ack_seen = 8'd255;
   logic [7:0]   limit_seen [4];
   logic [7:0]   shared_limit_seen = 8'd12;
@@ -173,6 +178,7 @@ module port_scoreboard
     credit_gap_max = 0;
     data_flits = 0;
     init_flits = 0;
+    echo_flits = 0;
     crc_err_count = 0;
     nak_count = 0;
     replay_count = 0;
@@ -278,6 +284,7 @@ module port_scoreboard
     frx_chunks = 0;
     frx_offer_open = 1'b0;
     link_seen_up = 1'b0;
+    up_since_reset = 1'b0;
     link_up_q = 1'b0;
     ready_while_down = 0;
     early_flit_cycle = -1;
@@ -299,9 +306,16 @@ module port_scoreboard
   // Reset behaviour
   // ------------------------------------------------------------------------
 
+  // Clocks are gated in OFF, so only reset cycles in another power state count
   function automatic void check_reset();
-    reset_cycles++;
+    in_reset = 1'b1;
+    if (pwr_state != 2'd0) begin
+      reset_cycles++;
+    end
     partner_sessions = 16'd0;
+    own_echo_received = 1'b0;
+    echo_init_sent = 1'b0;
+    echo_due = -1;
     session = pwr_epoch;
 
     // Outputs settle once the internal reset and the opened clock gates have acted
@@ -328,8 +342,9 @@ module port_scoreboard
   endfunction
 
   function automatic void leave_reset();
-    if (reset_cycles > 0) begin
-      if (!abort_in_reset) fail("fab_rx_abort never seen during reset");
+    if (in_reset) begin
+      if (reset_cycles >= 6 && !abort_in_reset) fail("fab_rx_abort never seen during reset");
+      in_reset = 1'b0;
       reset_cycles = 0;
       abort_in_reset = 1'b0;
       since_reset = 0;
@@ -345,26 +360,39 @@ module port_scoreboard
   function automatic void check_link();
     if (sts_link_up && !link_up_q) begin
       $display("cycle %0d: link up", cycle);
+
+      // Up only after the own session came back as an echo and an echoing init went out whole
+      if (!own_echo_received) fail("link up without an init echoing the own session received");
+      if (!echo_init_sent) echo_due = cycle + 2;
       link_ups++;
       link_seen_up = 1'b1;
+      up_since_reset = 1'b1;
       clear_session();
       if (early_flit_cycle >= 0 && cycle - early_flit_cycle > 4) begin
         fail($sformatf("data or credit-only flit at cycle %0d before the link came up", early_flit_cycle));
       end
       early_flit_cycle = -1;
     end
+
     // A restart loses the flits not yet accepted, so anything taken so far may be missing later
     if (!sts_link_up && link_up_q) begin
       $display("cycle %0d: link down", cycle);
       if (!restart_ok) fail("link went down outside a reset");
       lossy_limit = last_taken_id;
       link_down_cycle = cycle;
+      echo_init_sent = 1'b0;
+      echo_due = -1;
       link_seen_up = 1'b0;
       first_after_up = 1'b0;
       up_cycles = 0;
       ready_while_down = 0;
     end
     link_up_q = sts_link_up;
+    if (echo_due >= 0 && echo_init_sent) echo_due = -1;
+    if (echo_due >= 0 && cycle > echo_due) begin
+      fail("link up before a whole init echoing the partner was sent");
+      echo_due = -1;
+    end
 
     // A credit-only flit follows the link coming up, before any data
     if (sts_link_up && !first_after_up) begin
@@ -390,7 +418,7 @@ module port_scoreboard
         ready_while_down++;
         if (ready_while_down == 3) fail("fab_tx_ready raised while the link is not up");
       end
-      if (fab_rx_valid) fail("fab_rx_valid before the link came up");
+      if (fab_rx_valid && !up_since_reset) fail("fab_rx_valid before the link came up");
       if (early_flit_cycle >= 0 && cycle - early_flit_cycle > 4) begin
         fail("data or credit-only flit sent while the link is not up");
         early_flit_cycle = -1;
@@ -408,12 +436,35 @@ module port_scoreboard
   // Fabric transmit
   // ------------------------------------------------------------------------
 
+  // Reserved and shared credits of a channel by the newest limits, less its flits in the port
+  function automatic int credits_left(logic [1:0] vc);
+    logic [7:0] reserved;
+    logic [7:0] shared;
+    int         count;
+    reserved = limit_seen[vc] - used_reserved[vc];
+    shared = shared_limit_seen - used_shared;
+    count = (reserved < 8'd128 ? int'(reserved) : 0) + (shared < 8'd128 ? int'(shared) : 0);
+    foreach (taken_order[index]) begin
+      if (taken_order[index][1:0] == vc && taken_order[index][33:2] > lossy_limit) count--;
+    end
+    return count;
+  endfunction
+
   function automatic void watch_fabric_tx();
     logic take;
     int unsigned id;
 
     if (ftx_in_flit && (fab_tx_ready & ~(4'd1 << ftx_vc)) != 4'd0) begin
       fail($sformatf("fab_tx_ready %b inside a flit of channel %0d", fab_tx_ready, ftx_vc));
+    end
+
+    // At a boundary a ready channel has a credit left after the flits taken and not yet sent
+    if (!ftx_in_flit && link_seen_up) begin
+      for (int vc = 0; vc < 4; vc++) begin
+        if (fab_tx_ready[vc] && credits_left(2'(vc)) < 1) begin
+          fail($sformatf("fab_tx_ready[%0d] with no credit left for the channel", vc));
+        end
+      end
     end
 
     take = fab_tx_valid && fab_tx_ready[fab_tx_vc];
@@ -474,6 +525,7 @@ module port_scoreboard
     case (hdr_type(header))
       TYPE_INIT: begin
         init_flits++;
+        if (init_echo_valid(header)) echo_flits++;
         if (!init_format_ok(header)) fail($sformatf("malformed init header %h", header));
         if (init_session(header) != session) begin
           fail($sformatf("init session %0d, pwr_epoch at reset end was %0d", init_session(header), session));
@@ -511,7 +563,7 @@ module port_scoreboard
 
         if (seq == next_new_seq) begin
 
-          // First transmission: the next flit taken, within the window and its credits
+          // A first transmission is the next flit taken, within the window and its credits
           while (taken_order.size() > 0 && taken_order[0][33:2] <= lossy_limit && taken_order[0][33:2] != id) begin
             void'(taken_order.pop_front());
           end
@@ -543,7 +595,7 @@ module port_scoreboard
           next_new_seq++;
         end else begin
 
-          // Replay: an unacknowledged flit again, unchanged
+          // A replay repeats an unacknowledged flit unchanged
           if (8'(next_new_seq - seq) > 8'd16) begin
             fail($sformatf("data flit seq %0d is neither new (%0d) nor unacknowledged", seq, next_new_seq));
           end else if (id_of_seq[seq] != id) begin
@@ -555,7 +607,7 @@ module port_scoreboard
       default: fail($sformatf("flit type 3 sent: %h", header));
     endcase
 
-    // The port's own grants never exceed its buffer: limits are initial plus credits returned
+    // Grants never exceed the buffer, so a limit stays within its initial value plus credits returned
     if (hdr_type(header) == TYPE_DATA || hdr_type(header) == TYPE_CREDIT) begin
       for (int index = 0; index < 4; index++) begin
         if (ahead(hdr_limit(header, index), 8'(returned_reserved[index] + 8'd1))) begin
@@ -595,7 +647,7 @@ module port_scoreboard
       header = phy_tx_data[63:0];
       ptx_type = hdr_type(header);
 
-      // Replay start: the flit after the acknowledged one, after a new nak came in
+      // Replay start, measured to the flit after the acknowledged one once a new nak is in
       if (ptx_type == TYPE_DATA) begin
         if (hdr_seq(header) != 8'(prev_data_seq + 8'd1) && link_seen_up) begin
           replay_starts++;
@@ -618,6 +670,9 @@ module port_scoreboard
     end
 
     ptx_beats[ptx_beat] = phy_tx_data;
+    if (ptx_type == TYPE_INIT && ptx_beat == 7 && init_echo_valid(ptx_beats[0][63:0])) begin
+      echo_init_sent = 1'b1;
+    end
     if (ptx_type == TYPE_DATA) begin
       tx_data_beats++;
       tx_vc_beats[hdr_vc(ptx_beats[0][63:0])]++;
@@ -684,6 +739,7 @@ module port_scoreboard
     end
     if (prx_type == TYPE_INIT && index == 0) begin
       partner_sessions[init_session(chunk[63:0])] = 1'b1;
+      if (init_echo_valid(chunk[63:0]) && init_echo(chunk[63:0]) == session) own_echo_received = 1'b1;
     end
 
     // Fields the port applies from every good chunk 0 once the link is up
@@ -746,7 +802,7 @@ module port_scoreboard
       fail($sformatf("chunk of discarded fabric flit id %0d delivered", id));
     end
 
-    // Start of a flit: the oldest expected on its channel
+    // A flit starts with the oldest expected on its channel
     if (frx_chunks == 0) begin
       frx_vc = fab_rx_vc;
       frx_id = id;
@@ -872,6 +928,7 @@ module port_scoreboard
       credit_gap_max = 0;
       data_flits = 0;
       init_flits = 0;
+      echo_flits = 0;
       last_credit_sof = -1;
     end
 

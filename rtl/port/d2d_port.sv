@@ -3,7 +3,7 @@
 // ===========================================================================
 
 module d2d_port #(
-  parameter int STAGE_DEPTH = 6
+  parameter int STAGE_DEPTH = 7
 ) (
   input  logic         clk_link,
   input  logic         rst_n,

@@ -3,7 +3,7 @@
 // ===========================================================================
 
 module rx_stage #(
-  parameter int STAGE_DEPTH = 6
+  parameter int STAGE_DEPTH = 7
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -129,13 +129,24 @@ module rx_stage #(
     stage_header = header;
   end
 
-  // Overflow would overwrite a beat that has no verdict yet
+  // Overflow would overwrite a beat that has no verdict yet. The checks
+  // start after the first reset, before which the counts are unknown.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reset_seen) begin
       assert (!low_push || low_count < 3'(LOW_DEPTH) || low_pop);
       assert (!high_push || high_count < 3'(HIGH_DEPTH) || stage_release);
       assert (!(stage_release && stage_discard));
     end
   end
+`endif
 
 endmodule

@@ -1,0 +1,149 @@
+# ===========================================================================
+# Makefile  Albireo-D2D synthesis, placement and checks
+# ===========================================================================
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+# Runs are pinned to eight threads so that they repeat exactly.
+THREADS  ?= 8
+OPENROAD  = openroad -threads $(THREADS) -no_init -no_splash -exit
+
+# The platform sets its own list on every read, so synthesis gets the whole
+# list on make's command line. DFFHQx4 has no scan twin.
+SYNTH_DONT_USE        = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
+
+PORT_RTL = $(wildcard rtl/port/*.sv) $(wildcard rtl/common/*.sv)
+TOP_RTL  = $(wildcard rtl/top/*.sv) $(PORT_RTL)
+
+.SECONDARY:
+.PHONY: synth-d2d_port place-d2d_port synth-albireo_d2d place-albireo_d2d \
+        model test mutants ci ci-flow ci-early early check-floorplan \
+        check-floorplan-selftest pin-order
+
+# ===========================================================================
+# Synthesis
+# ===========================================================================
+build/%/1_synth.v: flow/%/config.mk flow/synth.tcl flow/%/flow.sdc
+	rm -rf build/$*/orfs
+	mkdir -p build/$*
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$*/config.mk WORK_HOME=build/$*/orfs \
+	  NUM_CORES=$(THREADS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' \
+	  build/$*/orfs/results/asap7/$*/base/1_2_yosys.v > build/$*/1_synth.log 2>&1 \
+	  || (tail -30 build/$*/1_synth.log; exit 1)
+	cp build/$*/orfs/results/asap7/$*/base/1_2_yosys.v $@
+	cp build/$*/orfs/reports/asap7/$*/base/synth_stat.txt build/$*/1_synth_stat.txt
+	grep -E "^ +[0-9]+ +[0-9.E+]+ +cells$$" build/$*/1_synth_stat.txt | tail -1
+
+build/d2d_port/1_synth.v: $(PORT_RTL)
+build/albireo_d2d/1_synth.v: $(TOP_RTL)
+
+synth-d2d_port: build/d2d_port/1_synth.v
+synth-albireo_d2d: build/albireo_d2d/1_synth.v
+
+# ===========================================================================
+# Layout stages
+# ===========================================================================
+# Each stage reads the one before it and writes a database and a log.
+level = $(word 2,$(subst /, ,$@))
+run = LEVEL=$(level) STAGE_INPUT=$< $(OPENROAD) $(1) > $(@:.odb=.log) 2>&1 || (tail -30 $(@:.odb=.log); exit 1)
+
+build/%/2_floorplan.odb: build/%/1_synth.v flow/%/floorplan.tcl flow/scripts/load.tcl flow/%/flow.sdc
+	$(call run,flow/$*/floorplan.tcl)
+build/%/3_macros.odb: build/%/2_floorplan.odb flow/%/macros.tcl
+	$(call run,flow/$*/macros.tcl)
+build/%/4_pins.odb: build/%/3_macros.odb flow/scripts/pins.tcl flow/%/pins.order
+	$(call run,flow/scripts/pins.tcl)
+build/%/5_taps.odb: build/%/4_pins.odb flow/scripts/taps.tcl
+	$(call run,flow/scripts/taps.tcl)
+build/%/6_pdn.odb: build/%/5_taps.odb flow/%/pdn.tcl
+	$(call run,flow/$*/pdn.tcl)
+build/%/7_scan.odb: build/%/6_pdn.odb flow/scripts/scan.tcl
+	$(call run,flow/scripts/scan.tcl)
+build/%/8_global_place.odb: build/%/7_scan.odb flow/scripts/global_place.tcl
+	$(call run,flow/scripts/global_place.tcl)
+build/%/9_chains.odb: build/%/8_global_place.odb flow/scripts/chains.tcl
+	$(call run,flow/scripts/chains.tcl)
+build/%/10_detail_place.odb: build/%/9_chains.odb flow/scripts/detail_place.tcl
+	$(call run,flow/scripts/detail_place.tcl)
+
+# The top fixes its mesh stage flops between global placement and chains
+build/albireo_d2d/8_mesh.odb: build/albireo_d2d/8_global_place.odb flow/albireo_d2d/mesh.tcl
+	$(call run,flow/albireo_d2d/mesh.tcl)
+build/albireo_d2d/9_chains.odb: build/albireo_d2d/8_mesh.odb flow/scripts/chains.tcl
+	$(call run,flow/scripts/chains.tcl)
+
+# Placed timing in mode func, and a picture
+build/%/10_detail_place.timing: build/%/10_detail_place.odb flow/scripts/report_timing.tcl flow/%/func.sdc
+	LEVEL=$* MODE=func STAGE_INPUT=$< $(OPENROAD) flow/scripts/report_timing.tcl > $@ 2>&1
+	grep "^slack" $@
+build/%/10_detail_place.png: build/%/10_detail_place.odb flow/scripts/picture.py
+	echo "read_db $<; write_def $(@:.png=.def)" > $(@:.png=_def.tcl)
+	$(OPENROAD) $(@:.png=_def.tcl) > $(@:.png=_def.log) 2>&1
+	klayout -zz -r flow/scripts/picture.py -rd def_file=$(@:.png=.def) -rd png=$@ \
+	  -rd extra_lef="$(wildcard build/d2d_port/d2d_port.lef)" > $(@:.png=_png.log) 2>&1
+
+# ===========================================================================
+# Partition abstract
+# ===========================================================================
+# Each timing view is written in a session with its corner alone, because a
+# view written with both loaded takes the slow clock-to-output.
+build/d2d_port/d2d_port.lef: build/d2d_port/10_detail_place.odb flow/scripts/abstract.tcl
+	LEVEL=d2d_port STAGE_INPUT=$< VIEW=lef $(OPENROAD) flow/scripts/abstract.tcl > build/d2d_port/abstract_lef.log 2>&1
+build/d2d_port/d2d_port_%.lib: build/d2d_port/10_detail_place.odb flow/scripts/abstract.tcl
+	LEVEL=d2d_port STAGE_INPUT=$< VIEW=lib CORNERS=$* $(OPENROAD) flow/scripts/abstract.tcl > build/d2d_port/abstract_$*.log 2>&1
+
+PORT_VIEWS = build/d2d_port/d2d_port.lef build/d2d_port/d2d_port_slow.lib build/d2d_port/d2d_port_fast.lib
+build/albireo_d2d/2_floorplan.odb: $(PORT_VIEWS) flow/albireo_d2d/outline.tcl
+build/albireo_d2d/3_macros.odb: flow/albireo_d2d/outline.tcl
+
+# ===========================================================================
+# Targets
+# ===========================================================================
+place-d2d_port: build/d2d_port/10_detail_place.timing build/d2d_port/10_detail_place.png check-floorplan
+place-albireo_d2d: build/albireo_d2d/10_detail_place.timing build/albireo_d2d/10_detail_place.png
+
+# Pin orders are committed, and rewritten from the RTL only on request
+pin-order:
+	python3 flow/pin_order.py
+
+model:
+	$(MAKE) -C model
+
+test:
+	signoff run signoff/d2d_port.toml --only lock,design,bench --out build/so/test_port
+	signoff run signoff/albireo_d2d.toml --only lock,design,bench --out build/so/test_albireo_d2d
+
+mutants:
+	signoff run signoff/d2d_port.toml --only mutants -j $(THREADS) --out build/so/mutants_port
+	signoff run signoff/albireo_d2d.toml --only mutants -j $(THREADS) --out build/so/mutants_albireo_d2d
+
+# Continuous integration: benches and mutants at both levels, the
+# partition's flow through global placement with its checks, the early
+# checks of both levels and the floorplan check with its self-test.
+ci: test mutants ci-flow ci-early check-floorplan-selftest
+
+# Partition through global placement and chain stitching, failing on
+# unconstrained endpoints, unmatched constraints, illegal macros and open
+# supplies. Unstitched SI pins would count as unconstrained. STA-1111, 1140
+# and 1212 are the kit's own Liberty warnings.
+ci-flow: build/d2d_port/9_chains.odb check-floorplan
+	LEVEL=d2d_port STAGE_INPUT=$< $(OPENROAD) flow/scripts/ci_checks.tcl > build/d2d_port/ci_checks.log 2>&1 \
+	  || (cat build/d2d_port/ci_checks.log; exit 1)
+	! grep -E "WARNING STA-" build/d2d_port/ci_checks.log | grep -vE "STA-(1111|1140|1212)"
+
+# CI places the partition through chains and takes the top at synthesis
+ci-early: build/d2d_port/9_chains.odb build/albireo_d2d/1_synth.v
+	signoff run signoff/d2d_port.toml --early build/d2d_port/9_chains.odb --out build/so/early_port
+	signoff run signoff/albireo_d2d.toml --early build/albireo_d2d/1_synth.v --out build/so/early_albireo_d2d
+
+early: build/d2d_port/10_detail_place.odb build/albireo_d2d/10_detail_place.odb
+	signoff run signoff/d2d_port.toml --early build/d2d_port/10_detail_place.odb --out build/so/early_port
+	signoff run signoff/albireo_d2d.toml --early build/albireo_d2d/10_detail_place.odb --out build/so/early_albireo_d2d
+
+check-floorplan: build/d2d_port/10_detail_place.odb
+	LEVEL=d2d_port STAGE_INPUT=$< $(OPENROAD) flow/check_floorplan.tcl
+
+# The check must fail on a utilization target that the layout cannot meet
+check-floorplan-selftest: build/d2d_port/10_detail_place.odb
+	! LEVEL=d2d_port STAGE_INPUT=$< UTILIZATION_TARGET=0.30 $(OPENROAD) flow/check_floorplan.tcl

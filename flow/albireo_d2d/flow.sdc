@@ -1,0 +1,108 @@
+# ===========================================================================
+# flow.sdc  albireo_d2d constraints, scan pins free
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Clocks
+# ---------------------------------------------------------------------------
+if { ![info exists link_period] } {
+  set link_period 941
+  set fabric_period 1250
+}
+create_clock -name clk_link -period $link_period [get_ports clk_link]
+create_clock -name clk_fab -period $fabric_period [get_ports clk_fab]
+set_clock_uncertainty -setup 28 [get_clocks clk_link]
+set_clock_uncertainty -setup 38 [get_clocks clk_fab]
+set_clock_uncertainty -hold 8 [get_clocks {clk_link clk_fab}]
+
+# ---------------------------------------------------------------------------
+# Derates
+# ---------------------------------------------------------------------------
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# ---------------------------------------------------------------------------
+# Drivers and loads
+# ---------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set link_arrival [at_mean_arrival clk_link]
+set fabric_arrival [at_mean_arrival clk_fab]
+
+# ---------------------------------------------------------------------------
+# PHY interfaces (clk_link)
+# ---------------------------------------------------------------------------
+set phy_inputs [get_ports {phy*_rx_*}]
+set phy_outputs [get_ports {phy*_tx_*}]
+set_input_delay {*}$link_arrival -max 376 $phy_inputs
+set_input_delay {*}$link_arrival -min 0 $phy_inputs
+set_output_delay {*}$link_arrival -max 376 $phy_outputs
+set_output_delay {*}$link_arrival -min 0 $phy_outputs
+
+# ---------------------------------------------------------------------------
+# Fabric flit interfaces (clk_link)
+# ---------------------------------------------------------------------------
+set fabric_inputs [get_ports {fab*_tx_data[*] fab*_tx_valid fab*_tx_vc[*] fab*_tx_last fab*_rx_ready[*]}]
+set fabric_outputs [get_ports {fab*_tx_ready[*] fab*_rx_data[*] fab*_rx_valid fab*_rx_vc[*] fab*_rx_last fab*_rx_abort}]
+set_input_delay {*}$link_arrival -max 470 $fabric_inputs
+set_input_delay {*}$link_arrival -min 0 $fabric_inputs
+set_output_delay {*}$link_arrival -max 470 $fabric_outputs
+set_output_delay {*}$link_arrival -min 0 $fabric_outputs
+
+# ---------------------------------------------------------------------------
+# Mesh bus (clk_fab)
+# ---------------------------------------------------------------------------
+set_input_delay {*}$fabric_arrival -max 560 [get_ports {mesh_in[*]}]
+set_input_delay {*}$fabric_arrival -min 0 [get_ports {mesh_in[*]}]
+set_output_delay {*}$fabric_arrival -max 560 [get_ports {mesh_out[*]}]
+set_output_delay {*}$fabric_arrival -min 0 [get_ports {mesh_out[*]}]
+
+# ---------------------------------------------------------------------------
+# AHB-Lite subordinate (clk_fab)
+# ---------------------------------------------------------------------------
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set_input_delay {*}$fabric_arrival -max 680 $ahb_inputs
+set_input_delay {*}$fabric_arrival -min 0 $ahb_inputs
+set_output_delay {*}$fabric_arrival -max 680 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+set_output_delay {*}$fabric_arrival -min 0 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+
+# ---------------------------------------------------------------------------
+# Resets
+# ---------------------------------------------------------------------------
+# Both resets are asserted asynchronously and reach only their reset
+# synchronizers, so each is bounded to a link cycle without a hold check.
+set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_link_n rst_fab_n}]
+set_false_path -hold -from [get_ports {rst_link_n rst_fab_n}]
+
+# ---------------------------------------------------------------------------
+# Crossings between clk_link and clk_fab
+# ---------------------------------------------------------------------------
+# The clocks are asynchronous. Every crossing ends in a synchronizer or in
+# held data behind one, so each direction is bounded to one link cycle,
+# which keeps the bits of a Gray count within one period of their source.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_link] -to [get_clocks clk_fab]
+set_false_path -hold -from [get_clocks clk_link] -to [get_clocks clk_fab]
+set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_link]
+set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_link]
+
+# The configuration handshake enters each partition unclocked, and the
+# partition bounds it to half a link cycle inside. The top keeps the other
+# half from its fabric-side registers to the partition pins.
+set configuration_pins [get_pins {u_port*/cfg_req u_port*/cfg_keepalive[*] u_port*/cfg_replay_timeout[*]}]
+set_max_delay 470 -ignore_clock_latency -from [get_clocks clk_fab] -to $configuration_pins
+set_false_path -hold -to $configuration_pins
+
+# ---------------------------------------------------------------------------
+# Test
+# ---------------------------------------------------------------------------
+# scan_en and test_mode hold still in functional operation and shift runs at
+# 10 ns, so their own budget is zero. This leaves their fanout trees the
+# whole link cycle while the flow times them with the functional clock.
+set_input_delay {*}$link_arrival -max 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$link_arrival -min 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$link_arrival -max 376 [get_ports {scan_in[*]}]
+set_input_delay {*}$link_arrival -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$link_arrival -max 376 [get_ports {scan_out[*]}]
+set_output_delay {*}$link_arrival -min 0 [get_ports {scan_out[*]}]

@@ -1,0 +1,77 @@
+# ===========================================================================
+# pdn.tcl  albireo_d2d power grid and microbump feed points
+# ===========================================================================
+
+source flow/scripts/load.tcl
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [expr { [$die dx] / double($dbu) }]
+set die_height [expr { [$die dy] / double($dbu) }]
+set core_x0 [expr { [$core xMin] / double($dbu) }]
+set core_y0 [expr { [$core yMin] / double($dbu) }]
+
+# Microbumps
+# 40 um pitch over the whole outline, the first a half pitch in from the
+# corner, VDD and VSS in a checkerboard.
+set pitch 40.0
+set bumps {}
+for { set y [expr { $pitch / 2 }] } { $y < $die_height } { set y [expr { $y + $pitch }] } {
+  for { set x [expr { $pitch / 2 }] } { $x < $die_width } { set x [expr { $x + $pitch }] } {
+    set column [expr { int($x / $pitch) }]
+    set row [expr { int($y / $pitch) }]
+    lappend bumps [list [expr { ($column + $row) % 2 ? "VSS" : "VDD" }] $x $y]
+  }
+}
+
+# Core grid
+# M6 straps are sparse, to leave M6 tracks to the mesh bus. Each bump column
+# has a VSS and a VDD strap on M9, centred 2 um west and east of the bump,
+# both under its pad. pdngen measures an offset to the first strap's centre
+# and puts VSS first.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 20.0 -offset [expr { $pitch / 2 - 2.0 - $core_y0 }]
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch $pitch -offset [expr { $pitch / 2 - 2.0 - $core_x0 }]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The kit's deck wants V6 cuts 45 nm apart, which pdngen's default arrays
+# break, so the M6 to M7 cuts get an explicit pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Partitions
+# Their supply pins are M5 straps, joined from M6.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells d2d_port -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid partitions -layers {M5 M6}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Feed points for sign-off, on the M9 straps under each bump
+puts "power.sources"
+foreach net {VDD VSS} {
+  set points {}
+  foreach bump $bumps {
+    lassign $bump name x y
+    if { $name eq $net } {
+      lappend points [format {["M9", %.2f, %.2f]} [expr { $net eq "VDD" ? $x + 2.0 : $x - 2.0 }] $y]
+    }
+  }
+  puts "sources.$net = \[[join $points {, }]\]"
+}
+
+write_db build/$level/6_pdn.odb

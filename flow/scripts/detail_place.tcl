@@ -1,0 +1,20 @@
+# ===========================================================================
+# detail_place.tcl  Electrical repair and detailed placement
+# ===========================================================================
+
+source flow/scripts/load.tcl
+
+# Port buffers, then slew, load and fanout repair
+buffer_ports
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_last_gasp
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# New cells join the supply nets
+global_connect
+
+write_db build/$level/10_detail_place.odb
