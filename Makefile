@@ -18,7 +18,7 @@ TOP_RTL  = $(wildcard rtl/top/*.sv) $(PORT_RTL)
 
 .SECONDARY:
 .PHONY: synth-d2d_port place-d2d_port synth-albireo_d2d place-albireo_d2d \
-        model test mutants ci ci-flow ci-early early check-floorplan \
+        model test mutants ci ci-flow ci-flow-selftest ci-early early check-floorplan \
         check-floorplan-selftest pin-order
 
 # ===========================================================================
@@ -73,15 +73,22 @@ build/albireo_d2d/8_mesh.odb: build/albireo_d2d/8_global_place.odb flow/albireo_
 build/albireo_d2d/9_chains.odb: build/albireo_d2d/8_mesh.odb flow/scripts/chains.tcl
 	$(call run,flow/scripts/chains.tcl)
 
+# Clock trees and routing
+build/%/11_cts.odb: build/%/10_detail_place.odb flow/scripts/cts.tcl
+	$(call run,flow/scripts/cts.tcl)
+build/%/12_global_route.odb: build/%/11_cts.odb flow/scripts/global_route.tcl
+	$(call run,flow/scripts/global_route.tcl)
+build/%/13_detail_route.odb: build/%/12_global_route.odb flow/scripts/detail_route.tcl
+	$(call run,flow/scripts/detail_route.tcl)
+
 # Placed timing in mode func, and a picture
 build/%/10_detail_place.timing: build/%/10_detail_place.odb flow/scripts/report_timing.tcl flow/%/func.sdc
 	LEVEL=$* MODE=func STAGE_INPUT=$< $(OPENROAD) flow/scripts/report_timing.tcl > $@ 2>&1
 	grep "^slack" $@
-build/%/10_detail_place.png: build/%/10_detail_place.odb flow/scripts/picture.py
-	echo "read_db $<; write_def $(@:.png=.def)" > $(@:.png=_def.tcl)
-	$(OPENROAD) $(@:.png=_def.tcl) > $(@:.png=_def.log) 2>&1
-	klayout -zz -r flow/scripts/picture.py -rd def_file=$(@:.png=.def) -rd png=$@ \
-	  -rd extra_lef="$(wildcard build/d2d_port/d2d_port.lef)" > $(@:.png=_png.log) 2>&1
+build/%.png: build/%.odb flow/scripts/picture.tcl flow/scripts/picture.py
+	BOXES=$(@:.png=.boxes) STAGE_INPUT=$< $(OPENROAD) flow/scripts/picture.tcl > $(@:.png=_png.log) 2>&1
+	klayout -zz -r flow/scripts/picture.py -rd boxes=$(@:.png=.boxes) -rd png=$@ \
+	  -rd width=600 -rd height=$(if $(findstring albireo,$@),200,800) >> $(@:.png=_png.log) 2>&1
 
 # ===========================================================================
 # Partition abstract
@@ -121,7 +128,7 @@ mutants:
 # Continuous integration: benches and mutants at both levels, the
 # partition's flow through global placement with its checks, the early
 # checks of both levels and the floorplan check with its self-test.
-ci: test mutants ci-flow ci-early check-floorplan-selftest
+ci: test mutants ci-flow ci-flow-selftest ci-early check-floorplan-selftest
 
 # Partition through global placement and chain stitching, failing on
 # unconstrained endpoints, unmatched constraints, illegal macros and open
@@ -131,6 +138,16 @@ ci-flow: build/d2d_port/9_chains.odb check-floorplan
 	LEVEL=d2d_port STAGE_INPUT=$< $(OPENROAD) flow/scripts/ci_checks.tcl > build/d2d_port/ci_checks.log 2>&1 \
 	  || (cat build/d2d_port/ci_checks.log; exit 1)
 	! grep -E "WARNING STA-" build/d2d_port/ci_checks.log | grep -vE "STA-(1111|1140|1212)"
+
+# The checks must fail on a constraint that matches nothing and on
+# registers without a clock
+ci-flow-selftest: build/d2d_port/9_chains.odb
+	! LEVEL=d2d_port STAGE_INPUT=$< EXTRA_SDC=tests/cases/ci/unclocked.sdc $(OPENROAD) \
+	  flow/scripts/ci_checks.tcl > build/d2d_port/ci_selftest_unclocked.log 2>&1
+	grep -q "unconstrained endpoint" build/d2d_port/ci_selftest_unclocked.log
+	LEVEL=d2d_port STAGE_INPUT=$< EXTRA_SDC=tests/cases/ci/unmatched.sdc $(OPENROAD) \
+	  flow/scripts/ci_checks.tcl > build/d2d_port/ci_selftest_unmatched.log 2>&1 || true
+	grep -E "WARNING STA-" build/d2d_port/ci_selftest_unmatched.log | grep -qvE "STA-(1111|1140|1212)"
 
 # CI places the partition through chains and takes the top at synthesis
 ci-early: build/d2d_port/9_chains.odb build/albireo_d2d/1_synth.v

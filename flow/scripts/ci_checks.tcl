@@ -4,19 +4,45 @@
 
 source flow/scripts/load.tcl
 
+# A self-test adds a faulty constraint file here
+if { [info exists ::env(EXTRA_SDC)] } {
+  read_sdc $::env(EXTRA_SDC)
+}
+
 set failures 0
 set dbu [$block getDbUnitsPerMicron]
 
 # Unconstrained endpoints
+# Every register and macro input and every output port has a finite slack,
+# unless a tie cell holds it constant.
 estimate_parasitics -placement
-set unconstrained [find_timing_paths -unconstrained -path_delay max -group_path_count 1000 -endpoint_path_count 1]
-foreach path $unconstrained {
-  if { [get_property $path slack] eq "INF" } {
-    puts "unconstrained endpoint: [get_full_name [get_property $path endpoint]]"
-    incr failures
+set unconstrained 0
+foreach pin [all_registers -data_pins] {
+  if { [get_property $pin slack_max] ne "INF" } {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+  if { [llength $driver] == 1 && [string match TIE* [get_property [get_cells -of_objects $driver] ref_name]] } {
+    continue
+  }
+  if { [incr unconstrained] <= 10 } {
+    puts "unconstrained endpoint: [get_full_name $pin]"
   }
 }
-if { ![check_setup -unconstrained_endpoints -no_clock -generated_clocks -loops -multiple_clock] } {
+foreach port [all_outputs] {
+  if { [get_property $port slack_max] eq "INF" && [incr unconstrained] <= 10 } {
+    puts "unconstrained endpoint: [get_full_name $port]"
+  }
+}
+if { $unconstrained } {
+  puts "unconstrained endpoints: $unconstrained"
+  incr failures
+}
+
+# OpenSTA's own count of unconstrained endpoints takes the synchronizer
+# input, which set_max_delay alone bounds, as unconstrained, so endpoints are
+# judged by their slack above.
+if { ![check_setup -no_clock -generated_clocks -loops -multiple_clock] } {
   puts "check_setup reports problems"
   incr failures
 }

@@ -1,0 +1,46 @@
+# ===========================================================================
+# global_route.tcl  Global routing, antenna repair and timing repair
+# ===========================================================================
+
+source flow/scripts/load.tcl
+
+# Layers
+# The partition keeps M6 and above free for the top's mesh bus and grid.
+set top_layer [dict get {d2d_port M5 albireo_d2d M7} $level]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+
+set ::clock_tree_built 1
+read_sdc flow/$level/flow.sdc
+set_propagated_clock [all_clocks]
+
+# Routing
+pin_access
+global_route -congestion_report_file build/$level/12_congestion.rpt -verbose
+
+# Repair with routed parasitics
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file build/$level/12_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin 10 -allow_setup_violations
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file build/$level/12_congestion_timing.rpt
+
+# Antennas
+repair_antennas -iterations 5 -ratio_margin 30
+check_antennas
+
+# New cells join the supply nets
+global_connect
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+write_db build/$level/12_global_route.odb
+write_guides build/$level/12_global_route.guide
