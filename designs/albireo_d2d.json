@@ -17,8 +17,8 @@
     "timescale": "1ns/1ps",
     "seconds": 5,
     "plusargs": ["+test=workload", "+test=errors", "+test=partial", "+test=idle", "+test=one_way",
-                 "+test=off_on", "+test=resets", "+test=bist", "+test=registers", "+test=session",
-                 "+test=delays"]
+                 "+test=credits", "+test=off_on", "+test=resets", "+test=bist", "+test=registers",
+                 "+test=session", "+test=delays"]
   },
   "spec": "doc/plan.rst",
   "model": "model/d2d_ref.py",

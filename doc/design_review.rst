@@ -51,9 +51,9 @@ holds.
                    limit of 4 read against 200 used gives 60 free  restart their counts (Albireo-D2D Interface,
                    credits), and neither end can restart the       section 5.9).
                    link.
-   R6    medium    An enable from ``phy_rx_valid`` to a root gate  The ingress registers get separate gates      Placed and signed-off timing of
-                   at the north centre uses 714 of the 941 ps      beside their pins, enabled by the valid       ``d2d_port``
-                   (input delay, top share, wire, gate setup,      inputs. The root gates open one cycle later
+   R6    medium    An enable from ``phy_rx_valid`` to a root gate  The ingress registers get separate gates      Placed timing of ``d2d_port``
+                   at the north centre uses 714 of the 941 ps      beside their pins, enabled by the valid       (run P1); signed-off timing not
+                   (input delay, top share, wire, gate setup,      inputs. The root gates open one cycle later   yet run
                    uncertainty, OCV) and leaves 227 ps for the     from those registers, which adds no latency
                    tree below the gate, about what the tree        (Albireo-D2D Specification, section 5.3).
                    takes. ``fab_tx_valid`` ends near zero slack.
@@ -67,18 +67,18 @@ holds.
                    header bits leaves an error of CRC(0), 0x2A45   the zero-initial CRC of the fields it writes
                    over a 30-byte interleave, so each refreshed    (Albireo-D2D Interface, section 4.3).
                    flit fails its check.
-   R9    medium    With both receive buffer columns facing west,   A channel of at least 10 um between the       Global routing of ``d2d_port``,
-                   the east column's pins face the back of the     columns, which gives 485 tracks (Albireo-D2D  floorplan check script
-                   west column. About 272 wires must run north or  Specification, section 7.3).
+   R9    medium    With both receive buffer columns facing west,   A channel of at least 10 um between the       Floorplan check script (10.8 um
+                   the east column's pins face the back of the     columns, which gives 485 tracks (Albireo-D2D  in run P1); global routing of
+                   west column. About 272 wires must run north or  Specification, section 7.3).                  ``d2d_port`` not yet complete
                    south through a gap that a 2 um keep-out
                    leaves with about 96 M3 and M5 tracks.
-   R10   medium    With the retry stack at the south edge, the     The stack starts about 20 um above the south  Global routing of ``d2d_port``,
-                   258 PHY transmit pins share 21 um of the 54 um  edge, and ``tx_egress`` and the pins spread   floorplan check script
-                   west half, a spacing of 0.08 um, which is       over the whole west half below it
+   R10   medium    With the retry stack at the south edge, the     The stack starts about 20 um above the south  Floorplan check script (pin
+                   258 PHY transmit pins share 21 um of the 54 um  edge, and ``tx_egress`` and the pins spread   sides, run P1); global routing of
+                   west half, a spacing of 0.08 um, which is       over the whole west half below it             ``d2d_port`` not yet complete
                    tighter than every second M5 track.             (Albireo-D2D Specification, section 7.2).
-   R11   medium    The macros' 218 ps clock to output is a         The SDC derates the macro arcs late by 45%    The SDC, placed and signed-off
-                   typical figure, and the kit's cells are 1.39    and early by 10%, and the macro paths are     timing of ``d2d_port``
-                   to 1.46 times slower at SS. The read then       budgeted at those figures (Albireo-D2D
+   R11   medium    The macros' 218 ps clock to output is a         The SDC derates the macro arcs late by 45%    The SDC, placed timing of
+                   typical figure, and the kit's cells are 1.39    and early by 10%, and the macro paths are     ``d2d_port`` (run P1);
+                   to 1.46 times slower at SS. The read then       budgeted at those figures (Albireo-D2D        signed-off timing not yet run
                    takes 300 to 320 ps, 60 to 80 ps more than a    Specification, section 5.2).
                    10% derate allows.
    ====  ========  ==============================================  ============================================  ==================================

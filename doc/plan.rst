@@ -41,9 +41,13 @@ holds 60. A partition moves 256 bits per link cycle in each
 direction, which is 272.05 Gb/s at 0.941 ns.
 
 The depth of the receive staging FIFO is the parameter ``STAGE_DEPTH`` in
-beats. It is planned at 6, and any value from 4 to 7 is accepted (section 4).
-Each beat of depth costs about 1,000 cells, and the value is fixed after the
-first synthesis.
+beats. It was planned at 6, and any value from 4 to 7 is accepted (section 4).
+The first synthesis gave 19,771 partition cells at a depth of 6 and 21,057 at
+7, about 1,300 cells a beat, so the depth is set to 7, the accepted value
+nearest the planned 23,000 cells. Placed with scan flops, port buffers and
+timing repair, the partition holds 23,003 cells. The top's first synthesis
+gave 7,597 cells of its own, and 21,307 once placed, of which 10,105 are port
+buffers (Albireo-D2D Runs, P1 and T2).
 
 1.2 Clocks and modes
 --------------------
@@ -462,6 +466,34 @@ one cycle after it. Their enables start at a register. With a flop's clock to
 output (70 ps), up to 110 ps of wire and 60 ps of logic before the gate, the
 path keeps about 390 ps of slack with the same 220 ps tree.
 
+5.4 AHB-Lite reads
+------------------
+
+The AHB-Lite ports take 680 ps of the 1,250 ps fabric cycle on each side, so
+neither a read that decodes the address and selects the data in the address
+phase nor one that does both in the data phase fits. A read is therefore split
+at a register. The address phase decodes the address into a one-hot select of
+the 28 readable words and registers it, and the data phase drives the selected
+word onto ``ahb_hrdata`` through an AND-OR tree. The counters reach that tree
+already converted from Gray code, because the conversion is registered in
+``status_sync``. This adds one fabric cycle between a counter's change at the
+port and its value in the registers, which the interface allows. A write
+reaches its register at the end of its data phase, before the data phase of
+the next transfer, so a read that follows a write returns the new value
+without a bypass.
+
+.. table:: AHB-Lite read budget in the data phase at SS
+
+   ===========================================  ========
+   Item                                         ps
+   ===========================================  ========
+   Fabric period                                1,250
+   Output delay                                 680
+   Setup uncertainty                            38
+   Select register clock to output              65
+   Left for the AND-OR tree, wire and buffer    467
+   ===========================================  ========
+
 6. Port budgets
 ===============
 
@@ -767,7 +799,11 @@ values in reset are listed in Albireo-D2D Interface, section 2.2. Because
 ``rst_n`` is synchronous, a partition is in reset from the first ``clk_link``
 edge at which ``rst_n`` is sampled low until the first edge at which it is
 sampled high. The outputs of the list are registered and take their reset
-values at the first of these edges. A chunk taken at that same edge is lost
+values at the first of these edges, except ``fab_rx_abort``. Its register is
+behind the receive root gate, and where that gate was closed the reset opens
+it first, so the abort rises at the second edge. The fabric can take no chunk
+in between, because ``fab_rx_valid`` is 0 whenever the receive gate is
+closed. A chunk taken at that same edge is lost
 with the other flits in the partition. Gating ``fab_tx_ready`` with ``rst_n``
 instead would make a path from ``rst_n`` (470 ps) through the partition to a
 fabric output (530 ps), which is longer than the period. The PHY input
@@ -969,7 +1005,8 @@ bus and has the runs below.
    ================  ==================================================================
    ``workload``      All six ports full duplex at line rate with the mesh toggling half
                      its bits, throughput of the slowest port, full-load activity
-   ``errors``        Errors on all links, replays  , counters, replay latency
+   ``errors``        Corrupted and cut flits, a lost flit replayed by the timer and a
+                     lost nak, on every link at once, replays, counters, replay latency
    ``partial``       Two ports at line rate and four idle, partial-load activity
    ``idle``          All links up without payload, idle activity
    ``one_way``       Line rate in one direction of a pair, with acknowledges and
@@ -977,14 +1014,63 @@ bus and has the runs below.
    ``off_on``        One port of a pair turned OFF and ON in mid-traffic
    ``resets``        ``rst_link_n`` and ``rst_fab_n`` alone and together at minimum
                      length, from random states, in mid-traffic and in each cycle of a
-                     crossing, with an access in the first cycle after each
-   ``bist``          BIST on each port through ``PWR_CTRL``, with and without a fault,
-                     ``BIST_STATUS``
+                     crossing, with an access in the first cycle after each, and each
+                     port reset 64 to 80 cycles long
+   ``bist``          BIST on all six ports through ``PWR_CTRL``, first without a
+                     fault, then with a retry macro fault on the even ports and a
+                     receive macro fault on the odd ports, ``BIST_STATUS``
+   ``credits``       Every receiving fabric blocked, each sender fills its partner's
+                     buffer with exactly 16 flits over all channels, shared limits,
+                     keep-alive spacing on idle ports
    ``registers``     Register map, ERROR responses, writes to read-only registers,
                      counter reads, configuration writes during a power-state sequence
    ``session``       A 20-cycle PHY each way with late init flits, and a reset of one
                      end alone
    ================  ==================================================================
+
+The mutant check of each level passes, and the mutants below survive its
+draw. They are kept as open points of the benches, with the reason why no
+port-level test sees them.
+
+.. table:: Surviving mutants
+
+   ===========  ==============================================  ==============================================
+   Level        Mutant                                          Reason
+   ===========  ==============================================  ==============================================
+   Partition    Receive root gate held open by its test enable  The gate's state is not visible at the ports,
+                                                                and the benches may not reach inside the
+                                                                design. The open gate raises ``fab_rx_abort``
+                                                                one edge earlier in reset (section 8.3) and
+                                                                costs idle power only.
+   Partition    ``rx_buf_empty`` without ``!fab_rx_valid``      Equivalent: a chunk in the output register
+                                                                always holds a buffer slot until the edge at
+                                                                which ``fab_rx_valid`` falls.
+   Top          ``phy_tx_sof`` of port 2 not cleared in reset   Seen only while ``phy_tx_valid`` is 0, where
+                                                                ``phy_tx_sof`` has no meaning.
+   Top          Reset value of a receive queue's tail in port   The tail is rewritten before its queue holds a
+                4 written to another channel                    flit, so its reset value is never read.
+   Top          ``flit_cut`` of port 4 taken in an idle cycle   Matters only in an idle cycle right after a
+                                                                cutting first beat while the receiver is in
+                                                                the nak state, where the flit is dropped
+                                                                anyway. The top channel puts no idle cycles
+                                                                inside a flit.
+   Top          BIST of port 4 kept running                     The top latches ``BIST_STATUS`` when it sees
+                                                                done, so the extra reads change nothing at
+                                                                the top's ports.
+   ===========  ==============================================  ==============================================
+
+These weaknesses of the benches are known and not yet mended:
+
+- The partition channel model lets its random gaps build a backlog of up to
+  about 47 cycles in ``backpressure`` and ``errors``, beyond the 24-cycle PHY
+  latency of Albireo-D2D Interface, section 5.1.
+- The top channel never leaves idle cycles inside a flit, which the receiver
+  must accept.
+- Port reset lengths are measured only after ``rst_link_n``. Through OFF or
+  BIST the abort output stays high, so the 16 and 48 cycle parts of a
+  ``PWR_CTRL`` sequence are not checked directly.
+- A macro fault is injected into every macro of a kind at once, so a fault
+  cannot be confined to one port, and traffic must stop while it is on.
 
 11.2 Figures
 ------------

@@ -56,6 +56,12 @@ module albireo_d2d_tb;
   // their reset values after a minimum-length rst_link_n has ended.
   localparam int          LINK_RESET_ACTS = 8;
 
+  // A port reset sequence holds the partition 16 + 48 cycles. After
+  // rst_link_n it starts once the link reset, its synchronizer and the power
+  // request crossings have passed, which takes up to 16 more cycles.
+  localparam int          PORT_RESET      = 64;
+  localparam int          RESET_CROSSING  = 16;
+
   // ==========================================================================
   // Clocks, resets and bench state
   // ==========================================================================
@@ -310,6 +316,7 @@ module albireo_d2d_tb;
   int           aborts            [6];
   int           max_latency       [6];
   int           outstanding       [6];
+  int           held              [6][4];
   logic         partial           [6];
 
   initial begin
@@ -423,6 +430,7 @@ module albireo_d2d_tb;
       .aborts        (aborts[p]),
       .max_latency   (max_latency[p]),
       .outstanding   (outstanding[p]),
+      .held          (held[p]),
       .partial       (partial[p])
     );
 
@@ -458,6 +466,7 @@ module albireo_d2d_tb;
   longint       last_other      [6];
   bit           must_init       [6];
   int           abort_run       [6];
+  bit           length_due      [6];
   int           link_reset_run  = 0;
   int           link_reset_age  = 1000;
 
@@ -489,6 +498,7 @@ module albireo_d2d_tb;
       last_other[p]      = 0;
       must_init[p]       = 0;
       abort_run[p]       = 0;
+      length_due[p]      = 0;
       rx_in_flit[p]      = 0;
       rx_beat[p]         = 0;
       rx_header[p]       = '0;
@@ -561,6 +571,13 @@ module albireo_d2d_tb;
     link_reset_age = link_reset_run == 1 ? 0 : link_reset_age + 1;
 
     for (int p = 0; p < 6; p++) begin
+      if (!fab_rx_abort[p] && abort_run[p] >= 3) begin
+        if (checking && length_due[p] && (abort_run[p] < PORT_RESET || abort_run[p] > PORT_RESET + RESET_CROSSING)) begin
+          fail($sformatf("port %0d held in reset %0d cycles after rst_link_n, expected %0d to %0d",
+                         p, abort_run[p], PORT_RESET, PORT_RESET + RESET_CROSSING));
+        end
+        length_due[p] = 0;
+      end
       abort_run[p] = fab_rx_abort[p] ? abort_run[p] + 1 : 0;
 
       // Outputs in reset, seen as the abort held
@@ -743,6 +760,7 @@ module albireo_d2d_tb;
   task automatic reset_link();
     window       = 3'b111;
     reset_window = 6'h3F;
+    length_due   = '{default: 1};
     random_phase();
     rst_link_n = 1'b0;
     #(LINK_RESET_MIN * 1ns);
@@ -1045,92 +1063,217 @@ module albireo_d2d_tb;
     $display("FIGURE rx_latency_cycles %0d", latency);
   endtask
 
-  // Corrupted, cut and lost flits on ports 0 and 1
-  task automatic test_errors();
+  // Last flit of a burst lost whole, so that only the replay timer recovers
+  // it. The timer may start when the framer writes the flit, up to 12 cycles
+  // before its first beat leaves.
+  task automatic lose_whole_flit(input int p, input int timeout);
+    int         earlier;
+    longint     sent;
+    longint     deadline;
+    logic [7:0] seq;
+    bit         seen;
+
+    drain(6'(1 << p));
+    source_limit[p] = committed[p] + 1;
+    earlier = faults_done[p];
+    inject(p, CUT, TYPE_DATA, 0, 0, -1);
+    traffic(6'(1 << p), 1);
+    wait_injected(p, earlier);
+    sent = last_start[p];
+    seq  = 8'(hit_seq[p]);
+
+    deadline = cycle + timeout + 200;
+    seen     = 0;
+    while (!seen && cycle < deadline) begin
+      @(posedge clk_link);
+      seen = phy_tx_valid[p] && phy_tx_sof[p] && phy_tx_data[p][1:0] == TYPE_DATA && phy_tx_data[p][15:8] == seq;
+    end
+    if (!seen) begin
+      fail($sformatf("port %0d never replays flit %0d lost whole", p, seq));
+    end else if (cycle - sent < longint'(timeout - 12) || cycle - sent > longint'(timeout + 8)) begin
+      fail($sformatf("port %0d replays flit %0d lost whole after %0d cycles with a timeout of %0d",
+                     p, seq, cycle - sent, timeout));
+    end
+
+    drain(6'(1 << p));
+    source_limit[p] = -1;
+  endtask
+
+  task automatic read_counters(input int p, output logic [31:0] counts [3]);
+    u_ahb.read(port_register(p, CRC_ERR), counts[0]);
+    u_ahb.read(port_register(p, NAK), counts[1]);
+    u_ahb.read(port_register(p, REPLAY), counts[2]);
+  endtask
+
+  task automatic expect_counters(input int p, input logic [31:0] previous [3], input int crc_errors,
+                                 input int naks, input int replays, input string what);
+    logic [31:0] current [3];
+
+    read_counters(p, current);
+    if (current[0] - previous[0] != 32'(crc_errors) || current[1] - previous[1] != 32'(naks)
+        || current[2] - previous[2] != 32'(replays)) begin
+      fail($sformatf("port %0d counted %0d bad chunks, %0d naks and %0d replays in %s, expected %0d, %0d and %0d",
+                     p, current[0] - previous[0], current[1] - previous[1], current[2] - previous[2], what,
+                     crc_errors, naks, replays));
+    end
+  endtask
+
+  // Port r naks a data flit and the nak is lost on the way, so r stays in
+  // the nak state until the sender's replay timer expires. A credit-only flit
+  // that fails in chunk 2 meanwhile must start no new nak. The keep-alive of
+  // r is set to 0 so that its next flit is the nak.
+  task automatic fail_in_nak_state(input int r);
+    int          s;
+    int          earlier;
+    logic [31:0] receiver [3];
+    logic [31:0] sender   [3];
+
+    s = r ^ 1;
+    drain(6'(3 << (r & 6)));
+    u_ahb.write(port_register(r, CFG), cfg_value(0, 150));
+    u_ahb.write(port_register(s, CFG), cfg_value(64, 200));
+    fab_cycles(16);
+    read_counters(r, receiver);
+    read_counters(s, sender);
+
+    source_limit[s] = committed[s] + 1;
+    earlier = faults_done[s];
+    inject(s, FLIP, TYPE_DATA, 0, 2, -1);
+    traffic(6'(1 << s), 1);
+    wait_injected(s, earlier);
+    inject(r, FLIP, TYPE_CREDIT, 0, 0, -1);
+    hit(s, FLIP, TYPE_CREDIT, 0, 4, -1);
+    drain(6'(1 << s));
+    source_limit[s] = -1;
+    link_cycles(40);
+
+    expect_counters(r, receiver, 2, 1, 0, $sformatf("a second error while port %0d naks", r));
+    expect_counters(s, sender, 1, 1, 1, $sformatf("a second error while port %0d naks", r));
+    u_ahb.write(port_register(r, CFG), cfg_value(256, 150));
+    u_ahb.write(port_register(s, CFG), cfg_value(256, 150));
+    fab_cycles(16);
+  endtask
+
+  // Every error case on the two links of one pair
+  task automatic errors_on_pair(input int pair);
+    int a;
+    int b;
     int earlier;
 
-    limit = 16000;
-    bring_up();
-
-    u_ahb.write(port_register(0, CFG), cfg_value(256, 150));
-    u_ahb.write(port_register(1, CFG), cfg_value(256, 150));
-    source_noise[0] = 1'b1;
-    source_noise[1] = 1'b1;
-    traffic(6'h03, 1);
-    replay_figure = 1;
-    link_cycles(200);
+    a = 2 * pair;
+    b = a + 1;
 
     // Every beat position with the fabric ready
     for (int beat = 0; beat < 8; beat++) begin
-      for (int p = 0; p < 2; p++) begin
-        hit(p, FLIP, TYPE_DATA, 2, beat, -1);
-        link_cycles(80);
-      end
+      hit(a, FLIP, TYPE_DATA, 2, beat, -1);
+      link_cycles(80);
+      hit(b, FLIP, TYPE_DATA, 2, 7 - beat, -1);
+      link_cycles(80);
     end
 
     // Error in the replayed copy itself
-    hit(0, FLIP, TYPE_DATA, 1, 4, -1);
-    hit(0, FLIP, TYPE_DATA, 0, 6, hit_seq[0]);
-    link_cycles(100);
+    for (int p = a; p <= b; p++) begin
+      hit(p, FLIP, TYPE_DATA, 1, 4, -1);
+      hit(p, FLIP, TYPE_DATA, 0, 6, hit_seq[p]);
+      link_cycles(100);
+    end
 
     // Cut flits
-    hit(0, CUT, TYPE_DATA, 2, 3, -1);
+    hit(a, CUT, TYPE_DATA, 2, 3, -1);
     link_cycles(80);
-    hit(1, CUT, TYPE_DATA, 2, 6, -1);
+    hit(b, CUT, TYPE_DATA, 2, 6, -1);
     link_cycles(80);
-    hit(1, CUT, TYPE_DATA, 2, 1, -1);
+    hit(b, CUT, TYPE_DATA, 2, 1, -1);
+    link_cycles(80);
+    hit(a, CUT, TYPE_DATA, 2, 5, -1);
     link_cycles(80);
 
     // Fabric flits that end early
     for (int length = 1; length < 4; length++) begin
-      malformed_length[0] = length;
-      malformed_request[0]++;
-      malformed_length[1] = length;
-      malformed_request[1]++;
+      malformed_length[a] = length;
+      malformed_request[a]++;
+      malformed_length[b] = length;
+      malformed_request[b]++;
       link_cycles(40);
     end
 
     // Every beat position with the fabric stalled
-    sink_stall[0] = 1'b1;
-    sink_stall[1] = 1'b1;
+    sink_stall[a] = 1'b1;
+    sink_stall[b] = 1'b1;
     for (int beat = 0; beat < 8; beat++) begin
-      hit(beat % 2, FLIP, TYPE_DATA, 2, beat, -1);
+      hit(a + beat % 2, FLIP, TYPE_DATA, 2, beat, -1);
       link_cycles(120);
     end
-    hit(0, CUT, TYPE_DATA, 1, 5, -1);
+    hit(a, CUT, TYPE_DATA, 1, 5, -1);
     link_cycles(120);
-    sink_stall[0] = 1'b0;
-    sink_stall[1] = 1'b0;
+    hit(b, CUT, TYPE_DATA, 1, 2, -1);
+    link_cycles(120);
+    sink_stall[a] = 1'b0;
+    sink_stall[b] = 1'b0;
 
-    // Channel 2 blocked at port 1 while the others pass it
-    sink_blocked[1] = 4'b0100;
+    // One channel blocked at each port while the others pass it
+    sink_blocked[a] = 4'(1 << ((a + 2) % 4));
+    sink_blocked[b] = 4'(1 << ((b + 2) % 4));
     link_cycles(200);
-    earlier = delivered[1];
+    earlier = delivered[a] + delivered[b];
     link_cycles(400);
-    if (delivered[1] - earlier < 20) begin
-      fail($sformatf("%0d flits pass a blocked channel in 400 cycles", delivered[1] - earlier));
+    if (delivered[a] + delivered[b] - earlier < 40) begin
+      fail($sformatf("%0d flits pass a blocked channel at ports %0d and %0d in 400 cycles",
+                     delivered[a] + delivered[b] - earlier, a, b));
     end
-    sink_blocked[1] = 4'h0;
+    sink_blocked[a] = 4'h0;
+    sink_blocked[b] = 4'h0;
 
-    // Last flit of a burst lost whole, so only the replay timer recovers it
-    drain(6'h01);
-    source_limit[0] = committed[0] + 1;
-    earlier = faults_done[0];
-    inject(0, CUT, TYPE_DATA, 0, 0, -1);
-    traffic(6'h01, 1);
-    wait_injected(0, earlier);
-    drain(6'h01);
-    source_limit[0] = -1;
+    lose_whole_flit(a, 150);
+    lose_whole_flit(b, 150);
 
     // Credit-only flit corrupted while nothing is unacknowledged
-    drain(6'h03);
-    hit(0, FLIP, TYPE_CREDIT, 0, 2, -1);
-    link_cycles(100);
-    traffic(6'h03, 1);
-    link_cycles(300);
-    drain(6'h03);
+    for (int p = a; p <= b; p++) begin
+      drain(6'(3 << a));
+      hit(p, FLIP, TYPE_CREDIT, 0, 2, -1);
+      link_cycles(100);
+      traffic(6'(3 << a), 1);
+      link_cycles(150);
+    end
+    drain(6'(3 << a));
 
-    for (int p = 0; p < 2; p++) begin
+    fail_in_nak_state(a);
+    fail_in_nak_state(b);
+  endtask
+
+  int pairs_done = 0;
+
+  // Corrupted, cut and lost flits on every link
+  task automatic test_errors();
+    limit = 16000;
+    bring_up();
+
+    for (int p = 0; p < 6; p++) begin
+      u_ahb.write(port_register(p, CFG), cfg_value(256, 150));
+      source_noise[p] = 1'b1;
+    end
+    traffic(6'h3F, 1);
+    replay_figure = 1;
+    link_cycles(200);
+
+    // The pairs share one forked body. Three separate forked calls would
+    // each inline every task they use and swell the build, and a wait fork
+    // here does not compile.
+    pairs_done = 0;
+    for (int pair = 0; pair < 3; pair++) begin
+      fork
+        automatic int number = pair;
+        begin
+          errors_on_pair(number);
+          pairs_done++;
+        end
+      join_none
+    end
+    while (pairs_done < 3) begin
+      @(negedge clk_link);
+    end
+
+    for (int p = 0; p < 6; p++) begin
       if (discarded[p] != 3) begin
         fail($sformatf("source %0d discarded %0d short flits, expected 3", p, discarded[p]));
       end
@@ -1219,6 +1362,47 @@ module albireo_d2d_tb;
     end
 
     drain(6'h04);
+  endtask
+
+  // Every fabric receive port blocked, so that each sender fills the far
+  // receive buffer with its reserved credit on every channel and the 12
+  // shared ones. Two rounds take the shared limits past 32, after which the
+  // idle links must carry only the keep-alive.
+  task automatic test_credits();
+    limit = 12000;
+    bring_up();
+
+    for (int round = 0; round < 2; round++) begin
+      for (int p = 0; p < 6; p++) begin
+        sink_blocked[p] = 4'hF;
+      end
+      traffic(6'h3F, 1);
+      link_cycles(300);
+      for (int p = 0; p < 6; p++) begin
+        if (outstanding[p ^ 1] != 16 || held[p ^ 1][0] == 0 || held[p ^ 1][1] == 0
+            || held[p ^ 1][2] == 0 || held[p ^ 1][3] == 0) begin
+          fail($sformatf("port %0d holds %0d %0d %0d %0d flits from port %0d on its channels, expected 16 with every channel used",
+                         p ^ 1, held[p ^ 1][0], held[p ^ 1][1], held[p ^ 1][2], held[p ^ 1][3], p));
+        end
+        if (fab_tx_ready[p] != 4'h0) begin
+          fail($sformatf("port %0d has transmit ready %b with every credit used", p, fab_tx_ready[p]));
+        end
+      end
+      traffic(6'h3F, 0);
+      for (int p = 0; p < 6; p++) begin
+        sink_blocked[p] = 4'h0;
+      end
+      drain(6'h3F);
+    end
+
+    fork
+      expect_keepalive(0, 256, 2);
+      expect_keepalive(1, 256, 2);
+      expect_keepalive(2, 256, 2);
+      expect_keepalive(3, 256, 2);
+      expect_keepalive(4, 256, 2);
+      expect_keepalive(5, 256, 2);
+    join
   endtask
 
   // Port 2 turned OFF in mid-traffic and back to AUTO
@@ -1413,80 +1597,103 @@ module albireo_d2d_tb;
     drain(6'h0F);
   endtask
 
-  // Memory test on two ports, then a stuck-at bit
+  // Traffic on every link for a while, with every flit delivered afterwards
+  task automatic expect_traffic(input string what);
+    int earlier [6];
+
+    for (int p = 0; p < 6; p++) begin
+      earlier[p] = delivered[p];
+    end
+    traffic(6'h3F, 1);
+    link_cycles(150);
+    for (int p = 0; p < 6; p++) begin
+      if (delivered[p] <= earlier[p]) begin
+        fail($sformatf("no traffic to port %0d after %s", p, what));
+      end
+    end
+    drain(6'h3F);
+  endtask
+
+  task automatic leave_bist(input string what);
+    longint since;
+
+    quiet = 6'b000000;
+    since = cycle;
+    u_ahb.write(PWR_CTRL, ALL_AUTO);
+    wait_power(ALL_AUTO, what);
+    wait_pairs_up(3'b111, since, what);
+  endtask
+
+  // Memory test on every port, then stuck-at bits in the retry macros of
+  // the even ports and in the receive macros of the odd ports. The fault
+  // models act on every macro, so no data flit may be in flight meanwhile.
   task automatic test_bist();
     logic [31:0] control;
     logic [31:0] status;
-    longint      since;
-    int          earlier [6];
 
     limit = 40000;
     bring_up();
+    expect_traffic("reset");
 
-    traffic(6'h0F, 1);
-    link_cycles(200);
-    drain(6'h03);
-
-    // Ports 0 and 1 in BIST
+    // Every port in BIST with good macros
     open_window(0);
-    control = with_state(with_state(ALL_AUTO, 0, BIST), 1, BIST);
+    open_window(1);
+    open_window(2);
+    control = 32'h0000_0FFF;
     u_ahb.write(PWR_CTRL, control);
     expect_busy(0, "the write of BIST");
-    wait_power(control, "BIST on ports 0 and 1");
-    quiet = 6'b000011;
-    wait_bist(6'b000011, "ports 0 and 1");
-    u_ahb.expect_read(BIST_STATUS, 32'h0303, "BIST_STATUS of ports 0 and 1");
+    wait_power(control, "BIST on every port");
+    quiet = 6'h3F;
+    wait_bist(6'h3F, "every port");
+    u_ahb.expect_read(BIST_STATUS, 32'h3F3F, "BIST_STATUS of every port");
     u_ahb.read(LINK_STATUS, status);
-    if (status[1:0] != 2'b00) begin
-      fail($sformatf("LINK_STATUS %h with ports 0 and 1 in BIST", status));
+    if (status[5:0] != 6'h00) begin
+      fail($sformatf("LINK_STATUS %h with every port in BIST", status));
     end
 
-    // Back to AUTO and traffic again
-    quiet = 6'b000000;
-    since = cycle;
-    u_ahb.write(PWR_CTRL, ALL_AUTO);
-    wait_power(ALL_AUTO, "leaving BIST");
-    wait_pairs_up(3'b001, since, "leaving BIST");
-    u_ahb.expect_read(BIST_STATUS, 32'h0303, "BIST_STATUS after leaving BIST");
-    for (int p = 0; p < 2; p++) begin
-      earlier[p] = delivered[p];
-    end
-    traffic(6'h03, 1);
-    link_cycles(300);
-    for (int p = 0; p < 2; p++) begin
-      if (delivered[p] <= earlier[p]) begin
-        fail($sformatf("no traffic to port %0d after BIST", p));
-      end
-    end
-    drain(6'h0F);
+    leave_bist("leaving BIST");
+    u_ahb.expect_read(BIST_STATUS, 32'h3F3F, "BIST_STATUS after leaving BIST");
+    expect_traffic("BIST");
 
-    // Stuck-at bit in every retry buffer macro
-    mem_fault_pkg::ram_fault_addr  = 9;
-    mem_fault_pkg::ram_fault_bit   = 77;
-    mem_fault_pkg::ram_fault_value = 1'b1;
+    // Stuck-at 1 in every retry macro, even ports in BIST
+    mem_fault_pkg::ram_fault_addr   = 9;
+    mem_fault_pkg::ram_fault_bit    = 77;
+    mem_fault_pkg::ram_fault_value  = 1'b1;
     mem_fault_pkg::ram_fault_enable = 1'b1;
     open_window(0);
     open_window(1);
-    control = with_state(with_state(ALL_AUTO, 0, BIST), 2, BIST);
+    open_window(2);
+    control = 32'h0000_0777;
     u_ahb.write(PWR_CTRL, control);
-    wait_power(control, "BIST on ports 0 and 2");
-    quiet = 6'b000101;
+    wait_power(control, "BIST on the even ports");
+    quiet = 6'b010101;
     u_ahb.read(BIST_STATUS, status);
-    if (status[0] || status[2]) begin
+    if ((status[5:0] & 6'b010101) != 6'b000000) begin
       fail($sformatf("BIST_STATUS %h keeps a done bit of a port back in BIST", status));
     end
-    wait_bist(6'b000111, "ports 0 and 2 with a stuck-at bit");
-    u_ahb.expect_read(BIST_STATUS, 32'h0207, "BIST_STATUS with a stuck-at bit");
+    wait_bist(6'b010101, "the even ports with a stuck-at bit in the retry macros");
+    u_ahb.expect_read(BIST_STATUS, 32'h2A3F, "BIST_STATUS with a stuck-at bit in the retry macros");
     mem_fault_pkg::ram_fault_enable = 1'b0;
+    leave_bist("leaving BIST of the even ports");
 
-    quiet = 6'b000000;
-    since = cycle;
-    u_ahb.write(PWR_CTRL, ALL_AUTO);
-    wait_power(ALL_AUTO, "leaving BIST");
-    wait_pairs_up(3'b011, since, "leaving BIST");
-    traffic(6'h0F, 1);
-    link_cycles(300);
-    drain(6'h0F);
+    // Stuck-at 0 in every receive macro, odd ports in BIST
+    mem_fault_pkg::rf_fault_addr   = 41;
+    mem_fault_pkg::rf_fault_bit    = 13;
+    mem_fault_pkg::rf_fault_value  = 1'b0;
+    mem_fault_pkg::rf_fault_enable = 1'b1;
+    open_window(0);
+    open_window(1);
+    open_window(2);
+    control = 32'h0000_0DDD;
+    u_ahb.write(PWR_CTRL, control);
+    wait_power(control, "BIST on the odd ports");
+    quiet = 6'b101010;
+    wait_bist(6'b101010, "the odd ports with a stuck-at bit in the receive macros");
+    u_ahb.expect_read(BIST_STATUS, 32'h003F, "BIST_STATUS with a stuck-at bit in the receive macros");
+    mem_fault_pkg::rf_fault_enable = 1'b0;
+    leave_bist("leaving BIST of the odd ports");
+    u_ahb.expect_read(BIST_STATUS, 32'h003F, "BIST_STATUS after the faults");
+    expect_traffic("the faulty BIST");
   endtask
 
   task automatic wait_bist(input logic [5:0] ports, input string what);
@@ -1734,6 +1941,7 @@ module albireo_d2d_tb;
       "partial":   test_partial();
       "idle":      test_idle();
       "one_way":   test_one_way();
+      "credits":   test_credits();
       "off_on":    test_off_on();
       "resets":    test_resets();
       "bist":      test_bist();

@@ -148,6 +148,11 @@ module d2d_port_tb;
   logic [63:0]  init_header = 64'd0;
   logic [3:0]   partner = 4'hC;
   logic         partner_forget = 1'b0;
+  logic         partner_deaf = 1'b0;
+  logic         delay_arm = 1'b0;
+  int unsigned  delay_cycles = 0;
+  int unsigned  pause_percent = 0;
+  int unsigned  pause_cycles = 16;
   int unsigned  corrupted;
   int unsigned  cuts;
   int unsigned  inits;
@@ -174,6 +179,11 @@ module d2d_port_tb;
     .init_header     (init_header),
     .partner_session (partner),
     .partner_forget  (partner_forget),
+    .partner_deaf    (partner_deaf),
+    .delay_arm       (delay_arm),
+    .delay_cycles    (delay_cycles),
+    .pause_percent   (pause_percent),
+    .pause_cycles    (pause_cycles),
     .corrupted       (corrupted),
     .cuts            (cuts),
     .inits           (inits)
@@ -208,18 +218,20 @@ module d2d_port_tb;
 
   logic [3:0]   sink_allow = 4'hF;
   int unsigned  sink_stalls = 0;
+  int unsigned  sink_flit_stalls = 0;
 
   port_fabric_sink sink (
-    .clk           (clk_link),
-    .seed          (seed),
-    .fab_rx_valid  (fab_rx_valid),
-    .fab_rx_ready  (fab_rx_ready),
-    .fab_rx_vc     (fab_rx_vc),
-    .fab_rx_last   (fab_rx_last),
-    .fab_rx_abort  (fab_rx_abort),
-    .allow         (sink_allow),
-    .stall_percent (sink_stalls),
-    .scramble      (scramble)
+    .clk                (clk_link),
+    .seed               (seed),
+    .fab_rx_valid       (fab_rx_valid),
+    .fab_rx_ready       (fab_rx_ready),
+    .fab_rx_vc          (fab_rx_vc),
+    .fab_rx_last        (fab_rx_last),
+    .fab_rx_abort       (fab_rx_abort),
+    .allow              (sink_allow),
+    .stall_percent      (sink_stalls),
+    .flit_stall_percent (sink_flit_stalls),
+    .scramble           (scramble)
   );
 
   logic         judge = 1'b0;
@@ -277,6 +289,7 @@ module d2d_port_tb;
     .fab_rx_abort       (fab_rx_abort),
     .cfg_req            (cfg_req),
     .cfg_ack            (cfg_ack),
+    .cfg_replay_timeout (cfg_replay_timeout),
     .sts_link_up        (sts_link_up),
     .sts_crc_err_gray   (sts_crc_err_gray),
     .sts_nak_gray       (sts_nak_gray),
@@ -493,11 +506,13 @@ module d2d_port_tb;
       inject(1'b0, chunk);
     end
 
-    // Long stalls, so chunks wait at the output when their flit fails
+    // Long stalls, so chunks wait at the output when their flit fails, also inside a flit
     sink_stalls = 85;
+    sink_flit_stalls = 25;
     for (int chunk = 1; chunk < 4; chunk++) begin
       inject(1'b0, chunk);
     end
+    sink_flit_stalls = 0;
 
     // Sink closed, so the failing flit's chunks wait in the receive buffer
     sink_stalls = 0;
@@ -643,6 +658,19 @@ module d2d_port_tb;
       tick(20 + int'(next_random() % 40));
     end
     sink_allow = 4'hF;
+
+    // Pauses inside flits that the stalled sink leaves in the buffer, so that the output reads
+    // flits still arriving. The channel's backlog clears first, and the lighter traffic lets it
+    // clear again after each pause.
+    source_enable = 4'd0;
+    channel_gaps = 0;
+    tick(150);
+    source_enable = 4'hF;
+    source_gaps = 85;
+    sink_stalls = 60;
+    pause_percent = 50;
+    tick(1000);
+    pause_percent = 0;
     drain(3000);
   endtask
 
@@ -699,6 +727,22 @@ module d2d_port_tb;
       fail("no traffic after a link restart");
     end
     restart_ok = 1'b0;
+  endtask
+
+  // Reset while the partner does not echo yet, then its echo arrives with extra PHY latency
+  task automatic late_echo_reset(int unsigned extra_latency);
+    partner_deaf = 1'b1;
+    port_reset(STATE_AUTO);
+    configure(cfg_keepalive, cfg_replay_timeout);
+    tick(60);
+    if (sts_link_up === 1'b1) fail("link up with no echo from the partner");
+    delay_cycles = extra_latency;
+    delay_arm = 1'b1;
+    partner_deaf = 1'b0;
+    tick(1);
+    delay_arm = 1'b0;
+    wait_link_up(200);
+    tick(40);
   endtask
 
   task automatic run_reset();
@@ -772,8 +816,22 @@ module d2d_port_tb;
     tick(300);
     $display("restart with the sink closed: %0d init flits, %0d with an echo", init_flits, echo_flits);
     if (sts_link_up === 1'b1 || echo_flits != 0) fail("init echoed the partner while the receive buffer held flits");
+
+    // The partner restarts with a new session meanwhile, so the echo it gave no longer counts
+    partner = partner + 4'd5;
+    partner_deaf = 1'b1;
+    tick(40);
     sink_allow = 4'hF;
+    tick(200);
+    if (sts_link_up === 1'b1) fail("link up before the new partner session echoed the port");
+    partner_deaf = 1'b0;
     wait_link_up(400);
+    tick(300);
+
+    // A partner slow to echo, with its echo landing in each cycle of the port's own init flit
+    for (int phase = 0; phase < 8; phase++) begin
+      late_echo_reset(phase);
+    end
     tick(300);
     restart_ok = 1'b0;
     drain(3000);

@@ -29,6 +29,11 @@ module port_channel
   input  logic [63:0]  init_header,
   input  logic [3:0]   partner_session,
   input  logic         partner_forget,
+  input  logic         partner_deaf,
+  input  logic         delay_arm,
+  input  int unsigned  delay_cycles,
+  input  int unsigned  pause_percent,
+  input  int unsigned  pause_cycles,
   output int unsigned  corrupted,
   output int unsigned  cuts,
   output int unsigned  inits
@@ -39,6 +44,8 @@ module port_channel
     logic         sof;
     longint       arrival;
   } beat_t;
+
+  localparam int PAUSE_BEAT = 4;
 
   beat_t        pipe[$];
   longint       cycle = 0;
@@ -57,6 +64,7 @@ module port_channel
   logic [7:0]   frozen_ack = 8'd255;
   logic [31:0]  crc_fix = 32'd0;
   logic         init_pending = 1'b0;
+  logic         delay_pending = 1'b0;
   logic         init_this = 1'b0;
   logic [255:0] init_beats [8];
   logic         partner_heard = 1'b0;
@@ -99,6 +107,9 @@ module port_channel
     if (init_arm) begin
       init_pending = 1'b1;
     end
+    if (delay_arm) begin
+      delay_pending = 1'b1;
+    end
     if (partner_forget) begin
       partner_heard = 1'b0;
     end
@@ -114,6 +125,13 @@ module port_channel
       keep = 1'b1;
 
       if (tx_sof === 1'b1) begin
+
+        // Extra latency from this flit on, as from a longer PHY
+        if (delay_pending) begin
+          beat.arrival = cycle + longint'(delay_cycles);
+          delay_pending = 1'b0;
+        end
+
         if (corrupt_open) begin
           corrupt_pending = 1'b1;
           corrupt_open = 1'b0;
@@ -144,11 +162,12 @@ module port_channel
           end
         end
 
-        // The far end answers init flits with its own session, echoing the port once it has heard one
+        // The far end answers init flits with its own session, echoing the port once it has heard one.
+        // While deaf it sends no echo yet, as a far end does after its reset on a long PHY.
         if (hdr_type(header) == TYPE_INIT && !init_this) begin
           beat.data[11:8] = partner_session;
           beat.data[19:16] = init_session(header);
-          beat.data[23] = partner_heard;
+          beat.data[23] = partner_heard && !partner_deaf;
           crc_fix = crc_pair({448'd0, header ^ beat.data[63:0]}, 16'h0000);
           partner_heard = 1'b1;
         end
@@ -196,6 +215,14 @@ module port_channel
 
       if (cut_this && beat_index >= int'(cut_beats)) begin
         keep = 1'b0;
+      end
+
+      // Idle cycles inside a data flit after its first two chunks. The held beat holds back
+      // every later one, so a pause starts only with no backlog to keep the latency bounded.
+      if (keep && flit_is_data && beat_index == PAUSE_BEAT && pause_percent != 0 && pipe.size() <= LATENCY + 2) begin
+        if (next_random() % 100 < pause_percent) begin
+          beat.arrival = cycle + longint'(pause_cycles);
+        end
       end
 
       if (keep) begin

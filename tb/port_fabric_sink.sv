@@ -14,6 +14,7 @@ module port_fabric_sink (
 
   input  logic [3:0]   allow,
   input  int unsigned  stall_percent,
+  input  int unsigned  flit_stall_percent,
   input  logic         scramble
 );
 
@@ -21,6 +22,7 @@ module port_fabric_sink (
   logic         seeded = 1'b0;
   logic         in_flit = 1'b0;
   logic [1:0]   flit_vc = 2'd0;
+  int unsigned  hold_cycles = 0;
 
   initial begin
     fab_rx_ready = 4'd0;
@@ -55,6 +57,19 @@ module port_fabric_sink (
       end
       if (in_flit) begin
         ready[flit_vc] = 1'b1;
+      end
+
+      // Short stalls of a flit already started, one to three cycles each
+      if (!in_flit) begin
+        hold_cycles = 0;
+      end else if (hold_cycles == 0 && flit_stall_percent != 0) begin
+        if (next_random() % 100 < flit_stall_percent) begin
+          hold_cycles = 1 + next_random() % 3;
+        end
+      end
+      if (hold_cycles > 0) begin
+        ready[flit_vc] = 1'b0;
+        hold_cycles--;
       end
 
       if (fab_rx_valid === 1'b1 && ready[fab_rx_vc]) begin

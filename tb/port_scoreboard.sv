@@ -32,6 +32,7 @@ module port_scoreboard
 
   input  logic         cfg_req,
   input  logic         cfg_ack,
+  input  logic [11:0]  cfg_replay_timeout,
   input  logic         sts_link_up,
   input  logic [15:0]  sts_crc_err_gray,
   input  logic [15:0]  sts_nak_gray,
@@ -71,6 +72,19 @@ module port_scoreboard
 
   localparam int REPORT_LIMIT = 30;
 
+  // Receive latency with the fabric ready
+  localparam int RX_LATENCY_LIMIT = 13;
+
+  // Chunk 0's header is acted on in cycle 4 of the replay pipeline, which keeps four spare
+  // cycles, and the result shows one cycle later
+  localparam int HEADER_LIMIT     = 9;
+
+  // Cycles after the scoreboard that the port acts on a received header
+  localparam int HEADER_LAG       = 6;
+
+  // The replay timer may start when the framer writes a flit, some cycles before it leaves
+  localparam int TIMER_SLACK      = 16;
+
   // Bytes 52 to 59 of every chunk from the fabric source: id, then 3C, index, vc, tag
   localparam logic [7:0] TAG_BAD = 8'hBD;
 
@@ -85,9 +99,16 @@ module port_scoreboard
   int unsigned  since_reset = 1000;
   logic [3:0]   session = 4'd0;
   logic [15:0]  partner_sessions = 16'd0;
+  logic         partner_known = 1'b0;
+  logic [3:0]   partner_session = 4'd0;
+  longint       partner_cycle = 0;
   logic         own_echo_received = 1'b0;
+  logic [7:0]   own_echo_history = 8'd0;
   logic         echo_init_sent = 1'b0;
+  logic [3:0]   echo_sent_session = 4'd0;
+  longint       echo_sent_cycle = -1;
   longint       echo_due = -1;
+  longint       up_due = -1;
   logic         link_up_q = 1'b0;
   logic         link_seen_up = 1'b0;
   logic         up_since_reset = 1'b0;
@@ -124,6 +145,8 @@ module port_scoreboard
   int unsigned  id_of_seq [256];
   logic [1:0]   nak_id_sent = 2'd0;
   longint       last_credit_sof = -1;
+  longint       resend_window_start = 0;
+  logic         nak_since_resend = 1'b0;
 
   // Credits, with the newest limits the port can know and the counts of both ends
   logic [7:0]   ack_seen = 8'd255;
@@ -154,6 +177,7 @@ module port_scoreboard
   logic         frx_shared = 1'b0;
   logic         frx_offer_open = 1'b0;
   logic [514:0] frx_offer = '0;
+  longint       frx_waiting_since = 0;
 
   // Status counters
   logic [15:0]  crc_err_bin = 16'd0;
@@ -257,6 +281,7 @@ module port_scoreboard
     nak_id_seen = 2'd0;
     nak_id_sent = 2'd0;
     replay_wait = 1'b0;
+    nak_since_resend = 1'b0;
     for (int vc = 0; vc < 4; vc++) begin
       limit_seen[vc] = 8'd1;
       used_reserved[vc] = 8'd0;
@@ -313,9 +338,13 @@ module port_scoreboard
       reset_cycles++;
     end
     partner_sessions = 16'd0;
+    partner_known = 1'b0;
     own_echo_received = 1'b0;
+    own_echo_history = 8'd0;
     echo_init_sent = 1'b0;
+    echo_sent_cycle = -1;
     echo_due = -1;
+    up_due = -1;
     session = pwr_epoch;
 
     // Outputs settle once the internal reset and the opened clock gates have acted
@@ -361,9 +390,13 @@ module port_scoreboard
     if (sts_link_up && !link_up_q) begin
       $display("cycle %0d: link up", cycle);
 
-      // Up only after the own session came back as an echo and an echoing init went out whole
-      if (!own_echo_received) fail("link up without an init echoing the own session received");
+      // Up only after the recorded partner echoed the own session and an echoing init went out whole
+      if (!own_echo_received && !own_echo_history[HEADER_LAG - 1]) begin
+        fail($sformatf("link up without an init from partner session %0d echoing the own session", partner_session));
+      end
       if (!echo_init_sent) echo_due = cycle + 2;
+      up_due = -1;
+      resend_window_start = cycle;
       link_ups++;
       link_seen_up = 1'b1;
       up_since_reset = 1'b1;
@@ -388,10 +421,17 @@ module port_scoreboard
       ready_while_down = 0;
     end
     link_up_q = sts_link_up;
+    own_echo_history = {own_echo_history[6:0], own_echo_received};
     if (echo_due >= 0 && echo_init_sent) echo_due = -1;
     if (echo_due >= 0 && cycle > echo_due) begin
       fail("link up before a whole init echoing the partner was sent");
       echo_due = -1;
+    end
+
+    // Both halves of the handshake done, so the link comes up with the header
+    if (up_due >= 0 && cycle >= up_due) begin
+      fail($sformatf("link still down %0d cycles after the partner echoed an already echoing port", HEADER_LIMIT));
+      up_due = -1;
     end
 
     // A credit-only flit follows the link coming up, before any data
@@ -628,6 +668,21 @@ module port_scoreboard
     end
   endfunction
 
+  // A flit is sent again only after a new nak, or after the replay timeout without acknowledge progress
+  function automatic void check_resend(logic [7:0] seq);
+    logic [7:0] behind;
+    int         limit;
+    behind = 8'(prev_data_seq + 8'd1) - seq;
+    if (behind == 8'd0 || behind > 8'd16) return;
+    limit = cfg_replay_timeout == 12'd0 ? 4095 : int'(cfg_replay_timeout);
+    if (!nak_since_resend && cycle - resend_window_start < longint'(limit - TIMER_SLACK)) begin
+      fail($sformatf("seq %0d sent again with no new nak, %0d cycles into a replay timeout of %0d",
+                     seq, cycle - resend_window_start, limit));
+    end
+    resend_window_start = cycle;
+    nak_since_resend = 1'b0;
+  endfunction
+
   function automatic void watch_phy_tx();
     logic [511:0] chunk;
     logic [63:0]  header;
@@ -652,6 +707,9 @@ module port_scoreboard
         if (hdr_seq(header) != 8'(prev_data_seq + 8'd1) && link_seen_up) begin
           replay_starts++;
           last_replay_start = cycle;
+          check_resend(hdr_seq(header));
+        end else if (hdr_seq(header) == next_new_seq && 8'(hdr_seq(header) - 8'd1) == ack_seen) begin
+          if (cycle > resend_window_start) resend_window_start = cycle;
         end
         if (replay_wait && hdr_seq(header) == replay_from) begin
           if (int'(cycle - replay_wait_since) > replay_latency_max) begin
@@ -672,6 +730,8 @@ module port_scoreboard
     ptx_beats[ptx_beat] = phy_tx_data;
     if (ptx_type == TYPE_INIT && ptx_beat == 7 && init_echo_valid(ptx_beats[0][63:0])) begin
       echo_init_sent = 1'b1;
+      echo_sent_session = init_echo(ptx_beats[0][63:0]);
+      echo_sent_cycle = cycle;
     end
     if (ptx_type == TYPE_DATA) begin
       tx_data_beats++;
@@ -702,6 +762,30 @@ module port_scoreboard
   // ------------------------------------------------------------------------
   // PHY receive
   // ------------------------------------------------------------------------
+
+  // A new partner session starts the handshake over, and so does any init while up but a repeat.
+  // The echo of the own session counts from the init that recorded the partner.
+  function automatic void watch_init(logic [63:0] header);
+    logic echo_own;
+    echo_own = init_echo_valid(header) && init_echo(header) == session;
+    partner_sessions[init_session(header)] = 1'b1;
+    if (!partner_known || init_session(header) != partner_session || (link_up_q && !echo_own)) begin
+      partner_known = 1'b1;
+      partner_session = init_session(header);
+      partner_cycle = cycle;
+      own_echo_received = echo_own;
+    end else if (echo_own) begin
+
+      // An init echoing this partner went out whole after the port recorded the partner. Its
+      // last beat leaves three cycles after the port counts it.
+      if (!own_echo_received && !link_up_q && echo_sent_session == partner_session
+          && echo_sent_cycle > partner_cycle + HEADER_LAG + 3
+          && echo_sent_cycle > link_down_cycle + HEADER_LAG + 3) begin
+        up_due = cycle + HEADER_LIMIT;
+      end
+      own_echo_received = 1'b1;
+    end
+  endfunction
 
   function automatic void watch_phy_rx();
     logic [511:0] chunk;
@@ -738,8 +822,7 @@ module port_scoreboard
       chunk_arrival[chunk_key(chunk_id(chunk), index)] = cycle;
     end
     if (prx_type == TYPE_INIT && index == 0) begin
-      partner_sessions[init_session(chunk[63:0])] = 1'b1;
-      if (init_echo_valid(chunk[63:0]) && init_echo(chunk[63:0]) == session) own_echo_received = 1'b1;
+      watch_init(chunk[63:0]);
     end
 
     // Fields the port applies from every good chunk 0 once the link is up
@@ -748,6 +831,7 @@ module port_scoreboard
       if (hdr_ack(header) != ack_seen) begin
         ack_seen = hdr_ack(header);
         last_ack_progress = cycle;
+        resend_window_start = cycle;
       end
       for (int vc = 0; vc < 4; vc++) begin
         limit_seen[vc] = hdr_limit(header, vc);
@@ -755,6 +839,7 @@ module port_scoreboard
       shared_limit_seen = hdr_shared_limit(header);
       if (hdr_nak(header) && hdr_nak_id(header) != nak_id_seen) begin
         nak_id_seen = hdr_nak_id(header);
+        nak_since_resend = 1'b1;
         if (8'(hdr_ack(header) + 8'd1) != next_new_seq) begin
           replay_wait = 1'b1;
           replay_wait_since = prx_sof_cycle;
@@ -789,6 +874,11 @@ module port_scoreboard
       end
       aborts++;
       frx_chunks = 0;
+    end
+
+    // Inside a flit the port waits only on the fabric
+    if (frx_chunks > 0 && !fab_rx_ready[frx_vc]) begin
+      frx_waiting_since = cycle;
     end
 
     take = fab_rx_valid && fab_rx_ready[fab_rx_vc];
@@ -846,7 +936,17 @@ module port_scoreboard
       if (int'(cycle - chunk_arrival[key]) > rx_latency_max) begin
         rx_latency_max = int'(cycle - chunk_arrival[key]);
       end
+
+      // A later chunk leaves as soon as it is judged, without waiting for the rest of the flit
+      if (frx_chunks > 0 && chunk_arrival[key] > frx_waiting_since) begin
+        frx_waiting_since = chunk_arrival[key];
+      end
+      if (frx_chunks > 0 && cycle - frx_waiting_since > RX_LATENCY_LIMIT) begin
+        fail($sformatf("chunk %0d of id %0d reached the fabric %0d cycles after its last beat and the previous chunk",
+                       frx_chunks, id, cycle - frx_waiting_since));
+      end
     end
+    frx_waiting_since = cycle;
 
     frx_chunks++;
     if (frx_chunks == 4) begin

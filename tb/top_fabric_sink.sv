@@ -41,6 +41,7 @@ module top_fabric_sink #(
   output int            aborts,
   output int            max_latency,
   output int            outstanding,
+  output int            held [4],
   output logic          partial
 );
 
@@ -97,6 +98,9 @@ module top_fabric_sink #(
     max_latency  = 0;
     outstanding  = 0;
     partial      = 1'b0;
+    for (int v = 0; v < 4; v++) begin
+      held[v] = 0;
+    end
   end
 
   task automatic fail(input string text);
@@ -326,6 +330,7 @@ module top_fabric_sink #(
       end
     end
     outstanding = firm[0] + firm[1] + firm[2] + firm[3];
+    held        = firm;
     partial     = in_flit;
   end
 

@@ -102,6 +102,15 @@ set_false_path -hold -to $configuration_pins
 # whole link cycle while the flow times them with the functional clock.
 set_input_delay {*}$link_arrival -max 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$link_arrival -min 0 [get_ports {scan_en test_mode}]
+
+# The layout flow leaves both free so that shift paths get hold repair. The
+# partitions' timing views ask almost the whole link cycle for their scan_en
+# trees, which no top-level wire can meet at 941 ps. Both pins change only
+# between shift cycles at 10 ns, so the flow bounds them by that period. The
+# modes of sign-off hold them by case analysis and leave this out.
+if { ![info exists test_pins_held] } {
+  set_max_delay 10000 -from [get_ports {scan_en test_mode}]
+}
 set_input_delay {*}$link_arrival -max 376 [get_ports {scan_in[*]}]
 set_input_delay {*}$link_arrival -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$link_arrival -max 376 [get_ports {scan_out[*]}]

@@ -531,13 +531,24 @@ module rx_buf (
   assign rx_busy = ingress_busy || check_busy || stage_busy || !rx_buf_empty
                    || read_valid || fab_rx_abort || rx_cred_ret;
 
-  // Credits bound the arriving flits to the sixteen slots
+  // Credits bound the arriving flits to the sixteen slots. The checks start
+  // after the first reset, before which the state is unknown.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reset_seen) begin
       assert (!arrive_first || free_slots != 16'd0);
       assert (!(chunk_pass && flit_abort));
       assert (of_active || !fab_rx_valid);
     end
   end
+`endif
 
 endmodule

@@ -137,60 +137,66 @@ module ahb_regs
   // Reads
   // ------------------------------------------------------------------------
 
-  logic [31:0] read_value;
+  // The address phase registers a one-hot select, and the data phase drives
+  // the selected register onto ahb_hrdata. The AHB-Lite input and output
+  // delays leave too little of the fabric cycle for the decode and the read
+  // mux in one path. A write in the previous data phase has reached its
+  // register by then.
+  localparam int GLOBAL_WORDS = 4;
+  localparam int SELECTS      = GLOBAL_WORDS + 4 * PORTS;
+
+  logic [SELECTS-1:0] read_select;
+  logic [SELECTS-1:0] read_select_next;
+  logic [31:0]        read_word [SELECTS];
 
   always_comb begin
-    read_value = '0;
-
-    if (global_page) begin
-      case (word)
-        2'd0: begin
-          read_value[2*PORTS-1:0] = request_next;
-        end
-        2'd1: begin
-          read_value[2*PORTS-1:0] = applied_state;
-
-          // A PWR_CTRL write in its data phase already counts as busy
-          for (int p = 0; p < PORTS; p++) begin
-            read_value[16+p] = busy[p] || (request_next[p] != applied_state[p]);
-          end
-        end
-        2'd2: begin
-          read_value[PORTS-1:0] = bist_done_status;
-          read_value[8+:PORTS]  = bist_pass_status;
-        end
-        2'd3: begin
-          read_value[PORTS-1:0] = link_up;
-        end
-      endcase
-    end else begin
-      for (int p = 0; p < PORTS; p++) begin
-        if (port_index == 3'(p)) begin
-          case (word)
-            2'd0: begin
-              read_value[11:0]  = keepalive_next[p];
-              read_value[27:16] = replay_timeout_next[p];
-            end
-            2'd1: begin
-              read_value[15:0]  = crc_err_count[p];
-            end
-            2'd2: begin
-              read_value[15:0]  = nak_count[p];
-            end
-            2'd3: begin
-              read_value[15:0]  = replay_count[p];
-            end
-          endcase
-        end
+    read_select_next = '0;
+    if (accepted && !ahb_hwrite) begin
+      if (global_page) begin
+        read_select_next[int'(word)] = 1'b1;
+      end else begin
+        read_select_next[GLOBAL_WORDS + 4 * int'(port_index) + int'(word)] = 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk_fab) begin
     if (!rst_fab_n) begin
-      ahb_hrdata <= '0;
-    end else if (accepted && !ahb_hwrite) begin
-      ahb_hrdata <= read_value;
+      read_select <= '0;
+    end else begin
+      read_select <= read_select_next;
+    end
+  end
+
+  // Register words
+  always_comb begin
+    for (int i = 0; i < SELECTS; i++) begin
+      read_word[i] = '0;
+    end
+
+    read_word[0][2*PORTS-1:0] = request_state;
+    read_word[1][2*PORTS-1:0] = applied_state;
+    for (int p = 0; p < PORTS; p++) begin
+      read_word[1][16+p] = busy[p] || (request_state[p] != applied_state[p]);
+    end
+    read_word[2][PORTS-1:0] = bist_done_status;
+    read_word[2][8+:PORTS]  = bist_pass_status;
+    read_word[3][PORTS-1:0] = link_up;
+
+    for (int p = 0; p < PORTS; p++) begin
+      read_word[GLOBAL_WORDS+4*p][11:0]    = keepalive_setting[p];
+      read_word[GLOBAL_WORDS+4*p][27:16]   = replay_timeout_setting[p];
+      read_word[GLOBAL_WORDS+4*p+1][15:0]  = crc_err_count[p];
+      read_word[GLOBAL_WORDS+4*p+2][15:0]  = nak_count[p];
+      read_word[GLOBAL_WORDS+4*p+3][15:0]  = replay_count[p];
+    end
+  end
+
+  // Read data
+  always_comb begin
+    ahb_hrdata = '0;
+    for (int i = 0; i < SELECTS; i++) begin
+      ahb_hrdata = ahb_hrdata | (read_word[i] & {32{read_select[i]}});
     end
   end
 

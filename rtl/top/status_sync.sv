@@ -27,6 +27,15 @@ module status_sync #(
   logic [PORTS-1:0][15:0] replay_gray_sync;
   logic [PORTS-1:0]       bist_done_level;
 
+  function automatic logic [15:0] gray_to_binary(input logic [15:0] gray);
+    logic [15:0] binary;
+    binary[15] = gray[15];
+    for (int i = 14; i >= 0; i--) begin
+      binary[i] = binary[i+1] ^ gray[i];
+    end
+    return binary;
+  endfunction
+
   for (genvar p = 0; p < PORTS; p++) begin : gen_port
 
     // Gray counters and levels
@@ -49,10 +58,12 @@ module status_sync #(
     );
 
     // Gray to binary
-    for (genvar i = 0; i < 16; i++) begin : gen_bit
-      assign crc_err_count[p][i] = ^crc_err_gray_sync[p][15:i];
-      assign nak_count[p][i]     = ^nak_gray_sync[p][15:i];
-      assign replay_count[p][i]  = ^replay_gray_sync[p][15:i];
+    // The conversion is registered, because its XOR chain and the AHB-Lite
+    // read mux do not fit together in the fabric cycle's output budget.
+    always_ff @(posedge clk_fab) begin
+      crc_err_count[p] <= gray_to_binary(crc_err_gray_sync[p]);
+      nak_count[p]     <= gray_to_binary(nak_gray_sync[p]);
+      replay_count[p]  <= gray_to_binary(replay_gray_sync[p]);
     end
 
   end
