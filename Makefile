@@ -19,7 +19,7 @@ TOP_RTL  = $(wildcard rtl/top/*.sv) $(PORT_RTL)
 .SECONDARY:
 .PHONY: synth-d2d_port place-d2d_port synth-albireo_d2d place-albireo_d2d \
         model test mutants ci ci-flow ci-flow-selftest ci-early early check-floorplan \
-        check-floorplan-selftest pin-order
+        check-floorplan-selftest pin-order reset-sim reset-sim-selftest reset-sim-d2d_port-netlist
 
 # ===========================================================================
 # Synthesis
@@ -88,7 +88,7 @@ build/%/10_detail_place.timing: build/%/10_detail_place.odb flow/scripts/report_
 build/%.png: build/%.odb flow/scripts/picture.tcl flow/scripts/picture.py
 	BOXES=$(@:.png=.boxes) STAGE_INPUT=$< $(OPENROAD) flow/scripts/picture.tcl > $(@:.png=_png.log) 2>&1
 	klayout -zz -r flow/scripts/picture.py -rd boxes=$(@:.png=.boxes) -rd png=$@ \
-	  -rd width=600 -rd height=$(if $(findstring albireo,$@),200,800) >> $(@:.png=_png.log) 2>&1
+	  -rd width=$(if $(findstring albireo,$@),1200,600) -rd height=$(if $(findstring albireo,$@),320,800) >> $(@:.png=_png.log) 2>&1
 
 # ===========================================================================
 # Partition abstract
@@ -100,7 +100,8 @@ build/d2d_port/d2d_port.lef: build/d2d_port/10_detail_place.odb flow/scripts/abs
 build/d2d_port/d2d_port_%.lib: build/d2d_port/10_detail_place.odb flow/scripts/abstract.tcl
 	LEVEL=d2d_port STAGE_INPUT=$< VIEW=lib CORNERS=$* $(OPENROAD) flow/scripts/abstract.tcl > build/d2d_port/abstract_$*.log 2>&1
 
-PORT_VIEWS = build/d2d_port/d2d_port.lef build/d2d_port/d2d_port_slow.lib build/d2d_port/d2d_port_fast.lib
+PORT_VIEWS = build/d2d_port/d2d_port.lef build/d2d_port/d2d_port_slow.lib build/d2d_port/d2d_port_fast.lib \
+             build/d2d_port/d2d_port_typical.lib
 build/albireo_d2d/2_floorplan.odb: $(PORT_VIEWS) flow/albireo_d2d/outline.tcl
 build/albireo_d2d/3_macros.odb: flow/albireo_d2d/outline.tcl
 
@@ -125,10 +126,20 @@ mutants:
 	signoff run signoff/d2d_port.toml --only mutants -j $(THREADS) --out build/so/mutants_port
 	signoff run signoff/albireo_d2d.toml --only mutants -j $(THREADS) --out build/so/mutants_albireo_d2d
 
+# Four-state reset simulation in Icarus, at both levels on the RTL and at
+# the partition on its synthesized netlist
+reset-sim:
+	python3 flow/scripts/reset_sim.py d2d_port
+	python3 flow/scripts/reset_sim.py albireo_d2d
+reset-sim-selftest:
+	python3 flow/scripts/reset_sim.py selftest
+reset-sim-d2d_port-netlist: build/d2d_port/1_synth.v
+	python3 flow/scripts/reset_sim.py d2d_port --netlist $<
+
 # Continuous integration: benches and mutants at both levels, the
 # partition's flow through global placement with its checks, the early
 # checks of both levels and the floorplan check with its self-test.
-ci: test mutants ci-flow ci-flow-selftest ci-early check-floorplan-selftest
+ci: test mutants reset-sim reset-sim-selftest ci-flow ci-flow-selftest ci-early check-floorplan-selftest
 
 # Partition through global placement and chain stitching, failing on
 # unconstrained endpoints, unmatched constraints, illegal macros and open

@@ -783,8 +783,9 @@ section 2.3 uses 4). The configuration handshake settles alongside in 6 link
 cycles, 2 for the port's ``cfg_req`` synchronizer and 3 fabric cycles (4 link
 cycles) for the reset ``cfg_ack`` to reach ``pwr_ctrl``. The longer chain is 9
 cycles, and 16 leave a margin of 7. ``pwr_ctrl`` holds the reset 16 cycles
-with the gates open before the state changes, and for any state but OFF 16
-more before release.
+with the gates open before the state changes, and for any state but OFF 48
+more before release, which also covers the PHY round trip (Albireo-D2D
+Interface, section 7).
 
 ``pwr_state`` and ``pwr_epoch`` come from the link side of ``pwr_ctrl`` on
 ``clk_link`` and change only while the port's ``rst_n`` is held (Albireo-D2D
@@ -808,8 +809,9 @@ with the other flits in the partition. Gating ``fab_tx_ready`` with ``rst_n``
 instead would make a path from ``rst_n`` (470 ps) through the partition to a
 fabric output (530 ps), which is longer than the period. The PHY input
 register's valid bit is held clear from the first edge, and beats are dropped
-from then on. ``ahb_hreadyout`` and ``ahb_hresp`` are forced by the output of
-the fabric reset synchronizer, which follows ``rst_fab_n`` asynchronously. In
+from then on. ``ahb_hreadyout`` and ``ahb_hresp`` come from registers that take
+their reset values at the first ``clk_fab`` edge after the fabric reset
+synchronizer's output falls, which follows ``rst_fab_n`` asynchronously. In
 the first cycle after a reset ends, ``fab_tx_ready`` is still 0 because it is
 registered, and a transfer offered then waits a cycle.
 

@@ -79,7 +79,7 @@ model = ["tb/models/mem_fault_pkg.sv", "tb/models/fakeregfile_64x64.sv"]
 name = "d2d_port"
 lef  = "build/d2d_port/d2d_port.lef"
 gds  = "build/d2d_port/final.gds"
-lib  = { slow = "build/d2d_port/d2d_port_slow.lib", fast = "build/d2d_port/d2d_port_fast.lib" }
+lib  = { slow = "build/d2d_port/d2d_port_slow.lib", fast = "build/d2d_port/d2d_port_fast.lib", typical = "build/d2d_port/d2d_port_typical.lib" }
 
 # ---------------------------------------------------------------------------
 # Crossings

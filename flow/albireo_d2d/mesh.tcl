@@ -9,6 +9,8 @@ set row_height [expr { round(0.27 * $dbu) }]
 set orients {}
 foreach row [$block getRows] {
   dict set orients [lindex [$row getOrigin] 1] [$row getOrient]
+  set row_x [lindex [$row getOrigin] 0]
+  set site [[$row getSite] getWidth]
 }
 
 # Each stage's flop of bit i stands level with mesh_in[i] in the channel of
@@ -18,8 +20,10 @@ foreach stage {u_mesh_s1 u_mesh_s2} channel {{u_port1 u_port2} {u_port3 u_port4}
   set x0 [[[$block findInst [lindex $channel 0]] getBBox] xMax]
   set x1 [[[$block findInst [lindex $channel 1]] getBBox] xMin]
   set placed 0
+  set used {}
   foreach inst [$block getInsts] {
-    if { ![regexp "^$stage\[./\].*\\\[(\\d+)\\\]" [$inst getName] -> bit] } {
+    # Register names keep the netlist's escaped brackets (bus_out\[7\])
+    if { ![regexp "^$stage\[./\].*\\\\?\\\[(\\d+)\\\\?\\\]" [$inst getName] -> bit] } {
       continue
     }
     if { ![string match SDFH* [[$inst getMaster] getName]] } {
@@ -28,9 +32,15 @@ foreach stage {u_mesh_s1 u_mesh_s2} channel {{u_port1 u_port2} {u_port3 u_port4}
     set pin [lindex [[$block findBTerm "mesh_in\[$bit\]"] getBPins] 0]
     set y [expr { ([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2 }]
     set y [expr { $row_height * round(double($y) / $row_height) }]
-    set x [expr { ($x0 + $x1) / 2 - [[$inst getMaster] getWidth] / 2 }]
-    $inst setLocation $x $y
+    # Bits closer than a row share it, side by side from the channel's middle
+    set width [[$inst getMaster] getWidth]
+    set slot [expr { [dict exists $used $y] ? [dict get $used $y] : 0 }]
+    dict set used $y [expr { $slot + 1 }]
+    set x [expr { ($x0 + $x1) / 2 - $width + $slot * $width }]
+    set x [expr { $row_x + $site * (($x - $row_x) / $site) }]
+    # Orientation first, because setLocation places the box's lower left
     $inst setOrient [dict get $orients $y]
+    $inst setLocation $x $y
     $inst setPlacementStatus FIRM
     incr placed
   }

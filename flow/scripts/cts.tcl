@@ -1,35 +1,13 @@
 # ===========================================================================
-# cts.tcl  Clock trees, macro clocks and timing repair
+# cts.tcl  Clock trees, latency padding and timing repair
 # ===========================================================================
 
 source flow/scripts/load.tcl
 
-# Macro clock pins
-# The tree builder gives macros a tree of their own, clocked well before the
-# flops. Their clock pins leave the tree here and join the leaf nearest to
-# them afterwards.
-set macro_clocks {}
-foreach inst [$block getInsts] {
-  if { ![[$inst getMaster] isBlock] } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if { [[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ne "clk" } {
-      continue
-    }
-    set net [$iterm getNet]
-    if { $net eq "NULL" } {
-      continue
-    }
-    lappend macro_clocks $iterm $net
-    $iterm disconnect
-  }
-}
-puts "macro clock pins off the tree: [expr { [llength $macro_clocks] / 2 }]"
-
 # Trees
 # Clock wires are estimated on M5, whose resistance is a third of the
-# platform's default.
+# platform's default. The macros stay on the tree as sinks, so that the
+# builder balances them with the registers of their gate.
 set_wire_rc -clock -layer M5
 set_wire_rc -signal -layer M3
 clock_tree_synthesis \
@@ -37,53 +15,88 @@ clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_L \
   -sink_clustering_enable \
   -repair_clock_nets
+set_propagated_clock [all_clocks]
 
-# Macro clocks on the leaves
-# Each macro pin joins the leaf net below its old net whose driver is
-# nearest to the pin.
-proc leaf_nets { net } {
-  set leaves {}
-  set below 0
-  foreach iterm [$net getITerms] {
-    if { [$iterm getIoType] ne "INPUT" } {
-      continue
+# Latency padding
+# The builder leaves the registers below the synthesized enable gates
+# 10 to 30 ps early at FF. Delay buffers ahead of each gate bring the mean
+# latency of its registers to the mean of the root gates' registers, at FF
+# where hold is checked.
+proc clock_gate_above { iterm } {
+  set net [$iterm getNet]
+  while { 1 } {
+    set driver NULL
+    foreach other [$net getITerms] {
+      if { [$other isOutputSignal] } {
+        set driver [$other getInst]
+      }
     }
-    set inst [$iterm getInst]
-    if { ![string match BUF* [[$inst getMaster] getName]] && ![string match CLKBUF* [[$inst getMaster] getName]] } {
-      continue
-    }
-    set output [$inst findITerm Y]
-    if { $output eq "NULL" || [$output getNet] eq "NULL" } {
-      continue
-    }
-    set below 1
-    lappend leaves {*}[leaf_nets [$output getNet]]
-  }
-  if { !$below } {
-    return [list $net]
-  }
-  return $leaves
-}
-
-foreach {iterm net} $macro_clocks {
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set best $net
-  set best_distance inf
-  foreach leaf [lsort -unique [leaf_nets $net]] {
-    set driver [$leaf getFirstOutput]
     if { $driver eq "NULL" } {
+      return NULL
+    }
+    if { [string match ICG* [[$driver getMaster] getName]] } {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc pad_clock_gates { level target } {
+  global block
+  estimate_parasitics -placement
+  report_worst_slack -max
+  set sum {}
+  set count {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if { [string match ICG* [[$inst getMaster] getName]] } {
       continue
     }
-    lassign [$driver getAvgXY] found x y
-    set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
-    if { $distance < $best_distance } {
-      set best $leaf
-      set best_distance $distance
+    set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] min]
+    set gate [clock_gate_above [$inst findITerm [sta::get_name [$pin port]]]]
+    if { $path eq "NULL" || $gate eq "NULL" } {
+      continue
     }
+    dict incr count [$gate getName]
+    dict set sum [$gate getName] [expr { ([dict exists $sum [$gate getName]] ? [dict get $sum [$gate getName]] : 0.0) + [$path arrival] * 1e12 }]
   }
-  $iterm connect $best
-  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
+  if { $target eq "" } {
+    set total 0.0
+    set sinks 0
+    dict for {name time} $sum {
+      if { [clock_gate_above [[$block findInst $name] findITerm CLK]] eq "NULL" } {
+        set total [expr { $total + $time }]
+        incr sinks [dict get $count $name]
+      }
+    }
+    set target [expr { $total / $sinks }]
+  }
+  # one BUFx4 driving a gate adds about 14 ps at FF
+  set delay 14.0
+  dict for {name time} $sum {
+    set gate [$block findInst $name]
+    set clock [$gate findITerm CLK]
+    set root [expr { [clock_gate_above $clock] eq "NULL" }]
+    if { ($level eq "root") != $root } {
+      continue
+    }
+    set mean [expr { $time / [dict get $count $name] }]
+    set buffers [expr { int(floor(($target - $mean) / $delay + 0.5)) }]
+    for {set i 0} {$i < $buffers} {incr i} {
+      lassign [$clock getAvgXY] found x y
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [[$clock getNet] getName]] \
+        -load_pins [get_pins $name/CLK] -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]] \
+        -buffer_name clkpad_${level}_[incr ::padded]
+    }
+    puts [format "%-36s %4d sinks  %6.1f ps  %d buffers" $name [dict get $count $name] $mean $buffers]
+  }
+  return $target
 }
+
+set padded 0
+set target [pad_clock_gates root ""]
+pad_clock_gates fine $target
+pad_clock_gates fine $target
 
 # Constraints with the built tree
 # Port budgets now count from the mean clock arrival at the registers.
@@ -96,7 +109,9 @@ set_placement_padding -global -left 0 -right 0
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin 15 -allow_setup_violations
+# Hold is repaired to the constraints' own uncertainty. Any added margin
+# (5 ps tried) runs out of buffers with RSZ-0060.
+repair_timing -hold -allow_setup_violations
 detailed_placement
 check_placement -verbose
 

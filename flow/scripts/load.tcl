@@ -13,7 +13,7 @@ source $platform/liberty_suppressions.tcl
 set corners [expr { [info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow fast" }]
 define_corners {*}$corners
 foreach corner $corners {
-  set kit_corner [dict get {slow SS fast FF} $corner]
+  set kit_corner [dict get {slow SS fast FF typical TT} $corner]
   foreach vt {L R SL} {
     foreach file {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
                   SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
