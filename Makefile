@@ -19,7 +19,8 @@ TOP_RTL  = $(wildcard rtl/top/*.sv) $(PORT_RTL)
 .SECONDARY:
 .PHONY: synth-d2d_port place-d2d_port synth-albireo_d2d place-albireo_d2d \
         model test mutants ci ci-flow ci-flow-selftest ci-early early check-floorplan \
-        check-floorplan-selftest pin-order reset-sim reset-sim-selftest reset-sim-d2d_port-netlist
+        check-floorplan-selftest pin-order reset-sim reset-sim-selftest reset-sim-d2d_port-netlist \
+        scan-sim-d2d_port scan-sim-albireo_d2d scan-sim-selftest
 
 # ===========================================================================
 # Synthesis
@@ -135,6 +136,19 @@ reset-sim-selftest:
 	python3 flow/scripts/reset_sim.py selftest
 reset-sim-d2d_port-netlist: build/d2d_port/1_synth.v
 	python3 flow/scripts/reset_sim.py d2d_port --netlist $<
+
+# Scan shift through every chain of a placed level, zero delay in Icarus.
+# The self-test must fail on a chain whose SI pin is left open and on one
+# whose SI pin is tied low, each for that reason.
+scan-sim-d2d_port: build/d2d_port/10_detail_place.odb
+	python3 flow/scripts/scan_sim.py d2d_port
+scan-sim-albireo_d2d: build/albireo_d2d/10_detail_place.odb build/d2d_port/10_detail_place.odb
+	python3 flow/scripts/scan_sim.py albireo_d2d
+scan-sim-selftest: build/d2d_port/10_detail_place.odb
+	! python3 flow/scripts/scan_sim.py d2d_port --break-si open
+	grep -q "still X" build/scan_sim/d2d_port_open/shift.log
+	! python3 flow/scripts/scan_sim.py d2d_port --break-si low
+	grep -qE "^ +[0-9]+ +[0-9]+ +(yes|no) +[1-9]" build/scan_sim/d2d_port_low/shift.log
 
 # Continuous integration: benches and mutants at both levels, the
 # partition's flow through global placement with its checks, the early

@@ -14,8 +14,9 @@ for { set p 0 } { $p < 6 } { incr p } {
 
 # Register block region
 # The AHB-Lite registers, power control and status synchronizers are kept in
-# the north strip over the centre channel, beside their pins. The region is
-# a guide, so that repair buffers may leave it.
+# the north strip over the centre channel, beside their pins. Every word
+# that the AHB-Lite read mux selects comes from these units, so the region
+# binds them. Repair buffers join no group and may leave it.
 set members {}
 foreach inst [$block getInsts] {
   if { [regexp {^u_(ahb_regs|pwr_ctrl|status_sync|rst_)} [$inst getName]] } {
@@ -30,7 +31,7 @@ if { [llength $members] } {
   odb::dbBox_create $region \
     [expr { round(($centre - 60.0) * $dbu) }] [expr { round(($die_height - $strip) * $dbu) }] \
     [expr { round(($centre + 60.0) * $dbu) }] [expr { round($die_height * $dbu) }]
-  $region setRegionType SUGGESTED
+  $region setRegionType INCLUSIVE
   set group [odb::dbGroup_create $region north_centre]
   foreach inst $members {
     $group addInst $inst

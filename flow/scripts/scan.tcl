@@ -9,14 +9,15 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 
 # Scan flops
 # The kit's SDFH has the same D, CLK and QN as DFFHQN, plus SE and SI, so
-# each flop is rebuilt in place under its own name. SI stays open until the
-# chains are stitched after global placement.
+# each flop is rebuilt in place under its own name and in its own group. SI
+# stays open until the chains are stitched after global placement.
 set swapped 0
 foreach inst [$block getInsts] {
   if { ![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive vt] } {
     continue
   }
   set name [$inst getName]
+  set group [$inst getGroup]
   set nets {}
   foreach pin {D CLK QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
@@ -29,6 +30,9 @@ foreach inst [$block getInsts] {
     }
   }
   [$scan findITerm SE] connect $scan_enable
+  if { $group ne "NULL" } {
+    $group addInst $scan
+  }
   incr swapped
 }
 puts "scan flops: $swapped"
