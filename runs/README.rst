@@ -1,0 +1,51 @@
+.. ===========================================================================
+.. README.rst  Table of implementation runs
+.. ===========================================================================
+
+==================
+Albireo-D2D Runs
+==================
+
+Each row is one run of the layout flow, with the commit that it ran from. Slack
+is at the slow corner in mode ``func`` with 5% OCV, the 45% late macro derate
+and the clock uncertainty, read by ``flow/scripts/report_timing.tcl`` with
+placement parasitics and ideal clocks unless the stage says otherwise. Hold at
+placement is read with ideal clocks and says little. Cells count standard
+cells without taps and fill. The records that explain each run follow the
+table.
+
+.. table:: Runs
+
+   =====  ===========  ========  =============  ========  ==========  ========  ========  ========  ========  =========
+   Run    Level        Commit    Stage reached  WNS link  WNS fabric  TNS       Hold      Overflow  Cells     Cell area
+                                                (ps)      (ps)        (ps)      (ps)                          (um2)
+   =====  ===========  ========  =============  ========  ==========  ========  ========  ========  ========  =========
+   P0     d2d_port     8504e0e+  detail place   -200                  -13,200   -0.2      n/a       n/k       n/k
+   P1     d2d_port     3438abc   detail place   +6.6                  0         -0.3      n/a       23,003    3,564
+   C1     d2d_port     6683e98   clock tree     stopped                                   n/a
+   C2     d2d_port     6e556b6   clock tree     -28.2                           -0.1      n/a
+   C3     d2d_port     6e556b6+  clock tree     n/m                                       n/a
+   G1     d2d_port     6e556b6   global route   failed                                    4,984
+   T1     albireo_d2d  3438abc   detail place   failed                                    n/a
+   T2     albireo_d2d  6683e98   detail place   +47.6     -131.1      -1,749    +15.3     n/a       21,307    2,672
+   T3     albireo_d2d  6683e98+  detail place   +45.3     -94.8       -569      +8.0      n/a
+   T4     albireo_d2d  6683e98+  detail place   +47.5     -210.1      -780      +14.4     n/a
+   T5     albireo_d2d  ac64794   detail place   +47.4     -52.3       -210      +13.5     n/a
+   T6     albireo_d2d  6e556b6+  detail place   failed                                    n/a
+   T7     albireo_d2d  6e556b6+  detail place   +45.0     -157.4      -908      +11.1     n/a
+   T8     albireo_d2d  6e556b6+  detail place   +45.0     -157.4      -908      +11.1     n/a
+   T9     albireo_d2d  a5d5f31   detail place   +12.5     -51.2       -388      +16.5     n/a       22,147    2,991
+   =====  ===========  ========  =============  ========  ==========  ========  ========  ========  ========  =========
+
+A commit with a plus is the working tree after that commit, with the change
+its record describes. n/a: not applicable at that stage. n/m: not
+measured. n/k: not kept (the run's logs were lost with its build folder).
+Slack of C2 is at the slow corner with the built tree and hold at the fast
+corner, both after repair.
+
+Records:
+
+- :doc:`port_placement` (P0, P1)
+- :doc:`port_clock_tree` (C1 to C3)
+- :doc:`port_global_route` (G1)
+- :doc:`top_placement` (T1 to T9)

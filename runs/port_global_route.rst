@@ -1,0 +1,66 @@
+.. ===========================================================================
+.. port_global_route.rst  Partition global routing run G1
+.. ===========================================================================
+
+==============================
+Partition global routing G1
+==============================
+
+1. Run
+======
+
+G1 routed the partition globally on M2 to M5 (clock nets on M4 and M5) from
+the clock tree of the script in commit 6e556b6, after pin access. It ended
+with overflow on every layer after 50 extra iterations:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              302395        158404           52.38%             6 /  1 / 1616
+   M3              392584        297048           75.66%             1 / 14 / 1450
+   M4              310629        103672           33.37%             8 /  1 / 828
+   M5              284333        119814           42.14%             1 /  9 / 1090
+   Total          1289941        678938           52.63%            16 / 25 / 4984
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+2. Diagnosis
+============
+
+The congestion report's boxes fall in two places. Sorted by position:
+
+.. table:: Overflow by region
+
+   ==================================  ========  =====  ==========================
+   Region                              Overflow  Boxes  Kind
+   ==================================  ========  =====  ==========================
+   North-west corner, x < 45 um,       3,464     958    Horizontal and vertical
+   y > 135 um
+   Receive buffer columns,             1,484     1,424  Horizontal, 1,408 of them
+   x = 78 to 100 um                                     with a capacity of 0
+   Elsewhere                           30        30
+   ==================================  ========  =====  ==========================
+
+The north-west corner holds the 520 fabric transmit pins over 49 um of the
+north edge, their port buffers and the 512-bit fabric chunk register of
+``tx_ingress`` right below them. The boxes there list ``fab_tx_data`` nets,
+the chunk register's nets and the fabric ingress clock leaves. Every pin's
+wire must turn from M3 or M5 onto a horizontal layer within a few microns of
+the edge, where the port buffers and the register are packed.
+
+In the receive buffer columns the boxes lie over the west column of
+``fakeregfile_64x64`` macros and carry one net each (for example
+``rf_rdata[377]``) where the macro leaves no horizontal track. The east
+column's pins face west into the 10.8 um channel, so its wires must cross
+the west column or run along the channel to its ends. Finding R9 expected
+this channel to carry them on 485 tracks, and the router needs more.
+
+3. Next
+=======
+
+Both faults are in the floorplan. The fabric ingress needs room below its
+pins (a partial placement blockage along the north edge over the fabric
+groups, or the chunk register kept further from the edge), and the receive
+buffer columns need a route for the east column's wires that does not cross
+the west column, such as mirroring the west column so that both face the
+channel. They are to be judged at global routing before a detailed route is
+tried. No database of G1 is kept.
