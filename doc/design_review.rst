@@ -68,14 +68,14 @@ holds.
                    over a 30-byte interleave, so each refreshed    (Albireo-D2D Interface, section 4.3).
                    flit fails its check.
    R9    medium    With both receive buffer columns facing west,   A channel of at least 10 um between the       Floorplan check script (10.8 um
-                   the east column's pins face the back of the     columns, which gives 485 tracks (Albireo-D2D  in run P1); global routing of
-                   west column. About 272 wires must run north or  Specification, section 7.3).                  ``d2d_port`` not yet complete
-                   south through a gap that a 2 um keep-out
-                   leaves with about 96 M3 and M5 tracks.
+                   the east column's pins face the back of the     columns, which gives 485 tracks (Albireo-D2D  in run P1). Global routing runs
+                   west column. About 272 wires must run north or  Specification, section 7.3).                  G1 and G2 still overflow over the
+                   south through a gap that a 2 um keep-out                                                      columns, so the fix is not enough
+                   leaves with about 96 M3 and M5 tracks.                                                        yet
    R10   medium    With the retry stack at the south edge, the     The stack starts about 20 um above the south  Floorplan check script (pin
-                   258 PHY transmit pins share 21 um of the 54 um  edge, and ``tx_egress`` and the pins spread   sides, run P1); global routing of
-                   west half, a spacing of 0.08 um, which is       over the whole west half below it             ``d2d_port`` not yet complete
-                   tighter than every second M5 track.             (Albireo-D2D Specification, section 7.2).
+                   258 PHY transmit pins share 21 um of the 54 um  edge, and ``tx_egress`` and the pins spread   sides, run P1); global routing
+                   west half, a spacing of 0.08 um, which is       over the whole west half below it             run G2, no overflow at the PHY
+                   tighter than every second M5 track.             (Albireo-D2D Specification, section 7.2).     transmit pins
    R11   medium    The macros' 218 ps clock to output is a         The SDC derates the macro arcs late by 45%    The SDC, placed timing of
                    typical figure, and the kit's cells are 1.39    and early by 10%, and the macro paths are     ``d2d_port`` (run P1);
                    to 1.46 times slower at SS. The read then       budgeted at those figures (Albireo-D2D        signed-off timing not yet run

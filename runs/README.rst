@@ -26,6 +26,7 @@ table.
    C2     d2d_port     6e556b6   clock tree     -28.2                           -0.1      n/a
    C3     d2d_port     6e556b6+  clock tree     n/m                                       n/a
    G1     d2d_port     6e556b6   global route   failed                                    4,984
+   G2     d2d_port     fe6c122+  global route   failed                                    854
    T1     albireo_d2d  3438abc   detail place   failed                                    n/a
    T2     albireo_d2d  6683e98   detail place   +47.6     -131.1      -1,749    +15.3     n/a       21,307    2,672
    T3     albireo_d2d  6683e98+  detail place   +45.3     -94.8       -569      +8.0      n/a
@@ -47,5 +48,5 @@ Records:
 
 - :doc:`port_placement` (P0, P1)
 - :doc:`port_clock_tree` (C1 to C3)
-- :doc:`port_global_route` (G1)
+- :doc:`port_global_route` (G1, G2)
 - :doc:`top_placement` (T1 to T9)

@@ -91,10 +91,38 @@ the enable flops of the gates were clocked 522 ps after the source at SS,
 and hold repair took 4,707 buffers. The gate script was not kept, and the
 tree's depth below the gates is the next thing to read.
 
+The clock path of C2's latest flop shows where the insertion goes. Each gate
+level gets a three-level tree of its own, and the builder then pads the
+shallower branches with delay buffers to match:
+
+.. code-block:: text
+
+   u_rx_stage/high_entry[0][319] (latest, 484 ps at SS)
+     clkbuf_0_clk_link, clkbuf_1_0__f_clk_link                 97 ps
+     clkpad_root (gate padding)                                128 ps
+     u_port_clkgate.u_gate_rx.u_icg/GCLK                       168 ps
+     clkbuf_0, 1_0__f, leaf_4 of clk_rx                        255 ps
+     clkpad_fine (two gate pads)                               312 ps
+     u_rx_stage/_5663_/GCLK (gate inferred by synthesis)       335 ps
+     clkbuf_0, 1_0__f, leaf_8 below it                         451 ps
+
+   u_tx_egress/sent_header[57] (earliest, 358 ps at SS)
+     clkbuf_0, 1_0__f of clk_link                              97 ps
+     delaybuf_80 to delaybuf_84                                189 ps
+     u_port_clkgate.u_gate_tx.u_icg/GCLK                       236 ps
+     delaybuf_70 to delaybuf_72, clkbuf_regs_1                 320 ps
+     clkbuf_0, 1_1__f, leaf_4 of clk_tx_regs                   418 ps
+
+The two gate levels with a full tree below each set the depth, and the
+branches without a synthesized gate are delayed to meet them. Each tree level
+costs 25 to 55 ps at SS.
+
 4. Next
 =======
 
-The root and ingress gates are to be placed by script where the
-specification puts them, which shortens the tree, and the input hold margin
-is to be taken from a shorter tree before the buffer count is judged again.
+The trees below the inferred gates of ``rx_stage`` and ``rx_buf`` (256 and
+512 flops each) set the depth. A tree with one level fewer there, or gates
+inferred only where they save enough power to pay for their level, would cut
+the insertion and with it the hold margin that the input ports need. The
+buffer count is to be judged again on a shorter tree.
 Neither C1 nor C2 is kept as a database.

@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. port_global_route.rst  Partition global routing run G1
+.. port_global_route.rst  Partition global routing runs G1 and G2
 .. ===========================================================================
 
-==============================
-Partition global routing G1
-==============================
+==================================
+Partition global routing G1, G2
+==================================
 
 1. Run
 ======
@@ -54,13 +54,37 @@ column's pins face west into the 10.8 um channel, so its wires must cross
 the west column or run along the channel to its ends. Finding R9 expected
 this channel to carry them on 485 tracks, and the router needs more.
 
-3. Next
+3. G2: the placed partition without its tree
+============================================
+
+G2 routed the placed database of P1 globally with the same settings, before
+any clock tree or hold buffer:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              302666        121235           40.06%             2 /  0 / 716
+   M3              392584        270694           68.95%             0 /  3 / 28
+   M4              310629         86505           27.85%             3 /  0 / 99
+   M5              284333        112644           39.62%             0 /  2 / 11
+   Total          1290212        591078           45.81%             5 /  5 / 854
+
+The north-west corner has no overflow at all here, so the 3,464 of G1 came
+with the clock tree: its leaves and the hold buffers on the 512 fabric
+inputs, each of which needed three or four (record C2). Of the
+854 left, 822 lie over the receive buffer columns, as in G1. The
+``fakeregfile_64x64`` pins are 24 nm squares on M4 at the macro's west edge,
+and the macro blocks M1 to M4 over its whole area, so a wire of the east
+column can leave only into the channel, run along it on M3 or M5 and turn
+west past the north or south end of the west column. The router found too
+few tracks for that and crossed the west column where it has none.
+
+4. Next
 =======
 
-Both faults are in the floorplan. The fabric ingress needs room below its
-pins (a partial placement blockage along the north edge over the fabric
-groups, or the chunk register kept further from the edge), and the receive
-buffer columns need a route for the east column's wires that does not cross
-the west column, such as mirroring the west column so that both face the
-channel. They are to be judged at global routing before a detailed route is
-tried. No database of G1 is kept.
+The fabric ingress congestion is to be cured with the tree (fewer hold
+buffers on the inputs) and judged at global routing again. The receive
+buffer columns need more room to leave the east column: a wider channel and
+room at the column ends, or an arrangement in which no column's wires must
+pass another column, judged at global routing before a detailed route is
+tried. No database of G1 or G2 is kept.

@@ -27,7 +27,7 @@ The design is not signed off. RTL, testbenches, protocol models, constraints and
 | Channels between partitions | at most 12 um | 11.952 um | T9 | met |
 | Outline aspect | about 4:1 | 731.7 x 181.7 um (4.03:1) | T9 | met |
 | SLVT share | at most 35% of cells | partition 21.0%, top 1.5%, at placement | P1, T9 | met at placement |
-| Full scan | every flop on a chain | partition 4,612 flops on 8 chains, top 30,301 flops on 56 chains (partitions included), all shift unchanged | `make scan-sim-*` on the databases of P1 and T7 | met at placement |
+| Full scan | every flop on a chain | partition 4,612 flops on 8 chains, top 30,301 flops on 56 chains (partitions included), all shift unchanged | `make scan-sim-*` on the databases of P1 and T9 | met at placement |
 | Reset | no control output unknown after reset | none unknown at both levels (RTL) and at the partition's synthesized netlist | `make reset-sim` | met before layout |
 | Constraints and taps (`signoff run --early`) | lock, sdc, constrained, exceptions, taps | pass at both levels on the placed databases | P1, T9 | met at placement |
 | Setup and hold, SS and FF, routed | met in `func` and `shift` | not measured | none | open |
@@ -58,7 +58,7 @@ The project needs the tools installed on its build machine: OpenROAD and OpenROA
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run` (31 minutes on a loaded machine): benches and mutants at both levels, the reset simulation with its self-test, the partition's flow through placement with its constraint, macro and supply checks and their self-tests, the early sign-off checks of both levels, and the floorplan check with its self-test |
+| `make ci` | The test command, run by `.ci/run` (26 minutes on a clean checkout of fe6c122 with other runs beside it): benches and mutants at both levels, the reset simulation with its self-test, the partition's flow through placement with its constraint, macro and supply checks and their self-tests, the early sign-off checks of both levels, and the floorplan check with its self-test |
 | `make test` | `signoff run --only lock,design,bench` at both levels |
 | `make mutants` | The mutant check of both levels |
 | `make model` | The two Murphi models (outside CI, about three minutes) |
@@ -75,8 +75,8 @@ Closed: the specification with its floorplan and clocking, the interface, the re
 
 Open, in the order they block the rest:
 
-- The partition clock tree is unbalanced across its clock gates, with insertion of 417 to 483 ps at SS and about 4,400 hold buffers (runs/port_clock_tree.rst).
-- Global routing of the partition overflows at the fabric transmit pins and over the receive buffer columns (runs/port_global_route.rst).
+- The partition clock tree is too deep: each clock gate level gets a tree of its own, insertion is 417 to 483 ps at SS, and hold repair needs about 4,400 buffers, most of them on the input ports (runs C1 to C3).
+- Global routing of the partition overflows at the fabric transmit pins, because of those hold buffers, and over the receive buffer columns, whose east column's wires have too few tracks to leave past the west column (runs G1 and G2).
 - Routing, GDS, hand-off views, the full `signoff` runs in both modes, flat timing, power, IR drop and coverage.
 - Scan chains are checked to shift, but not that a chain passing a synchronizer goes straight from its first stage to its second (Albireo-D2D Specification, section 8.5).
 - Mutants that survive and bench weaknesses are listed in Albireo-D2D Specification, section 11.1.
