@@ -67,11 +67,11 @@ holds.
                    header bits leaves an error of CRC(0), 0x2A45   the zero-initial CRC of the fields it writes
                    over a 30-byte interleave, so each refreshed    (Albireo-D2D Interface, section 4.3).
                    flit fails its check.
-   R9    medium    With both receive buffer columns facing west,   A channel of at least 10 um between the       Floorplan check script (10.8 um
-                   the east column's pins face the back of the     columns, which gives 485 tracks (Albireo-D2D  in run P1). Global routing runs
-                   west column. About 272 wires must run north or  Specification, section 7.3).                  G1 and G2 still overflow over the
-                   south through a gap that a 2 um keep-out                                                      columns, so the fix is not enough
-                   leaves with about 96 M3 and M5 tracks.                                                        yet
+   R9    medium    With both receive buffer columns facing west,   A channel of at least 10 um between the       Floorplan check script (10.8 um,
+                   the east column's pins face the back of the     columns, which gives 485 tracks, and 4.32 um  run P2); global routing G2 showed
+                   west column. About 272 wires must run north or  gaps in the west column for the wires that    the channel alone overflowing,
+                   south through a gap that a 2 um keep-out        cross it (Albireo-D2D Specification, section  G3 with the gaps has none
+                   leaves with about 96 M3 and M5 tracks.          7.3).
    R10   medium    With the retry stack at the south edge, the     The stack starts about 20 um above the south  Floorplan check script (pin
                    258 PHY transmit pins share 21 um of the 54 um  edge, and ``tx_egress`` and the pins spread   sides, run P1); global routing
                    west half, a spacing of 0.08 um, which is       over the whole west half below it             run G2, no overflow at the PHY

@@ -563,7 +563,8 @@ south. The macros are placed as below.
    ``fakeregfile_64x64``  8      8.36 x 28.00     R0, pins      Two columns of four in the upper
                                                   facing west   east half, the east column at the
                                                                 east edge, a channel of at least
-                                                                10 um between the columns
+                                                                10 um between the columns, 4.32 um
+                                                                gaps in the west column
    =====================  =====  ===============  ============  ==================================
 
 Both macro types have all signal pins on M4 along one long edge. Raising the
@@ -612,6 +613,16 @@ the 272 wires need 363 tracks, or 7.5 um. A 2 um keep-out alone would leave
 about 96 tracks. The channel is set to at least 10 um, which gives 485 tracks
 (364 after the router's reduction) and leaves room for the M5 straps and for
 hold buffers at the east column's pins.
+
+The channel alone did not serve. At both ends of the columns the wires must
+turn west past the west column, whose banks block M1 to M4 over their whole
+area, and global routing of the placed partition left 822 of its 854
+overflow over that column (Albireo-D2D Runs, G2). The west column's banks
+therefore stand 4.32 um apart, a multiple of the row height and the M4 pitch,
+and each of the three gaps gives about 90 M4 and 110 M2 tracks to the east
+column's wires. The column then reaches 125.3 um down from 15 um below the
+north edge, and global routing of the placed partition has no overflow
+(Albireo-D2D Runs, G3).
 
 7.4 Partition pins
 ------------------

@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. port_global_route.rst  Partition global routing runs G1 and G2
+.. port_global_route.rst  Partition global routing runs G1 to G3
 .. ===========================================================================
 
 ==================================
-Partition global routing G1, G2
+Partition global routing G1 to G3
 ==================================
 
 1. Run
@@ -79,12 +79,29 @@ column can leave only into the channel, run along it on M3 or M5 and turn
 west past the north or south end of the west column. The router found too
 few tracks for that and crossed the west column where it has none.
 
-4. Next
+4. G3: gaps in the west column
+==============================
+
+The west column's banks were set 4.32 um apart, so that the east column's
+wires can cross it on M2 and M4 between banks, and the partition was placed
+again with nothing else changed (run P2, WNS +9.2 ps). Global routing of the
+placed partition, with the settings of G2, then had no overflow:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              302782         97730           32.28%             0 /  0 /  0
+   M3              392787        233447           59.43%             0 /  0 /  0
+   M4              310523         71217           22.93%             0 /  0 /  0
+   M5              284333        110722           38.94%             0 /  0 /  0
+   Total          1290425        513116           39.76%             0 /  0 /  0
+
+Demand fell by 13% against G2, since the east column's wires no longer run
+round the ends of the west column.
+
+5. Next
 =======
 
-The fabric ingress congestion is to be cured with the tree (fewer hold
-buffers on the inputs) and judged at global routing again. The receive
-buffer columns need more room to leave the east column: a wider channel and
-room at the column ends, or an arrangement in which no column's wires must
-pass another column, judged at global routing before a detailed route is
-tried. No database of G1 or G2 is kept.
+The fabric ingress congestion of G1 is to be cured with the tree (fewer hold
+buffers on the inputs) and judged at global routing again, now on the
+floorplan of G3. No database of G1, G2 or G3 is kept.

@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. port_placement.rst  Partition placement runs P0 and P1
+.. port_placement.rst  Partition placement runs P0 to P2
 .. ===========================================================================
 
-==========================
-Partition placement P0, P1
-==========================
+==============================
+Partition placement P0 to P2
+==============================
 
 1. P0: first placement of the full RTL
 ======================================
@@ -58,3 +58,23 @@ register (32 ps). The partition meets the placement target of -47 ps.
 The early sign-off run on this database (``signoff run --early``) passed
 lock, placement (taps), exceptions, constrained and sdc, with 22,476 timed
 endpoints and the configuration words timed by ``set_max_delay`` alone.
+
+3. P2: gaps in the west receive buffer column
+=============================================
+
+P2 placed the partition with the west receive buffer column's banks 4.32 um
+apart (Albireo-D2D Specification, section 7.3), which global routing needed
+(run G3). Nothing else changed.
+
+.. table:: P1 and P2 figures
+
+   ==================================  ============  ============
+   Figure                              P1            P2
+   ==================================  ============  ============
+   Placed cells (no taps)              23,003        22,995
+   Cell area (um2)                     3,564         3,570
+   Utilization                         0.524         0.524
+   WNS, TNS at SS in ``func``          +6.6 ps, 0    +9.2 ps, 0
+   Hold, ideal clocks                  -0.3 ps       -0.3 ps
+   SLVT share                          21.0%         20.8%
+   ==================================  ============  ============

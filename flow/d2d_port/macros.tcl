@@ -45,7 +45,9 @@ set retry_top [expr { $retry_y - 2.88 }]
 # Receive buffers
 # Two columns of four in the upper east half, pin edges west. The first four
 # banks (the chunk's low beat) form the west column, top to bottom. The
-# channel between the columns carries the east column's wires.
+# channel between the columns carries the east column's wires, and gaps
+# between the west column's banks let them cross to the logic on M2 and M4,
+# which the banks block.
 set bank_width 8.36
 # Banks are 28 um tall and stacked at 28.08, a multiple of the row and M4
 # pitches, because place_macro snaps each one onto the M4 track grid.
@@ -55,12 +57,19 @@ set east_x [expr { $core_x1 - $bank_width }]
 set west_x [expr { $east_x - $channel - $bank_width }]
 set bank_top [expr { $core_y1 - 15.12 }]
 set banks [instances_of fakeregfile_64x64]
+set gap 4.32
 for { set k 0 } { $k < [llength $banks] } { incr k } {
-  set x [expr { $k < 4 ? $west_x : $east_x }]
-  set y [expr { $bank_top - ($k % 4 + 1) * $bank_height }]
+  set row [expr { $k % 4 }]
+  if { $k < 4 } {
+    set x $west_x
+    set y [expr { $bank_top - ($row + 1) * $bank_height - $row * $gap }]
+  } else {
+    set x $east_x
+    set y [expr { $bank_top - ($row + 1) * $bank_height }]
+  }
   place_macro -macro_name [lindex $banks $k] -location [list $x $y] -orientation R0
 }
-set bank_bottom [expr { $bank_top - 4 * $bank_height }]
+set bank_bottom [expr { $bank_top - 4 * $bank_height - 3 * $gap }]
 
 # Pin-side soft blockages
 # Global placement keeps logic off the pin edges and out of the channel, so
