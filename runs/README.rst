@@ -22,11 +22,13 @@ table.
    =====  ===========  ========  =============  ========  ==========  ========  ========  ========  ========  =========
    P0     d2d_port     8504e0e+  detail place   -200                  -13,200   -0.2      n/a       n/k       n/k
    P1     d2d_port     3438abc   detail place   +6.6                  0         -0.3      n/a       23,003    3,564
+   P2     d2d_port     bc27122   detail place   +9.2                  0         -0.3      n/a       22,995    3,570
    C1     d2d_port     6683e98   clock tree     stopped                                   n/a
    C2     d2d_port     6e556b6   clock tree     -28.2                           -0.1      n/a
    C3     d2d_port     6e556b6+  clock tree     n/m                                       n/a
    G1     d2d_port     6e556b6   global route   failed                                    4,984
    G2     d2d_port     fe6c122+  global route   failed                                    854
+   G3     d2d_port     bc27122   global route   n/a                                       0
    T1     albireo_d2d  3438abc   detail place   failed                                    n/a
    T2     albireo_d2d  6683e98   detail place   +47.6     -131.1      -1,749    +15.3     n/a       21,307    2,672
    T3     albireo_d2d  6683e98+  detail place   +45.3     -94.8       -569      +8.0      n/a
@@ -36,6 +38,7 @@ table.
    T7     albireo_d2d  6e556b6+  detail place   +45.0     -157.4      -908      +11.1     n/a
    T8     albireo_d2d  6e556b6+  detail place   +45.0     -157.4      -908      +11.1     n/a
    T9     albireo_d2d  a5d5f31   detail place   +12.5     -51.2       -388      +16.5     n/a       22,147    2,991
+   T10    albireo_d2d  bc27122   detail place   +7.5      -56.6       -447      +16.1     n/a       22,141    2,988
    =====  ===========  ========  =============  ========  ==========  ========  ========  ========  ========  =========
 
 A commit with a plus is the working tree after that commit, with the change
@@ -46,7 +49,7 @@ corner, both after repair.
 
 Records:
 
-- :doc:`port_placement` (P0, P1)
+- :doc:`port_placement` (P0 to P2)
 - :doc:`port_clock_tree` (C1 to C3)
-- :doc:`port_global_route` (G1, G2)
-- :doc:`top_placement` (T1 to T9)
+- :doc:`port_global_route` (G1 to G3)
+- :doc:`top_placement` (T1 to T10)

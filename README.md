@@ -4,34 +4,34 @@ Albireo-D2D is the six-port die-to-die flit adapter of a chiplet compute die, bu
 
 ![Placed albireo_d2d](doc/images/albireo_d2d_placed.png)
 
-The placed top level (run T9): six partitions in a row (grey), the mesh stages in the channels between partitions 1 and 2 and between 3 and 4, and the register block in the north strip over the centre channel. Below, the placed partition (run P1): retry buffer macros on the west, receive buffer macros in two columns on the east, each unit in its own colour.
+The placed top level (run T10): six partitions in a row (grey), the mesh stages in the channels between partitions 1 and 2 and between 3 and 4, and the register block in the north strip over the centre channel. Below, the placed partition (run P2): retry buffer macros on the west, receive buffer macros in two columns on the east, each unit in its own colour.
 
 <img src="doc/images/d2d_port_placed.png" alt="Placed d2d_port" width="300">
 
 ## Status
 
-The design is not signed off. RTL, testbenches, protocol models, constraints and the flow through detailed placement are complete at both levels. Clock trees, routing, GDS, hand-off views and the full `signoff` runs are not done yet. Bench figures come from `make test` at commit a5d5f31, and layout figures from the commit named in each run of [runs/](runs/README.rst).
+The design is not signed off. RTL, testbenches, protocol models, constraints and the flow through detailed placement are complete at both levels. Clock trees, routing, GDS, hand-off views and the full `signoff` runs are not done yet. Bench figures come from `make test` at commit bc27122 (in CI), and layout figures from the commit named in each run of [runs/](runs/README.rst).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Throughput per port and direction | 272 Gb/s | 272.05 Gb/s (lowest port and direction) | RTL benches, `workload` | met in RTL |
 | Receive latency | at most 13 link cycles | 4 | RTL benches, `workload` | met in RTL |
 | Replay latency | at most 11 link cycles | 9 (partition bench), 8 (top bench) | RTL benches, `errors` | met in RTL |
-| Partition size | about 23,000 cells | 21,057 synthesized, 23,003 placed | P1 | met |
-| Top size (own cells) | about 15,000 cells | 7,597 synthesized, 22,147 placed, of which about 10,100 are port buffers | T9 | over plan at placement |
-| Staging FIFO depth | 4 to 7 beats | 7 | P1 | set |
-| SRAM macros | 60 | 60 (10 per partition) | P1 | met |
-| Link clock at placement, SS, `func` | WNS at least -47 ps | partition +6.6 ps, top +12.5 ps | P1, T9 | met |
-| Fabric clock at placement, SS, `func` | WNS at least -62 ps | top -51.2 ps | T9 | met |
-| Partition utilization | 52% | 52.4% | P1 | met |
-| Channels between partitions | at most 12 um | 11.952 um | T9 | met |
-| Outline aspect | about 4:1 | 731.7 x 181.7 um (4.03:1) | T9 | met |
-| SLVT share | at most 35% of cells | partition 21.0%, top 1.5%, at placement | P1, T9 | met at placement |
-| Full scan | every flop on a chain | partition 4,612 flops on 8 chains, top 30,301 flops on 56 chains (partitions included), all shift unchanged | `make scan-sim-*` on the databases of P1 and T9 | met at placement |
+| Partition size | about 23,000 cells | 21,057 synthesized, 22,995 placed | P2 | met |
+| Top size (own cells) | about 15,000 cells | 7,597 synthesized, 22,141 placed, of which about 10,100 are port buffers | T10 | over plan at placement |
+| Staging FIFO depth | 4 to 7 beats | 7 (19,771 cells at 6, 21,057 at 7 in the first synthesis) | P1 | set |
+| SRAM macros | 60 | 60 (10 per partition) | P2 | met |
+| Link clock at placement, SS, `func` | WNS at least -47 ps | partition +9.2 ps, top +7.5 ps | P2, T10 | met |
+| Fabric clock at placement, SS, `func` | WNS at least -62 ps | top -56.6 ps | T10 | met |
+| Partition utilization | 52% | 52.4% | P2 | met |
+| Channels between partitions | at most 12 um | 11.952 um | T10 | met |
+| Outline aspect | about 4:1 | 731.7 x 181.7 um (4.03:1) | T10 | met |
+| SLVT share | at most 35% of cells | partition 20.8%, top 1.5%, at placement | P2, T10 | met at placement |
+| Full scan | every flop on a chain | partition 4,612 flops on 8 chains, top 30,301 flops on 56 chains (partitions included), all shift unchanged | `make scan-sim-*` on the databases of P2 and T9 | met at placement |
 | Reset | no control output unknown after reset | none unknown at both levels (RTL) and at the partition's synthesized netlist | `make reset-sim` | met before layout |
-| Constraints and taps (`signoff run --early`) | lock, sdc, constrained, exceptions, taps | pass at both levels on the placed databases | P1, T9 | met at placement |
+| Constraints and taps (`signoff run --early`) | lock, sdc, constrained, exceptions, taps | pass at both levels on the placed databases | P2, T10 | met at placement |
 | Setup and hold, SS and FF, routed | met in `func` and `shift` | not measured | none | open |
-| Layers | partition M1-M5, top M1-M7, M8-M9 power | not routed | G1 (partition global route failed) | open |
+| Layers | partition M1-M5, top M1-M7, M8-M9 power | partition routes globally on M2-M5 without overflow before its clock tree, not yet after it | G1 to G3 | open |
 | Idle power | at most 15% of full load | not measured | none | open |
 | Partial-load power | at most 45% of full load | not measured | none | open |
 | Static IR drop | at most 3% per rail | not measured | none | open |
@@ -58,7 +58,7 @@ The project needs the tools installed on its build machine: OpenROAD and OpenROA
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run` (26 minutes on a clean checkout of fe6c122 with other runs beside it): benches and mutants at both levels, the reset simulation with its self-test, the partition's flow through placement with its constraint, macro and supply checks and their self-tests, the early sign-off checks of both levels, and the floorplan check with its self-test |
+| `make ci` | The test command, run by `.ci/run` (24 minutes on a clean checkout of bc27122 with other runs beside it): benches and mutants at both levels, the reset simulation with its self-test, the partition's flow through placement with its constraint, macro and supply checks and their self-tests, the early sign-off checks of both levels, and the floorplan check with its self-test |
 | `make test` | `signoff run --only lock,design,bench` at both levels |
 | `make mutants` | The mutant check of both levels |
 | `make model` | The two Murphi models (outside CI, about three minutes) |
@@ -76,7 +76,7 @@ Closed: the specification with its floorplan and clocking, the interface, the re
 Open, in the order they block the rest:
 
 - The partition clock tree is too deep: each clock gate level gets a tree of its own, insertion is 417 to 483 ps at SS, and hold repair needs about 4,400 buffers, most of them on the input ports (runs C1 to C3).
-- Global routing of the partition overflows at the fabric transmit pins, because of those hold buffers, and over the receive buffer columns, whose east column's wires have too few tracks to leave past the west column (runs G1 and G2).
+- Global routing of the partition with its clock tree overflows at the fabric transmit pins, because of those hold buffers (run G1). Without the tree it now routes with no overflow, since the west receive buffer column has gaps for the east column's wires (runs G2 and G3).
 - Routing, GDS, hand-off views, the full `signoff` runs in both modes, flat timing, power, IR drop and coverage.
 - Scan chains are checked to shift, but not that a chain passing a synchronizer goes straight from its first stage to its second (Albireo-D2D Specification, section 8.5).
 - Mutants that survive and bench weaknesses are listed in Albireo-D2D Specification, section 11.1.
