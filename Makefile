@@ -1,5 +1,5 @@
 # ===========================================================================
-# Makefile  Albireo-D2D synthesis, placement and checks
+# Makefile  Albireo-D2D synthesis, layout and checks
 # ===========================================================================
 
 export FLOW_HOME ?= /opt/orfs/flow
@@ -17,6 +17,10 @@ PORT_RTL = $(wildcard rtl/port/*.sv) $(wildcard rtl/common/*.sv)
 TOP_RTL  = $(wildcard rtl/top/*.sv) $(PORT_RTL)
 
 .SECONDARY:
+.DELETE_ON_ERROR:
+
+# Sign-off scripts of the project, one file a group
+include $(wildcard flow/mk/*.mk)
 .PHONY: synth-d2d_port place-d2d_port synth-albireo_d2d place-albireo_d2d \
         model test mutants ci ci-flow ci-flow-selftest ci-early early check-floorplan \
         check-floorplan-selftest pin-order reset-sim reset-sim-selftest reset-sim-d2d_port-netlist \
@@ -74,6 +78,11 @@ build/albireo_d2d/8_mesh.odb: build/albireo_d2d/8_global_place.odb flow/albireo_
 build/albireo_d2d/9_chains.odb: build/albireo_d2d/8_mesh.odb flow/scripts/chains.tcl
 	$(call run,flow/scripts/chains.tcl)
 
+# The top's stages up to placement time the partition by its placed views
+$(foreach stage,2_floorplan 3_macros 4_pins 5_taps 6_pdn 7_scan 8_global_place 8_mesh 9_chains 10_detail_place,\
+  $(eval build/albireo_d2d/$(stage).odb: export PORT_VIEW = placed))
+build/albireo_d2d/11_cts.odb: $(PORT_VIEWS)
+
 # Clock trees and routing
 build/%/11_cts.odb: build/%/10_detail_place.odb flow/scripts/cts.tcl
 	$(call run,flow/scripts/cts.tcl)
@@ -81,6 +90,25 @@ build/%/12_global_route.odb: build/%/11_cts.odb flow/scripts/global_route.tcl
 	$(call run,flow/scripts/global_route.tcl)
 build/%/13_detail_route.odb: build/%/12_global_route.odb flow/scripts/detail_route.tcl
 	$(call run,flow/scripts/detail_route.tcl)
+
+# Extraction, netlist and GDS. The fakeram macros ship no layout, so their
+# cells stay empty in the stream.
+build/%/final.odb: build/%/13_detail_route.odb flow/scripts/final.tcl
+	$(call run,flow/scripts/final.tcl)
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+CELL_LEFS    = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+CELL_GDS     = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+build/%/final.gds: build/%/final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output build/$*/final.lyt --reference-dir build/$* \
+	  --lef-files $(CELL_LEFS) $(if $(findstring albireo,$*),build/d2d_port/d2d_port.lef) > build/$*/final_gds.log 2>&1
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$* -rd in_def=build/$*/final.def \
+	  -rd in_files="$(CELL_GDS) $(if $(findstring albireo,$*),build/d2d_port/final.gds)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=build/$*/final.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py >> build/$*/final_gds.log 2>&1 || (tail -20 build/$*/final_gds.log; rm -f $@; exit 1)
+build/albireo_d2d/final.gds: build/d2d_port/final.gds
 
 # Placed timing in mode func, and a picture
 build/%/10_detail_place.timing: build/%/10_detail_place.odb flow/scripts/report_timing.tcl flow/%/func.sdc
@@ -94,16 +122,25 @@ build/%.png: build/%.odb flow/scripts/picture.tcl flow/scripts/picture.py
 # ===========================================================================
 # Partition abstract
 # ===========================================================================
+# The top is floorplanned and placed with views of the placed partition, and
+# takes the routed partition's views from its clock tree on. Pins and outline
+# are fixed at the partition's floorplan, so both LEFs carry the same pins.
 # Each timing view is written in a session with its corner alone, because a
 # view written with both loaded takes the slow clock-to-output.
-build/d2d_port/d2d_port.lef: build/d2d_port/10_detail_place.odb flow/scripts/abstract.tcl
-	LEVEL=d2d_port STAGE_INPUT=$< VIEW=lef $(OPENROAD) flow/scripts/abstract.tcl > build/d2d_port/abstract_lef.log 2>&1
-build/d2d_port/d2d_port_%.lib: build/d2d_port/10_detail_place.odb flow/scripts/abstract.tcl
-	LEVEL=d2d_port STAGE_INPUT=$< VIEW=lib CORNERS=$* $(OPENROAD) flow/scripts/abstract.tcl > build/d2d_port/abstract_$*.log 2>&1
+build/d2d_port/d2d_port_placed.lef: build/d2d_port/10_detail_place.odb flow/scripts/abstract.tcl
+	LEVEL=d2d_port STAGE_INPUT=$< OUTPUT=$@ VIEW=lef $(OPENROAD) flow/scripts/abstract.tcl > build/d2d_port/abstract_placed_lef.log 2>&1
+build/d2d_port/d2d_port_placed_%.lib: build/d2d_port/10_detail_place.odb flow/scripts/abstract.tcl
+	LEVEL=d2d_port STAGE_INPUT=$< OUTPUT=$@ VIEW=lib CORNERS=$* $(OPENROAD) flow/scripts/abstract.tcl > build/d2d_port/abstract_placed_$*.log 2>&1
+build/d2d_port/d2d_port.lef: build/d2d_port/final.odb flow/scripts/abstract.tcl
+	LEVEL=d2d_port STAGE_INPUT=$< OUTPUT=$@ VIEW=lef $(OPENROAD) flow/scripts/abstract.tcl > build/d2d_port/abstract_lef.log 2>&1
+build/d2d_port/d2d_port_%.lib: build/d2d_port/final.odb flow/scripts/abstract.tcl
+	LEVEL=d2d_port STAGE_INPUT=$< OUTPUT=$@ VIEW=lib CORNERS=$* $(OPENROAD) flow/scripts/abstract.tcl > build/d2d_port/abstract_$*.log 2>&1
 
-PORT_VIEWS = build/d2d_port/d2d_port.lef build/d2d_port/d2d_port_slow.lib build/d2d_port/d2d_port_fast.lib \
-             build/d2d_port/d2d_port_typical.lib
-build/albireo_d2d/2_floorplan.odb: $(PORT_VIEWS) flow/albireo_d2d/outline.tcl
+PLACED_VIEWS = build/d2d_port/d2d_port_placed.lef build/d2d_port/d2d_port_placed_slow.lib \
+               build/d2d_port/d2d_port_placed_fast.lib
+PORT_VIEWS   = build/d2d_port/d2d_port.lef build/d2d_port/d2d_port_slow.lib build/d2d_port/d2d_port_fast.lib \
+               build/d2d_port/d2d_port_typical.lib
+build/albireo_d2d/2_floorplan.odb: $(PLACED_VIEWS) flow/albireo_d2d/outline.tcl
 build/albireo_d2d/3_macros.odb: flow/albireo_d2d/outline.tcl
 
 # ===========================================================================

@@ -82,6 +82,16 @@ gds  = "build/d2d_port/final.gds"
 lib  = { slow = "build/d2d_port/d2d_port_slow.lib", fast = "build/d2d_port/d2d_port_fast.lib", typical = "build/d2d_port/d2d_port_typical.lib" }
 
 # ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+# Feed points on the M9 straps under each microbump, as printed by
+# flow/albireo_d2d/pdn.tcl (40 um checkerboard, 18 columns by 4 rows).
+[power]
+workload = "test=workload"
+sources.VDD = [["M9", 27.83, 30.84], ["M9", 107.83, 30.84], ["M9", 187.83, 30.84], ["M9", 267.83, 30.84], ["M9", 347.83, 30.84], ["M9", 427.83, 30.84], ["M9", 507.83, 30.84], ["M9", 587.83, 30.84], ["M9", 667.83, 30.84], ["M9", 67.83, 70.84], ["M9", 147.83, 70.84], ["M9", 227.83, 70.84], ["M9", 307.83, 70.84], ["M9", 387.83, 70.84], ["M9", 467.83, 70.84], ["M9", 547.83, 70.84], ["M9", 627.83, 70.84], ["M9", 707.83, 70.84], ["M9", 27.83, 110.84], ["M9", 107.83, 110.84], ["M9", 187.83, 110.84], ["M9", 267.83, 110.84], ["M9", 347.83, 110.84], ["M9", 427.83, 110.84], ["M9", 507.83, 110.84], ["M9", 587.83, 110.84], ["M9", 667.83, 110.84], ["M9", 67.83, 150.84], ["M9", 147.83, 150.84], ["M9", 227.83, 150.84], ["M9", 307.83, 150.84], ["M9", 387.83, 150.84], ["M9", 467.83, 150.84], ["M9", 547.83, 150.84], ["M9", 627.83, 150.84], ["M9", 707.83, 150.84]]
+sources.VSS = [["M9", 63.83, 30.84], ["M9", 143.83, 30.84], ["M9", 223.83, 30.84], ["M9", 303.83, 30.84], ["M9", 383.83, 30.84], ["M9", 463.83, 30.84], ["M9", 543.83, 30.84], ["M9", 623.83, 30.84], ["M9", 703.83, 30.84], ["M9", 23.83, 70.84], ["M9", 103.83, 70.84], ["M9", 183.83, 70.84], ["M9", 263.83, 70.84], ["M9", 343.83, 70.84], ["M9", 423.83, 70.84], ["M9", 503.83, 70.84], ["M9", 583.83, 70.84], ["M9", 663.83, 70.84], ["M9", 63.83, 110.84], ["M9", 143.83, 110.84], ["M9", 223.83, 110.84], ["M9", 303.83, 110.84], ["M9", 383.83, 110.84], ["M9", 463.83, 110.84], ["M9", 543.83, 110.84], ["M9", 623.83, 110.84], ["M9", 703.83, 110.84], ["M9", 23.83, 150.84], ["M9", 103.83, 150.84], ["M9", 183.83, 150.84], ["M9", 263.83, 150.84], ["M9", 343.83, 150.84], ["M9", 423.83, 150.84], ["M9", 503.83, 150.84], ["M9", 583.83, 150.84], ["M9", 663.83, 150.84]]
+
+# ---------------------------------------------------------------------------
 # Crossings
 # ---------------------------------------------------------------------------
 [[crossing]]

@@ -82,6 +82,16 @@ lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" 
 model = ["tb/models/mem_fault_pkg.sv", "tb/models/fakeregfile_64x64.sv"]
 
 # ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+# Macro power at full load, from the specification's power section: both
+# retry macros enabled in each cycle, the receive buffer empty and disabled.
+[power]
+workload = "test=workload"
+macro_mw.fakeram7_64x256   = 5.0
+macro_mw.fakeregfile_64x64 = 0.1
+
+# ---------------------------------------------------------------------------
 # Crossings
 # ---------------------------------------------------------------------------
 [[crossing]]

@@ -18,17 +18,22 @@ set core_x0 [expr { [$core xMin] / double($dbu) }]
 set core_y0 [expr { [$core yMin] / double($dbu) }]
 
 # Microbumps
-# 40 um pitch over the whole outline, the first a half pitch in from the
-# corner, VDD and VSS in a checkerboard.
+# 40 um pitch, floor(width / 40) columns and floor(height / 40) rows centred
+# on the die, VDD and VSS in a checkerboard.
 set pitch 40.0
+set columns [expr { int(floor($die_width / $pitch)) }]
+set rows [expr { int(floor($die_height / $pitch)) }]
+set bump_x0 [expr { ($die_width - ($columns - 1) * $pitch) / 2 }]
+set bump_y0 [expr { ($die_height - ($rows - 1) * $pitch) / 2 }]
 set bumps {}
-for { set y [expr { $pitch / 2 }] } { $y < $die_height } { set y [expr { $y + $pitch }] } {
-  for { set x [expr { $pitch / 2 }] } { $x < $die_width } { set x [expr { $x + $pitch }] } {
-    set column [expr { int($x / $pitch) }]
-    set row [expr { int($y / $pitch) }]
+for { set row 0 } { $row < $rows } { incr row } {
+  for { set column 0 } { $column < $columns } { incr column } {
+    set x [expr { $bump_x0 + $column * $pitch }]
+    set y [expr { $bump_y0 + $row * $pitch }]
     lappend bumps [list [expr { ($column + $row) % 2 ? "VSS" : "VDD" }] $x $y]
   }
 }
+puts "bumps: $columns columns, $rows rows, first at $bump_x0 $bump_y0"
 
 # Core grid
 # M6 straps are sparse, to leave M6 tracks to the mesh bus. Each bump column
@@ -41,8 +46,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 20.0 -offset [expr { $pitch / 2 - 2.0 - $core_y0 }]
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch $pitch -offset [expr { $pitch / 2 - 2.0 - $core_x0 }]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 20.0 -offset [expr { fmod($bump_y0 - 2.0 - $core_y0 + 40.0, 20.0) }]
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch $pitch -offset [expr { fmod($bump_x0 - 2.0 - $core_x0 + 40.0, $pitch) }]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

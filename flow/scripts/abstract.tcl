@@ -1,16 +1,27 @@
 # ===========================================================================
-# abstract.tcl  Partition LEF and timing view from placement
+# abstract.tcl  Partition LEF and timing view
 # ===========================================================================
 
 # The SDC leaves the input drivers out of a timing view
 set timing_view 1
 source flow/scripts/load.tcl
 
-estimate_parasitics -placement
+# Parasitics
+# The routed partition is read with its extraction, the placed one with
+# estimates and ideal clocks.
+if { [file tail $::env(STAGE_INPUT)] eq "final.odb" } {
+  set ::clock_tree_built 1
+  read_sdc flow/$level/flow.sdc
+  set_propagated_clock [all_clocks]
+  foreach corner $corners {
+    read_spef -corner $corner build/$level/final.spef
+  }
+} else {
+  estimate_parasitics -placement
+}
 
 if { $::env(VIEW) eq "lef" } {
-  write_abstract_lef -bloat_occupied_layers build/$level/$level.lef
+  write_abstract_lef -bloat_occupied_layers $::env(OUTPUT)
 } else {
-  set corner $::env(CORNERS)
-  write_timing_model -library_name ${level}_$corner build/$level/${level}_$corner.lib
+  write_timing_model -library_name [file rootname [file tail $::env(OUTPUT)]] $::env(OUTPUT)
 }

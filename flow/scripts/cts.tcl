@@ -93,10 +93,65 @@ proc pad_clock_gates { level target } {
   return $target
 }
 
+# The top's own link registers wait for the partitions' clock pins plus
+# the partition's mean latency inside, so that all link registers share
+# one mean arrival and the port budgets hold at both levels.
+proc pad_link_registers { } {
+  global block
+  source build/d2d_port/final_latency.tcl
+  estimate_parasitics -placement
+  set sum 0.0
+  set pins [get_pins u_port*/clk_link]
+  foreach pin $pins {
+    set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] min]
+    set sum [expr { $sum + [$path arrival] * 1e12 }]
+  }
+  set target [expr { $sum / [llength $pins] + $port_latency(fast) }]
+  puts [format "partition clock pins %.1f ps, registers inside %.1f ps, target %.1f ps" \
+    [expr { $sum / [llength $pins] }] $port_latency(fast) $target]
+
+  set arrival {}
+  foreach pin [all_registers -clock clk_link -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] min]
+    set net [[$inst findITerm [sta::get_name [$pin port]]] getNet]
+    dict lappend arrival [$net getName] [list [get_full_name $pin] [expr { [$path arrival] * 1e12 }]]
+  }
+
+  # one BUFx4 driving the next adds about 14 ps at FF
+  set delay 14.0
+  dict for {net sinks} $arrival {
+    set loads {}
+    set total 0.0
+    foreach sink $sinks {
+      lappend loads [lindex $sink 0]
+      set total [expr { $total + [lindex $sink 1] }]
+    }
+    set mean [expr { $total / [llength $sinks] }]
+    set buffers [expr { int(floor(($target - $mean) / $delay + 0.5)) }]
+    for {set i 0} {$i < $buffers} {incr i} {
+      set first [sta::sta_to_db_pin [get_pins [lindex $loads 0]]]
+      lassign [$first getAvgXY] found x y
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects [get_pins [lindex $loads 0]]] \
+        -load_pins [get_pins $loads] -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]] \
+        -buffer_name clkpad_link_[incr ::padded]
+    }
+    puts [format "%-36s %4d sinks  %6.1f ps  %d buffers" $net [llength $sinks] $mean $buffers]
+  }
+}
+
 set padded 0
-set target [pad_clock_gates root ""]
-pad_clock_gates fine $target
-pad_clock_gates fine $target
+if { $level eq "d2d_port" } {
+  set target [pad_clock_gates root ""]
+  pad_clock_gates fine $target
+  pad_clock_gates fine $target
+} else {
+  pad_link_registers
+  pad_link_registers
+}
 
 # Constraints with the built tree
 # Port budgets now count from the mean clock arrival at the registers.
@@ -110,8 +165,13 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
 # Hold is repaired to the constraints' own uncertainty. Any added margin
-# (5 ps tried) runs out of buffers with RSZ-0060.
+# (5 ps tried) runs out of buffers with RSZ-0060. The kit's delay cells are
+# freed for hold alone, since one replaces four or five buffers on an input
+# bit and the buffers crowded the fabric pins.
+set delay_cells [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R}]
+unset_dont_use $delay_cells
 repair_timing -hold -allow_setup_violations
+set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
 

@@ -7,6 +7,9 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set macros {fakeram7_64x256 fakeregfile_64x64}
 
+# Partition views
+set port_view [expr { [info exists ::env(PORT_VIEW)] && $::env(PORT_VIEW) ne "" ? "_$::env(PORT_VIEW)" : "" }]
+
 # Corners
 # The macros have one typical view, read into both corners.
 source $platform/liberty_suppressions.tcl
@@ -24,7 +27,7 @@ foreach corner $corners {
     read_liberty -corner $corner $lib_dir/$macro.lib
   }
   if { $level eq "albireo_d2d" } {
-    read_liberty -corner $corner build/d2d_port/d2d_port_$corner.lib
+    read_liberty -corner $corner build/d2d_port/d2d_port${port_view}_$corner.lib
   }
 }
 
@@ -40,7 +43,7 @@ if { [file extension $::env(STAGE_INPUT)] eq ".odb" } {
     read_lef $platform/lef/$macro.lef
   }
   if { $level eq "albireo_d2d" } {
-    read_lef build/d2d_port/d2d_port.lef
+    read_lef build/d2d_port/d2d_port${port_view}.lef
   }
   read_verilog $::env(STAGE_INPUT)
   link_design $level
