@@ -24,7 +24,7 @@ include $(wildcard flow/mk/*.mk)
 .PHONY: synth-d2d_port place-d2d_port synth-albireo_d2d place-albireo_d2d \
         model test mutants ci ci-flow ci-flow-selftest ci-early early check-floorplan \
         check-floorplan-selftest pin-order reset-sim reset-sim-selftest reset-sim-d2d_port-netlist \
-        scan-sim-d2d_port scan-sim-albireo_d2d scan-sim-selftest
+        scan-sim-d2d_port scan-sim-albireo_d2d scan-sim-selftest handoff scan-sim-final signoff
 
 # ===========================================================================
 # Synthesis
@@ -84,16 +84,18 @@ $(foreach stage,2_floorplan 3_macros 4_pins 5_taps 6_pdn 7_scan 8_global_place 8
 build/albireo_d2d/11_cts.odb: $(PORT_VIEWS)
 
 # Clock trees and routing
-build/%/11_cts.odb: build/%/10_detail_place.odb flow/scripts/cts.tcl
+build/%/11_cts.odb: build/%/10_detail_place.odb flow/scripts/cts.tcl flow/scripts/repair.tcl
 	$(call run,flow/scripts/cts.tcl)
-build/%/12_global_route.odb: build/%/11_cts.odb flow/scripts/global_route.tcl
+build/%/12_global_route.odb: build/%/11_cts.odb flow/scripts/global_route.tcl flow/scripts/repair.tcl
 	$(call run,flow/scripts/global_route.tcl)
-build/%/13_detail_route.odb: build/%/12_global_route.odb flow/scripts/detail_route.tcl
+build/%/13_detail_route.odb: build/%/12_global_route.odb flow/scripts/detail_route.tcl flow/scripts/repair.tcl
 	$(call run,flow/scripts/detail_route.tcl)
 
 # Extraction, netlist and GDS. The fakeram macros ship no layout, so their
 # cells stay empty in the stream.
-build/%/final.odb: build/%/13_detail_route.odb flow/scripts/final.tcl
+build/%/14_eco.odb: build/%/13_detail_route.odb flow/scripts/eco.tcl flow/scripts/repair.tcl
+	$(call run,flow/scripts/eco.tcl)
+build/%/final.odb: build/%/14_eco.odb flow/scripts/final.tcl
 	$(call run,flow/scripts/final.tcl)
 
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -148,6 +150,31 @@ build/albireo_d2d/3_macros.odb: flow/albireo_d2d/outline.tcl
 # ===========================================================================
 place-d2d_port: build/d2d_port/10_detail_place.timing build/d2d_port/10_detail_place.png check-floorplan
 place-albireo_d2d: build/albireo_d2d/10_detail_place.timing build/albireo_d2d/10_detail_place.png
+
+# ===========================================================================
+# Hand-off and sign-off
+# ===========================================================================
+# The hand-off views of both levels: GDS, netlist, SPEF, the partition's LEF
+# and Liberty for each corner, and the constraints of each mode as written
+# from the routed layout. Pin orders are the committed flow/LEVEL/pins.order.
+HANDOFF = $(foreach level,d2d_port albireo_d2d,$(foreach file,final.gds final.v final.spef final_func.sdc final_shift.sdc,build/$(level)/$(file))) \
+          $(PORT_VIEWS)
+build/%/final_func.sdc build/%/final_shift.sdc: build/%/final.odb flow/scripts/write_sdc.tcl
+	LEVEL=$* STAGE_INPUT=$< MODE=func $(OPENROAD) flow/scripts/write_sdc.tcl > build/$*/final_func_sdc.log 2>&1
+	LEVEL=$* STAGE_INPUT=$< MODE=shift $(OPENROAD) flow/scripts/write_sdc.tcl > build/$*/final_shift_sdc.log 2>&1
+handoff: $(HANDOFF)
+
+# Scan shift through every chain of the routed levels
+scan-sim-final: build/d2d_port/final.odb build/albireo_d2d/final.odb
+	python3 flow/scripts/scan_sim.py d2d_port --stage final
+	python3 flow/scripts/scan_sim.py albireo_d2d --stage final
+
+# Everything from the sources to GDS, both sign-off runs, then the
+# project's own checks on the routed levels
+signoff: handoff
+	signoff run signoff/d2d_port.toml
+	signoff run signoff/albireo_d2d.toml
+	$(MAKE) scan-sim-final reset-sim flat-timing figures power ir
 
 # Pin orders are committed, and rewritten from the RTL only on request
 pin-order:

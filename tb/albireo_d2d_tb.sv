@@ -70,6 +70,7 @@ module albireo_d2d_tb;
   logic         clk_fab    = 1'b0;
   logic         rst_link_n = 1'b1;
   logic         rst_fab_n  = 1'b1;
+  logic         test_mode  = 1'b0;
 
   longint       cycle      = 0;
   longint       limit      = 100000;
@@ -268,7 +269,7 @@ module albireo_d2d_tb;
     .ahb_hresp        (ahb_hresp),
 
     .scan_en          (1'b0),
-    .test_mode        (1'b0),
+    .test_mode        (test_mode),
     .scan_in          (56'd0),
     .scan_out         (scan_out)
   );
@@ -1595,6 +1596,43 @@ module albireo_d2d_tb;
     end
 
     drain(6'h0F);
+
+    // Test mode
+    // The reset pins bypass their synchronizers, so the fabric domain leaves
+    // reset at the edge after rst_fab_n rises and takes a write whose address
+    // phase meets that edge. Without test mode the same write falls in reset.
+    // Traffic stays off, because the fabric chunk register holds a chunk only
+    // through its clock gate, which test mode keeps open.
+    test_mode = 1'b1;
+    u_ahb.write(port_register(0, CFG), cfg_value(110, 512));
+    u_ahb.write(port_register(1, CFG), cfg_value(120, 512));
+    fab_cycles(4);
+    @(posedge clk_fab);
+    #(0.1ns);
+    rst_fab_n = 1'b0;
+    #(FAB_RESET_MIN * 1ns);
+    fork
+      u_ahb.access(1'b1, port_register(1, CFG), 3'd2, cfg_value(80, 512), data, error, disturbed);
+      begin
+        @(negedge clk_fab);
+        #(0.1ns);
+        rst_fab_n = 1'b1;
+      end
+    join
+    if (error || disturbed) begin
+      fail("write at the first edge after rst_fab_n in test mode not completed with OKAY");
+    end
+    u_ahb.expect_read(port_register(1, CFG), cfg_value(80, 512),
+                      "PORT1_CFG written at the first edge after rst_fab_n in test mode");
+    u_ahb.expect_read(port_register(0, CFG), CFG_RESET, "PORT0_CFG after rst_fab_n in test mode");
+    u_ahb.expect_read(PWR_CTRL, ALL_AUTO, "PWR_CTRL after rst_fab_n in test mode");
+
+    since = cycle;
+    reset_link();
+    wait_pairs_up(3'b111, since, "rst_link_n in test mode");
+    expect_counters_zero("rst_link_n in test mode");
+    u_ahb.expect_read(port_register(1, CFG), cfg_value(80, 512), "PORT1_CFG after rst_link_n in test mode");
+    test_mode = 1'b0;
   endtask
 
   // Traffic on every link for a while, with every flit delivered afterwards

@@ -3,6 +3,7 @@
 # ===========================================================================
 
 source flow/scripts/load.tcl
+source flow/scripts/repair.tcl
 
 # Trees
 # Clock wires are estimated on M5, whose resistance is a third of the
@@ -164,14 +165,7 @@ set_placement_padding -global -left 0 -right 0
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
-# Hold is repaired to the constraints' own uncertainty. Any added margin
-# (5 ps tried) runs out of buffers with RSZ-0060. The kit's delay cells are
-# freed for hold alone, since one replaces four or five buffers on an input
-# bit and the buffers crowded the fabric pins.
-set delay_cells [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R}]
-unset_dont_use $delay_cells
-repair_timing -hold -allow_setup_violations
-set_dont_use $delay_cells
+repair_hold
 detailed_placement
 check_placement -verbose
 

@@ -3,6 +3,7 @@
 # ===========================================================================
 
 source flow/scripts/load.tcl
+source flow/scripts/repair.tcl
 
 # Layers
 # The partition keeps M6 and above free for the top's mesh bus and grid.
@@ -27,10 +28,7 @@ global_route -end_incremental -congestion_report_file build/$level/12_congestion
 
 estimate_parasitics -global_routing
 repair_timing -setup -skip_last_gasp
-set delay_cells [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R}]
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 10 -allow_setup_violations
-set_dont_use $delay_cells
+repair_hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/$level/12_congestion_timing.rpt

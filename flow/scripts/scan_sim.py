@@ -38,8 +38,8 @@ def run(command, log):
 # Netlists
 # ---------------------------------------------------------------------------
 
-def write_netlist(level, folder):
-    database = Path(f"build/{level}/10_detail_place.odb")
+def write_netlist(level, folder, stage):
+    database = Path(f"build/{level}/{stage}.odb")
     if not database.is_file():
         raise ScanError(f"{database} is missing")
     netlist = folder / f"{level}.v"
@@ -103,18 +103,20 @@ def dut_instance(level, text):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Shift every scan chain of a placed level.")
+    parser = argparse.ArgumentParser(description="Shift every scan chain of a placed or routed level.")
     parser.add_argument("level", choices=LEVELS)
     parser.add_argument("--break-si", choices=("open", "low"), help="break one chain at an SI pin")
+    parser.add_argument("--stage", default="10_detail_place", help="database of both levels, such as final")
     options = parser.parse_args()
     level = options.level
-    folder = Path("build/scan_sim") / (level + (f"_{options.break_si}" if options.break_si else ""))
+    folder = Path("build/scan_sim") / (level + (f"_{options.break_si}" if options.break_si else "")
+                                       + ("" if options.stage == "10_detail_place" else f"_{options.stage}"))
     shutil.rmtree(folder, ignore_errors=True)
     folder.mkdir(parents=True)
     started = time.monotonic()
 
     # Netlists
-    texts = {name: map_cells(write_netlist(name, folder)) for name in {PARTITION, level}}
+    texts = {name: map_cells(write_netlist(name, folder, options.stage)) for name in {PARTITION, level}}
     if options.break_si:
         texts[level] = break_chain(texts[level], options.break_si)
     for name, text in texts.items():

@@ -1,0 +1,30 @@
+# ===========================================================================
+# repair.tcl  Hold repair and routing steps shared by stages
+# ===========================================================================
+
+# Hold is repaired to the constraints' own uncertainty, without taking setup
+# slack. Any added margin (5 ps at the tree, 10 ps at global routing) ran
+# out of buffers or doubled them, and a delay cell on a reset or enable
+# trunk (113 ps at SS) broke setup on its early registers. The kit's delay
+# cells are freed for hold alone, since one replaces four or five buffers on
+# an input bit and the buffers crowded the fabric pins.
+proc repair_hold { } {
+  set delay_cells [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R}]
+  unset_dont_use $delay_cells
+  repair_timing -hold
+  set_dont_use $delay_cells
+}
+
+# Detailed routing on the stage's layers, then fill
+proc route_and_fill { level top_layer report } {
+  detailed_route \
+    -bottom_routing_layer M2 \
+    -top_routing_layer $top_layer \
+    -output_drc $report \
+    -droute_end_iter 64 \
+    -verbose 1
+  filler_placement {FILLERxp5_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L
+                    DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L FILLER_ASAP7_75t_L}
+  global_connect
+  check_placement
+}
