@@ -101,6 +101,7 @@ proc pad_link_registers { } {
   global block
   source build/d2d_port/final_latency.tcl
   estimate_parasitics -placement
+  report_worst_slack -max
   set sum 0.0
   set pins [get_pins u_port*/clk_link]
   foreach pin $pins {
@@ -109,17 +110,14 @@ proc pad_link_registers { } {
   }
   set target [expr { $sum / [llength $pins] + $port_latency(fast) }]
   puts [format "partition clock pins %.1f ps, registers inside %.1f ps, target %.1f ps" \
-    [expr { $sum / [llength $pins] }] $port_latency(fast) $target]
+    [expr { $sum / [llength $pins] }] [expr { $port_latency(fast) }] $target]
 
   set arrival {}
-  foreach pin [all_registers -clock clk_link -clock_pins] {
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  dict for {pin corners} [dict get $latencies clk_link] {
     set inst [sta::sta_to_db_inst [$pin instance]]
-    if { [[$inst getMaster] isBlock] } {
-      continue
-    }
-    set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] min]
     set net [[$inst findITerm [sta::get_name [$pin port]]] getNet]
-    dict lappend arrival [$net getName] [list [get_full_name $pin] [expr { [$path arrival] * 1e12 }]]
+    dict lappend arrival [$net getName] [list [get_full_name $pin] [expr { [dict get $corners fast] * 1e12 }]]
   }
 
   # one BUFx4 driving the next adds about 14 ps at FF
@@ -162,11 +160,11 @@ set_propagated_clock [all_clocks]
 
 # Legal placement, then setup and hold repair
 set_placement_padding -global -left 0 -right 0
-detailed_placement
+legalize $level
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
 repair_hold
-detailed_placement
+legalize $level
 check_placement -verbose
 
 # New cells join the supply nets

@@ -42,7 +42,7 @@ set before [net_shapes]
 global_route -start_incremental
 repair_timing -setup -skip_last_gasp
 repair_hold
-detailed_placement
+legalize $level
 global_route -end_incremental
 set after [net_shapes]
 
@@ -59,6 +59,6 @@ dict for {name pins} $after {
 }
 puts "nets routed again: $rerouted"
 
-route_and_fill $level $top_layer build/$level/14_eco_drc.rpt
+route_and_fill build/$level/14_eco_drc.rpt
 
 write_db build/$level/14_eco.odb

@@ -23,14 +23,14 @@ global_route -congestion_report_file build/$level/12_congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
-detailed_placement
+legalize $level
 global_route -end_incremental -congestion_report_file build/$level/12_congestion_repair.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -skip_last_gasp
 repair_hold
 global_route -start_incremental
-detailed_placement
+legalize $level
 global_route -end_incremental -congestion_report_file build/$level/12_congestion_timing.rpt
 
 # Antennas

@@ -15,11 +15,9 @@ proc repair_hold { } {
   set_dont_use $delay_cells
 }
 
-# Detailed routing on the stage's layers, then fill
-proc route_and_fill { level top_layer report } {
+# Detailed routing on the layers set by the stage, then fill
+proc route_and_fill { report } {
   detailed_route \
-    -bottom_routing_layer M2 \
-    -top_routing_layer $top_layer \
     -output_drc $report \
     -droute_end_iter 64 \
     -verbose 1
@@ -27,4 +25,14 @@ proc route_and_fill { level top_layer report } {
                     DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L FILLER_ASAP7_75t_L}
   global_connect
   check_placement
+}
+
+# Legal placement. At the top, buffers beside the partitions and the
+# register block need up to 40 um of travel to find room.
+proc legalize { level } {
+  if { $level eq "albireo_d2d" } {
+    detailed_placement -max_displacement {2000 200}
+  } else {
+    detailed_placement
+  }
 }
