@@ -10,6 +10,6 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 read_guides build/$level/12_global_route.guide
 
 # Routing and fill
-route_and_fill build/$level/13_route_drc.rpt
+route_and_fill build/$level/13_route_drc.rpt build/$level/13_detail_route_routed.odb
 
 write_db build/$level/13_detail_route.odb

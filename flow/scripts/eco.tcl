@@ -59,6 +59,6 @@ dict for {name pins} $after {
 }
 puts "nets routed again: $rerouted"
 
-route_and_fill build/$level/14_eco_drc.rpt
+route_and_fill build/$level/14_eco_drc.rpt build/$level/14_eco_routed.odb
 
 write_db build/$level/14_eco.odb

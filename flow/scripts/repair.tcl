@@ -15,14 +15,22 @@ proc repair_hold { } {
   set_dont_use $delay_cells
 }
 
-# Detailed routing on the layers set by the stage, then fill
-proc route_and_fill { report } {
+# Detailed routing on the layers set by the stage, then fill. The routed
+# database is kept before fill, so that a fill error costs no routing.
+# Fill needs cells of each Vt, since rows take the implant of their cells.
+proc route_and_fill { report routed } {
   detailed_route \
     -output_drc $report \
     -droute_end_iter 64 \
     -verbose 1
-  filler_placement {FILLERxp5_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L
-                    DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L FILLER_ASAP7_75t_L}
+  write_db $routed
+  set fill {}
+  foreach vt {L R SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+      lappend fill ${cell}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $fill
   global_connect
   check_placement
 }
