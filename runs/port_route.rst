@@ -72,3 +72,33 @@ no overflow:
 The setup misses left are the ``shared_count`` path of ``u_tx_ingress`` and
 the register enables. The latency spread of the tree is not fixed, and it is
 the main open item of the partition's clock tree.
+
+3. Detailed routing R1
+======================
+
+R1 routed the database of G5 in detail on M2 to M5 (commit c8564ea, eight
+threads). The router converged to no violations:
+
+.. table:: Violations by iteration
+
+   =========  ==========
+   Iteration  Violations
+   =========  ==========
+   0          11,195
+   1          2,196
+   4          6
+   5          0
+   =========  ==========
+
+It took 53 minutes (6 h 31 min of processor time, 14.3 GB at peak), with
+315,409 vias. Fill then stopped the stage before the database was written:
+
+.. code-block:: text
+
+   [ERROR DPL-0050] No fillers found for RVTN.
+
+Only LVT fill and decap cells were named, and each row segment takes the
+implant of the cells beside it. Fill now names the cells of all three Vts,
+and the routed database is written ahead of fill (commit 0de3153). R1 left no
+database, so its timing after routing was not measured, and the run is being
+repeated.

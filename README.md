@@ -10,7 +10,7 @@ The placed top level (run T10): six partitions in a row (grey), the mesh stages 
 
 ## Status
 
-The design is not signed off. RTL, testbenches, protocol models, constraints and the flow through detailed placement are complete at both levels. Clock trees, routing, GDS, hand-off views and the full `signoff` runs are not done yet. Bench figures come from `make test` at commit bc27122 (in CI), and layout figures from the commit named in each run of [runs/](runs/README.rst).
+The design is not signed off. RTL, testbenches, protocol models, constraints and the flow through detailed placement are complete at both levels. The partition's clock tree and global routing are done with no overflow (run G5), and its detailed routing converges to no violations (run R1), but R1 stopped at fill before writing its database and is being repeated. The top's clock tree, routing, GDS, hand-off views and the full `signoff` runs are not done yet. Bench figures come from `make test` at commit bc27122 (in CI), and the benches passed again at b1c6ab2, where the top's `resets` run gained its test-mode check; coverage figures come from b1c6ab2, and layout figures from the commit named in each run of [runs/](runs/README.rst).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -31,12 +31,14 @@ The design is not signed off. RTL, testbenches, protocol models, constraints and
 | Reset | no control output unknown after reset | none unknown at both levels (RTL) and at the partition's synthesized netlist | `make reset-sim` | met before layout |
 | Constraints and taps (`signoff run --early`) | lock, sdc, constrained, exceptions, taps | pass at both levels on the placed databases | P2, T10 | met at placement |
 | Setup and hold, SS and FF, routed | met in `func` and `shift` | not measured | none | open |
-| Layers | partition M1-M5, top M1-M7, M8-M9 power | partition routes globally on M2-M5 without overflow before its clock tree, not yet after it | G1 to G3 | open |
+| Layers | partition M1-M5, top M1-M7, M8-M9 power | partition routes on M2-M5 with its clock tree: no overflow, detailed routing with no violations; top not routed | G5, R1 | open |
+| Setup and hold, partition, global routing | met | setup -32.3 ps (12 endpoints), hold -0.9 ps, estimated parasitics | G5 | open |
 | Idle power | at most 15% of full load | not measured | none | open |
 | Partial-load power | at most 45% of full load | not measured | none | open |
 | Static IR drop | at most 3% per rail | not measured | none | open |
 | Memory BIST on the final netlist | passes | passes in RTL simulation only | RTL benches, `bist_pass`, `bist` | open |
-| DRC, LVS, equivalence, coverage | `signoff` | not run | none | open |
+| Coverage | 90% of lines and branches | partition 100% / 99.68%, top 100% / 99.46% | `signoff run --only coverage` at b1c6ab2 | met |
+| DRC, LVS, equivalence | `signoff` | not run | none | open |
 
 ## Repository
 
@@ -65,18 +67,26 @@ The project needs the tools installed on its build machine: OpenROAD and OpenROA
 | `make place-d2d_port` | Synthesis through detailed placement of the partition, with its timing report, picture and floorplan check |
 | `make place-albireo_d2d` | The partition's abstract, then the top through detailed placement |
 | `make early` | `signoff run --early` on both placed databases |
+| `make handoff` | GDS, netlist, SPEF and written SDC of both levels, and the partition's LEF and Liberty for each corner |
+| `make signoff` | Both levels to GDS, both `signoff` runs, then the project's own checks (`scan-sim-final`, `reset-sim`, `flat-timing`, `figures`, `power`, `ir`) |
+| `make flat-timing`, `make figures` | Flat timing of both levels per mode and corner, and the layout figures (SLVT share, flop Vt, utilization, channels, skew, insertion, clock slew), each with a `-selftest` target |
 | `make reset-sim`, `make scan-sim-d2d_port`, `make scan-sim-albireo_d2d` | The project's reset and scan shift simulations, each with a `-selftest` target that must fail on a faulty input |
 
 Each layout stage writes `build/LEVEL/N_stage.odb` and a log, and reads the stage before it. Runs are pinned to eight threads (`THREADS`) so that they repeat exactly.
 
 ## Closed and open
 
-Closed: the specification with its floorplan and clocking, the interface, the review table (R1 to R11 and S1 to S5), both protocol models, the reference model, the RTL of every unit at full size, both benches (every run passes, the three goals met in RTL), mutants in CI at both levels, the constraints of both levels and modes, the flow through placement at both levels on the designed floorplans, the reset simulation, the scan shift simulation on placed netlists, and CI.
+Closed: coverage at both levels, the specification with its floorplan and clocking, the interface, the review table (R1 to R11 and S1 to S5), both protocol models, the reference model, the RTL of every unit at full size, both benches (every run passes, the three goals met in RTL), mutants in CI at both levels, the constraints of both levels and modes, the flow through placement at both levels on the designed floorplans, the reset simulation, the scan shift simulation on placed netlists, and CI.
 
 Open, in the order they block the rest:
 
-- The partition clock tree is too deep: each clock gate level gets a tree of its own, insertion is 417 to 483 ps at SS, and hold repair needs about 4,400 buffers, most of them on the input ports (runs C1 to C3).
-- Global routing of the partition with its clock tree overflows at the fabric transmit pins, because of those hold buffers (run G1). Without the tree it now routes with no overflow, since the west receive buffer column has gaps for the east column's wires (runs G2 and G3).
-- Routing, GDS, hand-off views, the full `signoff` runs in both modes, flat timing, power, IR drop and coverage.
+- The partition's detailed routing is being repeated with fill cells of every Vt (run R1 stopped at fill with DPL-0050). After it come the routed timing, the scripted ECO (`flow/scripts/eco.tcl`, not yet run), extraction and the GDS (`flow/scripts/final.tcl`, not yet run).
+- The partition clock tree spreads register latency by about 100 ps at SS across units, which leaves -32 ps setup at global routing and will not meet the port-register skew window; each clock gate level still gets a tree of its own (runs C2 and C4, [runs/port_route.rst](runs/port_route.rst)).
+- The top's clock tree (`flow/scripts/cts.tcl` pads the top's own link registers to the partitions' latency; tried only with placed views, whose clock tree path of 1,063 ps made the builder add 142 delay buffers), routing and GDS.
+- Hand-off views (`make handoff`), the full `signoff` runs of both levels in both modes and their pending rows, `make signoff`, flat timing on routed netlists, power and IR on routed netlists, and the RTL freeze proposal.
+- Flops and clock buffers must be LVT: timing repair left 2 partition flops and 77 top flops (76 of them mesh stage flops) in RVT at placement (`make figures` on the placed databases).
+- Flat timing in mode `shift` fails on the placed netlists because OpenSTA passes no edge through a clock gate whose test enable is held high, which leaves 52,122 endpoints untimed; the top SDC's `set_max_delay -to u_port*/cfg_*` names partition pins, which are not endpoints when timed flat.
+- Test mode forces every clock gate open, and `tx_ingress` holds a waiting chunk only by closing its gate, so fabric traffic during test mode overwrites it and the far end accepts the wrong data. No requirement asks for traffic in test mode, but an at-speed test with the gates open would see it. The top bench's `resets` run checks test mode with traffic stopped.
+- The branch `else if (link_drop)` of `rx_check` can never be taken, and is excluded from coverage with that reason; its term in the abort logic has no effect.
 - Scan chains are checked to shift, but not that a chain passing a synchronizer goes straight from its first stage to its second (Albireo-D2D Specification, section 8.5).
 - Mutants that survive and bench weaknesses are listed in Albireo-D2D Specification, section 11.1.
