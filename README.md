@@ -33,9 +33,9 @@ The design is not signed off. RTL, testbenches, protocol models, constraints and
 | Setup and hold, SS and FF, routed | met in `func` and `shift` | not measured | none | open |
 | Layers | partition M1-M5, top M1-M7, M8-M9 power | partition routes on M2-M5 with its clock tree: no overflow, detailed routing with no violations; top not routed | G5, R1 | open |
 | Setup and hold, partition, global routing | met | setup -32.3 ps (12 endpoints), hold -0.9 ps, estimated parasitics | G5 | open |
-| Idle power | at most 15% of full load | not measured | none | open |
-| Partial-load power | at most 45% of full load | not measured | none | open |
-| Static IR drop | at most 3% per rail | not measured | none | open |
+| Idle power | at most 15% of full load | 8.0% (14.2 of 177.1 mW); 16.6% with the mesh toggling | `make power` on the placed databases of P2 and T11, commit 2c6fb62 | met at placement, routed not measured |
+| Partial-load power | at most 45% of full load | 35.8% (63.4 mW); 44.4% with the mesh toggling | `make power`, as above | met at placement, routed not measured |
+| Static IR drop | at most 2.4% (16.8 mV) at full load, top and partition summed | VDD 31.9 mV, VSS 58.2 mV | `make ir` on the placed databases, commit 2c6fb62 | not met |
 | Memory BIST on the final netlist | passes | passes in RTL simulation only | RTL benches, `bist_pass`, `bist` | open |
 | Coverage | 90% of lines and branches | partition 100% / 99.68%, top 100% / 99.46% | `signoff run --only coverage` at b1c6ab2 | met |
 | DRC, LVS, equivalence | `signoff` | not run | none | open |
@@ -69,6 +69,7 @@ The project needs the tools installed on its build machine: OpenROAD and OpenROA
 | `make early` | `signoff run --early` on both placed databases |
 | `make handoff` | GDS, netlist, SPEF and written SDC of both levels, and the partition's LEF and Liberty for each corner |
 | `make signoff` | Both levels to GDS, both `signoff` runs, then the project's own checks (`scan-sim-final`, `reset-sim`, `flat-timing`, `figures`, `power`, `ir`) |
+| `make power`, `make ir` | Power of the three workloads from gate-level activity, and the summed static drop, each with a `-selftest` target (`POWER_STAGE` selects the databases) |
 | `make flat-timing`, `make figures` | Flat timing of both levels per mode and corner, and the layout figures (SLVT share, flop Vt, utilization, channels, skew, insertion, clock slew), each with a `-selftest` target |
 | `make reset-sim`, `make scan-sim-d2d_port`, `make scan-sim-albireo_d2d` | The project's reset and scan shift simulations, each with a `-selftest` target that must fail on a faulty input |
 
@@ -84,6 +85,9 @@ Open, in the order they block the rest:
 - The partition clock tree spreads register latency by about 100 ps at SS across units, which leaves -32 ps setup at global routing and will not meet the port-register skew window; each clock gate level still gets a tree of its own (runs C2 and C4, [runs/port_route.rst](runs/port_route.rst)).
 - The top's clock tree (`flow/scripts/cts.tcl` pads the top's own link registers to the partitions' latency; tried only with placed views, whose clock tree path of 1,063 ps made the builder add 142 delay buffers), routing and GDS.
 - Hand-off views (`make handoff`), the full `signoff` runs of both levels in both modes and their pending rows, `make signoff`, flat timing on routed netlists, power and IR on routed netlists, and the RTL freeze proposal.
+- Static IR drop, top and partition summed, is 31.9 mV on VDD and 58.2 mV on VSS against 16.8 mV at full load (`make ir`, placed databases). The top's drop is pessimistic because OpenROAD feeds each partition's current through one node per rail, and the VSS drop at the top is twice the VDD drop for a reason not yet found.
+- At full load each receive buffer macro is enabled in 250 of 2,000 cycles, because `rx_buf` writes every first chunk into the buffer even when it bypasses it, while the specification's power section takes these macros as disabled (12.7 mW of macro power per port, not 10.8).
+- The partition scoreboard expects `scan_out` low, which a stitched netlist does not give; the power bench forces the scoreboard's copy to 0.
 - Flops and clock buffers must be LVT: timing repair left 2 partition flops and 77 top flops (76 of them mesh stage flops) in RVT at placement (`make figures` on the placed databases).
 - Flat timing in mode `shift` fails on the placed netlists because OpenSTA passes no edge through a clock gate whose test enable is held high, which leaves 52,122 endpoints untimed; the top SDC's `set_max_delay -to u_port*/cfg_*` names partition pins, which are not endpoints when timed flat.
 - Test mode forces every clock gate open, and `tx_ingress` holds a waiting chunk only by closing its gate, so fabric traffic during test mode overwrites it and the far end accepts the wrong data. No requirement asks for traffic in test mode, but an at-speed test with the gates open would see it. The top bench's `resets` run checks test mode with traffic stopped.
