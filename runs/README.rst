@@ -43,7 +43,12 @@ table.
    T8     albireo_d2d  6e556b6+  detail place   +45.0     -157.4      -908      +11.1     n/a
    T9     albireo_d2d  a5d5f31   detail place   +12.5     -51.2       -388      +16.5     n/a       22,147    2,991
    T10    albireo_d2d  bc27122   detail place   +7.5      -56.6       -447      +16.1     n/a       22,141    2,988
+   T11    albireo_d2d  604164c   detail place   n/m       n/m                                 n/a
    =====  ===========  ========  =============  ========  ==========  ========  ========  ========  ========  =========
+
+T11 is T10 with the microbumps centred on the die (18 by 4) and the placed
+partition's views, placed again for the clock tree; its timing report was
+not run.
 
 A commit with a plus is the working tree after that commit, with the change
 its record describes. n/a: not applicable at that stage. n/m: not
