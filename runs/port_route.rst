@@ -102,3 +102,13 @@ implant of the cells beside it. Fill now names the cells of all three Vts,
 and the routed database is written ahead of fill (commit 0de3153). R1 left no
 database, so its timing after routing was not measured, and the run is being
 repeated.
+
+4. Detailed routing R2
+======================
+
+R2 repeated R1 with fill of every Vt (commit 0de3153, eight threads), from
+the database of global routing rebuilt by the same scripts. It converged the
+same way (11,195, 2,196, 1,773, then 6 and 0 violations) in 60 minutes,
+7 h 23 min of processor time and 14.1 GB at peak, and placed 42,340 fill and
+decap cells. Its database, ``13_detail_route.odb``, is the first routed
+partition. The ECO stage, extraction and the GDS have not been run on it yet.

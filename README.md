@@ -10,7 +10,7 @@ The placed top level (run T10): six partitions in a row (grey), the mesh stages 
 
 ## Status
 
-The design is not signed off. RTL, testbenches, protocol models, constraints and the flow through detailed placement are complete at both levels. The partition's clock tree and global routing are done with no overflow (run G5), and its detailed routing converges to no violations (run R1), but R1 stopped at fill before writing its database and is being repeated. The top's clock tree, routing, GDS, hand-off views and the full `signoff` runs are not done yet. Bench figures come from `make test` at commit bc27122 (in CI), and the benches passed again at b1c6ab2, where the top's `resets` run gained its test-mode check; coverage figures come from b1c6ab2, and layout figures from the commit named in each run of [runs/](runs/README.rst).
+The design is not signed off. RTL, testbenches, protocol models, constraints and the flow through detailed placement are complete at both levels. The partition's clock tree and global routing are done with no overflow (run G5), and it is routed in detail with no router violations and filled (run R2). Extraction, the ECO and the GDS of the routed partition are not done yet. The top's clock tree, routing, GDS, hand-off views and the full `signoff` runs are not done yet. Bench figures come from `make test` at commit bc27122 (in CI), and the benches passed again at b1c6ab2, where the top's `resets` run gained its test-mode check; coverage figures come from b1c6ab2, and layout figures from the commit named in each run of [runs/](runs/README.rst).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -31,7 +31,7 @@ The design is not signed off. RTL, testbenches, protocol models, constraints and
 | Reset | no control output unknown after reset | none unknown at both levels (RTL) and at the partition's synthesized netlist | `make reset-sim` | met before layout |
 | Constraints and taps (`signoff run --early`) | lock, sdc, constrained, exceptions, taps | pass at both levels on the placed databases | P2, T10 | met at placement |
 | Setup and hold, SS and FF, routed | met in `func` and `shift` | not measured | none | open |
-| Layers | partition M1-M5, top M1-M7, M8-M9 power | partition routes on M2-M5 with its clock tree: no overflow, detailed routing with no violations; top not routed | G5, R1 | open |
+| Layers | partition M1-M5, top M1-M7, M8-M9 power | partition routes on M2-M5 with its clock tree: no overflow, detailed routing with no violations; top not routed | G5, R2 | open |
 | Setup and hold, partition, global routing | met | setup -32.3 ps (12 endpoints), hold -0.9 ps, estimated parasitics | G5 | open |
 | Idle power | at most 15% of full load | 8.0% (14.2 of 177.1 mW); 16.6% with the mesh toggling | `make power` on the placed databases of P2 and T11, commit 2c6fb62 | met at placement, routed not measured |
 | Partial-load power | at most 45% of full load | 35.8% (63.4 mW); 44.4% with the mesh toggling | `make power`, as above | met at placement, routed not measured |
@@ -81,7 +81,7 @@ Closed: coverage at both levels, the specification with its floorplan and clocki
 
 Open, in the order they block the rest:
 
-- The partition's detailed routing is being repeated with fill cells of every Vt (run R1 stopped at fill with DPL-0050). After it come the routed timing, the scripted ECO (`flow/scripts/eco.tcl`, not yet run), extraction and the GDS (`flow/scripts/final.tcl`, not yet run).
+- The routed partition (run R2) still needs its extracted timing, the scripted ECO (`flow/scripts/eco.tcl`, not yet run), extraction and the GDS (`flow/scripts/final.tcl` and `make build/d2d_port/final.gds`, not yet run), then its views for the top.
 - The partition clock tree spreads register latency by about 100 ps at SS across units, which leaves -32 ps setup at global routing and will not meet the port-register skew window; each clock gate level still gets a tree of its own (runs C2 and C4, [runs/port_route.rst](runs/port_route.rst)).
 - The top's clock tree (`flow/scripts/cts.tcl` pads the top's own link registers to the partitions' latency; tried only with placed views, whose clock tree path of 1,063 ps made the builder add 142 delay buffers), routing and GDS.
 - Hand-off views (`make handoff`), the full `signoff` runs of both levels in both modes and their pending rows, `make signoff`, flat timing on routed netlists, power and IR on routed netlists, and the RTL freeze proposal.
