@@ -33,7 +33,7 @@ table.
    G4     d2d_port     604164c   global route   -130.0                          +4.9      0
    G5     d2d_port     b1c6ab2   global route   -32.3                 -93.9     -0.9      0
    R1     d2d_port     c8564ea   detail route   failed                                    0         n/m
-   R2     d2d_port     0de3153   detail route   n/m                                       0         n/m
+   R2     d2d_port     0de3153   detail route   -29.9                 -547.4    -3.6      0         n/m
    T1     albireo_d2d  3438abc   detail place   failed                                    n/a
    T2     albireo_d2d  6683e98   detail place   +47.6     -131.1      -1,749    +15.3     n/a       21,307    2,672
    T3     albireo_d2d  6683e98+  detail place   +45.3     -94.8       -569      +8.0      n/a

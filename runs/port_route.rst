@@ -111,4 +111,15 @@ the database of global routing rebuilt by the same scripts. It converged the
 same way (11,195, 2,196, 1,773, then 6 and 0 violations) in 60 minutes,
 7 h 23 min of processor time and 14.1 GB at peak, and placed 42,340 fill and
 decap cells. Its database, ``13_detail_route.odb``, is the first routed
-partition. The ECO stage, extraction and the GDS have not been run on it yet.
+partition. ``flow/scripts/final.tcl``, run by hand on it with the ECO stage
+skipped, extracted it with the kit's rules and timed it with the flow's
+constraints at SS and FF:
+
+.. code-block:: text
+
+   worst slack max -29.93
+   worst slack min -3.62
+   tns max -547.39
+
+Setup is 2 ps better than the estimate at global routing (G5) and hold 2.7 ps
+worse. The ECO stage and the GDS have not been run on it yet.

@@ -32,7 +32,7 @@ The design is not signed off. RTL, testbenches, protocol models, constraints and
 | Constraints and taps (`signoff run --early`) | lock, sdc, constrained, exceptions, taps | pass at both levels on the placed databases | P2, T10 | met at placement |
 | Setup and hold, SS and FF, routed | met in `func` and `shift` | not measured | none | open |
 | Layers | partition M1-M5, top M1-M7, M8-M9 power | partition routes on M2-M5 with its clock tree: no overflow, detailed routing with no violations; top not routed | G5, R2 | open |
-| Setup and hold, partition, global routing | met | setup -32.3 ps (12 endpoints), hold -0.9 ps, estimated parasitics | G5 | open |
+| Setup and hold, partition, routed | met | setup -29.9 ps (TNS -547 ps), hold -3.6 ps, extracted, flow constraints, before the ECO | R2 | open |
 | Idle power | at most 15% of full load | 8.0% (14.2 of 177.1 mW); 16.6% with the mesh toggling | `make power` on the placed databases of P2 and T11, commit 2c6fb62 | met at placement, routed not measured |
 | Partial-load power | at most 45% of full load | 35.8% (63.4 mW); 44.4% with the mesh toggling | `make power`, as above | met at placement, routed not measured |
 | Static IR drop | at most 2.4% (16.8 mV) at full load, top and partition summed | VDD 31.9 mV, VSS 58.2 mV | `make ir` on the placed databases, commit 2c6fb62 | not met |
