@@ -92,7 +92,9 @@ build/%/13_detail_route.odb: build/%/12_global_route.odb flow/scripts/detail_rou
 	$(call run,flow/scripts/detail_route.tcl)
 
 # Extraction, netlist and GDS. The fakeram macros ship no layout, so their
-# cells stay empty in the stream.
+# cells stay empty in the stream. KLayout would also read every LEF beside
+# the DEF, the partition's placed and routed views among them, and stop on
+# the duplicate macro.
 build/%/14_eco.odb: build/%/13_detail_route.odb flow/scripts/eco.tcl flow/scripts/repair.tcl
 	$(call run,flow/scripts/eco.tcl)
 build/%/final.odb: build/%/14_eco.odb flow/scripts/final.tcl
@@ -106,6 +108,7 @@ build/%/final.gds: build/%/final.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output build/$*/final.lyt --reference-dir build/$* \
 	  --lef-files $(CELL_LEFS) $(if $(findstring albireo,$*),build/d2d_port/d2d_port.lef) > build/$*/final_gds.log 2>&1
+	sed -i 's|<read-all-layers>true</read-all-layers>|&<read-lef-with-def>false</read-lef-with-def>|' build/$*/final.lyt
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$* -rd in_def=build/$*/final.def \
 	  -rd in_files="$(CELL_GDS) $(if $(findstring albireo,$*),build/d2d_port/final.gds)" -rd seal_file="" \
 	  -rd out_file=$@ -rd tech_file=build/$*/final.lyt -rd layer_map="" \
