@@ -122,4 +122,9 @@ constraints at SS and FF:
    tns max -547.39
 
 Setup is 2 ps better than the estimate at global routing (G5) and hold 2.7 ps
-worse. The ECO stage and the GDS have not been run on it yet.
+worse. The GDS was then streamed by KLayout with the recipe of ``make
+build/d2d_port/final.gds`` run by hand (47 MB, no orphan cell, the two
+fakeram cells empty as allowed). Its first attempt stopped with
+``Duplicate MACRO name: d2d_port``, because KLayout reads every LEF beside the
+DEF; the recipe now turns that off. The ECO stage has not been run, and
+neither DRC nor LVS has read this GDS yet.

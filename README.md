@@ -10,7 +10,7 @@ The placed top level (run T10): six partitions in a row (grey), the mesh stages 
 
 ## Status
 
-The design is not signed off. RTL, testbenches, protocol models, constraints and the flow through detailed placement are complete at both levels. The partition's clock tree and global routing are done with no overflow (run G5), and it is routed in detail with no router violations and filled (run R2). Extraction, the ECO and the GDS of the routed partition are not done yet. The top's clock tree, routing, GDS, hand-off views and the full `signoff` runs are not done yet. Bench figures come from `make test` at commit bc27122 (in CI), and the benches passed again at b1c6ab2, where the top's `resets` run gained its test-mode check; coverage figures come from b1c6ab2, and layout figures from the commit named in each run of [runs/](runs/README.rst).
+The design is not signed off. RTL, testbenches, protocol models, constraints and the flow through detailed placement are complete at both levels. The partition's clock tree and global routing are done with no overflow (run G5), and it is routed in detail with no router violations and filled (run R2). It is extracted (-29.9 ps setup, -3.6 ps hold) and streamed to GDS, with the ECO not yet run and no DRC or LVS yet. The top's clock tree, routing, GDS, hand-off views and the full `signoff` runs are not done yet. Bench figures come from `make test` at commit bc27122 (in CI), and the benches passed again at b1c6ab2, where the top's `resets` run gained its test-mode check; coverage figures come from b1c6ab2, and layout figures from the commit named in each run of [runs/](runs/README.rst).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -81,7 +81,7 @@ Closed: coverage at both levels, the specification with its floorplan and clocki
 
 Open, in the order they block the rest:
 
-- The routed partition (run R2) still needs its extracted timing, the scripted ECO (`flow/scripts/eco.tcl`, not yet run), extraction and the GDS (`flow/scripts/final.tcl` and `make build/d2d_port/final.gds`, not yet run), then its views for the top.
+- The routed partition (run R2) still needs the scripted ECO (`flow/scripts/eco.tcl`, not yet run) for its -29.9 ps setup and -3.6 ps hold, the `signoff` run, and its views for the top. Its extraction and GDS were made by hand from the routed database, so `make` will rerun them after the ECO.
 - The partition clock tree spreads register latency by about 100 ps at SS across units, which leaves -32 ps setup at global routing and will not meet the port-register skew window; each clock gate level still gets a tree of its own (runs C2 and C4, [runs/port_route.rst](runs/port_route.rst)).
 - The top's clock tree (`flow/scripts/cts.tcl` pads the top's own link registers to the partitions' latency; tried only with placed views, whose clock tree path of 1,063 ps made the builder add 142 delay buffers), routing and GDS.
 - Hand-off views (`make handoff`), the full `signoff` runs of both levels in both modes and their pending rows, `make signoff`, flat timing on routed netlists, power and IR on routed netlists, and the RTL freeze proposal.
