@@ -128,3 +128,17 @@ fakeram cells empty as allowed). Its first attempt stopped with
 ``Duplicate MACRO name: d2d_port``, because KLayout reads every LEF beside the
 DEF; the recipe now turns that off. The ECO stage has not been run, and
 neither DRC nor LVS has read this GDS yet.
+
+``signoff run signoff/d2d_port.toml --only placement,macros,grid,routing,antenna``
+on the extracted database of R2 (commit 6362a21) gave:
+
+.. code-block:: text
+
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 17 s
+   PASS  grid         7 of 7 items passed, 33 s
+   PASS  macros       11 of 11 items passed, 60 s
+   PASS  routing      6 of 6 items passed, 327 s
+   figures: die_area_um2=17029 core_area_um2=16460 cell_area_um2=3929.1 wire_length_um=3.2115e+05
+
+The other checks were not run on it.

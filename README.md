@@ -10,7 +10,7 @@ The placed top level (run T10): six partitions in a row (grey), the mesh stages 
 
 ## Status
 
-The design is not signed off. RTL, testbenches, protocol models, constraints and the flow through detailed placement are complete at both levels. The partition's clock tree and global routing are done with no overflow (run G5), and it is routed in detail with no router violations and filled (run R2). It is extracted (-29.9 ps setup, -3.6 ps hold) and streamed to GDS, with the ECO not yet run and no DRC or LVS yet. The top's clock tree, routing, GDS, hand-off views and the full `signoff` runs are not done yet. Bench figures come from `make test` at commit bc27122 (in CI), and the benches passed again at b1c6ab2, where the top's `resets` run gained its test-mode check; coverage figures come from b1c6ab2, and layout figures from the commit named in each run of [runs/](runs/README.rst).
+The design is not signed off. RTL, testbenches, protocol models, constraints and the flow through detailed placement are complete at both levels. The partition's clock tree and global routing are done with no overflow (run G5), and it is routed in detail with no router violations and filled (run R2). It is extracted (-29.9 ps setup, -3.6 ps hold) and streamed to GDS, with the ECO not yet run; `signoff` passes its placement, macros, grid and routing checks (run R2), and the other checks have not read it yet. The top's clock tree, routing, GDS, hand-off views and the full `signoff` runs are not done yet. Bench figures come from `make test` at commit bc27122 (in CI), and the benches passed again at b1c6ab2, where the top's `resets` run gained its test-mode check; coverage figures come from b1c6ab2, and layout figures from the commit named in each run of [runs/](runs/README.rst).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
