@@ -31,33 +31,51 @@ proc net_shapes { } {
 }
 
 # Timing with extracted parasitics
+# extract_parasitics annotates one corner only, which left the slow corner
+# without wires (+68 ps) and the fast one off by 55 ps of hold: each corner
+# reads the extraction back as SPEF.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef build/$level/14_eco_start.spef
+foreach corner $corners {
+  read_spef -corner $corner build/$level/14_eco_start.spef
+}
 report_worst_slack -max
 report_worst_slack -min
+report_tns
 
 # Repair
 remove_fillers
 set before [net_shapes]
 global_route -start_incremental
-repair_timing -setup -skip_last_gasp
+# A new buffer's net has no global route yet, and rebuffering then stops
+# (RSZ-0074): the ECO only sizes, swaps Vt and swaps pins for setup. Slew
+# repair may buffer; where it stops, the ECO goes on without it.
+if { [catch { repair_design } message] } {
+  puts "repair_design stopped: $message"
+}
+repair_timing -setup -skip_last_gasp -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_hold
 legalize $level
 global_route -end_incremental
 set after [net_shapes]
 
-# Nets whose pins changed or moved lose their wires and are routed again
-set rerouted 0
+# Nets whose pins changed or moved are counted. The router takes every
+# net again from its guides, and with the other nets' wires kept it left 76
+# of them open and stopped (segmentation fault, 13 minutes in): every
+# signal wire is removed, and the nets are routed from the new guides.
+set changed 0
 dict for {name pins} $after {
   if { ![dict exists $before $name] || [dict get $before $name] ne $pins } {
-    set wire [[$block findNet $name] getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-    incr rerouted
+    incr changed
   }
 }
-puts "nets routed again: $rerouted"
+puts "nets changed by the repair: $changed"
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 
 route_and_fill build/$level/14_eco_drc.rpt build/$level/14_eco_routed.odb
 
