@@ -44,3 +44,38 @@ proc legalize { level } {
     detailed_placement
   }
 }
+
+# Flops, latches and clock gates stay LVT (Albireo-D2D Specification,
+# section 10). Repair may otherwise pick another Vt when it sizes them: the
+# placement repairs left 2 partition and 77 top flops in RVT. Those of other
+# Vts are dont_use from the tree on, and any already placed are swapped to
+# their LVT twin, which has the same footprint.
+proc lvt_sequentials { } {
+  global block
+  set patterns {DFF* SDF* ICG* DLL* DHL* ASYNC_DFF*}
+  foreach pattern $patterns {
+    foreach vt {R SL} {
+      set cells [get_lib_cells -quiet */${pattern}_ASAP7_75t_$vt]
+      if { [llength $cells] } {
+        set_dont_use $cells
+      }
+    }
+  }
+  set db [ord::get_db]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    foreach pattern $patterns {
+      if { [string match ${pattern}_ASAP7_75t_R $name] || [string match ${pattern}_ASAP7_75t_SL $name] } {
+        set twin [$db findMaster [regsub {_(R|SL)$} $name _L]]
+        if { $twin eq "NULL" } {
+          error "no LVT twin of $name"
+        }
+        $inst swapMaster $twin
+        incr swapped
+      }
+    }
+  }
+  puts "sequential cells swapped to LVT: $swapped"
+}
+lvt_sequentials
