@@ -1084,6 +1084,10 @@ These weaknesses of the benches are known and not yet mended:
   ``PWR_CTRL`` sequence are not checked directly.
 - A macro fault is injected into every macro of a kind at once, so a fault
   cannot be confined to one port, and traffic must stop while it is on.
+- The partition bench does not judge ``scan_out``. The RTL ties it low, and
+  in the stitched netlist each bit is the end of a chain, which the bench
+  run on the final netlist must accept. The scan shift simulation checks the
+  chains, so a fault that drives ``scan_out`` in the RTL is not seen.
 
 11.2 Figures
 ------------

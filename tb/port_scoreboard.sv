@@ -440,7 +440,9 @@ module port_scoreboard
       if (up_cycles == 32) fail("no credit-only flit within 32 cycles of the link coming up");
     end
 
-    if (scan_out != 8'd0) fail($sformatf("scan_out %h, expected tied low", scan_out));
+    // scan_out is not judged here: the RTL ties it low, and in the stitched
+    // netlist it is the end of each chain. The scan shift simulation checks
+    // the chains.
 
     // The acknowledge toggles only to answer a request
     if (since_reset > 0 && cfg_ack != cfg_ack_q && cfg_req_q == cfg_ack_q) begin

@@ -16,11 +16,6 @@ module power_port_tb (
 
   initial void'($value$plusargs("test=%s", test));
 
-  // The netlist's chains end on scan_out, which the scoreboard expects tied
-  // low as in the RTL. Only the scoreboard's copy is held, so the port
-  // buffers keep their own activity.
-  initial force bench.scoreboard.scan_out = 8'd0;
-
   // Window markers
   // The workload window follows the source's start, the idle one the
   // statistics reset that opens the bench's own idle measurement.
