@@ -111,7 +111,26 @@ set_input_delay {*}$link_arrival -min 0 [get_ports {scan_en test_mode}]
 if { ![info exists test_pins_held] } {
   set_max_delay 10000 -from [get_ports {scan_en test_mode}]
 }
-set_input_delay {*}$link_arrival -max 376 [get_ports {scan_in[*]}]
-set_input_delay {*}$link_arrival -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$link_arrival -max 376 [get_ports {scan_out[*]}]
-set_output_delay {*}$link_arrival -min 0 [get_ports {scan_out[*]}]
+
+# Each chain keeps to one clock, and the scan ports count from that clock's
+# registers. Bits 0 to 47 are the partitions' chains (clk_link). The top's
+# own eight chains are shared by domain in proportion to their flops, the
+# larger first (flow/scripts/chains.tcl): 48 to 54 on clk_fab and 55 on
+# clk_link. Counted from clk_link, the clk_fab chains' inputs took the link
+# registers' 720 ps of latency into the crossing bound (-442 ps at the tree).
+set fabric_chains {}
+for { set bit 48 } { $bit < 55 } { incr bit } {
+  lappend fabric_chains $bit
+}
+set link_chains {55}
+for { set bit 0 } { $bit < 48 } { incr bit } {
+  lappend link_chains $bit
+}
+foreach {arrival bits} [list $link_arrival $link_chains $fabric_arrival $fabric_chains] {
+  set inputs [get_ports [lmap bit $bits { format "scan_in\[%d\]" $bit }]]
+  set outputs [get_ports [lmap bit $bits { format "scan_out\[%d\]" $bit }]]
+  set_input_delay {*}$arrival -max 376 $inputs
+  set_input_delay {*}$arrival -min 0 $inputs
+  set_output_delay {*}$arrival -max 376 $outputs
+  set_output_delay {*}$arrival -min 0 $outputs
+}

@@ -9,13 +9,20 @@ source flow/scripts/repair.tcl
 # Clock wires are estimated on M5, whose resistance is a third of the
 # platform's default. The macros stay on the tree as sinks, so that the
 # builder balances them with the registers of their gate.
+# At the top, the partitions' clock pins are balanced with the top's own
+# registers, without the insertion delay of their timing views: with it, the
+# builder put 33 BUFx12f on the trunk of the top's link registers, which
+# then arrived 720 ps late at SS against the partitions' 570 ps, since the
+# partitions' trunk is mostly wire and the chain mostly cells. The top's
+# link registers are padded below to the partitions' latency instead.
 set_wire_rc -clock -layer M5
 set_wire_rc -signal -layer M3
 clock_tree_synthesis \
   -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
   -root_buf BUFx12f_ASAP7_75t_L \
   -sink_clustering_enable \
-  -repair_clock_nets
+  -repair_clock_nets \
+  {*}[expr { $level eq "albireo_d2d" ? "-no_insertion_delay" : "" }]
 set_propagated_clock [all_clocks]
 
 # Latency padding
@@ -98,7 +105,7 @@ proc pad_clock_gates { level target } {
 # the partition's mean latency inside, so that all link registers share
 # one mean arrival and the port budgets hold at both levels.
 proc pad_link_registers { } {
-  global block
+  global block port_latency
   source build/d2d_port/final_latency.tcl
   estimate_parasitics -placement
   report_worst_slack -max
@@ -150,6 +157,17 @@ if { $level eq "d2d_port" } {
 } else {
   pad_link_registers
   pad_link_registers
+  # The padding is set at FF; the log gives both corners' difference
+  estimate_parasitics -placement
+  foreach corner $corners {
+    set sum 0.0
+    set pins [get_pins u_port*/clk_link]
+    foreach pin $pins {
+      set sum [expr { $sum + [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_link $corner] * 1e12 }]
+    }
+    puts [format "%s: link registers %.1f ps, partitions' registers %.1f ps" $corner \
+      [mean_clock_arrival clk_link $corner] [expr { $sum / [llength $pins] + $port_latency($corner) }]]
+  }
 }
 
 # Constraints with the built tree
