@@ -10,14 +10,8 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_last_gasp
 
-# At the top, the register block shares the north strip over the centre
-# with the fabric port buffers of partitions 2 and 3, which are added after
-# global placement. Those buffers need up to 40 um of travel to find room.
-if { $level eq "albireo_d2d" } {
-  detailed_placement -max_displacement {2000 200}
-} else {
-  detailed_placement
-}
+source flow/scripts/repair.tcl
+legalize $level
 optimize_mirroring
 check_placement -verbose
 

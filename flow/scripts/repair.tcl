@@ -35,21 +35,25 @@ proc route_and_fill { report routed } {
   check_placement
 }
 
-# Legal placement. At the top, buffers beside the partitions and the
-# register block need up to 40 um of travel to find room.
+# Legal placement. At the top, the register block shares the north strip
+# over the centre with the fabric port buffers of partitions 2 and 3, and
+# buffers there need up to 40 um of travel to find room. In the partition,
+# global placement leaves a few buffers over the retry macros, which are
+# 33 um wide, and with the gap between them closed the nearest room can be
+# 33 um away (DPL-0036 at 27 um).
 proc legalize { level } {
   if { $level eq "albireo_d2d" } {
     detailed_placement -max_displacement {2000 200}
   } else {
-    detailed_placement
+    detailed_placement -max_displacement {1000 200}
   }
 }
 
 # Flops, latches and clock gates stay LVT (Albireo-D2D Specification,
 # section 10). Repair may otherwise pick another Vt when it sizes them: the
 # placement repairs left 2 partition and 77 top flops in RVT. Those of other
-# Vts are dont_use from the tree on, and any already placed are swapped to
-# their LVT twin, which has the same footprint.
+# Vts are dont_use from detailed placement on, and any already placed are
+# swapped to their LVT twin, which has the same footprint.
 proc lvt_sequentials { } {
   global block
   set patterns {DFF* SDF* ICG* DLL* DHL* ASYNC_DFF*}
