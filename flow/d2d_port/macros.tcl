@@ -71,14 +71,6 @@ for { set k 0 } { $k < [llength $banks] } { incr k } {
 }
 set bank_bottom [expr { $bank_top - 4 * $bank_height - 3 * $gap }]
 
-# The 2.88 um gap between the retry buffers is narrower than their two
-# halos, so its rails get no vias to the M5 straps there, and a cell in it
-# hung 33 um of M2 rail: 1.9% of VSS drop (signoff ir on run R2). No cell
-# is placed in it.
-set gap_y [expr { $core_y0 + 20.52 + $retry_height }]
-set blockage [odb::dbBlockage_create $block [expr { round($core_x0 * $dbu) }] [expr { round($gap_y * $dbu) }] \
-  [expr { round(($core_x0 + $retry_width) * $dbu) }] [expr { round(($gap_y + 2.88) * $dbu) }]]
-
 # Pin-side soft blockages
 # Global placement keeps logic off the pin edges and out of the channel, so
 # that hold and repair buffers find room there later.
