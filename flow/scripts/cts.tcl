@@ -163,10 +163,17 @@ if { $level eq "d2d_port" } {
     set sum 0.0
     set pins [get_pins u_port*/clk_link]
     foreach pin $pins {
-      set sum [expr { $sum + [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_link $corner] * 1e12 }]
+      set latest 0.0
+      dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] {
+        if { [lindex $key 0] eq "clk_link" && [lindex $key 1] eq $corner } {
+          set latest [expr { max($latest, $time * 1e12) }]
+        }
+      }
+      set sum [expr { $sum + $latest }]
     }
-    puts [format "%s: link registers %.1f ps, partitions' registers %.1f ps" $corner \
-      [mean_clock_arrival clk_link $corner] [expr { $sum / [llength $pins] + $port_latency($corner) }]]
+    puts [format "%s: link registers %.1f ps, partition clock pins %.1f ps, partitions' registers %.1f ps" $corner \
+      [mean_clock_arrival clk_link $corner] [expr { $sum / [llength $pins] }] \
+      [expr { $sum / [llength $pins] + $port_latency($corner) }]]
   }
 }
 
