@@ -15,6 +15,8 @@ source flow/scripts/repair.tcl
 # then arrived 720 ps late at SS against the partitions' 570 ps, since the
 # partitions' trunk is mostly wire and the chain mostly cells. The top's
 # link registers are padded below to the partitions' latency instead.
+# Each partition pin is a cluster of its own: in clusters of four, 300 um
+# of leaf wire spread the pins' arrival from 116 to 247 ps at FF.
 set_wire_rc -clock -layer M5
 set_wire_rc -signal -layer M3
 clock_tree_synthesis \
@@ -22,7 +24,7 @@ clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_L \
   -sink_clustering_enable \
   -repair_clock_nets \
-  {*}[expr { $level eq "albireo_d2d" ? "-no_insertion_delay" : "" }]
+  {*}[expr { $level eq "albireo_d2d" ? "-no_insertion_delay -macro_clustering_size 1" : "" }]
 set_propagated_clock [all_clocks]
 
 # Latency padding
@@ -103,41 +105,70 @@ proc pad_clock_gates { level target } {
 
 # The top's own link registers wait for the partitions' clock pins plus
 # the partition's mean latency inside, so that all link registers share
-# one mean arrival and the port budgets hold at both levels.
+# one mean arrival and the port budgets hold at both levels. A BUFx4 chain
+# slows about 1.9 times from FF to SS, while the partitions' pins and trees
+# slow 1.3 to 1.7 times: padded to FF alone, the link registers came 200 ps
+# late at SS and fabric inputs missed setup by 143 ps. Each leaf gets the
+# mean of the buffer counts that each corner asks for.
+proc corner_arrival { pin corner } {
+  set times {}
+  foreach side {min max} {
+    dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise $side] {
+      if { [lindex $key 0] eq "clk_link" && [lindex $key 1] eq $corner } {
+        lappend times [expr { $time * 1e12 }]
+      }
+    }
+  }
+  if { [llength $times] == 0 } {
+    error "no clk_link arrival at [get_full_name $pin] at $corner"
+  }
+  return [expr { ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0 }]
+}
+
 proc pad_link_registers { } {
-  global block port_latency
+  global block port_latency corners
   source build/d2d_port/final_latency.tcl
   estimate_parasitics -placement
   report_worst_slack -max
-  set sum 0.0
   set pins [get_pins u_port*/clk_link]
-  foreach pin $pins {
-    set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] min]
-    set sum [expr { $sum + [$path arrival] * 1e12 }]
+  foreach corner $corners {
+    set sum 0.0
+    foreach pin $pins {
+      set sum [expr { $sum + [corner_arrival $pin $corner] }]
+    }
+    set target($corner) [expr { $sum / [llength $pins] + $port_latency($corner) }]
+    puts [format "%s: partition clock pins %.1f ps, registers inside %.1f ps, target %.1f ps, link registers %.1f ps" \
+      $corner [expr { $sum / [llength $pins] }] $port_latency($corner) $target($corner) [mean_clock_arrival clk_link $corner]]
   }
-  set target [expr { $sum / [llength $pins] + $port_latency(fast) }]
-  puts [format "partition clock pins %.1f ps, registers inside %.1f ps, target %.1f ps" \
-    [expr { $sum / [llength $pins] }] [expr { $port_latency(fast) }] $target]
 
   set arrival {}
   set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
-  dict for {pin corners} [dict get $latencies clk_link] {
+  dict for {pin times} [dict get $latencies clk_link] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     set net [[$inst findITerm [sta::get_name [$pin port]]] getNet]
-    dict lappend arrival [$net getName] [list [get_full_name $pin] [expr { [dict get $corners fast] * 1e12 }]]
+    dict lappend arrival [$net getName] [list [get_full_name $pin] $times]
   }
 
-  # one BUFx4 driving the next adds about 14 ps at FF
-  set delay 14.0
+  # one BUFx4 driving the next adds about 14 ps at FF and 27 ps at SS
+  set delay(fast) 14.0
+  set delay(slow) 27.0
   dict for {net sinks} $arrival {
     set loads {}
-    set total 0.0
     foreach sink $sinks {
       lappend loads [lindex $sink 0]
-      set total [expr { $total + [lindex $sink 1] }]
     }
-    set mean [expr { $total / [llength $sinks] }]
-    set buffers [expr { int(floor(($target - $mean) / $delay + 0.5)) }]
+    set counts {}
+    set means {}
+    foreach corner $corners {
+      set total 0.0
+      foreach sink $sinks {
+        set total [expr { $total + [dict get [lindex $sink 1] $corner] * 1e12 }]
+      }
+      set mean [expr { $total / [llength $sinks] }]
+      lappend means [format "%.1f" $mean]
+      lappend counts [expr { ($target($corner) - $mean) / $delay($corner) }]
+    }
+    set buffers [expr { int(floor([tcl::mathop::+ {*}$counts] / [llength $counts] + 0.5)) }]
     for {set i 0} {$i < $buffers} {incr i} {
       set first [sta::sta_to_db_pin [get_pins [lindex $loads 0]]]
       lassign [$first getAvgXY] found x y
@@ -145,7 +176,7 @@ proc pad_link_registers { } {
         -load_pins [get_pins $loads] -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]] \
         -buffer_name clkpad_link_[incr ::padded]
     }
-    puts [format "%-36s %4d sinks  %6.1f ps  %d buffers" $net [llength $sinks] $mean $buffers]
+    puts [format "%-36s %4d sinks  %s ps  %d buffers" $net [llength $sinks] $means $buffers]
   }
 }
 
@@ -155,26 +186,10 @@ if { $level eq "d2d_port" } {
   pad_clock_gates fine $target
   pad_clock_gates fine $target
 } else {
+  # Each pass logs both corners; the last one shows what the padding left
   pad_link_registers
   pad_link_registers
-  # The padding is set at FF; the log gives both corners' difference
-  estimate_parasitics -placement
-  foreach corner $corners {
-    set sum 0.0
-    set pins [get_pins u_port*/clk_link]
-    foreach pin $pins {
-      set latest 0.0
-      dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] {
-        if { [lindex $key 0] eq "clk_link" && [lindex $key 1] eq $corner } {
-          set latest [expr { max($latest, $time * 1e12) }]
-        }
-      }
-      set sum [expr { $sum + $latest }]
-    }
-    puts [format "%s: link registers %.1f ps, partition clock pins %.1f ps, partitions' registers %.1f ps" $corner \
-      [mean_clock_arrival clk_link $corner] [expr { $sum / [llength $pins] }] \
-      [expr { $sum / [llength $pins] + $port_latency($corner) }]]
-  }
+  pad_link_registers
 }
 
 # Constraints with the built tree
