@@ -34,6 +34,9 @@ table.
    G5     d2d_port     b1c6ab2   global route   -32.3                 -93.9     -0.9      0
    R1     d2d_port     c8564ea   detail route   failed                                    0         n/m
    R2     d2d_port     0de3153   detail route   -29.9                 -547.4    -3.6      0         n/m
+   E1     d2d_port     0d06829   ECO            -28.1                 -193.4    -1.3      0         n/m
+   P3     d2d_port     df83265   detail place   n/m                                       n/a
+   G6     d2d_port     df83265   global route   -44.8                 -602.3    -4.3      0
    T1     albireo_d2d  3438abc   detail place   failed                                    n/a
    T2     albireo_d2d  6683e98   detail place   +47.6     -131.1      -1,749    +15.3     n/a       21,307    2,672
    T3     albireo_d2d  6683e98+  detail place   +45.3     -94.8       -569      +8.0      n/a
@@ -45,7 +48,17 @@ table.
    T9     albireo_d2d  a5d5f31   detail place   +12.5     -51.2       -388      +16.5     n/a       22,147    2,991
    T10    albireo_d2d  bc27122   detail place   +7.5      -56.6       -447      +16.1     n/a       22,141    2,988
    T11    albireo_d2d  604164c   detail place   n/m       n/m                                 n/a
+   T12    albireo_d2d  8aa47c5   clock tree     -434.6                          -16.7     n/a
+   T13    albireo_d2d  e46b05b   clock tree     -139.0                          -50.1     n/a
+   T14    albireo_d2d  9876a44   global route   -115.3                          -63.7     448,849
+   T15    albireo_d2d  2378fce   running
    =====  ===========  ========  =============  ========  ==========  ========  ========  ========  ========  =========
+
+E1 is signoff's own timing of the extracted ECO database (SS setup, FF hold,
+TNS as signoff's sum of misses). T12 to T14 give the slack after the tree
+stage's repair, with placement parasitics and both links' and the fabric's
+endpoints in one figure; T14's overflow is from a diagnostic global route
+with two extra iterations.
 
 T11 is T10 with the microbumps centred on the die (18 by 4) and the placed
 partition's views, placed again for the clock tree; its timing report was
@@ -64,3 +77,5 @@ Records:
 - :doc:`port_global_route` (G1 to G3)
 - :doc:`port_route` (C4, G4, G5, R1 and R2)
 - :doc:`top_placement` (T1 to T10)
+- :doc:`port_signoff` (E1, P3, G6 and after)
+- :doc:`top_route` (T12 to T15)

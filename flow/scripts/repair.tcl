@@ -40,7 +40,8 @@ proc route_and_fill { report routed } {
 # buffers there need up to 40 um of travel to find room. In the partition,
 # global placement leaves a few buffers over the retry macros, which are
 # 33 um wide, and with the gap between them closed the nearest room can be
-# 33 um away (DPL-0036 at 27 um).
+# 33 um away (DPL-0036 at the default 27 um). The bounds are in microns,
+# so neither level is bounded in practice.
 proc legalize { level } {
   if { $level eq "albireo_d2d" } {
     detailed_placement -max_displacement {2000 200}

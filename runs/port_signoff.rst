@@ -1,0 +1,126 @@
+.. ===========================================================================
+.. port_signoff.rst  Partition ECO and sign-off runs E1, P3, G6, R3 and E2
+.. ===========================================================================
+
+========================================
+Partition ECO and sign-off, E1 and after
+========================================
+
+1. Sign-off on the routed partition R2
+======================================
+
+``signoff run signoff/d2d_port.toml`` with every check of the groups logic,
+layout, decks and timing and the check gatesim, on the database and GDS of
+R2 (configuration at commit bc81804, four to six cores beside other runs):
+
+.. code-block:: text
+
+   PASS  placement, grid, size, structure, lvs, equiv, parasitics, corners,
+         macros, crossings, routing, exceptions, clocks, constrained, sdc,
+         drc, rtl
+   ERROR power, ir      the workload fails on the final netlist: scan_out ff,
+                        expected tied low
+   FAIL  gatesim        12 of 24: every run on the final netlist, same cause
+   FAIL  electrical     slew over 0.32 ns: 7 pins at SS, 28 at TT, 47 at FF
+   FAIL  slack          setup -29.93 ps at SS (44 endpoints), hold -2.31 ps
+                        at FF (24 endpoints)
+
+The partition scoreboard checked ``scan_out`` low, which holds in the RTL but
+not in a netlist whose chains end there. The check was taken out (commit
+f4fb15a, listed among the benches' weaknesses in the Albireo-D2D
+Specification, section 11.1); with it gone, gatesim passed 24 of 24 and power
+3 of 3 on the same netlist, and ir failed on VSS alone:
+
+.. code-block:: text
+
+   fail drop/VSS: 1.9393 % (at most 0.5), 13.6 mV at u_retry_buf/wire6023 (1.782, 70.2)
+
+The worst node is a repair buffer in the 2.88 um gap between the two retry
+macros. The gap's rows lie inside both macros' 1.08 um halos but for 0.72
+um, so their rails get no vias to the M5 straps over the macros and hang on
+33 um of M2 rail from the logic east of the macros. The buffer came there
+from global placement, which left it over the lower retry macro. VDD passed,
+since its rail in the gap happens to get vias; VSS's does not.
+
+2. ECO E1
+=========
+
+``flow/scripts/eco.tcl`` on the routed database of R2, in three attempts:
+
+- At commit bc81804 the ECO timed the design with ``extract_parasitics``
+  alone, which annotates one corner: it read +68.1 ps setup and -58.9 ps
+  hold, against -29.9 and -3.6 with the extraction read into each corner.
+  It was stopped, and now writes the extraction and reads it back per
+  corner.
+- Its setup repair then stopped with RSZ-0074 (no global route for a new
+  buffer's net). Setup is now repaired by sizing, Vt swap and pin swap alone
+  (``-skip_buffering -skip_gate_cloning -skip_buffer_removal``).
+- Detailed routing with the untouched nets' wires kept re-routed every net
+  from its guide, left 76 nets open (``checkConnectivity break``) and ended
+  in a segmentation fault 13 minutes in. Every signal wire is now removed
+  and the whole partition routed again from the incremental global route.
+
+The run that completed (E1, commit 0d06829, eight threads) repaired 9 slew
+violations with 7 buffers, resized 15 cells and swapped pins on 8 for setup
+(-29.9 to -4.5 ps estimated), inserted 32 hold buffers, and changed 218 nets.
+Detailed routing took 78 minutes (11,111, 2,260, 1,582, 94, 19, 13, 13, 3,
+3, 2, 0 violations) and placed 42,346 fill cells. ``flow/scripts/final.tcl``
+and the GDS recipe of the Makefile, run by hand on it because the Makefile
+saw later flow edits, gave:
+
+.. code-block:: text
+
+   worst slack max -30.87
+   worst slack min -1.26
+   tns max -226.36
+
+The routing from scratch undid most of the estimated gain: the 12 remaining
+misses are other paths, led by ``fab_tx_vc[1]`` into
+``u_tx_ingress/shared_count[7]``.
+
+3. Full sign-off on E1
+======================
+
+``signoff run signoff/d2d_port.toml`` (every check, configuration at commit
+9876a44, four cores; run outside the project folder, so lock was not
+compared there), on the database and GDS of E1:
+
+.. code-block:: text
+
+   PASS  placement, grid, size, structure, design, equiv, lvs, power, macros,
+         crossings, routing, parasitics, corners, bench, coverage, exceptions,
+         clocks, constrained, sdc, gatesim, drc, mutants, rtl, goals
+   FAIL  electrical   slew over 0.32 ns: 1 pin at SS and TT, 16 at FF, worst
+                      u_rx_buf/fab_rx_data[213]$_DFFE_PP_/D 0.3603 ns at SS
+   FAIL  slack        setup -28.08 ps at SS (12 endpoints, -193.4 ps in all),
+                      hold -1.26 ps at FF (13 endpoints, -5.7 ps in all)
+   FAIL  ir           drop/VSS 1.9667 % (at most 0.5), 13.8 mV at
+                      u_retry_buf/wire6023
+   ERROR record       runs/signoff.csv has no row for d2d_port
+   figures: cell_area_um2=3933.3 wire_length_um=3.2107e+05 power_mw=78.799
+            setup_slack_ns=-0.02808 hold_slack_ns=-0.001256
+
+DRC ran on 36 of the die's 176 windows, as the check draws them, and left
+19,173 markers in 11 rules that the kit's own blocks break too. The rtl check
+rests 128 of 16,218 compare points (retry macro write data) on 20,000 random
+cycles instead of a proof. Both mutants that survive are those listed in the
+specification.
+
+4. Rebuild P3, G6, R3 and E2
+============================
+
+The fixes of sections 1 and 2 change the partition from its macros on:
+rows keep 1.44 um from macros above and below, which removes the gap's rows
+(a hard blockage over the gap at commit 8aa47c5 left the rows' end caps and
+taps inside it, DPL-0033); legalization is no longer bounded at the default
+27 um (its bounds, 1,000 by 200, are in microns, not sites as the commit
+084ec84 took them), since the buffer that global placement leaves over a
+retry macro found no room within 27 um once the gap was closed (DPL-0036);
+and flops, latches and
+clock gates stay LVT from detailed placement on (2 flops swapped back at
+placement). The rebuild ran from the synthesized netlist of P2 at commit
+df83265, eight threads, in a folder of its own.
+
+At global routing (G6) it has no overflow, -44.76 ps setup (33 endpoints,
+led again by the enable of the clock gate ``u_tx_ingress/_1980_``) and
+-4.29 ps hold, 12 ps worse in setup than G5.

@@ -1,0 +1,93 @@
+.. ===========================================================================
+.. top_route.rst  Top clock tree and global routing runs T12 to T15
+.. ===========================================================================
+
+=========================================
+Top clock tree and global routing T12-T15
+=========================================
+
+All four runs time the partitions by the views of the routed partition R2
+(LEF, and Liberty written one corner a session from an SDC without driving
+cells), and pad the top's link registers to the partitions' latency inside
+(``build/d2d_port/final_latency.tcl``: 378.9 ps at SS, 225.2 ps at FF). The
+stages were run by hand with the Makefile's commands, eight threads, because
+the Makefile saw later partition edits.
+
+1. Tree with the views' insertion delay (T12)
+=============================================
+
+T11's placement, tree stage at commit 8aa47c5 (77 mesh and control flops
+swapped back to LVT there). The routed views carry a
+``max_clock_tree_path`` of 250.6 ps at FF, which the tree builder balanced
+by a chain of 33 BUFx12f ahead of the top's link registers. After repair:
+setup -434.6 ps (40 endpoints), hold -16.7 ps with 1,342 hold buffers. The
+paths, read at SS and FF with placement parasitics:
+
+.. code-block:: text
+
+   -442.4  scan_in[48] to u_mesh_s1.bus_out[0]$_DFF_P_/SI (max_delay 941)
+   -191.0  u_mesh_s2.bus_out[549]$_DFF_P_ to mesh_out[549]
+   -109.4  fab3_tx_vc[1] to u_port3
+   -134.2  hold, ahb_haddr[3] to _8922_ (before hold repair)
+
+The top's link registers arrived at 723 ps at SS, while the partitions'
+registers, at their pins' 184 ps plus 379 ps inside, arrived at about 563:
+a chain of cells slows about 1.9 times from FF to SS, the partitions' trunk,
+mostly wire, 1.2 to 1.3 times. Every PHY and fabric budget counts from the
+link registers' mean, so the inputs lost the difference. The scan inputs of
+the top's own chains 48 to 54, whose flops are on ``clk_fab``, counted from
+the link registers too and so took their 720 ps into the crossing bound.
+
+2. Tree without it (T13)
+========================
+
+Placement again from global placement at commit e46b05b (scan ports counted
+from their chain's clock), tree with ``-no_insertion_delay`` and the link
+registers padded by BUFx4 chains to the FF target (partition pins 170.0 ps,
+target 395.2 ps). The link registers came to 399.8 ps at FF and 683.1 ps at
+SS; setup -139.0 ps (45 endpoints, ``u_port2/fab_rx_ready[1]``), hold
+-50.1 ps (``u_port0/fab_rx_ready[2]``) after 2,422 hold buffers. The tree
+builder had clustered the six partition pins four to a leaf, and their
+arrival at FF ran from 116 ps (port 2) to 247 ps (port 0).
+
+3. One leaf per partition pin and split padding (T14)
+=====================================================
+
+Commit 9876a44: each partition pin a cluster of its own, and each leaf of the
+link registers padded by the mean of the buffer counts that SS and FF ask
+for. The link registers came to 661.2 ps at SS and 387.1 ps at FF, against
+targets of 639.7 and 405.4. Setup -115.3 ps (33 endpoints), hold -63.7 ps
+after 2,142 hold buffers, both at the partitions' fabric inputs, because the
+partition pins still spread from 131.5 ps (port 2, centre) to 277.8 ps
+(port 0, west end) at FF, and 209.5 to 367.8 ps at SS. Each port's inputs
+lose or gain that spread against the common reference, so no padding of the
+top's registers can meet both ends.
+
+Global routing of T14 ran its extra iterations past 12 of 50 in 30 minutes,
+disabling the clock nets' non-default rules one by one, and was stopped. A
+diagnostic run with two extra iterations and congestion allowed gave:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              913556        326508           35.74%            35 /  1 / 65099
+   M3             1128775        314120           27.83%             1 / 24 / 44031
+   M4              870720        264008           30.32%            48 /  1 / 74884
+   M5              824727        198948           24.12%             1 / 23 / 55977
+   M6             1402746        851607           60.71%            93 /  2 / 177196
+   M7             2185564        164386            7.52%             2 / 16 / 31662
+   Total          7326088       2119577           28.93%            180 / 67 / 448849
+
+Summed by 50 x 40 um bins, the overflow lies between x = 250 and 500 um and
+y = 80 and 182 um: the register block's region in the north strip over the
+centre channel (120 by 12 um for the AHB-Lite registers, power control and
+status synchronizers) and partitions 2 and 3 under it, where only M6 and M7
+are free. The nets named most in the vertical overflow there are repair
+buffer nets, the status synchronizers' first stages, ``mesh_middle`` and the
+configuration settings.
+
+4. Wider register block region (T15)
+====================================
+
+Commit 2378fce: the region spans the north strip over partitions 1 to 4
+(480 um). Run from the top's macro stage.
