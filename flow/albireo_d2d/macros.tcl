@@ -16,10 +16,7 @@ for { set p 0 } { $p < 6 } { incr p } {
 # The AHB-Lite registers, power control and status synchronizers are kept in
 # the north strip over the centre channel, beside their pins. Every word
 # that the AHB-Lite read mux selects comes from these units, so the region
-# binds them. Repair buffers join no group and may leave it. The region
-# spans the north strip over partitions 1 to 4: over the centre channel
-# alone (120 um), global routing overflowed by 448,849 around it, with M6
-# at 61% over partitions 2 and 3.
+# binds them. Repair buffers join no group and may leave it.
 set members {}
 foreach inst [$block getInsts] {
   if { [regexp {^u_(ahb_regs|pwr_ctrl|status_sync|rst_)} [$inst getName]] } {
@@ -32,8 +29,8 @@ if { [llength $members] } {
   set die_height [expr { [[$block getDieArea] dy] / double($dbu) }]
   set region [odb::dbRegion_create $block north_centre]
   odb::dbBox_create $region \
-    [expr { round(($centre - 240.0) * $dbu) }] [expr { round(($die_height - $strip) * $dbu) }] \
-    [expr { round(($centre + 240.0) * $dbu) }] [expr { round($die_height * $dbu) }]
+    [expr { round(($centre - 60.0) * $dbu) }] [expr { round(($die_height - $strip) * $dbu) }] \
+    [expr { round(($centre + 60.0) * $dbu) }] [expr { round($die_height * $dbu) }]
   $region setRegionType INCLUSIVE
   set group [odb::dbGroup_create $region north_centre]
   foreach inst $members {
