@@ -63,6 +63,9 @@ module top_fabric_sink #(
   logic [1:0]    current_vc   = '0;
   int            abort_run    = 0;
   bit            abort_alone  = 0;
+  // Set once a reset has held the abort: before that, from a random start,
+  // the port's outputs are not yet defined
+  bit            abort_held   = 0;
   bit            last_disturb = 0;
 
   // Arrival of each chunk's last beat, by tag
@@ -311,6 +314,9 @@ module top_fabric_sink #(
         end else if (abort_run == 1) begin
           abort_alone = 1;
         end
+        if (abort_run >= 3) begin
+          abort_held = 1;
+        end
         if (abort_run >= 3 && !reset_window) begin
           fail("abort held with no reset of the port");
         end
@@ -318,7 +324,7 @@ module top_fabric_sink #(
           fail("valid in reset");
         end
       end else begin
-        if (abort_run == 1 && abort_alone) begin
+        if (abort_run == 1 && abort_alone && abort_held) begin
           fail("abort with no flit in progress");
         end
         abort_run   = 0;
