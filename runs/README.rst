@@ -51,14 +51,14 @@ table.
    T12    albireo_d2d  8aa47c5   clock tree     -434.6                          -16.7     n/a
    T13    albireo_d2d  e46b05b   clock tree     -139.0                          -50.1     n/a
    T14    albireo_d2d  9876a44   global route   -115.3                          -63.7     448,849
-   T15    albireo_d2d  2378fce   running
+   T15    albireo_d2d  2378fce   global route   -87.8                           -97.0     693,966
    =====  ===========  ========  =============  ========  ==========  ========  ========  ========  ========  =========
 
 E1 is signoff's own timing of the extracted ECO database (SS setup, FF hold,
-TNS as signoff's sum of misses). T12 to T14 give the slack after the tree
+TNS as signoff's sum of misses). T12 to T15 give the slack after the tree
 stage's repair, with placement parasitics and both links' and the fabric's
-endpoints in one figure; T14's overflow is from a diagnostic global route
-with two extra iterations.
+endpoints in one figure; T14's and T15's overflow is from a diagnostic
+global route with two extra iterations.
 
 T11 is T10 with the microbumps centred on the die (18 by 4) and the placed
 partition's views, placed again for the clock tree; its timing report was

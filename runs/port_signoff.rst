@@ -100,6 +100,12 @@ compared there), on the database and GDS of E1:
    figures: cell_area_um2=3933.3 wire_length_um=3.2107e+05 power_mw=78.799
             setup_slack_ns=-0.02808 hold_slack_ns=-0.001256
 
+The same run from the project folder with ``--record`` (configuration at
+commit 824cef0, six cores) passed lock as well, 25 checks in all, failed
+the same three with the same figures, and wrote the 16 figures of
+``runs/signoff.csv``. Its verdict was FAIL, since ``signoff/pending`` did not
+exist when it started; the three misses are listed there now.
+
 DRC ran on 36 of the die's 176 windows, as the check draws them, and left
 19,173 markers in 11 rules that the kit's own blocks break too. The rtl check
 rests 128 of 16,218 compare points (retry macro write data) on 20,000 random

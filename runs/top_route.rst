@@ -90,4 +90,20 @@ configuration settings.
 ====================================
 
 Commit 2378fce: the region spans the north strip over partitions 1 to 4
-(480 um). Run from the top's macro stage.
+(480 um), run from the top's macro stage. Legalization at the end of
+detailed placement moved cells 10.3 um on average (95 um at most) and
+lengthened the placed wire by 53% (840,839 to 1,286,643 um). After the tree
+the link registers came to 633.8 ps at SS and 373.3 ps at FF (targets 620.5
+and 378.3); setup -87.8 ps (20 endpoints), hold -97.0 ps after 3,132 hold
+buffers, again at the fabric inputs of ports 2 and 0. The diagnostic global
+route overflowed more than T14's:
+
+.. code-block:: text
+
+   M6             1402746       1016570           72.47%            119 /  1 / 211144
+   Total          7325853       3016328           41.17%            209 / 85 / 693966
+
+The region went back over the centre channel (commit 824cef0). The top's
+routing needs a floorplan in which the register block and the wires from it
+to the six partitions have room: the north strip is 12 um tall, and over the
+partitions only M6 runs east to west. Not yet done.
