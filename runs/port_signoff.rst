@@ -130,3 +130,47 @@ df83265, eight threads, in a folder of its own.
 At global routing (G6) it has no overflow, -44.76 ps setup (33 endpoints,
 led again by the enable of the clock gate ``u_tx_ingress/_1980_``) and
 -4.29 ps hold, 12 ps worse in setup than G5.
+
+Detailed routing (R3) took 69 minutes (10,773, 2,132, 1,744, 100, 10, 10, 0
+violations); extracted, it read -51.56 ps setup (TNS -2,380 ps) and -4.73 ps
+hold. Its ECO (E2, same commit) repaired 6 slew violations with 5 buffers,
+resized 10 cells and swapped pins on 8 for setup (-10.2 ps estimated),
+inserted 54 hold buffers, changed 1,018 nets, routed again in 67 minutes to
+0 violations and placed 41,737 fill cells. ``make build/d2d_port/final.gds``
+in the rebuild's folder then gave:
+
+.. code-block:: text
+
+   worst slack max -30.78
+   worst slack min -0.63
+   tns max -334.32
+
+``signoff run signoff/d2d_port.toml`` (every check, configuration at commit
+5f5c683, six cores, outside the project folder so lock was not compared) on
+the database and GDS of E2:
+
+.. code-block:: text
+
+   PASS  placement, grid, size, structure, design, equiv, parasitics, corners,
+         crossings, lvs, macros, routing, exceptions, clocks, constrained,
+         sdc, coverage, bench, power, gatesim, drc, mutants, rtl, goals,
+         record
+   open  slack        setup -24.00 ps at SS (22 endpoints, fab_tx_vc[1] to
+                      u_tx_ingress/flit_seq[7]), hold -0.63 ps at FF
+                      (11 endpoints)
+   open  electrical   slew: 3 pins at SS, 2 at TT and FF; worst
+                      u_rx_buf/fab_rx_data[194]$_DFFE_PP_/D 0.4514 ns at SS
+   FAIL  ir           the VDD and VSS drops pass; the pending row for the
+                      VSS drop of E1 had nothing left to fail under it
+
+The rows between the retry macros are gone (the picture in README shows the
+hatched gap), and with them the drop. The IR row has been removed from
+``signoff/pending``; with it gone the misses are all pending, which makes
+the partition OPEN. Its figures lie within 2% of those that E1 recorded
+(record passes).
+
+The E2 figures of ``runs/signoff.csv`` come from ``signoff run
+signoff/d2d_port.toml --only slack,placement,routing,power,ir,electrical
+--record`` in the project folder on E2's files (commit 5f5c683 with the IR
+row still pending, four cores): placement, power and routing passed, slack
+and electrical were open as above, and ir failed only on the stale row.

@@ -2,16 +2,16 @@ name,figure,value
 d2d_port,bench_port_gbps,272.05
 d2d_port,bench_replay_latency_cycles,9
 d2d_port,bench_rx_latency_cycles,4
-d2d_port,cell_area_um2,3933.35
+d2d_port,cell_area_um2,3966.69
 d2d_port,core_area_um2,16460.2
 d2d_port,die_area_um2,17029.4
 d2d_port,excepted_endpoints,100
 d2d_port,exceptions,6
-d2d_port,hold_slack_ns,-0.001256
+d2d_port,hold_slack_ns,-0.000634
 d2d_port,max_delays_ns,0.47
 d2d_port,period_ns,0.941
-d2d_port,power_mw,78.7987
-d2d_port,setup_slack_ns,-0.02808
+d2d_port,power_mw,78.7549
+d2d_port,setup_slack_ns,-0.024004
 d2d_port,synth_cells,21047
 d2d_port,timed_endpoints,22476
-d2d_port,wire_length_um,321067
+d2d_port,wire_length_um,315562

@@ -6,11 +6,13 @@ Albireo-D2D is the six-port die-to-die flit adapter of a chiplet compute die, bu
 
 The placed top level (run T10): six partitions in a row (grey), the mesh stages in the channels between partitions 1 and 2 and between 3 and 4, and the register block in the north strip over the centre channel. Below, the placed partition (run P2): retry buffer macros on the west, receive buffer macros in two columns on the east, each unit in its own colour.
 
-<img src="doc/images/d2d_port_placed.png" alt="Placed d2d_port" width="300">
+<img src="doc/images/d2d_port_placed.png" alt="Placed d2d_port" width="300"> <img src="doc/images/d2d_port_routed.png" alt="Routed d2d_port" width="300">
+
+Right, the routed and filled partition after its ECO (run E2, `make build/d2d_port/final.png` at commit df83265): fill in green, and no rows in the hatched gap between the retry macros.
 
 ## Status
 
-The design is not signed off. RTL, testbenches, protocol models, constraints and the flow through detailed placement are complete at both levels. The partition is routed, ECO'd, extracted and streamed to GDS (runs R2 and E1), and the full `signoff` run on it passes 25 checks, lock, DRC, LVS, equivalence, the RTL match, gatesim on the final netlist, power, clocks and constraints among them; it fails slack (-28.1 ps setup, -1.3 ps hold), slew (one pin at SS) and the VSS drop (1.97% against 0.5%), each listed in `signoff/pending`; that run's figures are in `runs/signoff.csv` ([runs/port_signoff.rst](runs/port_signoff.rst)). A rebuild of the partition with the drop's cause removed and flops kept LVT (runs P3 and G6) was still routing when these figures were written. The top has its clock tree, but its global routing overflows around the register block (runs T14 and T15, [runs/top_route.rst](runs/top_route.rst)), so it has no routed database, GDS or `signoff` layout checks yet; its function checks (bench, coverage, mutants, gatesim on the synthesized netlist) pass. Bench figures come from the `signoff` run of E1 at commit 9876a44 for the partition and from the `signoff` run at commit 2378fce for the top (bench and gatesim again with the sink change of d792f32); coverage and mutants from the same runs; layout figures from the run named in each row and in [runs/](runs/README.rst).
+The design is not signed off. RTL, testbenches, protocol models, constraints and the flow through detailed placement are complete at both levels. The partition is routed, ECO'd, extracted and streamed to GDS, and the full `signoff` run on its latest build (run E2, flow at commit df83265) passes 25 checks, DRC, LVS, equivalence, the RTL match, gatesim on the final netlist, power, IR drop, clocks, constraints, coverage and mutants among them. It misses slack (-24.0 ps setup, -0.6 ps hold) and slew (3 pins at SS), both listed in `signoff/pending`, which makes its verdict OPEN; the run itself ended FAIL only because the pending list still held an IR row that E2 had cleared, since removed ([runs/port_signoff.rst](runs/port_signoff.rst)). The top has its clock tree, but its global routing overflows around the register block (runs T14 and T15, [runs/top_route.rst](runs/top_route.rst)); a run with the block moved into the centre channel (T16, commit 30eaadb) was still in placement when these figures were written. The top therefore has no routed database, GDS or `signoff` layout checks yet; its function checks (bench, coverage, mutants, gatesim on the synthesized netlist) pass. Partition figures come from the `signoff` runs of E1 and E2 (configuration at commits 9876a44 and 5f5c683) and `runs/signoff.csv`; top bench, coverage and mutant figures from the `signoff` run at commit 2378fce (bench and gatesim again with the sink change of d792f32); layout figures from the run named in each row and in [runs/](runs/README.rst). CI passed on commit 5f5c683 (29 minutes, clean clone).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -30,15 +32,15 @@ The design is not signed off. RTL, testbenches, protocol models, constraints and
 | Full scan | every flop on a chain | partition 4,612 flops on 8 chains, top 30,301 flops on 56 chains (partitions included), all shift unchanged | `make scan-sim-*` on the databases of P2 and T9 | met at placement |
 | Reset | no control output unknown after reset | none unknown at both levels (RTL) and at the partition's synthesized netlist | `make reset-sim` | met before layout |
 | Constraints and taps (`signoff run --early`) | lock, sdc, constrained, exceptions, taps | pass at both levels on the placed databases | P2, T10 | met at placement |
-| Setup and hold, SS and FF, routed | met in `func` and `shift` | partition: setup -28.1 ps at SS, hold -1.3 ps at FF, both modes; top not routed | E1 (`signoff`) | open |
-| Layers | partition M1-M5, top M1-M7, M8-M9 power | partition routes on M2-M5, no router violations, signoff routing passes; top's global route overflows (448,849 on M2-M7, M6 at 61%) | E1, T14 | open |
-| Setup and hold, partition, routed | met | setup -28.1 ps (12 endpoints), hold -1.3 ps (13 endpoints), signoff's extraction; -30.9 / -1.3 ps by the flow's own | E1 | open |
+| Setup and hold, SS and FF, routed | met in `func` and `shift` | partition: setup -24.0 ps at SS (22 endpoints), hold -0.6 ps at FF (11 endpoints), both modes; top not routed | E2 (`signoff`) | open |
+| Layers | partition M1-M5, top M1-M7, M8-M9 power | partition routes on M2-M5, no router violations, signoff routing passes; top's global route overflows (448,849 on M2-M7, M6 at 61%) | E2, T14 | open |
+| Setup and hold, partition, routed | met | setup -24.0 ps, hold -0.6 ps in `signoff`; -30.8 / -0.6 ps by the flow's own extraction (E1: -28.1 / -1.3 ps) | E2, E1 | open |
 | Idle power | at most 15% of full load | 8.0% (14.2 of 177.1 mW); 16.6% with the mesh toggling | `make power` on the placed databases of P2 and T11, commit 2c6fb62 | met at placement, routed not measured |
 | Partial-load power | at most 45% of full load | 35.8% (63.4 mW); 44.4% with the mesh toggling | `make power`, as above | met at placement, routed not measured |
-| Static IR drop | at most 2.4% (16.8 mV) at full load, top and partition summed | VDD 31.9 mV, VSS 58.2 mV summed (placed); partition alone in `signoff`: VSS 1.97% against its 0.5% share, VDD within it | `make ir` on the placed databases, commit 2c6fb62; E1 | not met |
-| Memory BIST on the final netlist | passes | partition: `bist_pass` and `bist_fail` pass in gatesim on the final netlist from three random starts and all ones; top not routed | E1 (`signoff` gatesim) | open at the top |
+| Static IR drop | at most 2.4% (16.8 mV) at full load, top and partition summed | VDD 31.9 mV, VSS 58.2 mV summed (placed); the partition alone passes `signoff` ir within its 0.5% share (E2; VSS 1.97% in E1 before the rows between the retry macros were cut) | `make ir` on the placed databases, commit 2c6fb62; E2 | not met summed |
+| Memory BIST on the final netlist | passes | partition: `bist_pass` and `bist_fail` pass in gatesim on the final netlist from three random starts and all ones; top not routed | E2 (`signoff` gatesim) | open at the top |
 | Coverage | 90% of lines and branches | partition 100% / 99.68%, top 100% / 99.46% | `signoff run --only coverage` at b1c6ab2 | met |
-| DRC, LVS, equivalence | `signoff` | partition: drc, lvs, equiv and rtl pass; top not routed | E1 | open at the top |
+| DRC, LVS, equivalence | `signoff` | partition: drc, lvs, equiv and rtl pass; top not routed | E2 | open at the top |
 
 ## Repository
 
@@ -77,15 +79,14 @@ Each layout stage writes `build/LEVEL/N_stage.odb` and a log, and reads the stag
 
 ## Closed and open
 
-Closed: coverage at both levels, the specification with its floorplan and clocking, the interface, the review table (R1 to R11 and S1 to S5), both protocol models, the reference model, the RTL of every unit at full size, both benches (every run passes, the three goals met in RTL), mutants in CI at both levels, the constraints of both levels and modes, the flow through placement at both levels on the designed floorplans, the reset simulation, the scan shift simulation on placed netlists, the partition's layout through its ECO, extraction and GDS with `signoff`'s DRC, LVS, equivalence, RTL match, gatesim, power, clocks and constraint checks passing on it (run E1), and CI.
+Closed: coverage at both levels, the specification with its floorplan and clocking, the interface, the review table (R1 to R11 and S1 to S5), both protocol models, the reference model, the RTL of every unit at full size, both benches (every run passes, the three goals met in RTL), mutants in CI at both levels, the constraints of both levels and modes, the flow through placement at both levels on the designed floorplans, the reset simulation, the scan shift simulation on placed netlists, the partition's layout through its ECO, extraction and GDS, with `signoff`'s DRC, LVS, equivalence, RTL match, gatesim, power, IR drop, clocks and constraint checks passing on it (run E2), and CI.
 
 Open, in the order they block the rest:
 
 - The top's routing. Global routing of its tree stage overflows by 448,849 (run T14), all around the register block's 120 by 12 um region in the north strip over the centre channel and over partitions 2 and 3 beneath it, where only M6 runs east to west (61% used); spreading the region over partitions 1 to 4 made it worse (693,966, run T15) and was undone. The floorplan needs room for the register block and its wires to the six partitions ([runs/top_route.rst](runs/top_route.rst)). Until then the top has no routed database, GDS, hand-off views or `signoff` layout checks, and `signoff/pending` lists each of them.
 - Top clock tree: the six partition clock pins arrive from 131 ps (port 2) to 278 ps (port 0) at FF, because the builder does not balance the wire to the ends of the 730 um row; every fabric and PHY budget counts from the top's link registers, so the end ports miss hold and the centre ports miss setup at their fabric inputs (-115 ps setup, -64 ps hold after the tree, run T14). Padding the top's registers with cells cannot track both corners, since the partitions' trunk is mostly wire (runs T12 to T14).
-- Partition timing: setup -28.1 ps and hold -1.3 ps after the ECO (run E1, `signoff`); the ECO routes every net again, which undid most of its sizing gain (-4.5 ps estimated). The rebuild P3 reached -44.8 ps at global routing (G6) and -51.6 ps after detailed routing, worse than G5 and R2. Both lead with paths into `u_tx_ingress` (its clock gate enable and `shared_count`).
-- Partition slew: one pin at SS and 16 at FF over the SDC's 0.32 ns (run E1).
-- The VSS drop of the partition, 1.97% against its 0.5% share (run E1): a buffer in the rows between the retry macros, whose rails have no vias to the straps; the rows are cut in the rebuild P3, which has not reached `signoff` yet.
+- Partition timing: setup -24.0 ps and hold -0.6 ps after the ECO (run E2, `signoff`; E1 -28.1 and -1.3 ps); the ECO routes every net again, which undid most of its sizing gain (-10.2 ps estimated). Both builds lead with paths from `fab_tx_vc` into `u_tx_ingress`, and the clock gate enable of `u_tx_ingress` leads at global routing.
+- Partition slew: 3 pins at SS over the SDC's 0.32 ns, worst `u_rx_buf/fab_rx_data[194]` D at 0.451 ns (run E2).
 - `make signoff` and `make handoff` from a clean checkout have not been run: the partition's stages after placement were run by hand with the Makefile's commands where later flow edits made `make` want to start over, and the top stops at global routing. Flat timing, power and IR on routed netlists, and the RTL freeze proposal, wait for the top.
 - Static IR drop, top and partition summed, is 31.9 mV on VDD and 58.2 mV on VSS against 16.8 mV at full load (`make ir`, placed databases). The top's drop is pessimistic because OpenROAD feeds each partition's current through one node per rail, and the VSS drop at the top is twice the VDD drop for a reason not yet found.
 - At full load each receive buffer macro is enabled in 250 of 2,000 cycles, because `rx_buf` writes every first chunk into the buffer even when it bypasses it, while the specification's power section takes these macros as disabled (12.7 mW of macro power per port, not 10.8).
