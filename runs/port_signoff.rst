@@ -174,3 +174,8 @@ signoff/d2d_port.toml --only slack,placement,routing,power,ir,electrical
 --record`` in the project folder on E2's files (commit 5f5c683 with the IR
 row still pending, four cores): placement, power and routing passed, slack
 and electrical were open as above, and ir failed only on the stale row.
+
+The project's scan shift simulation on E2's routed netlist
+(``python3 flow/scripts/scan_sim.py d2d_port --stage final``, commit 8361f63)
+shifted a pattern through each of the 8 chains (576 or 577 flops each, 4,612
+in all) and out unchanged, in 176 seconds.

@@ -29,7 +29,7 @@ The design is not signed off. RTL, testbenches, protocol models, constraints and
 | Channels between partitions | at most 12 um | 11.952 um | T10 | met |
 | Outline aspect | about 4:1 | 731.7 x 181.7 um (4.03:1) | T10 | met |
 | SLVT share | at most 35% of cells | partition 20.8%, top 1.5%, at placement | P2, T10 | met at placement |
-| Full scan | every flop on a chain | partition 4,612 flops on 8 chains, top 30,301 flops on 56 chains (partitions included), all shift unchanged | `make scan-sim-*` on the databases of P2 and T9 | met at placement |
+| Full scan | every flop on a chain | partition 4,612 flops on 8 chains, all shift unchanged on the routed netlist (E2); top 30,301 flops on 56 chains (partitions included), shift unchanged on the placed netlist | `python3 flow/scripts/scan_sim.py d2d_port --stage final` at commit 8361f63 on E2; `make scan-sim-*` on the databases of P2 and T9 | met for the routed partition, top at placement |
 | Reset | no control output unknown after reset | none unknown at both levels (RTL) and at the partition's synthesized netlist | `make reset-sim` | met before layout |
 | Constraints and taps (`signoff run --early`) | lock, sdc, constrained, exceptions, taps | pass at both levels on the placed databases | P2, T10 | met at placement |
 | Setup and hold, SS and FF, routed | met in `func` and `shift` | partition: setup -24.0 ps at SS (22 endpoints), hold -0.6 ps at FF (11 endpoints), both modes; top not routed | E2 (`signoff`) | open |
