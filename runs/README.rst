@@ -54,6 +54,7 @@ table.
    T13    albireo_d2d  e46b05b   clock tree     -139.0                          -50.1     n/a
    T14    albireo_d2d  9876a44   global route   -115.3                          -63.7     448,849
    T15    albireo_d2d  2378fce   global route   -87.8                           -97.0     693,966
+   T16    albireo_d2d  30eaadb   clock tree     n/m                                       n/m
    =====  ===========  ========  =============  ========  ==========  ========  ========  ========  ========  =========
 
 E1 is signoff's own timing of the extracted ECO database (SS setup, FF hold,
@@ -80,4 +81,4 @@ Records:
 - :doc:`port_route` (C4, G4, G5, R1 and R2)
 - :doc:`top_placement` (T1 to T10)
 - :doc:`port_signoff` (E1, P3, G6 and after)
-- :doc:`top_route` (T12 to T15)
+- :doc:`top_route` (T12 to T16)

@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. top_route.rst  Top clock tree and global routing runs T12 to T15
+.. top_route.rst  Top clock tree and global routing runs T12 to T16
 .. ===========================================================================
 
 =========================================
-Top clock tree and global routing T12-T15
+Top clock tree and global routing T12-T16
 =========================================
 
 All four runs time the partitions by the views of the routed partition R2
@@ -107,3 +107,18 @@ The region went back over the centre channel (commit 824cef0). The top's
 routing needs a floorplan in which the register block and the wires from it
 to the six partitions have room: the north strip is 12 um tall, and over the
 partitions only M6 runs east to west. Not yet done.
+
+5. Register block in the centre channel (T16)
+=============================================
+
+Commit 30eaadb: the region is the centre channel between partitions 2 and 3
+and the piece of the north strip above it (12 by 170 um, 531 um2 of group
+cells in 2,028 um2). The die pins and partition pins of the fabric data of
+partitions 2 and 3 lie under the old region (x = 253 to 478 um, at the
+die's north edge and the partitions' north edges, 12 um apart), and need
+their port buffers there. Run from the macro stage with the partition views
+of E2: legalization moved cells 4.7 um on average and lengthened the placed
+wire by 16% (T15: 10.3 um, 53%). At the tree the partition pins averaged
+259.9 ps at FF and 385.6 ps at SS, and the padded link registers 467.0 and
+801.4 ps against targets of 487.9 and 768.0. The tree stage's repair and the
+diagnostic global route had not finished at this record.

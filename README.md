@@ -12,7 +12,7 @@ Right, the routed and filled partition after its ECO (run E2, `make build/d2d_po
 
 ## Status
 
-The design is not signed off. RTL, testbenches, protocol models, constraints and the flow through detailed placement are complete at both levels. The partition is routed, ECO'd, extracted and streamed to GDS, and the full `signoff` run on its latest build (run E2, flow at commit df83265) passes 25 checks, DRC, LVS, equivalence, the RTL match, gatesim on the final netlist, power, IR drop, clocks, constraints, coverage and mutants among them. It misses slack (-24.0 ps setup, -0.6 ps hold) and slew (3 pins at SS), both listed in `signoff/pending`, which makes its verdict OPEN; the run itself ended FAIL only because the pending list still held an IR row that E2 had cleared, since removed ([runs/port_signoff.rst](runs/port_signoff.rst)). The top has its clock tree, but its global routing overflows around the register block (runs T14 and T15, [runs/top_route.rst](runs/top_route.rst)); a run with the block moved into the centre channel (T16, commit 30eaadb) was still in placement when these figures were written. The top therefore has no routed database, GDS or `signoff` layout checks yet; its function checks (bench, coverage, mutants, gatesim on the synthesized netlist) pass. Partition figures come from the `signoff` runs of E1 and E2 (configuration at commits 9876a44 and 5f5c683) and `runs/signoff.csv`; top bench, coverage and mutant figures from the `signoff` run at commit 2378fce (bench and gatesim again with the sink change of d792f32); layout figures from the run named in each row and in [runs/](runs/README.rst). CI passed on commit 5f5c683 (29 minutes, clean clone).
+The design is not signed off. RTL, testbenches, protocol models, constraints and the flow through detailed placement are complete at both levels. The partition is routed, ECO'd, extracted and streamed to GDS, and the full `signoff` run on its latest build (run E2, flow at commit df83265) passes 25 checks, DRC, LVS, equivalence, the RTL match, gatesim on the final netlist, power, IR drop, clocks, constraints, coverage and mutants among them. It misses slack (-24.0 ps setup, -0.6 ps hold) and slew (3 pins at SS), both listed in `signoff/pending`, which makes its verdict OPEN; the run itself ended FAIL only because the pending list still held an IR row that E2 had cleared, since removed ([runs/port_signoff.rst](runs/port_signoff.rst)). The top has its clock tree, but its global routing overflows around the register block (runs T14 and T15, [runs/top_route.rst](runs/top_route.rst)); a run with the block moved into the centre channel (T16, commit 30eaadb) was still in its clock tree stage when these figures were written. The top therefore has no routed database, GDS or `signoff` layout checks yet; its function checks (bench, coverage, mutants, gatesim on the synthesized netlist) pass. Partition figures come from the `signoff` runs of E1 and E2 (configuration at commits 9876a44 and 5f5c683) and `runs/signoff.csv`; top bench, coverage and mutant figures from the `signoff` run at commit 2378fce (bench and gatesim again with the sink change of d792f32); layout figures from the run named in each row and in [runs/](runs/README.rst). CI passed on commit 5f5c683 (29 minutes, clean clone).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
