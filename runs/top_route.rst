@@ -120,5 +120,7 @@ their port buffers there. Run from the macro stage with the partition views
 of E2: legalization moved cells 4.7 um on average and lengthened the placed
 wire by 16% (T15: 10.3 um, 53%). At the tree the partition pins averaged
 259.9 ps at FF and 385.6 ps at SS, and the padded link registers 467.0 and
-801.4 ps against targets of 487.9 and 768.0. The tree stage's repair and the
-diagnostic global route had not finished at this record.
+801.4 ps against targets of 487.9 and 768.0. Its setup repair started from
+-303.8 ps over 2,278 endpoints (worst ``u_port2/fab_tx_vc[1]``), against 243
+endpoints and -150.2 ps before T13's repair; it and the diagnostic global
+route had not finished at this record.
