@@ -72,14 +72,17 @@ build/%/9_chains.odb: build/%/8_global_place.odb flow/scripts/chains.tcl
 build/%/10_detail_place.odb: build/%/9_chains.odb flow/scripts/detail_place.tcl
 	$(call run,flow/scripts/detail_place.tcl)
 
-# The top fixes its mesh stage flops between global placement and chains
-build/albireo_d2d/8_mesh.odb: build/albireo_d2d/8_global_place.odb flow/albireo_d2d/mesh.tcl
+# The top fixes its mesh stage flops ahead of global placement, so that the
+# placer buffers the bus where its flops stand. Fixed after it, they left
+# the placer's buffers on the D nets of the first stage up to 260 um away,
+# and the bus crossed the centre twice (run T17).
+build/albireo_d2d/7_mesh.odb: build/albireo_d2d/7_scan.odb flow/albireo_d2d/mesh.tcl
 	$(call run,flow/albireo_d2d/mesh.tcl)
-build/albireo_d2d/9_chains.odb: build/albireo_d2d/8_mesh.odb flow/scripts/chains.tcl
-	$(call run,flow/scripts/chains.tcl)
+build/albireo_d2d/8_global_place.odb: build/albireo_d2d/7_mesh.odb flow/scripts/global_place.tcl
+	$(call run,flow/scripts/global_place.tcl)
 
 # The top's stages up to placement time the partition by its placed views
-$(foreach stage,2_floorplan 3_macros 4_pins 5_taps 6_pdn 7_scan 8_global_place 8_mesh 9_chains 10_detail_place,\
+$(foreach stage,2_floorplan 3_macros 4_pins 5_taps 6_pdn 7_scan 7_mesh 8_global_place 9_chains 10_detail_place,\
   $(eval build/albireo_d2d/$(stage).odb: export PORT_VIEW = placed))
 build/albireo_d2d/11_cts.odb: $(PORT_VIEWS)
 

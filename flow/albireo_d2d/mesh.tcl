@@ -55,4 +55,4 @@ foreach stage {u_mesh_s1 u_mesh_s2} channel {{u_port1 u_port2} {u_port3 u_port4}
   puts "$stage: $placed flops"
 }
 
-write_db build/$level/8_mesh.odb
+write_db build/$level/7_mesh.odb

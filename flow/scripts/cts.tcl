@@ -5,26 +5,113 @@
 source flow/scripts/load.tcl
 source flow/scripts/repair.tcl
 
+# Partition clock trunk
+# The partitions' clock pins stand 60, 180 and 300 um either side of the
+# clock port. Balanced by the tree builder with the top's own registers, they
+# arrived 131 to 278 ps apart at FF (run T14), and the fabric inputs of the
+# end and centre ports missed hold and setup by that spread. Each pin is
+# driven instead through the same number of BUFx12f: a trunk stage every
+# 60 um, a leaf at each pin and delay stages ahead of the nearer leaves.
+# With 120 um between stages, the wire alone spread the pins by 108 ps at
+# SS and 93 ps at FF, which cells, slowing 1.9 times from FF to SS, can't
+# make up at both corners. The top's registers hang on a tap of their own,
+# which the builder treats as their root.
+proc partition_trunk { } {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer BUFx12f_ASAP7_75t_L
+  set port [[$block findBTerm clk_link] getBBox]
+  set root_x [expr { ([$port xMin] + [$port xMax]) / 2.0 / $dbu }]
+  set sides {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      lassign [[$inst findITerm clk_link] getAvgXY] found x y
+      set x [expr { $x / double($dbu) }]
+      set y [expr { [[$inst getBBox] yMax] / double($dbu) + 3.0 }]
+      dict lappend sides [expr { $x < $root_x ? "west" : "east" }] [list [expr { abs($x - $root_x) }] [$inst getName] $x $y]
+    }
+  }
+  set step 1e9
+  dict for {side pins} $sides {
+    foreach pin $pins {
+      set step [expr { min($step, [lindex $pin 0]) }]
+    }
+  }
+  set depth 0
+  dict for {side pins} $sides {
+    foreach pin $pins {
+      set depth [expr { max($depth, round([lindex $pin 0] / $step)) }]
+    }
+  }
+
+  set added {}
+  dict for {side pins} $sides {
+    set sign [expr { $side eq "west" ? -1 : 1 }]
+    set net [get_nets clk_link]
+    for { set stage 1 } { $stage <= $depth } { incr stage } {
+      set loads {}
+      set here {}
+      foreach pin $pins {
+        set node [expr { round([lindex $pin 0] / $step) }]
+        if { $node >= $stage } {
+          lappend loads [get_pins [lindex $pin 1]/clk_link]
+        }
+        if { $node == $stage } {
+          lappend here $pin
+        }
+      }
+      if { [llength $loads] == 0 } {
+        break
+      }
+      set y [lindex $pins 0 3]
+      lappend added [insert_buffer -buffer_cell $buffer -net $net -load_pins $loads \
+        -location [list [expr { $root_x + $sign * $stage * $step }] $y] -buffer_name clktrunk_${side}_$stage]
+      set net [get_nets -of_objects [lindex $loads 0]]
+      foreach pin $here {
+        lassign $pin distance name x y
+        set leaf [insert_buffer -buffer_cell $buffer -net $net -load_pins [get_pins $name/clk_link] \
+          -location [list $x $y] -buffer_name clkleaf_$name]
+        lappend added $leaf
+        set ::trunk_leaf($name) [get_full_name $leaf]
+        for { set pad $stage } { $pad < $depth } { incr pad } {
+          set input [get_pins [get_full_name $leaf]/A]
+          lappend added [insert_buffer -buffer_cell $buffer -net [get_nets -of_objects $input] -load_pins $input \
+            -location [list $x $y] -buffer_name clkstage_$name]
+        }
+        puts [format "%s: %.0f um from the clock port, %d trunk and %d delay stages" $name $distance $stage [expr { $depth - $stage }]]
+      }
+    }
+  }
+
+  # Tap for the top's own registers
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets clk_link] -filter "direction == input"] {
+    if { ![string match clktrunk_* [get_full_name $pin]] } {
+      lappend loads $pin
+    }
+  }
+  set tap [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [get_nets clk_link] -load_pins $loads \
+    -location [list $root_x [expr { [$port yMin] / double($dbu) - 3.0 }]] -buffer_name clktap_top]
+  set ::trunk_cells $added
+  return [get_full_name [get_nets -of_objects [get_pins [get_full_name $tap]/Y]]]
+}
+
 # Trees
 # Clock wires are estimated on M5, whose resistance is a third of the
 # platform's default. The macros stay on the tree as sinks, so that the
 # builder balances them with the registers of their gate.
-# At the top, the partitions' clock pins are balanced with the top's own
-# registers, without the insertion delay of their timing views: with it, the
-# builder put 33 BUFx12f on the trunk of the top's link registers, which
-# then arrived 720 ps late at SS against the partitions' 570 ps, since the
-# partitions' trunk is mostly wire and the chain mostly cells. The top's
-# link registers are padded below to the partitions' latency instead.
-# Each partition pin is a cluster of its own: in clusters of four, 300 um
-# of leaf wire spread the pins' arrival from 116 to 247 ps at FF.
 set_wire_rc -clock -layer M5
 set_wire_rc -signal -layer M3
+set tree_nets {}
+if { $level eq "albireo_d2d" } {
+  set tree_nets [list -clk_nets [list [partition_trunk] clk_fab]]
+}
 clock_tree_synthesis \
   -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
   -root_buf BUFx12f_ASAP7_75t_L \
   -sink_clustering_enable \
   -repair_clock_nets \
-  {*}[expr { $level eq "albireo_d2d" ? "-no_insertion_delay -macro_clustering_size 1" : "" }]
+  {*}$tree_nets
 set_propagated_clock [all_clocks]
 
 # Latency padding
@@ -125,6 +212,45 @@ proc corner_arrival { pin corner } {
   return [expr { ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0 }]
 }
 
+# What the stage counts leave of the pins' spread is taken up by BUFx4
+# ahead of the earlier leaves, the mean of the counts that each corner asks
+# for, as below.
+proc balance_partition_pins { } {
+  global corners
+  estimate_parasitics -placement
+  report_worst_slack -max
+  set pins [get_pins u_port*/clk_link]
+  foreach corner $corners {
+    set latest($corner) 0.0
+    foreach pin $pins {
+      set arrival($corner,[get_full_name $pin]) [corner_arrival $pin $corner]
+      set latest($corner) [expr { max($latest($corner), $arrival($corner,[get_full_name $pin])) }]
+    }
+  }
+  set delay(fast) 14.0
+  set delay(slow) 27.0
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    set inst [lindex [split $name /] 0]
+    set counts {}
+    set times {}
+    foreach corner $corners {
+      lappend counts [expr { ($latest($corner) - $arrival($corner,$name)) / $delay($corner) }]
+      lappend times [format "%.1f" $arrival($corner,$name)]
+    }
+    set buffers [expr { int(floor([tcl::mathop::+ {*}$counts] / [llength $counts] + 0.5)) }]
+    for {set i 0} {$i < $buffers} {incr i} {
+      set leaf $::trunk_leaf($inst)
+      lassign [[[ord::get_db_block] findInst $leaf] getLocation] x y
+      set input [get_pins $leaf/A]
+      lappend ::trunk_cells [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $input] \
+        -load_pins $input -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]] \
+        -buffer_name clkstage_$inst]
+    }
+    puts [format "%-18s %s ps  %d buffers" $name $times $buffers]
+  }
+}
+
 proc pad_link_registers { } {
   global block port_latency corners
   source build/d2d_port/final_latency.tcl
@@ -186,6 +312,11 @@ if { $level eq "d2d_port" } {
   pad_clock_gates fine $target
   pad_clock_gates fine $target
 } else {
+  balance_partition_pins
+  balance_partition_pins
+  foreach inst $::trunk_cells {
+    set_dont_touch $inst
+  }
   # Each pass logs both corners; the last one shows what the padding left
   pad_link_registers
   pad_link_registers

@@ -35,8 +35,7 @@ proc route_and_fill { report routed } {
   check_placement
 }
 
-# Legal placement. At the top, the register block shares the north strip
-# over the centre with the fabric port buffers of partitions 2 and 3, and
+# Legal placement. At the top, the port buffers crowd the strips, and
 # buffers there need up to 40 um of travel to find room. In the partition,
 # global placement leaves a few buffers over the retry macros, which are
 # 33 um wide, and with the gap between them closed the nearest room can be
