@@ -663,8 +663,9 @@ the top's cells.
    ===============================  ==============================================
    ``u_mesh_s1``                    Channel between partitions 1 and 2
    ``u_mesh_s2``                    Channel between partitions 3 and 4
-   ``ahb_regs``, ``pwr_ctrl``,      North strip above the centre channel, beside
-   ``status_sync``                  the AHB-Lite and clock pins
+   ``ahb_regs``, ``pwr_ctrl``,      Placed without a region, along the north
+   ``status_sync``                  strip between the AHB-Lite pins and each
+                                    partition's control pins
    PHY and fabric port buffers      South and north strips under their pins
    Mesh port buffers                West and east margins
    ===============================  ==============================================
@@ -675,7 +676,9 @@ and two thirds of the die width, which fall on the channels between partitions
 245 um that each cross two partitions. The two end segments share their cycle
 with the 560 ps outside the die and have 652 ps for the wire and one buffer
 (a 245 um M6 wire has about 60 ps of RC delay). Stage flops are placed in bit
-order along the channel so that each bit's wire runs straight. Over the
+order along the channel so that each bit's wire runs straight, and they are
+fixed before global placement so that the bus's buffers are placed on its
+straight path. Over the
 partitions the bus takes every fourth M6 track (0.256 um). Its 576 bits then
 span 147 um of the 160 um partition height and the rest of M6 is left for the
 top's straps.
@@ -727,7 +730,13 @@ M8 and M9 carry power only.
 ``clk_link`` enters the top at the north centre and is balanced to the six
 partitions' clock pins, allowing for each partition's internal insertion delay
 from its timing model, so that the registers of all six partitions share one
-mean arrival. ``clk_fab`` also enters at the north centre and serves
+mean arrival. The partition pins stand 60, 180 and 300 um either side of the
+clock pin. Each is driven through the same number of BUFx12f stages, a trunk
+stage every 60 um along the north strip and delay stages ahead of the nearer
+pins, and BUFx4 trim the rest from both corners' arrivals, because a tree
+balanced by cells alone can't match wire delay at both SS and FF. The top's
+own ``clk_link`` registers hang on a separate tap, padded to the partitions'
+pin arrival plus their internal latency. ``clk_fab`` also enters at the north centre and serves
 ``ahb_regs``, ``status_sync``, the fabric side of ``pwr_ctrl`` and the two mesh
 stages, each about 120 um from the centre. In each partition the clock pin is
 at the north centre with the root clock gates beside it.

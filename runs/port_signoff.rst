@@ -179,3 +179,14 @@ The project's scan shift simulation on E2's routed netlist
 (``python3 flow/scripts/scan_sim.py d2d_port --stage final``, commit 8361f63)
 shifted a pattern through each of the 8 chains (576 or 577 flops each, 4,612
 in all) and out unchanged, in 176 seconds.
+
+A full ``signoff run signoff/d2d_port.toml -j 5`` on E2's files at commit
+edbb14a (same partition files and pending list as above) ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN d2d_port (not signed off): 27 passed; open: slack, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults
+
+It took 27 minutes. ``ir`` now passes with no pending row, and the two open
+checks give the figures above.

@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. top_route.rst  Top clock tree and global routing runs T12 to T16
+.. top_route.rst  Top clock tree and global routing runs T12 to T17
 .. ===========================================================================
 
 =========================================
-Top clock tree and global routing T12-T16
+Top clock tree and global routing T12-T17
 =========================================
 
 All four runs time the partitions by the views of the routed partition R2
@@ -124,3 +124,60 @@ wire by 16% (T15: 10.3 um, 53%). At the tree the partition pins averaged
 -303.8 ps over 2,278 endpoints (worst ``u_port2/fab_tx_vc[1]``), against 243
 endpoints and -150.2 ps before T13's repair; it and the diagnostic global
 route had not finished at this record.
+
+T16's tree stage was stopped in its setup repair when the session ended, and
+its global route was judged only by a diagnostic route of its detailed
+placement (two extra iterations, congestion allowed): 190,388 overflow, four
+fifths of it within 60 um of the centre channel above y = 100 um.
+
+6. Floorplan trials at global placement (T17)
+=============================================
+
+Each trial ran the top from the floorplan or the scan stage to scan chains
+in a working tree at commit 9ec6814 (seven threads), and was judged by the
+same diagnostic global route of the globally placed database. The first
+stage's flops of the mesh bus had their D nets driven by the placer's buffers
+up to 260 um east of them, for instance:
+
+.. code-block:: text
+
+   net10171: u_mesh_s1.bus_out[162]/D @244,53   place10171/Y (BUFx3) @504,43
+   net10693: u_mesh_s1.bus_out[354]/D @244,111  place10693/Y (BUFx3) @376,114
+
+The mesh stage was fixed after global placement, whose timing repair had
+buffered the bus where the placer first put the stage's flops. Fixed ahead of
+global placement, the flops get buffers on their own straight path.
+
+The table gives the overflow of each trial; the wirelength is the global
+router's.
+
+.. table:: Floorplan trials (diagnostic global route at global placement)
+
+   =====================================================  ========  ===========
+   Trial                                                  Overflow  Wire (um)
+   =====================================================  ========  ===========
+   T16 floorplan, register block in the centre channel    96,451    1,054,537
+   Same with routability-driven placement                 97,593    1,053,878
+   North strip 24 um, block region over partitions 2, 3   207,920   1,476,294
+   North strip 24 um, block region in the centre channel  166,214   1,670,276
+   Mesh stage fixed before global placement               55,923    898,140
+   Same, no register block region                         5,121     717,332
+   Same, a region per port for its synchronizers          10,570    753,137
+   =====================================================  ========  ===========
+
+The 24 um north strip doubled the fabric nets' length and spread the register
+block, and was dropped. With the mesh fixed first, the rest of the overflow lay
+where the register block's region was (x = 300 to 420 um, y above 100 um).
+Placed without a region, the block's cells spread along the north strip, and
+the overflow left is thin (at most 2 in any global routing cell) and lies
+along the mesh bus. Commit edbb14a takes the last but one: mesh first, no
+region.
+
+The same commit drives the partitions' clock pins through a trunk of its own.
+Tried on T16's detailed placement, one trunk stage a partition (every
+120 um) spread the pins by 108 ps at SS and 93 ps at FF, because a stage's
+120 um wire is slower than a delay stage beside its pin and scales little
+with the corner. With a stage every 60 um and the BUFx4 trim the pins came
+to 287 to 305 ps at SS and 171 to 183 ps at FF, against 209 to 368 and 131 to
+278 ps in T14, and the top's link registers to 707 ps at SS and 410 ps at FF
+against targets of 694 and 417.

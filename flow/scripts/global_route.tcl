@@ -17,21 +17,27 @@ set_propagated_clock [all_clocks]
 
 # Routing
 pin_access
-global_route -congestion_report_file build/$level/12_congestion.rpt -verbose
+# At the top the last overflow is one wire too many in cells along the mesh
+# bus, where four bits share a 0.57 um cell that a strap leaves three tracks
+# in. Thirteen extra iterations of 90 s each did not clear it (run T17),
+# while the detailed router moves such a wire by a track. The top allows it
+# after ten, in each incremental route too.
+set congestion [expr { $level eq "albireo_d2d" ? "-congestion_iterations 10 -allow_congestion" : "" }]
+global_route {*}$congestion -congestion_report_file build/$level/12_congestion.rpt -verbose
 
 # Repair with routed parasitics
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
 legalize $level
-global_route -end_incremental -congestion_report_file build/$level/12_congestion_repair.rpt
+global_route -end_incremental {*}$congestion -congestion_report_file build/$level/12_congestion_repair.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -skip_last_gasp
 repair_hold
 global_route -start_incremental
 legalize $level
-global_route -end_incremental -congestion_report_file build/$level/12_congestion_timing.rpt
+global_route -end_incremental {*}$congestion -congestion_report_file build/$level/12_congestion_timing.rpt
 
 # Antennas
 repair_antennas -iterations 5 -ratio_margin 30
