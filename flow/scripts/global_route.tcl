@@ -19,10 +19,10 @@ set_propagated_clock [all_clocks]
 pin_access
 # At the top the last overflow is one wire too many in cells along the mesh
 # bus, where four bits share a 0.57 um cell that a strap leaves three tracks
-# in. Thirteen extra iterations of 90 s each did not clear it (run T17),
-# while the detailed router moves such a wire by a track. The top allows it
-# after ten, in each incremental route too.
-set congestion [expr { $level eq "albireo_d2d" ? "-congestion_iterations 10 -allow_congestion" : "" }]
+# in. Thirteen extra iterations of 90 to 150 s each did not clear it (run
+# T17), while the detailed router moves such a wire by a track. The top
+# allows it after three, in each incremental route too.
+set congestion [expr { $level eq "albireo_d2d" ? "-congestion_iterations 3 -allow_congestion" : "" }]
 global_route {*}$congestion -congestion_report_file build/$level/12_congestion.rpt -verbose
 
 # Repair with routed parasitics
