@@ -44,7 +44,6 @@ proc partition_trunk { } {
     }
   }
 
-  set added {}
   dict for {side pins} $sides {
     set sign [expr { $side eq "west" ? -1 : 1 }]
     set net [get_nets clk_link]
@@ -64,19 +63,18 @@ proc partition_trunk { } {
         break
       }
       set y [lindex $pins 0 3]
-      lappend added [insert_buffer -buffer_cell $buffer -net $net -load_pins $loads \
-        -location [list [expr { $root_x + $sign * $stage * $step }] $y] -buffer_name clktrunk_${side}_$stage]
+      insert_buffer -buffer_cell $buffer -net $net -load_pins $loads \
+        -location [list [expr { $root_x + $sign * $stage * $step }] $y] -buffer_name clktrunk_${side}_$stage
       set net [get_nets -of_objects [lindex $loads 0]]
       foreach pin $here {
         lassign $pin distance name x y
         set leaf [insert_buffer -buffer_cell $buffer -net $net -load_pins [get_pins $name/clk_link] \
           -location [list $x $y] -buffer_name clkleaf_$name]
-        lappend added $leaf
         set ::trunk_leaf($name) [get_full_name $leaf]
         for { set pad $stage } { $pad < $depth } { incr pad } {
           set input [get_pins [get_full_name $leaf]/A]
-          lappend added [insert_buffer -buffer_cell $buffer -net [get_nets -of_objects $input] -load_pins $input \
-            -location [list $x $y] -buffer_name clkstage_$name]
+          insert_buffer -buffer_cell $buffer -net [get_nets -of_objects $input] -load_pins $input \
+            -location [list $x $y] -buffer_name clkstage_$name
         }
         puts [format "%s: %.0f um from the clock port, %d trunk and %d delay stages" $name $distance $stage [expr { $depth - $stage }]]
       }
@@ -92,7 +90,6 @@ proc partition_trunk { } {
   }
   set tap [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [get_nets clk_link] -load_pins $loads \
     -location [list $root_x [expr { [$port yMin] / double($dbu) - 3.0 }]] -buffer_name clktap_top]
-  set ::trunk_cells $added
   return [get_full_name [get_nets -of_objects [get_pins [get_full_name $tap]/Y]]]
 }
 
@@ -243,9 +240,9 @@ proc balance_partition_pins { } {
       set leaf $::trunk_leaf($inst)
       lassign [[[ord::get_db_block] findInst $leaf] getLocation] x y
       set input [get_pins $leaf/A]
-      lappend ::trunk_cells [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $input] \
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $input] \
         -load_pins $input -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]] \
-        -buffer_name clkstage_$inst]
+        -buffer_name clkstage_$inst
     }
     puts [format "%-18s %s ps  %d buffers" $name $times $buffers]
   }
@@ -314,9 +311,6 @@ if { $level eq "d2d_port" } {
 } else {
   balance_partition_pins
   balance_partition_pins
-  foreach inst $::trunk_cells {
-    set_dont_touch $inst
-  }
   # Each pass logs both corners; the last one shows what the padding left
   pad_link_registers
   pad_link_registers

@@ -39,15 +39,16 @@ global_route -start_incremental
 legalize $level
 global_route -end_incremental {*}$congestion -congestion_report_file build/$level/12_congestion_timing.rpt
 
-# Antennas
-repair_antennas -iterations 5 -ratio_margin 30
-check_antennas
+# The kit has no antenna rules and no diode cell, so antenna repair is left
+# out: it found nothing in the partition (run G6), and at the top the
+# estimate after it found no routes (EST-0005, run T17). The database and
+# guides are written ahead of the estimate.
 
 # New cells join the supply nets
 global_connect
+write_db build/$level/12_global_route.odb
+write_guides build/$level/12_global_route.guide
 
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-write_db build/$level/12_global_route.odb
-write_guides build/$level/12_global_route.guide
