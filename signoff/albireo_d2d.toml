@@ -106,6 +106,48 @@ from   = ["rst_link_n", "rst_fab_n"]
 modes  = ["shift"]
 reason = "test mode hands each reset pin past its synchronizer to the tester"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_port*.bist_done", "u_port*.bist_pass", "u_port*.cfg_ack", "u_port*.sts_link_up",
+          "u_port*.sts_crc_err_gray", "u_port*.sts_nak_gray", "u_port*.sts_replay_gray",
+          "u_pwr_ctrl.gen_port[*].request_toggle", "u_pwr_ctrl.gen_port[*].ack_toggle",
+          "u_pwr_ctrl.gen_port[*].link_fresh"]
+reason = "two-stage synchronizers; the partitions' counts are Gray coded and the power-state toggles change once a request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_pwr_ctrl.gen_port[*].request_target"]
+reason = "held from its request toggle until the acknowledge returns, and taken in the link domain only once the synchronized toggle differs from ack_toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_pwr_ctrl.gen_port[*].link_state"]
+reason = "held once ack_toggle turns, and taken on the fabric side when the synchronized ack_toggle matches the request toggle"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_pwr_ctrl.cfg_req"]
+reason = "configuration request toggle, synchronized inside the partition by its own two stages (the partition's cfg_req entry)"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_pwr_ctrl.cfg_keepalive", "u_pwr_ctrl.cfg_replay_timeout"]
+reason = "held while cfg_req differs from cfg_ack, and taken inside the partition after its synchronized toggle (the partition's qualified entry)"
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[30]", "ahb_hrdata[31]"]
+reason = "no register field lies above bit 27, and bits not listed read zero (Albireo-D2D Interface, section 9)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]",
+          "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "a transfer is told from IDLE and BUSY by htrans[1] alone, and no writable field holds write data bits 15 to 12 or 31 to 28"
+
 # ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------

@@ -99,9 +99,18 @@ proc partition_trunk { } {
 # builder balances them with the registers of their gate.
 set_wire_rc -clock -layer M5
 set_wire_rc -signal -layer M3
+# With a list of roots, a net behind a clock gate gets a tree only if it is
+# listed: left out, six gates each drove their 19 to 25 registers directly
+# at up to 0.42 ns of slew (run T17).
 set tree_nets {}
 if { $level eq "albireo_d2d" } {
-  set tree_nets [list -clk_nets [list [partition_trunk] clk_fab]]
+  set roots [list [partition_trunk] clk_fab]
+  foreach inst [$block getInsts] {
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      lappend roots [[[$inst findITerm GCLK] getNet] getName]
+    }
+  }
+  set tree_nets [list -clk_nets $roots]
 }
 clock_tree_synthesis \
   -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
