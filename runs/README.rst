@@ -54,14 +54,18 @@ table.
    T13    albireo_d2d  e46b05b   clock tree     -139.0                          -50.1     n/a
    T14    albireo_d2d  9876a44   global route   -115.3                          -63.7     448,849
    T15    albireo_d2d  2378fce   global route   -87.8                           -97.0     693,966
-   T16    albireo_d2d  30eaadb   clock tree     n/m                                       n/m
+   T16    albireo_d2d  30eaadb   clock tree     n/m                                       190,388
+   T17    albireo_d2d  f4633e3   final          -66.7     -33.6       -857.4    -14.0     2,789     21,551    n/m
    =====  ===========  ========  =============  ========  ==========  ========  ========  ========  ========  =========
 
 E1 is signoff's own timing of the extracted ECO database (SS setup, FF hold,
 TNS as signoff's sum of misses); R3 and E2 are the flow's own extraction. T12 to T15 give the slack after the tree
 stage's repair, with placement parasitics and both links' and the fabric's
-endpoints in one figure; T14's and T15's overflow is from a diagnostic
-global route with two extra iterations.
+endpoints in one figure; T14's to T16's overflow is from a diagnostic
+global route with two extra iterations (T16's of its detailed placement).
+T17's setup WNS and hold are signoff's (SS setup, FF hold), its fabric WNS
+is the placement estimate after global routing, its TNS the flow's own
+extraction, and its overflow that of the first global route.
 
 T11 is T10 with the microbumps centred on the die (18 by 4) and the placed
 partition's views, placed again for the clock tree; its timing report was
@@ -81,4 +85,4 @@ Records:
 - :doc:`port_route` (C4, G4, G5, R1 and R2)
 - :doc:`top_placement` (T1 to T10)
 - :doc:`port_signoff` (E1, P3, G6 and after)
-- :doc:`top_route` (T12 to T16)
+- :doc:`top_route` (T12 to T17)

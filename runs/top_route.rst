@@ -181,3 +181,96 @@ with the corner. With a stage every 60 um and the BUFx4 trim the pins came
 to 287 to 305 ps at SS and 171 to 183 ps at FF, against 209 to 368 and 131 to
 278 ps in T14, and the top's link registers to 707 ps at SS and 410 ps at FF
 against targets of 694 and 417.
+
+7. First routed top (T17)
+=========================
+
+Commit edbb14a to f4633e3, from T17's scan chains, the stages run by hand
+with the Makefile's scripts: detailed placement, the tree and global routing
+at eight threads, detailed routing at twelve. The ECO stage was not run;
+``final.tcl`` read the detailed route. Stage times and figures:
+
+.. table:: T17 by stage
+
+   ==================  ======  ==============================================
+   Stage               Time    Result
+   ==================  ======  ==============================================
+   Detailed placement  3 min   HPWL 660,671 um (T16: 1,091,570 um)
+   Clock trees         9 min   partition pins 266.5 to 283.7 ps at SS and
+                               163.2 to 175.5 ps at FF; link registers 678.4
+                               and 393.1 ps against 659.1 and 397.5;
+                               setup -44.8 ps (30 endpoints), 223 hold buffers
+   Global routing      12 min  overflow 2,789 (M2 2,077, M4 410, M6 302),
+                               -71.3 / -0.1 ps estimated
+   Detailed routing    58 min  0 violations after 7 iterations (11,137 after
+                               the first), 711,712 um of wire, 323,356 on M6
+   Final extraction    3 min   -60.2 ps setup, -8.2 ps hold, TNS -857.4 ps
+   ==================  ======  ==============================================
+
+The first global route with 50 extra iterations was stopped at the 13th
+(90 to 150 s each): after the tree the overflow left was one wire in a
+0.57 um cell along the mesh bus, as in the diagnostic route. The top now
+allows it after three iterations, and the detailed router cleared it. A
+second attempt stopped at the estimate after antenna repair (EST-0005); the
+kit has no antenna rules and the step was dropped. The trunk's cells had
+been marked dont_touch, so ``global_connect`` skipped their supply pins; the
+mark was taken off the tree stage's database by script (40 cells) and out of
+``cts.tcl``.
+
+The full ``signoff run signoff/albireo_d2d.toml -j 10 --record`` on T17
+(the configuration of commit f4633e3) is summed up below.
+
+.. code-block:: text
+
+   SIGNOFF FAIL albireo_d2d (not signed off): 7 passed; failed: gatesim,
+   equiv, placement, grid, routing, antenna, power, corners, parasitics, sdc,
+   constrained, exceptions, record; open: rtl, structure, crossings, macros,
+   ir, drc, lvs, slack, clocks, electrical, levels
+
+Every failure was a pending row written before the top was routed, under
+which nothing failed any more; those rows were removed. It took 58 minutes,
+most of it drc (the deck ran on 282 of the die's 1,406 windows). The open
+checks, with what they found:
+
+.. table:: T17 sign-off misses
+
+   ===========  =================================================================
+   Check        Finding
+   ===========  =================================================================
+   slack        setup -66.7 ps at SS (48 endpoints, ``fab5_tx_vc[1]`` into
+                ``u_port5``); hold -14.0 ps at FF (3, ``mesh_in[413]`` into
+                ``u_mesh_s1``)
+   electrical   slew over 0.32 ns at 86 pins at SS, worst 0.418 ns at the
+                clock pins behind six clock gates that the tree left unbuilt
+   clocks       clock slew over 60 ps at 142 pins at TT (the same nets); port
+                skew 65.0 ps on ``clk_fab`` and 49.4 ps on ``clk_link``
+   ir           VDD 12.0%, VSS 23.9% at the partitions' supply terminals
+   lvs          5 shorts, four of them to the inside of a partition
+   drc          one V2.S.1 marker at (479.38, 37.59)
+   macros       the routed partition's LEF differs from the placed one that
+                the top was built with
+   rtl          ``ahb_hrdata[27:0]`` unmatched: 24 select registers lost their
+                names in synthesis
+   structure    4 constant and 9 unread AHB-Lite bits (now listed, passes)
+   crossings    588 crossings without an entry (now listed, passes)
+   levels       the partition is OPEN
+   ===========  =================================================================
+
+The partitions' supply terminals in ``ir/VDD.voltage.csv`` are one node each
+at the partition's centre, on M1, at 0.6157 V, while the top's cells nearby
+read 0.643 V; the top's own cells drop up to 56.7 mV on VDD, and on VSS the
+median cell drops 103.4 mV, so the top's VSS feed is at fault beyond the
+partitions' model.
+
+The tree stage now lists every clock gate's net as a root (commit 62390b1).
+Run T18 (that commit's tree stage on T17's detailed placement, in a
+separate folder) built trees for the six gates' nets and reached detailed
+routing with -75.8 / +0.2 ps estimated and an overflow of 2,807 after global
+routing; it was still routing at this record.
+
+Other checks of the project on T17: the scan shift simulation passed
+through all 56 chains of the routed netlist (30,301 flops, 21 minutes), and
+``make flat-timing FLAT_ALLOW_NEGATIVE=1`` read -26.1 ps setup and -27.8 ps
+hold at SS and -24.7 ps hold at FF in ``func``, but failed because 1,722
+drivers were not fully annotated from the two SPEFs and ``shift`` left
+52,122 endpoints untimed.
