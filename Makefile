@@ -81,9 +81,6 @@ build/albireo_d2d/7_mesh.odb: build/albireo_d2d/7_scan.odb flow/albireo_d2d/mesh
 build/albireo_d2d/8_global_place.odb: build/albireo_d2d/7_mesh.odb flow/scripts/global_place.tcl
 	$(call run,flow/scripts/global_place.tcl)
 
-# The top's stages up to placement time the partition by its placed views
-$(foreach stage,2_floorplan 3_macros 4_pins 5_taps 6_pdn 7_scan 7_mesh 8_global_place 9_chains 10_detail_place,\
-  $(eval build/albireo_d2d/$(stage).odb: export PORT_VIEW = placed))
 build/albireo_d2d/11_cts.odb: $(PORT_VIEWS)
 
 # Clock trees and routing
@@ -130,11 +127,13 @@ build/%.png: build/%.odb flow/scripts/picture.tcl flow/scripts/picture.py
 # ===========================================================================
 # Partition abstract
 # ===========================================================================
-# The top is floorplanned and placed with views of the placed partition, and
-# takes the routed partition's views from its clock tree on. Pins and outline
-# are fixed at the partition's floorplan, so both LEFs carry the same pins.
-# Each timing view is written in a session with its corner alone, because a
-# view written with both loaded takes the slow clock-to-output.
+# The top is built with the routed partition's views from its floorplan on.
+# Routed with the placed partition's LEF, whose obstructions differ, the top
+# touched the routed partition's wires in four places (run T17, 5 LVS
+# shorts). The placed views remain for an early start of the top, with
+# PORT_VIEW=placed. Each timing view is written in a session with its corner
+# alone, because a view written with both loaded takes the slow
+# clock-to-output.
 build/d2d_port/d2d_port_placed.lef: build/d2d_port/10_detail_place.odb flow/scripts/abstract.tcl
 	LEVEL=d2d_port STAGE_INPUT=$< OUTPUT=$@ VIEW=lef $(OPENROAD) flow/scripts/abstract.tcl > build/d2d_port/abstract_placed_lef.log 2>&1
 build/d2d_port/d2d_port_placed_%.lib: build/d2d_port/10_detail_place.odb flow/scripts/abstract.tcl
@@ -144,11 +143,9 @@ build/d2d_port/d2d_port.lef: build/d2d_port/final.odb flow/scripts/abstract.tcl
 build/d2d_port/d2d_port_%.lib: build/d2d_port/final.odb flow/scripts/abstract.tcl
 	LEVEL=d2d_port STAGE_INPUT=$< OUTPUT=$@ VIEW=lib CORNERS=$* $(OPENROAD) flow/scripts/abstract.tcl > build/d2d_port/abstract_$*.log 2>&1
 
-PLACED_VIEWS = build/d2d_port/d2d_port_placed.lef build/d2d_port/d2d_port_placed_slow.lib \
-               build/d2d_port/d2d_port_placed_fast.lib
 PORT_VIEWS   = build/d2d_port/d2d_port.lef build/d2d_port/d2d_port_slow.lib build/d2d_port/d2d_port_fast.lib \
                build/d2d_port/d2d_port_typical.lib
-build/albireo_d2d/2_floorplan.odb: $(PLACED_VIEWS) flow/albireo_d2d/outline.tcl
+build/albireo_d2d/2_floorplan.odb: $(PORT_VIEWS) flow/albireo_d2d/outline.tcl
 build/albireo_d2d/3_macros.odb: flow/albireo_d2d/outline.tcl
 
 # ===========================================================================

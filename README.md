@@ -71,7 +71,7 @@ The project needs the tools installed on its build machine: OpenROAD and OpenROA
 | `make mutants` | The mutant check of both levels |
 | `make model` | The two Murphi models (outside CI, about three minutes) |
 | `make place-d2d_port` | Synthesis through detailed placement of the partition, with its timing report, picture and floorplan check |
-| `make place-albireo_d2d` | The partition's abstract, then the top through detailed placement |
+| `make place-albireo_d2d` | The routed partition's views, then the top through detailed placement |
 | `make early` | `signoff run --early` on both placed databases |
 | `make handoff` | GDS, netlist, SPEF and written SDC of both levels, and the partition's LEF and Liberty for each corner |
 | `make signoff` | Both levels to GDS, both `signoff` runs, then the project's own checks (`scan-sim-final`, `reset-sim`, `flat-timing`, `figures`, `power`, `ir`) |
@@ -87,7 +87,7 @@ Closed: coverage at both levels, the specification with its floorplan and clocki
 
 Open, in the order they block the rest:
 
-- Top views: the top was floorplanned, placed and routed with the placed partition's LEF, while its hand-off and `signoff` use the routed partition's. The two differ in their obstructions (macros), and the top's wires touch the routed partition's inside in four places (5 shorts in lvs, one of them among top nets alone). The top should take the routed partition's views from its floorplan on.
+- Top views: T17 was floorplanned, placed and routed with the placed partition's LEF, while its hand-off and `signoff` use the routed partition's. The two differ in their obstructions (macros), and the top's wires touch the routed partition's inside in four places (5 shorts in lvs, one more among top nets alone). The Makefile now builds the top with the routed partition's views from its floorplan on; no top run has used it yet, and T18 still has the placed views.
 - Top clock gates: the tree stage now lists every clock gate's net as a root (commit 62390b1). T17 left six gates' nets unbuilt, which fails clock slew (142 pins over 60 ps at TT), slew (86 pins at SS) and adds to the port skew. Run T18 with that change was in detailed routing at this landing, in a separate folder; its results are not in this README.
 - Top slack: setup -66.7 ps at the partitions' fabric inputs (48 endpoints), where the partition's own path from `fab_tx_vc` already misses by 24 ps, and hold -14.0 ps at three mesh inputs; T17 had no ECO stage. Flat timing on the routed netlists (`make flat-timing FLAT_ALLOW_NEGATIVE=1`): -26.1 ps setup and -27.8 ps hold at SS, -24.7 ps hold at FF in `func`, but 1,722 drivers were not fully annotated from the SPEFs and `shift` leaves 52,122 endpoints untimed, so the run fails as it must.
 - Top IR drop: `signoff` ir reads VDD 12.0% and VSS 23.9% at the partitions' supply terminals, each taken as one node at the partition's centre. The top's own cells drop up to 56.7 mV on VDD and 136.1 mV on VSS (VSS median 103.4 mV), so the VSS path from the bumps is also at fault, as the placed runs showed; not yet found.
