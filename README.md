@@ -16,7 +16,7 @@ Right, the routed and filled partition after its ECO (run E2, `make build/d2d_po
 
 ## Status
 
-The design is not signed off. RTL, testbenches, protocol models and constraints are complete at both levels, and both levels have been taken to GDS and through the full `signoff` run. The partition (run E2, flow at commit df83265) ends SIGNOFF OPEN with 27 checks passed, DRC, LVS, equivalence, the RTL match, gatesim, power, IR drop, clocks, constraints, coverage and mutants among them; it misses slack (-24.0 ps setup, -0.6 ps hold) and slew (3 pins at SS), both in `signoff/pending` (`signoff run signoff/d2d_port.toml -j 5` at commit edbb14a, [runs/port_signoff.rst](runs/port_signoff.rst)). The top was routed for the first time in run T17 (flow at commits edbb14a to f4633e3): with the mesh stage fixed before global placement, no region for the register block and a clock trunk of its own to the six partitions, global routing came down from 190,388 to 2,789 overflow and detailed routing ended with no violation ([runs/top_route.rst](runs/top_route.rst)). Its full `signoff` run (`signoff run signoff/albireo_d2d.toml -j 10 --record`, configuration of commit f4633e3) ended SIGNOFF FAIL with 7 checks passed (bench, coverage, mutants, goals, size, design, lock). Each of its 13 failures was a pending row written before the top was routed, under which nothing failed any more (gatesim, equiv, placement, grid, routing, antenna, power, corners, parasitics, sdc, constrained, exceptions, record); those rows are gone. Its open checks were rtl, structure, crossings, macros, ir, drc, lvs, slack, clocks, electrical and levels. Structure and crossings then passed with the entries that the run asked for (`--only structure,crossings` at commit 62390b1), and the other misses stand in `signoff/pending` with their figures, so the top's verdict should now be OPEN; that has not been run. Partition figures come from the `signoff` runs of E1 and E2 and `runs/signoff.csv`; top figures from T17's `signoff` run and `runs/signoff.csv`; layout figures from the run named in each row and in [runs/](runs/README.rst). CI passed on commit 5f5c683 (29 minutes, clean clone); it has not been run since this landing's flow changes.
+The design is not signed off. RTL, testbenches, protocol models and constraints are complete at both levels, and both levels have been taken to GDS and through the full `signoff` run. The partition (run E2, flow at commit df83265) ends SIGNOFF OPEN with 27 checks passed, DRC, LVS, equivalence, the RTL match, gatesim, power, IR drop, clocks, constraints, coverage and mutants among them; it misses slack (-24.0 ps setup, -0.6 ps hold) and slew (3 pins at SS), both in `signoff/pending` (`signoff run signoff/d2d_port.toml -j 5` at commit edbb14a, [runs/port_signoff.rst](runs/port_signoff.rst)). The top was routed for the first time in run T17 (flow at commits edbb14a to f4633e3): with the mesh stage fixed before global placement, no region for the register block and a clock trunk of its own to the six partitions, global routing came down from 190,388 to 2,789 overflow and detailed routing ended with no violation ([runs/top_route.rst](runs/top_route.rst)). Its full `signoff` run (`signoff run signoff/albireo_d2d.toml -j 10 --record`, configuration of commit f4633e3) ended SIGNOFF FAIL with 7 checks passed (bench, coverage, mutants, goals, size, design, lock). Each of its 13 failures was a pending row written before the top was routed, under which nothing failed any more (gatesim, equiv, placement, grid, routing, antenna, power, corners, parasitics, sdc, constrained, exceptions, record); those rows are gone. Its open checks were rtl, structure, crossings, macros, ir, drc, lvs, slack, clocks, electrical and levels. Structure and crossings then passed with the entries that the run asked for (`--only structure,crossings` at commit 62390b1), and the other misses stand in `signoff/pending` with their figures, so the top's verdict should now be OPEN; that has not been run. Partition figures come from the `signoff` runs of E1 and E2 and `runs/signoff.csv`; top figures from T17's `signoff` run and `runs/signoff.csv`; layout figures from the run named in each row and in [runs/](runs/README.rst). `.ci/run` passed on a clean clone of commit 8437ecb with an empty HOME (27 minutes).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
