@@ -30,9 +30,9 @@ The design is not signed off. RTL, testbenches, protocol models and constraints 
 | Link clock at placement, SS, `func` | WNS at least -47 ps | partition +9.2 ps, top +7.5 ps | P2, T10 | met |
 | Fabric clock at placement, SS, `func` | WNS at least -62 ps | top -56.6 ps | T10 | met |
 | Partition utilization | 52% | 52.4% | P2 | met |
-| Channels between partitions | at most 12 um | 11.952 um | T10 | met |
+| Channels between partitions | at most 12 um | 11.952 um | `make figures` on T17 | met |
 | Outline aspect | about 4:1 | 731.7 x 181.7 um (4.03:1) | T10 | met |
-| SLVT share | at most 35% of cells | partition 20.8%, top 1.5%, at placement | P2, T10 | met at placement |
+| SLVT share | at most 35% of cells | partition 19.05%, top 1.90% on the routed databases; flops all LVT, but 115 (partition) and 73 (top) of the cells on clock nets are not | `make figures` at commit 6d948c1 on E2 and T17 | SLVT met, clock cells open |
 | Full scan | every flop on a chain | partition 4,612 flops on 8 chains, top 30,301 flops on 56 chains (partitions included), all shifting a pattern in and out unchanged on the routed netlists | `python3 flow/scripts/scan_sim.py LEVEL --stage final` on E2 (commit 8361f63) and T17 (commit 62390b1, 21 minutes) | met |
 | Reset | no control output unknown after reset | none unknown at both levels (RTL) and at the partition's synthesized netlist | `make reset-sim` | met before layout |
 | Constraints and taps (`signoff run --early`) | lock, sdc, constrained, exceptions, taps | pass at both levels on the placed databases | P2, T10 | met at placement |
@@ -100,5 +100,6 @@ Open, in the order they block the rest:
 - Scan chains are checked to shift, but not that a chain passing a synchronizer goes straight from its first stage to its second (Albireo-D2D Specification, section 8.5).
 - Flops, latches and clock gates are swapped back to LVT after the placement repairs, which undoes the setup gain of those swaps; the repairs themselves do not yet avoid other Vts.
 - The partition clock tree spreads register latency by about 100 ps at SS across units (runs C2 and C4, [runs/port_route.rst](runs/port_route.rst)); `signoff` clocks passes on run E2.
+- Clock cells: the tree builder's dummy loads (`clkload*`, inverters on clock nets) take RVT and SLVT cells, 115 of 678 clock-net cells in the partition (E2) and 73 of 639 at the top (T17), against the specification's LVT clock buffers (`make figures`, which fails on them). Register clock skew at SS: partition 68.2 ps, top 165.6 ps on `clk_fab` and 111.0 ps on its own `clk_link` registers.
 - The top's partition clock pins still spread by 17 ps at SS and 12 ps at FF after the trunk (T17), since its delay stages stand beside their pins and scale with the corner more than the trunk's wire.
 - Mutants that survive and bench weaknesses are listed in Albireo-D2D Specification, section 11.1.
