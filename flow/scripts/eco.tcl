@@ -57,7 +57,10 @@ if { [catch { repair_design } message] } {
 repair_timing -setup -skip_last_gasp -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_hold
 legalize $level
-global_route -end_incremental
+# The top allows the thin mesh bus overflow, as its global route does, and
+# leaves it to the detailed router.
+set congestion [expr { $level eq "albireo_d2d" ? "-congestion_iterations 3 -allow_congestion" : "" }]
+global_route -end_incremental {*}$congestion
 set after [net_shapes]
 
 # Nets whose pins changed or moved are counted. The router takes every

@@ -149,13 +149,17 @@ module ahb_regs
   logic [SELECTS-1:0] read_select_next;
   logic [31:0]        read_word [SELECTS];
 
+  // Each select bit is decoded on its own. A write to a dynamically indexed
+  // bit let synthesis rebuild 24 of these registers under new names, which
+  // the sign-off match of RTL to netlist registers could not pair.
   always_comb begin
-    read_select_next = '0;
-    if (accepted && !ahb_hwrite) begin
-      if (global_page) begin
-        read_select_next[int'(word)] = 1'b1;
-      end else begin
-        read_select_next[GLOBAL_WORDS + 4 * int'(port_index) + int'(word)] = 1'b1;
+    for (int w = 0; w < GLOBAL_WORDS; w++) begin
+      read_select_next[w] = accepted && !ahb_hwrite && global_page && word == 2'(w);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      for (int w = 0; w < 4; w++) begin
+        read_select_next[GLOBAL_WORDS + 4 * p + w] =
+          accepted && !ahb_hwrite && port_page && port_index == 3'(p) && word == 2'(w);
       end
     end
   end
