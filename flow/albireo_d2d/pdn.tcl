@@ -67,13 +67,20 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # Feed points for sign-off, on the M9 straps under each bump
+# A bump is taken as a 16 um pad joined to its net's strap along 12 um of
+# it: seven points 2 um apart. One point at the bump centre fell between the
+# solver's nodes on the VSS straps, which lifted every VSS node by about
+# 20 mV (VSS 54.4 mV against VDD 27.3 mV on the placed T10 database, in the
+# project's own analysis); with seven, the two rails read 23.1 and 23.9 mV.
 puts "power.sources"
 foreach net {VDD VSS} {
   set points {}
   foreach bump $bumps {
     lassign $bump name x y
     if { $name eq $net } {
-      lappend points [format {["M9", %.2f, %.2f]} [expr { $net eq "VDD" ? $x + 2.0 : $x - 2.0 }] $y]
+      foreach dy {-6 -4 -2 0 2 4 6} {
+        lappend points [format {["M9", %.2f, %.2f]} [expr { $net eq "VDD" ? $x + 2.0 : $x - 2.0 }] [expr { $y + $dy }]]
+      }
     }
   }
   puts "sources.$net = \[[join $points {, }]\]"

@@ -65,7 +65,9 @@ set die_height [expr { [$die dy] / double($dbu) }]
 # The top is fed at its microbumps, floor(width / 40) columns and
 # floor(height / 40) rows at a 40 um pitch centred on the die, VDD and VSS in
 # a checkerboard, each on its M9 strap 2 um east (VDD) or west (VSS) of the
-# bump centre. The partition is fed over its M5 straps, which are its supply
+# bump centre, at seven points 2 um apart along 12 um of the strap under
+# the bump's 16 um pad (one point alone fell between the solver's nodes on
+# the VSS straps, flow/albireo_d2d/pdn.tcl). The partition is fed over its M5 straps, which are its supply
 # pins. IR_FEED_SHIFT moves every bump feed point, so that a self-test can
 # put them off the grid.
 set shift [expr { [info exists ::env(IR_FEED_SHIFT)] ? $::env(IR_FEED_SHIFT) : 0.0 }]
@@ -106,16 +108,18 @@ foreach net {VDD VSS} {
         }
         set x [expr { $bump_x0 + $column * $pitch + ($net eq "VDD" ? 2.0 : -2.0) + $shift }]
         set y [expr { $bump_y0 + $row * $pitch + $shift }]
-        puts $file [format "%.3f,%.3f,1.6,%.3f" $x $y $volts]
-        incr count
-        if { ![on_strap $net $x $y] } {
-          puts [format "IR feed point of %s at %.3f %.3f is not on its M9 strap" $net $x $y]
-          incr off
+        foreach dy {-6 -4 -2 0 2 4 6} {
+          incr count
+          puts $file [format "%.3f,%.3f,1.6,%.3f" $x [expr { $y + $dy }] $volts]
+          if { ![on_strap $net $x [expr { $y + $dy }]] } {
+            puts [format "IR feed point of %s at %.3f %.3f is not on its M9 strap" $net $x [expr { $y + $dy }]]
+            incr off
+          }
         }
       }
     }
     close $file
-    puts "IR feed $net $count bumps, $off off the grid"
+    puts "IR feed $net $count points, $off off the grid"
     if { $off > 0 } {
       error "$off feed points of $net off the grid"
     }

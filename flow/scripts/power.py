@@ -712,8 +712,8 @@ def instance_power(record, name):
     return [(instance, port) for instance in record["databases"][TOP]["partitions"]]
 
 
-IR_FEED = re.compile(r"^IR feed (VDD|VSS) (\d+ bumps, 0 off the grid|straps)$", re.M)
-OFF_GRID = re.compile(r"^IR feed (VDD|VSS) (\d+) bumps, (\d+) off the grid$", re.M)
+IR_FEED = re.compile(r"^IR feed (VDD|VSS) (\d+ points, 0 off the grid|straps)$", re.M)
+OFF_GRID = re.compile(r"^IR feed (VDD|VSS) (\d+) points, (\d+) off the grid$", re.M)
 
 
 def ir_level(record, name, folder, shift):
