@@ -39,6 +39,7 @@ table.
    G6     d2d_port     df83265   global route   -44.8                 -602.3    -4.3      0
    R3     d2d_port     df83265   detail route   -51.6                 -2,380    -4.7      0         n/m
    E2     d2d_port     df83265   ECO            -30.8                 -334.3    -0.6      0         n/m
+   E3     d2d_port     b161dd5   final          -24.1                 -182.7    -0.6      0         n/m
    T1     albireo_d2d  3438abc   detail place   failed                                    n/a
    T2     albireo_d2d  6683e98   detail place   +47.6     -131.1      -1,749    +15.3     n/a       21,307    2,672
    T3     albireo_d2d  6683e98+  detail place   +45.3     -94.8       -569      +8.0      n/a
@@ -58,7 +59,7 @@ table.
    T17    albireo_d2d  f4633e3   final          -66.7     -33.6       -857.4    -14.0     2,789     21,551    n/m
    =====  ===========  ========  =============  ========  ==========  ========  ========  ========  ========  =========
 
-E1 is signoff's own timing of the extracted ECO database (SS setup, FF hold,
+E1 and E3 are signoff's own timing of the extracted database (SS setup, FF hold,
 TNS as signoff's sum of misses); R3 and E2 are the flow's own extraction. T12 to T15 give the slack after the tree
 stage's repair, with placement parasitics and both links' and the fabric's
 endpoints in one figure; T14's to T16's overflow is from a diagnostic

@@ -190,3 +190,40 @@ edbb14a (same partition files and pending list as above) ended:
 
 It took 27 minutes. ``ir`` now passes with no pending row, and the two open
 checks give the figures above.
+
+E3: E2 with every clock cell in LVT
+-----------------------------------
+
+``make figures`` on E2 failed because 115 of the partition's 678 cells on
+clock nets were RVT or SLVT: the tree builder's dummy loads (``clkload*``,
+inverters that only load a clock net), which it takes from the whole
+library. The final stage (``flow/scripts/final.tcl``, commit b161dd5) now
+swaps every cell that drives a clock net for its LVT twin, which has the
+same footprint and pins, so no wire moves. E3 is E2's ECO database through
+that final stage, its views and its GDS. Stages 11 to 14 were not run
+again: the script changes since E2 (the top's trunk roots, the top's
+allowed congestion, the antenna step that found nothing in G6) do not act on
+the partition.
+
+The final stage's log: ``clock cells swapped to LVT: 115``; the flow's own
+extraction then read -30.3 ps setup, -0.58 ps hold and -324.9 ps TNS.
+
+``signoff run signoff/d2d_port.toml -j 4 --record`` on E3's files (commit
+b161dd5, 28 minutes):
+
+.. code-block:: text
+
+   SIGNOFF OPEN d2d_port (not signed off): 26 passed; open: slack, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   fail setup/func/SS: -0.024144 ns (at least 0), fab_tx_vc[1] to
+        u_tx_ingress/flit_seq[7]$_SDFFE_PP0P_/D; 23 of 10399 endpoints miss
+   fail hold/func/FF: -0.000576 ns (at least 0),
+        u_rx_stage/low_entry[0][180]$_DFFE_PP_/QN to
+        u_rx_stage/low_entry[1][180]$_DFFE_PP_/SI; 10 of 10398 endpoints miss
+   fail slew/func/SS: 3 pins over; worst u_rx_buf/fab_rx_data[194]$_DFFE_PP_/D
+        0.4514 ns (at most 0.32)
+
+Slack and slew are E2's within 0.2 ps; coverage, mutants, clocks, lvs, drc,
+equivalence and the RTL match pass as they did. ``record`` is not
+applicable here because the run itself wrote the figures.

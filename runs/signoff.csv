@@ -23,11 +23,11 @@ d2d_port,core_area_um2,16460.2
 d2d_port,die_area_um2,17029.4
 d2d_port,excepted_endpoints,100
 d2d_port,exceptions,6
-d2d_port,hold_slack_ns,-0.000634
+d2d_port,hold_slack_ns,-0.000576
 d2d_port,max_delays_ns,0.47
 d2d_port,period_ns,0.941
-d2d_port,power_mw,78.7549
-d2d_port,setup_slack_ns,-0.024004
+d2d_port,power_mw,78.7159
+d2d_port,setup_slack_ns,-0.024144
 d2d_port,synth_cells,21047
 d2d_port,timed_endpoints,22476
 d2d_port,wire_length_um,315562
