@@ -71,7 +71,10 @@ lset shares 0 1 [expr { [lindex $shares 0 1] + $spare }]
 
 # Stitching
 # No chain may end on a synchronizer's first stage (the meta register of
-# sync2), so such a flop swaps places with the one before it.
+# sync2): the last flop that is no first stage moves to the chain's end.
+# Swapping the last two alone left a first stage at the end where two stood
+# together (u_pwr_ctrl.gen_port[0].u_sync_fab.meta[2] on scan_out[54], run
+# T20).
 set next 0
 foreach share $shares {
   lassign $share domain count size
@@ -84,9 +87,14 @@ foreach share $shares {
     foreach flop [lrange $flops $first $last] {
       lappend members [lindex $flop 2]
     }
-    if { [string match *meta* [[lindex $members end] getName]] } {
-      set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+    set pick [expr { [llength $members] - 1 }]
+    while { $pick >= 0 && [string match *meta* [[lindex $members $pick] getName]] } {
+      incr pick -1
     }
+    if { $pick < 0 } {
+      error "chain $index holds only synchronizer first stages"
+    }
+    set members [concat [lreplace $members $pick $pick] [list [lindex $members $pick]]]
 
     set index [lindex $heads $next]
     incr next
