@@ -2,19 +2,19 @@ name,figure,value
 albireo_d2d,bench_port_gbps,272.05
 albireo_d2d,bench_replay_latency_cycles,8
 albireo_d2d,bench_rx_latency_cycles,4
-albireo_d2d,cell_area_um2,2809.41
+albireo_d2d,cell_area_um2,2848.28
 albireo_d2d,core_area_um2,130782
 albireo_d2d,die_area_um2,132929
 albireo_d2d,excepted_endpoints,3442
 albireo_d2d,exceptions,12
-albireo_d2d,hold_slack_ns,-0.014046
+albireo_d2d,hold_slack_ns,-0.006017
 albireo_d2d,max_delays_ns,1.411
 albireo_d2d,period_ns,0.941
-albireo_d2d,power_mw,493.55
-albireo_d2d,setup_slack_ns,-0.066716
-albireo_d2d,synth_cells,7335
+albireo_d2d,power_mw,493.351
+albireo_d2d,setup_slack_ns,-0.07707
+albireo_d2d,synth_cells,7375
 albireo_d2d,timed_endpoints,31030
-albireo_d2d,wire_length_um,711713
+albireo_d2d,wire_length_um,712988
 d2d_port,bench_port_gbps,272.05
 d2d_port,bench_replay_latency_cycles,9
 d2d_port,bench_rx_latency_cycles,4
