@@ -48,7 +48,21 @@ proc capture { script } {
 proc has_load { name } {
   set pin [get_pins -quiet $name]
   if { $pin eq "" } {
-    return 1
+    # A top-level input port counts as loaded if its net, which the
+    # netlist names after the port, reaches a pin
+    if { [get_ports -quiet $name] eq "" } {
+      return 1
+    }
+    set net [get_nets -quiet $name]
+    if { $net eq "" } {
+      return 0
+    }
+    foreach other [get_pins -quiet -of_objects $net] {
+      if { [get_property $other direction] eq "input" } {
+        return 1
+      }
+    }
+    return 0
   }
   set connected [$pin connected_pin_iterator]
   set loaded 0
@@ -196,7 +210,9 @@ if { $with_spef } {
 
     # A driver whose net has no load is left out of an extracted SPEF and
     # times nothing, so it is counted apart. Loads are looked up for at most
-    # 1,000 drivers, and a run beyond that fails on the count alone.
+    # 5,000 drivers, and a run beyond that fails on the count alone. The
+    # routed levels have about 1,700 such drivers (unread port bits and the
+    # tree's dummy loads, run T20).
     set drivers [lmap line [split $annotation "\n"] {
       if { ![string match " *" $line] } continue
       string trim $line
@@ -204,7 +220,7 @@ if { $with_spef } {
     set loadless 0
     set bare {}
     foreach name $drivers {
-      if { [llength $drivers] <= 1000 && ![has_load $name] } {
+      if { [llength $drivers] <= 5000 && ![has_load $name] } {
         incr loadless
       } else {
         lappend bare $name
@@ -236,6 +252,20 @@ if { [info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne "" } {
   lappend qualifiers "extra constraints"
 }
 set_propagated_clock [all_clocks]
+
+# In shift, OpenSTA passes no rising edge through a clock gate whose SE is
+# held high (signoff, which times these registers, is not affected), so
+# the registers behind each gate went untimed (52,122 endpoints, run T20).
+# Each gate's SE pin is therefore set to 0 in shift: its enable is then
+# unknown, the clock passes by the same CLK to GCLK arc, and every register
+# behind it is timed. The gate's own enable check is the only one lost.
+if { $mode eq "shift" } {
+  set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
+  foreach gate $gates {
+    set_case_analysis 0 [get_pins -of_objects $gate -filter "lib_pin_name == SE"]
+  }
+  note "clock gates with SE set to 0 for OpenSTA: [llength $gates]"
+}
 
 # A port load set after read_spef is not timed until the parasitics are
 # read again, so the top's SPEF follows the SDC once more.
@@ -291,9 +321,27 @@ foreach macro $macros {
 
 # Clock and endpoint coverage
 set unclocked [capture { check_setup -verbose -no_clock }]
+# The SE constants of shift (above) differ from the propagated scan enable
+# by design: OpenSTA's warning on each gate's SE pin is left out, and only it.
+proc drop_se_warnings { text } {
+  if { $::mode ne "shift" } {
+    return $text
+  }
+  set kept {}
+  foreach line [split $text "\n"] {
+    if { ![regexp {^\s*Warning 1521: propagated logic value 1 differs from constraint value of 0 on pin \S+/SE\.$} $line] } {
+      lappend kept $line
+    }
+  }
+  return [join $kept "\n"]
+}
+set unclocked [drop_se_warnings $unclocked]
 set unclocked_pins 0
 if { [string trim $unclocked] ne ""
      && ![regexp {(\d+) unclocked register/latch pins} $unclocked -> unclocked_pins] } {
+  foreach line [lrange [split [string trim $unclocked] "\n"] 0 5] {
+    note "  $line"
+  }
   fail "clock check not parsed"
 }
 note "unclocked register pins: $unclocked_pins"
@@ -304,10 +352,9 @@ if { $unclocked_pins } {
   fail "$unclocked_pins register pins reached by no clock"
 }
 
-# In shift, OpenSTA passes no rising edge through a clock gate whose SE
-# is held high, so the registers behind it go untimed. The run then fails
-# rather than give a slack that leaves them out.
-set unconstrained [capture { check_setup -verbose -unconstrained_endpoints }]
+# Any endpoint left untimed fails the run rather than give a slack that
+# leaves it out.
+set unconstrained [drop_se_warnings [capture { check_setup -verbose -unconstrained_endpoints }]]
 set unconstrained_endpoints 0
 if { [string trim $unconstrained] ne ""
      && ![regexp {(\d+) unconstrained endpoints} $unconstrained -> unconstrained_endpoints] } {

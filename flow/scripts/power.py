@@ -144,7 +144,8 @@ def prepare(level, stage, folder):
         if not source_spef.is_file():
             raise PowerError(f"{source_spef} is missing")
         spef = str(folder / f"{level}.spef")
-        shutil.copyfile(source_spef, spef)
+        # Names with an escaped '/' are renamed as in power_netlist.tcl
+        Path(spef).write_text(source_spef.read_text().replace("\\/", "_"))
     netlist = folder / f"{level}.v"
     openroad("flow/scripts/power_netlist.tcl", folder / "netlist.log",
              {"POWER_DB": str(database), "POWER_NETLIST": str(netlist)}, timeout=600)
