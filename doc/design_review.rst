@@ -52,11 +52,11 @@ holds.
                    credits), and neither end can restart the       section 5.9).
                    link.
    R6    medium    An enable from ``phy_rx_valid`` to a root gate  The ingress registers get separate gates      Placed timing of ``d2d_port``
-                   at the north centre uses 714 of the 941 ps      beside their pins, enabled by the valid       (run P1); signed-off timing not
-                   (input delay, top share, wire, gate setup,      inputs. The root gates open one cycle later   yet run
-                   uncertainty, OCV) and leaves 227 ps for the     from those registers, which adds no latency
-                   tree below the gate, about what the tree        (Albireo-D2D Specification, section 5.3).
-                   takes. ``fab_tx_valid`` ends near zero slack.
+                   at the north centre uses 714 of the 941 ps      beside their pins, enabled by the valid       (run P1); signoff slack of E3 at
+                   (input delay, top share, wire, gate setup,      inputs. The root gates open one cycle later   SS: ``phy_rx_valid`` to its gate
+                   uncertainty, OCV) and leaves 227 ps for the     from those registers, which adds no latency   +103.1 ps, the receive root gate
+                   tree below the gate, about what the tree        (Albireo-D2D Specification, section 5.3).     +13.2 ps, ``fab_tx_valid`` to its
+                   takes. ``fab_tx_valid`` ends near zero slack.                                                 gate +36.1 ps
    R7    medium    The keep-alive fires while flit N waits in      The framer stalls on any conflict with a      Murphi model ``tx_pipeline``,
                    macro A, so N is read one flit late. The        read of the same macro, and the read wins.    partition bench runs ``idle`` and
                    framer then writes N+2 into macro A during the  Credit-only flits are part of the transmit    ``errors``
@@ -70,17 +70,18 @@ holds.
    R9    medium    With both receive buffer columns facing west,   A channel of at least 10 um between the       Floorplan check script (10.8 um,
                    the east column's pins face the back of the     columns, which gives 485 tracks, and 4.32 um  run P2); global routing G2 showed
                    west column. About 272 wires must run north or  gaps in the west column for the wires that    the channel alone overflowing,
-                   south through a gap that a 2 um keep-out        cross it (Albireo-D2D Specification, section  G3 with the gaps has none
-                   leaves with about 96 M3 and M5 tracks.          7.3).
+                   south through a gap that a 2 um keep-out        cross it (Albireo-D2D Specification, section  G3 with the gaps has none; E3
+                   leaves with about 96 M3 and M5 tracks.          7.3).                                         routed with no violation
    R10   medium    With the retry stack at the south edge, the     The stack starts about 20 um above the south  Floorplan check script (pin
                    258 PHY transmit pins share 21 um of the 54 um  edge, and ``tx_egress`` and the pins spread   sides, run P1); global routing
                    west half, a spacing of 0.08 um, which is       over the whole west half below it             run G2, no overflow at the PHY
-                   tighter than every second M5 track.             (Albireo-D2D Specification, section 7.2).     transmit pins
+                   tighter than every second M5 track.             (Albireo-D2D Specification, section 7.2).     transmit pins; E3 routed with no
+                                                                                                                 violation
    R11   medium    The macros' 218 ps clock to output is a         The SDC derates the macro arcs late by 45%    The SDC, placed timing of
-                   typical figure, and the kit's cells are 1.39    and early by 10%, and the macro paths are     ``d2d_port`` (run P1);
-                   to 1.46 times slower at SS. The read then       budgeted at those figures (Albireo-D2D        signed-off timing not yet run
-                   takes 300 to 320 ps, 60 to 80 ps more than a    Specification, section 5.2).
-                   10% derate allows.
+                   typical figure, and the kit's cells are 1.39    and early by 10%, and the macro paths are     ``d2d_port`` (run P1); signoff
+                   to 1.46 times slower at SS. The read then       budgeted at those figures (Albireo-D2D        slack of E3 at SS: macro reads
+                   takes 300 to 320 ps, 60 to 80 ps more than a    Specification, section 5.2).                  +4.0 ps at worst, the derates
+                   10% derate allows.                                                                            applied (sdc passes)
    ====  ========  ==============================================  ============================================  ==================================
 
 2. Second review

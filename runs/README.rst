@@ -57,6 +57,7 @@ table.
    T15    albireo_d2d  2378fce   global route   -87.8                           -97.0     693,966
    T16    albireo_d2d  30eaadb   clock tree     n/m                                       190,388
    T17    albireo_d2d  f4633e3   final          -66.7     -33.6       -857.4    -14.0     2,789     21,551    n/m
+   T20    albireo_d2d  b161dd5   final          -77.1     n/m         -1,423    -6.0      2,538     21,653    2,848
    =====  ===========  ========  =============  ========  ==========  ========  ========  ========  ========  =========
 
 E1 and E3 are signoff's own timing of the extracted database (SS setup, FF hold,
@@ -64,7 +65,8 @@ TNS as signoff's sum of misses); R3 and E2 are the flow's own extraction. T12 to
 stage's repair, with placement parasitics and both links' and the fabric's
 endpoints in one figure; T14's to T16's overflow is from a diagnostic
 global route with two extra iterations (T16's of its detailed placement).
-T17's setup WNS and hold are signoff's (SS setup, FF hold), its fabric WNS
+T17's and T20's setup WNS and hold are signoff's (SS setup, FF hold, T20's TNS
+signoff's sum of misses), T17's fabric WNS
 is the placement estimate after global routing, its TNS the flow's own
 extraction, and its overflow that of the first global route.
 
@@ -86,4 +88,4 @@ Records:
 - :doc:`port_route` (C4, G4, G5, R1 and R2)
 - :doc:`top_placement` (T1 to T10)
 - :doc:`port_signoff` (E1, P3, G6 and after)
-- :doc:`top_route` (T12 to T17)
+- :doc:`top_route` (T12 to T20)

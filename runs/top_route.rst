@@ -274,3 +274,115 @@ through all 56 chains of the routed netlist (30,301 flops, 21 minutes), and
 hold at SS and -24.7 ps hold at FF in ``func``, but failed because 1,722
 drivers were not fully annotated from the two SPEFs and ``shift`` left
 52,122 endpoints untimed.
+
+8. Top with the routed partition's views, from its floorplan (T20)
+==================================================================
+
+Commit b161dd5 (256bbd5 for the feed points, which change no stage's
+database), ``make build/albireo_d2d/final.gds THREADS=10`` from synthesis:
+the routed partition's views of run E3 from the floorplan on, the tree
+stage listing every clock gate's net as a root, the read selects decoded bit
+by bit (all 28 registers keep their names through synthesis), the ECO stage
+with the top's allowed congestion, and the final stage's LVT swap of clock
+cells. Runs T18 and T19 (the same changes on T17's placement and from the
+floorplan, in folders outside the checkout) ended with the session that
+started them and left nothing.
+
+.. table:: T20 by stage
+
+   ==================  ======  ==============================================
+   Stage               Time    Result
+   ==================  ======  ==============================================
+   Synthesis to        22 min  HPWL 659,281 um after detailed placement
+   detailed placement
+   Clock trees         8 min   partition pins 265.2 to 283.9 ps at SS;
+                               link registers 679.6 ps against a target of
+                               658.8 ps (SS) and 391.8 against 397.4 (FF);
+                               after repair -46.2 ps setup, hold met
+   Global route        14 min  overflow 2,538 after three extra iterations;
+                               -77.7 ps setup, -1.6 ps hold (estimate)
+   Detailed route      59 min  no violation; 713,077 um; by extraction
+                               -70.3 ps setup, -19.4 ps hold, TNS -1,095 ps
+   ECO                 66 min  23 hold buffers, 16 slew buffers, 111 nets
+                               changed; every signal net routed again, no
+                               violation, 712,988 um
+   Final and GDS       2 min   66 clock cells swapped to LVT; -64.1 ps
+                               setup, -0.13 ps hold, TNS -847 ps
+   ==================  ======  ==============================================
+
+The setup misses are the fabric inputs ``fabN_tx_vc[1]`` into each
+partition, where the partition's own path from ``fab_tx_vc`` already misses
+by 24 ps (run E3); the ECO's setup repair changed nothing there, since the
+top holds only an input buffer on that path.
+
+``signoff run signoff/albireo_d2d.toml -j 8 --record`` on T20's files
+(commit 2fb44cd):
+
+.. code-block:: text
+
+   SIGNOFF FAIL albireo_d2d (not signed off): 19 passed; failed: rtl, crossings,
+   macros, drc, lvs; open: ir, slack, clocks, electrical, levels; not
+   applicable: frozen, antenna, rebuilt, faults, record
+
+.. table:: T20 signoff, checks that did not pass
+
+   ===========  =================================================================
+   Check        Finding
+   ===========  =================================================================
+   rtl, macros  nothing left under their pending rows: all 28 read selects are
+   lvs, drc     matched, the top was built with the routed partition's LEF, no
+                short, no DRC marker in the 282 windows the deck ran on
+   crossings    chain 54 ends on ``u_pwr_ctrl.gen_port[0].u_sync_fab.meta[2]``,
+                whose output also drives ``scan_out[54]``
+   slack        setup -77.1 ps at SS, 48 endpoints, all ``fabN_tx_vc[1]`` into
+                the partitions; hold -6.0 ps at FF (22 endpoints from
+                ``ahb_haddr`` into ``u_ahb_regs.read_select``), -0.1 ps at SS
+   clocks       clock slew 246.7 ps at TT at 19 pins of one clk_fab leaf
+                (``u_ahb_regs.cfg_write`` and its neighbours); port skew passes
+                (T17: 65.0 and 49.4 ps over)
+   electrical   slew over 0.32 ns at 21 pins at SS, worst ``_7135_/Y`` 0.383 ns
+   ir           VDD 10.5%, VSS 10.1% at the partitions' terminals (T17: 12.0%
+                and 23.9%)
+   levels       the partition is OPEN
+   ===========  =================================================================
+
+The chain stage swapped a first stage at a chain's end with the flop before
+it, which was another first stage here. ``chains.tcl`` now moves the last
+flop that is no first stage to the end (commit 2fb44cd); on T20's global
+placement the old script reproduces the miss and the new one ends no chain
+on a first stage, and on the partition's it gives the same chains as before.
+The fix needs the top's layout again from the chain stage, which this
+session did not run; the miss stands in ``signoff/pending``.
+
+The VSS grid had read twice VDD's drop in T17 with the same straps and vias.
+The project's own analysis of the placed database traced it to the feed
+point: one 1.6 um point at the bump centre fell between the solver's nodes
+on the VSS straps and lifted every VSS node by about 20 mV (VSS analysed as
+a 0.7 V supply gave the same 54.4 mV, and 4.4 um squares 23.5 mV against
+VDD's 25.3 mV). Each bump now feeds its strap at seven points 2 um apart
+under a 16 um pad (commit 256bbd5), and the two rails read alike. The
+partitions' terminals stay far over the top's 1.9% because the check draws
+each partition's current through one node at its centre.
+
+The project's own checks on T20 and E3 (commits 2fb44cd to 11e3950):
+
+- ``make figures``: SLVT 18.74% (partition) and 1.88% (top), every flop and
+  every clock cell LVT (0 of 678 and 0 of 647 not), channels 11.952 um;
+  register skew at SS 67.9 ps (partition), 186.4 ps on ``clk_fab`` and
+  59.8 ps on the top's ``clk_link`` registers; worst clock pin slew 253.7 ps
+  at SS at the top. Result PASS (the SDC sets no clock-path slew limit).
+- ``make flat-timing FLAT_ALLOW_NEGATIVE=1``: every driver with a load
+  annotated and every endpoint timed; ``func`` -29.3 ps setup and -27.6 ps
+  hold at SS, -25.0 ps hold at FF; ``shift`` -21.1 ps hold at SS and
+  -10.9 ps at FF, setup met. The hold misses are the partitions' input
+  registers behind top ports (``fab3_rx_ready[2]`` into
+  ``u_port3/u_rx_buf/ready_seen[2]``, ``phy4_rx_valid`` into
+  ``u_rx_ingress``), which the views do not show.
+- ``make power``: full load 204.0 mW, partial 38.9% and idle 11.0% of it with
+  the mesh holding (bounds 45% and 15%), 44.1% and 16.2% with the mesh
+  toggling half its bits.
+- ``make ir``: VDD 31.2 mV and VSS 30.0 mV summed over top and partition
+  (27.97 + 3.21 and 26.84 + 3.19), against 16.8 mV: IR FAIL.
+- Scan shift on the routed netlists: 8 chains of the partition (E3) and 56
+  of the top (30,301 flops, 19 minutes) shift a pattern in and out
+  unchanged.

@@ -8,43 +8,52 @@ The placed top level (run T10): six partitions in a row (grey), the mesh stages 
 
 ![Routed albireo_d2d](doc/images/albireo_d2d_routed.png)
 
-The routed and filled top level (run T17, flow at commit f4633e3): fill in green, the mesh stages in their channels, and the register block placed without a region along the north strip.
+The routed and filled top level (run T20, flow at commit b161dd5): fill in green, the mesh stages in their channels, and the register block along the north strip.
 
 <img src="doc/images/d2d_port_placed.png" alt="Placed d2d_port" width="300"> <img src="doc/images/d2d_port_routed.png" alt="Routed d2d_port" width="300">
 
-Right, the routed and filled partition after its ECO (run E2, `make build/d2d_port/final.png` at commit df83265): fill in green, and no rows in the hatched gap between the retry macros.
+Right, the routed and filled partition after its ECO (run E2, `make build/d2d_port/final.png` at commit df83265; E3 is the same layout with its clock cells in LVT): fill in green, and no rows in the hatched gap between the retry macros.
 
 ## Status
 
-The design is not signed off. RTL, testbenches, protocol models and constraints are complete at both levels, and both levels have been taken to GDS and through the full `signoff` run. The partition (run E2, flow at commit df83265) ends SIGNOFF OPEN with 27 checks passed, DRC, LVS, equivalence, the RTL match, gatesim, power, IR drop, clocks, constraints, coverage and mutants among them; it misses slack (-24.0 ps setup, -0.6 ps hold) and slew (3 pins at SS), both in `signoff/pending` (`signoff run signoff/d2d_port.toml -j 5` at commit edbb14a, [runs/port_signoff.rst](runs/port_signoff.rst)). The top was routed for the first time in run T17 (flow at commits edbb14a to f4633e3): with the mesh stage fixed before global placement, no region for the register block and a clock trunk of its own to the six partitions, global routing came down from 190,388 to 2,789 overflow and detailed routing ended with no violation ([runs/top_route.rst](runs/top_route.rst)). Its full `signoff` run (`signoff run signoff/albireo_d2d.toml -j 10 --record`, configuration of commit f4633e3) ended SIGNOFF FAIL with 7 checks passed (bench, coverage, mutants, goals, size, design, lock). Each of its 13 failures was a pending row written before the top was routed, under which nothing failed any more (gatesim, equiv, placement, grid, routing, antenna, power, corners, parasitics, sdc, constrained, exceptions, record); those rows are gone. Its open checks were rtl, structure, crossings, macros, ir, drc, lvs, slack, clocks, electrical and levels. Structure and crossings then passed with the entries that the run asked for (`--only structure,crossings` at commit 62390b1), and the other misses stand in `signoff/pending` with their figures, so the top's verdict should now be OPEN; that has not been run. Partition figures come from the `signoff` runs of E1 and E2 and `runs/signoff.csv`; top figures from T17's `signoff` run and `runs/signoff.csv`; layout figures from the run named in each row and in [runs/](runs/README.rst). `.ci/run` passed on a clean clone of commit 8437ecb with an empty HOME (27 minutes).
+The design is not signed off. Both levels are routed to GDS and have been through the full `signoff` run.
+
+- Partition, run E3 (E2's ECO database, final stage at commit b161dd5): `signoff run signoff/d2d_port.toml -j 4 --record` ended SIGNOFF OPEN with 26 checks passed; slack (-24.1 ps setup, -0.6 ps hold) and slew (3 pins at SS) stand in `signoff/pending` ([runs/port_signoff.rst](runs/port_signoff.rst)).
+- Top, run T20 (`make build/albireo_d2d/final.gds THREADS=10` at commit b161dd5, the routed partition's views from the floorplan on): `signoff run signoff/albireo_d2d.toml -j 8 --record` at commit 2fb44cd ended SIGNOFF FAIL with 19 checks passed. rtl, macros, lvs and drc failed only on their pending rows, under which nothing failed any more (the rows are removed), and crossings failed on a scan chain that ends on a synchronizer's first stage (now pending; the chain stage is fixed, and the top's layout has not been run again from it). Open: slack (-77.1 ps setup at the partitions' fabric inputs, -6.0 ps hold), clock slew (one leaf, 246.7 ps), slew (21 pins), IR (10.5% and 10.1%) and levels ([runs/top_route.rst](runs/top_route.rst), section 8). A second full run with the updated pending list (commit f2b9e57, expected OPEN) was running at this landing.
+- The project's own checks on E3 and T20 (commits 2fb44cd to 11e3950): `make figures` passes, `make power` passes, `make ir` fails (31.2 mV against 16.8 mV), `make flat-timing FLAT_ALLOW_NEGATIVE=1` times every endpoint of both modes and reports negative slack, and the scan shift simulation passes through every chain of both routed netlists.
+
+Partition figures come from E3's `signoff` run and `runs/signoff.csv`; top figures from T20's first `signoff` run and `runs/signoff.csv`; layout figures from the run named in each row and in [runs/](runs/README.rst). `.ci/run` passed on a clean clone of commit 8437ecb with an empty HOME (27 minutes); later commits have not been through it.
+
+Proposed RTL freeze: commit b161dd5. The RTL of both levels is complete, every bench run passes, and coverage is 100% of lines at both levels and 99.68% (partition, E3) and 99.45% (top, T20) of branches in the `signoff` runs at that RTL. Later RTL changes need a reason from a report, a review or a failing test.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Throughput per port and direction | 272 Gb/s | 272.05 Gb/s (lowest port and direction) | RTL benches, `workload` | met in RTL |
 | Receive latency | at most 13 link cycles | 4 | RTL benches, `workload` | met in RTL |
 | Replay latency | at most 11 link cycles | 9 (partition bench), 8 (top bench) | RTL benches, `errors` | met in RTL |
-| Partition size | about 23,000 cells | 21,057 synthesized, 22,995 placed | P2 | met |
-| Top size (own cells) | about 15,000 cells | 7,597 synthesized, 21,551 routed (taps and fill aside), of which about 10,100 are port buffers | T17 | over plan |
+| Partition size | about 23,000 cells | 21,047 synthesized, 22,995 placed | E3, P2 | met |
+| Top size (own cells) | about 15,000 cells | 7,375 synthesized, 21,653 routed (taps and fill aside), of which about 10,100 are port buffers | T20 | over plan |
 | Staging FIFO depth | 4 to 7 beats | 7 (19,771 cells at 6, 21,057 at 7 in the first synthesis) | P1 | set |
 | SRAM macros | 60 | 60 (10 per partition) | P2 | met |
 | Link clock at placement, SS, `func` | WNS at least -47 ps | partition +9.2 ps, top +7.5 ps | P2, T10 | met |
 | Fabric clock at placement, SS, `func` | WNS at least -62 ps | top -56.6 ps | T10 | met |
 | Partition utilization | 52% | 52.4% | P2 | met |
-| Channels between partitions | at most 12 um | 11.952 um | `make figures` on T17 | met |
-| Outline aspect | about 4:1 | 731.7 x 181.7 um (4.03:1) | T10 | met |
-| SLVT share | at most 35% of cells | partition 19.05%, top 1.90% on the routed databases; flops all LVT, but 115 (partition) and 73 (top) of the cells on clock nets are not | `make figures` at commit 6d948c1 on E2 and T17 | SLVT met, clock cells open |
-| Full scan | every flop on a chain | partition 4,612 flops on 8 chains, top 30,301 flops on 56 chains (partitions included), all shifting a pattern in and out unchanged on the routed netlists | `python3 flow/scripts/scan_sim.py LEVEL --stage final` on E2 (commit 8361f63) and T17 (commit 62390b1, 21 minutes) | met |
+| Channels between partitions | at most 12 um | 11.952 um | `make figures` on T20 | met |
+| Outline aspect | about 4:1 | 731.7 x 181.7 um (4.03:1) | T20 | met |
+| SLVT share | at most 35% of cells | partition 18.74%, top 1.88%; every flop and every clock cell LVT | `make figures` on E3 and T20 (commit 2fb44cd) | met |
+| Full scan | every flop on a chain | partition 4,612 flops on 8 chains, top 30,301 flops on 56 chains (partitions included), all shifting a pattern in and out unchanged on the routed netlists | `python3 flow/scripts/scan_sim.py LEVEL --stage final` on E3 and T20 (commit 2fb44cd, 19 minutes at the top) | met |
 | Reset | no control output unknown after reset | none unknown at both levels (RTL) and at the partition's synthesized netlist | `make reset-sim` | met before layout |
 | Constraints and taps (`signoff run --early`) | lock, sdc, constrained, exceptions, taps | pass at both levels on the placed databases | P2, T10 | met at placement |
-| Setup and hold, SS and FF, routed | met in `func` and `shift` | partition: setup -24.0 ps at SS (22 endpoints), hold -0.6 ps at FF (11 endpoints); top: setup -66.7 ps at SS (48 endpoints, fabric inputs of the partitions), hold -14.0 ps at FF (3 endpoints) | E2, T17 (`signoff`) | open |
-| Layers | partition M1-M5, top M1-M7, M8-M9 power | partition routes on M2-M5, top on M2-M7 (323,356 of 711,712 um on M6), no router violations at either level | E2, T17 | met |
-| Setup and hold, partition, routed | met | setup -24.0 ps, hold -0.6 ps in `signoff`; -30.8 / -0.6 ps by the flow's own extraction (E1: -28.1 / -1.3 ps) | E2, E1 | open |
-| Idle power | at most 15% of full load | 8.0% (14.2 of 177.1 mW); 16.6% with the mesh toggling | `make power` on the placed databases of P2 and T11, commit 2c6fb62 | met at placement, routed not measured |
-| Partial-load power | at most 45% of full load | 35.8% (63.4 mW); 44.4% with the mesh toggling | `make power`, as above | met at placement, routed not measured |
-| Static IR drop | at most 2.4% (16.8 mV) at full load, top and partition summed | top alone (`signoff` ir) VDD 12.0%, VSS 23.9% at the partitions' supply terminals, and up to 56.7 / 136.1 mV at the top's own cells; the partition alone passes within its 0.5% share (E2) | T17, E2 | not met |
-| Memory BIST on the final netlist | passes | partition: `bist_pass` and `bist_fail` pass in gatesim on the final netlist; top: every gatesim item passes on the final netlist | E2, T17 (`signoff` gatesim) | met |
-| Coverage | 90% of lines and branches | partition 100% / 99.68%, top 100% / 99.46% | `signoff run --only coverage` at b1c6ab2 | met |
-| DRC, LVS, equivalence | `signoff` | partition: drc, lvs, equiv and rtl pass; top: equiv passes, drc finds one V2 spacing marker in the 282 of 1,406 windows it ran on, lvs finds 5 shorts, rtl cannot pair 24 renamed registers | E2, T17 | open at the top |
+| Setup and hold, SS and FF, routed | met in `func` and `shift` | partition: setup -24.1 ps at SS (23 endpoints, all from `fab_tx_vc[1]`), hold -0.6 ps at FF (10 endpoints); top: setup -77.1 ps at SS (48 endpoints, the partitions' `fab_tx_vc[1]`), hold -6.0 ps at FF (22 endpoints) | E3, T20 (`signoff`) | open |
+| Flat timing, routed | met | `func`: setup -29.3 ps, hold -27.6 ps at SS and -25.0 ps at FF; `shift`: hold -21.1 ps at SS, setup met; every endpoint timed | `make flat-timing FLAT_ALLOW_NEGATIVE=1` on E3 and T20 | open |
+| Layers | partition M1-M5, top M1-M7, M8-M9 power | partition routes on M2-M5, top on M2-M7 (324,706 of 712,988 um on M6), no router violations at either level | E3, T20 | met |
+| Full-load power | reported | 204.0 mW at TT from gate-level activity on the routed netlists | `make power` on E3 and T20 | measured |
+| Idle power | at most 15% of full load | 11.0% (22.4 mW); 16.2% with the mesh toggling | `make power`, as above | met |
+| Partial-load power | at most 45% of full load | 38.9% (79.4 mW); 44.1% with the mesh toggling | `make power`, as above | met |
+| Static IR drop | at most 2.4% (16.8 mV) at full load, top and partition summed | own analysis: VDD 31.2 mV, VSS 30.0 mV (top over a partition 28.0 / 26.8 mV, partition 3.2 mV); `signoff` ir at the top: VDD 10.5%, VSS 10.1% at the partitions' terminals; the partition alone passes within its share (E3) | `make ir` on E3 and T20; T20 (`signoff`) | not met |
+| Memory BIST on the final netlist | passes | every gatesim item passes on the final netlists of both levels | E3, T20 (`signoff` gatesim) | met |
+| Coverage | 90% of lines and branches | partition 100% / 99.68%, top 100% / 99.45% | E3, T20 (`signoff`) | met |
+| DRC, LVS, equivalence | `signoff` | drc, lvs, equiv and rtl pass at both levels | E3, T20 | met |
 
 ## Repository
 
@@ -79,27 +88,25 @@ The project needs the tools installed on its build machine: OpenROAD and OpenROA
 | `make flat-timing`, `make figures` | Flat timing of both levels per mode and corner, and the layout figures (SLVT share, flop Vt, utilization, channels, skew, insertion, clock slew), each with a `-selftest` target |
 | `make reset-sim`, `make scan-sim-d2d_port`, `make scan-sim-albireo_d2d` | The project's reset and scan shift simulations, each with a `-selftest` target that must fail on a faulty input |
 
-Each layout stage writes `build/LEVEL/N_stage.odb` and a log, and reads the stage before it. Runs are pinned to eight threads (`THREADS`) so that they repeat exactly.
+Each layout stage writes `build/LEVEL/N_stage.odb` and a log, and reads the stage before it. Runs are pinned to a thread count (`THREADS`, eight by default; T20 ran at ten) so that they repeat exactly.
 
 ## Closed and open
 
-Closed: coverage at both levels, the specification with its floorplan and clocking, the interface, the review table (R1 to R11 and S1 to S5), both protocol models, the reference model, the RTL of every unit at full size, both benches (every run passes, the three goals met in RTL), mutants in CI at both levels, the constraints of both levels and modes, the flow through placement at both levels, the reset simulation, the scan shift simulation on the routed netlists of both levels, the partition's layout through its ECO, extraction and GDS with every `signoff` check but slack and slew passing (run E2), the top's first routing to GDS with no router violation (run T17) and its full `signoff` run, and CI.
+Closed: coverage at both levels, the specification with its floorplan and clocking, the interface, the review table (R1 to R11 and S1 to S5, R6, R9, R10 and R11 covered by run E3), both protocol models, the reference model, the RTL of every unit at full size and its freeze proposal, both benches (every run passes, the three goals met in RTL), mutants in CI at both levels, the constraints of both levels and modes, the flow through placement at both levels, the reset simulation, the scan shift simulation on the routed netlists of both levels, both levels' layout to GDS with no router violation, their full `signoff` runs (E3, T20), drc, lvs, equivalence and the RTL match at both levels, the Vt rules, power and its ratios on the routed netlists, and CI.
 
 Open, in the order they block the rest:
 
-- Top views: T17 was floorplanned, placed and routed with the placed partition's LEF, while its hand-off and `signoff` use the routed partition's. The two differ in their obstructions (macros), and the top's wires touch the routed partition's inside in four places (5 shorts in lvs, one more among top nets alone). The Makefile now builds the top with the routed partition's views from its floorplan on; no top run has used it yet, and T18 still has the placed views.
-- Top clock gates: the tree stage now lists every clock gate's net as a root (commit 62390b1). T17 left six gates' nets unbuilt, which fails clock slew (142 pins over 60 ps at TT), slew (86 pins at SS) and adds to the port skew. Run T18 with that change was in detailed routing at this landing, in a separate folder; its results are not in this README.
-- Top slack: setup -66.7 ps at the partitions' fabric inputs (48 endpoints), where the partition's own path from `fab_tx_vc` already misses by 24 ps, and hold -14.0 ps at three mesh inputs; T17 had no ECO stage. Flat timing on the routed netlists (`make flat-timing FLAT_ALLOW_NEGATIVE=1`): -26.1 ps setup and -27.8 ps hold at SS, -24.7 ps hold at FF in `func`, but 1,722 drivers were not fully annotated from the SPEFs and `shift` leaves 52,122 endpoints untimed, so the run fails as it must.
-- Top IR drop: `signoff` ir reads VDD 12.0% and VSS 23.9% at the partitions' supply terminals, each taken as one node at the partition's centre. The top's own cells drop up to 56.7 mV on VDD and 136.1 mV on VSS (VSS median 103.4 mV), so the VSS path from the bumps is also at fault, as the placed runs showed; not yet found.
-- Top RTL match: synthesis dropped the names of `u_ahb_regs.read_select[27:4]`, the dynamically indexed select bits, so `signoff` rtl cannot pair them and leaves `ahb_hrdata[27:0]` unmatched. Equivalence with the synthesized netlist and gatesim pass. Keeping register names in synthesis (or an RTL select without the dynamic index) needs a new top synthesis.
-- Partition timing: setup -24.0 ps and hold -0.6 ps (run E2); the ECO routes every net again, which undid most of its sizing gain. The leading path runs from `fab_tx_vc` through cells that are already SLVT; a threshold-voltage ECO on the routed database found nothing to swap. Partition slew: 3 pins at SS over 0.32 ns, worst `u_rx_buf/fab_rx_data[194]` D at 0.451 ns (0.438 ns with its driver in SLVT).
-- `make signoff` and `make handoff` from a clean checkout have not been run: both levels' later stages were run by hand with the Makefile's scripts (the top's detailed routing at twelve threads, the rest at eight), the top without its ECO stage. Power and IR from the routed netlists (`make power`, `make ir`), the layout figures (`make figures`) and the RTL freeze proposal wait for the next top run.
+- Top scan chain: chain 54 of T20 ends on `u_pwr_ctrl.gen_port[0].u_sync_fab.meta[2]`, which fails `signoff` crossings. `flow/scripts/chains.tcl` now ends every chain on a flop that is no first stage (commit 2fb44cd); the top's layout must run again from its chain stage, which also rebuilds every later top result.
+- Top slack: setup -77.1 ps at the partitions' fabric inputs `fabN_tx_vc[1]` (48 endpoints), where the partition's own path from `fab_tx_vc` already misses by 24.1 ps; the top holds only an input buffer there, so the fix lies in the partition (its path into `u_tx_ingress`, or its input budget). Hold -6.0 ps at FF at 22 endpoints from `ahb_haddr`. Flat timing shows hold misses of up to 27.6 ps at the partitions' input registers behind top ports, which the views do not show.
+- Partition timing: setup -24.1 ps and hold -0.6 ps (E3); the ECO routes every net again, which undid most of its sizing gain, and a threshold-voltage ECO found nothing to swap on the leading path. Partition slew: 3 pins at SS over 0.32 ns, worst `u_rx_buf/fab_rx_data[194]` D at 0.451 ns.
+- IR drop: `signoff` reads VDD 10.5% and VSS 10.1% at the partitions' supply terminals, each taken as one node at the partition's centre, and the project's own analysis sums 31.2 mV against 16.8 mV. The top's VSS fault of T17 was the feed point model, not the grid (T20 record). The remaining drop is the top grid's path from the bumps to the partitions' M5 straps.
+- Top clock slew: one leaf of the `clk_fab` register tree drives 15 registers (`u_ahb_regs.cfg_write` and neighbours) at 246.7 ps at TT; top slew over 0.32 ns at 21 signal pins at SS.
+- `make signoff` and `make handoff` from a clean checkout have not been run. Their stages take about nine hours in sequence at these thread counts (partition to GDS about 3.5 h, top about 3 h, two `signoff` runs about 1.5 h), longer than one working session; each stage has been run from the Makefile (the top's T20 at ten threads, the partition's at eight). The top's 2_floorplan.log was overwritten by a stopped make after T20; its database is T20's.
 - At full load each receive buffer macro is enabled in 250 of 2,000 cycles, because `rx_buf` writes every first chunk into the buffer even when it bypasses it, while the specification's power section takes these macros as disabled (12.7 mW of macro power per port, not 10.8).
 - Test mode forces every clock gate open, and `tx_ingress` holds a waiting chunk only by closing its gate, so fabric traffic during test mode overwrites it and the far end accepts the wrong data. No requirement asks for traffic in test mode, but an at-speed test with the gates open would see it. The top bench's `resets` run checks test mode with traffic stopped.
 - The branch `else if (link_drop)` of `rx_check` can never be taken, and is excluded from coverage with that reason; its term in the abort logic has no effect.
 - Scan chains are checked to shift, but not that a chain passing a synchronizer goes straight from its first stage to its second (Albireo-D2D Specification, section 8.5).
-- Flops, latches and clock gates are swapped back to LVT after the placement repairs, which undoes the setup gain of those swaps; the repairs themselves do not yet avoid other Vts.
-- The partition clock tree spreads register latency by about 100 ps at SS across units (runs C2 and C4, [runs/port_route.rst](runs/port_route.rst)); `signoff` clocks passes on run E2.
-- Clock cells: the tree builder's dummy loads (`clkload*`, inverters on clock nets) take RVT and SLVT cells, 115 of 678 clock-net cells in the partition (E2) and 73 of 639 at the top (T17), against the specification's LVT clock buffers (`make figures`, which fails on them). Register clock skew at SS: partition 68.2 ps, top 165.6 ps on `clk_fab` and 111.0 ps on its own `clk_link` registers.
-- The top's partition clock pins still spread by 17 ps at SS and 12 ps at FF after the trunk (T17), since its delay stages stand beside their pins and scale with the corner more than the trunk's wire.
+- Flops, latches and clock gates are swapped back to LVT after the placement repairs, which undoes the setup gain of those swaps; the repairs themselves do not yet avoid other Vts. Clock cells are swapped to LVT in the final stage, after timing repair.
+- Flat timing in `shift` sets each clock gate's SE pin to 0 for OpenSTA, which passes no clock through a gate whose SE is held high; the gates' own enable checks in `shift` are left out there (signoff times shift without this).
+- Register clock skew at SS: partition 67.9 ps, top 186.4 ps on `clk_fab` and 59.8 ps on its own `clk_link` registers (`make figures`, T20). The top's partition clock pins spread by 19 ps at SS after the trunk.
 - Mutants that survive and bench weaknesses are listed in Albireo-D2D Specification, section 11.1.
