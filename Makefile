@@ -22,7 +22,7 @@ TOP_RTL  = $(wildcard rtl/top/*.sv) $(PORT_RTL)
 # Sign-off scripts of the project, one file a group
 include $(wildcard flow/mk/*.mk)
 .PHONY: synth-d2d_port place-d2d_port synth-albireo_d2d place-albireo_d2d \
-        model test mutants ci ci-flow ci-flow-selftest ci-early early check-floorplan \
+        model test mutants coverage ci ci-flow ci-flow-selftest ci-early early check-floorplan \
         check-floorplan-selftest pin-order reset-sim reset-sim-selftest reset-sim-d2d_port-netlist \
         scan-sim-d2d_port scan-sim-albireo_d2d scan-sim-selftest handoff scan-sim-final signoff
 
@@ -194,6 +194,11 @@ mutants:
 	signoff run signoff/d2d_port.toml --only mutants -j $(THREADS) --out build/so/mutants_port
 	signoff run signoff/albireo_d2d.toml --only mutants -j $(THREADS) --out build/so/mutants_albireo_d2d
 
+# Coverage of both levels, part of CI from the proposed RTL freeze on
+coverage:
+	signoff run signoff/d2d_port.toml --only coverage -j $(THREADS) --out build/so/coverage_port
+	signoff run signoff/albireo_d2d.toml --only coverage -j $(THREADS) --out build/so/coverage_albireo_d2d
+
 # Four-state reset simulation in Icarus, at both levels on the RTL and at
 # the partition on its synthesized netlist
 reset-sim:
@@ -217,10 +222,10 @@ scan-sim-selftest: build/d2d_port/10_detail_place.odb
 	! python3 flow/scripts/scan_sim.py d2d_port --break-si low
 	grep -qE "^ +[0-9]+ +[0-9]+ +(yes|no) +[1-9]" build/scan_sim/d2d_port_low/shift.log
 
-# Continuous integration: benches and mutants at both levels, the
+# Continuous integration: benches, mutants and coverage at both levels, the
 # partition's flow through global placement with its checks, the early
 # checks of both levels and the floorplan check with its self-test.
-ci: test mutants reset-sim reset-sim-selftest ci-flow ci-flow-selftest ci-early check-floorplan-selftest
+ci: test mutants coverage reset-sim reset-sim-selftest ci-flow ci-flow-selftest ci-early check-floorplan-selftest
 
 # Partition through global placement and chain stitching, failing on
 # unconstrained endpoints, unmatched constraints, illegal macros and open

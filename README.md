@@ -19,7 +19,7 @@ Right, the routed and filled partition after its ECO (run E2, `make build/d2d_po
 The design is not signed off. Both levels are routed to GDS and have been through the full `signoff` run.
 
 - Partition, run E3 (E2's ECO database, final stage at commit b161dd5): `signoff run signoff/d2d_port.toml -j 4 --record` ended SIGNOFF OPEN with 26 checks passed; slack (-24.1 ps setup, -0.6 ps hold) and slew (3 pins at SS) stand in `signoff/pending` ([runs/port_signoff.rst](runs/port_signoff.rst)).
-- Top, run T20 (`make build/albireo_d2d/final.gds THREADS=10` at commit b161dd5, the routed partition's views from the floorplan on): `signoff run signoff/albireo_d2d.toml -j 8 --record` at commit 2fb44cd ended SIGNOFF FAIL with 19 checks passed. rtl, macros, lvs and drc failed only on their pending rows, under which nothing failed any more (the rows are removed), and crossings failed on a scan chain that ends on a synchronizer's first stage (now pending; the chain stage is fixed, and the top's layout has not been run again from it). Open: slack (-77.1 ps setup at the partitions' fabric inputs, -6.0 ps hold), clock slew (one leaf, 246.7 ps), slew (21 pins), IR (10.5% and 10.1%) and levels ([runs/top_route.rst](runs/top_route.rst), section 8). A second full run with the updated pending list (commit f2b9e57, expected OPEN) was running at this landing.
+- Top, run T20 (`make build/albireo_d2d/final.gds THREADS=10` at commit b161dd5, the routed partition's views from the floorplan on): `signoff run signoff/albireo_d2d.toml -j 8 --record` at commit 2fb44cd ended SIGNOFF FAIL with 19 checks passed. rtl, macros, lvs and drc failed only on their pending rows, under which nothing failed any more (the rows are removed), and crossings failed on a scan chain that ends on a synchronizer's first stage (now pending; the chain stage is fixed, and the top's layout has not been run again from it). Open: slack (-77.1 ps setup at the partitions' fabric inputs, -6.0 ps hold), clock slew (246.7 ps on one leaf), slew (21 pins), IR (10.5% and 10.1%) and levels ([runs/top_route.rst](runs/top_route.rst), section 8). A second full run with the updated pending list (commit f2b9e57, expected OPEN) was running at this landing.
 - The project's own checks on E3 and T20 (commits 2fb44cd to 11e3950): `make figures` passes, `make power` passes, `make ir` fails (31.2 mV against 16.8 mV), `make flat-timing FLAT_ALLOW_NEGATIVE=1` times every endpoint of both modes and reports negative slack, and the scan shift simulation passes through every chain of both routed netlists.
 
 Partition figures come from E3's `signoff` run and `runs/signoff.csv`; top figures from T20's first `signoff` run and `runs/signoff.csv`; layout figures from the run named in each row and in [runs/](runs/README.rst). `.ci/run` passed on a clean clone of commit 8437ecb with an empty HOME (27 minutes); later commits have not been through it.
@@ -75,9 +75,9 @@ The project needs the tools installed on its build machine: OpenROAD and OpenROA
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run` (24 minutes on a clean checkout of bc27122 with other runs beside it): benches and mutants at both levels, the reset simulation with its self-test, the partition's flow through placement with its constraint, macro and supply checks and their self-tests, the early sign-off checks of both levels, and the floorplan check with its self-test |
+| `make ci` | The test command, run by `.ci/run`: benches, mutants and coverage at both levels, the reset simulation with its self-test, the partition's flow through placement with its constraint, macro and supply checks and their self-tests, the early sign-off checks of both levels, and the floorplan check with its self-test |
 | `make test` | `signoff run --only lock,design,bench` at both levels |
-| `make mutants` | The mutant check of both levels |
+| `make mutants`, `make coverage` | The mutant and coverage checks of both levels |
 | `make model` | The two Murphi models (outside CI, about three minutes) |
 | `make place-d2d_port` | Synthesis through detailed placement of the partition, with its timing report, picture and floorplan check |
 | `make place-albireo_d2d` | The routed partition's views, then the top through detailed placement |
@@ -92,7 +92,7 @@ Each layout stage writes `build/LEVEL/N_stage.odb` and a log, and reads the stag
 
 ## Closed and open
 
-Closed: coverage at both levels, the specification with its floorplan and clocking, the interface, the review table (R1 to R11 and S1 to S5, R6, R9, R10 and R11 covered by run E3), both protocol models, the reference model, the RTL of every unit at full size and its freeze proposal, both benches (every run passes, the three goals met in RTL), mutants in CI at both levels, the constraints of both levels and modes, the flow through placement at both levels, the reset simulation, the scan shift simulation on the routed netlists of both levels, both levels' layout to GDS with no router violation, their full `signoff` runs (E3, T20), drc, lvs, equivalence and the RTL match at both levels, the Vt rules, power and its ratios on the routed netlists, and CI.
+Closed: coverage at both levels (in CI from the proposed freeze on), the specification with its floorplan and clocking, the interface, the review table (R1 to R11 and S1 to S5, R6, R9, R10 and R11 covered by run E3), both protocol models, the reference model, the RTL of every unit at full size and its freeze proposal, both benches (every run passes, the three goals met in RTL), mutants in CI at both levels, the constraints of both levels and modes, the flow through placement at both levels, the reset simulation, the scan shift simulation on the routed netlists of both levels, both levels' layout to GDS with no router violation, their full `signoff` runs (E3, T20), drc, lvs, equivalence and the RTL match at both levels, the Vt rules, power and its ratios on the routed netlists, and CI.
 
 Open, in the order they block the rest:
 
@@ -100,7 +100,7 @@ Open, in the order they block the rest:
 - Top slack: setup -77.1 ps at the partitions' fabric inputs `fabN_tx_vc[1]` (48 endpoints), where the partition's own path from `fab_tx_vc` already misses by 24.1 ps; the top holds only an input buffer there, so the fix lies in the partition (its path into `u_tx_ingress`, or its input budget). Hold -6.0 ps at FF at 22 endpoints from `ahb_haddr`. Flat timing shows hold misses of up to 27.6 ps at the partitions' input registers behind top ports, which the views do not show.
 - Partition timing: setup -24.1 ps and hold -0.6 ps (E3); the ECO routes every net again, which undid most of its sizing gain, and a threshold-voltage ECO found nothing to swap on the leading path. Partition slew: 3 pins at SS over 0.32 ns, worst `u_rx_buf/fab_rx_data[194]` D at 0.451 ns.
 - IR drop: `signoff` reads VDD 10.5% and VSS 10.1% at the partitions' supply terminals, each taken as one node at the partition's centre, and the project's own analysis sums 31.2 mV against 16.8 mV. The top's VSS fault of T17 was the feed point model, not the grid (T20 record). The remaining drop is the top grid's path from the bumps to the partitions' M5 straps.
-- Top clock slew: one leaf of the `clk_fab` register tree drives 15 registers (`u_ahb_regs.cfg_write` and neighbours) at 246.7 ps at TT; top slew over 0.32 ns at 21 signal pins at SS.
+- Top clock slew: 246.7 ps at TT at 19 clock pins. The tree stage put `u_ahb_regs.cfg_write[0]` (at 364.7, 161.7 um) on a leaf with 14 flops of the first mesh stage 120 um away (`clknet_leaf_49_clk_fab_regs`); the register had not moved since detailed placement. Top slew over 0.32 ns at 21 signal pins at SS.
 - `make signoff` and `make handoff` from a clean checkout have not been run. Their stages take about nine hours in sequence at these thread counts (partition to GDS about 3.5 h, top about 3 h, two `signoff` runs about 1.5 h), longer than one working session; each stage has been run from the Makefile (the top's T20 at ten threads, the partition's at eight). The top's 2_floorplan.log was overwritten by a stopped make after T20; its database is T20's.
 - At full load each receive buffer macro is enabled in 250 of 2,000 cycles, because `rx_buf` writes every first chunk into the buffer even when it bypasses it, while the specification's power section takes these macros as disabled (12.7 mW of macro power per port, not 10.8).
 - Test mode forces every clock gate open, and `tx_ingress` holds a waiting chunk only by closing its gate, so fabric traffic during test mode overwrites it and the far end accepts the wrong data. No requirement asks for traffic in test mode, but an at-speed test with the gates open would see it. The top bench's `resets` run checks test mode with traffic stopped.
