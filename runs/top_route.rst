@@ -386,3 +386,15 @@ The project's own checks on T20 and E3 (commits 2fb44cd to 11e3950):
 - Scan shift on the routed netlists: 8 chains of the partition (E3) and 56
   of the top (30,301 flops, 19 minutes) shift a pattern in and out
   unchanged.
+
+With the four stale rows removed and the crossings miss listed, ``signoff
+run signoff/albireo_d2d.toml -j 14 --record`` on the same files (commit
+f2b9e57, 37 minutes) ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN albireo_d2d (not signed off): 23 passed; open: crossings, ir,
+   slack, clocks, electrical, levels; not applicable: frozen, antenna,
+   rebuilt, faults, record
+
+Its figures equal the first run's, so ``runs/signoff.csv`` is unchanged.
