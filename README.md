@@ -22,7 +22,7 @@ The design is not signed off. Both levels are routed to GDS and have been throug
 - Top, run T20 (`make build/albireo_d2d/final.gds THREADS=10` at commit b161dd5, the routed partition's views from the floorplan on): `signoff run signoff/albireo_d2d.toml -j 8 --record` at commit 2fb44cd ended SIGNOFF FAIL with 19 checks passed. rtl, macros, lvs and drc failed only on their pending rows, under which nothing failed any more (the rows are removed), and crossings failed on a scan chain that ends on a synchronizer's first stage (now pending; the chain stage is fixed, and the top's layout has not been run again from it). Open: slack (-77.1 ps setup at the partitions' fabric inputs, -6.0 ps hold), clock slew (246.7 ps on one leaf), slew (21 pins), IR (10.5% and 10.1%) and levels ([runs/top_route.rst](runs/top_route.rst), section 8). A second full run with the updated pending list (`-j 14` at commit f2b9e57, 37 minutes) ended SIGNOFF OPEN with 23 checks passed and crossings, ir, slack, clocks, electrical and levels open, every miss in `signoff/pending`.
 - The project's own checks on E3 and T20 (commits 2fb44cd to 11e3950): `make figures` passes, `make power` passes, `make ir` fails (31.2 mV against 16.8 mV), `make flat-timing FLAT_ALLOW_NEGATIVE=1` times every endpoint of both modes and reports negative slack, and the scan shift simulation passes through every chain of both routed netlists.
 
-Partition figures come from E3's `signoff` run and `runs/signoff.csv`; top figures from T20's `signoff` runs and `runs/signoff.csv`; layout figures from the run named in each row and in [runs/](runs/README.rst). `.ci/run` passed on a clean clone of commit 8437ecb with an empty HOME (27 minutes); later commits have not been through it.
+Partition figures come from E3's `signoff` run and `runs/signoff.csv`; top figures from T20's `signoff` runs and `runs/signoff.csv`; layout figures from the run named in each row and in [runs/](runs/README.rst). `.ci/run` passed on a clean clone of commit 9980662 with an empty HOME (30 minutes, coverage of both levels included).
 
 Proposed RTL freeze: commit b161dd5. The RTL of both levels is complete, every bench run passes, and coverage is 100% of lines at both levels and 99.68% (partition, E3) and 99.45% (top, T20) of branches in the `signoff` runs at that RTL. Later RTL changes need a reason from a report, a review or a failing test.
 
