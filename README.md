@@ -101,7 +101,7 @@ Open, in the order they block the rest:
 - Partition timing: setup -24.1 ps and hold -0.6 ps (E3). The 23 setup misses all start at `fab_tx_vc[1]`, whose input delay counts from the `clk_tx_in` registers (412 ps of latency at SS), while `flit_seq`, `shared_count` and `reserved_count` sit on the `clk_ctrl_regs` tree at 341 ps: the capture clock comes 71 ps before the port's reference, and the 308 ps of logic (already SLVT) does not fit. A later clock on those registers (a buffer on their leaf nets after the tree) or a tree that balances the two gates is the next step; the ECO routes every net again, which undid most of its sizing gain, and a threshold-voltage ECO found nothing to swap. Partition slew: 3 pins at SS over 0.32 ns, worst `u_rx_buf/fab_rx_data[194]` D at 0.451 ns.
 - IR drop: `signoff` reads VDD 10.5% and VSS 10.1% at the partitions' supply terminals, each taken as one node at the partition's centre, and the project's own analysis sums 31.2 mV against 16.8 mV. The top's VSS fault of T17 was the feed point model, not the grid (T20 record). The remaining drop is the top grid's path from the bumps to the partitions' M5 straps.
 - Top clock slew: 246.7 ps at TT at 19 clock pins. The tree stage put `u_ahb_regs.cfg_write[0]` (at 364.7, 161.7 um) on a leaf with 14 flops of the first mesh stage 120 um away (`clknet_leaf_49_clk_fab_regs`); the register had not moved since detailed placement. Top slew over 0.32 ns at 21 signal pins at SS.
-- `make signoff` and `make handoff` from a clean checkout have not been run. Their stages take about nine hours in sequence at these thread counts (partition to GDS about 3.5 h, top about 3 h, two `signoff` runs about 1.5 h), longer than one working session; each stage has been run from the Makefile (the top's T20 at ten threads, the partition's at eight). The top's 2_floorplan.log was overwritten by a stopped make after T20; its database is T20's.
+- `make signoff` and `make handoff` from a clean checkout have not been run. Their stages take about nine hours in sequence at these thread counts (partition to GDS about 3.5 h, top about 3 h, two `signoff` runs about 1.5 h), longer than one working session; each stage has been run from the Makefile (the top's T20 at ten threads, the partition's at eight). The top's 2_floorplan.log was overwritten by a stopped make after T20; its database is T20's. Every hand-off view of E3 and T20 exists in the build folder, the written constraints of both modes made by `flow/scripts/write_sdc.tcl` with the recipe's settings.
 - At full load each receive buffer macro is enabled in 250 of 2,000 cycles, because `rx_buf` writes every first chunk into the buffer even when it bypasses it, while the specification's power section takes these macros as disabled (12.7 mW of macro power per port, not 10.8).
 - Test mode forces every clock gate open, and `tx_ingress` holds a waiting chunk only by closing its gate, so fabric traffic during test mode overwrites it and the far end accepts the wrong data. No requirement asks for traffic in test mode, but an at-speed test with the gates open would see it. The top bench's `resets` run checks test mode with traffic stopped.
 - The branch `else if (link_drop)` of `rx_check` can never be taken, and is excluded from coverage with that reason; its term in the abort logic has no effect.
