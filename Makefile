@@ -24,7 +24,8 @@ include $(wildcard flow/mk/*.mk)
 .PHONY: synth-d2d_port place-d2d_port synth-albireo_d2d place-albireo_d2d \
         model test mutants coverage ci ci-flow ci-flow-selftest ci-early early check-floorplan \
         check-floorplan-selftest pin-order reset-sim reset-sim-selftest reset-sim-d2d_port-netlist \
-        scan-sim-d2d_port scan-sim-albireo_d2d scan-sim-selftest handoff scan-sim-final signoff
+        scan-sim-d2d_port scan-sim-albireo_d2d scan-sim-selftest handoff scan-sim-final signoff \
+        signoff-d2d_port signoff-albireo_d2d own-checks
 
 # ===========================================================================
 # Synthesis
@@ -99,6 +100,9 @@ build/%/14_eco.odb: build/%/13_detail_route.odb flow/scripts/eco.tcl flow/script
 	$(call run,flow/scripts/eco.tcl)
 build/%/final.odb: build/%/14_eco.odb flow/scripts/final.tcl
 	$(call run,flow/scripts/final.tcl)
+# The final stage also writes the netlist, DEF, SPEF and the partition's
+# clock latency
+build/%/final.v build/%/final.def build/%/final.spef build/%/final_latency.tcl: build/%/final.odb ;
 
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 CELL_LEFS    = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -173,11 +177,29 @@ scan-sim-final: build/d2d_port/final.odb build/albireo_d2d/final.odb
 	python3 flow/scripts/scan_sim.py albireo_d2d --stage final
 
 # Everything from the sources to GDS, both sign-off runs, then the
-# project's own checks on the routed levels
-signoff: handoff
-	signoff run signoff/d2d_port.toml
-	signoff run signoff/albireo_d2d.toml
-	$(MAKE) scan-sim-final reset-sim flat-timing figures power ir
+# project's own checks on the routed levels. With make -j3 the partition's
+# sign-off runs beside the top's layout, and the top's beside the own
+# checks; the top's run reads the partition's verdict, so it comes after.
+# Each part records its exit status, so that one failure does not stop the
+# others, and the target fails at the end if any part failed.
+PORT_SIGNOFF_JOBS ?= 2
+TOP_SIGNOFF_JOBS  ?= 10
+PORT_HANDOFF = $(filter build/d2d_port/%,$(HANDOFF))
+TOP_HANDOFF  = $(filter build/albireo_d2d/%,$(HANDOFF))
+signoff-d2d_port: $(PORT_HANDOFF)
+	status=0; signoff run signoff/d2d_port.toml -j $(PORT_SIGNOFF_JOBS) || status=$$?; \
+	  echo $$status > build/signoff_d2d_port.status
+signoff-albireo_d2d: signoff-d2d_port $(TOP_HANDOFF)
+	status=0; signoff run signoff/albireo_d2d.toml -j $(TOP_SIGNOFF_JOBS) || status=$$?; \
+	  echo $$status > build/signoff_albireo_d2d.status
+own-checks: $(HANDOFF)
+	status=0; $(MAKE) -k scan-sim-final reset-sim flat-timing figures power ir || status=$$?; \
+	  echo $$status > build/own_checks.status
+signoff: signoff-d2d_port signoff-albireo_d2d own-checks
+	@status=0; for part in signoff_d2d_port signoff_albireo_d2d own_checks; do \
+	  echo "$$part: exit $$(cat build/$$part.status)"; \
+	  [ "$$(cat build/$$part.status)" = 0 ] || status=1; \
+	done; exit $$status
 
 # Pin orders are committed, and rewritten from the RTL only on request
 pin-order:

@@ -118,6 +118,70 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -repair_clock_nets \
   {*}$tree_nets
+
+# Outlying sinks
+# The builder's clusters can keep a sink far from its leaf buffer: in run
+# T20 u_ahb_regs.cfg_write[0] hung 120 um from its leaf, among 14 registers
+# of the first mesh stage, and its leaf net reached 247 ps of slew at TT.
+# Every sink further than the limit from its leaf buffer moves to the
+# nearest leaf buffer of the same tree, if one is within the limit. On
+# T20's placement this moved that register and two other sinks, and the
+# register's clock slew at TT with placement parasitics fell from 127.7 ps
+# to under 71 ps. The partition's trees pass the clock slew limit (run E3)
+# and are left as they were.
+proc leaf_distance { buffer iterm } {
+  lassign [[$buffer findITerm Y] getAvgXY] found bx by
+  lassign [$iterm getAvgXY] found x y
+  return [expr { (abs($x - $bx) + abs($y - $by)) / 1000.0 }]
+}
+
+proc reattach_outliers { limit } {
+  global block
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if { [regexp {^clkbuf_leaf_[0-9]+_(.+)$} [$inst getName] -> root] } {
+      dict lappend leaves $root $inst
+    }
+  }
+  set moved 0
+  dict for {root buffers} $leaves {
+    foreach buffer $buffers {
+      set net [[$buffer findITerm Y] getNet]
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] || [string match clkload* [[$iterm getInst] getName]] } {
+          continue
+        }
+        set distance [leaf_distance $buffer $iterm]
+        if { $distance <= $limit } {
+          continue
+        }
+        set best ""
+        set best_distance $distance
+        foreach other $buffers {
+          set d [leaf_distance $other $iterm]
+          if { $d < $best_distance } {
+            set best $other
+            set best_distance $d
+          }
+        }
+        set sink [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        if { $best eq "" || $best_distance > $limit } {
+          puts [format "outlier %s: %.1f um from %s, no leaf within %.0f um" $sink $distance [$buffer getName] $limit]
+          continue
+        }
+        $iterm disconnect
+        $iterm connect [[$best findITerm Y] getNet]
+        incr moved
+        puts [format "outlier %s: %.1f um from %s, moved to %s at %.1f um" \
+          $sink $distance [$buffer getName] [$best getName] $best_distance]
+      }
+    }
+  }
+  puts "outlying sinks moved: $moved"
+}
+if { $level eq "albireo_d2d" } {
+  reattach_outliers 60.0
+}
 set_propagated_clock [all_clocks]
 
 # Latency padding
