@@ -398,3 +398,47 @@ f2b9e57, 37 minutes) ended:
    rebuilt, faults, record
 
 Its figures equal the first run's, so ``runs/signoff.csv`` is unchanged.
+
+Grid study at the top (no layout run)
+=====================================
+
+The ``ir`` check reads each partition at the power of its own ``signoff``
+run, 78.7 mW for E3, of which 61.6 mW is the ten macros' Liberty power under
+the partition bench; the project's own analysis takes 30.9 mW, with the
+macro power of the Albireo-D2D Specification, section 10. The drop scales
+with that power, which is why T20's ``signoff`` figure (73.3 mV) is 2.6 times
+the own analysis' top share (28.0 mV).
+
+``flow/scripts/grid_study.tcl`` draws a set power from
+each partition instance and nothing from the top's cells, feeds VDD at the
+bump points of ``flow/scripts/ir.tcl``, and prints the drop at the
+partitions' terminals and the worst drop at any other instance (the top's
+taps). Each variant is ``flow/albireo_d2d/pdn.tcl`` on T20's tap stage
+database with ``GRID_STRAPS`` set; widths in um, at 78.7 mW a partition,
+single-threaded, four minutes each:
+
+.. table:: Grid variants
+
+   ==============================================  ==========  ==========
+   Straps changed from T20's grid                   Terminals   Top taps
+                                                    (mV)        (mV)
+   ==============================================  ==========  ==========
+   none (M6 0.288 at 10.8, M7 0.544, M8 and M9     70.25       42.36
+   1.6)
+   M7 2.0                                           49.36       21.70
+   M7 2.0, M9 6.0 (spacing 2.0)                     42.41       14.52
+   as above, M6 pitch 5.4                           36.55       15.35
+   M6 0.576, M7 2.0, M8 2.0, M9 6.0 (spacings 2.0)  35.85       13.60
+   ==============================================  ==========  ==========
+
+The top's limit is 1.9% (13.3 mV). The unchanged grid reproduces T20's
+figure within 3 mV (the study leaves out the top's own cells). M7, 0.544 um
+at a 10.8 um pitch, carries most of the drop between the M8 straps and the
+partitions; widening it to 2 um takes a third of the drop away, and wider
+M9 straps another sixth. M8 cannot be wider than 2 um (PDN-0107, the
+technology LEF's MAXWIDTH). With every strap widened, the taps come to the
+limit and the terminals stay 22 mV above them: the check takes each
+partition's current through one node joined to its M5 supply pins, so the
+path from the top's M6 straps into that node counts at the top. None of the
+variants has been through routing or ``drc`` (M9 at 6 um and M7 at 2 um
+are untested against the deck); the layout runs still use T20's grid.

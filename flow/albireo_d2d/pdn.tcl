@@ -40,14 +40,28 @@ puts "bumps: $columns columns, $rows rows, first at $bump_x0 $bump_y0"
 # has a VSS and a VDD strap on M9, centred 2 um west and east of the bump,
 # both under its pad. pdngen measures an offset to the first strap's centre
 # and puts VSS first.
+# Widths, spacings and the M6 pitch in um. GRID_STRAPS, a Tcl dict such as
+# {M7 2.0 M9 6.0 M9_spacing 2.0}, overrides them for the grid study
+# (flow/scripts/grid_study.tcl), and GRID_OUTPUT then names the database;
+# the flow sets neither.
+set straps [dict create M6 0.288 M6_pitch 10.8 M7 0.544 M8 1.6 M8_spacing 2.4 M9 1.6 M9_spacing 2.4]
+if { [info exists ::env(GRID_STRAPS)] } {
+  set straps [dict merge $straps $::env(GRID_STRAPS)]
+  puts "grid study straps: $straps"
+}
+foreach layer {M8 M9} {
+  set half($layer) [expr { ([dict get $straps $layer] + [dict get $straps ${layer}_spacing]) / 2.0 }]
+}
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 20.0 -offset [expr { fmod($bump_y0 - 2.0 - $core_y0 + 40.0, 20.0) }]
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch $pitch -offset [expr { fmod($bump_x0 - 2.0 - $core_x0 + 40.0, $pitch) }]
+add_pdn_stripe -grid core -layer M6 -width [dict get $straps M6] -spacing 0.096 -pitch [dict get $straps M6_pitch] -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width [dict get $straps M7] -spacing 0.096 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width [dict get $straps M8] -spacing [dict get $straps M8_spacing] -pitch 20.0 \
+  -offset [expr { fmod($bump_y0 - $half(M8) - $core_y0 + 40.0, 20.0) }]
+add_pdn_stripe -grid core -layer M9 -width [dict get $straps M9] -spacing [dict get $straps M9_spacing] -pitch $pitch \
+  -offset [expr { fmod($bump_x0 - $half(M9) - $core_x0 + 40.0, $pitch) }]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -86,4 +100,4 @@ foreach net {VDD VSS} {
   puts "sources.$net = \[[join $points {, }]\]"
 }
 
-write_db build/$level/6_pdn.odb
+write_db [expr { [info exists ::env(GRID_OUTPUT)] ? $::env(GRID_OUTPUT) : "build/$level/6_pdn.odb" }]

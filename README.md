@@ -99,7 +99,7 @@ Open, in the order they block the rest:
 - Top scan chain: chain 54 of T20 ends on `u_pwr_ctrl.gen_port[0].u_sync_fab.meta[2]`, which fails `signoff` crossings. `flow/scripts/chains.tcl` now ends every chain on a flop that is no first stage (commit 2fb44cd); the top's layout must run again from its chain stage, which also rebuilds every later top result.
 - Top slack: setup -77.1 ps at the partitions' fabric inputs `fabN_tx_vc[1]` (48 endpoints), where the partition's own path from `fab_tx_vc` already misses by 24.1 ps; the top holds only an input buffer there, so the fix lies in the partition (its path into `u_tx_ingress`, or its input budget). Hold -6.0 ps at FF at 22 endpoints from `ahb_haddr`. Flat timing shows hold misses of up to 27.6 ps at the partitions' input registers behind top ports, which the views do not show.
 - Partition timing: setup -24.1 ps and hold -0.6 ps (E3). The 23 setup misses all start at `fab_tx_vc[1]`, whose input delay counts from the `clk_tx_in` registers (412 ps of latency at SS), while `flit_seq`, `shared_count` and `reserved_count` sit on the `clk_ctrl_regs` tree at 341 ps: the capture clock comes 71 ps before the port's reference, and the 308 ps of logic (already SLVT) does not fit. A later clock on those registers (a buffer on their leaf nets after the tree) or a tree that balances the two gates is the next step; the ECO routes every net again, which undid most of its sizing gain, and a threshold-voltage ECO found nothing to swap. Partition slew: 3 pins at SS over 0.32 ns, worst `u_rx_buf/fab_rx_data[194]` D at 0.451 ns.
-- IR drop: `signoff` reads VDD 10.5% and VSS 10.1% at the partitions' supply terminals, each taken as one node at the partition's centre, and the project's own analysis sums 31.2 mV against 16.8 mV. The top's VSS fault of T17 was the feed point model, not the grid (T20 record). The remaining drop is the top grid's path from the bumps to the partitions' M5 straps.
+- IR drop: `signoff` reads VDD 10.5% and VSS 10.1% at the partitions' supply terminals, taking each partition at its own run's power (78.7 mW, of which 61.6 mW is the macros' Liberty power under the partition bench, against the 10.8 mW of the specification's power section), and the project's own analysis sums 31.2 mV against 16.8 mV. A grid study on T20's tap stage ([runs/top_route.rst](runs/top_route.rst), last section) finds M7 (0.544 um straps) the main cause: with M7 at 2 um, M9 at 6 um and denser M6, the drop at 78.7 mW a partition falls from 70.3 to 35.9 mV at the terminals and from 42.4 to 13.6 mV at the top's taps, against 13.3 mV; the rest lies between the top's M6 and the node through which the check draws each partition's current. No variant has been routed or checked against the deck.
 - Top clock slew: 246.7 ps at TT at 19 clock pins. The tree stage put `u_ahb_regs.cfg_write[0]` (at 364.7, 161.7 um) on a leaf with 14 flops of the first mesh stage 120 um away (`clknet_leaf_49_clk_fab_regs`); the register had not moved since detailed placement. Top slew over 0.32 ns at 21 signal pins at SS.
 - `make signoff` and `make handoff` from a clean checkout have not been run. Their stages take about nine hours in sequence at these thread counts (partition to GDS about 3.5 h, top about 3 h, two `signoff` runs about 1.5 h), longer than one working session; each stage has been run from the Makefile (the top's T20 at ten threads, the partition's at eight). The top's 2_floorplan.log was overwritten by a stopped make after T20; its database is T20's. Every hand-off view of E3 and T20 exists in the build folder, the written constraints of both modes made by `flow/scripts/write_sdc.tcl` with the recipe's settings.
 - At full load each receive buffer macro is enabled in 250 of 2,000 cycles, because `rx_buf` writes every first chunk into the buffer even when it bypasses it, while the specification's power section takes these macros as disabled (12.7 mW of macro power per port, not 10.8).
