@@ -105,3 +105,45 @@ round the ends of the west column.
 The fabric ingress congestion of G1 is to be cured with the tree (fewer hold
 buffers on the inputs) and judged at global routing again, now on the
 floorplan of G3. No database of G1, G2 or G3 is kept.
+
+6. G7: useful skew at the fabric inputs
+=======================================
+
+Run E4 (the partition of the clean-checkout ``make signoff`` at commit
+dcb31fb, 14 threads) reached global routing with -26.0 ps of setup and
+0.0 ps of hold in ``flow.sdc``, 246 endpoints repaired for setup and 105
+hold buffers inserted. Its worst paths are those of E3: the fabric inputs
+into ``u_tx_ingress`` (``flit_seq``, ``shared_count``, ``reserved_count``
+and the enables of its clock gates), whose registers sit on early leaves of
+``clk_ctrl_regs`` while the inputs' budget counts from the register nearest
+the mean arrival. On E3's routed database at SS, ``flit_seq[7]`` is clocked
+at 341 ps and the reference register at 426 ps; the same registers launch
+paths with more than 500 ps to spare, and their hold from the ports is at
+least 58 ps at FF.
+
+``cts.tcl`` now puts BUFx4 stages ahead of the clock pins of the registers
+and small clock gates that capture a fabric input with less than 20 ps of
+setup slack after the tree, bounded by their own launch slack and by the
+hold slack at the input pin (see the script's comment). G7 ran the
+partition's tree and global routing stages from E4's detailed placement,
+single-threaded in a scratch checkout, in three versions:
+
+.. table:: Useful skew at global routing (``flow.sdc``, SS and FF)
+
+   =========================  =======  ==========  ==========  =============
+   Version                    Groups   Buffers     Setup (ps)  Hold (ps)
+   =========================  =======  ==========  ==========  =============
+   E4, no skew                                     -26.0       0.0
+   no hold bound              38       80          +1.1        -22.4
+   hold bound, 15 ps margin   34       58          +4.0        -8.8
+   hold bound, 40 ps margin   24       37          +2.9        -1.6
+   =========================  =======  ==========  ==========  =============
+
+Without a hold bound, hold repair inserted one buffer and stopped (RSZ-0066)
+at ``flit_shared``, which also captures a short path from the ports; with a
+15 ps margin, ``discarding`` (31 ps of hold after the tree) missed by 8.8 ps.
+With 40 ps the setup repair found 39 violating endpoints instead of 246.
+The root gate ``u_gate_tx_in`` (512 registers) is left alone: its enable
+from the ports stays the worst path after the tree. The change is in
+``flow/scripts/cts.tcl`` from the commit of this record; no layout run has
+taken it past global routing, and E4 and T21 were built without it.

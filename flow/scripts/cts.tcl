@@ -396,6 +396,134 @@ set ::clock_tree_built 1
 read_sdc flow/$level/flow.sdc
 set_propagated_clock [all_clocks]
 
+# Useful skew at the fabric inputs
+# The port budgets count from the register nearest the mean clock arrival.
+# The registers of u_tx_ingress that capture fab_tx_vc sit on leaves of the
+# clk_ctrl_regs tree well before it: in run E3 at SS, flit_seq[7] at 341 ps
+# against the reference register's 426 ps, where 308 ps of logic, SLVT
+# already, missed by up to 37 ps. Those registers launch with over 500 ps to
+# spare, and their hold from the ports is 58 ps or more at FF. Each register
+# or clock gate that captures a fabric input with less than 20 ps of setup
+# slack here gets BUFx4 stages ahead of its clock pin, one for each 27 ps
+# missed at SS, at most three, only as many as its own launch paths (or
+# those of a gate's registers) can give up with 100 ps to spare, and only
+# as many as the hold slack at that input pin allows with 40 ps to spare
+# (14 ps a stage at FF). Registers that also capture a short path from the
+# ports otherwise miss hold after global routing, where hold repair cannot
+# mend them without breaking setup: with no hold bound, flit_shared missed
+# by 22 ps; with a 15 ps margin, discarding (31 ps of hold here) by 9 ps.
+# A gate of more than 32 registers is left as it is, since it moves the
+# mean that the budgets count from. On run E4's placement this took global
+# routing from -26.0 to +2.9 ps of setup, hold -1.6 ps (run G7).
+
+# Register and gate pins are found from the timing graph's objects: the
+# database's names of bus registers escape their brackets, which get_pins
+# patterns do not match.
+proc instance_pin { inst port } {
+  foreach pin [get_pins -of_objects $inst] {
+    if { [sta::get_name [$pin port]] eq $port } {
+      return $pin
+    }
+  }
+  error "[get_full_name $inst] has no pin $port"
+}
+
+proc registers_below { gate } {
+  set found {}
+  set outputs [list [instance_pin $gate GCLK]]
+  while { [llength $outputs] } {
+    set output [lindex $outputs 0]
+    set outputs [lrange $outputs 1 end]
+    foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      set inst [$pin instance]
+      set cell [get_property $inst ref_name]
+      if { [string match clkload* [get_full_name $inst]] } {
+        continue
+      }
+      if { [string match ICG* $cell] } {
+        lappend outputs [instance_pin $inst GCLK]
+      } elseif { [string match BUF* $cell] } {
+        lappend outputs [instance_pin $inst Y]
+      } else {
+        lappend found $pin
+      }
+    }
+  }
+  return $found
+}
+
+proc launch_slack { clock_pins } {
+  set worst 1e9
+  foreach pin $clock_pins {
+    foreach path [find_timing_paths -from $pin -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+      set worst [expr { min($worst, [get_property $path slack]) }]
+    }
+  }
+  return $worst
+}
+
+proc hold_slack { pin } {
+  set worst 1e9
+  foreach path [find_timing_paths -to $pin -path_delay min -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr { min($worst, [get_property $path slack]) }]
+  }
+  return $worst
+}
+
+proc delay_fabric_captures { } {
+  estimate_parasitics -placement
+  set delay 27.0
+  set fast_delay 14.0
+  set hold_margin 40.0
+  set target 20.0
+  set ends {}
+  foreach path [find_timing_paths -from [get_ports {fab_tx_data[*] fab_tx_valid fab_tx_vc[*] fab_tx_last fab_rx_ready[*]}] \
+                  -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $target] {
+    set pin [get_property $path endpoint]
+    lappend ends [list [$pin instance] [get_property $path slack] $pin]
+  }
+  set groups {}
+  set seen {}
+  foreach end $ends {
+    lassign $end inst slack data
+    set name [get_full_name $inst]
+    # the worst path comes first; a gate's enable and test pins are one sink
+    if { [dict exists $seen $name] } {
+      continue
+    }
+    dict set seen $name 1
+    set clock [instance_pin $inst CLK]
+    set launchers [expr { [string match ICG* [get_property $inst ref_name]] ? [registers_below $inst] : [list $clock] }]
+    if { [llength $launchers] > 32 } {
+      puts [format "skew %-50s slack %6.1f ps  left: a gate of %d registers" $name $slack [llength $launchers]]
+      continue
+    }
+    set spare [launch_slack $launchers]
+    set hold [hold_slack $data]
+    set buffers [expr { min(3, int(ceil(($target - $slack) / $delay)), int(floor(($spare - 100.0) / $delay)),
+                            int(floor(($hold - $hold_margin) / $fast_delay))) }]
+    puts [format "skew %-50s slack %6.1f ps  launch slack %6.1f ps  hold %6.1f ps  %d buffers" $name $slack $spare $hold $buffers]
+    if { $buffers > 0 } {
+      dict lappend groups [list [get_full_name [get_nets -of_objects $clock]] $buffers] $clock
+    }
+  }
+  set count 0
+  dict for {key pins} $groups {
+    set buffers [lindex $key 1]
+    lassign [[sta::sta_to_db_pin [lindex $pins 0]] getAvgXY] found x y
+    for { set i 0 } { $i < $buffers } { incr i } {
+      # one load pin names its net itself
+      set net [expr { [llength $pins] > 1 ? [list -net [get_nets -of_objects [lindex $pins 0]]] : "" }]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L {*}$net -load_pins $pins \
+        -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]] -buffer_name clkskew_[incr count]
+    }
+  }
+  puts "useful skew: [dict size $groups] groups, $count buffers"
+}
+if { $level eq "d2d_port" } {
+  delay_fabric_captures
+}
+
 # Legal placement, then setup and hold repair
 set_placement_padding -global -left 0 -right 0
 legalize $level

@@ -83,7 +83,7 @@ The project needs the tools installed on its build machine: OpenROAD and OpenROA
 | `make place-albireo_d2d` | The routed partition's views, then the top through detailed placement |
 | `make early` | `signoff run --early` on both placed databases |
 | `make handoff` | GDS, netlist, SPEF and written SDC of both levels, and the partition's LEF and Liberty for each corner |
-| `make signoff` | Both levels to GDS, both `signoff` runs, then the project's own checks (`scan-sim-final`, `reset-sim`, `flat-timing`, `figures`, `power`, `ir`) |
+| `make -k -j3 signoff THREADS=14` | Both levels to GDS, both `signoff` runs and the project's own checks (`scan-sim-final`, `reset-sim`, `flat-timing`, `figures`, `power`, `ir`); with `-j3` the partition's `signoff` run goes beside the top's layout and the top's beside the own checks. Each part records its exit status in `build/`, and the target fails at the end if any part failed |
 | `make power`, `make ir` | Power of the three workloads from gate-level activity, and the summed static drop, each with a `-selftest` target (`POWER_STAGE` selects the databases) |
 | `make flat-timing`, `make figures` | Flat timing of both levels per mode and corner, and the layout figures (SLVT share, flop Vt, utilization, channels, skew, insertion, clock slew), each with a `-selftest` target |
 | `make reset-sim`, `make scan-sim-d2d_port`, `make scan-sim-albireo_d2d` | The project's reset and scan shift simulations, each with a `-selftest` target that must fail on a faulty input |
