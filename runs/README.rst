@@ -40,6 +40,8 @@ table.
    R3     d2d_port     df83265   detail route   -51.6                 -2,380    -4.7      0         n/m
    E2     d2d_port     df83265   ECO            -30.8                 -334.3    -0.6      0         n/m
    E3     d2d_port     b161dd5   final          -24.1                 -182.7    -0.6      0         n/m
+   E4     d2d_port     dcb31fb   final          -12.2                 -31.4     -2.1      0         19,659    3,954
+   G7     d2d_port     dcb31fb+  global route   +2.9                            -1.6      0
    T1     albireo_d2d  3438abc   detail place   failed                                    n/a
    T2     albireo_d2d  6683e98   detail place   +47.6     -131.1      -1,749    +15.3     n/a       21,307    2,672
    T3     albireo_d2d  6683e98+  detail place   +45.3     -94.8       -569      +8.0      n/a
@@ -60,8 +62,9 @@ table.
    T20    albireo_d2d  b161dd5   final          -77.1     n/m         -1,423    -6.0      2,538     21,653    2,848
    =====  ===========  ========  =============  ========  ==========  ========  ========  ========  ========  =========
 
-E1 and E3 are signoff's own timing of the extracted database (SS setup, FF hold,
-TNS as signoff's sum of misses); R3 and E2 are the flow's own extraction. T12 to T15 give the slack after the tree
+E1, E3 and E4 are signoff's own timing of the extracted database (SS setup, FF hold,
+TNS as signoff's sum of misses; E4's cells and area are signoff's logic cells
+and cell area); G7 is the flow's estimate after global routing in ``flow.sdc``; R3 and E2 are the flow's own extraction. T12 to T15 give the slack after the tree
 stage's repair, with placement parasitics and both links' and the fabric's
 endpoints in one figure; T14's to T16's overflow is from a diagnostic
 global route with two extra iterations (T16's of its detailed placement).

@@ -134,12 +134,13 @@ single-threaded in a scratch checkout, in three versions:
    Version                    Groups   Buffers     Setup (ps)  Hold (ps)
    =========================  =======  ==========  ==========  =============
    E4, no skew                                     -26.0       0.0
-   no hold bound              38       80          +1.1        -22.4
+   no hold bound, 30 ps       38       80          +1.1        -22.4
    hold bound, 15 ps margin   34       58          +4.0        -8.8
    hold bound, 40 ps margin   24       37          +2.9        -1.6
    =========================  =======  ==========  ==========  =============
 
-Without a hold bound, hold repair inserted one buffer and stopped (RSZ-0066)
+The first version aimed at 30 ps of setup slack and had no hold bound;
+hold repair then inserted one buffer and stopped (RSZ-0066)
 at ``flit_shared``, which also captures a short path from the ports; with a
 15 ps margin, ``discarding`` (31 ps of hold after the tree) missed by 8.8 ps.
 With 40 ps the setup repair found 39 violating endpoints instead of 246.

@@ -227,3 +227,46 @@ b161dd5, 28 minutes):
 Slack and slew are E2's within 0.2 ps; coverage, mutants, clocks, lvs, drc,
 equivalence and the RTL match pass as they did. ``record`` is not
 applicable here because the run itself wrote the figures.
+
+E4: the partition of the clean-checkout ``make signoff``
+--------------------------------------------------------
+
+``make -k -j3 signoff THREADS=14`` ran on a fresh clone of commit dcb31fb
+with an empty build folder (25 December, from 11:20). The partition took
+2 hours 19 minutes from synthesis to its views: floorplan to detailed
+placement 9 minutes, tree 4, global routing 9, detailed routing 52 (0
+violations), ECO 62 (162 nets changed, every net routed again; three
+violations held from the 17th to the 41st iteration and the last was gone
+by the 64th), final stage, GDS and the four views 3. Its ``signoff`` run
+went beside the top's layout at ``-j 2`` and took 38 minutes:
+
+.. code-block:: text
+
+   SIGNOFF FAIL d2d_port (not signed off): 25 passed; failed: clocks; open:
+   slack, electrical; not applicable: lock, frozen, antenna, rebuilt,
+   levels, faults
+
+   fail setup/func/SS: -0.012201 ns (at least 0), fab_tx_vc[1] to
+        u_tx_ingress/flit_seq[7]$_SDFFE_PP0P_/D; 5 of 10399 endpoints miss
+   fail hold/func/FF: -0.002102 ns (at least 0),
+        u_rx_ingress.beat_data[234]$_DFF_P_/QN to
+        u_rx_stage/high_entry[0][234]$_DFFE_PP_/D; 25 of 10398 endpoints miss
+   fail slew/func/TT: 60.016 ps (at most 60),
+        u_link_ctrl/advertised_shared[7]$_SDFFE_PP0P_/CLK; 1 of 4612 pins over
+   fail slew/func/SS: 67 pins over; worst u_retry_buf/_771_/B2 0.3564 ns
+        (at most 0.32)
+
+``lock`` is not applicable because the clone stood outside the project's
+folder, where the locked limits are not found; ``signoff run --only lock``
+passes at both levels in the project's checkout, whose limits files are
+those of dcb31fb. The run was not recorded
+(``--record``), so ``runs/signoff.csv`` keeps E3's figures.
+
+Against E3 (eight threads), setup improved from -24.1 to -12.2 ps (5
+endpoints instead of 23, the same fabric input path), hold went from -0.6
+to -2.1 ps, and the clock slew limit failed by 0.016 ps at one register of
+``clknet_leaf_12_clk_ctrl_regs`` (21 sinks). The 67 slew misses are the
+loads of one net: a BUFx10 from placement repair drives 132 select inputs
+of AO22 cells in ``u_retry_buf`` (``u_retry_buf/net2633``, 58 to 84 fF);
+no stage sets a fanout limit, and the ECO stage only sizes cells. Utilization
+is 54.8%, cell area 3,954 um2, IR 0.49% (limit 0.5%), power 78.8 mW.
