@@ -442,3 +442,22 @@ partition's current through one node joined to its M5 supply pins, so the
 path from the top's M6 straps into that node counts at the top. None of the
 variants has been through routing or ``drc`` (M9 at 6 um and M7 at 2 um
 are untested against the deck); the layout runs still use T20's grid.
+
+T21: the top of the clean-checkout ``make signoff``
+===================================================
+
+The same ``make -k -j3 signoff THREADS=14`` on the fresh clone of dcb31fb
+(E4's run, ``runs/port_signoff.rst``) built the top from E4's views: its
+synthesis ran beside the partition's at the start, and the layout from
+13:40 to 15:58 (2 hours 19 minutes): floorplan to detailed placement 15
+minutes, tree 6, global routing 8 (first route's overflow 2,351 in the
+mesh bus cells, allowed and left to the detailed router), detailed routing
+48 (0 violations), ECO 58 (137 nets changed, 24 hold buffers, every net
+routed again, 0 violations), final stage, GDS and written constraints 4.
+From the clean clone to both levels' hand-off views took 4 hours 38
+minutes. The chain stage ended no chain on a synchronizer's first stage,
+and the tree stage moved two mesh stage registers (104.5 and 104.8 um from
+their leaf) to a leaf 2 um away; one repeater 123.9 um from its leaf had
+no leaf within 60 um and stayed. The final stage swapped 66 clock cells to
+LVT. The flow's own extraction after the final stage read -50.3 ps setup,
+-3.0 ps hold and -747.9 ps TNS in ``flow.sdc``.

@@ -8,11 +8,11 @@ The placed top level (run T10): six partitions in a row (grey), the mesh stages 
 
 ![Routed albireo_d2d](doc/images/albireo_d2d_routed.png)
 
-The routed and filled top level (run T20, flow at commit b161dd5): fill in green, the mesh stages in their channels, and the register block along the north strip.
+The routed and filled top level (run T21, the clean-checkout `make signoff` at commit dcb31fb, `make build/albireo_d2d/final.png` in that checkout): fill in green, the mesh stages in their channels, and the register block along the north strip.
 
 <img src="doc/images/d2d_port_placed.png" alt="Placed d2d_port" width="300"> <img src="doc/images/d2d_port_routed.png" alt="Routed d2d_port" width="300">
 
-Right, the routed and filled partition after its ECO (run E2, `make build/d2d_port/final.png` at commit df83265; E3 is the same layout with its clock cells in LVT): fill in green, and no rows in the hatched gap between the retry macros.
+Right, the routed and filled partition (run E4, the same clean-checkout run, `make build/d2d_port/final.png` in that checkout): fill in green, and no rows in the hatched gap between the retry macros.
 
 ## Status
 
