@@ -60,6 +60,7 @@ table.
    T16    albireo_d2d  30eaadb   clock tree     n/m                                       190,388
    T17    albireo_d2d  f4633e3   final          -66.7     -33.6       -857.4    -14.0     2,789     21,551    n/m
    T20    albireo_d2d  b161dd5   final          -77.1     n/m         -1,423    -6.0      2,538     21,653    2,848
+   T21    albireo_d2d  dcb31fb   final          -60.2     n/m         -1,181    -8.3      2,351     21,637    2,847
    =====  ===========  ========  =============  ========  ==========  ========  ========  ========  ========  =========
 
 E1, E3 and E4 are signoff's own timing of the extracted database (SS setup, FF hold,
@@ -68,8 +69,8 @@ and cell area); G7 is the flow's estimate after global routing in ``flow.sdc``; 
 stage's repair, with placement parasitics and both links' and the fabric's
 endpoints in one figure; T14's to T16's overflow is from a diagnostic
 global route with two extra iterations (T16's of its detailed placement).
-T17's and T20's setup WNS and hold are signoff's (SS setup, FF hold, T20's TNS
-signoff's sum of misses), T17's fabric WNS
+T17's, T20's and T21's setup WNS and hold are signoff's (SS setup, FF hold, T20's
+and T21's TNS signoff's sum of misses, T21's cells signoff's placed cells), T17's fabric WNS
 is the placement estimate after global routing, its TNS the flow's own
 extraction, and its overflow that of the first global route.
 

@@ -461,3 +461,48 @@ their leaf) to a leaf 2 um away; one repeater 123.9 um from its leaf had
 no leaf within 60 um and stayed. The final stage swapped 66 clock cells to
 LVT. The flow's own extraction after the final stage read -50.3 ps setup,
 -3.0 ps hold and -747.9 ps TNS in ``flow.sdc``.
+
+Its ``signoff run signoff/albireo_d2d.toml -j 10`` went beside the project's
+own checks and took 40 minutes; ``make signoff`` ended at 16:39, 5 hours 19
+minutes after it began, with the exit status of each part (partition and
+top ``signoff`` 1, own checks 2):
+
+.. code-block:: text
+
+   SIGNOFF FAIL albireo_d2d (not signed off): 24 passed; failed: clocks;
+   open: ir, slack, electrical, levels; not applicable: lock, frozen,
+   antenna, rebuilt, faults
+
+   fail slew/func/TT: 149.95 ps (at most 60),
+        u_pwr_ctrl.gen_port[4].link_epoch[0]$_SDFFE_PN0P_/CLK; 12 of 2633 pins over
+   fail setup/func/SS: -0.060152 ns (at least 0), fab0_tx_vc[1] to
+        u_port0/fab_tx_vc[1]; 48 of 10176 endpoints miss, by 1.181 ns in all
+   fail hold/func/FF: -0.008259 ns (at least 0), ahb_haddr[7] to
+        u_ahb_regs.read_select[27]$_SDFF_PN0_/D; 33 of 9694 endpoints miss
+   fail slew/func/SS: 33 pins over; worst u_mesh_s1.bus_out[500]$_DFF_P_/D
+        0.3629 ns (at most 0.32)
+   fail drop/VDD: 10.489 % (at most 1.9), 73.4 mV at u_port4
+   fail drop/VSS: 10.086 % (at most 1.9), 70.6 mV at u_port5
+
+``crossings`` passes (9 of 9): the chain stage's fix holds on a new layout.
+T20's 246.7 ps leaf is gone; the remaining clock slew misses are the
+``link_epoch`` registers of ``u_pwr_ctrl``, which sit behind their own
+clock gates (each given to the tree builder as a root with 24 sinks), and
+were already the worst clock pins in T20's placement estimate (129 ps).
+drc, lvs, equiv, rtl, routing, gatesim, coverage (100% of lines, 99.45% of
+branches) and mutants pass. Setup at the partitions' fabric inputs improved
+with E4's views (-77.1 to -60.2 ps); hold at FF is T20's path from
+``ahb_haddr`` into ``read_select``, 2.3 ps worse. ``levels`` stays open as
+E4 did not pass.
+
+The project's own checks in the same run: the scan shift simulation passes
+through 8 chains of E4 and 56 chains of T21 (30,301 flops); the reset
+simulation passes at both levels; ``make figures`` passes (SLVT 17.94% and
+1.90%, every flop and clock cell LVT; register skew at SS 107.4 ps in the
+partition, 165.1 ps on ``clk_fab`` and 72.8 ps on the top's ``clk_link``
+registers); ``make power`` passes (full load 204.6 mW, partial 38.8%, idle
+10.8%; 44.0% and 16.0% with the mesh toggling); ``make flat-timing`` fails
+(``func`` setup -13.8 ps at ``fab0_tx_vc[1]`` into ``flit_seq[7]``, hold
+-21.5 ps at SS from ``phy3_rx_valid`` into ``u_rx_ingress.beat_index[0]``
+and -18.3 ps at FF; ``shift`` hold -14.8 and -8.7 ps), and ``make ir``
+fails (VDD 31.7 mV, VSS 29.9 mV against 16.8 mV).

@@ -16,13 +16,14 @@ Right, the routed and filled partition (run E4, the same clean-checkout run, `ma
 
 ## Status
 
-The design is not signed off. Both levels are routed to GDS and have been through the full `signoff` run.
+The design is not signed off. Both levels are routed to GDS, and `make -k -j3 signoff THREADS=14` has run from a clean checkout: a fresh clone of commit dcb31fb with an empty build folder built both levels from the RTL to GDS and their hand-off views in 4 hours 38 minutes (runs E4 and T21), ran both `signoff` runs and the project's own checks, and ended after 5 hours 19 minutes with the results below; the target exits with an error, as both `signoff` runs and two own checks fail.
 
-- Partition, run E3 (E2's ECO database, final stage at commit b161dd5): `signoff run signoff/d2d_port.toml -j 4 --record` ended SIGNOFF OPEN with 26 checks passed; slack (-24.1 ps setup, -0.6 ps hold) and slew (3 pins at SS) stand in `signoff/pending` ([runs/port_signoff.rst](runs/port_signoff.rst)).
-- Top, run T20 (`make build/albireo_d2d/final.gds THREADS=10` at commit b161dd5, the routed partition's views from the floorplan on): `signoff run signoff/albireo_d2d.toml -j 8 --record` at commit 2fb44cd ended SIGNOFF FAIL with 19 checks passed. rtl, macros, lvs and drc failed only on their pending rows, under which nothing failed any more (the rows are removed), and crossings failed on a scan chain that ends on a synchronizer's first stage (now pending; the chain stage is fixed, and the top's layout has not been run again from it). Open: slack (-77.1 ps setup at the partitions' fabric inputs, -6.0 ps hold), clock slew (246.7 ps on one leaf), slew (21 pins), IR (10.5% and 10.1%) and levels ([runs/top_route.rst](runs/top_route.rst), section 8). A second full run with the updated pending list (`-j 14` at commit f2b9e57, 37 minutes) ended SIGNOFF OPEN with 23 checks passed and crossings, ir, slack, clocks, electrical and levels open, every miss in `signoff/pending`.
-- The project's own checks on E3 and T20 (commits 2fb44cd to 11e3950): `make figures` passes, `make power` passes, `make ir` fails (31.2 mV against 16.8 mV), `make flat-timing FLAT_ALLOW_NEGATIVE=1` times every endpoint of both modes and reports negative slack, and the scan shift simulation passes through every chain of both routed netlists.
+- Partition, run E4: `signoff run signoff/d2d_port.toml -j 2` ended SIGNOFF FAIL with 25 checks passed. clocks failed on one clock pin at 60.016 ps against 60 ps; slack (-12.2 ps setup at 5 endpoints, -2.1 ps hold) and slew (67 pins behind one 132-load select net) were open ([runs/port_signoff.rst](runs/port_signoff.rst)). The clock slew miss is now listed in `signoff/pending`.
+- Top, run T21: `signoff run signoff/albireo_d2d.toml -j 10` ended SIGNOFF FAIL with 24 checks passed. clocks failed at 12 clock pins (149.95 ps against 60 ps, the `link_epoch` registers behind their gates); crossings now passes (no chain ends on a synchronizer's first stage), as do drc, lvs, equiv, rtl, routing and gatesim. Open: slack (-60.2 ps setup at the partitions' fabric inputs, -8.3 ps hold), slew (33 pins at SS), IR (10.49% and 10.09%) and levels ([runs/top_route.rst](runs/top_route.rst), last sections). The clock slew miss is now listed in `signoff/pending`.
+- The project's own checks on E4 and T21, in the same run: the scan shift simulation passes through all 8 chains of the partition and all 56 chains of the top (30,301 flops), the reset simulation passes at both levels, `make figures` and `make power` pass, `make flat-timing` fails (`func` setup -13.8 ps and hold -21.5 ps at SS, -18.3 ps at FF; `shift` hold -14.8 ps at SS, -8.7 ps at FF) and `make ir` fails (31.7 mV against 16.8 mV).
+- Since that run: the partition's tree delays the clocks of the registers that capture the fabric inputs (run G7, global routing -26.0 to +2.9 ps from E4's placement), and a grid study shows what the top's IR drop needs; neither has been through a full layout run.
 
-Partition figures come from E3's `signoff` run and `runs/signoff.csv`; top figures from T20's `signoff` runs and `runs/signoff.csv`; layout figures from the run named in each row and in [runs/](runs/README.rst). `.ci/run` passed on a clean clone of commit 9980662 with an empty HOME (30 minutes, coverage of both levels included).
+Partition figures come from E4's `signoff` run, top figures from T21's, layout figures from the run named in each row and in [runs/](runs/README.rst); `runs/signoff.csv` keeps the recorded figures of E3 and T20, as the clean-checkout run did not record. `.ci/run` passed on a clean clone of commit 9980662 with an empty HOME (30 minutes, coverage of both levels included).
 
 Proposed RTL freeze: commit b161dd5. The RTL of both levels is complete, every bench run passes, and coverage is 100% of lines at both levels and 99.68% (partition, E3) and 99.45% (top, T20) of branches in the `signoff` runs at that RTL. Later RTL changes need a reason from a report, a review or a failing test.
 
@@ -40,19 +41,19 @@ Proposed RTL freeze: commit b161dd5. The RTL of both levels is complete, every b
 | Partition utilization | 52% | 52.4% | P2 | met |
 | Channels between partitions | at most 12 um | 11.952 um | `make figures` on T20 | met |
 | Outline aspect | about 4:1 | 731.7 x 181.7 um (4.03:1) | T20 | met |
-| SLVT share | at most 35% of cells | partition 18.74%, top 1.88%; every flop and every clock cell LVT | `make figures` on E3 and T20 (commit 2fb44cd) | met |
-| Full scan | every flop on a chain | partition 4,612 flops on 8 chains, top 30,301 flops on 56 chains (partitions included), all shifting a pattern in and out unchanged on the routed netlists | `python3 flow/scripts/scan_sim.py LEVEL --stage final` on E3 and T20 (commit 2fb44cd, 19 minutes at the top) | met |
-| Reset | no control output unknown after reset | none unknown at both levels (RTL) and at the partition's synthesized netlist | `make reset-sim` | met before layout |
+| SLVT share | at most 35% of cells | partition 17.94%, top 1.90%; every flop and every clock cell LVT | `make figures` on E4 and T21 (clean-checkout `make signoff`, commit dcb31fb) | met |
+| Full scan | every flop on a chain | partition 4,612 flops on 8 chains, top 30,301 flops on 56 chains (partitions included), all shifting a pattern in and out unchanged on the routed netlists; no chain ends on a synchronizer's first stage (`signoff` crossings) | `make scan-sim-final` on E4 and T21 (commit dcb31fb) | met |
+| Reset | no control output unknown after reset | none unknown at both levels (RTL) and at the partition's synthesized netlist | `make reset-sim` (last in the clean-checkout run, commit dcb31fb) | met before layout |
 | Constraints and taps (`signoff run --early`) | lock, sdc, constrained, exceptions, taps | pass at both levels on the placed databases | P2, T10 | met at placement |
-| Setup and hold, SS and FF, routed | met in `func` and `shift` | partition: setup -24.1 ps at SS (23 endpoints, all from `fab_tx_vc[1]`), hold -0.6 ps at FF (10 endpoints); top: setup -77.1 ps at SS (48 endpoints, the partitions' `fab_tx_vc[1]`), hold -6.0 ps at FF (22 endpoints) | E3, T20 (`signoff`) | open |
-| Flat timing, routed | met | `func`: setup -29.3 ps, hold -27.6 ps at SS and -25.0 ps at FF; `shift`: hold -21.1 ps at SS, setup met; every endpoint timed | `make flat-timing FLAT_ALLOW_NEGATIVE=1` on E3 and T20 | open |
-| Layers | partition M1-M5, top M1-M7, M8-M9 power | partition routes on M2-M5, top on M2-M7 (324,706 of 712,988 um on M6), no router violations at either level | E3, T20 | met |
-| Full-load power | reported | 204.0 mW at TT from gate-level activity on the routed netlists | `make power` on E3 and T20 | measured |
-| Idle power | at most 15% of full load | 11.0% (22.4 mW); 16.2% with the mesh toggling | `make power`, as above | met |
-| Partial-load power | at most 45% of full load | 38.9% (79.4 mW); 44.1% with the mesh toggling | `make power`, as above | met |
-| Static IR drop | at most 2.4% (16.8 mV) at full load, top and partition summed | own analysis: VDD 31.2 mV, VSS 30.0 mV (top over a partition 28.0 / 26.8 mV, partition 3.2 mV); `signoff` ir at the top: VDD 10.5%, VSS 10.1% at the partitions' terminals; the partition alone passes within its share (E3) | `make ir` on E3 and T20; T20 (`signoff`) | not met |
-| Memory BIST on the final netlist | passes | every gatesim item passes on the final netlists of both levels | E3, T20 (`signoff` gatesim) | met |
-| Coverage | 90% of lines and branches | partition 100% / 99.68%, top 100% / 99.45% | E3, T20 (`signoff`) | met |
+| Setup and hold, SS and FF, routed | met in `func` and `shift` | partition: setup -12.2 ps at SS (5 endpoints, all from `fab_tx_vc[1]`), hold -2.1 ps at FF (25 endpoints); top: setup -60.2 ps at SS (48 endpoints, the partitions' `fab_tx_vc[1]`), hold -8.3 ps at FF (33 endpoints, `ahb_haddr` into `u_ahb_regs.read_select`) | E4, T21 (`signoff`) | open |
+| Flat timing, routed | met | `func`: setup -13.8 ps, hold -21.5 ps at SS and -18.3 ps at FF; `shift`: hold -14.8 ps at SS and -8.7 ps at FF, setup met; every endpoint timed | `make flat-timing` on E4 and T21 | open |
+| Layers | partition M1-M5, top M1-M7, M8-M9 power | partition routes on M2-M5, top on M2-M7, no router violations at either level (`signoff` routing) | E4, T21 | met |
+| Full-load power | reported | 204.6 mW at TT from gate-level activity on the routed netlists | `make power` on E4 and T21 | measured |
+| Idle power | at most 15% of full load | 10.8% (22.2 mW); 16.0% with the mesh toggling | `make power`, as above | met |
+| Partial-load power | at most 45% of full load | 38.8% (79.5 mW); 44.0% with the mesh toggling | `make power`, as above | met |
+| Static IR drop | at most 2.4% (16.8 mV) at full load, top and partition summed | own analysis: VDD 31.7 mV, VSS 29.9 mV (top over a partition 28.1 / 26.9 mV, partition 3.6 / 3.0 mV); `signoff` ir at the top: VDD 10.49%, VSS 10.09% at the partitions' terminals; the partition alone 0.49% against its 0.5% | `make ir` and `signoff` on E4 and T21 | not met |
+| Memory BIST on the final netlist | passes | every gatesim item passes on the final netlists of both levels | E4, T21 (`signoff` gatesim) | met |
+| Coverage | 90% of lines and branches | partition 100% / 99.68%, top 100% / 99.45% | E4, T21 (`signoff`) | met |
 | DRC, LVS, equivalence | `signoff` | drc, lvs, equiv and rtl pass at both levels | E3, T20 | met |
 
 ## Repository
@@ -92,21 +93,20 @@ Each layout stage writes `build/LEVEL/N_stage.odb` and a log, and reads the stag
 
 ## Closed and open
 
-Closed: coverage at both levels (in CI from the proposed freeze on), the specification with its floorplan and clocking, the interface, the review table (R1 to R11 and S1 to S5, R6, R9, R10 and R11 covered by run E3), both protocol models, the reference model, the RTL of every unit at full size and its freeze proposal, both benches (every run passes, the three goals met in RTL), mutants in CI at both levels, the constraints of both levels and modes, the flow through placement at both levels, the reset simulation, the scan shift simulation on the routed netlists of both levels, both levels' layout to GDS with no router violation, their full `signoff` runs (E3, T20), drc, lvs, equivalence and the RTL match at both levels, the Vt rules, power and its ratios on the routed netlists, and CI.
+Closed: coverage at both levels (in CI from the proposed freeze on), the specification with its floorplan and clocking, the interface, the review table (R1 to R11 and S1 to S5, R6, R9, R10 and R11 covered by run E3), the top's scan chains (no chain ends on a synchronizer's first stage, `signoff` crossings passes on T21), `make signoff` from a clean checkout (E4, T21), both protocol models, the reference model, the RTL of every unit at full size and its freeze proposal, both benches (every run passes, the three goals met in RTL), mutants in CI at both levels, the constraints of both levels and modes, the flow through placement at both levels, the reset simulation, the scan shift simulation on the routed netlists of both levels, both levels' layout to GDS with no router violation, their full `signoff` runs (E3, T20), drc, lvs, equivalence and the RTL match at both levels, the Vt rules, power and its ratios on the routed netlists, and CI.
 
 Open, in the order they block the rest:
 
-- Top scan chain: chain 54 of T20 ends on `u_pwr_ctrl.gen_port[0].u_sync_fab.meta[2]`, which fails `signoff` crossings. `flow/scripts/chains.tcl` now ends every chain on a flop that is no first stage (commit 2fb44cd); the top's layout must run again from its chain stage, which also rebuilds every later top result.
-- Top slack: setup -77.1 ps at the partitions' fabric inputs `fabN_tx_vc[1]` (48 endpoints), where the partition's own path from `fab_tx_vc` already misses by 24.1 ps; the top holds only an input buffer there, so the fix lies in the partition (its path into `u_tx_ingress`, or its input budget). Hold -6.0 ps at FF at 22 endpoints from `ahb_haddr`. Flat timing shows hold misses of up to 27.6 ps at the partitions' input registers behind top ports, which the views do not show.
-- Partition timing: setup -24.1 ps and hold -0.6 ps (E3). The 23 setup misses all start at `fab_tx_vc[1]`, whose input delay counts from the `clk_tx_in` registers (412 ps of latency at SS), while `flit_seq`, `shared_count` and `reserved_count` sit on the `clk_ctrl_regs` tree at 341 ps: the capture clock comes 71 ps before the port's reference, and the 308 ps of logic (already SLVT) does not fit. A later clock on those registers (a buffer on their leaf nets after the tree) or a tree that balances the two gates is the next step; the ECO routes every net again, which undid most of its sizing gain, and a threshold-voltage ECO found nothing to swap. Partition slew: 3 pins at SS over 0.32 ns, worst `u_rx_buf/fab_rx_data[194]` D at 0.451 ns.
+- Top slack (T21): setup -60.2 ps at SS at the partitions' fabric inputs `fabN_tx_vc[1]` (48 endpoints; T20 -77.1 ps), where the partition's own path from `fab_tx_vc` also misses; the top holds only an input buffer there, so the fix lies in the partition. Hold -8.3 ps at FF at 33 endpoints from `ahb_haddr` into `u_ahb_regs.read_select`, and -3.0 ps at SS at two scan inputs. Flat timing shows hold misses of up to 21.5 ps at the partitions' input registers behind top ports, which the views do not show.
+- Partition timing (E4): setup -12.2 ps at 5 endpoints from `fab_tx_vc[1]` into `u_tx_ingress`, hold -2.1 ps at FF at 25 endpoints (`u_rx_ingress` into `u_rx_stage`). The capturing registers sit on early leaves of `clk_ctrl_regs` while the input budget counts from the register nearest the mean arrival (E3 at SS: 341 ps against 426 ps). `flow/scripts/cts.tcl` now delays those registers' clocks within their launch and hold slack (run G7: global routing from -26.0 to +2.9 ps setup, hold -1.6 ps, from E4's placement); no run has taken it to GDS. Partition slew: 67 pins at SS over 0.32 ns (worst 0.356 ns), the loads of one BUFx10 that drives 132 select inputs in `u_retry_buf`; no stage sets a fanout limit. Partition clock slew: 60.016 ps at TT at one register of a 21-sink leaf (limit 60 ps).
 - IR drop: `signoff` reads VDD 10.5% and VSS 10.1% at the partitions' supply terminals, taking each partition at its own run's power (78.7 mW, of which 61.6 mW is the macros' Liberty power under the partition bench, against the 10.8 mW of the specification's power section), and the project's own analysis sums 31.2 mV against 16.8 mV. A grid study on T20's tap stage ([runs/top_route.rst](runs/top_route.rst), last section) finds M7 (0.544 um straps) the main cause: with M7 at 2 um, M9 at 6 um and denser M6, the drop at 78.7 mW a partition falls from 70.3 to 35.9 mV at the terminals and from 42.4 to 13.6 mV at the top's taps, against 13.3 mV; the rest lies between the top's M6 and the node through which the check draws each partition's current. No variant has been routed or checked against the deck.
-- Top clock slew: 246.7 ps at TT at 19 clock pins. The tree stage put `u_ahb_regs.cfg_write[0]` (at 364.7, 161.7 um) on a leaf with 14 flops of the first mesh stage 120 um away (`clknet_leaf_49_clk_fab_regs`); the register had not moved since detailed placement. Top slew over 0.32 ns at 21 signal pins at SS.
-- `make signoff` and `make handoff` from a clean checkout have not been run. Their stages take about nine hours in sequence at these thread counts (partition to GDS about 3.5 h, top about 3 h, two `signoff` runs about 1.5 h), longer than one working session; each stage has been run from the Makefile (the top's T20 at ten threads, the partition's at eight). The top's 2_floorplan.log was overwritten by a stopped make after T20; its database is T20's. Every hand-off view of E3 and T20 exists in the build folder, the written constraints of both modes made by `flow/scripts/write_sdc.tcl` with the recipe's settings.
+- Top clock slew (T21): 149.95 ps at TT (limit 60 ps) at 12 of 2,633 clock pins, the `link_epoch` registers of `u_pwr_ctrl` behind their clock gates (`signoff` clocks fails; T20's 246.7 ps leaf is gone, as the tree stage now moves sinks more than 60 um from their leaf). Top slew over 0.32 ns at 33 signal pins at SS (worst `u_mesh_s1.bus_out[500]` D, 0.363 ns) and 4 at TT.
+- `make signoff` from a clean checkout ran in one session (commit dcb31fb, 5 hours 19 minutes at 14 threads with `-k -j3`), Its E4 and T21 are the current layouts; the G7 tree change and the grid study came after it.
 - At full load each receive buffer macro is enabled in 250 of 2,000 cycles, because `rx_buf` writes every first chunk into the buffer even when it bypasses it, while the specification's power section takes these macros as disabled (12.7 mW of macro power per port, not 10.8).
 - Test mode forces every clock gate open, and `tx_ingress` holds a waiting chunk only by closing its gate, so fabric traffic during test mode overwrites it and the far end accepts the wrong data. No requirement asks for traffic in test mode, but an at-speed test with the gates open would see it. The top bench's `resets` run checks test mode with traffic stopped.
 - The branch `else if (link_drop)` of `rx_check` can never be taken, and is excluded from coverage with that reason; its term in the abort logic has no effect.
 - Scan chains are checked to shift, but not that a chain passing a synchronizer goes straight from its first stage to its second (Albireo-D2D Specification, section 8.5).
 - Flops, latches and clock gates are swapped back to LVT after the placement repairs, which undoes the setup gain of those swaps; the repairs themselves do not yet avoid other Vts. Clock cells are swapped to LVT in the final stage, after timing repair.
 - Flat timing in `shift` sets each clock gate's SE pin to 0 for OpenSTA, which passes no clock through a gate whose SE is held high; the gates' own enable checks in `shift` are left out there (signoff times shift without this).
-- Register clock skew at SS: partition 67.9 ps, top 186.4 ps on `clk_fab` and 59.8 ps on its own `clk_link` registers (`make figures`, T20). The top's partition clock pins spread by 19 ps at SS after the trunk.
+- Register clock skew at SS: partition 107.4 ps (E3 67.9 ps), top 165.1 ps on `clk_fab` and 72.8 ps on its own `clk_link` registers (`make figures` on E4 and T21). Clock pin slew from the same script: partition 66.3 ps at SS, top 168.3 ps at SS; the SDC sets no clock-path limit, so the script only reports them.
 - Mutants that survive and bench weaknesses are listed in Albireo-D2D Specification, section 11.1.
