@@ -25,7 +25,7 @@ The design is not signed off. Both levels are routed to GDS, and `make -k -j3 si
 
 Partition figures come from E4's `signoff` run, top figures from T21's, layout figures from the run named in each row and in [runs/](runs/README.rst); `runs/signoff.csv` keeps the recorded figures of E3 and T20, as the clean-checkout run did not record. `.ci/run` passed on a clean clone of commit 9980662 with an empty HOME (30 minutes, coverage of both levels included).
 
-Proposed RTL freeze: commit b161dd5. The RTL of both levels is complete, every bench run passes, and coverage is 100% of lines at both levels and 99.68% (partition, E3) and 99.45% (top, T20) of branches in the `signoff` runs at that RTL. Later RTL changes need a reason from a report, a review or a failing test.
+Proposed RTL freeze: commit b161dd5. The RTL of both levels is complete, every bench run passes, and coverage is 100% of lines at both levels and 99.68% (partition, E3) and 99.45% (top, T20) of branches in the `signoff` runs at that RTL; E4 and T21 read the same. Later RTL changes need a reason from a report, a review or a failing test.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -99,9 +99,8 @@ Open, in the order they block the rest:
 
 - Top slack (T21): setup -60.2 ps at SS at the partitions' fabric inputs `fabN_tx_vc[1]` (48 endpoints; T20 -77.1 ps), where the partition's own path from `fab_tx_vc` also misses; the top holds only an input buffer there, so the fix lies in the partition. Hold -8.3 ps at FF at 33 endpoints from `ahb_haddr` into `u_ahb_regs.read_select`, and -3.0 ps at SS at two scan inputs. Flat timing shows hold misses of up to 21.5 ps at the partitions' input registers behind top ports, which the views do not show.
 - Partition timing (E4): setup -12.2 ps at 5 endpoints from `fab_tx_vc[1]` into `u_tx_ingress`, hold -2.1 ps at FF at 25 endpoints (`u_rx_ingress` into `u_rx_stage`). The capturing registers sit on early leaves of `clk_ctrl_regs` while the input budget counts from the register nearest the mean arrival (E3 at SS: 341 ps against 426 ps). `flow/scripts/cts.tcl` now delays those registers' clocks within their launch and hold slack (run G7: global routing from -26.0 to +2.9 ps setup, hold -1.6 ps, from E4's placement); no run has taken it to GDS. Partition slew: 67 pins at SS over 0.32 ns (worst 0.356 ns), the loads of one BUFx10 that drives 132 select inputs in `u_retry_buf`; no stage sets a fanout limit. Partition clock slew: 60.016 ps at TT at one register of a 21-sink leaf (limit 60 ps).
-- IR drop: `signoff` reads VDD 10.5% and VSS 10.1% at the partitions' supply terminals, taking each partition at its own run's power (78.7 mW, of which 61.6 mW is the macros' Liberty power under the partition bench, against the 10.8 mW of the specification's power section), and the project's own analysis sums 31.2 mV against 16.8 mV. A grid study on T20's tap stage ([runs/top_route.rst](runs/top_route.rst), last section) finds M7 (0.544 um straps) the main cause: with M7 at 2 um, M9 at 6 um and denser M6, the drop at 78.7 mW a partition falls from 70.3 to 35.9 mV at the terminals and from 42.4 to 13.6 mV at the top's taps, against 13.3 mV; the rest lies between the top's M6 and the node through which the check draws each partition's current. No variant has been routed or checked against the deck.
+- IR drop: `signoff` reads VDD 10.49% and VSS 10.09% at the partitions' supply terminals (T21), taking each partition at its own run's power (78.8 mW in E4, of which 61.6 mW is the macros' Liberty power under the partition bench, against the 10.8 mW of the specification's power section), and the project's own analysis sums 31.7 mV against 16.8 mV (E4 and T21). A grid study on T20's tap stage ([runs/top_route.rst](runs/top_route.rst), last section) finds M7 (0.544 um straps) the main cause: with M7 at 2 um, M9 at 6 um and denser M6, the drop at 78.7 mW a partition falls from 70.3 to 35.9 mV at the terminals and from 42.4 to 13.6 mV at the top's taps, against 13.3 mV; the rest lies between the top's M6 and the node through which the check draws each partition's current. No variant has been routed or checked against the deck.
 - Top clock slew (T21): 149.95 ps at TT (limit 60 ps) at 12 of 2,633 clock pins, the `link_epoch` registers of `u_pwr_ctrl` behind their clock gates (`signoff` clocks fails; T20's 246.7 ps leaf is gone, as the tree stage now moves sinks more than 60 um from their leaf). Top slew over 0.32 ns at 33 signal pins at SS (worst `u_mesh_s1.bus_out[500]` D, 0.363 ns) and 4 at TT.
-- `make signoff` from a clean checkout ran in one session (commit dcb31fb, 5 hours 19 minutes at 14 threads with `-k -j3`), Its E4 and T21 are the current layouts; the G7 tree change and the grid study came after it.
 - At full load each receive buffer macro is enabled in 250 of 2,000 cycles, because `rx_buf` writes every first chunk into the buffer even when it bypasses it, while the specification's power section takes these macros as disabled (12.7 mW of macro power per port, not 10.8).
 - Test mode forces every clock gate open, and `tx_ingress` holds a waiting chunk only by closing its gate, so fabric traffic during test mode overwrites it and the far end accepts the wrong data. No requirement asks for traffic in test mode, but an at-speed test with the gates open would see it. The top bench's `resets` run checks test mode with traffic stopped.
 - The branch `else if (link_drop)` of `rx_check` can never be taken, and is excluded from coverage with that reason; its term in the abort logic has no effect.
