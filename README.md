@@ -23,7 +23,7 @@ The design is not signed off. Both levels are routed to GDS, and `make -k -j3 si
 - The project's own checks on E4 and T21, in the same run: the scan shift simulation passes through all 8 chains of the partition and all 56 chains of the top (30,301 flops), the reset simulation passes at both levels, `make figures` and `make power` pass, `make flat-timing` fails (`func` setup -13.8 ps and hold -21.5 ps at SS, -18.3 ps at FF; `shift` hold -14.8 ps at SS, -8.7 ps at FF) and `make ir` fails (31.7 mV against 16.8 mV).
 - Since that run: the partition's tree delays the clocks of the registers that capture the fabric inputs (run G7, global routing -26.0 to +2.9 ps from E4's placement), and a grid study shows what the top's IR drop needs; neither has been through a full layout run.
 
-Partition figures come from E4's `signoff` run, top figures from T21's, layout figures from the run named in each row and in [runs/](runs/README.rst); `runs/signoff.csv` keeps the recorded figures of E3 and T20, as the clean-checkout run did not record. `.ci/run` passed on a clean clone of commit 9980662 with an empty HOME (30 minutes, coverage of both levels included).
+Partition figures come from E4's `signoff` run, top figures from T21's, layout figures from the run named in each row and in [runs/](runs/README.rst); `runs/signoff.csv` keeps the recorded figures of E3 and T20, as the clean-checkout run did not record. `.ci/run` passed on a clean clone of commit 14601b2 with an empty HOME (24 minutes, coverage of both levels included).
 
 Proposed RTL freeze: commit b161dd5. The RTL of both levels is complete, every bench run passes, and coverage is 100% of lines at both levels and 99.68% (partition, E3) and 99.45% (top, T20) of branches in the `signoff` runs at that RTL; E4 and T21 read the same. Later RTL changes need a reason from a report, a review or a failing test.
 
