@@ -193,7 +193,7 @@ signoff-albireo_d2d: signoff-d2d_port $(TOP_HANDOFF)
 	status=0; signoff run signoff/albireo_d2d.toml -j $(TOP_SIGNOFF_JOBS) || status=$$?; \
 	  echo $$status > build/signoff_albireo_d2d.status
 own-checks: $(HANDOFF)
-	status=0; $(MAKE) -k scan-sim-final reset-sim flat-timing figures power ir || status=$$?; \
+	status=0; $(MAKE) -k scan-sim-final bist-final reset-sim flat-timing figures power ir || status=$$?; \
 	  echo $$status > build/own_checks.status
 signoff: signoff-d2d_port signoff-albireo_d2d own-checks
 	@status=0; for part in signoff_d2d_port signoff_albireo_d2d own_checks; do \
