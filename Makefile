@@ -161,15 +161,17 @@ place-albireo_d2d: build/albireo_d2d/10_detail_place.timing build/albireo_d2d/10
 # ===========================================================================
 # Hand-off and sign-off
 # ===========================================================================
-# The hand-off views of both levels: GDS, netlist, SPEF, the partition's LEF
-# and Liberty for each corner, and the constraints of each mode as written
-# from the routed layout. Pin orders are the committed flow/LEVEL/pins.order.
+# The views that sign-off and the own checks read: GDS, netlist, SPEF and
+# the constraints of each mode as written from the routed layout of both
+# levels, and the partition's LEF and Liberty for each corner. The hand-off
+# adds the top's LEF and Liberty and gathers every view of a level in
+# build/handoff/LEVEL (flow/mk/handoff.mk).
 HANDOFF = $(foreach level,d2d_port albireo_d2d,$(foreach file,final.gds final.v final.spef final_func.sdc final_shift.sdc,build/$(level)/$(file))) \
           $(PORT_VIEWS)
 build/%/final_func.sdc build/%/final_shift.sdc: build/%/final.odb flow/scripts/write_sdc.tcl
 	LEVEL=$* STAGE_INPUT=$< MODE=func $(OPENROAD) flow/scripts/write_sdc.tcl > build/$*/final_func_sdc.log 2>&1
 	LEVEL=$* STAGE_INPUT=$< MODE=shift $(OPENROAD) flow/scripts/write_sdc.tcl > build/$*/final_shift_sdc.log 2>&1
-handoff: $(HANDOFF)
+handoff: $(HANDOFF) $(HANDOFF_FILES)
 
 # Scan shift through every chain of the routed levels
 scan-sim-final: build/d2d_port/final.odb build/albireo_d2d/final.odb

@@ -24,7 +24,11 @@ set_timing_derate -late 1.05
 # ---------------------------------------------------------------------------
 # Drivers and loads
 # ---------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written without the driver, because the view would
+# otherwise count it into every arc.
+if { ![info exists ::timing_view] } {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl

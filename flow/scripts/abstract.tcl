@@ -1,9 +1,12 @@
 # ===========================================================================
-# abstract.tcl  Partition LEF and timing view
+# abstract.tcl  LEF and timing view of a level
 # ===========================================================================
 
-# The SDC leaves the input drivers out of a timing view
+# The SDC leaves the input drivers out of a timing view. The top's view
+# times scan_en and test_mode against their zero budget, as the partition's
+# does, and not by the layout flow's 10 ns bound.
 set timing_view 1
+set test_pins_held 1
 source flow/scripts/load.tcl
 
 # Parasitics
