@@ -65,7 +65,7 @@ Proposed RTL freeze: commit b161dd5. The RTL of both levels is complete, every b
 | `model/` | Murphi models of the link messages and the transmit pipeline, and the Python reference model that writes the test vectors in `tests/cases` |
 | `flow/` | Synthesis script, constraints by level and mode, pin orders, and the layout stages as OpenROAD Tcl scripts |
 | `signoff/` | Sign-off configuration of each level, and the locked limits of the specification |
-| `doc/` | Albireo-D2D Specification (`plan.rst`), Albireo-D2D Interface (`interface.rst`), the design review table, and the layout pictures |
+| `doc/` | Albireo-D2D Specification (`plan.rst`), Albireo-D2D Interface (`interface.rst`), Albireo-D2D Integration Notes (`integration.rst`) for the chip that instantiates the block, the design review table, and the layout pictures |
 | `runs/` | Table of layout runs and a record of each run that decided something |
 
 ## Tools
@@ -83,7 +83,7 @@ The project needs the tools installed on its build machine: OpenROAD and OpenROA
 | `make place-d2d_port` | Synthesis through detailed placement of the partition, with its timing report, picture and floorplan check |
 | `make place-albireo_d2d` | The routed partition's views, then the top through detailed placement |
 | `make early` | `signoff run --early` on both placed databases |
-| `make handoff` | GDS, netlist, SPEF and written SDC of both levels, and the partition's LEF and Liberty for each corner |
+| `make handoff` | Every hand-off view of both levels in `build/handoff/LEVEL`: GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF for each corner (one extraction), the written SDC of each mode and the pin order (Albireo-D2D Integration Notes, section 9) |
 | `make -k -j3 signoff THREADS=14` | Both levels to GDS, both `signoff` runs and the project's own checks (`scan-sim-final`, `reset-sim`, `flat-timing`, `figures`, `power`, `ir`); with `-j3` the partition's `signoff` run goes beside the top's layout and the top's beside the own checks. Each part records its exit status in `build/`, and the target fails at the end if any part failed |
 | `make power`, `make ir` | Power of the three workloads from gate-level activity, and the summed static drop, each with a `-selftest` target (`POWER_STAGE` selects the databases) |
 | `make flat-timing`, `make figures` | Flat timing of both levels per mode and corner, and the layout figures (SLVT share, flop Vt, utilization, channels, skew, insertion, clock slew), each with a `-selftest` target |
