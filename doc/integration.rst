@@ -241,7 +241,11 @@ its configuration inputs are bounded to 470 ps without a clock
 In T21 the fabric transmit inputs miss this budget. The worst path,
 ``fab0_tx_vc[1]``, has -60.2 ps of setup slack at SS, so the fabric meets
 timing on these ports only if it delivers them within about 410 ps
-(section 10).
+(section 10). The committed tree stage of the partition delays the clocks of
+the registers that capture these inputs within their launch and hold slack,
+which raised the setup slack there from -26.0 to +2.9 ps at global routing
+of E4's placement (Albireo-D2D Runs, G7). No run has taken that tree to
+GDS, so the figures here are E4's and T21's.
 
 4.3 Clock latency
 -----------------
@@ -521,7 +525,10 @@ macros as empty cells, because the kit's macros ship no layout, and the
 netlist leaves out tap and fill cells, which have no signal pin. The written
 constraints are the committed constraints of each mode with the routed
 clock trees, and their port budgets name the reference register of
-section 4.2.
+section 4.2. Because that register lies inside the level, they apply to the
+level's own netlist and SPEF, and the chip times the block through its
+Liberty views. These list VDD and VSS as input pins without a power-pin
+group.
 
 On E4's and T21's databases, in one thread each, the top's LEF took 74 s,
 each of its Liberty views 95 to 107 s and the partition's SS view 57 s. The
