@@ -1,5 +1,5 @@
 # ===========================================================================
-# power.mk  Workload power, ratios and IR drop sum
+# power.mk  Workload power, ratios and IR drop sums
 # ===========================================================================
 
 # The routed databases are the default. Placed ones can stand in with
@@ -34,16 +34,21 @@ power-selftest:
 # ===========================================================================
 # IR drop
 # ===========================================================================
+# Full load, partial load and idle, each at both levels
 ir:
 	$(POWER) measure
 	$(POWER) ir
 
 # The check must fail with the bump feed points moved off the M9 straps and
-# with a limit below the measured drop, each for that reason.
+# with a limit below the measured drop, each for that reason. One workload
+# each is enough: the off-grid case at full load, the limit in idle, whose
+# drop is the smallest.
 ir-selftest:
 	$(POWER) measure
 	mkdir -p build/power/selftest
-	! $(POWER) ir --feed-shift 10 --output build/power/selftest/ir_off_grid > build/power/selftest/ir_off_grid.log 2>&1
+	! $(POWER) ir --workload full --feed-shift 10 --output build/power/selftest/ir_off_grid \
+	  > build/power/selftest/ir_off_grid.log 2>&1
 	grep -q "no feed point of VDD lies on its grid" build/power/selftest/ir_off_grid.log
-	! $(POWER) ir --limit-pct 0.01 --output build/power/selftest/ir_limit > build/power/selftest/ir_limit.log 2>&1
-	grep -q "over the limit of 0.07 mV" build/power/selftest/ir_limit.log
+	! $(POWER) ir --workload idle --limit-pct 0.01 --output build/power/selftest/ir_limit \
+	  > build/power/selftest/ir_limit.log 2>&1
+	grep -q "idle VDD drop of .* mV over the limit of 0.07 mV" build/power/selftest/ir_limit.log

@@ -1,5 +1,5 @@
 # ===========================================================================
-# ir.tcl  Static IR drop of one level at full-load power
+# ir.tcl  Static IR drop of one level in one workload
 # ===========================================================================
 
 set level $::env(IR_LEVEL)
@@ -37,9 +37,9 @@ if { $::env(IR_SPEF) ne "" } {
   estimate_parasitics -placement
 }
 
-# Full-load power
+# Workload power
 # Cells take the workload's activity. Macros and partitions take the fixed
-# power worked out from their enables and the partition's own run.
+# power worked out from their enables and the partition's own runs.
 read_saif -scope dut $::env(IR_SAIF)
 # Instance names keep the database's escaped brackets, so lines are split
 # by pattern rather than read as Tcl lists.

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ===========================================================================
-# power.py  Workload power, ratios and IR drop sum
+# power.py  Workload power, ratios and IR drop sums
 # ===========================================================================
 
 # Each netlist is simulated at gate level in Verilator inside its own bench,
@@ -41,16 +41,21 @@ MACRO_MW = {
     "fakeregfile_64x64": (2.0, 0.1),
 }
 
-# Workloads as ports at line rate, idle ports and the top's run
+# Workloads as the partitions at line rate, the others idle, and the top's
+# runs with the mesh holding and toggling. The top bench's partial run
+# drives ports 0 and 1.
 WORKLOADS = {
-    "full":    (6, 0, "workload", "workload"),
-    "partial": (2, 4, "partial", "partial_mesh"),
-    "idle":    (0, 6, "idle", "idle_mesh"),
+    "full":    {"line_rate": (0, 1, 2, 3, 4, 5), "holds": "workload", "toggles": "workload"},
+    "partial": {"line_rate": (0, 1),             "holds": "partial",  "toggles": "partial_mesh"},
+    "idle":    {"line_rate": (),                 "holds": "idle",     "toggles": "idle_mesh"},
 }
+MESH = ("holds", "toggles")
+PARTITION_INSTANCE = "u_port{}"
 RATIO_BOUND = {"partial": 0.45, "idle": 0.15}
 PORT_BOUND = {"partial": 0.7, "idle": 0.9}
 
-# Static drop at full load, top and partition together
+# Static drop at full load, top and partition together, and no higher in
+# the other workloads
 IR_LIMIT_PCT = 2.4
 
 # ---------------------------------------------------------------------------
@@ -604,17 +609,27 @@ def port_power(runs, run_name):
     return entry["cells_mw"], sum(macro["mw"] for macro in entry["macros"])
 
 
+def judge(value, bound, failures, message):
+    if value > bound:
+        failures.append(message)
+        return "FAIL"
+    return "pass"
+
+
 def compose(record):
     runs = record["runs"]
     active = port_power(runs, "workload")
     idle = port_power(runs, "idle")
     rows = {}
-    for variant in (2, 3):
+    for mesh in MESH:
         for workload, entry in WORKLOADS.items():
-            line_rate, idle_ports, top_run = entry[0], entry[1], entry[variant]
-            cells = line_rate * active[0] + idle_ports * idle[0] + runs[TOP][top_run]["cells_mw"]
+            line_rate = len(entry["line_rate"])
+            idle_ports = PORTS - line_rate
+            top = runs[TOP][entry[mesh]]["cells_mw"]
+            ports = line_rate * active[0] + idle_ports * idle[0]
             macros = line_rate * active[1] + idle_ports * idle[1]
-            rows[(variant, workload)] = (cells, macros, cells + macros)
+            rows[(workload, mesh)] = {"line_rate": line_rate, "top": top, "ports": ports, "macros": macros,
+                                      "total": top + ports + macros}
     return active, idle, rows
 
 
@@ -629,8 +644,9 @@ def report(stage):
              "Activity comes from gate-level simulation of each netlist in Verilator, zero delay, inside",
              "its own bench (tb/power wrappers), one window per run. Cell power is OpenSTA report_power",
              "with every connected pin annotated from the window's SAIF. Macro power is each macro's",
-             "enabled cycles in the same window times the fixed figures. Partition instances at the",
-             "top take the partition's own figures.",
+             "enabled cycles in the same window at 5 mW (fakeram7_64x256) or 2 mW (fakeregfile_64x64)",
+             "and its other cycles at 0.2 or 0.1 mW. Partition instances at the top take the partition's",
+             "own figures.",
              "",
              "Runs",
              f"  {'level':<12}{'run':<14}{'cycles':>7}{'pins':>8}{'cells mW':>10}{'leakage':>9}{'macros mW':>11}"]
@@ -644,37 +660,39 @@ def report(stage):
               f"  P_a, a port at line rate: {active[0]:.3f} mW cells + {active[1]:.3f} mW macros = {p_active:.3f} mW",
               f"  P_i, an idle port:        {idle[0]:.3f} mW cells + {idle[1]:.3f} mW macros = {p_idle:.3f} mW"]
 
-    titles = {2: "Workloads, the mesh holding in partial load and idle (mW)",
-              3: "Workloads, the mesh toggling half its bits in all three (mW)"}
-    for variant, title in titles.items():
-        full = rows[(variant, "full")][2]
-        lines += ["", title,
-                  f"  {'workload':<10}{'cells':>9}{'macros':>9}{'total':>9}{'ratio':>8}{'bound':>8}  result"]
-        for workload in WORKLOADS:
-            cells, macros, total = rows[(variant, workload)]
-            ratio = total / full
-            bound = RATIO_BOUND.get(workload)
-            if bound is None:
-                result = "reference"
-            elif variant == 3:
-                result = "shown, not a bound"
-            else:
-                result = "pass" if ratio <= bound else "FAIL"
-                if ratio > bound:
-                    failures.append(f"{workload} load at {ratio:.1%} of full load, bound {bound:.0%}")
-            lines.append(f"  {workload:<10}{cells:>9.2f}{macros:>9.2f}{total:>9.2f}{ratio:>8.1%}"
-                         f"{(f'{bound:.0%}' if bound else '-'):>8}  {result}")
+    # Workloads
+    # Full load has the mesh toggling in both readings. Only the reading with
+    # the mesh holding in partial load and idle is judged.
+    lines += ["", "Workloads in mW. Ports are the partitions at line rate and idle, top is the top's own cells,",
+              "cells and macros are the partitions'.",
+              f"  {'workload':<10}{'mesh':<9}{'ports':>6}{'top':>8}{'cells':>9}{'macros':>9}{'total':>9}"
+              f"{'ratio':>8}{'bound':>7}  result"]
+    full = rows[("full", "toggles")]["total"]
+    order = [("full", "toggles")] + [(workload, mesh) for mesh in MESH for workload in RATIO_BOUND]
+    for workload, mesh in order:
+        row = rows[(workload, mesh)]
+        ratio = row["total"] / full
+        bound = RATIO_BOUND.get(workload)
+        if bound is None:
+            result = "reference"
+        elif mesh == "toggles":
+            result = "shown, not judged"
+        else:
+            result = judge(ratio, bound, failures, f"{workload} load at {ratio:.1%} of full load, bound {bound:.0%}")
+        ports = f"{row['line_rate']}/{PORTS - row['line_rate']}"
+        lines.append(f"  {workload:<10}{mesh:<9}{ports:>6}{row['top']:>8.2f}{row['ports']:>9.2f}"
+                     f"{row['macros']:>9.2f}{row['total']:>9.2f}{ratio:>8.1%}"
+                     f"{(f'{bound:.0%}' if bound else '-'):>7}  {result}")
 
     lines += ["", "Bounds in units of a port at line rate (T is the top's own logic in that workload)",
               f"  {'workload':<10}{'left side':>28}{'mW':>9}{'bound mW':>10}  result"]
     for workload, factor in PORT_BOUND.items():
-        idle_ports = WORKLOADS[workload][1]
-        top = runs[TOP][WORKLOADS[workload][2]]["cells_mw"]
+        idle_ports = PORTS - len(WORKLOADS[workload]["line_rate"])
+        top = runs[TOP][WORKLOADS[workload]["holds"]]["cells_mw"]
         value = idle_ports * p_idle + top
         bound = factor * p_active
-        result = "pass" if value <= bound else "FAIL"
-        if value > bound:
-            failures.append(f"{workload}: {idle_ports} P_i + T = {value:.2f} mW over {factor} P_a = {bound:.2f} mW")
+        result = judge(value, bound, failures,
+                       f"{workload}: {idle_ports} P_i + T = {value:.2f} mW over {factor} P_a = {bound:.2f} mW")
         lines.append(f"  {workload:<10}{f'{idle_ports} P_i + T = {idle_ports} x {p_idle:.2f} + {top:.2f}':>28}"
                      f"{value:>9.2f}{bound:>10.2f}  {result}")
 
@@ -701,37 +719,55 @@ def report(stage):
 # IR drop
 # ---------------------------------------------------------------------------
 
-# Cells take the workload's activity in OpenSTA. Each macro takes its fixed
-# power from the partition's workload run, and each partition at the top the
-# whole power of a port at line rate.
-def instance_power(record, name):
+# A partition's own analysis takes the activity and macro power of its run
+# at line rate or idle. The top's takes the activity of a workload's run
+# with the mesh holding, and each partition instance the whole power of a
+# port in its state.
+PARTITION_RUN = {True: "workload", False: "idle"}
+
+
+def line_rate_instances(workload):
+    return [PARTITION_INSTANCE.format(index) for index in WORKLOADS[workload]["line_rate"]]
+
+
+def analyses(record, workloads):
     runs = record["runs"]
-    if name == PARTITION:
-        return [(re.sub(r"([\[\]])", r"\\\1", macro["instance"]), macro["mw"] / 1e3)
-                for macro in runs[PARTITION]["workload"]["macros"]]
-    port = sum(port_power(runs, "workload")) / 1e3
-    return [(instance, port) for instance in record["databases"][TOP]["partitions"]]
+    partitions = record["databases"][TOP]["partitions"]
+    found = {}
+    for workload in workloads:
+        active = line_rate_instances(workload)
+        if not set(active) <= set(partitions):
+            raise PowerError(f"{workload}: partitions {' '.join(active)} not all among {' '.join(partitions)}")
+        for state in {instance in active for instance in partitions}:
+            run_name = PARTITION_RUN[state]
+            powers = [(re.sub(r"([\[\]])", r"\\\1", macro["instance"]), macro["mw"] / 1e3)
+                      for macro in runs[PARTITION][run_name]["macros"]]
+            found[(PARTITION, run_name)] = (runs[PARTITION][run_name]["saif"], powers)
+        port = {state: sum(port_power(runs, PARTITION_RUN[state])) / 1e3 for state in (True, False)}
+        powers = [(instance, port[instance in active]) for instance in partitions]
+        found[(TOP, workload)] = (runs[TOP][WORKLOADS[workload]["holds"]]["saif"], powers)
+    return found
 
 
 IR_FEED = re.compile(r"^IR feed (VDD|VSS) (\d+ points, 0 off the grid|straps)$", re.M)
 OFF_GRID = re.compile(r"^IR feed (VDD|VSS) (\d+) points, (\d+) off the grid$", re.M)
 
 
-def ir_level(record, name, folder, shift):
+def ir_level(record, name, saif, powers, folder, shift):
+    where = f"{name} {folder.name}"
     folder.mkdir(parents=True, exist_ok=True)
     database = Path(record["databases"][name]["copy"])
-    saif = Path(record["runs"][name]["workload"]["saif"])
-    for path in (database, saif):
+    for path in (database, Path(saif)):
         if not path.is_file():
             raise PowerError(f"{path} is missing")
-    powers = folder / f"{name}.instances"
-    powers.write_text("".join(f"{instance} {watts:.6e}\n" for instance, watts in instance_power(record, name)))
+    instances = folder / f"{name}.instances"
+    instances.write_text("".join(f"{instance} {watts:.6e}\n" for instance, watts in powers))
     output = folder / name
     for net in ("VDD", "VSS"):
         Path(f"{output}.{net}.csv").unlink(missing_ok=True)
     log = folder / f"{name}.log"
     env = {"IR_LEVEL": name, "IR_DB": str(database), "IR_SPEF": record["databases"][name]["spef"],
-           "IR_SAIF": str(saif), "IR_INSTANCE_POWER": str(powers), "IR_OUTPUT": str(output),
+           "IR_SAIF": str(saif), "IR_INSTANCE_POWER": str(instances), "IR_OUTPUT": str(output),
            "IR_FEED_SHIFT": str(shift)}
     try:
         openroad("flow/scripts/ir.tcl", log, env, timeout=1800)
@@ -739,25 +775,25 @@ def ir_level(record, name, folder, shift):
         text = log.read_text() if log.is_file() else ""
         for net, count, missed in OFF_GRID.findall(text):
             if missed == count:
-                raise PowerError(f"{name}: no feed point of {net} lies on its grid")
+                raise PowerError(f"{where}: no feed point of {net} lies on its grid")
             if int(missed) > 0:
-                raise PowerError(f"{name}: {missed} of {count} feed points of {net} lie off its grid")
-        raise PowerError(f"{name}: {error}")
+                raise PowerError(f"{where}: {missed} of {count} feed points of {net} lie off its grid")
+        raise PowerError(f"{where}: {error}")
     text = log.read_text()
     if len(IR_FEED.findall(text)) != 2 or "IR done" not in text:
-        raise PowerError(f"{name}: analysis incomplete, see {log}")
+        raise PowerError(f"{where}: analysis incomplete, see {log}")
     drops = {}
     for net in ("VDD", "VSS"):
         drops[net] = read_voltages(Path(f"{output}.{net}.csv"), net, record["databases"][TOP]["partitions"])
     return drops
 
 
-# Worst drop of each rail in mV, over all instances and over the partitions
+# Worst drop of each rail in mV, over all instances and at each partition
 def read_voltages(path, net, partitions):
     if not path.is_file():
         raise PowerError(f"{path} is missing")
     worst = None
-    worst_partition = None
+    at_partition = {}
     count = 0
     with open(path) as handle:
         rows = csv.reader(handle)
@@ -776,47 +812,72 @@ def read_voltages(path, net, partitions):
             count += 1
             worst = drop if worst is None else max(worst, drop)
             if row[0] in partitions:
-                worst_partition = drop if worst_partition is None else max(worst_partition, drop)
+                at_partition[row[0]] = max(drop, at_partition.get(row[0], drop))
     if count == 0:
         raise PowerError(f"{path}: no instance voltages")
-    return {"worst_mv": worst, "partition_mv": worst_partition, "instances": count}
+    return {"worst_mv": worst, "partitions_mv": at_partition, "instances": count}
 
 
-def ir(stage, limit_pct, shift, folder):
+# A cell inside a partition sees the top's drop at that partition's supply
+# terminal and its own partition's drop, so the sum is taken per partition
+# and the worst partition is reported.
+def ir_sum(record, drops, workload, net):
+    top = drops[(TOP, workload)][net]["partitions_mv"]
+    missing = set(record["databases"][TOP]["partitions"]) - set(top)
+    if missing:
+        raise PowerError(f"{TOP} {workload}: no {net} voltage at {' '.join(sorted(missing))}")
+    active = line_rate_instances(workload)
+    sums = []
+    for instance, drop in top.items():
+        own = drops[(PARTITION, PARTITION_RUN[instance in active])][net]["worst_mv"]
+        sums.append((drop + own, instance, drop, own))
+    return max(sums)
+
+
+def ir(stage, workloads, limit_pct, shift, folder):
     record = load(stage)
     report_path = None if folder is None else Path(folder) / "ir.rpt"
     folder = OUTPUT / stage / "ir" if folder is None else Path(folder)
     started = time.monotonic()
-    results = parallel([lambda name=name: ir_level(record, name, folder / name, shift) for name in LEVELS], 2)
-    drops = dict(zip(LEVELS, results))
+    jobs = analyses(record, workloads)
+    results = parallel([lambda key=key, saif=saif, powers=powers:
+                        ir_level(record, key[0], saif, powers, folder / key[0] / key[1], shift)
+                        for key, (saif, powers) in jobs.items()], 3)
+    drops = dict(zip(jobs, results))
+    runs = record["runs"]
     limit_mv = limit_pct / 100 * SUPPLY_V * 1e3
     failures = []
-    lines = [f"Albireo-D2D static IR drop at full load on {stage}, commit {record['commit']}",
+    lines = [f"Albireo-D2D static IR drop on {stage}, commit {record['commit']}",
              "",
-             "OpenROAD analyze_power_grid at TT with the workload runs' activity on the cells, the fixed",
-             "macro power of the partition's workload run, and a port at line rate in each partition",
-             f"instance at the top ({sum(port_power(record['runs'], 'workload')):.3f} mW). The top is fed at "
-             "its microbumps on the M9",
-             "straps, the partition over its M5 straps. M8 and M9 are taken at 8.4e-3 and 8.9e-3 ohm per",
-             "square. The top figure is the worst voltage of a partition's supply terminal. OpenROAD",
-             "draws a partition's whole current through one node per rail, joined to the middle of each",
-             "M5 supply pin, so the current runs along half of each strap and the figure is pessimistic.",
+             "OpenROAD analyze_power_grid at TT for each workload, with the mesh holding in partial load",
+             "and idle. The partition is analysed at line rate and idle, with that run's activity on the",
+             "cells and its macros' fixed power. The top takes its own run's activity and a port's whole",
+             f"power in each partition instance ({sum(port_power(runs, 'workload')):.3f} mW at line rate, "
+             f"{sum(port_power(runs, 'idle')):.3f} mW idle). The top is fed",
+             "at its microbumps on the M9 straps, the partition over its M5 straps. M8 and M9 are taken",
+             "at 8.4e-3 and 8.9e-3 ohm per square. The top figure is the worst voltage of a partition's",
+             "supply terminal. OpenROAD draws a partition's whole current through one node per rail,",
+             "joined to the middle of each M5 supply pin, so the current runs along half of each strap",
+             "and the figure is pessimistic.",
              "",
-             "Drops in mV",
-             f"  {'rail':<6}{'top over a partition':>22}{'partition':>11}{'sum':>8}{'limit':>8}  result"]
-    for net in ("VDD", "VSS"):
-        top = drops[TOP][net]["partition_mv"]
-        if top is None:
-            raise PowerError(f"{TOP}: no voltage at any partition on {net}")
-        own = drops[PARTITION][net]["worst_mv"]
-        total = top + own
-        result = "pass" if total <= limit_mv else "FAIL"
-        if total > limit_mv:
-            failures.append(f"{net} drop of {total:.2f} mV over the limit of {limit_mv:.2f} mV")
-        lines.append(f"  {net:<6}{top:>22.2f}{own:>11.2f}{total:>8.2f}{limit_mv:>8.2f}  {result}")
-    lines += ["", f"  Limit: {limit_pct}% of {SUPPLY_V} V. Worst drops anywhere: top "
-              f"{drops[TOP]['VDD']['worst_mv']:.2f} mV (VDD), {drops[TOP]['VSS']['worst_mv']:.2f} mV (VSS)."
-              f" Analysed in {time.monotonic() - started:.0f} s.",
+             "Drops in mV at the partition with the largest sum (top at its terminal plus its own drop)",
+             f"  {'workload':<10}{'rail':<6}{'partition':<11}{'state':<11}{'top':>8}{'own':>8}{'sum':>8}"
+             f"{'limit':>8}  result"]
+    for workload in workloads:
+        for net in ("VDD", "VSS"):
+            total, instance, top, own = ir_sum(record, drops, workload, net)
+            state = "line rate" if instance in line_rate_instances(workload) else "idle"
+            result = judge(total, limit_mv, failures,
+                           f"{workload} {net} drop of {total:.2f} mV over the limit of {limit_mv:.2f} mV")
+            lines.append(f"  {workload:<10}{net:<6}{instance:<11}{state:<11}{top:>8.2f}{own:>8.2f}{total:>8.2f}"
+                         f"{limit_mv:>8.2f}  {result}")
+    lines += ["", "Worst drops in mV over all instances of each analysis",
+              f"  {'level':<12}{'analysis':<10}{'VDD':>8}{'VSS':>8}{'instances':>11}"]
+    for (name, key), entry in sorted(drops.items(), key=lambda item: LEVELS.index(item[0][0])):
+        lines.append(f"  {name:<12}{key:<10}{entry['VDD']['worst_mv']:>8.2f}{entry['VSS']['worst_mv']:>8.2f}"
+                     f"{entry['VDD']['instances']:>11}")
+    lines += ["", f"  Limit: {limit_pct}% of {SUPPLY_V} V in every workload. "
+              f"Analysed in {time.monotonic() - started:.0f} s.",
               "", "IR FAIL" if failures else "IR PASS"]
     (OUTPUT / "ir.rpt" if report_path is None else Path(report_path)).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
@@ -842,6 +903,8 @@ def main():
     commands.add_parser("measure", help="simulate and report power of every run")
     commands.add_parser("report", help="compose the workloads and judge the bounds")
     ir_command = commands.add_parser("ir", help="static drop of both levels and their sum")
+    ir_command.add_argument("--workload", action="append", choices=WORKLOADS,
+                            help="analyse only this workload (repeatable)")
     ir_command.add_argument("--limit-pct", type=float, default=IR_LIMIT_PCT)
     ir_command.add_argument("--feed-shift", type=float, default=0.0, help="move every bump feed point (um)")
     ir_command.add_argument("--output", help="folder of the analysis")
@@ -857,7 +920,7 @@ def main():
     elif options.command == "report":
         report(options.stage)
     elif options.command == "ir":
-        ir(options.stage, options.limit_pct, options.feed_shift, options.output)
+        ir(options.stage, options.workload or list(WORKLOADS), options.limit_pct, options.feed_shift, options.output)
     elif options.command == "annotate":
         if not Path(options.saif).is_file():
             raise PowerError(f"activity file {options.saif} is missing")
