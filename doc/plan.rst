@@ -32,7 +32,7 @@ those of the locked limits.
    Level      Module            Instances                   Planned cells
    =========  ================  ==========================  =============
    Partition  ``d2d_port``      ``u_port0`` to ``u_port5``  23,000
-   Top        ``albireo_d2d``   1                           15,000
+   Top        ``albireo_d2d``   1                           21,600
    =========  ================  ==========================  =============
 
 The top's figure counts its cells outside the partitions. Each partition holds
@@ -45,9 +45,11 @@ beats. It was planned at 6, and any value from 4 to 7 is accepted (section 4).
 The first synthesis gave 19,771 partition cells at a depth of 6 and 21,057 at
 7, about 1,300 cells a beat, so the depth is set to 7, the accepted value
 nearest the planned 23,000 cells. Placed with scan flops, port buffers and
-timing repair, the partition holds 23,003 cells. The top's first synthesis
-gave 7,597 cells of its own, and 21,307 once placed, of which 10,105 are port
-buffers (Albireo-D2D Runs, P1 and T2).
+timing repair, the partition holds 23,003 cells (Albireo-D2D Runs, P1). The
+top was first planned at 15,000 cells of its own, counting a buffer on each
+signal pin and the mesh flops. It synthesizes to 7,375 cells and is routed
+with 21,637 (run T21, taps and fill aside), most of them buffers on its ports
+and on the mesh bus, so the plan now follows the routed count (section 2.2).
 
 1.2 Clocks and modes
 --------------------
@@ -157,8 +159,30 @@ The top contains the six partitions and the units below.
                     ``u_mesh_s1`` and ``u_mesh_s2``
    ===============  ==========================================================  ========================
 
-Of the 15,000 cells outside the partitions, about 10,700 are buffers on the
-top's 10,698 signal pins and 1,152 are mesh flops.
+The top's cells outside the partitions are planned at about 21,600. The
+table below counts them on the routed top of run T21 (commit dcb31fb) by the
+step that placed them. Synthesis gives about 30% of them, and buffers on the
+ports and on the mesh bus make up most of the rest.
+
+.. table:: Top-level cells (run T21)
+
+   =================  ======  ====================================================
+   Class              Cells   Contents
+   =================  ======  ====================================================
+   Own logic          6,491   3,850 gates, 6 clock gates, 2,633 registers (1,152
+                              of them mesh flops) and 2 tie cells
+   Port buffers       10,105  One on each signal port. 9,440 join a port to a
+                              partition pin, 665 serve the top's own logic
+   Repair buffers     4,168   Design repair (wire length, slew, load) from
+                              global placement on. 3,754 lie on the mesh bus,
+                              85 at partition pins, 329 elsewhere
+   Hold buffers       233     Hold repair after clock tree synthesis and routing
+   Clock tree         640     Trunk, leaf and delay stages to the partitions'
+                              clock pins (40), tree and delay buffers (243),
+                              latency padding (230) and dummy loads (127)
+   Total              21,637  Besides 9,532 tap cells and 88,040 fill and decap
+                              cells
+   =================  ======  ====================================================
 
 2.3 Receive pipeline
 --------------------

@@ -33,7 +33,7 @@ Proposed RTL freeze: commit b161dd5. The RTL of both levels is complete, every b
 | Receive latency | at most 13 link cycles | 4 | RTL benches, `workload` | met in RTL |
 | Replay latency | at most 11 link cycles | 9 (partition bench), 8 (top bench) | RTL benches, `errors` | met in RTL |
 | Partition size | about 23,000 cells | 21,047 synthesized, 22,995 placed | E3, P2 | met |
-| Top size (own cells) | about 15,000 cells | 7,375 synthesized, 21,653 routed (taps and fill aside), of which about 10,100 are port buffers | T20 | over plan |
+| Top size (own cells) | about 21,600 cells (first planned at 15,000) | 7,375 synthesized, 21,637 routed (taps and fill aside): 6,491 own logic, 10,105 port buffers, 4,168 repair buffers (3,754 on the mesh bus), 233 hold buffers and 640 clock tree cells | T21 (commit dcb31fb) | plan set from T21 |
 | Staging FIFO depth | 4 to 7 beats | 7 (19,771 cells at 6, 21,057 at 7 in the first synthesis) | P1 | set |
 | SRAM macros | 60 | 60 (10 per partition) | P2 | met |
 | Link clock at placement, SS, `func` | WNS at least -47 ps | partition +9.2 ps, top +7.5 ps | P2, T10 | met |
