@@ -987,6 +987,79 @@ most of the 8% goes to the control branch and leakage.
 SLVT cells are limited to 35% of the cells at each level. Flops and clock
 buffers are LVT.
 
+10.1 Measured power and static drop
+-----------------------------------
+
+``make power`` and ``make ir`` at commit 3c12e0b were run on the routed
+netlists of runs E4 and T21, both built from a clean checkout of commit
+dcb31fb. The table gives each workload's power at TT with the mesh holding in
+partial load and idle, as the workloads above are defined, and with the mesh
+toggling half its bits in all three. Each ratio is taken to full load. Each
+static drop is the top's drop at a partition's supply terminals plus that
+partition's own drop, at the partition where the sum is largest, with the
+mesh holding.
+
+.. table:: Measured power and static drop (runs E4 and T21, commit dcb31fb)
+
+   ============  =========  =========  =========  =========  =================  =================
+   Workload      Mesh       Ratio      Mesh       Ratio      VDD drop, top +    VSS drop, top +
+                 holds                 toggles               partition (mV)     partition (mV)
+                 (mW)                  (mW)
+   ============  =========  =========  =========  =========  =================  =================
+   Full load     204.6      reference  204.6      reference  28.1 + 3.6 = 31.7  26.9 + 3.0 = 29.9
+   Partial load  79.5       38.8%      90.1       44.0%      27.4 + 3.6 = 31.0  26.0 + 3.0 = 29.0
+   Idle          22.2       10.8%      32.8       16.0%      2.5 + 0.6 = 3.1    2.4 + 0.7 = 3.1
+   ============  =========  =========  =========  =========  =================  =================
+
+Both ratios meet their bounds with the mesh holding. With the mesh toggling,
+idle comes to 16.0%, which no bound judges. A port at line rate draws
+*P*\ :sub:`a` = 31.0 mW and an idle port *P*\ :sub:`i` = 2.7 mW, so
+6\ *P*\ :sub:`i` + *T* is 22.2 mW against 27.9 mW in idle and
+4\ *P*\ :sub:`i` + *T* is 17.4 mW against 21.7 mW at partial load. The
+macros of a port at line rate draw 12.7 mW rather than the 10.8 mW above,
+because each receive buffer macro is enabled in 250 of 2,000 cycles.
+
+The summed drop misses 2.4% (16.8 mV) on both rails at full and partial load
+and meets it in idle. At partial load the worst partition is ``u_port0``, one
+of the two at line rate, and the top's drop there is within 1 mV of full load,
+since it comes mostly from that partition's own current. In idle the top's own
+cells see more than the partitions' terminals, at most 6.8 mV on VDD and
+7.1 mV on VSS. The analysis draws a partition's whole current through one node
+per rail, so the top's share is pessimistic.
+
+The sign-off ir check judges full load only. It gives 0.49% for the partition
+against its 0.5% (run E4), and 10.49% on VDD and 10.09% on VSS at the top's
+partition terminals against 1.9% (run T21, with each partition at the 78.8 mW
+of its own sign-off run).
+
+10.2 Partition load at the top
+------------------------------
+
+The top's sign-off ir check takes each partition as one load at its supply
+terminals. The load is derived below from the partition's own sign-off run
+(E4). In that run the macros' Liberty power under the partition bench is
+61.6 mW, far above the 12.7 mW that the macro figures of this section give a
+port at line rate, so only the standard cells are taken from it, and all ten
+macros are added as enabled.
+
+.. table:: Partition load at the top
+
+   ==============================  ==========  ==========================================
+   Part                            Power (mW)  Source
+   ==============================  ==========  ==========================================
+   Partition, total                78.8        Sign-off power of run E4
+   Macros' Liberty power           -61.6       Sign-off power of run E4
+   Standard cells                  17.2        Difference
+   Ten macros, enabled             26.0        2 x 5 + 8 x 2, from the figures above
+   Partition load                  43.2        Estimate
+   ==============================  ==========  ==========================================
+
+The load is an estimate that rests on the macro figures of this section, not
+on the macros' own views. It bounds every workload from above, because no run
+enables all ten macros in every cycle. A port at line rate draws 31.0 mW, and
+although its standard cells draw 18.3 mW in ``make power``, 1.1 mW more than
+in the sign-off run, its macros draw 13.3 mW less than the 26 mW taken here.
+
 11. Verification
 ================
 
