@@ -32,7 +32,7 @@ those of the locked limits.
    Level      Module            Instances                   Planned cells
    =========  ================  ==========================  =============
    Partition  ``d2d_port``      ``u_port0`` to ``u_port5``  23,000
-   Top        ``albireo_d2d``   1                           15,000
+   Top        ``albireo_d2d``   1                           21,600
    =========  ================  ==========================  =============
 
 The top's figure counts its cells outside the partitions. Each partition holds
@@ -45,9 +45,11 @@ beats. It was planned at 6, and any value from 4 to 7 is accepted (section 4).
 The first synthesis gave 19,771 partition cells at a depth of 6 and 21,057 at
 7, about 1,300 cells a beat, so the depth is set to 7, the accepted value
 nearest the planned 23,000 cells. Placed with scan flops, port buffers and
-timing repair, the partition holds 23,003 cells. The top's first synthesis
-gave 7,597 cells of its own, and 21,307 once placed, of which 10,105 are port
-buffers (Albireo-D2D Runs, P1 and T2).
+timing repair, the partition holds 23,003 cells (Albireo-D2D Runs, P1). The
+top was first planned at 15,000 cells of its own, counting a buffer on each
+signal pin and the mesh flops. It synthesizes to 7,375 cells and is routed
+with 21,637 (run T21, taps and fill aside), most of them buffers on its ports
+and on the mesh bus, so the plan now follows the routed count (section 2.2).
 
 1.2 Clocks and modes
 --------------------
@@ -157,8 +159,30 @@ The top contains the six partitions and the units below.
                     ``u_mesh_s1`` and ``u_mesh_s2``
    ===============  ==========================================================  ========================
 
-Of the 15,000 cells outside the partitions, about 10,700 are buffers on the
-top's 10,698 signal pins and 1,152 are mesh flops.
+The top's cells outside the partitions are planned at about 21,600. The
+table below counts them on the routed top of run T21 (commit dcb31fb) by the
+step that placed them. Synthesis gives about 30% of them, and buffers on the
+ports and on the mesh bus make up most of the rest.
+
+.. table:: Top-level cells (run T21)
+
+   =================  ======  ====================================================
+   Class              Cells   Contents
+   =================  ======  ====================================================
+   Own logic          6,491   3,850 gates, 6 clock gates, 2,633 registers (1,152
+                              of them mesh flops) and 2 tie cells
+   Port buffers       10,105  One on each signal port. 9,440 join a port to a
+                              partition pin, 665 serve the top's own logic
+   Repair buffers     4,168   Design repair (wire length, slew, load) from
+                              global placement on. 3,754 lie on the mesh bus,
+                              85 at partition pins, 329 elsewhere
+   Hold buffers       233     Hold repair after clock tree synthesis and routing
+   Clock tree         640     Trunk, leaf and delay stages to the partitions'
+                              clock pins (40), tree and delay buffers (243),
+                              latency padding (230) and dummy loads (127)
+   Total              21,637  Besides 9,532 tap cells and 88,040 fill and decap
+                              cells
+   =================  ======  ====================================================
 
 2.3 Receive pipeline
 --------------------
@@ -962,6 +986,79 @@ most of the 8% goes to the control branch and leakage.
 
 SLVT cells are limited to 35% of the cells at each level. Flops and clock
 buffers are LVT.
+
+10.1 Measured power and static drop
+-----------------------------------
+
+``make power`` and ``make ir`` at commit 3c12e0b were run on the routed
+netlists of runs E4 and T21, both built from a clean checkout of commit
+dcb31fb. The table gives each workload's power at TT with the mesh holding in
+partial load and idle, as the workloads above are defined, and with the mesh
+toggling half its bits in all three. Each ratio is taken to full load. Each
+static drop is the top's drop at a partition's supply terminals plus that
+partition's own drop, at the partition where the sum is largest, with the
+mesh holding.
+
+.. table:: Measured power and static drop (runs E4 and T21, commit dcb31fb)
+
+   ============  =========  =========  =========  =========  =================  =================
+   Workload      Mesh       Ratio      Mesh       Ratio      VDD drop, top +    VSS drop, top +
+                 holds                 toggles               partition (mV)     partition (mV)
+                 (mW)                  (mW)
+   ============  =========  =========  =========  =========  =================  =================
+   Full load     204.6      reference  204.6      reference  28.1 + 3.6 = 31.7  26.9 + 3.0 = 29.9
+   Partial load  79.5       38.8%      90.1       44.0%      27.4 + 3.6 = 31.0  26.0 + 3.0 = 29.0
+   Idle          22.2       10.8%      32.8       16.0%      2.5 + 0.6 = 3.1    2.4 + 0.7 = 3.1
+   ============  =========  =========  =========  =========  =================  =================
+
+Both ratios meet their bounds with the mesh holding. With the mesh toggling,
+idle comes to 16.0%, which no bound judges. A port at line rate draws
+*P*\ :sub:`a` = 31.0 mW and an idle port *P*\ :sub:`i` = 2.7 mW, so
+6\ *P*\ :sub:`i` + *T* is 22.2 mW against 27.9 mW in idle and
+4\ *P*\ :sub:`i` + *T* is 17.4 mW against 21.7 mW at partial load. The
+macros of a port at line rate draw 12.7 mW rather than the 10.8 mW above,
+because each receive buffer macro is enabled in 250 of 2,000 cycles.
+
+The summed drop misses 2.4% (16.8 mV) on both rails at full and partial load
+and meets it in idle. At partial load the worst partition is ``u_port0``, one
+of the two at line rate, and the top's drop there is within 1 mV of full load,
+since it comes mostly from that partition's own current. In idle the top's own
+cells see more than the partitions' terminals, at most 6.8 mV on VDD and
+7.1 mV on VSS. The analysis draws a partition's whole current through one node
+per rail, so the top's share is pessimistic.
+
+The sign-off ir check judges full load only. It gives 0.49% for the partition
+against its 0.5% (run E4), and 10.49% on VDD and 10.09% on VSS at the top's
+partition terminals against 1.9% (run T21, with each partition at the 78.8 mW
+of its own sign-off run).
+
+10.2 Partition load at the top
+------------------------------
+
+The top's sign-off ir check takes each partition as one load at its supply
+terminals. The load is derived below from the partition's own sign-off run
+(E4). In that run the macros' Liberty power under the partition bench is
+61.6 mW, far above the 12.7 mW that the macro figures of this section give a
+port at line rate, so only the standard cells are taken from it, and all ten
+macros are added as enabled.
+
+.. table:: Partition load at the top
+
+   ==============================  ==========  ==========================================
+   Part                            Power (mW)  Source
+   ==============================  ==========  ==========================================
+   Partition, total                78.8        Sign-off power of run E4
+   Macros' Liberty power           -61.6       Sign-off power of run E4
+   Standard cells                  17.2        Difference
+   Ten macros, enabled             26.0        2 x 5 + 8 x 2, from the figures above
+   Partition load                  43.2        Estimate
+   ==============================  ==========  ==========================================
+
+The load is an estimate that rests on the macro figures of this section, not
+on the macros' own views. It bounds every workload from above, because no run
+enables all ten macros in every cycle. A port at line rate draws 31.0 mW, and
+although its standard cells draw 18.3 mW in ``make power``, 1.1 mW more than
+in the sign-off run, its macros draw 13.3 mW less than the 26 mW taken here.
 
 11. Verification
 ================
