@@ -112,11 +112,3 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains and the test enables of inferred clock gates are added in layout"
-
-# ---------------------------------------------------------------------------
-# Coverage exclusions
-# ---------------------------------------------------------------------------
-[[coverage.exclude]]
-module = "rx_check"
-text   = ["else if (link_drop)"]
-reason = "the link goes down only on a received init flit, whose first beat has already cleared flit_accept, so flit_accept is never set outside a beat with the link down"

@@ -131,6 +131,7 @@ module port_scoreboard
   logic [7:0]   seq_of_id [int unsigned];
   int unsigned  last_taken_id = 0;
   int unsigned  lossy_limit = 0;
+  int unsigned  ready_gap [4] = '{default: 0};
   longint       link_down_cycle = -100;
 
   // PHY transmit
@@ -302,6 +303,7 @@ module port_scoreboard
     end
     ftx_in_flit = 1'b0;
     lossy_limit = 0;
+    ready_gap = '{default: 0};
     link_down_cycle = -100;
     ptx_beat = 8;
     ptx_gap = 1'b0;
@@ -510,6 +512,18 @@ module port_scoreboard
     end
 
     take = fab_tx_valid && fab_tx_ready[fab_tx_vc];
+
+    // A ready channel passed over at a boundary is ready again within two cycles
+    for (int vc = 0; vc < 4; vc++) begin
+      if (fab_tx_ready[vc] || ftx_in_flit || !link_seen_up) begin
+        ready_gap[vc] = 0;
+      end else if (ready_gap[vc] > 0) begin
+        ready_gap[vc]++;
+        if (ready_gap[vc] == 3) fail($sformatf("fab_tx_ready[%0d] withheld two cycles after an offer not taken", vc));
+      end
+      if (fab_tx_ready[vc] && !ftx_in_flit && link_seen_up && !take) ready_gap[vc] = 1;
+    end
+
     if (!take) return;
 
     if (!ftx_in_flit) begin

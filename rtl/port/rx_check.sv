@@ -215,7 +215,6 @@ module rx_check
   logic       gap;
   logic       error;
   logic       new_nak;
-  logic       link_drop;
   logic       accept_start;
   logic       accept_done;
 
@@ -233,9 +232,6 @@ module rx_check
   assign gap        = header_good && is_data && seq_ahead != 8'd0 && !seq_ahead[7];
   assign error      = link_up && (chunk_fail || flit_cut || gap);
   assign new_nak    = error && (!rx_nak || flit_expected);
-
-  // A flit being passed to the fabric when the link drops is aborted at once
-  assign link_drop = flit_accept && !link_up;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -260,8 +256,6 @@ module rx_check
       end else begin
         flit_accept <= flit_accept && chunk_good && link_up && s1_index != 3'd7;
       end
-    end else if (link_drop) begin
-      flit_accept   <= 1'b0;
     end
   end
 
@@ -316,7 +310,7 @@ module rx_check
       stage_discard  <= first_beat && s1_cut && half_chunk;
       chunk_pass     <= (s1_index == 3'd1) ? accept_start : second_beat && flit_accept && chunk_good && link_up;
       chunk_index    <= s1_index[2:1];
-      flit_abort     <= flit_accept && ((second_beat && !(chunk_good && link_up)) || (first_beat && s1_cut) || link_drop);
+      flit_abort     <= flit_accept && ((second_beat && !(chunk_good && link_up)) || (first_beat && s1_cut));
       rx_hdr_valid   <= header_good;
       rx_evt_crc_err <= second_beat && !chunk_good;
       rx_evt_nak     <= new_nak;

@@ -33,18 +33,43 @@ module tx_ingress
 );
 
   // ------------------------------------------------------------------------
-  // Chunk register
+  // Boundary registers
   // ------------------------------------------------------------------------
 
-  logic take;
+  logic       offer_valid;
+  logic [1:0] offer_vc;
+  logic       offer_last;
+  logic [3:0] offer_ready;
+  logic [3:0] offer_shared;
+  logic       offer_link_up;
+  logic [3:0] reserved_free;
 
-  assign take = fab_tx_valid & fab_tx_ready[fab_tx_vc];
+  // The fabric control inputs go straight into flops, and the transfer is
+  // decided one cycle later from these copies.
+  always_ff @(posedge clk) begin
+    offer_valid   <= fab_tx_valid;
+    offer_vc      <= fab_tx_vc;
+    offer_last    <= fab_tx_last;
+    offer_shared  <= ~reserved_free;
+    offer_link_up <= link_up;
+  end
 
-  // The ingress gate opens only while this register is empty. A held chunk
-  // is therefore never overwritten by an offer that is not taken.
+  always_ff @(posedge clk) begin
+    if (rst)
+      offer_ready <= 4'b0000;
+    else
+      offer_ready <= fab_tx_ready;
+  end
+
+  // The gated clock captures the data at the same edge as the copies above.
   always_ff @(posedge clk_in) begin
     chunk_data <= fab_tx_data;
   end
+
+  logic take;
+
+  // A decoded select, so that an unknown channel with no ready bit reads 0
+  assign take = offer_valid & ((offer_ready & (4'b0001 << offer_vc)) != 4'b0000);
 
   // ------------------------------------------------------------------------
   // Flit position and malformed flits
@@ -59,17 +84,11 @@ module tx_ingress
   logic       drop;
   logic       commit;
 
-  logic [3:0] reserved_free;
-  logic       shared_free;
-  logic [3:0] credit_free;
-  logic [7:0] reserved_count [4];
-  logic [7:0] shared_count;
-
   assign flit_start = (position == 2'd0) & ~discarding;
 
-  assign commit = take & ~discarding & link_up & fab_tx_last & (position == 2'd3);
+  assign commit = take & ~discarding & offer_link_up & offer_last & (position == 2'd3);
 
-  assign drop = discarding | ~link_up | (fab_tx_last != (position == 2'd3));
+  assign drop = discarding | ~offer_link_up | (offer_last != (position == 2'd3));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -79,51 +98,65 @@ module tx_ingress
       flit_shared <= 1'b0;
     end else begin
       if (take) begin
-        if (fab_tx_last) begin
+        if (offer_last) begin
           position   <= 2'd0;
           discarding <= 1'b0;
         end else begin
           position   <= position + 2'd1;
-          discarding <= discarding | ~link_up | (position == 2'd3);
+          discarding <= discarding | ~offer_link_up | (position == 2'd3);
         end
         if (flit_start) begin
-          flit_vc     <= fab_tx_vc;
-          flit_shared <= ~reserved_free[fab_tx_vc];
+          flit_vc     <= offer_vc;
+          flit_shared <= offer_shared[offer_vc];
         end
-      end else if (~link_up & ~flit_start) begin
+      end else if (~offer_link_up & ~flit_start) begin
         discarding <= 1'b1;
       end
     end
   end
 
   // ------------------------------------------------------------------------
-  // Chunk tags
+  // Chunk to the framer
   // ------------------------------------------------------------------------
 
+  logic        held;
+  logic [1:0]  taken_vc;
+  logic        taken_shared;
+  logic [14:0] taken_tags;
+  logic [14:0] held_tags;
+
+  assign taken_vc     = flit_start ? offer_vc : flit_vc;
+  assign taken_shared = flit_start ? offer_shared[offer_vc] : flit_shared;
+  assign taken_tags   = {position, taken_vc, taken_shared, flit_seq, ~drop, commit};
+
+  // A chunk goes to the framer in the cycle after its transfer, and a copy
+  // of its tags keeps it while the framer holds it off.
+  assign chunk_valid = take | held;
+
+  assign {chunk_index, chunk_vc, chunk_shared, chunk_seq, chunk_write, chunk_commit} = held ? held_tags : taken_tags;
+
+  logic hold_next;
+
+  assign hold_next = chunk_valid & ~chunk_take;
+
   always_ff @(posedge clk) begin
-    if (rst | link_restart) begin
-      chunk_valid <= 1'b0;
-    end else if (take) begin
-      chunk_valid <= 1'b1;
-    end else if (chunk_take) begin
-      chunk_valid <= 1'b0;
-    end
+    if (rst | link_restart)
+      held <= 1'b0;
+    else
+      held <= hold_next;
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
-      chunk_index  <= position;
-      chunk_vc     <= flit_start ? fab_tx_vc : flit_vc;
-      chunk_shared <= flit_start ? ~reserved_free[fab_tx_vc] : flit_shared;
-      chunk_seq    <= flit_seq;
-      chunk_write  <= ~drop;
-      chunk_commit <= commit;
-    end
+    if (take)
+      held_tags <= taken_tags;
   end
 
   // ------------------------------------------------------------------------
   // Sequence numbers and credits used
   // ------------------------------------------------------------------------
+
+  logic [7:0] reserved_count [4];
+  logic [7:0] shared_count;
 
   always_ff @(posedge clk) begin
     if (rst | link_restart) begin
@@ -140,16 +173,22 @@ module tx_ingress
     end
   end
 
-  // Limits count modulo 256. A pool is free when its limit is 1 to 127 ahead.
+  // Limits count modulo 256. A pool is free when its limit is 1 to 127
+  // ahead, and stays free after one more flit when it is 2 to 127 ahead.
+  logic [3:0] reserved_spare;
+  logic       shared_free;
+  logic       shared_spare;
+
   always_comb begin
     logic [7:0] ahead;
     for (int vc = 0; vc < NUM_VC; vc++) begin
       ahead = credit_limit[vc] - reserved_count[vc];
-      reserved_free[vc] = (ahead != 8'd0) & ~ahead[7];
+      reserved_free[vc]  = (ahead != 8'd0) & ~ahead[7];
+      reserved_spare[vc] = (ahead[6:1] != 6'd0) & ~ahead[7];
     end
     ahead = shared_limit - shared_count;
-    shared_free = (ahead != 8'd0) & ~ahead[7];
-    credit_free = reserved_free | {4{shared_free}};
+    shared_free  = (ahead != 8'd0) & ~ahead[7];
+    shared_spare = (ahead[6:1] != 6'd0) & ~ahead[7];
   end
 
   // ------------------------------------------------------------------------
@@ -158,29 +197,58 @@ module tx_ingress
 
   logic [7:0] outstanding;
   logic       room;
-  logic       hold_next;
-  logic [3:0] offer;
+  logic       room_after;
+  logic [3:0] credit_free;
+  logic [3:0] credit_after;
+  logic [3:0] flit_vc_bit;
+  logic [3:0] offer_now;
+  logic [3:0] offer_after;
 
   assign outstanding = flit_seq - tx_oldest;
 
   assign room = (outstanding < 8'(RETRY_FLITS));
 
-  assign hold_next = chunk_valid & ~chunk_take;
+  assign flit_vc_bit = 4'b0001 << flit_vc;
+
+  assign credit_free = reserved_free | {4{shared_free}};
+
+  // Both offers are formed from flops, and the transfer only selects.
+  // The one after a transfer counts the flit it may commit.
+  always_comb begin
+    if (~commit) begin
+      credit_after = credit_free;
+      room_after   = room;
+    end else begin
+      room_after = (outstanding < 8'(RETRY_FLITS - 1));
+      if (flit_shared)
+        credit_after = reserved_free | {4{shared_spare}};
+      else
+        credit_after = (reserved_free & ~flit_vc_bit) | (reserved_spare & flit_vc_bit) | {4{shared_free}};
+    end
+  end
 
   always_comb begin
     if (flit_start)
-      offer = credit_free & {4{link_up & room}};
+      offer_now = credit_free & {4{link_up & room}};
     else
-      offer = 4'b0001 << flit_vc;
+      offer_now = flit_vc_bit;
+
+    if (offer_last)
+      offer_after = credit_after & {4{link_up & room_after}};
+    else
+      offer_after = 4'b0001 << taken_vc;
   end
 
-  // Ready is cleared after every transfer. The late fabric inputs then reach
-  // only the reset term of these flops.
+  // Ready is cleared after every offer made to a ready port, taken or not,
+  // because the transfer itself is known only a cycle later. A fabric input
+  // then reaches these flops through a single gate.
   always_ff @(posedge clk) begin
-    if (rst | link_restart | take | hold_next)
+    if (rst | link_restart | hold_next | (fab_tx_valid & (fab_tx_ready != 4'b0000)))
       fab_tx_ready <= 4'b0000;
+    else if (take)
+      fab_tx_ready <= offer_after;
     else
-      fab_tx_ready <= offer;
+      fab_tx_ready <= offer_now;
   end
 
 endmodule
