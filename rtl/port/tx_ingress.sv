@@ -239,16 +239,24 @@ module tx_ingress
       offer_after = 4'b0001 << taken_vc;
   end
 
-  // Ready is cleared after every offer made to a ready port, taken or not,
-  // because the transfer itself is known only a cycle later. A fabric input
-  // then reaches these flops through a single gate.
+  // Ready is withheld for one cycle after every offer made while a ready bit
+  // was shown, taken or not, because the transfer itself is known only then.
+  // The mask comes from the boundary registers, so that no fabric input
+  // reaches the ready register.
+  logic [3:0] ready_register;
+  logic       offer_seen;
+
+  assign offer_seen = offer_valid & (offer_ready != 4'b0000);
+
+  assign fab_tx_ready = ready_register & ~{4{offer_seen}};
+
   always_ff @(posedge clk) begin
-    if (rst | link_restart | hold_next | (fab_tx_valid & (fab_tx_ready != 4'b0000)))
-      fab_tx_ready <= 4'b0000;
+    if (rst | link_restart | hold_next)
+      ready_register <= 4'b0000;
     else if (take)
-      fab_tx_ready <= offer_after;
+      ready_register <= offer_after;
     else
-      fab_tx_ready <= offer_now;
+      ready_register <= offer_now;
   end
 
 endmodule
