@@ -22,15 +22,17 @@ sdc  = ["flow/d2d_port/shift.sdc"]
 # Port budgets
 # ---------------------------------------------------------------------------
 # The top keeps 60 ps of each of its PHY and fabric budgets for its port
-# buffer and wire. Power control and status ports get half a link cycle.
+# buffer and wire, and PHY and fabric inputs may change 25 ps ahead of the
+# mean clock arrival. Power control and status ports get half a link
+# cycle.
 [[timing.port]]
 name      = "phy*"
-input_ns  = [0.0, 0.436]
+input_ns  = [-0.025, 0.436]
 output_ns = [0.0, 0.436]
 
 [[timing.port]]
 name      = "fab*"
-input_ns  = [0.0, 0.530]
+input_ns  = [-0.025, 0.530]
 output_ns = [0.0, 0.530]
 
 [[timing.port]]

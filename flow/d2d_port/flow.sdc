@@ -41,8 +41,13 @@ set link_arrival [at_mean_arrival clk_link]
 # ---------------------------------------------------------------------------
 # PHY interface
 # ---------------------------------------------------------------------------
+# Inputs may change 25 ps ahead of the mean clock arrival. In the top's
+# flat timing the partitions' input registers missed hold by up to 21.5 ps
+# at SS and 18.3 ps at FF (runs E4 and T21), which the partition's own
+# views do not show (Albireo-D2D Specification, section 6).
+set hold_margin 25
 set_input_delay {*}$link_arrival -max 436 [get_ports {phy_rx_data[*] phy_rx_valid phy_rx_sof}]
-set_input_delay {*}$link_arrival -min 0 [get_ports {phy_rx_data[*] phy_rx_valid phy_rx_sof}]
+set_input_delay {*}$link_arrival -min -$hold_margin [get_ports {phy_rx_data[*] phy_rx_valid phy_rx_sof}]
 set_output_delay {*}$link_arrival -max 436 [get_ports {phy_tx_data[*] phy_tx_valid phy_tx_sof}]
 set_output_delay {*}$link_arrival -min 0 [get_ports {phy_tx_data[*] phy_tx_valid phy_tx_sof}]
 
@@ -52,7 +57,7 @@ set_output_delay {*}$link_arrival -min 0 [get_ports {phy_tx_data[*] phy_tx_valid
 set fabric_inputs [get_ports {fab_tx_data[*] fab_tx_valid fab_tx_vc[*] fab_tx_last fab_rx_ready[*]}]
 set fabric_outputs [get_ports {fab_tx_ready[*] fab_rx_data[*] fab_rx_valid fab_rx_vc[*] fab_rx_last fab_rx_abort}]
 set_input_delay {*}$link_arrival -max 530 $fabric_inputs
-set_input_delay {*}$link_arrival -min 0 $fabric_inputs
+set_input_delay {*}$link_arrival -min -$hold_margin $fabric_inputs
 set_output_delay {*}$link_arrival -max 530 $fabric_outputs
 set_output_delay {*}$link_arrival -min 0 $fabric_outputs
 

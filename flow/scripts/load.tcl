@@ -56,6 +56,13 @@ if { [info exists ::env(MODE)] } {
   read_sdc flow/$level/$::env(MODE).sdc
 } else {
   read_sdc flow/$level/flow.sdc
+
+  # Fanout limit for every repair
+  # Placement repair left one BUFx10 driving 132 select inputs of the retry
+  # buffer's read multiplexer, which reached 0.356 ns of slew at SS once
+  # routed (run E4). The limit stays out of the mode constraints, which
+  # sign-off reads, because the clock trees' leaves may exceed it.
+  set_max_fanout 20 [current_design]
 }
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)

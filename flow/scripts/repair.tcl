@@ -52,8 +52,9 @@ proc legalize { level } {
 # Flops, latches and clock gates stay LVT (Albireo-D2D Specification,
 # section 10). Repair may otherwise pick another Vt when it sizes them: the
 # placement repairs left 2 partition and 77 top flops in RVT. Those of other
-# Vts are dont_use from detailed placement on, and any already placed are
-# swapped to their LVT twin, which has the same footprint.
+# Vts are dont_use from detailed placement on, ahead of its repairs, and any
+# already placed are swapped to their LVT twin, which has the same
+# footprint.
 proc lvt_sequentials { } {
   global block
   set patterns {DFF* SDF* ICG* DLL* DHL* ASYNC_DFF*}
