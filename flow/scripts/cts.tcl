@@ -112,10 +112,15 @@ if { $level eq "albireo_d2d" } {
   }
   set tree_nets [list -clk_nets $roots]
 }
+# Leaves are built for a clock pin slew of 50 ps at TT, against a limit of
+# 60 ps. Clustered by the sink buffer's load limit, a leaf of 21 registers
+# reached 60.016 ps (run E4); at most 16 sinks within 40 um leave margin.
 clock_tree_synthesis \
   -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
   -root_buf BUFx12f_ASAP7_75t_L \
   -sink_clustering_enable \
+  -sink_clustering_size 16 \
+  -sink_clustering_max_diameter 40 \
   -repair_clock_nets \
   {*}$tree_nets
 
@@ -123,12 +128,12 @@ clock_tree_synthesis \
 # The builder's clusters can keep a sink far from its leaf buffer: in run
 # T20 u_ahb_regs.cfg_write[0] hung 120 um from its leaf, among 14 registers
 # of the first mesh stage, and its leaf net reached 247 ps of slew at TT.
-# Every sink further than the limit from its leaf buffer moves to the
-# nearest leaf buffer of the same tree, if one is within the limit. On
-# T20's placement this moved that register and two other sinks, and the
-# register's clock slew at TT with placement parasitics fell from 127.7 ps
-# to under 71 ps. The partition's trees pass the clock slew limit (run E3)
-# and are left as they were.
+# Every sink further than the limit, the clusters' diameter, from its leaf
+# buffer moves to the nearest leaf buffer of the same tree, if one is
+# within the limit. On T20's placement, with a limit of 60 um, this moved
+# that register and two other sinks, and the register's clock slew at TT
+# with placement parasitics fell from 127.7 ps to under 71 ps. The
+# partition's clusters stay within their diameter and are left as built.
 proc leaf_distance { buffer iterm } {
   lassign [[$buffer findITerm Y] getAvgXY] found bx by
   lassign [$iterm getAvgXY] found x y
@@ -180,8 +185,80 @@ proc reattach_outliers { limit } {
   puts "outlying sinks moved: $moved"
 }
 if { $level eq "albireo_d2d" } {
-  reattach_outliers 60.0
+  reattach_outliers 40.0
 }
+
+# Far sinks
+# Sinks can also hang on a net that the tree builder's wire repair drives
+# from far away: in run T21 the link_epoch registers of the end ports hung
+# on a BUFx16f 140 um west of them and reached 150 ps of clock slew at TT.
+# Sinks further than the limit from their clock net's driver get a leaf
+# buffer of their own, one for each group within the limit of each other.
+proc buffer_far_sinks { limit } {
+  global block
+  set inserted 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set driver ""
+    set far {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver eq "" } {
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if { [$iterm isOutputSignal] || [$master isBlock] || [string match BUF* [$master getName]]
+           || [string match clkload* [[$iterm getInst] getName]] } {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if { (abs($x - $dx) + abs($y - $dy)) / 1000.0 > $limit } {
+        lappend far [list $x $y $iterm]
+      }
+    }
+    set sta_pins {}
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+      dict set sta_pins [sta::sta_to_db_pin $pin] $pin
+    }
+    while { [llength $far] } {
+      lassign [lindex $far 0] x0 y0
+      set group {}
+      set rest {}
+      foreach sink $far {
+        lassign $sink x y iterm
+        if { (abs($x - $x0) + abs($y - $y0)) / 1000.0 <= $limit } {
+          lappend group $sink
+        } else {
+          lappend rest $sink
+        }
+      }
+      set far $rest
+      set pins {}
+      set sx 0.0
+      set sy 0.0
+      foreach sink $group {
+        lassign $sink x y iterm
+        lappend pins [dict get $sta_pins $iterm]
+        set sx [expr { $sx + $x }]
+        set sy [expr { $sy + $y }]
+      }
+      set n [llength $group]
+      insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+        -location [list [expr { $sx / $n / 1000.0 }] [expr { $sy / $n / 1000.0 }]] -buffer_name clkfar_[incr inserted]
+      puts [format "far sinks: %d on %s, %.0f um from its driver" $n [$net getName] \
+        [expr { (abs($sx / $n - $dx) + abs($sy / $n - $dy)) / 1000.0 }]]
+    }
+  }
+  puts "far sink buffers: $inserted"
+}
+buffer_far_sinks 40.0
 set_propagated_clock [all_clocks]
 
 # Latency padding
@@ -321,6 +398,29 @@ proc balance_partition_pins { } {
   }
 }
 
+# Register and gate pins are found from the timing graph's objects: the
+# database's names of bus registers escape their brackets, which get_pins
+# patterns do not match.
+proc instance_pin { inst port } {
+  foreach pin [get_pins -of_objects $inst] {
+    if { [sta::get_name [$pin port]] eq $port } {
+      return $pin
+    }
+  }
+  error "[get_full_name $inst] has no pin $port"
+}
+
+# The clock buffer that drives a net and nothing else, or none
+proc leaf_driver { net } {
+  foreach pin [get_pins -of_objects $net -filter "direction == output"] {
+    set inst [$pin instance]
+    if { [string match BUF* [get_property $inst ref_name]] } {
+      return $inst
+    }
+  }
+  return ""
+}
+
 proc pad_link_registers { } {
   global block port_latency corners
   source build/d2d_port/final_latency.tcl
@@ -365,6 +465,17 @@ proc pad_link_registers { } {
       lappend counts [expr { ($target($corner) - $mean) / $delay($corner) }]
     }
     set buffers [expr { int(floor([tcl::mathop::+ {*}$counts] / [llength $counts] + 0.5)) }]
+
+    # The delay goes ahead of the leaf buffer, which keeps its registers'
+    # slew. Driving a leaf's registers itself, the last BUFx4 of a chain
+    # reached 150 ps of clock slew at TT on eight registers 115 um apart
+    # (run T21).
+    set sink_net [get_nets -of_objects [get_pins [lindex $loads 0]]]
+    set leaf [leaf_driver $sink_net]
+    set fanout [llength [get_pins -of_objects $sink_net -filter "direction == input"]]
+    if { $leaf ne "" && $fanout == [llength $loads] } {
+      set loads [list [get_full_name [instance_pin $leaf A]]]
+    }
     for {set i 0} {$i < $buffers} {incr i} {
       set first [sta::sta_to_db_pin [get_pins [lindex $loads 0]]]
       lassign [$first getAvgXY] found x y
@@ -415,18 +526,6 @@ set_propagated_clock [all_clocks]
 # A gate of more than 32 registers is left as it is, since it moves the
 # mean that the budgets count from. On run E4's placement this took global
 # routing from -26.0 to +2.9 ps of setup, hold -1.6 ps (run G7).
-
-# Register and gate pins are found from the timing graph's objects: the
-# database's names of bus registers escape their brackets, which get_pins
-# patterns do not match.
-proc instance_pin { inst port } {
-  foreach pin [get_pins -of_objects $inst] {
-    if { [sta::get_name [$pin port]] eq $port } {
-      return $pin
-    }
-  }
-  error "[get_full_name $inst] has no pin $port"
-}
 
 proc registers_below { gate } {
   set found {}

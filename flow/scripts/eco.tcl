@@ -8,10 +8,6 @@ source flow/scripts/repair.tcl
 set top_layer [dict get {d2d_port M5 albireo_d2d M7} $level]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
-set ::clock_tree_built 1
-read_sdc flow/$level/flow.sdc
-set_propagated_clock [all_clocks]
-
 # Pins and places of every net, to find the nets that the repair touches
 proc net_shapes { } {
   global block
@@ -37,6 +33,19 @@ proc net_shapes { } {
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef build/$level/14_eco_start.spef
+foreach corner $corners {
+  read_spef -corner $corner build/$level/14_eco_start.spef
+}
+
+# The port budgets count from the mean clock arrival when the constraints
+# are read, so they are read with the extraction in place, and the load
+# they set needs the extraction read once more. Read ahead of extraction,
+# the reference took the clock wires as zero: after run T21's ECO the flow
+# read -3.0 ps of hold, where sign-off read -8.3 ps at FF at the AHB
+# inputs.
+set ::clock_tree_built 1
+read_sdc flow/$level/flow.sdc
+set_propagated_clock [all_clocks]
 foreach corner $corners {
   read_spef -corner $corner build/$level/14_eco_start.spef
 }

@@ -10,10 +10,14 @@ source flow/scripts/repair.tcl
 set top_layer [dict get {d2d_port M5 albireo_d2d M7} $level]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
-
-set ::clock_tree_built 1
-read_sdc flow/$level/flow.sdc
-set_propagated_clock [all_clocks]
+# The top's mesh bus crosses the partitions on M6 alone, where a quarter
+# of M6 held back left three tracks in a 0.57 um cell for four wires: run
+# T21's first route ended with 2,351 overflows, 396 on M6 and 1,909 on M2.
+# Its straight wires need no reserve on M6, and without it the same
+# placement ended with 189, none on M6 (run T22).
+if { $level eq "albireo_d2d" } {
+  set_global_routing_layer_adjustment M6 0.0
+}
 
 # Routing
 pin_access
@@ -26,6 +30,12 @@ set congestion [expr { $level eq "albireo_d2d" ? "-congestion_iterations 3 -allo
 global_route {*}$congestion -congestion_report_file build/$level/12_congestion.rpt -verbose
 
 # Repair with routed parasitics
+# The constraints are read with the routed estimate in place, since the
+# port budgets count from the mean clock arrival at that moment.
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc flow/$level/flow.sdc
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
