@@ -60,8 +60,7 @@ foreach stage {u_mesh_s1 u_mesh_s2} channel {{u_port1 u_port2} {u_port3 u_port4}
 # partitions, and the longest reached 0.363 ns of slew at SS at a stage
 # flop (run T21). Every segment gets a BUFx4 in each channel that it
 # passes, level with its bit, so that no wire runs longer than about
-# 125 um. They are fixed and kept from timing repair, which would
-# otherwise remove them or move them over a partition.
+# 125 um. They are fixed, so that no later stage moves them.
 set channels {}
 set partitions {}
 foreach inst [$block getInsts] {
@@ -127,7 +126,6 @@ dict for {bit first} [dict get $stage_flops 1] {
       $inst setOrient [dict get $orients $y]
       $inst setLocation $x $y
       $inst setPlacementStatus FIRM
-      $inst setDoNotTouch 1
       set net [get_nets -of_objects [cell_pin $repeater Y]]
     }
   }
