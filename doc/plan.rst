@@ -106,9 +106,10 @@ receive runs the other way.
    ================  ==========================================================  ==================================
    Unit              Function                                                    Storage
    ================  ==========================================================  ==================================
-   ``tx_ingress``    Fabric chunk register behind a separate clock gate, flit    512-bit register
-                     assembly, credit check per channel, discard of malformed
-                     flits (Albireo-D2D Interface, section 5.6)
+   ``tx_ingress``    Fabric chunk register behind a separate clock gate,         512-bit register, 13 boundary
+                     boundary registers of the fabric controls, flit assembly,   flops
+                     credit check per channel, discard of malformed flits
+                     (Albireo-D2D Interface, section 5.6)
    ``tx_framer``     Header fill, CRC pair of each chunk beat by beat with the   CRC state
                      refreshable fields at zero, retry buffer write
    ``retry_buf``     Retry buffer, flits interleaved over two macros by          2 ``sram_sp_64x256``
@@ -195,7 +196,8 @@ another flit.
 A flit is written into one retry macro while the previous flit is read from
 the other, and each beat reaches the PHY through the retry buffer's read port.
 Chunks arrive from the fabric every second cycle at line rate, and flits
-stream back to back without a gap.
+stream back to back without a gap. The table follows the first chunk of a
+flit.
 
 .. table:: Transmit pipeline
 
@@ -203,7 +205,9 @@ stream back to back without a gap.
    Cycle  Unit             Step
    =====  ===============  ====================================================
    0                       First chunk of the flit taken at the fabric port
-   1      ``tx_ingress``   Chunk in the fabric chunk register
+   1      ``tx_ingress``   Chunk in the fabric chunk register and its controls
+                           in the boundary registers. The transfer is decided
+                           from them and the chunk goes to the framer.
    1      ``tx_framer``    Stage 1 registers the CRC terms of beat 0
    2      ``tx_framer``    Stage 2 fills the header and writes beat 0 into the
                            retry macro
@@ -212,6 +216,59 @@ stream back to back without a gap.
    11     ``tx_egress``    Header refresh, PHY output register loaded
    12                      Beat 0 on ``phy_tx_data`` with ``phy_tx_sof``
    =====  ===============  ====================================================
+
+The fabric controls ``fab_tx_valid``, ``fab_tx_vc`` and ``fab_tx_last`` arrive
+late in the cycle (section 5.5) and are registered at the partition boundary.
+The boundary registers load at the edge at which the chunk register loads the
+data, and no fabric input passes more than one gate on its way to a register.
+``tx_ingress`` decides the transfer from these registers in cycle 1 and hands
+the chunk to the framer in the same cycle, so the boundary registers add no
+cycle to the pipeline. The flit position, the discard state and the sequence
+and credit counts advance at the end of cycle 1, one edge after the transfer.
+While the framer holds a chunk off, a copy of its tags keeps it and the chunk
+register's gate stays closed.
+
+The boundary registers are listed below.
+
+.. table:: Transmit boundary registers
+
+   =================  ===========================================  ===================================
+   Register           Loaded from                                  Used for
+   =================  ===========================================  ===================================
+   ``offer_valid``    ``fab_tx_valid``                             Transfer
+   ``offer_vc``       ``fab_tx_vc``                                Transfer, channel of a new flit
+   ``offer_last``     ``fab_tx_last``                              End of flit, discard
+   ``offer_ready``    ``fab_tx_ready`` as shown in the cycle       Transfer
+   ``offer_shared``   Reserved credit used up, one bit a channel   ``shared`` bit of a new flit
+   ``offer_link_up``  ``link_up``                                  Commit and discard
+   =================  ===========================================  ===================================
+
+``fab_tx_ready`` is cleared at the edge after a cycle in which
+``fab_tx_valid`` is 1 while any ready bit is 1, because the transfer itself is
+known only one cycle later. The clear is one AND-OR-invert gate in front of
+each ready register, kept as a level of hierarchy of its own
+(``tx_ready_gate``) so that synthesis can't merge ``fab_tx_valid`` into the
+offer logic. An offer on a channel without a ready bit therefore clears the
+ready bits for one cycle, and they return in the cycle after, so no channel is
+starved. This stays within Albireo-D2D Interface, section 5.6, where a ready
+bit at a flit boundary is a condition for a transfer and not a promise of one.
+In the cycle after a transfer the next ready bits are selected between two
+offers formed from registers in parallel, one for the state before the
+transfer and one for the state after it. The second counts the next chunk
+position, and the credit and sequence number of a flit that the transfer
+completes. At line rate the handshake runs as below.
+
+.. table:: Fabric transmit handshake at line rate
+
+   =====  ================  =======================  ============================================
+   Cycle  ``fab_tx_ready``  Fabric                   ``tx_ingress``
+   =====  ================  =======================  ============================================
+   0      offered           Chunk *n* taken          Chunk and controls loaded at the end of the
+                                                     cycle
+   1      0                 Chunk *n* + 1 offered    Transfer of chunk *n* decided, chunk *n* to
+                                                     the framer, chunk register held
+   2      offered           Chunk *n* + 1 taken      Position and counts include chunk *n*
+   =====  ================  =======================  ============================================
 
 2.5 Replay pipeline
 -------------------
@@ -464,7 +521,13 @@ from the ingress registers' valid bits or from work in flight, which adds no
 cycle to either latency because the stage after an ingress register captures
 one cycle after it. Their enables start at a register. With a flop's clock to
 output (70 ps), up to 110 ps of wire and 60 ps of logic before the gate, the
-path keeps about 390 ps of slack with the same 220 ps tree.
+path keeps about 390 ps of slack with the same 220 ps tree. The transmit
+gate's chunk-valid term starts at the boundary registers of section 2.4 and
+passes about five gates before the enable logic. It reaches the gate at 369 ps
+in the placement of section 5.5, which leaves about 290 ps with the same tree.
+The fabric ingress gate's enable keeps ``fab_tx_valid`` straight from the
+port, because an enable from the boundary register would open the gate one
+cycle after the chunk has passed.
 
 5.4 AHB-Lite reads
 ------------------
@@ -493,6 +556,61 @@ without a bypass.
    Select register clock to output              65
    Left for the AND-OR tree, wire and buffer    467
    ===========================================  ========
+
+5.5 Fabric transmit inputs
+--------------------------
+
+The fabric ports leave 383 ps of the link cycle to the partition's logic
+(section 6). In runs E4 and T21 the transfer was still decided in the cycle
+of the offer. ``fab_tx_vc`` selected its channel's ready bit, formed the
+transfer and the flit commit in ``tx_ingress`` and drove the enables of the
+three 8-bit counters and the flit state. Setup at SS in ``func`` failed by
+12.2 ps at 5 endpoints of the partition, all from ``fab_tx_vc[1]`` into
+``flit_seq`` and ``shared_count``. It failed by 60.2 ps at 48 endpoints of the
+top on the same input of every partition, and by 13.8 ps in flat timing at
+``fab0_tx_vc[1]`` into ``flit_seq[7]``.
+
+The fabric transmit controls are now registered at the boundary (section
+2.4). Their paths into the partition are listed below, as placed at commit
+15410c7 (``make build/d2d_port/10_detail_place.timing``, SS, ideal clocks).
+The worst slack of that placement is 11.5 ps, and no endpoint fails.
+
+.. table:: Fabric transmit inputs
+
+   ================  ============================  ==========================  ===========
+   Input             Ends at                       Logic after the input       Slack (ps)
+                                                   buffer
+   ================  ============================  ==========================  ===========
+   ``fab_tx_vc[0]``  ``offer_vc[0]``               none                        236.7
+   ``fab_tx_vc[1]``  ``offer_vc[1]``               none                        295.5
+   ``fab_tx_last``   ``offer_last``                none                        296.1
+   ``fab_tx_valid``  ``offer_valid``               none                        187.1
+   ``fab_tx_valid``  ``fab_tx_ready`` registers    one ``AOI21x1``             196.1
+   ``fab_tx_valid``  Fabric ingress gate enable    ``AO21x1``, ``AND2x2``      40.7
+                                                   (section 5.3)
+   ================  ============================  ==========================  ===========
+
+The ``fab_tx_ready`` outputs stay registered. Masking them instead with
+``offer_valid`` and the shown bits in ``offer_ready`` (commit 4a517fa) kept
+every fabric input off the ready registers, but its placement left the outputs
+16.3 ps of slack, the worst of that placement, because the ready registers sit
+some way from the pins. The four clear gates load the input buffer of
+``fab_tx_valid`` with six pins instead of two, and the ingress gate enable
+keeps 40.7 ps against 71.8 ps in that placement. Its budget of section 5.3
+counts 50 ps for wire and logic where the placement shows 270 ps, so the tree
+below the ingress gate must stay short.
+
+``fab_rx_ready`` stays unregistered. Registering it would change the
+receive handshake, in which a chunk is taken in the cycle in which
+``fab_rx_valid`` and ``fab_rx_ready[fab_rx_vc]`` are both 1 (Albireo-D2D
+Interface, section 5.7), or would need a 512-bit skid register and a cycle of
+receive latency. In ``rx_buf`` it meets a one-hot mask prepared from
+registers, but synthesis merges it into the queue updates. It sets the worst
+slack of the placement above, 11.5 ps from ``fab_rx_ready[3]`` through eight
+cells into ``queue_count[3][2]``. Its paths are therefore of the same kind
+as those of ``fab_tx_vc`` before this change, and the receive queue's next
+head and count would have to be formed for both outcomes and selected by the
+ready bits to shorten them. That change is not made yet.
 
 6. Port budgets
 ===============
