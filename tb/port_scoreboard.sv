@@ -1029,6 +1029,11 @@ module port_scoreboard
     if (shared_limit_sent != 8'(returned_shared + 8'd12)) begin
       fail($sformatf("shared limit %0d last sent, %0d shared credits returned", shared_limit_sent, returned_shared));
     end
+
+    // Every credit back and nothing in flight, so every channel is ready
+    if (link_seen_up && !ftx_in_flit && !fab_tx_valid && fab_tx_ready != 4'hF) begin
+      fail($sformatf("fab_tx_ready %b with every flit delivered and every credit back", fab_tx_ready));
+    end
   endfunction
 
   // ------------------------------------------------------------------------
