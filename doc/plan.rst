@@ -1133,6 +1133,11 @@ a channel model that delays, corrupts and cuts beats. It has the runs below.
                      keep-alive disabled
    ================  ==================================================================
 
+In every run the partition scoreboard also checks that a ready channel
+passed over at a flit boundary is ready again within two cycles (section
+2.4), and that every channel is ready once every flit is delivered and every
+credit is back.
+
 The top bench connects the ports in pairs (0 with 1, 2 with 3, 4 with 5)
 through channel models, so that one end of a link can be reset or turned OFF
 alone and traffic can flow one way. It drives the AHB-Lite port and the mesh
@@ -1185,6 +1190,12 @@ port-level test sees them.
    Partition    ``rx_buf_empty`` without ``!fab_rx_valid``      Equivalent: a chunk in the output register
                                                                 always holds a buffer slot until the edge at
                                                                 which ``fab_rx_valid`` falls.
+   Partition    Channel 3's reserved credit left out of the     Only while the shared pool is used up, and
+                offer after a transfer that commits a flit of   only in the cycle after that transfer, where
+                another channel from its reserved credit        channel 3's ready bit comes one cycle late.
+                                                                The fabric takes another ready channel
+                                                                meanwhile, and no port-level check knows the
+                                                                credits well enough in that cycle.
    Top          ``phy_tx_sof`` of port 2 not cleared in reset   Seen only while ``phy_tx_valid`` is 0, where
                                                                 ``phy_tx_sof`` has no meaning.
    Top          Reset value of a receive queue's tail in port   The tail is rewritten before its queue holds a
