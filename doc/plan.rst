@@ -267,15 +267,15 @@ The boundary registers are listed below.
    ``offer_link_up``  ``link_up``                                  Commit and discard
    =================  ===========================================  ===================================
 
-``fab_tx_ready`` is cleared at the edge after a cycle in which
+``fab_tx_ready`` is withheld for the cycle after one in which
 ``fab_tx_valid`` is 1 while any ready bit is 1, because the transfer itself is
-known only one cycle later. The clear is one AND-OR-invert gate in front of
-each ready register, kept as a level of hierarchy of its own
-(``tx_ready_gate``) so that synthesis can't merge ``fab_tx_valid`` into the
-offer logic. An offer on a channel without a ready bit therefore clears the
-ready bits for one cycle, and they return in the cycle after, so no channel is
-starved. This stays within Albireo-D2D Interface, section 5.6, where a ready
-bit at a flit boundary is a condition for a transfer and not a promise of one.
+known only one cycle later. The ready register holds the next offer, and the
+outputs are that register masked by ``offer_valid`` and the shown bits in
+``offer_ready``, so no fabric input reaches the ready register. An offer on a
+channel without a ready bit therefore withholds the ready bits for one cycle,
+and they return in the cycle after, so no channel is starved. This stays
+within Albireo-D2D Interface, section 5.6, where a ready bit at a flit
+boundary is a condition for a transfer and not a promise of one.
 In the cycle after a transfer the next ready bits are selected between two
 offers formed from registers in parallel, one for the state before the
 transfer and one for the state after it. The second counts the next chunk
@@ -597,7 +597,11 @@ top on the same input of every partition, and by 13.8 ps in flat timing at
 The fabric transmit controls are now registered at the boundary (section
 2.4). Their paths into the partition are listed below, as placed at commit
 15410c7 (``make build/d2d_port/10_detail_place.timing``, SS, ideal clocks).
-The worst slack of that placement is 11.5 ps, and no endpoint fails.
+That commit kept ``fab_tx_ready`` registered and cleared each ready register
+through one ``AOI21x1`` from ``fab_tx_valid``; the committed design masks the
+registered ready bits instead (commit 4a517fa), and differs in the last two
+rows only. The worst slack of that placement is 11.5 ps, and no endpoint
+fails.
 
 .. table:: Fabric transmit inputs
 
@@ -609,20 +613,21 @@ The worst slack of that placement is 11.5 ps, and no endpoint fails.
    ``fab_tx_vc[1]``  ``offer_vc[1]``               none                        295.5
    ``fab_tx_last``   ``offer_last``                none                        296.1
    ``fab_tx_valid``  ``offer_valid``               none                        187.1
-   ``fab_tx_valid``  ``fab_tx_ready`` registers    one ``AOI21x1``             196.1
-   ``fab_tx_valid``  Fabric ingress gate enable    ``AO21x1``, ``AND2x2``      40.7
-                                                   (section 5.3)
+   ``fab_tx_valid``  ``fab_tx_ready`` registers    one ``AOI21x1`` at 15410c7  196.1
+                                                   none at 4a517fa
+   ``fab_tx_valid``  Fabric ingress gate enable    ``AO21x1``, ``AND2x2``      40.7 at
+                                                   (section 5.3)               15410c7,
+                                                                               71.8 at
+                                                                               4a517fa
    ================  ============================  ==========================  ===========
 
-The ``fab_tx_ready`` outputs stay registered. Masking them instead with
-``offer_valid`` and the shown bits in ``offer_ready`` (commit 4a517fa) kept
-every fabric input off the ready registers, but its placement left the outputs
-16.3 ps of slack, the worst of that placement, because the ready registers sit
-some way from the pins. The four clear gates load the input buffer of
-``fab_tx_valid`` with six pins instead of two, and the ingress gate enable
-keeps 40.7 ps against 71.8 ps in that placement. Its budget of section 5.3
-counts 50 ps for wire and logic where the placement shows 270 ps, so the tree
-below the ingress gate must stay short.
+With the mask, the path from ``offer_valid`` through the mask to the
+``fab_tx_ready`` outputs kept 16.3 ps at placement, the worst of that
+placement, because the ready registers sit some way from the pins. The
+registered outputs of commit 15410c7 load the input buffer of
+``fab_tx_valid`` with six pins instead of two, and leave the ingress gate
+enable 40.7 ps. The mask was kept because run E5 was built from it. Its
+routed figures are in that run's record.
 
 ``fab_rx_ready`` stays unregistered. Registering it would change the
 receive handshake, in which a chunk is taken in the cycle in which

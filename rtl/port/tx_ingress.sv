@@ -239,52 +239,24 @@ module tx_ingress
       offer_after = 4'b0001 << taken_vc;
   end
 
-  // Ready is cleared after every offer made while a ready bit is shown,
-  // taken or not, because the transfer itself is known only a cycle later.
-  logic [3:0] ready_withheld;
-  logic [3:0] ready_next;
-  logic       ready_shown;
+  // Ready is withheld for one cycle after every offer made while a ready bit
+  // was shown, taken or not, because the transfer itself is known only then.
+  // The mask comes from the boundary registers, so that no fabric input
+  // reaches the ready register.
+  logic [3:0] ready_register;
+  logic       offer_seen;
 
-  assign ready_shown = (fab_tx_ready != 4'b0000);
+  assign offer_seen = offer_valid & (offer_ready != 4'b0000);
 
-  always_comb begin
-    if (rst | link_restart | hold_next)
-      ready_withheld = 4'b1111;
-    else if (take)
-      ready_withheld = ~offer_after;
-    else
-      ready_withheld = ~offer_now;
-  end
-
-  for (genvar vc = 0; vc < NUM_VC; vc++) begin : g_ready
-    tx_ready_gate u_gate (
-      .withheld   (ready_withheld[vc]),
-      .valid      (fab_tx_valid),
-      .shown      (ready_shown),
-      .ready_next (ready_next[vc])
-    );
-  end
+  assign fab_tx_ready = ready_register & ~{4{offer_seen}};
 
   always_ff @(posedge clk) begin
-    fab_tx_ready <= ready_next;
+    if (rst | link_restart | hold_next)
+      ready_register <= 4'b0000;
+    else if (take)
+      ready_register <= offer_after;
+    else
+      ready_register <= offer_now;
   end
-
-endmodule
-
-// ---------------------------------------------------------------------------
-// Ready clear gate
-// ---------------------------------------------------------------------------
-
-// Kept as a level of hierarchy of its own, so that synthesis maps it to one
-// AND-OR-invert gate and does not merge fab_tx_valid into the offer logic.
-(* keep_hierarchy *)
-module tx_ready_gate (
-  input  logic withheld,
-  input  logic valid,
-  input  logic shown,
-  output logic ready_next
-);
-
-  assign ready_next = ~((valid & shown) | withheld);
 
 endmodule
