@@ -36,29 +36,28 @@ module tx_ingress
   // Boundary registers
   // ------------------------------------------------------------------------
 
-  logic       offer_valid;
   logic [1:0] offer_vc;
   logic       offer_last;
-  logic [3:0] offer_ready;
+  logic [3:0] offer_hit;
   logic [3:0] offer_shared;
   logic       offer_link_up;
   logic [3:0] reserved_free;
 
   // The fabric control inputs go straight into flops, and the transfer is
-  // decided one cycle later from these copies.
+  // decided one cycle later from these copies. offer_hit marks the channel
+  // of a transfer, which an offer on a channel without ready leaves clear.
   always_ff @(posedge clk) begin
-    offer_valid   <= fab_tx_valid;
     offer_vc      <= fab_tx_vc;
     offer_last    <= fab_tx_last;
     offer_shared  <= ~reserved_free;
-    offer_link_up <= link_up;
+    offer_link_up <= link_up & ~link_restart;
   end
 
   always_ff @(posedge clk) begin
     if (rst)
-      offer_ready <= 4'b0000;
+      offer_hit <= 4'b0000;
     else
-      offer_ready <= fab_tx_ready;
+      offer_hit <= {4{fab_tx_valid}} & fab_tx_ready & (4'b0001 << fab_tx_vc);
   end
 
   // The gated clock captures the data at the same edge as the copies above.
@@ -68,8 +67,7 @@ module tx_ingress
 
   logic take;
 
-  // A decoded select, so that an unknown channel with no ready bit reads 0
-  assign take = offer_valid & ((offer_ready & (4'b0001 << offer_vc)) != 4'b0000);
+  assign take = (offer_hit != 4'b0000);
 
   // ------------------------------------------------------------------------
   // Flit position and malformed flits
@@ -239,16 +237,12 @@ module tx_ingress
       offer_after = 4'b0001 << taken_vc;
   end
 
-  // Ready is withheld for one cycle after every offer made while a ready bit
-  // was shown, taken or not, because the transfer itself is known only then.
-  // The mask comes from the boundary registers, so that no fabric input
-  // reaches the ready register.
+  // Ready is withheld for the cycle after a transfer, because the transfer
+  // is known only then. The mask comes from the boundary registers, so that
+  // no fabric input reaches the ready register.
   logic [3:0] ready_register;
-  logic       offer_seen;
 
-  assign offer_seen = offer_valid & (offer_ready != 4'b0000);
-
-  assign fab_tx_ready = ready_register & ~{4{offer_seen}};
+  assign fab_tx_ready = ready_register & ~{4{take}};
 
   always_ff @(posedge clk) begin
     if (rst | link_restart | hold_next)
