@@ -13,6 +13,10 @@ module d2d_port_tb;
   localparam logic [1:0]  STATE_BIST     = 2'd3;
   localparam real         LINE_RATE_GBPS = 272.0;
 
+  // Boundary cycles a channel with credit may wait for its turn
+  localparam int          DECOY_WAIT     = 8;
+  localparam int          SHUFFLE_WAIT   = 96;
+
   // ------------------------------------------------------------------------
   // Run options
   // ------------------------------------------------------------------------
@@ -192,6 +196,9 @@ module d2d_port_tb;
   logic [3:0]   source_enable = 4'd0;
   logic         source_blind = 1'b0;
   logic [1:0]   source_blind_vc = 2'd0;
+  logic         source_shuffle = 1'b0;
+  logic         source_decoy = 1'b0;
+  logic [1:0]   source_decoy_vc = 2'd0;
   int unsigned  source_gaps = 0;
   int unsigned  source_malformed = 0;
   logic         source_garbage = 1'b0;
@@ -208,6 +215,9 @@ module d2d_port_tb;
     .enable            (source_enable),
     .blind             (source_blind),
     .blind_vc          (source_blind_vc),
+    .shuffle           (source_shuffle),
+    .decoy             (source_decoy),
+    .decoy_vc          (source_decoy_vc),
     .gap_percent       (source_gaps),
     .malformed_percent (source_malformed),
     .garbage           (source_garbage),
@@ -355,6 +365,79 @@ module d2d_port_tb;
     if (cycle > cycle_limit) begin
       fail($sformatf("watchdog: run %s still going after %0d cycles", test, cycle_limit));
       finish();
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Fabric transmit watch
+  // ------------------------------------------------------------------------
+
+  // Waits of ready channels at flit boundaries, chunks offered while the framer holds one,
+  // and flits in progress across a link restart, all seen at the pins
+  int unsigned  wait_bound = 0;
+  int unsigned  wait_worst = 0;
+  int unsigned  boundary_wait [4] = '{default: 0};
+  logic [3:0]   boundary_ready = 4'd0;
+  logic         watch_in_flit = 1'b0;
+  logic [1:0]   watch_vc = 2'd0;
+  int unsigned  since_take = 0;
+  int unsigned  held_offers = 0;
+  logic         watch_link_up = 1'b0;
+  int unsigned  down_in_flit = 0;
+  int unsigned  up_in_flit = 0;
+  int unsigned  restart_takes = 0;
+
+  always @(posedge clk_link) begin
+    logic take;
+    take = fab_tx_valid === 1'b1 && fab_tx_ready[fab_tx_vc] === 1'b1;
+
+    if (!rst_n) begin
+      watch_in_flit = 1'b0;
+      since_take = 0;
+      boundary_wait = '{default: 0};
+    end else begin
+
+      // A channel shown ready at one of two boundary cycles in a row has credit, and waits until taken
+      if (!watch_in_flit) begin
+        for (int vc = 0; vc < 4; vc++) begin
+          if ((take && fab_tx_vc == 2'(vc)) || !source_enable[vc] || (source_decoy && source_decoy_vc == 2'(vc))
+              || (!fab_tx_ready[vc] && !boundary_ready[vc])) begin
+            boundary_wait[vc] = 0;
+          end else begin
+            boundary_wait[vc]++;
+            if (boundary_wait[vc] > wait_worst) wait_worst = boundary_wait[vc];
+            if (wait_bound != 0 && boundary_wait[vc] == wait_bound) begin
+              fail($sformatf("channel %0d with credit not taken in %0d boundary cycles", vc, wait_bound));
+            end
+          end
+        end
+        boundary_ready = fab_tx_ready;
+      end
+
+      // Inside a flit, ready still low two cycles after a transfer means the framer held the chunk
+      if (watch_in_flit && since_take == 1 && fab_tx_valid !== 1'b1) since_take = 0;
+      if (since_take == 2 && fab_tx_ready[watch_vc] !== 1'b1 && sts_link_up === 1'b1) held_offers++;
+      since_take = since_take == 0 || since_take == 2 ? 0 : since_take + 1;
+
+      // The first cycle of link up is the restart cycle
+      if (sts_link_up === 1'b1 && !watch_link_up) begin
+        if (watch_in_flit) up_in_flit++;
+        if (take) restart_takes++;
+      end
+      if (sts_link_up !== 1'b1 && watch_link_up && watch_in_flit) down_in_flit++;
+      watch_link_up = sts_link_up === 1'b1;
+
+      if (take) begin
+        if (!watch_in_flit) begin
+          watch_in_flit = 1'b1;
+          watch_vc = fab_tx_vc;
+        end
+        if (fab_tx_last) begin
+          watch_in_flit = 1'b0;
+        end else begin
+          since_take = 1;
+        end
+      end
     end
   end
 
@@ -543,6 +626,7 @@ module d2d_port_tb;
 
     $display("errors: %0d chunks corrupted, %0d cuts, %0d aborts, %0d naks and %0d replays seen; counters crc %0d nak %0d replay %0d",
              corrupted, cuts, aborts, nak_starts, replay_starts, crc_err_count, nak_count, replay_count);
+    $display("errors: %0d chunks offered while the framer held one", held_offers);
     if (aborts == 0) fail("no fab_rx_abort after errors in chunks that had left");
     if (replay_starts == 0) fail("no replay seen");
 
@@ -553,6 +637,7 @@ module d2d_port_tb;
     if (nak_count != nak_starts) fail($sformatf("nak counter %0d, %0d naks seen in headers", nak_count, nak_starts));
     if (replay_count != replay_starts) fail($sformatf("replay counter %0d, %0d replays seen", replay_count, replay_starts));
     if (replay_latency_max == 0) fail("no nak was followed by a measured replay");
+    if (held_offers == 0) fail("no chunk offered while the framer held one");
     $display("FIGURE replay_latency_cycles %0d", replay_latency_max);
   endtask
 
@@ -564,7 +649,14 @@ module d2d_port_tb;
     measure_line_rate(2000, rate);
     $display("one channel: %.2f Gb/s, bound %.1f", rate, LINE_RATE_GBPS);
     if (rate < LINE_RATE_GBPS) fail($sformatf("one channel below line rate: %.2f Gb/s", rate));
+
+    // Replays at line rate hold the framer off while the next chunk is offered
+    for (int chunk = 0; chunk < 4; chunk++) begin
+      inject(1'b0, chunk);
+    end
     drain(2000);
+    $display("one channel: %0d chunks offered while the framer held one", held_offers);
+    if (held_offers == 0) fail("no chunk offered while the framer held one");
   endtask
 
   // Channel 1 must reach line rate once channel 0 stops
@@ -572,6 +664,8 @@ module d2d_port_tb;
     longint history [200];
     longint switched;
     longint reached;
+    longint beats_before [4];
+    real    rate;
     bring_up(STATE_AUTO);
     source_enable = 4'b0001;
     tick(800);
@@ -591,6 +685,21 @@ module d2d_port_tb;
       $display("channel 1 at line rate from cycle %0d, %0d cycles after the switch", reached - 200, reached - 200 - switched);
       if (reached - 200 - switched > 300) fail("channel 1 took more than 300 cycles to reach line rate");
     end
+
+    // All four channels, the offer moving to another channel every cycle at a flit boundary
+    source_enable = 4'hF;
+    source_shuffle = 1'b1;
+    tick(300);
+    beats_before = tx_vc_beats;
+    wait_worst = 0;
+    wait_bound = SHUFFLE_WAIT;
+    measure_line_rate(2000, rate);
+    wait_bound = 0;
+    $display("shuffled offers: %.2f Gb/s, beats by channel %0d %0d %0d %0d, longest wait %0d boundary cycles",
+             rate, tx_vc_beats[0] - beats_before[0], tx_vc_beats[1] - beats_before[1], tx_vc_beats[2] - beats_before[2],
+             tx_vc_beats[3] - beats_before[3], wait_worst);
+    if (rate < LINE_RATE_GBPS) fail($sformatf("shuffled offers below line rate: %.2f Gb/s", rate));
+    source_shuffle = 1'b0;
     drain(2000);
   endtask
 
@@ -614,6 +723,20 @@ module d2d_port_tb;
              delivered_vc[1] - start_count, worst_gap);
     if (delivered_vc[1] - start_count < 8) fail("channel 1 starved while channel 0 is blocked");
     if (worst_gap > 300) fail("channel 1 stalled over 300 cycles while channel 0 is blocked");
+
+    // Channel 0, now without credit, offered in every other cycle at a flit boundary
+    source_blind = 1'b0;
+    source_decoy = 1'b1;
+    source_decoy_vc = 2'd0;
+    start_count = delivered_vc[1];
+    wait_worst = 0;
+    wait_bound = DECOY_WAIT;
+    tick(1200);
+    wait_bound = 0;
+    source_decoy = 1'b0;
+    $display("channel 0 offered in alternate cycles: channel 1 delivered %0d flits in 1200 cycles, longest wait %0d boundary cycles",
+             delivered_vc[1] - start_count, wait_worst);
+    if (delivered_vc[1] - start_count < 8) fail("channel 1 starved by offers of channel 0 in alternate cycles");
     sink_allow = 4'hF;
     drain(3000);
   endtask
@@ -801,6 +924,17 @@ module d2d_port_tb;
     foreign_init({40'd0, 1'b1, 3'd0, pwr_epoch, 4'd0, partner, 6'd0, TYPE_INIT}, 1'b0);
     foreign_init({40'd0, 1'b1, 3'd0, pwr_epoch, 4'd0, 4'(partner + 4'd7), 6'd0, TYPE_INIT}, 1'b1);
     foreign_init({40'd0, 1'b0, 3'd0, 4'd0, 4'd0, partner, 6'd0, TYPE_INIT}, 1'b1);
+
+    // Restarts with the fabric inside a flit, its chunks spread out by gaps
+    source_gaps = 95;
+    for (int count = 0; count < 8; count++) begin
+      tick(int'(next_random() % 24));
+      foreign_init({40'd0, 1'b1, 3'd0, pwr_epoch, 4'd0, 4'(partner + 4'd7), 6'd0, TYPE_INIT}, 1'b1);
+    end
+    source_gaps = 0;
+    $display("restarts in a flit: %0d with the link going down, %0d coming up, %0d chunks taken in the restart cycle",
+             down_in_flit, up_in_flit, restart_takes);
+    if (down_in_flit == 0 || up_in_flit == 0) fail("no link restart with a flit in progress at the fabric port");
 
     // With flits held in the receive buffer, no init may echo the partner until they have left
     sink_allow = 4'h0;

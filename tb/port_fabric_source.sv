@@ -17,6 +17,9 @@ module port_fabric_source #(
   input  logic [3:0]   enable,
   input  logic         blind,
   input  logic [1:0]   blind_vc,
+  input  logic         shuffle,
+  input  logic         decoy,
+  input  logic [1:0]   decoy_vc,
   input  int unsigned  gap_percent,
   input  int unsigned  malformed_percent,
   input  logic         garbage,
@@ -41,6 +44,8 @@ module port_fabric_source #(
   int unsigned  chunk = 0;
   logic         offering = 1'b0;
   logic [1:0]   last_vc = 2'd3;
+  logic [1:0]   offered_vc = 2'd0;
+  logic         decoy_turn = 1'b1;
 
   initial begin
     $readmemh("tests/cases/flits.hex", patterns);
@@ -134,6 +139,37 @@ module port_fabric_source #(
           choice = blind_vc;
           found = 1'b1;
         end
+
+        // Shuffled offers ignore ready and move to another enabled channel every cycle
+        if (shuffle) begin
+          found = 1'b0;
+          choice = 2'(next_random());
+          for (int step = 0; step < 4; step++) begin
+            if (!found && enable[2'(choice + step)] && 2'(choice + step) != offered_vc) begin
+              choice = 2'(choice + step);
+              found = 1'b1;
+            end
+          end
+        end
+
+        // The decoy has no credit and alternates with the next enabled channel every cycle,
+        // which comes first after a flit, when ready is withheld
+        if (decoy) begin
+          decoy_turn = !decoy_turn;
+          found = 1'b0;
+          choice = last_vc;
+          for (int step = 1; step <= 4; step++) begin
+            if (!found && enable[2'(last_vc + step)] && 2'(last_vc + step) != decoy_vc) begin
+              choice = 2'(last_vc + step);
+              found = 1'b1;
+            end
+          end
+          if (decoy_turn) begin
+            choice = decoy_vc;
+            found = 1'b1;
+          end
+        end
+        offered_vc = choice;
         offering = found;
         if (found) begin
           flit_vc = choice;
@@ -162,6 +198,7 @@ module port_fabric_source #(
         offering = 1'b0;
         if (chunk == flit_chunks) begin
           in_flit = 1'b0;
+          decoy_turn = 1'b1;
           if (flit_chunks == 4) begin
             taken_flits++;
           end
