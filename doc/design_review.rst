@@ -121,3 +121,84 @@ Interface.
                                                                    passes a port reset and a new init handshake
                                                                    (Albireo-D2D Interface, section 7 and 8).
    ====  ========  ==============================================  ============================================  ==================================
+
+3. Registered fabric transmit controls
+======================================
+
+The change that registers ``fab_tx_valid``, ``fab_tx_vc`` and ``fab_tx_last``
+at the partition boundary (commit 4a517fa), with the removal of a branch of
+``rx_check``, was read as a design against the requirements, Albireo-D2D
+Specification and Albireo-D2D Interface alone. A finding is an error when the
+change breaks the Interface, a risk when it is safe only under a condition that
+neither document states, and a remark otherwise. The answers and the tests
+that cover them are listed below.
+
+.. table:: Findings on the registered fabric transmit controls
+
+   ====  ========  ==============================================  ============================================  ==================================
+   No.   Severity  Finding                                         Answer                                        Covered by
+   ====  ========  ==============================================  ============================================  ==================================
+   F1    error     With only channel 0 ready, a fabric that        Ready is withheld only in the cycle after a   Partition bench runs
+                   offers channel 2 (no credit) and channel 0 in   transfer. The boundary register               ``blocked_vc`` (channel without
+                   alternate cycles at a flit boundary, as         ``offer_hit`` holds the channel of a          credit offered in alternate
+                   Albireo-D2D Interface, section 5.6 allows,      transfer, so an offer on a channel without    cycles, fails with the ingress of
+                   never transfers. Ready was withheld for a       ready leaves ready as it was (commit          4a517fa) and ``vc_switch`` (offers
+                   cycle after any offer made while a ready bit    8c68ed4).                                     moved every cycle, line rate)
+                   was shown, so every offer of channel 0 met a
+                   withheld cycle.
+   F2    risk      ``rx_check`` no longer aborts a flit when       No change. ``link_up`` falls only in reset    Partition bench run ``reset``
+                   ``link_up`` falls after its chunks have gone    and when a good init flit is received, and    (restarts by init flits in
+                   to the fabric. The abort then never comes, and  the first beat of that flit has already       mid-traffic). No run can drop the
+                   ``rx_buf`` waits for the rest of the flit.      cleared ``flit_accept`` (``link_ctrl``,       link inside an accepted data flit,
+                                                                   ``rx_check``). So ``flit_accept`` and a low   for the reason given.
+                                                                   ``link_up`` never meet.
+   F3    risk      A chunk taken in the ``link_restart`` cycle is  The boundary copy of the link state reads     Partition bench run ``reset``,
+                   committed with sequence number 0 of the new     low in the ``link_restart`` cycle, so such a  restarts with the fabric inside a
+                   session, behind three chunks of the old one.    chunk is dropped and commits nothing (commit  flit (one chunk taken in the
+                                                                   8c68ed4). A flit in progress across a         restart cycle). An ingress that
+                                                                   restart is discarded in any case, because     keeps such a flit fails the run.
+                                                                   the link is down for some cycles before the
+                                                                   restart.
+   F4    risk      A chunk offered while the framer holds the      No change. The gate opens on                  Partition bench runs ``one_vc``
+                   previous one would overwrite the chunk          ``fab_tx_valid`` only while ``tx_in_hold``    (state ON) and ``errors``: 10 and
+                   register if the ingress gate opened on          is 0, and ``tx_in_hold`` is ``chunk_valid``   45 chunks offered while the framer
+                   ``fab_tx_valid`` alone or in state ON, as       (``port_clkgate``, ``d2d_port``). State ON    holds one, every chunk checked by
+                   section 8.2 of the specification said.          does not open this gate. Section 8.2 now      the scoreboard
+                                                                   says so.
+   F5    risk      ``fab_tx_ready`` is a combinational output of   Open. The routed slack with propagated        None until that run
+                   three register groups (16.3 ps at placement     clocks at SS of the next partition run
+                   with ideal clocks), and the fix of F1 adds a    answers it, and the registered ready of
+                   decode to that path.                            commit 15410c7 is the fall-back.
+   F6    risk      ``fab_rx_ready`` still reaches ``queue_count``  ``fab_rx_ready`` stays unregistered           None. A timing matter, shown by
+                   through eight cells (11.5 ps at placement), so  (Albireo-D2D Specification, section 5.5).     the slack of the next partition
+                   not every fabric input meets a register after   The one-gate rule applies to the transmit     run
+                   one gate.                                       controls only.
+   F7    remark    The Interface does not state that ready is      After F1, ready is withheld only for the      Partition scoreboard, every run:
+                   withheld after an offer, and section 5.6 says   cycle after each transfer, and for as long    ready again within two cycles of
+                   that ready inside a flit drops only while the   as the framer holds a chunk (Albireo-D2D      an offer not taken
+                   retry buffer is busy.                           Specification, section 2.4). Albireo-D2D
+                                                                   Interface, section 5.6 is to state both.
+   F8    remark    ``offer_vc``, ``offer_last``, ``offer_shared``  They act only through a transfer, which the   Four-state reset simulation,
+                   and ``offer_link_up`` have no reset, although   reset ``offer_hit`` gates, and                partition bench run ``reset``
+                   they steer control.                             ``offer_link_up`` is loaded from the reset
+                                                                   ``link_up`` at every edge of the reset. They
+                                                                   hold data in the sense of Albireo-D2D
+                                                                   Interface, section 2.
+   F9    remark    Section 8.3 gave the registered                 Text corrected: the ready register is reset.  Partition scoreboard, every run:
+                   ``fab_tx_ready`` as the reason why it is 0 in                                                 ``fab_tx_ready`` 0 in the first 8
+                   the first cycle after reset.                                                                  cycles after reset
+   F10   remark    Section 8.2 placed ``tx_ingress`` under no      ``tx_ingress`` runs on the control root,      Partition bench, every run with
+                   root gate. On the transmit root an offer after  open in every state but OFF, and its chunk    traffic: the first flit follows an
+                   an idle spell would not be captured.            register on the fabric ingress gate. The      idle spell in state AUTO
+                                                                   table in section 8.2 now names it.
+   F11   remark    The comment on ``link_seen`` in ``rx_check``    By F2 no link drop needs ``rx_check``. The    Partition bench run ``reset``
+                   still says that a link drop must be seen while  term keeps the receive clock for the edge of  (restarts by init flits)
+                   the receive path is idle.                       the restart pulse, and the comment is to say
+                                                                   so with the next change to ``rx_check``.
+   F12   remark    No partition run drove offers that change       Bench cases added for the first three         Partition bench runs
+                   every cycle at a flit boundary, a transfer in   (Albireo-D2D Specification, section 11.1).    ``vc_switch``, ``blocked_vc``,
+                   the restart cycle, a framer hold with an offer  The fourth cannot occur (F2).                 ``one_vc``, ``errors`` and
+                   in ON, or a link drop inside an accepted                                                      ``reset``
+                   receive flit.
+   ====  ========  ==============================================  ============================================  ==================================
+

@@ -901,15 +901,17 @@ branch beside their pins.
    Gate              Clocks                            Open when
    ================  ================================  ==================================================
    Control (root)    ``link_ctrl``, ``port_csr``,      Power state not OFF
-                     ingress gates
+                     ``tx_ingress`` but its chunk
+                     register, ingress gates
    Receive (root)    ``rx_check``, ``rx_stage``,       PHY input register valid, work in the receive
                      ``rx_buf``                        path, state ON or BIST
    Transmit (root)   ``tx_framer``, ``retry_buf``,     Fabric chunk register valid, flits to send or
                      ``tx_egress``                     replay, credit-only or init flit due, state ON
                                                        or BIST
    BIST (root)       ``port_mbist``                    State BIST
-   PHY ingress       PHY input register                ``phy_rx_valid`` or state ON
-   Fabric ingress    Fabric chunk register             ``fab_tx_valid`` or state ON
+   PHY ingress       PHY input register                ``phy_rx_valid``
+   Fabric ingress    Fabric chunk register             ``fab_tx_valid`` while the framer holds no
+                                                       chunk (``tx_in_hold`` 0)
    ================  ================================  ==================================================
 
 Beyond these enables, the partition reset (``rst_n`` low) opens all gates
@@ -979,8 +981,8 @@ register's valid bit is held clear from the first edge, and beats are dropped
 from then on. ``ahb_hreadyout`` and ``ahb_hresp`` come from registers that take
 their reset values at the first ``clk_fab`` edge after the fabric reset
 synchronizer's output falls, which follows ``rst_fab_n`` asynchronously. In
-the first cycle after a reset ends, ``fab_tx_ready`` is still 0 because it is
-registered, and a transfer offered then waits a cycle.
+the first cycle after a reset ends, ``fab_tx_ready`` is still 0 because the
+ready register is reset, and a transfer offered then waits a cycle.
 
 8.4 Clock-domain crossings
 --------------------------
@@ -1217,18 +1219,24 @@ a channel model that delays, corrupts and cuts beats. It has the runs below.
                      throughput and receive latency, activity for power
    ``errors``        Corrupted beats in each chunk position and cut flits, with the
                      fabric stalled and ready, replays, aborts, credit conservation,
-                     replay latency
-   ``one_vc``        All traffic on one channel at line rate
+                     replay latency, chunks offered while the framer holds one
+   ``one_vc``        All traffic on one channel at line rate in state ON, then replays
+                     at line rate with chunks offered while the framer holds one
    ``vc_switch``     Traffic moving between channels, shared credits returning to the
-                     pool from a channel that goes idle
-   ``blocked_vc``    One channel held not ready at the fabric while the others flow
+                     pool from a channel that goes idle, then line rate on four
+                     channels with the offer moved to another channel every cycle at a
+                     flit boundary
+   ``blocked_vc``    One channel held not ready at the fabric while the others flow,
+                     then that channel, without credit, offered in alternate cycles
+                     with a channel that has credit
    ``idle``          Link up without payload, one credit-only flit every 256 cycles
    ``backpressure``  Receive ready toggling per channel, buffer filling and draining,
                      order within each channel
    ``malformed``     Flits with ``fab_tx_last`` early or missing discarded without a
                      credit or sequence number
    ``reset``         Port reset at its minimum length in mid-flit and in each cycle of
-                     a transfer, outputs in reset, an access in the first cycle after
+                     a transfer, outputs in reset, an access in the first cycle after,
+                     link restarts with the fabric inside a flit
    ``bist_pass``     BIST entered in mid-traffic, pass, link restarting through init
    ``bist_fail``     BIST with a stuck-at fault in a macro model
    ``config``        Configuration handshake, keep-alive interval and replay timeout,
@@ -1239,6 +1247,42 @@ In every run the partition scoreboard also checks that a ready channel
 passed over at a flit boundary is ready again within two cycles (section
 2.4), and that every channel is ready once every flit is delivered and every
 credit is back.
+
+The bench watches the fabric transmit port for the cases below, all at the
+pins. A channel counts as having credit from a flit-boundary cycle in which
+its ready bit is shown until it is taken, unless its ready bit is 0 in two
+boundary cycles in a row.
+
+.. table:: Fabric transmit cases
+
+   ================  ==================================  ==========================================
+   Run               Source                              Check
+   ================  ==================================  ==========================================
+   ``vc_switch``     Offer moved to a random other       Line rate over 2,000 cycles, every
+                     channel every cycle at a flit       channel with credit taken within 96
+                     boundary, ready ignored             boundary cycles
+   ``blocked_vc``    The channel without credit and a    The channel with credit taken within 8
+                     channel with credit offered in      boundary cycles, at least 8 flits
+                     alternate cycles, the one with      delivered in 1,200 cycles
+                     credit first after each flit
+   ``one_vc``,       Next chunk offered in the cycle     At least one such hold seen, every chunk
+   ``errors``        after a transfer that the framer    sent and delivered once by the
+                     then holds (ready still 0 a cycle   scoreboard
+                     later)
+   ``reset``         Eight link restarts with 95% gaps   At least one restart with a flit in
+                     between the chunks of a flit        progress as the link goes down and one as
+                                                         it comes up, every flit taken after the
+                                                         restart delivered
+   ================  ==================================  ==========================================
+
+The ``blocked_vc`` case is the offer pattern that starves a channel when
+ready is withheld after an untaken offer, as it was at commit 4a517fa. With
+that ``tx_ingress`` the run fails: channel 1 waits 1,155 boundary cycles and
+delivers one flit in 1,200 cycles. The ``reset`` case fails with an ingress
+that keeps a flit in progress across a restart instead of discarding it
+(sequence numbers of the old session sent again, no traffic after the
+restart), which no other run sees. An ingress gate that opens on
+``fab_tx_valid`` while the framer holds a chunk fails every run.
 
 The top bench connects the ports in pairs (0 with 1, 2 with 3, 4 with 5)
 through channel models, so that one end of a link can be reset or turned OFF
