@@ -177,7 +177,11 @@ that cover them are listed below.
                    withheld after an offer, and section 5.6 says   cycle after each transfer, and for as long    ready again within two cycles of
                    that ready inside a flit drops only while the   as the framer holds a chunk (Albireo-D2D      an offer not taken
                    retry buffer is busy.                           Specification, section 2.4). Albireo-D2D
-                                                                   Interface, section 5.6 is to state both.
+                                                                   Interface, section 5.6 is to state both. A
+                                                                   fabric whose offer moves round the channels
+                                                                   in order in the withheld cycle still starves
+                                                                   two of four (open, Albireo-D2D
+                                                                   Specification, section 11.1).
    F8    remark    ``offer_vc``, ``offer_last``, ``offer_shared``  They act only through a transfer, which the   Four-state reset simulation,
                    and ``offer_link_up`` have no reset, although   reset ``offer_hit`` gates, and                partition bench run ``reset``
                    they steer control.                             ``offer_link_up`` is loaded from the reset

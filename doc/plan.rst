@@ -1358,6 +1358,13 @@ port-level test sees them.
 
 These weaknesses of the benches are known and not yet mended:
 
+- A fabric whose offer moves round the four channels in order every cycle
+  at a flit boundary, ready ignored, starves channels 0 and 2 of the
+  committed design. They are offered only in the cycle after each transfer,
+  in which ready is always withheld (``vc_switch`` run once with such a
+  source: 575 boundary cycles of wait, line rate kept). The bench's own
+  source picks the next offer at random and does not show this, and
+  Albireo-D2D Interface, section 5.6 does not yet state the withheld cycle.
 - The partition channel model lets its random gaps build a backlog of up to
   about 47 cycles in ``backpressure`` and ``errors``, beyond the 24-cycle PHY
   latency of Albireo-D2D Interface, section 5.1.
