@@ -244,7 +244,8 @@ flit.
 The fabric controls ``fab_tx_valid``, ``fab_tx_vc`` and ``fab_tx_last`` arrive
 late in the cycle (section 5.5) and are registered at the partition boundary.
 The boundary registers load at the edge at which the chunk register loads the
-data, and no fabric input passes more than one gate on its way to a register.
+data. ``fab_tx_valid`` passes one gate and ``fab_tx_vc`` two on their way to
+a register, and ``fab_tx_last`` none.
 ``tx_ingress`` decides the transfer from these registers in cycle 1 and hands
 the chunk to the framer in the same cycle, so the boundary registers add no
 cycle to the pipeline. The flit position, the discard state and the sequence
@@ -259,23 +260,23 @@ The boundary registers are listed below.
    =================  ===========================================  ===================================
    Register           Loaded from                                  Used for
    =================  ===========================================  ===================================
-   ``offer_valid``    ``fab_tx_valid``                             Transfer
-   ``offer_vc``       ``fab_tx_vc``                                Transfer, channel of a new flit
+   ``offer_hit``      ``fab_tx_valid``, the ready bits shown and   Transfer, one bit a channel
+                      the decoded ``fab_tx_vc``
+   ``offer_vc``       ``fab_tx_vc``                                Channel of a new flit
    ``offer_last``     ``fab_tx_last``                              End of flit, discard
-   ``offer_ready``    ``fab_tx_ready`` as shown in the cycle       Transfer
    ``offer_shared``   Reserved credit used up, one bit a channel   ``shared`` bit of a new flit
-   ``offer_link_up``  ``link_up``                                  Commit and discard
+   ``offer_link_up``  ``link_up``, 0 in the cycle of              Commit and discard
+                      ``link_restart``
    =================  ===========================================  ===================================
 
-``fab_tx_ready`` is withheld for the cycle after one in which
-``fab_tx_valid`` is 1 while any ready bit is 1, because the transfer itself is
-known only one cycle later. The ready register holds the next offer, and the
-outputs are that register masked by ``offer_valid`` and the shown bits in
-``offer_ready``, so no fabric input reaches the ready register. An offer on a
-channel without a ready bit therefore withholds the ready bits for one cycle,
-and they return in the cycle after, so no channel is starved. This stays
-within Albireo-D2D Interface, section 5.6, where a ready bit at a flit
-boundary is a condition for a transfer and not a promise of one.
+``offer_hit`` holds a 1 for the channel of a transfer, that is where
+``fab_tx_valid`` was 1 with the ready bit of the offered channel shown. The
+ready register holds the next offer, and ``fab_tx_ready`` is that register
+masked in the cycle after a transfer, because the transfer itself is known
+only then. No fabric input reaches the ready register. An offer on a channel
+without a ready bit leaves the ready bits as they are. A chunk offered in the
+cycle of ``link_restart`` counts as taken with the link down, so it is
+dropped and commits nothing in the new session.
 In the cycle after a transfer the next ready bits are selected between two
 offers formed from registers in parallel, one for the state before the
 transfer and one for the state after it. The second counts the next chunk
@@ -598,10 +599,12 @@ The fabric transmit controls are now registered at the boundary (section
 2.4). Their paths into the partition are listed below, as placed at commit
 15410c7 (``make build/d2d_port/10_detail_place.timing``, SS, ideal clocks).
 That commit kept ``fab_tx_ready`` registered and cleared each ready register
-through one ``AOI21x1`` from ``fab_tx_valid``; the committed design masks the
-registered ready bits instead (commit 4a517fa), and differs in the last two
-rows only. The worst slack of that placement is 11.5 ps, and no endpoint
-fails.
+through one ``AOI21x1`` from ``fab_tx_valid``. Commit 4a517fa masked the
+registered ready bits instead, after any offer made while a ready bit was
+shown, and the committed design (commit 8c68ed4) masks them after a transfer
+only, from ``offer_hit``, which ``fab_tx_valid`` reaches through one gate and
+``fab_tx_vc`` through two. The worst slack of that placement is 11.5 ps, and
+no endpoint fails.
 
 .. table:: Fabric transmit inputs
 
@@ -613,21 +616,23 @@ fails.
    ``fab_tx_vc[1]``  ``offer_vc[1]``               none                        295.5
    ``fab_tx_last``   ``offer_last``                none                        296.1
    ``fab_tx_valid``  ``offer_valid``               none                        187.1
+                     (``offer_hit`` at 8c68ed4)
    ``fab_tx_valid``  ``fab_tx_ready`` registers    one ``AOI21x1`` at 15410c7  196.1
-                                                   none at 4a517fa
+                                                   none since 4a517fa
    ``fab_tx_valid``  Fabric ingress gate enable    ``AO21x1``, ``AND2x2``      40.7 at
                                                    (section 5.3)               15410c7,
                                                                                71.8 at
                                                                                4a517fa
    ================  ============================  ==========================  ===========
 
-With the mask, the path from ``offer_valid`` through the mask to the
-``fab_tx_ready`` outputs kept 16.3 ps at placement, the worst of that
+With the mask of 4a517fa, the path from ``offer_valid`` through the mask to
+the ``fab_tx_ready`` outputs kept 16.3 ps at placement, the worst of that
 placement, because the ready registers sit some way from the pins. The
 registered outputs of commit 15410c7 load the input buffer of
 ``fab_tx_valid`` with six pins instead of two, and leave the ingress gate
-enable 40.7 ps. The mask was kept because run E5 was built from it. Its
-routed figures are in that run's record.
+enable 40.7 ps. The mask is kept, as the better of the two at placement; its
+routed figures are in the record of run E6, the first run built from
+8c68ed4.
 
 ``fab_rx_ready`` stays unregistered. Registering it would change the
 receive handshake, in which a chunk is taken in the cycle in which

@@ -328,7 +328,7 @@ module rx_check
   end
 
   // A change of link state holds the receive clock for one edge, so that the
-  // restart pulse and a drop of the link are seen while the path is idle.
+  // restart pulse is seen while the path is idle.
   always_ff @(posedge clk) begin
     if (rst) begin
       link_seen <= 1'b0;
