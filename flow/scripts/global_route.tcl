@@ -42,12 +42,18 @@ global_route -start_incremental
 legalize $level
 global_route -end_incremental {*}$congestion -congestion_report_file build/$level/12_congestion_repair.rpt
 
+# The partition's route after timing repair is allowed ten iterations and
+# then left to the detailed router. In run E5 the hold buffers of the 25 ps
+# input margin crowded the chunk register in the north-west corner, and
+# this route had not converged after 35 minutes; routed afresh with 20
+# iterations, the same placement kept 91 overflows, all there.
 estimate_parasitics -global_routing
 repair_timing -setup -skip_last_gasp
 repair_hold
 global_route -start_incremental
 legalize $level
-global_route -end_incremental {*}$congestion -congestion_report_file build/$level/12_congestion_timing.rpt
+global_route -end_incremental -congestion_iterations 10 -allow_congestion \
+  -congestion_report_file build/$level/12_congestion_timing.rpt
 
 # The kit has no antenna rules and no diode cell, so antenna repair is left
 # out: it found nothing in the partition (run G6), and at the top the
