@@ -4,7 +4,7 @@
 # A study, not a check: it reads a grid-stage database of the top
 # (GRID_DB, written by flow/albireo_d2d/pdn.tcl with GRID_STRAPS and
 # GRID_OUTPUT), draws GRID_PARTITION_MW from each partition instance and
-# nothing from the top's own cells, feeds VDD at the bump points that
+# nothing from the top's own cells, feeds each rail at the bump points that
 # flow/scripts/ir.tcl uses, and prints the drop at each partition's supply
 # terminal and the worst drop at any other instance. Resistances are the
 # platform's, with M8 and M9 as in flow/scripts/ir.tcl. Drops scale with
@@ -20,8 +20,6 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 
 set supply 0.7
 set watts [expr { $::env(GRID_PARTITION_MW) / 1000.0 }]
-set_pdnsim_net_voltage -net VDD -voltage $supply
-set_pdnsim_net_voltage -net VSS -voltage 0.0
 set partitions {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
@@ -33,8 +31,9 @@ if { [llength $partitions] != 6 } {
   error "found [llength $partitions] partition instances, not 6"
 }
 
-# VDD bumps: a checkerboard at a 40 um pitch centred on the die, each fed at
-# seven points along its strap 2 um east of the bump centre
+# Bumps
+# A checkerboard at a 40 um pitch centred on the die, each fed at seven
+# points along its strap 2 um east (VDD) or west (VSS) of the bump centre
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set pitch 40.0
@@ -42,43 +41,47 @@ set columns [expr { int(floor([$die dx] / double($dbu) / $pitch)) }]
 set rows [expr { int(floor([$die dy] / double($dbu) / $pitch)) }]
 set bump_x0 [expr { [$die xMin] / double($dbu) + ([$die dx] / double($dbu) - ($columns - 1) * $pitch) / 2 }]
 set bump_y0 [expr { [$die yMin] / double($dbu) + ([$die dy] / double($dbu) - ($rows - 1) * $pitch) / 2 }]
-set sources $::env(GRID_OUTPUT).vsrc
-set file [open $sources w]
-for { set row 0 } { $row < $rows } { incr row } {
-  for { set column 0 } { $column < $columns } { incr column } {
-    if { ($column + $row) % 2 == 0 } {
-      foreach dy {-6 -4 -2 0 2 4 6} {
-        puts $file [format "%.3f,%.3f,1.6,%.3f" [expr { $bump_x0 + $column * $pitch + 2.0 }] \
-          [expr { $bump_y0 + $row * $pitch + $dy }] $supply]
+
+foreach net {VDD VSS} parity {0 1} side {2.0 -2.0} volts [list $supply 0.0] {
+  set_pdnsim_net_voltage -net $net -voltage $volts
+  set sources $::env(GRID_OUTPUT).$net.vsrc
+  set file [open $sources w]
+  for { set row 0 } { $row < $rows } { incr row } {
+    for { set column 0 } { $column < $columns } { incr column } {
+      if { ($column + $row) % 2 == $parity } {
+        foreach dy {-6 -4 -2 0 2 4 6} {
+          puts $file [format "%.3f,%.3f,1.6,%.3f" [expr { $bump_x0 + $column * $pitch + $side }] \
+            [expr { $bump_y0 + $row * $pitch + $dy }] $volts]
+        }
       }
     }
   }
-}
-close $file
-analyze_power_grid -net VDD -vsrc $sources -voltage_file $::env(GRID_OUTPUT).csv
+  close $file
+  analyze_power_grid -net $net -vsrc $sources -voltage_file $::env(GRID_OUTPUT).$net.csv
 
-# Drops in mV
-set file [open $::env(GRID_OUTPUT).csv]
-gets $file header
-set terminal 0.0
-set other 0.0
-set count 0
-while { [gets $file line] >= 0 } {
-  set fields [split $line ,]
-  if { [llength $fields] != 6 } {
-    error "unread line '$line'"
+  # Drops in mV
+  set file [open $::env(GRID_OUTPUT).$net.csv]
+  gets $file header
+  set terminal 0.0
+  set other 0.0
+  set count 0
+  while { [gets $file line] >= 0 } {
+    set fields [split $line ,]
+    if { [llength $fields] != 6 } {
+      error "unread line '$line'"
+    }
+    set drop [expr { abs($volts - [lindex $fields 5]) * 1e3 }]
+    if { [lindex $fields 0] in $partitions } {
+      set terminal [expr { max($terminal, $drop) }]
+      incr count
+    } else {
+      set other [expr { max($other, $drop) }]
+    }
   }
-  set drop [expr { ($supply - [lindex $fields 5]) * 1e3 }]
-  if { [lindex $fields 0] in $partitions } {
-    set terminal [expr { max($terminal, $drop) }]
-    incr count
-  } else {
-    set other [expr { max($other, $drop) }]
+  close $file
+  if { $count != 6 } {
+    error "$count partition terminals in $::env(GRID_OUTPUT).$net.csv, not 6"
   }
+  puts [format "grid study %s: %.1f mW a partition, terminal %.2f mV, other instances %.2f mV" \
+    $net $::env(GRID_PARTITION_MW) $terminal $other]
 }
-close $file
-if { $count != 6 } {
-  error "$count partition terminals in $::env(GRID_OUTPUT).csv, not 6"
-}
-puts [format "grid study: %.1f mW a partition, terminal %.2f mV, other instances %.2f mV" \
-  $::env(GRID_PARTITION_MW) $terminal $other]
