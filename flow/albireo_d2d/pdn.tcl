@@ -36,15 +36,19 @@ for { set row 0 } { $row < $rows } { incr row } {
 puts "bumps: $columns columns, $rows rows, first at $bump_x0 $bump_y0"
 
 # Core grid
-# M6 straps are sparse, to leave M6 tracks to the mesh bus. Each bump column
-# has a VSS and a VDD strap on M9, centred 2 um west and east of the bump,
-# both under its pad. pdngen measures an offset to the first strap's centre
-# and puts VSS first.
-# Widths, spacings and the M6 pitch in um. GRID_STRAPS, a Tcl dict such as
-# {M7 2.0 M9 6.0 M9_spacing 2.0}, overrides them for the grid study
-# (flow/scripts/grid_study.tcl), and GRID_OUTPUT then names the database;
-# the flow sets neither.
-set straps [dict create M6 0.288 M6_pitch 10.8 M7 0.544 M8 1.6 M8_spacing 2.4 M9 1.6 M9_spacing 2.4]
+# Outside the partitions M6 and M7 stay sparse, for the top's own routing
+# and the pins' straight paths through the strips. M8 and M9 carry power
+# only, so both are 2 um straps (M8's MAXWIDTH, and the deck's M9.W.5) every
+# 4 um, VDD and VSS alternating. One VSS and VDD pair is centred 2 um west
+# and east of each bump column, under its pad. pdngen measures an offset to
+# the first strap's centre and puts VSS first.
+# Widths, spacings and pitches in um. GRID_STRAPS, a list of names and
+# values such as "M7_pitch 5.4 partition_M6 0", overrides them for the grid
+# study (flow/scripts/grid_study.tcl), and GRID_OUTPUT then names the
+# database; the flow sets neither.
+set straps [dict create M6 0.288 M6_pitch 10.8 M7 0.544 M7_pitch 10.8 \
+  M8 2.0 M8_spacing 2.0 M8_pitch 8.0 M9 2.0 M9_spacing 2.0 M9_pitch 8.0 \
+  partition_M6 0.544 partition_M6_pitch 2.7 partition_M7 0.544 partition_M7_pitch 2.7]
 if { [info exists ::env(GRID_STRAPS)] } {
   set straps [dict merge $straps $::env(GRID_STRAPS)]
   puts "grid study straps: $straps"
@@ -57,11 +61,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width [dict get $straps M6] -spacing 0.096 -pitch [dict get $straps M6_pitch] -offset 1.0
-add_pdn_stripe -grid core -layer M7 -width [dict get $straps M7] -spacing 0.096 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width [dict get $straps M8] -spacing [dict get $straps M8_spacing] -pitch 20.0 \
-  -offset [expr { fmod($bump_y0 - $half(M8) - $core_y0 + 40.0, 20.0) }]
-add_pdn_stripe -grid core -layer M9 -width [dict get $straps M9] -spacing [dict get $straps M9_spacing] -pitch $pitch \
-  -offset [expr { fmod($bump_x0 - $half(M9) - $core_x0 + 40.0, $pitch) }]
+add_pdn_stripe -grid core -layer M7 -width [dict get $straps M7] -spacing 0.096 -pitch [dict get $straps M7_pitch] -offset 1.0
+foreach layer {M8 M9} origin [list [expr { $bump_y0 - $core_y0 }] [expr { $bump_x0 - $core_x0 }]] {
+  add_pdn_stripe -grid core -layer $layer -width [dict get $straps $layer] -spacing [dict get $straps ${layer}_spacing] \
+    -pitch [dict get $straps ${layer}_pitch] -offset [expr { fmod($origin - $half($layer) + 40.0, [dict get $straps ${layer}_pitch]) }]
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -72,9 +76,22 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Partitions
-# Their supply pins are M5 straps, joined from M6.
+# Their supply pins are M5 straps every 2.7 um a net. Over each partition
+# M6 and M7 take 0.544 um pairs at the same 2.7 um pitch in place of the
+# core's, so that every M6 strap has a via array on each pin of its net.
+# Half the M6 tracks stay free for the mesh bus.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells d2d_port -halo {1.08 1.08 1.08 1.08}
+foreach layer {M6 M7} {
+  if { [dict get $straps partition_$layer] > 0 } {
+    add_pdn_stripe -grid partitions -layer $layer -width [dict get $straps partition_$layer] -spacing 0.096 \
+      -pitch [dict get $straps partition_${layer}_pitch] -offset 1.0
+  }
+}
 add_pdn_connect -grid partitions -layers {M5 M6}
+if { [dict get $straps partition_M6] > 0 || [dict get $straps partition_M7] > 0 } {
+  add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid partitions -layers {M7 M8}
+}
 
 pdngen
 check_power_grid -net VDD
