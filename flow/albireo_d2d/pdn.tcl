@@ -36,19 +36,19 @@ for { set row 0 } { $row < $rows } { incr row } {
 puts "bumps: $columns columns, $rows rows, first at $bump_x0 $bump_y0"
 
 # Core grid
-# Outside the partitions M6 and M7 stay sparse, for the top's own routing
-# and the pins' straight paths through the strips. M8 and M9 carry power
-# only, so both are 2 um straps (M8's MAXWIDTH, and the deck's M9.W.5) every
-# 4 um, VDD and VSS alternating. One VSS and VDD pair is centred 2 um west
+# Outside the partitions M7 stays sparse, for the pins' straight paths
+# through the strips, and M6 is sparse everywhere, for the mesh bus. M8 and
+# M9 carry power only, so both are 2 um straps (M8's MAXWIDTH, and the
+# deck's M9.W.5) every 4 um, VDD and VSS alternating. One VSS and VDD pair is centred 2 um west
 # and east of each bump column, under its pad. pdngen measures an offset to
 # the first strap's centre and puts VSS first.
 # Widths, spacings and pitches in um. GRID_STRAPS, a list of names and
-# values such as "M7_pitch 5.4 partition_M6 0", overrides them for the grid
+# values such as "M7_pitch 5.4 partition_M6 0.544", overrides them for the grid
 # study (flow/scripts/grid_study.tcl), and GRID_OUTPUT then names the
 # database; the flow sets neither.
 set straps [dict create M6 0.288 M6_pitch 10.8 M7 0.544 M7_pitch 10.8 \
   M8 2.0 M8_spacing 2.0 M8_pitch 8.0 M9 2.0 M9_spacing 2.0 M9_pitch 8.0 \
-  partition_M6 0.544 partition_M6_pitch 2.7 partition_M7 0.544 partition_M7_pitch 2.7]
+  partition_M6 0 partition_M6_pitch 2.7 partition_M7 0.544 partition_M7_pitch 2.7]
 if { [info exists ::env(GRID_STRAPS)] } {
   set straps [dict merge $straps $::env(GRID_STRAPS)]
   puts "grid study straps: $straps"
@@ -76,10 +76,13 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Partitions
-# Their supply pins are M5 straps every 2.7 um a net. Over each partition
-# M6 and M7 take 0.544 um pairs at the same 2.7 um pitch in place of the
-# core's, so that every M6 strap has a via array on each pin of its net.
-# Half the M6 tracks stay free for the mesh bus.
+# Their supply pins are M5 straps every 2.7 um a net, and every M6 strap
+# has a via array on each pin of its net. Over each partition M7 takes
+# 0.544 um pairs every 2.7 um in place of the core's, as no signal needs
+# M7 there. M6 keeps the core's straps, because the mesh bus runs straight
+# across the partitions on M6: denser M6 straps (partition_M6 0.544 at
+# 2.7) bring the drop within the limit, but leave half the bus bits without
+# a straight track and overflow the global router.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells d2d_port -halo {1.08 1.08 1.08 1.08}
 foreach layer {M6 M7} {
   if { [dict get $straps partition_$layer] > 0 } {
