@@ -886,25 +886,61 @@ less the partition's drop from those straps to its rail. Both are largest over
 the same busy cells, and the two drops add. The 2.4% is shared as 0.5% inside the
 partition and 1.9% at the top, and each level is signed off against its part.
 
+At the top each partition is a single load of 43.2 mW drawn through its M5
+supply pins. This is the partition's standard-cell power from its own
+sign-off run (17.2 mW in run E4, its 78.8 mW less 61.6 mW of macro Liberty
+power) with all ten macros enabled at the figures of section 10 (2 x 5 mW
+and 8 x 2 mW, 26 mW). No workload draws more from a partition, as every
+macro is taken as enabled in every cycle.
+
+The grid is built as follows.
+
 .. table:: Power grid
 
-   ===========  ========  ===========  ================================================
-   Level        Layer     Direction    Use
-   ===========  ========  ===========  ================================================
-   Partition    M1, M2    horizontal   Rails along the cell rows
-   Partition    M5        vertical     Straps and supply pins, crossing the macros and
-                                       joining their M4 supply pins
-   Top          M6        horizontal   Straps between the mesh bus tracks
-   Top          M7        vertical     Straps
-   Top          M8, M9    both         Straps under the bumps
-   ===========  ========  ===========  ================================================
+   ===========  ======  ==========  ==========  ==========  ==========================================
+   Level        Layer   Direction   Width (um)  Pitch (um)  Use
+   ===========  ======  ==========  ==========  ==========  ==========================================
+   Partition    M1, M2  horizontal  0.018       0.54        Rails along the cell rows
+   Partition    M5      vertical    0.12        2.7         Straps and supply pins, crossing the macros
+                                                            and joining their M4 supply pins
+   Top          M6      horizontal  0.288       10.8        Straps between the mesh bus tracks, a via
+                                                            array on each crossing with a pin of the
+                                                            same net
+   Top          M7      vertical    0.544       2.7         Straps over the partitions
+   Top          M7      vertical    0.544       10.8        Straps over the channels and strips
+   Top          M8      horizontal  2.0         8.0         Straps over the whole die
+   Top          M9      vertical    2.0         8.0         Straps over the whole die, one pair under
+                                                            each bump column
+   ===========  ======  ==========  ==========  ==========  ==========================================
+
+Pitches are those of one net, and VDD and VSS alternate. M8 and M9 are at
+their largest width (M8's MAXWIDTH and the KLayout deck's M9.W.5), and
+because they carry no signals they are dense everywhere. The deck limits M6
+and M7 to 0.64 um, and both take at most the widest entry of their width
+table. M7 is dense only over the partitions, where it carries no signals,
+and stays sparse in the strips, where the pins' wires run straight through.
+
+M6 stays sparse because the mesh bus crosses each partition straight on
+M6, one track a bit. Over a partition 2,464 M6 tracks cross its 157.68 um
+height. The bus needs 576 of them and the grid blocks 199 (8.1%), which
+leaves 2,265 (counted on the grid built on run T21's tap stage). The dense
+M7 straps block 847 of the 1,688 M7 tracks over a partition. Pairs of 0.544 um every 2.7 um would leave 1,228 tracks, still
+twice the bus, but they would cover half the straight paths from the bus
+pins, and the global router then overflows on M6 over the partitions.
 
 Microbumps sit at a 40 um pitch over the whole outline, VDD and VSS in a
 checkerboard. Their grid is computed by script from the outline, with
 floor(width / 40) columns and floor(height / 40) rows centred on the die. For
 about 734 by 184 um this gives 18 columns and 4 rows, 72 bumps with 36 on each
 rail, or about 5 per rail over each partition. These bump positions are the
-top's feed points for the IR check.
+top's feed points for the IR check, seven points along 12 um of the M9
+strap of the bump's net under each 16 um pad.
+
+With this grid the top's drop at the partitions' terminals is 17.2 mV (VDD)
+and 19.4 mV (VSS) at 43.2 mW a partition, and at most 6.9 mV at the top's
+own taps (grid study on run T21's tap stage, without the top's own cells),
+against a limit of 13.3 mV. The dense M6 pairs above would bring the
+terminals to 10.7 and 9.5 mV.
 
 10. Power
 =========
