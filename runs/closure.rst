@@ -1,0 +1,173 @@
+.. ===========================================================================
+.. closure.rst  Closure of E4 and T21's misses by class
+.. ===========================================================================
+
+==========================================
+Closure of E4 and T21's misses by class
+==========================================
+
+Runs E4 and T21 (the clean-checkout ``make signoff`` at dcb31fb) left misses
+in six classes. Each section below gives the tool's lines, the cause, the fix
+and the figures before and after. The runs that followed are:
+
+.. table:: Closure runs
+
+   =====  ===========  ========  ==============================================================
+   Run    Level        Commit    What it is
+   =====  ===========  ========  ==============================================================
+   T22a   albireo_d2d  daf83b9+  T21's chain stage taken again through global routing with
+                                 the new placement, tree and routing scripts, E4's views
+   T22b   albireo_d2d  daf83b9+  as T22a from the mesh stage on, with the mesh repeaters
+   T22c   albireo_d2d  1ee36dc   as T22b from the grid stage on, with the dense grid p2 of
+                                 ``runs/top_grid.rst``
+   T22d   albireo_d2d  1ee36dc+  as T22c with M6 at 5.4 um over the partitions (p1)
+   E5     d2d_port     3b0e085   the partition from synthesis with the registered fabric
+                                 controls; stopped in global routing
+   E6     d2d_port     821c8bc   the partition from synthesis with the fixed ready mask
+   T23    albireo_d2d  768fb8c   the top from synthesis to GDS with E4's views
+   =====  ===========  ========  ==============================================================
+
+A plus marks the working tree of that commit with the change its section
+describes. T22a to T22d ran stage by stage at five or six threads, from
+copies of T21's stage databases, and stopped after global routing.
+
+1. Fabric inputs (setup)
+========================
+
+.. code-block:: text
+
+   E4   fail setup/func/SS: -0.0122 ns, fab_tx_vc[1] to u_tx_ingress/flit_seq[7]; 5 endpoints
+   T21  fail setup/func/SS: -0.060152 ns, fab0_tx_vc[1] to u_port0/fab_tx_vc[1]; 48 endpoints
+
+After the 530 ps input budget ``fab_tx_vc`` selected its channel's ready bit,
+formed the transfer and the flit commit, and drove the enables of three 8-bit
+counters. The fabric controls are now registered at the partition boundary
+and the transfer is decided one cycle later, with no extra cycle in the
+pipeline (Albireo-D2D Specification, sections 2.4 and 5.5). A design reading
+of the change against the requirements and the specification found that a
+ready mask after any offer could starve a channel, and that a chunk taken in
+the restart cycle could commit in the new session; both are fixed at
+8c68ed4, and the bench has a case for each (Albireo-D2D Design Review,
+rows F1 to F12).
+
+In T21 the top's share of the fabric path was the port buffer (BUFx6f,
+18.8 ps) and 1.1 ps of wire into the partition pin, from the input delay of
+470 ps at the top's reference register (764.7 ps of clock latency at SS).
+The top keeps 60 ps of the partition's 530 ps, so its share fits; the miss
+lay in the partition's arc from the pin. With E4's views the top still reads
+the old arc (T22a -64.4 ps, T22b -71.7 ps after global routing).
+
+Useful skew at the fabric inputs (``delay_fabric_captures`` in the tree
+stage, run G7) found no transmit register to delay in E5. Of the 60
+capturing registers and gates it listed, one was the fabric ingress gate
+(left, as a gate of 512 registers) and the rest were receive queue
+registers of ``rx_buf`` behind ``fab_rx_ready``, which stays unregistered
+(section 5.5 of the specification): 5 groups got a buffer each. It is kept for
+those paths, which the placement report of the new RTL still shows as the
+worst of the partition.
+
+2. Hold
+=======
+
+.. code-block:: text
+
+   E4   fail hold/func/FF: -2.1 ps, u_rx_ingress to u_rx_stage; 25 endpoints
+   T21  fail hold/func/FF: -0.008259 ns, ahb_haddr[7] to u_ahb_regs.read_select[27]; 33 endpoints
+   flat func_slow hold -21.5 ps, phy3_rx_valid to u_port3/u_rx_ingress.beat_index[0]
+
+The global route and ECO stages read the constraints before any parasitics
+were in place, so the port budgets counted from a mean clock arrival that
+took the clock wires as zero. After T21's ECO the flow read -3.0 ps of hold
+where ``signoff`` read -8.3 ps at FF at the AHB inputs. Both stages now read
+the constraints with the parasitics in place and the parasitics once more
+after them. The partition's PHY and fabric inputs carry a hold margin of
+25 ps (section 6 of the specification), which the layout repairs and
+``signoff`` enforces.
+
+The margin costs the partition about 520 more hold buffers in the tree stage
+(E5: 2,701 cells added by hold repair against E4's 2,179), most of them on
+``fab_tx_data`` in front of the chunk register in the north-west corner.
+
+3. Signal slew and fanout
+=========================
+
+.. code-block:: text
+
+   E4   fail slew/func/SS: 0.356 ns at u_retry_buf/_771_/B2; 67 pins
+   T21  fail slew/func/SS: 0.363 ns at u_mesh_s1.bus_out[500] D; 33 pins
+
+E4's slew came from one BUFx10 that placement repair left driving 132 select
+inputs; no stage set a fanout limit. Every layout stage now sets a fanout
+limit of 20 after reading its constraints (not in the mode constraints that
+``signoff`` reads, since clock leaves may exceed it). T21's came from the mesh
+bus, which crosses two partitions per segment on M6. The mesh stage now adds
+a fixed BUFx4 for each bit in each channel that a segment crosses, found by
+query from the partition instances' outlines (1,728 repeaters, none over a
+partition or on another cell), so that no wire runs over about 125 um. The two
+register stages are unchanged.
+
+4. Clock slew and skew
+======================
+
+.. code-block:: text
+
+   E4   fail slew/func/TT: 60.016 ps, u_link_ctrl/advertised_shared[7] CLK; 1 pin
+   T21  fail slew/func/TT: 149.95 ps, u_pwr_ctrl.gen_port[4].link_epoch[0] CLK; 12 of 2633 pins
+
+E4's leaf ``clknet_leaf_12_clk_ctrl_regs`` drove 21 registers in a 47 um
+column; the tree builder clustered by its sink buffer's load limit. Leaves
+are now at most 16 sinks within 40 um. T21's ``link_epoch`` registers hung
+on a BUFx16f that the builder's wire repair placed 140 um west of them, and
+the padding stage's BUFx4 drove whole leaves (eight registers 115 um apart).
+The tree stage now gives sinks more than 40 um from their net's driver a
+leaf buffer of their own, moves outliers to a leaf within 40 um, and puts
+the padding ahead of the leaf buffer. With placement parasitics at TT on
+T22a's placement, the worst register clock pin fell from 164.3 ps to 33.9 ps
+(T21's own tree stage: 127.6 ps).
+
+5. Static IR drop at the top
+============================
+
+See ``runs/top_grid.rst``: the partitions now load the top's check at
+43.2 mW each, and the grid has 2 um M8 and M9 straps every 4 um and dense M7
+over the partitions. Dense M6 over the partitions, which the study needs for
+the 13.3 mV limit, does not route with the mesh bus on its present tracks:
+
+.. table:: First global route at the top with E4's views
+
+   ======  ===================================  ==============  ==============
+   Run     Grid over the partitions             Overflow        On M6
+   ======  ===================================  ==============  ==============
+   T21     T21's, 25% of M6 held back           2,351           396
+   T22b    T21's, no M6 held back               189             0
+   T22c    p2, M6 0.544 um at 2.7 um            18,799          15,555
+   T22d    p1, M6 0.544 um at 5.4 um            1,271           1,074
+   ======  ===================================  ==============  ==============
+
+The study puts p1 at 13.19 and 14.55 mV and p2 at 10.69 and 9.45 mV at the
+terminals, before the top's own cells. The flow keeps p3 (T21's M6, 17.21
+and 19.44 mV), and the limit stays open until the bus pins and tracks are
+planned between dense M6 straps.
+
+6. Global routing and flow hygiene
+==================================
+
+T21's first global route ended with 2,351 overflows, 396 on M6 and 1,909 on
+M2, with a quarter of M6 held back under a bus that needs three tracks in a
+0.57 um cell. With no reserve on M6 at the top the first route of T22a ended
+with 189, none on M6, in a band over ``u_port5`` at y 100 to 110 um where the
+east segment of the bus meets a strap. The top still allows this overflow
+and leaves it to the detailed router.
+
+Flops, latches and clock gates of other threshold voltages are now
+``dont_use`` ahead of the placement repairs (T22a swapped 576 top flops to
+LVT before repair, where T21 swapped 583 after it), so the timing the repairs
+measure is the timing kept. The dead branch of ``rx_check`` is gone with its
+abort term, and with it the coverage exclusions of both levels.
+
+The partition's route after timing repair did not converge in E5: 35 minutes
+into the incremental route the run was stopped. Routed afresh with 20
+iterations, the same placement kept 91 overflows, all in the north-west
+corner, where the chunk register, the ``fab_tx_data`` pins and the hold
+buffers of the input margin meet. That route is now bounded to ten
+iterations and left to the detailed router.
