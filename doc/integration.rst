@@ -109,7 +109,7 @@ and ground VSS, with no power switch and no isolation. Power state OFF
 stops a partition's clocks and leaves it powered. Both nets are brought out
 as M9 straps, which are the block's supply pins.
 
-.. table:: Top-level grid (T21)
+.. table:: Top-level grid
 
    ======  ==========  ===========  ========  ==============================================
    Layer   Direction   Width (um)   Pitch     Use
@@ -119,15 +119,20 @@ as M9 straps, which are the block's supply pins.
    M5      vertical    0.12         5.4       Straps of the top's cells
    M6      horizontal  0.288        10.8      Straps between the mesh bus tracks, joined
                                               to the partitions' M5 supply pins
-   M7      vertical    0.544        10.8      Straps
-   M8      horizontal  1.6          20        Straps, 2.4 um between VDD and VSS
-   M9      vertical    1.6          40        Supply pins, one VDD and one VSS strap for
-                                              each bump column
+   M7      vertical    0.544        10.8      Straps over the channels and strips
+   M7      vertical    0.544        2.7       Straps over the partitions
+   M8      horizontal  2.0          8         Straps, VDD and VSS alternating every 4 um
+   M9      vertical    2.0          8         Supply pins, VDD and VSS alternating every
+                                              4 um
    ======  ==========  ===========  ========  ==============================================
 
-The M9 straps run the full height of the grid, from y = 1.071 to 180.369 um.
-VDD straps are centred at x = 27.832 + 40\ *k* um and VSS straps at
-x = 23.832 + 40\ *k* um, for *k* from 0 to 17, 36 straps in all.
+Pitches are those of one net. The M9 straps run the full height of the
+grid. VDD straps are centred at x = 11.832 + 8\ *k* um (90 straps) and VSS
+straps at x = 7.832 + 8\ *k* um (91 straps), so that one VSS strap lies
+2 um west and one VDD strap 2 um east of each bump column. The grid is that
+of ``flow/albireo_d2d/pdn.tcl`` as committed, laid first in run T23;
+runs E4 and T21 used M8 and M9 straps of 1.6 um at 20 and 40 um and no
+dense M7 (Albireo-D2D Specification, section 9).
 
 Microbumps are planned at a 40 um pitch in 18 columns and 4 rows centred on
 the block, VDD and VSS in a checkerboard (Albireo-D2D Specification,
@@ -175,11 +180,15 @@ is outside this budget.
                                partition 3.6 and 3.0 mV)                            (``make ir``)
    ================  ========  ===================================================  ==============
 
-The sign-off figures take each partition at its own run's power, 78.8 mW, of
-which 61.6 mW is the macros' Liberty power under the partition testbench, so
-they are estimates. The summed figure takes the macro power of Albireo-D2D
-Specification, section 10.
-The top's grid meets neither limit with the committed straps.
+The sign-off figures of T21 take each partition at its own run's power,
+78.8 mW, of which 61.6 mW is the macros' Liberty power under the partition
+testbench, so they are estimates. The top's check now takes each partition
+at 43.2 mW, its standard-cell power with all ten macros enabled at the
+figures of Albireo-D2D Specification, section 10, also an estimate. The
+summed figure takes the macro power of that section. The top's grid meets
+neither limit with the committed straps; the grid study puts the top's share
+at 17.2 mV (VDD) and 19.4 mV (VSS) at the partitions' terminals, against
+13.3 mV.
 
 4. Clocks
 =========
