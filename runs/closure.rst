@@ -125,6 +125,19 @@ the padding ahead of the leaf buffer. With placement parasitics at TT on
 T22a's placement, the worst register clock pin fell from 164.3 ps to 33.9 ps
 (T21's own tree stage: 127.6 ps).
 
+Register skew at SS rose in the partition from 67.9 ps (E3) to 107.4 ps (E4,
+``make figures``). Read on E4's extraction at SS, the earliest register is
+``u_tx_egress/sent_header[8]`` and the latest are the ``high_entry[0]``
+registers of ``u_rx_stage``, 112 ps apart. Each ``high_entry`` bank hangs
+on an enable gate of 256 registers with a tree of its own, and the padding
+ahead of each gate brings the mean of its registers, not its latest leaf,
+to the root's mean. ``signoff`` timed every path of the partition in E4 with
+this skew, and the only misses were those of sections 1 and 2. At the top the skew of ``clk_fab``
+(165.1 ps at SS in T21) spans the top's own registers, from the mesh stages
+to ``u_ahb_regs``. The paths from the first mesh stage to the second kept
++669.5 ps of setup at SS and +34.3 ps of hold at FF in T21 (Albireo-D2D
+Integration Notes, section 7), and no mesh path missed in ``signoff``.
+
 5. Static IR drop at the top
 ============================
 
