@@ -64,7 +64,7 @@ if { [catch { repair_design } message] } {
   puts "repair_design stopped: $message"
 }
 repair_timing -setup -skip_last_gasp -skip_buffering -skip_gate_cloning -skip_buffer_removal
-repair_hold
+repair_hold ""
 legalize $level
 # The top allows the thin mesh bus overflow, as its global route does, and
 # leaves it to the detailed router.

@@ -49,7 +49,7 @@ global_route -end_incremental {*}$congestion -congestion_report_file build/$leve
 # iterations, the same placement kept 91 overflows, all there.
 estimate_parasitics -global_routing
 repair_timing -setup -skip_last_gasp
-repair_hold
+repair_hold global_routing
 global_route -start_incremental
 legalize $level
 global_route -end_incremental -congestion_iterations 10 -allow_congestion \

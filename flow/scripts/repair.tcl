@@ -8,10 +8,61 @@
 # trunk (113 ps at SS) broke setup on its early registers. The kit's delay
 # cells are freed for hold alone, since one replaces four or five buffers on
 # an input bit and the buffers crowded the fabric pins.
-proc repair_hold { } {
+#
+# repair_timing -hold stops at an endpoint that it cannot mend and leaves
+# others that it could: in run E6's tree stage it left offer_vc[1] 10.4 ps
+# short with 162 ps of setup to spare, behind ready_seen[1], which has less
+# setup than hold to give. Each endpoint still short then gets a delay cell
+# in front of its pin, sized from its slack, where its setup slack allows
+# twice the delay (the cells slow about twice from FF to SS). The stage's
+# estimate (placement or global_routing) is made again after each pass; on
+# an extraction ("") the new short nets stay unannotated.
+proc repair_hold { { parasitics placement } } {
   set delay_cells [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R}]
   unset_dont_use $delay_cells
   repair_timing -hold
+
+  # one HB cell of each size adds about this much at FF
+  set sizes {HB1xp67_ASAP7_75t_L 15.0 HB2xp67_ASAP7_75t_L 28.0 HB4xp67_ASAP7_75t_L 50.0}
+  set inserted 0
+  set left {}
+  for { set pass 1 } { $pass <= 3 } { incr pass } {
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+      set pin [get_property $path endpoint]
+      if { ![dict exists $left [get_full_name $pin]] } {
+        lappend ends [list $pin [get_property $path slack]]
+      }
+    }
+    if { [llength $ends] == 0 } {
+      break
+    }
+    foreach end $ends {
+      lassign $end pin slack
+      set cell HB4xp67_ASAP7_75t_L
+      set added 50.0
+      foreach {name delay} $sizes {
+        if { $delay >= 3.0 - $slack } {
+          set cell $name
+          set added $delay
+          break
+        }
+      }
+      set setup [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
+      if { $setup < 2 * $added } {
+        dict set left [get_full_name $pin] 1
+        puts [format "hold %s: %.1f ps, setup %.1f ps, left" [get_full_name $pin] $slack $setup]
+        continue
+      }
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
+        -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]] -buffer_name holdcell_[incr inserted]
+    }
+    if { $parasitics ne "" } {
+      estimate_parasitics -$parasitics
+    }
+    puts "hold pass $pass: [llength $ends] endpoints short, $inserted delay cells in all"
+  }
   set_dont_use $delay_cells
 }
 
