@@ -61,6 +61,11 @@ table.
    T17    albireo_d2d  f4633e3   final          -66.7     -33.6       -857.4    -14.0     2,789     21,551    n/m
    T20    albireo_d2d  b161dd5   final          -77.1     n/m         -1,423    -6.0      2,538     21,653    2,848
    T21    albireo_d2d  dcb31fb   final          -60.2     n/m         -1,181    -8.3      2,351     21,637    2,847
+   T22a   albireo_d2d  daf83b9+  global route   -64.4     n/m         n/m       +0.2      189
+   T22b   albireo_d2d  daf83b9+  global route   -71.7     n/m         n/m       +0.1      189
+   T22c   albireo_d2d  1ee36dc   global route   n/m       n/m         n/m       n/m       18,799
+   T22d   albireo_d2d  1ee36dc+  global route   n/m       n/m         n/m       n/m       1,271
+   E5     d2d_port     3b0e085   global route   -9.7                  -276.7    -1.1      0
    =====  ===========  ========  =============  ========  ==========  ========  ========  ========  ========  =========
 
 E1, E3 and E4 are signoff's own timing of the extracted database (SS setup, FF hold,
@@ -73,6 +78,11 @@ T17's, T20's and T21's setup WNS and hold are signoff's (SS setup, FF hold, T20'
 and T21's TNS signoff's sum of misses, T21's cells signoff's placed cells), T17's fabric WNS
 is the placement estimate after global routing, its TNS the flow's own
 extraction, and its overflow that of the first global route.
+
+T22a to T22d and E5 give the flow's estimate after global routing in
+``flow.sdc`` (T22's setup with E4's partition views, whose fabric arcs still
+miss), and the overflow of the first global route; E5's is the flow's figure
+after its timing repair, before a route that did not converge.
 
 T11 is T10 with the microbumps centred on the die (18 by 4) and the placed
 partition's views, placed again for the clock tree; its timing report was
@@ -92,4 +102,7 @@ Records:
 - :doc:`port_route` (C4, G4, G5, R1 and R2)
 - :doc:`top_placement` (T1 to T10)
 - :doc:`port_signoff` (E1, P3, G6 and after)
-- :doc:`top_route` (T12 to T20)
+- :doc:`top_route` (T12 to T21)
+- :doc:`top_grid` (the top's grid study after T21)
+- :doc:`closure` (T22a to T22d, E5 and the runs after them, by class of miss)
+- :doc:`bist_final` (memory test on E4's and T21's netlists)
