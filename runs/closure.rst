@@ -23,7 +23,10 @@ and the figures before and after. The runs that followed are:
    T22d   albireo_d2d  1ee36dc+  as T22c with M6 at 5.4 um over the partitions (p1)
    E5     d2d_port     3b0e085   the partition from synthesis with the registered fabric
                                  controls; stopped in global routing
-   E6     d2d_port     821c8bc   the partition from synthesis with the fixed ready mask
+   E6     d2d_port     821c8bc   the partition from synthesis with the fixed ready mask;
+                                 stopped in detailed routing
+   E7     d2d_port     3864af7+  E6's chain stage taken again through global routing with
+                                 delay cells as the data inputs' port buffers
    T23    albireo_d2d  768fb8c   the top from synthesis to GDS with E4's views
    =====  ===========  ========  ==============================================================
 
@@ -184,3 +187,23 @@ iterations, the same placement kept 91 overflows, all in the north-west
 corner, where the chunk register, the ``fab_tx_data`` pins and the hold
 buffers of the input margin meet. That route is now bounded to ten
 iterations and left to the detailed router.
+
+E6 took that into detailed routing, which stalled:
+
+.. code-block:: text
+
+   E4  Number of violations = 1923, 84, 11, 11, 0 (52 minutes in all)
+   E6  Number of violations = 17939, 8122, 7783 (50 minutes, stopped)
+
+E6's routed placement holds 28,168 cells against E4's 26,292. Counted in
+20 um squares after global routing, the two squares of the north-west
+corner (x 0 to 40 um, y 140 to 160 um) hold 3,440 cells in E6 against 2,844
+in E4, of which 1,187 are hold cells against 681: the 25 ps margin puts a
+delay cell in front of most of the 512 chunk register bits, which stand
+beside their pins. The synthesized netlist also grew by 1,002 cells (22,103
+against 21,101, 1.4% more area) with the boundary registers and the tags
+that are now formed in the cycle of the transfer.
+
+The fix under trial (E7) makes the port buffers of ``fab_tx_data`` and
+``phy_rx_data`` delay cells (HB2xp67) in the detailed placement stage, so
+that the margin costs no cell of its own on the data inputs.
