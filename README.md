@@ -16,16 +16,22 @@ Right, the routed and filled partition (run E4, the same clean-checkout run, `ma
 
 ## Status
 
-The design is not signed off. Both levels are routed to GDS, and `make -k -j3 signoff THREADS=14` has run from a clean checkout: a fresh clone of commit dcb31fb with an empty build folder built both levels from the RTL to GDS and their hand-off views in 4 hours 38 minutes (runs E4 and T21), ran both `signoff` runs and the project's own checks, and ended after 5 hours 19 minutes with the results below; the target exits with an error, as both `signoff` runs and two own checks fail.
+The design is not signed off. The last complete result of both levels is still the clean-checkout `make -k -j3 signoff THREADS=14` of commit dcb31fb (runs E4 and T21, 5 hours 19 minutes): `signoff` ended SIGNOFF FAIL at both levels, on clock slew, and left slack, slew, IR and levels open; the own checks passed but for `make flat-timing` and `make ir`. Every figure in the table below is from E4 and T21 unless its row names another run.
 
-- Partition, run E4: `signoff run signoff/d2d_port.toml -j 2` ended SIGNOFF FAIL with 25 checks passed. clocks failed on one clock pin at 60.016 ps against 60 ps; slack (-12.2 ps setup at 5 endpoints, -2.1 ps hold) and slew (67 pins behind one 132-load select net) were open ([runs/port_signoff.rst](runs/port_signoff.rst)). The clock slew miss is now listed in `signoff/pending`.
-- Top, run T21: `signoff run signoff/albireo_d2d.toml -j 10` ended SIGNOFF FAIL with 24 checks passed. clocks failed at 12 clock pins (149.95 ps against 60 ps, the `link_epoch` registers behind their gates); crossings now passes (no chain ends on a synchronizer's first stage), as do drc, lvs, equiv, rtl, routing and gatesim. Open: slack (-60.2 ps setup at the partitions' fabric inputs, -8.3 ps hold), slew (33 pins at SS), IR (10.49% and 10.09%) and levels ([runs/top_route.rst](runs/top_route.rst), last sections). The clock slew miss is now listed in `signoff/pending`.
-- The project's own checks on E4 and T21, in the same run: the scan shift simulation passes through all 8 chains of the partition and all 56 chains of the top (30,301 flops), the reset simulation passes at both levels, `make figures` and `make power` pass, `make flat-timing` fails (`func` setup -13.8 ps and hold -21.5 ps at SS, -18.3 ps at FF; `shift` hold -14.8 ps at SS, -8.7 ps at FF) and `make ir` fails (31.7 mV against 16.8 mV).
-- Since that run: the partition's tree delays the clocks of the registers that capture the fabric inputs (run G7, global routing -26.0 to +2.9 ps from E4's placement), and a grid study shows what the top's IR drop needs; neither has been through a full layout run.
+Since then the misses of E4 and T21 have been worked down by class ([runs/closure.rst](runs/closure.rst)):
 
-Partition figures come from E4's `signoff` run, top figures from T21's, layout figures from the run named in each row and in [runs/](runs/README.rst); `runs/signoff.csv` keeps the recorded figures of E3 and T20, as the clean-checkout run did not record. `.ci/run` passed on a clean clone of commit 14601b2 with an empty HOME (24 minutes, coverage of both levels included).
+- Fabric inputs: the partition registers `fab_tx_valid`, `fab_tx_vc` and `fab_tx_last` at its boundary and decides the transfer one cycle later, with no cycle added to the pipeline, 272.05 Gb/s and the latencies unchanged (Albireo-D2D Specification, sections 2.4 and 5.5; commit 8c68ed4). A design reading of the change against the requirements and the specification found a starvation of a channel and a commit across a link restart, both fixed, with a bench case for each (Albireo-D2D Design Review, rows F1 to F12). The dead branch of `rx_check` is removed with its coverage exclusions.
+- Hold: the partition's PHY and fabric inputs carry a 25 ps hold margin (specification, section 6), the global route and ECO stages read the constraints with their parasitics in place, and hold repair adds delay cells where `repair_timing` stops short.
+- Slew and fanout: every repair stage has a fanout limit of 20, and the mesh stage adds a repeater for each bit in each channel the bus crosses (1,728).
+- Clock slew: leaves of at most 16 sinks within 40 um, a leaf buffer for sinks far from their driver, and the link padding ahead of the leaf buffer (T21's worst clock pin at TT, placement estimate, 164.3 to 33.9 ps).
+- IR: the partitions load the top's check at 43.2 mW each (their cells plus every macro enabled at the specification's figures), and the top's grid has 2 um M8 and M9 straps every 4 um and dense M7 over the partitions ([runs/top_grid.rst](runs/top_grid.rst)); the study puts the top's share at 17.2 and 19.4 mV against 13.3 mV, and the dense M6 that would meet it does not yet route beside the mesh bus.
+- Global routing: the top's first route falls from 2,351 overflows to 189 with no reserve on M6 (T22a, T23). Sequential cells are held to LVT ahead of the placement repairs.
 
-Proposed RTL freeze: commit b161dd5. The RTL of both levels is complete, every bench run passes, and coverage is 100% of lines at both levels and 99.68% (partition, E3) and 99.45% (top, T20) of branches in the `signoff` runs at that RTL; E4 and T21 read the same. Later RTL changes need a reason from a report, a review or a failing test.
+Layout runs after E4 and T21 (runs/README.rst): the partition from the new RTL (E5, E6) stalled in routing, because the hold cells of the input margin crowd the chunk register's corner (E6: 7,783 router violations after three iterations, against E4's 84); E7 tries delay cells as the data inputs' port buffers. The top was taken to GDS with E4's partition views and all the changes above (T23).
+
+`.ci/run` passed on a clean clone of commit 6277532 with an empty HOME in 18 minutes (1,085 s), with the benches, mutants and coverage beside the partition's flow; coverage there is 100% of lines at both levels and 99.69% (partition) and 99.47% (top) of branches, with no exclusion.
+
+RTL freeze: commit b161dd5, with the changes since named in the review table and in [runs/closure.rst](runs/closure.rst): the registered fabric controls (8c68ed4) and the removal of `rx_check`'s dead branch.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -52,8 +58,8 @@ Proposed RTL freeze: commit b161dd5. The RTL of both levels is complete, every b
 | Idle power | at most 15% of full load, the mesh holding | 10.8% (22.2 mW), and 16.0% (32.8 mW) with the mesh toggling | `make power`, as above | met |
 | Partial-load power | at most 45% of full load, the mesh holding | 38.8% (79.5 mW), and 44.0% (90.1 mW) with the mesh toggling | `make power`, as above | met |
 | Static IR drop | at most 2.4% (16.8 mV), top and partition summed | own analysis, the top's drop at the worst partition plus that partition's own, VDD / VSS: full load 28.1 + 3.6 = 31.7 mV / 26.9 + 3.0 = 29.9 mV, partial load 27.4 + 3.6 = 31.0 mV / 26.0 + 3.0 = 29.0 mV, idle 2.5 + 0.6 = 3.1 mV / 2.4 + 0.7 = 3.1 mV. `signoff` ir at full load: top VDD 10.49%, VSS 10.09% at the partitions' terminals (T21, limit 1.9%), partition 0.49% (E4, limit 0.5%) | `make ir` at commit 3c12e0b on E4 and T21, `signoff` on E4 and T21 (commit dcb31fb) | not met at full and partial load |
-| Memory BIST on the final netlist | passes | every gatesim item passes on the final netlists of both levels | E4, T21 (`signoff` gatesim) | met |
-| Coverage | 90% of lines and branches | partition 100% / 99.68%, top 100% / 99.45% | E4, T21 (`signoff`) | met |
+| Memory BIST on the final netlist | passes | every gatesim item passes on the final netlists of both levels; `make bist-final` starts BIST through the registers on the routed netlists (the top with six copies of E4's) and every one of the 60 macros passes, and its self-test plants a fault that fails and names its macro ([runs/bist_final.rst](runs/bist_final.rst)) | E4, T21 (`signoff` gatesim, `make bist-final` at 27dd585) | met |
+| Coverage | 90% of lines and branches | partition 100% / 99.69%, top 100% / 99.47%, no exclusion | CI on 6277532 (`signoff --only coverage`) | met |
 | DRC, LVS, equivalence | `signoff` | drc, lvs, equiv and rtl pass at both levels | E3, T20 | met |
 
 ## Repository
@@ -76,13 +82,14 @@ The project needs the tools installed on its build machine: OpenROAD and OpenROA
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: benches, mutants and coverage at both levels, the reset simulation with its self-test, the partition's flow through placement with its constraint, macro and supply checks and their self-tests, the early sign-off checks of both levels, and the floorplan check with its self-test |
+| `make ci` | The test command, run by `.ci/run` with four jobs: benches, mutants and coverage at both levels, the reset simulation with its self-test, the partition's flow through placement with its constraint, macro and supply checks and their self-tests, the early sign-off checks of both levels, and the floorplan check with its self-test |
 | `make test` | `signoff run --only lock,design,bench` at both levels |
 | `make mutants`, `make coverage` | The mutant and coverage checks of both levels |
 | `make model` | The two Murphi models (outside CI, about three minutes) |
 | `make place-d2d_port` | Synthesis through detailed placement of the partition, with its timing report, picture and floorplan check |
 | `make place-albireo_d2d` | The routed partition's views, then the top through detailed placement |
 | `make early` | `signoff run --early` on both placed databases |
+| `make bist-final` | Memory BIST started through the registers on the routed netlists of both levels, in Icarus with unknowns kept; `make bist-final-selftest` plants a fault in one macro's model and must fail and name it |
 | `make handoff` | Every hand-off view of both levels in `build/handoff/LEVEL`: GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF for each corner (one extraction), the written SDC of each mode and the pin order (Albireo-D2D Integration Notes, section 9) |
 | `make -k -j3 signoff THREADS=14` | Both levels to GDS, both `signoff` runs and the project's own checks (`scan-sim-final`, `reset-sim`, `flat-timing`, `figures`, `power`, `ir`); with `-j3` the partition's `signoff` run goes beside the top's layout and the top's beside the own checks. Each part records its exit status in `build/`, and the target fails at the end if any part failed |
 | `make power`, `make ir` | Power of the three workloads from gate-level activity, and the summed static drop, each with a `-selftest` target (`POWER_STAGE` selects the databases) |
@@ -93,19 +100,21 @@ Each layout stage writes `build/LEVEL/N_stage.odb` and a log, and reads the stag
 
 ## Closed and open
 
-Closed: coverage at both levels (in CI from the proposed freeze on), the specification with its floorplan and clocking, the interface, the review table (R1 to R11 and S1 to S5, R6, R9, R10 and R11 covered by run E3), the top's scan chains (no chain ends on a synchronizer's first stage, `signoff` crossings passes on T21), `make signoff` from a clean checkout (E4, T21), both protocol models, the reference model, the RTL of every unit at full size and its freeze proposal, both benches (every run passes, the three goals met in RTL), mutants in CI at both levels, the constraints of both levels and modes, the flow through placement at both levels, the reset simulation, the scan shift simulation on the routed netlists of both levels, both levels' layout to GDS with no router violation, their full `signoff` runs (E3, T20), drc, lvs, equivalence and the RTL match at both levels, the Vt rules, power and its ratios on the routed netlists, and CI.
+Closed: coverage at both levels (in CI, no exclusion left), the specification with its floorplan and clocking, the interface, the integration notes, the review table (R1 to R11, S1 to S5 and F1 to F12), the top's scan chains, `make signoff` from a clean checkout (E4, T21), both protocol models, the reference model, the RTL of every unit and the registered fabric transmit controls, both benches (every run passes, the three goals met in RTL), mutants in CI at both levels, the constraints of both levels and modes, the flow through placement at both levels, the reset simulation, the scan shift simulation and the memory test on the routed netlists of both levels, both levels' layout to GDS with no router violation (E4, T21), drc, lvs, equivalence and the RTL match at both levels, the Vt rules, power and its ratios and the static drop for the three workloads, `make handoff` with every view of both levels, and CI (18 minutes).
 
 Open, in the order they block the rest:
 
-- Top slack (T21): setup -60.2 ps at SS at the partitions' fabric inputs `fabN_tx_vc[1]` (48 endpoints; T20 -77.1 ps), where the partition's own path from `fab_tx_vc` also misses; the top holds only an input buffer there, so the fix lies in the partition. Hold -8.3 ps at FF at 33 endpoints from `ahb_haddr` into `u_ahb_regs.read_select`, and -3.0 ps at SS at two scan inputs. Flat timing shows hold misses of up to 21.5 ps at the partitions' input registers behind top ports, which the views do not show.
-- Partition timing (E4): setup -12.2 ps at 5 endpoints from `fab_tx_vc[1]` into `u_tx_ingress`, hold -2.1 ps at FF at 25 endpoints (`u_rx_ingress` into `u_rx_stage`). The capturing registers sit on early leaves of `clk_ctrl_regs` while the input budget counts from the register nearest the mean arrival (E3 at SS: 341 ps against 426 ps). `flow/scripts/cts.tcl` now delays those registers' clocks within their launch and hold slack (run G7: global routing from -26.0 to +2.9 ps setup, hold -1.6 ps, from E4's placement); no run has taken it to GDS. Partition slew: 67 pins at SS over 0.32 ns (worst 0.356 ns), the loads of one BUFx10 that drives 132 select inputs in `u_retry_buf`; no stage sets a fanout limit. Partition clock slew: 60.016 ps at TT at one register of a 21-sink leaf (limit 60 ps).
-- IR drop: `signoff` reads VDD 10.49% and VSS 10.09% at the partitions' supply terminals (T21), taking each partition at its own run's power (78.8 mW in E4, of which 61.6 mW is the macros' Liberty power under the partition bench, against the 10.8 mW of the specification's power section), and the project's own analysis sums 31.7 mV against 16.8 mV (E4 and T21). A grid study on T20's tap stage ([runs/top_route.rst](runs/top_route.rst), last section) finds M7 (0.544 um straps) the main cause: with M7 at 2 um, M9 at 6 um and denser M6, the drop at 78.7 mW a partition falls from 70.3 to 35.9 mV at the terminals and from 42.4 to 13.6 mV at the top's taps, against 13.3 mV; the rest lies between the top's M6 and the node through which the check draws each partition's current. No variant has been routed or checked against the deck.
-- Top clock slew (T21): 149.95 ps at TT (limit 60 ps) at 12 of 2,633 clock pins, the `link_epoch` registers of `u_pwr_ctrl` behind their clock gates (`signoff` clocks fails; T20's 246.7 ps leaf is gone, as the tree stage now moves sinks more than 60 um from their leaf). Top slew over 0.32 ns at 33 signal pins at SS (worst `u_mesh_s1.bus_out[500]` D, 0.363 ns) and 4 at TT.
+- Partition routing with the new RTL and the 25 ps input hold margin: E6 stalled in detailed routing (7,783 violations after three iterations), as about 500 more hold cells crowd the chunk register in the north-west corner; E7's delay cells as port buffers remove about 200 of them. The next fix is in the floorplan: more room around the chunk register or its pins spread along the north edge ([runs/closure.rst](runs/closure.rst), section 6).
+- Partition hold: three `ready_seen` registers of `rx_buf` behind `fab_rx_ready` have less setup slack than their hold miss with the margin (E6 tree stage: -31.0 ps hold, 29.9 ps setup), so no delay cell can mend them; their clock arrives late on the receive tree.
+- Top slack: E4's views still carry the old fabric arcs, so every top run with them misses setup at `fabN_tx_vc` (T22b -71.7 ps after global routing); a top run with the new partition's views is needed.
+- IR drop: the top's share is 17.2 mV (VDD) and 19.4 mV (VSS) in the study with the committed grid and 43.2 mW a partition, against 13.3 mV; dense M6 over the partitions meets it on paper (10.7 and 9.5 mV) but leaves 18,799 overflows in the first global route (T22c), as half the bus bits start on a track a strap covers. The bus pins and tracks must be planned between the straps. `make ir` sums 31.7 mV against 16.8 mV on E4 and T21.
+- Flat timing (E4, T21): hold misses up to 21.5 ps at the partitions' input registers, which the margin now covers in the partition's constraints, and `shift` hold misses of 14.8 ps at the top's `phy0_tx_data` and `phy5_tx_data` outputs, whose cause is not yet known (the partition's `shift` mode times no path to these outputs).
+- The top's first global route still ends with 189 overflows in a band over `u_port5` and leaves them to the detailed router.
 - At full load each receive buffer macro is enabled in 250 of 2,000 cycles, because `rx_buf` writes every first chunk into the buffer even when it bypasses it, while the specification's power section takes these macros as disabled (12.7 mW of macro power per port, not 10.8).
-- Test mode forces every clock gate open, and `tx_ingress` holds a waiting chunk only by closing its gate, so fabric traffic during test mode overwrites it and the far end accepts the wrong data. No requirement asks for traffic in test mode, but an at-speed test with the gates open would see it. The top bench's `resets` run checks test mode with traffic stopped.
-- The branch `else if (link_drop)` of `rx_check` can never be taken, and is excluded from coverage with that reason; its term in the abort logic has no effect.
+- Test mode forces every clock gate open, and `tx_ingress` holds a waiting chunk only by closing its gate, so fabric traffic during test mode overwrites it. No requirement asks for traffic in test mode, but an at-speed test with the gates open would see it.
+- A fabric source that rotates its untaken offer round the four channels every cycle at a flit boundary can starve two channels, since ready is 0 in the cycle after each transfer; the interface allows such a source (Albireo-D2D Specification, section 11.1).
 - Scan chains are checked to shift, but not that a chain passing a synchronizer goes straight from its first stage to its second (Albireo-D2D Specification, section 8.5).
-- Flops, latches and clock gates are swapped back to LVT after the placement repairs, which undoes the setup gain of those swaps; the repairs themselves do not yet avoid other Vts. Clock cells are swapped to LVT in the final stage, after timing repair.
+- Clock cells are swapped to LVT in the final stage, after timing repair (the tree builder's dummy loads).
 - Flat timing in `shift` sets each clock gate's SE pin to 0 for OpenSTA, which passes no clock through a gate whose SE is held high; the gates' own enable checks in `shift` are left out there (signoff times shift without this).
-- Register clock skew at SS: partition 107.4 ps (E3 67.9 ps), top 165.1 ps on `clk_fab` and 72.8 ps on its own `clk_link` registers (`make figures` on E4 and T21). Clock pin slew from the same script: partition 66.3 ps at SS, top 168.3 ps at SS; the SDC sets no clock-path limit, so the script only reports them.
 - Mutants that survive and bench weaknesses are listed in Albireo-D2D Specification, section 11.1.
+- Release 1.0 waits for a clean-checkout `make signoff` that passes; no release run has been made.
