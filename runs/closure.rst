@@ -25,8 +25,8 @@ and the figures before and after. The runs that followed are:
                                  controls; stopped in global routing
    E6     d2d_port     821c8bc   the partition from synthesis with the fixed ready mask;
                                  stopped in detailed routing
-   E7     d2d_port     3864af7+  E6's chain stage taken again through global routing with
-                                 delay cells as the data inputs' port buffers
+   E7     d2d_port     3864af7+  E6's chain stage taken again with delay cells as the data
+                                 inputs' port buffers; stopped in detailed routing
    T23    albireo_d2d  768fb8c   the top from synthesis to GDS with E4's views
    =====  ===========  ========  ==============================================================
 
@@ -204,6 +204,15 @@ beside their pins. The synthesized netlist also grew by 1,002 cells (22,103
 against 21,101, 1.4% more area) with the boundary registers and the tags
 that are now formed in the cycle of the transfer.
 
-The fix under trial (E7) makes the port buffers of ``fab_tx_data`` and
-``phy_rx_data`` delay cells (HB2xp67) in the detailed placement stage, so
-that the margin costs no cell of its own on the data inputs.
+E7 made the port buffers of ``fab_tx_data`` and ``phy_rx_data`` delay
+cells (HB2xp67) in the detailed placement stage, so that the margin would
+cost no cell of its own on the data inputs. Its global route met setup
+(+0.07 ps, E6 -22.2 ps) with hold at -4.4 ps, but the north-west corner still
+held 3,310 cells, 512 of them the new port buffers and about 990 other delay
+cells, since the margin and the scan chain's own hold still need more than
+one cell a bit there. Detailed routing was stopped in its first iteration
+to give the machine to T23; at 80% of that iteration it read 8,567
+violations, against 11,559 in E6 and 6,839 in E4. The delay cells as port
+buffers are not in the flow. The corner needs room: the chunk register's
+512 bits, their port buffers, their scan hold cells and their margin cells
+stand in about 40 by 20 um beside their pins.
