@@ -27,7 +27,11 @@ and the figures before and after. The runs that followed are:
                                  stopped in detailed routing
    E7     d2d_port     3864af7+  E6's chain stage taken again with delay cells as the data
                                  inputs' port buffers; stopped in detailed routing
-   T23    albireo_d2d  768fb8c   the top from synthesis to GDS with E4's views
+   T23    albireo_d2d  768fb8c   the top from synthesis with E4's views; detailed routing and
+                                 the ECO from 6277532, whose later changes touch the hold
+                                 repair only
+   T23b   albireo_d2d  6277532   T23's detailed route without the ECO, taken through the final
+                                 stage, GDS and ``signoff``
    =====  ===========  ========  ==============================================================
 
 A plus marks the working tree of that commit with the change its section
@@ -216,3 +220,53 @@ violations, against 11,559 in E6 and 6,839 in E4. The delay cells as port
 buffers are not in the flow. The corner needs room: the chunk register's
 512 bits, their port buffers, their scan hold cells and their margin cells
 stand in about 40 by 20 um beside their pins.
+
+7. The top with every change (T23)
+==================================
+
+T23 took the top from synthesis with the committed flow, E4's partition views
+and the grid of ``runs/top_grid.rst``, in ``make`` with the partition's views
+held as they were. Stage by stage: floorplan to detailed placement 13
+minutes, tree 7 (10 far-sink leaf buffers, 8 outliers moved), global routing
+8 (first route 190 overflows, 187 on M2, 1 on M6), detailed routing 99
+minutes on a shared machine (7,662, 1,144, 740, 91, 4, 4 and 0 violations).
+The mesh stage placed its 1,728 repeaters. To have ``signoff`` figures in
+this session, T23's detailed route was also taken through the final stage,
+GDS and ``signoff`` without the ECO (T23b), beside the ECO of T23 itself.
+
+.. code-block:: text
+
+   T23b  OPEN slack      fail setup/func/SS: -0.044042 ns, fab5_tx_vc[1] to u_port5/fab_tx_vc[1]; 28 of 10176
+                         fail hold/func/FF: -0.007102 ns, u_status_sync.gen_port[3].u_sync.q[22] QN to
+                              u_pwr_ctrl.cfg_keepalive[42] SI; 12 of 9694 (SS -16.1 ps at 8)
+   T23b  OPEN electrical fail slew/func/SS: 92 pins over; worst _7488_/Y 0.5577 ns (at most 0.32)
+                         fail capacitance/func/SS: 1 pins over; worst _7178_/Y 28.41 fF (at most 23.04)
+   T23b  OPEN ir         fail drop/VDD: 2.5449 % (at most 1.9), 17.8 mV at u_port3
+                         fail drop/VSS: 2.8579 % (at most 1.9), 20 mV at u_port5
+   T23b  PASS placement, size, structure, design, equiv, grid, parasitics, corners, crossings, rtl,
+              macros, coverage, routing, bench, gatesim, power, lvs
+
+.. table:: Top figures before and after (``signoff``)
+
+   ==========================  ==================================  ==================================
+   Figure                      T21                                 T23b (no ECO)
+   ==========================  ==================================  ==================================
+   Setup, SS                   -60.2 ps, 48 endpoints (E4 views)   -44.0 ps, 28 endpoints (E4 views)
+   Hold, FF                    -8.3 ps, 33 endpoints               -7.1 ps, 12 endpoints (scan hops
+                               (``ahb_haddr``)                     of ``u_pwr_ctrl``, before the ECO)
+   Slew over 0.32 ns, SS       33 pins (mesh bus)                  92 pins (configuration nets)
+   IR, VDD / VSS               10.49% / 10.09% at 78.8 mW          2.54% / 2.86% at 43.2 mW
+   First global route          2,351 overflows                     190 overflows
+   ==========================  ==================================  ==================================
+
+The AHB hold misses are gone, and no mesh pin is over the slew limit. The
+fabric setup miss is the old arc of E4's views. The hold misses left are
+scan hops between two of the top's chains that the ECO, which did not run
+on T23b, repairs. The slew misses are new: the configuration words that
+``u_pwr_ctrl`` holds for each port (``port_cfg_replay_timeout``,
+``port_cfg_keepalive``) leave it through single INVx2 cells and run up to
+230 um along the north strip to ``u_port0``'s pins, unbuffered; T21 listed
+none of them. They are asynchronous, bounded to half a
+link cycle at the partition, and the ECO's ``repair_design`` is the next
+place to mend them. The IR figure is the grid study's with the top's own
+cells (17.2 and 19.4 mV in the study), against 13.3 mV.
