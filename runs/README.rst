@@ -66,6 +66,10 @@ table.
    T22c   albireo_d2d  1ee36dc   global route   n/m       n/m         n/m       n/m       18,799
    T22d   albireo_d2d  1ee36dc+  global route   n/m       n/m         n/m       n/m       1,271
    E5     d2d_port     3b0e085   global route   -9.7                  -276.7    -1.1      0
+   E6     d2d_port     821c8bc   detail route   -22.2                 -178.2    -18.9     n/m       n/m
+   E7     d2d_port     3864af7+  detail route   +0.1                  0         -4.4      n/m       n/m
+   T23    albireo_d2d  768fb8c   ECO            -58.1     n/m         -932.2    -16.1     190       n/m
+   T23b   albireo_d2d  6277532   final          -44.0     n/m         n/m       -7.1      190       n/m
    =====  ===========  ========  =============  ========  ==========  ========  ========  ========  ========  =========
 
 E1, E3 and E4 are signoff's own timing of the extracted database (SS setup, FF hold,
@@ -82,7 +86,10 @@ extraction, and its overflow that of the first global route.
 T22a to T22d and E5 give the flow's estimate after global routing in
 ``flow.sdc`` (T22's setup with E4's partition views, whose fabric arcs still
 miss), and the overflow of the first global route; E5's is the flow's figure
-after its timing repair, before a route that did not converge.
+after its timing repair, before a route that did not converge; E6's and E7's
+are the flow's after global routing, both stopped in detailed routing. T23's
+figures are the flow's own extraction of its detailed route, T23b's setup and
+hold ``signoff``'s (SS setup, FF hold) on that route without the ECO.
 
 T11 is T10 with the microbumps centred on the die (18 by 4) and the placed
 partition's views, placed again for the clock tree; its timing report was
