@@ -27,7 +27,7 @@ Since then the misses of E4 and T21 have been worked down by class ([runs/closur
 - IR: the partitions load the top's check at 43.2 mW each (their cells plus every macro enabled at the specification's figures), and the top's grid has 2 um M8 and M9 straps every 4 um and dense M7 over the partitions ([runs/top_grid.rst](runs/top_grid.rst)); the study puts the top's share at 17.2 and 19.4 mV against 13.3 mV, and the dense M6 that would meet it does not yet route beside the mesh bus.
 - Global routing: the top's first route falls from 2,351 overflows to 189 with no reserve on M6 (T22a, T23). Sequential cells are held to LVT ahead of the placement repairs.
 
-Layout runs after E4 and T21 (runs/README.rst): the partition from the new RTL (E5, E6) stalled in routing, because the hold cells of the input margin crowd the chunk register's corner (E6: 7,783 router violations after three iterations, against E4's 84); E7, with delay cells as the data inputs' port buffers, still held 3,310 cells in the corner's 40 by 20 um and was stopped in routing. The top was taken to GDS with E4's partition views and all the changes above (T23).
+Layout runs after E4 and T21 (runs/README.rst): the partition from the new RTL (E5, E6) stalled in routing, because the hold cells of the input margin crowd the chunk register's corner (E6: 7,783 router violations after three iterations, against E4's 84); E7, with delay cells as the data inputs' port buffers, still held 3,310 cells in the corner's 40 by 20 um and was stopped in routing. The top was taken to GDS with E4's partition views and all the changes above (T23); its detailed route, taken through `signoff` without the ECO (T23b), passes placement, structure, equiv, grid, crossings, rtl, routing, gatesim, power and lvs, has no AHB hold miss and no mesh slew left, and reads IR 2.54% (VDD) and 2.86% (VSS) against T21's 10.49% and 10.09%; slack (-44.0 ps setup from E4's old fabric arcs, -7.1 ps hold on scan hops the ECO repairs), slew (92 pins on unbuffered configuration nets along the north strip) and IR stay open ([runs/closure.rst](runs/closure.rst), section 7).
 
 `.ci/run` passed on a clean clone of commit 6277532 with an empty HOME in 18 minutes (1,085 s), with the benches, mutants and coverage beside the partition's flow; coverage there is 100% of lines at both levels and 99.69% (partition) and 99.47% (top) of branches, with no exclusion.
 
@@ -107,9 +107,10 @@ Open, in the order they block the rest:
 - Partition routing with the new RTL and the 25 ps input hold margin: E6 stalled in detailed routing (7,783 violations after three iterations), as about 500 more hold cells crowd the chunk register in the north-west corner; E7's delay cells as port buffers remove about 200 of them. The next fix is in the floorplan: more room around the chunk register or its pins spread along the north edge ([runs/closure.rst](runs/closure.rst), section 6).
 - Partition hold: three `ready_seen` registers of `rx_buf` behind `fab_rx_ready` have less setup slack than their hold miss with the margin (E6 tree stage: -31.0 ps hold, 29.9 ps setup), so no delay cell can mend them; their clock arrives late on the receive tree.
 - Top slack: E4's views still carry the old fabric arcs, so every top run with them misses setup at `fabN_tx_vc` (T22b -71.7 ps after global routing); a top run with the new partition's views is needed.
-- IR drop: the top's share is 17.2 mV (VDD) and 19.4 mV (VSS) in the study with the committed grid and 43.2 mW a partition, against 13.3 mV; dense M6 over the partitions meets it on paper (10.7 and 9.5 mV) but leaves 18,799 overflows in the first global route (T22c), as half the bus bits start on a track a strap covers. The bus pins and tracks must be planned between the straps. `make ir` sums 31.7 mV against 16.8 mV on E4 and T21.
+- IR drop: `signoff` reads 2.54% (VDD, 17.8 mV) and 2.86% (VSS, 20.0 mV) at the top on T23b against 1.9%, with the committed grid and 43.2 mW a partition (the study: 17.2 and 19.4 mV without the top's cells); dense M6 over the partitions meets it on paper (10.7 and 9.5 mV) but leaves 18,799 overflows in the first global route (T22c), as half the bus bits start on a track a strap covers. The bus pins and tracks must be planned between the straps. `make ir` sums 31.7 mV against 16.8 mV on E4 and T21.
 - Flat timing (E4, T21): hold misses up to 21.5 ps at the partitions' input registers, which the margin now covers in the partition's constraints, and `shift` hold misses of 14.8 ps at the top's `phy0_tx_data` and `phy5_tx_data` outputs, whose cause is not yet known (the partition's `shift` mode times no path to these outputs).
-- The top's first global route still ends with 189 overflows in a band over `u_port5` and leaves them to the detailed router.
+- The top's first global route still ends with 189 overflows in a band over `u_port5` and leaves them to the detailed router, which clears them (T23).
+- Top slew (T23b): 92 pins over 0.32 ns at SS on the configuration words that `u_pwr_ctrl` sends to each port, single INVx2 cells driving up to 230 um of the north strip; T23's ECO, which runs `repair_design`, had not finished when this was written.
 - At full load each receive buffer macro is enabled in 250 of 2,000 cycles, because `rx_buf` writes every first chunk into the buffer even when it bypasses it, while the specification's power section takes these macros as disabled (12.7 mW of macro power per port, not 10.8).
 - Test mode forces every clock gate open, and `tx_ingress` holds a waiting chunk only by closing its gate, so fabric traffic during test mode overwrites it. No requirement asks for traffic in test mode, but an at-speed test with the gates open would see it.
 - A fabric source that rotates its untaken offer round the four channels every cycle at a flit boundary can starve two channels, since ready is 0 in the cycle after each transfer; the interface allows such a source (Albireo-D2D Specification, section 11.1).
