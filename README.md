@@ -8,7 +8,7 @@ The placed top level (run T10): six partitions in a row (grey), the mesh stages 
 
 ![Routed albireo_d2d](doc/images/albireo_d2d_routed.png)
 
-The routed and filled top level (run T21, the clean-checkout `make signoff` at commit dcb31fb, `make build/albireo_d2d/final.png` in that checkout): fill in green, the mesh stages in their channels, and the register block along the north strip.
+The routed and filled top level (run T23b: T23's detailed route with the committed grid, mesh repeaters and clock tree changes, through the final stage without the ECO; `make build/albireo_d2d/final.png`): fill in green, the mesh stages in their channels, and the register block along the north strip.
 
 <img src="doc/images/d2d_port_placed.png" alt="Placed d2d_port" width="300"> <img src="doc/images/d2d_port_routed.png" alt="Routed d2d_port" width="300">
 
