@@ -270,3 +270,13 @@ none of them. They are asynchronous, bounded to half a
 link cycle at the partition, and the ECO's ``repair_design`` is the next
 place to mend them. The IR figure is the grid study's with the top's own
 cells (17.2 and 19.4 mV in the study), against 13.3 mV.
+
+T23's own ECO read its extraction as ``signoff`` did: worst setup -44.04 ps
+and hold -16.20 ps, where ``signoff`` read -44.0 ps and -16.1 ps at SS on the
+same route (T21's ECO had read -51.8 ps and -16.9 ps before its repair, and
+-3.0 ps of hold after it against ``signoff``'s -8.3 ps). Its ``repair_design``
+found 67 slew and 1 capacitance violations and inserted 30 buffers in 48
+nets, and its hold repair inserted 22 cells for 23 endpoints, with none left
+for the delay cell passes; 226 nets changed, and the detailed router began
+again from them. That reroute was still running when this record was
+written, so T23's own final stage and ``signoff`` are not in it.
