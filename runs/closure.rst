@@ -243,8 +243,10 @@ GDS and ``signoff`` without the ECO (T23b), beside the ECO of T23 itself.
                          fail capacitance/func/SS: 1 pins over; worst _7178_/Y 28.41 fF (at most 23.04)
    T23b  OPEN ir         fail drop/VDD: 2.5449 % (at most 1.9), 17.8 mV at u_port3
                          fail drop/VSS: 2.8579 % (at most 1.9), 20 mV at u_port5
+   T23b  FAIL clocks     fail pending/*: nothing fails under the pending row albireo_d2d:clocks: remove the row
    T23b  PASS placement, size, structure, design, equiv, grid, parasitics, corners, crossings, rtl,
-              macros, coverage, routing, bench, gatesim, power, lvs
+              macros, coverage, routing, bench, gatesim, power, lvs, mutants, exceptions, constrained,
+              sdc
 
 .. table:: Top figures before and after (``signoff``)
 
@@ -254,12 +256,15 @@ GDS and ``signoff`` without the ECO (T23b), beside the ECO of T23 itself.
    Setup, SS                   -60.2 ps, 48 endpoints (E4 views)   -44.0 ps, 28 endpoints (E4 views)
    Hold, FF                    -8.3 ps, 33 endpoints               -7.1 ps, 12 endpoints (scan hops
                                (``ahb_haddr``)                     of ``u_pwr_ctrl``, before the ECO)
+   Clock pin slew, TT          149.95 ps at 12 pins (fails)        every clock item passes
    Slew over 0.32 ns, SS       33 pins (mesh bus)                  92 pins (configuration nets)
    IR, VDD / VSS               10.49% / 10.09% at 78.8 mW          2.54% / 2.86% at 43.2 mW
    First global route          2,351 overflows                     190 overflows
    ==========================  ==================================  ==================================
 
-The AHB hold misses are gone, and no mesh pin is over the slew limit. The
+Every clock item passes: ``clocks`` failed only because the pending row of
+T21's clock slew was still listed, and the row is now removed. The AHB hold
+misses are gone, and no mesh pin is over the slew limit. The
 fabric setup miss is the old arc of E4's views. The hold misses left are
 scan hops between two of the top's chains that the ECO, which did not run
 on T23b, repairs. The slew misses are new: the configuration words that
