@@ -243,10 +243,15 @@ GDS and ``signoff`` without the ECO (T23b), beside the ECO of T23 itself.
                          fail capacitance/func/SS: 1 pins over; worst _7178_/Y 28.41 fF (at most 23.04)
    T23b  OPEN ir         fail drop/VDD: 2.5449 % (at most 1.9), 17.8 mV at u_port3
                          fail drop/VSS: 2.8579 % (at most 1.9), 20 mV at u_port5
+   T23b  SIGNOFF FAIL albireo_d2d (not signed off): 23 passed; failed: clocks, record; open: ir, slack,
+         electrical, levels; not applicable: lock, frozen, antenna, rebuilt, faults
    T23b  FAIL clocks     fail pending/*: nothing fails under the pending row albireo_d2d:clocks: remove the row
+   T23b  FAIL record     fail cell_area_um2: 2606, recorded as 2848.3; power_mw: 278.68, recorded as 493.35;
+                         setup_slack_ns: -0.044042, recorded as -0.07707; wire_length_um: 6.9837e+05,
+                         recorded as 7.1299e+05
    T23b  PASS placement, size, structure, design, equiv, grid, parasitics, corners, crossings, rtl,
               macros, coverage, routing, bench, gatesim, power, lvs, mutants, exceptions, constrained,
-              sdc
+              sdc, drc, goals
 
 .. table:: Top figures before and after (``signoff``)
 
@@ -263,7 +268,12 @@ GDS and ``signoff`` without the ECO (T23b), beside the ECO of T23 itself.
    ==========================  ==================================  ==================================
 
 Every clock item passes: ``clocks`` failed only because the pending row of
-T21's clock slew was still listed, and the row is now removed. The AHB hold
+T21's clock slew was still listed, and the row is now removed. ``record``
+fails because ``runs/signoff.csv`` still holds T20's figures, which T23b
+moves beyond their tolerance (cell area, wire length, setup, and power, now
+with 43.2 mW a partition); it is refreshed with ``--record`` from a closing
+run, not from T23b. ``levels`` follows the partition's E4 verdict. The whole
+``signoff`` run took 45 minutes at ``-j 10`` beside T23's ECO. The AHB hold
 misses are gone, and no mesh pin is over the slew limit. The
 fabric setup miss is the old arc of E4's views. The hold misses left are
 scan hops between two of the top's chains that the ECO, which did not run

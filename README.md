@@ -27,7 +27,7 @@ Since then the misses of E4 and T21 have been worked down by class ([runs/closur
 - IR: the partitions load the top's check at 43.2 mW each (their cells plus every macro enabled at the specification's figures), and the top's grid has 2 um M8 and M9 straps every 4 um and dense M7 over the partitions ([runs/top_grid.rst](runs/top_grid.rst)); the study puts the top's share at 17.2 and 19.4 mV against 13.3 mV, and the dense M6 that would meet it does not yet route beside the mesh bus.
 - Global routing: the top's first route falls from 2,351 overflows to 189 with no reserve on M6 (T22a, T23). Sequential cells are held to LVT ahead of the placement repairs.
 
-Layout runs after E4 and T21 (runs/README.rst): the partition from the new RTL (E5, E6) stalled in routing, because the hold cells of the input margin crowd the chunk register's corner (E6: 7,783 router violations after three iterations, against E4's 84); E7, with delay cells as the data inputs' port buffers, still held 3,310 cells in the corner's 40 by 20 um and was stopped in routing. The top was taken to GDS with E4's partition views and all the changes above (T23); its detailed route, taken through `signoff` without the ECO (T23b), passes clocks (T21's clock slew miss is closed), placement, structure, equiv, grid, crossings, rtl, routing, gatesim, power, lvs, mutants, sdc, constrained and exceptions, has no AHB hold miss and no mesh slew left, and reads IR 2.54% (VDD) and 2.86% (VSS) against T21's 10.49% and 10.09%; slack (-44.0 ps setup from E4's old fabric arcs, -7.1 ps hold on scan hops the ECO repairs), slew (92 pins on unbuffered configuration nets along the north strip) and IR stay open ([runs/closure.rst](runs/closure.rst), section 7).
+Layout runs after E4 and T21 (runs/README.rst): the partition from the new RTL (E5, E6) stalled in routing, because the hold cells of the input margin crowd the chunk register's corner (E6: 7,783 router violations after three iterations, against E4's 84); E7, with delay cells as the data inputs' port buffers, still held 3,310 cells in the corner's 40 by 20 um and was stopped in routing. The top was taken to GDS with E4's partition views and all the changes above (T23); its detailed route, taken through `signoff` without the ECO (T23b, SIGNOFF FAIL with 23 checks passed; `record` fails as `runs/signoff.csv` still holds T20's figures, refreshed only from a closing run), passes clocks (T21's clock slew miss is closed), placement, structure, equiv, grid, crossings, rtl, routing, gatesim, power, lvs, mutants, sdc, constrained, exceptions, drc and goals, has no AHB hold miss and no mesh slew left, and reads IR 2.54% (VDD) and 2.86% (VSS) against T21's 10.49% and 10.09%; slack (-44.0 ps setup from E4's old fabric arcs, -7.1 ps hold on scan hops the ECO repairs), slew (92 pins on unbuffered configuration nets along the north strip) and IR stay open ([runs/closure.rst](runs/closure.rst), section 7).
 
 `.ci/run` passed on a clean clone of commit 6277532 with an empty HOME in 18 minutes (1,085 s), with the benches, mutants and coverage beside the partition's flow; coverage there is 100% of lines at both levels and 99.69% (partition) and 99.47% (top) of branches, with no exclusion.
 
