@@ -51,13 +51,13 @@ RTL freeze: commit b161dd5, with the changes since named in the review table and
 | Full scan | every flop on a chain | partition 4,612 flops on 8 chains, top 30,301 flops on 56 chains (partitions included), all shifting a pattern in and out unchanged on the routed netlists; no chain ends on a synchronizer's first stage (`signoff` crossings) | `make scan-sim-final` on E4 and T21 (commit dcb31fb) | met |
 | Reset | no control output unknown after reset | none unknown at both levels (RTL) and at the partition's synthesized netlist | `make reset-sim` (last in the clean-checkout run, commit dcb31fb) | met before layout |
 | Constraints and taps (`signoff run --early`) | lock, sdc, constrained, exceptions, taps | pass at both levels on the placed databases | P2, T10 | met at placement |
-| Setup and hold, SS and FF, routed | met in `func` and `shift` | partition: setup -12.2 ps at SS (5 endpoints, all from `fab_tx_vc[1]`), hold -2.1 ps at FF (25 endpoints); top: setup -60.2 ps at SS (48 endpoints, the partitions' `fab_tx_vc[1]`), hold -8.3 ps at FF (33 endpoints, `ahb_haddr` into `u_ahb_regs.read_select`) | E4, T21 (`signoff`) | open |
+| Setup and hold, SS and FF, routed | met in `func` and `shift` | partition: setup -12.2 ps at SS (5 endpoints, all from `fab_tx_vc[1]`), hold -2.1 ps at FF (25 endpoints), E4; no later partition run has routed. Top: setup -44.0 ps at SS (28 endpoints, the old `fab_tx_vc` arcs of E4's views), hold -7.1 ps at FF and -16.1 ps at SS (scan hops into `u_pwr_ctrl`, before the ECO), T23b; T21 read -60.2 ps and -8.3 ps (`ahb_haddr`, now met) | E4, T23b (`signoff`) | open |
 | Flat timing, routed | met | `func`: setup -13.8 ps, hold -21.5 ps at SS and -18.3 ps at FF; `shift`: hold -14.8 ps at SS and -8.7 ps at FF, setup met; every endpoint timed | `make flat-timing` on E4 and T21 | open |
 | Layers | partition M1-M5, top M1-M7, M8-M9 power | partition routes on M2-M5, top on M2-M7, no router violations at either level (`signoff` routing) | E4, T21 | met |
 | Full-load power | reported | 204.6 mW at TT from gate-level activity on the routed netlists: the ports' cells 109.9 mW and macros 76.2 mW, the top's own cells 18.5 mW | `make power` at commit 3c12e0b on E4 and T21 (commit dcb31fb) | measured |
 | Idle power | at most 15% of full load, the mesh holding | 10.8% (22.2 mW), and 16.0% (32.8 mW) with the mesh toggling | `make power`, as above | met |
 | Partial-load power | at most 45% of full load, the mesh holding | 38.8% (79.5 mW), and 44.0% (90.1 mW) with the mesh toggling | `make power`, as above | met |
-| Static IR drop | at most 2.4% (16.8 mV), top and partition summed | own analysis, the top's drop at the worst partition plus that partition's own, VDD / VSS: full load 28.1 + 3.6 = 31.7 mV / 26.9 + 3.0 = 29.9 mV, partial load 27.4 + 3.6 = 31.0 mV / 26.0 + 3.0 = 29.0 mV, idle 2.5 + 0.6 = 3.1 mV / 2.4 + 0.7 = 3.1 mV. `signoff` ir at full load: top VDD 10.49%, VSS 10.09% at the partitions' terminals (T21, limit 1.9%), partition 0.49% (E4, limit 0.5%) | `make ir` at commit 3c12e0b on E4 and T21, `signoff` on E4 and T21 (commit dcb31fb) | not met at full and partial load |
+| Static IR drop | at most 2.4% (16.8 mV), top and partition summed | own analysis, the top's drop at the worst partition plus that partition's own, VDD / VSS: full load 28.1 + 3.6 = 31.7 mV / 26.9 + 3.0 = 29.9 mV, partial load 27.4 + 3.6 = 31.0 mV / 26.0 + 3.0 = 29.0 mV, idle 2.5 + 0.6 = 3.1 mV / 2.4 + 0.7 = 3.1 mV. `signoff` ir at full load: top VDD 2.54%, VSS 2.86% at the partitions' terminals with the new grid and 43.2 mW a partition (T23b, limit 1.9%; T21 10.49% and 10.09% at 78.8 mW), partition 0.49% (E4, limit 0.5%) | `make ir` at commit 3c12e0b on E4 and T21, `signoff` on E4 (commit dcb31fb) and T23b (commit 6277532) | not met at full and partial load |
 | Memory BIST on the final netlist | passes | every gatesim item passes on the final netlists of both levels; `make bist-final` starts BIST through the registers on the routed netlists (the top with six copies of E4's) and every one of the 60 macros passes, and its self-test plants a fault that fails and names its macro ([runs/bist_final.rst](runs/bist_final.rst)) | E4, T21 (`signoff` gatesim, `make bist-final` at 27dd585) | met |
 | Coverage | 90% of lines and branches | partition 100% / 99.69%, top 100% / 99.47%, no exclusion | CI on 6277532 (`signoff --only coverage`) | met |
 | DRC, LVS, equivalence | `signoff` | drc, lvs, equiv and rtl pass at both levels | E3, T20 | met |
