@@ -25,7 +25,7 @@ Since then the misses of E4 and T21 have been worked down by class ([runs/closur
 - Slew and fanout: every repair stage has a fanout limit of 20, and the mesh stage adds a repeater for each bit in each channel the bus crosses (1,728).
 - Clock slew: leaves of at most 16 sinks within 40 um, a leaf buffer for sinks far from their driver, and the link padding ahead of the leaf buffer; the top's `signoff` clocks check passes on T23b (T21: 149.95 ps at 12 pins).
 - IR: the partitions load the top's check at 43.2 mW each (their cells plus every macro enabled at the specification's figures), and the top's grid has 2 um M8 and M9 straps every 4 um and dense M7 over the partitions ([runs/top_grid.rst](runs/top_grid.rst)); the study puts the top's share at 17.2 and 19.4 mV against 13.3 mV, and the dense M6 that would meet it does not yet route beside the mesh bus.
-- Global routing: the top's first route falls from 2,351 overflows to 189 with no reserve on M6 (T22a, T23). Sequential cells are held to LVT ahead of the placement repairs.
+- Global routing: the top's first route falls from 2,351 overflows to 189 (T22a) and 190 (T23) with no reserve on M6, and the detailed router clears them. Sequential cells are held to LVT ahead of the placement repairs.
 
 Layout runs after E4 and T21 (runs/README.rst): the partition from the new RTL (E5, E6) stalled in routing, because the hold cells of the input margin crowd the chunk register's corner (E6: 7,783 router violations after three iterations, against E4's 84); E7, with delay cells as the data inputs' port buffers, still held 3,310 cells in the corner's 40 by 20 um and was stopped in routing. The top was taken to GDS with E4's partition views and all the changes above (T23); its detailed route, taken through `signoff` without the ECO (T23b, SIGNOFF FAIL with 23 checks passed; `record` fails as `runs/signoff.csv` still holds T20's figures, refreshed only from a closing run), passes clocks (T21's clock slew miss is closed), placement, structure, equiv, grid, crossings, rtl, routing, gatesim, power, lvs, mutants, sdc, constrained, exceptions, drc and goals, has no AHB hold miss and no mesh slew left, and reads IR 2.54% (VDD) and 2.86% (VSS) against T21's 10.49% and 10.09%; slack (-44.0 ps setup from E4's old fabric arcs, -7.1 ps hold on scan hops the ECO repairs), slew (92 pins on unbuffered configuration nets along the north strip) and IR stay open ([runs/closure.rst](runs/closure.rst), section 7).
 
