@@ -27,6 +27,8 @@ and the figures before and after. The runs that followed are:
                                  stopped in detailed routing
    E7     d2d_port     3864af7+  E6's chain stage taken again with delay cells as the data
                                  inputs' port buffers; stopped in detailed routing
+   E8     d2d_port     aa7b982+  E6's scan stage placed again at density 0.56; stopped after
+                                 the tree stage
    T23    albireo_d2d  768fb8c   the top from synthesis with E4's views; detailed routing and
                                  the ECO from 6277532, whose later changes touch the hold
                                  repair only
@@ -219,7 +221,10 @@ to give the machine to T23; at 80% of that iteration it read 8,567
 violations, against 11,559 in E6 and 6,839 in E4. The delay cells as port
 buffers are not in the flow. The corner needs room: the chunk register's
 512 bits, their port buffers, their scan hold cells and their margin cells
-stand in about 40 by 20 um beside their pins.
+stand in about 40 by 20 um beside their pins. A lower placement density
+does not give it: E6's scan stage placed again at a target density of 0.56
+instead of 0.62 (E8, stopped after the tree stage) held 3,204 cells in the
+same two squares after the tree stage, against E6's 3,216.
 
 7. The top with every change (T23)
 ==================================
