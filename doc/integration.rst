@@ -175,7 +175,10 @@ is outside this budget.
    Partition         0.5%      0.49%                                                E4 (sign-off)
    Top               1.9%      VDD 10.49% (73.4 mV at ``u_port4``), VSS 10.09%      T21 (sign-off)
                                (70.6 mV at ``u_port5``), at the partitions'
-                               supply terminals
+                               supply terminals, T21's grid, 78.8 mW a partition
+   Top               1.9%      VDD 2.54% (17.8 mV at ``u_port3``), VSS 2.86%        T23b (sign-off)
+                               (20.0 mV at ``u_port5``), the committed grid,
+                               43.2 mW a partition
    Both, summed      16.8 mV   VDD 31.7 mV, VSS 29.9 mV (top 28.1 and 26.9 mV,      E4 and T21
                                partition 3.6 and 3.0 mV)                            (``make ir``)
    ================  ========  ===================================================  ==============
