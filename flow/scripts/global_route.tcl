@@ -36,8 +36,26 @@ estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc flow/$level/flow.sdc
 set_propagated_clock [all_clocks]
+
+# Slew and load repair
+# Long horizontal wires in the top's bundles along the north strip extract
+# at up to 0.28 fF/um, where the kit's estimate takes 0.18 to 0.19. In run
+# T23 a configuration word driven by an INVx2 over 230 um of M6 was
+# estimated here at 44 fF and extracted at 68 fF, which gave 0.56 ns of
+# slew at SS. The top's repair estimates M2, M4 and M6 at 0.28 fF/um with
+# the kit's resistance, and the kit's values return for timing repair. The
+# margins cover repair_design stopping short of the limit, which left 23 of
+# those drivers up to 37 ps over on its own estimate.
+set margins {}
+if { $level eq "albireo_d2d" } {
+  foreach {layer resistance} {M2 4.62311E-02 M4 2.03083E-02 M6 1.18619E-02} {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance 0.28
+  }
+  set margins {-slew_margin 20 -cap_margin 20}
+}
 estimate_parasitics -global_routing
-repair_design
+repair_design {*}$margins
+source $platform/setRC.tcl
 global_route -start_incremental
 legalize $level
 global_route -end_incremental {*}$congestion -congestion_report_file build/$level/12_congestion_repair.rpt
