@@ -138,8 +138,8 @@ fixed and the first that knows their layers.
   of T23 extracted at, with the kit's resistance. It works to a 20% slew
   and capacitance margin. The kit's RC returns before timing repair, and
   the partition is unchanged.
-- In ``flow/scripts/eco.tcl`` the ECO's ``repair_design`` works to the same
-  margins.
+- In ``flow/scripts/eco.tcl`` the top's ECO ``repair_design`` works to the
+  same margins.
 
 Note that ``set_layer_rc`` with ``-capacitance`` alone sets the layer's
 resistance to zero (``report_layer_rc``), so the resistance is given with

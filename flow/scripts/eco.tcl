@@ -60,10 +60,11 @@ global_route -start_incremental
 # A new buffer's net has no global route yet, and rebuffering then stops
 # (RSZ-0074): the ECO only sizes, swaps Vt and swaps pins for setup. Slew
 # repair may buffer; where it stops, the ECO goes on without it.
-# The margins are those of global routing. On run T23's route the repair
-# without them left 37 pins over the slew limit at SS by its own reading,
-# and a second pass with them left 3.
-if { [catch { repair_design -slew_margin 20 -cap_margin 20 } message] } {
+# The top keeps the margins of its global routing. On run T23's route the
+# repair without them left 37 pins over the slew limit at SS by its own
+# reading, and a second pass with them left 3.
+set margins [expr { $level eq "albireo_d2d" ? "-slew_margin 20 -cap_margin 20" : "" }]
+if { [catch { repair_design {*}$margins } message] } {
   puts "repair_design stopped: $message"
 }
 repair_timing -setup -skip_last_gasp -skip_buffering -skip_gate_cloning -skip_buffer_removal
