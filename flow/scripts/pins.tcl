@@ -41,7 +41,17 @@ proc on_track { layer along vertical } {
   return [expr { ($origin + $index * $step) / double($dbu) }]
 }
 
+# Track pitch of a layer, in um
+proc track_step { layer vertical } {
+  set grid [$::block findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
+  lassign [expr { $vertical ? [$grid getGridPatternX 0] : [$grid getGridPatternY 0] }] origin count step
+  return [expr { $step / double([$::block getDbUnitsPerMicron]) }]
+}
+
 # Groups from the order file
+# A group may end in "tracks PERIOD FIRST COUNT STEP": its pins then take
+# COUNT tracks STEP apart from track FIRST of each PERIOD tracks, counted
+# from the first track in its span, in place of an even spread.
 set edge_names {north top south bottom west left east right}
 set order [open flow/$level/pins.order]
 set groups {}
@@ -54,7 +64,8 @@ while { [gets $order line] >= 0 } {
     lassign [span $reference $edge] low high
     set start [expr { $low + $from * ($high - $low) }]
     set end [expr { $low + $to * ($high - $low) }]
-    lappend groups [list [dict get $edge_names $edge] $start $end]
+    set tracks [expr { [lindex $line 5] eq "tracks" ? [lrange $line 6 9] : {} }]
+    lappend groups [list [dict get $edge_names $edge] $start $end $tracks]
     set members([llength $groups]) {}
     continue
   }
@@ -75,16 +86,30 @@ set die_x1 [expr { [$die xMax] / double($dbu) }]
 set die_y1 [expr { [$die yMax] / double($dbu) }]
 set depth 0.5
 
-# Pins evenly spread over each group's span, in order
+# Pins evenly spread over each group's span, in order, or on its tracks
 for { set k 1 } { $k <= [llength $groups] } { incr k } {
-  lassign [lindex $groups $k-1] side start end
+  lassign [lindex $groups $k-1] side start end tracks
   set count [llength $members($k)]
   set step [expr { ($end - $start) / $count }]
-  set choices [dict get $layers [expr { $side in {top bottom} ? "vertical" : "horizontal" }]]
+  set vertical [expr { $side in {top bottom} }]
+  set choices [dict get $layers [expr { $vertical ? "vertical" : "horizontal" }]]
   for { set i 0 } { $i < $count } { incr i } {
     set layer [lindex $choices [expr { $i % [llength $choices] }]]
-    set along [expr { $start + ($i + 0.5) * $step }]
-    set along [on_track $layer $along [expr { $side in {top bottom} }]]
+    if { $tracks ne {} } {
+      lassign $tracks period first per_period spacing
+      set track_pitch [track_step $layer $vertical]
+      set base [on_track $layer $start $vertical]
+      if { $base < $start } {
+        set base [expr { $base + $track_pitch }]
+      }
+      set index [expr { ($i / $per_period) * $period + $first + ($i % $per_period) * $spacing }]
+      set along [on_track $layer [expr { $base + $index * $track_pitch }] $vertical]
+      if { $along > $end } {
+        error "[lindex $members($k) $i] at $along falls beyond its group's span ($end)"
+      }
+    } else {
+      set along [on_track $layer [expr { $start + ($i + 0.5) * $step }] $vertical]
+    }
     set width [expr { [[[$db getTech] findLayer $layer] getWidth] / double($dbu) }]
     switch $side {
       top    { set location [list $along [expr { $die_y1 - $depth / 2 }]]; set size [list $width $depth] }
