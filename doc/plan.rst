@@ -842,10 +842,15 @@ with the 560 ps outside the die and have 652 ps for the wire and one buffer
 (a 245 um M6 wire has about 60 ps of RC delay). Stage flops are placed in bit
 order along the channel so that each bit's wire runs straight, and they are
 fixed before global placement so that the bus's buffers are placed on its
-straight path. Over the
-partitions the bus takes every fourth M6 track (0.256 um). Its 576 bits then
-span 147 um of the 160 um partition height and the rest of M6 is left for the
-top's straps.
+straight path. The bus shares M6 with the top's straps by tracks. The M6
+pairs of the grid repeat every 84 tracks (5.376 um) and each blocks 13 of
+them (section 9). Between two pairs the bus takes every third track, 18 bits
+a period, so that its 576 bits span 32 periods from 5.1 to 175.1 um of the
+die height and no strap lies on a bus track anywhere across the die. The
+global router counts only four M6 tracks in a 0.57 um gcell over the
+partitions, half of the layer's, and the bus at three tracks a bit fills
+about three quarters of that in its rows. At every other track it would
+fill all of it.
 
 The top's pins are placed by edge as below.
 
@@ -861,12 +866,15 @@ The top's pins are placed by edge as below.
    North   AHB-Lite (86), clocks and resets (4), ``scan_en``,  108    0.11
            ``test_mode`` and the top's scan pins (16),     
            above the centre channel
-   West    ``mesh_in``                                         576    0.256
-   East    ``mesh_out``                                        576    0.256
+   West    ``mesh_in``                                         576    0.192
+   East    ``mesh_out``                                        576    0.192
    ======  ==================================================  =====  ===========
 
 The PHY and fabric pins keep the partitions' pitches so that their wires run
 straight through the strips. The centre group alternates between M5 and M7.
+The mesh pins stand in groups of 18 on every third M6 track, one group
+every 5.376 um between the grid's M6 pairs (``tracks 84 23 18 3`` in the
+pin order).
 
 7.6 Routing layers
 ------------------
@@ -1069,30 +1077,48 @@ The grid is built as follows.
    Partition    M1, M2  horizontal  0.018       0.54        Rails along the cell rows
    Partition    M5      vertical    0.12        2.7         Straps and supply pins, crossing the macros
                                                             and joining their M4 supply pins
-   Top          M6      horizontal  0.288       10.8        Straps between the mesh bus tracks, a via
-                                                            array on each crossing with a pin of the
-                                                            same net
-   Top          M7      vertical    0.544       2.7         Straps over the partitions
+   Top          M6      horizontal  0.288       5.376       Straps over the whole die between the mesh
+                                                            bus tracks, a via array on each crossing
+                                                            with a pin of the same net
+   Top          M7      vertical    0.544       1.35        Straps over the partitions
    Top          M7      vertical    0.544       10.8        Straps over the channels and strips
-   Top          M8      horizontal  2.0         8.0         Straps over the whole die
+   Top          M8      horizontal  2.0         6.0         Straps over the whole die
    Top          M9      vertical    2.0         8.0         Straps over the whole die, one pair under
                                                             each bump column
    ===========  ======  ==========  ==========  ==========  ==========================================
 
 Pitches are those of one net, and VDD and VSS alternate. M8 and M9 are at
 their largest width (M8's MAXWIDTH and the KLayout deck's M9.W.5), and
-because they carry no signals they are dense everywhere. The deck limits M6
-and M7 to 0.64 um, and both take at most the widest entry of their width
-table. M7 is dense only over the partitions, where it carries no signals,
-and stays sparse in the strips, where the pins' wires run straight through.
+because they carry no signals they are dense everywhere. M8 stands at the
+1 um spacing that the deck asks between wide M8 edges (M8.S.8). M9 keeps 8 um,
+the densest pitch that divides the 40 um bump pitch, so that a pair stands
+under every bump column. The deck limits M6 and M7 to 0.64 um, and both take
+at most the widest entry of their width table. M7 is dense only over the
+partitions, where it carries no signals, and stays sparse in the strips,
+where the pins' wires run straight through.
 
-M6 stays sparse because the mesh bus crosses each partition straight on
-M6, one track a bit. Over a partition 2,464 M6 tracks cross its 157.68 um
-height. The bus needs 576 of them and the grid blocks 199 (8.1%), which
-leaves 2,265 (counted on the grid built on run T21's tap stage). The dense
-M7 straps block 847 of the 1,688 M7 tracks over a partition. Pairs of 0.544 um every 2.7 um would leave 1,228 tracks, still
-twice the bus, but they would cover half the straight paths from the bus
-pins, and the global router then overflows on M6 over the partitions.
+The M6 pairs are narrow and sparse because the mesh bus crosses the die
+straight on M6, one track a bit. Each pair stands 0.048 um clear of a
+track and blocks exactly 13 tracks. The count of M6 crossings with the
+partitions' M5 pins sets most of the drop at their terminals, so the pairs
+are as many as the bus allows, rather than wide. Track use over a
+partition, where 2,464 M6 and 1,688 M7 tracks cross it, is given in the
+table below (counted on the grid built on the tap stage of run T23).
+
+.. table:: Tracks over a partition
+
+   =====  ======  =======  ===================  ======
+   Layer  Tracks  Blocked  Mesh bus             Free
+   =====  ======  =======  ===================  ======
+   M6     2,464   377      576, 18 every 84     1,511
+   M7     1,688   1,677    none                 11
+   =====  ======  =======  ===================  ======
+
+Wider M6 pairs every 2.688 um over the partitions, with the same M7 and M8
+and the bus on every other track between them, would bring the drop to 5.8
+and 7.6 mV, but the global router sees only half of M6's tracks over the
+partitions, and its first route on such a grid overflowed on M6 along the
+bus.
 
 Microbumps sit at a 40 um pitch over the whole outline, VDD and VSS in a
 checkerboard. Their grid is computed by script from the outline, with
@@ -1102,11 +1128,11 @@ rail, or about 5 per rail over each partition. These bump positions are the
 top's feed points for the IR check, seven points along 12 um of the M9
 strap of the bump's net under each 16 um pad.
 
-With this grid the top's drop at the partitions' terminals is 17.2 mV (VDD)
-and 19.4 mV (VSS) at 43.2 mW a partition, and at most 6.9 mV at the top's
-own taps (grid study on run T21's tap stage, without the top's own cells),
-against a limit of 13.3 mV. The dense M6 pairs above would bring the
-terminals to 10.7 and 9.5 mV.
+With this grid the top's drop at the partitions' terminals is 9.1 mV (VDD)
+and 10.5 mV (VSS) at 43.2 mW a partition, and at most 4.6 mV at the top's
+own taps (grid study on run T23's tap stage, without the top's own cells),
+against a limit of 13.3 mV. The top's own cells added 1.9 mV on run T21,
+which would leave about 0.9 mV on VSS.
 
 10. Power
 =========
