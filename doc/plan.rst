@@ -1098,10 +1098,12 @@ partitions, where it carries no signals, and stays sparse in the strips,
 where the pins' wires run straight through.
 
 The M6 pairs are narrow and sparse because the mesh bus crosses the die
-straight on M6, one track a bit. Each pair stands 0.048 um clear of a
-track and blocks exactly 13 tracks. The count of M6 crossings with the
-partitions' M5 pins sets most of the drop at their terminals, so the pairs
-are as many as the bus allows, rather than wide. Track use over a
+straight on M6, one track a bit. Each pair stands 0.048 um clear of a track
+and blocks exactly 13 tracks. The IR analysis draws a partition's current at
+one node on its centre row and runs along its M5 pins from the nearest M6
+straps of its net, so the drop at its terminal depends most on how close the
+nearest pair lies to that row (0.4 um for VDD with this grid). The pairs are
+therefore as many as the bus allows, rather than wide. Track use over a
 partition, where 2,464 M6 and 1,688 M7 tracks cross it, is given in the
 table below (counted on the grid built on the tap stage of run T23).
 
@@ -1131,8 +1133,9 @@ strap of the bump's net under each 16 um pad.
 With this grid the top's drop at the partitions' terminals is 9.1 mV (VDD)
 and 10.5 mV (VSS) at 43.2 mW a partition, and at most 4.6 mV at the top's
 own taps (grid study on run T23's tap stage, without the top's own cells),
-against a limit of 13.3 mV. The top's own cells added 1.9 mV on run T21,
-which would leave about 0.9 mV on VSS.
+against a limit of 13.3 mV. Routed, ``signoff`` read 0.6 mV more than the
+study on run T23b and 1.9 mV more on run T21, which puts VSS at 11.1 to
+12.4 mV.
 
 10. Power
 =========
