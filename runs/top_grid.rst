@@ -47,9 +47,9 @@ column. The feed points and ``power.sources`` are unchanged. Over each
 partition a second pdngen grid lays M7 pairs of 0.544 um every 2.7 um; the
 strips keep T21's M7, and M6 stays T21's everywhere, because denser M6
 over the partitions (p2 below) meets the limit but overflows the global
-router on the mesh bus (section 5). This grid (p3) is the default of
-``flow/albireo_d2d/pdn.tcl``; ``GRID_STRAPS`` sets every width and pitch
-for a study, p2 included.
+router on the mesh bus (section 5). This grid (p3) was the default of
+``flow/albireo_d2d/pdn.tcl`` until e2 (section 8) replaced it;
+``GRID_STRAPS`` sets every width and pitch for a study, p2 included.
 
 3. Grid study
 =============
@@ -170,15 +170,204 @@ detailed router clears in the bus cells. p2 can join the flow only once
 the bus pins and their tracks are planned around the straps (Albireo-D2D
 Specification, section 7.5).
 
-6. Not checked and open
-=======================
+6. Bus tracks between the straps
+================================
 
-- The chosen grid misses the top's 13.3 mV in the study (17.2 and 19.4 mV
-  at the terminals), before the top's own cells, which added 1.9 mV to
-  T21's VDD figure (40.5 mV in ``signoff`` against 38.56 mV in the study).
-  ``signoff`` ir stays open.
-- No layout run has used the new grid: detailed routing, the top's own
-  cells and ``signoff`` ir and drc on a routed database with it are still
-  to come.
-- ``signoff`` ir with ``macro_mw.d2d_port = 43.2`` ran only on T21 as
-  routed, with T21's grid.
+The straps of p2 repeat every 2.7 um, which is 42.19 M6 tracks, so they
+drift across the track grid, and the bus pins were spread evenly over 0.02
+to 0.98 of the die height at about 0.30 um. ``pdn.tcl`` now counts the bus
+pins whose track comes within the wide-metal spacing (0.072 um) of an M6
+strap anywhere across the die, and stops the flow if there is one (a study
+grid is only reported). On T23's tap stage, whose pins are placed as
+before, it reads as below for p3's M6 (study c1 of section 7), for b1 below
+and for the committed grid.
+
+.. code-block:: text
+
+   mesh bus pins on a track an M6 strap blocks: 88      (p3's M6)
+   mesh bus pins on a track an M6 strap blocks: 528     (b1)
+   mesh bus pins on a track an M6 strap blocks: 180     (e2)
+   Error: pdn.tcl, 142 M6 straps block the tracks of 180 mesh bus pins, first {mesh_in[0]} ...
+
+The first fix (b1) kept p2's density and planned the bus around it. The
+pairs moved to a 42-track pitch (2.688 um), each 0.048 um clear of a track
+so that it blocks exactly 21, and the core's M6 pairs moved to every fourth
+of these rows, so that the channels and margins keep the same free tracks.
+``flow/scripts/pins.tcl`` got a track plan: a group line that ends in
+``tracks PERIOD FIRST COUNT STEP`` places its pins on COUNT tracks STEP
+apart from track FIRST of every PERIOD tracks. The bus took every other
+free track between two pairs, ten bits a band, and no pin was left on a
+blocked track. The flow was then rebuilt from T23's macro stage
+(``3_macros.odb``) through the tree stage with two threads, so that the
+stage flops and repeaters stand level with the new pins, and routed as in
+section 5.
+
+.. table:: First global route with b1 (M2 to M7, three congestion iterations)
+
+   ============  ====================  ========================  ===================
+   Layer         T23 (p3, T23's log)   b1 on T23's tree stage,   b1 rebuilt
+                                       pins moved only
+   ============  ====================  ========================  ===================
+   M2            187                   2,649                     1,878
+   M4            2                     763                       932
+   M6            1                     17,079                    26,096
+   M7            0                     1                         0
+   Total         190                   20,492                    28,906
+   ============  ====================  ========================  ===================
+
+Every bus bit had a free track, and still the router overflowed on M6 over
+the partitions. In its congestion report a gcell (0.57 um) over a partition
+with nine free M6 tracks has a capacity of 4, and with the grid removed
+from T23's tree stage the router counts 2,112,286 M6 resources against
+3,623,944 on M7, whose pitch is the same (0.064 um). Over the partitions
+the router thus sees about half of M6, and the bus needs 576 bits over
+157.68 um, or 2.1 bits per gcell row, half of that capacity before any
+strap. With the bus on every other track, each band fills it exactly, so
+the gcells at the edges of each pair overflow and the router detours bits
+by up to 20 um (``mesh_in[173]``, from its pin at y = 59.5 um to its
+repeater at y = 59.8 um, was routed through y = 39.3 um). The cause of the
+halved capacity was not found. Dense M6 and the bus cannot share the
+partitions in the router's view, so the drop has to come from other layers
+and from narrow M6 straps that leave the bus three tracks a bit.
+
+7. Grid variants
+================
+
+Each variant below is ``pdn.tcl`` with ``GRID_STRAPS`` on a tap stage with
+T23's floorplan, then ``grid_study.tcl`` on one thread (about 4 minutes to
+build and 4 to 6 minutes to solve). p2 and p3 were run again on T23's tap
+stage and read as on T21. All figures are in mV at 43.2 mW a partition,
+without the top's own cells.
+
+.. table:: Grid variants on T23's floorplan
+
+   ====  =======================================================  =========  ========  =========  ========
+   Name  Grid                                                     VDD term.  VDD taps  VSS term.  VSS taps
+   ====  =======================================================  =========  ========  =========  ========
+   p3    Committed before (T23)                                   17.21      6.16      19.44      6.90
+   p2    p3 with M6 0.544 pairs every 2.7 over the partitions     10.69      4.27      9.45       4.29
+   b1    p2 with the pairs every 2.688, between bus bands         7.94       4.28      10.13      4.31
+   b2    b1 with M8 2.0 at 1.0 spacing (pitch 6.0)                7.25       4.19      9.10       3.69
+   b3    b1 with M7 0.544 pairs every 1.35 over the partitions    6.19       3.44      8.35       3.43
+   c2    b1 with both                                             5.79       3.36      7.61       2.95
+   c1    p3 with both                                             15.32      4.64      16.46      4.04
+   c3    c2 with the partitions' M6 pairs every 10.752            15.82      3.33      17.55      2.97
+   e1    c1 with M6 pairs every 10.752, between bus bands         9.61       4.82      11.53      4.48
+   e2    e1 with M6 pairs every 5.376                             9.08       4.58      10.53      4.25
+   ====  =======================================================  =========  ========  =========  ========
+
+Widths and pitches are in um, pitches per net. M8's deck rule M8.S.8 asks
+1 um between edges of 1 um or more, which allows 2 um straps every 3 um.
+M7 over the partitions carries no signal, so its pairs can stand 0.166 um
+apart. Denser M8 gains 0.7 and 1.0 mV (b2), dense M7 about 1.8 mV on each
+rail (b3). Most of the rest lies between the M6 straps and the terminal.
+The study draws each partition's current at one node on its centre row
+(y = 90.84 um), where ``signoff`` also reports the partition's drop, so the
+current runs along the partition's M5 pins from the nearest M6 crossings of
+its net. c1 and e1 differ only in
+the phase of their M6 pairs, whose nearest VDD strap lies 1.8 um and
+0.4 um from that row, and they read 15.32 and 9.61 mV on VDD. Doubling the
+rows at e1's phase (e2) gains 0.5 and 1.0 mV. Dense M6 (p2, b1) helps
+mostly because no row is far from a strap, and b1 and p2, which differ
+only in the phase and pitch of their pairs (2.688 against 2.7 um), differ
+by 2.75 mV on VDD. No variant was shifted to suit the centre row. e1 and
+e2 take their phase from the bus's pin plan.
+
+8. Chosen grid (e2)
+===================
+
+The grid now has 0.288 um M6 pairs every 84 tracks (5.376 um) over the
+whole die, 0.544 um M7 pairs every 1.35 um over the partitions, 2 um M8
+straps at 1 um spacing, and M9 as before. The bus pins take every third
+track between the M6 pairs, 18 bits a period (``tracks 84 23 18 3`` over
+0.02 to 0.98 of the die height), and the pairs block no bus pin. Over a
+partition the grid blocks 377 of the 2,464 M6 tracks, the bus takes 576,
+and 1,511 are left. M7 over a partition is blocked on 1,677 of its 1,688
+tracks. The flow was rebuilt from T23's macro stage through the tree stage
+and routed as in section 6, and the first route ended with 5 overflows
+(one run, 2 threads, 3 min 39 s for pin access and 1 min 57 s for the
+route, 23 minutes from the pin stage with the stages up to global
+placement on one thread).
+
+.. code-block:: text
+
+   M2              878017        188565           21.48%             1 /  0 /  1
+   M4              839844        136049           16.20%             1 /  0 /  2
+   M6             1771334        624591           35.26%             1 /  0 /  2
+   M7              766339          3820            0.50%             0 /  0 /  0
+   Total          6139451       1222447           19.91%             3 /  0 /  5
+
+The three gcells with overflow lie in the north strip above the register
+block (x about 401 to 412 um), none over a partition. The band of 188
+overflows over a partition that T23's route left to the detailed router is
+gone. e1 was rebuilt the same way with its own pin plan (36 bits on every
+fourth track of each 168, ``tracks 168 20 36 4``) and ended with 190 (M2
+188, M6 2), one such band over ``u_port2``.
+
+.. table:: The committed grid before and after
+
+   ==========================================  ==============  ==============
+   Figure                                      p3 (T23)        e2
+   ==========================================  ==============  ==============
+   Study, VDD terminal / taps (mV)             17.21 / 6.16    9.08 / 4.58
+   Study, VSS terminal / taps (mV)             19.44 / 6.90    10.53 / 4.25
+   signoff ir, VDD / VSS (mV)                  17.8 / 20.0     not run
+                                               (T23b)
+   M6 tracks blocked over a partition          199             377
+   Bus pins on a blocked track                 88              0
+   First global route, total overflow          190             5
+   First global route, M6 / M7 overflow        1 / 0           2 / 0
+   ==========================================  ==============  ==============
+
+9. DRC of e1 and e2
+===================
+
+The grid databases of e1 and e2 (``pdn.tcl`` on the rebuilt tap stages)
+were written to DEF, streamed to GDS as the Makefile's ``final.gds`` rule
+does with T23's partition GDS, cut to GDS layers 50 to 90 and checked with
+the platform's KLayout deck on one thread, as in section 4. The deck counts
+one marker for each via cell that breaks a rule.
+
+.. table:: KLayout deck, M5 to M9
+
+   ============  ========  =====  =====
+   Rule          p3 (4.)   e1     e2
+   ============  ========  =====  =====
+   V5.M6.AUX.2   2         2      12
+   V6.M7.AUX.2   6         6      10
+   V7.M8.AUX.2   182       406    406
+   other rules   0         0      0
+   ============  ========  =====  =====
+
+Only the three via-width rules of section 4 fire, which T21's grid broke
+too and passed ``signoff`` drc with. Their count grows with the via arrays
+of dense M7 and M8. No width or spacing rule fires on M6 to M9, the 1 um
+M8 spacing and the 0.166 um gaps between the partitions' M7 pairs
+included. The deck took 1,272 s (e1) and 1,254 s (e2).
+
+10. Not checked and open
+========================
+
+- The top's own cells were not in the study. ``signoff`` ir on T23b read
+  0.6 mV above the study on each rail, and on T21 1.9 mV, so e2 should
+  read 9.7 to 11.0 mV on VDD and 11.1 to 12.4 mV on VSS against 13.3 mV,
+  which may miss the 11 mV that was aimed for on VSS. ``signoff`` ir has
+  not run on a routed database with e2.
+- The rebuilt databases went through the first global route only. Timing
+  repair, detailed routing, the stage flops' and repeaters' slack and the
+  north strip's congestion with e2 are still to come in a full top run.
+- The terminal figures depend on the phase of the M6 pairs against each
+  partition's centre row, where the study draws its current, by up to 5.7
+  mV (c1 against e1). A shift of the pin plan moves them, and the drop
+  that the partition's spread current really sees at the top was not
+  computed.
+- Why the global router sees half of M6's tracks over the partitions is
+  not known. Were that resolved, c2 (5.8 and 7.6 mV) would be in reach.
+- ``pdn.tcl``'s bus track check was seen to fail once, on T23's tap stage
+  with the pins placed as before, but has no ``-selftest`` target of its
+  own.
+- ``flow/pin_order.py`` still writes the bus groups as an even spread, so
+  ``make pin-order`` would drop the track plan from ``pins.order``.
+- The first route's M6 overflow is 2 against T23's 1. Both of e2's lie in
+  the north strip, and the bus's top bit (``mesh_middle[575]``) is among
+  the nets through one of them.
