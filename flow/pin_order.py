@@ -9,6 +9,10 @@ from pathlib import Path
 
 PORT = re.compile(r"^\s*(input|output)\s+logic\s*(?:\[(\d+):0\])?\s*(\w+)", re.M)
 
+# Mesh bus on M6: 18 bits on every third track from track 23 of each 84,
+# between the M6 pairs of the top's grid (flow/albireo_d2d/pdn.tcl)
+MESH_TRACKS = (84, 23, 18, 3)
+
 
 def ports(rtl):
     """Port names and widths in declaration order."""
@@ -48,9 +52,12 @@ def partition_groups(table, prefix="", reference="die"):
 
 
 def write(path, groups):
-    lines = ["# group EDGE REFERENCE FROM TO, then its pins in order (west to east, south to north)"]
-    for edge, reference, start, end, pins in groups:
-        lines.append(f"group {edge} {reference} {start:.2f} {end:.2f}")
+    planned = any(len(group) > 5 for group in groups)
+    fields = "FROM TO [tracks PERIOD FIRST COUNT STEP]" if planned else "FROM TO"
+    lines = [f"# group EDGE REFERENCE {fields}, then its pins in order (west to east, south to north)"]
+    for edge, reference, start, end, pins, *plan in groups:
+        tracks = f" tracks {' '.join(map(str, plan[0]))}" if plan else ""
+        lines.append(f"group {edge} {reference} {start:.2f} {end:.2f}{tracks}")
         lines += pins
     Path(path).write_text("\n".join(lines) + "\n")
 
@@ -75,8 +82,8 @@ def albireo_d2d(rtl, path):
     for p in range(6):
         chains = scan_in[8 * p:8 * p + 8] + scan_out[8 * p:8 * p + 8]
         groups.append(("north", f"u_port{p}", 0.47, 0.53, chains))
-    groups.append(("west", "die", 0.02, 0.98, bits("mesh_in", table.pop("mesh_in"))))
-    groups.append(("east", "die", 0.02, 0.98, bits("mesh_out", table.pop("mesh_out"))))
+    groups.append(("west", "die", 0.02, 0.98, bits("mesh_in", table.pop("mesh_in")), MESH_TRACKS))
+    groups.append(("east", "die", 0.02, 0.98, bits("mesh_out", table.pop("mesh_out")), MESH_TRACKS))
     clocks = take(table, ["clk_link", "clk_fab"])
     rest = [pin for name in list(table) for pin in take(table, [name])] + scan_in[48:] + scan_out[48:]
     middle = len(rest) // 2
