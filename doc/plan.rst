@@ -265,7 +265,7 @@ The boundary registers are listed below.
    ``offer_vc``       ``fab_tx_vc``                                Channel of a new flit
    ``offer_last``     ``fab_tx_last``                              End of flit, discard
    ``offer_shared``   Reserved credit used up, one bit a channel   ``shared`` bit of a new flit
-   ``offer_link_up``  ``link_up``, 0 in the cycle of              Commit and discard
+   ``offer_link_up``  ``link_up``, 0 in the cycle of               Commit and discard
                       ``link_restart``
    =================  ===========================================  ===================================
 
