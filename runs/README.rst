@@ -70,6 +70,11 @@ table.
    E7     d2d_port     3864af7+  detail route   +0.1                  0         -4.4      n/m       n/m
    T23    albireo_d2d  768fb8c   ECO            -58.1     n/m         -932.2    -16.1     190       n/m
    T23b   albireo_d2d  6277532   final          -44.0     n/m         n/m       -7.1      190       n/m
+   T23c   albireo_d2d  2a953b0   global route   -74.3     n/m         n/m       +0.2      190
+   T23d   albireo_d2d  2a953b0+  global route   -74.8     n/m         n/m       +0.2      190
+   b1     albireo_d2d  2a953b0+  global route   n/m       n/m         n/m       n/m       28,906
+   e1     albireo_d2d  2a953b0+  global route   n/m       n/m         n/m       n/m       190
+   e2     albireo_d2d  2a953b0+  global route   n/m       n/m         n/m       n/m       5
    =====  ===========  ========  =============  ========  ==========  ========  ========  ========  ========  =========
 
 E1, E3 and E4 are signoff's own timing of the extracted database (SS setup, FF hold,
@@ -91,6 +96,14 @@ are the flow's after global routing, both stopped in detailed routing. T23's
 figures are the flow's own extraction of its detailed route, T23b's setup and
 hold ``signoff``'s (SS setup, FF hold) on that route without the ECO.
 
+T23c and T23d run the global routing stage again on T23's tree stage, before
+and with the slew repair against the bundles' capacitance, and give the
+flow's estimate in ``flow.sdc`` after it. b1, e1 and e2 are named after
+their grid variants, in lower case to keep them apart from the partition's
+E runs. Each was rebuilt with its grid and pin plan from T23's macro stage
+through the tree stage, and only its first global route was run, whose
+overflow is given.
+
 T11 is T10 with the microbumps centred on the die (18 by 4) and the placed
 partition's views, placed again for the clock tree; its timing report was
 not run.
@@ -110,6 +123,7 @@ Records:
 - :doc:`top_placement` (T1 to T10)
 - :doc:`port_signoff` (E1, P3, G6 and after)
 - :doc:`top_route` (T12 to T21)
-- :doc:`top_grid` (the top's grid study after T21)
+- :doc:`top_grid` (the top's grid study after T21, b1, e1 and e2)
 - :doc:`closure` (T22a to T22d, E5 and the runs after them, by class of miss)
 - :doc:`bist_final` (memory test on E4's and T21's netlists)
+- :doc:`top_electrical` (T23c and T23d)
