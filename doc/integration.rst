@@ -117,11 +117,12 @@ as M9 straps, which are the block's supply pins.
    ======  ==========  ===========  ========  ==============================================
    M1, M2  horizontal  0.018        0.54      Rails along the cell rows
    M5      vertical    0.12         5.4       Straps of the top's cells
-   M6      horizontal  0.288        10.8      Straps between the mesh bus tracks, joined
-                                              to the partitions' M5 supply pins
+   M6      horizontal  0.288        5.376     Straps over the whole block between the mesh
+                                              bus tracks, joined to the partitions' M5
+                                              supply pins
    M7      vertical    0.544        10.8      Straps over the channels and strips
-   M7      vertical    0.544        2.7       Straps over the partitions
-   M8      horizontal  2.0          8         Straps, VDD and VSS alternating every 4 um
+   M7      vertical    0.544        1.35      Straps over the partitions
+   M8      horizontal  2.0          6         Straps, VDD and VSS alternating every 3 um
    M9      vertical    2.0          8         Supply pins, VDD and VSS alternating every
                                               4 um
    ======  ==========  ===========  ========  ==============================================
@@ -129,10 +130,17 @@ as M9 straps, which are the block's supply pins.
 Pitches are those of one net. The M9 straps run the full height of the
 grid. VDD straps are centred at x = 11.832 + 8\ *k* um (90 straps) and VSS
 straps at x = 7.832 + 8\ *k* um (91 straps), so that one VSS strap lies
-2 um west and one VDD strap 2 um east of each bump column. The grid is that
-of ``flow/albireo_d2d/pdn.tcl`` as committed, laid first in run T23;
-runs E4 and T21 used M8 and M9 straps of 1.6 um at 20 and 40 um and no
-dense M7 (Albireo-D2D Specification, section 9).
+2 um west and one VDD strap 2 um east of each bump column. Each M6 pair
+repeats every 84 M6 tracks and leaves the mesh bus pins on every third
+track between pairs (Albireo-D2D Specification, section 7.5).
+
+This grid (e2) is the one committed in ``flow/albireo_d2d/pdn.tcl``. It has
+been studied on the tap stage of run T23 and globally routed in a rebuild
+from T23's macro stage, but not yet detail-routed or signed off. Runs T23
+and T23b used the grid before it (p3), with M6 straps every 10.8 um, M7
+every 2.7 um over the partitions and M8 straps every 8 um. Runs E4 and T21
+used M8 and M9 straps of 1.6 um at 20 and 40 um and no dense M7
+(Albireo-D2D Specification, section 9).
 
 Microbumps are planned at a 40 um pitch in 18 columns and 4 rows centred on
 the block, VDD and VSS in a checkerboard (Albireo-D2D Specification,
@@ -177,8 +185,11 @@ is outside this budget.
                                (70.6 mV at ``u_port5``), at the partitions'
                                supply terminals, T21's grid, 78.8 mW a partition
    Top               1.9%      VDD 2.54% (17.8 mV at ``u_port3``), VSS 2.86%        T23b (sign-off)
-                               (20.0 mV at ``u_port5``), the committed grid,
-                               43.2 mW a partition
+                               (20.0 mV at ``u_port5``), grid p3, 43.2 mW a
+                               partition
+   Top               13.3 mV   VDD 9.08 mV, VSS 10.53 mV at the partitions'         T23's tap
+                               terminals, grid e2, 43.2 mW a partition, without     stage (grid
+                               the top's own cells                                  study)
    Both, summed      16.8 mV   VDD 31.7 mV, VSS 29.9 mV (top 28.1 and 26.9 mV,      E4 and T21
                                partition 3.6 and 3.0 mV)                            (``make ir``)
    ================  ========  ===================================================  ==============
@@ -188,10 +199,14 @@ The sign-off figures of T21 take each partition at its own run's power,
 testbench, so they are estimates. The top's check now takes each partition
 at 43.2 mW, its standard-cell power with all ten macros enabled at the
 figures of Albireo-D2D Specification, section 10, also an estimate. The
-summed figure takes the macro power of that section. The top's grid meets
-neither limit with the committed straps; the grid study puts the top's share
-at 17.2 mV (VDD) and 19.4 mV (VSS) at the partitions' terminals, against
-13.3 mV.
+summed figure takes the macro power of that section.
+
+With grid p3 the top misses its limit on both rails. Grid e2 meets it in the
+grid study, which draws only the partitions' current. Sign-off read 0.6 mV
+more than the study on T23b and 1.9 mV more on T21, so e2 is expected at
+9.7 to 11.0 mV (VDD) and 11.1 to 12.4 mV (VSS) against 13.3 mV once routed.
+No database routed with e2 has been through sign-off yet, so every sign-off
+IR figure above is still that of T23b with grid p3, or of T21.
 
 4. Clocks
 =========
