@@ -25,7 +25,7 @@ include $(wildcard flow/mk/*.mk)
         model test mutants coverage ci ci-flow ci-flow-selftest ci-early early check-floorplan \
         check-floorplan-selftest pin-order reset-sim reset-sim-selftest reset-sim-d2d_port-netlist \
         scan-sim-d2d_port scan-sim-albireo_d2d scan-sim-selftest handoff scan-sim-final signoff \
-        signoff-d2d_port signoff-albireo_d2d own-checks
+        signoff-d2d_port signoff-albireo_d2d own-checks bus-tracks-selftest
 
 # ===========================================================================
 # Synthesis
@@ -248,8 +248,10 @@ scan-sim-selftest: build/d2d_port/10_detail_place.odb
 
 # Continuous integration: benches, mutants and coverage at both levels, the
 # partition's flow through global placement with its checks, the early
-# checks of both levels and the floorplan check with its self-test.
-ci: test mutants coverage reset-sim reset-sim-selftest ci-flow ci-flow-selftest ci-early check-floorplan-selftest
+# checks of both levels, the floorplan check with its self-test and the
+# self-test of the top grid's mesh bus track check.
+ci: test mutants coverage reset-sim reset-sim-selftest ci-flow ci-flow-selftest ci-early check-floorplan-selftest \
+    bus-tracks-selftest
 
 # Partition through global placement and chain stitching, failing on
 # unconstrained endpoints, unmatched constraints, illegal macros and open
@@ -285,3 +287,29 @@ check-floorplan: build/d2d_port/10_detail_place.odb
 # The check must fail on a utilization target that the layout cannot meet
 check-floorplan-selftest: build/d2d_port/10_detail_place.odb
 	! LEVEL=d2d_port STAGE_INPUT=$< UTILIZATION_TARGET=0.30 $(OPENROAD) flow/check_floorplan.tcl
+
+# The top's grid must stop the flow when the mesh pins are spread evenly
+# over the die height, as before their track plan. The top is built through
+# its grid in a folder of its own, from the placed partition's views and the
+# committed pin order less its track plans, so build/albireo_d2d stays as
+# it is.
+PLACED_VIEWS = build/d2d_port/d2d_port_placed.lef build/d2d_port/d2d_port_placed_slow.lib \
+               build/d2d_port/d2d_port_placed_fast.lib
+BUS_SELFTEST = build/bus_tracks_selftest
+bus_stage    = cd $(BUS_SELFTEST) && LEVEL=albireo_d2d PORT_VIEW=placed STAGE_INPUT=build/albireo_d2d/$(1) \
+               $(OPENROAD) flow/$(2).tcl > build/albireo_d2d/$(3).log 2>&1
+bus-tracks-selftest: build/albireo_d2d/1_synth.v $(PLACED_VIEWS)
+	rm -rf $(BUS_SELFTEST)
+	mkdir -p $(BUS_SELFTEST)/flow/albireo_d2d $(BUS_SELFTEST)/build/albireo_d2d
+	ln -s $(CURDIR)/flow/scripts $(BUS_SELFTEST)/flow/scripts
+	ln -s $(filter-out %/pins.order,$(wildcard $(CURDIR)/flow/albireo_d2d/*)) $(BUS_SELFTEST)/flow/albireo_d2d
+	ln -s $(CURDIR)/build/d2d_port $(BUS_SELFTEST)/build/d2d_port
+	ln -s $(CURDIR)/build/albireo_d2d/1_synth.v $(BUS_SELFTEST)/build/albireo_d2d/1_synth.v
+	sed '/^group /s/ tracks .*//' flow/albireo_d2d/pins.order > $(BUS_SELFTEST)/flow/albireo_d2d/pins.order
+	test $$(diff flow/albireo_d2d/pins.order $(BUS_SELFTEST)/flow/albireo_d2d/pins.order | grep -c "^> group") = 2
+	$(call bus_stage,1_synth.v,albireo_d2d/floorplan,2_floorplan)
+	$(call bus_stage,2_floorplan.odb,albireo_d2d/macros,3_macros)
+	$(call bus_stage,3_macros.odb,scripts/pins,4_pins)
+	$(call bus_stage,4_pins.odb,scripts/taps,5_taps)
+	! ($(call bus_stage,5_taps.odb,albireo_d2d/pdn,6_pdn))
+	grep -E "M6 straps block the tracks of [1-9][0-9]* mesh bus pins" $(BUS_SELFTEST)/build/albireo_d2d/6_pdn.log

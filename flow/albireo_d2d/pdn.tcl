@@ -103,14 +103,14 @@ if { [dict get $straps partition_M6] > 0 || [dict get $straps partition_M7] > 0 
 }
 
 pdngen
-check_power_grid -net VDD
-check_power_grid -net VSS
 
 # Mesh bus tracks
 # Each bus bit runs straight from mesh_in to mesh_out on its pins' M6
 # track, so no M6 strap may come within the layer's wide-metal spacing
 # (0.072 um) of that track anywhere across the die. A study grid is only
 # reported, since its drop is of interest even where the bus cannot use it.
+# The check comes ahead of check_power_grid, which takes minutes on this
+# grid against seconds for pdngen, so that a bad pin plan stops at once.
 set clearance [expr { round((0.072 + 0.016) * $dbu) }]
 set strap_rows {}
 foreach net {VDD VSS} {
@@ -140,6 +140,9 @@ puts "mesh bus pins on a track an M6 strap blocks: [llength $covered]"
 if { [llength $covered] > 0 && ![info exists ::env(GRID_STRAPS)] } {
   error "M6 straps block the tracks of [llength $covered] mesh bus pins, first [lrange $covered 0 3]"
 }
+
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 # Feed points for sign-off, on the M9 straps under each bump
 # A bump is taken as a 16 um pad joined to its net's strap along 12 um of
