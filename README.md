@@ -8,7 +8,7 @@ The placed top level (run T10): six partitions in a row (grey), the mesh stages 
 
 ![Routed albireo_d2d](doc/images/albireo_d2d_routed.png)
 
-The routed and filled top level (run T23b: T23's detailed route with the committed grid, mesh repeaters and clock tree changes, through the final stage without the ECO; `make build/albireo_d2d/final.png`): fill in green, the mesh stages in their channels, and the register block along the north strip.
+The routed and filled top level (run T23b: T23's detailed route with the grid then committed (p3), mesh repeaters and clock tree changes, through the final stage without the ECO; `make build/albireo_d2d/final.png`): fill in green, the mesh stages in their channels, and the register block along the north strip.
 
 <img src="doc/images/d2d_port_placed.png" alt="Placed d2d_port" width="300"> <img src="doc/images/d2d_port_routed.png" alt="Routed d2d_port" width="300">
 
@@ -22,12 +22,12 @@ Since then the misses of E4 and T21 have been worked down by class ([runs/closur
 
 - Fabric inputs: the partition registers `fab_tx_valid`, `fab_tx_vc` and `fab_tx_last` at its boundary and decides the transfer one cycle later, with no cycle added to the pipeline, 272.05 Gb/s and the latencies unchanged (Albireo-D2D Specification, sections 2.4 and 5.5; commit 8c68ed4). A design reading of the change against the requirements and the specification found a starvation of a channel and a commit across a link restart, both fixed, with a bench case for each (Albireo-D2D Design Review, rows F1 to F12). The dead branch of `rx_check` is removed with its coverage exclusions.
 - Hold: the partition's PHY and fabric inputs carry a 25 ps hold margin (specification, section 6), the global route and ECO stages read the constraints with their parasitics in place, and hold repair adds delay cells where `repair_timing` stops short.
-- Slew and fanout: every repair stage has a fanout limit of 20, and the mesh stage adds a repeater for each bit in each channel the bus crosses (1,728).
+- Slew and fanout: every repair stage has a fanout limit of 20, and the mesh stage adds a repeater for each bit in each channel the bus crosses (1,728). At the top, global routing repairs slew against the capacitance of long routed bundles, with M2, M4 and M6 estimated at 0.28 fF/um and a 20% margin that the ECO keeps (T23d, measured at global routing only, [runs/top_electrical.rst](runs/top_electrical.rst)).
 - Clock slew: leaves of at most 16 sinks within 40 um, a leaf buffer for sinks far from their driver, and the link padding ahead of the leaf buffer; the top's `signoff` clocks check passes on T23b (T21: 149.95 ps at 12 pins).
-- IR: the partitions load the top's check at 43.2 mW each (their cells plus every macro enabled at the specification's figures), and the top's grid has 2 um M8 and M9 straps every 4 um and dense M7 over the partitions ([runs/top_grid.rst](runs/top_grid.rst)); the study puts the top's share at 17.2 and 19.4 mV against 13.3 mV, and the dense M6 that would meet it does not yet route beside the mesh bus.
-- Global routing: the top's first route falls from 2,351 overflows to 189 (T22a) and 190 (T23) with no reserve on M6, and the detailed router clears them. Sequential cells are held to LVT ahead of the placement repairs.
+- IR: the partitions load the top's check at 43.2 mW each (their cells plus every macro enabled at the specification's figures). The committed top grid (e2) has 0.288 um M6 pairs every 5.376 um between the mesh bus tracks, dense M7 over the partitions, and 2 um M8 and M9 straps every 3 and 4 um, and the mesh pins take every third M6 track between the pairs ([runs/top_grid.rst](runs/top_grid.rst)). The study puts the top's share at 9.08 and 10.53 mV against 13.3 mV (p3, which T23b routed: 17.2 and 19.4 mV). e2 has been studied and globally routed in a rebuild from T23's macro stage, but not yet detail-routed or signed off.
+- Global routing: the top's first route falls from 2,351 overflows to 189 (T22a) and 190 (T23) with no reserve on M6, and the detailed router clears them. With grid e2 and the planned mesh pins it ends with 5, all in the north strip (rebuild e2 of T23's macro stage). Sequential cells are held to LVT ahead of the placement repairs.
 
-Layout runs after E4 and T21 (runs/README.rst): the partition from the new RTL (E5, E6) stalled in routing, because the hold cells of the input margin crowd the chunk register's corner (E6: 7,783 router violations after three iterations, against E4's 84); E7, with delay cells as the data inputs' port buffers, still held 3,310 cells in the corner's 40 by 20 um and was stopped in routing. The top was taken to GDS with E4's partition views and all the changes above (T23); its detailed route, taken through `signoff` without the ECO (T23b, SIGNOFF FAIL with 23 checks passed; `record` fails as `runs/signoff.csv` still holds T20's figures, refreshed only from a closing run), passes clocks (T21's clock slew miss is closed), placement, structure, equiv, grid, crossings, rtl, routing, gatesim, power, lvs, mutants, sdc, constrained, exceptions, drc and goals, has no AHB hold miss and no mesh slew left, and reads IR 2.54% (VDD) and 2.86% (VSS) against T21's 10.49% and 10.09%; slack (-44.0 ps setup from E4's old fabric arcs, -7.1 ps hold on scan hops the ECO repairs), slew (92 pins on unbuffered configuration nets along the north strip) and IR stay open ([runs/closure.rst](runs/closure.rst), section 7).
+Layout runs after E4 and T21 (runs/README.rst): the partition from the new RTL (E5, E6) stalled in routing, because the hold cells of the input margin crowd the chunk register's corner (E6: 7,783 router violations after three iterations, against E4's 84); E7, with delay cells as the data inputs' port buffers, still held 3,310 cells in the corner's 40 by 20 um and was stopped in routing. The top was taken to GDS with E4's partition views and the changes above but grid e2 and the top's slew repair (T23); its detailed route, taken through `signoff` without the ECO (T23b, SIGNOFF FAIL with 23 checks passed; `record` fails as `runs/signoff.csv` still holds T20's figures, refreshed only from a closing run), passes clocks (T21's clock slew miss is closed), placement, structure, equiv, grid, crossings, rtl, routing, gatesim, power, lvs, mutants, sdc, constrained, exceptions, drc and goals, has no AHB hold miss and no mesh slew left, and reads IR 2.54% (VDD) and 2.86% (VSS) with grid p3 against T21's 10.49% and 10.09%; slack (-44.0 ps setup from E4's old fabric arcs, -7.1 ps hold on scan hops the ECO repairs), slew (92 pins on unbuffered configuration nets along the north strip) and IR stay open ([runs/closure.rst](runs/closure.rst), section 7).
 
 `.ci/run` passed on a clean clone of commit 6277532 with an empty HOME in 18 minutes (1,085 s), with the benches, mutants and coverage beside the partition's flow; coverage there is 100% of lines at both levels and 99.69% (partition) and 99.47% (top) of branches, with no exclusion.
 
@@ -57,7 +57,7 @@ RTL freeze: commit b161dd5, with the changes since named in the review table and
 | Full-load power | reported | 204.6 mW at TT from gate-level activity on the routed netlists: the ports' cells 109.9 mW and macros 76.2 mW, the top's own cells 18.5 mW | `make power` at commit 3c12e0b on E4 and T21 (commit dcb31fb) | measured |
 | Idle power | at most 15% of full load, the mesh holding | 10.8% (22.2 mW), and 16.0% (32.8 mW) with the mesh toggling | `make power`, as above | met |
 | Partial-load power | at most 45% of full load, the mesh holding | 38.8% (79.5 mW), and 44.0% (90.1 mW) with the mesh toggling | `make power`, as above | met |
-| Static IR drop | at most 2.4% (16.8 mV), top and partition summed | own analysis, the top's drop at the worst partition plus that partition's own, VDD / VSS: full load 28.1 + 3.6 = 31.7 mV / 26.9 + 3.0 = 29.9 mV, partial load 27.4 + 3.6 = 31.0 mV / 26.0 + 3.0 = 29.0 mV, idle 2.5 + 0.6 = 3.1 mV / 2.4 + 0.7 = 3.1 mV. `signoff` ir at full load: top VDD 2.54%, VSS 2.86% at the partitions' terminals with the new grid and 43.2 mW a partition (T23b, limit 1.9%; T21 10.49% and 10.09% at 78.8 mW), partition 0.49% (E4, limit 0.5%) | `make ir` at commit 3c12e0b on E4 and T21, `signoff` on E4 (commit dcb31fb) and T23b (commit 6277532) | not met at full and partial load |
+| Static IR drop | at most 2.4% (16.8 mV), top and partition summed | own analysis, the top's drop at the worst partition plus that partition's own, VDD / VSS: full load 28.1 + 3.6 = 31.7 mV / 26.9 + 3.0 = 29.9 mV, partial load 27.4 + 3.6 = 31.0 mV / 26.0 + 3.0 = 29.0 mV, idle 2.5 + 0.6 = 3.1 mV / 2.4 + 0.7 = 3.1 mV. `signoff` ir at full load: top VDD 2.54%, VSS 2.86% at the partitions' terminals with grid p3 and 43.2 mW a partition (T23b, limit 1.9%; T21 10.49% and 10.09% at 78.8 mW), partition 0.49% (E4, limit 0.5%). The committed grid e2 reads 9.08 and 10.53 mV (1.30% and 1.50%) in the grid study on T23's tap stage, without the top's cells, and has not been through `signoff` | `make ir` at commit 3c12e0b on E4 and T21, `signoff` on E4 (commit dcb31fb) and T23b (commit 6277532) | not met at full and partial load |
 | Memory BIST on the final netlist | passes | every gatesim item passes on the final netlists of both levels; `make bist-final` starts BIST through the registers on the routed netlists (the top with six copies of E4's) and every one of the 60 macros passes, and its self-test plants a fault that fails and names its macro ([runs/bist_final.rst](runs/bist_final.rst)) | E4, T21 (`signoff` gatesim, `make bist-final` at 27dd585) | met |
 | Coverage | 90% of lines and branches | partition 100% / 99.69%, top 100% / 99.47%, no exclusion | CI on 6277532 (`signoff --only coverage`) | met |
 | DRC, LVS, equivalence | `signoff` | drc, lvs, equiv and rtl pass at both levels | E3, T20 | met |
@@ -82,7 +82,7 @@ The project needs the tools installed on its build machine: OpenROAD and OpenROA
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run` with four jobs: benches, mutants and coverage at both levels, the reset simulation with its self-test, the partition's flow through placement with its constraint, macro and supply checks and their self-tests, the early sign-off checks of both levels, and the floorplan check with its self-test |
+| `make ci` | The test command, run by `.ci/run` with four jobs: benches, mutants and coverage at both levels, the reset simulation with its self-test, the partition's flow through placement with its constraint, macro and supply checks and their self-tests, the early sign-off checks of both levels, the floorplan check with its self-test, and `make bus-tracks-selftest`, which builds the top through its grid from the placed partition's views with the mesh pins spread evenly and must see `pdn.tcl` stop on the bus tracks its M6 straps block |
 | `make test` | `signoff run --only lock,design,bench` at both levels |
 | `make mutants`, `make coverage` | The mutant and coverage checks of both levels |
 | `make model` | The two Murphi models (outside CI, about three minutes) |
@@ -107,10 +107,10 @@ Open, in the order they block the rest:
 - Partition routing with the new RTL and the 25 ps input hold margin: E6 stalled in detailed routing (7,783 violations after three iterations), as about 500 more hold cells crowd the chunk register in the north-west corner; E7's delay cells as port buffers remove about 200 of them. The next fix is in the floorplan: more room around the chunk register or its pins spread along the north edge ([runs/closure.rst](runs/closure.rst), section 6).
 - Partition hold: three `ready_seen` registers of `rx_buf` behind `fab_rx_ready` have less setup slack than their hold miss with the margin (E6 tree stage: -31.0 ps hold, 29.9 ps setup), so no delay cell can mend them; their clock arrives late on the receive tree.
 - Top slack: E4's views still carry the old fabric arcs, so every top run with them misses setup at `fabN_tx_vc` (T22b -71.7 ps after global routing); a top run with the new partition's views is needed.
-- IR drop: `signoff` reads 2.54% (VDD, 17.8 mV) and 2.86% (VSS, 20.0 mV) at the top on T23b against 1.9%, with the committed grid and 43.2 mW a partition (the study: 17.2 and 19.4 mV without the top's cells); dense M6 over the partitions meets it on paper (10.7 and 9.5 mV) but leaves 18,799 overflows in the first global route (T22c), as half the bus bits start on a track a strap covers. The bus pins and tracks must be planned between the straps. `make ir` sums 31.7 mV against 16.8 mV on E4 and T21.
+- IR drop: `signoff` reads 2.54% (VDD, 17.8 mV) and 2.86% (VSS, 20.0 mV) at the top on T23b against 1.9% (13.3 mV), with grid p3 and 43.2 mW a partition. The committed grid e2 puts the mesh pins between narrow M6 pairs every 5.376 um and reads 9.08 and 10.53 mV in the study, which leaves out the top's own cells. With the 0.6 to 1.9 mV that `signoff` read above the study on T23b and T21, VSS would reach 11.1 to 12.4 mV. e2 has been studied and globally routed, but not yet detail-routed or signed off, so every `signoff` ir figure on a routed database is still T23b's with p3. `make ir` sums 31.7 mV against 16.8 mV on E4 and T21.
 - Flat timing (E4, T21): hold misses up to 21.5 ps at the partitions' input registers, which the margin now covers in the partition's constraints, and `shift` hold misses of 14.8 ps at the top's `phy0_tx_data` and `phy5_tx_data` outputs, whose cause is not yet known (the partition's `shift` mode times no path to these outputs).
-- The top's first global route still ends with 189 overflows in a band over `u_port5` and leaves them to the detailed router, which clears them (T23).
-- Top slew (T23b): 92 pins over 0.32 ns at SS on the configuration words that `u_pwr_ctrl` sends to each port, single INVx2 cells driving up to 230 um of the north strip; T23's ECO, which runs `repair_design`, had not finished when this was written.
+- The top's first global route ended with 190 overflows in a band over `u_port5` with grid p3 and left them to the detailed router, which cleared them (T23). The rebuild with grid e2 ends with 5 in the north strip above the register block, and its detailed route has not been run.
+- Top slew (T23b): 92 pins over 0.32 ns at SS on the configuration words that `u_pwr_ctrl` sends to each port, single INVx2 cells driving up to 230 um of the north strip, as global routing estimated their wires at the kit's capacitance. Global routing now repairs slew against the capacitance of long routed bundles (0.28 fF/um on M2, M4 and M6) with a 20% margin. Rerun on T23's tree stage, the stage left 23 pins over at SS on the kit's estimate and 294 on the bundle estimate before the change (T23c), and none on either after it (T23d, 476 buffers in 330 nets, 222 cells resized, setup WNS -74.8 against -74.3 ps, first route overflow 190 in both). These are global routing figures. T23d has not been detail-routed or signed off, and the configuration words still reach the partition pins with up to 0.50 ns of slew on the bundle estimate ([runs/top_electrical.rst](runs/top_electrical.rst)).
 - At full load each receive buffer macro is enabled in 250 of 2,000 cycles, because `rx_buf` writes every first chunk into the buffer even when it bypasses it, while the specification's power section takes these macros as disabled (12.7 mW of macro power per port, not 10.8).
 - Test mode forces every clock gate open, and `tx_ingress` holds a waiting chunk only by closing its gate, so fabric traffic during test mode overwrites it. No requirement asks for traffic in test mode, but an at-speed test with the gates open would see it.
 - A fabric source that rotates its untaken offer round the four channels every cycle at a flit boundary can starve two channels, since ready is 0 in the cycle after each transfer; the interface allows such a source (Albireo-D2D Specification, section 11.1).
