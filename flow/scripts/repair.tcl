@@ -16,7 +16,11 @@
 # in front of its pin, sized from its slack, where its setup slack allows
 # twice the delay (the cells slow about twice from FF to SS). The stage's
 # estimate (placement or global_routing) is made again after each pass; on
-# an extraction ("") the new short nets stay unannotated.
+# an extraction ("") the new short nets stay unannotated. Where the endpoint
+# has too little setup, the cell goes on the first input pin back along the
+# short path that has enough: ready_seen[1] takes rst_n's slow path at SS and
+# fab_rx_ready's fast one at FF through one AND gate (run E6), whose input
+# from fab_rx_ready has over 200 ps of setup to spare.
 proc repair_hold { { parasitics placement } } {
   set delay_cells [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R}]
   unset_dont_use $delay_cells
@@ -49,13 +53,29 @@ proc repair_hold { { parasitics placement } } {
         }
       }
       set setup [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
+      set load $pin
       if { $setup < 2 * $added } {
+        set load ""
+        set points [get_property [lindex [find_timing_paths -path_delay min -to $pin] 0] points]
+        foreach point [lrange [lreverse $points] 1 end-1] {
+          set through [get_property $point pin]
+          if { [get_property $through direction] ne "input" } {
+            continue
+          }
+          set setup [get_property [lindex [find_timing_paths -path_delay max -through $through] 0] slack]
+          if { $setup >= 2 * $added } {
+            set load $through
+            break
+          }
+        }
+      }
+      if { $load eq "" } {
         dict set left [get_full_name $pin] 1
         puts [format "hold %s: %.1f ps, setup %.1f ps, left" [get_full_name $pin] $slack $setup]
         continue
       }
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-      insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+      insert_buffer -buffer_cell $cell -net [get_nets -of_objects $load] -load_pins $load \
         -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]] -buffer_name holdcell_[incr inserted]
     }
     if { $parasitics ne "" } {
