@@ -80,4 +80,13 @@ soft_blockage [expr { $core_x0 + $retry_width }] [expr { $core_y0 + 20.52 }] \
 soft_blockage [expr { $west_x - $pin_band }] $bank_bottom $west_x $bank_top
 soft_blockage [expr { $west_x + $bank_width }] $bank_bottom $east_x $bank_top
 
+# Fabric transmit pin band
+# Global placement packed the chunk register, its port buffers and its
+# delay cells into the four rows under the fabric transmit pins, which then
+# did not route (run E6), while the rows below stood half empty. The band
+# is kept free of logic in global placement, so that the flops stand below
+# it and the buffers and delay cells added later fill it.
+set band [expr { 4 * 2.7 }]
+soft_blockage $core_x0 [expr { $core_y1 - $band }] [expr { $core_x0 + 0.47 * ($core_x1 - $core_x0) }] $core_y1
+
 write_db build/$level/3_macros.odb
