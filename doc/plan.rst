@@ -760,6 +760,12 @@ The units fill the regions below.
 Rows stop about 1 um (four rows) short of each macro. Global placement keeps a
 band of about 4 um along each macro pin edge and the whole receive buffer
 channel free of logic, so that hold and repair buffers find room there later.
+It also keeps the four rows (10.8 um) under the fabric transmit pins free,
+from the west edge to 47% of the width. The chunk register's 512 flops then
+stand below that band, and their port buffers and the delay cells of the
+input hold margin (section 6) fill it. Placed beside their pins, the flops,
+buffers and delay cells filled those rows to 90 to 100% and the corner did
+not route.
 The kit needs a tap cell every 25 um in each row, and the short rows beside the
 macros get their taps by script.
 

@@ -34,6 +34,18 @@ and the figures before and after. The runs that followed are:
                                  repair only
    T23b   albireo_d2d  6277532   T23's detailed route without the ECO, taken through the final
                                  stage, GDS and ``signoff``
+   E9     d2d_port     26a707a   E6's chain stage taken again with HB4xp67 (RVT) as the
+                                 ``fab_tx_data`` port buffers; stopped after global routing
+   E10    d2d_port     ab237ac   as E9 with the port buffers in LVT; stopped after global
+                                 routing
+   E11    d2d_port     36e23bf   as E10 from its detailed placement, with the hold cell on an
+                                 earlier pin; detailed routing to 0 violations
+   E12    d2d_port     241305e+  E6's floorplan with the retry stack 9.72 um lower; stopped
+                                 after global routing
+   E13    d2d_port     5ac7c42   E6's floorplan with the fabric transmit pin band; see
+                                 section 8
+   T24    albireo_d2d  476c02b   the top from its pin stage with grid e2, the bus track plan
+                                 and the slew repair of ``runs/top_electrical.rst``, E4's views
    =====  ===========  ========  ==============================================================
 
 A plus marks the working tree of that commit with the change its section
@@ -300,3 +312,90 @@ nets, and its hold repair inserted 22 cells for 23 endpoints, with none left
 for the delay cell passes; 226 nets changed, and the detailed router began
 again from them. That reroute was still running when this record was
 written, so T23's own final stage and ``signoff`` are not in it.
+That reroute was stopped before it finished, with the session's runs, and
+T23 has no final stage.
+
+8. The chunk register's corner (E9 to E13)
+==========================================
+
+E6 stalled in detailed routing in the north-west corner. A detailed route
+of E6's global route to its first iteration with ``-output_drc`` put 5,245
+of its 8,122 violations in x 0 to 30 um, y 140 to 157.68 um, on M2 to M5,
+most of them on the nets between the fabric pins, their delay cells and the
+chunk register. Counted in 5 by 2.7 um squares after global routing, the
+four rows under the fabric transmit pins held cells over 88 to 104% of
+their area from x 0 to 50 um, and the rows below them 40 to 50%. Each
+``fab_tx_data`` bit there ran through a delay cell, its port buffer and a
+second delay cell into its flop, all beside its pin.
+
+Two delay cells a bit follow from the hold check on an input. At FF the
+input delay counts from the reference register's early arrival and the
+flop is captured at its late arrival, with the 5% derates of both and no
+common path credit between them:
+
+.. code-block:: text
+
+   E6 tree stage, fab_tx_data[0] to u_tx_ingress/chunk_data[0], FF
+     reference clock u_rx_check/partial_even[11] CLK   235.07 (mean of its edges 254.6)
+     capture clock   u_tx_ingress/chunk_data[0] CLK    277.22 (mean of its edges 252.9)
+     hold margin -25, uncertainty 8, library hold -6.01:  69 ps of path needed
+
+At SS the same input has about 285 ps for its path. The kit's delay cells
+slow 3.5 to 4 times from FF to SS with the wire behind them, the buffers
+about twice, and only a mix fits both corners.
+
+E9 put an RVT HB4xp67 in the port buffer's place, two cells a bit. Its
+corner held E4's cell count (2,013 cells in x 0 to 30, y 140 to 158 at the
+tree stage, E4 2,011, E6 2,336), but its estimate read setup -25.7 ps at SS
+and hold -25.1 ps at FF on the same bits. Swapping the threshold voltage of
+the two cells on E9's tree stage gave the following (placement estimate,
+worst ``fab_tx_data`` path):
+
+.. table:: Two delay cells a bit, E9's tree stage
+
+   ===========  ==========  ============  ===========
+   Port buffer  Hold cell   Setup (ps)    Hold (ps)
+   ===========  ==========  ============  ===========
+   RVT          RVT         -13.0         +6.2
+   LVT          RVT         +25.0         -0.6
+   RVT          LVT         +25.9         +0.1
+   LVT          LVT         +63.5         -6.7
+   ===========  ==========  ============  ===========
+
+E10 and E11 took the LVT port buffer. Its routed wire to the flop made the
+delay cell slow: at global routing ``fab_tx_data[84]`` read -101.6 ps at SS
+through two delay cells of 175 and 184 ps. E11 still routed, from 13,425
+violations to 0 in 73 minutes, so a corner at E4's count routes. The delay
+cells as port buffers are not in the flow.
+
+E12 lowered the retry stack by 9.72 um, which the south-west corner under it
+had room for. The four rows under the pins stayed 81 to 107% full at global
+routing, since the cells stand beside their pins whatever the room below.
+
+E13 keeps those four rows (10.8 um, from the west edge to 47% of the width)
+free of logic in global placement with a soft blockage. The chunk register
+stands below the band, and the port buffers and delay cells that come later
+take the band's top row:
+
+.. table:: North-west corner after global routing
+
+   ===========================================  ===============  ===============  ===============
+   Figure                                       E4               E6               E13
+   ===========================================  ===============  ===============  ===============
+   Cells in x 0 to 30, y 140 to 158 um          2,013            2,538            1,305
+   Area used there                              58%              67%              33%
+   Top row under the pins, x 5 to 50 um         91 to 103%       90 to 103%       68 to 87%
+   Next three rows, x 5 to 45 um                48 to 100%       66 to 104%       0 to 35%
+   Overflow after the last incremental route    0                0                0
+   Worst setup, routed estimate (ps)            -44.8            -123.0           -40.0
+   Worst hold, routed estimate (ps)             -4.3             -14.4            -5.3
+   Detailed routing, iterations 1 and 2         10,773, 2,132    17,939, 8,122    12,664, 2,950
+   ===========================================  ===============  ===============  ===============
+
+Hold cells at ``ready_seen[1..3]`` had been left in E6 (-31 ps at FF with
+26 to 31 ps of setup at SS): the flop's D takes the reset tree's slow path
+at SS and ``fab_rx_ready``'s fast one at FF through one AND gate. The flow's
+delay cell pass now puts the cell on the first input pin back along the
+short path that has the setup to spare. On E6's tree stage this took
+``ready_seen[1]`` from -33.3 to +1.8 ps, and the stage's worst hold to
++0.01 ps.
