@@ -404,8 +404,9 @@ east edge through two register stages on ``clk_fab``. Stage ``u_mesh_s1``
 stands in the channel between partitions 1 and 2 and ``u_mesh_s2`` in the
 channel between partitions 3 and 4, so that the bus is cut into three
 segments of about 245 um. The stage flops are fixed in bit order along their
-channel, and the bus runs on M6 over the partitions, on every fourth M6
-track (0.256 um), as planned in Albireo-D2D Specification, section 7.5.
+channel, and the bus runs on M6 over the partitions, 18 bits on every third
+track in each period of 84 M6 tracks, between the M6 straps of the grid, as
+planned in Albireo-D2D Specification, section 7.5.
 
 The owner of the bus may count on the points below.
 

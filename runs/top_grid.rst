@@ -363,11 +363,10 @@ included. The deck took 1,272 s (e1) and 1,254 s (e2).
   computed.
 - Why the global router sees half of M6's tracks over the partitions is
   not known. Were that resolved, c2 (5.8 and 7.6 mV) would be in reach.
-- ``pdn.tcl``'s bus track check was seen to fail once, on T23's tap stage
-  with the pins placed as before, but has no ``-selftest`` target of its
-  own.
-- ``flow/pin_order.py`` still writes the bus groups as an even spread, so
-  ``make pin-order`` would drop the track plan from ``pins.order``.
+- ``pdn.tcl``'s bus track check fails as it should on the pins placed as
+  before (180 pins blocked), now in ``make bus-tracks-selftest`` in CI, and
+  ``flow/pin_order.py`` writes the track plan, so that ``make pin-order``
+  reproduces the committed ``pins.order``.
 - The first route's M6 overflow is 2 against T23's 1. Both of e2's lie in
   the north strip, and the bus's top bit (``mesh_middle[575]``) is among
   the nets through one of them.

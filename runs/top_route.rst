@@ -419,17 +419,16 @@ single-threaded, four minutes each:
 
 .. table:: Grid variants
 
-   ==============================================  ==========  ==========
-   Straps changed from T20's grid                   Terminals   Top taps
-                                                    (mV)        (mV)
-   ==============================================  ==========  ==========
-   none (M6 0.288 at 10.8, M7 0.544, M8 and M9     70.25       42.36
-   1.6)
-   M7 2.0                                           49.36       21.70
-   M7 2.0, M9 6.0 (spacing 2.0)                     42.41       14.52
-   as above, M6 pitch 5.4                           36.55       15.35
-   M6 0.576, M7 2.0, M8 2.0, M9 6.0 (spacings 2.0)  35.85       13.60
-   ==============================================  ==========  ==========
+   ================================================  ==========  ==========
+   Straps changed from T20's grid                    Terminals   Top taps
+                                                     (mV)        (mV)
+   ================================================  ==========  ==========
+   none (M6 0.288 at 10.8, M7 0.544, M8 and M9 1.6)  70.25       42.36
+   M7 2.0                                            49.36       21.70
+   M7 2.0, M9 6.0 (spacing 2.0)                      42.41       14.52
+   as above, M6 pitch 5.4                            36.55       15.35
+   M6 0.576, M7 2.0, M8 2.0, M9 6.0 (spacings 2.0)   35.85       13.60
+   ================================================  ==========  ==========
 
 The top's limit is 1.9% (13.3 mV). The unchanged grid reproduces T20's
 figure within 3 mV (the study leaves out the top's own cells). M7, 0.544 um
