@@ -27,7 +27,7 @@ Since then the misses of E4 and T21 have been worked down by class ([runs/closur
 - IR: the partitions load the top's check at 43.2 mW each (their cells plus every macro enabled at the specification's figures). The committed top grid (e2) has 0.288 um M6 pairs every 5.376 um between the mesh bus tracks, dense M7 over the partitions, and 2 um M8 and M9 straps every 3 and 4 um, and the mesh pins take every third M6 track between the pairs ([runs/top_grid.rst](runs/top_grid.rst)). The study puts the top's share at 9.08 and 10.53 mV against 13.3 mV (p3, which T23b routed: 17.2 and 19.4 mV). e2 has been studied and globally routed in a rebuild from T23's macro stage, but not yet detail-routed or signed off.
 - Global routing: the top's first route falls from 2,351 overflows to 189 (T22a) and 190 (T23) with no reserve on M6, and the detailed router clears them. With grid e2 and the planned mesh pins it ends with 5, all in the north strip (rebuild e2 of T23's macro stage). Sequential cells are held to LVT ahead of the placement repairs.
 
-Layout runs after E4 and T21 (runs/README.rst): the partition from the new RTL (E5, E6) stalled in routing, because the hold cells of the input margin crowd the chunk register's corner (E6: 7,783 router violations after three iterations, against E4's 84); E7, with delay cells as the data inputs' port buffers, still held 3,310 cells in the corner's 40 by 20 um and was stopped in routing. The top was taken to GDS with E4's partition views and the changes above but grid e2 and the top's slew repair (T23); its detailed route, taken through `signoff` without the ECO (T23b, SIGNOFF FAIL with 23 checks passed; `record` fails as `runs/signoff.csv` still holds T20's figures, refreshed only from a closing run), passes clocks (T21's clock slew miss is closed), placement, structure, equiv, grid, crossings, rtl, routing, gatesim, power, lvs, mutants, sdc, constrained, exceptions, drc and goals, has no AHB hold miss and no mesh slew left, and reads IR 2.54% (VDD) and 2.86% (VSS) with grid p3 against T21's 10.49% and 10.09%; slack (-44.0 ps setup from E4's old fabric arcs, -7.1 ps hold on scan hops the ECO repairs), slew (92 pins on unbuffered configuration nets along the north strip) and IR stay open ([runs/closure.rst](runs/closure.rst), section 7).
+Layout runs after E4 and T21 (runs/README.rst): the partition from the new RTL (E5, E6) stalled in routing, because the chunk register, its port buffers and the delay cells of the input hold margin filled the four rows under the fabric transmit pins (E6: 7,783 router violations after three iterations). Global placement now keeps those rows free, so that the flops stand below them and the buffers and delay cells fill them later; this placement (E13) routes globally without overflow and its detailed route falls as E4's did (12,664 and 2,950 violations after two iterations, E4 10,773 and 2,132), and a run with two delay cells a bit in the old placement (E11) routed to 0 ([runs/closure.rst](runs/closure.rst), section 8). The top was taken to GDS with E4's partition views and the changes above but grid e2 and the top's slew repair (T23); its detailed route, taken through `signoff` without the ECO (T23b, SIGNOFF FAIL with 23 checks passed; `record` fails as `runs/signoff.csv` still holds T20's figures, refreshed only from a closing run), passes clocks (T21's clock slew miss is closed), placement, structure, equiv, grid, crossings, rtl, routing, gatesim, power, lvs, mutants, sdc, constrained, exceptions, drc and goals, has no AHB hold miss and no mesh slew left, and reads IR 2.54% (VDD) and 2.86% (VSS) with grid p3 against T21's 10.49% and 10.09%; slack (-44.0 ps setup from E4's old fabric arcs, -7.1 ps hold on scan hops the ECO repairs), slew (92 pins on unbuffered configuration nets along the north strip) and IR stay open ([runs/closure.rst](runs/closure.rst), section 7).
 
 `.ci/run` passed on a clean clone of commit 6277532 with an empty HOME in 18 minutes (1,085 s), with the benches, mutants and coverage beside the partition's flow; coverage there is 100% of lines at both levels and 99.69% (partition) and 99.47% (top) of branches, with no exclusion.
 
@@ -104,8 +104,8 @@ Closed: coverage at both levels (in CI, no exclusion left), the specification wi
 
 Open, in the order they block the rest:
 
-- Partition routing with the new RTL and the 25 ps input hold margin: E6 stalled in detailed routing (7,783 violations after three iterations), as about 500 more hold cells crowd the chunk register in the north-west corner; E7's delay cells as port buffers remove about 200 of them. The next fix is in the floorplan: more room around the chunk register or its pins spread along the north edge ([runs/closure.rst](runs/closure.rst), section 6).
-- Partition hold: three `ready_seen` registers of `rx_buf` behind `fab_rx_ready` have less setup slack than their hold miss with the margin (E6 tree stage: -31.0 ps hold, 29.9 ps setup), so no delay cell can mend them; their clock arrives late on the receive tree.
+- Partition layout with the new RTL and the 25 ps input hold margin: E13 (the pin band of the specification's section 7.2) is the first run of it to reach detailed routing with a converging router; its ECO, final stage and `signoff` are the next steps ([runs/closure.rst](runs/closure.rst), section 8). At global routing it reads -40.0 ps of setup (the fabric receive handshake into `rx_buf` and the `tx_in` clock gate's enable from `fab_tx_valid`) and -5.3 ps of hold on its estimate.
+- An input of the partition needs about 69 ps of path at FF under the 25 ps margin, because the reference register's early edge and the capturing register's late edge are 42 ps apart there with the 5% derates, and at most about 285 ps at SS. Two delay cells a bit fit both on the chunk register's inputs; the kit's delay cells slow 3.5 to 4 times from FF to SS behind a routed wire, so a delay cell cannot drive the wire to the flop (E10: -101.6 ps at SS).
 - Top slack: E4's views still carry the old fabric arcs, so every top run with them misses setup at `fabN_tx_vc` (T22b -71.7 ps after global routing); a top run with the new partition's views is needed.
 - IR drop: `signoff` reads 2.54% (VDD, 17.8 mV) and 2.86% (VSS, 20.0 mV) at the top on T23b against 1.9% (13.3 mV), with grid p3 and 43.2 mW a partition. The committed grid e2 puts the mesh pins between narrow M6 pairs every 5.376 um and reads 9.08 and 10.53 mV in the study, which leaves out the top's own cells. With the 0.6 to 1.9 mV that `signoff` read above the study on T23b and T21, VSS would reach 11.1 to 12.4 mV. e2 has been studied and globally routed, but not yet detail-routed or signed off, so every `signoff` ir figure on a routed database is still T23b's with p3. `make ir` sums 31.7 mV against 16.8 mV on E4 and T21.
 - Flat timing (E4, T21): hold misses up to 21.5 ps at the partitions' input registers, which the margin now covers in the partition's constraints, and `shift` hold misses of 14.8 ps at the top's `phy0_tx_data` and `phy5_tx_data` outputs, whose cause is not yet known (the partition's `shift` mode times no path to these outputs).
