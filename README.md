@@ -29,7 +29,7 @@ Since then the misses of E4 and T21 have been worked down by class ([runs/closur
 
 Layout runs after E4 and T21 (runs/README.rst): the partition from the new RTL (E5, E6) stalled in routing, because the chunk register, its port buffers and the delay cells of the input hold margin filled the four rows under the fabric transmit pins (E6: 7,783 router violations after three iterations). Global placement now keeps those rows free, so that the flops stand below them and the buffers and delay cells fill them later; this placement (E13) routes globally without overflow and its detailed route falls as E4's did (12,664 and 2,950 violations after two iterations, E4 10,773 and 2,132), and a run with two delay cells a bit in the old placement (E11) routed to 0 ([runs/closure.rst](runs/closure.rst), section 8). The top was taken to GDS with E4's partition views and the changes above but grid e2 and the top's slew repair (T23); its detailed route, taken through `signoff` without the ECO (T23b, SIGNOFF FAIL with 23 checks passed; `record` fails as `runs/signoff.csv` still holds T20's figures, refreshed only from a closing run), passes clocks (T21's clock slew miss is closed), placement, structure, equiv, grid, crossings, rtl, routing, gatesim, power, lvs, mutants, sdc, constrained, exceptions, drc and goals, has no AHB hold miss and no mesh slew left, and reads IR 2.54% (VDD) and 2.86% (VSS) with grid p3 against T21's 10.49% and 10.09%; slack (-44.0 ps setup from E4's old fabric arcs, -7.1 ps hold on scan hops the ECO repairs), slew (92 pins on unbuffered configuration nets along the north strip) and IR stay open ([runs/closure.rst](runs/closure.rst), section 7).
 
-`.ci/run` passed on a clean clone of commit 6277532 with an empty HOME in 18 minutes (1,085 s), with the benches, mutants and coverage beside the partition's flow; coverage there is 100% of lines at both levels and 99.69% (partition) and 99.47% (top) of branches, with no exclusion.
+`.ci/run` passed on a clean clone of commit 7ed8426 with an empty HOME in 13 minutes (766 s, on a machine shared with two layout runs), with the benches, mutants and coverage beside the partition's flow and the bus track self-test; coverage there is 100% of lines at both levels and 99.69% (partition) and 99.47% (top) of branches, with no exclusion.
 
 RTL freeze: commit b161dd5, with the changes since named in the review table and in [runs/closure.rst](runs/closure.rst): the registered fabric controls (8c68ed4) and the removal of `rx_check`'s dead branch.
 
@@ -100,7 +100,7 @@ Each layout stage writes `build/LEVEL/N_stage.odb` and a log, and reads the stag
 
 ## Closed and open
 
-Closed: coverage at both levels (in CI, no exclusion left), the specification with its floorplan and clocking, the interface, the integration notes, the review table (R1 to R11, S1 to S5 and F1 to F12), the top's scan chains, `make signoff` from a clean checkout (E4, T21), both protocol models, the reference model, the RTL of every unit and the registered fabric transmit controls, both benches (every run passes, the three goals met in RTL), mutants in CI at both levels, the constraints of both levels and modes, the flow through placement at both levels, the reset simulation, the scan shift simulation and the memory test on the routed netlists of both levels, both levels' layout to GDS with no router violation (E4, T21), drc, lvs, equivalence and the RTL match at both levels, the Vt rules, power and its ratios and the static drop for the three workloads, `make handoff` with every view of both levels, and CI (18 minutes).
+Closed: coverage at both levels (in CI, no exclusion left), the specification with its floorplan and clocking, the interface, the integration notes, the review table (R1 to R11, S1 to S5 and F1 to F12), the top's scan chains, `make signoff` from a clean checkout (E4, T21), both protocol models, the reference model, the RTL of every unit and the registered fabric transmit controls, both benches (every run passes, the three goals met in RTL), mutants in CI at both levels, the constraints of both levels and modes, the flow through placement at both levels, the reset simulation, the scan shift simulation and the memory test on the routed netlists of both levels, both levels' layout to GDS with no router violation (E4, T21), drc, lvs, equivalence and the RTL match at both levels, the Vt rules, power and its ratios and the static drop for the three workloads, `make handoff` with every view of both levels, and CI (13 minutes).
 
 Open, in the order they block the rest:
 
