@@ -392,6 +392,19 @@ take the band's top row:
    Detailed routing, iterations 1 and 2         10,773, 2,132    17,939, 8,122    12,664, 2,950
    ===========================================  ===============  ===============  ===============
 
+E13's detailed route, at eight threads beside other runs, went from 12,664
+violations through 2,950, 2,286, 127 and 13 to 3 after 27 iterations and 2
+after 53, and was still in its last iterations, on one thread, two hours
+in (the record of its end follows below if it ended in time).
+
+T24 took the top from its pin stage with grid e2, the bus track plan and
+the slew repair against the bundles' capacitance, with E4's views, at four
+and then six threads. Its first global route ended with 5 overflows (T23:
+190), and the stage with -74.3 ps of setup (E4's old fabric arcs) and
++0.2 ps of hold on its estimate. Its detailed route read 8,742 violations
+after the first iteration (T23: 7,662) and 4,156 at 80% of the second when
+it was stopped to give the machine to E13's sign-off.
+
 Hold cells at ``ready_seen[1..3]`` had been left in E6 (-31 ps at FF with
 26 to 31 ps of setup at SS): the flop's D takes the reset tree's slow path
 at SS and ``fab_rx_ready``'s fast one at FF through one AND gate. The flow's
