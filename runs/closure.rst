@@ -393,9 +393,34 @@ take the band's top row:
    ===========================================  ===============  ===============  ===============
 
 E13's detailed route, at eight threads beside other runs, went from 12,664
-violations through 2,950, 2,286, 127 and 13 to 3 after 27 iterations and 2
-after 53, and was still in its last iterations, on one thread, two hours
-in (the record of its end follows below if it ended in time).
+violations through 2,950, 2,286, 127 and 13 to 3 after 27 iterations and
+ended after its 64 iterations with 2, in 2 hours 32 minutes; the last
+iterations worked one region on one thread for half an hour.
+
+E11's detailed route was taken through the final stage, GDS, the views and
+``signoff`` without the ECO, as T23b was, to see the partition's new flow
+on a routed database (SIGNOFF FAIL, 23 passed, 12 minutes at ``-j 14``):
+
+.. code-block:: text
+
+   E11  PASS clocks items: slew/func/TT 50.777 ps (at most 60); port_skew/func/SS 0.046927 ns (at most 0.04705)
+   E11  FAIL clocks     pending/*: nothing fails under the pending row d2d_port:clocks: remove the row
+   E11  OPEN slack      setup/func/SS -0.13157 ns, fab_tx_data[427] to u_tx_ingress/chunk_data[427]; 202 endpoints
+   E11  OPEN slack      hold/func/FF -0.005055 ns, scan hop into u_link_ctrl/refresh_header[47] SI; 66 endpoints
+   E11  OPEN electrical slew/func/SS 9 pins over; worst u_rx_buf/_4206_/B 0.358 ns (at most 0.32)
+   E11  FAIL ir         drop/VDD 0.54371 % (at most 0.5), 3.81 mV at clkbuf_leaf_5_clk_rx
+   E11  FAIL ir         drop/VSS 0.507 % (at most 0.5), 3.55 mV at clkbuf_leaf_3_clk_rx
+   E11  FAIL record     synth_cells 22093, recorded as 21047; setup, area and wire length likewise
+   E11  PASS placement, grid, size, structure, design, bench, macros, crossings, equiv, coverage,
+             parasitics, corners, lvs, power, routing, gatesim, drc, mutants, constrained, sdc, goals
+
+The clock leaves of 16 sinks within 40 um close the partition's clock slew
+(E4: 60.016 ps), and the fanout limit takes the slew misses from 67 pins to
+9. The setup miss is E11's own, the delay cell that drives the wire to the
+flop. The hold misses are scan hops that the ECO, which did not run, is
+there to repair. The partition's own drop rose from 0.49% (E4) to 0.54% and
+0.51%, at clock leaf buffers in the receive half, with the larger netlist;
+it is fixed in the partition's grid, which no run has yet changed.
 
 T24 took the top from its pin stage with grid e2, the bus track plan and
 the slew repair against the bundles' capacitance, with E4's views, at four
