@@ -430,6 +430,28 @@ and then six threads. Its first global route ended with 5 overflows (T23:
 after the first iteration (T23: 7,662) and 4,156 at 80% of the second when
 it was stopped to give the machine to E13's sign-off.
 
+E13's detailed route went the same way, at commit 476c02b for its final
+stage (SIGNOFF FAIL, 22 passed, 12 minutes at ``-j 14``):
+
+.. code-block:: text
+
+   E13  FAIL routing    rules/Short/M4: u_retry_buf/g_macro[0].u_sram/u_macro and retry_rdata[114] at 34.278 27.132 um
+   E13  FAIL routing    rules/Metal_Spacing/M4: VSS and retry_rdata[114] at 34.248 27.096 um
+   E13  OPEN slack      setup/func/SS -0.043921 ns, u_tx_framer/busy to the retry macro's wd_in[232]; 67 endpoints
+   E13  OPEN slack      hold/func/FF -0.004726 ns, scan hop into u_rx_buf/queue_head[1][3] SI; 27 endpoints
+   E13  OPEN clocks     slew/func/TT 285.33 ps (at most 60), u_rx_stage/high_entry[0][413] CLK; 5 pins
+   E13  OPEN clocks     port_skew/func/SS 0.059492 ns (at most 0.04705); 2 of 2178 port registers
+   E13  OPEN electrical slew/func/SS 8 pins over; worst u_rx_buf/_5589_/B 0.491 ns
+   E13  FAIL ir         drop/VDD 0.54186 %, drop/VSS 0.505 % (at most 0.5)
+
+With the chunk register below the pin band the fabric inputs meet setup.
+The worst setup path now runs from the framer's ``busy`` into the retry
+macro's write data, which the ECO's sizing has not yet seen. The clock slew
+at five ``u_rx_stage`` registers, which E11 did not have, and the two
+router violations beside the retry macro's pins were not traced before the
+session's end; the ECO, whose reroute starts from the nets it changes, is
+the next run on E13. ``signoff/pending`` lists each of these items.
+
 Hold cells at ``ready_seen[1..3]`` had been left in E6 (-31 ps at FF with
 26 to 31 ps of setup at SS): the flop's D takes the reset tree's slow path
 at SS and ``fab_rx_ready``'s fast one at FF through one AND gate. The flow's

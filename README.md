@@ -27,7 +27,7 @@ Since then the misses of E4 and T21 have been worked down by class ([runs/closur
 - IR: the partitions load the top's check at 43.2 mW each (their cells plus every macro enabled at the specification's figures). The committed top grid (e2) has 0.288 um M6 pairs every 5.376 um between the mesh bus tracks, dense M7 over the partitions, and 2 um M8 and M9 straps every 3 and 4 um, and the mesh pins take every third M6 track between the pairs ([runs/top_grid.rst](runs/top_grid.rst)). The study puts the top's share at 9.08 and 10.53 mV against 13.3 mV (p3, which T23b routed: 17.2 and 19.4 mV). e2 has been studied and globally routed in a rebuild from T23's macro stage, but not yet detail-routed or signed off.
 - Global routing: the top's first route falls from 2,351 overflows to 189 (T22a) and 190 (T23) with no reserve on M6, and the detailed router clears them. With grid e2 and the planned mesh pins it ends with 5, all in the north strip (rebuild e2 of T23's macro stage). Sequential cells are held to LVT ahead of the placement repairs.
 
-Layout runs after E4 and T21 (runs/README.rst): the partition from the new RTL (E5, E6) stalled in routing, because the chunk register, its port buffers and the delay cells of the input hold margin filled the four rows under the fabric transmit pins (E6: 7,783 router violations after three iterations). Global placement now keeps those rows free, so that the flops stand below them and the buffers and delay cells fill them later; this placement (E13) routes globally without overflow and its detailed route falls as E4's did (12,664 and 2,950 violations after two iterations, E4 10,773 and 2,132), and a run with two delay cells a bit in the old placement (E11) routed to 0 ([runs/closure.rst](runs/closure.rst), section 8). The top was taken to GDS with E4's partition views and the changes above but grid e2 and the top's slew repair (T23); its detailed route, taken through `signoff` without the ECO (T23b, SIGNOFF FAIL with 23 checks passed; `record` fails as `runs/signoff.csv` still holds T20's figures, refreshed only from a closing run), passes clocks (T21's clock slew miss is closed), placement, structure, equiv, grid, crossings, rtl, routing, gatesim, power, lvs, mutants, sdc, constrained, exceptions, drc and goals, has no AHB hold miss and no mesh slew left, and reads IR 2.54% (VDD) and 2.86% (VSS) with grid p3 against T21's 10.49% and 10.09%; slack (-44.0 ps setup from E4's old fabric arcs, -7.1 ps hold on scan hops the ECO repairs), slew (92 pins on unbuffered configuration nets along the north strip) and IR stay open ([runs/closure.rst](runs/closure.rst), section 7).
+Layout runs after E4 and T21 (runs/README.rst): the partition from the new RTL (E5, E6) stalled in routing, because the chunk register, its port buffers and the delay cells of the input hold margin filled the four rows under the fabric transmit pins (E6: 7,783 router violations after three iterations). Global placement now keeps those rows free, so that the flops stand below them and the buffers and delay cells fill them later; this placement (E13) routes globally without overflow and its detailed route falls as E4's did (12,664 and 2,950 violations after two iterations, E4 10,773 and 2,132), and a run with two delay cells a bit in the old placement (E11) routed to 0 E13's detailed route ended after its 64 iterations with 2 violations at a retry macro pin, and E11's with 0. Both were taken through the final stage and `signoff` without the ECO (E13 at commit 476c02b, E11 at 36e23bf; SIGNOFF FAIL, 22 and 23 checks passed): the partition's clock slew miss of E4 is closed on E11 (50.8 ps against 60) and slew misses fell from 67 pins to 9 and 8; E13 reads setup -43.9 ps at SS into the retry macro's write data, the fabric inputs met, and hold -4.7 ps at FF on scan hops, both left for the ECO, which did not run; E13 also reads 285 ps of clock slew at 5 pins of `u_rx_stage` that E11 did not have, and both read IR 0.54% against the partition's 0.5% ([runs/closure.rst](runs/closure.rst), section 8). The top was taken to GDS with E4's partition views and the changes above but grid e2 and the top's slew repair (T23); its detailed route, taken through `signoff` without the ECO (T23b, SIGNOFF FAIL with 23 checks passed; `record` fails as `runs/signoff.csv` still holds T20's figures, refreshed only from a closing run), passes clocks (T21's clock slew miss is closed), placement, structure, equiv, grid, crossings, rtl, routing, gatesim, power, lvs, mutants, sdc, constrained, exceptions, drc and goals, has no AHB hold miss and no mesh slew left, and reads IR 2.54% (VDD) and 2.86% (VSS) with grid p3 against T21's 10.49% and 10.09%; slack (-44.0 ps setup from E4's old fabric arcs, -7.1 ps hold on scan hops the ECO repairs), slew (92 pins on unbuffered configuration nets along the north strip) and IR stay open ([runs/closure.rst](runs/closure.rst), section 7).
 
 `.ci/run` passed on a clean clone of commit 7ed8426 with an empty HOME in 13 minutes (766 s, on a machine shared with two layout runs), with the benches, mutants and coverage beside the partition's flow and the bus track self-test; coverage there is 100% of lines at both levels and 99.69% (partition) and 99.47% (top) of branches, with no exclusion.
 
@@ -51,7 +51,7 @@ RTL freeze: commit b161dd5, with the changes since named in the review table and
 | Full scan | every flop on a chain | partition 4,612 flops on 8 chains, top 30,301 flops on 56 chains (partitions included), all shifting a pattern in and out unchanged on the routed netlists; no chain ends on a synchronizer's first stage (`signoff` crossings) | `make scan-sim-final` on E4 and T21 (commit dcb31fb) | met |
 | Reset | no control output unknown after reset | none unknown at both levels (RTL) and at the partition's synthesized netlist | `make reset-sim` (last in the clean-checkout run, commit dcb31fb) | met before layout |
 | Constraints and taps (`signoff run --early`) | lock, sdc, constrained, exceptions, taps | pass at both levels on the placed databases | P2, T10 | met at placement |
-| Setup and hold, SS and FF, routed | met in `func` and `shift` | partition: setup -12.2 ps at SS (5 endpoints, all from `fab_tx_vc[1]`), hold -2.1 ps at FF (25 endpoints), E4; no later partition run has routed. Top: setup -44.0 ps at SS (28 endpoints, the old `fab_tx_vc` arcs of E4's views), hold -7.1 ps at FF and -16.1 ps at SS (scan hops into `u_pwr_ctrl`, before the ECO), T23b; T21 read -60.2 ps and -8.3 ps (`ahb_haddr`, now met) | E4, T23b (`signoff`) | open |
+| Setup and hold, SS and FF, routed | met in `func` and `shift` | partition: setup -43.9 ps at SS (67 endpoints, `u_tx_framer/busy` into the retry macro's write data), hold -4.7 ps at FF (27 scan hops), E13 without the ECO; E4 read -12.2 ps and -2.1 ps. Top: setup -44.0 ps at SS (28 endpoints, the old `fab_tx_vc` arcs of E4's views), hold -7.1 ps at FF and -16.1 ps at SS (scan hops into `u_pwr_ctrl`, before the ECO), T23b; T21 read -60.2 ps and -8.3 ps (`ahb_haddr`, now met) | E13, T23b (`signoff`) | open |
 | Flat timing, routed | met | `func`: setup -13.8 ps, hold -21.5 ps at SS and -18.3 ps at FF; `shift`: hold -14.8 ps at SS and -8.7 ps at FF, setup met; every endpoint timed | `make flat-timing` on E4 and T21 | open |
 | Layers | partition M1-M5, top M1-M7, M8-M9 power | partition routes on M2-M5, top on M2-M7, no router violations at either level (`signoff` routing) | E4, T21 | met |
 | Full-load power | reported | 204.6 mW at TT from gate-level activity on the routed netlists: the ports' cells 109.9 mW and macros 76.2 mW, the top's own cells 18.5 mW | `make power` at commit 3c12e0b on E4 and T21 (commit dcb31fb) | measured |
@@ -104,7 +104,7 @@ Closed: coverage at both levels (in CI, no exclusion left), the specification wi
 
 Open, in the order they block the rest:
 
-- Partition layout with the new RTL and the 25 ps input hold margin: E13 (the pin band of the specification's section 7.2) is the first run of it to reach detailed routing with a converging router; its ECO, final stage and `signoff` are the next steps ([runs/closure.rst](runs/closure.rst), section 8). At global routing it reads -40.0 ps of setup (the fabric receive handshake into `rx_buf` and the `tx_in` clock gate's enable from `fab_tx_valid`) and -5.3 ps of hold on its estimate.
+- Partition layout with the new RTL and the 25 ps input hold margin: E13 (the pin band of the specification's section 7.2) routes, with 2 violations left at a retry macro pin after 64 iterations. Its ECO has not run; `signoff` on its detailed route reads setup -43.9 ps, hold -4.7 ps, 8 slew pins, clock slew 285 ps at 5 `u_rx_stage` pins and port skew 59.5 ps, and IR 0.54% against 0.5%, which needs a denser partition grid ([runs/closure.rst](runs/closure.rst), section 8; signoff/pending). The next run is E13 through its ECO, then the top with its views.
 - An input of the partition needs about 69 ps of path at FF under the 25 ps margin, because the reference register's early edge and the capturing register's late edge are 42 ps apart there with the 5% derates, and at most about 285 ps at SS. Two delay cells a bit fit both on the chunk register's inputs; the kit's delay cells slow 3.5 to 4 times from FF to SS behind a routed wire, so a delay cell cannot drive the wire to the flop (E10: -101.6 ps at SS).
 - Top slack: E4's views still carry the old fabric arcs, so every top run with them misses setup at `fabN_tx_vc` (T22b -71.7 ps after global routing); a top run with the new partition's views is needed.
 - IR drop: `signoff` reads 2.54% (VDD, 17.8 mV) and 2.86% (VSS, 20.0 mV) at the top on T23b against 1.9% (13.3 mV), with grid p3 and 43.2 mW a partition. The committed grid e2 puts the mesh pins between narrow M6 pairs every 5.376 um and reads 9.08 and 10.53 mV in the study, which leaves out the top's own cells. With the 0.6 to 1.9 mV that `signoff` read above the study on T23b and T21, VSS would reach 11.1 to 12.4 mV. e2 has been studied and globally routed, but not yet detail-routed or signed off, so every `signoff` ir figure on a routed database is still T23b's with p3. `make ir` sums 31.7 mV against 16.8 mV on E4 and T21.
