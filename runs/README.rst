@@ -77,9 +77,9 @@ table.
    e2     albireo_d2d  2a953b0+  global route   n/m       n/m         n/m       n/m       5
    E9     d2d_port     26a707a   global route   -115.0                n/m       -32.6     0
    E10    d2d_port     ab237ac   global route   -120.6                n/m       -0.4      0
-   E11    d2d_port     36e23bf   detail route   -128.7                n/m       0.0       0
+   E11    d2d_port     36e23bf   final          -131.6                -4,429    -5.1      0
    E12    d2d_port     241305e+  global route   -85.5                 n/m       -0.5      0
-   E13    d2d_port     5ac7c42   detail route   -40.0                 n/m       -5.3      0
+   E13    d2d_port     5ac7c42   final          -43.9                 -1,006    -4.7      0
    T24    albireo_d2d  476c02b   detail route   -74.3     n/m         n/m       +0.2      5
    =====  ===========  ========  =============  ========  ==========  ========  ========  ========  ========  =========
 
@@ -102,10 +102,12 @@ are the flow's after global routing, both stopped in detailed routing. T23's
 figures are the flow's own extraction of its detailed route, T23b's setup and
 hold ``signoff``'s (SS setup, FF hold) on that route without the ECO.
 
-E9 to E13 and T24 give the flow's estimate after the global routing stage
-(after its last incremental route) and the overflow of the first global
-route; E11, E13 and T24 went on into detailed routing
-(``runs/closure.rst``, section 8).
+E9, E10, E12 and T24 give the flow's estimate after the global routing
+stage (after its last incremental route) and the overflow of the first
+global route; T24 was stopped in detailed routing. E11's and E13's setup,
+TNS and hold are ``signoff``'s (SS setup, FF hold) on their detailed routes
+taken through the final stage without the ECO (``runs/closure.rst``,
+section 8).
 
 T23c and T23d run the global routing stage again on T23's tree stage, before
 and with the slew repair against the bundles' capacitance, and give the

@@ -247,8 +247,8 @@ held as they were. Stage by stage: floorplan to detailed placement 13
 minutes, tree 7 (10 far-sink leaf buffers, 8 outliers moved), global routing
 8 (first route 190 overflows, 187 on M2, 1 on M6), detailed routing 99
 minutes on a shared machine (7,662, 1,144, 740, 91, 4, 4 and 0 violations).
-The mesh stage placed its 1,728 repeaters. To have ``signoff`` figures in
-this session, T23's detailed route was also taken through the final stage,
+The mesh stage placed its 1,728 repeaters. To have ``signoff`` figures
+early, T23's detailed route was also taken through the final stage,
 GDS and ``signoff`` without the ECO (T23b), beside the ECO of T23 itself.
 
 .. code-block:: text
@@ -312,8 +312,7 @@ nets, and its hold repair inserted 22 cells for 23 endpoints, with none left
 for the delay cell passes; 226 nets changed, and the detailed router began
 again from them. That reroute was still running when this record was
 written, so T23's own final stage and ``signoff`` are not in it.
-That reroute was stopped before it finished, with the session's runs, and
-T23 has no final stage.
+That reroute was stopped before it finished, and T23 has no final stage.
 
 8. The chunk register's corner (E9 to E13)
 ==========================================
@@ -448,8 +447,7 @@ With the chunk register below the pin band the fabric inputs meet setup.
 The worst setup path now runs from the framer's ``busy`` into the retry
 macro's write data, which the ECO's sizing has not yet seen. The clock slew
 at five ``u_rx_stage`` registers, which E11 did not have, and the two
-router violations beside the retry macro's pins were not traced before the
-session's end; the ECO, whose reroute starts from the nets it changes, is
+router violations beside the retry macro's pins were not traced; the ECO, whose reroute starts from the nets it changes, is
 the next run on E13. ``signoff/pending`` lists each of these items.
 
 Hold cells at ``ready_seen[1..3]`` had been left in E6 (-31 ps at FF with
