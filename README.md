@@ -12,7 +12,7 @@ The routed and filled top level (run T23b: T23's detailed route with the grid th
 
 <img src="doc/images/d2d_port_placed.png" alt="Placed d2d_port" width="300"> <img src="doc/images/d2d_port_routed.png" alt="Routed d2d_port" width="300">
 
-Right, the routed and filled partition (run E13: the new RTL with the fabric transmit pin band, its detailed route through the final stage without the ECO, 2 router violations left; `make build/d2d_port/final.png`): fill in green, the chunk register (light green) below the band under the fabric transmit pins in the north-west, and no rows in the hatched gap between the retry macros.
+Right, the routed and filled partition (run E13: the new RTL with the fabric transmit pin band, its detailed route through the final stage without the ECO, 2 router violations left; `make build/d2d_port/final.png`): fill in green, the chunk register (`tx_ingress`, cyan) just below the band under the fabric transmit pins in the north-west, with `tx_framer` (light green) below it, and no rows in the hatched gap between the retry macros.
 
 ## Status
 
