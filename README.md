@@ -109,7 +109,7 @@ Open, in the order they block the rest:
 - Top slack: E4's views still carry the old fabric arcs, so every top run with them misses setup at `fabN_tx_vc` (T22b -71.7 ps after global routing); a top run with the new partition's views is needed.
 - IR drop: `signoff` reads 2.54% (VDD, 17.8 mV) and 2.86% (VSS, 20.0 mV) at the top on T23b against 1.9% (13.3 mV), with grid p3 and 43.2 mW a partition. The committed grid e2 puts the mesh pins between narrow M6 pairs every 5.376 um and reads 9.08 and 10.53 mV in the study, which leaves out the top's own cells. With the 0.6 to 1.9 mV that `signoff` read above the study on T23b and T21, VSS would reach 11.1 to 12.4 mV. e2 has been studied and globally routed, but not yet detail-routed or signed off, so every `signoff` ir figure on a routed database is still T23b's with p3. `make ir` sums 31.7 mV against 16.8 mV on E4 and T21.
 - Flat timing (E4, T21): hold misses up to 21.5 ps at the partitions' input registers, which the margin now covers in the partition's constraints, and `shift` hold misses of 14.8 ps at the top's `phy0_tx_data` and `phy5_tx_data` outputs, whose cause is not yet known (the partition's `shift` mode times no path to these outputs).
-- The top's first global route ended with 190 overflows in a band over `u_port5` with grid p3 and left them to the detailed router, which cleared them (T23). The rebuild with grid e2 ends with 5 in the north strip above the register block, and its detailed route has not been run.
+- The top's first global route ended with 190 overflows in a band over `u_port5` with grid p3 and left them to the detailed router, which cleared them (T23). With grid e2, the bus track plan and the slew repair, the top from its pin stage (T24, E4's views) ends its first route with 5 in the north strip above the register block; its detailed route read 8,742 violations after the first iteration (T23: 7,662) and was stopped in the second, so e2 has not yet been routed to the end.
 - Top slew (T23b): 92 pins over 0.32 ns at SS on the configuration words that `u_pwr_ctrl` sends to each port, single INVx2 cells driving up to 230 um of the north strip, as global routing estimated their wires at the kit's capacitance. Global routing now repairs slew against the capacitance of long routed bundles (0.28 fF/um on M2, M4 and M6) with a 20% margin. Rerun on T23's tree stage, the stage left 23 pins over at SS on the kit's estimate and 294 on the bundle estimate before the change (T23c), and none on either after it (T23d, 476 buffers in 330 nets, 222 cells resized, setup WNS -74.8 against -74.3 ps, first route overflow 190 in both). These are global routing figures. T23d has not been detail-routed or signed off, and the configuration words still reach the partition pins with up to 0.50 ns of slew on the bundle estimate ([runs/top_electrical.rst](runs/top_electrical.rst)).
 - At full load each receive buffer macro is enabled in 250 of 2,000 cycles, because `rx_buf` writes every first chunk into the buffer even when it bypasses it, while the specification's power section takes these macros as disabled (12.7 mW of macro power per port, not 10.8).
 - Test mode forces every clock gate open, and `tx_ingress` holds a waiting chunk only by closing its gate, so fabric traffic during test mode overwrites it. No requirement asks for traffic in test mode, but an at-speed test with the gates open would see it.
