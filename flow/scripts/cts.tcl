@@ -128,12 +128,16 @@ clock_tree_synthesis \
 # The builder's clusters can keep a sink far from its leaf buffer: in run
 # T20 u_ahb_regs.cfg_write[0] hung 120 um from its leaf, among 14 registers
 # of the first mesh stage, and its leaf net reached 247 ps of slew at TT.
-# Every sink further than the limit, the clusters' diameter, from its leaf
-# buffer moves to the nearest leaf buffer of the same tree, if one is
-# within the limit. On T20's placement, with a limit of 60 um, this moved
-# that register and two other sinks, and the register's clock slew at TT
-# with placement parasitics fell from 127.7 ps to under 71 ps. The
-# partition's clusters stay within their diameter and are left as built.
+# Every sink further than the limit from its leaf buffer moves to the
+# nearest leaf buffer of the same tree, if one is within the limit. On
+# T20's placement, with a limit of 60 um, this moved that register and two
+# other sinks, and the register's clock slew at TT with placement
+# parasitics fell from 127.7 ps to under 71 ps.
+# In the partition, leaves whose sinks spread 38 to 41 um reached 71 ps of
+# clock slew at TT and 59.5 ps of port skew at SS, and the builder left one
+# register on a branch net, 33 um from its buffer, at 285 ps (run E13).
+# The partition's limit is 20 um, which 269 of its 294 leaves met there,
+# and registers on branch nets move to the nearest leaf as well.
 proc leaf_distance { buffer iterm } {
   lassign [[$buffer findITerm Y] getAvgXY] found bx by
   lassign [$iterm getAvgXY] found x y
@@ -143,25 +147,36 @@ proc leaf_distance { buffer iterm } {
 proc reattach_outliers { limit } {
   global block
   set leaves {}
+  set branches {}
   foreach inst [$block getInsts] {
-    if { [regexp {^clkbuf_leaf_[0-9]+_(.+)$} [$inst getName] -> root] } {
+    set name [$inst getName]
+    if { [regexp {^clkbuf_leaf_[0-9]+_(.+)$} $name -> root] } {
       dict lappend leaves $root $inst
+    } elseif { [regexp {^clkbuf_[0-9]+(?:_[0-9]+__f)?_(.+)$} $name -> root] } {
+      dict lappend branches $root $inst
     }
   }
   set moved 0
   dict for {root buffers} $leaves {
-    foreach buffer $buffers {
+    set drivers $buffers
+    if { [dict exists $branches $root] } {
+      lappend drivers {*}[dict get $branches $root]
+    }
+    foreach buffer $drivers {
+      set leaf [expr { [lsearch -exact $buffers $buffer] >= 0 }]
       set net [[$buffer findITerm Y] getNet]
       foreach iterm [$net getITerms] {
-        if { [$iterm isOutputSignal] || [string match clkload* [[$iterm getInst] getName]] } {
+        set master [[$iterm getInst] getMaster]
+        if { [$iterm isOutputSignal] || [$master isBlock] || [string match BUF* [$master getName]]
+             || [string match ICG* [$master getName]] || [string match clkload* [[$iterm getInst] getName]] } {
           continue
         }
         set distance [leaf_distance $buffer $iterm]
-        if { $distance <= $limit } {
+        if { $leaf && $distance <= $limit } {
           continue
         }
         set best ""
-        set best_distance $distance
+        set best_distance [expr { $leaf ? $distance : 1e9 }]
         foreach other $buffers {
           set d [leaf_distance $other $iterm]
           if { $d < $best_distance } {
@@ -184,9 +199,8 @@ proc reattach_outliers { limit } {
   }
   puts "outlying sinks moved: $moved"
 }
-if { $level eq "albireo_d2d" } {
-  reattach_outliers 40.0
-}
+set sink_limit [expr { $level eq "albireo_d2d" ? 40.0 : 20.0 }]
+reattach_outliers $sink_limit
 
 # Far sinks
 # Sinks can also hang on a net that the tree builder's wire repair drives
@@ -258,7 +272,7 @@ proc buffer_far_sinks { limit } {
   }
   puts "far sink buffers: $inserted"
 }
-buffer_far_sinks 40.0
+buffer_far_sinks $sink_limit
 set_propagated_clock [all_clocks]
 
 # Latency padding
