@@ -1083,6 +1083,8 @@ The grid is built as follows.
    Partition    M1, M2  horizontal  0.018       0.54        Rails along the cell rows
    Partition    M5      vertical    0.12        2.7         Straps and supply pins, crossing the macros
                                                             and joining their M4 supply pins
+   Partition    M5      vertical    0.12        n/a         One pair one site inside each row end beside
+                                                            a macro, also supply pins
    Top          M6      horizontal  0.288       5.376       Straps over the whole die between the mesh
                                                             bus tracks, a via array on each crossing
                                                             with a pin of the same net
@@ -1093,7 +1095,20 @@ The grid is built as follows.
                                                             each bump column
    ===========  ======  ==========  ==========  ==========  ==========================================
 
-Pitches are those of one net, and VDD and VSS alternate. M8 and M9 are at
+Pitches are those of one net, and VDD and VSS alternate. In the partition
+each M2 rail meets every M5 strap of its net through one stack of V2 to V4
+vias (about 46 ohm). A row that ends beside a macro would meet the
+2.7 um pattern from one side only, up to 1.8 um in from its end, and a busy
+cell there then reads about twice the drop of one between two stacks. Each
+such row end therefore has a pair of its own. The four pairs (east of the
+retry stack, on both sides of the west receive buffer column and west of
+the east column) block 26 M5 and 32 M3 tracks, 12 and 16 of them
+in the receive buffer channel, whose 272 wires then keep 435 free tracks
+against the 363 of section 7.3. They bring the partition's drop from 0.54%
+(VDD) and 0.51% (VSS) to 0.39% and 0.36% on run E13's placement, where the
+receive buffer macros now bind (Albireo-D2D Runs, E13g).
+
+M8 and M9 are at
 their largest width (M8's MAXWIDTH and the KLayout deck's M9.W.5), and
 because they carry no signals they are dense everywhere. M8 stands at the
 1 um spacing that the deck asks between wide M8 edges (M8.S.8). M9 keeps 8 um,

@@ -40,8 +40,8 @@ foreach row [$block getRows] {
 }
 
 # New pair unless the pattern has one there
-# Strap edges stay on the 24 nm grid of the pattern's, which the kit's deck
-# checks (M5.AUX.1). pdngen measures an offset to the first strap's centre.
+# Strap edges stay on the 24 nm grid of the pattern's, the kit deck's M5
+# grid (M5.AUX.1). pdngen measures an offset to the first strap's centre.
 dict for {end left} $ends {
   set left [expr { round($left / 0.024) * 0.024 }]
   set pattern [expr { $core_x0 + 0.24 + round(($left - $core_x0 - 0.24) / 2.7) * 2.7 }]
