@@ -87,8 +87,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Their supply pins are M5 straps every 2.7 um a net, with a pair more at
 # each row end beside a macro, and every M6 strap has a via array on each
 # pin of its net. Over each partition M7 takes 0.544 um pairs every 1.35 um
-# in place of the core's, as no signal needs M7 there. A study may add M6 pairs (partition_M6), which the bus cannot
-# share in the global router's view.
+# in place of the core's, as no signal needs M7 there. A study may add M6
+# pairs (partition_M6), which the bus cannot share in the global router's
+# view.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells d2d_port -halo {1.08 1.08 1.08 1.08}
 foreach layer {M6 M7} {
   if { [dict get $straps partition_$layer] > 0 } {
