@@ -53,6 +53,27 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Misses
+# Counting fanout violations stops OpenROAD with a segmentation fault in
+# CheckFanouts, so fanout is read as the worst slack against its limit.
+set setup  [sta::worst_slack -max]
+set hold   [sta::worst_slack -min]
+set slew   [sta::max_slew_violation_count]
+set cap    [sta::max_capacitance_violation_count]
+set fanout [sta::max_fanout_check_slack]
+puts [format "misses: setup %.2f, hold %.2f, slew %d pins, capacitance %d pins, fanout slack %.1f" \
+  $setup $hold $slew $cap $fanout]
+
+# Nothing to repair
+# The routed database is copied as it was read, and dated now so that make
+# takes the stage as done.
+if { $setup >= 0 && $hold >= 0 && $slew == 0 && $cap == 0 && $fanout >= 0 } {
+  puts "no setup, hold, slew, capacitance or fanout miss: routed database passed on unchanged"
+  file copy -force $::env(STAGE_INPUT) build/$level/14_eco.odb
+  file mtime build/$level/14_eco.odb [clock seconds]
+  exit
+}
+
 # Repair
 remove_fillers
 set before [net_shapes]
