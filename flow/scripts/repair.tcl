@@ -21,7 +21,14 @@
 # short path that has enough: ready_seen[1] takes rst_n's slow path at SS and
 # fab_rx_ready's fast one at FF through one AND gate (run E6), whose input
 # from fab_rx_ready has over 200 ps of setup to spare.
-proc repair_hold { { parasitics placement } } {
+#
+# Scan inputs (SI) can be given a margin of their own. A scan hop is a
+# flop's output wired straight to the next flop's SI, and a few ps of
+# rerouting decide it: in run E13 global routing's last incremental route
+# took about 5 ps from such hops, and 27 of them missed by up to 4.7 ps at
+# FF once extracted. Their setup slack is most of the cycle, so a delay
+# cell costs nothing there.
+proc repair_hold { { parasitics placement } { scan_margin 0.0 } } {
   set delay_cells [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R}]
   unset_dont_use $delay_cells
   repair_timing -hold
@@ -32,21 +39,23 @@ proc repair_hold { { parasitics placement } } {
   set left {}
   for { set pass 1 } { $pass <= 3 } { incr pass } {
     set ends {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $scan_margin] {
       set pin [get_property $path endpoint]
-      if { ![dict exists $left [get_full_name $pin]] } {
-        lappend ends [list $pin [get_property $path slack]]
+      set slack [get_property $path slack]
+      set margin [expr { [get_property $pin lib_pin_name] eq "SI" ? $scan_margin : 0.0 }]
+      if { $slack < $margin && ![dict exists $left [get_full_name $pin]] } {
+        lappend ends [list $pin $slack $margin]
       }
     }
     if { [llength $ends] == 0 } {
       break
     }
     foreach end $ends {
-      lassign $end pin slack
+      lassign $end pin slack margin
       set cell HB4xp67_ASAP7_75t_L
       set added 50.0
       foreach {name delay} $sizes {
-        if { $delay >= 3.0 - $slack } {
+        if { $delay >= 3.0 + $margin - $slack } {
           set cell $name
           set added $delay
           break
