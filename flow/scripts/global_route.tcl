@@ -68,6 +68,16 @@ global_route -end_incremental {*}$congestion -congestion_report_file build/$leve
 estimate_parasitics -global_routing
 repair_timing -setup -skip_last_gasp
 repair_hold global_routing
+
+# Slew repair after hold repair
+# Hold repair runs after the last slew repair and checks its cells against
+# this estimate alone: in run E13 an HB4xp67 it added on scan_en drove three
+# SE pins 25 um apart at up to 0.342 ns at SS once extracted. The delay
+# cells keep their size, and their nets are buffered where they need it.
+set delay_cells [get_cells -quiet -filter "ref_name =~ HB*"]
+set_dont_touch $delay_cells
+repair_design {*}$margins
+unset_dont_touch $delay_cells
 global_route -start_incremental
 legalize $level
 global_route -end_incremental -congestion_iterations 10 -allow_congestion \
@@ -86,3 +96,4 @@ write_guides build/$level/12_global_route.guide
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
