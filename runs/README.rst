@@ -81,6 +81,8 @@ table.
    E12    d2d_port     241305e+  global route   -85.5                 n/m       -0.5      0
    E13    d2d_port     5ac7c42   final          -43.9                 -1,006    -4.7      0
    T24    albireo_d2d  476c02b   detail route   -74.3     n/m         n/m       +0.2      5
+   H2     d2d_port     b8f3767+  global route   -75.6                 n/m       +0.05     0
+   E13a   d2d_port     b8f3767+  ECO            stopped                                   0
    =====  ===========  ========  =============  ========  ==========  ========  ========  ========  ========  =========
 
 E1, E3 and E4 are signoff's own timing of the extracted database (SS setup, FF hold,
@@ -108,6 +110,15 @@ global route; T24 was stopped in detailed routing. E11's and E13's setup,
 TNS and hold are ``signoff``'s (SS setup, FF hold) on their detailed routes
 taken through the final stage without the ECO (``runs/closure.rst``,
 section 8).
+
+H2 ran the global routing stage again on E13's tree stage with the changes
+of its record (a wire split, setup and scan hold margins, slew repair after
+hold repair), of which only the last was kept; its figures are the stage's
+estimate after its last incremental route (``runs/port_timing.rst``). E13a
+ran a trial ECO with the routing kept on E13's detailed route, which stopped
+in the router's first iteration (``runs/eco.rst``). E13g is not a layout
+run: E13's routed database with the grid rebuilt by the partition's new
+``pdn.tcl``, read by ``signoff`` ir alone (``runs/port_grid.rst``).
 
 T23c and T23d run the global routing stage again on T23's tree stage, before
 and with the slew repair against the bundles' capacitance, and give the
@@ -140,3 +151,4 @@ Records:
 - :doc:`closure` (T22a to T22d, E5 and the runs after them, by class of miss)
 - :doc:`bist_final` (memory test on E4's and T21's netlists)
 - :doc:`top_electrical` (T23c and T23d)
+- :doc:`port_timing` (H2), :doc:`eco` (E13a) and :doc:`port_grid` (E13g)

@@ -457,3 +457,86 @@ delay cell pass now puts the cell on the first input pin back along the
 short path that has the setup to spare. On E6's tree stage this took
 ``ready_seen[1]`` from -33.3 to +1.8 ps, and the stage's worst hold to
 +0.01 ps.
+
+9. Clock sinks, row end straps and the ECO (E14, T25)
+=====================================================
+
+E13's sign-off left five partition items apart from the ECO's: clock slew
+and port skew, IR, setup, signal slew and the two router violations. Each
+was traced on E13's databases, and the fixes that held at their stage went
+into run E14, which starts from E13's synthesis with the changes below.
+
+Clock slew and port skew. The tree builder had left one register,
+``u_rx_stage/high_entry[0][413]``, on a branch net 33 um from its buffer
+(285 ps at TT), and the leaf that held ``high_entry[0][430]`` to ``[448]``
+had 16 sinks spread 41 um (71 ps at TT, and the late arrival of
+``high_entry[0][458]`` that set the port skew to 59.5 ps at SS). 25 of the
+partition's 294 leaves reached further than 20 um. The tree stage now moves
+every sink further than 20 um from its leaf, and every register on a
+branch net, to the nearest leaf of its tree (the top keeps its 40 um), and
+the far-sink buffers use the same limit. On E13's placement this moved 79
+sinks and added 8 far-sink buffers, and the stage's worst clock pin slew at
+TT with placement parasitics fell from 55.4 to 20.2 ps.
+
+IR drop. The worst points were clock leaf buffers of 50 to 58 uW at the
+ends of the short rows in the receive channel, whose nearest via stacks
+stood 1.4 to 1.8 um in, on one side only. The partition's grid now puts a
+strap pair one site inside each row end beside a macro (four pairs, 1.2% of
+the M5 tracks). With the grid rebuilt on a copy of E13's routed database
+(E13g), ``signoff`` ir reads 0.386% (VDD) and 0.365% (VSS) against 0.542%
+and 0.505% (:doc:`port_grid`).
+
+The ECO. The detailed router of this OpenROAD keeps the wires it reads and
+routes the nets that have none, but its first iteration still visits the
+whole partition, and an extraction in the same session spoils the kept
+wires (E13a, :doc:`eco`). A reroute of only the 630 changed nets stopped on
+a pin without an access point (DRT-1231) at the end of that iteration. The
+stage therefore keeps its full reroute for a repair, and now passes a
+routed database on unchanged when its extraction shows nothing to repair.
+
+Setup and signal slew. The ``busy`` register of ``tx_framer`` drives 1,237
+pins through 95 buffers from 40 to 60 um south of most of them, and no
+stage saw the path coming (+0.1 ps at placement, -39.9 ps at global
+routing). The other setup ends at global routing are the ``u_gate_tx_in``
+clock gate's enable from ``fab_tx_valid``, whose clock arrives about 183 ps
+ahead of the registers' mean, and long wires of placement buffers. A hold
+delay cell on ``scan_en`` was added after the stage's last slew repair;
+slew repair now runs again after hold repair (H2, :doc:`port_timing`). A
+split of every wire over 100 um and a 10 ps hold margin on scan inputs,
+tried with it, cost 70 ps of setup at the stage and stay out of the flow.
+
+The top with E13's views (T25). T25 took the top from its floorplan with
+grid e2, E13's partition views and the flow of commit b8f3767, at six
+threads. Its first global route ended without overflow on M6 and with 3 on
+M4, and the stage with -84.7 ps of setup at 2,957 endpoints, all partition
+fabric input pins, and +0.1 ps of hold on its estimate. The worst path
+with placement parasitics shows where the top's share of the fabric budget
+goes (``fab5_rx_ready[2]`` into ``u_port5`` at SS):
+
+.. table:: Fabric input into a partition at the top, T25 after global routing
+
+   ======================================================  ==========
+   Item (SS, placement parasitics)                         ps
+   ======================================================  ==========
+   Top's reference register, late clock arrival            770.8
+   Input delay                                             470.0
+   Port, port buffer and wire to the partition pin         24.3
+   Partition clock pin, early arrival                      262.3
+   Setup of the pin in E13's view (a negative setup)       -50.6
+   Slack, with 28 ps of uncertainty                        -39.2
+   ======================================================  ==========
+
+Seen from the partition's clock pin, the top's reference launches 508.5 ps
+late, where the partition's own reference launches about 430 ps late, and
+the 60 ps between the budgets (530 in the partition, 470 at the top) must
+pay for that difference and for the port buffer. Three parts add up: the
+padding of the top's link registers lands 16 ps (tree stage) to 27 ps
+(routed estimate) over its target at SS, because each leaf takes the mean
+of the buffer counts that SS and FF ask for; the 5% derates act on about
+730 ps of the top's latency against about 410 ps inside the partition; and
+the port buffer takes 24 ps. A padding that meets its target at both
+corners (a mix of BUFx4 and BUFx12f stages, whose delays scale 1.9 and 1.5
+times from FF to SS, where the partition's tree scales 1.7 times) removes
+the first part; the rest needs the fabric budget split derived again in
+the specification with the derates of both levels. Neither change has been
+made, so T25 keeps this miss.
