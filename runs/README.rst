@@ -83,6 +83,7 @@ table.
    T24    albireo_d2d  476c02b   detail route   -74.3     n/m         n/m       +0.2      5
    H2     d2d_port     b8f3767+  global route   -75.6                 n/m       +0.05     0
    E13a   d2d_port     b8f3767+  ECO            stopped                                   0
+   E14    d2d_port     fd4cba0   final          -102.0                -4,716    -4.4      0         20,674    4,153
    =====  ===========  ========  =============  ========  ==========  ========  ========  ========  ========  =========
 
 E1, E3 and E4 are signoff's own timing of the extracted database (SS setup, FF hold,
@@ -109,7 +110,8 @@ stage (after its last incremental route) and the overflow of the first
 global route; T24 was stopped in detailed routing. E11's and E13's setup,
 TNS and hold are ``signoff``'s (SS setup, FF hold) on their detailed routes
 taken through the final stage without the ECO (``runs/closure.rst``,
-section 8).
+section 8), as are E14's, with its cells and cell area (section 9). E14
+ran from E13's synthesis, since the RTL is unchanged between them.
 
 H2 ran the global routing stage again on E13's tree stage with the changes
 of its record (a wire split, setup and scan hold margins, slew repair after

@@ -540,3 +540,43 @@ times from FF to SS, where the partition's tree scales 1.7 times) removes
 the first part; the rest needs the fabric budget split derived again in
 the specification with the derates of both levels. Neither change has been
 made, so T25 keeps this miss.
+
+E14 took these changes from E13's synthesis (the RTL is unchanged) through
+the detailed route at eight threads, then the final stage, the views and
+``signoff`` without the ECO (commit fd4cba0; SIGNOFF FAIL, 22 passed,
+14 minutes at ``-j 8``). Its first global route ended without overflow and
+its detailed route went from 12,807 violations through 3,078, 2,411, 156
+and 38 to 0 after 19 iterations, in 1 hour 15 minutes.
+
+.. code-block:: text
+
+   E14  PASS clocks     slew/func/TT 23.795 ps (at most 60); port_skew/func/SS 0.031237 ns (at most 0.04705)
+   E14  PASS ir         drop/VDD 0.38571 %, drop/VSS 0.36457 % (at most 0.5), 2.7 mV at u_rx_buf/g_macro[7] macro
+   E14  PASS routing    0 violations, 0 of 30130 signal nets open
+   E14  OPEN slack      setup/func/SS -0.10199 ns, u_tx_framer/busy to the retry macro's wd_in[245]; 162 endpoints
+   E14  OPEN slack      hold/func/FF -0.004426 ns, scan hop into u_rx_stage/low_entry[1][43] SI; 59 endpoints
+   E14  OPEN electrical slew/func/SS 19 pins over; worst u_tx_framer/place3563/A 0.3737 ns (at most 0.32)
+   E14  FAIL record     synth_cells, setup, area and wire length differ from runs/signoff.csv (T20's and E4's)
+
+.. table:: The partition's sign-off items, E13 and E14
+
+   ============================  ======================  ======================
+   Item                          E13                     E14
+   ============================  ======================  ======================
+   Clock slew at TT              285.33 ps (5 pins)      23.795 ps
+   Port skew at SS               59.5 ps                 31.2 ps
+   IR drop, VDD / VSS            0.542% / 0.505%         0.386% / 0.365%
+   Router violations             2 (64 iterations)       0 (19 iterations)
+   Setup at SS                   -43.9 ps, 67 ends       -102.0 ps, 162 ends
+   Hold at FF                    -4.7 ps, 27 ends        -4.4 ps, 59 ends
+   Slew over 0.32 ns at SS       8 pins                  19 pins
+   ============================  ======================  ======================
+
+Clocks, IR and routing now pass, and their rows leave ``signoff/pending``.
+The setup and slew misses all sit on ``busy``'s buffer tree, which the
+stage's last incremental route lengthened after its slew repair (its own
+report lists the same pins at 0.35 ns), and which no flow setting tried so
+far shortens. Copies of the register for the CRC tree's select and the
+write data's select are the next change. The hold misses are scan hops that
+only the ECO repairs, and the ECO's reroute of the whole partition did not
+run.
