@@ -556,7 +556,7 @@ and 38 to 0 after 19 iterations, in 1 hour 15 minutes.
    E14  OPEN slack      setup/func/SS -0.10199 ns, u_tx_framer/busy to the retry macro's wd_in[245]; 162 endpoints
    E14  OPEN slack      hold/func/FF -0.004426 ns, scan hop into u_rx_stage/low_entry[1][43] SI; 59 endpoints
    E14  OPEN electrical slew/func/SS 19 pins over; worst u_tx_framer/place3563/A 0.3737 ns (at most 0.32)
-   E14  FAIL record     synth_cells, setup, area and wire length differ from runs/signoff.csv (T20's and E4's)
+   E14  FAIL record     synth_cells, setup, area and wire length differ from those recorded in runs/signoff.csv
 
 .. table:: The partition's sign-off items, E13 and E14
 
