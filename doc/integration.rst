@@ -183,6 +183,9 @@ is outside this budget.
    Partition         0.5%      0.49%                                                E4 (sign-off)
    Partition         0.5%      VDD 0.54%, VSS 0.51%, at clock leaf buffers of the   E13 (sign-off)
                                receive half, with the new RTL
+   Partition         0.5%      VDD 0.386%, VSS 0.365% (2.7 mV at a receive buffer   E14 (sign-off)
+                               macro), with a strap pair at each row end beside a
+                               macro
    Top               1.9%      VDD 10.49% (73.4 mV at ``u_port4``), VSS 10.09%      T21 (sign-off)
                                (70.6 mV at ``u_port5``), at the partitions'
                                supply terminals, T21's grid, 78.8 mW a partition
@@ -576,15 +579,12 @@ sources and runs.
    =========  =========  ===================================================================
    Level      Check      Finding
    =========  =========  ===================================================================
-   Partition  clocks     Clock slew 285.33 ps at TT at 5 registers of ``u_rx_stage`` and
-                         port skew 59.5 ps at SS against 47.05 ps (E13, before its ECO);
-                         E11 met every clock item with the same tree settings
-   Partition  slack      Setup -43.9 ps at SS at 67 endpoints from ``u_tx_framer/busy``
-                         into the retry macro's write data, hold -4.7 ps at FF at 27 scan
-                         hops (E13, before its ECO)
-   Partition  slew       8 pins over 0.32 ns at SS (E13, before its ECO)
-   Partition  routing    2 router violations at a retry macro pin (E13)
-   Partition  ir         0.54% (VDD) and 0.51% (VSS) against 0.5% (E11, E13)
+   Partition  slack      Setup -102.0 ps at SS at 162 endpoints from ``u_tx_framer/busy``
+                         into the retry macro's write data, through the buffer tree of
+                         its 1,237 loads; hold -4.4 ps at FF at 59 scan hops (E14,
+                         before its ECO)
+   Partition  slew       19 pins over 0.32 ns at SS, all on the same buffer tree (E14,
+                         before its ECO)
    Top        clocks     Clock slew 149.95 ps at TT against 60 ps at 12 of 2,633 clock
                          pins, the ``link_epoch`` registers of ``u_pwr_ctrl`` behind their
                          clock gates (T21)
