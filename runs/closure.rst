@@ -580,3 +580,12 @@ far shortens. Copies of the register for the CRC tree's select and the
 write data's select are the next change. The hold misses are scan hops that
 only the ECO repairs, and the ECO's reroute of the whole partition did not
 run.
+
+E14's ECO (E15) read the same misses on its own extraction (setup
+-101.7 ps, hold -4.45 ps, 19 slew pins) and repaired them on its estimate:
+9 buffers on 11 slew nets, 592 cells resized (92 up, 500 to another Vt) and
+12 pin swaps for setup, which ended at -31.8 ps at 6 endpoints, all at the
+retry macro's write data, and 56 buffers and 6 delay cells for hold. It
+then removed every signal wire for its reroute (1,106 nets changed) and was
+stopped at 80% of the reroute's first iteration (8,553 violations), to give
+the machine to the top's run.

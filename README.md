@@ -12,24 +12,26 @@ The routed and filled top level (run T23b: T23's detailed route with the grid th
 
 <img src="doc/images/d2d_port_placed.png" alt="Placed d2d_port" width="300"> <img src="doc/images/d2d_port_routed.png" alt="Routed d2d_port" width="300">
 
-Right, the routed and filled partition (run E13: the new RTL with the fabric transmit pin band, its detailed route through the final stage without the ECO, 2 router violations left; `make build/d2d_port/final.png`): fill in green, the chunk register (`tx_ingress`, cyan) just below the band under the fabric transmit pins in the north-west, with `tx_framer` (light green) below it, and no rows in the hatched gap between the retry macros.
+Right, the routed and filled partition (run E14: E13's placement flow with the clock sink limit and the row end supply straps, its detailed route through the final stage without the ECO, no router violation; `make build/d2d_port/final.png`): fill in green, the chunk register (`tx_ingress`, cyan) just below the band under the fabric transmit pins in the north-west, `tx_framer` (light green) below it, and no rows in the hatched gap between the retry macros.
 
 ## Status
 
-The design is not signed off. The last complete result of both levels is still the clean-checkout `make -k -j3 signoff THREADS=14` of commit dcb31fb (runs E4 and T21, 5 hours 19 minutes): `signoff` ended SIGNOFF FAIL at both levels, on clock slew, and left slack, slew, IR and levels open; the own checks passed but for `make flat-timing` and `make ir`. Every figure in the table below is from E4 and T21 unless its row names another run.
+The design is not signed off. The last complete result of both levels is still the clean-checkout `make -k -j3 signoff THREADS=14` of commit dcb31fb (runs E4 and T21, 5 hours 19 minutes), which ended SIGNOFF FAIL at both levels. Every figure in the table below is from E4 and T21 unless its row names another run.
 
-Since then the misses of E4 and T21 have been worked down by class ([runs/closure.rst](runs/closure.rst)):
+The misses of E4 and T21 have since been worked down by class ([runs/closure.rst](runs/closure.rst)):
 
-- Fabric inputs: the partition registers `fab_tx_valid`, `fab_tx_vc` and `fab_tx_last` at its boundary and decides the transfer one cycle later, with no cycle added to the pipeline, 272.05 Gb/s and the latencies unchanged (Albireo-D2D Specification, sections 2.4 and 5.5; commit 8c68ed4). A design reading of the change against the requirements and the specification found a starvation of a channel and a commit across a link restart, both fixed, with a bench case for each (Albireo-D2D Design Review, rows F1 to F12). The dead branch of `rx_check` is removed with its coverage exclusions.
-- Hold: the partition's PHY and fabric inputs carry a 25 ps hold margin (specification, section 6), the global route and ECO stages read the constraints with their parasitics in place, and hold repair adds delay cells where `repair_timing` stops short.
-- Slew and fanout: every repair stage has a fanout limit of 20, and the mesh stage adds a repeater for each bit in each channel the bus crosses (1,728). At the top, global routing repairs slew against the capacitance of long routed bundles, with M2, M4 and M6 estimated at 0.28 fF/um and a 20% margin that the ECO keeps (T23d, measured at global routing only, [runs/top_electrical.rst](runs/top_electrical.rst)).
-- Clock slew: leaves of at most 16 sinks within 40 um, a leaf buffer for sinks far from their driver, and the link padding ahead of the leaf buffer; the top's `signoff` clocks check passes on T23b (T21: 149.95 ps at 12 pins).
-- IR: the partitions load the top's check at 43.2 mW each (their cells plus every macro enabled at the specification's figures). The committed top grid (e2) has 0.288 um M6 pairs every 5.376 um between the mesh bus tracks, dense M7 over the partitions, and 2 um M8 and M9 straps every 3 and 4 um, and the mesh pins take every third M6 track between the pairs ([runs/top_grid.rst](runs/top_grid.rst)). The study puts the top's share at 9.08 and 10.53 mV against 13.3 mV (p3, which T23b routed: 17.2 and 19.4 mV). e2 has been studied and globally routed in a rebuild from T23's macro stage, but not yet detail-routed or signed off.
-- Global routing: the top's first route falls from 2,351 overflows to 189 (T22a) and 190 (T23) with no reserve on M6, and the detailed router clears them. With grid e2 and the planned mesh pins it ends with 5, all in the north strip (rebuild e2 of T23's macro stage). Sequential cells are held to LVT ahead of the placement repairs.
+- Fabric inputs: the partition registers `fab_tx_valid`, `fab_tx_vc` and `fab_tx_last` at its boundary and decides the transfer one cycle later, with no cycle added to the pipeline, 272.05 Gb/s and the latencies unchanged (Albireo-D2D Specification, sections 2.4 and 5.5; commit 8c68ed4). A design reading of the change found a starvation of a channel and a commit across a link restart, both fixed, with a bench case for each (Albireo-D2D Design Review, rows F1 to F12). The dead branch of `rx_check` is removed with its coverage exclusions. Global placement keeps the four rows under the fabric transmit pins free, so that the chunk register routes (E13).
+- Hold: the partition's PHY and fabric inputs carry a 25 ps hold margin (specification, section 6), and hold repair adds delay cells where `repair_timing` stops short, on the first input pin back along the short path with setup to spare.
+- Slew and fanout: every repair stage has a fanout limit of 20, the mesh stage adds a repeater for each bit in each channel the bus crosses (1,728), the top's global routing repairs slew against the capacitance of long routed bundles, and slew repair runs again after hold repair.
+- Clock slew and skew: leaves of at most 16 sinks, every sink within 20 um of its leaf in the partition (40 um at the top) and no register on a branch net. E14 passes the partition's clocks check (clock slew 23.8 ps at TT against E13's 285 ps, port skew 31.2 ps at SS), and T23b passed the top's.
+- IR: the partition's grid has a strap pair at each row end beside a macro, and E14 reads 0.386% (VDD) and 0.365% (VSS) against 0.5% (E13: 0.54% and 0.51%; [runs/port_grid.rst](runs/port_grid.rst)). The top's grid e2 has 0.288 um M6 pairs every 5.376 um between the mesh bus tracks, dense M7 over the partitions and 2 um M8 and M9 straps, and the study puts the top's share at 9.08 and 10.53 mV against 13.3 mV ([runs/top_grid.rst](runs/top_grid.rst)).
+- ECO: the stage passes a routed database on unchanged when its extraction finds nothing to repair. A reroute of only the nets it changes stopped on a pin without an access point, so a repair still routes the whole level again ([runs/eco.rst](runs/eco.rst)).
 
-Layout runs after E4 and T21 (runs/README.rst): the partition from the new RTL (E5, E6) stalled in routing, because the chunk register, its port buffers and the delay cells of the input hold margin filled the four rows under the fabric transmit pins (E6: 7,783 router violations after three iterations). Global placement now keeps those rows free, so that the flops stand below them and the buffers and delay cells fill them later; this placement (E13) routes globally without overflow and its detailed route falls as E4's did (12,664 and 2,950 violations after two iterations, E4 10,773 and 2,132), and a run with two delay cells a bit in the old placement (E11) routed to 0 E13's detailed route ended after its 64 iterations with 2 violations at a retry macro pin, and E11's with 0. Both were taken through the final stage and `signoff` without the ECO (E13 at commit 476c02b, E11 at 36e23bf; SIGNOFF FAIL, 22 and 23 checks passed): the partition's clock slew miss of E4 is closed on E11 (50.8 ps against 60) and slew misses fell from 67 pins to 9 and 8; E13 reads setup -43.9 ps at SS into the retry macro's write data, the fabric inputs met, and hold -4.7 ps at FF on scan hops, both left for the ECO, which did not run; E13 also reads 285 ps of clock slew at 5 pins of `u_rx_stage` that E11 did not have, and both read IR 0.54% against the partition's 0.5% ([runs/closure.rst](runs/closure.rst), section 8). The top was taken to GDS with E4's partition views and the changes above but grid e2 and the top's slew repair (T23); its detailed route, taken through `signoff` without the ECO (T23b, SIGNOFF FAIL with 23 checks passed; `record` fails as `runs/signoff.csv` still holds T20's figures, refreshed only from a closing run), passes clocks (T21's clock slew miss is closed), placement, structure, equiv, grid, crossings, rtl, routing, gatesim, power, lvs, mutants, sdc, constrained, exceptions, drc and goals, has no AHB hold miss and no mesh slew left, and reads IR 2.54% (VDD) and 2.86% (VSS) with grid p3 against T21's 10.49% and 10.09%; slack (-44.0 ps setup from E4's old fabric arcs, -7.1 ps hold on scan hops the ECO repairs), slew (92 pins on unbuffered configuration nets along the north strip) and IR stay open ([runs/closure.rst](runs/closure.rst), section 7).
+The partition's latest run, E14 (commit fd4cba0, from E13's synthesis, with the RTL unchanged), routes to 0 violations in 19 iterations and 1 hour 15 minutes. Through the final stage and `signoff` without the ECO it ends SIGNOFF FAIL with 22 checks passed: clocks, IR and routing now pass, and their rows leave `signoff/pending`. Setup misses by 102.0 ps at SS at 162 endpoints and 19 pins are over the slew limit, all on the buffer tree of `u_tx_framer/busy`, which drives 1,237 loads from one register 40 to 60 um away ([runs/port_timing.rst](runs/port_timing.rst)); hold misses by 4.4 ps at FF on scan hops that only the ECO repairs. E15_STATUS
 
-`.ci/run` passed on a clean clone of commit 7ed8426 with an empty HOME in 13 minutes (766 s, on a machine shared with two layout runs), with the benches, mutants and coverage beside the partition's flow and the bus track self-test; coverage there is 100% of lines at both levels and 99.69% (partition) and 99.47% (top) of branches, with no exclusion.
+T25_STATUS
+
+`.ci/run` passed on a clean clone of commit fd4cba0 with an empty HOME in 16 minutes (988 s, on a machine shared with two layout runs); coverage there is 100% of lines at both levels and 99.69% (partition) and 99.47% (top) of branches, with no exclusion.
 
 RTL freeze: commit b161dd5, with the changes since named in the review table and in [runs/closure.rst](runs/closure.rst): the registered fabric controls (8c68ed4) and the removal of `rx_check`'s dead branch.
 
@@ -51,13 +53,13 @@ RTL freeze: commit b161dd5, with the changes since named in the review table and
 | Full scan | every flop on a chain | partition 4,612 flops on 8 chains, top 30,301 flops on 56 chains (partitions included), all shifting a pattern in and out unchanged on the routed netlists; no chain ends on a synchronizer's first stage (`signoff` crossings) | `make scan-sim-final` on E4 and T21 (commit dcb31fb) | met |
 | Reset | no control output unknown after reset | none unknown at both levels (RTL) and at the partition's synthesized netlist | `make reset-sim` (last in the clean-checkout run, commit dcb31fb) | met before layout |
 | Constraints and taps (`signoff run --early`) | lock, sdc, constrained, exceptions, taps | pass at both levels on the placed databases | P2, T10 | met at placement |
-| Setup and hold, SS and FF, routed | met in `func` and `shift` | partition: setup -43.9 ps at SS (67 endpoints, `u_tx_framer/busy` into the retry macro's write data), hold -4.7 ps at FF (27 scan hops), E13 without the ECO; E4 read -12.2 ps and -2.1 ps. Top: setup -44.0 ps at SS (28 endpoints, the old `fab_tx_vc` arcs of E4's views), hold -7.1 ps at FF and -16.1 ps at SS (scan hops into `u_pwr_ctrl`, before the ECO), T23b; T21 read -60.2 ps and -8.3 ps (`ahb_haddr`, now met) | E13, T23b (`signoff`) | open |
+| Setup and hold, SS and FF, routed | met in `func` and `shift` | partition: setup -102.0 ps at SS (162 endpoints, the buffer tree of `u_tx_framer/busy` into the retry macro's write data), hold -4.4 ps at FF (59 scan hops), E14 without the ECO; E13 read -43.9 ps and -4.7 ps, E4 -12.2 ps and -2.1 ps. Top: TOP_SLACK | E14, TOP_SLACK_RUN (`signoff`) | open |
 | Flat timing, routed | met | `func`: setup -13.8 ps, hold -21.5 ps at SS and -18.3 ps at FF; `shift`: hold -14.8 ps at SS and -8.7 ps at FF, setup met; every endpoint timed | `make flat-timing` on E4 and T21 | open |
-| Layers | partition M1-M5, top M1-M7, M8-M9 power | partition routes on M2-M5, top on M2-M7, no router violations at either level (`signoff` routing) | E4, T21 | met |
+| Layers | partition M1-M5, top M1-M7, M8-M9 power | partition routes on M2-M5 with no router violation (E14, 19 iterations); top on M2-M7, no violation on T21, TOP_ROUTE | E14, T21, T25 | partition met |
 | Full-load power | reported | 204.6 mW at TT from gate-level activity on the routed netlists: the ports' cells 109.9 mW and macros 76.2 mW, the top's own cells 18.5 mW | `make power` at commit 3c12e0b on E4 and T21 (commit dcb31fb) | measured |
 | Idle power | at most 15% of full load, the mesh holding | 10.8% (22.2 mW), and 16.0% (32.8 mW) with the mesh toggling | `make power`, as above | met |
 | Partial-load power | at most 45% of full load, the mesh holding | 38.8% (79.5 mW), and 44.0% (90.1 mW) with the mesh toggling | `make power`, as above | met |
-| Static IR drop | at most 2.4% (16.8 mV), top and partition summed | own analysis, the top's drop at the worst partition plus that partition's own, VDD / VSS: full load 28.1 + 3.6 = 31.7 mV / 26.9 + 3.0 = 29.9 mV, partial load 27.4 + 3.6 = 31.0 mV / 26.0 + 3.0 = 29.0 mV, idle 2.5 + 0.6 = 3.1 mV / 2.4 + 0.7 = 3.1 mV. `signoff` ir at full load: top VDD 2.54%, VSS 2.86% at the partitions' terminals with grid p3 and 43.2 mW a partition (T23b, limit 1.9%; T21 10.49% and 10.09% at 78.8 mW), partition 0.49% (E4, limit 0.5%). The committed grid e2 reads 9.08 and 10.53 mV (1.30% and 1.50%) in the grid study on T23's tap stage, without the top's cells, and has not been through `signoff` | `make ir` at commit 3c12e0b on E4 and T21, `signoff` on E4 (commit dcb31fb) and T23b (commit 6277532) | not met at full and partial load |
+| Static IR drop | at most 2.4% (16.8 mV), top and partition summed | own analysis, the top's drop at the worst partition plus that partition's own, VDD / VSS: full load 28.1 + 3.6 = 31.7 mV / 26.9 + 3.0 = 29.9 mV, partial load 27.4 + 3.6 = 31.0 mV / 26.0 + 3.0 = 29.0 mV, idle 2.5 + 0.6 = 3.1 mV / 2.4 + 0.7 = 3.1 mV. `signoff` ir at full load: top VDD 2.54%, VSS 2.86% at the partitions' terminals with grid p3 and 43.2 mW a partition (T23b, limit 1.9%; T21 10.49% and 10.09% at 78.8 mW), partition 0.386% (VDD) and 0.365% (VSS) on E14 with the row end straps (E4 0.49%, E13 0.54%, limit 0.5%). The committed grid e2 reads 9.08 and 10.53 mV (1.30% and 1.50%) in the grid study on T23's tap stage, without the top's cells; TOP_IR | `make ir` at commit 3c12e0b on E4 and T21, `signoff` on E4 (commit dcb31fb), T23b (commit 6277532), E14 (commit fd4cba0) and T25 (commit b8f3767) | not met at full and partial load |
 | Memory BIST on the final netlist | passes | every gatesim item passes on the final netlists of both levels; `make bist-final` starts BIST through the registers on the routed netlists (the top with six copies of E4's) and every one of the 60 macros passes, and its self-test plants a fault that fails and names its macro ([runs/bist_final.rst](runs/bist_final.rst)) | E4, T21 (`signoff` gatesim, `make bist-final` at 27dd585) | met |
 | Coverage | 90% of lines and branches | partition 100% / 99.69%, top 100% / 99.47%, no exclusion | CI on 6277532 (`signoff --only coverage`) | met |
 | DRC, LVS, equivalence | `signoff` | drc, lvs, equiv and rtl pass at both levels | E3, T20 | met |
