@@ -107,11 +107,15 @@ module tx_framer
   // ------------------------------------------------------------------------
 
   logic         upper_valid;
+  logic         upper_next;
   logic [255:0] upper_data;
   logic [1:0]   upper_index;
   logic [7:0]   upper_seq;
   logic         upper_commit;
   logic [31:0]  lower_crc;
+
+  logic         upper_valid_tree;
+  logic         upper_valid_data;
 
   // ------------------------------------------------------------------------
   // Write selection
@@ -163,7 +167,7 @@ module tx_framer
   always_comb begin
     even_bytes = '0;
     odd_bytes  = '0;
-    if (upper_valid) begin
+    if (upper_valid_tree) begin
       for (int i = 2; i < 16; i++) begin
         even_bytes[8*i +: 8] = upper_data[16*(i-2) +: 8];
         odd_bytes[8*i +: 8]  = upper_data[16*(i-2)+8 +: 8];
@@ -187,7 +191,7 @@ module tx_framer
   // ------------------------------------------------------------------------
 
   always_comb begin
-    if (upper_valid) begin
+    if (upper_valid_data) begin
       write_data              = upper_data;
       write_data[231:224]     = chunk_crc_pair[31:24];
       write_data[239:232]     = chunk_crc_pair[15:8];
@@ -202,13 +206,27 @@ module tx_framer
   // Beat state
   // ------------------------------------------------------------------------
 
+  always_comb begin
+    if (upper_valid)
+      upper_next = ~write_free;
+    else
+      upper_next = chunk_valid & chunk_write & write_free;
+  end
+
+  // Each 256-bit select has its own copy of upper_valid, because the one
+  // register drove about 1,200 pins through a long buffer tree. Keep on the
+  // block stops synthesis from merging the three flops, which it still does
+  // with keep on the variables alone.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst | link_restart) begin
-      upper_valid <= 1'b0;
-    end else if (upper_valid) begin
-      upper_valid <= ~write_free;
+      upper_valid      <= 1'b0;
+      upper_valid_tree <= 1'b0;
+      upper_valid_data <= 1'b0;
     end else begin
-      upper_valid <= chunk_valid & chunk_write & write_free;
+      upper_valid      <= upper_next;
+      upper_valid_tree <= upper_next;
+      upper_valid_data <= upper_next;
     end
   end
 
