@@ -206,3 +206,25 @@ that cover them are listed below.
                    receive flit.
    ====  ========  ==============================================  ============================================  ==================================
 
+4. Changes from layout reports
+==============================
+
+RTL changes made to close a layout report keep the behaviour at every port of
+the partition. Each is listed with the report that called for it and the runs
+that show the behaviour unchanged.
+
+.. table:: RTL changes from layout reports
+
+   ====  ==============================================  ============================================  ==================================
+   No.   Report                                          Change                                        Covered by
+   ====  ==============================================  ============================================  ==================================
+   L1    ``signoff`` on run E14 reads setup -101.99 ps   ``tx_framer`` loads two copies of             Partition and top bench runs pass
+         at SS from ``u_tx_framer/busy`` into the retry  ``upper_valid`` with its next state and       with unchanged figures. Mutants at
+         macro's write data (162 of 10,423 endpoints,    reset. ``upper_valid_tree`` selects the       both levels catch a stuck
+         E13 -43.9 ps), and slew over the limit at 19    byte lanes of the CRC tree and                ``upper_valid_tree`` and an
+         pins of its buffer tree. The flop               ``upper_valid_data`` the write data, while    inverted ``upper_next``. Coverage
+         ``upper_valid`` (``busy``) drove 1,237 pins     ``upper_valid`` keeps the write address,      stays at 100% of lines. The
+         through 95 buffers, 40 to 60 um from most of    macro, take and flit logic and ``busy``.      synthesized netlist has three
+         them.                                           Keep on the ``always_ff`` block holds three   flops, the copies with 637 and 513
+                                                         flops through synthesis.                      logic pins and ``busy`` with 17.
+   ====  ==============================================  ============================================  ==================================
