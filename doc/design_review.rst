@@ -228,3 +228,9 @@ that show the behaviour unchanged.
          them.                                           Keep on the ``always_ff`` block holds three   flops, the copies with 637 and 513
                                                          flops through synthesis.                      logic pins and ``busy`` with 17.
    ====  ==============================================  ============================================  ==================================
+
+A copy whose reset is taken out still passes the partition bench (tried by
+hand for each copy). After a link restart no chunk writes and the write
+enable is low, so the wrong select only moves the write data pins of an idle
+macro, which no port can see. This is listed as a weakness and not as a
+missing test.
