@@ -1482,6 +1482,10 @@ These weaknesses of the benches are known and not yet mended:
   in the stitched netlist each bit is the end of a chain, which the bench
   run on the final netlist must accept. The scan shift simulation checks the
   chains, so a fault that drives ``scan_out`` in the RTL is not seen.
+- The two copies of ``upper_valid`` in ``tx_framer`` can lose their reset
+  unseen. After a link restart no chunk writes, so a wrong select only moves
+  the write data pins of an idle retry macro (Albireo-D2D Design Review,
+  row L1).
 
 11.2 Figures
 ------------
