@@ -27,9 +27,9 @@ The misses of E4 and T21 have since been worked down by class ([runs/closure.rst
 - IR: the partition's grid has a strap pair at each row end beside a macro, and E14 reads 0.386% (VDD) and 0.365% (VSS) against 0.5% (E13: 0.54% and 0.51%; [runs/port_grid.rst](runs/port_grid.rst)). The top's grid e2 has 0.288 um M6 pairs every 5.376 um between the mesh bus tracks, dense M7 over the partitions and 2 um M8 and M9 straps, and the study puts the top's share at 9.08 and 10.53 mV against 13.3 mV ([runs/top_grid.rst](runs/top_grid.rst)).
 - ECO: the stage passes a routed database on unchanged when its extraction finds nothing to repair. A reroute of only the nets it changes stopped on a pin without an access point, so a repair still routes the whole level again ([runs/eco.rst](runs/eco.rst)).
 
-The partition's latest run, E14 (commit fd4cba0, from E13's synthesis, with the RTL unchanged), routes to 0 violations in 19 iterations and 1 hour 15 minutes. Through the final stage and `signoff` without the ECO it ends SIGNOFF FAIL with 22 checks passed: clocks, IR and routing now pass, and their rows leave `signoff/pending`. Setup misses by 102.0 ps at SS at 162 endpoints and 19 pins are over the slew limit, all on the buffer tree of `u_tx_framer/busy`, which drives 1,237 loads from one register 40 to 60 um away ([runs/port_timing.rst](runs/port_timing.rst)); hold misses by 4.4 ps at FF on scan hops that only the ECO repairs. E15_STATUS
+The partition's latest run, E14 (commit fd4cba0, from E13's synthesis, with the RTL unchanged), routes to 0 violations in 19 iterations and 1 hour 15 minutes. Through the final stage and `signoff` without the ECO it ends SIGNOFF FAIL with 22 checks passed: clocks, IR and routing now pass, and their rows leave `signoff/pending`. Setup misses by 102.0 ps at SS at 162 endpoints and 19 pins are over the slew limit, all on the buffer tree of `u_tx_framer/busy`, which drives 1,237 loads from one register 40 to 60 um away ([runs/port_timing.rst](runs/port_timing.rst)); hold misses by 4.4 ps at FF on scan hops that only the ECO repairs. Its ECO (E15) repaired setup to -31.8 ps at 6 endpoints on its own estimate (592 cells resized, 56 hold buffers and 6 delay cells) and was stopped in its reroute of the whole partition, to give the machine to the top's run. Since E14, `tx_framer` loads two copies of `upper_valid` for its two 256-bit selects (Albireo-D2D Design Review, row L1); the benches, mutants and coverage are unchanged, and no layout run has used the change yet.
 
-T25_STATUS
+The top was taken from its floorplan with grid e2 and E13's views (T25, commit b8f3767). Its first global route ended with 3 overflows, and the stage read -84.7 ps of setup at the partitions' fabric input pins: seen from a partition's clock pin, the top's reference register launches about 78 ps later than the partition's own, and the 60 ps between the two levels' fabric budgets does not cover that and the port buffer ([runs/closure.rst](runs/closure.rst), section 9). Its detailed route stood at 58 violations, all on M7 beside grid e2's M7 straps over the partitions, after 9 of its 64 iterations (2 hours 25 minutes) and was stopped. A route of the same stage capped at 6 iterations is being taken through `signoff` for its other items, and no figure of it is recorded yet.
 
 `.ci/run` passed on a clean clone of commit fd4cba0 with an empty HOME in 16 minutes (988 s, on a machine shared with two layout runs); coverage there is 100% of lines at both levels and 99.69% (partition) and 99.47% (top) of branches, with no exclusion.
 
@@ -53,13 +53,13 @@ RTL freeze: commit b161dd5, with the changes since named in the review table and
 | Full scan | every flop on a chain | partition 4,612 flops on 8 chains, top 30,301 flops on 56 chains (partitions included), all shifting a pattern in and out unchanged on the routed netlists; no chain ends on a synchronizer's first stage (`signoff` crossings) | `make scan-sim-final` on E4 and T21 (commit dcb31fb) | met |
 | Reset | no control output unknown after reset | none unknown at both levels (RTL) and at the partition's synthesized netlist | `make reset-sim` (last in the clean-checkout run, commit dcb31fb) | met before layout |
 | Constraints and taps (`signoff run --early`) | lock, sdc, constrained, exceptions, taps | pass at both levels on the placed databases | P2, T10 | met at placement |
-| Setup and hold, SS and FF, routed | met in `func` and `shift` | partition: setup -102.0 ps at SS (162 endpoints, the buffer tree of `u_tx_framer/busy` into the retry macro's write data), hold -4.4 ps at FF (59 scan hops), E14 without the ECO; E13 read -43.9 ps and -4.7 ps, E4 -12.2 ps and -2.1 ps. Top: TOP_SLACK | E14, TOP_SLACK_RUN (`signoff`) | open |
+| Setup and hold, SS and FF, routed | met in `func` and `shift` | partition: setup -102.0 ps at SS (162 endpoints, the buffer tree of `u_tx_framer/busy` into the retry macro's write data), hold -4.4 ps at FF (59 scan hops), E14 without the ECO; E13 read -43.9 ps and -4.7 ps, E4 -12.2 ps and -2.1 ps. Top: setup -44.0 ps at SS (28 endpoints, the old `fab_tx_vc` arcs of E4's views), hold -7.1 ps at FF and -16.1 ps at SS (scan hops into `u_pwr_ctrl`, before the ECO), T23b; T25 with E13's views reads -84.7 ps at the partitions' fabric inputs after global routing | E14, T23b (`signoff`), T25 (flow) | open |
 | Flat timing, routed | met | `func`: setup -13.8 ps, hold -21.5 ps at SS and -18.3 ps at FF; `shift`: hold -14.8 ps at SS and -8.7 ps at FF, setup met; every endpoint timed | `make flat-timing` on E4 and T21 | open |
-| Layers | partition M1-M5, top M1-M7, M8-M9 power | partition routes on M2-M5 with no router violation (E14, 19 iterations); top on M2-M7, no violation on T21, TOP_ROUTE | E14, T21, T25 | partition met |
+| Layers | partition M1-M5, top M1-M7, M8-M9 power | partition routes on M2-M5 with no router violation (E14, 19 iterations); top on M2-M7, no violation on T21, while T25 with grid e2 kept 58 on M7 after 9 iterations | E14, T21, T25 | partition met |
 | Full-load power | reported | 204.6 mW at TT from gate-level activity on the routed netlists: the ports' cells 109.9 mW and macros 76.2 mW, the top's own cells 18.5 mW | `make power` at commit 3c12e0b on E4 and T21 (commit dcb31fb) | measured |
 | Idle power | at most 15% of full load, the mesh holding | 10.8% (22.2 mW), and 16.0% (32.8 mW) with the mesh toggling | `make power`, as above | met |
 | Partial-load power | at most 45% of full load, the mesh holding | 38.8% (79.5 mW), and 44.0% (90.1 mW) with the mesh toggling | `make power`, as above | met |
-| Static IR drop | at most 2.4% (16.8 mV), top and partition summed | own analysis, the top's drop at the worst partition plus that partition's own, VDD / VSS: full load 28.1 + 3.6 = 31.7 mV / 26.9 + 3.0 = 29.9 mV, partial load 27.4 + 3.6 = 31.0 mV / 26.0 + 3.0 = 29.0 mV, idle 2.5 + 0.6 = 3.1 mV / 2.4 + 0.7 = 3.1 mV. `signoff` ir at full load: top VDD 2.54%, VSS 2.86% at the partitions' terminals with grid p3 and 43.2 mW a partition (T23b, limit 1.9%; T21 10.49% and 10.09% at 78.8 mW), partition 0.386% (VDD) and 0.365% (VSS) on E14 with the row end straps (E4 0.49%, E13 0.54%, limit 0.5%). The committed grid e2 reads 9.08 and 10.53 mV (1.30% and 1.50%) in the grid study on T23's tap stage, without the top's cells; TOP_IR | `make ir` at commit 3c12e0b on E4 and T21, `signoff` on E4 (commit dcb31fb), T23b (commit 6277532), E14 (commit fd4cba0) and T25 (commit b8f3767) | not met at full and partial load |
+| Static IR drop | at most 2.4% (16.8 mV), top and partition summed | own analysis, the top's drop at the worst partition plus that partition's own, VDD / VSS: full load 28.1 + 3.6 = 31.7 mV / 26.9 + 3.0 = 29.9 mV, partial load 27.4 + 3.6 = 31.0 mV / 26.0 + 3.0 = 29.0 mV, idle 2.5 + 0.6 = 3.1 mV / 2.4 + 0.7 = 3.1 mV. `signoff` ir at full load: top VDD 2.54%, VSS 2.86% at the partitions' terminals with grid p3 and 43.2 mW a partition (T23b, limit 1.9%; T21 10.49% and 10.09% at 78.8 mW), partition 0.386% (VDD) and 0.365% (VSS) on E14 with the row end straps (E4 0.49%, E13 0.54%, limit 0.5%). The committed grid e2 reads 9.08 and 10.53 mV (1.30% and 1.50%) in the grid study on T23's tap stage, without the top's cells; no routed run with e2 has been through `signoff` ir yet | `make ir` at commit 3c12e0b on E4 and T21, `signoff` on E4 (commit dcb31fb), T23b (commit 6277532), E14 (commit fd4cba0) and T25 (commit b8f3767) | not met at full and partial load |
 | Memory BIST on the final netlist | passes | every gatesim item passes on the final netlists of both levels; `make bist-final` starts BIST through the registers on the routed netlists (the top with six copies of E4's) and every one of the 60 macros passes, and its self-test plants a fault that fails and names its macro ([runs/bist_final.rst](runs/bist_final.rst)) | E4, T21 (`signoff` gatesim, `make bist-final` at 27dd585) | met |
 | Coverage | 90% of lines and branches | partition 100% / 99.69%, top 100% / 99.47%, no exclusion | CI on 6277532 (`signoff --only coverage`) | met |
 | DRC, LVS, equivalence | `signoff` | drc, lvs, equiv and rtl pass at both levels | E3, T20 | met |
