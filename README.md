@@ -102,16 +102,17 @@ Each layout stage writes `build/LEVEL/N_stage.odb` and a log, and reads the stag
 
 ## Closed and open
 
-Closed: coverage at both levels (in CI, no exclusion left), the specification with its floorplan and clocking, the interface, the integration notes, the review table (R1 to R11, S1 to S5 and F1 to F12), the top's scan chains, `make signoff` from a clean checkout (E4, T21), both protocol models, the reference model, the RTL of every unit and the registered fabric transmit controls, both benches (every run passes, the three goals met in RTL), mutants in CI at both levels, the constraints of both levels and modes, the flow through placement at both levels, the reset simulation, the scan shift simulation and the memory test on the routed netlists of both levels, both levels' layout to GDS with no router violation (E4, T21), drc, lvs, equivalence and the RTL match at both levels, the Vt rules, power and its ratios and the static drop for the three workloads, `make handoff` with every view of both levels, and CI (13 minutes).
+Closed: coverage at both levels (in CI, no exclusion left), the specification with its floorplan and clocking, the interface, the integration notes, the review table (R1 to R11, S1 to S5, F1 to F12 and L1), the top's scan chains, `make signoff` from a clean checkout (E4, T21), both protocol models, the reference model, the RTL of every unit and the registered fabric transmit controls, both benches (every run passes, the three goals met in RTL), mutants in CI at both levels, the constraints of both levels and modes, the flow through placement at both levels, the reset simulation, the scan shift simulation and the memory test on the routed netlists of both levels, both levels' layout to GDS with no router violation (E4, T21; the partition again on E14), drc, lvs, equivalence and the RTL match at both levels, the Vt rules, power and its ratios and the static drop for the three workloads, `make handoff` with every view of both levels, CI (16 minutes), and the partition's clock slew, port skew, IR drop and routing in `signoff` (E14).
 
 Open, in the order they block the rest:
 
-- Partition layout with the new RTL and the 25 ps input hold margin: E13 (the pin band of the specification's section 7.2) routes, with 2 violations left at a retry macro pin after 64 iterations. Its ECO has not run; `signoff` on its detailed route reads setup -43.9 ps, hold -4.7 ps, 8 slew pins, clock slew 285 ps at 5 `u_rx_stage` pins and port skew 59.5 ps, and IR 0.54% against 0.5%, which needs a denser partition grid ([runs/closure.rst](runs/closure.rst), section 8; signoff/pending). The next run is E13 through its ECO, then the top with its views.
+- Partition setup and slew: E14 misses setup by 102.0 ps at SS and has 19 slew pins, all on the buffer tree of `u_tx_framer/busy`. The copies of `upper_valid` for the two 256-bit selects are in the RTL and have not been laid out; the next run starts from synthesis with them ([runs/port_timing.rst](runs/port_timing.rst)).
+- Partition hold: 59 scan hops miss by up to 4.4 ps at FF on E14. Only the ECO repairs them, and its reroute of the whole partition (E14's route took 1 hour 15 minutes) has not yet run to the end on a routed partition ([runs/eco.rst](runs/eco.rst)).
+- Top fabric inputs: with E13's views the partitions' fabric inputs miss by 84.7 ps at SS after global routing (T25). The top's link register padding lands over its target at SS, and the fabric budget split of the specification leaves 60 ps for the port buffer and the derates on the top's longer clock path; both need changing ([runs/closure.rst](runs/closure.rst), section 9).
+- Top routing with grid e2: T25's detailed route kept 58 violations on M7 beside the dense M7 straps over the partitions, where T23 (grid p3) routed to 0.
 - An input of the partition needs about 69 ps of path at FF under the 25 ps margin, because the reference register's early edge and the capturing register's late edge are 42 ps apart there with the 5% derates, and at most about 285 ps at SS. Two delay cells a bit fit both on the chunk register's inputs; the kit's delay cells slow 3.5 to 4 times from FF to SS behind a routed wire, so a delay cell cannot drive the wire to the flop (E10: -101.6 ps at SS).
-- Top slack: E4's views still carry the old fabric arcs, so every top run with them misses setup at `fabN_tx_vc` (T22b -71.7 ps after global routing); a top run with the new partition's views is needed.
 - IR drop: `signoff` reads 2.54% (VDD, 17.8 mV) and 2.86% (VSS, 20.0 mV) at the top on T23b against 1.9% (13.3 mV), with grid p3 and 43.2 mW a partition. The committed grid e2 puts the mesh pins between narrow M6 pairs every 5.376 um and reads 9.08 and 10.53 mV in the study, which leaves out the top's own cells. With the 0.6 to 1.9 mV that `signoff` read above the study on T23b and T21, VSS would reach 11.1 to 12.4 mV. e2 has been studied and globally routed, but not yet detail-routed or signed off, so every `signoff` ir figure on a routed database is still T23b's with p3. `make ir` sums 31.7 mV against 16.8 mV on E4 and T21.
 - Flat timing (E4, T21): hold misses up to 21.5 ps at the partitions' input registers, which the margin now covers in the partition's constraints, and `shift` hold misses of 14.8 ps at the top's `phy0_tx_data` and `phy5_tx_data` outputs, whose cause is not yet known (the partition's `shift` mode times no path to these outputs).
-- The top's first global route ended with 190 overflows in a band over `u_port5` with grid p3 and left them to the detailed router, which cleared them (T23). With grid e2, the bus track plan and the slew repair, the top from its pin stage (T24, E4's views) ends its first route with 5 in the north strip above the register block; its detailed route read 8,742 violations after the first iteration (T23: 7,662) and was stopped in the second, so e2 has not yet been routed to the end.
 - Top slew (T23b): 92 pins over 0.32 ns at SS on the configuration words that `u_pwr_ctrl` sends to each port, single INVx2 cells driving up to 230 um of the north strip, as global routing estimated their wires at the kit's capacitance. Global routing now repairs slew against the capacitance of long routed bundles (0.28 fF/um on M2, M4 and M6) with a 20% margin. Rerun on T23's tree stage, the stage left 23 pins over at SS on the kit's estimate and 294 on the bundle estimate before the change (T23c), and none on either after it (T23d, 476 buffers in 330 nets, 222 cells resized, setup WNS -74.8 against -74.3 ps, first route overflow 190 in both). These are global routing figures. T23d has not been detail-routed or signed off, and the configuration words still reach the partition pins with up to 0.50 ns of slew on the bundle estimate ([runs/top_electrical.rst](runs/top_electrical.rst)).
 - At full load each receive buffer macro is enabled in 250 of 2,000 cycles, because `rx_buf` writes every first chunk into the buffer even when it bypasses it, while the specification's power section takes these macros as disabled (12.7 mW of macro power per port, not 10.8).
 - Test mode forces every clock gate open, and `tx_ingress` holds a waiting chunk only by closing its gate, so fabric traffic during test mode overwrites it. No requirement asks for traffic in test mode, but an at-speed test with the gates open would see it.
