@@ -31,7 +31,7 @@ The partition's latest run, E14 (commit fd4cba0, from E13's synthesis, with the 
 
 The top was taken from its floorplan with grid e2 and E13's views (T25, commit b8f3767). Its first global route ended with 3 overflows, and the stage read -84.7 ps of setup at the partitions' fabric input pins: seen from a partition's clock pin, the top's reference register launches about 78 ps later than the partition's own, and the 60 ps between the two levels' fabric budgets does not cover that and the port buffer ([runs/closure.rst](runs/closure.rst), section 9). Its detailed route stood at 58 violations, all on M7 beside grid e2's M7 straps over the partitions, after 9 of its 64 iterations (2 hours 25 minutes) and was stopped. A route of the same stage capped at 6 iterations is being taken through `signoff` for its other items, and no figure of it is recorded yet.
 
-`.ci/run` passed on a clean clone of commit fd4cba0 with an empty HOME in 16 minutes (988 s, on a machine shared with two layout runs); coverage there is 100% of lines at both levels and 99.69% (partition) and 99.47% (top) of branches, with no exclusion.
+`.ci/run` passed on a clean clone of commit 14ce859 (with the `upper_valid` copies) with an empty HOME in 16 minutes (942 s, on a machine shared with a layout run; fd4cba0 before it: 988 s); coverage there is 100% of lines at both levels and 99.69% (partition) and 99.47% (top) of branches, with no exclusion.
 
 RTL freeze: commit b161dd5, with the changes since named in the review table and in [runs/closure.rst](runs/closure.rst): the registered fabric controls (8c68ed4) and the removal of `rx_check`'s dead branch.
 
