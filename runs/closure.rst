@@ -589,3 +589,15 @@ retry macro's write data, and 56 buffers and 6 delay cells for hold. It
 then removed every signal wire for its reroute (1,106 nets changed) and was
 stopped at 80% of the reroute's first iteration (8,553 violations), to give
 the machine to the top's run.
+
+T25's detailed route was stopped after 9 of its 64 iterations, at 58
+violations, and run again from the same global route with the iterations
+capped at 6 (at ten threads, 1 hour 19 minutes), which ended as the first
+had, at 74 (7,987, 1,355, 1,122, 174, 75, 74, 74). Every one is on M7:
+53 spacing, 20 shorts and one cut spacing, between signal wires and the
+VDD or VSS straps, at x 56 to 689 um and y 141 to 166 um, over the
+northern part of the partitions, where grid e2 puts 0.544 um M7 pairs every
+1.35 um. Between two pairs 0.166 um of M7 remains, less than a wire and its
+spacing, while the global router took M7 there as free. Those routes must
+be kept off M7 over the partitions in the global router's view, or the
+pairs thinned to leave a track, before the top can route with e2.
