@@ -192,6 +192,8 @@ is outside this budget.
    Top               1.9%      VDD 2.54% (17.8 mV at ``u_port3``), VSS 2.86%        T23b (sign-off)
                                (20.0 mV at ``u_port5``), grid p3, 43.2 mW a
                                partition
+   Top               1.9%      VDD 1.35% (9.46 mV), VSS 1.56% (10.9 mV), grid e2,   T25 (sign-off)
+                               43.2 mW a partition
    Top               13.3 mV   VDD 9.08 mV, VSS 10.53 mV at the partitions'         T23's tap
                                terminals, grid e2, 43.2 mW a partition, without     stage (grid
                                the top's own cells                                  study)
@@ -585,16 +587,13 @@ sources and runs.
                          before its ECO)
    Partition  slew       19 pins over 0.32 ns at SS, all on the same buffer tree (E14,
                          before its ECO)
-   Top        clocks     Clock slew 149.95 ps at TT against 60 ps at 12 of 2,633 clock
-                         pins, the ``link_epoch`` registers of ``u_pwr_ctrl`` behind their
-                         clock gates (T21)
-   Top        slack      Setup -60.2 ps at SS at 48 endpoints, the fabric inputs
-                         ``fabN_tx_vc[1]`` into each partition, where the partition's own
-                         path misses too. Hold -8.3 ps at FF at 33 endpoints from
-                         ``ahb_haddr`` into ``u_ahb_regs.read_select``, and -3.0 ps at SS
-                         at two scan inputs (T21)
-   Top        slew       33 pins over 0.32 ns at SS and 4 at TT (T21)
-   Top        ir         VDD 10.49% and VSS 10.09% against 1.9% (T21, section 3.2)
+   Top        slack      Setup -39.8 ps at SS at 472 endpoints, the partitions' fabric
+                         inputs (``fab5_rx_ready[2]`` into ``u_port5``), because the top's
+                         reference register launches late against the partitions' own
+                         registers. Hold -9.0 ps at FF at 10 scan hops in ``u_mesh_s2``
+                         (T25 with E13's views, before its ECO)
+   Top        routing    74 router violations on M7 beside grid e2's M7 pairs over the
+                         partitions (T25, route capped at 6 iterations)
    =========  =========  ===================================================================
 
 The further limitations below bear on the chip.

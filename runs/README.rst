@@ -85,6 +85,7 @@ table.
    E13a   d2d_port     b8f3767+  ECO            stopped                                   0
    E14    d2d_port     fd4cba0   final          -102.0                -4,716    -4.4      0         20,674    4,153
    E15    d2d_port     fd4cba0   ECO            stopped                                   0
+   T25    albireo_d2d  b8f3767   final          -39.8     n/m         -2,957    -9.0      3         n/m
    =====  ===========  ========  =============  ========  ==========  ========  ========  ========  ========  =========
 
 E1, E3 and E4 are signoff's own timing of the extracted database (SS setup, FF hold,
@@ -113,7 +114,10 @@ TNS and hold are ``signoff``'s (SS setup, FF hold) on their detailed routes
 taken through the final stage without the ECO (``runs/closure.rst``,
 section 8), as are E14's, with its cells and cell area (section 9). E14
 ran from E13's synthesis, since the RTL is unchanged between them. E15 is
-E14's ECO, stopped in its reroute to give the machine to T25.
+E14's ECO, stopped in its reroute to give the machine to T25. T25's setup,
+TNS and hold are ``signoff``'s (SS setup, FF hold) on its detailed route
+capped at 6 iterations (74 router violations) through the final stage
+without the ECO, and its overflow that of the first global route.
 
 H2 ran the global routing stage again on E13's tree stage with the changes
 of its record (a wire split, setup and scan hold margins, slew repair after

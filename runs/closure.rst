@@ -601,3 +601,24 @@ northern part of the partitions, where grid e2 puts 0.544 um M7 pairs every
 spacing, while the global router took M7 there as free. Those routes must
 be kept off M7 over the partitions in the global router's view, or the
 pairs thinned to leave a track, before the top can route with e2.
+
+The capped route was taken through the final stage and ``signoff`` with
+``--only ir,electrical,slack,clocks`` (the checks that a route with router
+violations can still inform; drc, lvs and routing were left out):
+
+.. code-block:: text
+
+   T25  PASS ir         drop/VDD 1.352 % (9.46 mV at u_port2), drop/VSS 1.5553 % (10.9 mV at u_port1), at most 1.9
+   T25  PASS electrical every slew, load and fanout item at SS, TT and FF
+   T25  OPEN slack      setup/func/SS -0.039756 ns, fab5_rx_ready[2] to u_port5; 472 endpoints
+   T25  OPEN slack      hold/func/FF -0.008974 ns, scan hop into u_mesh_s2.bus_out[465] SI; 10 endpoints
+   T25  OPEN slack      hold/func/SS -0.003284 ns, scan hop into u_pwr_ctrl.cfg_replay_timeout[32] SI; 4 endpoints
+   T25  PASS clocks     slew/func/TT 40.863 ps (at most 60); port_skew/func/SS/clk_fab 0.055601 ns (at most 0.0625)
+
+Grid e2 meets the top's IR limit on a routed layout, at 0.4 mV above its
+study on T23's tap stage (9.08 and 10.53 mV), and the slew repair against
+the bundles' capacitance leaves no slew or load miss at the top (T23b: 92
+pins). The rows ``albireo_d2d:ir`` and ``albireo_d2d:electrical`` leave
+``signoff/pending``, and ``albireo_d2d:routing`` joins it for the M7
+violations. The setup miss is the fabric share above; the hold misses are
+scan hops that the ECO, which did not run, repairs.

@@ -29,7 +29,7 @@ The misses of E4 and T21 have since been worked down by class ([runs/closure.rst
 
 The partition's latest run, E14 (commit fd4cba0, from E13's synthesis, with the RTL unchanged), routes to 0 violations in 19 iterations and 1 hour 15 minutes. Through the final stage and `signoff` without the ECO it ends SIGNOFF FAIL with 22 checks passed: clocks, IR and routing now pass, and their rows leave `signoff/pending`. Setup misses by 102.0 ps at SS at 162 endpoints and 19 pins are over the slew limit, all on the buffer tree of `u_tx_framer/busy`, which drives 1,237 loads from one register 40 to 60 um away ([runs/port_timing.rst](runs/port_timing.rst)); hold misses by 4.4 ps at FF on scan hops that only the ECO repairs. Its ECO (E15) repaired setup to -31.8 ps at 6 endpoints on its own estimate (592 cells resized, 56 hold buffers and 6 delay cells) and was stopped in its reroute of the whole partition, to give the machine to the top's run. Since E14, `tx_framer` loads two copies of `upper_valid` for its two 256-bit selects (Albireo-D2D Design Review, row L1); the benches, mutants and coverage are unchanged, and no layout run has used the change yet.
 
-The top was taken from its floorplan with grid e2 and E13's views (T25, commit b8f3767). Its first global route ended with 3 overflows, and the stage read -84.7 ps of setup at the partitions' fabric input pins: seen from a partition's clock pin, the top's reference register launches about 78 ps later than the partition's own, and the 60 ps between the two levels' fabric budgets does not cover that and the port buffer ([runs/closure.rst](runs/closure.rst), section 9). Its detailed route stood at 58 violations, all on M7 beside grid e2's M7 straps over the partitions, after 9 of its 64 iterations (2 hours 25 minutes) and was stopped. A route of the same stage capped at 6 iterations is being taken through `signoff` for its other items, and no figure of it is recorded yet.
+The top was taken from its floorplan with grid e2 and E13's views (T25, commit b8f3767). Its first global route ended with 3 overflows, and the stage read -84.7 ps of setup at the partitions' fabric input pins: seen from a partition's clock pin, the top's reference register launches about 78 ps later than the partition's own, and the 60 ps between the two levels' fabric budgets does not cover that and the port buffer ([runs/closure.rst](runs/closure.rst), section 9). Its detailed route stood at 58 violations, all on M7 beside grid e2's M7 straps over the partitions, after 9 of its 64 iterations (2 hours 25 minutes) and was stopped. The same stage routed again with 6 iterations (74 violations, all on M7) was taken through the final stage and `signoff --only ir,electrical,slack,clocks`: the top's IR passes with grid e2 (VDD 1.35%, 9.46 mV, and VSS 1.56%, 10.9 mV, against 1.9%; T23b with p3: 2.54% and 2.86%), electrical passes (T23b: 92 slew pins), setup misses by 39.8 ps at SS at the partitions' fabric inputs and hold by 9.0 ps at FF on scan hops, before the ECO. Its clocks pass too (clock slew 40.9 ps at TT).
 
 `.ci/run` passed on a clean clone of commit 14ce859 (with the `upper_valid` copies) with an empty HOME in 16 minutes (942 s, on a machine shared with a layout run; fd4cba0 before it: 988 s); coverage there is 100% of lines at both levels and 99.69% (partition) and 99.47% (top) of branches, with no exclusion.
 
@@ -53,13 +53,13 @@ RTL freeze: commit b161dd5, with the changes since named in the review table and
 | Full scan | every flop on a chain | partition 4,612 flops on 8 chains, top 30,301 flops on 56 chains (partitions included), all shifting a pattern in and out unchanged on the routed netlists; no chain ends on a synchronizer's first stage (`signoff` crossings) | `make scan-sim-final` on E4 and T21 (commit dcb31fb) | met |
 | Reset | no control output unknown after reset | none unknown at both levels (RTL) and at the partition's synthesized netlist | `make reset-sim` (last in the clean-checkout run, commit dcb31fb) | met before layout |
 | Constraints and taps (`signoff run --early`) | lock, sdc, constrained, exceptions, taps | pass at both levels on the placed databases | P2, T10 | met at placement |
-| Setup and hold, SS and FF, routed | met in `func` and `shift` | partition: setup -102.0 ps at SS (162 endpoints, the buffer tree of `u_tx_framer/busy` into the retry macro's write data), hold -4.4 ps at FF (59 scan hops), E14 without the ECO; E13 read -43.9 ps and -4.7 ps, E4 -12.2 ps and -2.1 ps. Top: setup -44.0 ps at SS (28 endpoints, the old `fab_tx_vc` arcs of E4's views), hold -7.1 ps at FF and -16.1 ps at SS (scan hops into `u_pwr_ctrl`, before the ECO), T23b; T25 with E13's views reads -84.7 ps at the partitions' fabric inputs after global routing | E14, T23b (`signoff`), T25 (flow) | open |
+| Setup and hold, SS and FF, routed | met in `func` and `shift` | partition: setup -102.0 ps at SS (162 endpoints, the buffer tree of `u_tx_framer/busy` into the retry macro's write data), hold -4.4 ps at FF (59 scan hops), E14 without the ECO; E13 read -43.9 ps and -4.7 ps, E4 -12.2 ps and -2.1 ps. Top: setup -39.8 ps at SS (472 endpoints, the partitions' fabric inputs with E13's views), hold -9.0 ps at FF and -3.3 ps at SS (scan hops, before the ECO), T25 with a route capped at 6 iterations; T23b read -44.0 ps and -7.1 ps | E14, T25 (`signoff`) | open |
 | Flat timing, routed | met | `func`: setup -13.8 ps, hold -21.5 ps at SS and -18.3 ps at FF; `shift`: hold -14.8 ps at SS and -8.7 ps at FF, setup met; every endpoint timed | `make flat-timing` on E4 and T21 | open |
 | Layers | partition M1-M5, top M1-M7, M8-M9 power | partition routes on M2-M5 with no router violation (E14, 19 iterations); top on M2-M7, no violation on T21, while T25 with grid e2 kept 58 on M7 after 9 iterations | E14, T21, T25 | partition met |
 | Full-load power | reported | 204.6 mW at TT from gate-level activity on the routed netlists: the ports' cells 109.9 mW and macros 76.2 mW, the top's own cells 18.5 mW | `make power` at commit 3c12e0b on E4 and T21 (commit dcb31fb) | measured |
 | Idle power | at most 15% of full load, the mesh holding | 10.8% (22.2 mW), and 16.0% (32.8 mW) with the mesh toggling | `make power`, as above | met |
 | Partial-load power | at most 45% of full load, the mesh holding | 38.8% (79.5 mW), and 44.0% (90.1 mW) with the mesh toggling | `make power`, as above | met |
-| Static IR drop | at most 2.4% (16.8 mV), top and partition summed | own analysis, the top's drop at the worst partition plus that partition's own, VDD / VSS: full load 28.1 + 3.6 = 31.7 mV / 26.9 + 3.0 = 29.9 mV, partial load 27.4 + 3.6 = 31.0 mV / 26.0 + 3.0 = 29.0 mV, idle 2.5 + 0.6 = 3.1 mV / 2.4 + 0.7 = 3.1 mV. `signoff` ir at full load: top VDD 2.54%, VSS 2.86% at the partitions' terminals with grid p3 and 43.2 mW a partition (T23b, limit 1.9%; T21 10.49% and 10.09% at 78.8 mW), partition 0.386% (VDD) and 0.365% (VSS) on E14 with the row end straps (E4 0.49%, E13 0.54%, limit 0.5%). The committed grid e2 reads 9.08 and 10.53 mV (1.30% and 1.50%) in the grid study on T23's tap stage, without the top's cells; no routed run with e2 has been through `signoff` ir yet | `make ir` at commit 3c12e0b on E4 and T21, `signoff` on E4 (commit dcb31fb), T23b (commit 6277532), E14 (commit fd4cba0) and T25 (commit b8f3767) | not met at full and partial load |
+| Static IR drop | at most 2.4% (16.8 mV), top and partition summed | own analysis, the top's drop at the worst partition plus that partition's own, VDD / VSS: full load 28.1 + 3.6 = 31.7 mV / 26.9 + 3.0 = 29.9 mV, partial load 27.4 + 3.6 = 31.0 mV / 26.0 + 3.0 = 29.0 mV, idle 2.5 + 0.6 = 3.1 mV / 2.4 + 0.7 = 3.1 mV. `signoff` ir at full load: top VDD 2.54%, VSS 2.86% at the partitions' terminals with grid p3 and 43.2 mW a partition (T23b, limit 1.9%; T21 10.49% and 10.09% at 78.8 mW), partition 0.386% (VDD) and 0.365% (VSS) on E14 with the row end straps (E4 0.49%, E13 0.54%, limit 0.5%). The committed grid e2 reads 9.08 and 10.53 mV (1.30% and 1.50%) in the grid study on T23's tap stage, without the top's cells; `signoff` ir on T25, routed with e2 (74 router violations on M7 left): VDD 1.35% (9.46 mV), VSS 1.56% (10.9 mV), within 1.9% | `make ir` at commit 3c12e0b on E4 and T21, `signoff` on E4 (commit dcb31fb), T23b (commit 6277532), E14 (commit fd4cba0) and T25 (commit b8f3767) | not met at full and partial load |
 | Memory BIST on the final netlist | passes | every gatesim item passes on the final netlists of both levels; `make bist-final` starts BIST through the registers on the routed netlists (the top with six copies of E4's) and every one of the 60 macros passes, and its self-test plants a fault that fails and names its macro ([runs/bist_final.rst](runs/bist_final.rst)) | E4, T21 (`signoff` gatesim, `make bist-final` at 27dd585) | met |
 | Coverage | 90% of lines and branches | partition 100% / 99.69%, top 100% / 99.47%, no exclusion | CI on 6277532 (`signoff --only coverage`) | met |
 | DRC, LVS, equivalence | `signoff` | drc, lvs, equiv and rtl pass at both levels | E3, T20 | met |
@@ -102,7 +102,7 @@ Each layout stage writes `build/LEVEL/N_stage.odb` and a log, and reads the stag
 
 ## Closed and open
 
-Closed: coverage at both levels (in CI, no exclusion left), the specification with its floorplan and clocking, the interface, the integration notes, the review table (R1 to R11, S1 to S5, F1 to F12 and L1), the top's scan chains, `make signoff` from a clean checkout (E4, T21), both protocol models, the reference model, the RTL of every unit and the registered fabric transmit controls, both benches (every run passes, the three goals met in RTL), mutants in CI at both levels, the constraints of both levels and modes, the flow through placement at both levels, the reset simulation, the scan shift simulation and the memory test on the routed netlists of both levels, both levels' layout to GDS with no router violation (E4, T21; the partition again on E14), drc, lvs, equivalence and the RTL match at both levels, the Vt rules, power and its ratios and the static drop for the three workloads, `make handoff` with every view of both levels, CI (16 minutes), and the partition's clock slew, port skew, IR drop and routing in `signoff` (E14).
+Closed: coverage at both levels (in CI, no exclusion left), the specification with its floorplan and clocking, the interface, the integration notes, the review table (R1 to R11, S1 to S5, F1 to F12 and L1), the top's scan chains, `make signoff` from a clean checkout (E4, T21), both protocol models, the reference model, the RTL of every unit and the registered fabric transmit controls, both benches (every run passes, the three goals met in RTL), mutants in CI at both levels, the constraints of both levels and modes, the flow through placement at both levels, the reset simulation, the scan shift simulation and the memory test on the routed netlists of both levels, both levels' layout to GDS with no router violation (E4, T21; the partition again on E14), drc, lvs, equivalence and the RTL match at both levels, the Vt rules, power and its ratios and the static drop for the three workloads, `make handoff` with every view of both levels, CI (16 minutes), the partition's clock slew, port skew, IR drop and routing in `signoff` (E14), and the top's IR drop with grid e2 and its slew and load in `signoff` (T25).
 
 Open, in the order they block the rest:
 
@@ -111,9 +111,8 @@ Open, in the order they block the rest:
 - Top fabric inputs: with E13's views the partitions' fabric inputs miss by 84.7 ps at SS after global routing (T25). The top's link register padding lands over its target at SS, and the fabric budget split of the specification leaves 60 ps for the port buffer and the derates on the top's longer clock path; both need changing ([runs/closure.rst](runs/closure.rst), section 9).
 - Top routing with grid e2: T25's detailed route kept 58 violations on M7 beside the dense M7 straps over the partitions, where T23 (grid p3) routed to 0.
 - An input of the partition needs about 69 ps of path at FF under the 25 ps margin, because the reference register's early edge and the capturing register's late edge are 42 ps apart there with the 5% derates, and at most about 285 ps at SS. Two delay cells a bit fit both on the chunk register's inputs; the kit's delay cells slow 3.5 to 4 times from FF to SS behind a routed wire, so a delay cell cannot drive the wire to the flop (E10: -101.6 ps at SS).
-- IR drop: `signoff` reads 2.54% (VDD, 17.8 mV) and 2.86% (VSS, 20.0 mV) at the top on T23b against 1.9% (13.3 mV), with grid p3 and 43.2 mW a partition. The committed grid e2 puts the mesh pins between narrow M6 pairs every 5.376 um and reads 9.08 and 10.53 mV in the study, which leaves out the top's own cells. With the 0.6 to 1.9 mV that `signoff` read above the study on T23b and T21, VSS would reach 11.1 to 12.4 mV. e2 has been studied and globally routed, but not yet detail-routed or signed off, so every `signoff` ir figure on a routed database is still T23b's with p3. `make ir` sums 31.7 mV against 16.8 mV on E4 and T21.
+- IR drop: `make ir` sums 31.7 mV against 16.8 mV on E4 and T21 and has not been run since; `signoff` reads the partition within its 0.5% (E14) and the top within its 1.9% with grid e2 (T25).
 - Flat timing (E4, T21): hold misses up to 21.5 ps at the partitions' input registers, which the margin now covers in the partition's constraints, and `shift` hold misses of 14.8 ps at the top's `phy0_tx_data` and `phy5_tx_data` outputs, whose cause is not yet known (the partition's `shift` mode times no path to these outputs).
-- Top slew (T23b): 92 pins over 0.32 ns at SS on the configuration words that `u_pwr_ctrl` sends to each port, single INVx2 cells driving up to 230 um of the north strip, as global routing estimated their wires at the kit's capacitance. Global routing now repairs slew against the capacitance of long routed bundles (0.28 fF/um on M2, M4 and M6) with a 20% margin. Rerun on T23's tree stage, the stage left 23 pins over at SS on the kit's estimate and 294 on the bundle estimate before the change (T23c), and none on either after it (T23d, 476 buffers in 330 nets, 222 cells resized, setup WNS -74.8 against -74.3 ps, first route overflow 190 in both). These are global routing figures. T23d has not been detail-routed or signed off, and the configuration words still reach the partition pins with up to 0.50 ns of slew on the bundle estimate ([runs/top_electrical.rst](runs/top_electrical.rst)).
 - At full load each receive buffer macro is enabled in 250 of 2,000 cycles, because `rx_buf` writes every first chunk into the buffer even when it bypasses it, while the specification's power section takes these macros as disabled (12.7 mW of macro power per port, not 10.8).
 - Test mode forces every clock gate open, and `tx_ingress` holds a waiting chunk only by closing its gate, so fabric traffic during test mode overwrites it. No requirement asks for traffic in test mode, but an at-speed test with the gates open would see it.
 - A fabric source that rotates its untaken offer round the four channels every cycle at a flit boundary can starve two channels, since ready is 0 in the cycle after each transfer; the interface allows such a source (Albireo-D2D Specification, section 11.1).
