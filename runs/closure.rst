@@ -589,3 +589,36 @@ retry macro's write data, and 56 buffers and 6 delay cells for hold. It
 then removed every signal wire for its reroute (1,106 nets changed) and was
 stopped at 80% of the reroute's first iteration (8,553 violations), to give
 the machine to the top's run.
+
+T25's detailed route was stopped after 9 of its 64 iterations, at 58
+violations, and run again from the same global route with the iterations
+capped at 6 (at ten threads, 1 hour 19 minutes), which ended as the first
+had, at 74 (7,987, 1,355, 1,122, 174, 75, 74, 74). Every one is on M7:
+53 spacing, 20 shorts and one cut spacing, between signal wires and the
+VDD or VSS straps, at x 56 to 689 um and y 141 to 166 um, over the
+northern part of the partitions, where grid e2 puts 0.544 um M7 pairs every
+1.35 um. Between two pairs 0.166 um of M7 remains, less than a wire and its
+spacing, while the global router took M7 there as free. Those routes must
+be kept off M7 over the partitions in the global router's view, or the
+pairs thinned to leave a track, before the top can route with e2.
+
+The capped route was taken through the final stage and ``signoff`` with
+``--only ir,electrical,slack,clocks`` (the checks that a route with router
+violations can still inform; drc, lvs and routing were left out):
+
+.. code-block:: text
+
+   T25  PASS ir         drop/VDD 1.352 % (9.46 mV at u_port2), drop/VSS 1.5553 % (10.9 mV at u_port1), at most 1.9
+   T25  PASS electrical every slew, load and fanout item at SS, TT and FF
+   T25  OPEN slack      setup/func/SS -0.039756 ns, fab5_rx_ready[2] to u_port5; 472 endpoints
+   T25  OPEN slack      hold/func/FF -0.008974 ns, scan hop into u_mesh_s2.bus_out[465] SI; 10 endpoints
+   T25  OPEN slack      hold/func/SS -0.003284 ns, scan hop into u_pwr_ctrl.cfg_replay_timeout[32] SI; 4 endpoints
+   T25  PASS clocks     slew/func/TT 40.863 ps (at most 60); port_skew/func/SS/clk_fab 0.055601 ns (at most 0.0625)
+
+Grid e2 meets the top's IR limit on a routed layout, at 0.4 mV above its
+study on T23's tap stage (9.08 and 10.53 mV), and the slew repair against
+the bundles' capacitance leaves no slew or load miss at the top (T23b: 92
+pins). The rows ``albireo_d2d:ir`` and ``albireo_d2d:electrical`` leave
+``signoff/pending``, and ``albireo_d2d:routing`` joins it for the M7
+violations. The setup miss is the fabric share above; the hold misses are
+scan hops that the ECO, which did not run, repairs.
