@@ -23,8 +23,8 @@ The misses of E4 and T21 have since been worked down by class ([runs/closure.rst
 - Fabric inputs: the partition registers `fab_tx_valid`, `fab_tx_vc` and `fab_tx_last` at its boundary and decides the transfer one cycle later, with no cycle added to the pipeline, 272.05 Gb/s and the latencies unchanged (Albireo-D2D Specification, sections 2.4 and 5.5; commit 8c68ed4). A design reading of the change found a starvation of a channel and a commit across a link restart, both fixed, with a bench case for each (Albireo-D2D Design Review, rows F1 to F12). The dead branch of `rx_check` is removed with its coverage exclusions. Global placement keeps the four rows under the fabric transmit pins free, so that the chunk register routes (E13).
 - Hold: the partition's PHY and fabric inputs carry a 25 ps hold margin (specification, section 6), and hold repair adds delay cells where `repair_timing` stops short, on the first input pin back along the short path with setup to spare.
 - Slew and fanout: every repair stage has a fanout limit of 20, the mesh stage adds a repeater for each bit in each channel the bus crosses (1,728), the top's global routing repairs slew against the capacitance of long routed bundles, and slew repair runs again after hold repair.
-- Clock slew and skew: leaves of at most 16 sinks, every sink within 20 um of its leaf in the partition (40 um at the top) and no register on a branch net. E14 passes the partition's clocks check (clock slew 23.8 ps at TT against E13's 285 ps, port skew 31.2 ps at SS), and T23b passed the top's.
-- IR: the partition's grid has a strap pair at each row end beside a macro, and E14 reads 0.386% (VDD) and 0.365% (VSS) against 0.5% (E13: 0.54% and 0.51%; [runs/port_grid.rst](runs/port_grid.rst)). The top's grid e2 has 0.288 um M6 pairs every 5.376 um between the mesh bus tracks, dense M7 over the partitions and 2 um M8 and M9 straps, and the study puts the top's share at 9.08 and 10.53 mV against 13.3 mV ([runs/top_grid.rst](runs/top_grid.rst)).
+- Clock slew and skew: leaves of at most 16 sinks, every sink within 20 um of its leaf in the partition (40 um at the top) and no register on a branch net. E14 passes the partition's clocks check (clock slew 23.8 ps at TT against E13's 285 ps, port skew 31.2 ps at SS), and T23b and T25 passed the top's (T25: 40.9 ps).
+- IR: the partition's grid has a strap pair at each row end beside a macro, and E14 reads 0.386% (VDD) and 0.365% (VSS) against 0.5% (E13: 0.54% and 0.51%; [runs/port_grid.rst](runs/port_grid.rst)). The top's grid e2 has 0.288 um M6 pairs every 5.376 um between the mesh bus tracks, dense M7 over the partitions and 2 um M8 and M9 straps, and the study puts the top's share at 9.08 and 10.53 mV against 13.3 mV ([runs/top_grid.rst](runs/top_grid.rst)); `signoff` reads 1.35% and 1.56% (9.46 and 10.9 mV) on T25's route against 1.9%.
 - ECO: the stage passes a routed database on unchanged when its extraction finds nothing to repair. A reroute of only the nets it changes stopped on a pin without an access point, so a repair still routes the whole level again ([runs/eco.rst](runs/eco.rst)).
 
 The partition's latest run, E14 (commit fd4cba0, from E13's synthesis, with the RTL unchanged), routes to 0 violations in 19 iterations and 1 hour 15 minutes. Through the final stage and `signoff` without the ECO it ends SIGNOFF FAIL with 22 checks passed: clocks, IR and routing now pass, and their rows leave `signoff/pending`. Setup misses by 102.0 ps at SS at 162 endpoints and 19 pins are over the slew limit, all on the buffer tree of `u_tx_framer/busy`, which drives 1,237 loads from one register 40 to 60 um away ([runs/port_timing.rst](runs/port_timing.rst)); hold misses by 4.4 ps at FF on scan hops that only the ECO repairs. Its ECO (E15) repaired setup to -31.8 ps at 6 endpoints on its own estimate (592 cells resized, 56 hold buffers and 6 delay cells) and was stopped in its reroute of the whole partition, to give the machine to the top's run. Since E14, `tx_framer` loads two copies of `upper_valid` for its two 256-bit selects (Albireo-D2D Design Review, row L1); the benches, mutants and coverage are unchanged, and no layout run has used the change yet.
@@ -33,7 +33,7 @@ The top was taken from its floorplan with grid e2 and E13's views (T25, commit b
 
 `.ci/run` passed on a clean clone of commit 14ce859 (with the `upper_valid` copies) with an empty HOME in 16 minutes (942 s, on a machine shared with a layout run; fd4cba0 before it: 988 s); coverage there is 100% of lines at both levels and 99.69% (partition) and 99.47% (top) of branches, with no exclusion.
 
-RTL freeze: commit b161dd5, with the changes since named in the review table and in [runs/closure.rst](runs/closure.rst): the registered fabric controls (8c68ed4) and the removal of `rx_check`'s dead branch.
+RTL freeze: commit b161dd5, with the changes since named in the review table and in [runs/closure.rst](runs/closure.rst): the registered fabric controls (8c68ed4), the removal of `rx_check`'s dead branch, and the copies of `upper_valid` in `tx_framer` (row L1).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
