@@ -507,7 +507,8 @@ tried with it, cost 70 ps of setup at the stage and stay out of the flow.
 
 The top with E13's views (T25). T25 took the top from its floorplan with
 grid e2, E13's partition views and the flow of commit b8f3767, at six
-threads. Its first global route ended without overflow on M6 and with 3 on
+threads, so without the tree and global routing changes above, which no
+top run has used yet. Its first global route ended without overflow on M6 and with 3 on
 M4, and the stage with -84.7 ps of setup at 2,957 endpoints, all partition
 fabric input pins, and +0.1 ps of hold on its estimate. The worst path
 with placement parasitics shows where the top's share of the fabric budget

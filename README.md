@@ -61,7 +61,7 @@ RTL freeze: commit b161dd5, with the changes since named in the review table and
 | Partial-load power | at most 45% of full load, the mesh holding | 38.8% (79.5 mW), and 44.0% (90.1 mW) with the mesh toggling | `make power`, as above | met |
 | Static IR drop | at most 2.4% (16.8 mV), top and partition summed | own analysis, the top's drop at the worst partition plus that partition's own, VDD / VSS: full load 28.1 + 3.6 = 31.7 mV / 26.9 + 3.0 = 29.9 mV, partial load 27.4 + 3.6 = 31.0 mV / 26.0 + 3.0 = 29.0 mV, idle 2.5 + 0.6 = 3.1 mV / 2.4 + 0.7 = 3.1 mV. `signoff` ir at full load: top VDD 2.54%, VSS 2.86% at the partitions' terminals with grid p3 and 43.2 mW a partition (T23b, limit 1.9%; T21 10.49% and 10.09% at 78.8 mW), partition 0.386% (VDD) and 0.365% (VSS) on E14 with the row end straps (E4 0.49%, E13 0.54%, limit 0.5%). The committed grid e2 reads 9.08 and 10.53 mV (1.30% and 1.50%) in the grid study on T23's tap stage, without the top's cells; `signoff` ir on T25, routed with e2 (74 router violations on M7 left): VDD 1.35% (9.46 mV), VSS 1.56% (10.9 mV), within 1.9% | `make ir` at commit 3c12e0b on E4 and T21, `signoff` on E4 (commit dcb31fb), T23b (commit 6277532), E14 (commit fd4cba0) and T25 (commit b8f3767) | not met at full and partial load |
 | Memory BIST on the final netlist | passes | every gatesim item passes on the final netlists of both levels; `make bist-final` starts BIST through the registers on the routed netlists (the top with six copies of E4's) and every one of the 60 macros passes, and its self-test plants a fault that fails and names its macro ([runs/bist_final.rst](runs/bist_final.rst)) | E4, T21 (`signoff` gatesim, `make bist-final` at 27dd585) | met |
-| Coverage | 90% of lines and branches | partition 100% / 99.69%, top 100% / 99.47%, no exclusion | CI on 6277532 (`signoff --only coverage`) | met |
+| Coverage | 90% of lines and branches | partition 100% / 99.69%, top 100% / 99.47%, no exclusion | CI on 14ce859 (`signoff --only coverage`) | met |
 | DRC, LVS, equivalence | `signoff` | drc, lvs, equiv and rtl pass at both levels | E3, T20 | met |
 
 ## Repository
