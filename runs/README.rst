@@ -86,6 +86,7 @@ table.
    E14    d2d_port     fd4cba0   final          -102.0                -4,716    -4.4      0         20,674    4,153
    E15    d2d_port     fd4cba0   ECO            stopped                                   0
    T25    albireo_d2d  b8f3767   final          -39.8     n/m         -2,957    -9.0      3         n/m
+   E16    d2d_port     621660e   global route   -6.0                  n/m       -0.47     0
    =====  ===========  ========  =============  ========  ==========  ========  ========  ========  ========  =========
 
 E1, E3 and E4 are signoff's own timing of the extracted database (SS setup, FF hold,
@@ -117,7 +118,10 @@ ran from E13's synthesis, since the RTL is unchanged between them. E15 is
 E14's ECO, stopped in its reroute to give the machine to T25. T25's setup,
 TNS and hold are ``signoff``'s (SS setup, FF hold) on its detailed route
 capped at 6 iterations (74 router violations) through the final stage
-without the ECO, and its overflow that of the first global route.
+without the ECO, and its overflow that of the first global route. E16 runs
+the partition from synthesis with the copies of ``upper_valid``; its figures
+are the global routing stage's estimate after its last incremental route,
+and its detailed route had not ended when they were written.
 
 H2 ran the global routing stage again on E13's tree stage with the changes
 of its record (a wire split, setup and scan hold margins, slew repair after

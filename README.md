@@ -27,7 +27,7 @@ The misses of E4 and T21 have since been worked down by class ([runs/closure.rst
 - IR: the partition's grid has a strap pair at each row end beside a macro, and E14 reads 0.386% (VDD) and 0.365% (VSS) against 0.5% (E13: 0.54% and 0.51%; [runs/port_grid.rst](runs/port_grid.rst)). The top's grid e2 has 0.288 um M6 pairs every 5.376 um between the mesh bus tracks, dense M7 over the partitions and 2 um M8 and M9 straps, and the study puts the top's share at 9.08 and 10.53 mV against 13.3 mV ([runs/top_grid.rst](runs/top_grid.rst)); `signoff` reads 1.35% and 1.56% (9.46 and 10.9 mV) on T25's route against 1.9%.
 - ECO: the stage passes a routed database on unchanged when its extraction finds nothing to repair. A reroute of only the nets it changes stopped on a pin without an access point, so a repair still routes the whole level again ([runs/eco.rst](runs/eco.rst)).
 
-The partition's latest run, E14 (commit fd4cba0, from E13's synthesis, with the RTL unchanged), routes to 0 violations in 19 iterations and 1 hour 15 minutes. Through the final stage and `signoff` without the ECO it ends SIGNOFF FAIL with 22 checks passed: clocks, IR and routing now pass, and their rows leave `signoff/pending`. Setup misses by 102.0 ps at SS at 162 endpoints and 19 pins are over the slew limit, all on the buffer tree of `u_tx_framer/busy`, which drives 1,237 loads from one register 40 to 60 um away ([runs/port_timing.rst](runs/port_timing.rst)); hold misses by 4.4 ps at FF on scan hops that only the ECO repairs. Its ECO (E15) repaired setup to -31.8 ps at 6 endpoints on its own estimate (592 cells resized, 56 hold buffers and 6 delay cells) and was stopped in its reroute of the whole partition, to give the machine to the top's run. Since E14, `tx_framer` loads two copies of `upper_valid` for its two 256-bit selects (Albireo-D2D Design Review, row L1); the benches, mutants and coverage are unchanged. E16, the partition from synthesis with the change at commit 621660e, was started when these figures were written and has no recorded result.
+The partition's latest run, E14 (commit fd4cba0, from E13's synthesis, with the RTL unchanged), routes to 0 violations in 19 iterations and 1 hour 15 minutes. Through the final stage and `signoff` without the ECO it ends SIGNOFF FAIL with 22 checks passed: clocks, IR and routing now pass, and their rows leave `signoff/pending`. Setup misses by 102.0 ps at SS at 162 endpoints and 19 pins are over the slew limit, all on the buffer tree of `u_tx_framer/busy`, which drives 1,237 loads from one register 40 to 60 um away ([runs/port_timing.rst](runs/port_timing.rst)); hold misses by 4.4 ps at FF on scan hops that only the ECO repairs. Its ECO (E15) repaired setup to -31.8 ps at 6 endpoints on its own estimate (592 cells resized, 56 hold buffers and 6 delay cells) and was stopped in its reroute of the whole partition, to give the machine to the top's run. Since E14, `tx_framer` loads two copies of `upper_valid` for its two 256-bit selects (Albireo-D2D Design Review, row L1); the benches, mutants and coverage are unchanged. E16, the partition from synthesis with the change at commit 621660e, ends its global routing stage at -6.0 ps of setup and -0.47 ps of hold on the stage's estimate with no slew violator (E14: -88.2 ps, -6.4 ps and 10 slew pins on `busy`'s tree); its detailed route, extraction and `signoff` had not ended when these figures were written.
 
 The top was taken from its floorplan with grid e2 and E13's views (T25, commit b8f3767). Its first global route ended with 3 overflows, and the stage read -84.7 ps of setup at the partitions' fabric input pins: seen from a partition's clock pin, the top's reference register launches about 78 ps later than the partition's own, and the 60 ps between the two levels' fabric budgets does not cover that and the port buffer ([runs/closure.rst](runs/closure.rst), section 9). Its detailed route stood at 58 violations, all on M7 beside grid e2's M7 straps over the partitions, after 9 of its 64 iterations (2 hours 25 minutes) and was stopped. The same stage routed again with 6 iterations (74 violations, all on M7) was taken through the final stage and `signoff --only ir,electrical,slack,clocks`: the top's IR passes with grid e2 (VDD 1.35%, 9.46 mV, and VSS 1.56%, 10.9 mV, against 1.9%; T23b with p3: 2.54% and 2.86%), electrical passes (T23b: 92 slew pins), setup misses by 39.8 ps at SS at the partitions' fabric inputs and hold by 9.0 ps at FF on scan hops, before the ECO. Its clocks pass too (clock slew 40.9 ps at TT).
 
