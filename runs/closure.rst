@@ -625,8 +625,8 @@ violations. The setup miss is the fabric share above; the hold misses are
 scan hops that the ECO, which did not run, repairs.
 
 E16 runs the partition from synthesis with the copies of ``upper_valid``
-(commit 621660e, twelve threads). Synthesis gives 21,414 cells (E13: 21,127
-with the one register). The global routing stage ends at -6.0 ps of setup
+(commit 621660e, twelve threads). Synthesis gives 21,414 cells (E13's synthesis:
+22,103, by the same count). The global routing stage ends at -6.0 ps of setup
 (``u_port_mbist/bist_pass``) and -0.47 ps of hold on its own estimate, with
 no slew or load violator in its report, where E14's ended at -88.2 ps and
 -6.4 ps with 10 slew pins on ``busy``'s tree; its first route has no
