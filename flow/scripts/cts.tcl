@@ -357,7 +357,7 @@ proc pad_clock_gates { level target } {
 # slows about 1.9 times from FF to SS, while the partitions' pins and trees
 # slow 1.3 to 1.7 times: padded to FF alone, the link registers came 200 ps
 # late at SS and fabric inputs missed setup by 143 ps. Each leaf gets the
-# mean of the buffer counts that each corner asks for.
+# mix of two buffer cells that meets both corners (pad_mix below).
 proc corner_arrival { pin corner } {
   set times {}
   foreach side {min max} {
@@ -435,9 +435,14 @@ proc leaf_driver { net } {
   return ""
 }
 
-proc pad_link_registers { } {
-  global block port_latency corners
+proc pad_link_registers { { report_only 0 } } {
+  global block port_latency corners level
   source build/d2d_port/final_latency.tcl
+  # The padding cells of a leaf are inserted at one spot, and legalizing
+  # spreads them over the rows nearby. Measured before that, run T26's
+  # padding met its target within 5 ps at both corners, and the stage's
+  # database read 29 ps over it at SS and 24 ps at FF.
+  legalize $level
   estimate_parasitics -placement
   report_worst_slack -max
   set pins [get_pins u_port*/clk_link]
@@ -450,6 +455,9 @@ proc pad_link_registers { } {
     puts [format "%s: partition clock pins %.1f ps, registers inside %.1f ps, target %.1f ps, link registers %.1f ps" \
       $corner [expr { $sum / [llength $pins] }] $port_latency($corner) $target($corner) [mean_clock_arrival clk_link $corner]]
   }
+  if { $report_only } {
+    return
+  }
 
   set arrival {}
   set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
@@ -459,26 +467,23 @@ proc pad_link_registers { } {
     dict lappend arrival [$net getName] [list [get_full_name $pin] $times]
   }
 
-  # one BUFx4 driving the next adds about 14 ps at FF and 27 ps at SS
-  set delay(fast) 14.0
-  set delay(slow) 27.0
+  set swaps {}
   dict for {net sinks} $arrival {
     set loads {}
     foreach sink $sinks {
       lappend loads [lindex $sink 0]
     }
-    set counts {}
+    set need {}
     set means {}
-    foreach corner $corners {
+    foreach corner {slow fast} {
       set total 0.0
       foreach sink $sinks {
         set total [expr { $total + [dict get [lindex $sink 1] $corner] * 1e12 }]
       }
       set mean [expr { $total / [llength $sinks] }]
       lappend means [format "%.1f" $mean]
-      lappend counts [expr { ($target($corner) - $mean) / $delay($corner) }]
+      lappend need [expr { $target($corner) - $mean }]
     }
-    set buffers [expr { int(floor([tcl::mathop::+ {*}$counts] / [llength $counts] + 0.5)) }]
 
     # The delay goes ahead of the leaf buffer, which keeps its registers'
     # slew. Driving a leaf's registers itself, the last BUFx4 of a chain
@@ -490,15 +495,84 @@ proc pad_link_registers { } {
     if { $leaf ne "" && $fanout == [llength $loads] } {
       set loads [list [get_full_name [instance_pin $leaf A]]]
     }
-    for {set i 0} {$i < $buffers} {incr i} {
+    lassign [pad_mix $need [padding_chain [lindex $loads 0]]] added swapped
+    # A buffer inserted after a cell change stops on the estimate (EST-0104),
+    # so the changes wait for the end of the pass.
+    lappend swaps {*}$swapped
+    foreach buffer $added {
       set first [sta::sta_to_db_pin [get_pins [lindex $loads 0]]]
       lassign [$first getAvgXY] found x y
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects [get_pins [lindex $loads 0]]] \
+      insert_buffer -buffer_cell ${buffer}_ASAP7_75t_L -net [get_nets -of_objects [get_pins [lindex $loads 0]]] \
         -load_pins [get_pins $loads] -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]] \
         -buffer_name clkpad_link_[incr ::padded]
     }
-    puts [format "%-36s %4d sinks  %s ps  %d buffers" $net [llength $sinks] $means $buffers]
+    puts [format "%-36s %4d sinks  %s ps  needs %s ps  adds %d BUFx4 %d BUFx12f, %d BUFx4 to BUFx12f" $net [llength $sinks] \
+      $means [lmap n $need { format %.1f $n }] [llength [lsearch -all $added BUFx4]] [llength [lsearch -all $added BUFx12f]] \
+      [llength $swapped]]
   }
+  foreach cell $swaps {
+    replace_cell $cell BUFx12f_ASAP7_75t_L
+  }
+}
+
+# The padding cells (clkpad_link_*) that drive a pin in turn, nearest first
+proc padding_chain { pin_name } {
+  set chain {}
+  set pin [get_pins $pin_name]
+  while { 1 } {
+    set driver ""
+    foreach p [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set driver [$p instance]
+    }
+    if { $driver eq "" || ![string match clkpad_link_* [get_full_name $driver]] } {
+      return $chain
+    }
+    lappend chain [list [get_full_name $driver] [get_property $driver ref_name]]
+    set pin [instance_pin $driver A]
+  }
+}
+
+# A chain of one cell slows by its own factor from FF to SS: a BUFx4
+# driving a BUFx4 takes about 14 ps at FF and 27 ps at SS (1.9 times), a
+# BUFx12f driving a BUFx12f about 9.9 and 15.3 ps (1.5 times), while the
+# partitions' pins and trees take 1.6 to 1.7 times. Padded with BUFx4
+# alone, to the mean of the counts that each corner asked for, T25's link
+# registers came 16 ps over the target at SS and 8 ps under it at FF after
+# the tree. Each leaf therefore takes the mix of BUFx4 and BUFx12f, and
+# in a later pass turns BUFx4 of its chain into BUFx12f, that comes
+# nearest to both corners' needs. Returns the cells to add and the
+# chain's cells to change.
+proc pad_mix { need chain } {
+  set d4s 27.0
+  set d4f 14.0
+  set d12s 15.3
+  set d12f 9.9
+  lassign $need ns nf
+  set fours {}
+  foreach cell $chain {
+    if { [string match BUFx4_* [lindex $cell 1]] } {
+      lappend fours [lindex $cell 0]
+    }
+  }
+  set best {}
+  set best_cost 1e12
+  for { set s 0 } { $s <= [llength $fours] } { incr s } {
+    for { set a4 0 } { $a4 <= 30 } { incr a4 } {
+      for { set a12 0 } { $a12 <= 40 } { incr a12 } {
+        set es [expr { $a4 * $d4s + $a12 * $d12s - $s * ($d4s - $d12s) - $ns }]
+        set ef [expr { $a4 * $d4f + $a12 * $d12f - $s * ($d4f - $d12f) - $nf }]
+        # one cell more or changed must buy at least 1 ps
+        set cost [expr { $es * $es + $ef * $ef + $a4 + $a12 + $s }]
+        if { $cost < $best_cost } {
+          set best_cost $cost
+          set best [list $a4 $a12 $s]
+        }
+      }
+    }
+  }
+  lassign $best a4 a12 s
+  set added [concat [lrepeat $a12 BUFx12f] [lrepeat $a4 BUFx4]]
+  return [list $added [lrange $fours 0 [expr { $s - 1 }]]]
 }
 
 set padded 0
@@ -509,14 +583,16 @@ if { $level eq "d2d_port" } {
 } else {
   balance_partition_pins
   balance_partition_pins
-  # Each pass logs both corners; the last one shows what the padding left
+  # Each pass logs both corners; the last call shows what the padding left
   pad_link_registers
   pad_link_registers
   pad_link_registers
+  pad_link_registers 1
 }
 
 # Constraints with the built tree
 # Port budgets now count from the mean clock arrival at the registers.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc flow/$level/flow.sdc
 set_propagated_clock [all_clocks]

@@ -5,8 +5,7 @@
 source flow/scripts/load.tcl
 source flow/scripts/repair.tcl
 
-set top_layer [dict get {d2d_port M5 albireo_d2d M7} $level]
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+routing_setup
 
 # Pins and places of every net, to find the nets that the repair touches
 proc net_shapes { } {

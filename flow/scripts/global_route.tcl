@@ -5,19 +5,8 @@
 source flow/scripts/load.tcl
 source flow/scripts/repair.tcl
 
-# Layers
-# The partition keeps M6 and above free for the top's mesh bus and grid.
-set top_layer [dict get {d2d_port M5 albireo_d2d M7} $level]
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.25
-# The top's mesh bus crosses the partitions on M6 alone, where a quarter
-# of M6 held back left three tracks in a 0.57 um cell for four wires: run
-# T21's first route ended with 2,351 overflows, 396 on M6 and 1,909 on M2.
-# Its straight wires need no reserve on M6, and without it the same
-# placement ended with 189, none on M6 (run T22).
-if { $level eq "albireo_d2d" } {
-  set_global_routing_layer_adjustment M6 0.0
-}
+# Layers, their adjustments and the partitions' M7 (repair.tcl)
+routing_setup
 
 # Routing
 pin_access
@@ -31,7 +20,13 @@ global_route {*}$congestion -congestion_report_file build/$level/12_congestion.r
 
 # Repair with routed parasitics
 # The constraints are read with the routed estimate in place, since the
-# port budgets count from the mean clock arrival at that moment.
+# port budgets count from the mean clock arrival at that moment. The
+# clocks are propagated first: the estimate leaves the nets of an ideal
+# clock without parasitics, and read so, the constraints took a reference
+# register 17 ps over the mean arrival of the top's link registers at SS
+# (which read 562 ps without clock wires against 733 ps with them, run
+# T26's tree stage) while the flow's later timing counted the wires.
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc flow/$level/flow.sdc
@@ -67,7 +62,13 @@ global_route -end_incremental {*}$congestion -congestion_report_file build/$leve
 # iterations, the same placement kept 91 overflows, all there.
 estimate_parasitics -global_routing
 repair_timing -setup -skip_last_gasp
-repair_hold global_routing
+# The top's scan hops keep a margin of 8 ps. Its ECO reroutes the whole top,
+# and run T25 without it read hold misses of up to 9.0 ps at FF on ten scan
+# hops in u_mesh_s2 and 3.3 ps at SS on four into u_pwr_ctrl after routing,
+# each with most of the shift cycle to give. The partition keeps none (its
+# misses go to the ECO; with a margin of 10 ps and a wire split, run H2
+# lost 70 ps of setup).
+repair_hold global_routing [expr { $level eq "albireo_d2d" ? 8.0 : 0.0 }]
 
 # Slew repair after hold repair
 # Hold repair runs after the last slew repair and checks its cells against

@@ -164,3 +164,34 @@ proc lvt_sequentials { } {
   puts "sequential cells swapped to LVT: $swapped"
 }
 lvt_sequentials
+
+# Routing layers and the global router's adjustments, for global routing
+# and for the ECO's incremental route alike
+proc routing_setup { } {
+  global level block
+  # The partition keeps M6 and above free for the top's mesh bus and grid.
+  set top_layer [dict get {d2d_port M5 albireo_d2d M7} $level]
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+  set_global_routing_layer_adjustment M2-$top_layer 0.25
+  # The top's mesh bus crosses the partitions on M6 alone, where a quarter
+  # of M6 held back left three tracks in a 0.57 um cell for four wires: run
+  # T21's first route ended with 2,351 overflows, 396 on M6 and 1,909 on M2.
+  # Its straight wires need no reserve on M6, and without it the same
+  # placement ended with 189, none on M6 (run T22).
+  if { $level eq "albireo_d2d" } {
+    set_global_routing_layer_adjustment M6 0.0
+    # Over each partition the grid's M7 pairs leave 0.166 um between them,
+    # less than a wire and its wide-metal spacing, but the global router
+    # counted a track there: run T25's detailed route kept 74 violations on
+    # M7 between signal wires and those pairs, all over the partitions. No
+    # signal needs M7 there, so the router gets none.
+    set dbu [$block getDbUnitsPerMicron]
+    foreach inst [$block getInsts] {
+      if { [[$inst getMaster] getName] eq "d2d_port" } {
+        set box [$inst getBBox]
+        set_global_routing_region_adjustment [list [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }] \
+          [expr { [$box xMax] / double($dbu) }] [expr { [$box yMax] / double($dbu) }]] -layer M7 -adjustment 1.0
+      }
+    }
+  }
+}
