@@ -468,6 +468,7 @@ proc pad_link_registers { { report_only 0 } } {
   }
 
   set swaps {}
+  set removals {}
   dict for {net sinks} $arrival {
     set loads {}
     foreach sink $sinks {
@@ -495,10 +496,11 @@ proc pad_link_registers { { report_only 0 } } {
     if { $leaf ne "" && $fanout == [llength $loads] } {
       set loads [list [get_full_name [instance_pin $leaf A]]]
     }
-    lassign [pad_mix $need [padding_chain [lindex $loads 0]]] added swapped
+    lassign [pad_mix $need [padding_chain [lindex $loads 0]]] added swapped removed
     # A buffer inserted after a cell change stops on the estimate (EST-0104),
-    # so the changes wait for the end of the pass.
+    # so the changes and removals wait for the end of the pass.
     lappend swaps {*}$swapped
+    lappend removals {*}$removed
     foreach buffer $added {
       set first [sta::sta_to_db_pin [get_pins [lindex $loads 0]]]
       lassign [$first getAvgXY] found x y
@@ -506,12 +508,15 @@ proc pad_link_registers { { report_only 0 } } {
         -load_pins [get_pins $loads] -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]] \
         -buffer_name clkpad_link_[incr ::padded]
     }
-    puts [format "%-36s %4d sinks  %s ps  needs %s ps  adds %d BUFx4 %d BUFx12f, %d BUFx4 to BUFx12f" $net [llength $sinks] \
-      $means [lmap n $need { format %.1f $n }] [llength [lsearch -all $added BUFx4]] [llength [lsearch -all $added BUFx12f]] \
-      [llength $swapped]]
+    puts [format "%-36s %4d sinks  %s ps  needs %s ps  adds %d BUFx4 %d BUFx12f, %d BUFx4 to BUFx12f, %d BUFx12f out" \
+      $net [llength $sinks] $means [lmap n $need { format %.1f $n }] [llength [lsearch -all $added BUFx4]] \
+      [llength [lsearch -all $added BUFx12f]] [llength $swapped] [llength $removed]]
   }
   foreach cell $swaps {
     replace_cell $cell BUFx12f_ASAP7_75t_L
+  }
+  foreach cell $removals {
+    remove_padding $cell
   }
 }
 
@@ -532,47 +537,75 @@ proc padding_chain { pin_name } {
   }
 }
 
-# A chain of one cell slows by its own factor from FF to SS: a BUFx4
-# driving a BUFx4 takes about 14 ps at FF and 27 ps at SS (1.9 times), a
-# BUFx12f driving a BUFx12f about 9.9 and 15.3 ps (1.5 times), while the
-# partitions' pins and trees take 1.6 to 1.7 times. Padded with BUFx4
-# alone, to the mean of the counts that each corner asked for, T25's link
-# registers came 16 ps over the target at SS and 8 ps under it at FF after
-# the tree. Each leaf therefore takes the mix of BUFx4 and BUFx12f, and
-# in a later pass turns BUFx4 of its chain into BUFx12f, that comes
-# nearest to both corners' needs. Returns the cells to add and the
-# chain's cells to change.
+# A chain of one cell slows by its own factor from FF to SS: after
+# legalizing, a BUFx4 driving a BUFx4 takes about 14 ps at FF and 27 ps at
+# SS (1.9 times), a BUFx12f driving a BUFx12f about 9.9 and 16.0 ps (1.6
+# times), while the partitions' pins and trees, with their wires, take 1.6
+# to 1.7 times. Padded with BUFx4 alone, to the mean of the counts that each
+# corner asked for, T25's link registers came 16 ps over the target at SS
+# and 8 ps under it at FF after the tree. Each leaf therefore takes the mix
+# of BUFx4 and BUFx12f that comes nearest to both corners' needs, and a
+# later pass may also turn BUFx4 of its chain into BUFx12f or take BUFx12f
+# out. An error at SS counts twice: it is the setup of the fabric inputs at
+# the partitions' pins, which the top's share of the budget leaves little
+# room for (Albireo-D2D Specification, section 6), while the partitions'
+# input hold margin covers an error at FF. Returns the cells to add, the
+# chain's cells to change and the chain's cells to remove.
 proc pad_mix { need chain } {
   set d4s 27.0
   set d4f 14.0
-  set d12s 15.3
+  set d12s 16.0
   set d12f 9.9
   lassign $need ns nf
   set fours {}
+  set twelves {}
   foreach cell $chain {
     if { [string match BUFx4_* [lindex $cell 1]] } {
       lappend fours [lindex $cell 0]
+    } elseif { [string match BUFx12f_* [lindex $cell 1]] } {
+      lappend twelves [lindex $cell 0]
     }
   }
   set best {}
   set best_cost 1e12
-  for { set s 0 } { $s <= [llength $fours] } { incr s } {
-    for { set a4 0 } { $a4 <= 30 } { incr a4 } {
-      for { set a12 0 } { $a12 <= 40 } { incr a12 } {
-        set es [expr { $a4 * $d4s + $a12 * $d12s - $s * ($d4s - $d12s) - $ns }]
-        set ef [expr { $a4 * $d4f + $a12 * $d12f - $s * ($d4f - $d12f) - $nf }]
-        # one cell more or changed must buy at least 1 ps
-        set cost [expr { $es * $es + $ef * $ef + $a4 + $a12 + $s }]
-        if { $cost < $best_cost } {
-          set best_cost $cost
-          set best [list $a4 $a12 $s]
+  for { set r 0 } { $r <= min(3, [llength $twelves]) } { incr r } {
+    for { set s 0 } { $s <= [llength $fours] } { incr s } {
+      for { set a4 0 } { $a4 <= 30 } { incr a4 } {
+        for { set a12 0 } { $a12 <= 40 } { incr a12 } {
+          if { $r > 0 && $a12 > 0 } {
+            continue
+          }
+          set es [expr { $a4 * $d4s + ($a12 - $r) * $d12s - $s * ($d4s - $d12s) - $ns }]
+          set ef [expr { $a4 * $d4f + ($a12 - $r) * $d12f - $s * ($d4f - $d12f) - $nf }]
+          # one cell more, changed or removed must buy at least 1 ps
+          set cost [expr { 4.0 * $es * $es + $ef * $ef + $a4 + $a12 + $s + $r }]
+          if { $cost < $best_cost } {
+            set best_cost $cost
+            set best [list $a4 $a12 $s $r]
+          }
         }
       }
     }
   }
-  lassign $best a4 a12 s
+  lassign $best a4 a12 s r
   set added [concat [lrepeat $a12 BUFx12f] [lrepeat $a4 BUFx4]]
-  return [list $added [lrange $fours 0 [expr { $s - 1 }]]]
+  return [list $added [lrange $fours 0 [expr { $s - 1 }]] [lrange $twelves 0 [expr { $r - 1 }]]]
+}
+
+# Takes a padding buffer out of its chain: its loads move to its input net.
+proc remove_padding { name } {
+  global block
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if { [$iterm getInst] ne $inst } {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
 }
 
 set padded 0
