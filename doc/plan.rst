@@ -677,6 +677,26 @@ domains (section 8.4). Their paths are bounded to one link period between the
 launching and capturing flops. In mode ``shift`` the scan ports carry 4 ns,
 which is 40% of the period.
 
+The top's 60 ps follow from how its check of a partition pin differs from
+the partition's own. The two differ only between the top's reference
+register and the partition's clock pin. The top's link registers are padded
+to the partitions' mean clock pin arrival *C* plus the partition's own mean
+latency inside (section 8.1), so without derates the top's reference
+launches when the partition's own does. With the 5% derates the top takes
+its reference late by 5% of *C* and of the inside latency, and the
+partition's pin early by 5% of *C*, while the partition's own check takes
+5% of the inside latency on its reference and on its register alike. At a
+partition's fabric input the top's setup slack is therefore the partition's
+own plus 60 ps, less the top's port buffer and wire *d*, less 10% of *C*,
+less what the padding lands over its target at SS. In run T27 at SS, after
+the tree, *C* is 278 ps and *d* is 24 ps (``fab5_rx_ready[1]``: port 3.1,
+buffer 19.6, wire 1.4 ps), which leaves 8 ps for the padding, whose error
+there is 1.8 ps. The padding is built to meet its target at SS first, and
+the partition must meet its 530 ps at these pins. For hold at FF the same
+sum runs the other way: the partition's 25 ps input margin, plus the port
+buffer at FF, less 10% of *C* at FF (17 ps), leaves about 20 ps for the
+padding landing under its target at FF (5.3 ps in T27).
+
 The partition's PHY and fabric inputs also carry a hold margin: they may
 change 25 ps ahead of the mean clock arrival (a minimum input delay of
 -25 ps). The partition's views time its input pins against its own
@@ -914,7 +934,11 @@ stage every 60 um along the north strip and delay stages ahead of the nearer
 pins, and BUFx4 trim the rest from both corners' arrivals, because a tree
 balanced by cells alone can't match wire delay at both SS and FF. The top's
 own ``clk_link`` registers hang on a separate tap, padded to the partitions'
-pin arrival plus their internal latency. ``clk_fab`` also enters at the north centre and serves
+pin arrival plus their internal latency. Each leaf of that tap takes a
+chain of BUFx4 and BUFx12f stages ahead of its leaf buffer, mixed to meet
+the target at SS and at FF together: a BUFx4 stage slows 1.9 times from FF
+to SS, a BUFx12f stage 1.6 times after legalizing and the partitions' paths
+1.6 to 1.7 times, so a chain of one cell meets one corner only (section 6). ``clk_fab`` also enters at the north centre and serves
 ``ahb_regs``, ``status_sync``, the fabric side of ``pwr_ctrl`` and the two mesh
 stages, each about 120 um from the centre. In each partition the clock pin is
 at the north centre with the root clock gates beside it.

@@ -435,7 +435,7 @@ proc leaf_driver { net } {
   return ""
 }
 
-proc pad_link_registers { { report_only 0 } } {
+proc pad_link_registers { { mode leaf } } {
   global block port_latency corners level
   source build/d2d_port/final_latency.tcl
   # The padding cells of a leaf are inserted at one spot, and legalizing
@@ -455,7 +455,7 @@ proc pad_link_registers { { report_only 0 } } {
     puts [format "%s: partition clock pins %.1f ps, registers inside %.1f ps, target %.1f ps, link registers %.1f ps" \
       $corner [expr { $sum / [llength $pins] }] $port_latency($corner) $target($corner) [mean_clock_arrival clk_link $corner]]
   }
-  if { $report_only } {
+  if { $mode eq "report" } {
     return
   }
 
@@ -469,6 +469,7 @@ proc pad_link_registers { { report_only 0 } } {
 
   set swaps {}
   set removals {}
+  set least {}
   dict for {net sinks} $arrival {
     set loads {}
     foreach sink $sinks {
@@ -484,6 +485,11 @@ proc pad_link_registers { { report_only 0 } } {
       set mean [expr { $total / [llength $sinks] }]
       lappend means [format "%.1f" $mean]
       lappend need [expr { $target($corner) - $mean }]
+      dict set least $corner [expr { [dict exists $least $corner] ? min([dict get $least $corner], $target($corner) - $mean) :
+                                      $target($corner) - $mean }]
+    }
+    if { $mode eq "common" } {
+      continue
     }
 
     # The delay goes ahead of the leaf buffer, which keeps its registers'
@@ -517,6 +523,26 @@ proc pad_link_registers { { report_only 0 } } {
   }
   foreach cell $removals {
     remove_padding $cell
+  }
+
+  # Common padding
+  # Every link register waits about 300 to 390 ps at SS, and a chain of
+  # that length on each of the 24 leaves put 550 cells into the north strip
+  # beside the link registers, whose first global route then overflowed by
+  # 327 there (run T27). What all leaves need goes into one chain ahead of
+  # the tap, short of the least need by 12 ps at SS and 8 ps at FF, since a
+  # leaf can add but not take from it; the leaves' own passes add the rest.
+  if { $mode eq "common" } {
+    set tap [lindex [get_cells clktap_top*] 0]
+    set input [instance_pin $tap A]
+    lassign [[sta::sta_to_db_pin $input] getAvgXY] found x y
+    lassign [pad_mix [list [expr { [dict get $least slow] - 12.0 }] [expr { [dict get $least fast] - 8.0 }]] {}] added
+    foreach buffer $added {
+      insert_buffer -buffer_cell ${buffer}_ASAP7_75t_L -net [get_nets -of_objects $input] -load_pins $input \
+        -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]] -buffer_name clkpad_common_[incr ::padded]
+    }
+    puts [format "common padding: least need %.1f %.1f ps, %d BUFx4 %d BUFx12f ahead of %s" [dict get $least slow] \
+      [dict get $least fast] [llength [lsearch -all $added BUFx4]] [llength [lsearch -all $added BUFx12f]] [get_full_name $tap]]
   }
 }
 
@@ -617,10 +643,11 @@ if { $level eq "d2d_port" } {
   balance_partition_pins
   balance_partition_pins
   # Each pass logs both corners; the last call shows what the padding left
+  pad_link_registers common
   pad_link_registers
   pad_link_registers
   pad_link_registers
-  pad_link_registers 1
+  pad_link_registers report
 }
 
 # Constraints with the built tree

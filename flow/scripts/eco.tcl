@@ -88,7 +88,9 @@ if { [catch { repair_design {*}$margins } message] } {
   puts "repair_design stopped: $message"
 }
 repair_timing -setup -skip_last_gasp -skip_buffering -skip_gate_cloning -skip_buffer_removal
-repair_hold ""
+# Scan hops keep 8 ps: the reroute took about 4 ps from them, and after
+# run E16's ECO 20 of them missed hold by up to 4.0 ps at FF.
+repair_hold "" 8.0 0
 legalize $level
 # The top allows the thin mesh bus overflow, as its global route does, and
 # leaves it to the detailed router.

@@ -28,10 +28,19 @@
 # took about 5 ps from such hops, and 27 of them missed by up to 4.7 ps at
 # FF once extracted. Their setup slack is most of the cycle, so a delay
 # cell costs nothing there.
-proc repair_hold { { parasitics placement } { scan_margin 0.0 } } {
+#
+# On a routed database the resizer's own hold repair is left out (resizer
+# 0). Its new nets have no parasitics in the extraction, so it saw too
+# little of what its cells cost: in run E16's ECO it put an HB4xp67 on
+# fab_tx_vc[1] that drove 11 fF of wire to u_tx_ingress/offer_hit[3], and
+# after the reroute that path missed setup by 145 ps at SS. The pass below
+# puts each cell at its endpoint's pin, so that it drives no long wire.
+proc repair_hold { { parasitics placement } { scan_margin 0.0 } { resizer 1 } } {
   set delay_cells [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R}]
   unset_dont_use $delay_cells
-  repair_timing -hold
+  if { $resizer } {
+    repair_timing -hold
+  }
 
   # one HB cell of each size adds about this much at FF
   set sizes {HB1xp67_ASAP7_75t_L 15.0 HB2xp67_ASAP7_75t_L 28.0 HB4xp67_ASAP7_75t_L 50.0}
