@@ -632,3 +632,66 @@ no slew or load violator in its report, where E14's ended at -88.2 ps and
 -6.4 ps with 10 slew pins on ``busy``'s tree; its first route has no
 overflow. These are global routing estimates; the detailed route had begun
 and no extraction or ``signoff`` of E16 is recorded here.
+
+10. The ECO's hold cells, the top's reference and its padding (E16, T26 to T28)
+================================================================================
+
+E16 went on from its global routing stage through the detailed route (0
+violations after 9 iterations, 44 minutes at ten threads), the ECO and the
+final stage. Its ECO read setup -32.0 ps, hold -7.4 ps and 7 slew pins on
+its own extraction, resized 25 cells and swapped 5 pins for setup, buffered
+8 slew nets and put in 51 hold buffers, and routed again without a
+violation in 6 iterations (641 nets changed). ``signoff`` on it (SIGNOFF FAIL, 25 passed,
+14 minutes at ``-j 10``):
+
+.. code-block:: text
+
+   E16  PASS clocks     slew/func/TT 28.43 ps (at most 60); port_skew/func/SS 0.029854 ns (at most 0.04705)
+   E16  PASS ir         drop/VDD 0.38571 %, drop/VSS 0.36457 % (at most 0.5)
+   E16  PASS routing    0 violations, 0 of 29301 signal nets open
+   E16  PASS electrical every slew and load item; only the stale pending row fails
+   E16  OPEN slack      setup/func/SS -0.14501 ns, fab_tx_vc[1] to u_tx_ingress/offer_hit[3]; 4 of 10427 endpoints
+   E16  OPEN slack      hold/func/FF -0.004016 ns, scan hop into u_rx_stage/high_entry[0][411] SI; 20 of 10426 endpoints
+
+The copies of ``upper_valid`` removed the ``busy`` tree's misses: every
+other setup endpoint meets at SS, and no slew or load item misses. The four
+setup misses share one cell: the resizer's hold repair in the ECO put an
+``HB4xp67`` on ``fab_tx_vc[1]`` ahead of a wire of 11 fF to
+``u_tx_ingress/offer_hit[3]``, which takes 283 ps at SS once routed. The
+resizer's new nets carry no parasitics in the ECO's extraction, so it saw
+the cell at a fraction of that. On a routed database the flow's hold repair
+now leaves the resizer's pass out and puts its own delay cells at each
+endpoint's pin, where they drive no long wire, and scan hops keep 8 ps, since
+the reroute took about 4 ps from those that it had mended. That ECO (E16b)
+runs on the same detailed route.
+
+The top's reference register. The port budgets count from the register
+nearest the mean clock arrival when the constraints are read. The global
+routing stage read them after an estimate made while the clocks were still
+ideal, and an estimate leaves an ideal clock's nets without parasitics: read
+so, the top's link registers' mean at SS was 562 ps against 733 ps with the
+clock wires, and the reference taken was 17 ps over the mean (run T26's
+tree stage). The stages now propagate the clocks ahead of the estimate, and
+the tree stage estimates again before it reads the constraints. The ECO
+already read them over its extraction.
+
+The top's link register padding. T26 took the top from its floorplan with
+E14's views and the commit of this section's first change (ad8084e): the
+padding mixes BUFx4 and BUFx12f stages for each leaf. Its passes met the
+target within 5 ps at both corners, but they measured the chain before
+legalizing, which spreads a leaf's cells over the rows nearby, and the stage's
+database read 29 ps over the target at SS and 24 ps at FF. Each pass now
+legalizes first. T27 (same placement) then ended 1.8 ps over at SS and
+5.3 ps under at FF, with the SS error counted twice in the mix and the
+option to take a BUFx12f out. Both put about 550 padding cells into the
+north strip beside the link registers, and their first global routes
+overflowed by 327 and 301, most of it at the fabric pins of ``u_port3``
+below the strip's centre. T28 puts what every leaf needs into one chain of
+3 BUFx4 and 13 BUFx12f ahead of the tap and leaves the rest to the leaves:
+its tree stage ends 0.2 ps over the target at SS and 8.4 ps under at FF,
+and the overflow at ``u_port3`` fell from about 80 to 22.
+
+The partitions' M7. Over each partition the global router now has no M7
+(a region adjustment of 1.0 on each partition's outline), since grid e2's
+pairs there leave 0.166 um, less than a wire and its spacing; T25's 74
+router violations were all there.

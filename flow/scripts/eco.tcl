@@ -83,11 +83,17 @@ global_route -start_incremental
 # The top keeps the margins of its global routing. On run T23's route the
 # repair without them left 37 pins over the slew limit at SS by its own
 # reading, and a second pass with them left 3.
-set margins [expr { $level eq "albireo_d2d" ? "-slew_margin 20 -cap_margin 20" : "" }]
+# The partition keeps 10: after run E16's second ECO one pin read
+# 0.3219 ns of slew at SS against 0.32, where the repair had left it under.
+set margins [expr { $level eq "albireo_d2d" ? "-slew_margin 20 -cap_margin 20" : "-slew_margin 10 -cap_margin 10" }]
 if { [catch { repair_design {*}$margins } message] } {
   puts "repair_design stopped: $message"
 }
-repair_timing -setup -skip_last_gasp -skip_buffering -skip_gate_cloning -skip_buffer_removal
+# Setup is repaired to 20 ps over its limit, since the reroute takes that
+# much back: E16's second ECO repaired setup to +1.3 ps on its extraction,
+# and the routed result read -20.6 ps at SS (the receive buffer macro's
+# read data into u_port_mbist/bist_pass).
+repair_timing -setup -setup_margin 20 -skip_last_gasp -skip_buffering -skip_gate_cloning -skip_buffer_removal
 # Scan hops keep 8 ps: the reroute took about 4 ps from them, and after
 # run E16's ECO 20 of them missed hold by up to 4.0 ps at FF.
 repair_hold "" 8.0 0
