@@ -86,7 +86,11 @@ table.
    E14    d2d_port     fd4cba0   final          -102.0                -4,716    -4.4      0         20,674    4,153
    E15    d2d_port     fd4cba0   ECO            stopped                                   0
    T25    albireo_d2d  b8f3767   final          -39.8     n/m         -2,957    -9.0      3         n/m
-   E16    d2d_port     621660e   global route   -6.0                  n/m       -0.47     0
+   E16    d2d_port     621660e   final          -145.0                -165.3    -4.0      0         19,947    4,078
+   T26    albireo_d2d  ad8084e   global route   stopped                                   327
+   T27    albireo_d2d  6eb6fa2   global route   stopped                                   301
+   E16b   d2d_port     6ae15c1   final          -20.6                 -29.7     +0.07     0         19,947    4,108
+   T28    albireo_d2d  6ae15c1   detail route   -56.5     n/m         n/m       +0.10     777
    =====  ===========  ========  =============  ========  ==========  ========  ========  ========  ========  =========
 
 E1, E3 and E4 are signoff's own timing of the extracted database (SS setup, FF hold,
@@ -119,9 +123,16 @@ E14's ECO, stopped in its reroute to give the machine to T25. T25's setup,
 TNS and hold are ``signoff``'s (SS setup, FF hold) on its detailed route
 capped at 6 iterations (74 router violations) through the final stage
 without the ECO, and its overflow that of the first global route. E16 runs
-the partition from synthesis with the copies of ``upper_valid``; its figures
-are the global routing stage's estimate after its last incremental route,
-and its detailed route had not ended when they were written.
+the partition from synthesis with the copies of ``upper_valid`` (commit
+621660e); its setup, TNS, hold, cells and cell area are ``signoff``'s (SS
+setup, FF hold, signoff's logic cells) after the detailed route and the
+ECO of that commit. E16b is E16's detailed route with the ECO of commit
+6ae15c1, read the same way. T26 to T28 take the top from T26's placement
+(commit ad8084e, E14's views) with the link register padding and the
+constraint reading of ``runs/closure.rst``, section 10, each under the
+commit named; their overflow is that of the first global route, and T28's
+setup and hold are its global routing stage's estimate, which reads the
+fabric inputs 40 ps worse than the placement estimate of its tree stage.
 
 H2 ran the global routing stage again on E13's tree stage with the changes
 of its record (a wire split, setup and scan hold margins, slew repair after

@@ -662,8 +662,30 @@ resizer's new nets carry no parasitics in the ECO's extraction, so it saw
 the cell at a fraction of that. On a routed database the flow's hold repair
 now leaves the resizer's pass out and puts its own delay cells at each
 endpoint's pin, where they drive no long wire, and scan hops keep 8 ps, since
-the reroute took about 4 ps from those that it had mended. That ECO (E16b)
-runs on the same detailed route.
+the reroute took about 4 ps from those that it had mended.
+
+That ECO (E16b, commit 6ae15c1) ran again on the same detailed route. Its
+repair for setup and slew was E16's; for hold it put 570 delay cells on
+scan hops with less than 8 ps and 24 more in a second pass, and it routed
+again without a violation (1,432 nets changed; the stage took 64 minutes at eight
+threads). ``signoff`` (SIGNOFF FAIL, 25 passed, 15 minutes at ``-j 8``):
+
+.. code-block:: text
+
+   E16b PASS slack      hold at SS, TT and FF in func and shift (worst +0.074 ps at FF)
+   E16b OPEN slack      setup/func/SS -0.020594 ns, rx_buf macro 4 rdata_out[59] to u_port_mbist/bist_pass; 2 of 10427 endpoints
+   E16b OPEN electrical slew/func/SS 1 pin over: u_rx_buf/fab_rx_data[334] D 0.3219 ns (at most 0.32)
+   E16b PASS clocks     slew/func/TT 27.367 ps; port_skew/func/SS 0.02937 ns (at most 0.04705)
+   E16b PASS ir         drop/VDD 0.38571 %, drop/VSS 0.36457 % (at most 0.5)
+   E16b PASS routing, drc, lvs, equiv, gatesim, power, sdc, constrained, crossings and the rest
+
+Hold passes everywhere, and the fabric inputs meet setup. What is left is
+two endpoints 20.6 ps short behind a receive buffer macro's read data into
+the BIST result register, which the ECO's sizing had repaired to +1.3 ps
+on its extraction, and one pin 1.9 ps over the slew limit. The ECO now
+repairs setup to 20 ps over the limit and the partition's slew to 10 ps
+under it (commit 77ae076), and runs once more on E16b's routed database
+(E16c).
 
 The top's reference register. The port budgets count from the register
 nearest the mean clock arrival when the constraints are read. The global
