@@ -357,7 +357,7 @@ proc pad_clock_gates { level target } {
 # slows about 1.9 times from FF to SS, while the partitions' pins and trees
 # slow 1.3 to 1.7 times: padded to FF alone, the link registers came 200 ps
 # late at SS and fabric inputs missed setup by 143 ps. Each leaf gets the
-# mean of the buffer counts that each corner asks for.
+# mix of two buffer cells that meets both corners (pad_mix below).
 proc corner_arrival { pin corner } {
   set times {}
   foreach side {min max} {
@@ -435,9 +435,14 @@ proc leaf_driver { net } {
   return ""
 }
 
-proc pad_link_registers { } {
-  global block port_latency corners
+proc pad_link_registers { { mode leaf } } {
+  global block port_latency corners level
   source build/d2d_port/final_latency.tcl
+  # The padding cells of a leaf are inserted at one spot, and legalizing
+  # spreads them over the rows nearby. Measured before that, run T26's
+  # padding met its target within 5 ps at both corners, and the stage's
+  # database read 29 ps over it at SS and 24 ps at FF.
+  legalize $level
   estimate_parasitics -placement
   report_worst_slack -max
   set pins [get_pins u_port*/clk_link]
@@ -450,6 +455,9 @@ proc pad_link_registers { } {
     puts [format "%s: partition clock pins %.1f ps, registers inside %.1f ps, target %.1f ps, link registers %.1f ps" \
       $corner [expr { $sum / [llength $pins] }] $port_latency($corner) $target($corner) [mean_clock_arrival clk_link $corner]]
   }
+  if { $mode eq "report" } {
+    return
+  }
 
   set arrival {}
   set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
@@ -459,26 +467,30 @@ proc pad_link_registers { } {
     dict lappend arrival [$net getName] [list [get_full_name $pin] $times]
   }
 
-  # one BUFx4 driving the next adds about 14 ps at FF and 27 ps at SS
-  set delay(fast) 14.0
-  set delay(slow) 27.0
+  set swaps {}
+  set removals {}
+  set least {}
   dict for {net sinks} $arrival {
     set loads {}
     foreach sink $sinks {
       lappend loads [lindex $sink 0]
     }
-    set counts {}
+    set need {}
     set means {}
-    foreach corner $corners {
+    foreach corner {slow fast} {
       set total 0.0
       foreach sink $sinks {
         set total [expr { $total + [dict get [lindex $sink 1] $corner] * 1e12 }]
       }
       set mean [expr { $total / [llength $sinks] }]
       lappend means [format "%.1f" $mean]
-      lappend counts [expr { ($target($corner) - $mean) / $delay($corner) }]
+      lappend need [expr { $target($corner) - $mean }]
+      dict set least $corner [expr { [dict exists $least $corner] ? min([dict get $least $corner], $target($corner) - $mean) :
+                                      $target($corner) - $mean }]
     }
-    set buffers [expr { int(floor([tcl::mathop::+ {*}$counts] / [llength $counts] + 0.5)) }]
+    if { $mode eq "common" } {
+      continue
+    }
 
     # The delay goes ahead of the leaf buffer, which keeps its registers'
     # slew. Driving a leaf's registers itself, the last BUFx4 of a chain
@@ -490,15 +502,136 @@ proc pad_link_registers { } {
     if { $leaf ne "" && $fanout == [llength $loads] } {
       set loads [list [get_full_name [instance_pin $leaf A]]]
     }
-    for {set i 0} {$i < $buffers} {incr i} {
+    lassign [pad_mix $need [padding_chain [lindex $loads 0]]] added swapped removed
+    # A buffer inserted after a cell change stops on the estimate (EST-0104),
+    # so the changes and removals wait for the end of the pass.
+    lappend swaps {*}$swapped
+    lappend removals {*}$removed
+    foreach buffer $added {
       set first [sta::sta_to_db_pin [get_pins [lindex $loads 0]]]
       lassign [$first getAvgXY] found x y
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects [get_pins [lindex $loads 0]]] \
+      insert_buffer -buffer_cell ${buffer}_ASAP7_75t_L -net [get_nets -of_objects [get_pins [lindex $loads 0]]] \
         -load_pins [get_pins $loads] -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]] \
         -buffer_name clkpad_link_[incr ::padded]
     }
-    puts [format "%-36s %4d sinks  %s ps  %d buffers" $net [llength $sinks] $means $buffers]
+    puts [format "%-36s %4d sinks  %s ps  needs %s ps  adds %d BUFx4 %d BUFx12f, %d BUFx4 to BUFx12f, %d BUFx12f out" \
+      $net [llength $sinks] $means [lmap n $need { format %.1f $n }] [llength [lsearch -all $added BUFx4]] \
+      [llength [lsearch -all $added BUFx12f]] [llength $swapped] [llength $removed]]
   }
+  foreach cell $swaps {
+    replace_cell $cell BUFx12f_ASAP7_75t_L
+  }
+  foreach cell $removals {
+    remove_padding $cell
+  }
+
+  # Common padding
+  # Every link register waits about 300 to 390 ps at SS, and a chain of
+  # that length on each of the 24 leaves put 550 cells into the north strip
+  # beside the link registers, whose first global route then overflowed by
+  # 327 there (run T27). What all leaves need goes into one chain ahead of
+  # the tap, short of the least need by 12 ps at SS and 8 ps at FF, since a
+  # leaf can add but not take from it; the leaves' own passes add the rest.
+  if { $mode eq "common" } {
+    set tap [lindex [get_cells clktap_top*] 0]
+    set input [instance_pin $tap A]
+    lassign [[sta::sta_to_db_pin $input] getAvgXY] found x y
+    lassign [pad_mix [list [expr { [dict get $least slow] - 12.0 }] [expr { [dict get $least fast] - 8.0 }]] {}] added
+    foreach buffer $added {
+      insert_buffer -buffer_cell ${buffer}_ASAP7_75t_L -net [get_nets -of_objects $input] -load_pins $input \
+        -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]] -buffer_name clkpad_common_[incr ::padded]
+    }
+    puts [format "common padding: least need %.1f %.1f ps, %d BUFx4 %d BUFx12f ahead of %s" [dict get $least slow] \
+      [dict get $least fast] [llength [lsearch -all $added BUFx4]] [llength [lsearch -all $added BUFx12f]] [get_full_name $tap]]
+  }
+}
+
+# The padding cells (clkpad_link_*) that drive a pin in turn, nearest first
+proc padding_chain { pin_name } {
+  set chain {}
+  set pin [get_pins $pin_name]
+  while { 1 } {
+    set driver ""
+    foreach p [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set driver [$p instance]
+    }
+    if { $driver eq "" || ![string match clkpad_link_* [get_full_name $driver]] } {
+      return $chain
+    }
+    lappend chain [list [get_full_name $driver] [get_property $driver ref_name]]
+    set pin [instance_pin $driver A]
+  }
+}
+
+# A chain of one cell slows by its own factor from FF to SS: after
+# legalizing, a BUFx4 driving a BUFx4 takes about 14 ps at FF and 27 ps at
+# SS (1.9 times), a BUFx12f driving a BUFx12f about 9.9 and 16.0 ps (1.6
+# times), while the partitions' pins and trees, with their wires, take 1.6
+# to 1.7 times. Padded with BUFx4 alone, to the mean of the counts that each
+# corner asked for, T25's link registers came 16 ps over the target at SS
+# and 8 ps under it at FF after the tree. Each leaf therefore takes the mix
+# of BUFx4 and BUFx12f that comes nearest to both corners' needs, and a
+# later pass may also turn BUFx4 of its chain into BUFx12f or take BUFx12f
+# out. An error at SS counts twice: it is the setup of the fabric inputs at
+# the partitions' pins, which the top's share of the budget leaves little
+# room for (Albireo-D2D Specification, section 6), while the partitions'
+# input hold margin covers an error at FF. Returns the cells to add, the
+# chain's cells to change and the chain's cells to remove.
+proc pad_mix { need chain } {
+  set d4s 27.0
+  set d4f 14.0
+  set d12s 16.0
+  set d12f 9.9
+  lassign $need ns nf
+  set fours {}
+  set twelves {}
+  foreach cell $chain {
+    if { [string match BUFx4_* [lindex $cell 1]] } {
+      lappend fours [lindex $cell 0]
+    } elseif { [string match BUFx12f_* [lindex $cell 1]] } {
+      lappend twelves [lindex $cell 0]
+    }
+  }
+  set best {}
+  set best_cost 1e12
+  for { set r 0 } { $r <= min(3, [llength $twelves]) } { incr r } {
+    for { set s 0 } { $s <= [llength $fours] } { incr s } {
+      for { set a4 0 } { $a4 <= 30 } { incr a4 } {
+        for { set a12 0 } { $a12 <= 40 } { incr a12 } {
+          if { $r > 0 && $a12 > 0 } {
+            continue
+          }
+          set es [expr { $a4 * $d4s + ($a12 - $r) * $d12s - $s * ($d4s - $d12s) - $ns }]
+          set ef [expr { $a4 * $d4f + ($a12 - $r) * $d12f - $s * ($d4f - $d12f) - $nf }]
+          # one cell more, changed or removed must buy at least 1 ps
+          set cost [expr { 4.0 * $es * $es + $ef * $ef + $a4 + $a12 + $s + $r }]
+          if { $cost < $best_cost } {
+            set best_cost $cost
+            set best [list $a4 $a12 $s $r]
+          }
+        }
+      }
+    }
+  }
+  lassign $best a4 a12 s r
+  set added [concat [lrepeat $a12 BUFx12f] [lrepeat $a4 BUFx4]]
+  return [list $added [lrange $fours 0 [expr { $s - 1 }]] [lrange $twelves 0 [expr { $r - 1 }]]]
+}
+
+# Takes a padding buffer out of its chain: its loads move to its input net.
+proc remove_padding { name } {
+  global block
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if { [$iterm getInst] ne $inst } {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
 }
 
 set padded 0
@@ -509,14 +642,17 @@ if { $level eq "d2d_port" } {
 } else {
   balance_partition_pins
   balance_partition_pins
-  # Each pass logs both corners; the last one shows what the padding left
+  # Each pass logs both corners; the last call shows what the padding left
+  pad_link_registers common
   pad_link_registers
   pad_link_registers
   pad_link_registers
+  pad_link_registers report
 }
 
 # Constraints with the built tree
 # Port budgets now count from the mean clock arrival at the registers.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc flow/$level/flow.sdc
 set_propagated_clock [all_clocks]
