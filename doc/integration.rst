@@ -186,7 +186,7 @@ is outside this budget.
    Partition         0.5%      VDD 0.386%, VSS 0.365% (2.7 mV at a receive buffer   E14 (sign-off)
                                macro), with a strap pair at each row end beside a
                                macro
-   Partition         0.5%      VDD 0.386%, VSS 0.365%, with the copies of           E16b (sign-off)
+   Partition         0.5%      VDD 0.386%, VSS 0.365%, with the copies of           E16c (sign-off)
                                ``upper_valid``
    Top               1.9%      VDD 10.49% (73.4 mV at ``u_port4``), VSS 10.09%      T21 (sign-off)
                                (70.6 mV at ``u_port5``), at the partitions'
@@ -583,11 +583,9 @@ sources and runs.
    =========  =========  ===================================================================
    Level      Check      Finding
    =========  =========  ===================================================================
-   Partition  slack      Setup -20.6 ps at SS at two endpoints, a receive buffer macro's
-                         read data into ``u_port_mbist/bist_pass``; hold met at every
-                         corner and mode (E16b, after its ECO)
-   Partition  slew       One pin 1.9 ps over 0.32 ns at SS (``u_rx_buf/fab_rx_data[334]``,
-                         E16b)
+   Partition  slack      Setup -8.8 ps at SS at five endpoints, a receive buffer macro's
+                         read data into ``u_port_mbist/bist_pass``; hold -1.3 ps at FF at
+                         four chunk register inputs (E16c, after its third ECO)
    Top        slack      Setup -39.8 ps at SS at 472 endpoints, the partitions' fabric
                          inputs (``fab5_rx_ready[2]`` into ``u_port5``), because the top's
                          reference register launches late against the partitions' own

@@ -91,6 +91,7 @@ table.
    T27    albireo_d2d  6eb6fa2   global route   stopped                                   301
    E16b   d2d_port     6ae15c1   final          -20.6                 -29.7     +0.07     0         19,947    4,108
    T28    albireo_d2d  6ae15c1   detail route   -56.5     n/m         n/m       +0.10     777
+   E16c   d2d_port     77ae076   final          -8.8                  -25.8     -1.3      0         19,947    4,112
    =====  ===========  ========  =============  ========  ==========  ========  ========  ========  ========  =========
 
 E1, E3 and E4 are signoff's own timing of the extracted database (SS setup, FF hold,
@@ -127,7 +128,8 @@ the partition from synthesis with the copies of ``upper_valid`` (commit
 621660e); its setup, TNS, hold, cells and cell area are ``signoff``'s (SS
 setup, FF hold, signoff's logic cells) after the detailed route and the
 ECO of that commit. E16b is E16's detailed route with the ECO of commit
-6ae15c1, read the same way. T26 to T28 take the top from T26's placement
+6ae15c1, and E16c E16b's routed database with the ECO of commit 77ae076,
+both read the same way. T26 to T28 take the top from T26's placement
 (commit ad8084e, E14's views) with the link register padding and the
 constraint reading of ``runs/closure.rst``, section 10, each under the
 commit named; their overflow is that of the first global route, and T28's

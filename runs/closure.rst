@@ -687,6 +687,28 @@ repairs setup to 20 ps over the limit and the partition's slew to 10 ps
 under it (commit 77ae076), and runs once more on E16b's routed database
 (E16c).
 
+E16c read E16b's misses on its own extraction as ``signoff`` had (setup
+-20.8 ps, one slew pin, hold +0.11 ps), resized 90 cells and swapped 19
+pins, which took ``bist_pass`` to +12.0 ps on its estimate (short of the
+20 ps margin), put 28 delay cells on scan hops, and routed again without a
+violation (201 nets changed; 1 hour 16 minutes beside T28's detailed
+route). ``signoff`` (SIGNOFF FAIL, 25 passed; the electrical check fails
+only on its stale pending row):
+
+.. code-block:: text
+
+   E16c PASS electrical every slew and load item (worst slew u_rx_buf/fab_rx_data[250] D 0.3156 ns at SS, at most 0.32)
+   E16c OPEN slack      setup/func/SS -0.008758 ns, rx_buf macro 4 rdata_out[59] to u_port_mbist/bist_pass; 5 of 10427 endpoints
+   E16c OPEN slack      hold/func/FF -0.001262 ns, fab_tx_data[271] to u_tx_ingress/chunk_data[271] D; 4 of 10426 endpoints
+   E16c PASS clocks, ir, routing, drc, lvs, equiv, gatesim, power, sdc, constrained, crossings and the rest
+
+The reroute took 21 ps from ``bist_pass`` again, and about 1 ps of hold
+from four chunk register inputs, which the ECO had left at zero under the
+25 ps input margin. Sizing alone reached 12 ps on that path; the rest
+needs a change of structure or of the register's clock, since the path
+runs from the macro's read data through eight gates, most of them SLVT
+already. These are the partition's last misses.
+
 The top's reference register. The port budgets count from the register
 nearest the mean clock arrival when the constraints are read. The global
 routing stage read them after an estimate made while the clocks were still

@@ -23,13 +23,13 @@ The misses of E4 and T21 have since been worked down by class ([runs/closure.rst
 - Fabric inputs: the partition registers `fab_tx_valid`, `fab_tx_vc` and `fab_tx_last` at its boundary and decides the transfer one cycle later, with no cycle added to the pipeline, 272.05 Gb/s and the latencies unchanged (Albireo-D2D Specification, sections 2.4 and 5.5; commit 8c68ed4). A design reading of the change found a starvation of a channel and a commit across a link restart, both fixed, with a bench case for each (Albireo-D2D Design Review, rows F1 to F12). The dead branch of `rx_check` is removed with its coverage exclusions. Global placement keeps the four rows under the fabric transmit pins free, so that the chunk register routes (E13). The top's 60 ps share of the fabric budget is derived in the specification (section 6): the port buffer (24 ps) and 10% of the partitions' clock pin latency (28 ps) at SS, which leaves 8 ps for the link register padding.
 - Hold: the partition's PHY and fabric inputs carry a 25 ps hold margin (specification, section 6). Hold repair adds delay cells at the endpoint where `repair_timing` stops short; on a routed database the ECO uses these alone and gives scan hops 8 ps (the top's global routing too).
 - Slew and fanout: every repair stage has a fanout limit of 20, the mesh stage adds a repeater for each bit in each channel the bus crosses (1,728), the top's global routing repairs slew against the capacitance of long routed bundles, and slew repair runs again after hold repair.
-- Clock slew and skew: leaves of at most 16 sinks, every sink within 20 um of its leaf in the partition (40 um at the top) and no register on a branch net. E16b passes the partition's clocks check (27.4 ps at TT, port skew 29.4 ps at SS), and T25 passed the top's (40.9 ps).
-- IR: the partition's grid has a strap pair at each row end beside a macro (E16b: 0.386% and 0.365% against 0.5%; [runs/port_grid.rst](runs/port_grid.rst)). The top's grid e2 reads 1.35% and 1.56% in `signoff` on T25's route against 1.9% ([runs/top_grid.rst](runs/top_grid.rst)).
+- Clock slew and skew: leaves of at most 16 sinks, every sink within 20 um of its leaf in the partition (40 um at the top) and no register on a branch net. E16c passes the partition's clocks check (27.6 ps at TT, port skew 29.9 ps at SS), and T25 passed the top's (40.9 ps).
+- IR: the partition's grid has a strap pair at each row end beside a macro (E16c: 0.386% and 0.365% against 0.5%; [runs/port_grid.rst](runs/port_grid.rst)). The top's grid e2 reads 1.35% and 1.56% in `signoff` on T25's route against 1.9% ([runs/top_grid.rst](runs/top_grid.rst)).
 - ECO: the stage passes a routed database on unchanged when its extraction finds nothing to repair, and otherwise routes the whole level again ([runs/eco.rst](runs/eco.rst)). It repairs setup to 20 ps over the limit and the partition's slew to 10 ps under it, as the reroute takes about that much back.
 
-The partition's latest runs are E16 and E16b (commits 621660e and 6ae15c1, from synthesis with the two copies of `upper_valid` in `tx_framer`, Albireo-D2D Design Review, row L1). E16's detailed route has no violation after 9 iterations (44 minutes at ten threads). After E16b's ECO, `signoff` ends SIGNOFF FAIL with 25 checks passed: hold passes at every corner and mode, clocks, IR, routing, drc, lvs and gatesim pass, and what is left is setup 20.6 ps short at SS at two endpoints (a receive buffer macro's read data into `u_port_mbist/bist_pass`) and one pin 1.9 ps over the slew limit ([runs/closure.rst](runs/closure.rst), section 10). E16c, a further ECO round on E16b with the margins above, was running when these lines were written.
+The partition's latest runs are E16, E16b and E16c (commits 621660e, 6ae15c1 and 77ae076, from synthesis with the two copies of `upper_valid` in `tx_framer`, Albireo-D2D Design Review, row L1): one detailed route with no violation after 9 iterations (44 minutes at ten threads), then three ECO rounds. After E16c's, `signoff` ends SIGNOFF FAIL with 25 checks passed, the electrical check failing only on its stale pending row: slew, clocks, IR, routing, drc, lvs and gatesim pass, and what is left is setup 8.8 ps short at SS at five endpoints (a receive buffer macro's read data into `u_port_mbist/bist_pass`) and hold 1.3 ps short at FF at four chunk register inputs under the 25 ps input margin ([runs/closure.rst](runs/closure.rst), section 10).
 
-The top (T28, from T26's placement with E14's views) puts the delay that all its link registers need into one chain ahead of their tap and mixes BUFx4 and BUFx12f on each leaf for the rest, measured after legalizing, which ends its tree stage 0.2 ps over the target at SS and 8.4 ps under it at FF (T25: 16 ps over at SS). The flow now propagates the clocks ahead of the estimate that the constraints are read over, which had left the clock wires out and the reference register 17 ps off the mean at the top. The global router has no M7 over the partitions, where T25's 74 router violations were. With the placement estimate of its tree stage the top misses at the fabric inputs by 14.7 ps at SS, which is E14's own fabric input slack (-23.3 ps) plus the top's 8 ps; E16b's own is +7.9 ps. T28's detailed route was running when these lines were written.
+The top (T28, from T26's placement with E14's views) puts the delay that all its link registers need into one chain ahead of their tap and mixes BUFx4 and BUFx12f on each leaf for the rest, measured after legalizing, which ends its tree stage 0.2 ps over the target at SS and 8.4 ps under it at FF (T25: 16 ps over at SS). The flow now propagates the clocks ahead of the estimate that the constraints are read over, which had left the clock wires out and the reference register 17 ps off the mean at the top. The global router has no M7 over the partitions, where T25's 74 router violations were. With the placement estimate of its tree stage the top misses at the fabric inputs by 14.7 ps at SS, which is E14's own fabric input slack (-23.3 ps) plus the top's 8 ps; E16's own after its first ECO is +7.9 ps. T28's detailed route was running when these lines were written.
 
 `.ci/run` passed on a clean checkout of commit 4e32d6f, the last landing before this work, in 582 s, and on a clean clone of commit 14ce859 (with the `upper_valid` copies) with an empty HOME in 942 s, on a machine shared with a layout run; coverage on 14ce859 is 100% of lines at both levels and 99.69% (partition) and 99.47% (top) of branches, with no exclusion.
 
@@ -53,7 +53,7 @@ RTL freeze: commit b161dd5, with the changes since named in the review table and
 | Full scan | every flop on a chain | partition 4,612 flops on 8 chains, top 30,301 flops on 56 chains (partitions included), all shifting a pattern in and out unchanged on the routed netlists; no chain ends on a synchronizer's first stage (`signoff` crossings) | `make scan-sim-final` on E4 and T21 (commit dcb31fb) | met |
 | Reset | no control output unknown after reset | none unknown at both levels (RTL) and at the partition's synthesized netlist | `make reset-sim` (last in the clean-checkout run, commit dcb31fb) | met before layout |
 | Constraints and taps (`signoff run --early`) | lock, sdc, constrained, exceptions, taps | pass at both levels on the placed databases | P2, T10 | met at placement |
-| Setup and hold, SS and FF, routed | met in `func` and `shift` | partition: setup -20.6 ps at SS (2 endpoints, a receive buffer macro's read data into `u_port_mbist/bist_pass`), hold met at every corner and mode, E16b (E16 after its first ECO: -145.0 ps from a resizer hold cell, hold -4.0 ps; E14 -102.0 ps and -4.4 ps). Top: setup -39.8 ps at SS (472 endpoints, the partitions' fabric inputs with E13's views), hold -9.0 ps at FF and -3.3 ps at SS (scan hops, before the ECO), T25 with a route capped at 6 iterations | E16b, T25 (`signoff`) | open |
+| Setup and hold, SS and FF, routed | met in `func` and `shift` | partition: setup -8.8 ps at SS (5 endpoints, a receive buffer macro's read data into `u_port_mbist/bist_pass`), hold -1.3 ps at FF (4 chunk register inputs), E16c (E16b: -20.6 ps, hold met; E16 after its first ECO: -145.0 ps from a resizer hold cell; E14 -102.0 ps and -4.4 ps). Top: setup -39.8 ps at SS (472 endpoints, the partitions' fabric inputs with E13's views), hold -9.0 ps at FF and -3.3 ps at SS (scan hops, before the ECO), T25 with a route capped at 6 iterations | E16c, T25 (`signoff`) | open |
 | Flat timing, routed | met | `func`: setup -13.8 ps, hold -21.5 ps at SS and -18.3 ps at FF; `shift`: hold -14.8 ps at SS and -8.7 ps at FF, setup met; every endpoint timed | `make flat-timing` on E4 and T21 | open |
 | Layers | partition M1-M5, top M1-M7, M8-M9 power | partition routes on M2-M5 with no router violation (E16, 9 iterations; its ECOs' reroutes too); top on M2-M7, no violation on T21, while T25 with grid e2 kept 58 on M7 over the partitions after 9 iterations, which the global router no longer has (T28) | E16, E16b, T21, T25 | partition met |
 | Full-load power | reported | 204.6 mW at TT from gate-level activity on the routed netlists: the ports' cells 109.9 mW and macros 76.2 mW, the top's own cells 18.5 mW | `make power` at commit 3c12e0b on E4 and T21 (commit dcb31fb) | measured |
@@ -102,15 +102,15 @@ Each layout stage writes `build/LEVEL/N_stage.odb` and a log, and reads the stag
 
 ## Closed and open
 
-Closed: coverage at both levels (in CI, no exclusion left), the specification with its floorplan and clocking, the interface, the integration notes, the review table (R1 to R11, S1 to S5, F1 to F12 and L1), the top's scan chains, `make signoff` from a clean checkout (E4, T21), both protocol models, the reference model, the RTL of every unit and the registered fabric transmit controls, both benches (every run passes, the three goals met in RTL), mutants in CI at both levels, the constraints of both levels and modes, the flow through placement at both levels, the reset simulation, the scan shift simulation and the memory test on the routed netlists of both levels, both levels' layout to GDS with no router violation (E4, T21; the partition again on E14 and E16), drc, lvs, equivalence and the RTL match at both levels, the Vt rules, power and its ratios and the static drop for the three workloads, `make handoff` with every view of both levels, CI (582 s at commit 4e32d6f), the partition's clock slew, port skew, IR drop, routing and hold in `signoff` (E14, E16b), and the top's IR drop with grid e2 and its slew and load in `signoff` (T25).
+Closed: coverage at both levels (in CI, no exclusion left), the specification with its floorplan and clocking, the interface, the integration notes, the review table (R1 to R11, S1 to S5, F1 to F12 and L1), the top's scan chains, `make signoff` from a clean checkout (E4, T21), both protocol models, the reference model, the RTL of every unit and the registered fabric transmit controls, both benches (every run passes, the three goals met in RTL), mutants in CI at both levels, the constraints of both levels and modes, the flow through placement at both levels, the reset simulation, the scan shift simulation and the memory test on the routed netlists of both levels, both levels' layout to GDS with no router violation (E4, T21; the partition again on E14 and E16), drc, lvs, equivalence and the RTL match at both levels, the Vt rules, power and its ratios and the static drop for the three workloads, `make handoff` with every view of both levels, CI (582 s at commit 4e32d6f), the partition's clock slew, port skew, IR drop, routing and slew in `signoff` (E14, E16c), and the top's IR drop with grid e2 and its slew and load in `signoff` (T25).
 
 Open, in the order they block the rest:
 
-- Partition setup and slew: E16b misses setup by 20.6 ps at SS at two endpoints behind a receive buffer macro's read data into `u_port_mbist/bist_pass`, and one pin is 1.9 ps over the slew limit; hold passes. E16c, the ECO with its new margins on E16b, had not ended when these lines were written ([runs/closure.rst](runs/closure.rst), section 10).
-- Top fabric inputs: T28's layout has the padding and constraint fixes but was padded to E14's latency inside the partition (421.7 ps at SS), where E16b's is 402.7 ps; its fabric inputs rest on the partition's own slack there (E14: -23.3 ps at `fab_rx_ready[1]`, E16b: +7.9 ps) plus 8 ps, less what the padding lands over its target once routed (T25: 11 ps more than at its tree stage). The next top run takes E16's views from its tree stage.
+- Partition setup and hold: E16c misses setup by 8.8 ps at SS at five endpoints behind a receive buffer macro's read data into `u_port_mbist/bist_pass`, where the ECO's sizing reached +12.0 ps on its estimate and the reroute took 21 ps, and hold by 1.3 ps at FF at four chunk register inputs ([runs/closure.rst](runs/closure.rst), section 10). The path needs a change of structure or of the register's clock, and the ECO a small hold margin on all endpoints.
+- Top fabric inputs: T28's layout has the padding and constraint fixes but was padded to E14's latency inside the partition (421.7 ps at SS), where E16c's is 402.5 ps; its fabric inputs rest on the partition's own slack there (E14: -23.3 ps at `fab_rx_ready[1]`, E16 after its first ECO: +7.9 ps) plus 8 ps, less what the padding lands over its target once routed (T25: 11 ps more than at its tree stage). The next top run takes E16's views from its tree stage.
 - Top global routing and its time: T28's first global route had 777 overflows, 188 of them on five mesh bus segments from placement buffers off their tracks and 29 at the fabric pins of `u_port3`, and its timing repair spent about 55 minutes on fabric input endpoints whose only cells are the port buffers, since the stage's estimate reads them 40 ps worse than the tree stage's. T28's detailed route had not ended when these lines were written.
 - An input of the partition needs about 69 ps of path at FF under the 25 ps margin, because the reference register's early edge and the capturing register's late edge are 42 ps apart there with the 5% derates, and at most about 285 ps at SS. Two delay cells a bit fit both on the chunk register's inputs; the kit's delay cells slow 3.5 to 4 times from FF to SS behind a routed wire, so a delay cell cannot drive the wire to the flop (E10: -101.6 ps at SS).
-- IR drop: `make ir` sums 31.7 mV against 16.8 mV on E4 and T21 and has not been run since; `signoff` reads the partition within its 0.5% (E16b) and the top within its 1.9% with grid e2 (T25).
+- IR drop: `make ir` sums 31.7 mV against 16.8 mV on E4 and T21 and has not been run since; `signoff` reads the partition within its 0.5% (E16c) and the top within its 1.9% with grid e2 (T25).
 - Flat timing (E4, T21): hold misses up to 21.5 ps at the partitions' input registers, which the margin now covers in the partition's constraints, and `shift` hold misses of 14.8 ps at the top's `phy0_tx_data` and `phy5_tx_data` outputs, whose cause is not yet known (the partition's `shift` mode times no path to these outputs).
 - At full load each receive buffer macro is enabled in 250 of 2,000 cycles, because `rx_buf` writes every first chunk into the buffer even when it bypasses it, while the specification's power section takes these macros as disabled (12.7 mW of macro power per port, not 10.8).
 - Test mode forces every clock gate open, and `tx_ingress` holds a waiting chunk only by closing its gate, so fabric traffic during test mode overwrites it. No requirement asks for traffic in test mode, but an at-speed test with the gates open would see it.
