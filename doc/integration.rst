@@ -196,6 +196,8 @@ is outside this budget.
                                partition
    Top               1.9%      VDD 1.35% (9.46 mV), VSS 1.56% (10.9 mV), grid e2,   T25 (sign-off)
                                43.2 mW a partition
+   Top               1.9%      VDD 1.30% (9.10 mV), VSS 1.48% (10.4 mV), grid e2,   T28 (sign-off)
+                               43.2 mW a partition, routed clean
    Top               13.3 mV   VDD 9.08 mV, VSS 10.53 mV at the partitions'         T23's tap
                                terminals, grid e2, 43.2 mW a partition, without     stage (grid
                                the top's own cells                                  study)
@@ -586,13 +588,11 @@ sources and runs.
    Partition  slack      Setup -8.8 ps at SS at five endpoints, a receive buffer macro's
                          read data into ``u_port_mbist/bist_pass``; hold -1.3 ps at FF at
                          four chunk register inputs (E16c, after its third ECO)
-   Top        slack      Setup -39.8 ps at SS at 472 endpoints, the partitions' fabric
-                         inputs (``fab5_rx_ready[2]`` into ``u_port5``), because the top's
-                         reference register launches late against the partitions' own
-                         registers. Hold -9.0 ps at FF at 10 scan hops in ``u_mesh_s2``
-                         (T25 with E13's views, before its ECO)
-   Top        routing    74 router violations on M7 beside grid e2's M7 pairs over the
-                         partitions (T25, route capped at 6 iterations)
+   Top        slack      Setup -30.7 ps at SS at 381 endpoints: the AHB inputs behind two
+                         hold cells (``ahb_haddr[7]`` into ``u_ahb_regs.read_select[2]``)
+                         and the partitions' fabric inputs (-27.1 ps), padded for an
+                         earlier partition's latency. Hold -1.2 ps at FF at four AHB
+                         inputs (T28 with E16c's views, before its ECO)
    =========  =========  ===================================================================
 
 The further limitations below bear on the chip.

@@ -90,7 +90,7 @@ table.
    T26    albireo_d2d  ad8084e   global route   stopped                                   327
    T27    albireo_d2d  6eb6fa2   global route   stopped                                   301
    E16b   d2d_port     6ae15c1   final          -20.6                 -29.7     +0.07     0         19,947    4,108
-   T28    albireo_d2d  6ae15c1   detail route   -56.5     n/m         n/m       +0.10     777
+   T28    albireo_d2d  6ae15c1   final          -30.7     -27.1       -2,462    -1.2      777
    E16c   d2d_port     77ae076   final          -8.8                  -25.8     -1.3      0         19,947    4,112
    =====  ===========  ========  =============  ========  ==========  ========  ========  ========  ========  =========
 
@@ -132,9 +132,11 @@ ECO of that commit. E16b is E16's detailed route with the ECO of commit
 both read the same way. T26 to T28 take the top from T26's placement
 (commit ad8084e, E14's views) with the link register padding and the
 constraint reading of ``runs/closure.rst``, section 10, each under the
-commit named; their overflow is that of the first global route, and T28's
-setup and hold are its global routing stage's estimate, which reads the
-fabric inputs 40 ps worse than the placement estimate of its tree stage.
+commit named; their overflow is that of the first global route. T28's
+setup, fabric WNS, TNS and hold are ``signoff``'s (SS setup, FF hold) on
+its detailed route (no violation) through the final stage without the ECO,
+with E16c's views in place of E14's; its global routing stage's own
+estimate had read -56.5 ps and +0.10 ps.
 
 H2 ran the global routing stage again on E13's tree stage with the changes
 of its record (a wire split, setup and scan hold margins, slew repair after

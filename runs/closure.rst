@@ -739,3 +739,45 @@ The partitions' M7. Over each partition the global router now has no M7
 (a region adjustment of 1.0 on each partition's outline), since grid e2's
 pairs there leave 0.166 um, less than a wire and its spacing; T25's 74
 router violations were all there.
+
+T28's global routing stage (commit 6ae15c1's stages, four threads) took
+63 minutes, about 50 of them in the resizer's setup repair of 1,574 endpoints
+that are nearly all partition fabric input pins, whose only cells are the
+port buffers: the stage's estimate reads them at -56.5 ps, where the tree
+stage's placement estimate with the tree's M5 wires reads -14.7 ps (E14's
+views). Its first route left 777 overflows, 188 of them on five mesh bus
+segments whose placement buffers stand off their tracks and 29 at the
+fabric pins of ``u_port3``. Its detailed route went 7,502, 1,023, 754,
+41, 23, 21 and 0 violations in seven iterations (1 hour 53 minutes at
+eight threads beside E16's ECOs), where T25's stood at 58 on M7 after nine
+of its 64: with M7 closed over the partitions the top routes clean with
+grid e2.
+
+T28's route went through the final stage with E16c's views in place of
+E14's and ``signoff --only ir,electrical,slack,clocks,routing`` (commit
+ed23897's configuration; drc, lvs and the other checks were left out):
+
+.. code-block:: text
+
+   T28  PASS routing    0 violations; only the stale pending row albireo_d2d:routing fails
+   T28  PASS electrical every slew, load and fanout item at SS, TT and FF
+   T28  OPEN slack      setup/func/SS -0.030662 ns, ahb_haddr[7] to u_ahb_regs.read_select[2]; 381 of 10176 endpoints
+   T28  OPEN slack      output_setup/func/SS -0.005806 ns, u_ahb_regs.read_select[10] to ahb_hrdata[13]; 2 endpoints
+   T28  OPEN slack      hold/func/FF -0.001173 ns, ahb_haddr[5] to u_ahb_regs.read_select[19]; 4 endpoints
+   T28  PASS ir         drop/VDD 1.30 % (9.10 mV), drop/VSS 1.48 % (10.4 mV), at most 1.9
+   T28  PASS clocks     slew/func/TT 34.557 ps (at most 60); port_skew/func/SS/clk_fab 0.057917 ns (at most 0.0625)
+
+The fabric inputs miss by 27.1 ps at SS (``fab0_rx_ready[1]`` into
+``u_port0``): T28 was padded to E14's mean latency inside the partition
+(421.7 ps at SS), and E16c's is 402.5 ps, so its link registers launch
+about 19 ps late against E16c's registers. A top run from its tree stage
+with E16's views removes that part. The AHB inputs are the new worst:
+``ahb_haddr[7]`` reaches ``read_select[2]`` through two ``HB4xp67`` cells
+that the resizer's hold repair put in (112 and 86 ps at SS) and five
+gates. With the 5% derates on about 380 ps of clock latency at each end,
+the reference's late edge and the register's early one lie 44 ps apart at
+SS, and the reverse at FF asks for hold delay under the 0 ps minimum input
+delay; the resizer's cells then take more setup than the 680 ps budget
+leaves (T21 had the hold miss there, -8.3 ps at FF). The top's hold repair
+at global routing needs the same care as the ECO's: cells at the endpoint,
+sized against the setup that each path has.

@@ -8,7 +8,7 @@ The placed top level (run T10): six partitions in a row (grey), the mesh stages 
 
 ![Routed albireo_d2d](doc/images/albireo_d2d_routed.png)
 
-The routed and filled top level (run T23b: T23's detailed route with the grid then committed (p3), mesh repeaters and clock tree changes, through the final stage without the ECO; `make build/albireo_d2d/final.png`): fill in green, the mesh stages in their channels, and the register block along the north strip.
+The routed and filled top level (run T28: grid e2, the link register padding ahead of the tap, no M7 over the partitions in the global router; its detailed route with no router violation through the final stage without the ECO; `make build/albireo_d2d/final.png` on its database): fill in green, the partitions in grey, the mesh stages' cells in their channels and the register block and link register padding along the north strip.
 
 <img src="doc/images/d2d_port_placed.png" alt="Placed d2d_port" width="300"> <img src="doc/images/d2d_port_routed.png" alt="Routed d2d_port" width="300">
 
@@ -29,9 +29,9 @@ The misses of E4 and T21 have since been worked down by class ([runs/closure.rst
 
 The partition's latest runs are E16, E16b and E16c (commits 621660e, 6ae15c1 and 77ae076, from synthesis with the two copies of `upper_valid` in `tx_framer`, Albireo-D2D Design Review, row L1): one detailed route with no violation after 9 iterations (44 minutes at ten threads), then three ECO rounds. After E16c's, `signoff` ends SIGNOFF FAIL with 25 checks passed, the electrical check failing only on its stale pending row: slew, clocks, IR, routing, drc, lvs and gatesim pass, and what is left is setup 8.8 ps short at SS at five endpoints (a receive buffer macro's read data into `u_port_mbist/bist_pass`) and hold 1.3 ps short at FF at four chunk register inputs under the 25 ps input margin ([runs/closure.rst](runs/closure.rst), section 10).
 
-The top (T28, from T26's placement with E14's views) puts the delay that all its link registers need into one chain ahead of their tap and mixes BUFx4 and BUFx12f on each leaf for the rest, measured after legalizing, which ends its tree stage 0.2 ps over the target at SS and 8.4 ps under it at FF (T25: 16 ps over at SS). The flow now propagates the clocks ahead of the estimate that the constraints are read over, which had left the clock wires out and the reference register 17 ps off the mean at the top. The global router has no M7 over the partitions, where T25's 74 router violations were. With the placement estimate of its tree stage the top misses at the fabric inputs by 14.7 ps at SS, which is E14's own fabric input slack (-23.3 ps) plus the top's 8 ps; E16's own after its first ECO is +7.9 ps. T28's detailed route was running when these lines were written.
+The top (T28, from T26's placement with E14's views, commit 6ae15c1's stages) puts the delay that all its link registers need into one chain ahead of their tap and mixes BUFx4 and BUFx12f on each leaf for the rest, measured after legalizing, which ends its tree stage 0.2 ps over the target at SS and 8.4 ps under it at FF (T25: 16 ps over at SS). The flow now propagates the clocks ahead of the estimate that the constraints are read over, which had left the clock wires out and the reference register 17 ps off the mean at the top. The global router has no M7 over the partitions, and T28's detailed route ends with no violation in 7 iterations (T25: 58 on M7 after 9). Through the final stage with E16c's views and `signoff --only ir,electrical,slack,clocks,routing`: routing, electrical and IR pass (VDD 1.30%, 9.10 mV, VSS 1.48%, 10.4 mV, against 1.9%), and clocks pass (34.6 ps at TT); setup misses by 30.7 ps at SS (381 endpoints), at the AHB inputs behind the resizer's hold cells and at the fabric inputs (-27.1 ps), since T28 was padded to E14's latency inside the partition, 19 ps over E16c's; hold misses by 1.2 ps at FF at four AHB inputs ([runs/closure.rst](runs/closure.rst), section 10).
 
-`.ci/run` passed on a clean checkout of commit 4e32d6f, the last landing before this work, in 582 s, and on a clean clone of commit 14ce859 (with the `upper_valid` copies) with an empty HOME in 942 s, on a machine shared with a layout run; coverage on 14ce859 is 100% of lines at both levels and 99.69% (partition) and 99.47% (top) of branches, with no exclusion.
+`.ci/run` passed on a clean clone of commit ed23897 (the flow changes of this section) with an empty HOME in 768 s, on a machine shared with two layout runs; before it on a clean checkout of commit 4e32d6f in 582 s, and on a clean clone of commit 14ce859 (with the `upper_valid` copies) with an empty HOME in 942 s, on a machine shared with a layout run; coverage on 14ce859 is 100% of lines at both levels and 99.69% (partition) and 99.47% (top) of branches, with no exclusion.
 
 RTL freeze: commit b161dd5, with the changes since named in the review table and in [runs/closure.rst](runs/closure.rst): the registered fabric controls (8c68ed4), the removal of `rx_check`'s dead branch, and the copies of `upper_valid` in `tx_framer` (row L1).
 
@@ -53,13 +53,13 @@ RTL freeze: commit b161dd5, with the changes since named in the review table and
 | Full scan | every flop on a chain | partition 4,612 flops on 8 chains, top 30,301 flops on 56 chains (partitions included), all shifting a pattern in and out unchanged on the routed netlists; no chain ends on a synchronizer's first stage (`signoff` crossings) | `make scan-sim-final` on E4 and T21 (commit dcb31fb) | met |
 | Reset | no control output unknown after reset | none unknown at both levels (RTL) and at the partition's synthesized netlist | `make reset-sim` (last in the clean-checkout run, commit dcb31fb) | met before layout |
 | Constraints and taps (`signoff run --early`) | lock, sdc, constrained, exceptions, taps | pass at both levels on the placed databases | P2, T10 | met at placement |
-| Setup and hold, SS and FF, routed | met in `func` and `shift` | partition: setup -8.8 ps at SS (5 endpoints, a receive buffer macro's read data into `u_port_mbist/bist_pass`), hold -1.3 ps at FF (4 chunk register inputs), E16c (E16b: -20.6 ps, hold met; E16 after its first ECO: -145.0 ps from a resizer hold cell; E14 -102.0 ps and -4.4 ps). Top: setup -39.8 ps at SS (472 endpoints, the partitions' fabric inputs with E13's views), hold -9.0 ps at FF and -3.3 ps at SS (scan hops, before the ECO), T25 with a route capped at 6 iterations | E16c, T25 (`signoff`) | open |
+| Setup and hold, SS and FF, routed | met in `func` and `shift` | partition: setup -8.8 ps at SS (5 endpoints, a receive buffer macro's read data into `u_port_mbist/bist_pass`), hold -1.3 ps at FF (4 chunk register inputs), E16c (E16b: -20.6 ps, hold met; E16 after its first ECO: -145.0 ps from a resizer hold cell; E14 -102.0 ps and -4.4 ps). Top: setup -30.7 ps at SS (381 endpoints: AHB inputs behind the resizer's hold cells, and the fabric inputs at -27.1 ps with the padding for E14's latency), output setup -5.8 ps, hold -1.2 ps at FF (4 AHB inputs), T28 with E16c's views before the ECO; T25 read -39.8 ps and -9.0 ps | E16c, T28 (`signoff`) | open |
 | Flat timing, routed | met | `func`: setup -13.8 ps, hold -21.5 ps at SS and -18.3 ps at FF; `shift`: hold -14.8 ps at SS and -8.7 ps at FF, setup met; every endpoint timed | `make flat-timing` on E4 and T21 | open |
-| Layers | partition M1-M5, top M1-M7, M8-M9 power | partition routes on M2-M5 with no router violation (E16, 9 iterations; its ECOs' reroutes too); top on M2-M7, no violation on T21, while T25 with grid e2 kept 58 on M7 over the partitions after 9 iterations, which the global router no longer has (T28) | E16, E16b, T21, T25 | partition met |
+| Layers | partition M1-M5, top M1-M7, M8-M9 power | partition routes on M2-M5 with no router violation (E16, 9 iterations, and its ECOs' reroutes); top on M2-M7 with grid e2 and no M7 over the partitions in the global router, no violation in 7 iterations (T28; T25 kept 58 on M7 after 9) | E16, E16c, T28 | met |
 | Full-load power | reported | 204.6 mW at TT from gate-level activity on the routed netlists: the ports' cells 109.9 mW and macros 76.2 mW, the top's own cells 18.5 mW | `make power` at commit 3c12e0b on E4 and T21 (commit dcb31fb) | measured |
 | Idle power | at most 15% of full load, the mesh holding | 10.8% (22.2 mW), and 16.0% (32.8 mW) with the mesh toggling | `make power`, as above | met |
 | Partial-load power | at most 45% of full load, the mesh holding | 38.8% (79.5 mW), and 44.0% (90.1 mW) with the mesh toggling | `make power`, as above | met |
-| Static IR drop | at most 2.4% (16.8 mV), top and partition summed | own analysis, the top's drop at the worst partition plus that partition's own, VDD / VSS: full load 28.1 + 3.6 = 31.7 mV / 26.9 + 3.0 = 29.9 mV, partial load 27.4 + 3.6 = 31.0 mV / 26.0 + 3.0 = 29.0 mV, idle 2.5 + 0.6 = 3.1 mV / 2.4 + 0.7 = 3.1 mV. `signoff` ir at full load: top VDD 2.54%, VSS 2.86% at the partitions' terminals with grid p3 and 43.2 mW a partition (T23b, limit 1.9%; T21 10.49% and 10.09% at 78.8 mW), partition 0.386% (VDD) and 0.365% (VSS) on E14 with the row end straps (E4 0.49%, E13 0.54%, limit 0.5%). The committed grid e2 reads 9.08 and 10.53 mV (1.30% and 1.50%) in the grid study on T23's tap stage, without the top's cells; `signoff` ir on T25, routed with e2 (74 router violations on M7 left): VDD 1.35% (9.46 mV), VSS 1.56% (10.9 mV), within 1.9% | `make ir` at commit 3c12e0b on E4 and T21, `signoff` on E4 (commit dcb31fb), T23b (commit 6277532), E14 (commit fd4cba0) and T25 (commit b8f3767) | not met at full and partial load |
+| Static IR drop | at most 2.4% (16.8 mV), top and partition summed | own analysis, the top's drop at the worst partition plus that partition's own, VDD / VSS: full load 28.1 + 3.6 = 31.7 mV / 26.9 + 3.0 = 29.9 mV, partial load 27.4 + 3.6 = 31.0 mV / 26.0 + 3.0 = 29.0 mV, idle 2.5 + 0.6 = 3.1 mV / 2.4 + 0.7 = 3.1 mV. `signoff` ir at full load: top VDD 2.54%, VSS 2.86% at the partitions' terminals with grid p3 and 43.2 mW a partition (T23b, limit 1.9%; T21 10.49% and 10.09% at 78.8 mW), partition 0.386% (VDD) and 0.365% (VSS) on E14 with the row end straps (E4 0.49%, E13 0.54%, limit 0.5%). The committed grid e2 reads 9.08 and 10.53 mV (1.30% and 1.50%) in the grid study on T23's tap stage, without the top's cells; `signoff` ir on T25, routed with e2 (74 router violations on M7 left): VDD 1.35% (9.46 mV), VSS 1.56% (10.9 mV), and on T28, routed clean: VDD 1.30% (9.10 mV), VSS 1.48% (10.4 mV), within 1.9% | `make ir` at commit 3c12e0b on E4 and T21, `signoff` on E4 (commit dcb31fb), T23b (commit 6277532), E14 (commit fd4cba0), T25 (commit b8f3767) and T28 (commit ed23897's configuration) | not met at full and partial load |
 | Memory BIST on the final netlist | passes | every gatesim item passes on the final netlists of both levels; `make bist-final` starts BIST through the registers on the routed netlists (the top with six copies of E4's) and every one of the 60 macros passes, and its self-test plants a fault that fails and names its macro ([runs/bist_final.rst](runs/bist_final.rst)) | E4, T21 (`signoff` gatesim, `make bist-final` at 27dd585) | met |
 | Coverage | 90% of lines and branches | partition 100% / 99.69%, top 100% / 99.47%, no exclusion | CI on 14ce859 (`signoff --only coverage`) | met |
 | DRC, LVS, equivalence | `signoff` | drc, lvs, equiv and rtl pass at both levels | E3, T20 | met |
@@ -102,13 +102,13 @@ Each layout stage writes `build/LEVEL/N_stage.odb` and a log, and reads the stag
 
 ## Closed and open
 
-Closed: coverage at both levels (in CI, no exclusion left), the specification with its floorplan and clocking, the interface, the integration notes, the review table (R1 to R11, S1 to S5, F1 to F12 and L1), the top's scan chains, `make signoff` from a clean checkout (E4, T21), both protocol models, the reference model, the RTL of every unit and the registered fabric transmit controls, both benches (every run passes, the three goals met in RTL), mutants in CI at both levels, the constraints of both levels and modes, the flow through placement at both levels, the reset simulation, the scan shift simulation and the memory test on the routed netlists of both levels, both levels' layout to GDS with no router violation (E4, T21; the partition again on E14 and E16), drc, lvs, equivalence and the RTL match at both levels, the Vt rules, power and its ratios and the static drop for the three workloads, `make handoff` with every view of both levels, CI (582 s at commit 4e32d6f), the partition's clock slew, port skew, IR drop, routing and slew in `signoff` (E14, E16c), and the top's IR drop with grid e2 and its slew and load in `signoff` (T25).
+Closed: coverage at both levels (in CI, no exclusion left), the specification with its floorplan and clocking, the interface, the integration notes, the review table (R1 to R11, S1 to S5, F1 to F12 and L1), the top's scan chains, `make signoff` from a clean checkout (E4, T21), both protocol models, the reference model, the RTL of every unit and the registered fabric transmit controls, both benches (every run passes, the three goals met in RTL), mutants in CI at both levels, the constraints of both levels and modes, the flow through placement at both levels, the reset simulation, the scan shift simulation and the memory test on the routed netlists of both levels, both levels' layout to GDS with no router violation (E4, T21; the partition again on E14 and E16, the top with grid e2 on T28), drc, lvs, equivalence and the RTL match at both levels, the Vt rules, power and its ratios and the static drop for the three workloads, `make handoff` with every view of both levels, CI (768 s at commit ed23897), the partition's clock slew, port skew, IR drop, routing and slew in `signoff` (E14, E16c), and the top's IR drop with grid e2 and its slew and load in `signoff` (T25).
 
 Open, in the order they block the rest:
 
 - Partition setup and hold: E16c misses setup by 8.8 ps at SS at five endpoints behind a receive buffer macro's read data into `u_port_mbist/bist_pass`, where the ECO's sizing reached +12.0 ps on its estimate and the reroute took 21 ps, and hold by 1.3 ps at FF at four chunk register inputs ([runs/closure.rst](runs/closure.rst), section 10). The path needs a change of structure or of the register's clock, and the ECO a small hold margin on all endpoints.
-- Top fabric inputs: T28's layout has the padding and constraint fixes but was padded to E14's latency inside the partition (421.7 ps at SS), where E16c's is 402.5 ps; its fabric inputs rest on the partition's own slack there (E14: -23.3 ps at `fab_rx_ready[1]`, E16 after its first ECO: +7.9 ps) plus 8 ps, less what the padding lands over its target once routed (T25: 11 ps more than at its tree stage). The next top run takes E16's views from its tree stage.
-- Top global routing and its time: T28's first global route had 777 overflows, 188 of them on five mesh bus segments from placement buffers off their tracks and 29 at the fabric pins of `u_port3`, and its timing repair spent about 55 minutes on fabric input endpoints whose only cells are the port buffers, since the stage's estimate reads them 40 ps worse than the tree stage's. T28's detailed route had not ended when these lines were written.
+- Top setup and hold: T28 misses setup by 30.7 ps at SS at 381 endpoints and hold by 1.2 ps at FF. The fabric inputs (-27.1 ps) were padded to E14's latency inside the partition (421.7 ps at SS), where E16c's is 402.5 ps; they rest on the partition's own slack there plus 8 ps, less what the padding lands over its target once routed. The AHB inputs (-30.7 ps) carry two hold cells from the resizer that take the setup the 680 ps budget leaves. The next top run takes E16's views from its tree stage, and the top's hold repair at global routing needs the ECO's care.
+- Top global routing and its time: T28's first global route had 777 overflows, 188 of them on five mesh bus segments from placement buffers off their tracks and 29 at the fabric pins of `u_port3`, which its detailed route cleared; its timing repair spent about 50 minutes on fabric input endpoints whose only cells are the port buffers, since the stage's estimate reads them 40 ps worse than the tree stage's.
 - An input of the partition needs about 69 ps of path at FF under the 25 ps margin, because the reference register's early edge and the capturing register's late edge are 42 ps apart there with the 5% derates, and at most about 285 ps at SS. Two delay cells a bit fit both on the chunk register's inputs; the kit's delay cells slow 3.5 to 4 times from FF to SS behind a routed wire, so a delay cell cannot drive the wire to the flop (E10: -101.6 ps at SS).
 - IR drop: `make ir` sums 31.7 mV against 16.8 mV on E4 and T21 and has not been run since; `signoff` reads the partition within its 0.5% (E16c) and the top within its 1.9% with grid e2 (T25).
 - Flat timing (E4, T21): hold misses up to 21.5 ps at the partitions' input registers, which the margin now covers in the partition's constraints, and `shift` hold misses of 14.8 ps at the top's `phy0_tx_data` and `phy5_tx_data` outputs, whose cause is not yet known (the partition's `shift` mode times no path to these outputs).
