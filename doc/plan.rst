@@ -688,10 +688,10 @@ partition's pin early by 5% of *C*, while the partition's own check takes
 5% of the inside latency on its reference and on its register alike. At a
 partition's fabric input the top's setup slack is therefore the partition's
 own plus 60 ps, less the top's port buffer and wire *d*, less 10% of *C*,
-less what the padding lands over its target at SS. In run T27 at SS, after
-the tree, *C* is 278 ps and *d* is 24 ps (``fab5_rx_ready[1]``: port 3.1,
-buffer 19.6, wire 1.4 ps), which leaves 8 ps for the padding, whose error
-there is 1.8 ps. The padding is built to meet its target at SS first, and
+less what the padding lands over its target at SS. In runs T26 and T27 (one
+placement) at SS, after the tree, *C* is 278 ps and *d* is 24 ps
+(``fab5_rx_ready[1]``: port 3.1, buffer 19.6, wire 1.4 ps), which leaves
+8 ps for the padding, whose error in T27 is 1.8 ps. The padding is built to meet its target at SS first, and
 the partition must meet its 530 ps at these pins. For hold at FF the same
 sum runs the other way: the partition's 25 ps input margin, plus the port
 buffer at FF, less 10% of *C* at FF (17 ps), leaves about 20 ps for the
