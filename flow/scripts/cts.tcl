@@ -778,7 +778,13 @@ set_placement_padding -global -left 0 -right 0
 legalize $level
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
-repair_hold
+# The top leaves out the resizer's own hold repair and takes the delay
+# cells at each endpoint, sized from its slack against its setup slack. In
+# run T28 the resizer put an HB4xp67 behind the ahb_haddr input buffers and
+# another at the D pins of u_ahb_regs.read_select here (112 and 86 ps at
+# SS): those paths missed setup by 30.7 ps at sign-off, while their hold at
+# FF came within 1.2 ps of its limit.
+repair_hold placement 0.0 [expr { $level ne "albireo_d2d" }]
 legalize $level
 check_placement -verbose
 

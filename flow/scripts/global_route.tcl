@@ -68,7 +68,12 @@ repair_timing -setup -skip_last_gasp
 # each with most of the shift cycle to give. The partition keeps none (its
 # misses go to the ECO; with a margin of 10 ps and a wire split, run H2
 # lost 70 ps of setup).
-repair_hold global_routing [expr { $level eq "albireo_d2d" ? 8.0 : 0.0 }]
+# The top takes the endpoint delay cells alone, as at its tree stage.
+if { $level eq "albireo_d2d" } {
+  repair_hold global_routing 8.0 0
+} else {
+  repair_hold global_routing 0.0
+}
 
 # Slew repair after hold repair
 # Hold repair runs after the last slew repair and checks its cells against
