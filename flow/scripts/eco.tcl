@@ -73,6 +73,140 @@ if { $setup >= 0 && $hold >= 0 && $slew == 0 && $cap == 0 && $fanout >= 0 } {
   exit
 }
 
+# Useful skew for the capture registers that sizing leaves short
+# After run E16's third ECO, sizing had brought the receive buffer macro's
+# read data into u_port_mbist/bist_pass to +12 ps on the ECO's estimate,
+# and the reroute left it at -8.8 ps at SS; bist_pass has 250 ps of setup to
+# give on its own launches. A register still under the setup margin gets
+# clock buffers in front of its clock pin, 15 ps each at SS, as many as it
+# needs (two at most), as long as its launches keep the margin and its
+# clock stays within 30 ps of the mean arrival over the registers on port
+# paths of its clock, which sign-off holds to 5% of the period (47 ps for
+# clk_link). Arrivals are the slow corner's late ones. The mean counts the
+# flops that a data port reaches, or that reach one, through logic alone;
+# the reset and test inputs reach every flop and are left out. The hold
+# repair that follows mends the registers' data inputs.
+proc delay_short_captures { limit bound } {
+  set buffer BUFx2_ASAP7_75t_L
+  set step 15.0
+  # The mean of each clock
+  set sums {}
+  foreach name [dict keys [port_registers]] {
+    set clk [get_pins $name/CLK]
+    set clock [get_full_name [get_property $clk clocks]]
+    if { [llength $clock] == 1 } {
+      dict lappend sums $clock [clock_pin_arrival $clk]
+    }
+  }
+  if { [dict size $sums] == 0 } {
+    error "useful skew: no register on a port path"
+  }
+  set means {}
+  dict for {clock arrivals} $sums {
+    dict set means $clock [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+    puts [format "useful skew: mean arrival of %s %.1f ps over %d port registers" $clock [dict get $means $clock] [llength $arrivals]]
+  }
+  # The path ends are gone once the timer searches again: their registers
+  # and slacks are kept first.
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $limit] {
+    set pin [get_property $path endpoint]
+    if { ![get_property $pin is_port] } {
+      lappend ends [list [get_full_name [get_cells -of_objects $pin]] [get_property $path slack]]
+    }
+  }
+  set done {}
+  set count 0
+  foreach end $ends {
+    lassign $end name slack
+    if { [dict exists $done $name] || ![is_flop $name] } {
+      continue
+    }
+    dict set done $name 1
+    set clk [get_pins $name/CLK]
+    set launches [find_timing_paths -path_delay max -from $clk]
+    set launch [expr { [llength $launches] ? [get_property [lindex $launches 0] slack] : 1e6 }]
+    set arrival [clock_pin_arrival $clk]
+    set clock [get_full_name [get_property $clk clocks]]
+    if { ![dict exists $means $clock] } {
+      puts "useful skew $name: clock $clock has no mean, left"
+      continue
+    }
+    set mean [dict get $means $clock]
+    set need [expr { int(ceil(($limit - $slack) / $step)) }]
+    set room [expr { int(floor(($mean + $bound - $arrival) / $step)) }]
+    set give [expr { int(floor(($launch - $limit) / $step)) }]
+    set buffers [expr { max(0, min($need, $room, $give, 2)) }]
+    puts [format "useful skew %s: setup %.1f ps, launches %.1f ps, clock %+.1f ps from the mean, %d buffers" \
+      $name $slack $launch [expr { $arrival - $mean }] $buffers]
+    lassign [[sta::sta_to_db_pin $clk] getAvgXY] found x y
+    for { set i 0 } { $i < $buffers } { incr i } {
+      insert_buffer -buffer_cell $buffer -net [get_nets -of_objects $clk] -load_pins $clk \
+        -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]] -buffer_name clkskew_[incr count]
+    }
+  }
+  puts "useful skew: [dict size $done] registers short, $count clock buffers"
+}
+
+# A register's rising clock arrival at its clock pin, the latest of the
+# corners loaded
+proc clock_pin_arrival { pin } {
+  set vertex [lindex [$pin vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  return [sta::time_sta_ui [$path arrival]]
+}
+
+proc is_flop { name } {
+  set master [get_property [get_cells $name] ref_name]
+  return [expr { [string match DFF* $master] || [string match SDF* $master] }]
+}
+
+# The flops that an input reaches through logic alone, or that reach an
+# output so
+proc port_registers { { held {rst_n scan_en test_mode scan_in*} } } {
+  set regs {}
+  set seen {}
+  foreach { ports forward } [list [all_inputs] 1 [all_outputs] 0] {
+    set nets {}
+    foreach port $ports {
+      set name [get_full_name $port]
+      if { ![string match clk* $name] && [lsearch -glob $held $name] < 0 } {
+        set net [get_nets -quiet $name]
+        if { [llength $net] } {
+          lappend nets $net
+        }
+      }
+    }
+    set direction [expr { $forward ? "input" : "output" }]
+    set other [expr { $forward ? "output" : "input" }]
+    while { [llength $nets] } {
+      set net [lindex $nets end]
+      set nets [lrange $nets 0 end-1]
+      set key $forward/[get_full_name $net]
+      if { [dict exists $seen $key] } {
+        continue
+      }
+      dict set seen $key 1
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction==$direction"] {
+        set cell [get_cells -of_objects $pin]
+        set name [get_full_name $cell]
+        set master [get_property $cell ref_name]
+        if { [is_flop $name] } {
+          dict set regs $name 1
+        } elseif { ![string match fake* $master] && ![string match ICG* $master] && ![string match d2d_port $master] } {
+          foreach next [get_pins -quiet -of_objects $cell -filter "direction==$other"] {
+            set net [get_nets -quiet -of_objects $next]
+            if { [llength $net] } {
+              lappend nets $net
+            }
+          }
+        }
+      }
+    }
+  }
+  return $regs
+}
+
 # Repair
 remove_fillers
 set before [net_shapes]
@@ -96,7 +230,9 @@ if { [catch { repair_design {*}$margins } message] } {
 repair_timing -setup -setup_margin 20 -skip_last_gasp -skip_buffering -skip_gate_cloning -skip_buffer_removal
 # Scan hops keep 8 ps: the reroute took about 4 ps from them, and after
 # run E16's ECO 20 of them missed hold by up to 4.0 ps at FF.
-repair_hold "" 8.0 0
+delay_short_captures 20.0 30.0
+# Other endpoints keep 3 ps of hold, which the reroute may take.
+repair_hold "" 8.0 0 3.0
 legalize $level
 # The top allows the thin mesh bus overflow, as its global route does, and
 # leaves it to the detailed router.

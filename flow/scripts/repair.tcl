@@ -29,13 +29,17 @@
 # FF once extracted. Their setup slack is most of the cycle, so a delay
 # cell costs nothing there.
 #
+# Other endpoints can be given a margin too (margin). After run E16's third
+# ECO, which repaired to the limit, the reroute left 4 chunk register
+# inputs 1.3 ps short at FF.
+#
 # On a routed database the resizer's own hold repair is left out (resizer
 # 0). Its new nets have no parasitics in the extraction, so it saw too
 # little of what its cells cost: in run E16's ECO it put an HB4xp67 on
 # fab_tx_vc[1] that drove 11 fF of wire to u_tx_ingress/offer_hit[3], and
 # after the reroute that path missed setup by 145 ps at SS. The pass below
 # puts each cell at its endpoint's pin, so that it drives no long wire.
-proc repair_hold { { parasitics placement } { scan_margin 0.0 } { resizer 1 } } {
+proc repair_hold { { parasitics placement } { scan_margin 0.0 } { resizer 1 } { margin 0.0 } } {
   set delay_cells [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R}]
   unset_dont_use $delay_cells
   if { $resizer } {
@@ -48,23 +52,24 @@ proc repair_hold { { parasitics placement } { scan_margin 0.0 } { resizer 1 } } 
   set left {}
   for { set pass 1 } { $pass <= 3 } { incr pass } {
     set ends {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $scan_margin] {
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                    -slack_max [expr { max($scan_margin, $margin) }]] {
       set pin [get_property $path endpoint]
       set slack [get_property $path slack]
-      set margin [expr { [get_property $pin lib_pin_name] eq "SI" ? $scan_margin : 0.0 }]
-      if { $slack < $margin && ![dict exists $left [get_full_name $pin]] } {
-        lappend ends [list $pin $slack $margin]
+      set wanted [expr { [get_property $pin lib_pin_name] eq "SI" ? $scan_margin : $margin }]
+      if { $slack < $wanted && ![dict exists $left [get_full_name $pin]] } {
+        lappend ends [list $pin $slack $wanted]
       }
     }
     if { [llength $ends] == 0 } {
       break
     }
     foreach end $ends {
-      lassign $end pin slack margin
+      lassign $end pin slack wanted
       set cell HB4xp67_ASAP7_75t_L
       set added 50.0
       foreach {name delay} $sizes {
-        if { $delay >= 3.0 + $margin - $slack } {
+        if { $delay >= 3.0 + $wanted - $slack } {
           set cell $name
           set added $delay
           break
