@@ -134,9 +134,10 @@ straps at x = 7.832 + 8\ *k* um (91 straps), so that one VSS strap lies
 repeats every 84 M6 tracks and leaves the mesh bus pins on every third
 track between pairs (Albireo-D2D Specification, section 7.5).
 
-This grid (e2) is the one committed in ``flow/albireo_d2d/pdn.tcl``. It has
-been studied on the tap stage of run T23 and globally routed in a rebuild
-from T23's macro stage, but not yet detail-routed or signed off. Runs T23
+This grid (e2) is the one committed in ``flow/albireo_d2d/pdn.tcl``. It was
+studied on the tap stage of run T23, and runs T25 and T28 were routed with
+it; T28 routes clean, and sign-off's ir check reads VDD 1.30% and VSS 1.48%
+on it. Runs T23
 and T23b used the grid before it (p3), with M6 straps every 10.8 um, M7
 every 2.7 um over the partitions and M8 straps every 8 um. Runs E4 and T21
 used M8 and M9 straps of 1.6 um at 20 and 40 um and no dense M7
@@ -201,8 +202,9 @@ is outside this budget.
    Top               13.3 mV   VDD 9.08 mV, VSS 10.53 mV at the partitions'         T23's tap
                                terminals, grid e2, 43.2 mW a partition, without     stage (grid
                                the top's own cells                                  study)
-   Both, summed      16.8 mV   VDD 31.7 mV, VSS 29.9 mV (top 28.1 and 26.9 mV,      E4 and T21
-                               partition 3.6 and 3.0 mV)                            (``make ir``)
+   Both, summed      16.8 mV   VDD 9.36 mV, VSS 10.14 mV at full load (top 6.42     E16c and T28
+                               and 7.37 mV, partition 2.94 and 2.78 mV); partial    (``make ir``,
+                               load 9.28 and 10.01 mV, idle 1.45 and 1.68 mV        commit 8441896)
    ================  ========  ===================================================  ==============
 
 The sign-off figures of T21 take each partition at its own run's power,
@@ -402,10 +404,11 @@ the sequence of port *p* ends, and a write during a sequence changes only the
 request. Software should wait for that bit to clear before it reads the
 port's counters.
 
-At TT the block draws 204.6 mW at full load, 38.8% of it (79.5 mW) with two
-ports at line rate and four idle, and 10.8% (22.2 mW) with all six idle, the
-mesh bus holding its value in the last two (E4 and T21, ``make power``).
-With the mesh toggling half its bits the two ratios are 44.0% and 16.0%.
+At TT the block draws 207.1 mW at full load, 39.3% of it (81.3 mW) with two
+ports at line rate and four idle, and 11.2% (23.3 mW) with all six idle, the
+mesh bus holding its value in the last two (E16c and T28, ``make power`` at
+commit 8441896). With the mesh toggling half its bits the two ratios are
+44.0% and 16.0%.
 
 7. Mesh bus
 ===========
@@ -509,7 +512,9 @@ section 8). The test is started and read through the registers as follows.
 clears its two bits when the port enters BIST again. The link is down
 throughout, so no flit in the buffers reaches the fabric or the PHY. The
 memory test passes on the final netlists of both levels (E4 and T21,
-sign-off gate-level simulation).
+sign-off gate-level simulation), and ``make bist-final`` starts it through
+these registers on the routed netlists of E16c and T28, where all 60 macros
+pass the full March C- (commit 8441896).
 
 9. Hand-off views
 =================
@@ -597,13 +602,13 @@ sources and runs.
 
 The further limitations below bear on the chip.
 
-* Flat timing across both levels misses in ``func`` by -13.8 ps (setup) and
-  -21.5 ps (hold) at SS and -18.3 ps (hold) at FF, and in ``shift`` by
-  -14.8 ps and -8.7 ps (hold at SS and FF). The hold misses are at the
-  partitions' input registers behind top ports, which no timing view shows
-  (E4 and T21, ``make flat-timing``).
-* The summed IR drop is 31.7 mV (VDD) and 29.9 mV (VSS) against 16.8 mV
-  (section 3.2).
+* Flat timing across both levels misses in ``func`` by -30.7 ps (setup at
+  SS) and -1.2 ps (hold at FF), both at the top's AHB inputs as in the top's
+  own timing, and in ``shift`` by -5.1 ps and -7.1 ps (hold at SS and FF) at
+  the top's ``phy*_tx_data`` outputs (E16c and T28, ``make flat-timing``).
+  The partitions' input registers behind top ports, which missed hold by up
+  to 21.5 ps in E4 and T21, now meet it with the partition's 25 ps input
+  margin.
 * Test mode holds every clock gate open, and ``tx_ingress`` holds a waiting
   chunk only by closing its gate. Fabric traffic during test mode overwrites
   that chunk, and the far end accepts the wrong data. No requirement asks

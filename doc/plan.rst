@@ -1242,47 +1242,49 @@ buffers are LVT.
 10.1 Measured power and static drop
 -----------------------------------
 
-``make power`` and ``make ir`` at commit 3c12e0b were run on the routed
-netlists of runs E4 and T21, both built from a clean checkout of commit
-dcb31fb. The table gives each workload's power at TT with the mesh holding in
-partial load and idle, as the workloads above are defined, and with the mesh
-toggling half its bits in all three. Each ratio is taken to full load. Each
-static drop is the top's drop at a partition's supply terminals plus that
-partition's own drop, at the partition where the sum is largest, with the
-mesh holding.
+``make power`` and ``make ir`` at commit 8441896 were run on the routed
+netlists of runs E16c (the partition) and T28 (the top, routed with grid e2
+and finished with E16c's views). The table gives each workload's power at
+TT with the mesh holding in partial load and idle, as the workloads above
+are defined, and with the mesh toggling half its bits in all three. Each
+ratio is taken to full load. Each static drop is the top's drop at a
+partition's supply terminals plus that partition's own drop, at the
+partition where the sum is largest, with the mesh holding.
 
-.. table:: Measured power and static drop (runs E4 and T21, commit dcb31fb)
+.. table:: Measured power and static drop (runs E16c and T28, commit 8441896)
 
    ============  =========  =========  =========  =========  =================  =================
    Workload      Mesh       Ratio      Mesh       Ratio      VDD drop, top +    VSS drop, top +
                  holds                 toggles               partition (mV)     partition (mV)
                  (mW)                  (mW)
    ============  =========  =========  =========  =========  =================  =================
-   Full load     204.6      reference  204.6      reference  28.1 + 3.6 = 31.7  26.9 + 3.0 = 29.9
-   Partial load  79.5       38.8%      90.1       44.0%      27.4 + 3.6 = 31.0  26.0 + 3.0 = 29.0
-   Idle          22.2       10.8%      32.8       16.0%      2.5 + 0.6 = 3.1    2.4 + 0.7 = 3.1
+   Full load     207.1      reference  207.1      reference  6.42 + 2.94 = 9.36 7.37 + 2.78 = 10.14
+   Partial load  81.3       39.3%      91.1       44.0%      6.34 + 2.94 = 9.28 7.23 + 2.78 = 10.01
+   Idle          23.3       11.2%      33.1       16.0%      0.60 + 0.85 = 1.45 0.68 + 1.00 = 1.68
    ============  =========  =========  =========  =========  =================  =================
 
 Both ratios meet their bounds with the mesh holding. With the mesh toggling,
 idle comes to 16.0%, which no bound judges. A port at line rate draws
-*P*\ :sub:`a` = 31.0 mW and an idle port *P*\ :sub:`i` = 2.7 mW, so
-6\ *P*\ :sub:`i` + *T* is 22.2 mW against 27.9 mW in idle and
-4\ *P*\ :sub:`i` + *T* is 17.4 mW against 21.7 mW at partial load. The
+*P*\ :sub:`a` = 31.4 mW and an idle port *P*\ :sub:`i` = 2.8 mW, so
+6\ *P*\ :sub:`i` + *T* is 23.3 mW against 28.3 mW in idle and
+4\ *P*\ :sub:`i` + *T* is 18.4 mW against 22.0 mW at partial load. The
 macros of a port at line rate draw 12.7 mW rather than the 10.8 mW above,
 because each receive buffer macro is enabled in 250 of 2,000 cycles.
 
-The summed drop misses 2.4% (16.8 mV) on both rails at full and partial load
-and meets it in idle. At partial load the worst partition is ``u_port0``, one
-of the two at line rate, and the top's drop there is within 1 mV of full load,
-since it comes mostly from that partition's own current. In idle the top's own
-cells see more than the partitions' terminals, at most 6.8 mV on VDD and
-7.1 mV on VSS. The analysis draws a partition's whole current through one node
-per rail, so the top's share is pessimistic.
+The summed drop meets 2.4% (16.8 mV) on both rails in all three workloads,
+the worst being 10.14 mV on VSS at full load (``u_port3``). At partial load
+the worst partition is ``u_port0``, one of the two at line rate. In idle the
+top's own cells see more than the partitions' terminals, at most 4.31 mV on
+VDD and 4.67 mV on VSS. The analysis draws a partition's whole current
+through one node per rail, so the top's share is pessimistic. Runs E4 and T21
+(commit dcb31fb, with the top's first grid) had summed 31.7 mV and 29.9 mV
+at full load; the top's grid (section 9) is what changed.
 
-The sign-off ir check judges full load only. It gives 0.49% for the partition
-against its 0.5% (run E4), and 10.49% on VDD and 10.09% on VSS at the top's
-partition terminals against 1.9% (run T21, with each partition at the 78.8 mW
-of its own sign-off run).
+The sign-off ir check judges full load only. It gives 0.386% on VDD and
+0.365% on VSS for the partition against its 0.5% (run E16c), and 1.30% on
+VDD and 1.48% on VSS at the top's partition terminals against 1.9% (run T28,
+with each partition at 43.2 mW, section 10.2). Runs E4 and T21 had read
+0.49% and 10.49% (VDD).
 
 10.2 Partition load at the top
 ------------------------------
