@@ -223,11 +223,21 @@ set margins [expr { $level eq "albireo_d2d" ? "-slew_margin 20 -cap_margin 20" :
 if { [catch { repair_design {*}$margins } message] } {
   puts "repair_design stopped: $message"
 }
-# Setup is repaired to 20 ps over its limit, since the reroute takes that
-# much back: E16's second ECO repaired setup to +1.3 ps on its extraction,
-# and the routed result read -20.6 ps at SS (the receive buffer macro's
-# read data into u_port_mbist/bist_pass).
-repair_timing -setup -setup_margin 20 -skip_last_gasp -skip_buffering -skip_gate_cloning -skip_buffer_removal
+# Setup is repaired to 20 ps over its limit, since the reroute takes some
+# of it back. Pins are not swapped: a swapped net keeps its wire to the old
+# pin, and the resizer estimates the net afresh from placement, far under
+# its routed load. In run E16d's ECO a swap on u_port_mbist/_1222_ read as
+# a gain of about 19 ps into u_port_mbist/failed, and once routed that gate
+# was 4 ps slower and the register missed by 8.7 ps at SS.
+repair_timing -setup -setup_margin 20 -skip_last_gasp -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+  -skip_pin_swap
+# Sizing leaves every net's wire in place, so the extraction is read again
+# for all of them: the resizer's own estimate of the nets it touched is
+# the placement's.
+foreach corner $corners {
+  read_spef -corner $corner build/$level/14_eco_start.spef
+}
+puts [format "after sizing, on the extraction: setup %.2f ps" [sta::worst_slack -max]]
 # Scan hops keep 8 ps: the reroute took about 4 ps from them, and after
 # run E16's ECO 20 of them missed hold by up to 4.0 ps at FF.
 delay_short_captures 20.0 30.0
