@@ -212,14 +212,16 @@ remove_fillers
 set before [net_shapes]
 global_route -start_incremental
 # A new buffer's net has no global route yet, and rebuffering then stops
-# (RSZ-0074): the ECO only sizes, swaps Vt and swaps pins for setup. Slew
+# (RSZ-0074): the ECO only sizes and swaps Vt for setup. Slew
 # repair may buffer; where it stops, the ECO goes on without it.
 # The top keeps the margins of its global routing. On run T23's route the
 # repair without them left 37 pins over the slew limit at SS by its own
 # reading, and a second pass with them left 3.
-# The partition keeps 10: after run E16's second ECO one pin read
-# 0.3219 ns of slew at SS against 0.32, where the repair had left it under.
-set margins [expr { $level eq "albireo_d2d" ? "-slew_margin 20 -cap_margin 20" : "-slew_margin 10 -cap_margin 10" }]
+# The partition keeps 20 as well: after run E16's second ECO one pin read
+# 0.3219 ns of slew at SS against 0.32, where the repair had left it under,
+# and with 10 the reroute after run E16e's ECO left one pin at 0.3206 ns
+# (u_rx_buf/fab_rx_data[245], a BUFx2 over 142 um of wire).
+set margins "-slew_margin 20 -cap_margin 20"
 if { [catch { repair_design {*}$margins } message] } {
   puts "repair_design stopped: $message"
 }
@@ -241,8 +243,9 @@ puts [format "after sizing, on the extraction: setup %.2f ps" [sta::worst_slack 
 # Scan hops keep 8 ps: the reroute took about 4 ps from them, and after
 # run E16's ECO 20 of them missed hold by up to 4.0 ps at FF.
 delay_short_captures 20.0 30.0
-# Other endpoints keep 3 ps of hold, which the reroute may take.
-repair_hold "" 8.0 0 3.0
+# Other endpoints keep 5 ps of hold, since the reroute may take about 3 ps:
+# run E16e's ECO repaired to 3 ps, and sign-off read +0.13 ps at FF.
+repair_hold "" 8.0 0 5.0
 legalize $level
 # The top allows the thin mesh bus overflow, as its global route does, and
 # leaves it to the detailed router.
