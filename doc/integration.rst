@@ -187,7 +187,7 @@ is outside this budget.
    Partition         0.5%      VDD 0.386%, VSS 0.365% (2.7 mV at a receive buffer   E14 (sign-off)
                                macro), with a strap pair at each row end beside a
                                macro
-   Partition         0.5%      VDD 0.386%, VSS 0.365%, with the copies of           E16c (sign-off)
+   Partition         0.5%      VDD 0.386%, VSS 0.365%, with the copies of           E16e (sign-off)
                                ``upper_valid``
    Top               1.9%      VDD 10.49% (73.4 mV at ``u_port4``), VSS 10.09%      T21 (sign-off)
                                (70.6 mV at ``u_port5``), at the partitions'
@@ -587,18 +587,18 @@ sources and runs.
 
 .. table:: Sign-off misses
 
-   =========  =========  ===================================================================
-   Level      Check      Finding
-   =========  =========  ===================================================================
-   Partition  slack      Setup -8.8 ps at SS at five endpoints, a receive buffer macro's
-                         read data into ``u_port_mbist/bist_pass``; hold -1.3 ps at FF at
-                         four chunk register inputs (E16c, after its third ECO)
-   Top        slack      Setup -30.7 ps at SS at 381 endpoints: the AHB inputs behind two
-                         hold cells (``ahb_haddr[7]`` into ``u_ahb_regs.read_select[2]``)
-                         and the partitions' fabric inputs (-27.1 ps), padded for an
-                         earlier partition's latency. Hold -1.2 ps at FF at four AHB
-                         inputs (T28 with E16c's views, before its ECO)
-   =========  =========  ===================================================================
+   =========  ==========  ===================================================================
+   Level      Check       Finding
+   =========  ==========  ===================================================================
+   Partition  electrical  One pin 0.6 ps over the slew limit at SS
+                          (``u_rx_buf/fab_rx_data[245]``); setup and hold are met at every
+                          corner in both modes (E16e, after its fifth ECO)
+   Top        slack       Setup -6.7 ps at SS at 11 of the partitions' fabric input pins
+                          (``fab0_tx_valid`` into ``u_port0``), output setup -9.6 ps at
+                          ``ahb_hrdata[13]``, hold -7.4 ps at SS and -5.5 ps at FF at scan
+                          hops from ``u_status_sync`` into ``u_pwr_ctrl`` (T30 with E16e's
+                          views, before its ECO)
+   =========  ==========  ===================================================================
 
 The further limitations below bear on the chip.
 

@@ -943,6 +943,16 @@ to SS, a BUFx12f stage 1.6 times after legalizing and the partitions' paths
 stages, each about 120 um from the centre. In each partition the clock pin is
 at the north centre with the root clock gates beside it.
 
+The final ECO may delay the clock of a register that sizing leaves within
+20 ps of its setup limit, by one or two BUFx2 stages (about 15 ps each at
+SS) at its clock pin, where the register's own launches keep 20 ps and its
+clock stays within 30 ps of the mean arrival over the registers on port
+paths of its clock; sign-off holds those registers to 5% of the period of
+that mean. Run E16e took 26 such stages at 14 registers: ``bist_pass`` and
+``failed`` in ``u_port_mbist``, which capture the receive buffer macros'
+read data through the BIST comparison, and eleven ``replay_count``
+registers of ``u_link_ctrl`` behind ``rst_n``.
+
 8.2 Clock gating
 ----------------
 
@@ -1253,15 +1263,15 @@ partition where the sum is largest, with the mesh holding.
 
 .. table:: Measured power and static drop (runs E16c and T28, commit 8441896)
 
-   ============  =========  =========  =========  =========  =================  =================
-   Workload      Mesh       Ratio      Mesh       Ratio      VDD drop, top +    VSS drop, top +
-                 holds                 toggles               partition (mV)     partition (mV)
+   ============  =========  =========  =========  =========  ===================  ====================
+   Workload      Mesh       Ratio      Mesh       Ratio      VDD drop, top +      VSS drop, top +
+                 holds                 toggles               partition (mV)       partition (mV)
                  (mW)                  (mW)
-   ============  =========  =========  =========  =========  =================  =================
-   Full load     207.1      reference  207.1      reference  6.42 + 2.94 = 9.36 7.37 + 2.78 = 10.14
-   Partial load  81.3       39.3%      91.1       44.0%      6.34 + 2.94 = 9.28 7.23 + 2.78 = 10.01
-   Idle          23.3       11.2%      33.1       16.0%      0.60 + 0.85 = 1.45 0.68 + 1.00 = 1.68
-   ============  =========  =========  =========  =========  =================  =================
+   ============  =========  =========  =========  =========  ===================  ====================
+   Full load     207.1      reference  207.1      reference  6.42 + 2.94 = 9.36   7.37 + 2.78 = 10.14
+   Partial load  81.3       39.3%      91.1       44.0%      6.34 + 2.94 = 9.28   7.23 + 2.78 = 10.01
+   Idle          23.3       11.2%      33.1       16.0%      0.60 + 0.85 = 1.45   0.68 + 1.00 = 1.68
+   ============  =========  =========  =========  =========  ===================  ====================
 
 Both ratios meet their bounds with the mesh holding. With the mesh toggling,
 idle comes to 16.0%, which no bound judges. A port at line rate draws

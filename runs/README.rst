@@ -92,6 +92,9 @@ table.
    E16b   d2d_port     6ae15c1   final          -20.6                 -29.7     +0.07     0         19,947    4,108
    T28    albireo_d2d  6ae15c1   final          -30.7     -27.1       -2,462    -1.2      777
    E16c   d2d_port     77ae076   final          -8.8                  -25.8     -1.3      0         19,947    4,112
+   E16d   d2d_port     ac5b867   final          -8.7                  -33.2     +0.7      0         19,947    4,115
+   E16e   d2d_port     9c3d330   final          +17.7                 0         +0.1      0         19,947    4,119
+   T30    albireo_d2d  d1b7fae   final          -9.6      -6.7        -33.7     -5.5      415
    =====  ===========  ========  =============  ========  ==========  ========  ========  ========  ========  =========
 
 E1, E3 and E4 are signoff's own timing of the extracted database (SS setup, FF hold,
@@ -137,6 +140,14 @@ setup, fabric WNS, TNS and hold are ``signoff``'s (SS setup, FF hold) on
 its detailed route (no violation) through the final stage without the ECO,
 with E16c's views in place of E14's; its global routing stage's own
 estimate had read -56.5 ps and +0.10 ps.
+
+E16d and E16e are the ECOs of commits ac5b867 and 9c3d330 on the routed
+database before them (E16c's, then E16d's), read as E16c
+(``runs/closure.rst``, section 11). T30 takes T26's placement from the tree
+stage with E16c's views and the endpoint hold cells of commit d1b7fae; its
+setup (an AHB output), fabric WNS, TNS and hold (FF; -7.4 ps at SS) are
+``signoff``'s on its detailed route (no violation) through the final stage
+without the ECO, with E16e's views.
 
 H2 ran the global routing stage again on E13's tree stage with the changes
 of its record (a wire split, setup and scan hold margins, slew repair after

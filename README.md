@@ -25,11 +25,13 @@ The misses of E4 and T21 have since been worked down by class ([runs/closure.rst
 - Slew and fanout: every repair stage has a fanout limit of 20, the mesh stage adds a repeater for each bit in each channel the bus crosses (1,728), the top's global routing repairs slew against the capacitance of long routed bundles, and slew repair runs again after hold repair.
 - Clock slew and skew: leaves of at most 16 sinks, every sink within 20 um of its leaf in the partition (40 um at the top) and no register on a branch net. E16c passes the partition's clocks check (27.6 ps at TT, port skew 29.9 ps at SS), and T25 passed the top's (40.9 ps).
 - IR: the partition's grid has a strap pair at each row end beside a macro (E16c: 0.386% and 0.365% against 0.5%; [runs/port_grid.rst](runs/port_grid.rst)). The top's grid e2 reads 1.35% and 1.56% in `signoff` on T25's route against 1.9% ([runs/top_grid.rst](runs/top_grid.rst)).
-- ECO: the stage passes a routed database on unchanged when its extraction finds nothing to repair, and otherwise routes the whole level again ([runs/eco.rst](runs/eco.rst)). It repairs setup to 20 ps over the limit and the partition's slew to 10 ps under it, as the reroute takes about that much back.
+- ECO: the stage passes a routed database on unchanged when its extraction finds nothing to repair, and otherwise routes the whole level again ([runs/eco.rst](runs/eco.rst)). It repairs setup to 20 ps over the limit by sizing alone (no pin swaps, whose routed cost its estimate does not see), reads its extraction again after sizing, delays the clock of a register still short by one or two BUFx2 where its launches and the port skew allow (useful skew), and keeps 5 ps of hold and a 20% slew margin at both levels, as the reroute takes some of each back.
 
-The partition's latest runs are E16, E16b and E16c (commits 621660e, 6ae15c1 and 77ae076, from synthesis with the two copies of `upper_valid` in `tx_framer`, Albireo-D2D Design Review, row L1): one detailed route with no violation after 9 iterations (44 minutes at ten threads), then three ECO rounds. After E16c's, `signoff` ends SIGNOFF FAIL with 25 checks passed, the electrical check failing only on its stale pending row: slew, clocks, IR, routing, drc, lvs and gatesim pass, and what is left is setup 8.8 ps short at SS at five endpoints (a receive buffer macro's read data into `u_port_mbist/bist_pass`) and hold 1.3 ps short at FF at four chunk register inputs under the 25 ps input margin ([runs/closure.rst](runs/closure.rst), section 10).
+The partition's latest runs are E16 to E16e (from synthesis with the two copies of `upper_valid` in `tx_framer`, Albireo-D2D Design Review, row L1): one detailed route with no violation after 9 iterations (44 minutes at ten threads), then five ECO rounds. After E16e's (commit 9c3d330), setup and hold are met at every corner in both modes (+17.7 ps at SS, +0.13 ps at FF), and `signoff` ends SIGNOFF FAIL with 25 checks passed: what is left is one pin 0.6 ps over the slew limit at SS (`u_rx_buf/fab_rx_data[245]`, a BUFx2 over 142 um of wire), the record check against the recorded figures, and the slack row that pending no longer needs; clocks, IR, routing, drc, lvs and gatesim pass ([runs/closure.rst](runs/closure.rst), section 11). E16d had missed setup by 8.7 ps, behind a pin swap whose cost the ECO's estimate did not see.
 
 The top (T28, from T26's placement with E14's views, commit 6ae15c1's stages) puts the delay that all its link registers need into one chain ahead of their tap and mixes BUFx4 and BUFx12f on each leaf for the rest, measured after legalizing, which ends its tree stage 0.2 ps over the target at SS and 8.4 ps under it at FF (T25: 16 ps over at SS). The flow now propagates the clocks ahead of the estimate that the constraints are read over, which had left the clock wires out and the reference register 17 ps off the mean at the top. The global router has no M7 over the partitions, and T28's detailed route ends with no violation in 7 iterations (T25: 58 on M7 after 9). Through the final stage with E16c's views and `signoff --only ir,electrical,slack,clocks,routing`: routing, electrical and IR pass (VDD 1.30%, 9.10 mV, VSS 1.48%, 10.4 mV, against 1.9%), and clocks pass (34.6 ps at TT); setup misses by 30.7 ps at SS (381 endpoints), at the AHB inputs behind the resizer's hold cells and at the fabric inputs (-27.1 ps), since T28 was padded to E14's latency inside the partition, 19 ps over E16c's; hold misses by 1.2 ps at FF at four AHB inputs ([runs/closure.rst](runs/closure.rst), section 10).
+
+The top's tree and global routing stages now repair hold with delay cells at each endpoint, sized against its setup, instead of the resizer's pass. T30 (T26's placement from the tree stage with E16c's views, commit d1b7fae) routes with no violation (415 overflows in its first global route, 8 detailed routing iterations). Through the final stage with E16e's views and `signoff --only ir,electrical,slack,clocks,routing`: routing, electrical, IR (VDD 1.30%, VSS 1.48%) and clocks pass; the AHB inputs now meet setup, and what is left is setup -6.7 ps at 11 fabric input pins, output setup -9.6 ps at one AHB read data output, and hold -7.4 ps at SS (-5.5 ps at FF) at scan hops from `u_status_sync` into `u_pwr_ctrl`, without the ECO ([runs/closure.rst](runs/closure.rst), section 11).
 
 `.ci/run` passed on a clean clone of commit ed23897 (the flow changes of this section) with an empty HOME in 768 s, on a machine shared with two layout runs; before it on a clean checkout of commit 4e32d6f in 582 s, and on a clean clone of commit 14ce859 (with the `upper_valid` copies) with an empty HOME in 942 s, on a machine shared with a layout run; coverage on 14ce859 is 100% of lines at both levels and 99.69% (partition) and 99.47% (top) of branches, with no exclusion.
 
@@ -53,14 +55,14 @@ RTL freeze: commit b161dd5, with the changes since named in the review table and
 | Full scan | every flop on a chain | partition 4,612 flops on 8 chains, top 30,301 flops on 56 chains (partitions included), all shifting a pattern in and out unchanged on the routed netlists; no chain ends on a synchronizer's first stage (`signoff` crossings) | `make scan-sim-final` on E4 and T21 (commit dcb31fb) | met |
 | Reset | no control output unknown after reset | none unknown at both levels (RTL) and at the partition's synthesized netlist | `make reset-sim` (last in the clean-checkout run, commit dcb31fb) | met before layout |
 | Constraints and taps (`signoff run --early`) | lock, sdc, constrained, exceptions, taps | pass at both levels on the placed databases | P2, T10 | met at placement |
-| Setup and hold, SS and FF, routed | met in `func` and `shift` | partition: setup -8.8 ps at SS (5 endpoints, a receive buffer macro's read data into `u_port_mbist/bist_pass`), hold -1.3 ps at FF (4 chunk register inputs), E16c (E16b: -20.6 ps, hold met; E16 after its first ECO: -145.0 ps from a resizer hold cell; E14 -102.0 ps and -4.4 ps). Top: setup -30.7 ps at SS (381 endpoints: AHB inputs behind the resizer's hold cells, and the fabric inputs at -27.1 ps with the padding for E14's latency), output setup -5.8 ps, hold -1.2 ps at FF (4 AHB inputs), T28 with E16c's views before the ECO; T25 read -39.8 ps and -9.0 ps | E16c, T28 (`signoff`) | open |
-| Flat timing, routed | met | `func`: setup -13.8 ps, hold -21.5 ps at SS and -18.3 ps at FF; `shift`: hold -14.8 ps at SS and -8.7 ps at FF, setup met; every endpoint timed | `make flat-timing` on E4 and T21 | open |
+| Setup and hold, SS and FF, routed | met in `func` and `shift` | partition: met, setup +17.7 ps at SS, hold +0.13 ps at FF, E16e (E16d: -8.7 ps at `u_port_mbist/failed`; E16c: -8.8 ps and -1.3 ps). Top: setup -6.7 ps at SS (11 fabric input pins), output setup -9.6 ps (one AHB read data output), hold -7.4 ps at SS and -5.5 ps at FF (scan hops into `u_pwr_ctrl`), T30 with E16e's views before the ECO (T28: -30.7 ps and -1.2 ps) | E16e, T30 (`signoff`) | partition met; top open |
+| Flat timing, routed | met | `func`: setup -30.7 ps at SS and hold -1.2 ps at FF, both at the top's AHB inputs as in T28's own timing, the partitions' input registers met (+3.9 ps at SS); `shift`: hold -5.1 ps at SS and -7.1 ps at FF at the top's `phy*_tx_data` outputs, setup met; every endpoint timed (E4 and T21: hold -21.5 ps at the partitions' input registers) | `make flat-timing` at commit 8441896 on E16c and T28 | open |
 | Layers | partition M1-M5, top M1-M7, M8-M9 power | partition routes on M2-M5 with no router violation (E16, 9 iterations, and its ECOs' reroutes); top on M2-M7 with grid e2 and no M7 over the partitions in the global router, no violation in 7 iterations (T28; T25 kept 58 on M7 after 9) | E16, E16c, T28 | met |
-| Full-load power | reported | 204.6 mW at TT from gate-level activity on the routed netlists: the ports' cells 109.9 mW and macros 76.2 mW, the top's own cells 18.5 mW | `make power` at commit 3c12e0b on E4 and T21 (commit dcb31fb) | measured |
-| Idle power | at most 15% of full load, the mesh holding | 10.8% (22.2 mW), and 16.0% (32.8 mW) with the mesh toggling | `make power`, as above | met |
-| Partial-load power | at most 45% of full load, the mesh holding | 38.8% (79.5 mW), and 44.0% (90.1 mW) with the mesh toggling | `make power`, as above | met |
-| Static IR drop | at most 2.4% (16.8 mV), top and partition summed | own analysis, the top's drop at the worst partition plus that partition's own, VDD / VSS: full load 28.1 + 3.6 = 31.7 mV / 26.9 + 3.0 = 29.9 mV, partial load 27.4 + 3.6 = 31.0 mV / 26.0 + 3.0 = 29.0 mV, idle 2.5 + 0.6 = 3.1 mV / 2.4 + 0.7 = 3.1 mV. `signoff` ir at full load: top VDD 2.54%, VSS 2.86% at the partitions' terminals with grid p3 and 43.2 mW a partition (T23b, limit 1.9%; T21 10.49% and 10.09% at 78.8 mW), partition 0.386% (VDD) and 0.365% (VSS) on E14 with the row end straps (E4 0.49%, E13 0.54%, limit 0.5%). The committed grid e2 reads 9.08 and 10.53 mV (1.30% and 1.50%) in the grid study on T23's tap stage, without the top's cells; `signoff` ir on T25, routed with e2 (74 router violations on M7 left): VDD 1.35% (9.46 mV), VSS 1.56% (10.9 mV), and on T28, routed clean: VDD 1.30% (9.10 mV), VSS 1.48% (10.4 mV), within 1.9% | `make ir` at commit 3c12e0b on E4 and T21, `signoff` on E4 (commit dcb31fb), T23b (commit 6277532), E14 (commit fd4cba0), T25 (commit b8f3767) and T28 (commit ed23897's configuration) | not met at full and partial load |
-| Memory BIST on the final netlist | passes | every gatesim item passes on the final netlists of both levels; `make bist-final` starts BIST through the registers on the routed netlists (the top with six copies of E4's) and every one of the 60 macros passes, and its self-test plants a fault that fails and names its macro ([runs/bist_final.rst](runs/bist_final.rst)) | E4, T21 (`signoff` gatesim, `make bist-final` at 27dd585) | met |
+| Full-load power | reported | 207.1 mW at TT from gate-level activity on the routed netlists: the ports' cells 112.4 mW and macros 76.2 mW, the top's own cells 18.5 mW | `make power` at commit 8441896 on E16c and T28 (E4 and T21: 204.6 mW) | measured |
+| Idle power | at most 15% of full load, the mesh holding | 11.2% (23.3 mW), and 16.0% (33.1 mW) with the mesh toggling | `make power`, as above | met |
+| Partial-load power | at most 45% of full load, the mesh holding | 39.3% (81.3 mW), and 44.0% (91.1 mW) with the mesh toggling | `make power`, as above | met |
+| Static IR drop | at most 2.4% (16.8 mV), top and partition summed | own analysis, the top's drop at the worst partition plus that partition's own, VDD / VSS: full load 6.42 + 2.94 = 9.36 mV / 7.37 + 2.78 = 10.14 mV, partial load 9.28 / 10.01 mV, idle 1.45 / 1.68 mV (E4 and T21 had read 31.7 / 29.9 mV at full load). `signoff` ir at full load: top VDD 1.30% (9.1 mV), VSS 1.48% (10.4 mV) at the partitions' terminals with grid e2 and 43.2 mW a partition (T28, T30; limit 1.9%), partition 0.386% (VDD) and 0.365% (VSS) (E14 to E16e, limit 0.5%) | `make ir` at commit 8441896 on E16c and T28, `signoff` on E16e and T30 | met |
+| Memory BIST on the final netlist | passes | every gatesim item passes on the final netlists of both levels; `make bist-final` starts BIST through the registers on the routed netlists and every one of the 60 macros passes the full March C- (E16c and T28, 110 s), and its self-test plants a fault that fails and names its macro ([runs/bist_final.rst](runs/bist_final.rst)) | E4, T21, E16e (`signoff` gatesim), `make bist-final` at commit 8441896 on E16c and T28 (self-test at 27dd585 on E4 and T21) | met |
 | Coverage | 90% of lines and branches | partition 100% / 99.69%, top 100% / 99.47%, no exclusion | CI on 14ce859 (`signoff --only coverage`) | met |
 | DRC, LVS, equivalence | `signoff` | drc, lvs, equiv and rtl pass at both levels | E3, T20 | met |
 
@@ -102,16 +104,15 @@ Each layout stage writes `build/LEVEL/N_stage.odb` and a log, and reads the stag
 
 ## Closed and open
 
-Closed: coverage at both levels (in CI, no exclusion left), the specification with its floorplan and clocking, the interface, the integration notes, the review table (R1 to R11, S1 to S5, F1 to F12 and L1), the top's scan chains, `make signoff` from a clean checkout (E4, T21), both protocol models, the reference model, the RTL of every unit and the registered fabric transmit controls, both benches (every run passes, the three goals met in RTL), mutants in CI at both levels, the constraints of both levels and modes, the flow through placement at both levels, the reset simulation, the scan shift simulation and the memory test on the routed netlists of both levels, both levels' layout to GDS with no router violation (E4, T21; the partition again on E14 and E16, the top with grid e2 on T28), drc, lvs, equivalence and the RTL match at both levels, the Vt rules, power and its ratios and the static drop for the three workloads, `make handoff` with every view of both levels, CI (768 s at commit ed23897), the partition's clock slew, port skew, IR drop, routing and slew in `signoff` (E14, E16c), and the top's IR drop with grid e2 and its slew and load in `signoff` (T25).
+Closed: coverage at both levels (in CI, no exclusion left), the specification with its floorplan and clocking, the interface, the integration notes, the review table (R1 to R11, S1 to S5, F1 to F12 and L1), the top's scan chains, `make signoff` from a clean checkout (E4, T21), both protocol models, the reference model, the RTL of every unit and the registered fabric transmit controls, both benches (every run passes, the three goals met in RTL), mutants in CI at both levels, the constraints of both levels and modes, the flow through placement at both levels, the reset simulation, the scan shift simulation and the memory test on the routed netlists of both levels, both levels' layout to GDS with no router violation (E4, T21; the partition again on E14 and E16, the top with grid e2 on T28), drc, lvs, equivalence and the RTL match at both levels, the Vt rules, power and its ratios and the static drop for the three workloads (`make ir` within 16.8 mV in all three on E16c and T28), `make handoff` with every view of both levels, CI (768 s at commit ed23897), the partition's setup and hold at every corner in both modes, clock slew, port skew, IR drop and routing in `signoff` (E16e), and the top's IR drop with grid e2, its clocks, routing, slew and load and its AHB input timing in `signoff` (T30).
 
 Open, in the order they block the rest:
 
-- Partition setup and hold: E16c misses setup by 8.8 ps at SS at five endpoints behind a receive buffer macro's read data into `u_port_mbist/bist_pass`, where the ECO's sizing reached +12.0 ps on its estimate and the reroute took 21 ps, and hold by 1.3 ps at FF at four chunk register inputs ([runs/closure.rst](runs/closure.rst), section 10). The path needs a change of structure or of the register's clock, and the ECO a small hold margin on all endpoints.
-- Top setup and hold: T28 misses setup by 30.7 ps at SS at 381 endpoints and hold by 1.2 ps at FF. The fabric inputs (-27.1 ps) were padded to E14's latency inside the partition (421.7 ps at SS), where E16c's is 402.5 ps; they rest on the partition's own slack there plus 8 ps, less what the padding lands over its target once routed. The AHB inputs (-30.7 ps) carry two hold cells from the resizer that take the setup the 680 ps budget leaves. The next top run takes E16's views from its tree stage, and the top's hold repair at global routing needs the ECO's care.
-- Top global routing and its time: T28's first global route had 777 overflows, 188 of them on five mesh bus segments from placement buffers off their tracks and 29 at the fabric pins of `u_port3`, which its detailed route cleared; its timing repair spent about 50 minutes on fabric input endpoints whose only cells are the port buffers, since the stage's estimate reads them 40 ps worse than the tree stage's.
+- Partition electrical: E16e has one pin 0.6 ps over the slew limit at SS (`u_rx_buf/fab_rx_data[245]`, a BUFx2 over 142 um of wire), which the ECO's 10% slew margin did not take up; the ECO now keeps 20%. E16f, E16e's route with that ECO (commit 302143a), was started and is not recorded. The partition's record check fails until the closing run records its figures.
+- Top setup and hold: T30 misses setup by 6.7 ps at SS at 11 fabric input pins (`fab0_tx_valid` into `u_port0`), output setup by 9.6 ps at `ahb_hrdata[13]` (`u_ahb_regs.read_select[10]`, an SDFHx1 driving 9.6 fF at 128 ps of slew), and hold by 7.4 ps at SS and 5.5 ps at FF at scan hops from `u_status_sync` into `u_pwr_ctrl`, all without the ECO. Its ECO (T30e, commit 9c3d330) was started on T30's route: its extraction read -11.24 ps and -7.40 ps, sizing did not raise setup, no register was short enough for useful skew (the worst endpoints are partition pins and ports), and hold repair put in 118 cells; its reroute and result are not recorded. The fabric pins rest on the partition's own slack plus 8 ps less the padding's error once routed.
+- Top global routing and its time: T30's first global route had 415 overflows, which its detailed route cleared; the stage's setup repair of the fabric input endpoints, whose only cells are the port buffers, took most of its 41 minutes, since the stage's estimate reads them about 40 ps worse than sign-off.
 - An input of the partition needs about 69 ps of path at FF under the 25 ps margin, because the reference register's early edge and the capturing register's late edge are 42 ps apart there with the 5% derates, and at most about 285 ps at SS. Two delay cells a bit fit both on the chunk register's inputs; the kit's delay cells slow 3.5 to 4 times from FF to SS behind a routed wire, so a delay cell cannot drive the wire to the flop (E10: -101.6 ps at SS).
-- IR drop: `make ir` sums 31.7 mV against 16.8 mV on E4 and T21 and has not been run since; `signoff` reads the partition within its 0.5% (E16c) and the top within its 1.9% with grid e2 (T25).
-- Flat timing (E4, T21): hold misses up to 21.5 ps at the partitions' input registers, which the margin now covers in the partition's constraints, and `shift` hold misses of 14.8 ps at the top's `phy0_tx_data` and `phy5_tx_data` outputs, whose cause is not yet known (the partition's `shift` mode times no path to these outputs).
+- Flat timing (E16c, T28): besides the top's own AHB misses, `shift` hold misses of 5.1 ps at SS and 7.1 ps at FF at the top's `phy*_tx_data` outputs. The flat `shift` session takes `u_pwr_ctrl.gen_port[2].link_epoch[0]` as the reference of `clk_link`, 58 ps at FF after the partitions' `phy_tx_data` registers, where the `func` session takes a partition register; why `shift` picks it is not yet known. The partitions' input registers now meet hold flat.
 - At full load each receive buffer macro is enabled in 250 of 2,000 cycles, because `rx_buf` writes every first chunk into the buffer even when it bypasses it, while the specification's power section takes these macros as disabled (12.7 mW of macro power per port, not 10.8).
 - Test mode forces every clock gate open, and `tx_ingress` holds a waiting chunk only by closing its gate, so fabric traffic during test mode overwrites it. No requirement asks for traffic in test mode, but an at-speed test with the gates open would see it.
 - A fabric source that rotates its untaken offer round the four channels every cycle at a flit boundary can starve two channels, since ready is 0 in the cycle after each transfer; the interface allows such a source (Albireo-D2D Specification, section 11.1).
