@@ -8,7 +8,7 @@ The placed top level (run T10): six partitions in a row (grey), the mesh stages 
 
 ![Routed albireo_d2d](doc/images/albireo_d2d_routed.png)
 
-The routed and filled top level (run T28: grid e2, the link register padding ahead of the tap, no M7 over the partitions in the global router; its detailed route with no router violation through the final stage without the ECO; `make build/albireo_d2d/final.png` on its database): fill in green, the partitions in grey, the mesh stages' cells in their channels and the register block and link register padding along the north strip.
+The routed and filled top level (run T30: grid e2, the link register padding ahead of the tap, no M7 over the partitions in the global router, hold cells at the endpoints; its detailed route with no router violation through the final stage without the ECO; `make build/albireo_d2d/final.png`'s two commands on its database): fill in green, the partitions in grey, the mesh stages' cells in their channels and the register block and link register padding along the north strip.
 
 <img src="doc/images/d2d_port_placed.png" alt="Placed d2d_port" width="300"> <img src="doc/images/d2d_port_routed.png" alt="Routed d2d_port" width="300">
 
