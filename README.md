@@ -33,7 +33,7 @@ The top (T28, from T26's placement with E14's views, commit 6ae15c1's stages) pu
 
 The top's tree and global routing stages now repair hold with delay cells at each endpoint, sized against its setup, instead of the resizer's pass. T30 (T26's placement from the tree stage with E16c's views, commit d1b7fae) routes with no violation (415 overflows in its first global route, 8 detailed routing iterations). Through the final stage with E16e's views and `signoff --only ir,electrical,slack,clocks,routing`: routing, electrical, IR (VDD 1.30%, VSS 1.48%) and clocks pass; the AHB inputs now meet setup, and what is left is setup -6.7 ps at 11 fabric input pins, output setup -9.6 ps at one AHB read data output, and hold -7.4 ps at SS (-5.5 ps at FF) at scan hops from `u_status_sync` into `u_pwr_ctrl`, without the ECO ([runs/closure.rst](runs/closure.rst), section 11).
 
-`.ci/run` passed on a clean clone of commit ed23897 (the flow changes of this section) with an empty HOME in 768 s, on a machine shared with two layout runs; before it on a clean checkout of commit 4e32d6f in 582 s, and on a clean clone of commit 14ce859 (with the `upper_valid` copies) with an empty HOME in 942 s, on a machine shared with a layout run; coverage on 14ce859 is 100% of lines at both levels and 99.69% (partition) and 99.47% (top) of branches, with no exclusion.
+`.ci/run` passed on a clean clone of commit 1545b1a (the ECO's useful skew and margins and the top's endpoint hold cells) with an empty HOME in 788 s, on a machine shared with two layout runs; before it on a clean clone of commit ed23897 in 768 s, on a clean checkout of commit 4e32d6f in 582 s, and on a clean clone of commit 14ce859 (with the `upper_valid` copies) with an empty HOME in 942 s, on a machine shared with a layout run; coverage on 14ce859 is 100% of lines at both levels and 99.69% (partition) and 99.47% (top) of branches, with no exclusion.
 
 RTL freeze: commit b161dd5, with the changes since named in the review table and in [runs/closure.rst](runs/closure.rst): the registered fabric controls (8c68ed4), the removal of `rx_check`'s dead branch, and the copies of `upper_valid` in `tx_framer` (row L1).
 
@@ -104,7 +104,7 @@ Each layout stage writes `build/LEVEL/N_stage.odb` and a log, and reads the stag
 
 ## Closed and open
 
-Closed: coverage at both levels (in CI, no exclusion left), the specification with its floorplan and clocking, the interface, the integration notes, the review table (R1 to R11, S1 to S5, F1 to F12 and L1), the top's scan chains, `make signoff` from a clean checkout (E4, T21), both protocol models, the reference model, the RTL of every unit and the registered fabric transmit controls, both benches (every run passes, the three goals met in RTL), mutants in CI at both levels, the constraints of both levels and modes, the flow through placement at both levels, the reset simulation, the scan shift simulation and the memory test on the routed netlists of both levels, both levels' layout to GDS with no router violation (E4, T21; the partition again on E14 and E16, the top with grid e2 on T28), drc, lvs, equivalence and the RTL match at both levels, the Vt rules, power and its ratios and the static drop for the three workloads (`make ir` within 16.8 mV in all three on E16c and T28), `make handoff` with every view of both levels, CI (768 s at commit ed23897), the partition's setup and hold at every corner in both modes, clock slew, port skew, IR drop and routing in `signoff` (E16e), and the top's IR drop with grid e2, its clocks, routing, slew and load and its AHB input timing in `signoff` (T30).
+Closed: coverage at both levels (in CI, no exclusion left), the specification with its floorplan and clocking, the interface, the integration notes, the review table (R1 to R11, S1 to S5, F1 to F12 and L1), the top's scan chains, `make signoff` from a clean checkout (E4, T21), both protocol models, the reference model, the RTL of every unit and the registered fabric transmit controls, both benches (every run passes, the three goals met in RTL), mutants in CI at both levels, the constraints of both levels and modes, the flow through placement at both levels, the reset simulation, the scan shift simulation and the memory test on the routed netlists of both levels, both levels' layout to GDS with no router violation (E4, T21; the partition again on E14 and E16, the top with grid e2 on T28), drc, lvs, equivalence and the RTL match at both levels, the Vt rules, power and its ratios and the static drop for the three workloads (`make ir` within 16.8 mV in all three on E16c and T28), `make handoff` with every view of both levels, CI (788 s at commit 1545b1a), the partition's setup and hold at every corner in both modes, clock slew, port skew, IR drop and routing in `signoff` (E16e), and the top's IR drop with grid e2, its clocks, routing, slew and load and its AHB input timing in `signoff` (T30).
 
 Open, in the order they block the rest:
 
