@@ -593,11 +593,9 @@ sources and runs.
    Partition  electrical  One pin 0.6 ps over the slew limit at SS
                           (``u_rx_buf/fab_rx_data[245]``); setup and hold are met at every
                           corner in both modes (E16e, after its fifth ECO)
-   Top        slack       Setup -6.7 ps at SS at 11 of the partitions' fabric input pins
-                          (``fab0_tx_valid`` into ``u_port0``), output setup -9.6 ps at
-                          ``ahb_hrdata[13]``, hold -7.4 ps at SS and -5.5 ps at FF at scan
-                          hops from ``u_status_sync`` into ``u_pwr_ctrl`` (T30 with E16e's
-                          views, before its ECO)
+   Top        slack       Setup -3.7 ps at SS at three of the partitions' fabric input pins
+                          (``fab5_tx_valid`` into ``u_port5``); hold and every other setup
+                          endpoint pass (T30e, T30 after its ECO, with E16e's views)
    =========  ==========  ===================================================================
 
 The further limitations below bear on the chip.

@@ -95,6 +95,7 @@ table.
    E16d   d2d_port     ac5b867   final          -8.7                  -33.2     +0.7      0         19,947    4,115
    E16e   d2d_port     9c3d330   final          +17.7                 0         +0.1      0         19,947    4,119
    T30    albireo_d2d  d1b7fae   final          -9.6      -6.7        -33.7     -5.5      415
+   T30e   albireo_d2d  9c3d330   final          met       -3.7        -4.5      +2.9      415
    =====  ===========  ========  =============  ========  ==========  ========  ========  ========  ========  =========
 
 E1, E3 and E4 are signoff's own timing of the extracted database (SS setup, FF hold,
@@ -147,7 +148,9 @@ database before them (E16c's, then E16d's), read as E16c
 stage with E16c's views and the endpoint hold cells of commit d1b7fae; its
 setup (an AHB output), fabric WNS, TNS and hold (FF; -7.4 ps at SS) are
 ``signoff``'s on its detailed route (no violation) through the final stage
-without the ECO, with E16e's views.
+without the ECO, with E16e's views. T30e is T30's route with the ECO of
+commit 9c3d330, read the same way; every endpoint other than the fabric
+pins meets setup.
 
 H2 ran the global routing stage again on E13's tree stage with the changes
 of its record (a wire split, setup and scan hold margins, slew repair after

@@ -31,7 +31,7 @@ The partition's latest runs are E16 to E16e (from synthesis with the two copies 
 
 The top (T28, from T26's placement with E14's views, commit 6ae15c1's stages) puts the delay that all its link registers need into one chain ahead of their tap and mixes BUFx4 and BUFx12f on each leaf for the rest, measured after legalizing, which ends its tree stage 0.2 ps over the target at SS and 8.4 ps under it at FF (T25: 16 ps over at SS). The flow now propagates the clocks ahead of the estimate that the constraints are read over, which had left the clock wires out and the reference register 17 ps off the mean at the top. The global router has no M7 over the partitions, and T28's detailed route ends with no violation in 7 iterations (T25: 58 on M7 after 9). Through the final stage with E16c's views and `signoff --only ir,electrical,slack,clocks,routing`: routing, electrical and IR pass (VDD 1.30%, 9.10 mV, VSS 1.48%, 10.4 mV, against 1.9%), and clocks pass (34.6 ps at TT); setup misses by 30.7 ps at SS (381 endpoints), at the AHB inputs behind the resizer's hold cells and at the fabric inputs (-27.1 ps), since T28 was padded to E14's latency inside the partition, 19 ps over E16c's; hold misses by 1.2 ps at FF at four AHB inputs ([runs/closure.rst](runs/closure.rst), section 10).
 
-The top's tree and global routing stages now repair hold with delay cells at each endpoint, sized against its setup, instead of the resizer's pass. T30 (T26's placement from the tree stage with E16c's views, commit d1b7fae) routes with no violation (415 overflows in its first global route, 8 detailed routing iterations). Through the final stage with E16e's views and `signoff --only ir,electrical,slack,clocks,routing`: routing, electrical, IR (VDD 1.30%, VSS 1.48%) and clocks pass; the AHB inputs now meet setup, and what is left is setup -6.7 ps at 11 fabric input pins, output setup -9.6 ps at one AHB read data output, and hold -7.4 ps at SS (-5.5 ps at FF) at scan hops from `u_status_sync` into `u_pwr_ctrl`, without the ECO ([runs/closure.rst](runs/closure.rst), section 11).
+The top's tree and global routing stages now repair hold with delay cells at each endpoint, sized against its setup, instead of the resizer's pass. T30 (T26's placement from the tree stage with E16c's views, commit d1b7fae) routes with no violation (415 overflows in its first global route, 8 detailed routing iterations). Through the final stage with E16e's views and `signoff --only ir,electrical,slack,clocks,routing`: routing, electrical, IR (VDD 1.30%, VSS 1.48%) and clocks pass; the AHB inputs now meet setup, and what is left is setup -6.7 ps at 11 fabric input pins, output setup -9.6 ps at one AHB read data output, and hold -7.4 ps at SS (-5.5 ps at FF) at scan hops from `u_status_sync` into `u_pwr_ctrl`, without the ECO. With its ECO (T30e, commit 9c3d330: sizing and 118 endpoint hold cells, routed again with no violation) the same checks leave only setup 3.7 ps short at SS at three fabric input pins (`fab5_tx_valid` into `u_port5`); hold (+2.85 ps) and every other setup endpoint pass ([runs/closure.rst](runs/closure.rst), section 11).
 
 `.ci/run` passed on a clean clone of commit 1545b1a (the ECO's useful skew and margins and the top's endpoint hold cells) with an empty HOME in 788 s, on a machine shared with two layout runs; before it on a clean clone of commit ed23897 in 768 s, on a clean checkout of commit 4e32d6f in 582 s, and on a clean clone of commit 14ce859 (with the `upper_valid` copies) with an empty HOME in 942 s, on a machine shared with a layout run; coverage on 14ce859 is 100% of lines at both levels and 99.69% (partition) and 99.47% (top) of branches, with no exclusion.
 
@@ -55,7 +55,7 @@ RTL freeze: commit b161dd5, with the changes since named in the review table and
 | Full scan | every flop on a chain | partition 4,612 flops on 8 chains, top 30,301 flops on 56 chains (partitions included), all shifting a pattern in and out unchanged on the routed netlists; no chain ends on a synchronizer's first stage (`signoff` crossings) | `make scan-sim-final` on E4 and T21 (commit dcb31fb) | met |
 | Reset | no control output unknown after reset | none unknown at both levels (RTL) and at the partition's synthesized netlist | `make reset-sim` (last in the clean-checkout run, commit dcb31fb) | met before layout |
 | Constraints and taps (`signoff run --early`) | lock, sdc, constrained, exceptions, taps | pass at both levels on the placed databases | P2, T10 | met at placement |
-| Setup and hold, SS and FF, routed | met in `func` and `shift` | partition: met, setup +17.7 ps at SS, hold +0.13 ps at FF, E16e (E16d: -8.7 ps at `u_port_mbist/failed`; E16c: -8.8 ps and -1.3 ps). Top: setup -6.7 ps at SS (11 fabric input pins), output setup -9.6 ps (one AHB read data output), hold -7.4 ps at SS and -5.5 ps at FF (scan hops into `u_pwr_ctrl`), T30 with E16e's views before the ECO (T28: -30.7 ps and -1.2 ps) | E16e, T30 (`signoff`) | partition met; top open |
+| Setup and hold, SS and FF, routed | met in `func` and `shift` | partition: met, setup +17.7 ps at SS, hold +0.13 ps at FF, E16e (E16d: -8.7 ps at `u_port_mbist/failed`; E16c: -8.8 ps and -1.3 ps). Top: setup -3.7 ps at SS at three fabric input pins, everything else met (hold +2.85 ps), T30e with E16e's views; before the ECO (T30) -9.6 ps and hold -7.4 ps (T28: -30.7 ps and -1.2 ps) | E16e, T30e (`signoff`) | partition met; top open |
 | Flat timing, routed | met | `func`: setup -30.7 ps at SS and hold -1.2 ps at FF, both at the top's AHB inputs as in T28's own timing, the partitions' input registers met (+3.9 ps at SS); `shift`: hold -5.1 ps at SS and -7.1 ps at FF at the top's `phy*_tx_data` outputs, setup met; every endpoint timed (E4 and T21: hold -21.5 ps at the partitions' input registers) | `make flat-timing` at commit 8441896 on E16c and T28 | open |
 | Layers | partition M1-M5, top M1-M7, M8-M9 power | partition routes on M2-M5 with no router violation (E16, 9 iterations, and its ECOs' reroutes); top on M2-M7 with grid e2 and no M7 over the partitions in the global router, no violation in 7 iterations (T28; T25 kept 58 on M7 after 9) | E16, E16c, T28 | met |
 | Full-load power | reported | 207.1 mW at TT from gate-level activity on the routed netlists: the ports' cells 112.4 mW and macros 76.2 mW, the top's own cells 18.5 mW | `make power` at commit 8441896 on E16c and T28 (E4 and T21: 204.6 mW) | measured |
@@ -104,12 +104,12 @@ Each layout stage writes `build/LEVEL/N_stage.odb` and a log, and reads the stag
 
 ## Closed and open
 
-Closed: coverage at both levels (in CI, no exclusion left), the specification with its floorplan and clocking, the interface, the integration notes, the review table (R1 to R11, S1 to S5, F1 to F12 and L1), the top's scan chains, `make signoff` from a clean checkout (E4, T21), both protocol models, the reference model, the RTL of every unit and the registered fabric transmit controls, both benches (every run passes, the three goals met in RTL), mutants in CI at both levels, the constraints of both levels and modes, the flow through placement at both levels, the reset simulation, the scan shift simulation and the memory test on the routed netlists of both levels, both levels' layout to GDS with no router violation (E4, T21; the partition again on E14 and E16, the top with grid e2 on T28), drc, lvs, equivalence and the RTL match at both levels, the Vt rules, power and its ratios and the static drop for the three workloads (`make ir` within 16.8 mV in all three on E16c and T28), `make handoff` with every view of both levels, CI (788 s at commit 1545b1a), the partition's setup and hold at every corner in both modes, clock slew, port skew, IR drop and routing in `signoff` (E16e), and the top's IR drop with grid e2, its clocks, routing, slew and load and its AHB input timing in `signoff` (T30).
+Closed: coverage at both levels (in CI, no exclusion left), the specification with its floorplan and clocking, the interface, the integration notes, the review table (R1 to R11, S1 to S5, F1 to F12 and L1), the top's scan chains, `make signoff` from a clean checkout (E4, T21), both protocol models, the reference model, the RTL of every unit and the registered fabric transmit controls, both benches (every run passes, the three goals met in RTL), mutants in CI at both levels, the constraints of both levels and modes, the flow through placement at both levels, the reset simulation, the scan shift simulation and the memory test on the routed netlists of both levels, both levels' layout to GDS with no router violation (E4, T21; the partition again on E14 and E16, the top with grid e2 on T28), drc, lvs, equivalence and the RTL match at both levels, the Vt rules, power and its ratios and the static drop for the three workloads (`make ir` within 16.8 mV in all three on E16c and T28), `make handoff` with every view of both levels, CI (788 s at commit 1545b1a), the partition's setup and hold at every corner in both modes, clock slew, port skew, IR drop and routing in `signoff` (E16e), and the top's IR drop with grid e2, its clocks, routing, slew and load, its hold and every setup endpoint but three fabric pins in `signoff` (T30e).
 
 Open, in the order they block the rest:
 
 - Partition electrical: E16e has one pin 0.6 ps over the slew limit at SS (`u_rx_buf/fab_rx_data[245]`, a BUFx2 over 142 um of wire), which the ECO's 10% slew margin did not take up; the ECO now keeps 20%. E16f, E16e's route with that ECO (commit 302143a), was started and is not recorded. The partition's record check fails until the closing run records its figures.
-- Top setup and hold: T30 misses setup by 6.7 ps at SS at 11 fabric input pins (`fab0_tx_valid` into `u_port0`), output setup by 9.6 ps at `ahb_hrdata[13]` (`u_ahb_regs.read_select[10]`, an SDFHx1 driving 9.6 fF at 128 ps of slew), and hold by 7.4 ps at SS and 5.5 ps at FF at scan hops from `u_status_sync` into `u_pwr_ctrl`, all without the ECO. Its ECO (T30e, commit 9c3d330) was started on T30's route: its extraction read -11.24 ps and -7.40 ps, sizing did not raise setup, no register was short enough for useful skew (the worst endpoints are partition pins and ports), and hold repair put in 118 cells; its reroute and result are not recorded. The fabric pins rest on the partition's own slack plus 8 ps less the padding's error once routed.
+- Top setup: T30e (T30's route with the ECO of commit 9c3d330, E16e's views) misses setup by 3.7 ps at SS at three fabric input pins (`fab5_tx_valid` into `u_port5`), whose only cells are the port buffers, so the ECO's sizing cannot reach them; they rest on the partition's own slack there plus the 8 ps the top keeps for the padding's error. Everything else in `signoff --only ir,electrical,slack,clocks,routing` passes; drc, lvs and the other checks were not run on T30e.
 - Top global routing and its time: T30's first global route had 415 overflows, which its detailed route cleared; the stage's setup repair of the fabric input endpoints, whose only cells are the port buffers, took most of its 41 minutes, since the stage's estimate reads them about 40 ps worse than sign-off.
 - An input of the partition needs about 69 ps of path at FF under the 25 ps margin, because the reference register's early edge and the capturing register's late edge are 42 ps apart there with the 5% derates, and at most about 285 ps at SS. Two delay cells a bit fit both on the chunk register's inputs; the kit's delay cells slow 3.5 to 4 times from FF to SS behind a routed wire, so a delay cell cannot drive the wire to the flop (E10: -101.6 ps at SS).
 - Flat timing (E16c, T28): besides the top's own AHB misses, `shift` hold misses of 5.1 ps at SS and 7.1 ps at FF at the top's `phy*_tx_data` outputs. The flat `shift` session takes `u_pwr_ctrl.gen_port[2].link_epoch[0]` as the reference of `clk_link`, 58 ps at FF after the partitions' `phy_tx_data` registers, where the `func` session takes a partition register; why `shift` picks it is not yet known. The partitions' input registers now meet hold flat.
