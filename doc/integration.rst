@@ -590,9 +590,9 @@ sources and runs.
    =========  ==========  ===================================================================
    Level      Check       Finding
    =========  ==========  ===================================================================
-   Partition  electrical  One pin 0.6 ps over the slew limit at SS
-                          (``u_rx_buf/fab_rx_data[245]``); setup and hold are met at every
-                          corner in both modes (E16e, after its fifth ECO)
+   Partition  electrical  One pin 2.6 ps over the slew limit at SS
+                          (``u_rx_buf/fab_rx_data[203]``); setup and hold are met at every
+                          corner in both modes (E16f, after its sixth ECO)
    Top        slack       Setup -3.7 ps at SS at three of the partitions' fabric input pins
                           (``fab5_tx_valid`` into ``u_port5``); hold and every other setup
                           endpoint pass (T30e, T30 after its ECO, with E16e's views)

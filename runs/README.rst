@@ -94,6 +94,7 @@ table.
    E16c   d2d_port     77ae076   final          -8.8                  -25.8     -1.3      0         19,947    4,112
    E16d   d2d_port     ac5b867   final          -8.7                  -33.2     +0.7      0         19,947    4,115
    E16e   d2d_port     9c3d330   final          +17.7                 0         +0.1      0         19,947    4,119
+   E16f   d2d_port     302143a   final          +16.6                 0         +2.2      0         19,947    4,123
    T30    albireo_d2d  d1b7fae   final          -9.6      -6.7        -33.7     -5.5      415
    T30e   albireo_d2d  9c3d330   final          met       -3.7        -4.5      +2.9      415
    =====  ===========  ========  =============  ========  ==========  ========  ========  ========  ========  =========
@@ -142,8 +143,8 @@ its detailed route (no violation) through the final stage without the ECO,
 with E16c's views in place of E14's; its global routing stage's own
 estimate had read -56.5 ps and +0.10 ps.
 
-E16d and E16e are the ECOs of commits ac5b867 and 9c3d330 on the routed
-database before them (E16c's, then E16d's), read as E16c
+E16d, E16e and E16f are the ECOs of commits ac5b867, 9c3d330 and 302143a
+on the routed database before each (E16c's, E16d's, E16e's), read as E16c
 (``runs/closure.rst``, section 11). T30 takes T26's placement from the tree
 stage with E16c's views and the endpoint hold cells of commit d1b7fae; its
 setup (an AHB output), fabric WNS, TNS and hold (FF; -7.4 ps at SS) are

@@ -27,7 +27,7 @@ The misses of E4 and T21 have since been worked down by class ([runs/closure.rst
 - IR: the partition's grid has a strap pair at each row end beside a macro (E16c: 0.386% and 0.365% against 0.5%; [runs/port_grid.rst](runs/port_grid.rst)). The top's grid e2 reads 1.35% and 1.56% in `signoff` on T25's route against 1.9% ([runs/top_grid.rst](runs/top_grid.rst)).
 - ECO: the stage passes a routed database on unchanged when its extraction finds nothing to repair, and otherwise routes the whole level again ([runs/eco.rst](runs/eco.rst)). It repairs setup to 20 ps over the limit by sizing alone (no pin swaps, whose routed cost its estimate does not see), reads its extraction again after sizing, delays the clock of a register still short by one or two BUFx2 where its launches and the port skew allow (useful skew), and keeps 5 ps of hold and a 20% slew margin at both levels, as the reroute takes some of each back.
 
-The partition's latest runs are E16 to E16e (from synthesis with the two copies of `upper_valid` in `tx_framer`, Albireo-D2D Design Review, row L1): one detailed route with no violation after 9 iterations (44 minutes at ten threads), then five ECO rounds. After E16e's (commit 9c3d330), setup and hold are met at every corner in both modes (+17.7 ps at SS, +0.13 ps at FF), and `signoff` ends SIGNOFF FAIL with 25 checks passed: what is left is one pin 0.6 ps over the slew limit at SS (`u_rx_buf/fab_rx_data[245]`, a BUFx2 over 142 um of wire), the record check against the recorded figures, and the slack row that pending no longer needs; clocks, IR, routing, drc, lvs and gatesim pass ([runs/closure.rst](runs/closure.rst), section 11). E16d had missed setup by 8.7 ps, behind a pin swap whose cost the ECO's estimate did not see.
+The partition's latest runs are E16 to E16f (from synthesis with the two copies of `upper_valid` in `tx_framer`, Albireo-D2D Design Review, row L1): one detailed route with no violation after 9 iterations (44 minutes at ten threads), then six ECO rounds. After E16e's (commit 9c3d330) and E16f's (commit 302143a), setup and hold are met at every corner in both modes (E16f: +16.6 ps at SS, +2.2 ps at FF), and `signoff` ends SIGNOFF FAIL with 26 checks passed on E16f: what is left is one pin over the slew limit at SS (E16f: `u_rx_buf/fab_rx_data[203]` 2.6 ps over; E16e: `fab_rx_data[245]` 0.6 ps over), and the record check against the recorded figures; clocks, IR, routing, drc, lvs and gatesim pass ([runs/closure.rst](runs/closure.rst), section 11). E16d had missed setup by 8.7 ps, behind a pin swap whose cost the ECO's estimate did not see.
 
 The top (T28, from T26's placement with E14's views, commit 6ae15c1's stages) puts the delay that all its link registers need into one chain ahead of their tap and mixes BUFx4 and BUFx12f on each leaf for the rest, measured after legalizing, which ends its tree stage 0.2 ps over the target at SS and 8.4 ps under it at FF (T25: 16 ps over at SS). The flow now propagates the clocks ahead of the estimate that the constraints are read over, which had left the clock wires out and the reference register 17 ps off the mean at the top. The global router has no M7 over the partitions, and T28's detailed route ends with no violation in 7 iterations (T25: 58 on M7 after 9). Through the final stage with E16c's views and `signoff --only ir,electrical,slack,clocks,routing`: routing, electrical and IR pass (VDD 1.30%, 9.10 mV, VSS 1.48%, 10.4 mV, against 1.9%), and clocks pass (34.6 ps at TT); setup misses by 30.7 ps at SS (381 endpoints), at the AHB inputs behind the resizer's hold cells and at the fabric inputs (-27.1 ps), since T28 was padded to E14's latency inside the partition, 19 ps over E16c's; hold misses by 1.2 ps at FF at four AHB inputs ([runs/closure.rst](runs/closure.rst), section 10).
 
@@ -55,7 +55,7 @@ RTL freeze: commit b161dd5, with the changes since named in the review table and
 | Full scan | every flop on a chain | partition 4,612 flops on 8 chains, top 30,301 flops on 56 chains (partitions included), all shifting a pattern in and out unchanged on the routed netlists; no chain ends on a synchronizer's first stage (`signoff` crossings) | `make scan-sim-final` on E4 and T21 (commit dcb31fb) | met |
 | Reset | no control output unknown after reset | none unknown at both levels (RTL) and at the partition's synthesized netlist | `make reset-sim` (last in the clean-checkout run, commit dcb31fb) | met before layout |
 | Constraints and taps (`signoff run --early`) | lock, sdc, constrained, exceptions, taps | pass at both levels on the placed databases | P2, T10 | met at placement |
-| Setup and hold, SS and FF, routed | met in `func` and `shift` | partition: met, setup +17.7 ps at SS, hold +0.13 ps at FF, E16e (E16d: -8.7 ps at `u_port_mbist/failed`; E16c: -8.8 ps and -1.3 ps). Top: setup -3.7 ps at SS at three fabric input pins, everything else met (hold +2.85 ps), T30e with E16e's views; before the ECO (T30) -9.6 ps and hold -7.4 ps (T28: -30.7 ps and -1.2 ps) | E16e, T30e (`signoff`) | partition met; top open |
+| Setup and hold, SS and FF, routed | met in `func` and `shift` | partition: met, setup +16.6 ps at SS, hold +2.2 ps at FF, E16f (E16e: +17.7 ps and +0.13 ps; E16d: -8.7 ps at `u_port_mbist/failed`; E16c: -8.8 ps and -1.3 ps). Top: setup -3.7 ps at SS at three fabric input pins, everything else met (hold +2.85 ps), T30e with E16e's views; before the ECO (T30) -9.6 ps and hold -7.4 ps (T28: -30.7 ps and -1.2 ps) | E16f, T30e (`signoff`) | partition met; top open |
 | Flat timing, routed | met | `func`: setup -30.7 ps at SS and hold -1.2 ps at FF, both at the top's AHB inputs as in T28's own timing, the partitions' input registers met (+3.9 ps at SS); `shift`: hold -5.1 ps at SS and -7.1 ps at FF at the top's `phy*_tx_data` outputs, setup met; every endpoint timed (E4 and T21: hold -21.5 ps at the partitions' input registers) | `make flat-timing` at commit 8441896 on E16c and T28 | open |
 | Layers | partition M1-M5, top M1-M7, M8-M9 power | partition routes on M2-M5 with no router violation (E16, 9 iterations, and its ECOs' reroutes); top on M2-M7 with grid e2 and no M7 over the partitions in the global router, no violation in 7 iterations (T28; T25 kept 58 on M7 after 9) | E16, E16c, T28 | met |
 | Full-load power | reported | 207.1 mW at TT from gate-level activity on the routed netlists: the ports' cells 112.4 mW and macros 76.2 mW, the top's own cells 18.5 mW | `make power` at commit 8441896 on E16c and T28 (E4 and T21: 204.6 mW) | measured |
@@ -104,11 +104,11 @@ Each layout stage writes `build/LEVEL/N_stage.odb` and a log, and reads the stag
 
 ## Closed and open
 
-Closed: coverage at both levels (in CI, no exclusion left), the specification with its floorplan and clocking, the interface, the integration notes, the review table (R1 to R11, S1 to S5, F1 to F12 and L1), the top's scan chains, `make signoff` from a clean checkout (E4, T21), both protocol models, the reference model, the RTL of every unit and the registered fabric transmit controls, both benches (every run passes, the three goals met in RTL), mutants in CI at both levels, the constraints of both levels and modes, the flow through placement at both levels, the reset simulation, the scan shift simulation and the memory test on the routed netlists of both levels, both levels' layout to GDS with no router violation (E4, T21; the partition again on E14 and E16, the top with grid e2 on T28), drc, lvs, equivalence and the RTL match at both levels, the Vt rules, power and its ratios and the static drop for the three workloads (`make ir` within 16.8 mV in all three on E16c and T28), `make handoff` with every view of both levels, CI (788 s at commit 1545b1a), the partition's setup and hold at every corner in both modes, clock slew, port skew, IR drop and routing in `signoff` (E16e), and the top's IR drop with grid e2, its clocks, routing, slew and load, its hold and every setup endpoint but three fabric pins in `signoff` (T30e).
+Closed: coverage at both levels (in CI, no exclusion left), the specification with its floorplan and clocking, the interface, the integration notes, the review table (R1 to R11, S1 to S5, F1 to F12 and L1), the top's scan chains, `make signoff` from a clean checkout (E4, T21), both protocol models, the reference model, the RTL of every unit and the registered fabric transmit controls, both benches (every run passes, the three goals met in RTL), mutants in CI at both levels, the constraints of both levels and modes, the flow through placement at both levels, the reset simulation, the scan shift simulation and the memory test on the routed netlists of both levels, both levels' layout to GDS with no router violation (E4, T21; the partition again on E14 and E16, the top with grid e2 on T28), drc, lvs, equivalence and the RTL match at both levels, the Vt rules, power and its ratios and the static drop for the three workloads (`make ir` within 16.8 mV in all three on E16c and T28), `make handoff` with every view of both levels, CI (788 s at commit 1545b1a), the partition's setup and hold at every corner in both modes, clock slew, port skew, IR drop and routing in `signoff` (E16e, E16f), and the top's IR drop with grid e2, its clocks, routing, slew and load, its hold and every setup endpoint but three fabric pins in `signoff` (T30e).
 
 Open, in the order they block the rest:
 
-- Partition electrical: E16e has one pin 0.6 ps over the slew limit at SS (`u_rx_buf/fab_rx_data[245]`, a BUFx2 over 142 um of wire), which the ECO's 10% slew margin did not take up; the ECO now keeps 20%. E16f, E16e's route with that ECO (commit 302143a), was started and is not recorded. The partition's record check fails until the closing run records its figures.
+- Partition electrical: one register input of the fabric receive data bank over the slew limit at SS after each reroute (E16e: `u_rx_buf/fab_rx_data[245]` 0.6 ps over with a 10% repair margin; E16f: `fab_rx_data[203]` 2.6 ps over with 20%); the driver of `fab_rx_data[245]` stood 142 um from its register (the wire into `fab_rx_data[203]` was not read), and the reroute moves such a wire's slew by more than the margin. A fix at placement (the registers nearer their drivers) or a larger margin on those nets is next. The partition's record check fails until the closing run records its figures.
 - Top setup: T30e (T30's route with the ECO of commit 9c3d330, E16e's views) misses setup by 3.7 ps at SS at three fabric input pins (`fab5_tx_valid` into `u_port5`), whose only cells are the port buffers, so the ECO's sizing cannot reach them; they rest on the partition's own slack there plus the 8 ps the top keeps for the padding's error. Everything else in `signoff --only ir,electrical,slack,clocks,routing` passes; drc, lvs and the other checks were not run on T30e.
 - Top global routing and its time: T30's first global route had 415 overflows, which its detailed route cleared; the stage's setup repair of the fabric input endpoints, whose only cells are the port buffers, took most of its 41 minutes, since the stage's estimate reads them about 40 ps worse than sign-off.
 - An input of the partition needs about 69 ps of path at FF under the 25 ps margin, because the reference register's early edge and the capturing register's late edge are 42 ps apart there with the 5% derates, and at most about 285 ps at SS. Two delay cells a bit fit both on the chunk register's inputs; the kit's delay cells slow 3.5 to 4 times from FF to SS behind a routed wire, so a delay cell cannot drive the wire to the flop (E10: -101.6 ps at SS).
