@@ -207,6 +207,65 @@ proc port_registers { { held {rst_n scan_en test_mode scan_in*} } } {
   return $regs
 }
 
+# Wire capacitance of the resizer's estimate
+# The nets that the repair makes or changes are estimated from placement
+# with the kit's 0.173 fF/um, and the extraction reads more: on run E16f's
+# route the 454 two-pin signal nets with at least 50 um between their pins
+# read 0.213 fF/um of their pin distance at SS. There the slew repair had
+# put a BUFx2 11 um from the BUFx6f that drove the 144 um wire into
+# u_rx_buf/fab_rx_data[203], taking the 129 um left as under its margin;
+# that wire extracted at 0.232 fF/um, and the pin ended 2.6 ps over the
+# limit. The estimate takes the extraction's figure of the level itself,
+# and the kit's where that is lower.
+proc measured_wire_capacitance { } {
+  global block
+  set scene [sta::find_scene slow]
+  set dbu [$block getDbUnitsPerMicron]
+  set capacitance 0.0
+  set length 0.0
+  set nets 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] } {
+      continue
+    }
+    set iterms [$net getITerms]
+    if { [llength $iterms] != 2 } {
+      continue
+    }
+    set xy {}
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      if { !$found } {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      lappend xy $x $y
+    }
+    lassign $xy x0 y0 x1 y1
+    set distance [expr { (abs($x0 - $x1) + abs($y0 - $y1)) / double($dbu) }]
+    if { $distance < 50.0 } {
+      continue
+    }
+    set capacitance [expr { $capacitance + [[sta::find_net [$net getName]] wire_capacitance $scene max] }]
+    set length [expr { $length + $distance }]
+    incr nets
+  }
+  if { $nets == 0 } {
+    error "wire capacitance: no two-pin net of 50 um or more"
+  }
+  set per_um [expr { $capacitance / $length * 1e15 }]
+  puts [format "wire capacitance: %d two-pin nets over %.0f um, %.4f fF/um on the extraction at SS" $nets $length $per_um]
+  return $per_um
+}
+set file [open $platform/setRC.tcl]
+set found [regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} [read $file] line kit_resistance kit_capacitance]
+close $file
+if { !$found } {
+  error "wire capacitance: no signal wire line in the kit's setRC.tcl"
+}
+set wire_capacitance [expr { max($kit_capacitance, [measured_wire_capacitance]) }]
+set_wire_rc -signal -resistance $kit_resistance -capacitance $wire_capacitance
+puts [format "wire capacitance of the estimate: %.4f fF/um" $wire_capacitance]
+
 # Repair
 remove_fillers
 set before [net_shapes]
