@@ -87,8 +87,6 @@ if { $setup >= 0 && $hold >= 0 && $slew == 0 && $cap == 0 && $fanout >= 0 } {
 # the reset and test inputs reach every flop and are left out. The hold
 # repair that follows mends the registers' data inputs.
 proc delay_short_captures { limit bound } {
-  set buffer BUFx2_ASAP7_75t_L
-  set step 15.0
   # The mean of each clock
   set sums {}
   foreach name [dict keys [port_registers]] {
@@ -106,46 +104,81 @@ proc delay_short_captures { limit bound } {
     dict set means $clock [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
     puts [format "useful skew: mean arrival of %s %.1f ps over %d port registers" $clock [dict get $means $clock] [llength $arrivals]]
   }
-  # The path ends are gone once the timer searches again: their registers
-  # and slacks are kept first.
+  # The latest partition clock pin of each clock, at the top
+  set latest {}
+  foreach cell [get_cells -quiet -filter "ref_name==d2d_port"] {
+    foreach clk [get_pins -quiet [get_full_name $cell]/clk_*] {
+      set clock [get_property $clk clocks]
+      if { [llength $clock] == 1 } {
+        set arrival [clock_pin_arrival $clk]
+        set name [get_full_name $clock]
+        if { ![dict exists $latest $name] || $arrival > [dict get $latest $name] } {
+          dict set latest $name $arrival
+        }
+      }
+    }
+  }
+  dict for {clock arrival} $latest {
+    puts [format "useful skew: latest partition clock pin of %s %.1f ps" $clock $arrival]
+  }
+  # The path ends are gone once the timer searches again: their capture
+  # clock pins and slacks are kept first.
   set ends {}
   foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $limit] {
     set pin [get_property $path endpoint]
     if { ![get_property $pin is_port] } {
-      lappend ends [list [get_full_name [get_cells -of_objects $pin]] [get_property $path slack]]
+      lappend ends [list [get_full_name [get_cells -of_objects $pin]] [get_full_name [get_property $path endpoint_clock_pin]] \
+        [get_property $path slack]]
     }
   }
   set done {}
   set count 0
   foreach end $ends {
-    lassign $end name slack
-    if { [dict exists $done $name] || ![is_flop $name] } {
+    lassign $end name clk_name slack
+    if { [dict exists $done $clk_name] } {
       continue
     }
-    dict set done $name 1
-    set clk [get_pins $name/CLK]
+    set partition [expr { [get_property [get_cells $name] ref_name] eq "d2d_port" }]
+    if { !$partition && ![is_flop $name] } {
+      continue
+    }
+    dict set done $clk_name 1
+    set clk [get_pins $clk_name]
     set launches [find_timing_paths -path_delay max -from $clk]
     set launch [expr { [llength $launches] ? [get_property [lindex $launches 0] slack] : 1e6 }]
     set arrival [clock_pin_arrival $clk]
     set clock [get_full_name [get_property $clk clocks]]
-    if { ![dict exists $means $clock] } {
-      puts "useful skew $name: clock $clock has no mean, left"
+    if { $partition } {
+      # A partition at the top: its clock pin takes a BUFx12f (about 20 ps
+      # at SS into the pin), and goes no later than the latest partition
+      # pin, so that the pins' spread does not grow. The top's share of a
+      # partition input's budget assumes every pin at the pins' mean
+      # (Albireo-D2D Specification, section 6), and in run T30e the
+      # earliest pins, of u_port0 and u_port5 at the ends of the row, lay
+      # 15 to 18 ps under that mean at SS: the three fabric input pins that
+      # missed setup were u_port5's.
+      lassign [list BUFx12f_ASAP7_75t_L 20.0 $latest 0.0 "latest partition pin"] buffer step references allowance what
+    } else {
+      lassign [list BUFx2_ASAP7_75t_L 15.0 $means $bound mean] buffer step references allowance what
+    }
+    if { ![dict exists $references $clock] } {
+      puts "useful skew $clk_name: clock $clock has no $what, left"
       continue
     }
-    set mean [dict get $means $clock]
+    set reference [dict get $references $clock]
+    set room [expr { int(floor(($reference + $allowance - $arrival) / $step)) }]
     set need [expr { int(ceil(($limit - $slack) / $step)) }]
-    set room [expr { int(floor(($mean + $bound - $arrival) / $step)) }]
     set give [expr { int(floor(($launch - $limit) / $step)) }]
     set buffers [expr { max(0, min($need, $room, $give, 2)) }]
-    puts [format "useful skew %s: setup %.1f ps, launches %.1f ps, clock %+.1f ps from the mean, %d buffers" \
-      $name $slack $launch [expr { $arrival - $mean }] $buffers]
+    puts [format "useful skew %s: setup %.1f ps, launches %.1f ps, clock %+.1f ps from the %s, %d buffers" \
+      $clk_name $slack $launch [expr { $arrival - $reference }] $what $buffers]
     lassign [[sta::sta_to_db_pin $clk] getAvgXY] found x y
     for { set i 0 } { $i < $buffers } { incr i } {
       insert_buffer -buffer_cell $buffer -net [get_nets -of_objects $clk] -load_pins $clk \
         -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]] -buffer_name clkskew_[incr count]
     }
   }
-  puts "useful skew: [dict size $done] registers short, $count clock buffers"
+  puts "useful skew: [dict size $done] clock pins short, $count clock buffers"
 }
 
 # A register's rising clock arrival at its clock pin, the latest of the
