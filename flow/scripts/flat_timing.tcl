@@ -245,20 +245,16 @@ if { $with_spef } {
 # ---------------------------------------------------------------------------
 section "Constraints"
 set ::clock_tree_built 1
-read_sdc $sdc
-if { [info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne "" } {
-  read_sdc $::env(EXTRA_SDC)
-  note "extra constraints  $::env(EXTRA_SDC)"
-  lappend qualifiers "extra constraints"
-}
-set_propagated_clock [all_clocks]
-
 # In shift, OpenSTA passes no rising edge through a clock gate whose SE is
 # held high (signoff, which times these registers, is not affected), so
 # the registers behind each gate went untimed (52,122 endpoints, run T20).
 # Each gate's SE pin is therefore set to 0 in shift: its enable is then
 # unknown, the clock passes by the same CLK to GCLK arc, and every register
 # behind it is timed. The gate's own enable check is the only one lost.
+# The constants go in ahead of the SDC, which takes the mean clock arrival
+# as it is read: set after it, they left the mean to the 146 ungated
+# registers of the 27,944 on clk_link, 23 ps (FF) and 51 ps (SS) after
+# the mean of all, and the reference on a top register (E16c and T28).
 if { $mode eq "shift" } {
   set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
   foreach gate $gates {
@@ -266,6 +262,14 @@ if { $mode eq "shift" } {
   }
   note "clock gates with SE set to 0 for OpenSTA: [llength $gates]"
 }
+
+read_sdc $sdc
+if { [info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne "" } {
+  read_sdc $::env(EXTRA_SDC)
+  note "extra constraints  $::env(EXTRA_SDC)"
+  lappend qualifiers "extra constraints"
+}
+set_propagated_clock [all_clocks]
 
 # A port load set after read_spef is not timed until the parasitics are
 # read again, so the top's SPEF follows the SDC once more.
