@@ -195,6 +195,8 @@ if { [llength $failures] } {
 # ---------------------------------------------------------------------------
 section "Parasitics"
 if { $with_spef } {
+  # The top goes first. A partition's read adds its part to each net that
+  # crosses its pins, where a read of the top replaces such a net whole.
   read_spef $::env(TOP_SPEF)
   foreach name $partitions {
     read_spef -path $name $::env(PORT_SPEF)
@@ -271,11 +273,10 @@ if { [info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne "" } {
 }
 set_propagated_clock [all_clocks]
 
-# A port load set after read_spef is not timed until the parasitics are
-# read again, so the top's SPEF follows the SDC once more.
-if { $with_spef } {
-  read_spef $::env(TOP_SPEF)
-}
+# The parasitics are read only once. The SDC's port loads count since they
+# come before at_mean_arrival, whose timing fixes each net's reduced load;
+# read again, the top's SPEF dropped the partitions' part of every net
+# through a partition pin (u_port0's clock 13.10 to 4.48 fF, E16c and T28).
 
 # The top's SDC sees the partitions as timing views and sets no derate on
 # the macros, which have a typical view only. The partition's own derates
