@@ -582,31 +582,35 @@ partition's views but not the top's LEF and Liberty.
 10. Known limitations
 =====================
 
-The block is not signed off. The items below are open on the committed
-sources and runs.
+The block is not signed off. The best routed databases (partition E16g,
+top T30f with E16g's views) come from successive ECO rounds on older
+routes, and a clean-checkout build has yet to show the same result. On
+them the items below are open.
 
 .. table:: Sign-off misses
 
    =========  ==========  ===================================================================
    Level      Check       Finding
    =========  ==========  ===================================================================
-   Partition  electrical  One pin 2.6 ps over the slew limit at SS
-                          (``u_rx_buf/fab_rx_data[203]``); setup and hold are met at every
-                          corner in both modes (E16f, after its sixth ECO)
-   Top        slack       Setup -3.7 ps at SS at three of the partitions' fabric input pins
-                          (``fab5_tx_valid`` into ``u_port5``); hold and every other setup
-                          endpoint pass (T30e, T30 after its ECO, with E16e's views)
+   Partition  none        ``signoff`` passes (E16g)
+   Top        macros      The top's placement was made with an earlier partition LEF, whose
+                          obstructions reach 0.25 um further west and 0.36 um further east;
+                          drc and lvs pass on the merged GDS, and every other check passes
+                          (T30f)
    =========  ==========  ===================================================================
 
 The further limitations below bear on the chip.
 
-* Flat timing across both levels misses in ``func`` by -30.7 ps (setup at
-  SS) and -1.2 ps (hold at FF), both at the top's AHB inputs as in the top's
-  own timing, and in ``shift`` by -5.1 ps and -7.1 ps (hold at SS and FF) at
-  the top's ``phy*_tx_data`` outputs (E16c and T28, ``make flat-timing``).
-  The partitions' input registers behind top ports, which missed hold by up
-  to 21.5 ps in E4 and T21, now meet it with the partition's 25 ps input
-  margin.
+* Flat timing across both levels passes in both modes at SS and FF (E16g
+  and T30f, ``make flat-timing``). It times the partition configuration
+  pins by the 941 ps crossing bound, as it reads their 470 ps bound as no
+  valid endpoint.
+* The partition's Liberty view has one clock-to-output arc for each
+  output. At ``phy0_tx_data[168]`` it lies about 9 ps (FF) to 20 ps (SS)
+  later than the flat early delay of the same path after the top's early
+  derate (E16c), so hold read through the views at the partition outputs is
+  optimistic by up to that much. The flat netlists with their SPEFs avoid
+  this.
 * Test mode holds every clock gate open, and ``tx_ingress`` holds a waiting
   chunk only by closing its gate. Fabric traffic during test mode overwrites
   that chunk, and the far end accepts the wrong data. No requirement asks

@@ -688,7 +688,8 @@ partition's pin early by 5% of *C*, while the partition's own check takes
 5% of the inside latency on its reference and on its register alike. At a
 partition's fabric input the top's setup slack is therefore the partition's
 own plus 60 ps, less the top's port buffer and wire *d*, less 10% of *C*,
-less what the padding lands over its target at SS. In runs T26 and T27 (one
+less what the padding lands over its target at SS, and less what the
+partition's own pin lies under the pins' mean (section 8.1). In runs T26 and T27 (one
 placement) at SS, after the tree, *C* is 278 ps and *d* is 24 ps
 (``fab5_rx_ready[1]``: port 3.1, buffer 19.6, wire 1.4 ps), which leaves
 8 ps for the padding, whose error in T27 is 1.8 ps. The padding is built to meet its target at SS first, and
@@ -951,7 +952,15 @@ paths of its clock; sign-off holds those registers to 5% of the period of
 that mean. Run E16e took 26 such stages at 14 registers: ``bist_pass`` and
 ``failed`` in ``u_port_mbist``, which capture the receive buffer macros'
 read data through the BIST comparison, and eleven ``replay_count``
-registers of ``u_link_ctrl`` behind ``rst_n``.
+registers of ``u_link_ctrl`` behind ``rst_n``. At the top the same holds
+for a partition's clock pin, with one or two BUFx12f stages (about 20 ps
+each at SS) and no later than the latest partition pin of that clock, so
+that the pins' spread does not grow. The tree balances the six pins within
+about 30 ps, and a pin under the pins' mean takes that much from the top's
+share of its inputs' budget (section 6): in run T30e the pins of
+``u_port0`` and ``u_port5``, at the ends of the row, arrived 15 and 18 ps
+under the mean at SS, and ``u_port5``'s fabric inputs missed setup by
+3.7 ps.
 
 8.2 Clock gating
 ----------------

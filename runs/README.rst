@@ -97,6 +97,8 @@ table.
    E16f   d2d_port     302143a   final          +16.6                 0         +2.2      0         19,947    4,123
    T30    albireo_d2d  d1b7fae   final          -9.6      -6.7        -33.7     -5.5      415
    T30e   albireo_d2d  9c3d330   final          met       -3.7        -4.5      +2.9      415
+   E16g   d2d_port     dd26066   final          +11.5                 0         +4.4      0         19,947    4,126
+   T30f   albireo_d2d  201f38a   final          +13.0     met         0         +7.3      415
    =====  ===========  ========  =============  ========  ==========  ========  ========  ========  ========  =========
 
 E1, E3 and E4 are signoff's own timing of the extracted database (SS setup, FF hold,
@@ -151,7 +153,10 @@ setup (an AHB output), fabric WNS, TNS and hold (FF; -7.4 ps at SS) are
 ``signoff``'s on its detailed route (no violation) through the final stage
 without the ECO, with E16e's views. T30e is T30's route with the ECO of
 commit 9c3d330, read the same way; every endpoint other than the fabric
-pins meets setup.
+pins meets setup. E16g is E16f's routed database with the ECO of commit
+dd26066, read as E16c, and T30f T30e's routed database with the ECO of
+commit 201f38a (E16f's views), read as T30 with E16g's views
+(``runs/closure.rst``, section 12).
 
 H2 ran the global routing stage again on E13's tree stage with the changes
 of its record (a wire split, setup and scan hold margins, slew repair after

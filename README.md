@@ -16,7 +16,7 @@ Right, the routed and filled partition (run E14: E13's placement flow with the c
 
 ## Status
 
-The design is not signed off. The last complete result of both levels is still the clean-checkout `make -k -j3 signoff THREADS=14` of commit dcb31fb (runs E4 and T21, 5 hours 19 minutes), which ended SIGNOFF FAIL at both levels. Every figure in the table below is from E4 and T21 unless its row names another run.
+The design is not signed off. The best routed databases are E16g (partition, `signoff` PASS) and T30f (top, every check passes but `macros`, which compares the partition LEF that its placement was made with), both from successive ECO rounds on older routes, and the project's own checks all pass on them (commits 62bf285 and 696929b). `make` does not rebuild these databases from one commit, so the design is signed off only when a clean-checkout `make -k -j3 signoff THREADS=14` passes. The last such run is still that of commit dcb31fb (runs E4 and T21, 5 hours 19 minutes), which ended SIGNOFF FAIL at both levels. Every figure in the table below is from E4 and T21 unless its row names another run.
 
 The misses of E4 and T21 have since been worked down by class ([runs/closure.rst](runs/closure.rst)):
 
@@ -27,11 +27,9 @@ The misses of E4 and T21 have since been worked down by class ([runs/closure.rst
 - IR: the partition's grid has a strap pair at each row end beside a macro (E16c: 0.386% and 0.365% against 0.5%; [runs/port_grid.rst](runs/port_grid.rst)). The top's grid e2 reads 1.35% and 1.56% in `signoff` on T25's route against 1.9% ([runs/top_grid.rst](runs/top_grid.rst)).
 - ECO: the stage passes a routed database on unchanged when its extraction finds nothing to repair, and otherwise routes the whole level again ([runs/eco.rst](runs/eco.rst)). It repairs setup to 20 ps over the limit by sizing alone (no pin swaps, whose routed cost its estimate does not see), reads its extraction again after sizing, delays the clock of a register still short by one or two BUFx2 where its launches and the port skew allow (useful skew), and keeps 5 ps of hold and a 20% slew margin at both levels, as the reroute takes some of each back.
 
-The partition's latest runs are E16 to E16f (from synthesis with the two copies of `upper_valid` in `tx_framer`, Albireo-D2D Design Review, row L1): one detailed route with no violation after 9 iterations (44 minutes at ten threads), then six ECO rounds. After E16e's (commit 9c3d330) and E16f's (commit 302143a), setup and hold are met at every corner in both modes (E16f: +16.6 ps at SS, +2.2 ps at FF), and `signoff` ends SIGNOFF FAIL with 26 checks passed on E16f: what is left is one pin over the slew limit at SS (E16f: `u_rx_buf/fab_rx_data[203]` 2.6 ps over; E16e: `fab_rx_data[245]` 0.6 ps over), and the record check against the recorded figures; clocks, IR, routing, drc, lvs and gatesim pass ([runs/closure.rst](runs/closure.rst), section 11). E16d had missed setup by 8.7 ps, behind a pin swap whose cost the ECO's estimate did not see.
+The partition's latest runs are E16 to E16g (from synthesis with the two copies of `upper_valid` in `tx_framer`, Albireo-D2D Design Review, row L1): one detailed route with no violation after 9 iterations (44 minutes at ten threads), then seven ECO rounds. The seventh (E16g, commit dd26066) gives the resizer's estimate the wire capacitance that the level's extraction reads (0.213 fF/um against the kit's 0.173), so that its slew repair no longer leaves a weak buffer on a long wire, as it had at `u_rx_buf/fab_rx_data[203]` in E16f (2.6 ps over). On E16g `signoff` ends **SIGNOFF PASS** for `d2d_port` with 27 checks passed: setup +11.5 ps at SS, hold +4.4 ps at FF, worst slew 0.291 ns against 0.32, IR 0.386%, port skew 29.4 ps, and drc, lvs, equivalence, gatesim, bench, mutants and coverage; `runs/signoff.csv` holds E16g's figures ([runs/closure.rst](runs/closure.rst), section 12). E16g is E16's route after seven ECO rounds of successive commits, which `make` does not rebuild from one commit: the clean-checkout closing run has still to show the pass.
 
-The top (T28, from T26's placement with E14's views, commit 6ae15c1's stages) puts the delay that all its link registers need into one chain ahead of their tap and mixes BUFx4 and BUFx12f on each leaf for the rest, measured after legalizing, which ends its tree stage 0.2 ps over the target at SS and 8.4 ps under it at FF (T25: 16 ps over at SS). The flow now propagates the clocks ahead of the estimate that the constraints are read over, which had left the clock wires out and the reference register 17 ps off the mean at the top. The global router has no M7 over the partitions, and T28's detailed route ends with no violation in 7 iterations (T25: 58 on M7 after 9). Through the final stage with E16c's views and `signoff --only ir,electrical,slack,clocks,routing`: routing, electrical and IR pass (VDD 1.30%, 9.10 mV, VSS 1.48%, 10.4 mV, against 1.9%), and clocks pass (34.6 ps at TT); setup misses by 30.7 ps at SS (381 endpoints), at the AHB inputs behind the resizer's hold cells and at the fabric inputs (-27.1 ps), since T28 was padded to E14's latency inside the partition, 19 ps over E16c's; hold misses by 1.2 ps at FF at four AHB inputs ([runs/closure.rst](runs/closure.rst), section 10).
-
-The top's tree and global routing stages now repair hold with delay cells at each endpoint, sized against its setup, instead of the resizer's pass. T30 (T26's placement from the tree stage with E16c's views, commit d1b7fae) routes with no violation (415 overflows in its first global route, 8 detailed routing iterations). Through the final stage with E16e's views and `signoff --only ir,electrical,slack,clocks,routing`: routing, electrical, IR (VDD 1.30%, VSS 1.48%) and clocks pass; the AHB inputs now meet setup, and what is left is setup -6.7 ps at 11 fabric input pins, output setup -9.6 ps at one AHB read data output, and hold -7.4 ps at SS (-5.5 ps at FF) at scan hops from `u_status_sync` into `u_pwr_ctrl`, without the ECO. With its ECO (T30e, commit 9c3d330: sizing and 118 endpoint hold cells, routed again with no violation) the same checks leave only setup 3.7 ps short at SS at three fabric input pins (`fab5_tx_valid` into `u_port5`); hold (+2.85 ps) and every other setup endpoint pass ([runs/closure.rst](runs/closure.rst), section 11).
+The top's latest runs take T26's placement (made with E14's views) from the tree stage: T28 put the delay that all its link registers need into one chain ahead of their tap and showed that the constraints must be read over propagated clocks; T30 (commit d1b7fae) repairs hold at the tree and global routing stages with delay cells at each endpoint, which freed the AHB inputs, and routes with no violation; T30e is T30's route with the ECO of commit 9c3d330. That left three fabric input pins of `u_port5` 3.7 ps short, because the tree had balanced the six partition clock pins only within about 30 ps and the pins at the ends of the row (`u_port0`, `u_port5`) arrived 15 to 18 ps under the pins' mean, which the top's share of the fabric budget does not allow for (Albireo-D2D Specification, sections 6 and 8.1). The ECO now gives a partition pin that is short of setup one or two BUFx12f, up to the latest partition pin (commit 201f38a). T30f is T30e's route with that ECO and E16f's views (one BUFx12f each at `u_port0` and `u_port5`, 48 endpoint hold cells, 150 nets changed, no router violation), read by `signoff` with E16g's views: setup +13.0 ps at SS, hold +7.3 ps at FF, IR 1.48% (VSS, 10.4 mV) against 1.9%, clocks, electrical, routing, drc, lvs, crossings, bench, mutants, coverage and levels (on E16g's PASS) pass. It fails `macros`, because T26's placement was made with E14's partition LEF, whose obstructions reach 0.25 um further west and 0.36 um further east than E16g's; the layout keeps clear of both, and a top run from its floorplan on E16g's views reads the same LEF ([runs/closure.rst](runs/closure.rst), sections 10 to 12).
 
 `.ci/run` passed on a clean clone of commit 1545b1a (the ECO's useful skew and margins and the top's endpoint hold cells) with an empty HOME in 788 s, on a machine shared with two layout runs; before it on a clean clone of commit ed23897 in 768 s, on a clean checkout of commit 4e32d6f in 582 s, and on a clean clone of commit 14ce859 (with the `upper_valid` copies) with an empty HOME in 942 s, on a machine shared with a layout run; coverage on 14ce859 is 100% of lines at both levels and 99.69% (partition) and 99.47% (top) of branches, with no exclusion.
 
@@ -51,20 +49,20 @@ RTL freeze: commit b161dd5, with the changes since named in the review table and
 | Partition utilization | 52% | 52.4% | P2 | met |
 | Channels between partitions | at most 12 um | 11.952 um | `make figures` on T20 | met |
 | Outline aspect | about 4:1 | 731.7 x 181.7 um (4.03:1) | T20 | met |
-| SLVT share | at most 35% of cells | partition 17.94%, top 1.90%; every flop and every clock cell LVT | `make figures` on E4 and T21 (clean-checkout `make signoff`, commit dcb31fb) | met |
-| Full scan | every flop on a chain | partition 4,612 flops on 8 chains, top 30,301 flops on 56 chains (partitions included), all shifting a pattern in and out unchanged on the routed netlists; no chain ends on a synchronizer's first stage (`signoff` crossings) | `make scan-sim-final` on E4 and T21 (commit dcb31fb) | met |
-| Reset | no control output unknown after reset | none unknown at both levels (RTL) and at the partition's synthesized netlist | `make reset-sim` (last in the clean-checkout run, commit dcb31fb) | met before layout |
+| SLVT share | at most 35% of cells | partition 15.58%, top 7.11%; every flop and every clock cell LVT | `make figures` at commit 62bf285 on E16g and T30f (E4 and T21: 17.94% and 1.90%) | met |
+| Full scan | every flop on a chain | partition 4,626 flops on 8 chains, top 30,385 flops on 56 chains (partitions included), all shifting a pattern in and out unchanged on the routed netlists; no chain ends on a synchronizer's first stage (`signoff` crossings) | `make scan-sim-final` on E16g and T30f (scripts of commit 62bf285) | met |
+| Reset | no control output unknown after reset | none unknown at both levels (RTL) and at the partition's synthesized netlist | `make reset-sim` at commit 62bf285 | met before layout |
 | Constraints and taps (`signoff run --early`) | lock, sdc, constrained, exceptions, taps | pass at both levels on the placed databases | P2, T10 | met at placement |
-| Setup and hold, SS and FF, routed | met in `func` and `shift` | partition: met, setup +16.6 ps at SS, hold +2.2 ps at FF, E16f (E16e: +17.7 ps and +0.13 ps; E16d: -8.7 ps at `u_port_mbist/failed`; E16c: -8.8 ps and -1.3 ps). Top: setup -3.7 ps at SS at three fabric input pins, everything else met (hold +2.85 ps), T30e with E16e's views; before the ECO (T30) -9.6 ps and hold -7.4 ps (T28: -30.7 ps and -1.2 ps) | E16f, T30e (`signoff`) | partition met; top open |
-| Flat timing, routed | met | `func`: setup -30.7 ps at SS and hold -1.2 ps at FF, both at the top's AHB inputs as in T28's own timing, the partitions' input registers met (+3.9 ps at SS); `shift`: hold -5.1 ps at SS and -7.1 ps at FF at the top's `phy*_tx_data` outputs, setup met; every endpoint timed (E4 and T21: hold -21.5 ps at the partitions' input registers) | `make flat-timing` at commit 8441896 on E16c and T28 | open |
+| Setup and hold, SS and FF, routed | met in `func` and `shift` | partition: setup +11.5 ps at SS, hold +4.4 ps at FF (E16f: +16.6 ps and +2.2 ps). Top: setup +13.0 ps at SS, hold +7.3 ps at FF, with E16g's views (T30e: -3.7 ps at three fabric input pins) | E16g, T30f (`signoff`) | met |
+| Flat timing, routed | met | `func` and `shift`: setup +11.5 ps at SS, hold +4.4 ps at FF, every endpoint timed, with the clock gate constants and the SPEFs read ahead of the SDC (E16c and T28 with the earlier script: -30.7 ps at the top's AHB inputs, and a `shift` hold miss at `phy*_tx_data` that came from the script) | `make flat-timing` at commit 696929b on E16g and T30f | met |
 | Layers | partition M1-M5, top M1-M7, M8-M9 power | partition routes on M2-M5 with no router violation (E16, 9 iterations, and its ECOs' reroutes); top on M2-M7 with grid e2 and no M7 over the partitions in the global router, no violation in 7 iterations (T28; T25 kept 58 on M7 after 9) | E16, E16c, T28 | met |
-| Full-load power | reported | 207.1 mW at TT from gate-level activity on the routed netlists: the ports' cells 112.4 mW and macros 76.2 mW, the top's own cells 18.5 mW | `make power` at commit 8441896 on E16c and T28 (E4 and T21: 204.6 mW) | measured |
-| Idle power | at most 15% of full load, the mesh holding | 11.2% (23.3 mW), and 16.0% (33.1 mW) with the mesh toggling | `make power`, as above | met |
-| Partial-load power | at most 45% of full load, the mesh holding | 39.3% (81.3 mW), and 44.0% (91.1 mW) with the mesh toggling | `make power`, as above | met |
-| Static IR drop | at most 2.4% (16.8 mV), top and partition summed | own analysis, the top's drop at the worst partition plus that partition's own, VDD / VSS: full load 6.42 + 2.94 = 9.36 mV / 7.37 + 2.78 = 10.14 mV, partial load 9.28 / 10.01 mV, idle 1.45 / 1.68 mV (E4 and T21 had read 31.7 / 29.9 mV at full load). `signoff` ir at full load: top VDD 1.30% (9.1 mV), VSS 1.48% (10.4 mV) at the partitions' terminals with grid e2 and 43.2 mW a partition (T28, T30; limit 1.9%), partition 0.386% (VDD) and 0.365% (VSS) (E14 to E16e, limit 0.5%) | `make ir` at commit 8441896 on E16c and T28, `signoff` on E16e and T30 | met |
-| Memory BIST on the final netlist | passes | every gatesim item passes on the final netlists of both levels; `make bist-final` starts BIST through the registers on the routed netlists and every one of the 60 macros passes the full March C- (E16c and T28, 110 s), and its self-test plants a fault that fails and names its macro ([runs/bist_final.rst](runs/bist_final.rst)) | E4, T21, E16e (`signoff` gatesim), `make bist-final` at commit 8441896 on E16c and T28 (self-test at 27dd585 on E4 and T21) | met |
+| Full-load power | reported | 207.3 mW at TT from gate-level activity on the routed netlists: the ports' cells 112.6 mW and macros 76.2 mW, the top's own cells 18.5 mW | `make power` at commit 62bf285 on E16g and T30f (E16c and T28: 207.1 mW) | measured |
+| Idle power | at most 15% of full load, the mesh holding | 11.3% (23.4 mW), and 16.1% (33.3 mW) with the mesh toggling | `make power`, as above | met |
+| Partial-load power | at most 45% of full load, the mesh holding | 39.3% (81.5 mW), and 44.1% (91.3 mW) with the mesh toggling | `make power`, as above | met |
+| Static IR drop | at most 2.4% (16.8 mV), top and partition summed | own analysis, the top's drop at the worst partition plus that partition's own, VDD / VSS: full load 6.43 + 2.94 = 9.37 mV / 7.38 + 2.78 = 10.15 mV, partial load 9.29 / 10.02 mV, idle 1.45 / 1.67 mV (E4 and T21 had read 31.7 / 29.9 mV at full load). `signoff` ir at full load: top 1.48% (VSS, 10.4 mV) at the partitions' terminals with grid e2 and 43.2 mW a partition (T30f; limit 1.9%), partition 0.386% (2.7 mV) (E16g, limit 0.5%) | `make ir` at commit 62bf285 on E16g and T30f, `signoff` on E16g and T30f | met |
+| Memory BIST on the final netlist | passes | every gatesim item passes on the final netlists of both levels; `make bist-final` starts BIST through the registers on the routed netlists and every one of the 60 macros passes the full March C- (E16g and T30f), and its self-test plants a fault that fails and names its macro ([runs/bist_final.rst](runs/bist_final.rst)) | E16g, T30f (`signoff` gatesim), `make bist-final` at commit 62bf285 on E16g and T30f (self-test at 27dd585 on E4 and T21) | met |
 | Coverage | 90% of lines and branches | partition 100% / 99.69%, top 100% / 99.47%, no exclusion | CI on 14ce859 (`signoff --only coverage`) | met |
-| DRC, LVS, equivalence | `signoff` | drc, lvs, equiv and rtl pass at both levels | E3, T20 | met |
+| DRC, LVS, equivalence | `signoff` | drc, lvs, equiv and rtl pass at both levels | E16g, T30f | met |
 
 ## Repository
 
@@ -104,15 +102,15 @@ Each layout stage writes `build/LEVEL/N_stage.odb` and a log, and reads the stag
 
 ## Closed and open
 
-Closed: coverage at both levels (in CI, no exclusion left), the specification with its floorplan and clocking, the interface, the integration notes, the review table (R1 to R11, S1 to S5, F1 to F12 and L1), the top's scan chains, `make signoff` from a clean checkout (E4, T21), both protocol models, the reference model, the RTL of every unit and the registered fabric transmit controls, both benches (every run passes, the three goals met in RTL), mutants in CI at both levels, the constraints of both levels and modes, the flow through placement at both levels, the reset simulation, the scan shift simulation and the memory test on the routed netlists of both levels, both levels' layout to GDS with no router violation (E4, T21; the partition again on E14 and E16, the top with grid e2 on T28), drc, lvs, equivalence and the RTL match at both levels, the Vt rules, power and its ratios and the static drop for the three workloads (`make ir` within 16.8 mV in all three on E16c and T28), `make handoff` with every view of both levels, CI (788 s at commit 1545b1a), the partition's setup and hold at every corner in both modes, clock slew, port skew, IR drop and routing in `signoff` (E16e, E16f), and the top's IR drop with grid e2, its clocks, routing, slew and load, its hold and every setup endpoint but three fabric pins in `signoff` (T30e).
+Closed: coverage at both levels (in CI, no exclusion left), the specification with its floorplan and clocking, the interface, the integration notes, the review table (R1 to R11, S1 to S5, F1 to F12 and L1), the top's scan chains, `make signoff` from a clean checkout (E4, T21), both protocol models, the reference model, the RTL of every unit and the registered fabric transmit controls, both benches (every run passes, the three goals met in RTL), mutants in CI at both levels, the constraints of both levels and modes, the flow through placement at both levels, the reset simulation, the scan shift simulation and the memory test on the routed netlists of both levels, both levels' layout to GDS with no router violation (E4, T21; the partition again on E14 and E16, the top with grid e2 on T28), drc, lvs, equivalence and the RTL match at both levels, the Vt rules, power and its ratios and the static drop for the three workloads (`make ir` within 16.8 mV in all three on E16c and T28), `make handoff` with every view of both levels, CI (788 s at commit 1545b1a), `signoff` PASS on the partition (E16g, figures recorded in `runs/signoff.csv`), every `signoff` check but `macros` on the top (T30f with E16g's views: setup, hold, electrical, clocks, IR, routing, drc, lvs, equivalence, gatesim, levels; figures recorded), and flat timing, power, static drop, memory BIST, scan shift and the reset simulation on E16g and T30f.
 
 Open, in the order they block the rest:
 
-- Partition electrical: one register input of the fabric receive data bank over the slew limit at SS after each reroute (E16e: `u_rx_buf/fab_rx_data[245]` 0.6 ps over with a 10% repair margin; E16f: `fab_rx_data[203]` 2.6 ps over with 20%); the driver of `fab_rx_data[245]` stood 142 um from its register (the wire into `fab_rx_data[203]` was not read), and the reroute moves such a wire's slew by more than the margin. A fix at placement (the registers nearer their drivers) or a larger margin on those nets is next. The partition's record check fails until the closing run records its figures.
-- Top setup: T30e (T30's route with the ECO of commit 9c3d330, E16e's views) misses setup by 3.7 ps at SS at three fabric input pins (`fab5_tx_valid` into `u_port5`), whose only cells are the port buffers, so the ECO's sizing cannot reach them; they rest on the partition's own slack there plus the 8 ps the top keeps for the padding's error. Everything else in `signoff --only ir,electrical,slack,clocks,routing` passes; drc, lvs and the other checks were not run on T30e.
+- The clean-checkout closing run: `make -k -j3 signoff THREADS=14` on the flow of main, which rebuilds both levels with one ECO round each, has not been run since dcb31fb. From the stage times of E16 and T30 it takes about seven hours (the top's detailed route and its ECO's full reroute take about 1.5 and 2 hours), longer than a working session allows; the ECO's full reroute at both levels is the first place to save time.
+- Top `macros`: T30f's placement (T26's) was made with E14's partition LEF, whose obstructions span 0.097 to 107.591 um in x, where E16g's span 0.349 to 107.231 um. The layout keeps clear of both and drc and lvs pass, but the check compares the LEF in the database. A top run from its floorplan on E16g's views, as the closing run makes, reads the same LEF (pending `albireo_d2d:macros`).
 - Top global routing and its time: T30's first global route had 415 overflows, which its detailed route cleared; the stage's setup repair of the fabric input endpoints, whose only cells are the port buffers, took most of its 41 minutes, since the stage's estimate reads them about 40 ps worse than sign-off.
 - An input of the partition needs about 69 ps of path at FF under the 25 ps margin, because the reference register's early edge and the capturing register's late edge are 42 ps apart there with the 5% derates, and at most about 285 ps at SS. Two delay cells a bit fit both on the chunk register's inputs; the kit's delay cells slow 3.5 to 4 times from FF to SS behind a routed wire, so a delay cell cannot drive the wire to the flop (E10: -101.6 ps at SS).
-- Flat timing (E16c, T28): besides the top's own AHB misses, `shift` hold misses of 5.1 ps at SS and 7.1 ps at FF at the top's `phy*_tx_data` outputs. The flat `shift` session takes `u_pwr_ctrl.gen_port[2].link_epoch[0]` as the reference of `clk_link`, 58 ps at FF after the partitions' `phy_tx_data` registers, where the `func` session takes a partition register; why `shift` picks it is not yet known. The partitions' input registers now meet hold flat.
+- Flat timing reads the partition configuration pins' 470 ps bound as no valid endpoint and times those crossings by the 941 ps bound alone. The partition's Liberty view gives one clock-to-output arc per output, which at `phy0_tx_data[168]` lies about 9 ps (FF) to 20 ps (SS) later than the flat early delay of the same path after the top's early derate (E16c's views against a flat run on E16c and T28), so hold read through the views is optimistic by up to that much; the flat check times these paths without the views.
 - At full load each receive buffer macro is enabled in 250 of 2,000 cycles, because `rx_buf` writes every first chunk into the buffer even when it bypasses it, while the specification's power section takes these macros as disabled (12.7 mW of macro power per port, not 10.8).
 - Test mode forces every clock gate open, and `tx_ingress` holds a waiting chunk only by closing its gate, so fabric traffic during test mode overwrites it. No requirement asks for traffic in test mode, but an at-speed test with the gates open would see it.
 - A fabric source that rotates its untaken offer round the four channels every cycle at a flit boundary can starve two channels, since ready is 0 in the cycle after each transfer; the interface allows such a source (Albireo-D2D Specification, section 11.1).
