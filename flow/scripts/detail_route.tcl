@@ -10,6 +10,9 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 read_guides build/$level/12_global_route.guide
 
 # Routing and fill
-route_and_fill build/$level/13_route_drc.rpt build/$level/13_detail_route_routed.odb
+# This route only gives the ECO its extraction, and the ECO routes the
+# whole level again, so it stops after two iterations. The later ones took
+# 36 of E16's 57 minutes, where clearing the last violations is slow.
+route_and_fill build/$level/13_route_drc.rpt build/$level/13_detail_route_routed.odb 1
 
 write_db build/$level/13_detail_route.odb

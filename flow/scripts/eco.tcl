@@ -65,8 +65,10 @@ puts [format "misses: setup %.2f, hold %.2f, slew %d pins, capacitance %d pins, 
 
 # Nothing to repair
 # The routed database is copied as it was read, and dated now so that make
-# takes the stage as done.
-if { $setup >= 0 && $hold >= 0 && $slew == 0 && $cap == 0 && $fanout >= 0 } {
+# takes the stage as done. The detailed routing stage's own route stops
+# after one iteration and is always routed again.
+set draft [expr { [file tail $::env(STAGE_INPUT)] eq "13_detail_route.odb" }]
+if { !$draft && $setup >= 0 && $hold >= 0 && $slew == 0 && $cap == 0 && $fanout >= 0 } {
   puts "no setup, hold, slew, capacitance or fanout miss: routed database passed on unchanged"
   file copy -force $::env(STAGE_INPUT) build/$level/14_eco.odb
   file mtime build/$level/14_eco.odb [clock seconds]

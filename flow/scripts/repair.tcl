@@ -112,10 +112,10 @@ proc repair_hold { { parasitics placement } { scan_margin 0.0 } { resizer 1 } { 
 # Detailed routing on the layers set by the stage, then fill. The routed
 # database is kept before fill, so that a fill error costs no routing.
 # Fill needs cells of each Vt, since rows take the implant of their cells.
-proc route_and_fill { report routed } {
+proc route_and_fill { report routed { iterations 64 } } {
   detailed_route \
     -output_drc $report \
-    -droute_end_iter 64 \
+    -droute_end_iter $iterations \
     -verbose 1
   write_db $routed
   set fill {}
