@@ -99,6 +99,8 @@ table.
    T30e   albireo_d2d  9c3d330   final          met       -3.7        -4.5      +2.9      415
    E16g   d2d_port     dd26066   final          +11.5                 0         +4.4      0         19,947    4,126
    T30f   albireo_d2d  201f38a   final          +13.0     met         0         +7.3      415
+   E17    d2d_port     55d8786   ECO            n/m                                       0
+   E17b   d2d_port     55d8786+  ECO            stopped                                   0
    =====  ===========  ========  =============  ========  ==========  ========  ========  ========  ========  =========
 
 E1, E3 and E4 are signoff's own timing of the extracted database (SS setup, FF hold,
@@ -156,7 +158,9 @@ commit 9c3d330, read the same way; every endpoint other than the fabric
 pins meets setup. E16g is E16f's routed database with the ECO of commit
 dd26066, read as E16c, and T30f T30e's routed database with the ECO of
 commit 201f38a (E16f's views), read as T30 with E16g's views
-(``runs/closure.rst``, section 12).
+(``runs/closure.rst``, section 12). E17 and E17b take E16's global routing
+database through a detailed route stopped after two iterations and after
+one, then the ECO (``runs/closure.rst``, section 13).
 
 H2 ran the global routing stage again on E13's tree stage with the changes
 of its record (a wire split, setup and scan hold margins, slew repair after
