@@ -99,7 +99,7 @@ table.
    T30e   albireo_d2d  9c3d330   final          met       -3.7        -4.5      +2.9      415
    E16g   d2d_port     dd26066   final          +11.5                 0         +4.4      0         19,947    4,126
    T30f   albireo_d2d  201f38a   final          +13.0     met         0         +7.3      415
-   E17    d2d_port     55d8786   ECO            n/m                                       0
+   E17    d2d_port     55d8786   ECO            +14.9                           +1.1      0
    E17b   d2d_port     55d8786+  ECO            stopped                                   0
    =====  ===========  ========  =============  ========  ==========  ========  ========  ========  ========  =========
 
