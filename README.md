@@ -106,7 +106,7 @@ Closed: coverage at both levels (in CI, no exclusion left), the specification wi
 
 Open, in the order they block the rest:
 
-- The clean-checkout closing run: `make -k -j3 signoff THREADS=14` on the flow of main, which rebuilds both levels with one ECO round each, has not been run since dcb31fb. With a full detailed route at both levels it would take about seven hours, from the stage times of E16 and T30, which is longer than is practical for one build. The detailed routing stage now stops after two iterations, since the ECO routes the whole level again from its own guides; E17 showed the ECO's reroute clearing such a draft (2,668 violations, none after the reroute; commit 55d8786), which saves about 35 minutes in the partition and 17 at the top. A one-iteration draft (E17b, `-droute_end_iter 0`) gave the ECO the same extraction (0.220 fF/um of wire, setup -26.4 ps where E17 read -30.2 ps) and would save about 55 minutes at the top; it was stopped in its reroute to let E17 finish, and is not yet tried through. E17 is also the first single ECO round on a route from synthesis to meet timing in `signoff`: setup +14.9 ps at SS, hold +1.1 ps at FF, slew and load within limits, in both modes (E16's first round, with the ECO of its commit, had left -145.0 ps); the rest of its `signoff` run was not read before these records. The top has not yet been tried in one round.
+- The clean-checkout closing run: `make -k -j3 signoff THREADS=14` on the flow of main, which rebuilds both levels with one ECO round each, has not been run since dcb31fb. With a full detailed route at both levels it would take about seven hours, from the stage times of E16 and T30, which is longer than is practical for one build. The detailed routing stage now stops after two iterations, since the ECO routes the whole level again from its own guides; E17 showed the ECO's reroute clearing such a draft (2,668 violations, none after the reroute; commit 55d8786), which saves about 35 minutes in the partition and 17 at the top. A one-iteration draft (E17b, `-droute_end_iter 0`) gave the ECO the same extraction (0.220 fF/um of wire, setup -26.4 ps where E17 read -30.2 ps) and would save about 55 minutes at the top; it was stopped in its reroute to let E17 finish, and is not yet tried through. E17 is also the first single ECO round on a route from synthesis to meet timing in `signoff`: setup +14.9 ps at SS, hold +1.1 ps at FF, slew and load within limits, in both modes, and its whole `signoff` run ends SIGNOFF PASS with 28 checks, record included (E16's first round, with the ECO of its commit, had left -145.0 ps). Its global routing database is E16's (commit 621660e's stages), so it is not yet a clean-checkout result. The top has not yet been tried in one round.
 - Top `macros`: T30f's placement (T26's) was made with E14's partition LEF, whose obstructions span 0.097 to 107.591 um in x, where E16g's span 0.349 to 107.231 um. The layout keeps clear of both and drc and lvs pass, but the check compares the LEF in the database. A top run from its floorplan on E16g's views, as the closing run makes, reads the same LEF (pending `albireo_d2d:macros`).
 - Top global routing and its time: T30's first global route had 415 overflows, which its detailed route cleared; the stage's setup repair of the fabric input endpoints, whose only cells are the port buffers, took most of its 41 minutes, since the stage's estimate reads them about 40 ps worse than sign-off.
 - An input of the partition needs about 69 ps of path at FF under the 25 ps margin, because the reference register's early edge and the capturing register's late edge are 42 ps apart there with the 5% derates, and at most about 285 ps at SS. Two delay cells a bit fit both on the chunk register's inputs; the kit's delay cells slow 3.5 to 4 times from FF to SS behind a routed wire, so a delay cell cannot drive the wire to the flop (E10: -101.6 ps at SS).
