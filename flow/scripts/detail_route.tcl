@@ -10,9 +10,12 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 read_guides build/$level/12_global_route.guide
 
 # Routing and fill
-# This route only gives the ECO its extraction, and the ECO routes the
-# whole level again, so it stops after two iterations. The later ones took
-# 36 of E16's 57 minutes, where clearing the last violations is slow.
-route_and_fill build/$level/13_route_drc.rpt build/$level/13_detail_route_routed.odb 1
+# This route only gives the ECO its extraction, and the ECO removes every
+# signal wire and routes the whole level again from its own guides, so it
+# stops after its first iteration. The later ones took 36 of E16's 57
+# minutes, where clearing the last violations is slow; run E17b's
+# one-iteration draft gave the ECO the same extraction as E17's two
+# (0.220 fF/um of wire, setup -26.4 ps against -30.2 ps).
+route_and_fill build/$level/13_route_drc.rpt build/$level/13_detail_route_routed.odb 0
 
 write_db build/$level/13_detail_route.odb
