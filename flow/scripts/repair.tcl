@@ -77,12 +77,17 @@ proc repair_hold { { parasitics placement } { scan_margin 0.0 } { resizer 1 } { 
       }
       set setup [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
       set load $pin
-      if { $setup < 2 * $added } {
+      # An output port takes its delay cell on the path inside, at the
+      # first cell input back from the port: the closing run of commit
+      # 4831345 stopped here at the top ('invalid command name NULL') on a
+      # port, which has no instance pin to insert at.
+      set port [expr { [sta::sta_to_db_pin $pin] eq "NULL" }]
+      if { $port || $setup < 2 * $added } {
         set load ""
         set points [get_property [lindex [find_timing_paths -path_delay min -to $pin] 0] points]
         foreach point [lrange [lreverse $points] 1 end-1] {
           set through [get_property $point pin]
-          if { [get_property $through direction] ne "input" } {
+          if { [get_property $through direction] ne "input" || [sta::sta_to_db_pin $through] eq "NULL" } {
             continue
           }
           set setup [get_property [lindex [find_timing_paths -path_delay max -through $through] 0] slack]
@@ -94,7 +99,8 @@ proc repair_hold { { parasitics placement } { scan_margin 0.0 } { resizer 1 } { 
       }
       if { $load eq "" } {
         dict set left [get_full_name $pin] 1
-        puts [format "hold %s: %.1f ps, setup %.1f ps, left" [get_full_name $pin] $slack $setup]
+        puts [format "hold %s%s: %.1f ps, setup %.1f ps, left" [expr { $port ? "port " : "" }] \
+          [get_full_name $pin] $slack $setup]
         continue
       }
       lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
