@@ -101,6 +101,8 @@ table.
    T30f   albireo_d2d  201f38a   final          +13.0     met         0         +7.3      415
    E17    d2d_port     55d8786   ECO            +14.9                           +1.1      0
    E17b   d2d_port     55d8786+  ECO            stopped                                   0
+   E18    d2d_port     4831345   final          +10.6                 0         -4.0      0         19,947    4,151
+   T31    albireo_d2d  4831345   global route   failed                                    389
    =====  ===========  ========  =============  ========  ==========  ========  ========  ========  ========  =========
 
 E1, E3 and E4 are signoff's own timing of the extracted database (SS setup, FF hold,
@@ -160,7 +162,11 @@ dd26066, read as E16c, and T30f T30e's routed database with the ECO of
 commit 201f38a (E16f's views), read as T30 with E16g's views
 (``runs/closure.rst``, section 12). E17 and E17b take E16's global routing
 database through a detailed route stopped after two iterations and after
-one, then the ECO (``runs/closure.rst``, section 13).
+one, then the ECO (``runs/closure.rst``, section 13). E18 and T31 are the
+clean-checkout ``make -k -j3 signoff`` of commit 4831345: E18's figures
+are ``signoff``'s, read as E16; T31 stopped in its global routing stage
+on an output port that its hold repair could not take, with the overflow
+of its first global route (section 14).
 
 H2 ran the global routing stage again on E13's tree stage with the changes
 of its record (a wire split, setup and scan hold margins, slew repair after

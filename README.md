@@ -16,7 +16,7 @@ Right, the routed and filled partition (run E14: E13's placement flow with the c
 
 ## Status
 
-The design is not signed off. The best routed databases are E16g (partition, `signoff` PASS) and T30f (top, every check passes but `macros`, which compares the partition LEF that its placement was made with), both from successive ECO rounds on older routes, and the project's own checks all pass on them (commits 62bf285 and 696929b). `make` does not rebuild these databases from one commit, so the design is signed off only when a clean-checkout `make -k -j3 signoff THREADS=14` passes. The last such run is still that of commit dcb31fb (runs E4 and T21, 5 hours 19 minutes), which ended SIGNOFF FAIL at both levels. Every figure in the table below is from E4 and T21 unless its row names another run.
+The design is not signed off. The best routed databases are E16g (partition, `signoff` PASS) and T30f (top, every check passes but `macros`, which compares the partition LEF that its placement was made with), both from successive ECO rounds on older routes, and the project's own checks all pass on them (commits 62bf285 and 696929b). `make` does not rebuild these databases from one commit, so the design is signed off only when a clean-checkout `make -k -j3 signoff THREADS=14` passes. The last such run is that of commit 4831345 (runs E18 and T31, 3 hours 17 minutes, [runs/closure.rst](runs/closure.rst), section 14): the partition passed every check but slack, two endpoints behind `phy_rx_valid` missing hold by 4.0 and 3.3 ps at FF (setup +10.6 ps at SS), and the top stopped in its global routing stage, whose hold repair met an output port and could not take it. Both causes are fixed (commits 23f6b27 and 933eb2c), and no clean-checkout run of the fixed flow has been made yet. The run before, of commit dcb31fb (E4 and T21, 5 hours 19 minutes), ended SIGNOFF FAIL at both levels. Every figure in the table below is from E4 and T21 unless its row names another run.
 
 The misses of E4 and T21 have since been worked down by class ([runs/closure.rst](runs/closure.rst)):
 
@@ -102,11 +102,11 @@ Each layout stage writes `build/LEVEL/N_stage.odb` and a log, and reads the stag
 
 ## Closed and open
 
-Closed: coverage at both levels (in CI, no exclusion left), the specification with its floorplan and clocking, the interface, the integration notes, the review table (R1 to R11, S1 to S5, F1 to F12 and L1), the top's scan chains, `make signoff` from a clean checkout (E4, T21), both protocol models, the reference model, the RTL of every unit and the registered fabric transmit controls, both benches (every run passes, the three goals met in RTL), mutants in CI at both levels, the constraints of both levels and modes, the flow through placement at both levels, the reset simulation, the scan shift simulation and the memory test on the routed netlists of both levels, both levels' layout to GDS with no router violation (E4, T21; the partition again on E14 and E16, the top with grid e2 on T28), drc, lvs, equivalence and the RTL match at both levels, the Vt rules, power and its ratios and the static drop for the three workloads (`make ir` within 16.8 mV in all three on E16c and T28), `make handoff` with every view of both levels, CI (1,093 s at commit 2a46cef), `signoff` PASS on the partition (E16g, figures recorded in `runs/signoff.csv`), every `signoff` check but `macros` on the top (T30f with E16g's views: setup, hold, electrical, clocks, IR, routing, drc, lvs, equivalence, gatesim, levels; figures recorded), and flat timing, power, static drop, memory BIST, scan shift and the reset simulation on E16g and T30f.
+Closed: coverage at both levels (in CI, no exclusion left), the specification with its floorplan and clocking, the interface, the integration notes, the review table (R1 to R11, S1 to S5, F1 to F12 and L1), the top's scan chains, `make signoff` from a clean checkout to the end (E4, T21; the run of 4831345 stopped in the top's global routing), both protocol models, the reference model, the RTL of every unit and the registered fabric transmit controls, both benches (every run passes, the three goals met in RTL), mutants in CI at both levels, the constraints of both levels and modes, the flow through placement at both levels, the reset simulation, the scan shift simulation and the memory test on the routed netlists of both levels, both levels' layout to GDS with no router violation (E4, T21; the partition again on E14 and E16, the top with grid e2 on T28), drc, lvs, equivalence and the RTL match at both levels, the Vt rules, power and its ratios and the static drop for the three workloads (`make ir` within 16.8 mV in all three on E16c and T28), `make handoff` with every view of both levels, CI (1,093 s at commit 2a46cef), `signoff` PASS on the partition (E16g, figures recorded in `runs/signoff.csv`), every `signoff` check but `macros` on the top (T30f with E16g's views: setup, hold, electrical, clocks, IR, routing, drc, lvs, equivalence, gatesim, levels; figures recorded), and flat timing, power, static drop, memory BIST, scan shift and the reset simulation on E16g and T30f.
 
 Open, in the order they block the rest:
 
-- The clean-checkout closing run: `make -k -j3 signoff THREADS=14` on the flow of main, which rebuilds both levels with one ECO round each, has not been run since dcb31fb. With a full detailed route at both levels it would take about seven hours, from the stage times of E16 and T30, which is longer than is practical for one build. The detailed routing stage now stops after two iterations, since the ECO routes the whole level again from its own guides; E17 showed the ECO's reroute clearing such a draft (2,668 violations, none after the reroute; commit 55d8786), which saves about 35 minutes in the partition and 17 at the top. A one-iteration draft (E17b, `-droute_end_iter 0`) gave the ECO the same extraction (0.220 fF/um of wire, setup -26.4 ps where E17 read -30.2 ps) and would save about 55 minutes at the top; it was stopped in its reroute to let E17 finish, and is not yet tried through. E17 is also the first single ECO round on a route from synthesis to meet timing in `signoff`: setup +14.9 ps at SS, hold +1.1 ps at FF, slew and load within limits, in both modes, and its whole `signoff` run ends SIGNOFF PASS with 28 checks, record included (E16's first round, with the ECO of its commit, had left -145.0 ps). Its global routing database is E16's (commit 621660e's stages), so it is not yet a clean-checkout result. The top has not yet been tried in one round.
+- The clean-checkout closing run: `make -k -j3 signoff THREADS=14` on the flow of main, which rebuilds both levels with one ECO round each. The run of commit 4831345 (E18 and T31; [runs/closure.rst](runs/closure.rst), section 14) showed two faults, both fixed since. Its one-iteration draft route gave the ECO an extraction whose input nets the reroute made shorter: 5% of the partition's endpoints behind input ports lost over 6.3 ps of hold in the reroute and the worst 15.0 ps, where after E17's two-iteration draft none lost over 5.7 ps; and the ECO reads hold at FF with both corners loaded, so it counts the port budgets from a reference register 1.3 to 2.9 ps later at FF than sign-off's. Two endpoints missed hold by 4.0 and 3.3 ps. The draft keeps two iterations again and the ECO repairs hold to 8 ps at every endpoint (commit 23f6b27). The top's global routing stage stopped in its hold repair on an output port short of hold, which has no instance pin to insert at; the repair now inserts at the first cell input back from the port (commit 933eb2c). With the two-iteration draft the run takes about six hours. E17 (E16's global route, the two-iteration draft and one ECO round) is the partition's only single round so far to give SIGNOFF PASS (setup +14.9 ps, hold +1.1 ps, 28 checks, record included), and the top has not yet been taken through in one round.
 - Top `macros`: T30f's placement (T26's) was made with E14's partition LEF, whose obstructions span 0.097 to 107.591 um in x, where E16g's span 0.349 to 107.231 um. The layout keeps clear of both and drc and lvs pass, but the check compares the LEF in the database. A top run from its floorplan on E16g's views, as the closing run makes, reads the same LEF (pending `albireo_d2d:macros`).
 - Top global routing and its time: T30's first global route had 415 overflows, which its detailed route cleared; the stage's setup repair of the fabric input endpoints, whose only cells are the port buffers, took most of its 41 minutes, since the stage's estimate reads them about 40 ps worse than sign-off.
 - An input of the partition needs about 69 ps of path at FF under the 25 ps margin, because the reference register's early edge and the capturing register's late edge are 42 ps apart there with the 5% derates, and at most about 285 ps at SS. Two delay cells a bit fit both on the chunk register's inputs; the kit's delay cells slow 3.5 to 4 times from FF to SS behind a routed wire, so a delay cell cannot drive the wire to the flop (E10: -101.6 ps at SS).
