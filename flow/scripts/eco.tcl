@@ -338,13 +338,13 @@ puts [format "after sizing, on the extraction: setup %.2f ps" [sta::worst_slack 
 # run E16's ECO 20 of them missed hold by up to 4.0 ps at FF.
 delay_short_captures 20.0 30.0
 # Other endpoints keep 8 ps of hold as well. The reroute took up to 7.0 ps
-# from an endpoint the ECO had left alone in run E17 (5.7 ps behind an
-# input port), and the ECO's reading at FF, with both corners loaded,
-# counts the port budgets from a reference register chosen for both
-# corners, 1.3 to 2.9 ps later at FF than the one that sign-off chooses
-# for FF alone (the closing run of commit 4831345: the ECO read +5.1 ps at
-# u_rx_ingress.beat_toggle, FF alone read +2.3 ps, and after the reroute
-# sign-off read -4.0 ps).
+# from an endpoint the ECO had left alone in run E17, and 6.3 ps from
+# u_rx_ingress.beat_toggle (behind phy_rx_valid) in run E18; and the ECO's
+# reading at FF, with both corners loaded, counts the port budgets from a
+# reference register chosen for both corners, 1.3 to 2.9 ps later at FF
+# than the one sign-off chooses for FF alone. E18's ECO read +5.1 ps at
+# beat_toggle, FF alone +2.3 ps, and after the reroute sign-off read
+# -4.0 ps.
 repair_hold "" 8.0 0 8.0
 legalize $level
 # The top allows the thin mesh bus overflow, as its global route does, and
