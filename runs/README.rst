@@ -103,6 +103,8 @@ table.
    E17b   d2d_port     55d8786+  ECO            stopped                                   0
    E18    d2d_port     4831345   final          +10.6                 0         -4.0      0         19,947    4,151
    T31    albireo_d2d  4831345   global route   failed                                    389
+   E18b   d2d_port     23f6b27   final          +10.4                 0         +4.6      0         19,947    4,153
+   T31b   albireo_d2d  933eb2c   global route   -39.0     n/m         n/m       0.0       389
    =====  ===========  ========  =============  ========  ==========  ========  ========  ========  ========  =========
 
 E1, E3 and E4 are signoff's own timing of the extracted database (SS setup, FF hold,
@@ -166,7 +168,11 @@ one, then the ECO (``runs/closure.rst``, section 13). E18 and T31 are the
 clean-checkout ``make -k -j3 signoff`` of commit 4831345: E18's figures
 are ``signoff``'s, read as E16; T31 stopped in its global routing stage
 on an output port that its hold repair could not take, with the overflow
-of its first global route (section 14).
+of its first global route (section 14). E18b takes E18's global routing
+database through the draft route and ECO of commit 23f6b27, read as E16;
+T31b takes T31's tree database through the global routing stage of commit
+933eb2c, with the stage's own estimate after its last incremental route
+and the overflow of its first global route.
 
 H2 ran the global routing stage again on E13's tree stage with the changes
 of its record (a wire split, setup and scan hold margins, slew repair after

@@ -16,7 +16,7 @@ Right, the routed and filled partition (run E14: E13's placement flow with the c
 
 ## Status
 
-The design is not signed off. The best routed databases are E16g (partition, `signoff` PASS) and T30f (top, every check passes but `macros`, which compares the partition LEF that its placement was made with), both from successive ECO rounds on older routes, and the project's own checks all pass on them (commits 62bf285 and 696929b). `make` does not rebuild these databases from one commit, so the design is signed off only when a clean-checkout `make -k -j3 signoff THREADS=14` passes. The last such run is that of commit 4831345 (runs E18 and T31, 3 hours 17 minutes, [runs/closure.rst](runs/closure.rst), section 14): the partition passed every check but slack, two endpoints behind `phy_rx_valid` missing hold by 4.0 and 3.3 ps at FF (setup +10.6 ps at SS), and the top stopped in its global routing stage, whose hold repair met an output port and could not take it. Both causes are fixed (commits 23f6b27 and 933eb2c; E18b, the partition's route and ECO with the fix, passes slack), and no clean-checkout run of the fixed flow has been made yet. The run before, of commit dcb31fb (E4 and T21, 5 hours 19 minutes), ended SIGNOFF FAIL at both levels. Every figure in the table below is from E4 and T21 unless its row names another run.
+The design is not signed off. The best routed databases are E16g (partition, `signoff` PASS) and T30f (top, every check passes but `macros`, which compares the partition LEF that its placement was made with), both from successive ECO rounds on older routes, and the project's own checks all pass on them (commits 62bf285 and 696929b). `make` does not rebuild these databases from one commit, so the design is signed off only when a clean-checkout `make -k -j3 signoff THREADS=14` passes. The last such run is that of commit 4831345 (runs E18 and T31, 3 hours 17 minutes, [runs/closure.rst](runs/closure.rst), section 14): the partition passed every check but slack, two endpoints behind `phy_rx_valid` missing hold by 4.0 and 3.3 ps at FF (setup +10.6 ps at SS), and the top stopped in its global routing stage, whose hold repair met an output port and could not take it. Both causes are fixed (commits 23f6b27 and 933eb2c): E18b, E18's global route taken through the draft route and the ECO of 23f6b27, ends SIGNOFF PASS for `d2d_port` with 28 checks (setup +10.4 ps, hold +4.6 ps, IR 0.386%), and no clean-checkout run of the fixed flow has been made yet. The run before, of commit dcb31fb (E4 and T21, 5 hours 19 minutes), ended SIGNOFF FAIL at both levels. Every figure in the table below is from E4 and T21 unless its row names another run.
 
 The misses of E4 and T21 have since been worked down by class ([runs/closure.rst](runs/closure.rst)):
 
@@ -102,11 +102,11 @@ Each layout stage writes `build/LEVEL/N_stage.odb` and a log, and reads the stag
 
 ## Closed and open
 
-Closed: coverage at both levels (in CI, no exclusion left), the specification with its floorplan and clocking, the interface, the integration notes, the review table (R1 to R11, S1 to S5, F1 to F12 and L1), the top's scan chains, `make signoff` from a clean checkout to the end (E4, T21; the run of 4831345 stopped in the top's global routing), both protocol models, the reference model, the RTL of every unit and the registered fabric transmit controls, both benches (every run passes, the three goals met in RTL), mutants in CI at both levels, the constraints of both levels and modes, the flow through placement at both levels, the reset simulation, the scan shift simulation and the memory test on the routed netlists of both levels, both levels' layout to GDS with no router violation (E4, T21; the partition again on E14 and E16, the top with grid e2 on T28), drc, lvs, equivalence and the RTL match at both levels, the Vt rules, power and its ratios and the static drop for the three workloads (`make ir` within 16.8 mV in all three on E16c and T28), `make handoff` with every view of both levels, CI (1,380 s at commit 03ab1d6, beside two layout runs), `signoff` PASS on the partition (E16g, figures recorded in `runs/signoff.csv`), every `signoff` check but `macros` on the top (T30f with E16g's views: setup, hold, electrical, clocks, IR, routing, drc, lvs, equivalence, gatesim, levels; figures recorded), and flat timing, power, static drop, memory BIST, scan shift and the reset simulation on E16g and T30f.
+Closed: coverage at both levels (in CI, no exclusion left), the specification with its floorplan and clocking, the interface, the integration notes, the review table (R1 to R11, S1 to S5, F1 to F12 and L1), the top's scan chains, `make signoff` from a clean checkout to the end (E4, T21; the run of 4831345 stopped in the top's global routing), both protocol models, the reference model, the RTL of every unit and the registered fabric transmit controls, both benches (every run passes, the three goals met in RTL), mutants in CI at both levels, the constraints of both levels and modes, the flow through placement at both levels, the reset simulation, the scan shift simulation and the memory test on the routed netlists of both levels, both levels' layout to GDS with no router violation (E4, T21; the partition again on E14 and E16, the top with grid e2 on T28), drc, lvs, equivalence and the RTL match at both levels, the Vt rules, power and its ratios and the static drop for the three workloads (`make ir` within 16.8 mV in all three on E16c and T28), `make handoff` with every view of both levels, CI (1,380 s at commit 03ab1d6, beside two layout runs), `signoff` PASS on the partition (E16g, figures recorded in `runs/signoff.csv`; E18b, one ECO round on a clean checkout's global route), every `signoff` check but `macros` on the top (T30f with E16g's views: setup, hold, electrical, clocks, IR, routing, drc, lvs, equivalence, gatesim, levels; figures recorded), and flat timing, power, static drop, memory BIST, scan shift and the reset simulation on E16g and T30f.
 
 Open, in the order they block the rest:
 
-- The clean-checkout closing run: `make -k -j3 signoff THREADS=14` on the flow of main, which rebuilds both levels with one ECO round each. The run of commit 4831345 (E18 and T31; [runs/closure.rst](runs/closure.rst), section 14) showed two faults, both fixed since. Its ECO had left two endpoints behind `phy_rx_valid` at +5.1 and +5.7 ps of hold, over its 5 ps margin, and they missed by 4.0 and 3.3 ps after the reroute: the reroute took 6.3 ps there (up to 15.0 ps at other endpoints behind input ports, which had more to give), and the ECO reads hold at FF with both corners loaded, so it counts the port budgets from a reference register 1.3 to 2.9 ps later at FF than sign-off's. The ECO now repairs hold to 8 ps at every endpoint (commit 23f6b27); an endpoint behind an input port that the ECO reads between 8 and about 15 ps could still lose its margin in the reroute. E18b (E18's global route, the draft and ECO of 23f6b27) passes slack in `signoff`, hold +4.6 ps at FF. The top's global routing stage stopped in its hold repair on three output ports (`phy5_tx_data`) short of hold, which have no instance pin to insert at; the repair now inserts ahead of the port buffer (commit 933eb2c), and T31b's stage ends on T31's tree database. The draft route is one iteration again, since a second one did not bring the reroute's hold closer (E18b). From the stage times of E18, T31 and T31b the whole run takes about seven hours at 14 threads (partition to its views 1 hour 50 minutes, top to global routing 1 hour 35 minutes, draft 35 minutes, ECO about 2 hours, final stage and `signoff` about 1 hour 20 minutes), so it must start at the very beginning of a working session; the top has not yet been taken through its ECO in one round.
+- The clean-checkout closing run: `make -k -j3 signoff THREADS=14` on the flow of main, which rebuilds both levels with one ECO round each. The run of commit 4831345 (E18 and T31; [runs/closure.rst](runs/closure.rst), section 14) showed two faults, both fixed since. Its ECO had left two endpoints behind `phy_rx_valid` at +5.1 and +5.7 ps of hold, over its 5 ps margin, and they missed by 4.0 and 3.3 ps after the reroute: the reroute took 6.3 ps there (up to 15.0 ps at other endpoints behind input ports, which had more to give), and the ECO reads hold at FF with both corners loaded, so it counts the port budgets from a reference register 1.3 to 2.9 ps later at FF than sign-off's. The ECO now repairs hold to 8 ps at every endpoint (commit 23f6b27); an endpoint behind an input port that the ECO reads between 8 and about 15 ps could still lose its margin in the reroute. E18b (E18's global route, the draft and ECO of 23f6b27) ends SIGNOFF PASS for `d2d_port` with 28 checks, hold +4.6 ps at FF. The top's global routing stage stopped in its hold repair on three output ports (`phy5_tx_data`) short of hold, which have no instance pin to insert at; the repair now inserts ahead of the port buffer (commit 933eb2c), and T31b's stage ends on T31's tree database. The draft route is one iteration again, since a second one did not bring the reroute's hold closer (E18b). From the stage times of E18, T31 and T31b the whole run takes about seven hours at 14 threads (partition to its views 1 hour 50 minutes, top to global routing 1 hour 35 minutes, draft 35 minutes, ECO about 2 hours, final stage and `signoff` about 1 hour 20 minutes), so it must start at the very beginning of a working session; the top has not yet been taken through its ECO in one round.
 - Top `macros`: T30f's placement (T26's) was made with E14's partition LEF, whose obstructions span 0.097 to 107.591 um in x, where E16g's span 0.349 to 107.231 um. The layout keeps clear of both and drc and lvs pass, but the check compares the LEF in the database. A top run from its floorplan on E16g's views, as the closing run makes, reads the same LEF (pending `albireo_d2d:macros`).
 - Top global routing and its time: T30's first global route had 415 overflows, which its detailed route cleared; the stage's setup repair of the fabric input endpoints, whose only cells are the port buffers, took most of its 41 minutes, since the stage's estimate reads them about 40 ps worse than sign-off.
 - An input of the partition needs about 69 ps of path at FF under the 25 ps margin, because the reference register's early edge and the capturing register's late edge are 42 ps apart there with the 5% derates, and at most about 285 ps at SS. Two delay cells a bit fit both on the chunk register's inputs; the kit's delay cells slow 3.5 to 4 times from FF to SS behind a routed wire, so a delay cell cannot drive the wire to the flop (E10: -101.6 ps at SS).
