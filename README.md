@@ -107,7 +107,7 @@ Closed: coverage at both levels (in CI, no exclusion left), the specification wi
 Open, in the order they block the rest:
 
 - The clean-checkout closing run: `make -k -j3 signoff THREADS=14` on the flow of main, which rebuilds both levels with one ECO round each. The run of commit 4831345 (E18 and T31; [runs/closure.rst](runs/closure.rst), section 14) showed two faults, both fixed since. Its ECO had left two endpoints behind `phy_rx_valid` at +5.1 and +5.7 ps of hold, over its 5 ps margin, and they missed by 4.0 and 3.3 ps after the reroute: the reroute took 6.3 ps there (up to 15.0 ps at other endpoints behind input ports, which had more to give), and the ECO reads hold at FF with both corners loaded, so it counts the port budgets from a reference register 1.3 to 2.9 ps later at FF than sign-off's. The ECO now repairs hold to 8 ps at every endpoint (commit 23f6b27); an endpoint behind an input port that the ECO reads between 8 and about 15 ps could still lose its margin in the reroute. E18b (E18's global route, the draft and ECO of 23f6b27) ends SIGNOFF PASS for `d2d_port` with 28 checks, hold +4.6 ps at FF. The top's global routing stage stopped in its hold repair on three output ports (`phy5_tx_data`) short of hold, which have no instance pin to insert at; the repair now inserts ahead of the port buffer (commit 933eb2c), and T31b's stage ends on T31's tree database. The draft route is one iteration again, since a second one did not bring the reroute's hold closer (E18b). From the stage times of E18, T31 and T31b the whole run takes about seven hours at 14 threads (partition to its views 1 hour 50 minutes, top to global routing 1 hour 35 minutes, draft 35 minutes, ECO about 2 hours, final stage and `signoff` about 1 hour 20 minutes), so it must start at the very beginning of a working session; the top has not yet been taken through its ECO in one round.
-- Top `macros`: T30f's placement (T26's) was made with E14's partition LEF, whose obstructions span 0.097 to 107.591 um in x, where E16g's span 0.349 to 107.231 um. The layout keeps clear of both and drc and lvs pass, but the check compares the LEF in the database. A top run from its floorplan on E16g's views, as the closing run makes, reads the same LEF (pending `albireo_d2d:macros`).
+- Top `macros`: T30f's placement (T26's) was made with E14's partition LEF, whose obstructions span 0.097 to 107.591 um in x, where E16g's span 0.349 to 107.231 um. The layout keeps clear of both and drc and lvs pass, but the check compares the LEF in the database. A top run from its floorplan reads the LEF it is placed with, as the closing run does; the row `albireo_d2d:macros` has left `signoff/pending` ahead of that run (at commit cdbd28a and before, T30f's verdict was OPEN on this row), since `signoff` fails a pending row under which nothing fails.
 - Top global routing and its time: T30's first global route had 415 overflows, which its detailed route cleared; the stage's setup repair of the fabric input endpoints, whose only cells are the port buffers, took most of its 41 minutes, since the stage's estimate reads them about 40 ps worse than sign-off.
 - An input of the partition needs about 69 ps of path at FF under the 25 ps margin, because the reference register's early edge and the capturing register's late edge are 42 ps apart there with the 5% derates, and at most about 285 ps at SS. Two delay cells a bit fit both on the chunk register's inputs; the kit's delay cells slow 3.5 to 4 times from FF to SS behind a routed wire, so a delay cell cannot drive the wire to the flop (E10: -101.6 ps at SS).
 - Flat timing reads the partition configuration pins' 470 ps bound as no valid endpoint and times those crossings by the 941 ps bound alone. The partition's Liberty view gives one clock-to-output arc per output, which at `phy0_tx_data[168]` lies about 9 ps (FF) to 20 ps (SS) later than the flat early delay of the same path after the top's early derate (E16c's views against a flat run on E16c and T28), so hold read through the views is optimistic by up to that much; the flat check times these paths without the views.
