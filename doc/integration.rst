@@ -630,11 +630,10 @@ The further limitations below bear on the chip.
 * Flat timing in ``shift`` holds each clock gate's scan enable low so that
   the clock passes, and leaves out the gates' own enable checks in that mode.
   Sign-off times ``shift`` without this.
-* Flops, latches and clock gates are swapped back to LVT after the placement
-  repairs, which undoes the setup gain of the repairs' swaps.
-* One branch of ``rx_check`` (``else if (link_drop)``) can never be taken,
-  and its term in the abort logic has no effect. It is excluded from
-  coverage with that reason.
+* The clock tree builder takes its dummy loads in any threshold voltage, and
+  the final stage swaps them to their LVT twins after the last timing
+  repair; the swap keeps each footprint, and sign-off reads the swapped
+  netlist.
 * The testbenches have known gaps (Albireo-D2D Specification, section 11.1).
   The top's channel model never leaves idle cycles inside a flit, which the
   receiver must accept, and the partition's channel model can build a backlog
