@@ -105,6 +105,10 @@ table.
    T31    albireo_d2d  4831345   global route   failed                                    389
    E18b   d2d_port     23f6b27   final          +10.4                 0         +4.6      0         19,947    4,153
    T31b   albireo_d2d  933eb2c   global route   -39.0     n/m         n/m       0.0       389
+   E19    d2d_port     4ec7ac8   final          +8.9                  0         +1.6      0         19,947    4,119
+   T32    albireo_d2d  4ec7ac8   ECO            -17.0                           -22.0
+   E19a   d2d_port     4ec7ac8+  ECO reroute    stopped
+   E19b   d2d_port     4ec7ac8+  ECO reroute    n/m
    =====  ===========  ========  =============  ========  ==========  ========  ========  ========  ========  =========
 
 E1, E3 and E4 are signoff's own timing of the extracted database (SS setup, FF hold,
@@ -173,6 +177,14 @@ database through the draft route and ECO of commit 23f6b27, read as E16;
 T31b takes T31's tree database through the global routing stage of commit
 933eb2c, with the stage's own estimate after its last incremental route
 and the overflow of its first global route.
+E19 and T32 are the clean-checkout ``make -k -j3 signoff`` of commit
+4ec7ac8: E19's figures are ``signoff``'s, read as E16, and its two
+router violations fail routing and lvs; T32's are its ECO's reading on
+the draft's extraction, setup after sizing and hold before the repair
+(section 15). E19a and E19b route E19's ECO placement again in sessions of
+their own: E19a with another router seed, stopped after two iterations
+that gave the ECO's own counts; E19b with M5 obstructions over the memory
+macros' pin columns (its router violations in section 15).
 
 H2 ran the global routing stage again on E13's tree stage with the changes
 of its record (a wire split, setup and scan hold margins, slew repair after

@@ -8,6 +8,45 @@ source flow/scripts/repair.tcl
 # Layers, their adjustments and the partitions' M7 (repair.tcl)
 routing_setup
 
+# M5 over the memory macros' pin columns
+# The memory macros block M1 to M4 over their whole area, pins included,
+# and leave M5 open, so the router may come down into a pin column from
+# M5. After run E19's ECO the net of the retry macro's wd_in[163] did so
+# at u_retry_buf/g_macro[1] (a V4 via 0.094 um inside the pin edge, on the
+# pin of wd_in[94]), and the reroute ended with two shorts there after 51
+# iterations. An M5 obstruction 0.3 um deep over each macro's pin column,
+# from its lowest signal pin to its highest, leaves the pins to M4 from
+# outside the macro (run E19b). Every signal pin of both macros lies on
+# one edge (x 0 to 0.036 um in the LEF).
+set obstructed 0
+set m5 [[$block getTech] findLayer M5]
+set depth [expr { round(0.3 * [$block getDbUnitsPerMicron]) }]
+foreach inst [$block getInsts] {
+  if { ![string match fake* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] ni {POWER GROUND} } {
+      lappend pins [$iterm getBBox]
+    }
+  }
+  set x0 [tcl::mathfunc::min {*}[lmap pin $pins { $pin xMin }]]
+  set x1 [tcl::mathfunc::max {*}[lmap pin $pins { $pin xMax }]]
+  set y0 [tcl::mathfunc::min {*}[lmap pin $pins { $pin yMin }]]
+  set y1 [tcl::mathfunc::max {*}[lmap pin $pins { $pin yMax }]]
+  if { $x0 == [$box xMin] && $x1 - $x0 < $depth } {
+    odb::dbObstruction_create $block $m5 $x0 $y0 [expr { $x0 + $depth }] $y1
+  } elseif { $x1 == [$box xMax] && $x1 - $x0 < $depth } {
+    odb::dbObstruction_create $block $m5 [expr { $x1 - $depth }] $y0 $x1 $y1
+  } else {
+    error "[$inst getName]: signal pins not on one edge"
+  }
+  incr obstructed
+}
+puts "M5 obstructions over macro pin columns: $obstructed"
+
 # Routing
 pin_access
 # At the top the last overflow is one wire too many in cells along the mesh
