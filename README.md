@@ -16,7 +16,7 @@ Right, the routed and filled partition (run E14: E13's placement flow with the c
 
 ## Status
 
-The design is not signed off. The best routed databases are E16g (partition, `signoff` PASS) and T30f (top, every check passes but `macros`, which compares the partition LEF that its placement was made with), both from successive ECO rounds on older routes, and the project's own checks all pass on them (commits 62bf285 and 696929b). `make` does not rebuild these databases from one commit, so the design is signed off only when a clean-checkout `make -k -j3 signoff THREADS=14` passes. The last such run is that of commit 4831345 (runs E18 and T31, 3 hours 17 minutes, [runs/closure.rst](runs/closure.rst), section 14): the partition passed every check but slack, two endpoints behind `phy_rx_valid` missing hold by 4.0 and 3.3 ps at FF (setup +10.6 ps at SS), and the top stopped in its global routing stage, whose hold repair met an output port and could not take it. Both causes are fixed (commits 23f6b27 and 933eb2c): E18b, E18's global route taken through the draft route and the ECO of 23f6b27, ends SIGNOFF PASS for `d2d_port` with 28 checks (setup +10.4 ps, hold +4.6 ps, IR 0.386%), and no clean-checkout run of the fixed flow has been made yet. The run before, of commit dcb31fb (E4 and T21, 5 hours 19 minutes), ended SIGNOFF FAIL at both levels. Every figure in the table below is from E4 and T21 unless its row names another run.
+The design is not signed off. The closing run of commit 4ec7ac8 (`make -k -j3 signoff THREADS=14` on a clean clone, runs E19 and T32, [runs/closure.rst](runs/closure.rst), section 15) took the partition through one ECO round: its `signoff` run passes every check but routing and lvs, lock and record included (setup +8.9 ps at SS, hold +1.6 ps at FF, IR 0.386%, port skew 29.7 ps), and those two read one short, left by the ECO's reroute at a retry macro's pin column, where a net came down from M5 through the macro's edge onto the pin of another. The global routing stage now puts an M5 obstruction over each memory macro's pin column (commit efc0b9c); E19b, E19's ECO placement routed again with these obstructions, ends with no router violation after 8 iterations (a routing trial on one placement, not timed or signed off). The top (T32) went through its global routing stage in a clean run for the first time (the hold repair at output ports held) and reached its ECO on the draft (setup -17.0 ps after sizing at `u_port5`'s fabric pins, two BUFx12f of useful skew at `u_port5/clk_link` and one at `u_port0/clk_link`, 461 delay cells); its reroute, final stage and `signoff` had not ended at commit efc0b9c, and its `levels` check cannot pass on E19. The best routed databases remain E16g (partition, `signoff` PASS) and T30f (top, every check passed but `macros`, since its placement was made with an older partition LEF), both from successive ECO rounds on older routes, and the project's own checks all pass on them (commits 62bf285 and 696929b). The run of commit 4831345 (E18 and T31, section 14) failed the partition's hold by 4.0 ps and stopped the top in its global routing stage, both fixed since (23f6b27, 933eb2c); the run of commit dcb31fb (E4 and T21, 5 hours 19 minutes) ended SIGNOFF FAIL at both levels. Every figure in the table below is from E4 and T21 unless its row names another run.
 
 The misses of E4 and T21 have since been worked down by class ([runs/closure.rst](runs/closure.rst)):
 
@@ -106,8 +106,8 @@ Closed: coverage at both levels (in CI, no exclusion left), the specification wi
 
 Open, in the order they block the rest:
 
-- The clean-checkout closing run: `make -k -j3 signoff THREADS=14` on the flow of main, which rebuilds both levels with one ECO round each. The run of commit 4831345 (E18 and T31; [runs/closure.rst](runs/closure.rst), section 14) showed two faults, both fixed since. Its ECO had left two endpoints behind `phy_rx_valid` at +5.1 and +5.7 ps of hold, over its 5 ps margin, and they missed by 4.0 and 3.3 ps after the reroute: the reroute took 6.3 ps there (up to 15.0 ps at other endpoints behind input ports, which had more to give), and the ECO reads hold at FF with both corners loaded, so it counts the port budgets from a reference register 1.3 to 2.9 ps later at FF than sign-off's. The ECO now repairs hold to 8 ps at every endpoint (commit 23f6b27); an endpoint behind an input port that the ECO reads between 8 and about 15 ps could still lose its margin in the reroute. E18b (E18's global route, the draft and ECO of 23f6b27) ends SIGNOFF PASS for `d2d_port` with 28 checks, hold +4.6 ps at FF. The top's global routing stage stopped in its hold repair on three output ports (`phy5_tx_data`) short of hold, which have no instance pin to insert at; the repair now inserts ahead of the port buffer (commit 933eb2c), and T31b's stage ends on T31's tree database. The draft route is one iteration again, since a second one did not bring the reroute's hold closer (E18b). From the stage times of E18, T31 and T31b the whole run takes about seven hours at 14 threads (partition to its views 1 hour 50 minutes, top to global routing 1 hour 35 minutes, draft 35 minutes, ECO about 2 hours, final stage and `signoff` about 1 hour 20 minutes), so it must start at the very beginning of a working session; the top has not yet been taken through its ECO in one round.
-- Top `macros`: T30f's placement (T26's) was made with E14's partition LEF, whose obstructions span 0.097 to 107.591 um in x, where E16g's span 0.349 to 107.231 um. The layout keeps clear of both and drc and lvs pass, but the check compares the LEF in the database. A top run from its floorplan reads the LEF it is placed with, as the closing run does; the row `albireo_d2d:macros` has left `signoff/pending` ahead of that run (at commit cdbd28a and before, T30f's verdict was OPEN on this row), since `signoff` fails a pending row under which nothing fails.
+- The clean-checkout closing run: `make -k -j3 signoff THREADS=14` on the flow of main, which rebuilds both levels with one ECO round each. The run of commit 4ec7ac8 (E19 and T32; [runs/closure.rst](runs/closure.rst), section 15) failed the partition's routing and lvs on one short at a retry macro's pin column that the ECO's reroute could not clear in 51 iterations. The router could not mend it on the routed database: with the other wires kept it stops on a pin with no access point (DRT-1231), a second route in the same session counts each violation twice, and another seed gives the same route. The fix keeps the router out of the macros' pin columns on M5 (commit efc0b9c). E19's placement differed from E18's (same netlist, HPWL 0.1 um apart after the tree's legalization), so placement at 14 threads does not repeat exactly. The run takes about seven hours and must start at the very beginning of a working session; its build survives in the build folder for the next session if the session ends first. The 8 ps hold margin of the ECO held in E19 (hold +1.6 ps at FF); an endpoint behind an input port that the ECO reads between 8 and about 15 ps could still lose its margin in the reroute.
+- Top `macros`: T30f's placement was made with E14's partition LEF, which the check compares with the current one; a top run from its floorplan reads the LEF it is placed with, and the row `albireo_d2d:macros` has left `signoff/pending` (commit 4ec7ac8), since `signoff` fails a pending row under which nothing fails.
 - Top global routing and its time: T30's first global route had 415 overflows, which its detailed route cleared; the stage's setup repair of the fabric input endpoints, whose only cells are the port buffers, took most of its 41 minutes, since the stage's estimate reads them about 40 ps worse than sign-off.
 - An input of the partition needs about 69 ps of path at FF under the 25 ps margin, because the reference register's early edge and the capturing register's late edge are 42 ps apart there with the 5% derates, and at most about 285 ps at SS. Two delay cells a bit fit both on the chunk register's inputs; the kit's delay cells slow 3.5 to 4 times from FF to SS behind a routed wire, so a delay cell cannot drive the wire to the flop (E10: -101.6 ps at SS).
 - Flat timing reads the partition configuration pins' 470 ps bound as no valid endpoint and times those crossings by the 941 ps bound alone. The partition's Liberty view gives one clock-to-output arc per output, which at `phy0_tx_data[168]` lies about 9 ps (FF) to 20 ps (SS) later than the flat early delay of the same path after the top's early derate (E16c's views against a flat run on E16c and T28), so hold read through the views is optimistic by up to that much; the flat check times these paths without the views.
@@ -118,4 +118,4 @@ Open, in the order they block the rest:
 - Clock cells are swapped to LVT in the final stage, after timing repair (the tree builder's dummy loads).
 - Flat timing in `shift` sets each clock gate's SE pin to 0 for OpenSTA, which passes no clock through a gate whose SE is held high; the gates' own enable checks in `shift` are left out there (signoff times shift without this).
 - Mutants that survive and bench weaknesses are listed in Albireo-D2D Specification, section 11.1.
-- Release 1.0 waits for a clean-checkout `make signoff` that passes; no release run has been made.
+- Release 1.0 waits for a clean-checkout `make signoff` that passes at both levels; no release run has been made.
