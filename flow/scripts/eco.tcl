@@ -18,7 +18,7 @@ proc net_shapes { } {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins [$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]/[[$inst getMaster] getName]
     }
     dict set shapes [$net getName] [lsort $pins]
   }
@@ -304,6 +304,10 @@ puts [format "wire capacitance of the estimate: %.4f fF/um" $wire_capacitance]
 # Repair
 remove_fillers
 set before [net_shapes]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 global_route -start_incremental
 # A new buffer's net has no global route yet, and rebuffering then stops
 # (RSZ-0074): the ECO only sizes and swaps Vt for setup. Slew
@@ -346,7 +350,25 @@ delay_short_captures 20.0 30.0
 # beat_toggle, FF alone +2.3 ps, and after the reroute sign-off read
 # -4.0 ps.
 repair_hold "" 8.0 0 8.0
+
+# Only new and resized cells move in legalization. The ECO times the
+# clock tree and the registers where they stand, and run T32's
+# legalization moved them: u_ahb_regs.error_second, which the ECO read at
+# +12.5 ps of hold at FF, missed by 4.9 ps after it.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+       && [dict get $masters $name] eq [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 legalize $level
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "legalization: [llength $locked] cells held in place"
 # The top allows the thin mesh bus overflow, as its global route does, and
 # leaves it to the detailed router.
 set congestion [expr { $level eq "albireo_d2d" ? "-congestion_iterations 3 -allow_congestion" : "" }]
@@ -357,18 +379,31 @@ set after [net_shapes]
 # net again from its guides, and with the other nets' wires kept it left 76
 # of them open and stopped (segmentation fault, 13 minutes in): every
 # signal wire is removed, and the nets are routed from the new guides.
-set changed 0
+# Clock nets that the repair left alone keep their wires, so that the tree
+# is routed as the ECO timed it. With every wire removed, run T32's reroute
+# took 17.4 ps of hold from u_ahb_regs.error_second and 18.1 ps from
+# u_ahb_regs.cfg_write[3], both between leaves of the clk_fab register
+# tree. E19's ECO placement routed with its 567 clock nets kept passed the
+# router's first iterations without a pin lacking access (DRT-1231).
+set changed {}
 dict for {name pins} $after {
   if { ![dict exists $before $name] || [dict get $before $name] ne $pins } {
-    incr changed
+    dict set changed $name 1
   }
 }
-puts "nets changed by the repair: $changed"
+puts "nets changed by the repair: [dict size $changed]"
+set kept 0
 foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
+  if { [$net isSpecial] || [$net getWire] eq "NULL" } {
+    continue
   }
+  if { [$net getSigType] eq "CLOCK" && ![dict exists $changed [$net getName]] } {
+    incr kept
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
 }
+puts "clock nets kept with their wires: $kept"
 
 route_and_fill build/$level/14_eco_drc.rpt build/$level/14_eco_routed.odb
 

@@ -39,11 +39,45 @@
 # fab_tx_vc[1] that drove 11 fF of wire to u_tx_ingress/offer_hit[3], and
 # after the reroute that path missed setup by 145 ps at SS. The pass below
 # puts each cell at its endpoint's pin, so that it drives no long wire.
+# The resizer must not put its delay cell at a control input, where it
+# drives the wire to the flops. In run T32 it put an HB4xp67 (hold6558) on
+# u_port0's pwr_state[1] ahead of that wire, and behind the top's slower
+# input slew flat timing read the cell at 507 ps at SS, 142.4 ps over the
+# link cycle, where the partition's own timing with its driving cell passed
+# it. The port's net and its input buffer's net are left alone, so that the
+# delay goes next to the flop.
+proc control_input_nets { } {
+  global block
+  set nets {}
+  foreach port [get_ports -quiet {rst_n pwr_state[*] pwr_epoch[*]}] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    lappend nets [get_nets [$net getName]]
+    foreach iterm [$net getITerms] {
+      if { ![string match BUF* [[[$iterm getInst] getMaster] getName]] || ![$iterm isInputSignal] } {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+          lappend nets [get_nets [[$output getNet] getName]]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
 proc repair_hold { { parasitics placement } { scan_margin 0.0 } { resizer 1 } { margin 0.0 } } {
   set delay_cells [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R}]
   unset_dont_use $delay_cells
   if { $resizer } {
+    set held [control_input_nets]
+    if { [llength $held] } {
+      set_dont_touch $held
+    }
     repair_timing -hold
+    if { [llength $held] } {
+      unset_dont_touch $held
+    }
   }
 
   # one HB cell of each size adds about this much at FF
