@@ -364,8 +364,8 @@ section 2.2.
    ``rst_link_n``    4 ``clk_link`` cycles        All six partitions (through power
                                                   control) and the link side of power
                                                   control
-   ``rst_fab_n``     4 ``clk_fab`` cycles         Registers, status synchronizers and the
-                                                  fabric side of power control
+   ``rst_fab_n``     4 ``clk_fab`` cycles         Registers and the fabric side of power
+                                                  control
    ================  ===========================  =========================================
 
 The clock of a domain must run while its reset is released. After

@@ -48,8 +48,7 @@ where it holds only data.
    ===============  =========================  =============================
    ``rst_link_n``   4 ``clk_link`` cycles      All six ports, link side of
                                                power control
-   ``rst_fab_n``    4 ``clk_fab`` cycles       Registers, status
-                                               synchronizers, fabric side of
+   ``rst_fab_n``    4 ``clk_fab`` cycles       Registers, fabric side of
                                                power control
    port ``rst_n``   16 ``clk_link`` cycles,    One partition (driven by
                     and longer than the PHY    power control, which holds
@@ -73,17 +72,20 @@ afterwards, and flits held in the retry and receive buffers are lost. The
 registers keep their values. Power control applies the registered power
 states again and resends each port's configuration once the reset ends.
 
-A reset of ``rst_fab_n`` alone returns every register to its reset value.
-The ports see this as register writes. Each port receives the default
-configuration, and each power state returns to AUTO. A port that was ON
-stays up, since AUTO and ON differ only in clock gating. A port that was OFF
-or in BIST leaves it through the port reset sequence of section 7. Links
-that stay up carry traffic through the fabric reset without loss.
+A reset of ``rst_fab_n`` alone returns every register to its reset value
+except LINK_STATUS and the counters. The status synchronizers have no reset,
+so these keep showing the ports through a fabric reset. The ports see the
+reset as register writes. Each port receives the default configuration, and
+each power state returns to AUTO. A port that was ON stays up, since AUTO
+and ON differ only in clock gating. A port that was OFF or in BIST leaves it
+through the port reset sequence of section 7. PWR_STATUS then reads 0x555 at
+once, with no busy bit, even for a port that is still leaving OFF or BIST.
+Links that stay up carry traffic through the fabric reset without loss.
 
 A partition reset (port ``rst_n``) clears everything in that partition.
-``pwr_state`` changes only while ``rst_n`` is low, and OFF is entered only
-after 16 cycles of reset in another state, so every flip-flop has been
-cleared before the clocks stop.
+``pwr_state`` changes only while ``rst_n`` is low, except a change between
+AUTO and ON (section 7). OFF is entered only after 16 cycles of reset in
+another state, so every flip-flop has been cleared before the clocks stop.
 
 2.2 Behaviour in reset
 ----------------------
@@ -111,7 +113,9 @@ No port accepts a transfer while the logic behind it is in reset.
 Every port of ``d2d_port`` is synchronous to ``clk_link`` except
 ``cfg_req``, which comes from the fabric clock domain through a two-flop
 synchronizer, and ``cfg_keepalive`` and ``cfg_replay_timeout``, which are
-held stable while ``cfg_req`` differs from ``cfg_ack``.
+held stable while ``cfg_req`` differs from ``cfg_ack``. Until its first
+configuration handshake after a reset the port uses a keep-alive interval of
+256 and a replay timeout of 512 link cycles.
 
 .. table:: d2d_port ports
 
@@ -144,7 +148,8 @@ held stable while ``cfg_req`` differs from ``cfg_ack``.
    ``cfg_keepalive``            in    12     Keep-alive interval in link cycles
    ``cfg_replay_timeout``       in    12     Replay timeout in link cycles
    ``sts_link_up``              out   1      Link is up
-   ``sts_crc_err_gray``         out   16     Bad chunks received, Gray code
+   ``sts_crc_err_gray``         out   16     Bad chunks received (section 9), Gray
+                                             code
    ``sts_nak_gray``             out   16     Naks started, Gray code
    ``sts_replay_gray``          out   16     Replays started, Gray code
    ``bist_done``                out   1      Memory test finished
@@ -261,18 +266,19 @@ of one end to ``phy_rx_*`` of the other must be at most 24 link cycles.
 2. A good data flit whose ``seq`` is behind the expected number
    (``seq - expected`` modulo 256 of 128 or more) is a duplicate and is
    dropped silently.
-3. A bad chunk, a cut flit, or a good data flit ahead of the expected number
-   (``seq - expected`` modulo 256 from 1 to 127) is an error. If the
-   receiver is not in the nak state, it enters it with a new ``nak_id``
-   (the previous one plus 1, modulo 4). In the nak state, a flit whose chunk
-   0 is good and carries the expected ``seq`` but which then fails also
-   starts a new nak identifier. Every other error in the nak state is dropped
-   silently.
+3. A bad chunk, a cut flit, or a data flit ahead of the expected number
+   (``seq - expected`` modulo 256 from 1 to 127) is an error. A flit ahead
+   is an error as soon as its chunk 0 is judged good. If the receiver is not
+   in the nak state, it enters it with a new ``nak_id`` (the previous one
+   plus 1, modulo 4). In the nak state, a data flit whose chunk 0 is good
+   and carries the expected ``seq`` but which then fails also starts a new
+   nak identifier. Every other error in the nak state is dropped silently.
 4. The receiver leaves the nak state when it accepts the expected flit. While
    in it, every header it sends has ``nak`` set with the current ``nak_id``.
-5. The ``ack``, ``nak``, ``nak_id`` and limit fields of every chunk 0 whose
-   CRCs pass are applied, whatever its type, sequence number or the
-   receiver's nak state, once the link is up. They are cumulative.
+5. The ``ack``, ``nak``, ``nak_id`` and limit fields of every data or
+   credit-only chunk 0 whose CRCs pass are applied, whatever its sequence
+   number or the receiver's nak state, once the link is up. They are
+   cumulative.
 6. A flit that is aborted, cut, dropped or received while the link is not up
    returns no credit. Its chunks that have not left to the fabric are
    discarded. If at least one of its chunks has left, ``fab_rx_abort`` is
@@ -296,7 +302,8 @@ of one end to ``phy_rx_*`` of the other must be at most 24 link cycles.
    with new flits. A new nak during a replay starts the replay again from the
    acknowledged number plus one. An ``ack`` that covers the flit at the send
    pointer moves the send pointer to ``ack`` + 1, and a flit in flight that
-   it covers is finished, not cut.
+   it covers is finished, not cut, unless the same header carries a new
+   ``nak_id`` (rule 1).
 4. The refreshable header fields are written into every flit sent,
    replays included.
 5. A data flit is sent only once all eight of its beats are in the retry
@@ -353,6 +360,9 @@ change an offer that has not been taken only at a flit's first chunk, so a
 channel without credit never blocks another. After a flit's first chunk is
 taken, the fabric offers the rest of that flit in order on the same channel.
 
+While the link is not UP every ready bit is 0 at a flit boundary, and the
+rest of a flit in progress is taken and discarded.
+
 A flit must end with ``fab_tx_last`` on its fourth chunk. A flit whose
 ``fab_tx_last`` comes on an earlier chunk is discarded. A fourth chunk
 without ``fab_tx_last`` is discarded with its flit, and so is every chunk up
@@ -364,19 +374,20 @@ credit and no sequence number.
 
 A chunk is taken in a cycle in which ``fab_rx_valid`` and
 ``fab_rx_ready[fab_rx_vc]`` are both 1. The fabric raises
-``fab_rx_ready[v]`` only when it has room for a whole flit of channel *v*,
-and once it has taken a flit's first chunk it takes the rest of that flit
-without waiting on any other transfer. The port delivers one flit at a time,
-its chunks in order and ``fab_rx_last`` on the fourth. Flits of one channel
-leave in the order accepted. Flits of different channels may leave in any
-order, and the port offers a flit of another channel when the offered
-channel is not ready. An offer that has not been taken may be withdrawn only
-at a flit's first chunk.
+``fab_rx_ready[v]`` only when it has room for a whole flit of channel *v*.
+Inside a flit the fabric may hold ``fab_rx_ready[v]`` low for a time, but
+never until another transfer of this port has taken place. The port
+delivers one flit at a time, its chunks in order and ``fab_rx_last`` on the
+fourth. Flits of one channel leave in the order accepted. Flits of
+different channels may leave in any order, and the port offers a flit of
+another channel when the offered channel is not ready. An offer that has not
+been taken may be withdrawn only at a flit's first chunk.
 
 ``fab_rx_abort`` is not qualified by ``fab_rx_valid`` or ``fab_rx_ready``. It
 is 1 for one cycle after the taken chunks of a flit that has been aborted,
 and throughout any reset of the partition, and it tells the fabric to
 discard the flit in progress. A flit's chunks never leave after its abort.
+``fab_rx_valid`` is 0 in every cycle in which ``fab_rx_abort`` is 1.
 
 5.8 Receive buffer and the link restart
 ---------------------------------------
@@ -477,6 +488,8 @@ The top repeats each partition's PHY and fabric ports with the port number
 The mesh bus passes through two register stages on ``clk_fab`` with no reset
 and no enable, so ``mesh_out`` equals ``mesh_in`` of two cycles before.
 
+The RTL ties ``scan_out`` low. The chains are stitched in the layout.
+
 7. Power states
 ===============
 
@@ -501,8 +514,11 @@ port's ``rst_n``, holds it 16 link cycles, advances ``pwr_epoch`` and sets
 port is leaving OFF. For OFF it then stops the clocks and holds the reset.
 For the other states it holds the reset 48 more link cycles with the clocks
 running and releases it. After each release it resends the port's
-configuration. PWR_STATUS shows the port busy from the register write until
-the sequence ends, and the applied state then equals the requested one.
+configuration. PWR_STATUS shows the port busy from the register write. Busy
+clears a few fabric cycles after the sequence ends (at the release, or for
+OFF once the state is applied), before the configuration is resent, and the
+applied state then equals the requested one. A change between AUTO and ON
+also shows busy, from the write until the link side has applied it.
 
 A write to PWR_CTRL during a sequence changes the request. The sequence in
 progress completes, and a new one starts if the request still differs from
@@ -551,6 +567,11 @@ read in the cycle of an increment returns either value. A counter read while
 its port's reset sequence is in progress (PWR_STATUS bit 16+\ *p*) may return
 any value, and it reads 0 once the sequence ends. PWR_STATUS reads 0x555
 after reset because the ports come up in AUTO.
+
+A chunk counts in PORTp_CRC_ERR when both its beats arrive and its CRCs
+fail, in INIT as in UP. An incomplete chunk does not count. A replay counts
+in PORTp_REPLAY whenever a new nak or the timer restarts sending from the
+oldest unacknowledged flit, whether that flit has been sent or not.
 
 10. Requests that meet
 ======================

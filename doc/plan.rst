@@ -674,8 +674,8 @@ synchronous control inputs (``rst_n``, ``pwr_state``, ``pwr_epoch``) carry
 470 ps, because they come from ``pwr_ctrl`` in the north strip over up to
 about 300 um of wire. The configuration, status and BIST ports cross clock
 domains (section 8.4). Their paths are bounded to one link period between the
-launching and capturing flops. In mode ``shift`` the scan ports carry 4 ns,
-which is 40% of the period.
+launching and capturing flops. The scan ports carry 376 ps at the top and
+436 ps at the partition, in both modes.
 
 The top's 60 ps follow from how its check of a partition pin differs from
 the partition's own. The two differ only between the top's reference
@@ -1013,8 +1013,8 @@ current request levels (2 cycles) and the register that compares request and
 acknowledge must see them (1 cycle). One more cycle covers an assertion that
 begins just after an edge.
 
-``rst_fab_n`` (4 fabric cycles) clears ``ahb_regs``, ``status_sync`` and the
-fabric side of ``pwr_ctrl``. Before the fabric side sends its first request after the reset, its
+``rst_fab_n`` (4 fabric cycles) clears ``ahb_regs`` and the fabric side of
+``pwr_ctrl``. Before the fabric side sends its first request after the reset, its
 synchronizers must pass the link side's current acknowledge levels and the
 comparing register must see them, with one cycle for the start of the
 assertion.
@@ -1031,8 +1031,9 @@ more before release, which also covers the PHY round trip (Albireo-D2D
 Interface, section 7).
 
 ``pwr_state`` and ``pwr_epoch`` come from the link side of ``pwr_ctrl`` on
-``clk_link`` and change only while the port's ``rst_n`` is held (Albireo-D2D
-Interface, section 7), so the partition registers them without synchronizers.
+``clk_link``, so the partition registers them without synchronizers. They
+change only while the port's ``rst_n`` is held, except a change between AUTO
+and ON (Albireo-D2D Interface, section 7).
 The port takes its session number from ``pwr_epoch`` at the end of its reset
 (Albireo-D2D Interface, section 5.9). State BIST keeps the data path units in
 synchronous reset for as long as it lasts, and leaving it passes a new port
@@ -1047,10 +1048,12 @@ values at the first of these edges, except ``fab_rx_abort``. Its register is
 behind the receive root gate, and where that gate was closed the reset opens
 it first, so the abort rises at the second edge. The fabric can take no chunk
 in between, because ``fab_rx_valid`` is 0 whenever the receive gate is
-closed. A chunk taken at that same edge is lost
-with the other flits in the partition. Gating ``fab_tx_ready`` with ``rst_n``
-instead would make a path from ``rst_n`` (470 ps) through the partition to a
-fabric output (530 ps), which is longer than the period. The PHY input
+closed. A chunk taken at that same edge is lost with the other flits in the
+partition. From power-up every output of the list, ``fab_rx_abort``
+included, may take its reset value only at the second edge. Gating
+``fab_tx_ready`` with ``rst_n`` instead would make a path from ``rst_n``
+(470 ps) through the partition to a fabric output (530 ps), which is longer
+than the period. The PHY input
 register's valid bit is held clear from the first edge, and beats are dropped
 from then on. ``ahb_hreadyout`` and ``ahb_hresp`` come from registers that take
 their reset values at the first ``clk_fab`` edge after the fabric reset
