@@ -456,11 +456,12 @@ section 10.
 8.1 Scan
 --------
 
-Every flop of the block is a scan flop on one of 56 chains, stitched in the
-layout. ``scan_in`` and ``scan_out`` bits 8\ *p* to 8\ *p* + 7 carry the
-eight chains of partition *p*, and bits 48 to 55 carry the top's own chains.
-Each chain keeps to one clock, so no chain needs a lockup latch, and a
-chain's ``scan_out`` bit is the last flop of that chain.
+Every flop of the block except the four of the reset synchronizers is a scan
+flop on one of 56 chains, stitched in the layout. ``scan_in`` and
+``scan_out`` bits 8\ *p* to 8\ *p* + 7 carry the eight chains of partition
+*p*, and bits 48 to 55 carry the top's own chains. Each chain keeps to one
+clock, so no chain needs a lockup latch, and a chain's ``scan_out`` bit is
+the last flop of that chain.
 
 .. table:: Scan chains (T21 over E4)
 
@@ -474,11 +475,11 @@ chain's ``scan_out`` bit is the last flop of that chain.
    55                      ``clk_link``  126        no        Top
    ======================  ============  =========  ========  =============
 
-A partition holds 4,612 flops and the block 30,301. On an inverted chain
-``scan_out`` gives the complement of the bit shifted in. Every chain shifts
-a pattern in and out unchanged on the routed netlists (E4 and T21, the
-project's scan shift simulation). The layout writes no scan DEF, and the
-order of each chain follows from the stitched netlist.
+The chains hold 4,612 flops in each partition and 30,301 in the block. On an
+inverted chain ``scan_out`` gives the complement of the bit shifted in.
+Every chain shifts a pattern in and out unchanged on the routed netlists
+(E4 and T21, the project's scan shift simulation). The layout writes no
+scan DEF, and the order of each chain follows from the stitched netlist.
 
 ``scan_en`` selects shift in every scan flop. ``test_mode`` holds every clock
 gate open through its test enable and passes both reset pins through their
@@ -491,6 +492,29 @@ about 2 ns (``scan_en``, T21), which no functional cycle gives.
 Only the modes ``func`` and ``shift`` are constrained. A capture cycle with
 ``test_mode`` high is not timed, and functional traffic with ``test_mode``
 high is not supported (section 10).
+
+The two stages of each reset synchronizer (``u_rst_link`` and ``u_rst_fab``)
+are on no chain. They need an asynchronous clear and map to
+``DFFASRHQNx1``, and the kit has no scan flop with an asynchronous reset, so
+scan insertion, which swaps only ``DFFHQN`` cells, leaves them in place.
+Because test mode passes the reset pin around them, scan sees neither these
+four flops nor the functional input of the synchronizer's output
+multiplexer. A stuck-at fault on one of these stages is therefore not
+detected by the scan test. A stage stuck at 0 holds its domain in reset in
+functional operation, and a stage stuck at 1 never resets it.
+
+These stages are covered by simulation only, as listed below.
+
+* The four-state reset simulation of the top RTL clears them asynchronously
+  from unknown values with ``test_mode`` low, and checks that every control
+  output is known after the reset and that every port leaves its reset.
+* The top testbench applies ``rst_link_n`` and ``rst_fab_n`` alone and
+  together at minimum length with ``test_mode`` low, and checks that the
+  ports and the AHB-Lite outputs are in reset and that the links come up
+  again. In test mode it applies both resets again and checks that the
+  fabric domain leaves reset at the first edge after ``rst_fab_n`` rises.
+* The memory test simulation of the routed top netlist (section 8.2)
+  releases both resets through these cells with ``test_mode`` low.
 
 8.2 Memory test
 ---------------

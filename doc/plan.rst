@@ -1092,15 +1092,28 @@ zero. It reads zero once the sequence has ended.
 8.5 Scan
 --------
 
-Both levels have full scan, stitched in the layout. Each partition has 8
-chains, and the top brings them out as ``scan_in`` and ``scan_out`` bits
-8\ *p* to 8\ *p* + 7 beside 8 chains of the top's logic on bits 48 to 55 (Albireo-D2D
+Both levels have full scan, stitched in the layout, except the four flops of
+the top's two ``rst_sync`` instances. Each partition has 8 chains, and the
+top brings them out as ``scan_in`` and ``scan_out`` bits 8\ *p* to
+8\ *p* + 7 beside 8 chains of the top's logic on bits 48 to 55 (Albireo-D2D
 Interface, section 6). The top keeps ``clk_fab`` and ``clk_link`` flops in
 separate chains. Where a chain passes a synchronizer it goes from the first
 stage straight to the second, and no chain ends on a first stage. The first
 stage then still drives only the second. In test mode ``rst_sync`` passes its reset
 pin through so that scan controls the resets, and all clock gates are held
 open. Shift runs at 100 MHz in mode ``shift``.
+
+The ``rst_sync`` flops (``u_rst_link`` and ``u_rst_fab``) keep their
+asynchronous clear and map to ``DFFASRHQNx1``. The kit has no scan flop with
+an asynchronous reset, and scan insertion swaps only ``DFFHQN`` cells, so
+they are on no chain. With the reset pin passed through in test mode, scan
+sees neither these flops nor the functional input of the ``rst_sync`` output
+multiplexer, and a stuck-at fault on one of these stages is not detected by
+the scan test. A stage stuck at 0 holds its domain in reset in functional
+operation, and a stage stuck at 1 never resets it. They are covered by
+simulation only: the four-state reset simulation of the top RTL, the top
+testbench's ``resets`` run and the memory test simulation of the routed top
+netlist (Albireo-D2D Integration Notes, section 8.1).
 
 9. Power grid and IR drop
 =========================
