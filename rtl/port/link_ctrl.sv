@@ -283,7 +283,8 @@ module link_ctrl
   // ------------------------------------------------------------------------
 
   // Zero is read as the longest timeout, because a flit lost at the end of
-  // a burst is recovered only by this timer.
+  // a burst is recovered only by this timer. A timeout lowered below the
+  // count already reached expires at once.
   logic [11:0] replay_limit;
   logic [11:0] replay_count;
   logic        unacked;
@@ -299,7 +300,7 @@ module link_ctrl
     end else if (~unacked | replay_start | (header_used & (ack_progress != 8'd0) & (ack_progress <= ack_window))) begin
       replay_count <= 12'd0;
       replay_due   <= 1'b0;
-    end else if (replay_count != replay_limit) begin
+    end else if (replay_count < replay_limit) begin
       replay_count <= replay_count + 12'd1;
     end else begin
       replay_due <= 1'b1;
