@@ -171,16 +171,24 @@ module link_ctrl
   // ------------------------------------------------------------------------
 
   logic [7:0] tx_ack;
+  logic [7:0] ack_base;
   logic [7:0] ack_progress;
   logic [7:0] ack_window;
   logic [1:0] nak_id_seen;
+  logic [1:0] nak_id_base;
 
-  assign ack_progress = rx_hdr.ack - tx_ack;
+  // A header taken in the restart cycle is applied on top of the initial
+  // values, which the same edge loads.
+  assign ack_base = link_restart ? 8'd255 : tx_ack;
 
-  assign ack_window = written_seq - tx_oldest;
+  assign nak_id_base = link_restart ? 2'd0 : nak_id_seen;
+
+  assign ack_progress = rx_hdr.ack - ack_base;
+
+  assign ack_window = link_restart ? 8'd0 : written_seq - tx_oldest;
 
   always_ff @(posedge clk) begin
-    if (rst | link_restart) begin
+    if (rst) begin
       tx_ack       <= 8'd255;
       tx_oldest    <= 8'd0;
       credit_limit <= {4{8'd1}};
@@ -188,7 +196,14 @@ module link_ctrl
       nak_id_seen  <= 2'd0;
       replay_nak   <= 1'b0;
     end else begin
-      replay_nak <= header_used & rx_hdr.nak & (rx_hdr.nak_id != nak_id_seen);
+      if (link_restart) begin
+        tx_ack       <= 8'd255;
+        tx_oldest    <= 8'd0;
+        credit_limit <= {4{8'd1}};
+        shared_limit <= 8'(SHARED_SLOTS);
+        nak_id_seen  <= 2'd0;
+      end
+      replay_nak <= header_used & rx_hdr.nak & (rx_hdr.nak_id != nak_id_base);
       if (header_used) begin
         if (ack_progress <= ack_window) begin
           tx_ack    <= rx_hdr.ack;

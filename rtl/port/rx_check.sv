@@ -218,7 +218,17 @@ module rx_check
   logic       accept_start;
   logic       accept_done;
 
-  assign seq_ahead = flit_seq - expected_seq;
+  logic [7:0] expected_base;
+  logic       nak_base;
+  logic [1:0] nak_id_base;
+
+  // A verdict in the restart cycle is judged against the initial sequence
+  // and nak state, which the same edge loads.
+  assign expected_base = rx_restart ? 8'd0 : expected_seq;
+  assign nak_base      = rx_restart ? 1'b0 : rx_nak;
+  assign nak_id_base   = rx_restart ? 2'd0 : rx_nak_id;
+
+  assign seq_ahead = flit_seq - expected_base;
   assign is_data   = flit_type == FLIT_DATA;
   assign seq_match = seq_ahead == 8'd0;
 
@@ -231,7 +241,7 @@ module rx_check
   assign flit_cut   = first_beat && s1_cut && flit_live;
   assign gap        = header_good && is_data && seq_ahead != 8'd0 && !seq_ahead[7];
   assign error      = link_up && (chunk_fail || flit_cut || gap);
-  assign new_nak    = error && (!rx_nak || flit_expected);
+  assign new_nak    = error && (!nak_base || flit_expected);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -274,7 +284,7 @@ module rx_check
   // =========================================================================
 
   always_ff @(posedge clk) begin
-    if (rst || rx_restart) begin
+    if (rst) begin
       expected_seq <= 8'd0;
       rx_ack_seq   <= 8'd255;
       rx_nak       <= 1'b0;
@@ -285,7 +295,12 @@ module rx_check
       rx_nak       <= 1'b0;
     end else if (new_nak) begin
       rx_nak       <= 1'b1;
-      rx_nak_id    <= rx_nak_id + 2'd1;
+      rx_nak_id    <= nak_id_base + 2'd1;
+    end else if (rx_restart) begin
+      expected_seq <= 8'd0;
+      rx_ack_seq   <= 8'd255;
+      rx_nak       <= 1'b0;
+      rx_nak_id    <= 2'd0;
     end
   end
 

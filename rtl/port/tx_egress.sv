@@ -93,10 +93,12 @@ module tx_egress
   // A new nak cuts the flit in flight at the next beat
   assign cut = replay_nak & link_up & unacked;
 
-  assign replay = cut | (~sending & link_up & replay_due & unacked);
+  assign replay = ~link_restart & (cut | (~sending & link_up & replay_due & unacked));
 
   // In UP an init answer goes last. Two ends that answer each other first
   // would trade inits forever and never send the flit that stops them.
+  // Nothing starts in the restart cycle, because the pointers, acknowledge
+  // and limits of the old session are cleared only at its end.
   always_comb begin
     start_data   = 1'b0;
     start_credit = 1'b0;
@@ -106,7 +108,7 @@ module tx_egress
     if (replay) begin
       start_data = 1'b1;
       start_seq  = tx_oldest;
-    end else if (~sending) begin
+    end else if (~sending & ~link_restart) begin
       if (~link_up) begin
         start_init = init_request;
         start_kind = FLIT_INIT;
