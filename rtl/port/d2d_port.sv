@@ -119,6 +119,7 @@ module d2d_port #(
   logic [11:0]     replay_timeout;
 
   logic            rx_hdr_valid;
+  logic            rx_init_valid;
   header_t         rx_hdr;
   logic [7:0]      rx_ack_seq;
   logic            rx_nak;
@@ -145,6 +146,7 @@ module d2d_port #(
     .keepalive_interval (keepalive_interval),
     .replay_timeout     (replay_timeout),
     .rx_hdr_valid       (rx_hdr_valid),
+    .rx_init_valid      (rx_init_valid),
     .rx_hdr             (rx_hdr),
     .rx_ack_seq         (rx_ack_seq),
     .rx_nak             (rx_nak),
@@ -378,6 +380,7 @@ module d2d_port #(
     .chunk_shared   (rx_chunk_shared),
     .flit_abort     (flit_abort),
     .rx_hdr_valid   (rx_hdr_valid),
+    .rx_init_valid  (rx_init_valid),
     .rx_hdr         (rx_hdr),
     .rx_ack_seq     (rx_ack_seq),
     .rx_nak         (rx_nak),

@@ -12,6 +12,7 @@ module link_ctrl
   input  logic [11:0]     replay_timeout,
 
   input  logic            rx_hdr_valid,
+  input  logic            rx_init_valid,
   // verilator lint_off UNUSEDSIGNAL
   input  header_t         rx_hdr,
   // verilator lint_on UNUSEDSIGNAL
@@ -69,7 +70,7 @@ module link_ctrl
 
   assign echo_is_own = rx_echo_valid & (rx_echo == session);
 
-  assign init_seen = rx_hdr_valid & (rx_hdr.ftype == FLIT_INIT);
+  assign init_seen = rx_init_valid;
 
   assign partner_seen = rx_hdr_valid & ((rx_hdr.ftype == FLIT_DATA) | (rx_hdr.ftype == FLIT_CREDIT));
 
