@@ -289,9 +289,9 @@ of one end to ``phy_rx_*`` of the other must be at most 24 link cycles.
    nothing unacknowledged is only recorded.
 2. If acknowledge progress stops for ``cfg_replay_timeout`` link cycles with
    flits unacknowledged, the transmitter replays from the oldest
-   unacknowledged flit at the next flit boundary. A nak and the timer in one
-   cycle cause one replay. A timeout of 0 selects the longest, 4095 link
-   cycles.
+   unacknowledged flit at the next flit boundary, unless rule 5 sends an init
+   answer there first. A nak and the timer in one cycle cause one replay. A
+   timeout of 0 selects the longest, 4095 link cycles.
 3. A replay sends every unacknowledged flit again in order, then goes on
    with new flits. A new nak during a replay starts the replay again from the
    acknowledged number plus one. An ``ack`` that covers the flit at the send
@@ -302,7 +302,11 @@ of one end to ``phy_rx_*`` of the other must be at most 24 link cycles.
 5. A data flit is sent only once all eight of its beats are in the retry
    buffer. At a flit boundary in UP the transmitter sends the data flit at
    the send pointer if it is ready, else a credit-only flit if one is due,
-   else an init answer (rule 5.9.6) if one is pending, else nothing.
+   else an init answer (rule 5.9.6) if one is pending, else nothing. An init
+   answer that was already pending when the last flit started goes ahead of
+   all of these and of a replay by the timer. A pending answer therefore
+   leaves after at most one flit besides the one in flight, and between two
+   answers a port in UP sends a data or credit-only flit whenever one is due.
 6. The framer starts flit *N* only when *N* - (``ack`` + 1) modulo 256 is
    less than 16.
 
@@ -319,7 +323,7 @@ selects the longest interval, 4095 link cycles. The keep-alive cannot be
 turned off, because a credit-only flit lost on the PHY is sent again only by
 the keep-alive. Credit-only flits are not stored and never replayed.
 When a data flit and a credit-only flit are both due at a boundary, the data
-flit goes first.
+flit goes first, and rule 5.3.5 can put an init answer ahead of both.
 
 5.5 Credits
 -----------

@@ -71,6 +71,8 @@ module tx_egress
   logic       unacked;
   logic       data_ready;
   logic       cut;
+  logic       answer_turn;
+  logic       answer_first;
   logic       replay;
   logic       start_data;
   logic       start_credit;
@@ -93,10 +95,14 @@ module tx_egress
   // A new nak cuts the flit in flight at the next beat
   assign cut = replay_nak & link_up & unacked;
 
-  assign replay = ~link_restart & (cut | (~sending & link_up & replay_due & unacked));
+  // In UP an init answer goes last, unless it was already pending when the
+  // last flit started. Two ends that always answered first would trade inits
+  // forever, and an answer always sent last can wait behind data, replays
+  // and keep-alives for good.
+  assign answer_first = answer_turn & init_request;
 
-  // In UP an init answer goes last. Two ends that answer each other first
-  // would trade inits forever and never send the flit that stops them.
+  assign replay = ~link_restart & (cut | (~sending & link_up & replay_due & unacked & ~answer_first));
+
   // Nothing starts in the restart cycle, because the pointers, acknowledge
   // and limits of the old session are cleared only at its end.
   always_comb begin
@@ -109,7 +115,7 @@ module tx_egress
       start_data = 1'b1;
       start_seq  = tx_oldest;
     end else if (~sending & ~link_restart) begin
-      if (~link_up) begin
+      if (~link_up | answer_first) begin
         start_init = init_request;
         start_kind = FLIT_INIT;
       end else if (data_ready) begin
@@ -131,6 +137,13 @@ module tx_egress
   assign replay_start = replay;
 
   assign init_sent = sending & (beat == 3'd7) & (kind == FLIT_INIT) & ~cut;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      answer_turn <= 1'b0;
+    else if (flit_start)
+      answer_turn <= link_up & init_request & ~start_init;
+  end
 
   // ------------------------------------------------------------------------
   // Beat schedule
