@@ -72,6 +72,7 @@ module d2d_port #(
   logic egress_busy;
   logic control_busy;
   logic link_restart;
+  logic link_drop;
 
   port_clkgate u_port_clkgate (
     .clk_link     (clk_link),
@@ -163,6 +164,7 @@ module d2d_port #(
     .sent_header        (sent_header),
     .link_up            (link_up),
     .link_restart       (link_restart),
+    .link_drop          (link_drop),
     .tx_oldest          (tx_oldest),
     .credit_limit       (credit_limit),
     .shared_limit       (shared_limit),
@@ -229,6 +231,7 @@ module d2d_port #(
     .fab_tx_last   (fab_tx_last),
     .link_up       (link_up),
     .link_restart  (link_restart),
+    .link_drop     (link_drop),
     .tx_oldest     (tx_oldest),
     .credit_limit  (credit_limit),
     .shared_limit  (shared_limit),

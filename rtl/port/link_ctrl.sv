@@ -33,6 +33,7 @@ module link_ctrl
 
   output logic            link_up,
   output logic            link_restart,
+  output logic            link_drop,
   output logic [7:0]      tx_oldest,
   output logic [3:0][7:0] credit_limit,
   output logic [7:0]      shared_limit,
@@ -93,6 +94,8 @@ module link_ctrl
 
   assign sent_echo_valid = sent_header.ack[7] & (sent_header.ack[3:0] == partner);
 
+  assign link_drop = link_up & init_seen & ~init_matches;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       session <= pwr_epoch;
@@ -142,7 +145,7 @@ module link_ctrl
         if (init_seen & init_matches) begin
           if (~partner_heard)
             answer_pending <= 1'b1;
-        end else if (init_seen) begin
+        end else if (link_drop) begin
           link_up        <= 1'b0;
           partner        <= rx_session;
           echo_received  <= echo_is_own;

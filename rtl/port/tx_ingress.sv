@@ -17,6 +17,7 @@ module tx_ingress
 
   input  logic            link_up,
   input  logic            link_restart,
+  input  logic            link_drop,
   input  logic [7:0]      tx_oldest,
   input  logic [3:0][7:0] credit_limit,
   input  logic [7:0]      shared_limit,
@@ -201,6 +202,11 @@ module tx_ingress
   logic [3:0] flit_vc_bit;
   logic [3:0] offer_now;
   logic [3:0] offer_after;
+  logic       link_open;
+
+  // A flit start is not offered in the cycle the link goes down, because
+  // the ready register would show it to the fabric in INIT.
+  assign link_open = link_up & ~link_drop;
 
   assign outstanding = flit_seq - tx_oldest;
 
@@ -227,12 +233,12 @@ module tx_ingress
 
   always_comb begin
     if (flit_start)
-      offer_now = credit_free & {4{link_up & room}};
+      offer_now = credit_free & {4{link_open & room}};
     else
       offer_now = flit_vc_bit;
 
     if (offer_last)
-      offer_after = credit_after & {4{link_up & room_after}};
+      offer_after = credit_after & {4{link_open & room_after}};
     else
       offer_after = 4'b0001 << taken_vc;
   end
