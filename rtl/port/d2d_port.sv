@@ -72,6 +72,7 @@ module d2d_port #(
   logic egress_busy;
   logic control_busy;
   logic link_restart;
+  logic link_drop;
 
   port_clkgate u_port_clkgate (
     .clk_link     (clk_link),
@@ -119,6 +120,7 @@ module d2d_port #(
   logic [11:0]     replay_timeout;
 
   logic            rx_hdr_valid;
+  logic            rx_init_valid;
   header_t         rx_hdr;
   logic [7:0]      rx_ack_seq;
   logic            rx_nak;
@@ -145,6 +147,7 @@ module d2d_port #(
     .keepalive_interval (keepalive_interval),
     .replay_timeout     (replay_timeout),
     .rx_hdr_valid       (rx_hdr_valid),
+    .rx_init_valid      (rx_init_valid),
     .rx_hdr             (rx_hdr),
     .rx_ack_seq         (rx_ack_seq),
     .rx_nak             (rx_nak),
@@ -161,6 +164,7 @@ module d2d_port #(
     .sent_header        (sent_header),
     .link_up            (link_up),
     .link_restart       (link_restart),
+    .link_drop          (link_drop),
     .tx_oldest          (tx_oldest),
     .credit_limit       (credit_limit),
     .shared_limit       (shared_limit),
@@ -227,6 +231,7 @@ module d2d_port #(
     .fab_tx_last   (fab_tx_last),
     .link_up       (link_up),
     .link_restart  (link_restart),
+    .link_drop     (link_drop),
     .tx_oldest     (tx_oldest),
     .credit_limit  (credit_limit),
     .shared_limit  (shared_limit),
@@ -378,6 +383,7 @@ module d2d_port #(
     .chunk_shared   (rx_chunk_shared),
     .flit_abort     (flit_abort),
     .rx_hdr_valid   (rx_hdr_valid),
+    .rx_init_valid  (rx_init_valid),
     .rx_hdr         (rx_hdr),
     .rx_ack_seq     (rx_ack_seq),
     .rx_nak         (rx_nak),

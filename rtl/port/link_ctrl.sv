@@ -12,6 +12,7 @@ module link_ctrl
   input  logic [11:0]     replay_timeout,
 
   input  logic            rx_hdr_valid,
+  input  logic            rx_init_valid,
   // verilator lint_off UNUSEDSIGNAL
   input  header_t         rx_hdr,
   // verilator lint_on UNUSEDSIGNAL
@@ -32,6 +33,7 @@ module link_ctrl
 
   output logic            link_up,
   output logic            link_restart,
+  output logic            link_drop,
   output logic [7:0]      tx_oldest,
   output logic [3:0][7:0] credit_limit,
   output logic [7:0]      shared_limit,
@@ -69,7 +71,7 @@ module link_ctrl
 
   assign echo_is_own = rx_echo_valid & (rx_echo == session);
 
-  assign init_seen = rx_hdr_valid & (rx_hdr.ftype == FLIT_INIT);
+  assign init_seen = rx_init_valid;
 
   assign partner_seen = rx_hdr_valid & ((rx_hdr.ftype == FLIT_DATA) | (rx_hdr.ftype == FLIT_CREDIT));
 
@@ -91,6 +93,8 @@ module link_ctrl
   assign init_matches = partner_valid & (rx_session == partner) & echo_is_own;
 
   assign sent_echo_valid = sent_header.ack[7] & (sent_header.ack[3:0] == partner);
+
+  assign link_drop = link_up & init_seen & ~init_matches;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -141,7 +145,7 @@ module link_ctrl
         if (init_seen & init_matches) begin
           if (~partner_heard)
             answer_pending <= 1'b1;
-        end else if (init_seen) begin
+        end else if (link_drop) begin
           link_up        <= 1'b0;
           partner        <= rx_session;
           echo_received  <= echo_is_own;
@@ -171,16 +175,24 @@ module link_ctrl
   // ------------------------------------------------------------------------
 
   logic [7:0] tx_ack;
+  logic [7:0] ack_base;
   logic [7:0] ack_progress;
   logic [7:0] ack_window;
   logic [1:0] nak_id_seen;
+  logic [1:0] nak_id_base;
 
-  assign ack_progress = rx_hdr.ack - tx_ack;
+  // A header taken in the restart cycle is applied on top of the initial
+  // values, which the same edge loads.
+  assign ack_base = link_restart ? 8'd255 : tx_ack;
 
-  assign ack_window = written_seq - tx_oldest;
+  assign nak_id_base = link_restart ? 2'd0 : nak_id_seen;
+
+  assign ack_progress = rx_hdr.ack - ack_base;
+
+  assign ack_window = link_restart ? 8'd0 : written_seq - tx_oldest;
 
   always_ff @(posedge clk) begin
-    if (rst | link_restart) begin
+    if (rst) begin
       tx_ack       <= 8'd255;
       tx_oldest    <= 8'd0;
       credit_limit <= {4{8'd1}};
@@ -188,7 +200,14 @@ module link_ctrl
       nak_id_seen  <= 2'd0;
       replay_nak   <= 1'b0;
     end else begin
-      replay_nak <= header_used & rx_hdr.nak & (rx_hdr.nak_id != nak_id_seen);
+      if (link_restart) begin
+        tx_ack       <= 8'd255;
+        tx_oldest    <= 8'd0;
+        credit_limit <= {4{8'd1}};
+        shared_limit <= 8'(SHARED_SLOTS);
+        nak_id_seen  <= 2'd0;
+      end
+      replay_nak <= header_used & rx_hdr.nak & (rx_hdr.nak_id != nak_id_base);
       if (header_used) begin
         if (ack_progress <= ack_window) begin
           tx_ack    <= rx_hdr.ack;
@@ -283,7 +302,8 @@ module link_ctrl
   // ------------------------------------------------------------------------
 
   // Zero is read as the longest timeout, because a flit lost at the end of
-  // a burst is recovered only by this timer.
+  // a burst is recovered only by this timer. A timeout lowered below the
+  // count already reached expires at once.
   logic [11:0] replay_limit;
   logic [11:0] replay_count;
   logic        unacked;
@@ -299,7 +319,7 @@ module link_ctrl
     end else if (~unacked | replay_start | (header_used & (ack_progress != 8'd0) & (ack_progress <= ack_window))) begin
       replay_count <= 12'd0;
       replay_due   <= 1'b0;
-    end else if (replay_count != replay_limit) begin
+    end else if (replay_count < replay_limit) begin
       replay_count <= replay_count + 12'd1;
     end else begin
       replay_due <= 1'b1;

@@ -26,6 +26,7 @@ module rx_check
   output logic         flit_abort,
 
   output logic         rx_hdr_valid,
+  output logic         rx_init_valid,
   output header_t      rx_hdr,
   output logic [7:0]   rx_ack_seq,
   output logic         rx_nak,
@@ -217,8 +218,19 @@ module rx_check
   logic       new_nak;
   logic       accept_start;
   logic       accept_done;
+  logic       init_done;
 
-  assign seq_ahead = flit_seq - expected_seq;
+  logic [7:0] expected_base;
+  logic       nak_base;
+  logic [1:0] nak_id_base;
+
+  // A verdict in the restart cycle is judged against the initial sequence
+  // and nak state, which the same edge loads.
+  assign expected_base = rx_restart ? 8'd0 : expected_seq;
+  assign nak_base      = rx_restart ? 1'b0 : rx_nak;
+  assign nak_id_base   = rx_restart ? 2'd0 : rx_nak_id;
+
+  assign seq_ahead = flit_seq - expected_base;
   assign is_data   = flit_type == FLIT_DATA;
   assign seq_match = seq_ahead == 8'd0;
 
@@ -226,12 +238,15 @@ module rx_check
   assign accept_start = header_good && link_up && is_data && seq_match;
   assign accept_done  = second_beat && s1_index[2:1] == 2'd3 && chunk_good && flit_accept && link_up;
 
+  // An init flit counts only once its fourth chunk is good
+  assign init_done = second_beat && s1_index == 3'd7 && chunk_good && flit_live && flit_type == FLIT_INIT;
+
   // The first failure of a flit is its only error
   assign chunk_fail = second_beat && !chunk_good && flit_live;
   assign flit_cut   = first_beat && s1_cut && flit_live;
   assign gap        = header_good && is_data && seq_ahead != 8'd0 && !seq_ahead[7];
   assign error      = link_up && (chunk_fail || flit_cut || gap);
-  assign new_nak    = error && (!rx_nak || flit_expected);
+  assign new_nak    = error && (!nak_base || flit_expected);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -274,7 +289,7 @@ module rx_check
   // =========================================================================
 
   always_ff @(posedge clk) begin
-    if (rst || rx_restart) begin
+    if (rst) begin
       expected_seq <= 8'd0;
       rx_ack_seq   <= 8'd255;
       rx_nak       <= 1'b0;
@@ -285,7 +300,12 @@ module rx_check
       rx_nak       <= 1'b0;
     end else if (new_nak) begin
       rx_nak       <= 1'b1;
-      rx_nak_id    <= rx_nak_id + 2'd1;
+      rx_nak_id    <= nak_id_base + 2'd1;
+    end else if (rx_restart) begin
+      expected_seq <= 8'd0;
+      rx_ack_seq   <= 8'd255;
+      rx_nak       <= 1'b0;
+      rx_nak_id    <= 2'd0;
     end
   end
 
@@ -303,6 +323,7 @@ module rx_check
       chunk_shared   <= 1'b0;
       flit_abort     <= 1'b0;
       rx_hdr_valid   <= 1'b0;
+      rx_init_valid  <= 1'b0;
       rx_evt_crc_err <= 1'b0;
       rx_evt_nak     <= 1'b0;
     end else begin
@@ -312,6 +333,7 @@ module rx_check
       chunk_index    <= s1_index[2:1];
       flit_abort     <= flit_accept && ((second_beat && !(chunk_good && link_up)) || (first_beat && s1_cut));
       rx_hdr_valid   <= header_good;
+      rx_init_valid  <= init_done;
       rx_evt_crc_err <= second_beat && !chunk_good;
       rx_evt_nak     <= new_nak;
       if (second_beat && s1_index == 3'd1) begin
@@ -338,6 +360,6 @@ module rx_check
   end
 
   assign busy = s1_valid || stage_release || stage_discard || chunk_pass || flit_abort
-                || rx_hdr_valid || rx_evt_crc_err || rx_evt_nak || link_up != link_seen;
+                || rx_hdr_valid || rx_init_valid || rx_evt_crc_err || rx_evt_nak || link_up != link_seen;
 
 endmodule
