@@ -345,9 +345,12 @@ fabric. The receiver then raises the limit of the pool that the flit's
 A chunk is taken in a cycle in which ``fab_tx_valid`` and
 ``fab_tx_ready[fab_tx_vc]`` are both 1. ``fab_tx_ready[v]`` is 1 at a flit
 boundary only if channel *v* has a credit and the port has room for a whole
-flit. Every ready bit is 0 in the cycle after a transfer, so a port takes at
-most one chunk in two cycles. Inside a flit only the bit of that flit's
-channel can be 1, and it stays 0 while the retry buffer is busy. The fabric
+flit. Every ready bit is 0 in the cycle after a transfer, except after a
+flit's last chunk, where the bits of the next flit may be 1 at once. A port
+therefore takes at most one chunk in two cycles inside a flit and can take a
+flit's first chunk in any cycle at a flit boundary. Inside a flit only the
+bit of that flit's channel can be 1, and it stays 0 while the retry buffer
+is busy. The fabric
 may withdraw or
 change an offer that has not been taken only at a flit's first chunk, so a
 channel without credit never blocks another. After a flit's first chunk is

@@ -271,12 +271,22 @@ The boundary registers are listed below.
 
 ``offer_hit`` holds a 1 for the channel of a transfer, that is where
 ``fab_tx_valid`` was 1 with the ready bit of the offered channel shown. The
-ready register holds the next offer, and ``fab_tx_ready`` is that register
-masked in the cycle after a transfer, because the transfer itself is known
-only then. No fabric input reaches the ready register. An offer on a channel
-without a ready bit leaves the ready bits as they are. A chunk offered in the
-cycle of ``link_restart`` counts as taken with the link down, so it is
-dropped and commits nothing in the new session.
+ready register holds the next offer for a cycle that follows no transfer,
+because the transfer itself is known only a cycle later. A second register,
+the end register, holds the offer for the next flit in case the current
+cycle takes a flit's fourth chunk. It is loaded only while the chunk
+register is empty, the flit is not being discarded and the framer will take
+that chunk in the next cycle, because a first chunk can load into the chunk
+register behind it only then. It counts the credit and sequence number of
+the flit that the fourth chunk completes. In the cycle after a transfer
+``fab_tx_ready`` shows the end register if the chunk carried
+``fab_tx_last`` and 0 otherwise, so at a flit boundary no cycle is closed to
+an offer. No fabric input reaches either register, and ``offer_hit`` and
+``offer_last`` only select. An offer on a channel without a ready bit leaves
+the ready bits as they are. A chunk offered in the cycle of ``link_restart``
+counts as taken with the link down, so it is dropped and commits nothing in
+the new session. The chunk register's gate stays open in a cycle in which the
+framer takes the chunk that the register holds.
 In the cycle after a transfer the next ready bits are selected between two
 offers formed from registers in parallel, one for the state before the
 transfer and one for the state after it. The second counts the next chunk
@@ -294,6 +304,11 @@ completes. At line rate the handshake runs as below.
                                                      the framer, chunk register held
    2      offered           Chunk *n* + 1 taken      Position and counts include chunk *n*
    =====  ================  =======================  ============================================
+
+When chunk *n* is the last of its flit, cycle 1 shows the end register
+instead of 0. A first chunk taken in cycle 1 loads as the framer takes
+chunk *n*, and the framer holds it off in cycle 2 while it writes the upper
+beat of chunk *n*, so the flit rate stays at one chunk in two cycles.
 
 2.5 Replay pipeline
 -------------------
@@ -1506,13 +1521,6 @@ port-level test sees them.
 
 These weaknesses of the benches are known and not yet mended:
 
-- A fabric whose offer moves round the four channels in order every cycle
-  at a flit boundary, ready ignored, starves channels 0 and 2 of the
-  committed design. They are offered only in the cycle after each transfer,
-  in which ready is always withheld (``vc_switch`` run once with such a
-  source: 575 boundary cycles of wait, line rate kept). The bench's own
-  source picks the next offer at random and does not show this, and
-  Albireo-D2D Interface, section 5.6 does not yet state the withheld cycle.
 - The partition channel model lets its random gaps build a backlog of up to
   about 47 cycles in ``backpressure`` and ``errors``, beyond the 24-cycle PHY
   latency of Albireo-D2D Interface, section 5.1.

@@ -67,6 +67,7 @@ module d2d_port #(
   logic rst_port;
 
   logic tx_in_hold;
+  logic tx_in_full;
   logic rx_busy;
   logic framer_busy;
   logic egress_busy;
@@ -81,6 +82,7 @@ module d2d_port #(
     .phy_rx_valid (phy_rx_valid),
     .fab_tx_valid (fab_tx_valid),
     .tx_in_hold   (tx_in_hold),
+    .tx_in_full   (tx_in_full),
     .rx_busy      (rx_busy),
     .framer_busy  (framer_busy),
     .egress_busy  (egress_busy),
@@ -209,6 +211,9 @@ module d2d_port #(
 
   logic         read_en;
   logic         read_macro;
+  logic         read_en_next;
+  logic         read_macro_next;
+  logic [1:0]   take_free_next;
   logic [5:0]   read_addr;
   logic [255:0] read_data;
   logic         write_en;
@@ -217,55 +222,61 @@ module d2d_port #(
   logic [255:0] write_data;
 
   tx_ingress u_tx_ingress (
-    .clk_in        (clk_tx_in),
-    .clk           (clk_ctrl),
-    .rst           (rst),
-    .fab_tx_data   (fab_tx_data),
-    .fab_tx_valid  (fab_tx_valid),
-    .fab_tx_ready  (fab_tx_ready),
-    .fab_tx_vc     (fab_tx_vc),
-    .fab_tx_last   (fab_tx_last),
-    .link_up       (link_up),
-    .link_restart  (link_restart),
-    .tx_oldest     (tx_oldest),
-    .credit_limit  (credit_limit),
-    .shared_limit  (shared_limit),
-    .chunk_valid   (chunk_valid),
-    .chunk_data    (chunk_data),
-    .chunk_index   (chunk_index),
-    .chunk_vc      (chunk_vc),
-    .chunk_shared  (chunk_shared),
-    .chunk_seq     (chunk_seq),
-    .chunk_write   (chunk_write),
-    .chunk_commit  (chunk_commit),
-    .chunk_take    (chunk_take)
+    .clk_in         (clk_tx_in),
+    .clk            (clk_ctrl),
+    .rst            (rst),
+    .fab_tx_data    (fab_tx_data),
+    .fab_tx_valid   (fab_tx_valid),
+    .fab_tx_ready   (fab_tx_ready),
+    .fab_tx_vc      (fab_tx_vc),
+    .fab_tx_last    (fab_tx_last),
+    .link_up        (link_up),
+    .link_restart   (link_restart),
+    .tx_oldest      (tx_oldest),
+    .credit_limit   (credit_limit),
+    .shared_limit   (shared_limit),
+    .chunk_valid    (chunk_valid),
+    .chunk_data     (chunk_data),
+    .chunk_index    (chunk_index),
+    .chunk_vc       (chunk_vc),
+    .chunk_shared   (chunk_shared),
+    .chunk_seq      (chunk_seq),
+    .chunk_write    (chunk_write),
+    .chunk_commit   (chunk_commit),
+    .chunk_take     (chunk_take),
+    .take_free_next (take_free_next)
   );
 
   assign tx_in_hold = chunk_valid;
 
+  assign tx_in_full = chunk_valid & ~chunk_take;
+
   tx_framer u_tx_framer (
-    .clk          (clk_tx),
-    .rst          (rst),
-    .link_up      (link_up),
-    .link_restart (link_restart),
-    .chunk_valid  (chunk_valid),
-    .chunk_data   (chunk_data),
-    .chunk_index  (chunk_index),
-    .chunk_vc     (chunk_vc),
-    .chunk_shared (chunk_shared),
-    .chunk_seq    (chunk_seq),
-    .chunk_write  (chunk_write),
-    .chunk_commit (chunk_commit),
-    .chunk_take   (chunk_take),
-    .read_en      (read_en),
-    .read_macro   (read_macro),
-    .write_en     (write_en),
-    .write_macro  (write_macro),
-    .write_addr   (write_addr),
-    .write_data   (write_data),
-    .written_seq  (written_seq),
-    .flit_written (flit_written),
-    .busy         (framer_busy)
+    .clk             (clk_tx),
+    .rst             (rst),
+    .link_up         (link_up),
+    .link_restart    (link_restart),
+    .chunk_valid     (chunk_valid),
+    .chunk_data      (chunk_data),
+    .chunk_index     (chunk_index),
+    .chunk_vc        (chunk_vc),
+    .chunk_shared    (chunk_shared),
+    .chunk_seq       (chunk_seq),
+    .chunk_write     (chunk_write),
+    .chunk_commit    (chunk_commit),
+    .chunk_take      (chunk_take),
+    .read_en         (read_en),
+    .read_macro      (read_macro),
+    .read_en_next    (read_en_next),
+    .read_macro_next (read_macro_next),
+    .write_en        (write_en),
+    .write_macro     (write_macro),
+    .write_addr      (write_addr),
+    .write_data      (write_data),
+    .written_seq     (written_seq),
+    .flit_written    (flit_written),
+    .take_free_next  (take_free_next),
+    .busy            (framer_busy)
   );
 
   logic         bist_we;
@@ -296,33 +307,35 @@ module d2d_port #(
   );
 
   tx_egress u_tx_egress (
-    .clk            (clk_tx),
-    .rst            (rst),
-    .link_up        (link_up),
-    .link_restart   (link_restart),
-    .tx_oldest      (tx_oldest),
-    .written_seq    (written_seq),
-    .flit_written   (flit_written),
-    .refresh_header (refresh_header),
-    .init_header    (init_header),
-    .init_request   (init_request),
-    .replay_nak     (replay_nak),
-    .replay_due     (replay_due),
-    .credit_due     (credit_due),
-    .keepalive_due  (keepalive_due),
-    .read_en        (read_en),
-    .read_macro     (read_macro),
-    .read_addr      (read_addr),
-    .read_data      (read_data),
-    .phy_tx_data    (phy_tx_data),
-    .phy_tx_valid   (phy_tx_valid),
-    .phy_tx_sof     (phy_tx_sof),
-    .flit_start     (flit_start),
-    .refresh_sent   (refresh_sent),
-    .init_sent      (init_sent),
-    .replay_start   (replay_start),
-    .sent_header    (sent_header),
-    .busy           (egress_busy)
+    .clk             (clk_tx),
+    .rst             (rst),
+    .link_up         (link_up),
+    .link_restart    (link_restart),
+    .tx_oldest       (tx_oldest),
+    .written_seq     (written_seq),
+    .flit_written    (flit_written),
+    .refresh_header  (refresh_header),
+    .init_header     (init_header),
+    .init_request    (init_request),
+    .replay_nak      (replay_nak),
+    .replay_due      (replay_due),
+    .credit_due      (credit_due),
+    .keepalive_due   (keepalive_due),
+    .read_en         (read_en),
+    .read_macro      (read_macro),
+    .read_en_next    (read_en_next),
+    .read_macro_next (read_macro_next),
+    .read_addr       (read_addr),
+    .read_data       (read_data),
+    .phy_tx_data     (phy_tx_data),
+    .phy_tx_valid    (phy_tx_valid),
+    .phy_tx_sof      (phy_tx_sof),
+    .flit_start      (flit_start),
+    .refresh_sent    (refresh_sent),
+    .init_sent       (init_sent),
+    .replay_start    (replay_start),
+    .sent_header     (sent_header),
+    .busy            (egress_busy)
   );
 
   // ------------------------------------------------------------------------

@@ -13,6 +13,7 @@ module port_clkgate
   input  logic       phy_rx_valid,
   input  logic       fab_tx_valid,
   input  logic       tx_in_hold,
+  input  logic       tx_in_full,
   input  logic       rx_busy,
   input  logic       framer_busy,
   input  logic       egress_busy,
@@ -71,10 +72,11 @@ module port_clkgate
   assign enable_bist = ~off & (bist_mode | reset);
 
   // Ingress gates open straight from the port, since a registered enable
-  // would miss the first beat. A full chunk register closes its own gate.
+  // would miss the first beat. A chunk register that the framer does not
+  // empty in this cycle closes its own gate.
   assign enable_rx_in = ~off & (reset | phy_rx_valid);
 
-  assign enable_tx_in = ~off & (reset | (fab_tx_valid & ~tx_in_hold));
+  assign enable_tx_in = ~off & (reset | (fab_tx_valid & ~tx_in_full));
 
   // ------------------------------------------------------------------------
   // Gates

@@ -23,6 +23,8 @@ module tx_egress
 
   output logic         read_en,
   output logic         read_macro,
+  output logic         read_en_next,
+  output logic         read_macro_next,
   output logic [5:0]   read_addr,
   input  logic [255:0] read_data,
 
@@ -181,7 +183,11 @@ module tx_egress
 
   assign sent_header = header;
 
-  // Retry buffer read, one cycle ahead of the data
+  // Retry buffer read, one cycle ahead of the data. The ingress also uses
+  // the next read to tell whether the framer will be free for a chunk.
+  assign read_en_next    = flit_start ? start_data : sending & (kind == FLIT_DATA);
+  assign read_macro_next = flit_start ? start_seq[0] : flit_slot[0];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       read_en        <= 1'b0;
@@ -189,13 +195,12 @@ module tx_egress
       scheduled_beat <= 3'd0;
       scheduled_kind <= FLIT_DATA;
     end else begin
+      read_en   <= read_en_next;
       scheduled <= flit_start | sending;
       if (flit_start) begin
-        read_en        <= start_data;
         scheduled_beat <= 3'd0;
         scheduled_kind <= start_kind;
       end else begin
-        read_en        <= sending & (kind == FLIT_DATA);
         scheduled_beat <= beat;
         scheduled_kind <= kind;
       end
@@ -203,13 +208,11 @@ module tx_egress
   end
 
   always_ff @(posedge clk) begin
-    if (flit_start) begin
-      read_macro <= start_seq[0];
-      read_addr  <= {start_seq[3:1], 3'd0};
-    end else begin
-      read_macro <= flit_slot[0];
-      read_addr  <= {flit_slot[3:1], beat};
-    end
+    read_macro <= read_macro_next;
+    if (flit_start)
+      read_addr <= {start_seq[3:1], 3'd0};
+    else
+      read_addr <= {flit_slot[3:1], beat};
   end
 
   // ------------------------------------------------------------------------

@@ -22,6 +22,8 @@ module tx_framer
 
   input  logic         read_en,
   input  logic         read_macro,
+  input  logic         read_en_next,
+  input  logic         read_macro_next,
 
   output logic         write_en,
   output logic         write_macro,
@@ -30,6 +32,7 @@ module tx_framer
 
   output logic [7:0]   written_seq,
   output logic         flit_written,
+  output logic [1:0]   take_free_next,
   output logic         busy
 );
 
@@ -212,6 +215,10 @@ module tx_framer
     else
       upper_next = chunk_valid & chunk_write & write_free;
   end
+
+  // Macros free for a chunk in the next cycle
+  assign take_free_next[0] = ~upper_next & ~(read_en_next & ~read_macro_next);
+  assign take_free_next[1] = ~upper_next & ~(read_en_next & read_macro_next);
 
   // Each 256-bit select has its own copy of upper_valid, because the one
   // register drove about 1,200 pins through a long buffer tree. Keep on the

@@ -29,7 +29,8 @@ module tx_ingress
   output logic [7:0]      chunk_seq,
   output logic            chunk_write,
   output logic            chunk_commit,
-  input  logic            chunk_take
+  input  logic            chunk_take,
+  input  logic [1:0]      take_free_next
 );
 
   // ------------------------------------------------------------------------
@@ -42,14 +43,17 @@ module tx_ingress
   logic [3:0] offer_shared;
   logic       offer_link_up;
   logic [3:0] reserved_free;
+  logic [3:0] reserved_after;
 
   // The fabric control inputs go straight into flops, and the transfer is
   // decided one cycle later from these copies. offer_hit marks the channel
   // of a transfer, which an offer on a channel without ready leaves clear.
+  // A flit may start in the cycle in which the one before it commits, so
+  // the reserved credits are taken after that commit.
   always_ff @(posedge clk) begin
     offer_vc      <= fab_tx_vc;
     offer_last    <= fab_tx_last;
-    offer_shared  <= ~reserved_free;
+    offer_shared  <= ~reserved_after;
     offer_link_up <= link_up & ~link_restart;
   end
 
@@ -210,20 +214,25 @@ module tx_ingress
 
   assign credit_free = reserved_free | {4{shared_free}};
 
+  // Credits and room once the flit in progress commits
+  logic [3:0] credit_commit;
+  logic       room_commit;
+
+  assign room_commit = (outstanding < 8'(RETRY_FLITS - 1));
+
+  always_comb begin
+    if (flit_shared)
+      credit_commit = reserved_free | {4{shared_spare}};
+    else
+      credit_commit = (reserved_free & ~flit_vc_bit) | (reserved_spare & flit_vc_bit) | {4{shared_free}};
+  end
+
+  assign reserved_after = (commit & ~flit_shared) ? (reserved_free & ~flit_vc_bit) | (reserved_spare & flit_vc_bit) : reserved_free;
+
   // Both offers are formed from flops, and the transfer only selects.
   // The one after a transfer counts the flit it may commit.
-  always_comb begin
-    if (~commit) begin
-      credit_after = credit_free;
-      room_after   = room;
-    end else begin
-      room_after = (outstanding < 8'(RETRY_FLITS - 1));
-      if (flit_shared)
-        credit_after = reserved_free | {4{shared_spare}};
-      else
-        credit_after = (reserved_free & ~flit_vc_bit) | (reserved_spare & flit_vc_bit) | {4{shared_free}};
-    end
-  end
+  assign credit_after = commit ? credit_commit : credit_free;
+  assign room_after   = commit ? room_commit : room;
 
   always_comb begin
     if (flit_start)
@@ -237,12 +246,29 @@ module tx_ingress
       offer_after = 4'b0001 << taken_vc;
   end
 
-  // Ready is withheld for the cycle after a transfer, because the transfer
-  // is known only then. The mask comes from the boundary registers, so that
-  // no fabric input reaches the ready register.
+  // The ready register holds the offer for a cycle without a transfer
+  // before it, because the transfer is known only a cycle later. After the
+  // transfer of a last chunk the end register is shown instead, and after
+  // any other transfer nothing, since the chunk register then stays full.
+  // The end register holds the offer for the next flit in case the fourth
+  // chunk is taken now, and needs the framer free for that chunk in the
+  // next cycle, so that a first chunk can load behind it. The transfer only
+  // selects, and no fabric input reaches either register.
   logic [3:0] ready_register;
+  logic [3:0] ready_end;
+  logic       end_possible;
 
-  assign fab_tx_ready = ready_register & ~{4{take}};
+  assign fab_tx_ready = take ? ready_end & {4{offer_last}} : ready_register;
+
+  assign end_possible = ~chunk_valid & ~discarding & (position == 2'd3) & offer_link_up
+                      & link_up & room_commit & take_free_next[flit_seq[0]];
+
+  always_ff @(posedge clk) begin
+    if (rst | link_restart | ~end_possible)
+      ready_end <= 4'b0000;
+    else
+      ready_end <= credit_commit;
+  end
 
   always_ff @(posedge clk) begin
     if (rst | link_restart | hold_next)
