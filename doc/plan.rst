@@ -430,11 +430,31 @@ back-to-back beats, with beat *k* on ``phy_rx_data`` in cycle *k*.
    6      beat 5               2, 3, 4         chunk 1     beat 5 written, chunk 1 leaves
    =====  ===================  ==============  ==========  ==================================
 
-At most three beats are held, and a fourth is written at the edge at which a
-chunk leaves. With *D* register stages in ``rx_check`` the FIFO holds *D* + 1
-beats at the verdict and needs *D* + 2 entries if a slot freed by a read is not
-reused at the same edge. The minimum safe ``STAGE_DEPTH`` is therefore 4, which
-keeps the full range of 4 to 7.
+The FIFO is two banks, one for the low beats of each chunk (beats 0, 2, 4
+and 6) and one for the high beats. The low bank has (``STAGE_DEPTH`` + 1) / 2
+entries and at least three, and the high bank ``STAGE_DEPTH`` / 2. A bank
+may be written at the edge at which its head leaves, into the head's entry,
+so it needs as many entries as the beats it holds after an edge, which are
+counted below.
+
+.. table:: Staging FIFO beats per bank
+
+   ==============================================  =========  ==========
+   Case                                            Low beats  High beats
+   ==============================================  =========  ==========
+   Back-to-back beats, chunk leaving at its                2           1
+   verdict
+   A cut after an odd number of beats, then a              3           1
+   flit cut after one beat, then a new flit
+   ==============================================  =========  ==========
+
+A high beat always completes its chunk, so it waits only for that chunk's
+verdict. The low beat of a chunk that a cut leaves without its high beat is
+discarded in the cycle in which the next first beat reaches the verdict,
+three cycles after it was written. Two such beats and the next chunk 0 are
+then held in the low bank together, and a new ``phy_rx_sof`` in every cycle
+holds no more. The low bank therefore needs three entries and the high bank
+one, which every accepted depth from 4 to 7 provides.
 
 This figure rests on three assumptions about the pipeline. ``rx_stage`` is
 written from the PHY input register at the same edge as the first stage of
@@ -442,10 +462,10 @@ written from the PHY input register at the same edge as the first stage of
 Each chunk leaves the FIFO in its verdict cycle, which holds because the
 fabric output register and the receive buffer's write port can each take a
 chunk in each cycle while the PHY delivers at most one chunk every second
-cycle, and the credits guarantee room in the buffer. Bad, cut and dropped
+cycle, and the credits guarantee room in the buffer. Bad and dropped
 chunks are discarded in their verdict cycle. A stage added to ``rx_check``
-for timing raises the minimum by one, and a depth of 6 allows up to four
-stages.
+for timing lengthens every wait by one cycle and raises each count in the
+table.
 
 5. Critical paths
 =================

@@ -21,8 +21,10 @@ module rx_stage #(
 
   // Low beats (bytes 0 to 31 of a chunk) and high beats sit in separate
   // banks, so that a chunk is always one head of each and each read mux
-  // spans only half the depth.
-  localparam int LOW_DEPTH  = (STAGE_DEPTH + 1) / 2;
+  // spans only half the depth. The low bank keeps at least three entries,
+  // because the low beats of two cut flits wait for their discards while the
+  // next chunk 0 is written.
+  localparam int LOW_DEPTH  = (STAGE_DEPTH + 1) / 2 < 3 ? 3 : (STAGE_DEPTH + 1) / 2;
   localparam int HIGH_DEPTH = STAGE_DEPTH / 2;
 
   logic [255:0]          low_entry   [LOW_DEPTH];
