@@ -271,12 +271,22 @@ The boundary registers are listed below.
 
 ``offer_hit`` holds a 1 for the channel of a transfer, that is where
 ``fab_tx_valid`` was 1 with the ready bit of the offered channel shown. The
-ready register holds the next offer, and ``fab_tx_ready`` is that register
-masked in the cycle after a transfer, because the transfer itself is known
-only then. No fabric input reaches the ready register. An offer on a channel
-without a ready bit leaves the ready bits as they are. A chunk offered in the
-cycle of ``link_restart`` counts as taken with the link down, so it is
-dropped and commits nothing in the new session.
+ready register holds the next offer for a cycle that follows no transfer,
+because the transfer itself is known only a cycle later. A second register,
+the end register, holds the offer for the next flit in case the current
+cycle takes a flit's fourth chunk. It is loaded only while the chunk
+register is empty, the flit is not being discarded and the framer will take
+that chunk in the next cycle, because a first chunk can load into the chunk
+register behind it only then. It counts the credit and sequence number of
+the flit that the fourth chunk completes. In the cycle after a transfer
+``fab_tx_ready`` shows the end register if the chunk carried
+``fab_tx_last`` and 0 otherwise, so at a flit boundary no cycle is closed to
+an offer. No fabric input reaches either register, and ``offer_hit`` and
+``offer_last`` only select. An offer on a channel without a ready bit leaves
+the ready bits as they are. A chunk offered in the cycle of ``link_restart``
+counts as taken with the link down, so it is dropped and commits nothing in
+the new session. The chunk register's gate stays open in a cycle in which the
+framer takes the chunk that the register holds.
 In the cycle after a transfer the next ready bits are selected between two
 offers formed from registers in parallel, one for the state before the
 transfer and one for the state after it. The second counts the next chunk
@@ -294,6 +304,11 @@ completes. At line rate the handshake runs as below.
                                                      the framer, chunk register held
    2      offered           Chunk *n* + 1 taken      Position and counts include chunk *n*
    =====  ================  =======================  ============================================
+
+When chunk *n* is the last of its flit, cycle 1 shows the end register
+instead of 0. A first chunk taken in cycle 1 loads as the framer takes
+chunk *n*, and the framer holds it off in cycle 2 while it writes the upper
+beat of chunk *n*, so the flit rate stays at one chunk in two cycles.
 
 2.5 Replay pipeline
 -------------------
@@ -415,11 +430,31 @@ back-to-back beats, with beat *k* on ``phy_rx_data`` in cycle *k*.
    6      beat 5               2, 3, 4         chunk 1     beat 5 written, chunk 1 leaves
    =====  ===================  ==============  ==========  ==================================
 
-At most three beats are held, and a fourth is written at the edge at which a
-chunk leaves. With *D* register stages in ``rx_check`` the FIFO holds *D* + 1
-beats at the verdict and needs *D* + 2 entries if a slot freed by a read is not
-reused at the same edge. The minimum safe ``STAGE_DEPTH`` is therefore 4, which
-keeps the full range of 4 to 7.
+The FIFO is two banks, one for the low beats of each chunk (beats 0, 2, 4
+and 6) and one for the high beats. The low bank has (``STAGE_DEPTH`` + 1) / 2
+entries and at least three, and the high bank ``STAGE_DEPTH`` / 2. A bank
+may be written at the edge at which its head leaves, into the head's entry,
+so it needs as many entries as the beats it holds after an edge, which are
+counted below.
+
+.. table:: Staging FIFO beats per bank
+
+   ==============================================  =========  ==========
+   Case                                            Low beats  High beats
+   ==============================================  =========  ==========
+   Back-to-back beats, chunk leaving at its                2           1
+   verdict
+   A cut after an odd number of beats, then a              3           1
+   flit cut after one beat, then a new flit
+   ==============================================  =========  ==========
+
+A high beat always completes its chunk, so it waits only for that chunk's
+verdict. The low beat of a chunk that a cut leaves without its high beat is
+discarded in the cycle in which the next first beat reaches the verdict,
+three cycles after it was written. Two such beats and the next chunk 0 are
+then held in the low bank together, and a new ``phy_rx_sof`` in every cycle
+holds no more. The low bank therefore needs three entries and the high bank
+one, which every accepted depth from 4 to 7 provides.
 
 This figure rests on three assumptions about the pipeline. ``rx_stage`` is
 written from the PHY input register at the same edge as the first stage of
@@ -427,10 +462,10 @@ written from the PHY input register at the same edge as the first stage of
 Each chunk leaves the FIFO in its verdict cycle, which holds because the
 fabric output register and the receive buffer's write port can each take a
 chunk in each cycle while the PHY delivers at most one chunk every second
-cycle, and the credits guarantee room in the buffer. Bad, cut and dropped
+cycle, and the credits guarantee room in the buffer. Bad and dropped
 chunks are discarded in their verdict cycle. A stage added to ``rx_check``
-for timing raises the minimum by one, and a depth of 6 allows up to four
-stages.
+for timing lengthens every wait by one cycle and raises each count in the
+table.
 
 5. Critical paths
 =================
@@ -1522,13 +1557,6 @@ port-level test sees them.
 
 These weaknesses of the benches are known and not yet mended:
 
-- A fabric whose offer moves round the four channels in order every cycle
-  at a flit boundary, ready ignored, starves channels 0 and 2 of the
-  committed design. They are offered only in the cycle after each transfer,
-  in which ready is always withheld (``vc_switch`` run once with such a
-  source: 575 boundary cycles of wait, line rate kept). The bench's own
-  source picks the next offer at random and does not show this, and
-  Albireo-D2D Interface, section 5.6 does not yet state the withheld cycle.
 - The partition channel model lets its random gaps build a backlog of up to
   about 47 cycles in ``backpressure`` and ``errors``, beyond the 24-cycle PHY
   latency of Albireo-D2D Interface, section 5.1.
