@@ -86,9 +86,12 @@ module pwr_ctrl
 
     // Power request
     // A request is sent again after either reset, so that the link side
-    // and PWR_STATUS agree with PWR_CTRL whichever domain was reset.
+    // and PWR_STATUS agree with PWR_CTRL whichever domain was reset. No
+    // request starts during the fabric reset, because the link side can
+    // still be taking the held target of the request before it.
     assign request_done  = request_open && (request_toggle == ack_toggle_sync);
-    assign request_start = !request_open
+    assign request_start = rst_fab_n
+                        && !request_open
                         && (request_toggle == ack_toggle_sync)
                         && (request_state[p] != applied_state[p] || resend_state || link_fresh_sync);
 
@@ -135,8 +138,8 @@ module pwr_ctrl
       end
     end
 
-    // Configuration handshake
-    assign cfg_start = (cfg_req[p] == cfg_ack_sync) && (cfg_dirty || cfg_resend);
+    // Configuration handshake, held like the power request in fabric reset
+    assign cfg_start = rst_fab_n && (cfg_req[p] == cfg_ack_sync) && (cfg_dirty || cfg_resend);
 
     // A write in the cycle of a start keeps the flag set, because the start
     // has taken the register's old value.
