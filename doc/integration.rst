@@ -363,7 +363,7 @@ section 2.2.
    ================  ===========================  =========================================
    ``rst_link_n``    4 ``clk_link`` cycles        All six partitions (through power
                                                   control) and the link side of power
-                                                  control
+                                                  control but the port epochs
    ``rst_fab_n``     4 ``clk_fab`` cycles         Registers, status synchronizers and the
                                                   fabric side of power control
    ================  ===========================  =========================================

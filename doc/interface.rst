@@ -70,8 +70,9 @@ link cycles of the pin falling. A transfer taken by a port before its own
 reset starts is lost with the port's other flits. Their links go down and
 restart with the init handshake of section 5.9, event counters read zero
 afterwards, and flits held in the retry and receive buffers are lost. The
-registers keep their values. Power control applies the registered power
-states again and resends each port's configuration once the reset ends.
+registers and the port epochs keep their values. Power control applies the
+registered power states again and resends each port's configuration once
+the reset ends.
 
 A reset of ``rst_fab_n`` alone returns every register to its reset value.
 The ports see this as register writes. Each port receives the default
@@ -389,8 +390,9 @@ a chunk goes straight to the fabric output register.
 -----------------
 
 Each port has a 4-bit session number, equal to ``pwr_epoch`` at the end of
-its reset. Power control gives each port reset a new epoch, so two
-consecutive sessions of a port always differ.
+its reset. Power control gives each port reset a new epoch and keeps the
+epoch through a reset of either domain alone, so two consecutive sessions of
+a port differ. A reset of both domains at once returns every epoch to zero.
 
 .. table:: Link states
 

@@ -155,6 +155,7 @@ module albireo_d2d (
 
   logic link_rst_n;
   logic fab_rst_n;
+  logic fab_rst_link_n;
 
   rst_sync u_rst_link (
     .clk      (clk_link),
@@ -168,6 +169,14 @@ module albireo_d2d (
     .rst_n_in (rst_fab_n),
     .test_mode(test_mode),
     .rst_n_out(fab_rst_n)
+  );
+
+  // Fabric reset seen by the link side of power control
+  rst_sync u_rst_fab_link (
+    .clk      (clk_link),
+    .rst_n_in (rst_fab_n),
+    .test_mode(test_mode),
+    .rst_n_out(fab_rst_link_n)
   );
 
   // ========================================================================
@@ -261,6 +270,7 @@ module albireo_d2d (
     .rst_fab_n             (fab_rst_n),
     .clk_link              (clk_link),
     .rst_link_n            (link_rst_n),
+    .rst_fab_link_n        (fab_rst_link_n),
 
     .request_state         (request_state),
     .keepalive_setting     (keepalive_setting),

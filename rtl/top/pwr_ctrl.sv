@@ -11,6 +11,7 @@ module pwr_ctrl
   input  logic                   rst_fab_n,
   input  logic                   clk_link,
   input  logic                   rst_link_n,
+  input  logic                   rst_fab_link_n,
 
   // Registers, clk_fab
   input  logic [PORTS-1:0][1:0]  request_state,
@@ -188,7 +189,9 @@ module pwr_ctrl
     // The reset leaves the port held in AUTO, so that its clocks run while
     // it waits for the fabric side to send the registered state. The ack
     // toggle follows the request toggle during reset, so that a request
-    // sent before the reset is not taken for a new one.
+    // sent before the reset is not taken for a new one. The epoch clears
+    // only while both domains are in reset, so that the first session after
+    // a link reset still differs from the last one before it.
     always_ff @(posedge clk_link) begin
       if (!rst_link_n) begin
         sequence_step <= SEQ_IDLE;
@@ -196,7 +199,9 @@ module pwr_ctrl
         link_fresh    <= 1'b1;
         link_state    <= PWR_AUTO;
         link_held     <= 1'b1;
-        link_epoch    <= 4'd0;
+        if (!rst_fab_link_n) begin
+          link_epoch <= 4'd0;
+        end
       end else begin
         if (sequence_step == SEQ_IDLE) begin
           if (request_seen && quick_change) begin
