@@ -192,6 +192,11 @@ module pwr_ctrl
     // sent before the reset is not taken for a new one. The epoch clears
     // only while both domains are in reset, so that the first session after
     // a link reset still differs from the last one before it.
+    //
+    // A sequence ends by copying the request toggle into the ack toggle. A
+    // fabric reset during the sequence withdraws its request, and an ack
+    // that inverted itself would then be seen as a new request just as the
+    // fabric side may be writing the held target again.
     always_ff @(posedge clk_link) begin
       if (!rst_link_n) begin
         sequence_step <= SEQ_IDLE;
@@ -217,7 +222,7 @@ module pwr_ctrl
             link_state <= link_target;
             link_epoch <= link_epoch + 4'd1;
             if (link_target == PWR_OFF) begin
-              ack_toggle    <= ~ack_toggle;
+              ack_toggle    <= request_toggle_sync;
               link_fresh    <= 1'b0;
               sequence_step <= SEQ_IDLE;
             end else begin
@@ -227,7 +232,7 @@ module pwr_ctrl
         end else begin
           if (hold_count == 6'd0) begin
             link_held     <= 1'b0;
-            ack_toggle    <= ~ack_toggle;
+            ack_toggle    <= request_toggle_sync;
             link_fresh    <= 1'b0;
             sequence_step <= SEQ_IDLE;
           end
