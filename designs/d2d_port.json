@@ -45,13 +45,13 @@
       "+test=one_vc",
       "+test=vc_switch",
       "+test=blocked_vc",
-      "+test=idle",
       "+test=backpressure",
       "+test=malformed",
       "+test=reset",
-      "+test=bist_pass",
-      "+test=bist_fail",
-      "+test=config"
+      "+test=bist_pass,bist_fail",
+      "+test=idle,config",
+      "+test=restart_in_replay,bad_init_chunk",
+      "+test=lost_answer,rotating_offers,lowered_timeout"
     ]
   },
   "spec": "doc/plan.rst",

@@ -145,6 +145,7 @@ module d2d_port_tb;
   logic         corrupt_arm = 1'b0;
   int unsigned  corrupt_chunk = 0;
   logic         corrupt_credit = 1'b0;
+  logic         corrupt_init = 1'b0;
   logic         cut_arm = 1'b0;
   int unsigned  cut_beats = 4;
   logic         freeze_ack = 1'b0;
@@ -157,9 +158,12 @@ module d2d_port_tb;
   int unsigned  delay_cycles = 0;
   int unsigned  pause_percent = 0;
   int unsigned  pause_cycles = 16;
+  logic         partner_silent = 1'b0;
+  logic         partner_init = 1'b0;
   int unsigned  corrupted;
   int unsigned  cuts;
   int unsigned  inits;
+  int unsigned  answers;
 
   port_channel #(
     .LATENCY (LOOP_LATENCY)
@@ -176,6 +180,7 @@ module d2d_port_tb;
     .corrupt_arm     (corrupt_arm),
     .corrupt_chunk   (corrupt_chunk),
     .corrupt_credit  (corrupt_credit),
+    .corrupt_init    (corrupt_init),
     .cut_arm         (cut_arm),
     .cut_beats       (cut_beats),
     .freeze_ack      (freeze_ack),
@@ -188,15 +193,19 @@ module d2d_port_tb;
     .delay_cycles    (delay_cycles),
     .pause_percent   (pause_percent),
     .pause_cycles    (pause_cycles),
+    .silent          (partner_silent),
+    .partner_init    (partner_init),
     .corrupted       (corrupted),
     .cuts            (cuts),
-    .inits           (inits)
+    .inits           (inits),
+    .answers         (answers)
   );
 
   logic [3:0]   source_enable = 4'd0;
   logic         source_blind = 1'b0;
   logic [1:0]   source_blind_vc = 2'd0;
   logic         source_shuffle = 1'b0;
+  logic         source_rotate = 1'b0;
   logic         source_decoy = 1'b0;
   logic [1:0]   source_decoy_vc = 2'd0;
   int unsigned  source_gaps = 0;
@@ -216,6 +225,7 @@ module d2d_port_tb;
     .blind             (source_blind),
     .blind_vc          (source_blind_vc),
     .shuffle           (source_shuffle),
+    .rotate            (source_rotate),
     .decoy             (source_decoy),
     .decoy_vc          (source_decoy_vc),
     .gap_percent       (source_gaps),
@@ -1081,6 +1091,245 @@ module d2d_port_tb;
   endtask
 
   // ------------------------------------------------------------------------
+  // Link rules at their edge cases
+  // ------------------------------------------------------------------------
+
+  // First data flit of a new session, seen on phy_tx after the port's first init flit
+  logic         session_watch = 1'b0;
+  logic         session_init_sent = 1'b0;
+  logic         session_data_seen = 1'b0;
+  logic [63:0]  session_first_header = 64'd0;
+
+  always @(posedge clk_link) begin
+    if (!session_watch) begin
+      session_init_sent <= 1'b0;
+      session_data_seen <= 1'b0;
+    end else if (phy_tx_valid === 1'b1 && phy_tx_sof === 1'b1) begin
+      if (hdr_type(phy_tx_data[63:0]) == TYPE_INIT) session_init_sent <= 1'b1;
+      if (hdr_type(phy_tx_data[63:0]) == TYPE_DATA && session_init_sent && !session_data_seen) begin
+        session_data_seen <= 1'b1;
+        session_first_header <= phy_tx_data[63:0];
+      end
+    end
+  end
+
+  task automatic wait_replay(int unsigned replays_before, int bound);
+    int waited;
+    waited = 0;
+    while (replay_starts == replays_before && waited < bound) begin
+      tick(1);
+      waited++;
+    end
+  endtask
+
+  // Flits pile up unacknowledged, the partner resets and stays silent until the replay timer
+  // fires, and its first init flit lands inside the replay. The echo is delayed by each phase
+  // in turn, so the link comes up in every cycle of the port's own flit.
+  task automatic run_restart_in_replay();
+    int unsigned replays_before;
+    int waited;
+    cfg_replay_timeout = 12'd120;
+    for (int phase = 0; phase < 8; phase++) begin
+      restart_ok = 1'b0;
+      bring_up(STATE_AUTO);
+      restart_ok = 1'b1;
+      source_enable = 4'hF;
+      tick(200);
+      replays_before = replay_starts;
+      freeze_ack = 1'b1;
+      tick(100);
+      partner_silent = 1'b1;
+      freeze_ack = 1'b0;
+      wait_replay(replays_before, 400);
+      if (replay_starts == replays_before) fail("no replay while the partner is silent");
+
+      // New partner session
+      session_watch = 1'b1;
+      partner = partner + 4'd5;
+      partner_forget = 1'b1;
+      init_header = {40'd0, 1'b0, 3'd0, 4'd0, 4'd0, partner, 6'd0, TYPE_INIT};
+      init_arm = 1'b1;
+      tick(1);
+      init_arm = 1'b0;
+      partner_forget = 1'b0;
+      waited = 0;
+      while (!session_init_sent && waited < 100) begin
+        tick(1);
+        waited++;
+      end
+      delay_cycles = phase;
+      delay_arm = 1'b1;
+      tick(1);
+      delay_arm = 1'b0;
+      wait_link_up(400);
+      partner_silent = 1'b0;
+      tick(100);
+
+      if (!session_data_seen) begin
+        fail($sformatf("no data flit sent after a restart inside a replay, echo phase %0d", phase));
+      end else if (hdr_seq(session_first_header) != 8'd0 || hdr_ack(session_first_header) != 8'd255) begin
+        fail($sformatf("first data flit after a restart inside a replay has seq %0d ack %0d, not seq 0 ack 255, echo phase %0d: a flit of the old session was sent in the new one (Interface 5.9.7, 5.9.4, 5.1)",
+                       hdr_seq(session_first_header), hdr_ack(session_first_header), phase));
+      end
+      session_watch = 1'b0;
+    end
+    restart_ok = 1'b0;
+    cfg_replay_timeout = 12'd512;
+    drain(3000);
+  endtask
+
+  // The port's answering init flit is lost, and the partner, still in INIT, sends init flits
+  // echoing the port back to back
+  task automatic lost_answer(logic [11:0] keepalive, logic [11:0] replay_timeout, logic [3:0] channels);
+    int unsigned answers_before;
+    int waited;
+    bring_up(STATE_AUTO);
+    configure(keepalive, replay_timeout);
+    source_enable = channels;
+    tick(100);
+
+    answers_before = answers;
+    partner_init = 1'b1;
+    waited = 0;
+    while (answers == answers_before && waited < 2000) begin
+      tick(1);
+      waited++;
+    end
+    partner_init = 1'b0;
+    if (answers == answers_before) begin
+      fail($sformatf("no init flit answering a partner in INIT within 2000 cycles, keep-alive %0d, replay timeout %0d: the partner never comes up (Interface 5.9.6, 5.3.5)",
+                     keepalive, replay_timeout));
+    end else begin
+      $display("lost answer, keep-alive %0d, replay timeout %0d: answered after %0d cycles", keepalive, replay_timeout, waited);
+    end
+    tick(300);
+    drain(3000);
+  endtask
+
+  task automatic run_lost_answer();
+    lost_answer(12'd8, 12'd512, 4'h0);
+    lost_answer(12'd256, 12'd40, 4'hF);
+    cfg_keepalive = 12'd256;
+    cfg_replay_timeout = 12'd512;
+  endtask
+
+  // Every channel has credit, and the offer at a flit boundary moves on every cycle
+  task automatic run_rotating_offers();
+    longint start_count [4];
+    bring_up(STATE_AUTO);
+    source_enable = 4'hF;
+    source_rotate = 1'b1;
+    tick(200);
+    for (int vc = 0; vc < 4; vc++) start_count[vc] = delivered_vc[vc];
+    tick(4000);
+    source_rotate = 1'b0;
+    $display("rotating offers: flits delivered by channel %0d %0d %0d %0d in 4000 cycles",
+             delivered_vc[0] - start_count[0], delivered_vc[1] - start_count[1],
+             delivered_vc[2] - start_count[2], delivered_vc[3] - start_count[3]);
+    for (int vc = 0; vc < 4; vc++) begin
+      if (delivered_vc[vc] - start_count[vc] < 40) begin
+        fail($sformatf("channel %0d with credit served %0d flits in 4000 cycles of offers rotating every cycle (Interface 5.6)",
+                       vc, delivered_vc[vc] - start_count[vc]));
+      end
+    end
+    drain(3000);
+  endtask
+
+  // Timeout lowered below the cycles already waited, with every acknowledge lost
+  task automatic run_lowered_timeout();
+    int unsigned replays_before;
+    longint waited;
+    longint written;
+    bring_up(STATE_AUTO);
+    configure(12'd256, 12'd1000);
+    source_enable = 4'b0011;
+    tick(200);
+
+    replays_before = replay_starts;
+    freeze_ack = 1'b1;
+    tick(1);
+    while (cycle - last_ack_progress < 311) tick(1);
+    waited = cycle - last_ack_progress;
+    configure(12'd256, 12'd116);
+    written = cycle;
+    wait_replay(replays_before, 400);
+    if (replay_starts == replays_before) begin
+      fail($sformatf("no replay within 400 cycles of lowering the replay timeout to 116 after %0d cycles without acknowledge (Interface 5.3.2, 7)",
+                     waited));
+    end else begin
+      $display("replay %0d cycles after the timeout fell to 116, %0d cycles without acknowledge", last_replay_start - written, waited);
+      if (last_replay_start - written > 40) begin
+        fail($sformatf("replay %0d cycles after lowering the replay timeout to 116 past %0d cycles waited, not at the next flit boundary (Interface 5.3.2, 7)",
+                       last_replay_start - written, waited));
+      end
+    end
+    freeze_ack = 1'b0;
+    cfg_replay_timeout = 12'd512;
+    drain(3000);
+  endtask
+
+  // Init flits with a good chunk 0 and a bad later chunk
+  task automatic run_bad_init_chunk();
+    int unsigned corrupted_before;
+    int unsigned ups_before;
+    int waited;
+    logic went_up;
+    logic went_down;
+
+    // In INIT, the one echoing flit has a bad chunk 2
+    partner_deaf = 1'b1;
+    port_reset(STATE_AUTO);
+    configure(cfg_keepalive, cfg_replay_timeout);
+    tick(60);
+    corrupt_init = 1'b1;
+    corrupt_chunk = 2;
+    corrupted_before = corrupted;
+    corrupt_arm = 1'b1;
+    partner_deaf = 1'b0;
+    tick(1);
+    corrupt_arm = 1'b0;
+    waited = 0;
+    while (corrupted == corrupted_before && waited < 100) begin
+      tick(1);
+      waited++;
+    end
+    partner_deaf = 1'b1;
+    if (corrupted == corrupted_before) fail("channel never corrupted an echoing init flit");
+    went_up = 1'b0;
+    for (int step = 0; step < 100; step++) begin
+      if (sts_link_up === 1'b1) went_up = 1'b1;
+      tick(1);
+    end
+    if (went_up) fail("link came up on an init flit whose chunk 2 was bad: in INIT a bad flit is dropped (Interface 5.9.9)");
+    partner_deaf = 1'b0;
+    wait_link_up(400);
+    source_enable = 4'hF;
+    tick(300);
+
+    // In UP, a new partner session's first init flit has a bad chunk 1
+    ups_before = link_ups;
+    corrupt_chunk = 1;
+    corrupt_arm = 1'b1;
+    init_header = {40'd0, 1'b0, 3'd0, 4'd0, 4'd0, 4'(partner + 4'd7), 6'd0, TYPE_INIT};
+    init_arm = 1'b1;
+    tick(1);
+    corrupt_arm = 1'b0;
+    init_arm = 1'b0;
+    went_down = 1'b0;
+    for (int step = 0; step < 150; step++) begin
+      if (sts_link_up !== 1'b1) went_down = 1'b1;
+      tick(1);
+    end
+    corrupt_init = 1'b0;
+    if (went_down || link_ups != ups_before) begin
+      fail("link restarted on an init flit whose chunk 1 was bad: in UP it is a bad flit under Interface 5.2.3 (Interface 5.9.9)");
+    end
+    wait_link_up(400);
+    tick(300);
+    drain(3000);
+  endtask
+
+  // ------------------------------------------------------------------------
   // Vector self-check and the run
   // ------------------------------------------------------------------------
 
@@ -1110,26 +1359,46 @@ module d2d_port_tb;
   endtask
 
   initial begin
+    string remaining;
+    string name;
     $readmemh("tests/cases/crc_vectors.hex", crc_vectors);
     $readmemh("tests/cases/refresh_vectors.hex", refresh_vectors);
     tick(2);
     check_vectors();
 
-    case (test)
-      "workload":     run_workload();
-      "errors":       run_errors();
-      "one_vc":       run_one_vc();
-      "vc_switch":    run_vc_switch();
-      "blocked_vc":   run_blocked_vc();
-      "idle":         run_idle();
-      "backpressure": run_backpressure();
-      "malformed":    run_malformed();
-      "reset":        run_reset();
-      "bist_pass":    run_bist_pass();
-      "bist_fail":    run_bist_fail();
-      "config":       run_config();
-      default:        fail($sformatf("unknown test %s", test));
-    endcase
+    // A run may hold several tests, separated by commas, because the bench is held to twelve
+    // runs. Each test starts from its own reset.
+    remaining = test;
+    while (remaining.len() > 0) begin
+      int comma;
+      comma = remaining.len();
+      for (int index = remaining.len() - 1; index >= 0; index--) begin
+        if (remaining[index] == ",") comma = index;
+      end
+      name = remaining.substr(0, comma - 1);
+      remaining = comma < remaining.len() ? remaining.substr(comma + 1, remaining.len() - 1) : "";
+      $display("test %s", name);
+      case (name)
+        "workload":          run_workload();
+        "errors":            run_errors();
+        "one_vc":            run_one_vc();
+        "vc_switch":         run_vc_switch();
+        "blocked_vc":        run_blocked_vc();
+        "idle":              run_idle();
+        "backpressure":      run_backpressure();
+        "malformed":         run_malformed();
+        "reset":             run_reset();
+        "bist_pass":         run_bist_pass();
+        "bist_fail":         run_bist_fail();
+        "config":            run_config();
+        "restart_in_replay": run_restart_in_replay();
+        "lost_answer":       run_lost_answer();
+        "rotating_offers":   run_rotating_offers();
+        "lowered_timeout":   run_lowered_timeout();
+        "bad_init_chunk":    run_bad_init_chunk();
+        default:             fail($sformatf("unknown test %s", name));
+      endcase
+    end
     finish();
   end
 

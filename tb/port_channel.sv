@@ -22,6 +22,7 @@ module port_channel
   input  logic         corrupt_arm,
   input  int unsigned  corrupt_chunk,
   input  logic         corrupt_credit,
+  input  logic         corrupt_init,
   input  logic         cut_arm,
   input  int unsigned  cut_beats,
   input  logic         freeze_ack,
@@ -34,9 +35,12 @@ module port_channel
   input  int unsigned  delay_cycles,
   input  int unsigned  pause_percent,
   input  int unsigned  pause_cycles,
+  input  logic         silent,
+  input  logic         partner_init,
   output int unsigned  corrupted,
   output int unsigned  cuts,
-  output int unsigned  inits
+  output int unsigned  inits,
+  output int unsigned  answers
 );
 
   typedef struct {
@@ -68,6 +72,10 @@ module port_channel
   logic         init_this = 1'b0;
   logic [255:0] init_beats [8];
   logic         partner_heard = 1'b0;
+  logic         drop_flit = 1'b0;
+  logic [3:0]   own_session = 4'd0;
+  int           chatter_beat = 0;
+  logic [255:0] chatter_beats [8];
 
   initial begin
     rx_data = '0;
@@ -76,6 +84,7 @@ module port_channel
     corrupted = 0;
     cuts = 0;
     inits = 0;
+    answers = 0;
     for (int i = 0; i < 8; i++) begin
       init_beats[i] = '0;
     end
@@ -172,6 +181,19 @@ module port_channel
           partner_heard = 1'b1;
         end
 
+        // Init flits with a bad chunk are those echoing the port, or the one replacing a flit
+        if (corrupt_init) begin
+          corrupt_this = corrupt_pending && (init_this || (hdr_type(header) == TYPE_INIT && beat.data[23]));
+        end
+
+        // A silent far end after its reset hears init flits alone, and one still in INIT sending
+        // its own flits hears nothing. An init flit echoing it is its answer.
+        if (hdr_type(header) == TYPE_INIT && !init_this) begin
+          own_session = init_session(header);
+          if (init_echo_valid(header) && init_echo(header) == partner_session) answers++;
+        end
+        drop_flit = ((silent && hdr_type(header) != TYPE_INIT) || partner_init) && !init_this;
+
         // Ack freeze rewrites the header and patches chunk 0's CRCs by linearity
         if (hdr_type(header) == TYPE_DATA || hdr_type(header) == TYPE_CREDIT) begin
           if (freeze_ack && hdr_ack(header) != frozen_ack) begin
@@ -216,6 +238,9 @@ module port_channel
       if (cut_this && beat_index >= int'(cut_beats)) begin
         keep = 1'b0;
       end
+      if (drop_flit) begin
+        keep = 1'b0;
+      end
 
       // Idle cycles inside a data flit after its first two chunks. The held beat holds back
       // every later one, so a pause starts only with no backlog to keep the latency bounded.
@@ -233,7 +258,23 @@ module port_channel
     // Receive side
     rx_valid <= 1'b0;
     rx_sof <= 1'b0;
-    if (pipe.size() > 0 && pipe[0].arrival + longint'(LATENCY) <= cycle) begin
+
+    // Back-to-back init flits of a far end in INIT, each echoing the port, ending on a whole flit
+    if (partner_init || chatter_beat != 0) begin
+      if (chatter_beat == 0) begin
+        for (int index = 0; index < 4; index++) begin
+          logic [511:0] chunk;
+          chunk = index == 0 ? {448'd0, 40'd0, 1'b1, 3'd0, own_session, 4'd0, partner_session, 6'd0, TYPE_INIT} : '0;
+          chunk = with_crc(chunk, crc_pair(chunk, 16'hFFFF));
+          chatter_beats[2*index] = chunk[255:0];
+          chatter_beats[2*index+1] = chunk[511:256];
+        end
+      end
+      rx_data <= chatter_beats[chatter_beat];
+      rx_valid <= 1'b1;
+      rx_sof <= chatter_beat == 0;
+      chatter_beat = (chatter_beat + 1) % 8;
+    end else if (pipe.size() > 0 && pipe[0].arrival + longint'(LATENCY) <= cycle) begin
       if (gap_percent == 0 || next_random() % 100 >= gap_percent) begin
         beat = pipe.pop_front();
         rx_data <= beat.data;

@@ -18,6 +18,7 @@ module port_fabric_source #(
   input  logic         blind,
   input  logic [1:0]   blind_vc,
   input  logic         shuffle,
+  input  logic         rotate,
   input  logic         decoy,
   input  logic [1:0]   decoy_vc,
   input  int unsigned  gap_percent,
@@ -147,6 +148,18 @@ module port_fabric_source #(
           for (int step = 0; step < 4; step++) begin
             if (!found && enable[2'(choice + step)] && 2'(choice + step) != offered_vc) begin
               choice = 2'(choice + step);
+              found = 1'b1;
+            end
+          end
+        end
+
+        // Rotating offers ignore ready and move to the next enabled channel every cycle
+        if (rotate) begin
+          found = 1'b0;
+          choice = offered_vc;
+          for (int step = 1; step <= 4; step++) begin
+            if (!found && enable[2'(offered_vc + step)]) begin
+              choice = 2'(offered_vc + step);
               found = 1'b1;
             end
           end
