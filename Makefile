@@ -247,11 +247,12 @@ scan-sim-selftest: build/d2d_port/10_detail_place.odb
 	grep -qE "^ +[0-9]+ +[0-9]+ +(yes|no) +[1-9]" build/scan_sim/d2d_port_low/shift.log
 
 # Continuous integration: benches, mutants and coverage at both levels, the
-# partition's flow through global placement with its checks, the early
-# checks of both levels, the floorplan check with its self-test and the
-# self-test of the top grid's mesh bus track check.
-ci: test mutants coverage reset-sim reset-sim-selftest ci-flow ci-flow-selftest ci-early check-floorplan-selftest \
-    bus-tracks-selftest
+# partition's bench at the smallest staging depth, the partition's flow
+# through global placement with its checks, the early checks of both levels,
+# the floorplan check with its self-test and the self-test of the top grid's
+# mesh bus track check.
+ci: test bench-depth4 mutants coverage reset-sim reset-sim-selftest ci-flow ci-flow-selftest ci-early \
+    check-floorplan-selftest bus-tracks-selftest
 
 # Partition through global placement and chain stitching, failing on
 # unconstrained endpoints, unmatched constraints, illegal macros and open

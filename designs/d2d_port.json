@@ -49,7 +49,7 @@
       "+test=malformed",
       "+test=reset",
       "+test=bist_pass,bist_fail",
-      "+test=idle,config",
+      "+test=idle,config,stage_cuts",
       "+test=restart_in_replay,bad_init_chunk",
       "+test=lost_answer,rotating_offers,lowered_timeout"
     ]

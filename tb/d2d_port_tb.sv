@@ -160,10 +160,14 @@ module d2d_port_tb;
   int unsigned  pause_cycles = 16;
   logic         partner_silent = 1'b0;
   logic         partner_init = 1'b0;
+  logic         splice_arm = 1'b0;
+  int unsigned  splice_length = 1;
   int unsigned  corrupted;
   int unsigned  cuts;
   int unsigned  inits;
   int unsigned  answers;
+  int unsigned  splices;
+  int unsigned  splice_id;
 
   port_channel #(
     .LATENCY (LOOP_LATENCY)
@@ -195,10 +199,14 @@ module d2d_port_tb;
     .pause_cycles    (pause_cycles),
     .silent          (partner_silent),
     .partner_init    (partner_init),
+    .splice_arm      (splice_arm),
+    .splice_length   (splice_length),
     .corrupted       (corrupted),
     .cuts            (cuts),
     .inits           (inits),
-    .answers         (answers)
+    .answers         (answers),
+    .splices         (splices),
+    .splice_id       (splice_id)
   );
 
   logic [3:0]   source_enable = 4'd0;
@@ -1329,6 +1337,109 @@ module d2d_port_tb;
     drain(3000);
   endtask
 
+  // Fabric deliveries of a spliced flit and aborts, in order, until a whole copy has left
+  localparam int SPLICE_ABORT = -1;
+
+  logic         splice_watch = 1'b0;
+  int           splice_events [$];
+  int unsigned  splice_run = 0;
+  logic         splice_whole = 1'b0;
+  int unsigned  splice_others = 0;
+
+  always @(posedge clk_link) begin
+    int unsigned id;
+    int          index;
+    if (splice_watch && !splice_whole) begin
+      if (fab_rx_abort === 1'b1) begin
+        splice_events.push_back(SPLICE_ABORT);
+        splice_run = 0;
+      end
+      if (fab_rx_valid === 1'b1 && fab_rx_ready[fab_rx_vc] === 1'b1) begin
+        id = fab_rx_data[8*52 +: 32];
+        index = int'(fab_rx_data[8*57 +: 8]);
+        if (id == splice_id) begin
+          splice_events.push_back(index);
+          splice_run = index == int'(splice_run) ? splice_run + 1 : 0;
+          if (splice_run == 4) splice_whole = 1'b1;
+        end else if (splice_events.size() > 0) begin
+          splice_others++;
+        end
+      end
+    end
+  end
+
+  // Flit A ends on the first beat of a chunk and is cut by flit B, which is cut after one beat
+  // by flit C, a whole copy of A. Chunks of A that left before the cut must be followed by one
+  // abort, and then C must be delivered whole.
+  task automatic splice_cut(int unsigned length);
+    int unsigned splices_before;
+    int          waited;
+    int          left;
+    logic        ok;
+
+    splice_length = length;
+    splices_before = splices;
+    splice_arm = 1'b1;
+    tick(1);
+    splice_arm = 1'b0;
+    waited = 0;
+    while (splices == splices_before && waited < 400) begin
+      tick(1);
+      waited++;
+    end
+    if (splices == splices_before) begin
+      fail("channel never spliced a data flit");
+      return;
+    end
+
+    splice_events.delete();
+    splice_run = 0;
+    splice_whole = 1'b0;
+    splice_others = 0;
+    splice_watch = 1'b1;
+    waited = 0;
+    while (!splice_whole && waited < 80) begin
+      tick(1);
+      waited++;
+    end
+    splice_watch = 1'b0;
+
+    // Chunks of A before the abort, then C's four
+    left = 0;
+    while (left < splice_events.size() && splice_events[left] != SPLICE_ABORT) left++;
+    if (left == splice_events.size()) left = 0;
+    ok = splice_whole && splice_others == 0;
+    ok = ok && splice_events.size() == (left == 0 ? 4 : left + 5) && left <= int'(length / 2);
+    for (int index = 0; ok && index < left; index++) begin
+      ok = splice_events[index] == index;
+    end
+    for (int index = 0; ok && index < 4; index++) begin
+      ok = splice_events[(left == 0 ? 0 : left + 1) + index] == index;
+    end
+    if (!ok) begin
+      string seen;
+      seen = "";
+      foreach (splice_events[index]) begin
+        seen = {seen, splice_events[index] == SPLICE_ABORT ? " abort" : $sformatf(" %0d", splice_events[index])};
+      end
+      fail($sformatf("flit A of %0d beats, cut on the first beat of a chunk, then B cut after one beat: fabric saw%s%s, %0d other chunks; expected up to %0d chunks of A and an abort, then C whole (Interface 5.1, 5.2.6)",
+                     length, seen, splice_whole ? "" : " and C not whole within 80 cycles", splice_others, length / 2));
+    end else begin
+      $display("stage cuts, A of %0d beats: %0d chunks of A left before the cut, C delivered whole", length, left);
+    end
+    tick(300);
+  endtask
+
+  task automatic run_stage_cuts();
+    bring_up(STATE_AUTO);
+    source_enable = 4'hF;
+    tick(300);
+    for (int length = 1; length <= 7; length += 2) begin
+      splice_cut(length);
+    end
+    drain(3000);
+  endtask
+
   // ------------------------------------------------------------------------
   // Vector self-check and the run
   // ------------------------------------------------------------------------
@@ -1396,6 +1507,7 @@ module d2d_port_tb;
         "rotating_offers":   run_rotating_offers();
         "lowered_timeout":   run_lowered_timeout();
         "bad_init_chunk":    run_bad_init_chunk();
+        "stage_cuts":        run_stage_cuts();
         default:             fail($sformatf("unknown test %s", name));
       endcase
     end

@@ -37,10 +37,14 @@ module port_channel
   input  int unsigned  pause_cycles,
   input  logic         silent,
   input  logic         partner_init,
+  input  logic         splice_arm,
+  input  int unsigned  splice_length,
   output int unsigned  corrupted,
   output int unsigned  cuts,
   output int unsigned  inits,
-  output int unsigned  answers
+  output int unsigned  answers,
+  output int unsigned  splices,
+  output int unsigned  splice_id
 );
 
   typedef struct {
@@ -50,6 +54,12 @@ module port_channel
   } beat_t;
 
   localparam int PAUSE_BEAT = 4;
+
+  // Splice steps
+  localparam int SPLICE_IDLE = 0;
+  localparam int SPLICE_HOLD = 1;
+  localparam int SPLICE_WAIT = 2;
+  localparam int SPLICE_DROP = 3;
 
   beat_t        pipe[$];
   longint       cycle = 0;
@@ -76,6 +86,10 @@ module port_channel
   logic [3:0]   own_session = 4'd0;
   int           chatter_beat = 0;
   logic [255:0] chatter_beats [8];
+  logic         splice_pending = 1'b0;
+  int           splice_step = SPLICE_IDLE;
+  int           splice_count = 0;
+  beat_t        splice_held [8];
 
   initial begin
     rx_data = '0;
@@ -85,6 +99,8 @@ module port_channel
     cuts = 0;
     inits = 0;
     answers = 0;
+    splices = 0;
+    splice_id = 0;
     for (int i = 0; i < 8; i++) begin
       init_beats[i] = '0;
     end
@@ -118,6 +134,9 @@ module port_channel
     end
     if (delay_arm) begin
       delay_pending = 1'b1;
+    end
+    if (splice_arm) begin
+      splice_pending = 1'b1;
     end
     if (partner_forget) begin
       partner_heard = 1'b0;
@@ -248,6 +267,48 @@ module port_channel
         if (next_random() % 100 < pause_percent) begin
           beat.arrival = cycle + longint'(pause_cycles);
         end
+      end
+
+      // Splice: a data flit A is held back whole. At the next flit's first beat (B) the loop
+      // sends A's first splice_length beats, B's first beat and then A again whole (C), in
+      // consecutive cycles, and drops the rest of B. A flit that the transmitter itself cuts
+      // while it is held goes out unchanged and the splice waits for the next one.
+      if (splice_step == SPLICE_HOLD && tx_sof === 1'b1) begin
+        for (int index = 0; index < splice_count; index++) begin
+          pipe.push_back(splice_held[index]);
+        end
+        splice_step = SPLICE_IDLE;
+        splice_pending = 1'b1;
+      end
+      if (splice_step == SPLICE_DROP && tx_sof === 1'b1) begin
+        splice_step = SPLICE_IDLE;
+      end
+      if (splice_step == SPLICE_IDLE && splice_pending && tx_sof === 1'b1 && flit_is_data && keep) begin
+        splice_pending = 1'b0;
+        splice_step = SPLICE_HOLD;
+        splice_count = 0;
+      end
+      if (splice_step == SPLICE_HOLD) begin
+        splice_held[beat_index] = beat;
+        splice_count = beat_index + 1;
+        keep = 1'b0;
+        if (beat_index == 7) splice_step = SPLICE_WAIT;
+      end else if (splice_step == SPLICE_WAIT && tx_sof === 1'b1) begin
+        for (int index = 0; index < int'(splice_length); index++) begin
+          splice_held[index].arrival = cycle;
+          pipe.push_back(splice_held[index]);
+        end
+        pipe.push_back(beat);
+        for (int index = 0; index < 8; index++) begin
+          splice_held[index].arrival = cycle;
+          pipe.push_back(splice_held[index]);
+        end
+        splice_id = splice_held[1].data[8*20 +: 32];
+        splices++;
+        splice_step = SPLICE_DROP;
+        keep = 1'b0;
+      end else if (splice_step == SPLICE_DROP) begin
+        keep = 1'b0;
       end
 
       if (keep) begin
