@@ -100,6 +100,19 @@ sources.VDD = [["M9", 27.83, 24.84], ["M9", 27.83, 26.84], ["M9", 27.83, 28.84],
 sources.VSS = [["M9", 63.83, 24.84], ["M9", 63.83, 26.84], ["M9", 63.83, 28.84], ["M9", 63.83, 30.84], ["M9", 63.83, 32.84], ["M9", 63.83, 34.84], ["M9", 63.83, 36.84], ["M9", 143.83, 24.84], ["M9", 143.83, 26.84], ["M9", 143.83, 28.84], ["M9", 143.83, 30.84], ["M9", 143.83, 32.84], ["M9", 143.83, 34.84], ["M9", 143.83, 36.84], ["M9", 223.83, 24.84], ["M9", 223.83, 26.84], ["M9", 223.83, 28.84], ["M9", 223.83, 30.84], ["M9", 223.83, 32.84], ["M9", 223.83, 34.84], ["M9", 223.83, 36.84], ["M9", 303.83, 24.84], ["M9", 303.83, 26.84], ["M9", 303.83, 28.84], ["M9", 303.83, 30.84], ["M9", 303.83, 32.84], ["M9", 303.83, 34.84], ["M9", 303.83, 36.84], ["M9", 383.83, 24.84], ["M9", 383.83, 26.84], ["M9", 383.83, 28.84], ["M9", 383.83, 30.84], ["M9", 383.83, 32.84], ["M9", 383.83, 34.84], ["M9", 383.83, 36.84], ["M9", 463.83, 24.84], ["M9", 463.83, 26.84], ["M9", 463.83, 28.84], ["M9", 463.83, 30.84], ["M9", 463.83, 32.84], ["M9", 463.83, 34.84], ["M9", 463.83, 36.84], ["M9", 543.83, 24.84], ["M9", 543.83, 26.84], ["M9", 543.83, 28.84], ["M9", 543.83, 30.84], ["M9", 543.83, 32.84], ["M9", 543.83, 34.84], ["M9", 543.83, 36.84], ["M9", 623.83, 24.84], ["M9", 623.83, 26.84], ["M9", 623.83, 28.84], ["M9", 623.83, 30.84], ["M9", 623.83, 32.84], ["M9", 623.83, 34.84], ["M9", 623.83, 36.84], ["M9", 703.83, 24.84], ["M9", 703.83, 26.84], ["M9", 703.83, 28.84], ["M9", 703.83, 30.84], ["M9", 703.83, 32.84], ["M9", 703.83, 34.84], ["M9", 703.83, 36.84], ["M9", 23.83, 64.84], ["M9", 23.83, 66.84], ["M9", 23.83, 68.84], ["M9", 23.83, 70.84], ["M9", 23.83, 72.84], ["M9", 23.83, 74.84], ["M9", 23.83, 76.84], ["M9", 103.83, 64.84], ["M9", 103.83, 66.84], ["M9", 103.83, 68.84], ["M9", 103.83, 70.84], ["M9", 103.83, 72.84], ["M9", 103.83, 74.84], ["M9", 103.83, 76.84], ["M9", 183.83, 64.84], ["M9", 183.83, 66.84], ["M9", 183.83, 68.84], ["M9", 183.83, 70.84], ["M9", 183.83, 72.84], ["M9", 183.83, 74.84], ["M9", 183.83, 76.84], ["M9", 263.83, 64.84], ["M9", 263.83, 66.84], ["M9", 263.83, 68.84], ["M9", 263.83, 70.84], ["M9", 263.83, 72.84], ["M9", 263.83, 74.84], ["M9", 263.83, 76.84], ["M9", 343.83, 64.84], ["M9", 343.83, 66.84], ["M9", 343.83, 68.84], ["M9", 343.83, 70.84], ["M9", 343.83, 72.84], ["M9", 343.83, 74.84], ["M9", 343.83, 76.84], ["M9", 423.83, 64.84], ["M9", 423.83, 66.84], ["M9", 423.83, 68.84], ["M9", 423.83, 70.84], ["M9", 423.83, 72.84], ["M9", 423.83, 74.84], ["M9", 423.83, 76.84], ["M9", 503.83, 64.84], ["M9", 503.83, 66.84], ["M9", 503.83, 68.84], ["M9", 503.83, 70.84], ["M9", 503.83, 72.84], ["M9", 503.83, 74.84], ["M9", 503.83, 76.84], ["M9", 583.83, 64.84], ["M9", 583.83, 66.84], ["M9", 583.83, 68.84], ["M9", 583.83, 70.84], ["M9", 583.83, 72.84], ["M9", 583.83, 74.84], ["M9", 583.83, 76.84], ["M9", 663.83, 64.84], ["M9", 663.83, 66.84], ["M9", 663.83, 68.84], ["M9", 663.83, 70.84], ["M9", 663.83, 72.84], ["M9", 663.83, 74.84], ["M9", 663.83, 76.84], ["M9", 63.83, 104.84], ["M9", 63.83, 106.84], ["M9", 63.83, 108.84], ["M9", 63.83, 110.84], ["M9", 63.83, 112.84], ["M9", 63.83, 114.84], ["M9", 63.83, 116.84], ["M9", 143.83, 104.84], ["M9", 143.83, 106.84], ["M9", 143.83, 108.84], ["M9", 143.83, 110.84], ["M9", 143.83, 112.84], ["M9", 143.83, 114.84], ["M9", 143.83, 116.84], ["M9", 223.83, 104.84], ["M9", 223.83, 106.84], ["M9", 223.83, 108.84], ["M9", 223.83, 110.84], ["M9", 223.83, 112.84], ["M9", 223.83, 114.84], ["M9", 223.83, 116.84], ["M9", 303.83, 104.84], ["M9", 303.83, 106.84], ["M9", 303.83, 108.84], ["M9", 303.83, 110.84], ["M9", 303.83, 112.84], ["M9", 303.83, 114.84], ["M9", 303.83, 116.84], ["M9", 383.83, 104.84], ["M9", 383.83, 106.84], ["M9", 383.83, 108.84], ["M9", 383.83, 110.84], ["M9", 383.83, 112.84], ["M9", 383.83, 114.84], ["M9", 383.83, 116.84], ["M9", 463.83, 104.84], ["M9", 463.83, 106.84], ["M9", 463.83, 108.84], ["M9", 463.83, 110.84], ["M9", 463.83, 112.84], ["M9", 463.83, 114.84], ["M9", 463.83, 116.84], ["M9", 543.83, 104.84], ["M9", 543.83, 106.84], ["M9", 543.83, 108.84], ["M9", 543.83, 110.84], ["M9", 543.83, 112.84], ["M9", 543.83, 114.84], ["M9", 543.83, 116.84], ["M9", 623.83, 104.84], ["M9", 623.83, 106.84], ["M9", 623.83, 108.84], ["M9", 623.83, 110.84], ["M9", 623.83, 112.84], ["M9", 623.83, 114.84], ["M9", 623.83, 116.84], ["M9", 703.83, 104.84], ["M9", 703.83, 106.84], ["M9", 703.83, 108.84], ["M9", 703.83, 110.84], ["M9", 703.83, 112.84], ["M9", 703.83, 114.84], ["M9", 703.83, 116.84], ["M9", 23.83, 144.84], ["M9", 23.83, 146.84], ["M9", 23.83, 148.84], ["M9", 23.83, 150.84], ["M9", 23.83, 152.84], ["M9", 23.83, 154.84], ["M9", 23.83, 156.84], ["M9", 103.83, 144.84], ["M9", 103.83, 146.84], ["M9", 103.83, 148.84], ["M9", 103.83, 150.84], ["M9", 103.83, 152.84], ["M9", 103.83, 154.84], ["M9", 103.83, 156.84], ["M9", 183.83, 144.84], ["M9", 183.83, 146.84], ["M9", 183.83, 148.84], ["M9", 183.83, 150.84], ["M9", 183.83, 152.84], ["M9", 183.83, 154.84], ["M9", 183.83, 156.84], ["M9", 263.83, 144.84], ["M9", 263.83, 146.84], ["M9", 263.83, 148.84], ["M9", 263.83, 150.84], ["M9", 263.83, 152.84], ["M9", 263.83, 154.84], ["M9", 263.83, 156.84], ["M9", 343.83, 144.84], ["M9", 343.83, 146.84], ["M9", 343.83, 148.84], ["M9", 343.83, 150.84], ["M9", 343.83, 152.84], ["M9", 343.83, 154.84], ["M9", 343.83, 156.84], ["M9", 423.83, 144.84], ["M9", 423.83, 146.84], ["M9", 423.83, 148.84], ["M9", 423.83, 150.84], ["M9", 423.83, 152.84], ["M9", 423.83, 154.84], ["M9", 423.83, 156.84], ["M9", 503.83, 144.84], ["M9", 503.83, 146.84], ["M9", 503.83, 148.84], ["M9", 503.83, 150.84], ["M9", 503.83, 152.84], ["M9", 503.83, 154.84], ["M9", 503.83, 156.84], ["M9", 583.83, 144.84], ["M9", 583.83, 146.84], ["M9", 583.83, 148.84], ["M9", 583.83, 150.84], ["M9", 583.83, 152.84], ["M9", 583.83, 154.84], ["M9", 583.83, 156.84], ["M9", 663.83, 144.84], ["M9", 663.83, 146.84], ["M9", 663.83, 148.84], ["M9", 663.83, 150.84], ["M9", 663.83, 152.84], ["M9", 663.83, 154.84], ["M9", 663.83, 156.84]]
 
 # ---------------------------------------------------------------------------
+# Benches
+# ---------------------------------------------------------------------------
+# The top testbench again, with checks on the held data of the power
+# control crossings, which it reaches by name and so runs on the RTL alone.
+# It also holds the session run, because the design's bench has no run left.
+[[extra_bench]]
+top       = "albireo_d2d_cdc_tb"
+files     = ["tb/models/mem_fault_pkg.sv", "tb/bench_pkg.sv", "tb/top_channel.sv", "tb/top_fabric_source.sv",
+             "tb/top_fabric_sink.sv", "tb/top_ahb_manager.sv", "tb/albireo_d2d_tb.sv", "tb/albireo_d2d_cdc_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=fab_reset_hold", "+test=epochs"]
+
+# ---------------------------------------------------------------------------
 # Crossings
 # ---------------------------------------------------------------------------
 [[crossing]]

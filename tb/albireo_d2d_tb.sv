@@ -486,6 +486,7 @@ module albireo_d2d_tb;
 
   // Fields of the last header sent, which only move forward in a session
   logic [63:0]  last_fields     [6];
+  logic [3:0]   session         [6];
   int           replay_latency  = 0;
   int           replays_timed   = 0;
 
@@ -511,6 +512,7 @@ module albireo_d2d_tb;
       replay_from[p]     = 0;
       replay_seq[p]      = '0;
       last_fields[p]     = FIRST_FIELDS;
+      session[p]         = '0;
     end
   end
 
@@ -609,6 +611,7 @@ module albireo_d2d_tb;
         starts[p]++;
         if (kind == TYPE_INIT) begin
           last_init[p]   = cycle;
+          session[p]     = phy_tx_data[p][11:8];
           must_init[p]   = 0;
           last_fields[p] = FIRST_FIELDS;
           if (!window[p / 2]) begin
@@ -771,6 +774,13 @@ module albireo_d2d_tb;
   // Registers read in the first cycles after the reset may still be in reset
   task automatic reset_fabric();
     random_phase();
+    rst_fab_n = 1'b0;
+    #(FAB_RESET_MIN * 1ns);
+    rst_fab_n = 1'b1;
+    fab_cycles(4);
+  endtask
+
+  task automatic reset_fabric_now();
     rst_fab_n = 1'b0;
     #(FAB_RESET_MIN * 1ns);
     rst_fab_n = 1'b1;
@@ -1952,6 +1962,88 @@ module albireo_d2d_tb;
     drain(6'h03);
   endtask
 
+  // Port 0 turned ON in traffic, with rst_fab_n falling at steps of 0.4 ns
+  // after the write, so that the reset meets the request before, during and
+  // after its first cycle. Each step starts with rst_link_n, whose resent
+  // request leaves the power toggle at 0, so that the request for ON raises
+  // it and the fabric reset clears it again. A PORT1_CFG write follows with
+  // another fabric reset one cycle later than the first, because the
+  // configuration request starts a cycle after the write of the register.
+  // The first reset leaves the configuration toggle of port 1 at 0.
+  task automatic test_fab_reset_hold();
+    int     earlier_lost      [6];
+    int     earlier_delivered [6];
+    longint since;
+    int     delay;
+
+    limit = 12000;
+    bring_up();
+    traffic(6'h0F, 1);
+
+    for (int step = 0; step < 9; step++) begin
+      delay = 200 + 400 * step;
+      since = cycle;
+      reset_link();
+      wait_pairs_up(3'b111, since, $sformatf("rst_link_n before step %0d", step));
+      link_cycles(20);
+      for (int p = 0; p < 6; p++) begin
+        earlier_lost[p]      = lost[p];
+        earlier_delivered[p] = delivered[p];
+      end
+      since = cycle;
+
+      u_ahb.write(PWR_CTRL, with_state(ALL_AUTO, 0, ON));
+      #(delay * 1ps);
+      reset_fabric_now();
+      wait_power(ALL_AUTO, $sformatf("rst_fab_n %0d ps after the write of ON", delay));
+
+      u_ahb.write(port_register(1, CFG), cfg_value(100 + step, 400));
+      #((delay + 1250) * 1ps);
+      reset_fabric_now();
+      wait_power(ALL_AUTO, $sformatf("rst_fab_n %0d ps after the write of PORT1_CFG", delay + 1250));
+      u_ahb.expect_read(port_register(1, CFG), CFG_RESET, $sformatf("PORT1_CFG after rst_fab_n %0d ps after its write", delay + 1250));
+
+      // Links that stay up lose nothing
+      link_cycles(60);
+      for (int p = 0; p < 4; p++) begin
+        if (last_init[p] > since) begin
+          fail($sformatf("port %0d restarted its link on rst_fab_n %0d ps after the write, but a port that was ON stays up",
+                         p, delay));
+        end
+        if (lost[p] != earlier_lost[p]) begin
+          fail($sformatf("%0d flits to port %0d lost on rst_fab_n %0d ps after the write, but links that stay up lose none",
+                         lost[p] - earlier_lost[p], p, delay));
+        end
+        if (delivered[p] <= earlier_delivered[p]) begin
+          fail($sformatf("no traffic to port %0d through rst_fab_n %0d ps after the write", p, delay));
+        end
+      end
+    end
+    drain(6'h0F);
+  endtask
+
+  // Three bring-ups, the last two after rst_link_n alone
+  task automatic test_epochs();
+    logic [3:0] previous [6];
+    longint     since;
+
+    limit = 3000;
+    bring_up();
+
+    for (int round = 1; round <= 2; round++) begin
+      previous = session;
+      since    = cycle;
+      reset_link();
+      wait_pairs_up(3'b111, since, $sformatf("rst_link_n %0d", round));
+      for (int p = 0; p < 6; p++) begin
+        if (session[p] == previous[p]) begin
+          fail($sformatf("port %0d starts session %0d again after rst_link_n %0d, but consecutive sessions of a port must differ",
+                         p, session[p], round));
+        end
+      end
+    end
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1974,19 +2066,21 @@ module albireo_d2d_tb;
     $display("albireo_d2d_tb run %s", test);
 
     case (test)
-      "workload":  test_workload();
-      "errors":    test_errors();
-      "partial":   test_partial();
-      "idle":      test_idle();
-      "one_way":   test_one_way();
-      "credits":   test_credits();
-      "off_on":    test_off_on();
-      "resets":    test_resets();
-      "bist":      test_bist();
-      "registers": test_registers();
-      "session":   test_session();
-      "delays":    test_delays();
-      default:     fail({"unknown run ", test});
+      "workload":       test_workload();
+      "errors":         test_errors();
+      "partial":        test_partial();
+      "idle":           test_idle();
+      "one_way":        test_one_way();
+      "credits":        test_credits();
+      "off_on":         test_off_on();
+      "resets":         test_resets();
+      "bist":           test_bist();
+      "registers":      test_registers();
+      "session":        test_session();
+      "delays":         test_delays();
+      "fab_reset_hold": test_fab_reset_hold();
+      "epochs":         test_epochs();
+      default:          fail({"unknown run ", test});
     endcase
 
     total = errors + u_ahb.errors;
