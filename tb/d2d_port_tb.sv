@@ -159,13 +159,14 @@ module d2d_port_tb;
   int unsigned  pause_percent = 0;
   int unsigned  pause_cycles = 16;
   logic         partner_silent = 1'b0;
-  logic         partner_init = 1'b0;
+  logic         lose_answer = 1'b0;
   logic         splice_arm = 1'b0;
   int unsigned  splice_length = 1;
   int unsigned  corrupted;
   int unsigned  cuts;
   int unsigned  inits;
   int unsigned  answers;
+  int unsigned  losses;
   int unsigned  splices;
   int unsigned  splice_id;
 
@@ -198,13 +199,14 @@ module d2d_port_tb;
     .pause_percent   (pause_percent),
     .pause_cycles    (pause_cycles),
     .silent          (partner_silent),
-    .partner_init    (partner_init),
+    .lose_answer     (lose_answer),
     .splice_arm      (splice_arm),
     .splice_length   (splice_length),
     .corrupted       (corrupted),
     .cuts            (cuts),
     .inits           (inits),
     .answers         (answers),
+    .losses          (losses),
     .splices         (splices),
     .splice_id       (splice_id)
   );
@@ -1186,30 +1188,41 @@ module d2d_port_tb;
     drain(3000);
   endtask
 
-  // The port's answering init flit is lost, and the partner, still in INIT, sends init flits
-  // echoing the port back to back
+  // At bring-up the port's first init flit echoing the partner is lost. The port goes UP, the
+  // partner stays in INIT and sends init flits echoing the port back to back, and every later flit
+  // of the port is dropped. That includes the init flit egress had already started in INIT behind
+  // the lost one, so answers count from a flit time after link up.
   task automatic lost_answer(logic [11:0] keepalive, logic [11:0] replay_timeout, logic [3:0] channels);
+    int unsigned losses_before;
     int unsigned answers_before;
     int waited;
-    bring_up(STATE_AUTO);
-    configure(keepalive, replay_timeout);
+    losses_before = losses;
+    port_reset(STATE_AUTO);
+    lose_answer = 1'b1;
     source_enable = channels;
-    tick(100);
+    configure(keepalive, replay_timeout);
+    wait_link_up(400);
+    if (losses == losses_before) fail("channel never lost an init flit echoing the partner");
+    tick(8);
 
     answers_before = answers;
-    partner_init = 1'b1;
     waited = 0;
     while (answers == answers_before && waited < 2000) begin
       tick(1);
       waited++;
     end
-    partner_init = 1'b0;
     if (answers == answers_before) begin
       fail($sformatf("no init flit answering a partner in INIT within 2000 cycles, keep-alive %0d, replay timeout %0d: the partner never comes up (Interface 5.9.6, 5.3.5)",
                      keepalive, replay_timeout));
     end else begin
       $display("lost answer, keep-alive %0d, replay timeout %0d: answered after %0d cycles", keepalive, replay_timeout, waited);
     end
+
+    // Default timers before the partner comes up, because at a timeout of 40 a timer replay
+    // starts just ahead of the nak for the flits dropped in INIT, and the scoreboard credits
+    // that nak to the timer replay.
+    configure(12'd256, 12'd512);
+    lose_answer = 1'b0;
     tick(300);
     drain(3000);
   endtask

@@ -36,13 +36,14 @@ module port_channel
   input  int unsigned  pause_percent,
   input  int unsigned  pause_cycles,
   input  logic         silent,
-  input  logic         partner_init,
+  input  logic         lose_answer,
   input  logic         splice_arm,
   input  int unsigned  splice_length,
   output int unsigned  corrupted,
   output int unsigned  cuts,
   output int unsigned  inits,
   output int unsigned  answers,
+  output int unsigned  losses,
   output int unsigned  splices,
   output int unsigned  splice_id
 );
@@ -83,6 +84,8 @@ module port_channel
   logic [255:0] init_beats [8];
   logic         partner_heard = 1'b0;
   logic         drop_flit = 1'b0;
+  logic         loss_taken = 1'b0;
+  logic         partner_in_init = 1'b0;
   logic [3:0]   own_session = 4'd0;
   int           chatter_beat = 0;
   logic [255:0] chatter_beats [8];
@@ -99,6 +102,7 @@ module port_channel
     cuts = 0;
     inits = 0;
     answers = 0;
+    losses = 0;
     splices = 0;
     splice_id = 0;
     for (int i = 0; i < 8; i++) begin
@@ -140,6 +144,10 @@ module port_channel
     end
     if (partner_forget) begin
       partner_heard = 1'b0;
+    end
+    if (!lose_answer) begin
+      loss_taken = 1'b0;
+      partner_in_init = 1'b0;
     end
     if (!freeze_ack) begin
       frozen_ack = last_ack;
@@ -205,13 +213,23 @@ module port_channel
           corrupt_this = corrupt_pending && (init_this || (hdr_type(header) == TYPE_INIT && beat.data[23]));
         end
 
+        // The first init flit echoing the far end is lost, and the far end stays in INIT. Its
+        // init flits then take the place of everything in flight.
+        if (lose_answer && !loss_taken && hdr_type(header) == TYPE_INIT && !init_this
+            && init_echo_valid(header) && init_echo(header) == partner_session) begin
+          loss_taken = 1'b1;
+          partner_in_init = 1'b1;
+          losses++;
+          pipe.delete();
+        end
+
         // A silent far end after its reset hears init flits alone, and one still in INIT sending
         // its own flits hears nothing. An init flit echoing it is its answer.
         if (hdr_type(header) == TYPE_INIT && !init_this) begin
           own_session = init_session(header);
           if (init_echo_valid(header) && init_echo(header) == partner_session) answers++;
         end
-        drop_flit = ((silent && hdr_type(header) != TYPE_INIT) || partner_init) && !init_this;
+        drop_flit = ((silent && hdr_type(header) != TYPE_INIT) || partner_in_init) && !init_this;
 
         // Ack freeze rewrites the header and patches chunk 0's CRCs by linearity
         if (hdr_type(header) == TYPE_DATA || hdr_type(header) == TYPE_CREDIT) begin
@@ -321,7 +339,7 @@ module port_channel
     rx_sof <= 1'b0;
 
     // Back-to-back init flits of a far end in INIT, each echoing the port, ending on a whole flit
-    if (partner_init || chatter_beat != 0) begin
+    if (partner_in_init || chatter_beat != 0) begin
       if (chatter_beat == 0) begin
         for (int index = 0; index < 4; index++) begin
           logic [511:0] chunk;
