@@ -75,8 +75,11 @@ module port_scoreboard
   // Receive latency with the fabric ready
   localparam int RX_LATENCY_LIMIT = 13;
 
-  // Chunk 0's header is acted on in cycle 4 of the replay pipeline, which keeps four spare
-  // cycles, and the result shows one cycle later
+  // Link up after an init flit echoing the port, counted from the flit's last beat, because the
+  // port acts on an init flit only once all four chunks are judged good (Interface 5.9.9). A
+  // chunk's verdict is registered three cycles after its last beat (Specification 2.3), the echo
+  // is recorded a cycle later and the link comes up on the next, and the header path keeps four
+  // spare cycles (Specification 2.5).
   localparam int HEADER_LIMIT     = 9;
 
   // Cycles after the scoreboard that the port acts on a received header
@@ -164,6 +167,7 @@ module port_scoreboard
   int           prx_beat = 8;
   logic [255:0] prx_beats [8];
   logic [1:0]   prx_type = 2'd0;
+  logic         prx_good = 1'b0;
   longint       prx_sof_cycle = 0;
   logic [1:0]   nak_id_seen = 2'd0;
   longint       chunk_arrival [longint];
@@ -780,7 +784,8 @@ module port_scoreboard
   // ------------------------------------------------------------------------
 
   // A new partner session starts the handshake over, and so does any init while up but a repeat.
-  // The echo of the own session counts from the init that recorded the partner.
+  // The echo of the own session counts from the init that recorded the partner. Only an init flit
+  // with all four chunks good counts.
   function automatic void watch_init(logic [63:0] header);
     logic echo_own;
     echo_own = init_echo_valid(header) && init_echo(header) == session;
@@ -819,6 +824,7 @@ module port_scoreboard
       prx_beat = 0;
       prx_sof_cycle = cycle;
       prx_type = hdr_type(phy_rx_data[63:0]);
+      prx_good = 1'b1;
     end else if (prx_beat >= 8) begin
       return;
     end
@@ -832,13 +838,16 @@ module port_scoreboard
 
     index = prx_beat / 2 - 1;
     chunk = {prx_beats[prx_beat - 1], prx_beats[prx_beat - 2]};
-    if (!chunk_good(chunk)) return;
+    if (!chunk_good(chunk)) begin
+      prx_good = 1'b0;
+      return;
+    end
 
     if (prx_type == TYPE_DATA) begin
       chunk_arrival[chunk_key(chunk_id(chunk), index)] = cycle;
     end
-    if (prx_type == TYPE_INIT && index == 0) begin
-      watch_init(chunk[63:0]);
+    if (prx_type == TYPE_INIT && index == 3 && prx_good) begin
+      watch_init(prx_beats[0][63:0]);
     end
 
     // Fields the port applies from every good chunk 0 once the link is up
