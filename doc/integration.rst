@@ -456,7 +456,7 @@ section 10.
 8.1 Scan
 --------
 
-Every flop of the block except the four of the reset synchronizers is a scan
+Every flop of the block except the six of the reset synchronizers is a scan
 flop on one of 56 chains, stitched in the layout. ``scan_in`` and
 ``scan_out`` bits 8\ *p* to 8\ *p* + 7 carry the eight chains of partition
 *p*, and bits 48 to 55 carry the top's own chains. Each chain keeps to one
@@ -493,15 +493,19 @@ Only the modes ``func`` and ``shift`` are constrained. A capture cycle with
 ``test_mode`` high is not timed, and functional traffic with ``test_mode``
 high is not supported (section 10).
 
-The two stages of each reset synchronizer (``u_rst_link`` and ``u_rst_fab``)
-are on no chain. They need an asynchronous clear and map to
-``DFFASRHQNx1``, and the kit has no scan flop with an asynchronous reset, so
-scan insertion, which swaps only ``DFFHQN`` cells, leaves them in place.
-Because test mode passes the reset pin around them, scan sees neither these
-four flops nor the functional input of the synchronizer's output
-multiplexer. A stuck-at fault on one of these stages is therefore not
-detected by the scan test. A stage stuck at 0 holds its domain in reset in
-functional operation, and a stage stuck at 1 never resets it.
+The two stages of each of the three reset synchronizers (``u_rst_link``,
+``u_rst_fab``, and ``u_rst_fab_link``, which carries ``rst_fab_n`` to the
+link side of power control) are on no chain. They need an asynchronous
+clear and map to ``DFFASRHQNx1``, and the kit has no scan flop with an
+asynchronous reset, so scan insertion, which swaps only ``DFFHQN`` cells,
+leaves them in place. Because test mode passes the reset pin around them,
+scan sees neither these six flops nor the functional input of the
+synchronizer's output multiplexer. A stuck-at fault on one of these stages
+is therefore not detected by the scan test. A stage of ``u_rst_link`` or
+``u_rst_fab`` stuck at 0 holds its domain in reset in functional operation,
+and one stuck at 1 never resets it. A stage of ``u_rst_fab_link`` stuck at
+0 clears the port epochs at every link reset, and one stuck at 1 never
+clears them.
 
 These stages are covered by simulation only, as listed below.
 
@@ -513,6 +517,8 @@ These stages are covered by simulation only, as listed below.
   ports and the AHB-Lite outputs are in reset and that the links come up
   again. In test mode it applies both resets again and checks that the
   fabric domain leaves reset at the first edge after ``rst_fab_n`` rises.
+* The top crossing testbench's ``epochs`` run resets the link domain alone
+  and checks that every port's session changes.
 * The memory test simulation of the routed top netlist (section 8.2)
   releases both resets through these cells with ``test_mode`` low.
 
@@ -654,6 +660,14 @@ The further limitations below bear on the chip.
 * Flat timing in ``shift`` holds each clock gate's scan enable low so that
   the clock passes, and leaves out the gates' own enable checks in that mode.
   Sign-off times ``shift`` without this.
+* ``rst_link_n`` alone sets each port's applied power state on the link
+  side back to AUTO. If that falls within about three fabric cycles after
+  the acknowledge of a power request, the fabric side may be taking that
+  state into ``PWR_STATUS`` as it changes. The status can then read a wrong
+  state until power control resends the registered state after the reset,
+  which it always does. The fabric side's copy feeds only ``PWR_STATUS``,
+  its busy bits and the latching of ``BIST_STATUS``.
+* The reset synchronizers are on no scan chain (section 8.1).
 * The clock tree builder takes its dummy loads in any threshold voltage, and
   the final stage swaps them to their LVT twins after the last timing
   repair; the swap keeps each footprint, and sign-off reads the swapped

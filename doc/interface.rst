@@ -47,7 +47,8 @@ where it holds only data.
    Reset            Minimum length             Clears
    ===============  =========================  =============================
    ``rst_link_n``   4 ``clk_link`` cycles      All six ports, link side of
-                                               power control
+                                               power control but the port
+                                               epochs
    ``rst_fab_n``    4 ``clk_fab`` cycles       Registers, fabric side of
                                                power control
    port ``rst_n``   16 ``clk_link`` cycles,    One partition (driven by
@@ -297,8 +298,10 @@ of one end to ``phy_rx_*`` of the other must be at most 24 link cycles.
 2. If acknowledge progress stops for ``cfg_replay_timeout`` link cycles with
    flits unacknowledged, the transmitter replays from the oldest
    unacknowledged flit at the next flit boundary, unless rule 5 sends an init
-   answer there first. A nak and the timer in one cycle cause one replay. A
-   timeout of 0 selects the longest, 4095 link cycles.
+   answer there first. The timer restarts at each replay, at each
+   acknowledge progress, and while nothing is unacknowledged. A nak and the
+   timer in one cycle cause one replay. A timeout of 0 selects the longest,
+   4095 link cycles.
 3. A replay sends every unacknowledged flit again in order, then goes on
    with new flits. A new nak during a replay starts the replay again from the
    acknowledged number plus one. An ``ack`` that covers the flit at the send
@@ -434,10 +437,13 @@ a port differ. A reset of both domains at once returns every epoch to zero.
    the recorded partner session records it and forgets both the echo it has
    received and the echo it has sent. The same flit counts as an echo
    received if its echo is valid and equal to the port's session.
-4. A port in INIT goes UP when it has received an init flit whose echo is its
-   own session and has sent one complete init flit that echoes the partner's
-   session. Both ends then restart sequence numbers, ``ack``, ``nak``,
-   ``nak_id`` and credit limits from their initial values.
+4. A port in INIT goes UP when it has received a good init flit whose echo
+   is its own session and has sent one complete init flit that echoes the
+   partner's session. The port goes UP when the last beat of that init flit is
+   issued, two cycles before it is on ``phy_tx_data``. Both ends then
+   restart sequence numbers, ``ack``, ``nak``, ``nak_id`` and credit limits
+   from their initial values. ``nak_id`` restarts at 0, so the first nak
+   carries 1.
 5. A port in INIT sends no init flit with a valid echo while its receive
    buffer holds a flit, so that the partner's new credits are all free.
    After a reset the buffer is empty. Flits left in the buffer by a restart
@@ -457,7 +463,9 @@ a port differ. A reset of both domains at once returns every epoch to zero.
    dropped without an error, and a bad flit is dropped without a nak. In UP a
    bad chunk of a flit of any type is an error under rule 5.2.3, and a
    credit-only flit whose chunk 0 is good has its header applied even if a
-   later chunk fails. A good flit in rules 6 and 7 has all four chunks good.
+   later chunk fails. A flit that fails after the port has gone UP is an
+   error under rule 5.2.3, even if its chunk 0 arrived in INIT. A good flit
+   in rules 3, 4, 6 and 7 has all four chunks good.
 
 6. Top-level ports
 ==================

@@ -636,10 +636,12 @@ The fabric transmit controls are now registered at the boundary (section
 That commit kept ``fab_tx_ready`` registered and cleared each ready register
 through one ``AOI21x1`` from ``fab_tx_valid``. Commit 4a517fa masked the
 registered ready bits instead, after any offer made while a ready bit was
-shown, and the committed design (commit 8c68ed4) masks them after a transfer
-only, from ``offer_hit``, which ``fab_tx_valid`` reaches through one gate and
-``fab_tx_vc`` through two. The worst slack of that placement is 11.5 ps, and
-no endpoint fails.
+shown, and commit 8c68ed4 masked them after a transfer only. The design now
+shows the end register after the transfer of a last chunk and nothing after
+any other transfer (section 2.4), selected by ``offer_hit``, which
+``fab_tx_valid`` reaches through one gate and ``fab_tx_vc`` through two, and
+by ``offer_last``. The worst slack of the placement of 15410c7 is 11.5 ps,
+and no endpoint fails.
 
 .. table:: Fabric transmit inputs
 
@@ -665,9 +667,9 @@ the ``fab_tx_ready`` outputs kept 16.3 ps at placement, the worst of that
 placement, because the ready registers sit some way from the pins. The
 registered outputs of commit 15410c7 load the input buffer of
 ``fab_tx_valid`` with six pins instead of two, and leave the ingress gate
-enable 40.7 ps. The mask is kept, as the better of the two at placement; its
-routed figures are in the record of run E6, the first run built from
-8c68ed4.
+enable 40.7 ps. The selection after a transfer is kept, as the better of
+the two at placement. The end register adds one gate ahead of the output
+multiplexer.
 
 ``fab_rx_ready`` stays unregistered. Registering it would change the
 receive handshake, in which a chunk is taken in the cycle in which
@@ -1034,13 +1036,16 @@ adds fine-grained gates for register enables below the root gates.
 ----------
 
 The two top-level resets are asserted asynchronously and released through
-``rst_sync``, each in its domain. All other flops are reset synchronously or
+``rst_sync``, each in its domain, and ``rst_fab_n`` also on ``clk_link`` for
+the port epochs of ``pwr_ctrl``. All other flops are reset synchronously or
 hold only data (Albireo-D2D Interface, section 2), because the kit's scan
 flops have no asynchronous reset. The minimum lengths given there follow from
 what each reset must clear.
 
-``rst_link_n`` (4 link cycles) clears the link side of ``pwr_ctrl`` and,
-through it, all six ports. It need not cover the partition minimum, because
+``rst_link_n`` (4 link cycles) clears the link side of ``pwr_ctrl`` but the
+port epochs and, through it, all six ports. The epochs clear only while
+both resets are asserted, which ``pwr_ctrl`` sees through a third
+synchronizer of ``rst_fab_n`` on ``clk_link``. It need not cover the partition minimum, because
 ``pwr_ctrl`` asserts the six port resets within two edges and then runs the
 full port reset sequence after the link reset ends. Before the link side acts
 on a request after the reset, its synchronizers must pass the fabric side's
@@ -1127,8 +1132,8 @@ zero. It reads zero once the sequence has ended.
 8.5 Scan
 --------
 
-Both levels have full scan, stitched in the layout, except the four flops of
-the top's two ``rst_sync`` instances. Each partition has 8 chains, and the
+Both levels have full scan, stitched in the layout, except the six flops of
+the top's three ``rst_sync`` instances. Each partition has 8 chains, and the
 top brings them out as ``scan_in`` and ``scan_out`` bits 8\ *p* to
 8\ *p* + 7 beside 8 chains of the top's logic on bits 48 to 55 (Albireo-D2D
 Interface, section 6). The top keeps ``clk_fab`` and ``clk_link`` flops in
@@ -1138,17 +1143,18 @@ stage then still drives only the second. In test mode ``rst_sync`` passes its re
 pin through so that scan controls the resets, and all clock gates are held
 open. Shift runs at 100 MHz in mode ``shift``.
 
-The ``rst_sync`` flops (``u_rst_link`` and ``u_rst_fab``) keep their
+The ``rst_sync`` flops (``u_rst_link``, ``u_rst_fab`` and
+``u_rst_fab_link``) keep their
 asynchronous clear and map to ``DFFASRHQNx1``. The kit has no scan flop with
 an asynchronous reset, and scan insertion swaps only ``DFFHQN`` cells, so
 they are on no chain. With the reset pin passed through in test mode, scan
 sees neither these flops nor the functional input of the ``rst_sync`` output
 multiplexer, and a stuck-at fault on one of these stages is not detected by
-the scan test. A stage stuck at 0 holds its domain in reset in functional
-operation, and a stage stuck at 1 never resets it. They are covered by
-simulation only: the four-state reset simulation of the top RTL, the top
-testbench's ``resets`` run and the memory test simulation of the routed top
-netlist (Albireo-D2D Integration Notes, section 8.1).
+the scan test (Albireo-D2D Integration Notes, section 8.1, gives what each
+stuck stage does). They are covered by simulation only: the four-state reset
+simulation of the top RTL, the top testbench's ``resets`` run, the top
+crossing testbench's ``epochs`` run and the memory test simulation of the
+routed top netlist.
 
 9. Power grid and IR drop
 =========================
@@ -1411,36 +1417,59 @@ a channel model that delays, corrupts and cuts beats. It has the runs below.
 
 .. table:: Partition bench runs
 
-   ================  ==================================================================
-   Run               Checks
-   ================  ==================================================================
-   ``workload``      Sustained traffic on all channels with the fabric ready, measured
-                     throughput and receive latency, activity for power
-   ``errors``        Corrupted beats in each chunk position and cut flits, with the
-                     fabric stalled and ready, replays, aborts, credit conservation,
-                     replay latency, chunks offered while the framer holds one
-   ``one_vc``        All traffic on one channel at line rate in state ON, then replays
-                     at line rate with chunks offered while the framer holds one
-   ``vc_switch``     Traffic moving between channels, shared credits returning to the
-                     pool from a channel that goes idle, then line rate on four
-                     channels with the offer moved to another channel every cycle at a
-                     flit boundary
-   ``blocked_vc``    One channel held not ready at the fabric while the others flow,
-                     then that channel, without credit, offered in alternate cycles
-                     with a channel that has credit
-   ``idle``          Link up without payload, one credit-only flit every 256 cycles
-   ``backpressure``  Receive ready toggling per channel, buffer filling and draining,
-                     order within each channel
-   ``malformed``     Flits with ``fab_tx_last`` early or missing discarded without a
-                     credit or sequence number
-   ``reset``         Port reset at its minimum length in mid-flit and in each cycle of
-                     a transfer, outputs in reset, an access in the first cycle after,
-                     link restarts with the fabric inside a flit
-   ``bist_pass``     BIST entered in mid-traffic, pass, link restarting through init
-   ``bist_fail``     BIST with a stuck-at fault in a macro model
-   ``config``        Configuration handshake, keep-alive interval and replay timeout,
-                     keep-alive disabled
-   ================  ==================================================================
+   =======================  ==================================================================
+   Run                      Checks
+   =======================  ==================================================================
+   ``workload``             Sustained traffic on all channels with the fabric ready, measured
+                            throughput and receive latency, activity for power
+   ``errors``               Corrupted beats in each chunk position and cut flits, with the
+                            fabric stalled and ready, replays, aborts, credit conservation,
+                            replay latency, chunks offered while the framer holds one
+   ``one_vc``               All traffic on one channel at line rate in state ON, then replays
+                            at line rate with chunks offered while the framer holds one
+   ``vc_switch``            Traffic moving between channels, shared credits returning to the
+                            pool from a channel that goes idle, then line rate on four
+                            channels with the offer moved to another channel every cycle at a
+                            flit boundary
+   ``blocked_vc``           One channel held not ready at the fabric while the others flow,
+                            then that channel, without credit, offered in alternate cycles
+                            with a channel that has credit
+   ``idle``                 Link up without payload, one credit-only flit every 256 cycles
+   ``backpressure``         Receive ready toggling per channel, buffer filling and draining,
+                            order within each channel
+   ``malformed``            Flits with ``fab_tx_last`` early or missing discarded without a
+                            credit or sequence number
+   ``reset``                Port reset at its minimum length in mid-flit and in each cycle of
+                            a transfer, outputs in reset, an access in the first cycle after,
+                            link restarts with the fabric inside a flit
+   ``bist_pass``            BIST entered in mid-traffic, pass, link restarting through init
+   ``bist_fail``            BIST with a stuck-at fault in a macro model
+   ``config``               Configuration handshake, keep-alive interval and replay timeout,
+                            keep-alive disabled
+   ``stage_cuts``           A flit of 1, 3, 5 or 7 beats cut by a flit of one beat that is
+                            cut in turn, on consecutive cycles, with the fabric ready
+   ``restart_in_replay``    The partner's new session arriving during a replay by the
+                            timer, at each of eight phases of the port's flit: the first
+                            data flit after the restart is seq 0 with ``ack`` 255
+   ``bad_init_chunk``       An init flit with one bad chunk, in INIT (the link stays down)
+                            and in UP (the link stays up)
+   ``lost_answer``          The port's init answers lost at bring-up and the partner left
+                            in INIT, at a keep-alive of 8 and at full load with a replay
+                            timeout of 40: an answer within 2,000 cycles
+   ``rotating_offers``      The offer moved to the next channel every cycle at a flit
+                            boundary, ready ignored: at least 40 flits a channel in 4,000
+                            cycles
+   ``lowered_timeout``      The replay timeout lowered below the cycles already waited:
+                            a replay within 40 cycles of the handshake
+   =======================  ==================================================================
+
+The sign-off bench allows twelve runs, so ``bist_pass`` and ``bist_fail``
+share one run, as do ``idle``, ``config`` and ``stage_cuts``, then
+``restart_in_replay`` and ``bad_init_chunk``, and ``lost_answer``,
+``rotating_offers`` and ``lowered_timeout``, each test from its own reset. ``make
+bench-depth4`` builds the same bench at ``STAGE_DEPTH`` 4 from a copy of the
+partition's RTL and runs every run there, because the bench itself may not
+set a parameter.
 
 In every run the partition scoreboard also checks that a ready channel
 passed over at a flit boundary is ready again within two cycles (section
@@ -1518,6 +1547,23 @@ bus and has the runs below.
                      end alone
    ================  ==================================================================
 
+A second top bench (``albireo_d2d_cdc_tb``) wraps the first and watches the
+toggle crossings out of ``pwr_ctrl`` from inside the design, which the first
+may not do. It counts in coverage and mutants only. It has the runs below.
+
+.. table:: Top crossing bench runs
+
+   ==================  ================================================================
+   Run                 Checks
+   ==================  ================================================================
+   ``fab_reset_hold``  ``rst_fab_n`` at nine phases after a ``PWR_CTRL`` write and a
+                       configuration write: the held power request and configuration
+                       words stay still from each toggle until its acknowledge
+                       returns, and the links that were up lose no flit
+   ``epochs``          ``rst_link_n`` twice after power-up: each port's session differs
+                       from the one before
+   ==================  ================================================================
+
 The mutant check of each level passes, and the mutants below survive its
 draw. They are kept as open points of the benches, with the reason why no
 port-level test sees them.
@@ -1575,6 +1621,23 @@ These weaknesses of the benches are known and not yet mended:
   unseen. After a link restart no chunk writes, so a wrong select only moves
   the write data pins of an idle retry macro (Albireo-D2D Design Review,
   row L1).
+- In ``lost_answer`` the partner in INIT drops both init flits of the port
+  that echo it, the answer and the one it sends as the link comes up, since
+  one lost flit alone does not keep the partner in INIT.
+- The scoreboard counts a nak that restarts a replay by the timer as the
+  cause of that replay, and then fails the restart, which Albireo-D2D
+  Interface, section 5.3, rule 3 allows. ``lost_answer`` therefore sets the
+  timers back to 256 and 512 before it lets the partner come up.
+- ``restart_in_replay`` checks the sequence number and ``ack`` of the first
+  data flit after the restart. Its credit limits are checked only by the
+  scoreboard's credit accounting.
+- ``stage_cuts`` sees the fault of a low bank that is too small only through
+  the assertion in ``rx_stage``. Every flit is still delivered intact if
+  the overwritten entry holds a beat whose discard is pending.
+- In ``fab_reset_hold`` the configuration words are caught changing in one of
+  the nine phases, and the check of the held words starts again six fabric
+  cycles after any reset on the link side, since such a reset may move an
+  acknowledge without a request.
 
 11.2 Figures
 ------------
