@@ -271,12 +271,22 @@ The boundary registers are listed below.
 
 ``offer_hit`` holds a 1 for the channel of a transfer, that is where
 ``fab_tx_valid`` was 1 with the ready bit of the offered channel shown. The
-ready register holds the next offer, and ``fab_tx_ready`` is that register
-masked in the cycle after a transfer, because the transfer itself is known
-only then. No fabric input reaches the ready register. An offer on a channel
-without a ready bit leaves the ready bits as they are. A chunk offered in the
-cycle of ``link_restart`` counts as taken with the link down, so it is
-dropped and commits nothing in the new session.
+ready register holds the next offer for a cycle that follows no transfer,
+because the transfer itself is known only a cycle later. A second register,
+the end register, holds the offer for the next flit in case the current
+cycle takes a flit's fourth chunk. It is loaded only while the chunk
+register is empty, the flit is not being discarded and the framer will take
+that chunk in the next cycle, because a first chunk can load into the chunk
+register behind it only then. It counts the credit and sequence number of
+the flit that the fourth chunk completes. In the cycle after a transfer
+``fab_tx_ready`` shows the end register if the chunk carried
+``fab_tx_last`` and 0 otherwise, so at a flit boundary no cycle is closed to
+an offer. No fabric input reaches either register, and ``offer_hit`` and
+``offer_last`` only select. An offer on a channel without a ready bit leaves
+the ready bits as they are. A chunk offered in the cycle of ``link_restart``
+counts as taken with the link down, so it is dropped and commits nothing in
+the new session. The chunk register's gate stays open in a cycle in which the
+framer takes the chunk that the register holds.
 In the cycle after a transfer the next ready bits are selected between two
 offers formed from registers in parallel, one for the state before the
 transfer and one for the state after it. The second counts the next chunk
@@ -294,6 +304,11 @@ completes. At line rate the handshake runs as below.
                                                      the framer, chunk register held
    2      offered           Chunk *n* + 1 taken      Position and counts include chunk *n*
    =====  ================  =======================  ============================================
+
+When chunk *n* is the last of its flit, cycle 1 shows the end register
+instead of 0. A first chunk taken in cycle 1 loads as the framer takes
+chunk *n*, and the framer holds it off in cycle 2 while it writes the upper
+beat of chunk *n*, so the flit rate stays at one chunk in two cycles.
 
 2.5 Replay pipeline
 -------------------
@@ -415,11 +430,31 @@ back-to-back beats, with beat *k* on ``phy_rx_data`` in cycle *k*.
    6      beat 5               2, 3, 4         chunk 1     beat 5 written, chunk 1 leaves
    =====  ===================  ==============  ==========  ==================================
 
-At most three beats are held, and a fourth is written at the edge at which a
-chunk leaves. With *D* register stages in ``rx_check`` the FIFO holds *D* + 1
-beats at the verdict and needs *D* + 2 entries if a slot freed by a read is not
-reused at the same edge. The minimum safe ``STAGE_DEPTH`` is therefore 4, which
-keeps the full range of 4 to 7.
+The FIFO is two banks, one for the low beats of each chunk (beats 0, 2, 4
+and 6) and one for the high beats. The low bank has (``STAGE_DEPTH`` + 1) / 2
+entries and at least three, and the high bank ``STAGE_DEPTH`` / 2. A bank
+may be written at the edge at which its head leaves, into the head's entry,
+so it needs as many entries as the beats it holds after an edge, which are
+counted below.
+
+.. table:: Staging FIFO beats per bank
+
+   ==============================================  =========  ==========
+   Case                                            Low beats  High beats
+   ==============================================  =========  ==========
+   Back-to-back beats, chunk leaving at its                2           1
+   verdict
+   A cut after an odd number of beats, then a              3           1
+   flit cut after one beat, then a new flit
+   ==============================================  =========  ==========
+
+A high beat always completes its chunk, so it waits only for that chunk's
+verdict. The low beat of a chunk that a cut leaves without its high beat is
+discarded in the cycle in which the next first beat reaches the verdict,
+three cycles after it was written. Two such beats and the next chunk 0 are
+then held in the low bank together, and a new ``phy_rx_sof`` in every cycle
+holds no more. The low bank therefore needs three entries and the high bank
+one, which every accepted depth from 4 to 7 provides.
 
 This figure rests on three assumptions about the pipeline. ``rx_stage`` is
 written from the PHY input register at the same edge as the first stage of
@@ -427,10 +462,10 @@ written from the PHY input register at the same edge as the first stage of
 Each chunk leaves the FIFO in its verdict cycle, which holds because the
 fabric output register and the receive buffer's write port can each take a
 chunk in each cycle while the PHY delivers at most one chunk every second
-cycle, and the credits guarantee room in the buffer. Bad, cut and dropped
+cycle, and the credits guarantee room in the buffer. Bad and dropped
 chunks are discarded in their verdict cycle. A stage added to ``rx_check``
-for timing raises the minimum by one, and a depth of 6 allows up to four
-stages.
+for timing lengthens every wait by one cycle and raises each count in the
+table.
 
 5. Critical paths
 =================
@@ -601,10 +636,12 @@ The fabric transmit controls are now registered at the boundary (section
 That commit kept ``fab_tx_ready`` registered and cleared each ready register
 through one ``AOI21x1`` from ``fab_tx_valid``. Commit 4a517fa masked the
 registered ready bits instead, after any offer made while a ready bit was
-shown, and the committed design (commit 8c68ed4) masks them after a transfer
-only, from ``offer_hit``, which ``fab_tx_valid`` reaches through one gate and
-``fab_tx_vc`` through two. The worst slack of that placement is 11.5 ps, and
-no endpoint fails.
+shown, and commit 8c68ed4 masked them after a transfer only. The design now
+shows the end register after the transfer of a last chunk and nothing after
+any other transfer (section 2.4), selected by ``offer_hit``, which
+``fab_tx_valid`` reaches through one gate and ``fab_tx_vc`` through two, and
+by ``offer_last``. The worst slack of the placement of 15410c7 is 11.5 ps,
+and no endpoint fails.
 
 .. table:: Fabric transmit inputs
 
@@ -630,9 +667,9 @@ the ``fab_tx_ready`` outputs kept 16.3 ps at placement, the worst of that
 placement, because the ready registers sit some way from the pins. The
 registered outputs of commit 15410c7 load the input buffer of
 ``fab_tx_valid`` with six pins instead of two, and leave the ingress gate
-enable 40.7 ps. The mask is kept, as the better of the two at placement; its
-routed figures are in the record of run E6, the first run built from
-8c68ed4.
+enable 40.7 ps. The selection after a transfer is kept, as the better of
+the two at placement. The end register adds one gate ahead of the output
+multiplexer.
 
 ``fab_rx_ready`` stays unregistered. Registering it would change the
 receive handshake, in which a chunk is taken in the cycle in which
@@ -674,8 +711,8 @@ synchronous control inputs (``rst_n``, ``pwr_state``, ``pwr_epoch``) carry
 470 ps, because they come from ``pwr_ctrl`` in the north strip over up to
 about 300 um of wire. The configuration, status and BIST ports cross clock
 domains (section 8.4). Their paths are bounded to one link period between the
-launching and capturing flops. In mode ``shift`` the scan ports carry 4 ns,
-which is 40% of the period.
+launching and capturing flops. The scan ports carry 376 ps at the top and
+436 ps at the partition, in both modes.
 
 The top's 60 ps follow from how its check of a partition pin differs from
 the partition's own. The two differ only between the top's reference
@@ -999,13 +1036,16 @@ adds fine-grained gates for register enables below the root gates.
 ----------
 
 The two top-level resets are asserted asynchronously and released through
-``rst_sync``, each in its domain. All other flops are reset synchronously or
+``rst_sync``, each in its domain, and ``rst_fab_n`` also on ``clk_link`` for
+the port epochs of ``pwr_ctrl``. All other flops are reset synchronously or
 hold only data (Albireo-D2D Interface, section 2), because the kit's scan
 flops have no asynchronous reset. The minimum lengths given there follow from
 what each reset must clear.
 
-``rst_link_n`` (4 link cycles) clears the link side of ``pwr_ctrl`` and,
-through it, all six ports. It need not cover the partition minimum, because
+``rst_link_n`` (4 link cycles) clears the link side of ``pwr_ctrl`` but the
+port epochs and, through it, all six ports. The epochs clear only while
+both resets are asserted, which ``pwr_ctrl`` sees through a third
+synchronizer of ``rst_fab_n`` on ``clk_link``. It need not cover the partition minimum, because
 ``pwr_ctrl`` asserts the six port resets within two edges and then runs the
 full port reset sequence after the link reset ends. Before the link side acts
 on a request after the reset, its synchronizers must pass the fabric side's
@@ -1013,8 +1053,8 @@ current request levels (2 cycles) and the register that compares request and
 acknowledge must see them (1 cycle). One more cycle covers an assertion that
 begins just after an edge.
 
-``rst_fab_n`` (4 fabric cycles) clears ``ahb_regs``, ``status_sync`` and the
-fabric side of ``pwr_ctrl``. Before the fabric side sends its first request after the reset, its
+``rst_fab_n`` (4 fabric cycles) clears ``ahb_regs`` and the fabric side of
+``pwr_ctrl``. Before the fabric side sends its first request after the reset, its
 synchronizers must pass the link side's current acknowledge levels and the
 comparing register must see them, with one cycle for the start of the
 assertion.
@@ -1031,8 +1071,9 @@ more before release, which also covers the PHY round trip (Albireo-D2D
 Interface, section 7).
 
 ``pwr_state`` and ``pwr_epoch`` come from the link side of ``pwr_ctrl`` on
-``clk_link`` and change only while the port's ``rst_n`` is held (Albireo-D2D
-Interface, section 7), so the partition registers them without synchronizers.
+``clk_link``, so the partition registers them without synchronizers. They
+change only while the port's ``rst_n`` is held, except a change between AUTO
+and ON (Albireo-D2D Interface, section 7).
 The port takes its session number from ``pwr_epoch`` at the end of its reset
 (Albireo-D2D Interface, section 5.9). State BIST keeps the data path units in
 synchronous reset for as long as it lasts, and leaving it passes a new port
@@ -1047,10 +1088,12 @@ values at the first of these edges, except ``fab_rx_abort``. Its register is
 behind the receive root gate, and where that gate was closed the reset opens
 it first, so the abort rises at the second edge. The fabric can take no chunk
 in between, because ``fab_rx_valid`` is 0 whenever the receive gate is
-closed. A chunk taken at that same edge is lost
-with the other flits in the partition. Gating ``fab_tx_ready`` with ``rst_n``
-instead would make a path from ``rst_n`` (470 ps) through the partition to a
-fabric output (530 ps), which is longer than the period. The PHY input
+closed. A chunk taken at that same edge is lost with the other flits in the
+partition. From power-up every output of the list, ``fab_rx_abort``
+included, may take its reset value only at the second edge. Gating
+``fab_tx_ready`` with ``rst_n`` instead would make a path from ``rst_n``
+(470 ps) through the partition to a fabric output (530 ps), which is longer
+than the period. The PHY input
 register's valid bit is held clear from the first edge, and beats are dropped
 from then on. ``ahb_hreadyout`` and ``ahb_hresp`` come from registers that take
 their reset values at the first ``clk_fab`` edge after the fabric reset
@@ -1089,15 +1132,29 @@ zero. It reads zero once the sequence has ended.
 8.5 Scan
 --------
 
-Both levels have full scan, stitched in the layout. Each partition has 8
-chains, and the top brings them out as ``scan_in`` and ``scan_out`` bits
-8\ *p* to 8\ *p* + 7 beside 8 chains of the top's logic on bits 48 to 55 (Albireo-D2D
+Both levels have full scan, stitched in the layout, except the six flops of
+the top's three ``rst_sync`` instances. Each partition has 8 chains, and the
+top brings them out as ``scan_in`` and ``scan_out`` bits 8\ *p* to
+8\ *p* + 7 beside 8 chains of the top's logic on bits 48 to 55 (Albireo-D2D
 Interface, section 6). The top keeps ``clk_fab`` and ``clk_link`` flops in
 separate chains. Where a chain passes a synchronizer it goes from the first
 stage straight to the second, and no chain ends on a first stage. The first
 stage then still drives only the second. In test mode ``rst_sync`` passes its reset
 pin through so that scan controls the resets, and all clock gates are held
 open. Shift runs at 100 MHz in mode ``shift``.
+
+The ``rst_sync`` flops (``u_rst_link``, ``u_rst_fab`` and
+``u_rst_fab_link``) keep their
+asynchronous clear and map to ``DFFASRHQNx1``. The kit has no scan flop with
+an asynchronous reset, and scan insertion swaps only ``DFFHQN`` cells, so
+they are on no chain. With the reset pin passed through in test mode, scan
+sees neither these flops nor the functional input of the ``rst_sync`` output
+multiplexer, and a stuck-at fault on one of these stages is not detected by
+the scan test (Albireo-D2D Integration Notes, section 8.1, gives what each
+stuck stage does). They are covered by simulation only: the four-state reset
+simulation of the top RTL, the top testbench's ``resets`` run, the top
+crossing testbench's ``epochs`` run and the memory test simulation of the
+routed top netlist.
 
 9. Power grid and IR drop
 =========================
@@ -1360,36 +1417,59 @@ a channel model that delays, corrupts and cuts beats. It has the runs below.
 
 .. table:: Partition bench runs
 
-   ================  ==================================================================
-   Run               Checks
-   ================  ==================================================================
-   ``workload``      Sustained traffic on all channels with the fabric ready, measured
-                     throughput and receive latency, activity for power
-   ``errors``        Corrupted beats in each chunk position and cut flits, with the
-                     fabric stalled and ready, replays, aborts, credit conservation,
-                     replay latency, chunks offered while the framer holds one
-   ``one_vc``        All traffic on one channel at line rate in state ON, then replays
-                     at line rate with chunks offered while the framer holds one
-   ``vc_switch``     Traffic moving between channels, shared credits returning to the
-                     pool from a channel that goes idle, then line rate on four
-                     channels with the offer moved to another channel every cycle at a
-                     flit boundary
-   ``blocked_vc``    One channel held not ready at the fabric while the others flow,
-                     then that channel, without credit, offered in alternate cycles
-                     with a channel that has credit
-   ``idle``          Link up without payload, one credit-only flit every 256 cycles
-   ``backpressure``  Receive ready toggling per channel, buffer filling and draining,
-                     order within each channel
-   ``malformed``     Flits with ``fab_tx_last`` early or missing discarded without a
-                     credit or sequence number
-   ``reset``         Port reset at its minimum length in mid-flit and in each cycle of
-                     a transfer, outputs in reset, an access in the first cycle after,
-                     link restarts with the fabric inside a flit
-   ``bist_pass``     BIST entered in mid-traffic, pass, link restarting through init
-   ``bist_fail``     BIST with a stuck-at fault in a macro model
-   ``config``        Configuration handshake, keep-alive interval and replay timeout,
-                     keep-alive disabled
-   ================  ==================================================================
+   =======================  ==================================================================
+   Run                      Checks
+   =======================  ==================================================================
+   ``workload``             Sustained traffic on all channels with the fabric ready, measured
+                            throughput and receive latency, activity for power
+   ``errors``               Corrupted beats in each chunk position and cut flits, with the
+                            fabric stalled and ready, replays, aborts, credit conservation,
+                            replay latency, chunks offered while the framer holds one
+   ``one_vc``               All traffic on one channel at line rate in state ON, then replays
+                            at line rate with chunks offered while the framer holds one
+   ``vc_switch``            Traffic moving between channels, shared credits returning to the
+                            pool from a channel that goes idle, then line rate on four
+                            channels with the offer moved to another channel every cycle at a
+                            flit boundary
+   ``blocked_vc``           One channel held not ready at the fabric while the others flow,
+                            then that channel, without credit, offered in alternate cycles
+                            with a channel that has credit
+   ``idle``                 Link up without payload, one credit-only flit every 256 cycles
+   ``backpressure``         Receive ready toggling per channel, buffer filling and draining,
+                            order within each channel
+   ``malformed``            Flits with ``fab_tx_last`` early or missing discarded without a
+                            credit or sequence number
+   ``reset``                Port reset at its minimum length in mid-flit and in each cycle of
+                            a transfer, outputs in reset, an access in the first cycle after,
+                            link restarts with the fabric inside a flit
+   ``bist_pass``            BIST entered in mid-traffic, pass, link restarting through init
+   ``bist_fail``            BIST with a stuck-at fault in a macro model
+   ``config``               Configuration handshake, keep-alive interval and replay timeout,
+                            keep-alive disabled
+   ``stage_cuts``           A flit of 1, 3, 5 or 7 beats cut by a flit of one beat that is
+                            cut in turn, on consecutive cycles, with the fabric ready
+   ``restart_in_replay``    The partner's new session arriving during a replay by the
+                            timer, at each of eight phases of the port's flit: the first
+                            data flit after the restart is seq 0 with ``ack`` 255
+   ``bad_init_chunk``       An init flit with one bad chunk, in INIT (the link stays down)
+                            and in UP (the link stays up)
+   ``lost_answer``          The port's init answers lost at bring-up and the partner left
+                            in INIT, at a keep-alive of 8 and at full load with a replay
+                            timeout of 40: an answer within 2,000 cycles
+   ``rotating_offers``      The offer moved to the next channel every cycle at a flit
+                            boundary, ready ignored: at least 40 flits a channel in 4,000
+                            cycles
+   ``lowered_timeout``      The replay timeout lowered below the cycles already waited:
+                            a replay within 40 cycles of the handshake
+   =======================  ==================================================================
+
+The sign-off bench allows twelve runs, so ``bist_pass`` and ``bist_fail``
+share one run, as do ``idle``, ``config`` and ``stage_cuts``, then
+``restart_in_replay`` and ``bad_init_chunk``, and ``lost_answer``,
+``rotating_offers`` and ``lowered_timeout``, each test from its own reset. ``make
+bench-depth4`` builds the same bench at ``STAGE_DEPTH`` 4 from a copy of the
+partition's RTL and runs every run there, because the bench itself may not
+set a parameter.
 
 In every run the partition scoreboard also checks that a ready channel
 passed over at a flit boundary is ready again within two cycles (section
@@ -1467,6 +1547,23 @@ bus and has the runs below.
                      end alone
    ================  ==================================================================
 
+A second top bench (``albireo_d2d_cdc_tb``) wraps the first and watches the
+toggle crossings out of ``pwr_ctrl`` from inside the design, which the first
+may not do. It counts in coverage and mutants only. It has the runs below.
+
+.. table:: Top crossing bench runs
+
+   ==================  ================================================================
+   Run                 Checks
+   ==================  ================================================================
+   ``fab_reset_hold``  ``rst_fab_n`` at nine phases after a ``PWR_CTRL`` write and a
+                       configuration write: the held power request and configuration
+                       words stay still from each toggle until its acknowledge
+                       returns, and the links that were up lose no flit
+   ``epochs``          ``rst_link_n`` twice after power-up: each port's session differs
+                       from the one before
+   ==================  ================================================================
+
 The mutant check of each level passes, and the mutants below survive its
 draw. They are kept as open points of the benches, with the reason why no
 port-level test sees them.
@@ -1506,13 +1603,6 @@ port-level test sees them.
 
 These weaknesses of the benches are known and not yet mended:
 
-- A fabric whose offer moves round the four channels in order every cycle
-  at a flit boundary, ready ignored, starves channels 0 and 2 of the
-  committed design. They are offered only in the cycle after each transfer,
-  in which ready is always withheld (``vc_switch`` run once with such a
-  source: 575 boundary cycles of wait, line rate kept). The bench's own
-  source picks the next offer at random and does not show this, and
-  Albireo-D2D Interface, section 5.6 does not yet state the withheld cycle.
 - The partition channel model lets its random gaps build a backlog of up to
   about 47 cycles in ``backpressure`` and ``errors``, beyond the 24-cycle PHY
   latency of Albireo-D2D Interface, section 5.1.
@@ -1531,6 +1621,23 @@ These weaknesses of the benches are known and not yet mended:
   unseen. After a link restart no chunk writes, so a wrong select only moves
   the write data pins of an idle retry macro (Albireo-D2D Design Review,
   row L1).
+- In ``lost_answer`` the partner in INIT drops both init flits of the port
+  that echo it, the answer and the one it sends as the link comes up, since
+  one lost flit alone does not keep the partner in INIT.
+- The scoreboard counts a nak that restarts a replay by the timer as the
+  cause of that replay, and then fails the restart, which Albireo-D2D
+  Interface, section 5.3, rule 3 allows. ``lost_answer`` therefore sets the
+  timers back to 256 and 512 before it lets the partner come up.
+- ``restart_in_replay`` checks the sequence number and ``ack`` of the first
+  data flit after the restart. Its credit limits are checked only by the
+  scoreboard's credit accounting.
+- ``stage_cuts`` sees the fault of a low bank that is too small only through
+  the assertion in ``rx_stage``. Every flit is still delivered intact if
+  the overwritten entry holds a beat whose discard is pending.
+- In ``fab_reset_hold`` the configuration words are caught changing in one of
+  the nine phases, and the check of the held words starts again six fabric
+  cycles after any reset on the link side, since such a reset may move an
+  acknowledge without a request.
 
 11.2 Figures
 ------------

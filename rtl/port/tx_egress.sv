@@ -23,6 +23,8 @@ module tx_egress
 
   output logic         read_en,
   output logic         read_macro,
+  output logic         read_en_next,
+  output logic         read_macro_next,
   output logic [5:0]   read_addr,
   input  logic [255:0] read_data,
 
@@ -71,6 +73,8 @@ module tx_egress
   logic       unacked;
   logic       data_ready;
   logic       cut;
+  logic       answer_turn;
+  logic       answer_first;
   logic       replay;
   logic       start_data;
   logic       start_credit;
@@ -93,10 +97,16 @@ module tx_egress
   // A new nak cuts the flit in flight at the next beat
   assign cut = replay_nak & link_up & unacked;
 
-  assign replay = cut | (~sending & link_up & replay_due & unacked);
+  // In UP an init answer goes last, unless it was already pending when the
+  // last flit started. Two ends that always answered first would trade inits
+  // forever, and an answer always sent last can wait behind data, replays
+  // and keep-alives for good.
+  assign answer_first = answer_turn & init_request;
 
-  // In UP an init answer goes last. Two ends that answer each other first
-  // would trade inits forever and never send the flit that stops them.
+  assign replay = ~link_restart & (cut | (~sending & link_up & replay_due & unacked & ~answer_first));
+
+  // Nothing starts in the restart cycle, because the pointers, acknowledge
+  // and limits of the old session are cleared only at its end.
   always_comb begin
     start_data   = 1'b0;
     start_credit = 1'b0;
@@ -106,8 +116,8 @@ module tx_egress
     if (replay) begin
       start_data = 1'b1;
       start_seq  = tx_oldest;
-    end else if (~sending) begin
-      if (~link_up) begin
+    end else if (~sending & ~link_restart) begin
+      if (~link_up | answer_first) begin
         start_init = init_request;
         start_kind = FLIT_INIT;
       end else if (data_ready) begin
@@ -129,6 +139,13 @@ module tx_egress
   assign replay_start = replay;
 
   assign init_sent = sending & (beat == 3'd7) & (kind == FLIT_INIT) & ~cut;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      answer_turn <= 1'b0;
+    else if (flit_start)
+      answer_turn <= link_up & init_request & ~start_init;
+  end
 
   // ------------------------------------------------------------------------
   // Beat schedule
@@ -181,7 +198,11 @@ module tx_egress
 
   assign sent_header = header;
 
-  // Retry buffer read, one cycle ahead of the data
+  // Retry buffer read, one cycle ahead of the data. The ingress also uses
+  // the next read to tell whether the framer will be free for a chunk.
+  assign read_en_next    = flit_start ? start_data : sending & (kind == FLIT_DATA);
+  assign read_macro_next = flit_start ? start_seq[0] : flit_slot[0];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       read_en        <= 1'b0;
@@ -189,13 +210,12 @@ module tx_egress
       scheduled_beat <= 3'd0;
       scheduled_kind <= FLIT_DATA;
     end else begin
+      read_en   <= read_en_next;
       scheduled <= flit_start | sending;
       if (flit_start) begin
-        read_en        <= start_data;
         scheduled_beat <= 3'd0;
         scheduled_kind <= start_kind;
       end else begin
-        read_en        <= sending & (kind == FLIT_DATA);
         scheduled_beat <= beat;
         scheduled_kind <= kind;
       end
@@ -203,13 +223,11 @@ module tx_egress
   end
 
   always_ff @(posedge clk) begin
-    if (flit_start) begin
-      read_macro <= start_seq[0];
-      read_addr  <= {start_seq[3:1], 3'd0};
-    end else begin
-      read_macro <= flit_slot[0];
-      read_addr  <= {flit_slot[3:1], beat};
-    end
+    read_macro <= read_macro_next;
+    if (flit_start)
+      read_addr <= {start_seq[3:1], 3'd0};
+    else
+      read_addr <= {flit_slot[3:1], beat};
   end
 
   // ------------------------------------------------------------------------
