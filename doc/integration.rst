@@ -456,7 +456,7 @@ section 10.
 8.1 Scan
 --------
 
-Every flop of the block except the six of the reset synchronizers is a scan
+Every flop of the block except the eight of the reset synchronizers is a scan
 flop on one of 56 chains, stitched in the layout. ``scan_in`` and
 ``scan_out`` bits 8\ *p* to 8\ *p* + 7 carry the eight chains of partition
 *p*, and bits 48 to 55 carry the top's own chains. Each chain keeps to one
@@ -493,19 +493,21 @@ Only the modes ``func`` and ``shift`` are constrained. A capture cycle with
 ``test_mode`` high is not timed, and functional traffic with ``test_mode``
 high is not supported (section 10).
 
-The two stages of each of the three reset synchronizers (``u_rst_link``,
-``u_rst_fab``, and ``u_rst_fab_link``, which carries ``rst_fab_n`` to the
-link side of power control) are on no chain. They need an asynchronous
+The two stages of each of the four reset synchronizers (``u_rst_link``,
+``u_rst_fab``, and ``u_rst_fab_link`` and ``u_rst_link_fab``, which carry
+each reset to the other side of power control) are on no chain. They need an asynchronous
 clear and map to ``DFFASRHQNx1``, and the kit has no scan flop with an
 asynchronous reset, so scan insertion, which swaps only ``DFFHQN`` cells,
 leaves them in place. Because test mode passes the reset pin around them,
-scan sees neither these six flops nor the functional input of the
+scan sees neither these eight flops nor the functional input of the
 synchronizer's output multiplexer. A stuck-at fault on one of these stages
 is therefore not detected by the scan test. A stage of ``u_rst_link`` or
 ``u_rst_fab`` stuck at 0 holds its domain in reset in functional operation,
 and one stuck at 1 never resets it. A stage of ``u_rst_fab_link`` stuck at
 0 clears the port epochs at every link reset, and one stuck at 1 never
-clears them.
+clears them. A stage of ``u_rst_link_fab`` stuck at 0 clears the handshake
+toggles of power control at every fabric reset, and one stuck at 1 never
+clears them after power-up.
 
 These stages are covered by simulation only, as listed below.
 
@@ -667,7 +669,7 @@ The further limitations below bear on the chip.
   state until power control resends the registered state after the reset,
   which it always does. The fabric side's copy feeds only ``PWR_STATUS``,
   its busy bits and the latching of ``BIST_STATUS``.
-* The reset synchronizers are on no scan chain (section 8.1).
+* The reset synchronizers' flops are on no scan chain (section 8.1).
 * The clock tree builder takes its dummy loads in any threshold voltage, and
   the final stage swaps them to their LVT twins after the last timing
   repair; the swap keeps each footprint, and sign-off reads the swapped

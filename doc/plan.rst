@@ -1036,16 +1036,18 @@ adds fine-grained gates for register enables below the root gates.
 ----------
 
 The two top-level resets are asserted asynchronously and released through
-``rst_sync``, each in its domain, and ``rst_fab_n`` also on ``clk_link`` for
-the port epochs of ``pwr_ctrl``. All other flops are reset synchronously or
+``rst_sync``, each in its domain, and each also in the other domain for
+``pwr_ctrl``, whose port epochs and handshake toggles clear only while both
+resets are asserted. All other flops are reset synchronously or
 hold only data (Albireo-D2D Interface, section 2), because the kit's scan
 flops have no asynchronous reset. The minimum lengths given there follow from
 what each reset must clear.
 
 ``rst_link_n`` (4 link cycles) clears the link side of ``pwr_ctrl`` but the
 port epochs and, through it, all six ports. The epochs clear only while
-both resets are asserted, which ``pwr_ctrl`` sees through a third
-synchronizer of ``rst_fab_n`` on ``clk_link``. It need not cover the partition minimum, because
+both resets are asserted, which ``pwr_ctrl`` sees through a synchronizer
+of ``rst_fab_n`` on ``clk_link``. It need not cover the partition minimum,
+because
 ``pwr_ctrl`` asserts the six port resets within two edges and then runs the
 full port reset sequence after the link reset ends. Before the link side acts
 on a request after the reset, its synchronizers must pass the fabric side's
@@ -1054,7 +1056,8 @@ acknowledge must see them (1 cycle). One more cycle covers an assertion that
 begins just after an edge.
 
 ``rst_fab_n`` (4 fabric cycles) clears ``ahb_regs`` and the fabric side of
-``pwr_ctrl``. Before the fabric side sends its first request after the reset, its
+``pwr_ctrl`` but its request and configuration toggles, so that a request
+that the link side has taken is never withdrawn. Before the fabric side sends its first request after the reset, its
 synchronizers must pass the link side's current acknowledge levels and the
 comparing register must see them, with one cycle for the start of the
 assertion.
@@ -1132,8 +1135,8 @@ zero. It reads zero once the sequence has ended.
 8.5 Scan
 --------
 
-Both levels have full scan, stitched in the layout, except the six flops of
-the top's three ``rst_sync`` instances. Each partition has 8 chains, and the
+Both levels have full scan, stitched in the layout, except the eight flops
+of the top's four ``rst_sync`` instances. Each partition has 8 chains, and the
 top brings them out as ``scan_in`` and ``scan_out`` bits 8\ *p* to
 8\ *p* + 7 beside 8 chains of the top's logic on bits 48 to 55 (Albireo-D2D
 Interface, section 6). The top keeps ``clk_fab`` and ``clk_link`` flops in
@@ -1143,8 +1146,8 @@ stage then still drives only the second. In test mode ``rst_sync`` passes its re
 pin through so that scan controls the resets, and all clock gates are held
 open. Shift runs at 100 MHz in mode ``shift``.
 
-The ``rst_sync`` flops (``u_rst_link``, ``u_rst_fab`` and
-``u_rst_fab_link``) keep their
+The ``rst_sync`` flops (``u_rst_link``, ``u_rst_fab``, ``u_rst_fab_link``
+and ``u_rst_link_fab``) keep their
 asynchronous clear and map to ``DFFASRHQNx1``. The kit has no scan flop with
 an asynchronous reset, and scan insertion swaps only ``DFFHQN`` cells, so
 they are on no chain. With the reset pin passed through in test mode, scan

@@ -156,6 +156,7 @@ module albireo_d2d (
   logic link_rst_n;
   logic fab_rst_n;
   logic fab_rst_link_n;
+  logic link_rst_fab_n;
 
   rst_sync u_rst_link (
     .clk      (clk_link),
@@ -171,7 +172,14 @@ module albireo_d2d (
     .rst_n_out(fab_rst_n)
   );
 
-  // Fabric reset seen by the link side of power control
+  // Each reset seen by the other side of power control
+  rst_sync u_rst_link_fab (
+    .clk      (clk_fab),
+    .rst_n_in (rst_link_n),
+    .test_mode(test_mode),
+    .rst_n_out(link_rst_fab_n)
+  );
+
   rst_sync u_rst_fab_link (
     .clk      (clk_link),
     .rst_n_in (rst_fab_n),
@@ -271,6 +279,7 @@ module albireo_d2d (
     .clk_link              (clk_link),
     .rst_link_n            (link_rst_n),
     .rst_fab_link_n        (fab_rst_link_n),
+    .rst_link_fab_n        (link_rst_fab_n),
 
     .request_state         (request_state),
     .keepalive_setting     (keepalive_setting),

@@ -12,6 +12,7 @@ module pwr_ctrl
   input  logic                   clk_link,
   input  logic                   rst_link_n,
   input  logic                   rst_fab_link_n,
+  input  logic                   rst_link_fab_n,
 
   // Registers, clk_fab
   input  logic [PORTS-1:0][1:0]  request_state,
@@ -88,8 +89,12 @@ module pwr_ctrl
     // Power request
     // A request is sent again after either reset, so that the link side
     // and PWR_STATUS agree with PWR_CTRL whichever domain was reset. No
-    // request starts during the fabric reset, because the link side can
-    // still be taking the held target of the request before it.
+    // request starts during the fabric reset, and the toggles clear only
+    // while both resets are asserted. A toggle cleared by the fabric reset
+    // alone would withdraw a request that the link side may already have
+    // taken and acknowledged in a pulse too short for this side to see,
+    // and the resend after the reset could then rewrite the held target
+    // while the link side takes it once more.
     assign request_done  = request_open && (request_toggle == ack_toggle_sync);
     assign request_start = rst_fab_n
                         && !request_open
@@ -98,7 +103,9 @@ module pwr_ctrl
 
     always_ff @(posedge clk_fab) begin
       if (!rst_fab_n) begin
-        request_toggle   <= 1'b0;
+        if (!rst_link_fab_n) begin
+          request_toggle <= 1'b0;
+        end
         request_open     <= 1'b0;
         resend_state     <= 1'b1;
         applied_state[p] <= PWR_AUTO;
@@ -146,7 +153,9 @@ module pwr_ctrl
     // has taken the register's old value.
     always_ff @(posedge clk_fab) begin
       if (!rst_fab_n) begin
-        cfg_req[p] <= 1'b0;
+        if (!rst_link_fab_n) begin
+          cfg_req[p] <= 1'b0;
+        end
         cfg_dirty  <= 1'b0;
         cfg_resend <= 1'b1;
       end else begin
