@@ -106,9 +106,13 @@ table.
    E18b   d2d_port     23f6b27   final          +10.4                 0         +4.6      0         19,947    4,153
    T31b   albireo_d2d  933eb2c   global route   -39.0     n/m         n/m       0.0       389
    E19    d2d_port     4ec7ac8   final          +8.9                  0         +1.6      0         19,947    4,119
-   T32    albireo_d2d  4ec7ac8   ECO            -17.0                           -22.0
+   T32    albireo_d2d  4ec7ac8   final          +2.6      met         0         -4.9
    E19a   d2d_port     4ec7ac8+  ECO reroute    stopped
    E19b   d2d_port     4ec7ac8+  ECO reroute    n/m
+   E20    d2d_port     4a80322   final          n/m                             -0.001    0
+   T33    albireo_d2d  4a80322   global route   lost
+   E21    d2d_port     ffd4223   running
+   T34    albireo_d2d  ffd4223   running
    =====  ===========  ========  =============  ========  ==========  ========  ========  ========  ========  =========
 
 E1, E3 and E4 are signoff's own timing of the extracted database (SS setup, FF hold,
@@ -184,7 +188,12 @@ the draft's extraction, setup after sizing and hold before the repair
 (section 15). E19a and E19b route E19's ECO placement again in sessions of
 their own: E19a with another router seed, stopped after two iterations
 that gave the ECO's own counts; E19b with M5 obstructions over the memory
-macros' pin columns (its router violations in section 15).
+macros' pin columns (its router violations in section 15). T32's final
+figures are its ``signoff`` run's (section 15). E20 and T33 are the
+clean-checkout run of commit 4a80322 (section 16): E20's ``signoff`` run
+failed slack alone, and T33 was lost in its global routing stage with the
+machine. E21 and T34 are the clean-checkout run of commit ffd4223, the
+first layout of the RTL with the eight repairs of README's status.
 
 H2 ran the global routing stage again on E13's tree stage with the changes
 of its record (a wire split, setup and scan hold margins, slew repair after

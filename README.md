@@ -16,7 +16,22 @@ Right, the routed and filled partition (run E14: E13's placement flow with the c
 
 ## Status
 
-The design is not signed off. The closing run of commit 4ec7ac8 (`make -k -j3 signoff THREADS=14` on a clean clone, runs E19 and T32, [runs/closure.rst](runs/closure.rst), section 15) took the partition through one ECO round: its `signoff` run passes every check but routing and lvs, lock and record included (setup +8.9 ps at SS, hold +1.6 ps at FF, IR 0.386%, port skew 29.7 ps), and those two read one short, left by the ECO's reroute at a retry macro's pin column, where a net came down from M5 through the macro's edge onto the pin of another. The global routing stage now puts an M5 obstruction over each memory macro's pin column (commit efc0b9c); E19b, E19's ECO placement routed again with these obstructions, ends with no router violation after 8 iterations (a routing trial on one placement, not timed or signed off). The top (T32) went through its global routing stage in a clean run for the first time (the hold repair at output ports held) and reached its ECO on the draft (setup -17.0 ps after sizing at `u_port5`'s fabric pins, two BUFx12f of useful skew at `u_port5/clk_link` and one at `u_port0/clk_link`, 461 delay cells); its reroute, final stage and `signoff` had not ended at commit efc0b9c, and its `levels` check cannot pass on E19. The best routed databases remain E16g (partition, `signoff` PASS) and T30f (top, every check passed but `macros`, since its placement was made with an older partition LEF), both from successive ECO rounds on older routes, and the project's own checks all pass on them (commits 62bf285 and 696929b). The run of commit 4831345 (E18 and T31, section 14) failed the partition's hold by 4.0 ps and stopped the top in its global routing stage, both fixed since (23f6b27, 933eb2c); the run of commit dcb31fb (E4 and T21, 5 hours 19 minutes) ended SIGNOFF FAIL at both levels. Every figure in the table below is from E4 and T21 unless its row names another run.
+The design is not signed off. The RTL was repaired for eight defects against Albireo-D2D Interface, listed below, and no layout of the repaired RTL has ended yet. The closing run of the repaired RTL (`make -k -j3 signoff THREADS=14` on a clean clone, runs E21 and T34) was running when this README was last written, and none of its figures is in it. Every layout figure below comes from the RTL before these repairs, in the run that its row names.
+
+Each repair has a bench test that failed on the RTL before it and passes after it (Albireo-D2D Specification, section 11.1):
+
+- A link restart during a replay sent the next flit of the old session into the new one. Nothing starts in the restart cycle now, and a header or chunk verdict in that cycle builds on the initial values (`restart_in_replay`).
+- A pending init answer waited behind every data and credit-only flit, so a lost answer could keep the partner in INIT for ever. An answer that another flit has gone ahead of now goes first at the next boundary, ahead of a replay by the timer too (Interface, section 5.3, rule 5; `lost_answer`).
+- Fabric ready was 0 in every cycle after a transfer, so a source that moves its untaken offer every cycle starved two channels. After a last chunk's transfer an end register now shows the offer for the next flit (Interface, section 5.6; `rotating_offers`).
+- A fabric reset rewrote the held power request and configuration words while the link side could take them. No handshake starts during a fabric reset, the request and configuration toggles clear only while both resets are asserted (through a synchronizer of `rst_link_n` on `clk_fab`), and a port sequence ends by copying the request toggle into its acknowledge, so no request that the link side may have taken is withdrawn (`fab_reset_hold`, crossing bench).
+- A replay timeout lowered below the cycles already waited fired about 4,096 cycles late. The timer now expires once its count reaches or passes the timeout (`lowered_timeout`).
+- An init flit was acted on at its chunk 0. It now acts only once its four chunks are judged good (Interface, section 5.9, rule 9; `bad_init_chunk`), and fabric ready offers no flit start in the cycle in which the link drops.
+- `rst_link_n` cleared the port epochs, so the first session after it repeated the one before. The epochs now clear only while both resets are asserted, which the link side of power control sees through a synchronizer of `rst_fab_n` on `clk_link` (Interface, section 5.9; `epochs`, crossing bench).
+- At `STAGE_DEPTH` 4 a legal pair of cuts overflowed the staging FIFO's low bank. It now holds at least three beats, which changes depth 4 only (Specification, section 4; `stage_cuts` under `make bench-depth4`).
+
+The same run carries two flow changes (commit 8f9195d): the ECO's legalization moves only new and resized cells and its reroute keeps the wires of the clock nets it left alone, and the resizer's hold repair leaves the nets of the control inputs alone, so that its delay cells go at the flops ([runs/closure.rst](runs/closure.rst), sections 15 and 16).
+
+Before the repairs, the closing run of commit 4ec7ac8 (E19 and T32) failed the partition's routing and lvs on one short at a retry macro's pin column, mended since by M5 obstructions there (commit efc0b9c). The top failed hold by 4.9 ps at FF between two leaves of the `clk_fab` register tree after its ECO, and flat timing failed setup by 142.4 ps through a delay cell that the partition's hold repair had put at `pwr_state[1]`. The closing run of commit 4a80322 (E20) passed every partition check but slack, hold -1 fs at FF at `fab_tx_vc[1]`, and its top was lost with the machine ([runs/closure.rst](runs/closure.rst), sections 15 and 16). The best routed databases remain E16g (partition, `signoff` PASS) and T30f (top, every check passed but `macros`), both from successive ECO rounds on older routes, with the project's own checks all passing on them (commits 62bf285 and 696929b). The run of commit dcb31fb (E4 and T21) ended SIGNOFF FAIL at both levels, and every figure in the table below is from E4 and T21 unless its row names another run.
 
 The misses of E4 and T21 have since been worked down by class ([runs/closure.rst](runs/closure.rst)):
 
@@ -33,7 +48,7 @@ The top's latest runs take T26's placement (made with E14's views) from the tree
 
 `.ci/run` passed on a clean clone of commit efc0b9c (the M5 obstructions over the memory macros' pin columns and the records of E19 and T32) with an empty HOME in 739 s, on a machine shared with two layout runs; before it on a clean clone of commit 5451205 (the records of E18, E18b, T31 and T31b, the ECO's 8 ps hold margin, the hold repair at output ports, the one-iteration draft) with an empty HOME in 999 s, on a machine shared with one layout run; before it on a clean clone of commit 03ab1d6 in 1,380 s, beside two layout runs; before that on a clean clone of commit 2a46cef (the two-iteration detailed route) with an empty HOME in 1,093 s, on a machine shared with E17's `signoff` run; before it on a clean clone of commit 2e17766 (the ECO's measured wire capacitance and partition pin skew, the flat timing fixes and the records of E16g and T30f) in 853 s, on a machine shared with a layout run; before it on a clean clone of commit 1545b1a in 788 s, on a clean clone of commit ed23897 in 768 s, on a clean checkout of commit 4e32d6f in 582 s, and on a clean clone of commit 14ce859 (with the `upper_valid` copies) with an empty HOME in 942 s, on a machine shared with a layout run; coverage on 14ce859 is 100% of lines at both levels and 99.69% (partition) and 99.47% (top) of branches, with no exclusion.
 
-RTL freeze: commit b161dd5, with the changes since named in the review table and in [runs/closure.rst](runs/closure.rst): the registered fabric controls (8c68ed4), the removal of `rx_check`'s dead branch, and the copies of `upper_valid` in `tx_framer` (row L1).
+RTL freeze: commit b161dd5, with the changes since named in the review table and in [runs/closure.rst](runs/closure.rst): the registered fabric controls (8c68ed4), the removal of `rx_check`'s dead branch, the copies of `upper_valid` in `tx_framer` (row L1), and the eight repairs above (ffd4223).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -50,7 +65,7 @@ RTL freeze: commit b161dd5, with the changes since named in the review table and
 | Channels between partitions | at most 12 um | 11.952 um | `make figures` on T20 | met |
 | Outline aspect | about 4:1 | 731.7 x 181.7 um (4.03:1) | T20 | met |
 | SLVT share | at most 35% of cells | partition 15.58%, top 7.11%; every flop and every clock cell LVT | `make figures` at commit 62bf285 on E16g and T30f (E4 and T21: 17.94% and 1.90%) | met |
-| Full scan | every flop on a chain | partition 4,626 flops on 8 chains, top 30,385 flops on 56 chains (partitions included), all shifting a pattern in and out unchanged on the routed netlists; no chain ends on a synchronizer's first stage (`signoff` crossings) | `make scan-sim-final` on E16g and T30f (scripts of commit 62bf285) | met |
+| Full scan | every flop on a chain | partition 4,626 flops on 8 chains, top 30,385 flops on 56 chains (partitions included), all shifting a pattern in and out unchanged on the routed netlists; no chain ends on a synchronizer's first stage (`signoff` crossings). The flops of the top's reset synchronizers are on no chain (four on E16g and T30f, eight in the repaired RTL): they need an asynchronous clear, which no scan flop of the kit has, and test mode passes the reset pins around them, so a stuck stage is not seen by scan; simulation alone covers them (Albireo-D2D Integration Notes, section 8.1) | `make scan-sim-final` on E16g and T30f (scripts of commit 62bf285) | partition met; top missed by the reset synchronizers' flops |
 | Reset | no control output unknown after reset | none unknown at both levels (RTL) and at the partition's synthesized netlist | `make reset-sim` at commit 62bf285 | met before layout |
 | Constraints and taps (`signoff run --early`) | lock, sdc, constrained, exceptions, taps | pass at both levels on the placed databases | P2, T10 | met at placement |
 | Setup and hold, SS and FF, routed | met in `func` and `shift` | partition: setup +11.5 ps at SS, hold +4.4 ps at FF (E16f: +16.6 ps and +2.2 ps). Top: setup +13.0 ps at SS, hold +7.3 ps at FF, with E16g's views (T30e: -3.7 ps at three fabric input pins) | E16g, T30f (`signoff`) | met |
@@ -107,14 +122,15 @@ Closed: coverage at both levels (in CI, no exclusion left), the specification wi
 
 Open, in the order they block the rest:
 
-- The clean-checkout closing run: `make -k -j3 signoff THREADS=14` on the flow of main, which rebuilds both levels with one ECO round each. The run of commit 4ec7ac8 (E19 and T32; [runs/closure.rst](runs/closure.rst), section 15) failed the partition's routing and lvs on one short at a retry macro's pin column that the ECO's reroute could not clear in 51 iterations. The router could not mend it on the routed database: with the other wires kept it stops on a pin with no access point (DRT-1231), a second route in the same session counts each violation twice, and another seed gives the same route. The fix keeps the router out of the macros' pin columns on M5 (commit efc0b9c). E19's placement differed from E18's (same netlist, HPWL 0.1 um apart after the tree's legalization), so placement at 14 threads does not repeat exactly. The run takes about seven hours and must start at the very beginning of a working session; its build survives in the build folder for the next session if the session ends first. A clean-checkout run of commit 4a80322 (the M5 obstructions) was running when this README was last written, and none of its figures is in it. The 8 ps hold margin of the ECO held in E19 (hold +1.6 ps at FF); an endpoint behind an input port that the ECO reads between 8 and about 15 ps could still lose its margin in the reroute.
+- The clean-checkout closing run: `make -k -j3 signoff THREADS=14` on the flow of main, which rebuilds both levels with one ECO round each. The run of commit 4ec7ac8 (E19 and T32; [runs/closure.rst](runs/closure.rst), section 15) failed the partition's routing and lvs on one short at a retry macro's pin column that the ECO's reroute could not clear in 51 iterations. The router could not mend it on the routed database: with the other wires kept it stops on a pin with no access point (DRT-1231), a second route in the same session counts each violation twice, and another seed gives the same route. The fix keeps the router out of the macros' pin columns on M5 (commit efc0b9c). E19's placement differed from E18's (same netlist, HPWL 0.1 um apart after the tree's legalization), so placement at 14 threads does not repeat exactly. The run takes about seven hours and must start at the very beginning of a working session; its build survives in the build folder for the next session if the session ends first. The run of commit 4a80322 (E20, the M5 obstructions) routed the partition with no violation and missed its hold by 1 fs at FF at an input port endpoint, and its top was lost with the machine. The run of the repaired RTL (commit ffd4223; E21 and T34), with the ECO holding the clock tree where it timed it, was running when this README was last written, and none of its figures is in it.
 - Top `macros`: T30f's placement was made with E14's partition LEF, which the check compares with the current one; a top run from its floorplan reads the LEF it is placed with, and the row `albireo_d2d:macros` has left `signoff/pending` (commit 4ec7ac8), since `signoff` fails a pending row under which nothing fails.
 - Top global routing and its time: T30's first global route had 415 overflows, which its detailed route cleared; the stage's setup repair of the fabric input endpoints, whose only cells are the port buffers, took most of its 41 minutes, since the stage's estimate reads them about 40 ps worse than sign-off.
 - An input of the partition needs about 69 ps of path at FF under the 25 ps margin, because the reference register's early edge and the capturing register's late edge are 42 ps apart there with the 5% derates, and at most about 285 ps at SS. Two delay cells a bit fit both on the chunk register's inputs; the kit's delay cells slow 3.5 to 4 times from FF to SS behind a routed wire, so a delay cell cannot drive the wire to the flop (E10: -101.6 ps at SS).
 - Flat timing reads the partition configuration pins' 470 ps bound as no valid endpoint and times those crossings by the 941 ps bound alone. The partition's Liberty view gives one clock-to-output arc per output, which at `phy0_tx_data[168]` lies about 9 ps (FF) to 20 ps (SS) later than the flat early delay of the same path after the top's early derate (E16c's views against a flat run on E16c and T28), so hold read through the views is optimistic by up to that much; the flat check times these paths without the views.
 - At full load each receive buffer macro is enabled in 250 of 2,000 cycles, because `rx_buf` writes every first chunk into the buffer even when it bypasses it, while the specification's power section takes these macros as disabled (12.7 mW of macro power per port, not 10.8).
 - Test mode forces every clock gate open, and `tx_ingress` holds a waiting chunk only by closing its gate, so fabric traffic during test mode overwrites it. No requirement asks for traffic in test mode, but an at-speed test with the gates open would see it.
-- A fabric source that rotates its untaken offer round the four channels every cycle at a flit boundary can starve two channels, since ready is 0 in the cycle after each transfer; the interface allows such a source (Albireo-D2D Specification, section 11.1).
+- Full scan at the top leaves out the eight flops of the four reset synchronizers (the targets table, Full scan), and no check at the top counts flops that are on no chain.
+- `rst_link_n` alone can change a port's applied power state on the link side while the fabric side takes it into `PWR_STATUS` after an acknowledge; the status reads wrong until power control resends the registered state after the reset (Albireo-D2D Integration Notes, section 10).
 - Scan chains are checked to shift, but not that a chain passing a synchronizer goes straight from its first stage to its second (Albireo-D2D Specification, section 8.5).
 - Clock cells are swapped to LVT in the final stage, after timing repair (the tree builder's dummy loads).
 - Flat timing in `shift` sets each clock gate's SE pin to 0 for OpenSTA, which passes no clock through a gate whose SE is held high; the gates' own enable checks in `shift` are left out there (signoff times shift without this).
