@@ -251,7 +251,7 @@ scan-sim-selftest: build/d2d_port/10_detail_place.odb
 # through global placement with its checks, the early checks of both levels,
 # the floorplan check with its self-test and the self-test of the top grid's
 # mesh bus track check.
-ci: test bench-depth4 mutants coverage reset-sim reset-sim-selftest ci-flow ci-flow-selftest ci-early \
+ci: test bench-depth4 bench-crossings mutants coverage reset-sim reset-sim-selftest ci-flow ci-flow-selftest ci-early \
     check-floorplan-selftest bus-tracks-selftest
 
 # Partition through global placement and chain stitching, failing on

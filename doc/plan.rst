@@ -1551,8 +1551,9 @@ bus and has the runs below.
    ================  ==================================================================
 
 A second top bench (``albireo_d2d_cdc_tb``) wraps the first and watches the
-toggle crossings out of ``pwr_ctrl`` from inside the design, which the first
-may not do. It counts in coverage and mutants only. It has the runs below.
+toggle crossings out of ``pwr_ctrl`` from inside the design, which the
+sign-off bench may not do, so ``make bench-crossings`` runs it on the RTL,
+in CI too. It has the runs below.
 
 .. table:: Top crossing bench runs
 

@@ -102,16 +102,6 @@ sources.VSS = [["M9", 63.83, 24.84], ["M9", 63.83, 26.84], ["M9", 63.83, 28.84],
 # ---------------------------------------------------------------------------
 # Benches
 # ---------------------------------------------------------------------------
-# The top testbench again, with checks on the held data of the power
-# control crossings, which it reaches by name and so runs on the RTL alone.
-# It also holds the session run, because the design's bench has no run left.
-[[extra_bench]]
-top       = "albireo_d2d_cdc_tb"
-files     = ["tb/models/mem_fault_pkg.sv", "tb/bench_pkg.sv", "tb/top_channel.sv", "tb/top_fabric_source.sv",
-             "tb/top_fabric_sink.sv", "tb/top_ahb_manager.sv", "tb/albireo_d2d_tb.sv", "tb/albireo_d2d_cdc_tb.sv"]
-timescale = "1ns/1ps"
-plusargs  = ["+test=fab_reset_hold", "+test=epochs"]
-
 # ---------------------------------------------------------------------------
 # Crossings
 # ---------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ===========================================================================
-# bench_depth.mk  Partition bench at a reduced staging depth
+# benches.mk  Benches outside the sign-off bench
 # ===========================================================================
 
 # The bench may not override parameters, so the partition is copied with
@@ -16,4 +16,17 @@ bench-depth4:
 	test $$(grep -cE '$(DEPTH_LINE)' rtl/port/d2d_port.sv) = 1
 	sed -E 's/$(DEPTH_LINE)/\1$(STAGE_DEPTH)/' rtl/port/d2d_port.sv > $(DEPTH_DIR)/d2d_port.sv
 	grep -qE '^ *parameter int STAGE_DEPTH *= *$(STAGE_DEPTH)$$' $(DEPTH_DIR)/d2d_port.sv
-	python3 flow/scripts/bench_depth.py $(DEPTH_DIR)/d2d_port.sv $(DEPTH_DIR) $(if $(DEPTH_TESTS),$(foreach test,$(DEPTH_TESTS),--test $(test)))
+	python3 flow/scripts/own_bench.py d2d_port $(DEPTH_DIR) --copy $(DEPTH_DIR)/d2d_port.sv --swap rtl/port/d2d_port.sv \
+	  $(if $(DEPTH_TESTS),$(foreach test,$(DEPTH_TESTS),--test $(test)))
+
+# The top bench wrapped with checks on the toggle crossings of power
+# control. The checks reach inside the design, which the sign-off bench
+# may not, so this bench runs here and in CI alone.
+CROSSING_DIR = build/bench_crossings
+
+.PHONY: bench-crossings
+
+bench-crossings:
+	rm -rf $(CROSSING_DIR)
+	python3 flow/scripts/own_bench.py albireo_d2d $(CROSSING_DIR) --add tb/albireo_d2d_cdc_tb.sv \
+	  --top albireo_d2d_cdc_tb --runs +test=fab_reset_hold --runs +test=epochs

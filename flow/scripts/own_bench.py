@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ===========================================================================
-# bench_depth.py  Partition bench on an edited copy of the partition
+# own_bench.py  A level's bench outside the sign-off bench
 # ===========================================================================
 
 import argparse
@@ -11,9 +11,6 @@ import tomllib
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-DESIGN = Path("designs/d2d_port.json")
-CONFIG = Path("signoff/d2d_port.toml")
-PARTITION = Path("rtl/port/d2d_port.sv")
 
 # Kit cells instantiated in the RTL
 CELL_MODELS = [Path("tb/models/clock_gate_cell.sv")]
@@ -26,13 +23,19 @@ FAILURES = ("BENCH FAIL", "Assertion failed", "%Error", "$error", "$fatal")
 # Sources
 # ---------------------------------------------------------------------------
 
-def sources(copy):
-    design = json.loads(DESIGN.read_text())
-    config = tomllib.loads(CONFIG.read_text())
+def sources(level, copy, swapped, added):
+    design = json.loads(Path(f"designs/{level}.json").read_text())
+    config = tomllib.loads(Path(f"signoff/{level}.toml").read_text())
     bench = design["bench"]
-    files = [copy if Path(name) == PARTITION else Path(name) for name in design["files"]]
-    if copy not in files:
-        raise SystemExit(f"{PARTITION} is not among the files of {DESIGN}")
+    files = []
+    for name in design["files"]:
+        for path in sorted(Path().glob(name)) if "*" in name else [Path(name)]:
+            if path not in files:
+                files.append(path)
+    if copy is not None:
+        files = [copy if path == swapped else path for path in files]
+        if copy not in files:
+            raise SystemExit(f"{swapped} is not among the files of designs/{level}.json")
 
     # Macro models go after the packages, once each
     models = []
@@ -45,7 +48,7 @@ def sources(copy):
     ordered += [path for path in bench["files"] if Path(path).name.endswith("_pkg.sv")]
     ordered += [path for path in models if not path.name.endswith("_pkg.sv")] + CELL_MODELS
     ordered += [path for path in files if path not in packages]
-    ordered += [path for path in bench["files"] if not Path(path).name.endswith("_pkg.sv")]
+    ordered += [path for path in bench["files"] if not Path(path).name.endswith("_pkg.sv")] + added
     unique = []
     for path in map(Path, ordered):
         if path not in unique:
@@ -57,12 +60,12 @@ def sources(copy):
 # Build and runs
 # ---------------------------------------------------------------------------
 
-def build(design, files, output):
+def build(design, files, output, top):
     bench = design["bench"]
     includes = sorted({str(path.parent) for path in files} | set(bench["inc"]) | set(design["inc"]))
     command = ["verilator", "--binary", "--timing", "--timescale", bench.get("timescale", "1ns/1ps"),
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "--build-jobs", str(JOBS),
-               "--top-module", bench["top"], "--Mdir", str(output / "obj"), "-o", "bench"]
+               "--top-module", top or bench["top"], "--Mdir", str(output / "obj"), "-o", "bench"]
     command += [f"-I{path}" for path in includes] + [str(path) for path in files]
     with open(output / "build.log", "w") as log:
         result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
@@ -91,21 +94,26 @@ def run(binary, plusargs, period_ns, output):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Build the partition bench on an edited copy of the partition and run it.")
-    parser.add_argument("copy", type=Path, help="edited copy of the partition's top")
+    parser = argparse.ArgumentParser(description="Build a level's bench, on an edited copy of one file or with a wrapper, and run it.")
+    parser.add_argument("level")
     parser.add_argument("output", type=Path)
+    parser.add_argument("--copy", type=Path, help="edited copy of one file of the design")
+    parser.add_argument("--swap", type=Path, help="the design's file that the copy replaces")
+    parser.add_argument("--add", type=Path, action="append", default=[], help="a further bench file")
+    parser.add_argument("--top", help="bench top, if not the design's")
+    parser.add_argument("--runs", action="append", default=[], help="plusargs of a run, in place of the design's")
     parser.add_argument("--test", action="append", default=[], help="only the runs that hold this test")
     arguments = parser.parse_args()
 
     arguments.output.mkdir(parents=True, exist_ok=True)
-    design, files = sources(arguments.copy)
-    runs = design["bench"]["plusargs"]
+    design, files = sources(arguments.level, arguments.copy, arguments.swap, arguments.add)
+    runs = arguments.runs or design["bench"]["plusargs"]
     if arguments.test:
         runs = [entry for entry in runs
                 if any(test in entry.split("test=", 1)[-1].split()[0].split(",") for test in arguments.test)]
         if not runs:
-            raise SystemExit(f"no run of {DESIGN} holds {', '.join(arguments.test)}")
-    binary = build(design, files, arguments.output)
+            raise SystemExit(f"no run of designs/{arguments.level}.json holds {', '.join(arguments.test)}")
+    binary = build(design, files, arguments.output, arguments.top)
     period_ns = design["clocks"][0]["period_ns"]
 
     with ThreadPoolExecutor(JOBS) as pool:
@@ -114,7 +122,7 @@ def main():
     for name, passed, reason, log in results:
         print(f"{'PASS' if passed else 'FAIL'}  {name}" + ("" if passed else f": {reason} (see {log})"))
         failed += not passed
-    print(f"{len(results) - failed} of {len(results)} runs passed on {arguments.copy}")
+    print(f"{len(results) - failed} of {len(results)} runs passed" + (f" on {arguments.copy}" if arguments.copy else ""))
     return 1 if failed else 0
 
 

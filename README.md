@@ -99,9 +99,10 @@ The project needs the tools installed on its build machine: OpenROAD and OpenROA
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run` with four jobs: benches, mutants and coverage at both levels, the partition bench at staging depth 4, the reset simulation with its self-test, the partition's flow through placement with its constraint, macro and supply checks and their self-tests, the early sign-off checks of both levels, the floorplan check with its self-test, and `make bus-tracks-selftest`, which builds the top through its grid from the placed partition's views with the mesh pins spread evenly and must see `pdn.tcl` stop on the bus tracks its M6 straps block |
+| `make ci` | The test command, run by `.ci/run` with four jobs: benches, mutants and coverage at both levels, the partition bench at staging depth 4, the top's crossing bench, the reset simulation with its self-test, the partition's flow through placement with its constraint, macro and supply checks and their self-tests, the early sign-off checks of both levels, the floorplan check with its self-test, and `make bus-tracks-selftest`, which builds the top through its grid from the placed partition's views with the mesh pins spread evenly and must see `pdn.tcl` stop on the bus tracks its M6 straps block |
 | `make test` | `signoff run --only lock,design,bench` at both levels |
 | `make bench-depth4` | Every run of the partition bench, built with Verilator on a copy of the partition whose `STAGE_DEPTH` default is 4 (`STAGE_DEPTH=5` or `6` for another depth, `DEPTH_TESTS=stage_cuts` for the runs holding one test); logs in `build/bench_depth/stageN` |
+| `make bench-crossings` | The top bench wrapped with checks on the held data of power control's toggle crossings, which reach inside the design and so run outside the sign-off bench: runs `fab_reset_hold` and `epochs`; logs in `build/bench_crossings` |
 | `make mutants`, `make coverage` | The mutant and coverage checks of both levels |
 | `make model` | The two Murphi models (outside CI, about three minutes) |
 | `make place-d2d_port` | Synthesis through detailed placement of the partition, with its timing report, picture and floorplan check |
