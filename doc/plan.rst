@@ -1638,6 +1638,12 @@ These weaknesses of the benches are known and not yet mended:
 - ``stage_cuts`` sees the fault of a low bank that is too small only through
   the assertion in ``rx_stage``. Every flit is still delivered intact if
   the overwritten entry holds a beat whose discard is pending.
+- The top bench's ``bring_up`` waits for the pairs from cycle 0, so a second
+  bring-up in one simulation does not wait, and the next ``rst_link_n`` then
+  lands inside the port reset sequence still running. The port reset length
+  is measured from the rise of ``fab_rx_abort``, which then belongs to the
+  earlier reset, and reads 81 cycles against 64 to 80 when tests run back
+  to back. Every run starts its own simulation, so no run meets this.
 - In ``fab_reset_hold`` the configuration words are caught changing in one of
   the nine phases, and the check of the held words starts again six fabric
   cycles after any reset on the link side, since such a reset may move an
