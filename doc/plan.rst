@@ -1569,8 +1569,8 @@ in CI too. It has the runs below.
    ==================  ================================================================
 
 The mutant check of each level passes, and the mutants below survive its
-draw. They are kept as open points of the benches, with the reason why no
-port-level test sees them.
+draw (CI on commit 67d7a19). They are kept as open points of the benches,
+with the reason why no port-level test sees them.
 
 .. table:: Surviving mutants
 
@@ -1585,12 +1585,6 @@ port-level test sees them.
    Partition    ``rx_buf_empty`` without ``!fab_rx_valid``      Equivalent: a chunk in the output register
                                                                 always holds a buffer slot until the edge at
                                                                 which ``fab_rx_valid`` falls.
-   Partition    Channel 3's reserved credit left out of the     Only while the shared pool is used up, and
-                offer after a transfer that commits a flit of   only in the cycle after that transfer, where
-                another channel from its reserved credit        channel 3's ready bit comes one cycle late.
-                                                                The fabric takes another ready channel
-                                                                meanwhile, and no port-level check knows the
-                                                                credits well enough in that cycle.
    Top          ``phy_tx_sof`` of port 2 not cleared in reset   Seen only while ``phy_tx_valid`` is 0, where
                                                                 ``phy_tx_sof`` has no meaning.
    Top          Reset value of a receive queue's tail in port   The tail is rewritten before its queue holds a
