@@ -365,10 +365,9 @@ flit's last chunk, where the bits of the next flit may be 1 at once. A port
 therefore takes at most one chunk in two cycles inside a flit and can take a
 flit's first chunk in any cycle at a flit boundary. Inside a flit only the
 bit of that flit's channel can be 1, and it stays 0 while the retry buffer
-is busy. The fabric
-may withdraw or
-change an offer that has not been taken only at a flit's first chunk, so a
-channel without credit never blocks another. After a flit's first chunk is
+is busy. The fabric may withdraw or change an offer that has not been taken
+only at a flit's first chunk, so a channel without credit never blocks
+another. After a flit's first chunk is
 taken, the fabric offers the rest of that flit in order on the same channel.
 
 While the link is not UP every ready bit is 0 at a flit boundary, and the
