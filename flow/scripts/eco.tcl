@@ -352,9 +352,10 @@ delay_short_captures 20.0 30.0
 repair_hold "" 8.0 0 8.0
 
 # Only new and resized cells move in legalization. The ECO times the
-# clock tree and the registers where they stand, and run T32's
-# legalization moved them: u_ahb_regs.error_second, which the ECO read at
-# +12.5 ps of hold at FF, missed by 4.9 ps after it.
+# clock tree and the registers where they stand, and a legalization free to
+# move them changes what it timed: in run T32 u_ahb_regs.error_second, which
+# the ECO read at +12.5 ps of hold at FF, missed by 4.9 ps after the
+# legalization and the reroute.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -379,31 +380,22 @@ set after [net_shapes]
 # net again from its guides, and with the other nets' wires kept it left 76
 # of them open and stopped (segmentation fault, 13 minutes in): every
 # signal wire is removed, and the nets are routed from the new guides.
-# Clock nets that the repair left alone keep their wires, so that the tree
-# is routed as the ECO timed it. With every wire removed, run T32's reroute
-# took 17.4 ps of hold from u_ahb_regs.error_second and 18.1 ps from
-# u_ahb_regs.cfg_write[3], both between leaves of the clk_fab register
-# tree. E19's ECO placement routed with its 567 clock nets kept passed the
-# router's first iterations without a pin lacking access (DRT-1231).
-set changed {}
+# Clock wires go too. With the wires of the clock nets that the repair left
+# alone kept, a trial's reroute found 69,086 violations after its first
+# iteration and then stopped on broken clock nets (DRT-0206,
+# clknet_leaf_11_clk_tx_in and others).
+set changed 0
 dict for {name pins} $after {
   if { ![dict exists $before $name] || [dict get $before $name] ne $pins } {
-    dict set changed $name 1
+    incr changed
   }
 }
-puts "nets changed by the repair: [dict size $changed]"
-set kept 0
+puts "nets changed by the repair: $changed"
 foreach net [$block getNets] {
-  if { [$net isSpecial] || [$net getWire] eq "NULL" } {
-    continue
+  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
   }
-  if { [$net getSigType] eq "CLOCK" && ![dict exists $changed [$net getName]] } {
-    incr kept
-    continue
-  }
-  odb::dbWire_destroy [$net getWire]
 }
-puts "clock nets kept with their wires: $kept"
 
 route_and_fill build/$level/14_eco_drc.rpt build/$level/14_eco_routed.odb
 
