@@ -1025,6 +1025,15 @@ module albireo_d2d_tb;
     end
   endtask
 
+  task automatic expect_new_sessions(input logic [3:0] previous [6], input string what);
+    for (int p = 0; p < 6; p++) begin
+      if (session[p] == previous[p]) begin
+        fail($sformatf("port %0d starts session %0d again after %s, but consecutive sessions of a port must differ",
+                       p, session[p], what));
+      end
+    end
+  endtask
+
   // ==========================================================================
   // Runs
   // ==========================================================================
@@ -1485,6 +1494,7 @@ module albireo_d2d_tb;
   task automatic test_resets();
     logic [31:0] data;
     logic [31:0] control;
+    logic [3:0]  previous [6];
     longint      since;
     bit          error;
     bit          disturbed;
@@ -1512,9 +1522,11 @@ module albireo_d2d_tb;
       make_bus_noise();
     join_none
     link_cycles($urandom_range(400, 100));
-    since = cycle;
+    previous = session;
+    since    = cycle;
     reset_link();
     wait_pairs_up(3'b111, since, "rst_link_n alone");
+    expect_new_sessions(previous, "rst_link_n alone");
     bus_noise = 0;
     u_ahb.expect_read(PWR_CTRL, ALL_AUTO, "PWR_CTRL after rst_link_n");
     u_ahb.expect_read(port_register(0, CFG), cfg_value(200, 300), "PORT0_CFG after rst_link_n");
@@ -1598,9 +1610,11 @@ module albireo_d2d_tb;
 
       u_ahb.write(port_register(4, CFG), cfg_value(56 + offset, 512));
       fab_cycles(offset);
-      since = cycle;
+      previous = session;
+      since    = cycle;
       reset_link();
       wait_pairs_up(3'b111, since, $sformatf("rst_link_n at offset %0d", offset));
+      expect_new_sessions(previous, $sformatf("rst_link_n at offset %0d", offset));
       u_ahb.expect_read(port_register(4, CFG), cfg_value(56 + offset, 512), $sformatf("PORT4_CFG after rst_link_n at offset %0d", offset));
       expect_keepalive(4, 56 + offset, 2);
     end
@@ -1637,9 +1651,11 @@ module albireo_d2d_tb;
     u_ahb.expect_read(port_register(0, CFG), CFG_RESET, "PORT0_CFG after rst_fab_n in test mode");
     u_ahb.expect_read(PWR_CTRL, ALL_AUTO, "PWR_CTRL after rst_fab_n in test mode");
 
-    since = cycle;
+    previous = session;
+    since    = cycle;
     reset_link();
     wait_pairs_up(3'b111, since, "rst_link_n in test mode");
+    expect_new_sessions(previous, "rst_link_n in test mode");
     expect_counters_zero("rst_link_n in test mode");
     u_ahb.expect_read(port_register(1, CFG), cfg_value(80, 512), "PORT1_CFG after rst_link_n in test mode");
     test_mode = 1'b0;
@@ -2035,12 +2051,7 @@ module albireo_d2d_tb;
       since    = cycle;
       reset_link();
       wait_pairs_up(3'b111, since, $sformatf("rst_link_n %0d", round));
-      for (int p = 0; p < 6; p++) begin
-        if (session[p] == previous[p]) begin
-          fail($sformatf("port %0d starts session %0d again after rst_link_n %0d, but consecutive sessions of a port must differ",
-                         p, session[p], round));
-        end
-      end
+      expect_new_sessions(previous, $sformatf("rst_link_n %0d", round));
     end
   endtask
 
