@@ -286,6 +286,7 @@ module albireo_d2d_tb;
   int           fault_skip        [6];
   int           fault_beat        [6];
   int           fault_seq         [6];
+  logic         spoil_inits       [6];
   int           channel_errors    [6];
   int           faults_done       [6];
   int           hit_seq           [6];
@@ -329,6 +330,7 @@ module albireo_d2d_tb;
       fault_skip[p]        = 0;
       fault_beat[p]        = 0;
       fault_seq[p]         = -1;
+      spoil_inits[p]       = 1'b0;
       source_enable[p]     = 1'b0;
       source_vcs[p]        = 4'hF;
       source_limit[p]      = -1;
@@ -359,6 +361,7 @@ module albireo_d2d_tb;
       .fault_skip    (fault_skip[p]),
       .fault_beat    (fault_beat[p]),
       .fault_seq     (fault_seq[p]),
+      .spoil_inits   (spoil_inits[p]),
       .tx_data       (phy_tx_data[p]),
       .tx_valid      (phy_tx_valid[p]),
       .tx_sof        (phy_tx_sof[p]),
@@ -1023,6 +1026,48 @@ module albireo_d2d_tb;
       u_ahb.expect_read(port_register(p, NAK), '0, $sformatf("PORT%0d_NAK after %s", p, what));
       u_ahb.expect_read(port_register(p, REPLAY), '0, $sformatf("PORT%0d_REPLAY after %s", p, what));
     end
+  endtask
+
+  // Next init flit that port p starts on its PHY, with its echo valid or
+  // not. Both waits end on the falling edge, so that a change the caller
+  // makes next reaches the channel before the following flit start.
+  task automatic wait_init_sent(input int p, input bit echo_valid, input string what);
+    longint deadline;
+    bit     seen;
+
+    deadline = cycle + 1000;
+    seen     = 0;
+    while (!seen && cycle < deadline) begin
+      @(posedge clk_link);
+      seen = phy_tx_valid[p] && phy_tx_sof[p] && phy_tx_data[p][1:0] == TYPE_INIT
+             && phy_tx_data[p][23] == echo_valid;
+    end
+    if (!seen) begin
+      fail($sformatf("port %0d sent no init flit with the echo %0s %s", p, echo_valid ? "valid" : "invalid", what));
+    end
+    @(negedge clk_link);
+  endtask
+
+  task automatic wait_other_sent(input int p, input string what);
+    longint deadline;
+    bit     seen;
+
+    deadline = cycle + 1000;
+    seen     = 0;
+    while (!seen && cycle < deadline) begin
+      @(posedge clk_link);
+      seen = phy_tx_valid[p] && phy_tx_sof[p] && phy_tx_data[p][1:0] != TYPE_INIT;
+    end
+    if (!seen) begin
+      fail($sformatf("port %0d sent only init flits %s", p, what));
+    end
+    @(negedge clk_link);
+  endtask
+
+  task automatic restart_port(input int p, input string what);
+    u_ahb.write(PWR_CTRL, with_state(ALL_AUTO, p, OFF));
+    u_ahb.write(PWR_CTRL, ALL_AUTO);
+    wait_power(ALL_AUTO, what);
   endtask
 
   task automatic expect_new_sessions(input logic [3:0] previous [6], input string what);
@@ -1895,10 +1940,14 @@ module albireo_d2d_tb;
     u_ahb.expect_read(port_register(4, REPLAY), 32'd4, "PORT4_REPLAY after its partner's reset");
   endtask
 
-  // Both ends out of reset together over long channels, then one end alone
+  // Both ends out of reset together over long channels, then one end alone,
+  // then a port in UP restarted by an init flit that already echoes it
   task automatic test_session();
     int     earlier [6];
     longint since;
+    longint restart;
+    longint deadline;
+    bit     up;
 
     limit = 16000;
     channel_delay[0] = 20;
@@ -1948,6 +1997,49 @@ module albireo_d2d_tb;
       expect_link_changes(p, 1, 1, "the reset of port 0 alone");
     end
     drain(6'h03);
+
+    // Port 2 up on a stale session of port 3. Port 2 holds flits in its
+    // receive buffer while port 3 restarts twice, so after the first restart
+    // it stays in INIT with the echo of port 3 but sends none of its own.
+    // The init flits of port 3 after the second restart are spoiled on the
+    // channel until port 2 has drained its buffer and come up.
+    sink_blocked[2] = 4'hF;
+    traffic(6'h08, 1);
+    link_cycles(200);
+    traffic(6'h08, 0);
+    link_cycles(40);
+    open_window(1);
+    since = cycle;
+    restart_port(3, "the first restart of port 3");
+    wait_init_sent(3, 1, "after its first restart");
+    link_cycles(40);
+    spoil_inits[3] = 1'b1;
+    restart_port(3, "the second restart of port 3");
+    wait_init_sent(3, 0, "after its second restart");
+    wait_init_sent(3, 1, "after its second restart");
+    sink_blocked[2] = 4'h0;
+    wait_other_sent(2, "after its receive buffer was released");
+
+    // One good init flit of the second session, which echoes port 2, takes
+    // port 2 back to INIT. Port 3 sends no further good one, so port 2 must
+    // come up on that echo alone.
+    spoil_inits[3] = 1'b0;
+    wait_init_sent(3, 1, "with no init flit spoiled");
+    spoil_inits[3] = 1'b1;
+    wait_init_sent(2, 1, "on the new session of port 3");
+    restart = cycle;
+    deadline = cycle + 64;
+    up = 0;
+    while (!up && cycle < deadline) begin
+      @(posedge clk_link);
+      up = phy_tx_valid[2] && phy_tx_sof[2] && phy_tx_data[2][1:0] != TYPE_INIT;
+    end
+    if (!up) begin
+      fail($sformatf("port 2 not up %0d cycles after its restart on an init flit that echoes it", cycle - restart));
+    end
+    spoil_inits[3] = 1'b0;
+    wait_pairs_up(3'b010, since, "the restarts of port 3");
+    expect_traffic("the restarts of port 3");
   endtask
 
   // Bring-up over channels of one to eight cycles, both ends and one end

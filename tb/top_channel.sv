@@ -21,6 +21,7 @@ module top_channel #(
   input  int           fault_skip,
   input  int           fault_beat,
   input  int           fault_seq,
+  input  logic         spoil_inits,
 
   input  logic [255:0] tx_data,
   input  logic         tx_valid,
@@ -68,6 +69,7 @@ module top_channel #(
   logic [255:0] first_half   = '0;
   bit           hit          = 0;
   bit           cutting      = 0;
+  bit           spoiling     = 0;
 
   initial begin
     for (int i = 0; i < DEPTH; i++) begin
@@ -155,14 +157,16 @@ module top_channel #(
 
     // Framing
     if (!checking || !rst_link_n) begin
-      in_flit = 0;
-      cutting = 0;
+      in_flit  = 0;
+      cutting  = 0;
+      spoiling = 0;
     end else if (tx_valid && tx_sof) begin
       in_flit    = 1;
       beat_index = 0;
       flit_type  = tx_data[1:0];
       hit        = 0;
       cutting    = 0;
+      spoiling   = spoil_inits && flit_type == TYPE_INIT;
       if (armed_kind != FAULT_NONE && flit_type == armed_type) begin
         if (armed_seq >= 0) begin
           hit = flit_type == TYPE_DATA && tx_data[15:8] == 8'(armed_seq);
@@ -213,6 +217,13 @@ module top_channel #(
       armed_kind = FAULT_NONE;
       hit        = 0;
       faults_done++;
+    end
+
+    // Init flits spoiled in chunk 0, past the header
+    if (spoiling && in_flit && tx_valid && beat_index == 1) begin
+      flip_bit       = $urandom_range(255);
+      beat[flip_bit] = ~beat[flip_bit];
+      touched        = 1'b1;
     end
 
     if (cutting && in_flit && tx_valid) begin
