@@ -1536,8 +1536,9 @@ bus and has the runs below.
    ``off_on``        One port of a pair turned OFF and ON in mid-traffic
    ``resets``        ``rst_link_n`` and ``rst_fab_n`` alone and together at minimum
                      length, from random states, in mid-traffic and in each cycle of a
-                     crossing, with an access in the first cycle after each, and each
-                     port reset 64 to 80 cycles long
+                     crossing, with an access in the first cycle after each, each
+                     port reset 64 to 80 cycles long, and a new session on every port
+                     after each ``rst_link_n`` alone
    ``bist``          BIST on all six ports through ``PWR_CTRL``, first without a
                      fault, then with a retry macro fault on the even ports and a
                      receive macro fault on the odd ports, ``BIST_STATUS``
@@ -1546,8 +1547,9 @@ bus and has the runs below.
                      keep-alive spacing on idle ports
    ``registers``     Register map, ERROR responses, writes to read-only registers,
                      counter reads, configuration writes during a power-state sequence
-   ``session``       A 20-cycle PHY each way with late init flits, and a reset of one
-                     end alone
+   ``session``       A 20-cycle PHY each way with late init flits, a reset of one
+                     end alone, and port 2 restarted from UP by an init flit of a
+                     new session that already echoes it, which must bring it up
    ================  ==================================================================
 
 A second top bench (``albireo_d2d_cdc_tb``) wraps the first and watches the
@@ -1569,7 +1571,8 @@ in CI too. It has the runs below.
    ==================  ================================================================
 
 The mutant check of each level passes, and the mutants below survive its
-draw (CI on commit 67d7a19). They are kept as open points of the benches,
+draw, the top's after the checks added to its ``resets`` and ``session``
+runs. They are kept as open points of the benches,
 with the reason why no port-level test sees them.
 
 .. table:: Surviving mutants
@@ -1594,9 +1597,6 @@ with the reason why no port-level test sees them.
                                                                 the nak state, where the flit is dropped
                                                                 anyway. The top channel puts no idle cycles
                                                                 inside a flit.
-   Top          BIST of port 4 kept running                     The top latches ``BIST_STATUS`` when it sees
-                                                                done, so the extra reads change nothing at
-                                                                the top's ports.
    ===========  ==============================================  ==============================================
 
 These weaknesses of the benches are known and not yet mended:
@@ -1638,6 +1638,9 @@ These weaknesses of the benches are known and not yet mended:
   is measured from the rise of ``fab_rx_abort``, which then belongs to the
   earlier reset, and reads 81 cycles against 64 to 80 when tests run back
   to back. Every run starts its own simulation, so no run meets this.
+- The ``session`` run holds port 2 in INIT through rule 5.9.5 (a receive
+  buffer kept full) to reach rule 5.9.7's echo, and checks that the port
+  comes up within 64 cycles of that init flit, not on exactly that flit.
 - In ``fab_reset_hold`` the configuration words are caught changing in one of
   the nine phases, and the check of the held words starts again six fabric
   cycles after any reset on the link side, since such a reset may move an
