@@ -299,7 +299,10 @@ of one end to ``phy_rx_*`` of the other must be at most 24 link cycles.
    flits unacknowledged, the transmitter replays from the oldest
    unacknowledged flit at the next flit boundary, unless rule 5 sends an init
    answer there first. The timer restarts at each replay, at each
-   acknowledge progress, and while nothing is unacknowledged. A nak and the
+   acknowledge progress, and while nothing is unacknowledged. A timeout
+   that a configuration handshake lowers below the cycles already waited
+   expires two cycles after it is in force, and the replay starts at the
+   next flit boundary after that. A nak and the
    timer in one cycle cause one replay. A timeout of 0 selects the longest,
    4095 link cycles.
 3. A replay sends every unacknowledged flit again in order, then goes on

@@ -303,14 +303,26 @@ module link_ctrl
 
   // Zero is read as the longest timeout, because a flit lost at the end of
   // a burst is recovered only by this timer. A timeout lowered below the
-  // count already reached expires at once.
+  // count already reached expires one cycle later, through the registered
+  // overrun, so that the magnitude compare stays off the path from rst_n,
+  // which arrives half a cycle late. The kept wire holds the synthesis to
+  // that order.
   logic [11:0] replay_limit;
   logic [11:0] replay_count;
+  logic        replay_overrun;
   logic        unacked;
+
+  (* keep *) logic replay_expired;
 
   assign replay_limit = (replay_timeout == 12'd0) ? 12'd4095 : replay_timeout;
 
   assign unacked = (written_seq != tx_oldest);
+
+  assign replay_expired = (replay_count == replay_limit) | (replay_overrun & (replay_count != 12'd0));
+
+  always_ff @(posedge clk) begin
+    replay_overrun <= (replay_count > replay_limit);
+  end
 
   always_ff @(posedge clk) begin
     if (rst | link_restart) begin
@@ -319,7 +331,7 @@ module link_ctrl
     end else if (~unacked | replay_start | (header_used & (ack_progress != 8'd0) & (ack_progress <= ack_window))) begin
       replay_count <= 12'd0;
       replay_due   <= 1'b0;
-    end else if (replay_count < replay_limit) begin
+    end else if (~replay_expired) begin
       replay_count <= replay_count + 12'd1;
     end else begin
       replay_due <= 1'b1;

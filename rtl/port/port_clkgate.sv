@@ -76,7 +76,13 @@ module port_clkgate
   // empty in this cycle closes its own gate.
   assign enable_rx_in = ~off & (reset | phy_rx_valid);
 
-  assign enable_tx_in = ~off & (reset | (fab_tx_valid & ~tx_in_full));
+  // fab_tx_valid arrives late, so it meets the rest in the last gate. The
+  // kept wire holds the synthesis to that.
+  (* keep *) logic tx_in_open;
+
+  assign tx_in_open = ~off & ~tx_in_full;
+
+  assign enable_tx_in = (~off & reset) | (fab_tx_valid & tx_in_open);
 
   // ------------------------------------------------------------------------
   // Gates
