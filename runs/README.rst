@@ -111,8 +111,13 @@ table.
    E19b   d2d_port     4ec7ac8+  ECO reroute    n/m
    E20    d2d_port     4a80322   final          n/m                             -0.001    0
    T33    albireo_d2d  4a80322   global route   lost
-   E21    d2d_port     ffd4223   running
-   T34    albireo_d2d  ffd4223   running
+   E20k   d2d_port     f2818d6+  ECO reroute    stopped
+   E21    d2d_port     ffd4223   final          -11.8                 -38.6     -0.7      0         21,481    4,163
+   T34    albireo_d2d  ffd4223   placement      stopped
+   E21a   d2d_port     ffd4223+  ECO reroute    stopped
+   E21b   d2d_port     631a1b7   global route   -12.5
+   E22    d2d_port     631a1b7   running
+   T35    albireo_d2d  631a1b7   running
    =====  ===========  ========  =============  ========  ==========  ========  ========  ========  ========  =========
 
 E1, E3 and E4 are signoff's own timing of the extracted database (SS setup, FF hold,
@@ -193,7 +198,13 @@ figures are its ``signoff`` run's (section 15). E20 and T33 are the
 clean-checkout run of commit 4a80322 (section 16): E20's ``signoff`` run
 failed slack alone, and T33 was lost in its global routing stage with the
 machine. E21 and T34 are the clean-checkout run of commit ffd4223, the
-first layout of the RTL with the eight repairs of README's status.
+first layout of the RTL with the eight repairs of README's status; E21's
+figures are ``signoff``'s, T34 was stopped in its placement. E20k is the
+ECO with kept clock wires on a trial placement of the RTL before the
+repairs, stopped by the router (DRT-0206); E21a a second ECO on E21's,
+stopped in its reroute; E21b the RTL of commit 631a1b7 through global
+routing, with the stage's estimate. E22 and T35 are the clean-checkout run
+of commit 631a1b7 (section 17).
 
 H2 ran the global routing stage again on E13's tree stage with the changes
 of its record (a wire split, setup and scan hold margins, slew repair after

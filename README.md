@@ -16,7 +16,7 @@ Right, the routed and filled partition (run E14: E13's placement flow with the c
 
 ## Status
 
-The design is not signed off. The RTL was repaired for eight defects against Albireo-D2D Interface, listed below, and no layout of the repaired RTL has ended yet. The closing run of the repaired RTL (`make -k -j3 signoff THREADS=14` on a clean clone, runs E21 and T34) was running when this README was last written, and none of its figures is in it. Every layout figure below comes from the RTL before these repairs, in the run that its row names.
+The design is not signed off. The RTL was repaired for eight defects against Albireo-D2D Interface, listed below. The first layout of the repaired RTL (`make -k -j3 signoff THREADS=14` on a clean clone of commit f6e9055, its ECO from commit cd865c5; run E21, [runs/closure.rst](runs/closure.rst), section 17) took the partition through `signoff`, which passed 27 checks, routing, drc, lvs, equivalence, gatesim, bench, mutants and coverage among them (IR 0.386%, port skew 40.9 ps), and failed slack and record: setup -11.8 ps at SS at the ingress clock gate's enable from `fab_tx_valid` and -7.5 ps at the replay timer from `rst_n` (seven endpoints, 38.6 ps in all), and hold -0.7 ps at FF at one retry macro data pin. Both setup paths came from the repairs, where synthesis put the late input deep in the new logic; commit 631a1b7 gives each late input the last gate, and a trial of it through global routing (E21b) reads +53.4 ps and +74.9 ps there. The top (T34) was stopped in its placement, since it could not pass on E21. The clean-checkout run of commit 631a1b7 (E22 and T35) started at 05:21 on 2026-12-28 and was running when this README was last written; none of its figures is in it. Layout figures below come from the RTL before these repairs unless their row names E21.
 
 Each repair has a bench test that failed on the RTL before it and passes after it (Albireo-D2D Specification, section 11.1):
 
@@ -24,12 +24,12 @@ Each repair has a bench test that failed on the RTL before it and passes after i
 - A pending init answer waited behind every data and credit-only flit, so a lost answer could keep the partner in INIT for ever. An answer that another flit has gone ahead of now goes first at the next boundary, ahead of a replay by the timer too (Interface, section 5.3, rule 5; `lost_answer`).
 - Fabric ready was 0 in every cycle after a transfer, so a source that moves its untaken offer every cycle starved two channels. After a last chunk's transfer an end register now shows the offer for the next flit (Interface, section 5.6; `rotating_offers`).
 - A fabric reset rewrote the held power request and configuration words while the link side could take them. No handshake starts during a fabric reset, the request and configuration toggles clear only while both resets are asserted (through a synchronizer of `rst_link_n` on `clk_fab`), and a port sequence ends by copying the request toggle into its acknowledge, so no request that the link side may have taken is withdrawn (`fab_reset_hold`, crossing bench).
-- A replay timeout lowered below the cycles already waited fired about 4,096 cycles late. The timer now expires once its count reaches or passes the timeout (`lowered_timeout`).
+- A replay timeout lowered below the cycles already waited fired about 4,096 cycles late. The timer now expires when its count reaches the timeout, and two cycles after a lowered timeout is in force if the count has passed it (Interface, section 5.3, rule 2; `lowered_timeout`).
 - An init flit was acted on at its chunk 0. It now acts only once its four chunks are judged good (Interface, section 5.9, rule 9; `bad_init_chunk`), and fabric ready offers no flit start in the cycle in which the link drops.
 - `rst_link_n` cleared the port epochs, so the first session after it repeated the one before. The epochs now clear only while both resets are asserted, which the link side of power control sees through a synchronizer of `rst_fab_n` on `clk_link` (Interface, section 5.9; `epochs`, crossing bench).
 - At `STAGE_DEPTH` 4 a legal pair of cuts overflowed the staging FIFO's low bank. It now holds at least three beats, which changes depth 4 only (Specification, section 4; `stage_cuts` under `make bench-depth4`).
 
-The same run carries two flow changes (commit 8f9195d): the ECO's legalization moves only new and resized cells and its reroute keeps the wires of the clock nets it left alone, and the resizer's hold repair leaves the nets of the control inputs alone, so that its delay cells go at the flops ([runs/closure.rst](runs/closure.rst), sections 15 and 16).
+The runs of the repaired RTL carry two flow changes (commits 8f9195d and cd865c5): the ECO's legalization moves only new and resized cells, and the resizer's hold repair leaves the nets of the control inputs alone, so that its delay cells go at the flops ([runs/closure.rst](runs/closure.rst), sections 15 to 17).
 
 Before the repairs, the closing run of commit 4ec7ac8 (E19 and T32) failed the partition's routing and lvs on one short at a retry macro's pin column, mended since by M5 obstructions there (commit efc0b9c). The top failed hold by 4.9 ps at FF between two leaves of the `clk_fab` register tree after its ECO, and flat timing failed setup by 142.4 ps through a delay cell that the partition's hold repair had put at `pwr_state[1]`. The closing run of commit 4a80322 (E20) passed every partition check but slack, hold -1 fs at FF at `fab_tx_vc[1]`, and its top was lost with the machine ([runs/closure.rst](runs/closure.rst), sections 15 and 16). The best routed databases remain E16g (partition, `signoff` PASS) and T30f (top, every check passed but `macros`), both from successive ECO rounds on older routes, with the project's own checks all passing on them (commits 62bf285 and 696929b). The run of commit dcb31fb (E4 and T21) ended SIGNOFF FAIL at both levels, and every figure in the table below is from E4 and T21 unless its row names another run.
 
@@ -48,13 +48,13 @@ The top's latest runs take T26's placement (made with E14's views) from the tree
 
 `.ci/run` passed on a clean clone of commit ab6a739 (the repaired RTL with its new tests, `make bench-depth4` and `make bench-crossings`) with an empty HOME in 1,015 s, on a machine shared with a layout run; before it on a clean clone of commit 67d7a19 in 888 s and of commit efc0b9c in 739 s. Coverage at ab6a739 passes at both levels with no exclusion, and the mutant check passes at both levels (survivors in Albireo-D2D Specification, section 11.1).
 
-RTL freeze: commit b161dd5, with the changes since named in the review table and in [runs/closure.rst](runs/closure.rst): the registered fabric controls (8c68ed4), the removal of `rx_check`'s dead branch, the copies of `upper_valid` in `tx_framer` (row L1), and the eight repairs above (ffd4223).
+RTL freeze: commit b161dd5, with the changes since named in the review table and in [runs/closure.rst](runs/closure.rst): the registered fabric controls (8c68ed4), the removal of `rx_check`'s dead branch, the copies of `upper_valid` in `tx_framer` (row L1), the eight repairs above (ffd4223), and the late inputs' logic order (631a1b7).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Throughput per port and direction | 272 Gb/s | 272.05 Gb/s (lowest port and direction) | RTL benches, `workload` | met in RTL |
 | Receive latency | at most 13 link cycles | 4 | RTL benches, `workload` | met in RTL |
-| Replay latency | at most 11 link cycles | 9 (partition bench), 8 (top bench) | RTL benches, `errors` | met in RTL |
+| Replay latency | at most 11 link cycles | 8 (partition bench since the repairs, 9 before), 8 (top bench) | RTL benches, `errors` | met in RTL |
 | Partition size | about 23,000 cells | 21,047 synthesized, 22,995 placed | E3, P2 | met |
 | Top size (own cells) | about 21,600 cells (first planned at 15,000) | 7,375 synthesized, 21,637 routed (taps and fill aside): 6,491 own logic, 10,105 port buffers, 4,168 repair buffers (3,754 on the mesh bus), 233 hold buffers and 640 clock tree cells | T21 (commit dcb31fb) | plan set from T21 |
 | Staging FIFO depth | 4 to 7 beats | 7 (19,771 cells at 6, 21,057 at 7 in the first synthesis) | P1 | set |
@@ -68,7 +68,7 @@ RTL freeze: commit b161dd5, with the changes since named in the review table and
 | Full scan | every flop on a chain | partition 4,626 flops on 8 chains, top 30,385 flops on 56 chains (partitions included), all shifting a pattern in and out unchanged on the routed netlists; no chain ends on a synchronizer's first stage (`signoff` crossings). The flops of the top's reset synchronizers are on no chain (four on E16g and T30f, eight in the repaired RTL): they need an asynchronous clear, which no scan flop of the kit has, and test mode passes the reset pins around them, so a stuck stage is not seen by scan; simulation alone covers them (Albireo-D2D Integration Notes, section 8.1) | `make scan-sim-final` on E16g and T30f (scripts of commit 62bf285) | partition met; top missed by the reset synchronizers' flops |
 | Reset | no control output unknown after reset | none unknown at both levels (RTL) and at the partition's synthesized netlist | `make reset-sim` at commit 62bf285 | met before layout |
 | Constraints and taps (`signoff run --early`) | lock, sdc, constrained, exceptions, taps | pass at both levels on the placed databases | P2, T10 | met at placement |
-| Setup and hold, SS and FF, routed | met in `func` and `shift` | partition: setup +11.5 ps at SS, hold +4.4 ps at FF (E16f: +16.6 ps and +2.2 ps). Top: setup +13.0 ps at SS, hold +7.3 ps at FF, with E16g's views (T30e: -3.7 ps at three fabric input pins) | E16g, T30f (`signoff`) | met |
+| Setup and hold, SS and FF, routed | met in `func` and `shift` | repaired RTL, partition E21: setup -11.8 ps at SS (the ingress gate enable from `fab_tx_valid`, and the replay timer from `rst_n`, both mended at commit 631a1b7), hold -0.7 ps at FF at one retry macro data pin; no top yet. Before the repairs, partition: setup +11.5 ps at SS, hold +4.4 ps at FF; top: setup +13.0 ps at SS, hold +7.3 ps at FF, with E16g's views | E21 (`signoff`); E16g, T30f (`signoff`) | missed on the repaired RTL (E21); met before it |
 | Flat timing, routed | met | `func` and `shift`: setup +11.5 ps at SS, hold +4.4 ps at FF, every endpoint timed, with the clock gate constants and the SPEFs read ahead of the SDC (E16c and T28 with the earlier script: -30.7 ps at the top's AHB inputs, and a `shift` hold miss at `phy*_tx_data` that came from the script) | `make flat-timing` at commit 696929b on E16g and T30f | met |
 | Layers | partition M1-M5, top M1-M7, M8-M9 power | partition routes on M2-M5 with no router violation (E16, 9 iterations, and its ECOs' reroutes); top on M2-M7 with grid e2 and no M7 over the partitions in the global router, no violation in 7 iterations (T28; T25 kept 58 on M7 after 9) | E16, E16c, T28 | met |
 | Full-load power | reported | 207.3 mW at TT from gate-level activity on the routed netlists: the ports' cells 112.6 mW and macros 76.2 mW, the top's own cells 18.5 mW | `make power` at commit 62bf285 on E16g and T30f (E16c and T28: 207.1 mW) | measured |
@@ -76,7 +76,7 @@ RTL freeze: commit b161dd5, with the changes since named in the review table and
 | Partial-load power | at most 45% of full load, the mesh holding | 39.3% (81.5 mW), and 44.1% (91.3 mW) with the mesh toggling | `make power`, as above | met |
 | Static IR drop | at most 2.4% (16.8 mV), top and partition summed | own analysis, the top's drop at the worst partition plus that partition's own, VDD / VSS: full load 6.43 + 2.94 = 9.37 mV / 7.38 + 2.78 = 10.15 mV, partial load 9.29 / 10.02 mV, idle 1.45 / 1.67 mV (E4 and T21 had read 31.7 / 29.9 mV at full load). `signoff` ir at full load: top 1.48% (VSS, 10.4 mV) at the partitions' terminals with grid e2 and 43.2 mW a partition (T30f; limit 1.9%), partition 0.386% (2.7 mV) (E16g, limit 0.5%) | `make ir` at commit 62bf285 on E16g and T30f, `signoff` on E16g and T30f | met |
 | Memory BIST on the final netlist | passes | every gatesim item passes on the final netlists of both levels; `make bist-final` starts BIST through the registers on the routed netlists and every one of the 60 macros passes the full March C- (E16g and T30f), and its self-test plants a fault that fails and names its macro ([runs/bist_final.rst](runs/bist_final.rst)) | E16g, T30f (`signoff` gatesim), `make bist-final` at commit 62bf285 on E16g and T30f (self-test at 27dd585 on E4 and T21) | met |
-| Coverage | 90% of lines and branches | partition 100% / 99.69%, top 100% / 99.47%, no exclusion | CI on 14ce859 (`signoff --only coverage`) | met |
+| Coverage | 90% of lines and branches | partition 100% / 99.71% (E21, repaired RTL), top 100% / 99.47% (14ce859, before the repairs), no exclusion; coverage passes at both levels on the repaired RTL in CI | E21 (`signoff`), CI on 14ce859 and ab6a739 | met |
 | DRC, LVS, equivalence | `signoff` | drc, lvs, equiv and rtl pass at both levels | E16g, T30f | met |
 
 ## Repository
@@ -123,7 +123,7 @@ Closed: coverage at both levels (in CI, no exclusion left), the specification wi
 
 Open, in the order they block the rest:
 
-- The clean-checkout closing run: `make -k -j3 signoff THREADS=14` on the flow of main, which rebuilds both levels with one ECO round each. The run of commit 4ec7ac8 (E19 and T32; [runs/closure.rst](runs/closure.rst), section 15) failed the partition's routing and lvs on one short at a retry macro's pin column that the ECO's reroute could not clear in 51 iterations. The router could not mend it on the routed database: with the other wires kept it stops on a pin with no access point (DRT-1231), a second route in the same session counts each violation twice, and another seed gives the same route. The fix keeps the router out of the macros' pin columns on M5 (commit efc0b9c). E19's placement differed from E18's (same netlist, HPWL 0.1 um apart after the tree's legalization), so placement at 14 threads does not repeat exactly. The run takes about seven hours and must start at the very beginning of a working session; its build survives in the build folder for the next session if the session ends first. The run of commit 4a80322 (E20, the M5 obstructions) routed the partition with no violation and missed its hold by 1 fs at FF at an input port endpoint, and its top was lost with the machine. The run of the repaired RTL (commit ffd4223; E21 and T34), with the ECO holding the clock tree where it timed it, was running when this README was last written, and none of its figures is in it.
+- The clean-checkout closing run: `make -k -j3 signoff THREADS=14` on the flow of main, which rebuilds both levels with one ECO round each. The run of commit 4ec7ac8 (E19 and T32; [runs/closure.rst](runs/closure.rst), section 15) failed the partition's routing and lvs on one short at a retry macro's pin column that the ECO's reroute could not clear in 51 iterations. The router could not mend it on the routed database: with the other wires kept it stops on a pin with no access point (DRT-1231), a second route in the same session counts each violation twice, and another seed gives the same route. The fix keeps the router out of the macros' pin columns on M5 (commit efc0b9c). E19's placement differed from E18's (same netlist, HPWL 0.1 um apart after the tree's legalization), so placement at 14 threads does not repeat exactly. The run takes about seven hours and must start at the very beginning of a working session; its build survives in the build folder for the next session if the session ends first. The run of commit 4a80322 (E20, the M5 obstructions) routed the partition with no violation and missed its hold by 1 fs at FF at an input port endpoint, and its top was lost with the machine. The first run of the repaired RTL (E21, commit ffd4223) routed the partition with no violation and failed its setup by 11.8 ps and its hold by 0.7 ps (mended paths at commit 631a1b7); its ECO held the unchanged cells in place, and keeping the clock nets' wires through the reroute broke them in a trial (E20k, DRT-0206), so every wire is routed again. The run of commit 631a1b7 (E22 and T35) was running when this README was last written. The run does not fit a working session with its top, so its build must survive to the next one, or the run must start at the very beginning of a session.
 - Top `macros`: T30f's placement was made with E14's partition LEF, which the check compares with the current one; a top run from its floorplan reads the LEF it is placed with, and the row `albireo_d2d:macros` has left `signoff/pending` (commit 4ec7ac8), since `signoff` fails a pending row under which nothing fails.
 - Top global routing and its time: T30's first global route had 415 overflows, which its detailed route cleared; the stage's setup repair of the fabric input endpoints, whose only cells are the port buffers, took most of its 41 minutes, since the stage's estimate reads them about 40 ps worse than sign-off.
 - An input of the partition needs about 69 ps of path at FF under the 25 ps margin, because the reference register's early edge and the capturing register's late edge are 42 ps apart there with the 5% derates, and at most about 285 ps at SS. Two delay cells a bit fit both on the chunk register's inputs; the kit's delay cells slow 3.5 to 4 times from FF to SS behind a routed wire, so a delay cell cannot drive the wire to the flop (E10: -101.6 ps at SS).
