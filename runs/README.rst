@@ -116,7 +116,7 @@ table.
    T34    albireo_d2d  ffd4223   placement      stopped
    E21a   d2d_port     ffd4223+  ECO reroute    stopped
    E21b   d2d_port     631a1b7   global route   -12.5
-   E22    d2d_port     631a1b7   running
+   E22    d2d_port     631a1b7   ECO            +2.4                            -5.6
    T35    albireo_d2d  631a1b7   running
    =====  ===========  ========  =============  ========  ==========  ========  ========  ========  ========  =========
 
@@ -204,7 +204,8 @@ ECO with kept clock wires on a trial placement of the RTL before the
 repairs, stopped by the router (DRT-0206); E21a a second ECO on E21's,
 stopped in its reroute; E21b the RTL of commit 631a1b7 through global
 routing, with the stage's estimate. E22 and T35 are the clean-checkout run
-of commit 631a1b7 (section 17).
+of commit 631a1b7 (section 17); E22's figures are its ECO's reading on the
+draft's extraction, setup after sizing and hold before the repair.
 
 H2 ran the global routing stage again on E13's tree stage with the changes
 of its record (a wire split, setup and scan hold margins, slew repair after

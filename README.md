@@ -16,7 +16,7 @@ Right, the routed and filled partition (run E14: E13's placement flow with the c
 
 ## Status
 
-The design is not signed off. The RTL was repaired for eight defects against Albireo-D2D Interface, listed below. The first layout of the repaired RTL (`make -k -j3 signoff THREADS=14` on a clean clone of commit f6e9055, its ECO from commit cd865c5; run E21, [runs/closure.rst](runs/closure.rst), section 17) took the partition through `signoff`, which passed 27 checks, routing, drc, lvs, equivalence, gatesim, bench, mutants and coverage among them (IR 0.386%, port skew 40.9 ps), and failed slack and record: setup -11.8 ps at SS at the ingress clock gate's enable from `fab_tx_valid` and -7.5 ps at the replay timer from `rst_n` (seven endpoints, 38.6 ps in all), and hold -0.7 ps at FF at one retry macro data pin. Both setup paths came from the repairs, where synthesis put the late input deep in the new logic; commit 631a1b7 gives each late input the last gate, and a trial of it through global routing (E21b) reads +53.4 ps and +74.9 ps there. The top (T34) was stopped in its placement, since it could not pass on E21. The clean-checkout run of commit 631a1b7 (E22 and T35) started at 05:21 on 2026-12-28 and was running when this README was last written; none of its figures is in it. Layout figures below come from the RTL before these repairs unless their row names E21.
+The design is not signed off. The RTL was repaired for eight defects against Albireo-D2D Interface, listed below. The first layout of the repaired RTL (`make -k -j3 signoff THREADS=14` on a clean clone of commit f6e9055, its ECO from commit cd865c5; run E21, [runs/closure.rst](runs/closure.rst), section 17) took the partition through `signoff`, which passed 27 checks, routing, drc, lvs, equivalence, gatesim, bench, mutants and coverage among them (IR 0.386%, port skew 40.9 ps), and failed slack and record: setup -11.8 ps at SS at the ingress clock gate's enable from `fab_tx_valid` and -7.5 ps at the replay timer from `rst_n` (seven endpoints, 38.6 ps in all), and hold -0.7 ps at FF at one retry macro data pin. Both setup paths came from the repairs, where synthesis put the late input deep in the new logic; commit 631a1b7 gives each late input the last gate, and a trial of it through global routing (E21b) reads +53.4 ps and +74.9 ps there. The top (T34) was stopped in its placement, since it could not pass on E21. The clean-checkout run of commit 631a1b7 (E22 and T35) started at 05:21 on 2026-12-28: its partition ECO read setup +2.4 ps after sizing on the draft's extraction (E21: -42.8 ps) and needed no useful skew, and its reroute, the top and every `signoff` run were still running when this README was last written. Layout figures below come from the RTL before these repairs unless their row names E21.
 
 Each repair has a bench test that failed on the RTL before it and passes after it (Albireo-D2D Specification, section 11.1):
 
