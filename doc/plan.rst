@@ -1572,7 +1572,9 @@ in CI too. It has the runs below.
 
 The mutant check of each level passes, and the mutants below survive its
 draw, the top's after the checks added to its ``resets`` and ``session``
-runs. They are kept as open points of the benches,
+runs. The draw moves slightly from run to run where a proof of
+equivalence does not finish in time, so some rows show in one run and not
+in the next. They are kept as open points of the benches,
 with the reason why no port-level test sees them.
 
 .. table:: Surviving mutants
@@ -1597,6 +1599,9 @@ with the reason why no port-level test sees them.
                                                                 the nak state, where the flit is dropped
                                                                 anyway. The top channel puts no idle cycles
                                                                 inside a flit.
+   Top          BIST of port 4 kept running                     The top latches ``BIST_STATUS`` when it sees
+                                                                done, so the extra reads change nothing at
+                                                                the top's ports.
    ===========  ==============================================  ==============================================
 
 These weaknesses of the benches are known and not yet mended:
