@@ -1572,9 +1572,8 @@ in CI too. It has the runs below.
 
 The mutant check of each level passes, and the mutants below survive its
 draw, the top's after the checks added to its ``resets`` and ``session``
-runs. The draw moves slightly from run to run where a proof of
-equivalence does not finish in time, so some rows show in one run and not
-in the next. They are kept as open points of the benches,
+runs. The survivors of one commit differed between CI runs (port 4's
+BIST row showed in two of four), so a row may be missing from one run. They are kept as open points of the benches,
 with the reason why no port-level test sees them.
 
 .. table:: Surviving mutants
