@@ -1572,8 +1572,9 @@ in CI too. It has the runs below.
 
 The mutant check of each level passes, and the mutants below survive its
 draw, the top's after the checks added to its ``resets`` and ``session``
-runs. The survivors of one commit differed between CI runs (port 4's
-BIST row showed in two of four), so a row may be missing from one run. They are kept as open points of the benches,
+runs. The survivors differed between the CI runs of commits 631a1b7 and
+29d4771, whose RTL and benches are the same (port 4's BIST row showed in
+the second only), so a row may be missing from one run. They are kept as open points of the benches,
 with the reason why no port-level test sees them.
 
 .. table:: Surviving mutants
