@@ -349,7 +349,12 @@ delay_short_captures 20.0 30.0
 # than the one sign-off chooses for FF alone. E18's ECO read +5.1 ps at
 # beat_toggle, FF alone +2.3 ps, and after the reroute sign-off read
 # -4.0 ps.
-repair_hold "" 8.0 0 8.0
+# Memory macro inputs keep 12 ps. In run E21 the ECO left
+# u_retry_buf/g_macro[1] wd_in[148] above its 8 ps, and sign-off read
+# -0.73 ps there at FF: the ECO reads both corners at once, which read the
+# pin 4 ps better than FF alone, and the reroute took the rest. The macros'
+# pins stand in a row on one edge, where the reroute moves the wires most.
+repair_hold "" 8.0 0 8.0 12.0
 
 # Only new and resized cells move in legalization. The ECO times the
 # clock tree and the registers where they stand, and a legalization free to

@@ -66,7 +66,10 @@ proc control_input_nets { } {
   return $nets
 }
 
-proc repair_hold { { parasitics placement } { scan_margin 0.0 } { resizer 1 } { margin 0.0 } } {
+proc repair_hold { { parasitics placement } { scan_margin 0.0 } { resizer 1 } { margin 0.0 } { macro_margin "" } } {
+  if { $macro_margin eq "" } {
+    set macro_margin $margin
+  }
   set delay_cells [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R}]
   unset_dont_use $delay_cells
   if { $resizer } {
@@ -87,10 +90,14 @@ proc repair_hold { { parasitics placement } { scan_margin 0.0 } { resizer 1 } { 
   for { set pass 1 } { $pass <= 3 } { incr pass } {
     set ends {}
     foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-                    -slack_max [expr { max($scan_margin, $margin) }]] {
+                    -slack_max [expr { max($scan_margin, $margin, $macro_margin) }]] {
       set pin [get_property $path endpoint]
       set slack [get_property $path slack]
       set wanted [expr { [get_property $pin lib_pin_name] eq "SI" ? $scan_margin : $margin }]
+      set db_pin [sta::sta_to_db_pin $pin]
+      if { $db_pin ne "NULL" && [[[$db_pin getInst] getMaster] isBlock] } {
+        set wanted $macro_margin
+      }
       if { $slack < $wanted && ![dict exists $left [get_full_name $pin]] } {
         lappend ends [list $pin $slack $wanted]
       }
