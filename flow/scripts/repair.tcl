@@ -95,7 +95,7 @@ proc repair_hold { { parasitics placement } { scan_margin 0.0 } { resizer 1 } { 
       set slack [get_property $path slack]
       set wanted [expr { [get_property $pin lib_pin_name] eq "SI" ? $scan_margin : $margin }]
       set db_pin [sta::sta_to_db_pin $pin]
-      if { $db_pin ne "NULL" && [[[$db_pin getInst] getMaster] isBlock] } {
+      if { $db_pin ne "NULL" && [string match fake* [[[$db_pin getInst] getMaster] getName]] } {
         set wanted $macro_margin
       }
       if { $slack < $wanted && ![dict exists $left [get_full_name $pin]] } {
