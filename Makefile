@@ -212,9 +212,10 @@ build/rtl_synth/%.odb: build/%/1_synth.v flow/scripts/synth_odb.tcl
 	mkdir -p build/rtl_synth
 	LEVEL=$* STAGE_INPUT=$< OUTPUT=$@ $(OPENROAD) flow/scripts/synth_odb.tcl > build/rtl_synth/$*.log 2>&1 \
 	  || (tail -30 build/rtl_synth/$*.log; exit 1)
-rtl-synth-%: build/rtl_synth/%.odb
-	signoff run signoff/$*.toml --only rtl -D netlist_odb=$< --out build/so/rtl_synth_$* | tee build/rtl_synth/$*.verdict
-	grep -q "^PASS  rtl " build/rtl_synth/$*.verdict
+rtl-synth-d2d_port: build/rtl_synth/d2d_port.odb
+	signoff run signoff/d2d_port.toml --only rtl -D netlist_odb=$< --out build/so/rtl_synth_d2d_port \
+	  | tee build/rtl_synth/d2d_port.verdict
+	grep -q "^PASS  rtl " build/rtl_synth/d2d_port.verdict
 
 # Pin orders are committed, and rewritten from the RTL only on request
 pin-order:
