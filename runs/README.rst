@@ -117,7 +117,9 @@ table.
    E21a   d2d_port     ffd4223+  ECO reroute    stopped
    E21b   d2d_port     631a1b7   global route   -12.5
    E22    d2d_port     631a1b7   ECO            +2.4                            -5.6
-   T35    albireo_d2d  631a1b7   running
+   T35    albireo_d2d  631a1b7   lost
+   E23    d2d_port     76f9e81   final          +6.6                  0         +1.9      0         20,092    4,127
+   T36    albireo_d2d  76f9e81   running
    =====  ===========  ========  =============  ========  ==========  ========  ========  ========  ========  =========
 
 E1, E3 and E4 are signoff's own timing of the extracted database (SS setup, FF hold,
@@ -205,7 +207,11 @@ repairs, stopped by the router (DRT-0206); E21a a second ECO on E21's,
 stopped in its reroute; E21b the RTL of commit 631a1b7 through global
 routing, with the stage's estimate. E22 and T35 are the clean-checkout run
 of commit 631a1b7 (section 17); E22's figures are its ECO's reading on the
-draft's extraction, setup after sizing and hold before the repair.
+draft's extraction, setup after sizing and hold before the repair; their
+build was lost in E22's reroute, so T35 has no figures. E23 and T36 are
+the clean-checkout run of commit fba68d7, moved to commit 76f9e81 (the
+memory pins' ECO hold margin) before the partition's ECO (section 18);
+E23's figures are ``signoff``'s, its cells ``signoff``'s logic cells.
 
 H2 ran the global routing stage again on E13's tree stage with the changes
 of its record (a wire split, setup and scan hold margins, slew repair after

@@ -16,18 +16,18 @@ albireo_d2d,synth_cells,7375
 albireo_d2d,timed_endpoints,31030
 albireo_d2d,wire_length_um,702164
 d2d_port,bench_port_gbps,272.05
-d2d_port,bench_replay_latency_cycles,9
+d2d_port,bench_replay_latency_cycles,8
 d2d_port,bench_rx_latency_cycles,4
-d2d_port,cell_area_um2,4125.53
+d2d_port,cell_area_um2,4126.94
 d2d_port,core_area_um2,16460.2
 d2d_port,die_area_um2,17029.4
 d2d_port,excepted_endpoints,100
 d2d_port,exceptions,6
-d2d_port,hold_slack_ns,0.004418
+d2d_port,hold_slack_ns,0.001918
 d2d_port,max_delays_ns,0.47
 d2d_port,period_ns,0.941
-d2d_port,power_mw,79.2443
-d2d_port,setup_slack_ns,0.011485
-d2d_port,synth_cells,21404
-d2d_port,timed_endpoints,22532
-d2d_port,wire_length_um,326491
+d2d_port,power_mw,79.6912
+d2d_port,setup_slack_ns,0.006594
+d2d_port,synth_cells,21562
+d2d_port,timed_endpoints,22560
+d2d_port,wire_length_um,328395
