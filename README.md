@@ -16,7 +16,7 @@ Right, the routed and filled partition (run E14: E13's placement flow with the c
 
 ## Status
 
-The design is not signed off. The RTL was repaired for eight defects against Albireo-D2D Interface, listed below. The clean-checkout run of commit fba68d7 (`make -k -j3 signoff THREADS=14` from 06:39 on 2026-12-28, moved to commit 76f9e81 before the partition's ECO, which gives the memory macros' pins 12 ps of hold; run E23, [runs/closure.rst](runs/closure.rst), section 18) took the partition through `signoff` in 1 hour 20 minutes to its views. Setup and hold are met: +6.6 ps at SS and +1.9 ps at FF in both modes. 26 checks passed, routing, drc, lvs, equivalence, gatesim, bench, mutants and coverage among them (IR 0.386%, port skew 28.1 ps). The rtl check failed, and `signoff/pending` lists it as a fault of the tool (`d2d_port:rtl`). rtl passes on the synthesized netlist and on every database of the run up to the ECO. On the ECO's netlist it fails, although equiv proves that netlist equal to the synthesized one. It also passes on the ECO's netlist once some of the ECO's delay cells, which are buffers, are taken out. `make rtl-synth-d2d_port` stands in for it. `signoff run --record` on E23 wrote `runs/signoff.csv` and passed 27 checks with rtl open, so the partition's verdict is SIGNOFF OPEN on the rtl row alone. The top of the same run (T36) was in its ECO's reroute when this README was last written (setup -16.9 ps on its draft's extraction, two useful-skew buffers, 108 delay cells). Before it, the first layout of the repaired RTL (E21, commit f6e9055) missed setup by 11.8 ps at the ingress gate enable and the replay timer. Commit 631a1b7 gives each late input its logic's last gate, and E23 meets both paths. The build of the run of commit 631a1b7 (E22 and T35) was lost in the partition's reroute. Layout figures below come from the RTL before these repairs unless their row names E21 or E23.
+The design is not signed off. The RTL was repaired for eight defects against Albireo-D2D Interface, listed below. The clean-checkout run of commit fba68d7 (`make -k -j3 signoff THREADS=14` from 06:39 on 2026-12-28, moved to commit 76f9e81 before the partition's ECO, which gives the memory macros' pins 12 ps of hold; run E23, [runs/closure.rst](runs/closure.rst), section 18) took the partition through `signoff` in 1 hour 20 minutes to its views. Setup and hold are met: +6.6 ps at SS and +1.9 ps at FF in both modes. 26 checks passed, routing, drc, lvs, equivalence, gatesim, bench, mutants and coverage among them (IR 0.386%, port skew 28.1 ps). The rtl check failed, and `signoff/pending` lists it as a fault of the tool (`d2d_port:rtl`). rtl passes on the synthesized netlist and on every database of the run up to the ECO. On the ECO's netlist it fails, although equiv proves that netlist equal to the synthesized one. It also passes on the ECO's netlist once some of the ECO's delay cells, which are buffers, are taken out. `make rtl-synth-d2d_port` stands in for it. `signoff run --record` on E23 wrote `runs/signoff.csv` and passed 27 checks with rtl open, so the partition's verdict is SIGNOFF OPEN on the rtl row alone. The top of the same run (T36) ended SIGNOFF FAIL with 23 checks passed (rtl, equiv, bench, gatesim, mutants, coverage, ir and crossings among them). It failed routing, drc and lvs on one M7 short (`net5369`, a mesh repeater's input, to VSS; the ECO's reroute left 3 violations), slack at setup -2.8 ps at SS (`fab5_rx_ready[0]` into `u_port5`), clocks on `clk_fab` port skew 67.9 ps against 62.5 (`u_status_sync` port 0), levels (it read the partition's FAIL), and record (`excepted_endpoints` 3,498 against 3,442). Among the own checks, scan shift, BIST, reset simulation, figures, power and IR passed. Flat timing failed hold by 4.5 ps at FF, on `scan_in[7]` into `u_port0`. These figures come from the make log of the clone; they are not yet in runs/closure.rst. Before it, the first layout of the repaired RTL (E21, commit f6e9055) missed setup by 11.8 ps at the ingress gate enable and the replay timer. Commit 631a1b7 gives each late input its logic's last gate, and E23 meets both paths. The build of the run of commit 631a1b7 (E22 and T35) was lost in the partition's reroute. Layout figures below come from the RTL before these repairs unless their row names E21 or E23.
 
 Each repair has a bench test that failed on the RTL before it and passes after it (Albireo-D2D Specification, section 11.1):
 
