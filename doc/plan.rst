@@ -1859,7 +1859,9 @@ reset are ignored. A session value is not reused while its partner still
 holds a stale copy of it. With a free choice of session on each reset, the
 model found bring-up traces in which a port goes UP on a stale echo and a
 flit of the old UP period is accepted. The 4-bit epoch needs 16 resets of one
-port for that, while its partner stays in INIT or UP the whole time.
+port for that, while its partner stays in INIT or UP the whole time, and a
+reset of both domains, which returns the epoch to zero, can bring a value
+back sooner.
 
 12.5 Limits of the models
 -------------------------
