@@ -218,7 +218,6 @@ module rx_check
   logic       new_nak;
   logic       accept_start;
   logic       accept_done;
-  logic       init_done;
 
   logic [7:0] expected_base;
   logic       nak_base;
@@ -238,8 +237,10 @@ module rx_check
   assign accept_start = header_good && link_up && is_data && seq_match;
   assign accept_done  = second_beat && s1_index[2:1] == 2'd3 && chunk_good && flit_accept && link_up;
 
-  // An init flit counts only once its fourth chunk is good
-  assign init_done = second_beat && s1_index == 3'd7 && chunk_good && flit_live && flit_type == FLIT_INIT;
+  // An init flit counts only once its fourth chunk is good. The verdict goes
+  // to link control unregistered, so that a flit right behind the init flit
+  // that brings the link up is judged in UP.
+  assign rx_init_valid = second_beat && s1_index == 3'd7 && chunk_good && flit_live && flit_type == FLIT_INIT;
 
   // The first failure of a flit is its only error
   assign chunk_fail = second_beat && !chunk_good && flit_live;
@@ -294,18 +295,21 @@ module rx_check
       rx_ack_seq   <= 8'd255;
       rx_nak       <= 1'b0;
       rx_nak_id    <= 2'd0;
-    end else if (accept_done) begin
-      expected_seq <= flit_seq + 8'd1;
-      rx_ack_seq   <= flit_seq;
-      rx_nak       <= 1'b0;
-    end else if (new_nak) begin
-      rx_nak       <= 1'b1;
-      rx_nak_id    <= nak_id_base + 2'd1;
-    end else if (rx_restart) begin
-      expected_seq <= 8'd0;
-      rx_ack_seq   <= 8'd255;
-      rx_nak       <= 1'b0;
-      rx_nak_id    <= 2'd0;
+    end else begin
+      if (rx_restart) begin
+        expected_seq <= 8'd0;
+        rx_ack_seq   <= 8'd255;
+        rx_nak       <= 1'b0;
+        rx_nak_id    <= 2'd0;
+      end
+      if (accept_done) begin
+        expected_seq <= flit_seq + 8'd1;
+        rx_ack_seq   <= flit_seq;
+        rx_nak       <= 1'b0;
+      end else if (new_nak) begin
+        rx_nak       <= 1'b1;
+        rx_nak_id    <= nak_id_base + 2'd1;
+      end
     end
   end
 
@@ -323,7 +327,6 @@ module rx_check
       chunk_shared   <= 1'b0;
       flit_abort     <= 1'b0;
       rx_hdr_valid   <= 1'b0;
-      rx_init_valid  <= 1'b0;
       rx_evt_crc_err <= 1'b0;
       rx_evt_nak     <= 1'b0;
     end else begin
@@ -333,7 +336,6 @@ module rx_check
       chunk_index    <= s1_index[2:1];
       flit_abort     <= flit_accept && ((second_beat && !(chunk_good && link_up)) || (first_beat && s1_cut));
       rx_hdr_valid   <= header_good;
-      rx_init_valid  <= init_done;
       rx_evt_crc_err <= second_beat && !chunk_good;
       rx_evt_nak     <= new_nak;
       if (second_beat && s1_index == 3'd1) begin
@@ -360,6 +362,6 @@ module rx_check
   end
 
   assign busy = s1_valid || stage_release || stage_discard || chunk_pass || flit_abort
-                || rx_hdr_valid || rx_init_valid || rx_evt_crc_err || rx_evt_nak || link_up != link_seen;
+                || rx_hdr_valid || rx_evt_crc_err || rx_evt_nak || link_up != link_seen;
 
 endmodule
