@@ -50,7 +50,7 @@
       "+test=reset",
       "+test=bist_pass,bist_fail",
       "+test=idle,config,stage_cuts",
-      "+test=restart_in_replay,bad_init_chunk",
+      "+test=restart_in_replay,bad_init_chunk,restart_nak,init_then_data",
       "+test=lost_answer,rotating_offers,lowered_timeout"
     ]
   },

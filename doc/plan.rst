@@ -1464,11 +1464,22 @@ a channel model that delays, corrupts and cuts beats. It has the runs below.
                             cycles
    ``lowered_timeout``      The replay timeout lowered below the cycles already waited:
                             a replay within 40 cycles of the handshake
+   ``restart_nak``          A scripted far end restarts with a new session after 46 flits
+                            of its old one, and its echoing init flits are damaged, so the
+                            port comes UP on its answer. Seq 0 follows the answer after 0
+                            to 4 idle cycles with chunk 0 bad: the port's headers carry
+                            ``ack`` 255 and the first nak ``nak_id`` 1, one nak starts, and
+                            the far end's replay of seq 0 to 2 is delivered in order
+   ``init_then_data``       A scripted far end's echoing init flits cut or damaged, then
+                            its answer with data flits seq 0 and 1 right behind it, at
+                            four phases of the port's init flit: both delivered in order
+                            with no nak in the headers or ``sts_nak_gray``
    =======================  ==================================================================
 
 The sign-off bench allows twelve runs, so ``bist_pass`` and ``bist_fail``
 share one run, as do ``idle``, ``config`` and ``stage_cuts``, then
-``restart_in_replay`` and ``bad_init_chunk``, and ``lost_answer``,
+``restart_in_replay``, ``bad_init_chunk``, ``restart_nak`` and
+``init_then_data``, and ``lost_answer``,
 ``rotating_offers`` and ``lowered_timeout``, each test from its own reset. ``make
 bench-depth4`` builds the same bench at ``STAGE_DEPTH`` 4 from a copy of the
 partition's RTL and runs every run there, because the bench itself may not
@@ -1634,6 +1645,14 @@ These weaknesses of the benches are known and not yet mended:
 - ``restart_in_replay`` checks the sequence number and ``ack`` of the first
   data flit after the restart. Its credit limits are checked only by the
   scoreboard's credit accounting.
+- ``restart_nak`` and ``init_then_data`` replace the loop by a scripted far
+  end and switch the partition scoreboard off after each reset's first
+  cycle, so only their own checks of headers, naks and deliveries apply.
+  The bench cannot see the restart cycle, so ``restart_nak`` sweeps the idle
+  gap from 0 to 4 cycles and checks every step. The bad chunk 0 is judged in
+  the restart cycle at a gap of *d* - 2 when the port comes UP *d* cycles
+  after the answer's last verdict, so a port that comes UP sooner than 2 or
+  later than 6 cycles after it is not met in that cycle.
 - ``stage_cuts`` sees the fault of a low bank that is too small only through
   the assertion in ``rx_stage``. Every flit is still delivered intact if
   the overwritten entry holds a beat whose discard is pending.

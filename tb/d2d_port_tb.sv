@@ -95,9 +95,15 @@ module d2d_port_tb;
   logic         noise_valid = 1'b0;
   logic         noise_sof = 1'b0;
 
-  assign phy_rx_data  = scramble ? noise_data  : loop_data;
-  assign phy_rx_valid = scramble ? noise_valid : loop_valid;
-  assign phy_rx_sof   = scramble ? noise_sof   : loop_sof;
+  // Scripted far end in place of the loop
+  logic         far_drive = 1'b0;
+  logic [255:0] far_data = '0;
+  logic         far_valid = 1'b0;
+  logic         far_sof = 1'b0;
+
+  assign phy_rx_data  = scramble ? noise_data  : far_drive ? far_data  : loop_data;
+  assign phy_rx_valid = scramble ? noise_valid : far_drive ? far_valid : loop_valid;
+  assign phy_rx_sof   = scramble ? noise_sof   : far_drive ? far_sof   : loop_sof;
 
   d2d_port dut (
     .clk_link           (clk_link),
@@ -1454,6 +1460,501 @@ module d2d_port_tb;
   endtask
 
   // ------------------------------------------------------------------------
+  // Scripted far end
+  // ------------------------------------------------------------------------
+
+  // The far end takes the loop's place on phy_rx, so that a test sets every beat and idle cycle
+  // the port receives. The partition scoreboard models the loop, so it is off while the far end
+  // drives, and the tests check the port's headers and deliveries themselves.
+  localparam int          FAR_TIMEOUT  = 200;
+  localparam int          FAR_NO_CHUNK = -1;
+  localparam logic [7:0]  FAR_TAG      = 8'hFA;
+
+  typedef struct packed {
+    logic         valid;
+    logic         sof;
+    logic [255:0] data;
+  } far_beat_t;
+
+  far_beat_t    far_queue [$];
+  logic [3:0]   far_session = 4'd0;
+  logic         far_up = 1'b0;
+  logic [7:0]   far_next_seq = 8'd0;
+  logic [7:0]   far_port_ack = 8'd255;
+  longint       far_progress = 0;
+  logic [1:0]   far_nak_id = 2'd0;
+  logic [1:0]   far_vc_of [256];
+  logic         far_shared_of [256];
+  logic [7:0]   far_used [4];
+  logic [7:0]   far_used_shared = 8'd0;
+  logic [7:0]   port_limit [4];
+  logic [7:0]   port_shared_limit = 8'd12;
+  logic [7:0]   far_expected = 8'd0;
+  logic [7:0]   far_ack = 8'd255;
+  logic [7:0]   far_grant [4];
+  logic [7:0]   far_grant_shared = 8'd12;
+  int unsigned  far_replays = 0;
+
+  // Port transmit as the far end reads it
+  int           port_beat = 8;
+  logic [255:0] port_first_beat = '0;
+  logic [3:0]   port_session = 4'd0;
+  int unsigned  port_echo_inits = 0;
+  logic [63:0]  port_headers [$];
+
+  // Far-end flits delivered whole to the fabric, by tag
+  int unsigned  far_delivered [$];
+  int unsigned  far_chunks = 0;
+  int unsigned  far_flit_tag = 0;
+  int unsigned  far_broken = 0;
+
+  function automatic logic [15:0] gray_value(logic [15:0] gray);
+    logic [15:0] value;
+    value[15] = gray[15];
+    for (int i = 14; i >= 0; i--) value[i] = value[i+1] ^ gray[i];
+    return value;
+  endfunction
+
+  // New far-end session, as after its own reset
+  function automatic void far_open(logic [3:0] session);
+    far_queue.delete();
+    far_session = session;
+    far_up = 1'b0;
+    far_next_seq = 8'd0;
+    far_port_ack = 8'd255;
+    far_progress = cycle;
+    far_nak_id = 2'd0;
+    far_used_shared = 8'd0;
+    port_shared_limit = 8'd12;
+    far_expected = 8'd0;
+    far_ack = 8'd255;
+    far_grant_shared = 8'd12;
+    for (int vc = 0; vc < 4; vc++) begin
+      far_used[vc] = 8'd0;
+      port_limit[vc] = 8'd1;
+      far_grant[vc] = 8'd1;
+    end
+    far_replays = 0;
+    port_echo_inits = 0;
+    port_headers.delete();
+    far_delivered.delete();
+    far_broken = 0;
+  endfunction
+
+  function automatic int unsigned far_tag(logic [7:0] seq);
+    return {FAR_TAG, 4'd0, far_session, 8'd0, seq};
+  endfunction
+
+  // Four chunks with CRCs, a payload only in data flits
+  function automatic logic [2047:0] far_frame(logic [63:0] header, logic [7:0] seq, logic payload);
+    logic [2047:0] flit;
+    logic [511:0]  chunk;
+    for (int index = 0; index < 4; index++) begin
+      chunk = '0;
+      if (payload) begin
+        for (int word = 0; word < 13; word++) begin
+          chunk[32*word +: 32] = far_tag(seq) ^ (32'(13 * index + word) * 32'h9E37_79B9);
+        end
+        chunk[8*52 +: 32] = far_tag(seq);
+        chunk[8*56 +: 8] = 8'(index);
+      end
+      if (index == 0) chunk[63:0] = header;
+      flit[512*index +: 512] = with_crc(chunk, crc_pair(chunk, 16'hFFFF));
+    end
+    return flit;
+  endfunction
+
+  // A flit of fewer than eight beats is cut by the next one, and a bad chunk has one payload
+  // bit flipped in its second beat
+  function automatic void far_push(logic [2047:0] flit, int bad_chunk, int beats);
+    far_beat_t beat;
+    for (int index = 0; index < beats; index++) begin
+      beat.valid = 1'b1;
+      beat.sof = index == 0;
+      beat.data = flit[256*index +: 256];
+      if (index == 2 * bad_chunk + 1) beat.data[37] ^= 1'b1;
+      far_queue.push_back(beat);
+    end
+  endfunction
+
+  function automatic void far_idle(int cycles);
+    far_beat_t beat;
+    beat = '0;
+    repeat (cycles) far_queue.push_back(beat);
+  endfunction
+
+  function automatic void far_init(logic echo_valid, int bad_chunk, int beats);
+    logic [63:0] header;
+    header = {40'd0, echo_valid, 3'd0, echo_valid ? port_session : 4'd0, 4'd0, far_session, 6'd0, TYPE_INIT};
+    far_push(far_frame(header, 8'd0, 1'b0), bad_chunk, beats);
+  endfunction
+
+  function automatic logic [63:0] far_header(logic [1:0] kind, logic [7:0] seq);
+    logic [63:0] header;
+    header = {far_grant_shared, far_grant[3], far_grant[2], far_grant[1], far_grant[0], far_ack, 16'd0};
+    header[1:0] = kind;
+    if (kind == TYPE_DATA) begin
+      header[3:2] = far_vc_of[seq];
+      header[4] = far_shared_of[seq];
+      header[15:8] = seq;
+    end
+    return header;
+  endfunction
+
+  function automatic void far_data_flit(logic [7:0] seq, int bad_chunk);
+    far_push(far_frame(far_header(TYPE_DATA, seq), seq, 1'b1), bad_chunk, 8);
+  endfunction
+
+  function automatic void far_credit();
+    far_push(far_frame(far_header(TYPE_CREDIT, 8'd0), 8'd0, 1'b0), FAR_NO_CHUNK, 8);
+  endfunction
+
+  // New data flit, on a reserved credit if the port granted one, else on a shared one
+  function automatic bit far_new(logic [1:0] vc, int bad_chunk);
+    logic [7:0] reserved;
+    logic [7:0] shared;
+    reserved = port_limit[vc] - far_used[vc];
+    shared = port_shared_limit - far_used_shared;
+    if (reserved != 8'd0 && reserved < 8'd128) begin
+      far_used[vc]++;
+      far_shared_of[far_next_seq] = 1'b0;
+    end else if (shared != 8'd0 && shared < 8'd128) begin
+      far_used_shared++;
+      far_shared_of[far_next_seq] = 1'b1;
+    end else begin
+      return 1'b0;
+    end
+    far_vc_of[far_next_seq] = vc;
+    far_data_flit(far_next_seq, bad_chunk);
+    far_next_seq++;
+    return 1'b1;
+  endfunction
+
+  // Replays go behind the flits already queued
+  function automatic void far_replay(logic [7:0] from);
+    if (from == far_next_seq || 8'(far_next_seq - from) > 8'd16) return;
+    far_replays++;
+    for (logic [7:0] seq = from; seq != far_next_seq; seq++) far_data_flit(seq, FAR_NO_CHUNK);
+    far_progress = cycle;
+  endfunction
+
+  always @(negedge clk_link) begin
+    far_beat_t beat;
+    beat = '0;
+    if (far_queue.size() > 0) beat = far_queue.pop_front();
+    far_data  <= beat.data;
+    far_valid <= beat.valid;
+    far_sof   <= beat.sof;
+  end
+
+  // The far end applies the port's headers once it is UP
+  always @(posedge clk_link) begin
+    logic [63:0] header;
+    logic [7:0]  advance;
+    if (phy_tx_valid === 1'b1) begin
+      if (phy_tx_sof === 1'b1) begin
+        port_beat = 0;
+        port_first_beat = phy_tx_data;
+      end
+      header = port_first_beat[63:0];
+      if (port_beat == 1 && chunk_good({phy_tx_data, port_first_beat})) begin
+        if (hdr_type(header) == TYPE_INIT) port_session = init_session(header);
+        if (far_up && (hdr_type(header) == TYPE_DATA || hdr_type(header) == TYPE_CREDIT)) begin
+          port_headers.push_back(header);
+          for (int vc = 0; vc < 4; vc++) port_limit[vc] = hdr_limit(header, vc);
+          port_shared_limit = hdr_shared_limit(header);
+
+          // Ack before nak, as Interface 5.3.1 has it
+          advance = hdr_ack(header) - far_port_ack;
+          if (advance != 8'd0 && advance <= 8'(far_next_seq - 8'd1 - far_port_ack)) begin
+            far_port_ack = hdr_ack(header);
+            far_progress = cycle;
+          end
+          if (hdr_nak(header) && hdr_nak_id(header) != far_nak_id) begin
+            far_nak_id = hdr_nak_id(header);
+            far_replay(8'(hdr_ack(header) + 8'd1));
+          end
+
+          // Accepted in order, and its credit returned at once
+          if (hdr_type(header) == TYPE_DATA && hdr_seq(header) == far_expected) begin
+            far_ack = far_expected;
+            far_expected++;
+            if (hdr_shared(header)) begin
+              far_grant_shared++;
+            end else begin
+              far_grant[hdr_vc(header)]++;
+            end
+          end
+        end
+      end
+      if (port_beat == 7 && hdr_type(header) == TYPE_INIT && init_echo_valid(header) && init_echo(header) == far_session) begin
+        port_echo_inits++;
+      end
+      if (port_beat < 8) port_beat++;
+    end
+
+    // Replay timer
+    if (far_up && far_port_ack != 8'(far_next_seq - 8'd1) && cycle - far_progress > FAR_TIMEOUT) begin
+      far_replay(8'(far_port_ack + 8'd1));
+    end
+  end
+
+  always @(posedge clk_link) begin
+    int unsigned tag;
+    if (far_drive) begin
+      if (fab_rx_abort === 1'b1) far_chunks = 0;
+      if (fab_rx_valid === 1'b1 && fab_rx_ready[fab_rx_vc] === 1'b1) begin
+        tag = fab_rx_data[8*52 +: 32];
+        if (far_chunks == 0) far_flit_tag = tag;
+        if (tag != far_flit_tag || int'(fab_rx_data[8*56 +: 8]) != int'(far_chunks)
+            || fab_rx_last !== 1'(far_chunks == 3) || !chunk_good(fab_rx_data)) begin
+          far_broken++;
+        end
+        far_chunks++;
+        if (far_chunks == 4) begin
+          far_delivered.push_back(far_flit_tag);
+          far_chunks = 0;
+        end
+      end
+    end
+  end
+
+  task automatic wait_echo_inits(int unsigned count, int bound);
+    int waited;
+    waited = 0;
+    while (port_echo_inits < count && waited < bound) begin
+      tick(1);
+      waited++;
+    end
+    if (port_echo_inits < count) begin
+      fail($sformatf("no init flit echoing far-end session %0d within %0d cycles", far_session, bound));
+    end
+  endtask
+
+  task automatic wait_far_sent(int bound);
+    int waited;
+    waited = 0;
+    while (far_queue.size() > 0 && waited < bound) begin
+      tick(1);
+      waited++;
+    end
+  endtask
+
+  task automatic wait_far_delivered(int count, int bound);
+    int waited;
+    waited = 0;
+    while (far_delivered.size() < count && waited < bound) begin
+      tick(1);
+      waited++;
+    end
+  endtask
+
+  // Delivered tags against seq 0 up to count - 1 of the current far-end session
+  function automatic string far_order(int count);
+    string seen;
+    bit    ok;
+    seen = "";
+    ok = far_delivered.size() == count && far_broken == 0;
+    foreach (far_delivered[index]) begin
+      if (far_delivered[index] >> 8 == far_tag(8'd0) >> 8) begin
+        seen = {seen, $sformatf(" %0d", far_delivered[index] % 256)};
+      end else begin
+        seen = {seen, $sformatf(" %h", far_delivered[index])};
+      end
+      if (index < count && far_delivered[index] != far_tag(8'(index))) ok = 1'b0;
+    end
+    if (far_broken != 0) seen = {seen, $sformatf(", %0d chunks out of place", far_broken)};
+    return ok ? "" : (seen == "" ? " none" : seen);
+  endfunction
+
+  // The scoreboard judges the reset and its first cycle after, then stops
+  task automatic far_port_reset(logic [3:0] session);
+    far_open(session);
+    far_drive = 1'b1;
+    port_reset(STATE_AUTO);
+    tick(1);
+    judge = 1'b0;
+    configure(cfg_keepalive, cfg_replay_timeout);
+  endtask
+
+  // Bring-up against the far end, which echoes the port once it has heard it
+  task automatic far_bring_up(logic [3:0] session);
+    far_port_reset(session);
+    far_init(1'b0, FAR_NO_CHUNK, 8);
+    wait_echo_inits(1, 200);
+    far_up = 1'b1;
+    far_progress = cycle;
+    far_init(1'b1, FAR_NO_CHUNK, 8);
+    wait_link_up(200);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Bring-up against the scripted far end
+  // ------------------------------------------------------------------------
+
+  localparam int RESTART_OLD_FLITS = 46;
+  localparam int RESTART_GAPS      = 5;
+
+  // An old session leaves the port expecting seq 46. The far end restarts with a new session
+  // and its echoing init flits are damaged, so the port comes UP on the far end's answer. Seq 0
+  // follows the answer after an idle gap with chunk 0 bad. The gap sweeps the chunk 0 verdict
+  // across the cycles around the link restart, each step from its own reset.
+  task automatic run_restart_nak();
+    logic [15:0] naks_before;
+    logic [63:0] header;
+    int          waited;
+    int          found;
+    int unsigned echoes;
+    string       order;
+
+    for (int gap = 0; gap < RESTART_GAPS; gap++) begin
+      far_bring_up(4'd3);
+      source_enable = 4'hF;
+
+      // Old session, traffic both ways
+      for (int count = 0; count < RESTART_OLD_FLITS; count++) begin
+        waited = 0;
+        while (!far_new(2'(count), FAR_NO_CHUNK) && waited < 400) begin
+          tick(1);
+          waited++;
+        end
+        if (waited == 400) fail($sformatf("far end got no credit for seq %0d in 400 cycles", count));
+      end
+      source_enable = 4'd0;
+      waited = 0;
+      while (far_port_ack != 8'(RESTART_OLD_FLITS - 1) && waited < 1000) begin
+        tick(1);
+        waited++;
+      end
+      tick(100);
+      far_credit();
+      tick(100);
+      if (far_port_ack != 8'(RESTART_OLD_FLITS - 1)) begin
+        fail($sformatf("old session: port acknowledged far-end seq %0d, not %0d", far_port_ack, RESTART_OLD_FLITS - 1));
+      end
+
+      // New far-end session, its echoing init flits damaged
+      far_open(4'd8);
+      far_init(1'b0, FAR_NO_CHUNK, 8);
+      wait_echo_inits(1, 200);
+      far_init(1'b1, 1, 8);
+      far_init(1'b1, 0, 8);
+      wait_far_sent(100);
+      echoes = port_echo_inits;
+      wait_echo_inits(echoes + 1, 100);
+
+      // Answer, idle gap, seq 0 with chunk 0 bad, then seq 1 and 2
+      far_up = 1'b1;
+      far_progress = cycle;
+      naks_before = gray_value(sts_nak_gray);
+      far_init(1'b1, FAR_NO_CHUNK, 8);
+      far_idle(gap);
+      void'(far_new(2'd0, 0));
+      void'(far_new(2'd1, FAR_NO_CHUNK));
+      void'(far_new(2'd2, FAR_NO_CHUNK));
+      wait_far_delivered(3, 1200);
+      tick(100);
+
+      // Headers of the new session
+      if (port_headers.size() == 0) begin
+        fail($sformatf("restart, gap %0d: no data or credit-only flit from the port in the new session", gap));
+      end else begin
+        header = port_headers[0];
+        if (hdr_ack(header) != 8'd255) begin
+          fail($sformatf("restart, gap %0d: first header of the new session has ack %0d nak %0d nak_id %0d, not ack 255: the restart kept the old session's sequence state (Interface 5.9.4, 5.1)",
+                         gap, hdr_ack(header), hdr_nak(header), hdr_nak_id(header)));
+        end
+        found = -1;
+        foreach (port_headers[index]) begin
+          if (found < 0 && hdr_nak(port_headers[index])) found = index;
+        end
+        if (found < 0) begin
+          fail($sformatf("restart, gap %0d: no nak in %0d headers after seq 0 of the new session failed (Interface 5.2.3, 5.9.9)",
+                         gap, port_headers.size()));
+        end else begin
+          header = port_headers[found];
+          if (hdr_ack(header) != 8'd255 || hdr_nak_id(header) != 2'd1) begin
+            fail($sformatf("restart, gap %0d: first nak of the new session has ack %0d nak_id %0d, not ack 255 nak_id 1 (Interface 5.9.4, 5.2.3)",
+                           gap, hdr_ack(header), hdr_nak_id(header)));
+          end
+        end
+        header = port_headers[$];
+        if (hdr_ack(header) != 8'd2 || hdr_nak(header)) begin
+          fail($sformatf("restart, gap %0d: last header has ack %0d nak %0d, not ack 2 with the nak cleared (Interface 5.2.4)",
+                         gap, hdr_ack(header), hdr_nak(header)));
+        end
+      end
+      if (16'(gray_value(sts_nak_gray) - naks_before) != 16'd1) begin
+        fail($sformatf("restart, gap %0d: %0d naks started in the new session, not 1", gap, 16'(gray_value(sts_nak_gray) - naks_before)));
+      end
+
+      order = far_order(3);
+      if (order != "") begin
+        fail($sformatf("restart, gap %0d: far-end flits delivered in the new session:%s; expected seq 0 1 2 once each within 1200 cycles, with %0d far-end replays (Interface 5.2.1, 5.9.4)",
+                       gap, order, far_replays));
+      end else begin
+        $display("restart nak, gap %0d: seq 0 to 2 delivered after %0d replays", gap, far_replays);
+      end
+    end
+    far_drive = 1'b0;
+  endtask
+
+  localparam int ANSWER_PHASES = 4;
+
+  // The far end's echoing init flits are cut or damaged, so the port comes UP on the far end's
+  // answer, and data flits seq 0 and 1 follow the answer with no idle cycle. The answer goes out
+  // at four phases of the port's own init flit, each from its own reset.
+  task automatic run_init_then_data();
+    logic [15:0] naks_before;
+    int unsigned echoes;
+    int          naked;
+    string       order;
+
+    for (int phase = 0; phase < ANSWER_PHASES; phase++) begin
+      far_port_reset(4'd6);
+      far_init(1'b0, FAR_NO_CHUNK, 8);
+      wait_echo_inits(1, 200);
+
+      // Damaged echoes: cut after two beats, chunk 1 bad, chunk 0 bad
+      far_init(1'b1, FAR_NO_CHUNK, 2);
+      far_init(1'b1, 1, 8);
+      far_init(1'b1, 0, 8);
+      wait_far_sent(100);
+      echoes = port_echo_inits;
+      wait_echo_inits(echoes + 1, 100);
+      tick(phase);
+      if (sts_link_up === 1'b1) fail("link up on damaged init flits: in INIT a bad flit is dropped (Interface 5.9.9)");
+
+      // Answer with seq 0 and 1 right behind it
+      far_up = 1'b1;
+      far_progress = cycle;
+      naks_before = gray_value(sts_nak_gray);
+      far_init(1'b1, FAR_NO_CHUNK, 8);
+      void'(far_new(2'd0, FAR_NO_CHUNK));
+      void'(far_new(2'd1, FAR_NO_CHUNK));
+      wait_far_delivered(2, 600);
+      tick(200);
+
+      naked = 0;
+      foreach (port_headers[index]) begin
+        if (hdr_nak(port_headers[index])) naked++;
+      end
+      if (naked != 0 || gray_value(sts_nak_gray) != naks_before) begin
+        fail($sformatf("data right behind the answering init flit, phase %0d: port started %0d naks and set nak in %0d of %0d headers on a link without errors, so seq 0 was not accepted once the port was UP (Interface 5.9.4, 5.9.9, 5.2.1)",
+                       phase, 16'(gray_value(sts_nak_gray) - naks_before), naked, port_headers.size()));
+      end
+      order = far_order(2);
+      if (order != "") begin
+        fail($sformatf("data right behind the answering init flit, phase %0d: far-end flits delivered:%s; expected seq 0 1 once each (Interface 5.2.1)",
+                       phase, order));
+      end else if (naked == 0) begin
+        $display("init then data, phase %0d: seq 0 and 1 delivered with no nak", phase);
+      end
+    end
+    far_drive = 1'b0;
+  endtask
+
+  // ------------------------------------------------------------------------
   // Vector self-check and the run
   // ------------------------------------------------------------------------
 
@@ -1521,6 +2022,8 @@ module d2d_port_tb;
         "lowered_timeout":   run_lowered_timeout();
         "bad_init_chunk":    run_bad_init_chunk();
         "stage_cuts":        run_stage_cuts();
+        "restart_nak":       run_restart_nak();
+        "init_then_data":    run_init_then_data();
         default:             fail($sformatf("unknown test %s", name));
       endcase
     end
