@@ -735,17 +735,20 @@ sum runs the other way: the partition's 25 ps input margin, plus the port
 buffer at FF, less 10% of *C* at FF (17 ps), leaves about 20 ps for the
 padding landing under its target at FF (5.3 ps in T27).
 
-The partition's PHY and fabric inputs also carry a hold margin: they may
-change 25 ps ahead of the mean clock arrival (a minimum input delay of
+The partition's PHY, fabric and scan inputs also carry a hold margin: they
+may change 25 ps ahead of the mean clock arrival (a minimum input delay of
 -25 ps). The partition's views time its input pins against its own
 registers, but at the top the data reaches those pins after the top's port
 buffer at the top's mean arrival, which in the flat timing of runs E4 and
 T21 lay up to 21.5 ps at SS (18.3 ps at FF) too late for the partition's
 input registers (``phy3_rx_valid`` into ``u_rx_ingress.beat_index[0]``,
 ``fab3_tx_last`` into ``u_tx_ingress``). The margin is that miss with 3.5 ps
-to spare. The partition's layout repairs hold against it at SS and FF, and
-its ``signoff`` configuration holds the constraints to it. The synchronous
-control inputs keep a margin of 0, as no flat path from them missed.
+to spare. The scan inputs took it after flat timing of run T36 read
+``scan_in[7]`` 4.5 ps short of hold at FF at ``u_port0``'s first chain flop,
+which the top had passed through the views. The partition's layout repairs
+hold against the margin at SS and FF, and its ``signoff`` configuration
+holds the constraints to it. The synchronous control inputs keep a margin
+of 0, as no flat path from them missed.
 
 7. Floorplan
 ============

@@ -152,14 +152,16 @@ proc delay_short_captures { limit bound } {
     set clock [get_full_name [get_property $clk clocks]]
     if { $partition } {
       # A partition at the top: its clock pin takes a BUFx12f (about 20 ps
-      # at SS into the pin), and goes no later than the latest partition
-      # pin, so that the pins' spread does not grow. The top's share of a
-      # partition input's budget assumes every pin at the pins' mean
-      # (Albireo-D2D Specification, section 6), and in run T30e the
+      # at SS into the pin), and goes at most 5 ps later than the latest
+      # partition pin, so that the pins' spread hardly grows. The top's
+      # share of a partition input's budget assumes every pin at the pins'
+      # mean (Albireo-D2D Specification, section 6), and in run T30e the
       # earliest pins, of u_port0 and u_port5 at the ends of the row, lay
       # 15 to 18 ps under that mean at SS: the three fabric input pins that
-      # missed setup were u_port5's.
-      lassign [list BUFx12f_ASAP7_75t_L 20.0 $latest 0.0 "latest partition pin"] buffer step references allowance what
+      # missed setup were u_port5's. In run T36 u_port5's pin lay 38.5 ps
+      # under the latest, which left room for one buffer alone, and three
+      # of its fabric inputs missed setup by up to 2.8 ps.
+      lassign [list BUFx12f_ASAP7_75t_L 20.0 $latest 5.0 "latest partition pin"] buffer step references allowance what
     } else {
       lassign [list BUFx2_ASAP7_75t_L 15.0 $means $bound mean] buffer step references allowance what
     }

@@ -246,12 +246,20 @@ proc routing_setup { } {
     # counted a track there: run T25's detailed route kept 74 violations on
     # M7 between signal wires and those pairs, all over the partitions. No
     # signal needs M7 there, so the router gets none.
+    # The top 8 um of each partition get no M6 in the global router either.
+    # Nets of the crowded north strip took M6 there and came down to it
+    # through the partition's blocked M5: run T36's global route left 19 M5
+    # overflows in such gcells, and net5369, 5.5 um deep into u_port2, ended
+    # the reroute with a short to an M7 strap. With this band its global
+    # route left none on M5 (M6 none, M4 7, M2 190, against 2, 2 and 189).
     set dbu [$block getDbUnitsPerMicron]
     foreach inst [$block getInsts] {
       if { [[$inst getMaster] getName] eq "d2d_port" } {
         set box [$inst getBBox]
-        set_global_routing_region_adjustment [list [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }] \
-          [expr { [$box xMax] / double($dbu) }] [expr { [$box yMax] / double($dbu) }]] -layer M7 -adjustment 1.0
+        lassign [list [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }] \
+          [expr { [$box xMax] / double($dbu) }] [expr { [$box yMax] / double($dbu) }]] x0 y0 x1 y1
+        set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer M7 -adjustment 1.0
+        set_global_routing_region_adjustment [list $x0 [expr { $y1 - 8.0 }] $x1 $y1] -layer M6 -adjustment 1.0
       }
     }
   }
