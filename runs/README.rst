@@ -119,7 +119,9 @@ table.
    E22    d2d_port     631a1b7   ECO            +2.4                            -5.6
    T35    albireo_d2d  631a1b7   lost
    E23    d2d_port     76f9e81   final          +6.6                  0         +1.9      0         20,092    4,127
-   T36    albireo_d2d  76f9e81   running
+   T36    albireo_d2d  76f9e81   final          -2.8      met         -5.6      +0.8      214
+   E24    d2d_port     da4434e   running
+   T37    albireo_d2d  da4434e   running
    =====  ===========  ========  =============  ========  ==========  ========  ========  ========  ========  =========
 
 E1, E3 and E4 are signoff's own timing of the extracted database (SS setup, FF hold,
@@ -212,6 +214,10 @@ build was lost in E22's reroute, so T35 has no figures. E23 and T36 are
 the clean-checkout run of commit fba68d7, moved to commit 76f9e81 (the
 memory pins' ECO hold margin) before the partition's ECO (section 18);
 E23's figures are ``signoff``'s, its cells ``signoff``'s logic cells.
+T36's figures are ``signoff``'s, its overflow that of its global route.
+E24 and T37 are the clean-checkout run of commit da4434e, the RTL with the
+two link control repairs of the restart cycle and of the flit that follows
+an init flit.
 
 H2 ran the global routing stage again on E13's tree stage with the changes
 of its record (a wire split, setup and scan hold margins, slew repair after

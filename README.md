@@ -16,7 +16,7 @@ Right, the routed and filled partition (run E14: E13's placement flow with the c
 
 ## Status
 
-The design is not signed off. The RTL was repaired for eight defects against Albireo-D2D Interface, listed below. The clean-checkout run of commit fba68d7 (`make -k -j3 signoff THREADS=14` from 06:39 on 2026-12-28, moved to commit 76f9e81 before the partition's ECO, which gives the memory macros' pins 12 ps of hold; run E23, [runs/closure.rst](runs/closure.rst), section 18) took the partition through `signoff` in 1 hour 20 minutes to its views. Setup and hold are met: +6.6 ps at SS and +1.9 ps at FF in both modes. 26 checks passed, routing, drc, lvs, equivalence, gatesim, bench, mutants and coverage among them (IR 0.386%, port skew 28.1 ps). The rtl check failed, and `signoff/pending` lists it as a fault of the tool (`d2d_port:rtl`). rtl passes on the synthesized netlist and on every database of the run up to the ECO. On the ECO's netlist it fails, although equiv proves that netlist equal to the synthesized one. It also passes on the ECO's netlist once some of the ECO's delay cells, which are buffers, are taken out. `make rtl-synth-d2d_port` stands in for it. `signoff run --record` on E23 wrote `runs/signoff.csv` and passed 27 checks with rtl open, so the partition's verdict is SIGNOFF OPEN on the rtl row alone. The top of the same run (T36) ended SIGNOFF FAIL with 23 checks passed (rtl, equiv, bench, gatesim, mutants, coverage, ir and crossings among them). It failed routing, drc and lvs on one M7 short (`net5369`, a mesh repeater's input, to VSS; the ECO's reroute left 3 violations), slack at setup -2.8 ps at SS (`fab5_rx_ready[0]` into `u_port5`), clocks on `clk_fab` port skew 67.9 ps against 62.5 (`u_status_sync` port 0), levels (it read the partition's FAIL), and record (`excepted_endpoints` 3,498 against 3,442). Among the own checks, scan shift, BIST, reset simulation, figures, power and IR passed. Flat timing failed hold by 4.5 ps at FF, on `scan_in[7]` into `u_port0`. These figures come from the make log of the clone; they are not yet in runs/closure.rst. Before it, the first layout of the repaired RTL (E21, commit f6e9055) missed setup by 11.8 ps at the ingress gate enable and the replay timer. Commit 631a1b7 gives each late input its logic's last gate, and E23 meets both paths. The build of the run of commit 631a1b7 (E22 and T35) was lost in the partition's reroute. Layout figures below come from the RTL before these repairs unless their row names E21 or E23.
+The design is not signed off. The RTL was repaired for ten defects against Albireo-D2D Interface, listed below. The last two (the restart cycle's sequence state and the flit that follows an init flit, commit eeb57c5) have not been laid out yet: the clean-checkout run of commit da4434e (E24 and T37, `make -k -j3 signoff THREADS=14` from 16:07 on 2026-12-28) carries them with three flow changes that answer T36's misses (below), and none of its figures is in. The clean-checkout run of commit fba68d7 (`make -k -j3 signoff THREADS=14` from 06:39 on 2026-12-28, moved to commit 76f9e81 before the partition's ECO, which gives the memory macros' pins 12 ps of hold; run E23, [runs/closure.rst](runs/closure.rst), section 18) took the partition through `signoff` in 1 hour 20 minutes to its views. Setup and hold are met: +6.6 ps at SS and +1.9 ps at FF in both modes. 26 checks passed, routing, drc, lvs, equivalence, gatesim, bench, mutants and coverage among them (IR 0.386%, port skew 28.1 ps). The rtl check failed, and `signoff/pending` lists it as a fault of the tool (`d2d_port:rtl`). rtl passes on the synthesized netlist and on every database of the run up to the ECO. On the ECO's netlist it fails, although equiv proves that netlist equal to the synthesized one. It also passes on the ECO's netlist once some of the ECO's delay cells, which are buffers, are taken out. `make rtl-synth-d2d_port` stands in for it. `signoff run --record` on E23 wrote `runs/signoff.csv` and passed 27 checks with rtl open, so the partition's verdict is SIGNOFF OPEN on the rtl row alone. The top of the same run (T36) ended SIGNOFF FAIL with 23 checks passed (rtl, equiv, bench, gatesim, mutants, coverage, ir and crossings among them). It failed routing, drc and lvs on one M7 short (`net5369`, a mesh repeater's input, to VSS; the ECO's reroute left 3 violations), slack at setup -2.8 ps at SS (`fab5_rx_ready[0]` into `u_port5`), clocks on `clk_fab` port skew 67.9 ps against 62.5 (`u_status_sync` port 0), levels (it read the partition's FAIL), and record (`excepted_endpoints` 3,498 against 3,442). Among the own checks, scan shift, BIST, reset simulation, figures, power and IR passed. Flat timing failed hold by 4.5 ps at FF, on `scan_in[7]` into `u_port0`. Commit da4434e gives the partition's scan inputs the 25 ps hold margin of its data inputs, keeps the top's global router off the partitions' M6 in their top 8 um (the short came from a net led through a partition's blocked M5 to its M6), and lets a partition pin's useful skew end 5 ps after the latest pin; the clk_fab port skew is not yet answered ([runs/closure.rst](runs/closure.rst), section 18). Before it, the first layout of the repaired RTL (E21, commit f6e9055) missed setup by 11.8 ps at the ingress gate enable and the replay timer. Commit 631a1b7 gives each late input its logic's last gate, and E23 meets both paths. The build of the run of commit 631a1b7 (E22 and T35) was lost in the partition's reroute. Layout figures below come from the RTL before these repairs unless their row names E21 or E23.
 
 Each repair has a bench test that failed on the RTL before it and passes after it (Albireo-D2D Specification, section 11.1):
 
@@ -28,6 +28,8 @@ Each repair has a bench test that failed on the RTL before it and passes after i
 - An init flit was acted on at its chunk 0. It now acts only once its four chunks are judged good (Interface, section 5.9, rule 9; `bad_init_chunk`), and fabric ready offers no flit start in the cycle in which the link drops.
 - `rst_link_n` cleared the port epochs, so the first session after it repeated the one before. The epochs now clear only while both resets are asserted, which the link side of power control sees through a synchronizer of `rst_fab_n` on `clk_link` (Interface, section 5.9; `epochs`, crossing bench).
 - At `STAGE_DEPTH` 4 a legal pair of cuts overflowed the staging FIFO's low bank. It now holds at least three beats, which changes depth 4 only (Specification, section 4; `stage_cuts` under `make bench-depth4`).
+- A nak judged in the cycle in which the port went UP kept the old session's expected sequence number and `ack`, so every later flit of the partner was dropped. That cycle now loads the initial values first, and an accepted flit or a new nak updates them on top (Interface, section 5.9, rule 4; `restart_nak`).
+- A flit right behind the init flit that brought the port UP was judged in INIT, dropped, and the next one nakked on a link with no error. The init flit's last verdict now reaches link control unregistered, so the port is UP in time for the next flit's chunk 0 (Interface, section 5.9, rules 4 and 9; `init_then_data`).
 
 The runs of the repaired RTL carry two flow changes (commits 8f9195d and cd865c5): the ECO's legalization moves only new and resized cells, and the resizer's hold repair leaves the nets of the control inputs alone, so that its delay cells go at the flops ([runs/closure.rst](runs/closure.rst), sections 15 to 17).
 
@@ -48,7 +50,7 @@ The top's latest runs take T26's placement (made with E14's views) from the tree
 
 `.ci/run` passed on a clean clone of commit b4d901f (the ECO's memory pin hold margin, the rtl-synth target and the configuration's database variable) with an empty HOME in 819 s, beside the top's ECO; before it on one of commit 29d4771 in 930 s and on one of commit 631a1b7 (the repaired RTL with the late inputs' logic order) in 889 s, each on a machine shared with a layout run; before it on clean clones of commit ab6a739 (the new tests, `make bench-depth4` and `make bench-crossings`) in 1,015 s, of 67d7a19 in 888 s and of efc0b9c in 739 s. Coverage at 631a1b7 passes at both levels with no exclusion, and the mutant check passes at both levels (survivors in Albireo-D2D Specification, section 11.1).
 
-RTL freeze: commit b161dd5, with the changes since named in the review table and in [runs/closure.rst](runs/closure.rst): the registered fabric controls (8c68ed4), the removal of `rx_check`'s dead branch, the copies of `upper_valid` in `tx_framer` (row L1), the eight repairs above (ffd4223), and the late inputs' logic order (631a1b7).
+RTL freeze: commit b161dd5, with the changes since named in the review table and in [runs/closure.rst](runs/closure.rst): the registered fabric controls (8c68ed4), the removal of `rx_check`'s dead branch, the copies of `upper_valid` in `tx_framer` (row L1), the eight repairs above (ffd4223), the late inputs' logic order (631a1b7), and the two link control repairs (eeb57c5).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -124,7 +126,7 @@ Closed: coverage at both levels (in CI, no exclusion left), the specification wi
 
 Open, in the order they block the rest:
 
-- The clean-checkout closing run: `make -k -j3 signoff THREADS=14` on the flow of main, which rebuilds both levels with one ECO round each. The run of commit 4ec7ac8 (E19 and T32; [runs/closure.rst](runs/closure.rst), section 15) failed the partition's routing and lvs on one short at a retry macro's pin column that the ECO's reroute could not clear in 51 iterations. The router could not mend it on the routed database: with the other wires kept it stops on a pin with no access point (DRT-1231), a second route in the same session counts each violation twice, and another seed gives the same route. The fix keeps the router out of the macros' pin columns on M5 (commit efc0b9c). E19's placement differed from E18's (same netlist, HPWL 0.1 um apart after the tree's legalization), so placement at 14 threads does not repeat exactly. The run takes about seven hours and must start at the very beginning of a working session; its build survives in the build folder for the next session if the session ends first. The run of commit 4a80322 (E20, the M5 obstructions) routed the partition with no violation and missed its hold by 1 fs at FF at an input port endpoint, and its top was lost with the machine. The first run of the repaired RTL (E21, commit ffd4223) routed the partition with no violation and failed its setup by 11.8 ps and its hold by 0.7 ps (mended paths at commit 631a1b7); its ECO held the unchanged cells in place, and keeping the clock nets' wires through the reroute broke them in a trial (E20k, DRT-0206), so every wire is routed again. The build of the run of commit 631a1b7 (E22 and T35) was lost in the partition's reroute. The run of commit fba68d7 (E23 and T36) met the partition's setup and hold, and its top was in its ECO when this README was last written. The run does not fit a working session with its top, so its build must survive to the next one, or the run must start at the very beginning of a session.
+- The clean-checkout closing run: `make -k -j3 signoff THREADS=14` on the flow of main, which rebuilds both levels with one ECO round each. The run of commit 4ec7ac8 (E19 and T32; [runs/closure.rst](runs/closure.rst), section 15) failed the partition's routing and lvs on one short at a retry macro's pin column that the ECO's reroute could not clear in 51 iterations. The router could not mend it on the routed database: with the other wires kept it stops on a pin with no access point (DRT-1231), a second route in the same session counts each violation twice, and another seed gives the same route. The fix keeps the router out of the macros' pin columns on M5 (commit efc0b9c). E19's placement differed from E18's (same netlist, HPWL 0.1 um apart after the tree's legalization), so placement at 14 threads does not repeat exactly. The run takes about seven hours and must start at the very beginning of a working session; its build survives in the build folder for the next session if the session ends first. The run of commit 4a80322 (E20, the M5 obstructions) routed the partition with no violation and missed its hold by 1 fs at FF at an input port endpoint, and its top was lost with the machine. The first run of the repaired RTL (E21, commit ffd4223) routed the partition with no violation and failed its setup by 11.8 ps and its hold by 0.7 ps (mended paths at commit 631a1b7); its ECO held the unchanged cells in place, and keeping the clock nets' wires through the reroute broke them in a trial (E20k, DRT-0206), so every wire is routed again. The build of the run of commit 631a1b7 (E22 and T35) was lost in the partition's reroute. The run of commit fba68d7 (E23 and T36) met the partition's setup and hold, and its top failed on one short, 2.8 ps of setup and the clk_fab port skew. The run of commit da4434e (E24 and T37) is running. The run does not fit a working session with its top, so its build must survive to the next one, or the run must start at the very beginning of a session.
 - Top `macros`: T30f's placement was made with E14's partition LEF, which the check compares with the current one; a top run from its floorplan reads the LEF it is placed with, and the row `albireo_d2d:macros` has left `signoff/pending` (commit 4ec7ac8), since `signoff` fails a pending row under which nothing fails.
 - Top global routing and its time: T30's first global route had 415 overflows, which its detailed route cleared; the stage's setup repair of the fabric input endpoints, whose only cells are the port buffers, took most of its 41 minutes, since the stage's estimate reads them about 40 ps worse than sign-off.
 - An input of the partition needs about 69 ps of path at FF under the 25 ps margin, because the reference register's early edge and the capturing register's late edge are 42 ps apart there with the 5% derates, and at most about 285 ps at SS. Two delay cells a bit fit both on the chunk register's inputs; the kit's delay cells slow 3.5 to 4 times from FF to SS behind a routed wire, so a delay cell cannot drive the wire to the flop (E10: -101.6 ps at SS).
