@@ -98,7 +98,9 @@ build/%/13_detail_route.odb: build/%/12_global_route.odb flow/scripts/detail_rou
 # the duplicate macro.
 build/%/14_eco.odb: build/%/13_detail_route.odb flow/scripts/eco.tcl flow/scripts/repair.tcl
 	$(call run,flow/scripts/eco.tcl)
-build/%/final.odb: build/%/14_eco.odb flow/scripts/final.tcl
+build/%/15_eco.odb: build/%/14_eco.odb flow/scripts/eco.tcl flow/scripts/repair.tcl
+	$(call run,flow/scripts/eco.tcl)
+build/%/final.odb: build/%/15_eco.odb flow/scripts/final.tcl flow/scripts/repair.tcl
 	$(call run,flow/scripts/final.tcl)
 # The final stage also writes the netlist, DEF, SPEF and the partition's
 # clock latency

@@ -7,6 +7,10 @@ source flow/scripts/repair.tcl
 
 routing_setup
 
+# A second round reads the first round's database, and passes it on
+# unchanged when it finds nothing to repair.
+set stage [expr { [file tail $::env(STAGE_INPUT)] eq "14_eco.odb" ? "15_eco" : "14_eco" }]
+
 # Pins and places of every net, to find the nets that the repair touches
 proc net_shapes { } {
   global block
@@ -31,9 +35,9 @@ proc net_shapes { } {
 # reads the extraction back as SPEF.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/$level/14_eco_start.spef
+write_spef build/$level/${stage}_start.spef
 foreach corner $corners {
-  read_spef -corner $corner build/$level/14_eco_start.spef
+  read_spef -corner $corner build/$level/${stage}_start.spef
 }
 
 # The port budgets count from the mean clock arrival when the constraints
@@ -45,8 +49,9 @@ foreach corner $corners {
 set ::clock_tree_built 1
 read_sdc flow/$level/flow.sdc
 set_propagated_clock [all_clocks]
+lvt_clock_cells
 foreach corner $corners {
-  read_spef -corner $corner build/$level/14_eco_start.spef
+  read_spef -corner $corner build/$level/${stage}_start.spef
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -70,8 +75,8 @@ puts [format "misses: setup %.2f, hold %.2f, slew %d pins, capacitance %d pins, 
 set draft [expr { [file tail $::env(STAGE_INPUT)] eq "13_detail_route.odb" }]
 if { !$draft && $setup >= 0 && $hold >= 0 && $slew == 0 && $cap == 0 && $fanout >= 0 } {
   puts "no setup, hold, slew, capacitance or fanout miss: routed database passed on unchanged"
-  file copy -force $::env(STAGE_INPUT) build/$level/14_eco.odb
-  file mtime build/$level/14_eco.odb [clock seconds]
+  file copy -force $::env(STAGE_INPUT) build/$level/$stage.odb
+  file mtime build/$level/$stage.odb [clock seconds]
   exit
 }
 
@@ -337,7 +342,7 @@ repair_timing -setup -setup_margin 20 -skip_last_gasp -skip_buffering -skip_gate
 # for all of them: the resizer's own estimate of the nets it touched is
 # the placement's.
 foreach corner $corners {
-  read_spef -corner $corner build/$level/14_eco_start.spef
+  read_spef -corner $corner build/$level/${stage}_start.spef
 }
 puts [format "after sizing, on the extraction: setup %.2f ps" [sta::worst_slack -max]]
 # Scan hops keep 8 ps: the reroute took about 4 ps from them, and after
@@ -404,6 +409,6 @@ foreach net [$block getNets] {
   }
 }
 
-route_and_fill build/$level/14_eco_drc.rpt build/$level/14_eco_routed.odb
+route_and_fill build/$level/${stage}_drc.rpt build/$level/${stage}_routed.odb
 
-write_db build/$level/14_eco.odb
+write_db build/$level/$stage.odb

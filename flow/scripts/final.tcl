@@ -3,6 +3,7 @@
 # ===========================================================================
 
 source flow/scripts/load.tcl
+source flow/scripts/repair.tcl
 
 # Constraints, with the tree built
 set ::clock_tree_built 1
@@ -10,27 +11,8 @@ read_sdc flow/$level/flow.sdc
 set_propagated_clock [all_clocks]
 
 # Clock cells to LVT
-# The plan keeps every clock tree cell LVT, but the tree builder takes its
-# dummy loads (clkload*) in any threshold voltage. A cell and its LVT twin
-# share one footprint and pin layout, so the swap needs no new routing.
-set swapped 0
-foreach pin [get_pins -hierarchical *] {
-  if { [get_property $pin direction] ne "output" || ![sta::is_clock $pin] } {
-    continue
-  }
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  set master [$inst getMaster]
-  if { [$master isBlock] || ![regsub {_(R|SL)$} [$master getName] {_L} twin] } {
-    continue
-  }
-  set lvt [[ord::get_db] findMaster $twin]
-  if { $lvt eq "NULL" } {
-    error "no LVT twin $twin for clock cell [$inst getName]"
-  }
-  $inst swapMaster $lvt
-  incr swapped
-}
-puts "clock cells swapped to LVT: $swapped"
+# The ECO has timed them as LVT already, so nothing should be left to swap.
+lvt_clock_cells
 
 # Databases and netlist
 # Both are written ahead of extraction, which drops the router's patches.

@@ -226,6 +226,38 @@ proc lvt_sequentials { } {
 }
 lvt_sequentials
 
+# Clock cells to LVT
+# The plan keeps every clock tree cell LVT, but the tree stage leaves some
+# in SLVT (the root and padding buffers among them) and the tree builder
+# takes its dummy loads (clkload*) in any threshold voltage. A cell and its
+# LVT twin share one footprint and pin layout, so the swap needs no new
+# routing. The final stage alone made this swap up to run E24, after the
+# ECO had timed the tree in SLVT: at u_tx_egress/sent_header[24] SI, a
+# scan hop from the clk_ctrl tree into the clk_tx tree, the ECO read
+# +16.9 ps of hold at SS and sign-off -2.4 ps, its capture clock 25 ps later
+# through five swapped buffers. The ECO now swaps them before it times, and
+# the final stage again. It needs the clocks of the SDC.
+proc lvt_clock_cells { } {
+  set swapped 0
+  foreach pin [get_pins -hierarchical *] {
+    if { [get_property $pin direction] ne "output" || ![sta::is_clock $pin] } {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set master [$inst getMaster]
+    if { [$master isBlock] || ![regsub {_(R|SL)$} [$master getName] {_L} twin] } {
+      continue
+    }
+    set lvt [[ord::get_db] findMaster $twin]
+    if { $lvt eq "NULL" } {
+      error "no LVT twin $twin for clock cell [$inst getName]"
+    }
+    $inst swapMaster $lvt
+    incr swapped
+  }
+  puts "clock cells swapped to LVT: $swapped"
+}
+
 # Routing layers and the global router's adjustments, for global routing
 # and for the ECO's incremental route alike
 proc routing_setup { } {

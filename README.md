@@ -136,7 +136,7 @@ Open, in the order they block the rest:
 - Full scan at the top leaves out the eight flops of the four reset synchronizers (the targets table, Full scan), and no check at the top counts flops that are on no chain.
 - `rst_link_n` alone can change a port's applied power state on the link side while the fabric side takes it into `PWR_STATUS` after an acknowledge; the status reads wrong until power control resends the registered state after the reset (Albireo-D2D Integration Notes, section 10).
 - Scan chains are checked to shift, but not that a chain passing a synchronizer goes straight from its first stage to its second (Albireo-D2D Specification, section 8.5).
-- Clock cells are swapped to LVT in the final stage, after timing repair (the tree builder's dummy loads).
+- Clock cells left in SLVT or RVT by the tree stage (its root and padding buffers and the tree builder's dummy loads) are swapped to LVT only at the ECO, so the stages before it time them in SLVT. Up to commit da4434e the final stage alone swapped them, after the ECO had timed them, and E24's sign-off read a scan hop 19 ps worse than its ECO. A second ECO round (`15_eco`) passes the first round's database on unchanged when it finds nothing to repair.
 - Flat timing in `shift` sets each clock gate's SE pin to 0 for OpenSTA, which passes no clock through a gate whose SE is held high; the gates' own enable checks in `shift` are left out there (signoff times shift without this).
 - Mutants that survive and bench weaknesses are listed in Albireo-D2D Specification, section 11.1.
 - `signoff/pending` lists `d2d_port:rtl`. This is a fault of the tool (reason 'tool:'): on E23's final netlist, signoff's rtl check pairs fewer registers and then reports differences. equiv proves the same netlist equal to the synthesized one, and rtl passes on the synthesized netlist (`make rtl-synth-d2d_port`, in the own checks). While the row stands, the partition's verdict can be no better than SIGNOFF OPEN, and no release can be made. A row must leave once a run no longer fails under it.
