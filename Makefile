@@ -24,7 +24,7 @@ include $(wildcard flow/mk/*.mk)
 .PHONY: synth-d2d_port place-d2d_port synth-albireo_d2d place-albireo_d2d \
         model test mutants coverage ci ci-flow ci-flow-selftest ci-early early check-floorplan \
         check-floorplan-selftest pin-order reset-sim reset-sim-selftest reset-sim-d2d_port-netlist \
-        scan-sim-d2d_port scan-sim-albireo_d2d scan-sim-selftest handoff scan-sim-final signoff rtl-synth-d2d_port \
+        scan-sim-d2d_port scan-sim-albireo_d2d scan-sim-selftest handoff scan-sim-final signoff \
         signoff-d2d_port signoff-albireo_d2d own-checks bus-tracks-selftest
 
 # ===========================================================================
@@ -197,27 +197,13 @@ signoff-albireo_d2d: signoff-d2d_port $(TOP_HANDOFF)
 	status=0; signoff run signoff/albireo_d2d.toml -j $(TOP_SIGNOFF_JOBS) || status=$$?; \
 	  echo $$status > build/signoff_albireo_d2d.status
 own-checks: $(HANDOFF)
-	status=0; $(MAKE) -k scan-sim-final bist-final reset-sim flat-timing figures power ir rtl-synth-d2d_port || status=$$?; \
+	status=0; $(MAKE) -k scan-sim-final bist-final reset-sim flat-timing figures power ir || status=$$?; \
 	  echo $$status > build/own_checks.status
 signoff: signoff-d2d_port signoff-albireo_d2d own-checks
 	@status=0; for part in signoff_d2d_port signoff_albireo_d2d own_checks; do \
 	  echo "$$part: exit $$(cat build/$$part.status)"; \
 	  [ "$$(cat build/$$part.status)" = 0 ] || status=1; \
 	done; exit $$status
-
-# signoff's rtl check on a level's synthesized netlist. It stands in for
-# the rtl check of the final netlist while signoff/pending lists that check
-# as a fault of the tool; signoff's equiv check proves the final netlist
-# equal to the synthesized one. It fails unless signoff prints the rtl
-# check as passed (a crash or a missing database fails too).
-build/rtl_synth/%.odb: build/%/1_synth.v flow/scripts/synth_odb.tcl
-	mkdir -p build/rtl_synth
-	LEVEL=$* STAGE_INPUT=$< OUTPUT=$@ $(OPENROAD) flow/scripts/synth_odb.tcl > build/rtl_synth/$*.log 2>&1 \
-	  || (tail -30 build/rtl_synth/$*.log; exit 1)
-rtl-synth-d2d_port: build/rtl_synth/d2d_port.odb
-	signoff run signoff/d2d_port.toml --only rtl -D netlist_odb=$< --out build/so/rtl_synth_d2d_port \
-	  | tee build/rtl_synth/d2d_port.verdict
-	grep -q "^PASS  rtl " build/rtl_synth/d2d_port.verdict
 
 # Pin orders are committed, and rewritten from the RTL only on request
 pin-order:

@@ -120,7 +120,8 @@ table.
    T35    albireo_d2d  631a1b7   lost
    E23    d2d_port     76f9e81   final          +6.6                  0         +1.9      0         20,092    4,127
    T36    albireo_d2d  76f9e81   final          -2.8      met         -5.6      +0.8      214
-   E24    d2d_port     da4434e   running
+   E24    d2d_port     da4434e   final          met                   0         -2.4      0
+   E24b   d2d_port     372ed1e   final          +14.3                 0         +6.4      0         20,067    4,187
    T37    albireo_d2d  da4434e   running
    =====  ===========  ========  =============  ========  ==========  ========  ========  ========  ========  =========
 
@@ -217,7 +218,9 @@ E23's figures are ``signoff``'s, its cells ``signoff``'s logic cells.
 T36's figures are ``signoff``'s, its overflow that of its global route.
 E24 and T37 are the clean-checkout run of commit da4434e, the RTL with the
 two link control repairs of the restart cycle and of the flit that follows
-an init flit.
+an init flit (section 19). E24's hold is ``signoff``'s at SS, the only miss
+of its run. E24b is E24's route after the second ECO round of commit
+372ed1e, with ``signoff``'s figures.
 
 H2 ran the global routing stage again on E13's tree stage with the changes
 of its record (a wire split, setup and scan hold margins, slew repair after

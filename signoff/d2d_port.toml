@@ -2,15 +2,9 @@
 include = "signoff/d2d_port.limits.toml"
 design  = "designs/d2d_port.json"
 
-# The database is a variable so that the rtl check can also be run on the
-# synthesized netlist (make rtl-synth-d2d_port), which stands in for it
-# while signoff/pending lists d2d_port:rtl.
-[vars]
-netlist_odb = "build/d2d_port/final.odb"
-
 [files]
 synth = "build/d2d_port/1_synth.v"
-odb   = "$netlist_odb"
+odb   = "build/d2d_port/final.odb"
 gds   = "build/d2d_port/final.gds"
 
 # ---------------------------------------------------------------------------

@@ -16,7 +16,7 @@ Right, the routed and filled partition (run E14: E13's placement flow with the c
 
 ## Status
 
-The design is not signed off. The RTL was repaired for ten defects against Albireo-D2D Interface, listed below. The last two (the restart cycle's sequence state and the flit that follows an init flit, commit eeb57c5) have not been laid out yet: the clean-checkout run of commit da4434e (E24 and T37, `make -k -j3 signoff THREADS=14` from 16:07 on 2026-12-28) carries them with three flow changes that answer T36's misses (below), and none of its figures is in. The clean-checkout run of commit fba68d7 (`make -k -j3 signoff THREADS=14` from 06:39 on 2026-12-28, moved to commit 76f9e81 before the partition's ECO, which gives the memory macros' pins 12 ps of hold; run E23, [runs/closure.rst](runs/closure.rst), section 18) took the partition through `signoff` in 1 hour 20 minutes to its views. Setup and hold are met: +6.6 ps at SS and +1.9 ps at FF in both modes. 26 checks passed, routing, drc, lvs, equivalence, gatesim, bench, mutants and coverage among them (IR 0.386%, port skew 28.1 ps). The rtl check failed, and `signoff/pending` lists it as a fault of the tool (`d2d_port:rtl`). rtl passes on the synthesized netlist and on every database of the run up to the ECO. On the ECO's netlist it fails, although equiv proves that netlist equal to the synthesized one. It also passes on the ECO's netlist once some of the ECO's delay cells, which are buffers, are taken out. `make rtl-synth-d2d_port` stands in for it. `signoff run --record` on E23 wrote `runs/signoff.csv` and passed 27 checks with rtl open, so the partition's verdict is SIGNOFF OPEN on the rtl row alone. The top of the same run (T36) ended SIGNOFF FAIL with 23 checks passed (rtl, equiv, bench, gatesim, mutants, coverage, ir and crossings among them). It failed routing, drc and lvs on one M7 short (`net5369`, a mesh repeater's input, to VSS; the ECO's reroute left 3 violations), slack at setup -2.8 ps at SS (`fab5_rx_ready[0]` into `u_port5`), clocks on `clk_fab` port skew 67.9 ps against 62.5 (`u_status_sync` port 0), levels (it read the partition's FAIL), and record (`excepted_endpoints` 3,498 against 3,442). Among the own checks, scan shift, BIST, reset simulation, figures, power and IR passed. Flat timing failed hold by 4.5 ps at FF, on `scan_in[7]` into `u_port0`. Commit da4434e gives the partition's scan inputs the 25 ps hold margin of its data inputs, keeps the top's global router off the partitions' M6 in their top 8 um (the short came from a net led through a partition's blocked M5 to its M6), and lets a partition pin's useful skew end 5 ps after the latest pin; the clk_fab port skew is not yet answered ([runs/closure.rst](runs/closure.rst), section 18). Before it, the first layout of the repaired RTL (E21, commit f6e9055) missed setup by 11.8 ps at the ingress gate enable and the replay timer. Commit 631a1b7 gives each late input its logic's last gate, and E23 meets both paths. The build of the run of commit 631a1b7 (E22 and T35) was lost in the partition's reroute. Layout figures below come from the RTL before these repairs unless their row names E21 or E23.
+The design is not signed off at the top. The RTL was repaired for ten defects against Albireo-D2D Interface, listed below. The clean-checkout run of commit da4434e (`make -k -j3 signoff THREADS=14` from 16:07 on 2026-12-28; [runs/closure.rst](runs/closure.rst), section 19) is the first layout of all ten repairs. Its partition (E24) failed only hold, by 2.4 ps at SS on one scan hop, because the final stage swapped SLVT clock buffers to LVT after the ECO had timed them. Commit 372ed1e makes the ECO swap them before it times, and adds a second ECO round that passes a clean database on unchanged. That round on E24's route (E24b) ends **SIGNOFF PASS** for `d2d_port` with 28 checks passed: setup +14.3 ps at SS, hold +6.4 ps at FF, routing with no violation, drc, lvs, equiv, rtl, gatesim, bench, mutants (96.7% and 95.0%), coverage (100% and 99.71%), port skew 42.5 ps, IR 0.386%, 79.7 mW. rtl passes on this netlist, so `signoff/pending` is empty. The top of the run (T37) was in its ECO's reroute, on E24b's views, when this README was last written, and none of its figures is in. Before it, the run of commit fba68d7 (E23 and T36, section 18) met the partition's timing, with rtl failing on E23's netlist for a reason not found, and its top failed on one M7 short, 2.8 ps of setup at `u_port5`'s fabric inputs and the `clk_fab` port skew (67.9 ps against 62.5 at `u_status_sync` port 0); flat timing failed hold by 4.5 ps at `scan_in[7]` into `u_port0`. Commit da4434e answers the short (no M6 for the global router in the partitions' top 8 um), the setup (useful skew at a partition pin may end 5 ps after the latest pin) and the flat hold (25 ps of hold margin at the partition's scan inputs); the `clk_fab` port skew is not yet answered. Layout figures below come from the RTL before the repairs unless their row names E23, E24 or E24b.
 
 Each repair has a bench test that failed on the RTL before it and passes after it (Albireo-D2D Specification, section 11.1):
 
@@ -70,7 +70,7 @@ RTL freeze: commit b161dd5, with the changes since named in the review table and
 | Full scan | every flop on a chain | partition 4,626 flops on 8 chains, top 30,385 flops on 56 chains (partitions included), all shifting a pattern in and out unchanged on the routed netlists; no chain ends on a synchronizer's first stage (`signoff` crossings). The flops of the top's reset synchronizers are on no chain (four on E16g and T30f, eight in the repaired RTL): they need an asynchronous clear, which no scan flop of the kit has, and test mode passes the reset pins around them, so a stuck stage is not seen by scan; simulation alone covers them (Albireo-D2D Integration Notes, section 8.1) | `make scan-sim-final` on E16g and T30f (scripts of commit 62bf285) | partition met; top missed by the reset synchronizers' flops |
 | Reset | no control output unknown after reset | none unknown at both levels (RTL) and at the partition's synthesized netlist | `make reset-sim` at commit 62bf285 | met before layout |
 | Constraints and taps (`signoff run --early`) | lock, sdc, constrained, exceptions, taps | pass at both levels on the placed databases | P2, T10 | met at placement |
-| Setup and hold, SS and FF, routed | met in `func` and `shift` | repaired RTL, partition E23: setup +6.6 ps at SS (`fab_tx_vc[1]` to `offer_hit[0]`), hold +1.9 ps at FF, in both modes (E21: -11.8 ps and -0.7 ps); top of the repaired RTL not yet signed. Before the repairs, partition: setup +11.5 ps at SS, hold +4.4 ps at FF; top: setup +13.0 ps at SS, hold +7.3 ps at FF, with E16g's views | E23 (`signoff`); E16g, T30f (`signoff`) | partition met (E23); top open |
+| Setup and hold, SS and FF, routed | met in `func` and `shift` | repaired RTL, partition E24b: setup +14.3 ps at SS (`fab_rx_ready[3]` to `queue_head[3][3]`), hold +6.4 ps at FF, in both modes (E23: +6.6 ps and +1.9 ps); top of the repaired RTL not yet signed. Before the repairs, partition: setup +11.5 ps at SS, hold +4.4 ps at FF; top: setup +13.0 ps at SS, hold +7.3 ps at FF, with E16g's views | E23 (`signoff`); E16g, T30f (`signoff`) | partition met (E23); top open |
 | Flat timing, routed | met | `func` and `shift`: setup +11.5 ps at SS, hold +4.4 ps at FF, every endpoint timed, with the clock gate constants and the SPEFs read ahead of the SDC (E16c and T28 with the earlier script: -30.7 ps at the top's AHB inputs, and a `shift` hold miss at `phy*_tx_data` that came from the script) | `make flat-timing` at commit 696929b on E16g and T30f | met |
 | Layers | partition M1-M5, top M1-M7, M8-M9 power | partition routes on M2-M5 with no router violation (E16, 9 iterations, and its ECOs' reroutes); top on M2-M7 with grid e2 and no M7 over the partitions in the global router, no violation in 7 iterations (T28; T25 kept 58 on M7 after 9) | E16, E16c, T28 | met |
 | Full-load power | reported | 207.3 mW at TT from gate-level activity on the routed netlists: the ports' cells 112.6 mW and macros 76.2 mW, the top's own cells 18.5 mW | `make power` at commit 62bf285 on E16g and T30f (E16c and T28: 207.1 mW) | measured |
@@ -78,8 +78,8 @@ RTL freeze: commit b161dd5, with the changes since named in the review table and
 | Partial-load power | at most 45% of full load, the mesh holding | 39.3% (81.5 mW), and 44.1% (91.3 mW) with the mesh toggling | `make power`, as above | met |
 | Static IR drop | at most 2.4% (16.8 mV), top and partition summed | own analysis, the top's drop at the worst partition plus that partition's own, VDD / VSS: full load 6.43 + 2.94 = 9.37 mV / 7.38 + 2.78 = 10.15 mV, partial load 9.29 / 10.02 mV, idle 1.45 / 1.67 mV (E4 and T21 had read 31.7 / 29.9 mV at full load). `signoff` ir at full load: top 1.48% (VSS, 10.4 mV) at the partitions' terminals with grid e2 and 43.2 mW a partition (T30f; limit 1.9%), partition 0.386% (2.7 mV) (E16g, limit 0.5%) | `make ir` at commit 62bf285 on E16g and T30f, `signoff` on E16g and T30f | met |
 | Memory BIST on the final netlist | passes | every gatesim item passes on the final netlists of both levels; `make bist-final` starts BIST through the registers on the routed netlists and every one of the 60 macros passes the full March C- (E16g and T30f), and its self-test plants a fault that fails and names its macro ([runs/bist_final.rst](runs/bist_final.rst)) | E16g, T30f (`signoff` gatesim), `make bist-final` at commit 62bf285 on E16g and T30f (self-test at 27dd585 on E4 and T21) | met |
-| Coverage | 90% of lines and branches | partition 100% / 99.71% (E23, repaired RTL), top 100% / 99.47% (14ce859, before the repairs), no exclusion; coverage passes at both levels on the repaired RTL in CI | E23 (`signoff`), CI on 14ce859 and ab6a739 | met |
-| DRC, LVS, equivalence | `signoff` | drc, lvs, equiv and rtl pass at both levels on E16g and T30f. On E23 drc, lvs and equiv pass. rtl fails on the final netlist, which is listed as a fault of the tool. It passes on E23's synthesized netlist (`make rtl-synth-d2d_port`) | E16g, T30f; E23 | met before the repairs; partition rtl open (tool) |
+| Coverage | 90% of lines and branches | partition 100% / 99.71% (E24b, repaired RTL), top 100% / 99.47% (14ce859, before the repairs), no exclusion; coverage passes at both levels on the repaired RTL in CI | E24b (`signoff`), CI on 14ce859 and ab6a739 | met |
+| DRC, LVS, equivalence | `signoff` | drc, lvs, equiv and rtl pass at both levels on E16g and T30f, and at the partition on E24b (the repaired RTL); on E23 rtl failed on the final netlist | E16g, T30f, E24b | met at the partition; top of the repaired RTL open |
 
 ## Repository
 
@@ -112,21 +112,20 @@ The project needs the tools installed on its build machine: OpenROAD and OpenROA
 | `make early` | `signoff run --early` on both placed databases |
 | `make bist-final` | Memory BIST started through the registers on the routed netlists of both levels, in Icarus with unknowns kept; `make bist-final-selftest` plants a fault in one macro's model and must fail and name it |
 | `make handoff` | Every hand-off view of both levels in `build/handoff/LEVEL`: GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF for each corner (one extraction), the written SDC of each mode and the pin order (Albireo-D2D Integration Notes, section 9) |
-| `make -k -j3 signoff THREADS=14` | Both levels to GDS, both `signoff` runs and the project's own checks (`scan-sim-final`, `bist-final`, `reset-sim`, `flat-timing`, `figures`, `power`, `ir`, `rtl-synth-d2d_port`); with `-j3` the partition's `signoff` run goes beside the top's layout and the top's beside the own checks. Each part records its exit status in `build/`, and the target fails at the end if any part failed |
+| `make -k -j3 signoff THREADS=14` | Both levels to GDS, both `signoff` runs and the project's own checks (`scan-sim-final`, `bist-final`, `reset-sim`, `flat-timing`, `figures`, `power`, `ir`); with `-j3` the partition's `signoff` run goes beside the top's layout and the top's beside the own checks. Each part records its exit status in `build/`, and the target fails at the end if any part failed |
 | `make power`, `make ir` | Power of the three workloads from gate-level activity, and the summed static drop, each with a `-selftest` target (`POWER_STAGE` selects the databases) |
 | `make flat-timing`, `make figures` | Flat timing of both levels per mode and corner, and the layout figures (SLVT share, flop Vt, utilization, channels, skew, insertion, clock slew), each with a `-selftest` target |
-| `make rtl-synth-d2d_port` | `signoff`'s rtl check on a database of the partition's synthesized netlist, standing in for the check of the final netlist while `signoff/pending` lists it as a fault of the tool; fails unless the check prints as passed |
 | `make reset-sim`, `make scan-sim-d2d_port`, `make scan-sim-albireo_d2d` | The project's reset and scan shift simulations, each with a `-selftest` target that must fail on a faulty input |
 
 Each layout stage writes `build/LEVEL/N_stage.odb` and a log, and reads the stage before it. Runs are pinned to a thread count (`THREADS`, eight by default; T20 ran at ten) so that they repeat exactly.
 
 ## Closed and open
 
-Closed: coverage at both levels (in CI, no exclusion left), the specification with its floorplan and clocking, the interface, the integration notes, the review table (R1 to R11, S1 to S5, F1 to F12 and L1), the top's scan chains, `make signoff` from a clean checkout to the end (E4, T21; the run of 4831345 stopped in the top's global routing), both protocol models, the reference model, the RTL of every unit and the registered fabric transmit controls, both benches (every run passes, the three goals met in RTL), mutants in CI at both levels, the constraints of both levels and modes, the flow through placement at both levels, the reset simulation, the scan shift simulation and the memory test on the routed netlists of both levels, both levels' layout to GDS with no router violation (E4, T21; the partition again on E14 and E16, the top with grid e2 on T28), drc, lvs, equivalence and the RTL match at both levels, the Vt rules, power and its ratios and the static drop for the three workloads (`make ir` within 16.8 mV in all three on E16c and T28), `make handoff` with every view of both levels, CI (964 s at commit ac577ee), `signoff` PASS on the partition (E16g, figures recorded in `runs/signoff.csv`; E18b, one ECO round on a clean checkout's global route), every `signoff` check but `macros` on the top (T30f with E16g's views: setup, hold, electrical, clocks, IR, routing, drc, lvs, equivalence, gatesim, levels; figures recorded), and flat timing, power, static drop, memory BIST, scan shift and the reset simulation on E16g and T30f.
+Closed: coverage at both levels (in CI, no exclusion left), the specification with its floorplan and clocking, the interface, the integration notes, the review table (R1 to R11, S1 to S5, F1 to F12 and L1), the top's scan chains, `make signoff` from a clean checkout to the end (E4, T21; the run of 4831345 stopped in the top's global routing), both protocol models, the reference model, the RTL of every unit and the registered fabric transmit controls, both benches (every run passes, the three goals met in RTL), mutants in CI at both levels, the constraints of both levels and modes, the flow through placement at both levels, the reset simulation, the scan shift simulation and the memory test on the routed netlists of both levels, both levels' layout to GDS with no router violation (E4, T21; the partition again on E14 and E16, the top with grid e2 on T28), drc, lvs, equivalence and the RTL match at both levels, the Vt rules, power and its ratios and the static drop for the three workloads (`make ir` within 16.8 mV in all three on E16c and T28), `make handoff` with every view of both levels, CI (964 s at commit ac577ee), `signoff` PASS on the partition (E24b, the repaired RTL from a clean checkout with its second ECO round; before the repairs E16g, figures recorded in `runs/signoff.csv`, and E18b), every `signoff` check but `macros` on the top (T30f with E16g's views: setup, hold, electrical, clocks, IR, routing, drc, lvs, equivalence, gatesim, levels; figures recorded), and flat timing, power, static drop, memory BIST, scan shift and the reset simulation on E16g and T30f.
 
 Open, in the order they block the rest:
 
-- The clean-checkout closing run: `make -k -j3 signoff THREADS=14` on the flow of main, which rebuilds both levels with one ECO round each. The run of commit 4ec7ac8 (E19 and T32; [runs/closure.rst](runs/closure.rst), section 15) failed the partition's routing and lvs on one short at a retry macro's pin column that the ECO's reroute could not clear in 51 iterations. The router could not mend it on the routed database: with the other wires kept it stops on a pin with no access point (DRT-1231), a second route in the same session counts each violation twice, and another seed gives the same route. The fix keeps the router out of the macros' pin columns on M5 (commit efc0b9c). E19's placement differed from E18's (same netlist, HPWL 0.1 um apart after the tree's legalization), so placement at 14 threads does not repeat exactly. The run takes about seven hours and must start at the very beginning of a working session; its build survives in the build folder for the next session if the session ends first. The run of commit 4a80322 (E20, the M5 obstructions) routed the partition with no violation and missed its hold by 1 fs at FF at an input port endpoint, and its top was lost with the machine. The first run of the repaired RTL (E21, commit ffd4223) routed the partition with no violation and failed its setup by 11.8 ps and its hold by 0.7 ps (mended paths at commit 631a1b7); its ECO held the unchanged cells in place, and keeping the clock nets' wires through the reroute broke them in a trial (E20k, DRT-0206), so every wire is routed again. The build of the run of commit 631a1b7 (E22 and T35) was lost in the partition's reroute. The run of commit fba68d7 (E23 and T36) met the partition's setup and hold, and its top failed on one short, 2.8 ps of setup and the clk_fab port skew. The run of commit da4434e (E24 and T37) is running. The run does not fit a working session with its top, so its build must survive to the next one, or the run must start at the very beginning of a session.
+- The clean-checkout closing run: `make -k -j3 signoff THREADS=14` on the flow of main, which rebuilds both levels with two ECO rounds each (the second passes a clean database on unchanged). The run of commit 4ec7ac8 (E19 and T32; [runs/closure.rst](runs/closure.rst), section 15) failed the partition's routing and lvs on one short at a retry macro's pin column that the ECO's reroute could not clear in 51 iterations. The router could not mend it on the routed database: with the other wires kept it stops on a pin with no access point (DRT-1231), a second route in the same session counts each violation twice, and another seed gives the same route. The fix keeps the router out of the macros' pin columns on M5 (commit efc0b9c). E19's placement differed from E18's (same netlist, HPWL 0.1 um apart after the tree's legalization), so placement at 14 threads does not repeat exactly. The run takes about seven hours and must start at the very beginning of a working session; its build survives in the build folder for the next session if the session ends first. The run of commit 4a80322 (E20, the M5 obstructions) routed the partition with no violation and missed its hold by 1 fs at FF at an input port endpoint, and its top was lost with the machine. The first run of the repaired RTL (E21, commit ffd4223) routed the partition with no violation and failed its setup by 11.8 ps and its hold by 0.7 ps (mended paths at commit 631a1b7); its ECO held the unchanged cells in place, and keeping the clock nets' wires through the reroute broke them in a trial (E20k, DRT-0206), so every wire is routed again. The build of the run of commit 631a1b7 (E22 and T35) was lost in the partition's reroute. The run of commit fba68d7 (E23 and T36) met the partition's setup and hold, and its top failed on one short, 2.8 ps of setup and the clk_fab port skew. The run of commit da4434e (E24 and T37), with the partition's second ECO round of commit 372ed1e (E24b), signs the partition off; its top was in its ECO. The run does not fit a working session with its top, so its build must survive to the next one, or the run must start at the very beginning of a session.
 - Top `macros`: T30f's placement was made with E14's partition LEF, which the check compares with the current one; a top run from its floorplan reads the LEF it is placed with, and the row `albireo_d2d:macros` has left `signoff/pending` (commit 4ec7ac8), since `signoff` fails a pending row under which nothing fails.
 - Top global routing and its time: T30's first global route had 415 overflows, which its detailed route cleared; the stage's setup repair of the fabric input endpoints, whose only cells are the port buffers, took most of its 41 minutes, since the stage's estimate reads them about 40 ps worse than sign-off.
 - An input of the partition needs about 69 ps of path at FF under the 25 ps margin, because the reference register's early edge and the capturing register's late edge are 42 ps apart there with the 5% derates, and at most about 285 ps at SS. Two delay cells a bit fit both on the chunk register's inputs; the kit's delay cells slow 3.5 to 4 times from FF to SS behind a routed wire, so a delay cell cannot drive the wire to the flop (E10: -101.6 ps at SS).
@@ -139,5 +138,4 @@ Open, in the order they block the rest:
 - Clock cells left in SLVT or RVT by the tree stage (its root and padding buffers and the tree builder's dummy loads) are swapped to LVT only at the ECO, so the stages before it time them in SLVT. Up to commit da4434e the final stage alone swapped them, after the ECO had timed them, and E24's sign-off read a scan hop 19 ps worse than its ECO. A second ECO round (`15_eco`) passes the first round's database on unchanged when it finds nothing to repair.
 - Flat timing in `shift` sets each clock gate's SE pin to 0 for OpenSTA, which passes no clock through a gate whose SE is held high; the gates' own enable checks in `shift` are left out there (signoff times shift without this).
 - Mutants that survive and bench weaknesses are listed in Albireo-D2D Specification, section 11.1.
-- `signoff/pending` lists `d2d_port:rtl`. This is a fault of the tool (reason 'tool:'): on E23's final netlist, signoff's rtl check pairs fewer registers and then reports differences. equiv proves the same netlist equal to the synthesized one, and rtl passes on the synthesized netlist (`make rtl-synth-d2d_port`, in the own checks). While the row stands, the partition's verdict can be no better than SIGNOFF OPEN, and no release can be made. A row must leave once a run no longer fails under it.
 - Release 1.0 waits for a clean-checkout `make signoff` that passes at both levels; no release run has been made.
