@@ -196,8 +196,12 @@ signoff-d2d_port: $(PORT_HANDOFF)
 signoff-albireo_d2d: signoff-d2d_port $(TOP_HANDOFF)
 	status=0; signoff run signoff/albireo_d2d.toml -j $(TOP_SIGNOFF_JOBS) || status=$$?; \
 	  echo $$status > build/signoff_albireo_d2d.status
+# ir runs after the rest, since it and power both run power.py's
+# measurement in the same folders: in the closing run of commit da4434e the
+# two ran side by side, and one removed the other's simulation build.
 own-checks: $(HANDOFF)
-	status=0; $(MAKE) -k scan-sim-final bist-final reset-sim flat-timing figures power ir || status=$$?; \
+	status=0; $(MAKE) -k scan-sim-final bist-final reset-sim flat-timing figures power || status=$$?; \
+	  $(MAKE) ir || status=$$?; \
 	  echo $$status > build/own_checks.status
 signoff: signoff-d2d_port signoff-albireo_d2d own-checks
 	@status=0; for part in signoff_d2d_port signoff_albireo_d2d own_checks; do \
