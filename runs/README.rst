@@ -122,7 +122,7 @@ table.
    T36    albireo_d2d  76f9e81   final          -2.8      met         -5.6      +0.8      214
    E24    d2d_port     da4434e   final          met                   0         -2.4      0
    E24b   d2d_port     372ed1e   final          +14.3                 0         +6.4      0         20,067    4,187
-   T37    albireo_d2d  da4434e   running
+   T37    albireo_d2d  372ed1e   final          +4.9      met         0         +3.2      8
    =====  ===========  ========  =============  ========  ==========  ========  ========  ========  ========  =========
 
 E1, E3 and E4 are signoff's own timing of the extracted database (SS setup, FF hold,
@@ -220,7 +220,9 @@ E24 and T37 are the clean-checkout run of commit da4434e, the RTL with the
 two link control repairs of the restart cycle and of the flit that follows
 an init flit (section 19). E24's hold is ``signoff``'s at SS, the only miss
 of its run. E24b is E24's route after the second ECO round of commit
-372ed1e, with ``signoff``'s figures.
+372ed1e, with ``signoff``'s figures. T37's ECO and final stages ran at that
+commit; its figures are ``signoff``'s, its overflow that of its global
+route.
 
 H2 ran the global routing stage again on E13's tree stage with the changes
 of its record (a wire split, setup and scan hold margins, slew repair after

@@ -16,7 +16,7 @@ Right, the routed and filled partition (run E14: E13's placement flow with the c
 
 ## Status
 
-The design is not signed off at the top. The RTL was repaired for ten defects against Albireo-D2D Interface, listed below. The clean-checkout run of commit da4434e (`make -k -j3 signoff THREADS=14` from 16:07 on 2026-12-28; [runs/closure.rst](runs/closure.rst), section 19) is the first layout of all ten repairs. Its partition (E24) failed only hold, by 2.4 ps at SS on one scan hop, because the final stage swapped SLVT clock buffers to LVT after the ECO had timed them. Commit 372ed1e makes the ECO swap them before it times, and adds a second ECO round that passes a clean database on unchanged. That round on E24's route (E24b) ends **SIGNOFF PASS** for `d2d_port` with 28 checks passed: setup +14.3 ps at SS, hold +6.4 ps at FF, routing with no violation, drc, lvs, equiv, rtl, gatesim, bench, mutants (96.7% and 95.0%), coverage (100% and 99.71%), port skew 42.5 ps, IR 0.386%, 79.7 mW. rtl passes on this netlist, so `signoff/pending` is empty. The top of the run (T37) was in its ECO's reroute, on E24b's views, when this README was last written, and none of its figures is in. Before it, the run of commit fba68d7 (E23 and T36, section 18) met the partition's timing, with rtl failing on E23's netlist for a reason not found, and its top failed on one M7 short, 2.8 ps of setup at `u_port5`'s fabric inputs and the `clk_fab` port skew (67.9 ps against 62.5 at `u_status_sync` port 0); flat timing failed hold by 4.5 ps at `scan_in[7]` into `u_port0`. Commit da4434e answers the short (no M6 for the global router in the partitions' top 8 um), the setup (useful skew at a partition pin may end 5 ps after the latest pin) and the flat hold (25 ps of hold margin at the partition's scan inputs); the `clk_fab` port skew is not yet answered. Layout figures below come from the RTL before the repairs unless their row names E23, E24 or E24b.
+The design is not signed off at the top. The RTL was repaired for ten defects against Albireo-D2D Interface, listed below. The clean-checkout run of commit da4434e (`make -k -j3 signoff THREADS=14` from 16:07 on 2026-12-28; [runs/closure.rst](runs/closure.rst), section 19) is the first layout of all ten repairs. Its partition (E24) failed only hold, by 2.4 ps at SS on one scan hop, because the final stage swapped SLVT clock buffers to LVT after the ECO had timed them. Commit 372ed1e makes the ECO swap them before it times, and adds a second ECO round that passes a clean database on unchanged. That round on E24's route (E24b) ends **SIGNOFF PASS** for `d2d_port` with 28 checks passed: setup +14.3 ps at SS, hold +6.4 ps at FF, routing with no violation, drc, lvs, equiv, rtl, gatesim, bench, mutants (96.7% and 95.0%), coverage (100% and 99.71%), port skew 42.5 ps, IR 0.386%, 79.7 mW. rtl passes on this netlist, so `signoff/pending` is empty. The top of the run (T37, its ECO on E24b's views) ends SIGNOFF FAIL with 27 checks passed, among them slack (setup +4.9 ps, hold +3.2 ps), routing with no violation, drc, lvs, equiv, rtl, gatesim, bench, mutants, coverage, IR 1.48% and levels (on E24b's PASS). It fails clocks on the `clk_fab` port skew, 108.3 ps against 62.5 at SS at two `u_status_sync` port 0 registers, whose leaf hangs behind a long wire-repair net of the tree, and record on `excepted_endpoints` (3,498 against the recorded 3,442), which the repaired RTL moved. The own checks passed on E24b and T37: flat timing (setup +8.2 ps, hold +3.2 ps), scan shift, BIST, reset simulation, figures, power (210.4 mW, partial 39.2%, idle 11.1%; run again alone after the closing run's `power` and `ir` collided, mended in commit 73b6937) and IR (10.28 mV against 16.8). Before it, the run of commit fba68d7 (E23 and T36, section 18) met the partition's timing, with rtl failing on E23's netlist for a reason not found, and its top failed on one M7 short, 2.8 ps of setup at `u_port5`'s fabric inputs and the `clk_fab` port skew (67.9 ps against 62.5 at `u_status_sync` port 0); flat timing failed hold by 4.5 ps at `scan_in[7]` into `u_port0`. Commit da4434e answers the short (no M6 for the global router in the partitions' top 8 um), the setup (useful skew at a partition pin may end 5 ps after the latest pin) and the flat hold (25 ps of hold margin at the partition's scan inputs); the `clk_fab` port skew is not yet answered ([runs/closure.rst](runs/closure.rst), section 19). Layout figures below come from the RTL before the repairs unless their row names E23, E24 or E24b.
 
 Each repair has a bench test that failed on the RTL before it and passes after it (Albireo-D2D Specification, section 11.1):
 
@@ -70,8 +70,8 @@ RTL freeze: commit b161dd5, with the changes since named in the review table and
 | Full scan | every flop on a chain | partition 4,626 flops on 8 chains, top 30,385 flops on 56 chains (partitions included), all shifting a pattern in and out unchanged on the routed netlists; no chain ends on a synchronizer's first stage (`signoff` crossings). The flops of the top's reset synchronizers are on no chain (four on E16g and T30f, eight in the repaired RTL): they need an asynchronous clear, which no scan flop of the kit has, and test mode passes the reset pins around them, so a stuck stage is not seen by scan; simulation alone covers them (Albireo-D2D Integration Notes, section 8.1) | `make scan-sim-final` on E16g and T30f (scripts of commit 62bf285) | partition met; top missed by the reset synchronizers' flops |
 | Reset | no control output unknown after reset | none unknown at both levels (RTL) and at the partition's synthesized netlist | `make reset-sim` at commit 62bf285 | met before layout |
 | Constraints and taps (`signoff run --early`) | lock, sdc, constrained, exceptions, taps | pass at both levels on the placed databases | P2, T10 | met at placement |
-| Setup and hold, SS and FF, routed | met in `func` and `shift` | repaired RTL, partition E24b: setup +14.3 ps at SS (`fab_rx_ready[3]` to `queue_head[3][3]`), hold +6.4 ps at FF, in both modes (E23: +6.6 ps and +1.9 ps); top of the repaired RTL not yet signed. Before the repairs, partition: setup +11.5 ps at SS, hold +4.4 ps at FF; top: setup +13.0 ps at SS, hold +7.3 ps at FF, with E16g's views | E23 (`signoff`); E16g, T30f (`signoff`) | partition met (E23); top open |
-| Flat timing, routed | met | `func` and `shift`: setup +11.5 ps at SS, hold +4.4 ps at FF, every endpoint timed, with the clock gate constants and the SPEFs read ahead of the SDC (E16c and T28 with the earlier script: -30.7 ps at the top's AHB inputs, and a `shift` hold miss at `phy*_tx_data` that came from the script) | `make flat-timing` at commit 696929b on E16g and T30f | met |
+| Setup and hold, SS and FF, routed | met in `func` and `shift` | repaired RTL, partition E24b: setup +14.3 ps at SS (`fab_rx_ready[3]` to `queue_head[3][3]`), hold +6.4 ps at FF, in both modes (E23: +6.6 ps and +1.9 ps); top T37 (on E24b's views): setup +4.9 ps at SS (`fab0_tx_valid` into `u_port0`), hold +3.2 ps. Before the repairs, partition: setup +11.5 ps at SS, hold +4.4 ps at FF; top: setup +13.0 ps at SS, hold +7.3 ps at FF, with E16g's views | E24b, T37 (`signoff`); E16g, T30f (`signoff`) | met |
+| Flat timing, routed | met | `func` and `shift`: on E24b and T37 setup +8.2 ps at SS, hold +3.2 ps (T36: hold -4.5 ps at `scan_in[7]`); on E16g and T30f setup +11.5 ps at SS, hold +4.4 ps at FF, every endpoint timed, with the clock gate constants and the SPEFs read ahead of the SDC (E16c and T28 with the earlier script: -30.7 ps at the top's AHB inputs, and a `shift` hold miss at `phy*_tx_data` that came from the script) | `make flat-timing` in the closing run of commit da4434e on E24b and T37; at commit 696929b on E16g and T30f | met |
 | Layers | partition M1-M5, top M1-M7, M8-M9 power | partition routes on M2-M5 with no router violation (E16, 9 iterations, and its ECOs' reroutes); top on M2-M7 with grid e2 and no M7 over the partitions in the global router, no violation in 7 iterations (T28; T25 kept 58 on M7 after 9) | E16, E16c, T28 | met |
 | Full-load power | reported | 207.3 mW at TT from gate-level activity on the routed netlists: the ports' cells 112.6 mW and macros 76.2 mW, the top's own cells 18.5 mW | `make power` at commit 62bf285 on E16g and T30f (E16c and T28: 207.1 mW) | measured |
 | Idle power | at most 15% of full load, the mesh holding | 11.3% (23.4 mW), and 16.1% (33.3 mW) with the mesh toggling | `make power`, as above | met |
@@ -125,8 +125,8 @@ Closed: coverage at both levels (in CI, no exclusion left), the specification wi
 
 Open, in the order they block the rest:
 
-- The clean-checkout closing run: `make -k -j3 signoff THREADS=14` on the flow of main, which rebuilds both levels with two ECO rounds each (the second passes a clean database on unchanged). The run of commit 4ec7ac8 (E19 and T32; [runs/closure.rst](runs/closure.rst), section 15) failed the partition's routing and lvs on one short at a retry macro's pin column that the ECO's reroute could not clear in 51 iterations. The router could not mend it on the routed database: with the other wires kept it stops on a pin with no access point (DRT-1231), a second route in the same session counts each violation twice, and another seed gives the same route. The fix keeps the router out of the macros' pin columns on M5 (commit efc0b9c). E19's placement differed from E18's (same netlist, HPWL 0.1 um apart after the tree's legalization), so placement at 14 threads does not repeat exactly. The run takes about seven hours and must start at the very beginning of a working session; its build survives in the build folder for the next session if the session ends first. The run of commit 4a80322 (E20, the M5 obstructions) routed the partition with no violation and missed its hold by 1 fs at FF at an input port endpoint, and its top was lost with the machine. The first run of the repaired RTL (E21, commit ffd4223) routed the partition with no violation and failed its setup by 11.8 ps and its hold by 0.7 ps (mended paths at commit 631a1b7); its ECO held the unchanged cells in place, and keeping the clock nets' wires through the reroute broke them in a trial (E20k, DRT-0206), so every wire is routed again. The build of the run of commit 631a1b7 (E22 and T35) was lost in the partition's reroute. The run of commit fba68d7 (E23 and T36) met the partition's setup and hold, and its top failed on one short, 2.8 ps of setup and the clk_fab port skew. The run of commit da4434e (E24 and T37), with the partition's second ECO round of commit 372ed1e (E24b), signs the partition off; its top was in its ECO. The run does not fit a working session with its top, so its build must survive to the next one, or the run must start at the very beginning of a session.
-- Top `macros`: T30f's placement was made with E14's partition LEF, which the check compares with the current one; a top run from its floorplan reads the LEF it is placed with, and the row `albireo_d2d:macros` has left `signoff/pending` (commit 4ec7ac8), since `signoff` fails a pending row under which nothing fails.
+- The clean-checkout closing run: `make -k -j3 signoff THREADS=14` on the flow of main, which rebuilds both levels with two ECO rounds each (the second passes a clean database on unchanged). The run of commit 4ec7ac8 (E19 and T32; [runs/closure.rst](runs/closure.rst), section 15) failed the partition's routing and lvs on one short at a retry macro's pin column that the ECO's reroute could not clear in 51 iterations. The router could not mend it on the routed database: with the other wires kept it stops on a pin with no access point (DRT-1231), a second route in the same session counts each violation twice, and another seed gives the same route. The fix keeps the router out of the macros' pin columns on M5 (commit efc0b9c). E19's placement differed from E18's (same netlist, HPWL 0.1 um apart after the tree's legalization), so placement at 14 threads does not repeat exactly. The run takes about seven hours and must start at the very beginning of a working session; its build survives in the build folder for the next session if the session ends first. The run of commit 4a80322 (E20, the M5 obstructions) routed the partition with no violation and missed its hold by 1 fs at FF at an input port endpoint, and its top was lost with the machine. The first run of the repaired RTL (E21, commit ffd4223) routed the partition with no violation and failed its setup by 11.8 ps and its hold by 0.7 ps (mended paths at commit 631a1b7); its ECO held the unchanged cells in place, and keeping the clock nets' wires through the reroute broke them in a trial (E20k, DRT-0206), so every wire is routed again. The build of the run of commit 631a1b7 (E22 and T35) was lost in the partition's reroute. The run of commit fba68d7 (E23 and T36) met the partition's setup and hold, and its top failed on one short, 2.8 ps of setup and the clk_fab port skew. The run of commit da4434e (E24 and T37), with the partition's second ECO round of commit 372ed1e (E24b), signs the partition off; its top fails only the `clk_fab` port skew and its record. The run does not fit a working session with its top, so its build must survive to the next one, or the run must start at the very beginning of a session.
+- The top's `clk_fab` port skew: the `u_status_sync` registers of port 0, at the west end of the north strip, hang on a leaf behind a long net that the tree builder's wire repair drives from the H-tree's tip between `u_port1` and `u_port2` (T36: 67.9 ps, T37: 108.3 ps against 62.5 at SS). A separate driver for far leaves moved the worst register only 8.5 ps on the tree stage's estimate. The tree's top levels must reach the strip's ends, or these registers must move to an earlier leaf. After it, the top needs `signoff run --record` for its changed `excepted_endpoints`. T37 passed `macros`, so the row that T30f failed is closed.
 - Top global routing and its time: T30's first global route had 415 overflows, which its detailed route cleared; the stage's setup repair of the fabric input endpoints, whose only cells are the port buffers, took most of its 41 minutes, since the stage's estimate reads them about 40 ps worse than sign-off.
 - An input of the partition needs about 69 ps of path at FF under the 25 ps margin, because the reference register's early edge and the capturing register's late edge are 42 ps apart there with the 5% derates, and at most about 285 ps at SS. Two delay cells a bit fit both on the chunk register's inputs; the kit's delay cells slow 3.5 to 4 times from FF to SS behind a routed wire, so a delay cell cannot drive the wire to the flop (E10: -101.6 ps at SS).
 - Flat timing reads the partition configuration pins' 470 ps bound as no valid endpoint and times those crossings by the 941 ps bound alone. The partition's Liberty view gives one clock-to-output arc per output, which at `phy0_tx_data[168]` lies about 9 ps (FF) to 20 ps (SS) later than the flat early delay of the same path after the top's early derate (E16c's views against a flat run on E16c and T28), so hold read through the views is optimistic by up to that much; the flat check times these paths without the views.
