@@ -82,7 +82,7 @@ build/albireo_d2d/7_mesh.odb: build/albireo_d2d/7_scan.odb flow/albireo_d2d/mesh
 build/albireo_d2d/8_global_place.odb: build/albireo_d2d/7_mesh.odb flow/scripts/global_place.tcl
 	$(call run,flow/scripts/global_place.tcl)
 
-build/albireo_d2d/11_cts.odb: $(PORT_VIEWS)
+build/albireo_d2d/11_cts.odb: $(PORT_VIEWS) flow/albireo_d2d/clock_tree.tcl
 
 # Clock trees and routing
 build/%/11_cts.odb: build/%/10_detail_place.odb flow/scripts/cts.tcl flow/scripts/repair.tcl
@@ -197,8 +197,8 @@ signoff-albireo_d2d: signoff-d2d_port $(TOP_HANDOFF)
 	status=0; signoff run signoff/albireo_d2d.toml -j $(TOP_SIGNOFF_JOBS) || status=$$?; \
 	  echo $$status > build/signoff_albireo_d2d.status
 # ir runs after the rest, since it and power both run power.py's
-# measurement in the same folders: in the closing run of commit da4434e the
-# two ran side by side, and one removed the other's simulation build.
+# measurement in the same folders, and each removes the other's simulation
+# build when they run side by side.
 own-checks: $(HANDOFF)
 	status=0; $(MAKE) -k scan-sim-final bist-final reset-sim flat-timing figures power || status=$$?; \
 	  $(MAKE) ir || status=$$?; \

@@ -743,9 +743,9 @@ buffer at the top's mean arrival, which in the flat timing of runs E4 and
 T21 lay up to 21.5 ps at SS (18.3 ps at FF) too late for the partition's
 input registers (``phy3_rx_valid`` into ``u_rx_ingress.beat_index[0]``,
 ``fab3_tx_last`` into ``u_tx_ingress``). The margin is that miss with 3.5 ps
-to spare. The scan inputs took it after flat timing of run T36 read
-``scan_in[7]`` 4.5 ps short of hold at FF at ``u_port0``'s first chain flop,
-which the top had passed through the views. The partition's layout repairs
+to spare. The scan inputs take the same margin, since at the top they
+reach the first chain flop through the top's port buffer in the same way.
+The partition's layout repairs
 hold against the margin at SS and FF, and its ``signoff`` configuration
 holds the constraints to it. The synchronous control inputs keep a margin
 of 0, as no flat path from them missed.

@@ -87,9 +87,10 @@ set_false_path -hold -from $configuration_inputs
 set_input_delay {*}$link_arrival -max 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$link_arrival -min 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$link_arrival -max 436 [get_ports {scan_in[*]}]
-# The scan inputs take the data inputs' hold margin. In run T36's flat
-# timing scan_in[7] missed hold by 4.5 ps at FF at u_port0's first chain
-# flop, where the top, reading the partition's views, had passed it.
+# The scan inputs take the data inputs' hold margin: at the top they reach
+# the first chain flop through the top's port buffer at the top's mean
+# clock arrival, later than the partition's views assume, as the data
+# inputs do.
 set_input_delay {*}$link_arrival -min -$hold_margin [get_ports {scan_in[*]}]
 set_output_delay {*}$link_arrival -max 436 [get_ports {scan_out[*]}]
 set_output_delay {*}$link_arrival -min 0 [get_ports {scan_out[*]}]

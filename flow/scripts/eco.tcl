@@ -71,10 +71,13 @@ puts [format "misses: setup %.2f, hold %.2f, slew %d pins, capacitance %d pins, 
 # Nothing to repair
 # The routed database is copied as it was read, and dated now so that make
 # takes the stage as done. The detailed routing stage's own route stops
-# after one iteration and is always routed again.
+# after one iteration and is always routed again. Fanout does not decide:
+# its limit is the flow's own (load.tcl), which sign-off doesn't check, and
+# the clock trees' leaves of up to 22 sinks exceed it, which no repair here
+# changes.
 set draft [expr { [file tail $::env(STAGE_INPUT)] eq "13_detail_route.odb" }]
-if { !$draft && $setup >= 0 && $hold >= 0 && $slew == 0 && $cap == 0 && $fanout >= 0 } {
-  puts "no setup, hold, slew, capacitance or fanout miss: routed database passed on unchanged"
+if { !$draft && $setup >= 0 && $hold >= 0 && $slew == 0 && $cap == 0 } {
+  puts "no setup, hold, slew or capacitance miss: routed database passed on unchanged"
   file copy -force $::env(STAGE_INPUT) build/$level/$stage.odb
   file mtime build/$level/$stage.odb [clock seconds]
   exit

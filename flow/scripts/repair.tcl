@@ -231,12 +231,10 @@ lvt_sequentials
 # in SLVT (the root and padding buffers among them) and the tree builder
 # takes its dummy loads (clkload*) in any threshold voltage. A cell and its
 # LVT twin share one footprint and pin layout, so the swap needs no new
-# routing. The final stage alone made this swap up to run E24, after the
-# ECO had timed the tree in SLVT: at u_tx_egress/sent_header[24] SI, a
-# scan hop from the clk_ctrl tree into the clk_tx tree, the ECO read
-# +16.9 ps of hold at SS and sign-off -2.4 ps, its capture clock 25 ps later
-# through five swapped buffers. The ECO now swaps them before it times, and
-# the final stage again. It needs the clocks of the SDC.
+# routing. The swap slows the tree, so the ECO makes it before it times
+# the routed database, and its hold repair sees the clocks that sign-off
+# sees; the final stage makes it again for cells that the ECO added. It
+# needs the clocks of the SDC.
 proc lvt_clock_cells { } {
   set swapped 0
   foreach pin [get_pins -hierarchical *] {
