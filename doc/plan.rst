@@ -981,8 +981,16 @@ the target at SS and at FF together: a BUFx4 stage slows 1.9 times from FF
 to SS, a BUFx12f stage 1.6 times after legalizing and the partitions' paths
 1.6 to 1.7 times, so a chain of one cell meets one corner only (section 6). ``clk_fab`` also enters at the north centre and serves
 ``ahb_regs``, ``status_sync``, the fabric side of ``pwr_ctrl`` and the two mesh
-stages, each about 120 um from the centre. In each partition the clock pin is
-at the north centre with the root clock gates beside it.
+stages, each about 120 um from the centre. The tree builder's H-tree ends
+in the channels beside the centre ports and reaches the ends of the north
+strip, where each port's synchronizers sit, only through long repaired
+wires. Every leaf of a top tree that arrives more than 20 ps after its
+tree's mean leaf at SS on the tree stage's estimate is driven instead by a
+chain of BUFx12f, one stage at the tree node and one for each 60 um up its
+channel and along the strip, from the node whose arrival with the chain
+comes nearest that mean; sign-off holds the registers on port paths to 5%
+of the period of their mean. In each partition the clock pin is at the
+north centre with the root clock gates beside it.
 
 The final ECO may delay the clock of a register that sizing leaves within
 20 ps of its setup limit, by one or two BUFx2 stages (about 15 ps each at
@@ -994,8 +1002,8 @@ that mean. Run E16e took 26 such stages at 14 registers: ``bist_pass`` and
 read data through the BIST comparison, and eleven ``replay_count``
 registers of ``u_link_ctrl`` behind ``rst_n``. At the top the same holds
 for a partition's clock pin, with one or two BUFx12f stages (about 20 ps
-each at SS) and no later than the latest partition pin of that clock, so
-that the pins' spread does not grow. The tree balances the six pins within
+each at SS) and at most 5 ps after the latest partition pin of that clock, so
+that the pins' spread hardly grows. The tree balances the six pins within
 about 30 ps, and a pin under the pins' mean takes that much from the top's
 share of its inputs' budget (section 6): in run T30e the pins of
 ``u_port0`` and ``u_port5``, at the ends of the row, arrived 15 and 18 ps

@@ -365,8 +365,240 @@ proc remove_padding { name } {
   odb::dbNet_destroy $output
 }
 
+# Late leaves
+# The tree builder's H-tree ends in the channels next to the centre ports,
+# and reaches the ends of the north strip, where each port's status and
+# power synchronizers sit, only through its wire repair: one long net from
+# a tip in the channel up to the strip and along it. On the routed top of
+# run T37 the leaves of u_status_sync port 0, at the strip's west end, hung
+# 115 um west of such a buffer, itself 145 um from its tip, and came 122 ps
+# after the tree's median leaf at SS, so that two port registers of clk_fab
+# missed the port skew limit of 62.5 ps. Every leaf buffer that comes more
+# than the given margin after its tree's mean leaf at SS is driven instead
+# through a chain of BUFx12f from the node of the same tree whose arrival,
+# with one stage at the node, which keeps the chain's wire off the node's
+# own branches, and one for each 60 um of the way (up or down its channel,
+# then along the strip), comes nearest that mean, each stage counting as
+# 4 ps more. Leaves on one net within 50 um of each other share a chain. A
+# buffer left without loads is removed. On T37's placement (the tree trial
+# T38a), the clk_fab leaves spread from 36 ps under to 77 ps over their
+# mean on the stage's estimate; with a margin of 30 ps, five chains left
+# them within 32 ps under and 34 ps over, and with 20 ps, seven chains
+# within 28 ps under and 23 ps over. The routed top read T37's spread
+# about 1.5 times as wide as the estimate, hence the margin of 20 ps.
+proc arrival_at { pin clock } {
+  set times {}
+  dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] {
+    if { [lindex $key 0] eq $clock && [lindex $key 1] eq "slow" } {
+      lappend times [expr { $time * 1e12 }]
+    }
+  }
+  if { [llength $times] == 0 } {
+    return ""
+  }
+  return [tcl::mathfunc::max {*}$times]
+}
+
+proc db_location { inst } {
+  lassign [[$inst findITerm Y] getAvgXY] found x y
+  return [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]]
+}
+
+# Removes clock buffers whose output drives nothing, up the tree
+proc remove_unloaded { inst } {
+  global block
+  while { $inst ne "NULL" && [string match BUF* [[$inst getMaster] getName]] } {
+    set output [[$inst findITerm Y] getNet]
+    if { $output ne "NULL" && [llength [$output getITerms]] > 1 } {
+      return
+    }
+    set input [[$inst findITerm A] getNet]
+    puts "late leaves: [$inst getName] drives nothing and is removed"
+    odb::dbInst_destroy $inst
+    if { $output ne "NULL" } {
+      odb::dbNet_destroy $output
+    }
+    set inst NULL
+    foreach iterm [$input getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set inst [$iterm getInst]
+      }
+    }
+  }
+}
+
+proc rehang_late_leaves { margin } {
+  global block
+  set stage 60.0
+  # a BUFx12f stage with 60 um of M5 at SS, on the placement estimate
+  set stage_delay 32.0
+  set group_distance 50.0
+  # a stage more must bring the arrival this much nearer the mean
+  set stage_cost 4.0
+  estimate_parasitics -placement
+  report_worst_slack -max
+
+  # The trees, by the root named in their buffers
+  set leaves {}
+  set nodes {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [regexp {^clkbuf_leaf_[0-9]+_(.+)$} $name -> root] } {
+      dict lappend leaves $root $inst
+    } elseif { [regexp {^clkbuf_[0-9]+(?:_[0-9]+)*(?:__f)?_(.+)$} $name -> root] } {
+      dict lappend nodes $root $name
+    }
+  }
+  set chains 0
+  dict for {root buffers} $leaves {
+    if { ![dict exists $nodes $root] } {
+      continue
+    }
+    # The clock of the tree, from a register below its first leaf
+    set clock ""
+    foreach buffer $buffers {
+      foreach pin [get_pins -of_objects [get_nets [[[$buffer findITerm Y] getNet] getName]] -filter "direction == input"] {
+        foreach found [get_property $pin clocks] {
+          set clock [get_property $found name]
+        }
+        if { $clock ne "" } {
+          break
+        }
+      }
+      if { $clock ne "" } {
+        break
+      }
+    }
+    if { $clock eq "" } {
+      continue
+    }
+    set total 0.0
+    set sinks 0
+    set arrivals {}
+    foreach buffer $buffers {
+      set time [arrival_at [get_pins [$buffer getName]/Y] $clock]
+      if { $time eq "" } {
+        continue
+      }
+      set count [expr { [llength [[[$buffer findITerm Y] getNet] getITerms]] - 1 }]
+      set total [expr { $total + $time * $count }]
+      incr sinks $count
+      dict set arrivals [$buffer getName] $time
+    }
+    if { $sinks == 0 } {
+      continue
+    }
+    set mean [expr { $total / $sinks }]
+
+    # Late leaves, grouped by net and distance
+    set late {}
+    dict for {name time} $arrivals {
+      if { $time > $mean + $margin } {
+        set buffer [$block findInst $name]
+        set input [$buffer findITerm A]
+        set into [expr { $time - [arrival_at [get_pins $name/A] $clock] }]
+        lappend late [list $buffer [[$input getNet] getName] {*}[db_location $buffer] $time $into]
+      }
+    }
+    while { [llength $late] } {
+      lassign [lindex $late 0] first net0 x0 y0
+      set group {}
+      set rest {}
+      foreach leaf $late {
+        lassign $leaf buffer net x y
+        if { $net eq $net0 && abs($x - $x0) + abs($y - $y0) <= $group_distance } {
+          lappend group $leaf
+        } else {
+          lappend rest $leaf
+        }
+      }
+      set late $rest
+      set cx 0.0
+      set cy 0.0
+      set into 0.0
+      set was 0.0
+      set pins {}
+      foreach leaf $group {
+        lassign $leaf buffer net x y time delay
+        set cx [expr { $cx + $x / [llength $group] }]
+        set cy [expr { $cy + $y / [llength $group] }]
+        set into [expr { $into + $delay / [llength $group] }]
+        set was [expr { max($was, $time) }]
+        lappend pins [get_pins [$buffer getName]/A]
+      }
+
+      # The node whose arrival, with the stages to the group, comes nearest
+      # the mean; the group's own driver is the last stage
+      set best ""
+      set best_cost 1e9
+      foreach node_name [dict get $nodes $root] {
+        # a node that an earlier chain left without loads is gone
+        set node [$block findInst $node_name]
+        if { $node eq "NULL" } {
+          continue
+        }
+        set time [arrival_at [get_pins $node_name/Y] $clock]
+        if { $time eq "" } {
+          continue
+        }
+        lassign [db_location $node] nx ny
+        set length [expr { abs($nx - $cx) + abs($ny - $cy) }]
+        set stages [expr { 1 + max(1, int(ceil($length / $stage))) }]
+        set error [expr { $time + $stages * $stage_delay + $into - $mean }]
+        set cost [expr { abs($error) + $stage_cost * $stages }]
+        if { $cost < $best_cost } {
+          set best_cost $cost
+          set best_error $error
+          set best [list $node $nx $ny $stages]
+        }
+      }
+      if { $best eq "" } {
+        continue
+      }
+      lassign $best node nx ny stages
+      set old_driver NULL
+      foreach iterm [[$block findNet $net0] getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set old_driver [$iterm getInst]
+        }
+      }
+      set name clkspur_[incr chains]
+      set driver [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets -of_objects [lindex $pins 0]] \
+        -load_pins $pins -location [list $cx $cy] -buffer_name $name]
+      set head [$block findInst [get_full_name $driver]]
+      set source [[$node findITerm Y] getNet]
+      [$head findITerm A] disconnect
+      [$head findITerm A] connect $source
+      [[$head findITerm Y] getNet] setSigType CLOCK
+      # Stages from the group back towards the node: up or down the node's
+      # channel first, then along the strip
+      set vertical [expr { abs($cy - $ny) }]
+      set length [expr { $vertical + abs($cx - $nx) }]
+      for { set i [expr { $stages - 2 }] } { $i >= 0 } { incr i -1 } {
+        set d [expr { $length * $i / ($stages - 1) }]
+        if { $d <= $vertical } {
+          set px $nx
+          set py [expr { $ny + ($cy > $ny ? $d : -$d) }]
+        } else {
+          set px [expr { $nx + ($cx > $nx ? 1 : -1) * ($d - $vertical) }]
+          set py $cy
+        }
+        set stage_buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [$source getName]] \
+          -load_pins [get_pins [get_full_name $driver]/A] -location [list $px $py] -buffer_name ${name}_stage]
+        set driver $stage_buffer
+        [[[$block findInst [get_full_name $stage_buffer]] findITerm Y] getNet] setSigType CLOCK
+      }
+      puts [format "late leaves: %d on %s (%s) at %.0f %.0f, up to %.1f ps against the mean %.1f ps; %d stages from %s, expected %+.1f ps" \
+        [llength $group] $net0 $clock $cx $cy $was $mean $stages [$node getName] $best_error]
+      remove_unloaded $old_driver
+    }
+  }
+  puts "late leaf chains: $chains"
+}
+
 # Balancing after the tree builder
 proc balance_top_trees { } {
+  rehang_late_leaves 20.0
   balance_partition_pins
   balance_partition_pins
   # Each pass logs both corners; the last call shows what the padding left
