@@ -442,11 +442,12 @@ proc rehang_late_leaves { margin } {
   set leaves {}
   set nodes {}
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { [regexp {^clkbuf_leaf_[0-9]+_(.+)$} $name -> root] } {
-      dict lappend leaves $root $inst
-    } elseif { [regexp {^clkbuf_[0-9]+(?:_[0-9]+)*(?:__f)?_(.+)$} $name -> root] } {
-      dict lappend nodes $root $name
+    if { [regexp {^clkbuf_(leaf_[0-9]+|[0-9]+(?:_[0-9]+)*(?:__f)?)_(.+)$} [$inst getName] -> kind root] } {
+      if { [string match leaf_* $kind] } {
+        dict lappend leaves $root $inst
+      } else {
+        dict lappend nodes $root [$inst getName]
+      }
     }
   }
   set chains 0
