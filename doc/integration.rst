@@ -485,7 +485,9 @@ scan DEF, and the order of each chain follows from the stitched netlist.
 gate open through its test enable and passes both reset pins through their
 synchronizers. In mode ``shift`` both pins are high and both clocks run at
 10 ns. Both pins must be low in functional operation and may change only
-between shift cycles. The top's Liberty views time them
+between shift cycles. ``rst_link_n`` and ``rst_fab_n`` must stay deasserted
+while scan shifts: with ``test_mode`` high they reach the registers' reset
+logic directly, and the top's constraints give them no hold check. The top's Liberty views time them
 against a budget of 0, and at SS their setup arcs to ``clk_link`` reach
 about 2 ns (``scan_en``, T21), which no functional cycle gives.
 

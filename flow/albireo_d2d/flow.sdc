@@ -75,8 +75,14 @@ set_output_delay {*}$fabric_arrival -min 0 [get_ports {ahb_hrdata[*] ahb_hreadyo
 # ---------------------------------------------------------------------------
 # Resets
 # ---------------------------------------------------------------------------
-# Both resets are asserted asynchronously and reach only their reset
-# synchronizers, so each is bounded to a link cycle without a hold check.
+# Both resets are asserted asynchronously. In functional operation each
+# reaches only reset synchronizers: rst_link_n those on clk_link and the one
+# on clk_fab that fabric-side power control reads, rst_fab_n those on
+# clk_fab and the one on clk_link that link-side power control reads. In
+# test mode the synchronizers are bypassed and the ports reach the
+# registers' reset logic directly, but both stay deasserted while scan
+# shifts (Albireo-D2D Integration Notes, section 8.1). Each is therefore
+# bounded to a link cycle without a hold check.
 set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_link_n rst_fab_n}]
 set_false_path -hold -from [get_ports {rst_link_n rst_fab_n}]
 
