@@ -126,7 +126,7 @@ Closed: coverage at both levels (in CI, no exclusion left), the specification wi
 Open, in the order they block the rest:
 
 - The clean-checkout closing run: `make -k -j3 signoff THREADS=14` on the flow of main, which rebuilds both levels with two ECO rounds each (the second passes a clean database on unchanged). The run of commit 4ec7ac8 (E19 and T32; [runs/closure.rst](runs/closure.rst), section 15) failed the partition's routing and lvs on one short at a retry macro's pin column that the ECO's reroute could not clear in 51 iterations. The router could not mend it on the routed database: with the other wires kept it stops on a pin with no access point (DRT-1231), a second route in the same session counts each violation twice, and another seed gives the same route. The fix keeps the router out of the macros' pin columns on M5 (commit efc0b9c). E19's placement differed from E18's (same netlist, HPWL 0.1 um apart after the tree's legalization), so placement at 14 threads does not repeat exactly. The run takes about seven hours and must start at the very beginning of a working session; its build survives in the build folder for the next session if the session ends first. The run of commit 4a80322 (E20, the M5 obstructions) routed the partition with no violation and missed its hold by 1 fs at FF at an input port endpoint, and its top was lost with the machine. The first run of the repaired RTL (E21, commit ffd4223) routed the partition with no violation and failed its setup by 11.8 ps and its hold by 0.7 ps (mended paths at commit 631a1b7); its ECO held the unchanged cells in place, and keeping the clock nets' wires through the reroute broke them in a trial (E20k, DRT-0206), so every wire is routed again. The build of the run of commit 631a1b7 (E22 and T35) was lost in the partition's reroute. The run of commit fba68d7 (E23 and T36) met the partition's setup and hold, and its top failed on one short, 2.8 ps of setup and the clk_fab port skew. The run of commit da4434e (E24 and T37), with the partition's second ECO round of commit 372ed1e (E24b), signs the partition off; its top fails only the `clk_fab` port skew and its record. The run does not fit a working session with its top, so its build must survive to the next one, or the run must start at the very beginning of a session.
-- The top's `clk_fab` port skew: the `u_status_sync` registers of port 0, at the west end of the north strip, hang on a leaf behind a long net that the tree builder's wire repair drives from the H-tree's tip between `u_port1` and `u_port2` (T36: 67.9 ps, T37: 108.3 ps against 62.5 at SS). A separate driver for far leaves moved the worst register only 8.5 ps on the tree stage's estimate. The tree's top levels must reach the strip's ends, or these registers must move to an earlier leaf. After it, the top needs `signoff run --record` for its changed `excepted_endpoints`. T37 passed `macros`, so the row that T30f failed is closed.
+- The top's `clk_fab` port skew: the `u_status_sync` registers at the ends of the north strip hung on leaves behind long nets that the tree builder's wire repair drives from the H-tree's tips in the channels beside the centre ports (T36: 67.9 ps, T37: 108.3 ps against 62.5 at SS; `signoff/pending` lists T37's miss). Commit 441f206 drives every top leaf that arrives more than 20 ps after its tree's mean at SS through a chain of BUFx12f from the tree node that brings it nearest that mean (Albireo-D2D Specification, section 8.1). On T37's placement this took the tree stage's estimate of the `clk_fab` leaves from 36 ps under and 77 ps over their mean to 28 ps under and 23 ps over (trial T38a); no routed top has been built with it yet. After it, the top needs `signoff run --record` for its `excepted_endpoints` (3,498 on T37 against the recorded 3,442): on the synthesized top before and after the repairs, with the same constraints, the repairs add only the two stages of `u_rst_link_fab` (the synchronizer of `rst_link_n` on `clk_fab`) and one test bypass gate under the reset ports' exception, whose reason names them; the rest of the difference comes from the recorded run's netlist or constraints, which are no longer at hand.
 - Top global routing and its time: T30's first global route had 415 overflows, which its detailed route cleared; the stage's setup repair of the fabric input endpoints, whose only cells are the port buffers, took most of its 41 minutes, since the stage's estimate reads them about 40 ps worse than sign-off.
 - An input of the partition needs about 69 ps of path at FF under the 25 ps margin, because the reference register's early edge and the capturing register's late edge are 42 ps apart there with the 5% derates, and at most about 285 ps at SS. Two delay cells a bit fit both on the chunk register's inputs; the kit's delay cells slow 3.5 to 4 times from FF to SS behind a routed wire, so a delay cell cannot drive the wire to the flop (E10: -101.6 ps at SS).
 - Flat timing reads the partition configuration pins' 470 ps bound as no valid endpoint and times those crossings by the 941 ps bound alone. The partition's Liberty view gives one clock-to-output arc per output, which at `phy0_tx_data[168]` lies about 9 ps (FF) to 20 ps (SS) later than the flat early delay of the same path after the top's early derate (E16c's views against a flat run on E16c and T28), so hold read through the views is optimistic by up to that much; the flat check times these paths without the views.
@@ -135,7 +135,7 @@ Open, in the order they block the rest:
 - Full scan at the top leaves out the eight flops of the four reset synchronizers (the targets table, Full scan), and no check at the top counts flops that are on no chain.
 - `rst_link_n` alone can change a port's applied power state on the link side while the fabric side takes it into `PWR_STATUS` after an acknowledge; the status reads wrong until power control resends the registered state after the reset (Albireo-D2D Integration Notes, section 10).
 - Scan chains are checked to shift, but not that a chain passing a synchronizer goes straight from its first stage to its second (Albireo-D2D Specification, section 8.5).
-- Clock cells left in SLVT or RVT by the tree stage (its root and padding buffers and the tree builder's dummy loads) are swapped to LVT only at the ECO, so the stages before it time them in SLVT. Up to commit da4434e the final stage alone swapped them, after the ECO had timed them, and E24's sign-off read a scan hop 19 ps worse than its ECO. A second ECO round (`15_eco`) passes the first round's database on unchanged when it finds nothing to repair.
+- Clock cells left in SLVT or RVT by the tree stage (its root and padding buffers and the tree builder's dummy loads) are swapped to LVT only at the ECO, before it times the routed database, so the stages before the ECO time them in SLVT. A second ECO round (`15_eco`) passes the first round's database on unchanged when it finds no setup, hold, slew or capacitance miss.
 - Flat timing in `shift` sets each clock gate's SE pin to 0 for OpenSTA, which passes no clock through a gate whose SE is held high; the gates' own enable checks in `shift` are left out there (signoff times shift without this).
 - Mutants that survive and bench weaknesses are listed in Albireo-D2D Specification, section 11.1.
 - Release 1.0 waits for a clean-checkout `make signoff` that passes at both levels; no release run has been made.
