@@ -123,6 +123,9 @@ table.
    E24    d2d_port     da4434e   final          met                   0         -2.4      0
    E24b   d2d_port     372ed1e   final          +14.3                 0         +6.4      0         20,067    4,187
    T37    albireo_d2d  372ed1e   final          +4.9      met         0         +3.2      8
+   T38a   albireo_d2d  441f206   tree trial
+   T38    albireo_d2d  441f206   draft stopped                                             380
+   E25    d2d_port     405e5ea   final          +2.0                  0         +5.2      0         20,067    4,174
    =====  ===========  ========  =============  ========  ==========  ========  ========  ========  ========  =========
 
 E1, E3 and E4 are signoff's own timing of the extracted database (SS setup, FF hold,
@@ -223,6 +226,11 @@ of its run. E24b is E24's route after the second ECO round of commit
 372ed1e, with ``signoff``'s figures. T37's ECO and final stages ran at that
 commit; its figures are ``signoff``'s, its overflow that of its global
 route.
+T38a is the top's tree stage on T37's placement with E24b's views, run
+in two parts to try the late-leaf chains (section 20); T38 the rest of
+that layout, stopped in its draft route, with the overflow of its global
+route. E25 and T39 are the clean-checkout run of commit 405e5ea, moved to
+commit 711a10c before the top's stages; E25's figures are ``signoff``'s.
 
 H2 ran the global routing stage again on E13's tree stage with the changes
 of its record (a wire split, setup and scan hold margins, slew repair after
