@@ -16,7 +16,7 @@ Right, the routed and filled partition (run E14: E13's placement flow with the c
 
 ## Status
 
-The design is not signed off at the top. The RTL was repaired for ten defects against Albireo-D2D Interface, listed below. The clean-checkout run of commit 405e5ea (`make -k -j3 signoff THREADS=12` from 23:35 on 2026-12-28, the clone moved to commit 711a10c before the top's stages; [runs/closure.rst](runs/closure.rst), section 20) signs the partition off from a clean checkout with both ECO rounds: E25 ends **SIGNOFF PASS** for `d2d_port` with 28 checks passed, setup +2.0 ps at SS, hold +5.2 ps at FF, routing with no violation (330,280 um), drc, lvs, equiv, rtl, gatesim, bench, mutants (96.7% and 95.0%), coverage (100% and 99.71%), port skew 22.7 ps, IR 0.386%, 79.75 mW, 20,067 cells and 4,173.5 um2. Its top (T39) is the first layout with the late-leaf chains of commit 441f206, which answer the top's `clk_fab` port skew; it had reached global routing (19 overflows) when this README was written, and its result is not yet known. `signoff/pending` lists the top's two misses of the run before. That run, of commit da4434e with the partition's second ECO round of commit 372ed1e (E24b and T37, section 19), passed the partition and failed the top on clocks (`clk_fab` port skew 108.3 ps against 62.5 at SS at two `u_status_sync` port 0 registers, whose leaf hung behind a long wire-repair net of the tree) and record (`excepted_endpoints` 3,498 against the recorded 3,442), with 27 checks passed, among them slack (setup +4.9 ps, hold +3.2 ps), routing, drc, lvs, equiv, rtl, gatesim, bench, mutants, coverage, IR 1.48% and levels. The own checks passed on E24b and T37: flat timing (setup +8.2 ps, hold +3.2 ps), scan shift, BIST, reset simulation, figures, power (210.4 mW, partial 39.2%, idle 11.1%) and IR (10.28 mV against 16.8). Layout figures below come from the RTL before the repairs unless their row names E23, E24, E24b or E25.
+The design is not signed off at the top. The RTL was repaired for ten defects against Albireo-D2D Interface, listed below. The clean-checkout run of commit 405e5ea (`make -k -j3 signoff THREADS=12` from 23:35 on 2026-12-28, the clone moved to commit 711a10c before the top's stages; [runs/closure.rst](runs/closure.rst), section 20) signs the partition off from a clean checkout with both ECO rounds: E25 ends **SIGNOFF PASS** for `d2d_port` with 28 checks passed, setup +2.0 ps at SS, hold +5.2 ps at FF, routing with no violation (330,280 um), drc, lvs, equiv, rtl, gatesim, bench, mutants (96.7% and 95.0%), coverage (100% and 99.71%), port skew 22.7 ps, IR 0.386%, 79.75 mW, 20,067 cells and 4,173.5 um2. Its top (T39) is the first layout with the late-leaf chains of commit 441f206, which answer the top's `clk_fab` port skew; it was in its first ECO round when this README was written, and its result is not yet known. On its draft's extraction at SS the `clk_fab` register tree's leaves lay within 52 ps under and 44 ps over the mean of the clock's registers, where T37's routed top read 63 ps under and 115 ps over (section 20). `signoff/pending` lists the top's two misses of the run before. That run, of commit da4434e with the partition's second ECO round of commit 372ed1e (E24b and T37, section 19), passed the partition and failed the top on clocks (`clk_fab` port skew 108.3 ps against 62.5 at SS at two `u_status_sync` port 0 registers, whose leaf hung behind a long wire-repair net of the tree) and record (`excepted_endpoints` 3,498 against the recorded 3,442), with 27 checks passed, among them slack (setup +4.9 ps, hold +3.2 ps), routing, drc, lvs, equiv, rtl, gatesim, bench, mutants, coverage, IR 1.48% and levels. The own checks passed on E24b and T37: flat timing (setup +8.2 ps, hold +3.2 ps), scan shift, BIST, reset simulation, figures, power (210.4 mW, partial 39.2%, idle 11.1%) and IR (10.28 mV against 16.8). Layout figures below come from the RTL before the repairs unless their row names E23, E24, E24b or E25.
 
 Each repair has a bench test that failed on the RTL before it and passes after it (Albireo-D2D Specification, section 11.1):
 
@@ -48,7 +48,7 @@ The partition's latest runs are E16 to E16g (from synthesis with the two copies 
 
 The top's latest runs take T26's placement (made with E14's views) from the tree stage: T28 put the delay that all its link registers need into one chain ahead of their tap and showed that the constraints must be read over propagated clocks; T30 (commit d1b7fae) repairs hold at the tree and global routing stages with delay cells at each endpoint, which freed the AHB inputs, and routes with no violation; T30e is T30's route with the ECO of commit 9c3d330. That left three fabric input pins of `u_port5` 3.7 ps short, because the tree had balanced the six partition clock pins only within about 30 ps and the pins at the ends of the row (`u_port0`, `u_port5`) arrived 15 to 18 ps under the pins' mean, which the top's share of the fabric budget does not allow for (Albireo-D2D Specification, sections 6 and 8.1). The ECO now gives a partition pin that is short of setup one or two BUFx12f, up to the latest partition pin (commit 201f38a). T30f is T30e's route with that ECO and E16f's views (one BUFx12f each at `u_port0` and `u_port5`, 48 endpoint hold cells, 150 nets changed, no router violation), read by `signoff` with E16g's views: setup +13.0 ps at SS, hold +7.3 ps at FF, IR 1.48% (VSS, 10.4 mV) against 1.9%, clocks, electrical, routing, drc, lvs, crossings, bench, mutants, coverage and levels (on E16g's PASS) pass. It fails `macros`, because T26's placement was made with E14's partition LEF, whose obstructions reach 0.25 um further west and 0.36 um further east than E16g's; the layout keeps clear of both, and a top run from its floorplan on E16g's views reads the same LEF ([runs/closure.rst](runs/closure.rst), sections 10 to 12).
 
-`.ci/run` passed on a clean clone of commit ad3be3f (the second ECO round and the records of E24b and T37) with an empty HOME in 730 s, and on one of commit ac577ee (the two link control repairs and their tests) in 964 s, beside the partition's layout; the survivors of both mutant checks were those of Albireo-D2D Specification, section 11.1. Before it, it passed on a clean clone of commit b4d901f (the ECO's memory pin hold margin, the rtl-synth target and the configuration's database variable) in 819 s, beside the top's ECO; before that on one of commit 29d4771 in 930 s and on one of commit 631a1b7 (the repaired RTL with the late inputs' logic order) in 889 s, each on a machine shared with a layout run; before it on clean clones of commit ab6a739 (the new tests, `make bench-depth4` and `make bench-crossings`) in 1,015 s, of 67d7a19 in 888 s and of efc0b9c in 739 s. Coverage at 631a1b7 passes at both levels with no exclusion, and the mutant check passes at both levels (survivors in Albireo-D2D Specification, section 11.1).
+`.ci/run` passed on a clean clone of commit 1326a14 (the late-leaf chains and E25's records) with an empty HOME in 784 s, beside the top's layout, with the survivors of Albireo-D2D Specification, section 11.1. Before it, it passed on one of commit ad3be3f (the second ECO round and the records of E24b and T37) with an empty HOME in 730 s, and on one of commit ac577ee (the two link control repairs and their tests) in 964 s, beside the partition's layout; the survivors of both mutant checks were those of Albireo-D2D Specification, section 11.1. Before it, it passed on a clean clone of commit b4d901f (the ECO's memory pin hold margin, the rtl-synth target and the configuration's database variable) in 819 s, beside the top's ECO; before that on one of commit 29d4771 in 930 s and on one of commit 631a1b7 (the repaired RTL with the late inputs' logic order) in 889 s, each on a machine shared with a layout run; before it on clean clones of commit ab6a739 (the new tests, `make bench-depth4` and `make bench-crossings`) in 1,015 s, of 67d7a19 in 888 s and of efc0b9c in 739 s. Coverage at 631a1b7 passes at both levels with no exclusion, and the mutant check passes at both levels (survivors in Albireo-D2D Specification, section 11.1).
 
 RTL freeze: commit b161dd5, with the changes since named in the review table and in [runs/closure.rst](runs/closure.rst): the registered fabric controls (8c68ed4), the removal of `rx_check`'s dead branch, the copies of `upper_valid` in `tx_framer` (row L1), the eight repairs above (ffd4223), the late inputs' logic order (631a1b7), and the two link control repairs (eeb57c5).
 
@@ -121,11 +121,11 @@ Each layout stage writes `build/LEVEL/N_stage.odb` and a log, and reads the stag
 
 ## Closed and open
 
-Closed: coverage at both levels (in CI, no exclusion left), the specification with its floorplan and clocking, the interface, the integration notes, the review table (R1 to R11, S1 to S5, F1 to F12 and L1), the top's scan chains, `make signoff` from a clean checkout to the end (E4, T21; the run of 4831345 stopped in the top's global routing), both protocol models, the reference model, the RTL of every unit and the registered fabric transmit controls, both benches (every run passes, the three goals met in RTL), mutants in CI at both levels, the constraints of both levels and modes, the flow through placement at both levels, the reset simulation, the scan shift simulation and the memory test on the routed netlists of both levels, both levels' layout to GDS with no router violation (E4, T21; the partition again on E14 and E16, the top with grid e2 on T28), drc, lvs, equivalence and the RTL match at both levels, the Vt rules, power and its ratios and the static drop for the three workloads (`make ir` within 16.8 mV in all three on E16c and T28), `make handoff` with every view of both levels, CI (730 s at commit ad3be3f), `signoff` PASS on the partition (E24b, the repaired RTL from a clean checkout with its second ECO round; before the repairs E16g, figures recorded in `runs/signoff.csv`, and E18b), every `signoff` check but `macros` on the top (T30f with E16g's views: setup, hold, electrical, clocks, IR, routing, drc, lvs, equivalence, gatesim, levels; figures recorded), and flat timing, power, static drop, memory BIST, scan shift and the reset simulation on E16g and T30f.
+Closed: coverage at both levels (in CI, no exclusion left), the specification with its floorplan and clocking, the interface, the integration notes, the review table (R1 to R11, S1 to S5, F1 to F12 and L1), the top's scan chains, `make signoff` from a clean checkout to the end (E4, T21; the run of 4831345 stopped in the top's global routing), both protocol models, the reference model, the RTL of every unit and the registered fabric transmit controls, both benches (every run passes, the three goals met in RTL), mutants in CI at both levels, the constraints of both levels and modes, the flow through placement at both levels, the reset simulation, the scan shift simulation and the memory test on the routed netlists of both levels, both levels' layout to GDS with no router violation (E4, T21; the partition again on E14 and E16, the top with grid e2 on T28), drc, lvs, equivalence and the RTL match at both levels, the Vt rules, power and its ratios and the static drop for the three workloads (`make ir` within 16.8 mV in all three on E16c and T28), `make handoff` with every view of both levels, CI (784 s at commit 1326a14), `signoff` PASS on the partition (E24b, the repaired RTL from a clean checkout with its second ECO round; before the repairs E16g, figures recorded in `runs/signoff.csv`, and E18b), every `signoff` check but `macros` on the top (T30f with E16g's views: setup, hold, electrical, clocks, IR, routing, drc, lvs, equivalence, gatesim, levels; figures recorded), and flat timing, power, static drop, memory BIST, scan shift and the reset simulation on E16g and T30f.
 
 Open, in the order they block the rest:
 
-- The clean-checkout closing run: `make -k -j3 signoff THREADS=12` on the flow of main, which rebuilds both levels with two ECO rounds each (the second passes a clean database on unchanged). The run of commit 4ec7ac8 (E19 and T32; [runs/closure.rst](runs/closure.rst), section 15) failed the partition's routing and lvs on one short at a retry macro's pin column that the ECO's reroute could not clear in 51 iterations. The router could not mend it on the routed database: with the other wires kept it stops on a pin with no access point (DRT-1231), a second route in the same session counts each violation twice, and another seed gives the same route. The fix keeps the router out of the macros' pin columns on M5 (commit efc0b9c). E19's placement differed from E18's (same netlist, HPWL 0.1 um apart after the tree's legalization), so placement at 14 threads does not repeat exactly. The run takes about seven hours and must start at the very beginning of a working session; its build survives in the build folder for the next session if the session ends first. The run of commit 4a80322 (E20, the M5 obstructions) routed the partition with no violation and missed its hold by 1 fs at FF at an input port endpoint, and its top was lost with the machine. The first run of the repaired RTL (E21, commit ffd4223) routed the partition with no violation and failed its setup by 11.8 ps and its hold by 0.7 ps (mended paths at commit 631a1b7); its ECO held the unchanged cells in place, and keeping the clock nets' wires through the reroute broke them in a trial (E20k, DRT-0206), so every wire is routed again. The build of the run of commit 631a1b7 (E22 and T35) was lost in the partition's reroute. The run of commit fba68d7 (E23 and T36) met the partition's setup and hold, and its top failed on one short, 2.8 ps of setup and the clk_fab port skew. The run of commit da4434e (E24 and T37), with the partition's second ECO round of commit 372ed1e (E24b), signs the partition off; its top fails only the `clk_fab` port skew and its record. The run of commit 405e5ea (E25 and T39, moved to 711a10c before the top) signs the partition off from a clean checkout with both rounds; its top was in layout when this README was written. The run takes about seven hours with its top (E25: 2 hours 25 minutes to the partition's views), so its build must survive to the next session, or the run must start at the very beginning of one.
+- The clean-checkout closing run: `make -k -j3 signoff THREADS=12` on the flow of main, which rebuilds both levels with two ECO rounds each (the second passes a clean database on unchanged). The run of commit 4ec7ac8 (E19 and T32; [runs/closure.rst](runs/closure.rst), section 15) failed the partition's routing and lvs on one short at a retry macro's pin column that the ECO's reroute could not clear in 51 iterations. The router could not mend it on the routed database: with the other wires kept it stops on a pin with no access point (DRT-1231), a second route in the same session counts each violation twice, and another seed gives the same route. The fix keeps the router out of the macros' pin columns on M5 (commit efc0b9c). E19's placement differed from E18's (same netlist, HPWL 0.1 um apart after the tree's legalization), so placement at 14 threads does not repeat exactly. The run takes about seven hours and must start at the very beginning of a working session; its build survives in the build folder for the next session if the session ends first. The run of commit 4a80322 (E20, the M5 obstructions) routed the partition with no violation and missed its hold by 1 fs at FF at an input port endpoint, and its top was lost with the machine. The first run of the repaired RTL (E21, commit ffd4223) routed the partition with no violation and failed its setup by 11.8 ps and its hold by 0.7 ps (mended paths at commit 631a1b7); its ECO held the unchanged cells in place, and keeping the clock nets' wires through the reroute broke them in a trial (E20k, DRT-0206), so every wire is routed again. The build of the run of commit 631a1b7 (E22 and T35) was lost in the partition's reroute. The run of commit fba68d7 (E23 and T36) met the partition's setup and hold, and its top failed on one short, 2.8 ps of setup and the clk_fab port skew. The run of commit da4434e (E24 and T37), with the partition's second ECO round of commit 372ed1e (E24b), signs the partition off; its top fails only the `clk_fab` port skew and its record. The run of commit 405e5ea (E25 and T39, moved to 711a10c before the top) signs the partition off from a clean checkout with both rounds; its top (T39) was in its ECO when this README was written. The run takes about seven hours with its top (E25: 2 hours 25 minutes to the partition's views), so its build must survive to the next session, or the run must start at the very beginning of one.
 - The top's `clk_fab` port skew: the `u_status_sync` registers at the ends of the north strip hung on leaves behind long nets that the tree builder's wire repair drives from the H-tree's tips in the channels beside the centre ports (T36: 67.9 ps, T37: 108.3 ps against 62.5 at SS; `signoff/pending` lists T37's miss). Commit 441f206 drives every top leaf that arrives more than 20 ps after its tree's mean at SS through a chain of BUFx12f from the tree node that brings it nearest that mean (Albireo-D2D Specification, section 8.1). On T37's placement this took the tree stage's estimate of the `clk_fab` leaves from 36 ps under and 77 ps over their mean to 28 ps under and 23 ps over (trial T38a); no routed top has been built with it yet. After it, the top needs `signoff run --record` for its `excepted_endpoints` (3,498 on T37 against the recorded 3,442): on the synthesized top before and after the repairs, with the same constraints, the repairs add only the two stages of `u_rst_link_fab` (the synchronizer of `rst_link_n` on `clk_fab`) and one test bypass gate under the reset ports' exception, whose reason names them; the rest of the difference comes from the recorded run's netlist or constraints, which are no longer at hand.
 - Top global routing and its time: T30's first global route had 415 overflows, which its detailed route cleared; the stage's setup repair of the fabric input endpoints, whose only cells are the port buffers, took most of its 41 minutes, since the stage's estimate reads them about 40 ps worse than sign-off.
 - An input of the partition needs about 69 ps of path at FF under the 25 ps margin, because the reference register's early edge and the capturing register's late edge are 42 ps apart there with the 5% derates, and at most about 285 ps at SS. Two delay cells a bit fit both on the chunk register's inputs; the kit's delay cells slow 3.5 to 4 times from FF to SS behind a routed wire, so a delay cell cannot drive the wire to the flop (E10: -101.6 ps at SS).
