@@ -487,9 +487,10 @@ synchronizers. In mode ``shift`` both pins are high and both clocks run at
 10 ns. Both pins must be low in functional operation and may change only
 between shift cycles. ``rst_link_n`` and ``rst_fab_n`` must stay deasserted
 while scan shifts: with ``test_mode`` high they reach the registers' reset
-logic directly, and the top's constraints give them no hold check. The top's Liberty views time them
-against a budget of 0, and at SS their setup arcs to ``clk_link`` reach
-about 2 ns (``scan_en``, T21), which no functional cycle gives.
+logic directly, and the top's constraints give them no hold check. The
+top's Liberty views time ``scan_en`` and ``test_mode`` against a budget of
+0, and at SS their setup arcs to ``clk_link`` reach about 2 ns
+(``scan_en``, T21), which no functional cycle gives.
 
 Only the modes ``func`` and ``shift`` are constrained. A capture cycle with
 ``test_mode`` high is not timed, and functional traffic with ``test_mode``
