@@ -22,7 +22,7 @@ TOP_RTL  = $(wildcard rtl/top/*.sv) $(PORT_RTL)
 # Sign-off scripts of the project, one file a group
 include $(wildcard flow/mk/*.mk)
 .PHONY: synth-d2d_port place-d2d_port synth-albireo_d2d place-albireo_d2d \
-        model test mutants coverage ci ci-flow ci-flow-selftest ci-early early check-floorplan \
+        model test mutants coverage ci ci-flow ci-flow-selftest ci-early early exception-endpoints check-floorplan \
         check-floorplan-selftest pin-order reset-sim reset-sim-selftest reset-sim-d2d_port-netlist \
         scan-sim-d2d_port scan-sim-albireo_d2d scan-sim-selftest handoff scan-sim-final signoff \
         signoff-d2d_port signoff-albireo_d2d own-checks bus-tracks-selftest
@@ -287,6 +287,15 @@ ci-early: build/d2d_port/9_chains.odb build/albireo_d2d/1_synth.v
 early: build/d2d_port/10_detail_place.odb build/albireo_d2d/10_detail_place.odb
 	signoff run signoff/d2d_port.toml --early build/d2d_port/10_detail_place.odb --out build/so/early_port
 	signoff run signoff/albireo_d2d.toml --early build/albireo_d2d/10_detail_place.odb --out build/so/early_albireo_d2d
+
+# The endpoints that each of the top's exceptions covers, in both modes, for
+# reading against the exceptions' written reasons; it judges nothing
+exception-endpoints: build/albireo_d2d/final.odb $(PORT_VIEWS)
+	for mode in func shift; do \
+	  LEVEL=albireo_d2d STAGE_INPUT=$< MODE=$$mode CORNERS=slow OUTPUT=build/albireo_d2d/exceptions_$$mode.txt \
+	    $(OPENROAD) flow/scripts/exception_endpoints.tcl > build/albireo_d2d/exceptions_$$mode.log 2>&1 || exit 1; \
+	  grep -A9999 "^exception_endpoints:" build/albireo_d2d/exceptions_$$mode.log; \
+	done
 
 check-floorplan: build/d2d_port/10_detail_place.odb
 	LEVEL=d2d_port STAGE_INPUT=$< $(OPENROAD) flow/check_floorplan.tcl
