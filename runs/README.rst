@@ -126,6 +126,8 @@ table.
    T38a   albireo_d2d  441f206   tree trial
    T38    albireo_d2d  441f206   draft stopped                                             380
    E25    d2d_port     405e5ea   final          +2.0                  0         +5.2      0         20,067    4,174
+   T39    albireo_d2d  711a10c   lost in ECO                                               19
+   E26    d2d_port     55f4a1c   final          +2.0                  0         +5.2      0         20,067    4,174
    =====  ===========  ========  =============  ========  ==========  ========  ========  ========  ========  =========
 
 E1, E3 and E4 are signoff's own timing of the extracted database (SS setup, FF hold,
@@ -230,7 +232,10 @@ T38a is the top's tree stage on T37's placement with E24b's views, run
 in two parts to try the late-leaf chains (section 20); T38 the rest of
 that layout, stopped in its draft route, with the overflow of its global
 route. E25 and T39 are the clean-checkout run of commit 405e5ea, moved to
-commit 711a10c before the top's stages; E25's figures are ``signoff``'s.
+commit 711a10c before the top's stages; E25's figures are ``signoff``'s,
+and T39's build was lost with the machine in its first ECO round. E26 and
+T40 are the clean-checkout run of commit 55f4a1c (section 21); E26's
+figures are ``signoff``'s.
 
 H2 ran the global routing stage again on E13's tree stage with the changes
 of its record (a wire split, setup and scan hold margins, slew repair after

@@ -16,7 +16,7 @@ Right, the routed and filled partition (run E14: E13's placement flow with the c
 
 ## Status
 
-The design is not signed off at the top. The RTL was repaired for ten defects against Albireo-D2D Interface, listed below. The clean-checkout run of commit 405e5ea (`make -k -j3 signoff THREADS=12` from 23:35 on 2026-12-28, the clone moved to commit 711a10c before the top's stages; [runs/closure.rst](runs/closure.rst), section 20) signs the partition off from a clean checkout with both ECO rounds: E25 ends **SIGNOFF PASS** for `d2d_port` with 28 checks passed, setup +2.0 ps at SS, hold +5.2 ps at FF, routing with no violation (330,280 um), drc, lvs, equiv, rtl, gatesim, bench, mutants (96.7% and 95.0%), coverage (100% and 99.71%), port skew 22.7 ps, IR 0.386%, 79.75 mW, 20,067 cells and 4,173.5 um2. Its top (T39) is the first layout with the late-leaf chains of commit 441f206, which answer the top's `clk_fab` port skew; its build was lost with the machine in its first ECO round, and it has no sign-off result. The clean-checkout run of commit 55f4a1c (E26 and T40, section 21) began at 08:05 on 2026-12-29. On its draft's extraction at SS the `clk_fab` register tree's leaves lay within 52 ps under and 44 ps over the mean of the clock's registers, where T37's routed top read 63 ps under and 115 ps over (section 20). `signoff/pending` lists the top's two misses of the run before. That run, of commit da4434e with the partition's second ECO round of commit 372ed1e (E24b and T37, section 19), passed the partition and failed the top on clocks (`clk_fab` port skew 108.3 ps against 62.5 at SS at two `u_status_sync` port 0 registers, whose leaf hung behind a long wire-repair net of the tree) and record (`excepted_endpoints` 3,498 against the recorded 3,442), with 27 checks passed, among them slack (setup +4.9 ps, hold +3.2 ps), routing, drc, lvs, equiv, rtl, gatesim, bench, mutants, coverage, IR 1.48% and levels. The own checks passed on E24b and T37: flat timing (setup +8.2 ps, hold +3.2 ps), scan shift, BIST, reset simulation, figures, power (210.4 mW, partial 39.2%, idle 11.1%) and IR (10.28 mV against 16.8). Layout figures below come from the RTL before the repairs unless their row names E23, E24, E24b or E25.
+The design is not signed off at the top. The RTL was repaired for ten defects against Albireo-D2D Interface, listed below. The clean-checkout run of commit 405e5ea (`make -k -j3 signoff THREADS=12` from 23:35 on 2026-12-28, the clone moved to commit 711a10c before the top's stages; [runs/closure.rst](runs/closure.rst), section 20) signs the partition off from a clean checkout with both ECO rounds: E25 ends **SIGNOFF PASS** for `d2d_port` with 28 checks passed, setup +2.0 ps at SS, hold +5.2 ps at FF, routing with no violation (330,280 um), drc, lvs, equiv, rtl, gatesim, bench, mutants (96.7% and 95.0%), coverage (100% and 99.71%), port skew 22.7 ps, IR 0.386%, 79.75 mW, 20,067 cells and 4,173.5 um2. Its top (T39) is the first layout with the late-leaf chains of commit 441f206, which answer the top's `clk_fab` port skew; its build was lost with the machine in its first ECO round, and it has no sign-off result. The clean-checkout run of commit 55f4a1c (E26 and T40, section 21) began at 08:05 on 2026-12-29: its partition (E26) repeated E25 stage for stage and ends **SIGNOFF PASS** with E25's figures, and its top (T40), which repeated T39 through global routing, was in its detailed route when this README was written. On its draft's extraction at SS the `clk_fab` register tree's leaves lay within 52 ps under and 44 ps over the mean of the clock's registers, where T37's routed top read 63 ps under and 115 ps over (section 20). `signoff/pending` lists the top's two misses of the run before. That run, of commit da4434e with the partition's second ECO round of commit 372ed1e (E24b and T37, section 19), passed the partition and failed the top on clocks (`clk_fab` port skew 108.3 ps against 62.5 at SS at two `u_status_sync` port 0 registers, whose leaf hung behind a long wire-repair net of the tree) and record (`excepted_endpoints` 3,498 against the recorded 3,442), with 27 checks passed, among them slack (setup +4.9 ps, hold +3.2 ps), routing, drc, lvs, equiv, rtl, gatesim, bench, mutants, coverage, IR 1.48% and levels. The own checks passed on E24b and T37: flat timing (setup +8.2 ps, hold +3.2 ps), scan shift, BIST, reset simulation, figures, power (210.4 mW, partial 39.2%, idle 11.1%) and IR (10.28 mV against 16.8). Layout figures below come from the RTL before the repairs unless their row names E23, E24, E24b or E25.
 
 Each repair has a bench test that failed on the RTL before it and passes after it (Albireo-D2D Specification, section 11.1):
 
