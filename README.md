@@ -48,7 +48,7 @@ The partition's latest runs are E16 to E16g (from synthesis with the two copies 
 
 The top's latest runs take T26's placement (made with E14's views) from the tree stage: T28 put the delay that all its link registers need into one chain ahead of their tap and showed that the constraints must be read over propagated clocks; T30 (commit d1b7fae) repairs hold at the tree and global routing stages with delay cells at each endpoint, which freed the AHB inputs, and routes with no violation; T30e is T30's route with the ECO of commit 9c3d330. That left three fabric input pins of `u_port5` 3.7 ps short, because the tree had balanced the six partition clock pins only within about 30 ps and the pins at the ends of the row (`u_port0`, `u_port5`) arrived 15 to 18 ps under the pins' mean, which the top's share of the fabric budget does not allow for (Albireo-D2D Specification, sections 6 and 8.1). The ECO now gives a partition pin that is short of setup one or two BUFx12f, up to the latest partition pin (commit 201f38a). T30f is T30e's route with that ECO and E16f's views (one BUFx12f each at `u_port0` and `u_port5`, 48 endpoint hold cells, 150 nets changed, no router violation), read by `signoff` with E16g's views: setup +13.0 ps at SS, hold +7.3 ps at FF, IR 1.48% (VSS, 10.4 mV) against 1.9%, clocks, electrical, routing, drc, lvs, crossings, bench, mutants, coverage and levels (on E16g's PASS) pass. It fails `macros`, because T26's placement was made with E14's partition LEF, whose obstructions reach 0.25 um further west and 0.36 um further east than E16g's; the layout keeps clear of both, and a top run from its floorplan on E16g's views reads the same LEF ([runs/closure.rst](runs/closure.rst), sections 10 to 12).
 
-`.ci/run` passed on a clean clone of commit 1326a14 (the late-leaf chains and E25's records) with an empty HOME in 784 s, beside the top's layout, with the survivors of Albireo-D2D Specification, section 11.1. Before it, it passed on one of commit ad3be3f (the second ECO round and the records of E24b and T37) with an empty HOME in 730 s, and on one of commit ac577ee (the two link control repairs and their tests) in 964 s, beside the partition's layout; the survivors of both mutant checks were those of Albireo-D2D Specification, section 11.1. Before it, it passed on a clean clone of commit b4d901f (the ECO's memory pin hold margin, the rtl-synth target and the configuration's database variable) in 819 s, beside the top's ECO; before that on one of commit 29d4771 in 930 s and on one of commit 631a1b7 (the repaired RTL with the late inputs' logic order) in 889 s, each on a machine shared with a layout run; before it on clean clones of commit ab6a739 (the new tests, `make bench-depth4` and `make bench-crossings`) in 1,015 s, of 67d7a19 in 888 s and of efc0b9c in 739 s. Coverage at 631a1b7 passes at both levels with no exclusion, and the mutant check passes at both levels (survivors in Albireo-D2D Specification, section 11.1).
+`.ci/run` passed on a clean clone of commit 617e532 (E26's records and `make exception-endpoints`) with an empty HOME in 873 s, beside the top's layout. The surviving mutants were three of the top's four and both of the partition's listed in Albireo-D2D Specification, section 11.1 (that section says a row may be missing from one run). Coverage passes at both levels with no exclusion.
 
 RTL freeze: commit b161dd5, with the changes since named in the review table and in [runs/closure.rst](runs/closure.rst): the registered fabric controls (8c68ed4), the removal of `rx_check`'s dead branch, the copies of `upper_valid` in `tx_framer` (row L1), the eight repairs above (ffd4223), the late inputs' logic order (631a1b7), and the two link control repairs (eeb57c5).
 
@@ -122,7 +122,7 @@ Each layout stage writes `build/LEVEL/N_stage.odb` and a log, and reads the stag
 
 ## Closed and open
 
-Closed: coverage at both levels (in CI, no exclusion left), the specification with its floorplan and clocking, the interface, the integration notes, the review table (R1 to R11, S1 to S5, F1 to F12 and L1), the top's scan chains, `make signoff` from a clean checkout to the end (E4, T21; the run of 4831345 stopped in the top's global routing), both protocol models, the reference model, the RTL of every unit and the registered fabric transmit controls, both benches (every run passes, the three goals met in RTL), mutants in CI at both levels, the constraints of both levels and modes, the flow through placement at both levels, the reset simulation, the scan shift simulation and the memory test on the routed netlists of both levels, both levels' layout to GDS with no router violation (E4, T21; the partition again on E14 and E16, the top with grid e2 on T28), drc, lvs, equivalence and the RTL match at both levels, the Vt rules, power and its ratios and the static drop for the three workloads (`make ir` within 16.8 mV in all three on E16c and T28), `make handoff` with every view of both levels, CI (784 s at commit 1326a14), `signoff` PASS on the partition (E24b, the repaired RTL from a clean checkout with its second ECO round; before the repairs E16g, figures recorded in `runs/signoff.csv`, and E18b), every `signoff` check but `macros` on the top (T30f with E16g's views: setup, hold, electrical, clocks, IR, routing, drc, lvs, equivalence, gatesim, levels; figures recorded), and flat timing, power, static drop, memory BIST, scan shift and the reset simulation on E16g and T30f.
+Closed: coverage at both levels (in CI, no exclusion left), the specification with its floorplan and clocking, the interface, the integration notes, the review table (R1 to R11, S1 to S5, F1 to F12 and L1), the top's scan chains, `make signoff` from a clean checkout to the end (E4, T21; the run of 4831345 stopped in the top's global routing), both protocol models, the reference model, the RTL of every unit and the registered fabric transmit controls, both benches (every run passes, the three goals met in RTL), mutants in CI at both levels, the constraints of both levels and modes, the flow through placement at both levels, the reset simulation, the scan shift simulation and the memory test on the routed netlists of both levels, both levels' layout to GDS with no router violation (E4, T21; the partition again on E14 and E16, the top with grid e2 on T28), drc, lvs, equivalence and the RTL match at both levels, the Vt rules, power and its ratios and the static drop for the three workloads (`make ir` within 16.8 mV in all three on E16c and T28), `make handoff` with every view of both levels, CI (873 s at commit 617e532), `signoff` PASS on the partition (E24b, the repaired RTL from a clean checkout with its second ECO round; before the repairs E16g, figures recorded in `runs/signoff.csv`, and E18b), every `signoff` check but `macros` on the top (T30f with E16g's views: setup, hold, electrical, clocks, IR, routing, drc, lvs, equivalence, gatesim, levels; figures recorded), and flat timing, power, static drop, memory BIST, scan shift and the reset simulation on E16g and T30f.
 
 Open, in the order they block the rest:
 
