@@ -159,11 +159,40 @@ proc repair_hold { { parasitics placement } { scan_margin 0.0 } { resizer 1 } { 
 # Detailed routing on the layers set by the stage, then fill. The routed
 # database is kept before fill, so that a fill error costs no routing.
 # Fill needs cells of each Vt, since rows take the implant of their cells.
+#
+# At the top M7 is obstructed over each partition while the detailed router
+# runs. The grid's M7 pairs there leave 0.166 um between them, less than a
+# wire and its spacing to a 0.544 um strap, and the global router's zero
+# M7 capacity over the partitions (routing_setup) only steers the guides:
+# the detailed router may still leave a net's guide for an M7 jog over a
+# partition, and a reroute that does so cannot clear the spacing to the
+# strap beside it. No signal needs M7 there (the partitions' pins are on
+# M3 to M5 at their edges). The router counts no marker between the
+# obstructions and the straps they overlap, both fixed; the obstructions
+# are no part of the layout, so they are removed once the router is done.
 proc route_and_fill { report routed { iterations 64 } } {
+  global level block
+  set obstructions {}
+  if { $level eq "albireo_d2d" } {
+    set m7 [[$block getTech] findLayer M7]
+    foreach inst [$block getInsts] {
+      if { [[$inst getMaster] getName] eq "d2d_port" } {
+        set box [$inst getBBox]
+        lappend obstructions [odb::dbObstruction_create $block $m7 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if { [llength $obstructions] != 6 } {
+      error "M7 obstructions: [llength $obstructions] partitions found, not 6"
+    }
+  }
   detailed_route \
     -output_drc $report \
     -droute_end_iter $iterations \
     -verbose 1
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  puts "M7 obstructions over the partitions during detailed routing: [llength $obstructions], removed"
   write_db $routed
   set fill {}
   foreach vt {L R SL} {
