@@ -128,6 +128,7 @@ table.
    E25    d2d_port     405e5ea   final          +2.0                  0         +5.2      0         20,067    4,174
    T39    albireo_d2d  711a10c   lost in ECO                                               19
    E26    d2d_port     55f4a1c   final          +2.0                  0         +5.2      0         20,067    4,174
+   T40    albireo_d2d  55f4a1c   lost in ECO                                               19
    =====  ===========  ========  =============  ========  ==========  ========  ========  ========  ========  =========
 
 E1, E3 and E4 are signoff's own timing of the extracted database (SS setup, FF hold,
@@ -235,7 +236,8 @@ route. E25 and T39 are the clean-checkout run of commit 405e5ea, moved to
 commit 711a10c before the top's stages; E25's figures are ``signoff``'s,
 and T39's build was lost with the machine in its first ECO round. E26 and
 T40 are the clean-checkout run of commit 55f4a1c (section 21); E26's
-figures are ``signoff``'s.
+figures are ``signoff``'s, and T40's build was lost with the machine in its
+second ECO round's reroute, with the overflow of its global route.
 
 H2 ran the global routing stage again on E13's tree stage with the changes
 of its record (a wire split, setup and scan hold margins, slew repair after
