@@ -129,6 +129,8 @@ table.
    T39    albireo_d2d  711a10c   lost in ECO                                               19
    E26    d2d_port     55f4a1c   final          +2.0                  0         +5.2      0         20,067    4,174
    T40    albireo_d2d  55f4a1c   lost in ECO                                               19
+   E27    d2d_port     c340cd9   final          +2.0                  0         +5.2      0         20,067    4,174
+   T41    albireo_d2d  c340cd9   ECO reroute    running
    =====  ===========  ========  =============  ========  ==========  ========  ========  ========  ========  =========
 
 E1, E3 and E4 are signoff's own timing of the extracted database (SS setup, FF hold,
@@ -237,7 +239,10 @@ commit 711a10c before the top's stages; E25's figures are ``signoff``'s,
 and T39's build was lost with the machine in its first ECO round. E26 and
 T40 are the clean-checkout run of commit 55f4a1c (section 21); E26's
 figures are ``signoff``'s, and T40's build was lost with the machine in its
-second ECO round's reroute, with the overflow of its global route.
+second ECO round's reroute, with the overflow of its global route. E27
+and T41 are the clean-checkout run of commit c340cd9 (section 22); E27's
+figures are ``signoff``'s, and T41 was in its first ECO round's reroute
+with 49 violations when the table was last written.
 
 H2 ran the global routing stage again on E13's tree stage with the changes
 of its record (a wire split, setup and scan hold margins, slew repair after
