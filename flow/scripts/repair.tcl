@@ -160,39 +160,57 @@ proc repair_hold { { parasitics placement } { scan_margin 0.0 } { resizer 1 } { 
 # database is kept before fill, so that a fill error costs no routing.
 # Fill needs cells of each Vt, since rows take the implant of their cells.
 #
-# At the top M7 is obstructed over each partition while the detailed router
-# runs. The grid's M7 pairs there leave 0.166 um between them, less than a
-# wire and its spacing to a 0.544 um strap, and the global router's zero
-# M7 capacity over the partitions (routing_setup) only steers the guides:
-# the detailed router may still leave a net's guide for an M7 jog over a
-# partition, and a reroute that does so cannot clear the spacing to the
-# strap beside it. No signal needs M7 there (the partitions' pins are on
-# M3 to M5 at their edges). The router counts no marker between the
-# obstructions and the straps they overlap, both fixed; the obstructions
-# are no part of the layout, so they are removed once the router is done.
+# At the top the detailed router gets over each partition the layers that
+# the global router has there (routing_setup), by obstructions laid while it
+# runs: no M7 over the partition, and no M6 in its top 8 um. The global
+# router's capacities only steer the guides, and the detailed router may
+# leave a guide for a jog.
+# - M7: the grid's M7 pairs over a partition leave 0.166 um between them,
+#   less than a wire and its spacing to a 0.544 um strap, so an M7 jog there
+#   cannot clear the strap beside it. No signal needs M7 there (the
+#   partitions' pins are on M3 to M5 at their edges).
+# - M6 in the top 8 um: a net of the crowded north strip that leaves it for
+#   an M6 track over the partition has no layer to come back on but the
+#   partition's M5, which its abstract obstructs, or M7. The band stops
+#   above the pins' 0.5 um depth, so that the pins on the north edge keep
+#   their via access.
+# The router counts no marker between the obstructions and the straps they
+# overlap, both fixed; the obstructions are no part of the layout, so they
+# are removed once the router is done. A marker report is written every
+# 8 iterations beside the final one.
 proc route_and_fill { report routed { iterations 64 } } {
   global level block
   set obstructions {}
   if { $level eq "albireo_d2d" } {
-    set m7 [[$block getTech] findLayer M7]
+    set tech [$block getTech]
+    set m6 [$tech findLayer M6]
+    set m7 [$tech findLayer M7]
+    set dbu [$block getDbUnitsPerMicron]
+    set band [expr { round([north_band] * $dbu) }]
+    set pin_depth [expr { round(0.5 * $dbu) }]
+    set partitions 0
     foreach inst [$block getInsts] {
       if { [[$inst getMaster] getName] eq "d2d_port" } {
         set box [$inst getBBox]
         lappend obstructions [odb::dbObstruction_create $block $m7 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend obstructions [odb::dbObstruction_create $block $m6 [$box xMin] [expr { [$box yMax] - $band }] \
+          [$box xMax] [expr { [$box yMax] - $pin_depth }]]
+        incr partitions
       }
     }
-    if { [llength $obstructions] != 6 } {
-      error "M7 obstructions: [llength $obstructions] partitions found, not 6"
+    if { $partitions != 6 } {
+      error "routing obstructions: $partitions partitions found, not 6"
     }
   }
   detailed_route \
     -output_drc $report \
+    -drc_report_iter_step 8 \
     -droute_end_iter $iterations \
     -verbose 1
   foreach obstruction $obstructions {
     odb::dbObstruction_destroy $obstruction
   }
-  puts "M7 obstructions over the partitions during detailed routing: [llength $obstructions], removed"
+  puts "obstructions over the partitions during detailed routing: [llength $obstructions] (M7 and M6), removed"
   write_db $routed
   set fill {}
   foreach vt {L R SL} {
@@ -285,6 +303,12 @@ proc lvt_clock_cells { } {
   puts "clock cells swapped to LVT: $swapped"
 }
 
+# Depth of the band under each partition's north edge in which the top
+# routes no M6, in um
+proc north_band { } {
+  return 8.0
+}
+
 # Routing layers and the global router's adjustments, for global routing
 # and for the ECO's incremental route alike
 proc routing_setup { } {
@@ -318,7 +342,7 @@ proc routing_setup { } {
         lassign [list [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }] \
           [expr { [$box xMax] / double($dbu) }] [expr { [$box yMax] / double($dbu) }]] x0 y0 x1 y1
         set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer M7 -adjustment 1.0
-        set_global_routing_region_adjustment [list $x0 [expr { $y1 - 8.0 }] $x1 $y1] -layer M6 -adjustment 1.0
+        set_global_routing_region_adjustment [list $x0 [expr { $y1 - [north_band] }] $x1 $y1] -layer M6 -adjustment 1.0
       }
     }
   }
