@@ -130,7 +130,9 @@ table.
    E26    d2d_port     55f4a1c   final          +2.0                  0         +5.2      0         20,067    4,174
    T40    albireo_d2d  55f4a1c   lost in ECO                                               19
    E27    d2d_port     c340cd9   final          +2.0                  0         +5.2      0         20,067    4,174
-   T41    albireo_d2d  c340cd9   ECO reroute    running
+   T41    albireo_d2d  c340cd9   lost in ECO
+   E28    d2d_port     caf8dfc   views
+   T42    albireo_d2d  caf8dfc+  ECO reroute    running                                   19
    =====  ===========  ========  =============  ========  ==========  ========  ========  ========  ========  =========
 
 E1, E3 and E4 are signoff's own timing of the extracted database (SS setup, FF hold,
@@ -241,8 +243,12 @@ T40 are the clean-checkout run of commit 55f4a1c (section 21); E26's
 figures are ``signoff``'s, and T40's build was lost with the machine in its
 second ECO round's reroute, with the overflow of its global route. E27
 and T41 are the clean-checkout run of commit c340cd9 (section 22); E27's
-figures are ``signoff``'s, and T41 was in its first ECO round's reroute
-with 49 violations when the table was last written.
+figures are ``signoff``'s, and T41's build was lost with the machine in
+its first ECO round's reroute. E28 and T42 are a build in the project's
+checkout of the flow of commit caf8dfc, with an uncommitted trial in the
+top's second ECO round (section 23); E28 has no ``signoff`` run, and T42
+was in its first ECO round's reroute, with the overflow of its global
+route, when the table was last written.
 
 H2 ran the global routing stage again on E13's tree stage with the changes
 of its record (a wire split, setup and scan hold margins, slew repair after
