@@ -132,7 +132,7 @@ table.
    E27    d2d_port     c340cd9   final          +2.0                  0         +5.2      0         20,067    4,174
    T41    albireo_d2d  c340cd9   lost in ECO
    E28    d2d_port     caf8dfc   views
-   T42    albireo_d2d  caf8dfc+  ECO reroute    running                                   19
+   T42    albireo_d2d  caf8dfc   ECO stopped                                               19
    =====  ===========  ========  =============  ========  ==========  ========  ========  ========  ========  =========
 
 E1, E3 and E4 are signoff's own timing of the extracted database (SS setup, FF hold,
@@ -245,10 +245,9 @@ second ECO round's reroute, with the overflow of its global route. E27
 and T41 are the clean-checkout run of commit c340cd9 (section 22); E27's
 figures are ``signoff``'s, and T41's build was lost with the machine in
 its first ECO round's reroute. E28 and T42 are a build in the project's
-checkout of the flow of commit caf8dfc, with an uncommitted trial in the
-top's second ECO round (section 23); E28 has no ``signoff`` run, and T42
-was in its first ECO round's reroute, with the overflow of its global
-route, when the table was last written.
+checkout of the flow of commit caf8dfc (section 23); E28 has no ``signoff`` run, and T42
+was stopped in its first ECO round's reroute after 16 iterations (102
+violations), with the overflow of its global route.
 
 H2 ran the global routing stage again on E13's tree stage with the changes
 of its record (a wire split, setup and scan hold margins, slew repair after

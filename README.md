@@ -16,7 +16,7 @@ Right, the routed and filled partition (run E14: E13's placement flow with the c
 
 ## Status
 
-The design is not signed off at the top. The RTL was repaired for ten defects against Albireo-D2D Interface, listed below. The clean-checkout run of commit 405e5ea (`make -k -j3 signoff THREADS=12` from 23:35 on 2026-12-28, the clone moved to commit 711a10c before the top's stages; [runs/closure.rst](runs/closure.rst), section 20) signs the partition off from a clean checkout with both ECO rounds: E25 ends **SIGNOFF PASS** for `d2d_port` with 28 checks passed, setup +2.0 ps at SS, hold +5.2 ps at FF, routing with no violation (330,280 um), drc, lvs, equiv, rtl, gatesim, bench, mutants (96.7% and 95.0%), coverage (100% and 99.71%), port skew 22.7 ps, IR 0.386%, 79.75 mW, 20,067 cells and 4,173.5 um2. Its top (T39) is the first layout with the late-leaf chains of commit 441f206, which answer the top's `clk_fab` port skew; its build was lost with the machine in its first ECO round, and it has no sign-off result. The clean-checkout run of commit 55f4a1c (E26 and T40, section 21) began at 08:05 on 2026-12-29: its partition (E26) repeated E25 stage for stage and ends **SIGNOFF PASS** with E25's figures, and its top (T40), which repeated T39 through its first ECO round's repair, was rerouting in its second ECO round at 15:00, about seven hours after the start, and its build was lost with the machine; the first round's reroute had left 2 routing violations. A clean-checkout `make signoff` of commit 436c8c1 (the same flow) failed the top's routing and drc on M7 spacing between `VSS` and one signal net (4 router markers, 2 of M7.S.1), 4.5 to 7 um inside `u_port2`, where the partition grid's M7 pairs leave 0.166 um between them. Commit c340cd9 obstructs M7 over the partitions while the detailed router runs (section 22), and its clean-checkout run (E27 and T41) began at 07:03 on 2026-12-30: the partition (E27) repeated E26 and ends **SIGNOFF PASS** with its figures; the top's (T41) first ECO reroute had no violation on M7 but 26 after 43 iterations (18 on M5), and its build was lost with the machine before the router's marker report. Commit caf8dfc also keeps the detailed router off M6 in the top 8 um of each partition, where the global router has none and a net has no legal jog (section 23); a build of it in the project's checkout (E28 and T42, from 14:26 on 2026-12-30, not a clean clone) was in the top's first ECO reroute when this was written (2,154 violations after its second iteration), so no top of main has yet shown a clean route. On T40's draft extraction at SS the `clk_fab` registers on port paths lay within 42.5 ps under and 53.9 ps over their mean (a reading by the ECO's own measure, not a sign-off figure; limit 62.5 ps). On its draft's extraction at SS the `clk_fab` register tree's leaves lay within 52 ps under and 44 ps over the mean of the clock's registers, where T37's routed top read 63 ps under and 115 ps over (section 20). `signoff/pending` lists the top's two misses of the run before. That run, of commit da4434e with the partition's second ECO round of commit 372ed1e (E24b and T37, section 19), passed the partition and failed the top on clocks (`clk_fab` port skew 108.3 ps against 62.5 at SS at two `u_status_sync` port 0 registers, whose leaf hung behind a long wire-repair net of the tree) and record (`excepted_endpoints` 3,498 against the recorded 3,442), with 27 checks passed, among them slack (setup +4.9 ps, hold +3.2 ps), routing, drc, lvs, equiv, rtl, gatesim, bench, mutants, coverage, IR 1.48% and levels. The own checks passed on E24b and T37: flat timing (setup +8.2 ps, hold +3.2 ps), scan shift, BIST, reset simulation, figures, power (210.4 mW, partial 39.2%, idle 11.1%) and IR (10.28 mV against 16.8). Layout figures below come from the RTL before the repairs unless their row names E23, E24, E24b or E25.
+The design is not signed off at the top. The RTL was repaired for ten defects against Albireo-D2D Interface, listed below. The clean-checkout run of commit 405e5ea (`make -k -j3 signoff THREADS=12` from 23:35 on 2026-12-28, the clone moved to commit 711a10c before the top's stages; [runs/closure.rst](runs/closure.rst), section 20) signs the partition off from a clean checkout with both ECO rounds: E25 ends **SIGNOFF PASS** for `d2d_port` with 28 checks passed, setup +2.0 ps at SS, hold +5.2 ps at FF, routing with no violation (330,280 um), drc, lvs, equiv, rtl, gatesim, bench, mutants (96.7% and 95.0%), coverage (100% and 99.71%), port skew 22.7 ps, IR 0.386%, 79.75 mW, 20,067 cells and 4,173.5 um2. Its top (T39) is the first layout with the late-leaf chains of commit 441f206, which answer the top's `clk_fab` port skew; its build was lost with the machine in its first ECO round, and it has no sign-off result. The clean-checkout run of commit 55f4a1c (E26 and T40, section 21) began at 08:05 on 2026-12-29: its partition (E26) repeated E25 stage for stage and ends **SIGNOFF PASS** with E25's figures, and its top (T40), which repeated T39 through its first ECO round's repair, was rerouting in its second ECO round at 15:00, about seven hours after the start, and its build was lost with the machine; the first round's reroute had left 2 routing violations. A clean-checkout `make signoff` of commit 436c8c1 (the same flow) failed the top's routing and drc on M7 spacing between `VSS` and one signal net (4 router markers, 2 of M7.S.1), 4.5 to 7 um inside `u_port2`, where the partition grid's M7 pairs leave 0.166 um between them. Commit c340cd9 obstructs M7 over the partitions while the detailed router runs (section 22), and its clean-checkout run (E27 and T41) began at 07:03 on 2026-12-30: the partition (E27) repeated E26 and ends **SIGNOFF PASS** with its figures; the top's (T41) first ECO reroute had no violation on M7 but 26 after 43 iterations (18 on M5), and its build was lost with the machine before the router's marker report. Commit caf8dfc also keeps the detailed router off M6 in the top 8 um of each partition, where the global router has none and a net has no legal jog (section 23); a build of it in the project's checkout (E28 and T42, from 14:26 on 2026-12-30, not a clean clone) was stopped in the top's first ECO reroute at 102 violations after 16 iterations, 91 of them M5 stubs into the abstract's obstruction at the fabric pins of the partitions' north edge; closing M6 there as well broke the pins' access (22,397 violations in a draft), so no top of main has yet shown a clean route. On T40's draft extraction at SS the `clk_fab` registers on port paths lay within 42.5 ps under and 53.9 ps over their mean (a reading by the ECO's own measure, not a sign-off figure; limit 62.5 ps). On its draft's extraction at SS the `clk_fab` register tree's leaves lay within 52 ps under and 44 ps over the mean of the clock's registers, where T37's routed top read 63 ps under and 115 ps over (section 20). `signoff/pending` lists the top's two misses of the run before. That run, of commit da4434e with the partition's second ECO round of commit 372ed1e (E24b and T37, section 19), passed the partition and failed the top on clocks (`clk_fab` port skew 108.3 ps against 62.5 at SS at two `u_status_sync` port 0 registers, whose leaf hung behind a long wire-repair net of the tree) and record (`excepted_endpoints` 3,498 against the recorded 3,442), with 27 checks passed, among them slack (setup +4.9 ps, hold +3.2 ps), routing, drc, lvs, equiv, rtl, gatesim, bench, mutants, coverage, IR 1.48% and levels. The own checks passed on E24b and T37: flat timing (setup +8.2 ps, hold +3.2 ps), scan shift, BIST, reset simulation, figures, power (210.4 mW, partial 39.2%, idle 11.1%) and IR (10.28 mV against 16.8). Layout figures below come from the RTL before the repairs unless their row names E23, E24, E24b or E25.
 
 Each repair has a bench test that failed on the RTL before it and passes after it (Albireo-D2D Specification, section 11.1):
 
@@ -126,7 +126,7 @@ Closed: coverage at both levels (in CI, no exclusion left), the specification wi
 
 Open, in the order they block the rest:
 
-- The clean-checkout closing run: `make -k -j3 signoff THREADS=12` on the flow of main, which rebuilds both levels with two ECO rounds each (the second passes a clean database on unchanged). The run of commit 4ec7ac8 (E19 and T32; [runs/closure.rst](runs/closure.rst), section 15) failed the partition's routing and lvs on one short at a retry macro's pin column that the ECO's reroute could not clear in 51 iterations. The router could not mend it on the routed database: with the other wires kept it stops on a pin with no access point (DRT-1231), a second route in the same session counts each violation twice, and another seed gives the same route. The fix keeps the router out of the macros' pin columns on M5 (commit efc0b9c). E19's placement differed from E18's (same netlist, HPWL 0.1 um apart after the tree's legalization), so placement at 14 threads does not repeat exactly. The run takes about seven hours and must start at the very beginning of a working session; its build survives in the build folder for the next session if the session ends first. The run of commit 4a80322 (E20, the M5 obstructions) routed the partition with no violation and missed its hold by 1 fs at FF at an input port endpoint, and its top was lost with the machine. The first run of the repaired RTL (E21, commit ffd4223) routed the partition with no violation and failed its setup by 11.8 ps and its hold by 0.7 ps (mended paths at commit 631a1b7); its ECO held the unchanged cells in place, and keeping the clock nets' wires through the reroute broke them in a trial (E20k, DRT-0206), so every wire is routed again. The build of the run of commit 631a1b7 (E22 and T35) was lost in the partition's reroute. The run of commit fba68d7 (E23 and T36) met the partition's setup and hold, and its top failed on one short, 2.8 ps of setup and the clk_fab port skew. The run of commit da4434e (E24 and T37), with the partition's second ECO round of commit 372ed1e (E24b), signs the partition off; its top fails only the `clk_fab` port skew and its record. The run of commit 405e5ea (E25 and T39, moved to 711a10c before the top) signs the partition off from a clean checkout with both rounds; its top (T39) was lost with the machine in its first ECO round. The run of commit 55f4a1c (E26 and T40) began at 08:05 on 2026-12-29; E26 signs the partition off, and T40 was in its second ECO round's reroute seven hours after the start when its build was lost. A clean-checkout run of commit 436c8c1 (the same flow) failed the top's routing and drc on M7 spacing over `u_port2`; commit c340cd9 keeps the detailed router off M7 over the partitions, and its run (E27 and T41) began at 07:03 on 2026-12-30. E27 passes; T41's first ECO reroute read 26 violations (18 on M5, none on M7) after 43 iterations, and its build was lost before the router's report (section 22). Commit caf8dfc adds M6 in each partition's top 8 um to the detailed router's obstructions and writes the router's marker report every 8 iterations; its top has not yet finished a route (section 23). The whole run, with the top's `signoff`, takes longer than one working session, so its build must survive into the next. The run takes about seven hours with its top (E25: 2 hours 25 minutes to the partition's views), so its build must survive to the next session, or the run must start at the very beginning of one.
+- The clean-checkout closing run: `make -k -j3 signoff THREADS=12` on the flow of main, which rebuilds both levels with two ECO rounds each (the second passes a clean database on unchanged). The run of commit 4ec7ac8 (E19 and T32; [runs/closure.rst](runs/closure.rst), section 15) failed the partition's routing and lvs on one short at a retry macro's pin column that the ECO's reroute could not clear in 51 iterations. The router could not mend it on the routed database: with the other wires kept it stops on a pin with no access point (DRT-1231), a second route in the same session counts each violation twice, and another seed gives the same route. The fix keeps the router out of the macros' pin columns on M5 (commit efc0b9c). E19's placement differed from E18's (same netlist, HPWL 0.1 um apart after the tree's legalization), so placement at 14 threads does not repeat exactly. The run takes about seven hours and must start at the very beginning of a working session; its build survives in the build folder for the next session if the session ends first. The run of commit 4a80322 (E20, the M5 obstructions) routed the partition with no violation and missed its hold by 1 fs at FF at an input port endpoint, and its top was lost with the machine. The first run of the repaired RTL (E21, commit ffd4223) routed the partition with no violation and failed its setup by 11.8 ps and its hold by 0.7 ps (mended paths at commit 631a1b7); its ECO held the unchanged cells in place, and keeping the clock nets' wires through the reroute broke them in a trial (E20k, DRT-0206), so every wire is routed again. The build of the run of commit 631a1b7 (E22 and T35) was lost in the partition's reroute. The run of commit fba68d7 (E23 and T36) met the partition's setup and hold, and its top failed on one short, 2.8 ps of setup and the clk_fab port skew. The run of commit da4434e (E24 and T37), with the partition's second ECO round of commit 372ed1e (E24b), signs the partition off; its top fails only the `clk_fab` port skew and its record. The run of commit 405e5ea (E25 and T39, moved to 711a10c before the top) signs the partition off from a clean checkout with both rounds; its top (T39) was lost with the machine in its first ECO round. The run of commit 55f4a1c (E26 and T40) began at 08:05 on 2026-12-29; E26 signs the partition off, and T40 was in its second ECO round's reroute seven hours after the start when its build was lost. A clean-checkout run of commit 436c8c1 (the same flow) failed the top's routing and drc on M7 spacing over `u_port2`; commit c340cd9 keeps the detailed router off M7 over the partitions, and its run (E27 and T41) began at 07:03 on 2026-12-30. E27 passes; T41's first ECO reroute read 26 violations (18 on M5, none on M7) after 43 iterations, and its build was lost before the router's report (section 22). Commit caf8dfc adds M6 in each partition's top 8 um, above the pins' depth, to the detailed router's obstructions and writes the router's marker report every 8 iterations; its top (T42, a checkout build) kept 102 markers after 16 iterations, 91 of them on M5 at the fabric pins of the north edge, where the top reaches the pins through the abstract's M5 obstruction; how the pins are reached there is the next thing to mend (section 23). The whole run, with the top's `signoff`, takes longer than one working session, so its build must survive into the next. The run takes about seven hours with its top (E25: 2 hours 25 minutes to the partition's views), so its build must survive to the next session, or the run must start at the very beginning of one.
 - The top's `clk_fab` port skew: the `u_status_sync` registers at the ends of the north strip hung on leaves behind long nets that the tree builder's wire repair drives from the H-tree's tips in the channels beside the centre ports (T36: 67.9 ps, T37: 108.3 ps against 62.5 at SS; `signoff/pending` lists T37's miss). Commit 441f206 drives every top leaf that arrives more than 20 ps after its tree's mean at SS through a chain of BUFx12f from the tree node that brings it nearest that mean (Albireo-D2D Specification, section 8.1). On T37's placement this took the tree stage's estimate of the `clk_fab` leaves from 36 ps under and 77 ps over their mean to 28 ps under and 23 ps over (trial T38a); no top built with it has been signed off yet. After it, the top needs `signoff run --record` for its `excepted_endpoints` (3,498 on T37 against the recorded 3,442). `make exception-endpoints` on the top synthesized at commit 55f4a1c and at T30f's commit 201f38a finds that only the reset ports' exception grew, by 6 endpoints in `func` and 22 in `shift`, which with its bound and hold lines make the 56; each new endpoint is a stage of the reset synchronizers `u_rst_link_fab` and `u_rst_fab_link`, a gate of their test-mode bypass, or reset logic that `test_mode` opens to the port, as the exception's reason says ([runs/closure.rst](runs/closure.rst), section 21).
 - Top global routing and its time: T30's first global route had 415 overflows, which its detailed route cleared; the stage's setup repair of the fabric input endpoints, whose only cells are the port buffers, took most of its 41 minutes, since the stage's estimate reads them about 40 ps worse than sign-off.
 - An input of the partition needs about 69 ps of path at FF under the 25 ps margin, because the reference register's early edge and the capturing register's late edge are 42 ps apart there with the 5% derates, and at most about 285 ps at SS. Two delay cells a bit fit both on the chunk register's inputs; the kit's delay cells slow 3.5 to 4 times from FF to SS behind a routed wire, so a delay cell cannot drive the wire to the flop (E10: -101.6 ps at SS).
